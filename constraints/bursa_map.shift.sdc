@@ -1,0 +1,47 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift: the clock muxes give every domain core_clk from its pin.
+set_case_analysis 1 [get_ports test_mode]
+# Shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# ENVIRONMENT
+set_load 4 [all_outputs]
+if {![info exists ::timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memories have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28 */fakeregfile_64x64}]
+
+# SCAN PORTS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max 2000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# FUNCTIONAL PORTS
+# They hold still while the chains shift and get the scan ports' budget. The
+# other clock pins and the resets are held off by the clock muxes and the
+# reset synchronizers, and tx_fclk carries core_clk out as data.
+set quiet_inputs [get_ports {rx_data* rx_fclk* tx_clk hclk map_ready demap_* hsel haddr* htrans*
+  hwrite hsize* hburst* hprot* hwdata* hready core_rst_n tx_rst_n hresetn rx_rst_n*}]
+set quiet_outputs [get_ports {tx_data* tx_fclk* map_* demap_ready hreadyout hrdata* hresp}]
+set_input_delay {*}$core -max 2000 $quiet_inputs
+set_input_delay {*}$core -min 0 $quiet_inputs
+set_output_delay {*}$core -max 2000 $quiet_outputs
+set_output_delay {*}$core -min 0 $quiet_outputs

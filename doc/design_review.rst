@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers with no part in it, who
+worked concrete cases through it: ordinary operation, limits, errors and mode
+changes, and budgets. A second reading of the plan added cases C1 to C4. Each
+row gives the failing case, its severity, the fix now in the plan (or the
+reason for none) and the test or run that covers it. A cover marked *open* has
+not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Paths of equal rate fill one-word gather buffers in step. Sixteen
+       lane-confined paths of five slots finish four words at once every 2.5
+       rounds, so a round takes 17.5 cycles against 12.8 (293 Gb/s), and a
+       round-robin calendar takes 18.75. The deskew buffers overflow in about
+       1.2 us.
+     - serious
+     - Sixteen-block gather buffer per path; the fullest drains up to eight
+       blocks a cycle; the deskew read stalls only when a buffer cannot take
+       the next word.
+     - Reference model stall counts (models document, gather table); bench run
+       ``calendars``.
+   * - R2
+     - Eight paths of ten contiguous slots need two refills a round each, 16
+       against 12.8 cycles (320 Gb/s); sixteen paths of five need 14.7. Every
+       transmit FIFO underruns.
+     - serious
+     - Sixteen-block scatter buffer per path, refilled by reads of eight
+       whenever eight places are free, most urgent first.
+     - Reference model scatter table; bench run ``calendars``.
+   * - R3
+     - No reserve at packet start. A five-slot path gets seven idles and a
+       start block in one framer word, and nothing is left for the next
+       position inside the packet. On receive the map rate is above the
+       kept rate, so a due instant meets fewer than eight blocks mid-packet.
+     - serious
+     - START_LEVEL of 24 blocks (or the packet's end held) before a start
+       block is sent; idles only at boundaries; regions of at least six rows.
+     - Bench run ``idle_start`` and the no-idle-inside-a-packet assertion on
+       every run.
+   * - R4
+     - One queue writer for both queues would face 1.56 writes per cycle.
+     - minor
+     - One queue writer per path queue.
+     - Structure of the RTL (one ``path_queue`` per direction).
+   * - R5
+     - A one-slot resize with lane 2's overhead errored in the switch period
+       keeps calendar A on lane 2 only, and the moved slot's 1,023 blocks go
+       to the old path.
+     - serious
+     - One calendar select per period, the majority of the lanes whose
+       overhead passed its check; no majority keeps the old calendar and
+       raises an alarm.
+     - Bench run ``resize`` with each lane errored in turn.
+   * - R6
+     - hresetn clears the held address and data of a raised request, and the
+       core writes zero to address 0.
+     - serious
+     - Held address and data take no reset and load only with no request
+       outstanding; transfers get ERROR while the core is in reset.
+     - Bench run ``resets`` (hresetn in each cycle of a configuration write)
+       and ``ahb``.
+   * - R7
+     - 300 ns is 117.2 entries, so 118 are needed, and pairing period starts
+       across 300 ns needs a period longer than 938 blocks.
+     - minor
+     - 118 entries of skew and 10 spare; deskew runs use at least 47 rounds.
+     - Bench run ``deskew`` at 300 ns and beyond.
+   * - R8
+     - The gather and scatter buffers alone are 33,800 flops at 16 paths, so
+       20,000 cells at the top cannot be met.
+     - serious
+     - Count both levels at the first synthesis and set PATHS nearest the
+       planned total; correct the planned sizes instead of padding or cutting.
+     - First synthesis counts in the README and runs table.
+   * - R9
+     - Two 64x256 macros facing one 10 um channel put 1,042 pins on 641
+       tracks, and the east-west buses over lane 3 need 840 wires on 731 M6
+       tracks.
+     - serious
+     - Each macro's pins face their own channel or escape over it on M5 and
+       M6; the entry bus crosses the macros on M5 and M7; a bus strip of about
+       45 um; die about 660 x 165 um.
+     - Global routing of the top with no overflow in the lane columns
+       (*open*: needs the routed top).
+   * - R10
+     - After 75 ps of setup uncertainty the late side of the transmit window
+       is 75 ps, and an unmatched launch path uses 74 ps of it at SS.
+     - serious
+     - ``tx_fclk`` through an inverter and a delay cell matched to the launch
+       registers' clock-to-output; launch registers on their own leaf within
+       40 ps; the same output buffer on every pin.
+     - Lane timing of ``tx_data`` at SS and FF and the per-lane skew table
+       (*open*: needs the routed lane).
+   * - R11
+     - 36 regfiles bring 7,488 pins, and two groups facing one datapath send
+       2,704 nets across the inner column's 2,187 M6 tracks.
+     - serious
+     - Back-to-back macro pairs with pins facing outward into placement
+       strips.
+     - Global routing of the east region with no overflow (*open*).
+   * - C1
+     - A path grows from one slot to two and carries 190-block packets. Its
+       single rate setting cannot change at the switch period, so a packet
+       either runs dry after 48 blocks or overflows a 64-block region.
+     - serious
+     - RATE_A and RATE_B per path; the accumulator takes the rate of the
+       calendar of the latest blocks written into the path's queue.
+     - Bench run ``resize`` with long packets across the switch (*open*).
+   * - C2
+     - A two-row region cannot reach START_LEVEL, the scatter never reads it,
+       and a single demap_ready held low stops every transmit path. The same
+       follows for a path with no slots in the transmit calendar.
+     - serious
+     - Regions under six rows disable the path; demap words for a disabled
+       path or a full queue are dropped and counted; demap_ready falls only
+       in reset.
+     - Bench run ``backpressure`` with a disabled and a slotless path
+       (*open*).
+   * - C3
+     - One path on all 80 slots: a refill loop of four cycles with a
+       sixteen-block buffer moves at most 4 blocks a cycle (256 Gb/s).
+     - serious
+     - Refills chosen one cycle ahead from the coming words' demand, counting
+       reads in flight.
+     - Reference model one-path and two-path calendars; bench run
+       ``calendars`` (*open*).
+   * - C4
+     - A lane reset in mid-packet starves the path (no idle may be sent), and
+       after relock the next blocks join a foreign packet.
+     - serious
+     - An underrun inside a packet sends an error block, a terminate block and
+       idles, then drops input until the next start block; losing alignment
+       flushes every path the same way.
+     - Bench run ``resets`` with ``rx_rst_n`` in mid-packet (*open*).

@@ -1,0 +1,199 @@
+Bursa-MAP floorplan
+===================
+
+The die is a row of four lane partitions along the south edge, a column of
+deskew macros above each partition, a bus strip across the top of the
+columns and an east region that holds the two path queues and the rest of
+the top's logic. The scripts in ``flow/`` build it from the synthesized
+netlists and find every macro, partition and port by query. The sizes below
+are those of the current netlists and follow them when the RTL changes.
+
+Lane partition
+--------------
+
+Size
+~~~~
+
+The width is set by the deskew column above the partition. Each column holds
+the lane's two fakeram7_64x256 macros (33.25 um wide) side by side, and each
+macro's pin edge faces a channel of its own of at most 10 um. Two macros and
+two channels give 2 x (33.25 + 9.95) = 86.4 um, which is also 200 steps of
+0.432 um, the common step of the 0.054 um sites and the 0.048 um M5 tracks.
+The lane pins need far less (530 pins at 0.144 um take 76.3 um).
+
+The height comes from the area. The core holds the synthesized cells at 56%
+utilization, with every DFFHQN already counted as the SDFH that replaces it
+after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cells
+     - 15,727 (2,821 um2), 6,362 plain flops, 8 reset flops, 20 clock gates
+   * - Scan flops in place of the plain ones
+     - + 464 um2
+   * - Core at 56%
+     - 84.24 x 69.66 um (258 rows)
+   * - Die, with a 1.08 um margin
+     - 86.40 x 71.82 um
+
+The plan's estimate was 96 x 60 um at 26,000 cells. The lane has fewer cells
+than planned but more area, since a third of its cells are flops.
+
+Pins
+~~~~
+
+Every signal pin is on M5, 0.024 um wide and 0.4 um long, on an M5 track.
+
+- South edge: the receive group (``rx_data[0]`` to ``rx_data[263]`` from west
+  to east, ``rx_fclk`` between bits 131 and 132) is centred on the west half,
+  the transmit group (``tx_data``, ``tx_fclk`` likewise) on the east half. The
+  pitch is three tracks (0.144 um), so each group spans 38.2 um.
+- North edge, west to east at two tracks (0.096 um): receive entries and
+  lane status, then clocks, resets, test and scan ports, then transmit
+  entries and the lane configuration. The receive logic sits to the west, as
+  its pins do.
+
+The capture flops end up along the west half of the south edge and the launch
+flops along the east half, drawn there by their pins.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails under every row, M5 straps (0.12 um) and M6 straps (0.288 um)
+every 5.4 um. The M6 straps are the partition's supply pins, so the top meets
+them from M7 anywhere along their length. The drop budget in a partition is
+1.0%. With the straps as feed points, the current of a rail segment flows at
+most 2.7 um to an M5 strap and at most 2.7 um along M5 to an M6 strap, so
+the drop stays far below the budget at the partition's power. The pitch is
+the platform's and leaves M5 and M6 over 85% free for signals.
+
+Top level
+---------
+
+Stack and outline
+~~~~~~~~~~~~~~~~~
+
+Macros sit on a grid of 0.432 um across and 2.16 um up. Up is the common step
+of the 0.27 um rows and the 0.048 um M4 tracks, so the macros' M4 pins land on
+tracks. Each macro and partition keeps a halo of 1.08 um, where rows are cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - From (um)
+     - To (um)
+   * - Lane partitions
+     - 0
+     - 71.82
+   * - Deskew payload macros (fakeram7_64x256)
+     - 75.60
+     - 122.40
+   * - Deskew tag macros (fakeram7_64x28)
+     - 125.28
+     - 131.28
+   * - Column head and bus strip
+     - 131.28
+     - 177.12
+
+The bus strip is 45 um, as the east-west buses need after the lane logic has
+cut them to two blocks a cycle. The height is then 177.12 um and the 4:1
+outline makes the die 708.48 um wide. The four partitions take 345.6 um and
+the east region the remaining 361.8 um.
+
+Deskew columns
+~~~~~~~~~~~~~~
+
+Above lane L (x from 86.4 L) stand, west to east, a 9.95 um channel, the bank
+0 payload macro, a 9.95 um channel and the bank 1 payload macro. Both face
+west (R0), so each channel carries the pins of exactly one payload macro, and
+the channel west of lane L+1's bank 0 macro is bounded by lane L's bank 1
+macro, whose pin edge faces the other way. The two tag macros (14.63 um
+wide) stand together over the bank 0 payload macro, again facing west with a
+9.95 um channel each, so the head keeps one region of 47 um for the deskew
+logic instead of two gaps of 28 um that would be too wide for channels. The
+partition's entry buses run north over the macros on M5 and M7, where the
+macros block nothing.
+
+Path queues
+~~~~~~~~~~~
+
+Each queue is one row of 18 fakeregfile_64x64 across the east region, the
+receive queue at 30% of the height and the transmit queue at 58%. Macro m of
+both banks shares the write data of slice m, so both face strip m:
+
+``(0,0) | strip 0 | (1,0) (0,1) | strip 1 | ... | strip 8 | (1,8)``
+
+Bank 0 is mirrored (pins east) and bank 1 is not (pins west), so the macros
+in the middle stand in back-to-back pairs. The nine strips are 23.2 um wide
+and hold the queue writers and readers of their slice. They are placement
+regions, not channels. The band south of the receive queue holds the gather,
+filter, map and demap logic next to the framer pins, and the band north of
+the transmit queue the register file and the AHB slave.
+
+Pins
+~~~~
+
+- Each lane's ports lie exactly over the partition's own pins, on M5 at the
+  die edge, so that they join by abutment and keep the partition's order.
+- The framer buses follow on the south edge, centred on the east region, at
+  0.144 um: ``map_data``, ``map_path``, ``map_valid``, ``map_ready``, then the
+  demap ports.
+- North edge: ``tx_clk`` and the lane resets between lanes 1 and 2, the scan
+  ports, ``core_clk``, ``core_rst_n``, ``test_mode`` and ``scan_en`` at the
+  centre of the die, and ``hclk``, ``hresetn`` and the AHB ports over the east
+  region.
+
+Power grid
+~~~~~~~~~~
+
+The top repeats the partition's rails and M5 and M6 straps, and adds M7 straps
+(0.544 um) every 10.8 um over the whole die. M7 carries the supply pins and
+is the only layer that crosses a partition, where it meets the partition's M6
+straps. The cuts between M6 and M7 are spread with a cut pitch of
+0.34 x 0.08 um, since the default array breaks the deck's V6 spacing. The
+memories' M4 supply pins are met by the M5 straps that pass over them. The
+top's share of the drop is 2.0%.
+
+Clocks
+------
+
+Each clock mux is built from named cells at synthesis (``test_invert``, an
+inverter on ``test_mode``, and ``select``, an AO22), and the forwarded clock
+from one inverter (``u_tx_forward.invert``). The constraints name those cells,
+and synthesis cannot merge them into other logic. In function the test input
+of each ``select`` is disabled, because case analysis on ``test_mode`` alone
+leaves ``core_clk`` in the clock network of the lane domains.
+
+Before the clock tree is built, ``tx_fclk`` is given 80 ps of latency: the
+forwarding inverter and its delay cell are to match the launch flop's
+clock-to-output and the shared output buffer. Without that, the transmit
+window is judged against an ideal edge and placement repair spends itself on
+it (see the run record of the first lane placement).
+
+Scan
+----
+
+Synthesis maps every flop without an asynchronous reset to DFFHQN (DFFHQx4 is
+barred). After global placement each DFFHQN is replaced by the SDFH of its
+size at the same place, with its data, clock and output, its SE on
+``scan_en`` and, until the chains are stitched, its SI on its own output. The
+clock gates (ICGx1, inferred at synthesis) get their SE on ``scan_en`` at the
+same step, so that they pass the clock while the chains shift. The eight
+reset synchronizer flops of a partition keep their asynchronous reset and
+stay off the chains.
+
+Port budgets at the partition
+-----------------------------
+
+Every core-side port of the partition is registered on both sides of the
+boundary, so the budget split only has to leave each side room for one flop
+and its wire. The partition's SDC gives 550 ps of the 1 ns cycle to the top
+(input and output delay of 550 ps, against the mean ``core_clk`` arrival).
+The partition keeps 420 ps after the 30 ps uncertainty for a clock-to-output
+and an output buffer, or an input buffer and a setup time, and the top keeps
+the same for its flop and the route across the column. Minimum delays are
+50 ps on inputs and 0 on outputs.

@@ -1,0 +1,547 @@
+Bursa-MAP plan
+==============
+
+Bursa-MAP maps up to 400 Gb/s of MTN paths from four 100G PCS lanes into
+ODUflex streams for the framer, and demaps the framer's streams back onto the
+lanes. It is one block of a metro transport chip, built in ASAP7 at a 1.0 GHz
+core clock as a top level (``bursa_map``) and four hardened lane partitions
+(``bursa_lane``, instances ``u_lane0`` to ``u_lane3``). Ports, registers and
+block codes are in ``doc/interface.rst``.
+
+Sizes and rates
+---------------
+
+- A lane delivers four 66-bit blocks per ``rx_fclk`` cycle (2.56 ns), which is
+  1.5625 blocks per core cycle, and the four lanes 6.25.
+- Each lane repeats one overhead block and ``OH_INTERVAL`` rounds of 20 calendar
+  slots. At the default of 1023 rounds a period is 20,461 blocks. Because that
+  is not a multiple of four, the overhead block moves one place in the
+  four-block word every period.
+- The 80 positions of a round are numbered slot times four plus lane, which is
+  their order in time. A path's blocks fill its positions in that order, round
+  after round.
+- The datapath word is eight blocks, positions 8c to 8c+7 (slots 2c and 2c+1
+  on lanes 0 to 3). A round is ten words (c = 0 to 9). The datapath moves one
+  word per cycle, 8 blocks against the 6.25 needed, so it is busy 78% of the
+  time.
+- PATHS is a parameter from 8 to 24. Path numbers are five bits at every size.
+  The default, set from the first synthesis counts, is given in the README.
+
+Block stream rules
+------------------
+
+A path carries a stream of 66-bit blocks. A packet is a start block, data and
+control blocks, and a terminate block. Between packets there are idles and
+ordered sets.
+
+- Idles are removed on receive and on demap, and inserted only where the last
+  block sent on the path ended a packet or was itself an idle.
+- OAM blocks are taken out of the receive stream in order, and inserted into
+  the transmit stream only between packets, in the order written.
+- START_LEVEL is 24 blocks. A start block is sent only when the path's blocks
+  held from that start block on number at least START_LEVEL, or include a
+  terminate block. Until then the path sends idles.
+- When a path runs out of blocks inside a packet (an underrun, which the rates
+  below exclude except after a loss of input), it sends an error block, then a
+  terminate block with no data (type 0x87), then idles, and it drops its input
+  until the next start block. The underrun alarm is raised.
+- After reset, after a queue overflow and after the receive side loses
+  alignment, a path drops its input until the next start block, so that a
+  packet is never joined to part of another. A start block that the map finds
+  inside a packet (whose end was lost) is preceded by an error block and a
+  terminate block with no data, which end the broken packet.
+
+The specified rates: a path's ODUflex rate (RATE_A or RATE_B) lies from 1.000
+to 1.010 times the rate of its slots, and packets are at most 1,200 blocks. A
+packet that starts with 24 blocks held then loses at most 12 blocks of its
+reserve, and one word of eight plus the read pipeline's three words in flight
+stay covered. The smallest region that allows this is START_LEVEL plus three
+words, 48 blocks or six rows, so a region of fewer rows disables the path.
+A path of many slots needs a larger region, see Map scheduler and framer
+output.
+
+Lane partition
+--------------
+
+Receive
+~~~~~~~
+
+- ``rx_data`` is captured by 264 registers at the pins on ``rx_fclk`` and
+  written every cycle into an eight-entry asynchronous FIFO with Gray-coded
+  pointers through two-register synchronizers. A write to a full FIFO is
+  dropped and pulses ``lane_status_rx_overflow``. It cannot happen while the
+  core side runs, since the core reads up to one entry per cycle.
+- The blocks are classified on the ``rx_fclk`` side, between the capture
+  registers and the FIFO, because that clock has time to spare and the
+  ``core_clk`` read cycle has not. Blocks with a bad sync header are replaced
+  by the error block there, and the FIFO entry carries 20 tag bits beside the
+  264 data bits: per block errored, idle, OAM, overhead pattern and overhead
+  check. The lane number in D2 is compared on the core side.
+- On ``core_clk`` the read side takes one entry per cycle while the FIFO holds
+  one.
+- Search: while unlocked, every block of every entry is compared with the
+  overhead pattern (sync 10, type 0x4B, O code 0x5). The first match in an
+  entry starts a block count. If the block ``1 + 20 * OH_INTERVAL`` blocks
+  later matches too, the lane is locked from that block on. A candidate that
+  is not confirmed is dropped and search starts again from the next entry.
+  A confirming block that fails its check still locks the lane, and its
+  period is marked as below.
+- An overhead block passes its check only when D2 bits 1:0 also equal
+  ``lane_config_lane``.
+- Locked: each expected overhead place is checked. A block there that matches
+  the pattern but fails its check sets ``rx_entry_cal_ok`` to 0 for that period
+  and pulses ``lane_status_oh_bad``; the period is still delimited. A block
+  there that does not match the pattern pulses ``lane_status_oh_miss``, and
+  the period is delimited in the same way with ``rx_entry_cal_ok`` at 0.
+  Three misses in a row unlock the lane. A block that matches the pattern,
+  with or without a good check, ends the run of misses.
+- The realigner drops the overhead block and repacks the calendar blocks of a
+  period into entries of four slots (4k to 4k+3 of one round, five entries a
+  round). The first entry of each period carries ``rx_entry_start`` and the
+  C, CR, CA and check result of the overhead before it. No entry leaves while
+  the lane is unlocked, and the last entry of the period that ends with the
+  third miss is not sent. The entry's idle, OAM and error bits are registered
+  classifications of its four blocks.
+- ``rx_entry_cal``, ``rx_entry_cr``, ``rx_entry_ca`` and ``rx_entry_cal_ok``
+  keep their values for every entry of the period. C, CR and CA are taken from
+  whatever block sits at the overhead place, so they mean something only
+  where ``rx_entry_cal_ok`` is 1.
+- ``lane_status_blk_err`` counts the errored blocks of each entry read from
+  the FIFO, locked or not and at the overhead place too, so that
+  ``BLOCK_ERRORS`` also counts the errors of a lane that cannot lock.
+- The period count is precomputed: the flag that the next entry ends the
+  period is registered one entry ahead, and ``OH_INTERVAL`` below 8 is taken
+  as 8.
+
+Transmit
+~~~~~~~~
+
+- The top offers entries of four slots on ``tx_entry_*``. An entry marked
+  ``tx_entry_start`` has the overhead block (C, CR, CA from the entry, the lane
+  number, the check byte) sent just before it.
+- Offered entries go through input registers into an eight-entry
+  asynchronous FIFO to ``tx_clk``, one entry per FIFO place with its start
+  bit, C, CR, CA and the lane number (270 bits). ``tx_entry_ready`` comes
+  from a register and is 1 only while the FIFO has room for the entry in the
+  input register, for one more that the top may hand over before it sees
+  ``tx_entry_ready`` fall, and for the next one. The overhead is inserted
+  after the FIFO, so no entry ever needs two FIFO places.
+- The ``tx_clk`` side starts reading once the FIFO holds four entries. It
+  then sends one four-block word every cycle, packing the block stream
+  (overhead, then the entries) with up to three blocks of the previous entry
+  held back. Once every four periods the overhead fills a word with the three
+  held blocks, and the entry then waits one cycle in the FIFO.
+- If the ``tx_clk`` side finds the FIFO empty it sends error blocks, pulses
+  ``lane_status_tx_underrun`` and waits for four entries again. The held
+  blocks are kept, so the stream goes on with the error words inserted.
+  Error blocks are also sent while waiting for the first four entries after a
+  reset.
+- After a transmit reset the lane drops offered entries until one carries
+  ``tx_entry_start``, so that each period on the lane starts with its
+  overhead. The dropped entries are still taken with ``tx_entry_ready``.
+- The launch registers sit at the pins on their own leaf of the ``tx_clk``
+  tree. ``tx_fclk`` is ``tx_clk`` through an inverter and a delay cell that
+  matches the launch registers' clock-to-output, placed at the centre of the
+  pin group, and every ``tx_data`` pin has the same output buffer. In shift
+  mode ``tx_fclk`` follows ``core_clk`` with the launch registers.
+
+Resets and status
+~~~~~~~~~~~~~~~~~
+
+- Each FIFO side is reset when the reset of either of its domains is
+  asserted. The two resets are combined before each side's synchronizer, so
+  the lane has four: receive write side (``rx_rst_n`` or ``core_rst_n``, on
+  ``rx_fclk``), receive read side with lock and realigner (the same pair, on
+  ``core_clk``), transmit write side with the input registers and
+  ``tx_entry_ready`` (``tx_rst_n`` or ``core_rst_n``, on ``core_clk``) and
+  transmit read side with the launch registers (the same pair, on
+  ``tx_clk``). The launch registers send zeros during either reset.
+- The capture registers take no reset. They sample the pins in every cycle,
+  during a reset too, and nothing is written into the FIFO until two cycles
+  after the write side's reset ends.
+- ``lane_status_rx_reset`` and ``lane_status_tx_reset`` are 1 while the
+  receive read side or the transmit write side is in reset. They are
+  registered from those synchronizers' outputs, one ``core_clk`` cycle late.
+- The receive overflow and transmit underrun reach ``core_clk`` as toggles
+  through two-register synchronizers and leave as one-cycle pulses.
+
+Top level
+---------
+
+Deskew
+~~~~~~
+
+- Each lane's entries are written into its deskew buffer of 128 entries in two
+  banks, even entries in bank 0 and odd ones in bank 1, at row address/2. A
+  bank is one fakeram7_64x256 for block bits 65:2 of the four blocks and one
+  fakeram7_64x28 for the tag word: the four sync headers in bits 7:0, then
+  start, C, check passed, CR and CA in bits 12:8, the idle, OAM and error
+  bits of the four blocks in bits 16:13, 20:17 and 24:21, and zeros in 27:25.
+- The banks are single-port. An arriving entry is registered in its bank's
+  one-entry write buffer and written from there in the next cycle. If that
+  bank is read in that cycle, the write waits one more cycle, which never has
+  a read of that bank because a lane is read at most every other cycle. A
+  bank receives at most every other entry, so the buffer is always free in
+  time. An entry may be read only once it is in its bank; a commit pointer
+  per lane counts the entries written.
+- The controller keeps the address of the newest period start of each lane
+  and its age, the number of entries the lane has written since. When all
+  four lanes hold one, the four read pointers are set to those addresses and
+  the controller is aligned. A start is forgotten when its lane writes its
+  119th entry after it. While not aligned, this raises the deskew range
+  alarm, but only once every lane has delivered a start since the last exit
+  from alignment and since it came up, because a lane that has just come back
+  is late without any skew. With all lanes written in the same cycles, a skew
+  of 118 entries aligns and 119 raises the alarm. 118 entries are 302 ns, and
+  300 ns of skew needs a period longer than 938 blocks (47 rounds) to pair
+  the right starts.
+- Aligned, the four buffers are read in lockstep when every lane holds an
+  entry in its bank that has not been read, a read slot is free, and there
+  was no read in the previous cycle. A read of entry k (slots 4k to 4k+3 of
+  each lane) lands in one of two read slots per lane, which give word 2k
+  (slots 4k and 4k+1) and word 2k+1 (slots 4k+2 and 4k+3). Block 4s+L of
+  word c is slot 2c+s of lane L, and the word index runs 0 to 9 from each
+  period start. The words are offered from a registered word stage. The
+  deskew can give one word per cycle, and a read's first word is offered
+  four cycles after the read is decided.
+- The controller leaves alignment when a period start is read on some lanes
+  but not all (misaligned alarm), when an entry arrives at a buffer that holds
+  128 entries not yet read (overflow alarm), or when a lane loses lock or is
+  in reset (no deskew alarm, since the lane status reports it). A misaligned
+  entry is caught before its first word is offered. The exit takes effect one
+  cycle after its cause. It drops every word not yet taken, pulses flush with
+  no word offered, and forgets every period start held, because those
+  entries may already have been read. The paths then drop their input until
+  the next start block.
+- At each period start read, the receive calendar for the period is taken as
+  the majority C of the lanes whose overhead passed its check. With no
+  majority (a tie, or no lane valid) the calendar in use stays and the alarm
+  is raised. CR and CA received are taken by the same majority, and a tie
+  keeps their old values without an alarm. The results, ``oh_strobe`` and
+  the alarm change in the cycle in which the period's first word is first
+  offered, and that word already carries the new calendar.
+
+Gather and receive filter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each word's eight blocks are looked up in the calendar in use and appended in
+  order to their paths' gather buffers of sixteen blocks. Positions that the
+  calendar leaves unused, or that name a path of PATHS or more, are dropped.
+- The read of the deskew buffers stalls only when some path's buffer cannot
+  take that path's blocks of the next word.
+- Every cycle the fullest buffer hands up to eight blocks on. The hand-over
+  stops after the first OAM block, so that at most one OAM block leaves per
+  cycle.
+- The filter copies the OAM block to the OAM receive buffer (16 entries; a
+  block that finds it full is dropped with an alarm), removes OAM and idle
+  blocks, and compacts the rest. A path that is dropping its input until a
+  start block also removes every kept block before the first start.
+
+We build it as follows.
+
+- The calendar decode of the next two words (path, rank among the path's
+  blocks of the word, and blocks per path) is prepared in registers from the
+  expected word index and calendar select. ``word_ready`` is a register
+  ANDed with a compare of ``word_index`` and ``word_cal``, so the deskew's
+  word outputs must come from registers. A word with another index or select
+  restarts the preparation, which holds ``word_ready`` low for three cycles.
+  This happens after alignment and at a calendar switch.
+- A gather buffer is eight columns (place mod 8) of two rows of 66-bit blocks.
+  Column j of path P takes the block whose place, the write place of P plus
+  its rank, is j mod 8. The hand-over reads eight places from the read place:
+  a row select per column, the path select, and a rotation. The fullest path
+  is chosen one cycle ahead from the counts that the append and hand-over of
+  that cycle leave, the lowest path number winning a tie.
+- The hand-over takes up to eight blocks and the filter splits a group that
+  holds several OAM blocks into one pass per OAM block, holding the gather
+  meanwhile. This is the same as stopping after the first OAM block, and
+  keeps the amount taken out of the buffer independent of the blocks' types.
+- The filter classifies the group as it is registered, forms the keep mask and
+  places in a second register, and compacts on the way to the queue writer.
+  A path drops its input until a start block after reset, after ``flush`` and
+  after a queue overflow of its own. The calendar select of a path's latest
+  append goes with its blocks as ``wr_cal``. Receive writes no error tags.
+- The first synthesis counts the gather at 42,400 cells at PATHS = 8 with
+  clock gates in place of the write enables, 8,775 of them flops and most of
+  the rest the per-path column selects. It is by far the largest unit of the
+  receive path.
+
+Path queues
+~~~~~~~~~~~
+
+- Each direction has a path queue of 128 rows of eight 72-bit block places
+  (a block and six tag bits: start, terminate, error, three zeros), 1,024
+  blocks. It is built from two banks of nine fakeregfile_64x64, even rows in
+  bank 0 and odd rows in bank 1; a row is 576 bits across the nine macros.
+- A path owns the rows from its base for its size, both even. Its write
+  pointer advances each cycle by the number of blocks written, up to eight,
+  which touch at most two consecutive rows and so one row in each bank. The
+  kept count comes from registered classification bits, the wrapped and
+  unwrapped sums are formed side by side, and a path written in consecutive
+  cycles takes the pointer from the previous write's result.
+- Blocks that do not fit are dropped, with the overflow alarm, and the path
+  drops its input until the next start block.
+
+The queue is shared by both directions. Its decisions:
+
+- Pointers are absolute, a row and a place. An advance of up to eight places
+  moves to the next row when the place overflows, and the next row is the
+  base after the last row of the region, so no wide add is needed. Region
+  bits 0 of base and rows are ignored. A region is taken while its path holds
+  nothing, has no write in progress and no read in flight.
+- A write is checked against a free count per path, with the write of the
+  previous cycle taken from the stage register. The register file inputs are
+  registered, so a write reaches the macros one cycle after it is offered and
+  ``held`` counts it from the cycle after that.
+- A write of a path whose previous write, in the cycle before, did not fit is
+  dropped too, since its writer learns of the overflow only then. It is not
+  reported on ``wr_overflow``. The added outputs ``wr_dropped`` and
+  ``wr_dropped_path`` pulse for every dropped write of an enabled path.
+- A read returns after ``RD_LATENCY`` = 3 cycles with place 0 the oldest. In
+  the cycle after ``rd_data_valid`` the reader may give back the last
+  ``ret_count`` places of that read. Every younger read of the path still in
+  flight, and one issued in the same cycle, is given back with it and marked
+  by ``rd_data_squashed``. Places read become free for the writer only when
+  they leave that window, so a give-back never finds them overwritten.
+- The writer and the reader may use one row in the same cycle, but never the
+  same place: the places read were written at an earlier edge.
+
+Map scheduler and framer output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each path has a 16-bit rate accumulator. Every cycle it adds RATE_A or
+  RATE_B, chosen by the calendar of the last blocks written into the path's
+  queue, so the rate follows a resize when the first blocks of the new
+  calendar reach the queue. A carry makes the path due one more word (at most
+  three owed).
+- One due path a cycle, in round-robin order, reads its next eight places.
+  The word sent holds the path's blocks up to the first start block that may
+  not yet be sent, then idles; or, after an underrun, the error block, the
+  terminate block and idles.
+- ``map_ready`` is registered at the pin. The output register holds the word
+  offered; a holding register keeps the next word from the pipeline when the
+  offered one was not taken. One select over the 528-bit word picks between
+  them, so valid data follows ``map_ready`` within three cycles.
+
+The scheduler is a pipeline of arbitration, count, the queue's three read
+stages, the walk over the places read, and a word register in front of the
+output.
+
+- Paths that owe three words are served first, round robin among them, then
+  the others round robin. A word that is given back, or a read squashed with
+  it, returns its credit.
+- The count is the places held, at most eight. A read of fewer than eight
+  places is put off and the credit kept, so that blocks arriving in bursts
+  and the small excess of the map rate do not underrun a packet. A path with
+  nothing held and no packet open sends idles at once. A path that still owes
+  two or more words after its grant and has been put off fifteen times in a
+  row reads what it holds.
+- Reads are speculative. The start rule is taken one cycle before the read
+  is walked, as the places held (``held``) plus those of the read and of the
+  younger read of the path in flight, and as ``terms_written`` less the
+  terminates consumed, both never more than the truth. A packet starting in a
+  word must also fill the word or end in it.
+- A start that may not go yet ends the word: the blocks before it go out,
+  then idles, and the rest of the read is given back. The path then sends
+  idles without reading until it holds START_LEVEL places or a terminate, and
+  tries again.
+- A start found inside a packet, which follows an overflow or a flush, ends
+  that packet with an error block and a terminate, and is read again.
+- At an underrun the error block goes in the first free slot and the
+  terminate after it; with only the last slot free, the error block replaces
+  the last block read, which is dropped.
+- The output queue holds two words. The word offered in a cycle is known to
+  have moved only a cycle later through the ready register, so the output
+  shows the holding register instead of the output register once the offered
+  word is seen taken. A word finished while the queue and the word register
+  are full is given back, and no path is chosen while the framer holds off.
+- A path's region must hold the start level, the words in flight and the
+  blocks that arrive while a start waits. In the block test the most a queue
+  held, counting places read but not yet freed, was 79 places for one path on
+  all 80 positions and 67 for a path on 24 positions, so we size regions in
+  proportion to the slots, at least 6 rows and 12 rows for a path at full
+  rate.
+
+Transmit
+~~~~~~~~
+
+The transmit path runs in four steps: the demap input writes each framer word
+into the transmit queue, a refill choice moves blocks from the queue into the
+scatter buffers, a word decision fixes what every position of the next word
+carries, and three cycles later the word is read out of the buffers and handed
+to the packer.
+
+- Demap input: the framer word is registered at the pins, its idles are
+  removed and the rest is compacted, place 0 first, for the queue writer. A
+  word for a path without an enabled region, and a word that the queue refuses,
+  is dropped whole and pulses ``demap_drop`` once (a second drop in the same
+  cycle is pulsed in the next one). After a reset or an overflow the path drops
+  its input up to a start block. If the stream already queued for the path
+  ends inside a packet, an error block and a terminate (type 0x87) are written
+  just ahead of that start; a start whose word has no room for both is dropped
+  as well, so a packet is never joined to part of another.
+- Accounts: for each path we keep the blocks read from the queue and not yet
+  given to a word (at most 16), and, from the tags of every accepted write,
+  the blocks written after the last start and whether the written stream ends
+  inside a packet. These counts alone decide START_LEVEL: a start fails while
+  fewer than 24 blocks from it on have been written and no terminate follows
+  it. The decision never waits for block data.
+- Scatter buffer: sixteen places per path, place n holding the block of read
+  sequence n mod 16, so column n mod 8 and row (n / 8) mod 2. A refill is
+  rotated once to the path's write place and written with per-place enables.
+- Refill choice: every cycle we choose the read of the next cycle, assuming
+  that this cycle's word is built. A path may read min(8, held) blocks while
+  at most eight of its blocks would remain in the buffer; paths that cannot
+  cover their next word come first, then full reads of eight, then shorter
+  ones, lowest path first. A read that needs the room freed by this cycle's
+  word is cancelled if the word is not built.
+- Word decision: every path takes min(positions in the word, blocks it may
+  take now), the limit being the read blocks or the blocks ahead of a failing
+  start. A path that comes short fills its remaining positions with idles at a
+  boundary, or after an underrun inside a packet with an error block, a
+  terminate (carried to the path's next position if the word has none left)
+  and idles. The word waits only while a path is short of blocks that are in
+  the queue but not yet read.
+- After an underrun, reads issued from then on are dropped up to the next start
+  block: their blocks still take their positions, as idles.
+- OAM: the first idle that a path puts at a boundary becomes the block at the
+  head of the OAM transmit buffer when it belongs to that path, at most one per
+  word. The head is popped when the word is built, and no word is decided with
+  it in between. A head for a path number of PATHS or more is discarded.
+- Output: the blocks a word takes are in the buffers three cycles after its
+  decision, the queue's read latency plus one. Each position is an AND-OR over
+  paths and columns of the buffer heads, one row per path and column.
+- Packer: lane L takes blocks L and 4 + L of each word, the even word first.
+  The even word waits in a register and two complete entries are held; the
+  head entry is offered from its registers to every lane not in reset, and it
+  leaves once each lane has taken it or is in reset. A word is decided only
+  while fewer than five words are between decision and departure, counting an
+  entry that leaves in the same cycle.
+- The word sequence runs three words ahead of the decision. A period begins
+  when the sequence reaches round 0, word 0; its calendar, C, CR and CA are
+  fixed then and the first entry of the period carries them.
+
+Measured with the block test at PATHS = 8, lanes draining at 390.625 MHz:
+one path on 80 positions, two paths on 40 (interleaved or in halves) and
+lane-confined and round-robin calendars of eight paths all carry 6.25 client
+blocks per cycle with no lane underrun, and with the lanes always ready the
+word builder reaches 8 blocks per cycle.
+
+Calendars and hitless resize
+----------------------------
+
+Each direction has calendars A and B of 80 positions. The receive side uses
+the calendar that the far end announces in C, so it switches exactly at the
+period where the far end switched. The transmit side switches as follows:
+
+1. Software writes the transmit calendar not in use, then TX_SWITCH.
+2. The transmit overhead carries CR = 1 from the next period on.
+3. The far end answers with CA = 1 once its receive side has the new calendar.
+4. On receiving CA = 1 (by majority), our next transmit period carries the new
+   C and is built with the new calendar; CR returns to 0 and TX_SWITCH clears.
+
+We send CA = 1 while CR = 1 is received and RX_ACCEPT is set. A change of the
+received C without CA having been sent raises the unexpected-switch alarm; the
+receive side still follows C. A one-slot resize moves a slot between two paths
+of calendars A and B; with RATE_A and RATE_B set for both calendars, it loses
+no block.
+
+The transmit side decides at the start of each of its periods:
+
+- The switch is made when TX_SWITCH is pending and CA = 1 has been received
+  while it was pending. C, CR and CA of the new period are fixed at the same
+  moment, CA as CR received and RX_ACCEPT at that time.
+- After a switch, CR is sent for a new request only once CA = 0 has been
+  received. The far end keeps sending CA = 1 for the periods in flight, and
+  without this rule that acknowledge would complete the next request at once.
+- The unexpected-switch alarm is raised when the received C changes and no
+  period has been sent with CA = 1 since the last change.
+- CA and CR received without a majority keep their last values, which repeat
+  information already taken, so they change nothing.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns (10 ns in shift)
+     - 30 ps
+     - top and partitions
+   * - ``rx_fclk0`` .. ``rx_fclk3``
+     - 2.56 ns
+     - 75 ps
+     - capture and receive FIFO write side
+   * - ``tx_clk``
+     - 2.56 ns
+     - 75 ps
+     - transmit FIFO read side and launch
+   * - ``tx_fclk0`` .. ``tx_fclk3``
+     - 2.56 ns
+     - 75 ps
+     - generated on each output port, ``tx_clk`` inverted
+   * - ``hclk``
+     - 4.0 ns
+     - 120 ps
+     - AHB-Lite slave
+
+Hold uncertainty is 10 ps on every clock. All clocks are asynchronous to each
+other. The crossings are:
+
+- the receive and transmit FIFOs of each lane (Gray pointers through two
+  registers; the data is read only once its pointer has crossed);
+- the AHB request and acknowledge, each a toggle through two registers, with
+  the address, data and direction held in ``hclk`` registers that take no reset
+  and load only when no request is outstanding;
+- the read data returned to ``hclk``, held in ``core_clk`` registers until the
+  acknowledge has crossed;
+- the resets, through reset synchronizers;
+- the lane status bits that report another domain's reset, through
+  two-register synchronizers.
+
+Clock tree targets: ``core_clk`` 600 ps insertion and 100 ps skew through the
+hierarchy, ``rx_fclk`` 350 ps and 80 ps, ``tx_clk`` 600 ps and 100 ps, the
+launch registers within 40 ps of each other.
+
+Resets
+------
+
+Every domain has an active-low reset that is asserted asynchronously and
+released through a reset synchronizer of two registers. Inside a domain the
+registers take a synchronous reset from that synchronizer, because ASAP7 has
+no scan register with an asynchronous reset. Every reset must be held low for
+at least 40 ns, which is ten ``hclk`` cycles and more than four cycles of every
+other clock, enough for each synchronizer, pipeline and handshake below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Left running
+   * - ``core_rst_n``
+     - every core register: lock, deskew, paths, queues' pointers, scheduler,
+       scatter, configuration and alarms; both sides of every lane FIFO; the
+       core side of the AHB handshake. AHB transfers get ERROR meanwhile.
+     - the capture registers; the AHB slave's own state
+   * - ``rx_rst_nL``
+     - both sides of lane L's receive FIFO, its lock and realigner. The
+       capture registers take no reset, since they sample the pins every
+       cycle and nothing reaches the FIFO until two cycles after its reset
+       ends. The deskew controller sees the lane in reset and leaves
+       alignment.
+     - everything else
+   * - ``tx_rst_n``
+     - both sides of every lane's transmit FIFO and the launch registers (which
+       send zeros). The lanes report transmit reset, and the packer leaves them
+       out of the lockstep until they are out of reset.
+     - the core's transmit path
+   * - ``hresetn``
+     - the AHB slave's state and its side of the handshake. A request already
+       raised completes in the core; its response is lost.
+     - every core register, including all configuration

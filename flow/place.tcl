@@ -1,0 +1,76 @@
+source $::env(PROJECT_DIR)/flow/open.tcl
+open_stage global_place
+read_sdc $project/constraints/$design.func.sdc
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every switching port gets the same buffer, so that the pins of a lane group
+# match each other.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# SCAN FLOPS
+# Each DFFHQN becomes the SDFH of its size at the same place, with the same
+# data, clock and output. SE joins scan_en. SI takes the flop's own output
+# until the chains are stitched, so that no input floats.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+  set name [$inst getName]
+  set origin [$inst getOrigin]
+  set orient [$inst getOrient]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $twin $name]
+  $scan setOrigin {*}$origin
+  $scan setOrient $orient
+  $scan setPlacementStatus PLACED
+  dict for {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SE] connect $scan_enable
+  [$scan findITerm SI] connect [dict get $nets QN]
+  incr swapped
+}
+puts "scan: $swapped flops swapped for SDFH"
+
+# Clock gates pass the clock while the chains shift.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable [$inst findITerm SE]
+    set tie [$enable getNet]
+    $enable disconnect
+    $enable connect $scan_enable
+    if {[llength [$tie getITerms]] == 1} {
+      set driver [[lindex [$tie getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+  }
+}
+global_connect
+
+# ELECTRICAL AND TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# LEGAL PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+save_stage place

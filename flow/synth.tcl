@@ -1,0 +1,50 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# CLOCK CELLS
+# The clock mux and the forwarding inverter are built from named cells, so
+# that the constraints and the clock tree find them and synthesis can't merge
+# them into other logic.
+chtype -set clock_mux {t:clock_mux$*}
+chtype -set clock_forward {t:clock_forward$*}
+delete {clock_mux$*} {clock_forward$*}
+read_verilog $::env(PROJECT_DIR)/flow/clock_cells.v
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# GENERIC SYNTHESIS
+set synth_args [concat $::env(SYNTH_ARGS) \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+# CLOCK GATES
+# Registers that share an enable get one gate. SE is tied low here and is
+# joined to scan_en when the scan flops are swapped in after placement.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# FLOPS
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# GATES
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# REPORTS AND NETLIST
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

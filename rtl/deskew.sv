@@ -1,0 +1,155 @@
+// Receive deskew: four lane buffers read in lockstep into a stream of eight-block words.
+module deskew (
+  input  logic             clk,
+  input  logic            rst_n,
+
+  input  logic [3:0]      rx_entry_valid,
+  input  logic [4*264-1:0] rx_entry_data,   // lane L in bits 264L+263:264L
+  input  logic [3:0]      rx_entry_start,
+  input  logic [3:0]      rx_entry_cal,
+  input  logic [3:0]      rx_entry_cal_ok,
+  input  logic [3:0]      rx_entry_cr,
+  input  logic [3:0]      rx_entry_ca,
+  input  logic [15:0]     rx_entry_idle,    // lane L in bits 4L+3:4L
+  input  logic [15:0]     rx_entry_oam,
+  input  logic [15:0]     rx_entry_err,
+  input  logic [3:0]      lane_locked,
+  input  logic [3:0]      lane_rx_reset,
+
+  output logic            word_valid,
+  input  logic            word_ready,
+  output logic [527:0]    word_blocks,
+  output logic [7:0]      word_idle,
+  output logic [7:0]      word_oam,
+  output logic [7:0]      word_err,
+  output logic [3:0]      word_index,
+  output logic            word_period_start,
+  output logic            word_cal,
+
+  output logic            flush,
+  output logic            aligned,
+  output logic            oh_strobe,
+  output logic            rx_cal,
+  output logic            rx_cr,
+  output logic            rx_ca,
+  output logic            alarm_no_majority,
+  output logic            alarm_range,
+  output logic            alarm_misaligned,
+  output logic            alarm_overflow
+);
+
+  logic [31:0]  write_pointer;
+  logic [31:0]  commit_pointer;
+  logic         read_strobe;
+  logic [27:0]  read_address;
+  logic         land_strobe;
+  logic         land_slot;
+  logic         head_slot;
+  logic         head_half;
+  logic [527:0] lane_blocks;
+  logic [7:0]   lane_idle;
+  logic [7:0]   lane_oam;
+  logic [7:0]   lane_err;
+  logic [3:0]   head_start;
+  logic [3:0]   head_cal;
+  logic [3:0]   head_cal_ok;
+  logic [3:0]   head_cr;
+  logic [3:0]   head_ca;
+  logic         load;
+  logic         clear;
+
+  // LANE BUFFERS
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [4:0] head_tags;
+
+    deskew_buffer u_buffer (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .entry_valid    (rx_entry_valid[lane]),
+      .entry_data     (rx_entry_data[264*lane +: 264]),
+      .entry_tags     ({rx_entry_err[4*lane +: 4], rx_entry_oam[4*lane +: 4], rx_entry_idle[4*lane +: 4],
+                        rx_entry_ca[lane], rx_entry_cr[lane], rx_entry_cal_ok[lane], rx_entry_cal[lane],
+                        rx_entry_start[lane]}),
+      .write_pointer  (write_pointer[8*lane +: 8]),
+      .commit_pointer (commit_pointer[8*lane +: 8]),
+      .read_strobe    (read_strobe),
+      .read_address   (read_address[7*lane +: 7]),
+      .land_strobe    (land_strobe),
+      .land_slot      (land_slot),
+      .head_slot      (head_slot),
+      .head_half      (head_half),
+      .head_blocks    (lane_blocks[132*lane +: 132]),
+      .head_idle      (lane_idle[2*lane +: 2]),
+      .head_oam       (lane_oam[2*lane +: 2]),
+      .head_err       (lane_err[2*lane +: 2]),
+      .head_tags      (head_tags)
+    );
+
+    assign head_start[lane] = head_tags[0];
+    assign head_cal[lane] = head_tags[1];
+    assign head_cal_ok[lane] = head_tags[2];
+    assign head_cr[lane] = head_tags[3];
+    assign head_ca[lane] = head_tags[4];
+  end
+
+  // CONTROL
+  deskew_control u_control (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .entry_valid      (rx_entry_valid),
+    .entry_start      (rx_entry_start),
+    .lane_locked      (lane_locked),
+    .lane_rx_reset    (lane_rx_reset),
+    .write_pointer    (write_pointer),
+    .commit_pointer   (commit_pointer),
+    .read_strobe      (read_strobe),
+    .read_address     (read_address),
+    .land_strobe      (land_strobe),
+    .land_slot        (land_slot),
+    .head_slot        (head_slot),
+    .head_half        (head_half),
+    .head_start       (head_start),
+    .word_valid       (word_valid),
+    .word_ready       (word_ready),
+    .load             (load),
+    .clear            (clear),
+    .flush            (flush),
+    .aligned          (aligned),
+    .alarm_range      (alarm_range),
+    .alarm_misaligned (alarm_misaligned),
+    .alarm_overflow   (alarm_overflow)
+  );
+
+  // WORD OUTPUT
+  deskew_serializer u_serializer (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .load              (load),
+    .clear             (clear),
+    .head_half         (head_half),
+    .lane_blocks       (lane_blocks),
+    .lane_idle         (lane_idle),
+    .lane_oam          (lane_oam),
+    .lane_err          (lane_err),
+    .head_start        (head_start),
+    .head_cal          (head_cal),
+    .head_cal_ok       (head_cal_ok),
+    .head_cr           (head_cr),
+    .head_ca           (head_ca),
+    .word_valid        (word_valid),
+    .word_ready        (word_ready),
+    .word_blocks       (word_blocks),
+    .word_idle         (word_idle),
+    .word_oam          (word_oam),
+    .word_err          (word_err),
+    .word_index        (word_index),
+    .word_period_start (word_period_start),
+    .word_cal          (word_cal),
+    .oh_strobe         (oh_strobe),
+    .rx_cal            (rx_cal),
+    .rx_cr             (rx_cr),
+    .rx_ca             (rx_ca),
+    .alarm_no_majority (alarm_no_majority)
+  );
+
+endmodule

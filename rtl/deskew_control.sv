@@ -1,0 +1,243 @@
+// Deskew controller: lane alignment, lockstep reads of the four buffers and the read slots.
+module deskew_control
+  import bursa_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [3:0]  entry_valid,
+  input  logic [3:0]  entry_start,
+  input  logic [3:0]  lane_locked,
+  input  logic [3:0]  lane_rx_reset,
+  input  logic [31:0] write_pointer,     // lane L in bits 8L+7:8L
+  input  logic [31:0] commit_pointer,
+
+  output logic        read_strobe,
+  output logic [27:0] read_address,      // lane L in bits 7L+6:7L
+  output logic        land_strobe,
+  output logic        land_slot,
+  output logic        head_slot,
+  output logic        head_half,
+  input  logic [3:0]  head_start,
+
+  input  logic        word_valid,
+  input  logic        word_ready,
+  output logic        load,
+  output logic        clear,
+
+  output logic        flush,
+  output logic        aligned,
+  output logic        alarm_range,
+  output logic        alarm_misaligned,
+  output logic        alarm_overflow
+);
+
+  localparam logic [6:0] AGE_LIMIT = 7'(DESKEW_SKEW_ENTRIES);
+
+  logic [3:0] lane_up;
+  logic       align;
+  logic       go;
+  logic       settle;
+  logic       release_slot;
+  logic       misaligned;
+  logic       exit_pending;
+  logic [7:0] read_pointer [4];
+
+  assign lane_up = lane_locked & ~lane_rx_reset;
+
+  // PERIOD START SEARCH
+  // Each lane keeps the address and age of its newest period start. A start
+  // that grows older than the skew limit is forgotten, which raises the range
+  // alarm only while not aligned and once every lane has delivered a start
+  // since the last exit and since it came up. A lane that has just come back,
+  // or whose start came just before an exit, is late without any skew.
+  // Starts written before an exit are dropped, since their entries may have
+  // been read already and would be sent twice.
+  logic [3:0] start_held;
+  logic [3:0] start_armed;
+  logic [7:0] start_pointer [4];
+  logic [6:0] start_age [4];
+  logic [3:0] start_forget;
+
+  assign align = !aligned && &start_held && &lane_up;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      start_forget[lane] = start_held[lane] && entry_valid[lane] && !entry_start[lane] &&
+                           start_age[lane] == AGE_LIMIT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!rst_n || !lane_up[lane] || exit_pending) begin
+        start_held[lane] <= 1'b0;
+        start_armed[lane] <= 1'b0;
+      end else if (entry_valid[lane] && entry_start[lane]) begin
+        start_held[lane] <= 1'b1;
+        start_armed[lane] <= 1'b1;
+      end else if (start_forget[lane]) begin
+        start_held[lane] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (entry_valid[lane] && entry_start[lane]) begin
+        start_pointer[lane] <= write_pointer[8*lane +: 8];
+        start_age[lane] <= 7'd0;
+      end else if (entry_valid[lane]) begin
+        start_age[lane] <= start_age[lane] + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alarm_range <= 1'b0;
+    end else begin
+      alarm_range <= !aligned && !align && &start_armed && |start_forget;
+    end
+  end
+
+  // EXIT FROM ALIGNMENT
+  // Causes are registered and act one cycle later. Until then the misaligned
+  // entry is held back by its own check, and an overwritten entry cannot have
+  // reached the slots yet.
+  logic       cause_misaligned;
+  logic       cause_overflow;
+  logic       cause_lost;
+  logic [3:0] overflow;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      overflow[lane] = entry_valid[lane] &&
+                       write_pointer[8*lane +: 8] - read_pointer[lane] == 8'd128;
+    end
+  end
+
+  assign exit_pending = cause_misaligned || cause_overflow || cause_lost;
+  assign clear = exit_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !aligned || exit_pending) begin
+      cause_misaligned <= 1'b0;
+      cause_overflow <= 1'b0;
+      cause_lost <= 1'b0;
+    end else begin
+      cause_misaligned <= misaligned;
+      cause_overflow <= |overflow;
+      cause_lost <= !(&lane_up);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      flush <= 1'b0;
+      alarm_misaligned <= 1'b0;
+      alarm_overflow <= 1'b0;
+    end else begin
+      aligned <= exit_pending ? 1'b0 : aligned || align;
+      flush <= exit_pending;
+      alarm_misaligned <= cause_misaligned;
+      alarm_overflow <= cause_overflow;
+    end
+  end
+
+  // READ POINTERS
+  // The committed-entry flags are registered, so they lag one cycle behind a
+  // pointer change. settle keeps the next read from using them in that cycle.
+  logic [3:0] entry_ready;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (align) begin
+        read_pointer[lane] <= start_pointer[lane];
+      end else if (go) begin
+        read_pointer[lane] <= read_pointer[lane] + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      entry_ready[lane] <= commit_pointer[8*lane +: 8] != read_pointer[lane];
+    end
+  end
+
+  // LOCKSTEP READ
+  // A read is issued when every lane has a committed entry and a slot is free
+  // or frees in this cycle. Reads are never in consecutive cycles.
+  logic [1:0] slots_booked;
+  logic       tail_slot;
+  logic       read_slot;
+
+  assign go = aligned && !settle && &entry_ready && (slots_booked != 2'd2 || release_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || exit_pending) begin
+      settle <= 1'b0;
+      read_strobe <= 1'b0;
+      land_strobe <= 1'b0;
+      slots_booked <= 2'd0;
+      tail_slot <= 1'b0;
+    end else begin
+      settle <= go || align;
+      read_strobe <= go;
+      land_strobe <= read_strobe;
+      slots_booked <= slots_booked + 2'(go) - 2'(release_slot);
+      tail_slot <= tail_slot ^ go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      read_slot <= tail_slot;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_address[7*lane +: 7] <= read_pointer[lane][6:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_strobe) begin
+      land_slot <= read_slot;
+    end
+  end
+
+  // SLOTS AND WORD LOAD
+  // Each slot gives two words, the first from entry blocks 0 and 1. A period
+  // start on some lanes only is caught before the slot's first word moves.
+  logic [1:0] slot_valid;
+  logic       head_valid;
+
+  assign head_valid = slot_valid[head_slot];
+  assign misaligned = aligned && head_valid && !head_half && |head_start && !(&head_start);
+  assign load = aligned && head_valid && (!word_valid || word_ready) && !misaligned;
+  assign release_slot = load && head_half;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!rst_n || exit_pending) begin
+        slot_valid[slot] <= 1'b0;
+      end else if (land_strobe && land_slot == 1'(slot)) begin
+        slot_valid[slot] <= 1'b1;
+      end else if (release_slot && head_slot == 1'(slot)) begin
+        slot_valid[slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || exit_pending) begin
+      head_slot <= 1'b0;
+      head_half <= 1'b0;
+    end else if (load) begin
+      head_slot <= head_slot ^ head_half;
+      head_half <= !head_half;
+    end
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+// Sixteen-entry buffer of received OAM blocks, read out through the registers.
+module oam_rx_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  input  logic [65:0] in_block,
+  input  logic [4:0]  in_path,
+  output logic        in_ready,
+
+  input  logic        pop,
+  output logic [4:0]  held,
+  output logic [65:0] head_block,   // zero while empty
+  output logic [4:0]  head_path
+);
+
+  localparam int DEPTH = 16;
+
+  logic [65:0] block_store [DEPTH];
+  logic [4:0]  path_store  [DEPTH];
+  logic [3:0]  write_ptr;
+  logic [3:0]  read_ptr;
+  logic        push;
+  logic        take;
+
+  assign in_ready = held != 5'(DEPTH);
+  assign push     = in_valid && in_ready;
+  assign take     = pop && held != 5'd0;
+
+  // STORE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      block_store[write_ptr] <= in_block;
+      path_store[write_ptr]  <= in_path;
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      held      <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 4'd1;
+      end
+      if (take) begin
+        read_ptr <= read_ptr + 4'd1;
+      end
+      held <= held + 5'(push) - 5'(take);
+    end
+  end
+
+  // HEAD
+  assign head_block = held != 5'd0 ? block_store[read_ptr] : '0;
+  assign head_path  = held != 5'd0 ? path_store[read_ptr] : '0;
+
+endmodule

@@ -1,0 +1,371 @@
+source $::env(PROJECT_DIR)/flow/open.tcl
+set stage $::env(STAGE)
+open_stage $stage
+set block [ord::get_db_block]
+set failures 0
+set report [open $build/reports/floorplan_check.txt w]
+
+# TARGETS
+set target_utilization 0.56
+set utilization_slack 0.015
+set placed_utilization_limit 0.65
+set slvt_limit 0.32
+set channel_limit 10.0
+set region_width 30.0
+
+proc fail {text} {
+  global failures report
+  incr failures
+  puts $report "FAIL $text"
+}
+
+proc pass {text} {
+  global report
+  puts $report "ok   $text"
+}
+
+proc um {dbu} {
+  return [expr {$dbu / 1000.0}]
+}
+
+# FLOW SETTINGS
+set limits [read [open $project/signoff/$design.limits.toml]]
+if {![regexp {top_layer\s*=\s*"(M\d)"} $limits -> top_layer] ||
+    ![regexp {top_supply_layer\s*=\s*"(M\d)"} $limits -> top_supply_layer]} {
+  fail "the routing layers are missing from the limits"
+} else {
+  if {$max_layer ne $top_layer} {
+    fail "signals route up to $max_layer, the limits say $top_layer"
+  }
+  if {$supply_pin_layer ne $top_supply_layer} {
+    fail "supply pins on $supply_pin_layer, the limits say $top_supply_layer"
+  }
+}
+if {$utilization != $target_utilization && $design eq "bursa_lane"} {
+  fail "the partition is sized at $utilization, not $target_utilization"
+}
+set config [read [open $project/flow/$design/config.mk]]
+if {![regexp {DONT_USE_CELLS\s*=[^\n]*DFFHQx4} $config]} {
+  fail "synthesis may map flops to DFFHQx4, which has no scan twin"
+}
+if {![regexp {CORNER\s*=\s*WC} $config]} {
+  fail "synthesis does not map at the slow corner"
+}
+pass "flow settings: routing to $max_layer, supply pins on $supply_pin_layer, sized at $utilization"
+
+# UTILIZATION
+# The synthesized cells, each plain flop counted as its scan twin, fill the
+# planned share of the partition. Repair may add some, within a bound.
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set scan_area 0.0
+set cells 0
+set slvt 0
+set plain_flops {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  set scan_area [expr {$scan_area + $area}]
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> size vt]} {
+    set twin [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+    set scan_area [expr {$scan_area + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+    lappend plain_flops $inst
+  } elseif {[string match SDFH* $name]} {
+    lappend scan_flops $inst
+  } elseif {[string match DFF* $name] && ![string match DFFASRHQN* $name]} {
+    fail "flop [$inst getName] is a $name, which has no scan twin"
+  }
+}
+# The sizing is judged on the floorplan's netlist, before placement adds or
+# resizes cells.
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $build/floorplan.odb
+set synthesized 0.0
+foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> size vt]} {
+    set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+  }
+  set synthesized [expr {$synthesized + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set sized [expr {$synthesized / $core_area}]
+if {$design eq "bursa_lane"} {
+  if {abs($sized - $target_utilization) > $utilization_slack} {
+    fail [format "the scan netlist fills %.1f%% of the core, not %.0f%%" [expr {100 * $sized}] \
+      [expr {100 * $target_utilization}]]
+  } else {
+    pass [format "the scan netlist fills %.1f%% of the core" [expr {100 * $sized}]]
+  }
+}
+if {$cell_area / $core_area > $placed_utilization_limit} {
+  fail [format "placed cells fill %.1f%% of the core" [expr {100 * $cell_area / $core_area}]]
+}
+if {$cells && double($slvt) / $cells > $slvt_limit} {
+  fail [format "SLVT is %.1f%% of the cells" [expr {100.0 * $slvt / $cells}]]
+} else {
+  pass [format "SLVT is %.1f%% of %d cells" [expr {100.0 * $slvt / max($cells, 1)}] $cells]
+}
+
+# SCAN
+# Before the swap every plain flop must have a scan twin; after it none is
+# left, and every scan enable reaches scan_en through buffers only.
+proc reaches_port {iterm port} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+if {[llength $scan_flops]} {
+  if {[llength $plain_flops]} {
+    fail "[llength $plain_flops] plain flops are left beside the scan flops"
+  }
+  set loose 0
+  foreach inst $scan_flops {
+    if {![reaches_port [$inst findITerm SE] scan_en]} {
+      incr loose
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![reaches_port [$inst findITerm SE] scan_en]} {
+      incr loose
+    }
+  }
+  if {$loose} {
+    fail "$loose scan or clock gate enables do not reach scan_en"
+  } else {
+    pass "[llength $scan_flops] scan flops and every clock gate on scan_en; chains not yet stitched"
+  }
+} else {
+  pass "[llength $plain_flops] plain flops, each with a scan twin; not yet swapped"
+}
+
+# PINS
+# Each port lies on its edge and layer. The south edge runs west to east in
+# the required group order, each bus from bit 0, with each forwarded clock at
+# the centre of its group.
+if {$design eq "bursa_lane"} {
+  set groups {{rx_data* rx_fclk} {tx_data* tx_fclk}}
+} else {
+  set groups {}
+  foreach lane {0 1 2 3} {
+    lappend groups [list rx_data$lane* rx_fclk$lane] [list tx_data$lane* tx_fclk$lane]
+  }
+  lappend groups {map_data* map_path* map_valid map_ready} {demap_data* demap_path* demap_valid demap_ready}
+}
+set die [$block getDieArea]
+set south {}
+set wrong_side 0
+set wrong_layer 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    fail "port $name has no pin"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    if {$layer ne $supply_pin_layer} {
+      fail "supply port $name is on $layer"
+    }
+    continue
+  }
+  set group -1
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    foreach pattern [lindex $groups $g] {
+      if {[string match $pattern $name]} {
+        set group $g
+      }
+    }
+  }
+  set on_south [expr {[$box yMin] == [$die yMin]}]
+  set on_north [expr {[$box yMax] == [$die yMax]}]
+  if {($group >= 0 && !$on_south) || ($group < 0 && !$on_north)} {
+    incr wrong_side
+    if {$wrong_side <= 10} {
+      fail "port $name is on the wrong edge"
+    }
+  }
+  if {$layer ne $pin_layer} {
+    incr wrong_layer
+  }
+  if {$group >= 0} {
+    set index 0
+    regexp {\[(\d+)\]$} $name -> index
+    lappend south [list [$box xMin] $group $index $name]
+  }
+}
+if {$wrong_layer} {
+  fail "$wrong_layer signal ports are not on $pin_layer"
+}
+set previous {-1 -1}
+set members {}
+foreach entry [lsort -integer -index 0 $south] {
+  lassign $entry x group index name
+  dict lappend members $group $name
+  if {$group < [lindex $previous 0]} {
+    fail "port $name lies east of a later group"
+    break
+  }
+  set previous [list $group $index]
+}
+dict for {group names} $members {
+  foreach name $names {
+    if {[regexp {_fclk\d*$} $name]} {
+      set place [lsearch -exact $names $name]
+      if {abs($place - [llength $names] / 2) > 1} {
+        fail "forwarded clock $name is pin $place of [llength $names] in its group"
+      }
+    }
+  }
+}
+if {!$wrong_side} {
+  pass "[llength $south] ports on the south edge in order, the others on the north edge"
+}
+
+# MACROS, CHANNELS AND KEEP-OUTS
+set hard {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend hard $inst
+  }
+}
+
+# The edge that carries a macro's pins: west as drawn, east when mirrored.
+proc pin_edge {inst} {
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    return [expr {[$inst getOrient] in {MY R180} ? "east" : "west"}]
+  }
+  return none
+}
+
+set channels 0
+foreach a $hard {
+  set box_a [$a getBBox]
+  set master_a [[$a getMaster] getName]
+  if {$master_a eq "fakeram7_64x256" && [$a getOrient] ni {R0 MY}} {
+    fail "[$a getName] is turned [$a getOrient]"
+  }
+  foreach b $hard {
+    set box_b [$b getBBox]
+    if {$a eq $b || [$box_b xMin] < [$box_a xMax]} {
+      continue
+    }
+    if {[$box_b yMin] >= [$box_a yMax] || [$box_a yMin] >= [$box_b yMax]} {
+      continue
+    }
+    set gap [um [expr {[$box_b xMin] - [$box_a xMax]}]]
+    set between 0
+    foreach c $hard {
+      set box_c [$c getBBox]
+      if {[$box_c xMin] >= [$box_a xMax] && [$box_c xMax] <= [$box_b xMin] &&
+          [$box_c yMin] < min([$box_a yMax], [$box_b yMax]) &&
+          [$box_c yMax] > max([$box_a yMin], [$box_b yMin])} {
+        set between 1
+      }
+    }
+    if {$between || $gap >= $region_width} {
+      continue
+    }
+    set master_b [[$b getMaster] getName]
+    set strip [expr {$master_a eq "fakeregfile_64x64" && $master_b eq "fakeregfile_64x64"}]
+    if {$gap > $channel_limit && !$strip} {
+      fail [format "the channel between %s and %s is %.2f um wide" [$a getName] [$b getName] $gap]
+    }
+    incr channels
+    if {$master_a eq "fakeram7_64x256" && $master_b eq "fakeram7_64x256" &&
+        [pin_edge $a] eq "east" && [pin_edge $b] eq "west"} {
+      fail "[$a getName] and [$b getName] face their pins into one channel"
+    }
+    if {$master_a eq "fakeregfile_64x64" && $master_b eq "fakeregfile_64x64" && $gap == 0 &&
+        ([pin_edge $a] ne "west" || [pin_edge $b] ne "east")} {
+      fail "[$a getName] and [$b getName] abut but are not back to back"
+    }
+  }
+}
+if {[llength $hard]} {
+  pass "[llength $hard] macros and blocks, $channels channels of at most $channel_limit um"
+}
+
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  # Cells are judged by their centres, since global placement leaves them off
+  # their rows.
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]} {
+    incr intruders
+    if {$intruders <= 10} {
+      fail "[$inst getName] lies outside the core"
+    }
+    continue
+  }
+  foreach macro $hard {
+    set halo [$macro getHalo]
+    set keep [$macro getBBox]
+    set x0 [$keep xMin]
+    set y0 [$keep yMin]
+    set x1 [$keep xMax]
+    set y1 [$keep yMax]
+    if {$halo ne "NULL"} {
+      set x0 [expr {$x0 - [$halo xMin]}]
+      set y0 [expr {$y0 - [$halo yMin]}]
+      set x1 [expr {$x1 + [$halo xMax]}]
+      set y1 [expr {$y1 + [$halo yMax]}]
+    }
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      incr intruders
+      if {$intruders <= 10} {
+        fail "[$inst getName] lies in the keep-out of [$macro getName]"
+      }
+      break
+    }
+  }
+}
+if {$intruders} {
+  fail "$intruders cells in all lie outside the core or inside a keep-out"
+} else {
+  pass "every cell inside the core and outside the keep-outs"
+}
+
+puts $report "$failures failures"
+close $report
+if {$failures} {
+  exit 1
+}

@@ -1,0 +1,43 @@
+include = "signoff/bursa_map.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/bursa_map/synth.v"
+odb = "build/bursa_map/final.odb"
+gds = "build/bursa_map/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bursa_map.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bursa_map.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "bursa_lane"
+lef = "build/bursa_lane/views/bursa_lane.lef"
+gds = "build/bursa_lane/final.gds"
+lib = { slow = "build/bursa_lane/views/bursa_lane_ss.lib", typical = "build/bursa_lane/views/bursa_lane_tt.lib", fast = "build/bursa_lane/views/bursa_lane_ff.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL drives scan_out low"

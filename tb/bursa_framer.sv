@@ -1,0 +1,250 @@
+`timescale 1ns/1ps
+module bursa_framer (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic [527:0] map_data,
+  input  logic [4:0]   map_path,
+  input  logic         map_valid,
+  output logic         map_ready,
+  output logic [527:0] demap_data,
+  output logic [4:0]   demap_path,
+  output logic         demap_valid,
+  input  logic         demap_ready
+);
+  import bursa_pkg::*;
+  import bursa_tb_pkg::*;
+
+  localparam int READY_ALWAYS  = 0;
+  localparam int READY_RANDOM  = 1;
+  localparam int READY_WINDOWS = 2;
+  localparam int READY_PULSES  = 3;
+
+  // CONFIGURATION
+  int     paths = 16;
+  real    word_rate [32];          // demap words per cycle of each path
+  real    client_rate [32];        // client blocks per cycle of each path
+  real    token_cap = 40.0;
+  bit     start_late [32];         // a start block waits for the last place of a word
+  bit     demap_enable = 1'b0;
+  bit     record_demap = 1'b1;
+  bit     checks_enable = 1'b0;
+  int     ready_mode = READY_ALWAYS;
+  int     ready_percent = 100;
+  int     low_min = 20;
+  int     low_max = 30;
+  int     high_min = 100;
+  int     high_max = 150;
+  int     due_cycles = 1000;       // low cycles after which every rated path owes a word
+  int     owed_words = 0;          // words owed after such a low phase
+
+  // STATE
+  real    word_credit [32];
+  real    tokens [32];
+  longint cycle = 0;
+  int     edges_in_reset = 0;
+  int     edges_since_release = 1000;
+  bit     reset_seen = 1'b0;
+  bit     held_valid = 1'b0;
+  logic [527:0] held_data;
+  logic [4:0]   held_path;
+  int     next_path = 0;
+  int     phase_left = 0;
+  bit     phase_high = 1'b1;
+  int     low_run = 0;
+  int     armed = 0;
+  int     wait_edges = 0;
+  longint armed_windows = 0;
+  longint map_words = 0;
+  longint map_client_blocks = 0;
+  longint map_idle_blocks = 0;
+  longint demap_words = 0;
+  longint raw_words = 0;
+  logic [527:0] raw_data_q [$];
+  logic [4:0]   raw_path_q [$];
+  bit     demap_accepted = 1'b0;
+  bit     raw_pending = 1'b0;
+
+  initial begin
+    map_ready = 1'b1;
+    demap_valid = 1'b0;
+    demap_data = '0;
+    demap_path = '0;
+    for (int path = 0; path < 32; path++) begin
+      word_rate[path] = 0.0;
+      client_rate[path] = 0.0;
+      start_late[path] = 1'b0;
+      word_credit[path] = 0.0;
+      tokens[path] = 0.0;
+    end
+  end
+
+  function automatic void send_raw(input int path, input logic [527:0] data);
+    raw_data_q.push_back(data);
+    raw_path_q.push_back(path[4:0]);
+  endfunction
+
+  function automatic logic [527:0] build_word(input int path);
+    logic [527:0] word;
+    logic [65:0]  block;
+    packet_source source;
+    source = tx_sources[path];
+    for (int place = 0; place < 8; place++) begin
+      if (source == null) block = IDLE_BLOCK;
+      else if (source.start_next() && (tokens[path] < 0.0 || (start_late[path] && place != 7))) block = IDLE_BLOCK;
+      else begin
+        block = source.next();
+        if (!is_idle(block)) tokens[path] -= 1.0;
+      end
+      word[66*place +: 66] = block;
+    end
+    return word;
+  endfunction
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_RANDOM: return random_percent(ready_percent);
+      READY_WINDOWS, READY_PULSES: begin
+        if (phase_left == 0) begin
+          phase_high = !phase_high;
+          if (ready_mode == READY_WINDOWS) phase_left = phase_high ? random_range(high_min, high_max)
+                                                                   : random_range(low_min, low_max);
+          else phase_left = phase_high ? 1 : random_range(1, 3);
+        end
+        phase_left--;
+        return phase_high;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit     moved;
+    longint now;
+    now = now_ps();
+    cycle++;
+
+    // RESET TRACKING
+    if (!core_rst_n) begin
+      edges_in_reset++;
+      edges_since_release = 0;
+      reset_seen = 1'b1;
+      held_valid = 1'b0;
+      armed = 0;
+    end else begin
+      if (edges_since_release == 0) edges_in_reset = 0;
+      edges_since_release++;
+    end
+
+    // PORT RULES DURING RESET
+    if (checks_enable) begin
+      if (!core_rst_n && edges_in_reset >= 2) begin
+        if (demap_ready) fail("demap_ready is 1 while core_rst_n is asserted");
+        if (map_valid) fail("map_valid is 1 while core_rst_n is asserted");
+      end
+      if (core_rst_n && reset_seen && edges_since_release <= 3 && demap_ready)
+        fail($sformatf("demap_ready is 1 %0d cycles after core_rst_n was released", edges_since_release));
+      if (core_rst_n && reset_seen && edges_since_release <= 2 && map_valid)
+        fail("map_valid is 1 right after core_rst_n was released");
+      if (core_rst_n && edges_since_release >= 5 && !demap_ready)
+        fail("demap_ready is 0 outside core reset");
+    end
+
+    // MAP OUTPUT
+    if (core_rst_n && edges_since_release >= 1) begin
+      if (held_valid && checks_enable) begin
+        if (!map_valid || map_data != held_data || map_path != held_path)
+          fail("map word changed before the framer took it");
+      end
+      moved = map_valid && map_ready;
+      if (moved) begin
+        map_words++;
+        if (map_path >= paths) fail($sformatf("map_path %0d is not below PATHS", map_path));
+        for (int place = 0; place < 8; place++) begin
+          if (is_idle(map_data[66*place +: 66])) map_idle_blocks++;
+          else map_client_blocks++;
+          rx_boards[map_path].take(map_data[66*place +: 66], now);
+        end
+      end
+      held_valid = map_valid && !map_ready;
+      held_data = map_data;
+      held_path = map_path;
+
+      // Three-cycle rule: after a long low phase every rated path owes a
+      // word, so valid words must follow each other within three edges.
+      if (!map_ready) begin
+        low_run++;
+        armed = 0;
+      end else begin
+        if (low_run >= due_cycles && owed_words > 0) begin
+          armed = owed_words;
+          wait_edges = 0;
+          armed_windows++;
+        end
+        low_run = 0;
+        if (armed > 0) begin
+          if (map_valid) begin
+            armed--;
+            wait_edges = 0;
+          end else begin
+            wait_edges++;
+            if (wait_edges >= 3) begin
+              fail("no valid map word by the third edge after map_ready was seen high with paths due");
+              armed = 0;
+            end
+          end
+        end
+      end
+    end
+
+    // DEMAP INPUT
+    if (demap_valid && demap_ready && core_rst_n) begin
+      demap_words++;
+      if (!raw_pending) begin
+        if (record_demap) begin
+          for (int place = 0; place < 8; place++) begin
+            if (!is_idle(demap_data[66*place +: 66]))
+              tx_boards[demap_path].push(demap_data[66*place +: 66], 1'b0, 0, now);
+          end
+        end
+      end
+      demap_valid <= 1'b0;
+      demap_accepted = 1'b1;
+    end else begin
+      demap_accepted = !demap_valid;
+    end
+
+    for (int path = 0; path < paths; path++) begin
+      word_credit[path] += word_rate[path];
+      if (word_credit[path] > 3.0) word_credit[path] = 3.0;
+      tokens[path] += client_rate[path];
+      if (tokens[path] > token_cap) tokens[path] = token_cap;
+    end
+
+    if (demap_accepted) begin
+      raw_pending = 1'b0;
+      if (raw_data_q.size() != 0) begin
+        demap_data <= raw_data_q.pop_front();
+        demap_path <= raw_path_q.pop_front();
+        demap_valid <= 1'b1;
+        raw_pending = 1'b1;
+        raw_words++;
+      end else if (demap_enable) begin
+        for (int step = 0; step < paths; step++) begin
+          int path;
+          path = (next_path + step) % paths;
+          if (word_credit[path] >= 1.0) begin
+            word_credit[path] -= 1.0;
+            demap_data <= build_word(path);
+            demap_path <= path[4:0];
+            demap_valid <= 1'b1;
+            next_path = (path + 1) % paths;
+            break;
+          end
+        end
+      end
+    end
+
+    map_ready <= next_ready();
+  end
+
+endmodule

@@ -1,0 +1,1721 @@
+`timescale 1ns/1ps
+module bursa_map_tb;
+  import bursa_pkg::*;
+  import bursa_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.0;
+  real  rx_phase [4];
+  real  tx_phase;
+  real  hclk_phase;
+  logic core_clk = 1'b0;
+  logic tx_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic [3:0] rx_fclk = 4'b0000;
+  logic core_rst_n = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic [3:0] rx_rst_n = 4'b0000;
+
+  // DESIGN PORTS
+  logic [3:0][263:0] rx_data;
+  logic [3:0][263:0] tx_data;
+  logic [3:0]        tx_fclk;
+  logic [527:0]      map_data;
+  logic [4:0]        map_path;
+  logic              map_valid;
+  logic              map_ready;
+  logic [527:0]      demap_data;
+  logic [4:0]        demap_path;
+  logic              demap_valid;
+  logic              demap_ready;
+  logic              hsel;
+  logic [31:0]       haddr;
+  logic [1:0]        htrans;
+  logic              hwrite;
+  logic [2:0]        hsize;
+  logic [2:0]        hburst;
+  logic [3:0]        hprot;
+  logic [31:0]       hwdata;
+  logic              hreadyout;
+  logic [31:0]       hrdata;
+  logic              hresp;
+  logic [47:0]       scan_out;
+
+  bursa_map dut (
+    .rx_data0    (rx_data[0]),
+    .rx_fclk0    (rx_fclk[0]),
+    .rx_data1    (rx_data[1]),
+    .rx_fclk1    (rx_fclk[1]),
+    .rx_data2    (rx_data[2]),
+    .rx_fclk2    (rx_fclk[2]),
+    .rx_data3    (rx_data[3]),
+    .rx_fclk3    (rx_fclk[3]),
+    .tx_data0    (tx_data[0]),
+    .tx_fclk0    (tx_fclk[0]),
+    .tx_data1    (tx_data[1]),
+    .tx_fclk1    (tx_fclk[1]),
+    .tx_data2    (tx_data[2]),
+    .tx_fclk2    (tx_fclk[2]),
+    .tx_data3    (tx_data[3]),
+    .tx_fclk3    (tx_fclk[3]),
+    .map_data    (map_data),
+    .map_path    (map_path),
+    .map_valid   (map_valid),
+    .map_ready   (map_ready),
+    .demap_data  (demap_data),
+    .demap_path  (demap_path),
+    .demap_valid (demap_valid),
+    .demap_ready (demap_ready),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hburst      (hburst),
+    .hprot       (hprot),
+    .hwdata      (hwdata),
+    .hready      (hreadyout),
+    .hreadyout   (hreadyout),
+    .hrdata      (hrdata),
+    .hresp       (hresp),
+    .core_clk    (core_clk),
+    .tx_clk      (tx_clk),
+    .hclk        (hclk),
+    .core_rst_n  (core_rst_n),
+    .tx_rst_n    (tx_rst_n),
+    .hresetn     (hresetn),
+    .rx_rst_n0   (rx_rst_n[0]),
+    .rx_rst_n1   (rx_rst_n[1]),
+    .rx_rst_n2   (rx_rst_n[2]),
+    .rx_rst_n3   (rx_rst_n[3]),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (48'd0),
+    .scan_out    (scan_out)
+  );
+
+  bursa_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp)
+  );
+
+  bursa_far_end far (
+    .rx_fclk    (rx_fclk),
+    .rx_data    (rx_data),
+    .tx_clk     (tx_clk),
+    .tx_rst_n   (tx_rst_n),
+    .core_rst_n (core_rst_n),
+    .tx_fclk    (tx_fclk),
+    .tx_data    (tx_data)
+  );
+
+  bursa_framer framer (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .map_data    (map_data),
+    .map_path    (map_path),
+    .map_valid   (map_valid),
+    .map_ready   (map_ready),
+    .demap_data  (demap_data),
+    .demap_path  (demap_path),
+    .demap_valid (demap_valid),
+    .demap_ready (demap_ready)
+  );
+
+  always @(posedge hclk) if ($realtime > 10400 && $realtime < 10450) $display("%0.1f hsel=%b htrans=%b haddr=%h hsize=%0d hwrite=%b | hreadyout=%b hresp=%b hrdata=%h", $realtime, hsel, htrans, haddr, hsize, hwrite, hreadyout, hresp, hrdata);
+  // TEST CONFIGURATION
+  string test_name;
+  int    paths = 16;              // PATHS from the ID register
+  int    used_paths = 8;
+  int    interval = 8;
+  int    rx_cal [2][80];          // path of each position, -1 unused
+  int    tx_cal [2][80];
+  int    region_base [32];
+  int    region_rows [32];
+  int    rx_select = 0;           // calendar in use on receive
+  int    tx_select = 0;
+  real   client_factor = 0.998;   // framer client rate against the slot rate
+  real   rate_factor = 1.005;     // map rate against the slot rate
+  real   limit_ns = 60000.0;
+  bit    oam_reader_run = 1'b0;
+  bit    oam_reader_busy = 1'b0;
+  longint oam_read_count = 0;
+  int    core_access_grace = 25;  // hclk cycles after core_rst_n during which ERROR is accepted
+
+  // SHORTHAND
+  function automatic int path_reg(input int path, input int offset);
+    return REG_PATH + PATH_STRIDE * path + offset;
+  endfunction
+
+  function automatic int cal_reg(input bit transmit, input int select, input int index);
+    if (transmit) return (select ? REG_TX_CAL_B : REG_TX_CAL_A) + 4 * index;
+    return (select ? REG_RX_CAL_B : REG_RX_CAL_A) + 4 * index;
+  endfunction
+
+  function automatic logic [31:0] cal_word(input bit transmit, input int select, input int index);
+    logic [31:0] word;
+    int          path;
+    word = '0;
+    for (int k = 0; k < 4; k++) begin
+      path = transmit ? tx_cal[select][4 * index + k] : rx_cal[select][4 * index + k];
+      if (path >= 0) word[8*k +: 8] = {1'b1, 2'b00, path[4:0]};
+    end
+    return word;
+  endfunction
+
+  function automatic int positions_of(input bit transmit, input int select, input int path);
+    int count;
+    count = 0;
+    for (int position = 0; position < 80; position++)
+      if ((transmit ? tx_cal[select][position] : rx_cal[select][position]) == path) count++;
+    return count;
+  endfunction
+
+  function automatic real slot_blocks_per_ns(input int positions);
+    return positions * 0.078125 * (20.0 * interval) / (20.0 * interval + 1.0);
+  endfunction
+
+  function automatic int map_rate(input int positions);
+    real value;
+    value = slot_blocks_per_ns(positions) * period_ns / 8.0 * 65536.0 * rate_factor;
+    if (value > 65535.0) value = 65535.0;
+    return int'(value);
+  endfunction
+
+  // CALENDARS
+  function automatic void calendar_clear();
+    for (int select = 0; select < 2; select++) begin
+      for (int position = 0; position < 80; position++) begin
+        rx_cal[select][position] = -1;
+        tx_cal[select][position] = -1;
+      end
+    end
+  endfunction
+
+  function automatic void calendar_contiguous(input int count);
+    for (int position = 0; position < 80; position++) begin
+      rx_cal[0][position] = position * count / 80;
+      tx_cal[0][position] = position * count / 80;
+    end
+  endfunction
+
+  function automatic void calendar_lane_confined(input int count);
+    int per_lane;
+    per_lane = count / 4;
+    for (int position = 0; position < 80; position++) begin
+      rx_cal[0][position] = position % 4 + 4 * ((position / 4) * per_lane / 20);
+      tx_cal[0][position] = rx_cal[0][position];
+    end
+  endfunction
+
+  function automatic void calendar_round_robin(input int count);
+    for (int position = 0; position < 80; position++) begin
+      rx_cal[0][position] = position % count;
+      tx_cal[0][position] = (position + 3) % count;
+    end
+  endfunction
+
+  // Every path gets a position; a few positions are left unused or name a
+  // path number the design does not have.
+  function automatic void calendar_random(input int count);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int position = 0; position < 80; position++) begin
+        if (position < count) rx_cal[bank][position] = position;
+        else rx_cal[bank][position] = random_range(0, count - 1);
+      end
+      for (int position = 79; position > 0; position--) begin
+        int other;
+        int keep;
+        other = random_range(0, position);
+        keep = rx_cal[bank][position];
+        rx_cal[bank][position] = rx_cal[bank][other];
+        rx_cal[bank][other] = keep;
+      end
+    end
+    for (int position = 0; position < 80; position++) begin
+      tx_cal[0][position] = rx_cal[1][position];
+      rx_cal[1][position] = -1;
+    end
+  endfunction
+
+  function automatic void regions_equal(input int count);
+    int rows;
+    rows = (128 / count) & ~1;
+    for (int path = 0; path < 32; path++) begin
+      region_base[path] = 0;
+      region_rows[path] = 0;
+    end
+    for (int path = 0; path < count; path++) begin
+      region_base[path] = path * rows;
+      region_rows[path] = rows;
+    end
+  endfunction
+
+  // PROGRAMMING
+  task automatic program_design();
+    if (interval != 1023) ahb.write(REG_OH_INTERVAL, interval);
+    for (int index = 0; index < 20; index++) begin
+      for (int select = 0; select < 2; select++) begin
+        if (cal_word(1'b0, select, index) != 0) ahb.write(cal_reg(1'b0, select, index), cal_word(1'b0, select, index));
+        if (cal_word(1'b1, select, index) != 0) ahb.write(cal_reg(1'b1, select, index), cal_word(1'b1, select, index));
+      end
+    end
+    for (int path = 0; path < paths && path < 32; path++) begin
+      if (region_rows[path] != 0) begin
+        ahb.write(path_reg(path, PATH_RX_REGION), {16'd0, region_rows[path][7:0], 1'b0, region_base[path][6:0]});
+        ahb.write(path_reg(path, PATH_TX_REGION), {16'd0, region_rows[path][7:0], 1'b0, region_base[path][6:0]});
+      end
+      if (positions_of(1'b0, 0, path) != 0) ahb.write(path_reg(path, PATH_RATE_A), map_rate(positions_of(1'b0, 0, path)));
+      if (positions_of(1'b0, 1, path) != 0) ahb.write(path_reg(path, PATH_RATE_B), map_rate(positions_of(1'b0, 1, path)));
+    end
+    rx_select = 0;
+    tx_select = 0;
+  endtask
+
+  function automatic void setup_far_end();
+    far.paths = paths;
+    far.interval = interval;
+    far.tx_interval = interval;
+    for (int select = 0; select < 2; select++) begin
+      for (int position = 0; position < 80; position++) begin
+        far.rx_calendar[select][position] = rx_cal[select][position] < 0 ? 6'd0 : {1'b1, rx_cal[select][position][4:0]};
+        far.tx_calendar[select][position] = tx_cal[select][position] < 0 ? 6'd0 : {1'b1, tx_cal[select][position][4:0]};
+      end
+    end
+  endfunction
+
+  // The framer sends each path's words at its map rate and its client blocks
+  // a little below the slot rate, with idles between packets.
+  function automatic void setup_framer(input int select);
+    int count;
+    framer.paths = paths;
+    for (int path = 0; path < 32; path++) begin
+      count = positions_of(1'b1, select, path);
+      framer.word_rate[path] = slot_blocks_per_ns(count) * period_ns * rate_factor / 8.0;
+      framer.client_rate[path] = slot_blocks_per_ns(count) * period_ns * client_factor;
+    end
+  endfunction
+
+  function automatic void shape_traffic(input int length_min, input int length_max, input int gap_min,
+                                        input int gap_max, input int short_percent, input int oam_percent);
+    for (int path = 0; path < 32; path++) begin
+      if (rx_sources[path] != null) rx_sources[path].shape(length_min, length_max, gap_min, gap_max, short_percent,
+                                                           oam_percent);
+      if (tx_sources[path] != null) tx_sources[path].shape(length_min, length_max, gap_min, gap_max, short_percent, 0);
+    end
+  endfunction
+
+  function automatic void create_sources(input int count);
+    for (int path = 0; path < count; path++) begin
+      if (rx_sources[path] == null) rx_sources[path] = new(path, 1'b0);
+      if (tx_sources[path] == null) tx_sources[path] = new(path, 1'b1);
+    end
+  endfunction
+
+  function automatic void traffic_on(input bit receive, input bit transmit);
+    for (int path = 0; path < 32; path++) begin
+      if (receive && rx_sources[path] != null) begin
+        rx_sources[path].enabled = 1'b1;
+        rx_sources[path].stopping = 1'b0;
+      end
+      if (transmit && tx_sources[path] != null) begin
+        tx_sources[path].enabled = 1'b1;
+        tx_sources[path].stopping = 1'b0;
+      end
+    end
+    if (transmit) framer.demap_enable = 1'b1;
+  endfunction
+
+  function automatic void allow_loss_all(input bit receive, input bit transmit);
+    for (int path = 0; path < 32; path++) begin
+      if (receive) rx_boards[path].allow_loss();
+      if (transmit) tx_boards[path].allow_loss();
+    end
+  endfunction
+
+  function automatic void forbid_loss_all();
+    for (int path = 0; path < 32; path++) begin
+      rx_boards[path].forbid_loss();
+      tx_boards[path].forbid_loss();
+    end
+  endfunction
+
+  function automatic void restart_boards(input bit receive, input bit transmit, input bit partial);
+    for (int path = 0; path < 32; path++) begin
+      if (receive) rx_boards[path].restart(partial);
+      if (transmit) tx_boards[path].restart(partial);
+    end
+  endfunction
+
+  // BRING-UP
+  task automatic power_up();
+    #40.0;
+    core_rst_n = 1'b1;
+    tx_rst_n = 1'b1;
+    hresetn = 1'b1;
+    rx_rst_n = 4'b1111;
+    wait_core_access(40.0);
+  endtask
+
+  // After core_rst_n the registers answer ERROR for a short while, never
+  // with wrong data.
+  task automatic wait_core_access(input real released_at);
+    ahb_response_t response;
+    logic [31:0] id;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      ahb.transfer(REG_ID, 1'b0, '0, 3'd2, 1'b0, response);
+      if (!response.error && !response.aborted) begin
+        id = response.rdata;
+        if (id[31:8] != 24'h4255_00) fail($sformatf("ID reads 0x%08h", id));
+        paths = id[7:0];
+        return;
+      end
+      if ($realtime - released_at > 4.0 * core_access_grace) begin
+        fail($sformatf("registers still answer ERROR %0.1f ns after core_rst_n was released", $realtime - released_at));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_id();
+    logic [31:0] id;
+    ahb.read(REG_ID, id);
+    if (id[31:16] != 16'h4255 || id[15:8] != 8'h00)
+      fail($sformatf("ID reads 0x%08h, expected 0x4255_00xx", id));
+    paths = id[7:0];
+    if (paths < 8 || paths > 24) begin
+      fail($sformatf("ID reports PATHS = %0d", paths));
+      paths = 16;
+    end
+    note($sformatf("design reports PATHS = %0d", paths));
+  endtask
+
+  task automatic bring_up(input int count);
+    used_paths = count;
+    regions_equal(count);
+    create_sources(count);
+    setup_far_end();
+    setup_framer(0);
+    program_design();
+  endtask
+
+  task automatic wait_aligned(input real timeout_ns, input string what);
+    logic [31:0] status;
+    realtime     start;
+    start = $realtime;
+    forever begin
+      ahb.read(REG_STATUS, status);
+      if (status[4:0] == 5'h1F) return;
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%s: lanes not locked and aligned after %0.0f ns (STATUS 0x%08h)", what, timeout_ns, status));
+        return;
+      end
+      #(100.0);
+    end
+  endtask
+
+  task automatic clear_alarms();
+    ahb.write(REG_ALARMS, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic check_alarms(input logic [31:0] required, input logic [31:0] allowed, input string what);
+    logic [31:0] alarms;
+    ahb.read(REG_ALARMS, alarms);
+    if ((alarms & required) != required)
+      fail($sformatf("%s: ALARMS 0x%08h lacks 0x%08h", what, alarms, required & ~alarms));
+    if ((alarms & ~(allowed | required)) != 0)
+      fail($sformatf("%s: ALARMS 0x%08h has unexpected bits 0x%08h", what, alarms, alarms & ~(allowed | required)));
+  endtask
+
+  task automatic wait_tx_periods(input int count);
+    longint target;
+    realtime start;
+    target = far.tx_periods_seen + count;
+    start = $realtime;
+    while (far.tx_periods_seen < target) begin
+      #(20.0);
+      if ($realtime - start > 2000.0 + count * 20.0 * interval * 13.0) begin
+        fail("transmit overheads stopped");
+        return;
+      end
+    end
+  endtask
+
+  // Stop every source at its next packet boundary and wait for all blocks
+  task automatic drain(input real timeout_ns);
+    realtime start;
+    int      left;
+    for (int path = 0; path < 32; path++) begin
+      if (rx_sources[path] != null) rx_sources[path].stopping = 1'b1;
+      if (tx_sources[path] != null) tx_sources[path].stopping = 1'b1;
+    end
+    start = $realtime;
+    forever begin
+      left = 0;
+      for (int path = 0; path < 32; path++) left += rx_boards[path].pending() + tx_boards[path].pending() +
+                                                    tx_boards[path].oam_q.size();
+      if (left == 0) break;
+      if ($realtime - start > timeout_ns) break;
+      #(100.0);
+    end
+    for (int path = 0; path < 32; path++) begin
+      if (rx_boards[path].pending() != 0)
+        fail($sformatf("receive path %0d: %0d blocks never reached the framer, first %s", path,
+                       rx_boards[path].pending(), describe(rx_boards[path].expect_q[0].block)));
+      if (tx_boards[path].pending() != 0)
+        fail($sformatf("transmit path %0d: %0d blocks never reached the lanes, first %s", path,
+                       tx_boards[path].pending(), describe(tx_boards[path].expect_q[0].block)));
+      if (tx_boards[path].oam_q.size() != 0)
+        fail($sformatf("transmit path %0d: %0d OAM blocks never sent", path, tx_boards[path].oam_q.size()));
+    end
+  endtask
+
+  function automatic void report_counts();
+    longint rx_total;
+    longint tx_total;
+    longint rx_skipped;
+    longint tx_skipped;
+    rx_total = 0;
+    tx_total = 0;
+    rx_skipped = 0;
+    tx_skipped = 0;
+    for (int path = 0; path < 32; path++) begin
+      rx_total += rx_boards[path].carried;
+      tx_total += tx_boards[path].carried;
+      rx_skipped += rx_boards[path].skipped;
+      tx_skipped += tx_boards[path].skipped;
+    end
+    note($sformatf("carried %0d receive and %0d transmit client blocks (%0d and %0d before resynchronization)",
+                   rx_total, tx_total, rx_skipped, tx_skipped));
+  endfunction
+
+  // OAM
+  task automatic oam_reader();
+    logic [31:0] status;
+    logic [31:0] data0;
+    logic [31:0] data1;
+    logic [31:0] data2;
+    oam_reader_busy = 1'b1;
+    while (oam_reader_run) begin
+      ahb.read(REG_OAM_RX_STATUS, status);
+      if (status[4:0] > 16) fail($sformatf("OAM_RX_STATUS reports %0d entries", status[4:0]));
+      for (int entry = 0; entry < status[4:0]; entry++) begin
+        ahb.read(REG_OAM_RX_DATA0, data0);
+        ahb.read(REG_OAM_RX_DATA1, data1);
+        ahb.read(REG_OAM_RX_DATA2, data2);
+        oam_read_count++;
+        check_rx_oam({data2[1:0], data1, data0}, data2[12:8]);
+      end
+      if (status[4:0] == 0) #(150.0);
+    end
+    oam_reader_busy = 1'b0;
+  endtask
+
+  function automatic void check_rx_oam(input logic [65:0] block, input int path);
+    path_board board;
+    board = rx_boards[path];
+    if (!is_oam(block)) begin
+      fail($sformatf("OAM receive buffer returned %s for path %0d", describe(block), path));
+      return;
+    end
+    if (board.oam_q.size() == 0 || board.oam_q[0] != block) begin
+      fail($sformatf("receive path %0d: OAM read back %s, expected %s", path, describe(block),
+                     board.oam_q.size() == 0 ? "none" : describe(board.oam_q[0])));
+      for (int i = 0; i < board.oam_q.size(); i++) begin
+        if (board.oam_q[i] == block) begin
+          for (int j = 0; j <= i; j++) void'(board.oam_q.pop_front());
+          return;
+        end
+      end
+      return;
+    end
+    void'(board.oam_q.pop_front());
+    board.oam_carried++;
+  endfunction
+
+  task automatic oam_send(input int path, input logic [65:0] block, input bit expect_taken);
+    logic [31:0] status;
+    int          tries;
+    tries = 0;
+    if (expect_taken) begin
+      forever begin
+        ahb.read(REG_OAM_TX_STATUS, status);
+        if (status[3:0] > 8) fail($sformatf("OAM_TX_STATUS reports %0d entries", status[3:0]));
+        if (status[3:0] < 8) break;
+        tries++;
+        if (tries > 200) begin
+          fail("OAM transmit buffer stays full");
+          return;
+        end
+        #(100.0);
+      end
+      // Recorded first, since the block can leave before the write response returns
+      tx_boards[path].push_oam(block);
+    end
+    ahb.write(REG_OAM_TX_DATA0, block[31:0]);
+    ahb.write(REG_OAM_TX_DATA1, block[63:32]);
+    ahb.write(REG_OAM_TX_DATA2, {19'd0, path[4:0], 6'd0, block[65:64]});
+  endtask
+
+  // FINISH
+  task automatic finish_run();
+    report_counts();
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // RUN LIMITS
+  function automatic real limit_for(input string name);
+    if (name == "workload") return 60000.0;
+    if (name == "resets") return 90000.0;
+    return 40000.0;
+  endfunction
+
+  // DESKEW PLAN
+  // Lane 2 is earliest; lane 1 trails it by 310.24 ns, later by exactly 300 ns.
+  int  lane_skew_entries [4] = '{0, 0, 0, 0};
+  int  lag_at_300 = 0;
+  real deskew_skew [4] = '{100.0, 310.24, 0.0, 200.0};
+
+  function automatic void plan_deskew_phases();
+    real base;
+    real offset;
+    base = 0.7;
+    for (int lane = 0; lane < 4; lane++) begin
+      offset = base + deskew_skew[lane];
+      lane_skew_entries[lane] = int'($floor(offset / 2.56));
+      rx_phase[lane] = offset - 2.56 * lane_skew_entries[lane];
+    end
+    lag_at_300 = 25 + int'($floor((base + 300.0) / 2.56));
+  endfunction
+
+  task automatic wait_for_control_clear(input int bit_index, input real timeout_ns, input string what);
+    logic [31:0] value;
+    realtime     start;
+    start = $realtime;
+    forever begin
+      ahb.read(REG_CONTROL, value);
+      if (!value[bit_index]) return;
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%s: CONTROL bit %0d still set after %0.0f ns", what, bit_index, timeout_ns));
+        return;
+      end
+      #(50.0);
+    end
+  endtask
+
+  task automatic wait_for_status(input logic [31:0] mask, input logic [31:0] expected, input real timeout_ns,
+                                 input string what);
+    logic [31:0] value;
+    realtime     start;
+    start = $realtime;
+    forever begin
+      ahb.read(REG_STATUS, value);
+      if ((value & mask) == (expected & mask)) return;
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%s: STATUS 0x%08h after %0.0f ns, expected 0x%08h under mask 0x%08h", what, value,
+                       timeout_ns, expected, mask));
+        return;
+      end
+      #(50.0);
+    end
+  endtask
+
+  task automatic wait_framer_idle();
+    framer.demap_enable = 1'b0;
+    while (framer.demap_valid) @(posedge core_clk);
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  // WORKLOAD
+  // Every position carries a path both ways at line rate with long packets;
+  // the smaller direction's client rate is the carried figure.
+  task automatic test_workload();
+    realtime start_ns;
+    realtime end_ns;
+    longint  rx_start;
+    longint  tx_start;
+    real     rx_gbps;
+    real     tx_gbps;
+    real     carried;
+    int      count;
+
+    interval = 1023;
+    power_up();
+    read_id();
+    count = paths <= 16 ? paths : 16;
+    calendar_contiguous(count);
+    bring_up(count);
+    ahb.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL reset value");
+    shape_traffic(900, 1200, 0, 2, 0, 0);
+    traffic_on(1'b1, 1'b1);
+
+    wait_aligned(40000.0, "workload");
+    #(1000.0);
+    clear_alarms();
+    #(1000.0);
+
+    start_ns = $realtime;
+    rx_start = framer.map_client_blocks;
+    tx_start = far.tx_client_blocks;
+    #(8000.0);
+    end_ns = $realtime;
+    rx_gbps = real'(framer.map_client_blocks - rx_start) / (end_ns - start_ns) * 64.0;
+    tx_gbps = real'(far.tx_client_blocks - tx_start) / (end_ns - start_ns) * 64.0;
+    carried = rx_gbps < tx_gbps ? rx_gbps : tx_gbps;
+    note($sformatf("receive %0.2f Gb/s, transmit %0.2f Gb/s of client blocks over %0d paths", rx_gbps, tx_gbps,
+                   count));
+    $display("FIGURE carried_gbps %0.2f", carried);
+    $display("FIGURE steady_start_ns %0.0f", start_ns);
+    $display("FIGURE steady_end_ns %0.0f", end_ns);
+    if (carried < 398.0) fail($sformatf("carried %0.2f Gb/s, below 398", carried));
+
+    check_alarms(0, 0, "workload");
+    drain(4000.0);
+    check_alarms(0, 0, "workload after drain");
+  endtask
+
+  // HITLESS RESIZE
+  // One position moves from path 1 (calendar A) to path 0 (calendar B) and
+  // back, four times, each switch period with one errored overhead.
+  task automatic test_resize();
+    int          count;
+    int          moved;
+    int          target;
+    longint      ca_before;
+    longint      switches_before;
+    realtime     start;
+    logic [31:0] value;
+
+    interval = 8;
+    power_up();
+    read_id();
+    count = paths < 8 ? paths : 8;
+    calendar_contiguous(count);
+    moved = -1;
+    for (int position = 0; position < 80; position++) begin
+      if (moved < 0 && rx_cal[0][position] == 1) moved = position;
+      rx_cal[1][position] = rx_cal[0][position];
+      tx_cal[1][position] = tx_cal[0][position];
+    end
+    rx_cal[1][moved] = 0;
+    tx_cal[1][moved] = 0;
+    bring_up(count);
+
+    // The framer keeps paths 0 and 1 within the smaller of their two slot counts
+    for (int path = 0; path < 2; path++) begin
+      int low;
+      int high;
+      low = positions_of(1'b1, 0, path) < positions_of(1'b1, 1, path) ? positions_of(1'b1, 0, path)
+                                                                      : positions_of(1'b1, 1, path);
+      high = positions_of(1'b1, 0, path) > positions_of(1'b1, 1, path) ? positions_of(1'b1, 0, path)
+                                                                       : positions_of(1'b1, 1, path);
+      framer.client_rate[path] = slot_blocks_per_ns(low) * period_ns * client_factor;
+      framer.word_rate[path] = slot_blocks_per_ns(high) * period_ns * rate_factor / 8.0;
+    end
+    shape_traffic(50, 300, 0, 4, 10, 0);
+    traffic_on(1'b1, 1'b1);
+    wait_aligned(5000.0, "resize");
+    #(500.0);
+    clear_alarms();
+
+    for (int round = 0; round < 4; round++) begin
+      target = 1 - far.cal_select;
+      note($sformatf("resize %0d: switching to calendar %s, overhead errored on lane %0d", round,
+                     target ? "B" : "A", round));
+      ahb.write(cal_reg(1'b0, target, moved / 4), cal_word(1'b0, target, moved / 4));
+      ahb.write(cal_reg(1'b1, target, moved / 4), cal_word(1'b1, target, moved / 4));
+
+      // No CA may answer our request before RX_ACCEPT is set
+      ca_before = far.ca_periods_seen;
+      far.request = 1'b1;
+      wait_tx_periods(5);
+      if (far.ca_periods_seen != ca_before) fail("CA sent while RX_ACCEPT is clear");
+      ahb.read(REG_STATUS, value);
+      if (!value[STATUS_CR_IN]) fail($sformatf("STATUS 0x%08h does not show CR received", value));
+
+      far.switch_error_lane = round;
+      switches_before = far.switches;
+      ahb.write(REG_CONTROL, 32'h3);
+      ahb.read(REG_CONTROL, value);
+      if (value[1:0] != 2'b11 && far.transmit_c_seen != target)
+        fail($sformatf("CONTROL reads 0x%08h right after a switch request", value));
+
+      start = $realtime;
+      while (far.switches == switches_before || far.transmit_c_seen != target) begin
+        #(20.0);
+        if ($realtime - start > 6000.0) begin
+          fail($sformatf("calendar switch not made: far end switched %0d times, transmit C %0d",
+                         far.switches - switches_before, far.transmit_c_seen));
+          break;
+        end
+      end
+      wait_for_control_clear(CONTROL_TX_SWITCH, 2000.0, "transmit switch");
+      wait_for_status(32'h60, {25'd0, target[0], target[0], 5'd0}, 2000.0, "calendars in use");
+      ahb.write(REG_CONTROL, 32'h0);
+
+      start = $realtime;
+      while (far.transmit_ca_seen || far.transmit_cr_seen || far.period_ca) begin
+        #(20.0);
+        if ($realtime - start > 3000.0) begin
+          fail("CR and CA do not return to 0 after the switch");
+          break;
+        end
+      end
+      if (far.switch_error_lane != -1) fail("the switch period carried no errored overhead");
+      #(300.0);
+    end
+
+    check_alarms(32'h1E00, 0, "after four switches with errored overheads");
+    clear_alarms();
+
+    // A change of C without the handshake is followed and flagged
+    switches_before = far.switches;
+    far.unexpected_switch = 1'b1;
+    while (far.switches == switches_before) #(20.0);
+    wait_tx_periods(6);
+    check_alarms(32'h1 << ALARM_UNEXPECTED, 0, "switch without handshake");
+    wait_for_status(32'h20, {26'd0, far.cal_select, 5'd0}, 1000.0, "receive calendar after unexpected switch");
+    clear_alarms();
+
+    drain(4000.0);
+    check_alarms(0, 0, "resize end");
+  endtask
+
+  // OAM
+  task automatic test_oam();
+    int          count;
+    int          path;
+    longint      packets_before;
+    logic [31:0] value;
+
+    interval = 8;
+    client_factor = 0.9;
+    power_up();
+    read_id();
+    count = paths < 8 ? paths : 8;
+    calendar_contiguous(count);
+    bring_up(count);
+    shape_traffic(20, 150, 2, 12, 5, 12);
+    traffic_on(1'b1, 1'b1);
+    wait_aligned(5000.0, "oam");
+    #(300.0);
+    clear_alarms();
+
+    oam_reader_run = 1'b1;
+    fork
+      oam_reader();
+    join_none
+
+    for (int k = 0; k < 24; k++) begin
+      path = random_range(0, count - 1);
+      oam_send(path, oam_block(1'b1, path, 1000 + k), 1'b1);
+      #(random_range(20, 120) * 1.0);
+    end
+    #(1500.0);
+
+    // Eight blocks wait behind a long packet; a ninth write is ignored
+    path = count - 1;
+    while (tx_boards[path].oam_q.size() != 0) #(50.0);
+    packets_before = tx_sources[path].packets;
+    tx_sources[path].shape(1200, 1200, 4, 8, 0, 0);
+    while (tx_sources[path].packets == packets_before) #(10.0);
+    #(300.0);
+    for (int k = 0; k < 8; k++) oam_send(path, oam_block(1'b1, path, 2000 + k), 1'b1);
+    oam_send(path, oam_block(1'b1, path, 2999), 1'b0);
+    ahb.read_expect(REG_OAM_TX_STATUS, 8, 32'hF, "OAM transmit buffer after a ninth write");
+    tx_sources[path].shape(20, 150, 2, 12, 5, 0);
+    while (tx_boards[path].oam_q.size() != 0) #(100.0);
+
+    // Receive buffer: 20 blocks on one path without reading keep the first 16
+    shape_traffic(20, 150, 2, 12, 5, 0);
+    #(1000.0);
+    oam_reader_run = 1'b0;
+    while (oam_reader_busy) #(10.0);
+    ahb.read(REG_OAM_RX_STATUS, value);
+    for (int entry = 0; entry < value[4:0]; entry++) begin
+      logic [31:0] data0;
+      logic [31:0] data1;
+      logic [31:0] data2;
+      ahb.read(REG_OAM_RX_DATA0, data0);
+      ahb.read(REG_OAM_RX_DATA1, data1);
+      ahb.read(REG_OAM_RX_DATA2, data2);
+      check_rx_oam({data2[1:0], data1, data0}, data2[12:8]);
+    end
+    for (int p = 0; p < 32; p++)
+      if (rx_boards[p].oam_q.size() != 0) fail($sformatf("receive path %0d: %0d OAM blocks never read back", p,
+                                                         rx_boards[p].oam_q.size()));
+    clear_alarms();
+    rx_sources[0].queue_oam(20);
+    while (rx_boards[0].oam_q.size() < 20) #(20.0);
+    #(1000.0);
+    ahb.read_expect(REG_OAM_RX_STATUS, 16, 32'h1F, "OAM receive buffer after 20 blocks");
+    check_alarms(32'h1 << ALARM_OAM_RX, 0, "OAM receive buffer overflow");
+    for (int entry = 0; entry < 16; entry++) begin
+      logic [31:0] data0;
+      logic [31:0] data1;
+      logic [31:0] data2;
+      ahb.read(REG_OAM_RX_DATA0, data0);
+      ahb.read(REG_OAM_RX_DATA1, data1);
+      ahb.read(REG_OAM_RX_DATA2, data2);
+      check_rx_oam({data2[1:0], data1, data0}, data2[12:8]);
+    end
+    if (rx_boards[0].oam_q.size() != 4)
+      fail($sformatf("OAM receive buffer kept %0d of the last 4 blocks", 4 - rx_boards[0].oam_q.size()));
+    rx_boards[0].oam_q.delete();
+    ahb.read_expect(REG_OAM_RX_STATUS, 0, 32'h1F, "OAM receive buffer after reading 16");
+    clear_alarms();
+
+    drain(4000.0);
+    check_alarms(0, 0, "oam end");
+    note($sformatf("OAM read back %0d, transmitted %0d", oam_read_count + 16, tx_boards[0].oam_carried));
+  endtask
+
+  // IDLE RULES AND START LEVEL
+  // Path 0 holds one position and sends packets after long runs of idles,
+  // with its start blocks in the last place of a framer word; path 1 sends
+  // packets shorter than START_LEVEL.
+  task automatic test_idle_start();
+    int count;
+    int index;
+
+    interval = 8;
+    power_up();
+    read_id();
+    count = paths < 8 ? paths : 8;
+    index = 0;
+    for (int position = 0; position < 80; position++) begin
+      if (position == 37) rx_cal[0][position] = 0;
+      else begin
+        rx_cal[0][position] = 1 + index * (count - 1) / 79;
+        index++;
+      end
+      tx_cal[0][position] = rx_cal[0][position];
+    end
+    bring_up(count);
+    shape_traffic(40, 300, 0, 6, 0, 0);
+    rx_sources[0].shape(24, 60, 40, 150, 30, 0);
+    tx_sources[0].shape(24, 60, 40, 150, 30, 0);
+    rx_sources[1].shape(2, 23, 0, 3, 100, 0);
+    tx_sources[1].shape(2, 23, 0, 3, 100, 0);
+    framer.start_late[0] = 1'b1;
+    framer.start_late[1] = 1'b1;
+    traffic_on(1'b1, 1'b1);
+    wait_aligned(5000.0, "idle_start");
+    #(300.0);
+    clear_alarms();
+    #(5000.0);
+    drain(4000.0);
+    check_alarms(0, 0, "idle_start");
+    for (int path = 0; path < 2; path++) begin
+      if (rx_boards[path].starts < 2 || tx_boards[path].starts < 2)
+        fail($sformatf("path %0d carried only %0d receive and %0d transmit packets", path, rx_boards[path].starts,
+                       tx_boards[path].starts));
+    end
+  endtask
+
+  // DESKEW
+  task automatic test_deskew();
+    int          count;
+    longint      mapped;
+    realtime     start;
+    logic [31:0] value;
+
+    interval = 47;
+    power_up();
+    read_id();
+    count = paths < 8 ? paths : 8;
+    calendar_contiguous(count);
+    bring_up(count);
+    shape_traffic(40, 300, 0, 6, 0, 0);
+    traffic_on(1'b1, 1'b1);
+
+    // 310.24 ns of skew: locked but never aligned, with the range alarm
+    wait_for_status(32'hF, 32'hF, 8000.0, "lanes locked with 310 ns of skew");
+    mapped = framer.map_client_blocks;
+    start = $realtime;
+    while ($realtime - start < 5.0 * 941.0 * 0.64) begin
+      ahb.read(REG_STATUS, value);
+      if (value[STATUS_ALIGNED]) begin
+        fail($sformatf("aligned with 310.24 ns of skew (STATUS 0x%08h)", value));
+        break;
+      end
+      #(150.0);
+    end
+    if (framer.map_client_blocks != mapped)
+      fail($sformatf("%0d client blocks reached the framer without alignment", framer.map_client_blocks - mapped));
+    check_alarms(32'h1 << ALARM_RANGE, 32'h0000_0007, "310.24 ns of skew");
+
+    // Exactly 300 ns of skew
+    rx_rst_n[1] = 1'b0;
+    far.set_lag(1, lag_at_300);
+    restart_boards(1'b1, 1'b0, 1'b0);
+    #(40.0);
+    rx_rst_n[1] = 1'b1;
+    wait_aligned(10000.0, "300 ns of skew");
+    #(1000.0);
+    clear_alarms();
+    #(3000.0);
+    drain(5000.0);
+    check_alarms(0, 0, "300 ns of skew");
+  endtask
+
+  // LOCK AND OVERHEAD ERRORS
+  task automatic test_lock();
+    int          count;
+    realtime     start;
+    logic [31:0] value;
+    bit          dropped;
+
+    interval = 8;
+    power_up();
+    read_id();
+    count = paths < 8 ? paths : 8;
+    calendar_contiguous(count);
+    bring_up(count);
+    shape_traffic(20, 200, 0, 6, 10, 0);
+    traffic_on(1'b1, 1'b1);
+    wait_aligned(5000.0, "lock");
+    #(300.0);
+    clear_alarms();
+    ahb.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS before any errored block");
+
+    // Errored blocks become error blocks in place and are counted
+    far.bad_sync[1] = 5;
+    far.bad_sync[3] = 3;
+    while (far.bad_sync[1] != 0 || far.bad_sync[3] != 0) #(20.0);
+    #(300.0);
+    ahb.read_expect(REG_BLOCK_ERRORS, 8, 32'hFFFF_FFFF, "BLOCK_ERRORS after 8 errored blocks");
+    ahb.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS after reading");
+    check_alarms(0, 0, "errored blocks");
+
+    // Failed checks: a wrong check byte on lane 1, a reserved bit on lane 3
+    far.oh_bad[1] = 1;
+    far.oh_reserved[3] = 1;
+    #(400.0);
+    check_alarms((32'h1 << (ALARM_OH_BAD + 1)) | (32'h1 << (ALARM_OH_BAD + 3)), 0, "errored overheads");
+    wait_for_status(32'h1F, 32'h1F, 10.0, "lock after errored overheads");
+    clear_alarms();
+
+    // One missing overhead, then two in a row: the lane stays locked
+    far.oh_missing[2] = 1;
+    #(400.0);
+    check_alarms(32'h1 << (ALARM_OH_MISS + 2), 0, "one missing overhead");
+    wait_for_status(32'h1F, 32'h1F, 10.0, "lock after one missing overhead");
+    clear_alarms();
+    far.oh_missing[2] = 2;
+    #(500.0);
+    check_alarms(32'h1 << (ALARM_OH_MISS + 2), 0, "two missing overheads");
+    wait_for_status(32'h1F, 32'h1F, 10.0, "lock after two missing overheads");
+    clear_alarms();
+
+    // No calendar majority: a tie, then no valid lane; the calendar stays
+    far.oh_flip[2] = 1;
+    far.oh_flip[3] = 1;
+    #(400.0);
+    check_alarms(32'h1 << ALARM_NO_MAJORITY, 0, "calendar tie");
+    clear_alarms();
+    for (int lane = 0; lane < 4; lane++) far.oh_bad[lane] = 1;
+    #(400.0);
+    check_alarms((32'h1 << ALARM_NO_MAJORITY) | (32'hF << ALARM_OH_BAD), 0, "no valid overhead");
+    clear_alarms();
+
+    // Three missing overheads in a row unlock the lane
+    allow_loss_all(1'b1, 1'b0);
+    far.oh_missing[0] = 3;
+    dropped = 1'b0;
+    start = $realtime;
+    while ($realtime - start < 1200.0) begin
+      ahb.read(REG_STATUS, value);
+      if (!value[0]) begin
+        dropped = 1'b1;
+        break;
+      end
+    end
+    if (!dropped) fail("lane 0 still locked after three missing overheads");
+    wait_aligned(5000.0, "relock after three missing overheads");
+    #(1500.0);
+    forbid_loss_all();
+    check_alarms(32'h1 << ALARM_OH_MISS, (32'h1 << ALARM_MISALIGNED) | (32'h1 << ALARM_RX_UNDERRUN) |
+                 (32'h1 << ALARM_RANGE), "loss of lock");
+    clear_alarms();
+    #(1000.0);
+    drain(4000.0);
+    check_alarms(0, 0, "lock end");
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    int count;
+    int lowest;
+
+    interval = 8;
+    power_up();
+    read_id();
+    count = paths < 8 ? paths : 8;
+    calendar_contiguous(count);
+    bring_up(count);
+    shape_traffic(20, 400, 0, 4, 10, 0);
+    traffic_on(1'b1, 1'b1);
+    wait_aligned(5000.0, "backpressure");
+    #(300.0);
+    clear_alarms();
+
+    lowest = 65535;
+    for (int path = 0; path < count; path++)
+      if (map_rate(positions_of(1'b0, 0, path)) < lowest) lowest = map_rate(positions_of(1'b0, 0, path));
+    framer.due_cycles = 65536 / lowest + 3;
+    framer.owed_words = count;
+    framer.low_min = framer.due_cycles + 1;
+    framer.low_max = framer.due_cycles + 8;
+    framer.high_min = 120;
+    framer.high_max = 200;
+    framer.ready_mode = 2;
+    #(6000.0);
+    framer.ready_mode = 1;
+    framer.ready_percent = 90;
+    #(2000.0);
+    repeat (4) begin
+      framer.ready_mode = 3;
+      #(60.0 * period_ns);
+      framer.ready_mode = 0;
+      #(600.0);
+    end
+    framer.ready_mode = 0;
+    if (framer.armed_windows < 10) fail($sformatf("only %0d ready windows with paths due", framer.armed_windows));
+    note($sformatf("%0d ready windows checked for the three-cycle rule", framer.armed_windows));
+    drain(4000.0);
+    check_alarms(0, 0, "backpressure");
+  endtask
+
+  // CALENDARS
+  task automatic test_calendars();
+    int    count;
+    string kind;
+
+    interval = 8;
+    power_up();
+    read_id();
+    for (int phase = 0; phase < 3; phase++) begin
+      calendar_clear();
+      if (phase == 0) begin
+        count = (paths < 16 ? paths : 16) & ~3;
+        calendar_lane_confined(count);
+        kind = "lane-confined";
+      end else if (phase == 1) begin
+        count = paths < 16 ? paths : 16;
+        calendar_round_robin(count);
+        kind = "round-robin";
+      end else begin
+        count = paths < 16 ? paths : 16;
+        calendar_random(count);
+        kind = "random";
+      end
+      note($sformatf("%s calendar over %0d paths", kind, count));
+
+      if (phase > 0) begin
+        wait_framer_idle();
+        restart_boards(1'b1, 1'b0, 1'b0);
+        core_rst_n = 1'b0;
+        #(40.0);
+        core_rst_n = 1'b1;
+        wait_core_access($realtime);
+      end
+      bring_up(count);
+      shape_traffic(40, 400, 0, 4, 5, 0);
+      traffic_on(1'b1, 1'b1);
+      wait_aligned(5000.0, kind);
+      #(400.0);
+      clear_alarms();
+      #(2500.0);
+      drain(4000.0);
+      check_alarms(0, 0, kind);
+    end
+  endtask
+
+  // AHB
+  task automatic test_ahb();
+    ahb_response_t response;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [31:0] rate;
+    int          count;
+    int          full_path;
+    int          drop_path;
+    int          index;
+    int          undefined [8];
+    logic [527:0] word;
+
+    interval = 8;
+    power_up();
+    read_id();
+
+    // Reset values
+    ahb.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL reset value");
+    ahb.read_expect(REG_STATUS, 0, 32'h7FF, "STATUS reset value");
+    ahb.read_expect(REG_ALARMS, 0, 32'h3FF_FFFF, "ALARMS reset value");
+    ahb.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL reset value");
+    ahb.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS reset value");
+    ahb.read_expect(REG_DEMAP_DROPS, 0, 32'hFFFF_FFFF, "DEMAP_DROPS reset value");
+    ahb.read_expect(REG_OAM_RX_STATUS, 0, 32'h1F, "OAM_RX_STATUS reset value");
+    ahb.read_expect(REG_OAM_TX_STATUS, 0, 32'hF, "OAM_TX_STATUS reset value");
+    ahb.read_expect(REG_OAM_RX_DATA0, 0, 32'hFFFF_FFFF, "OAM_RX_DATA0 reset value");
+    ahb.read_expect(REG_OAM_RX_DATA1, 0, 32'hFFFF_FFFF, "OAM_RX_DATA1 reset value");
+    for (int n = 0; n < 20; n++) begin
+      ahb.read_expect(REG_RX_CAL_A + 4 * n, 0, 32'hFFFF_FFFF, "RX_CAL_A reset value");
+      ahb.read_expect(REG_RX_CAL_B + 4 * n, 0, 32'hFFFF_FFFF, "RX_CAL_B reset value");
+      ahb.read_expect(REG_TX_CAL_A + 4 * n, 0, 32'hFFFF_FFFF, "TX_CAL_A reset value");
+      ahb.read_expect(REG_TX_CAL_B + 4 * n, 0, 32'hFFFF_FFFF, "TX_CAL_B reset value");
+    end
+    for (int path = 0; path < paths; path++) begin
+      ahb.read_expect(path_reg(path, PATH_RX_REGION), 0, 32'hFFFF_FFFF, "RX_REGION reset value");
+      ahb.read_expect(path_reg(path, PATH_TX_REGION), 0, 32'hFFFF_FFFF, "TX_REGION reset value");
+      ahb.read_expect(path_reg(path, PATH_RATE_A), 0, 32'hFFFF_FFFF, "RATE_A reset value");
+      ahb.read_expect(path_reg(path, PATH_RATE_B), 0, 32'hFFFF_FFFF, "RATE_B reset value");
+      ahb.read_expect(path_reg(path, PATH_COUNTS), 0, 32'hFFFF_FFFF, "PATH_COUNTS reset value");
+    end
+
+    // Read-write registers hold their fields
+    for (int k = 0; k < 8; k++) begin
+      index = random_range(0, 19);
+      pattern = random64();
+      ahb.write(cal_reg(k[0], k[1], index), pattern);
+      ahb.read_expect(cal_reg(k[0], k[1], index), pattern, 32'h9F9F_9F9F, "calendar register");
+      ahb.write(cal_reg(k[0], k[1], index), 0);
+    end
+    for (int k = 0; k < 3; k++) begin
+      int path;
+      path = k == 0 ? 0 : (k == 1 ? paths - 1 : random_range(1, paths - 2));
+      for (int offset = 0; offset < 16; offset += 4) begin
+        pattern = random64();
+        ahb.write(path_reg(path, offset), pattern);
+        ahb.read_expect(path_reg(path, offset), pattern, offset < 8 ? 32'hFF7F : 32'hFFFF, "path register");
+        ahb.write(path_reg(path, offset), 0);
+      end
+    end
+    ahb.write(REG_CONTROL, 32'h1);
+    ahb.read_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL RX_ACCEPT");
+    ahb.write(REG_CONTROL, 32'h0);
+    ahb.write(REG_OH_INTERVAL, 32'h0000_02A5);
+    ahb.read_expect(REG_OH_INTERVAL, 32'h2A5, 32'h3FF, "OH_INTERVAL");
+
+    // Traffic on four paths; OH_INTERVAL 3 is taken as 8
+    count = 4;
+    full_path = 5;
+    drop_path = 6;
+    calendar_contiguous(count);
+    bring_up(count);
+    region_base[full_path] = 100;
+    region_rows[full_path] = 6;
+    ahb.write(path_reg(full_path, PATH_TX_REGION), {16'd0, 8'd6, 8'd100});
+    ahb.write(REG_OH_INTERVAL, 3);
+    ahb.read_expect(REG_OH_INTERVAL, 3, 32'h3FF, "OH_INTERVAL below 8");
+    far.unlock_spacing();
+    shape_traffic(20, 200, 0, 6, 10, 0);
+    traffic_on(1'b1, 1'b1);
+    wait_aligned(5000.0, "ahb");
+    #(500.0);
+    for (int lane = 0; lane < 4; lane++)
+      if (!far.spacing_locked[lane]) fail($sformatf("lane %0d: transmit period is not 161 blocks with OH_INTERVAL 3", lane));
+    ahb.read_expect(REG_STATUS, 32'h1F, 32'h7F, "STATUS with traffic");
+    clear_alarms();
+
+    // W1C
+    far.oh_missing[0] = 1;
+    #(400.0);
+    ahb.read_expect(REG_ALARMS, 32'h1 << ALARM_OH_MISS, 32'hFFFF_FFFF, "ALARMS after a missing overhead");
+    ahb.write(REG_ALARMS, 0);
+    ahb.read_expect(REG_ALARMS, 32'h1 << ALARM_OH_MISS, 32'hFFFF_FFFF, "ALARMS after writing 0");
+    ahb.write(REG_ALARMS, 32'h1 << (ALARM_OH_MISS + 1));
+    ahb.read_expect(REG_ALARMS, 32'h1 << ALARM_OH_MISS, 32'hFFFF_FFFF, "ALARMS after clearing another bit");
+    ahb.write(REG_ALARMS, 32'h1 << ALARM_OH_MISS);
+    ahb.read_expect(REG_ALARMS, 0, 32'hFFFF_FFFF, "ALARMS after clearing the bit");
+
+    // Counters that clear on read
+    far.bad_sync[2] = 3;
+    while (far.bad_sync[2] != 0) #(20.0);
+    #(300.0);
+    ahb.read_expect(REG_BLOCK_ERRORS, 3, 32'hFFFF_FFFF, "BLOCK_ERRORS");
+    ahb.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS after reading");
+    for (int k = 0; k < 3; k++) framer.send_raw(drop_path, {8{noise_block()}});
+    #(100.0);
+    ahb.read_expect(REG_DEMAP_DROPS, 3, 32'hFFFF_FFFF, "DEMAP_DROPS for a path without a region");
+    ahb.read_expect(REG_DEMAP_DROPS, 0, 32'hFFFF_FFFF, "DEMAP_DROPS after reading");
+
+    // A transmit queue of six rows that nothing reads fills with 48 blocks
+    for (int k = 0; k < 8; k++) begin
+      for (int place = 0; place < 8; place++) begin
+        if (k == 0 && place == 0) word[65:0] = control_block(TYPE_START, 1'b1, full_path, 1);
+        else word[66*place +: 66] = data_block(1'b1, full_path, 8 * k + place + 1);
+      end
+      framer.send_raw(full_path, word);
+    end
+    #(200.0);
+    ahb.read(path_reg(full_path, PATH_COUNTS), value);
+    if (value[26:16] != 48) fail($sformatf("PATH_COUNTS reads 0x%08h for a full transmit queue of 48", value));
+    ahb.read_expect(REG_DEMAP_DROPS, 2, 32'hFFFF_FFFF, "DEMAP_DROPS for a full queue");
+    check_alarms(32'h1 << ALARM_TX_QUEUE, 0, "full transmit queue");
+    clear_alarms();
+
+    // Receive occupancy while the framer holds map_ready low
+    framer.ready_mode = 1;
+    framer.ready_percent = 0;
+    #(30.0);
+    ahb.read(path_reg(0, PATH_COUNTS), value);
+    framer.ready_mode = 0;
+    if (value[10:0] == 0 || value[10:0] > 8 * region_rows[0])
+      fail($sformatf("PATH_COUNTS reads 0x%08h with map_ready low", value));
+
+    // Sizes other than a word, and unaligned addresses
+    ahb.read(path_reg(0, PATH_RATE_A), rate);
+    for (int size = 0; size < 4; size++) begin
+      if (size == 2) continue;
+      ahb.transfer(path_reg(0, PATH_RATE_A), 1'b1, 32'h1234, size[2:0], 1'b0, response);
+      if (!response.error) fail($sformatf("write with HSIZE %0d got OKAY", size));
+      ahb.transfer(path_reg(0, PATH_RATE_A), 1'b0, 0, size[2:0], 1'b0, response);
+      if (!response.error) fail($sformatf("read with HSIZE %0d got OKAY", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb.transfer(path_reg(0, PATH_RATE_A) + offset, 1'b1, 32'h4321, 3'd2, 1'b0, response);
+      if (!response.error) fail($sformatf("unaligned write to 0x%03h got OKAY", path_reg(0, PATH_RATE_A) + offset));
+      ahb.transfer(path_reg(0, PATH_RATE_A) + offset, 1'b0, 0, 3'd2, 1'b0, response);
+      if (!response.error) fail($sformatf("unaligned read of 0x%03h got OKAY", path_reg(0, PATH_RATE_A) + offset));
+    end
+    ahb.read_expect(path_reg(0, PATH_RATE_A), rate, 32'hFFFF, "RATE_A after refused writes");
+
+    // IDLE, BUSY, bursts and an unselected transfer
+    ahb.acquire();
+    ahb.beats.delete();
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b00, write: 1'b0, size: 3'd2, burst: 3'd0, address: REG_ID, wdata: 0});
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b10, write: 1'b0, size: 3'd2, burst: 3'd0, address: REG_ID, wdata: 0});
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b10, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B,
+                          wdata: 32'h8182_8384});
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b01, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 4,
+                          wdata: 0});
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 4,
+                          wdata: 32'h8586_8788});
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 8,
+                          wdata: 32'h898A_8B8C});
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 12,
+                          wdata: 32'h8D8E_8F90});
+    ahb.beats.push_back('{select: 1'b0, trans: 2'b10, write: 1'b1, size: 3'd2, burst: 3'd0,
+                          address: path_reg(0, PATH_RATE_A), wdata: 32'h7777});
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b10, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B,
+                          wdata: 0});
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B + 4,
+                          wdata: 0});
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B + 8,
+                          wdata: 0});
+    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B + 12,
+                          wdata: 0});
+    ahb.run_beats(1'b0);
+    for (int beat = 0; beat < ahb.beats.size(); beat++) begin
+      if (ahb.responses[beat].error || ahb.responses[beat].aborted)
+        fail($sformatf("pipelined beat %0d got %s", beat, ahb.responses[beat].error ? "ERROR" : "no response"));
+    end
+    if (ahb.responses[1].rdata[31:16] != 16'h4255) fail("pipelined read of ID returned the wrong data");
+    for (int beat = 8; beat < 12; beat++) begin
+      logic [31:0] written;
+      written = {8'h81 + 8'(4 * (beat - 8)), 8'h82 + 8'(4 * (beat - 8)), 8'h83 + 8'(4 * (beat - 8)),
+                 8'h84 + 8'(4 * (beat - 8))};
+      if ((ahb.responses[beat].rdata & 32'h9F9F_9F9F) != (written & 32'h9F9F_9F9F))
+        fail($sformatf("burst read of RX_CAL_B[%0d] returned 0x%08h", beat - 8, ahb.responses[beat].rdata));
+    end
+    ahb.release_bus();
+    ahb.read_expect(path_reg(0, PATH_RATE_A), rate, 32'hFFFF, "RATE_A after an unselected write");
+    for (int n = 0; n < 4; n++) ahb.write(REG_RX_CAL_B + 4 * n, 0);
+
+    // Undefined addresses read 0 and ignore writes
+    undefined = '{'h01C, 'h040, 'h3FC, 'h600, 'h7FC, 'h814, 'h800 + PATH_STRIDE * paths, 'hFFC};
+    foreach (undefined[k]) begin
+      ahb.read_expect(undefined[k], 0, 32'hFFFF_FFFF, "undefined address");
+      ahb.write(undefined[k], 32'hFFFF_FFFF);
+      ahb.read_expect(undefined[k], 0, 32'hFFFF_FFFF, "undefined address after a write");
+    end
+
+    drain(4000.0);
+    check_alarms(0, 0, "ahb traffic");
+
+    // Every transfer gets ERROR while the core is in reset
+    wait_framer_idle();
+    restart_boards(1'b1, 1'b0, 1'b0);
+    core_rst_n = 1'b0;
+    #(2.0);
+    for (int k = 0; k < 4; k++) begin
+      ahb.transfer(k[0] ? REG_ID : path_reg(0, PATH_RATE_A), k[1], 32'h55, 3'd2, 1'b0, response);
+      if (!response.error) fail($sformatf("%s during core reset got OKAY", k[1] ? "write" : "read"));
+    end
+    #(10.0);
+    core_rst_n = 1'b1;
+    wait_core_access($realtime);
+    ahb.read_expect(path_reg(0, PATH_RATE_A), 0, 32'hFFFF_FFFF, "RATE_A after core reset");
+    ahb.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL after core reset");
+  endtask
+
+  // RESETS
+  // Each reset alone in mid-traffic, swept over the cycles of a crossing,
+  // then all together; every reset lasts the 40 ns minimum and is followed
+  // by an access in the first cycle after it ends.
+  task automatic test_resets();
+    int count;
+
+    interval = 8;
+    power_up();
+    read_id();
+    count = paths < 8 ? paths : 8;
+    calendar_contiguous(count);
+    bring_up(count);
+    shape_traffic(20, 150, 0, 6, 10, 0);
+    traffic_on(1'b1, 1'b1);
+    wait_aligned(5000.0, "resets");
+    #(300.0);
+    clear_alarms();
+    #(500.0);
+
+    receive_resets();
+    check_alarms(0, (32'h1 << ALARM_RANGE) | (32'h1 << ALARM_MISALIGNED) | (32'h1 << ALARM_RX_UNDERRUN),
+                 "receive lane resets");
+    clear_alarms();
+
+    transmit_resets();
+    check_alarms(0, 32'h1 << ALARM_TX_UNDERRUN, "transmit resets");
+    clear_alarms();
+
+    ahb_resets();
+    check_alarms(0, 0, "AHB resets");
+
+    core_reset_in_traffic(count);
+    core_resets_in_transfer(count);
+    all_resets(count);
+
+    #(1000.0);
+    drain(4000.0);
+    check_alarms(0, 0, "after all resets");
+  endtask
+
+  task automatic receive_resets();
+    int  lane;
+    real offset;
+    for (int step = 0; step < 9; step++) begin
+      lane = step < 6 ? 0 : step - 5;
+      offset = step < 6 ? step * period_ns : 0.37 * lane;
+      @(posedge rx_fclk[lane]);
+      #(offset);
+      allow_loss_all(1'b1, 1'b0);
+      rx_rst_n[lane] = 1'b0;
+      #(40.0);
+      rx_rst_n[lane] = 1'b1;
+      wait_aligned(4000.0, $sformatf("receive reset of lane %0d", lane));
+      #(600.0);
+      forbid_loss_all();
+    end
+  endtask
+
+  task automatic transmit_resets();
+    realtime start;
+    bit      started;
+    for (int step = 0; step < 6; step++) begin
+      @(posedge tx_clk);
+      #(step * period_ns);
+      tx_rst_n = 1'b0;
+      #(40.0);
+      tx_rst_n = 1'b1;
+      start = $realtime;
+      started = 1'b0;
+      while ($realtime - start < 2.0 * (20.0 * interval + 1.0) * 0.64 + 300.0) begin
+        @(posedge tx_clk);
+        if (far.decode_started[0] && far.decode_started[1] && far.decode_started[2] && far.decode_started[3]) begin
+          started = 1'b1;
+          break;
+        end
+      end
+      if (!started) fail("transmit lanes send no overhead after the transmit reset");
+      #(600.0);
+      forbid_loss_all();
+    end
+  endtask
+
+  // hresetn lands in each cycle of a configuration write; the register ends
+  // with the old or the new value and nothing else changes.
+  task automatic ahb_resets();
+    ahb_response_t response;
+    ahb_response_t first;
+    int          target;
+    int          neighbour;
+    int          length;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] marker;
+    logic [31:0] value;
+    realtime     asserted;
+
+    target = path_reg(paths - 1, PATH_RATE_B);
+    neighbour = path_reg(paths - 1, PATH_RATE_A);
+    ahb.transfer(target, 1'b1, 32'h1111, 3'd2, 1'b0, response);
+    length = response.waits + 2;
+    for (int k = 0; k <= length + 1; k++) begin
+      old_value = 32'h1000 + k;
+      new_value = 32'hA000 + k;
+      marker = 32'h5000 + k;
+      ahb.write(target, old_value);
+      ahb.write(neighbour, marker);
+      fork
+        ahb.transfer(target, 1'b1, new_value, 3'd2, 1'b0, response);
+        begin
+          @(posedge hclk);
+          repeat (k) @(posedge hclk);
+          #(1.0);
+          hresetn = 1'b0;
+          asserted = $realtime;
+        end
+      join
+      #(asserted + 40.0 - $realtime);
+      hresetn = 1'b1;
+      ahb.transfer(target, 1'b0, 0, 3'd2, 1'b1, first);
+      if (!first.aborted && !first.error && first.rdata != old_value && first.rdata != new_value)
+        fail($sformatf("read in the first cycle after hresetn returned 0x%08h", first.rdata));
+      #(100.0);
+      ahb.read(target, value);
+      if (value != old_value && value != new_value)
+        fail($sformatf("hresetn %0d cycles into a write left 0x%08h, neither 0x%08h nor 0x%08h", k, value, old_value,
+                       new_value));
+      ahb.read_expect(neighbour, marker, 32'hFFFF_FFFF, $sformatf("neighbour after hresetn at cycle %0d", k));
+      ahb.read_expect(REG_OH_INTERVAL, interval, 32'h3FF, "OH_INTERVAL after hresetn");
+      ahb.read_expect(REG_CONTROL, 0, 32'h3, "CONTROL after hresetn");
+      ahb.read_expect(path_reg(0, PATH_RATE_A), map_rate(positions_of(1'b0, 0, 0)), 32'hFFFF, "RATE_A after hresetn");
+    end
+    ahb.write(target, 0);
+    ahb.write(neighbour, 0);
+  endtask
+
+  // Core reset in mid-traffic, with a demap word offered in the first cycle
+  // after it and a register read in the first hclk cycle after it.
+  task automatic core_reset_in_traffic(input int count);
+    ahb_response_t first;
+    realtime released;
+
+    wait_framer_idle();
+    restart_boards(1'b1, 1'b0, 1'b0);
+    @(posedge hclk);
+    #(1.0);
+    core_rst_n = 1'b0;
+    #(5.0);
+    framer.send_raw(0, {8{noise_block()}});
+    #(35.0);
+    core_rst_n = 1'b1;
+    released = $realtime;
+    ahb.transfer(REG_OH_INTERVAL, 1'b0, 0, 3'd2, 1'b1, first);
+    if (!first.aborted && !first.error && first.rdata[9:0] != 10'd1023)
+      fail($sformatf("OH_INTERVAL read in the first cycle after core reset returned 0x%08h", first.rdata));
+    wait_core_access(released);
+    ahb.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL after core reset");
+    ahb.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after core reset");
+    ahb.read_expect(REG_RX_CAL_A, 0, 32'hFFFF_FFFF, "RX_CAL_A after core reset");
+    ahb.read_expect(path_reg(0, PATH_RX_REGION), 0, 32'hFFFF_FFFF, "RX_REGION after core reset");
+    ahb.read_expect(path_reg(0, PATH_RATE_A), 0, 32'hFFFF_FFFF, "RATE_A after core reset");
+    ahb.read_expect(REG_DEMAP_DROPS, 1, 32'hFFFF_FFFF, "demap word offered in the first cycle after core reset");
+    program_design();
+    traffic_on(1'b1, 1'b1);
+    wait_aligned(5000.0, "after core reset");
+    #(600.0);
+    forbid_loss_all();
+    clear_alarms();
+  endtask
+
+  // Core reset lands in each cycle of a register write; the transfer ends
+  // with OKAY or ERROR and the register holds its reset value or the data.
+  task automatic core_resets_in_transfer(input int count);
+    ahb_response_t response;
+    ahb_response_t first;
+    int          target;
+    int          length;
+    logic [31:0] value;
+    realtime     released;
+    realtime     asserted;
+
+    target = path_reg(paths - 1, PATH_RATE_B);
+    ahb.transfer(target, 1'b1, 32'h2222, 3'd2, 1'b0, response);
+    length = response.waits + 2;
+    ahb.write(target, 0);
+    wait_framer_idle();
+    restart_boards(1'b1, 1'b0, 1'b0);
+    for (int k = 0; k <= length + 1; k++) begin
+      fork
+        ahb.transfer(target, 1'b1, 32'hBE00 + k, 3'd2, 1'b0, response);
+        begin
+          @(posedge hclk);
+          repeat (k) @(posedge hclk);
+          #(1.0);
+          core_rst_n = 1'b0;
+          asserted = $realtime;
+        end
+      join
+      if (response.aborted) fail($sformatf("write with core reset at cycle %0d got no response", k));
+      #(asserted + 40.0 - $realtime);
+      core_rst_n = 1'b1;
+      released = $realtime;
+      ahb.transfer(target, 1'b0, 0, 3'd2, 1'b1, first);
+      if (!first.aborted && !first.error && first.rdata != 0)
+        fail($sformatf("read in the first cycle after core reset returned 0x%08h", first.rdata));
+      wait_core_access(released);
+      ahb.read(target, value);
+      if (value != 0) fail($sformatf("core reset at cycle %0d of a write left 0x%08h", k, value));
+    end
+    program_design();
+    traffic_on(1'b1, 1'b1);
+    wait_aligned(5000.0, "after core resets in transfers");
+    #(600.0);
+    forbid_loss_all();
+    clear_alarms();
+  endtask
+
+  task automatic all_resets(input int count);
+    ahb_response_t first;
+    realtime released;
+
+    wait_framer_idle();
+    #(random_range(0, 2000) / 100.0);
+    restart_boards(1'b1, 1'b0, 1'b0);
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    hresetn = 1'b0;
+    rx_rst_n = 4'b0000;
+    #(40.0);
+    core_rst_n = 1'b1;
+    tx_rst_n = 1'b1;
+    hresetn = 1'b1;
+    rx_rst_n = 4'b1111;
+    released = $realtime;
+    ahb.transfer(REG_ID, 1'b0, 0, 3'd2, 1'b1, first);
+    if (!first.aborted && !first.error && first.rdata[31:16] != 16'h4255)
+      fail($sformatf("ID read in the first cycle after all resets returned 0x%08h", first.rdata));
+    wait_core_access(released);
+    program_design();
+    traffic_on(1'b1, 1'b1);
+    wait_aligned(5000.0, "after all resets");
+    #(600.0);
+    forbid_loss_all();
+    clear_alarms();
+  endtask
+
+  // START
+  initial begin
+    longint unsigned seed;
+    int              name_hash;
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    name_hash = 0;
+    for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 31 + test_name[i];
+    random_seed(seed * 1000003 + longint'(name_hash));
+
+    for (int path = 0; path < 32; path++) begin
+      rx_boards[path] = new($sformatf("receive path %0d", path), path, 1'b0);
+      tx_boards[path] = new($sformatf("transmit path %0d", path), path, 1'b1);
+    end
+    calendar_clear();
+
+    for (int lane = 0; lane < 4; lane++) rx_phase[lane] = 0.05 + random_range(0, 250) / 100.0;
+    tx_phase = 0.05 + random_range(0, 250) / 100.0;
+    hclk_phase = 0.05 + random_range(0, 390) / 100.0;
+    if (test_name == "deskew") plan_deskew_phases();
+    for (int lane = 0; lane < 4; lane++) far.set_lag(lane, 25 + lane_skew_entries[lane]);
+    far.tx_phase = tx_phase;
+
+    fork
+      forever begin
+        core_clk = ~core_clk;
+        #(period_ns / 2.0);
+      end
+      begin
+        #(rx_phase[0]);
+        forever begin
+          rx_fclk[0] = ~rx_fclk[0];
+          #(1.28);
+        end
+      end
+      begin
+        #(rx_phase[1]);
+        forever begin
+          rx_fclk[1] = ~rx_fclk[1];
+          #(1.28);
+        end
+      end
+      begin
+        #(rx_phase[2]);
+        forever begin
+          rx_fclk[2] = ~rx_fclk[2];
+          #(1.28);
+        end
+      end
+      begin
+        #(rx_phase[3]);
+        forever begin
+          rx_fclk[3] = ~rx_fclk[3];
+          #(1.28);
+        end
+      end
+      begin
+        #(tx_phase);
+        forever begin
+          tx_clk = ~tx_clk;
+          #(1.28);
+        end
+      end
+      begin
+        #(hclk_phase);
+        forever begin
+          hclk = ~hclk;
+          #(2.0);
+        end
+      end
+    join_none
+
+    framer.checks_enable = 1'b1;
+    far.decode_enable = 1'b1;
+    fork
+      begin
+        #(20.0);
+        far.timing_checks = 1'b1;
+      end
+    join_none
+
+    fork
+      begin
+        #(limit_for(test_name));
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":     test_workload();
+      "resize":       test_resize();
+      "oam":          test_oam();
+      "idle_start":   test_idle_start();
+      "deskew":       test_deskew();
+      "lock":         test_lock();
+      "resets":       test_resets();
+      "ahb":          test_ahb();
+      "backpressure": test_backpressure();
+      "calendars":    test_calendars();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
