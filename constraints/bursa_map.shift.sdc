@@ -1,7 +1,19 @@
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
+
+# The partitions' timing models were written in function, where tx_clk and
+# rx_fclk clock their lane sides. In shift the partitions clock those sides
+# from core_clk inside, so the models' arcs are timed on quiet clocks of the
+# shift period, aligned with core_clk.
+create_clock -name tx_clk -period 10000 [get_ports tx_clk]
+foreach lane {0 1 2 3} {
+  # Quiet lane clock for the partition model, as above.
+  create_clock -name rx_fclk$lane -period 10000 [get_ports rx_fclk$lane]
+}
+
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
-set_clock_uncertainty -hold 10 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks {tx_clk rx_fclk*}]
+set_clock_uncertainty -hold 10 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -35,12 +47,13 @@ set_output_delay {*}$core -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
-# They hold still while the chains shift and get the scan ports' budget. The
-# other clock pins and the resets are held off by the clock muxes and the
-# reset synchronizers, and tx_fclk carries core_clk out as data.
-set quiet_inputs [get_ports {rx_data* rx_fclk* tx_clk hclk map_ready demap_* hsel haddr* htrans*
-  hwrite hsize* hburst* hprot* hwdata* hready core_rst_n tx_rst_n hresetn rx_rst_n*}]
-set quiet_outputs [get_ports {tx_data* tx_fclk* map_* demap_ready hreadyout hrdata* hresp}]
+# They hold still while the chains shift and get the scan ports' budget. hclk
+# and the resets are held off by the clock mux and the reset synchronizers,
+# and tx_fclk carries its lane clock out as data.
+set quiet_inputs [get_ports {rx_data* hclk map_ready demap_data* demap_path* demap_valid hsel
+  haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready core_rst_n tx_rst_n hresetn rx_rst_n*}]
+set quiet_outputs [get_ports {tx_data* tx_fclk* map_data* map_path* map_valid demap_ready
+  hreadyout hrdata* hresp}]
 set_input_delay {*}$core -max 2000 $quiet_inputs
 set_input_delay {*}$core -min 0 $quiet_inputs
 set_output_delay {*}$core -max 2000 $quiet_outputs

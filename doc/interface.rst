@@ -204,8 +204,16 @@ Framer link
 A word moves on a rising ``core_clk`` edge at which valid and ready are both 1.
 Valid, data and path stay unchanged until the word has moved. On the map side
 ``map_ready`` is captured by a register at our pin, so a word is offered while
-ready is low and is held there. After ``map_ready`` is seen high, a valid word
-follows by the third rising edge whenever a path is due. ``demap_ready`` is 1
+ready is low and is held there. A word offered while ``map_ready`` is low
+moves at the first edge at which it is high, and up to two more words stored
+behind it follow at the next edges while it stays high. With ``map_ready``
+high, ``map_valid`` is never low for more than seven consecutive rising edges
+while some path is due. A path is due when it has map credit from its RATE,
+its receive region is enabled, and it holds at least eight blocks beyond the
+words already chosen for it, or holds none and has no packet open, or waits
+with a start for the start level, or has owed two words for 15 cycles (the
+plan, section Map scheduler and framer output). Every word the framer holds
+off is owed to the path's rate, which can bank only three words. ``demap_ready`` is 1
 except while ``core_rst_n`` is in effect (asserted, or released less than four
 cycles ago). A demap word whose path has no enabled transmit region, or whose
 queue is full, is dropped and counted in ``DEMAP_DROPS``; it never holds
@@ -380,13 +388,21 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - ``RX_REGION``
      - RW
      - 0
-     - path p: bits 6:0 base row (even), bits 15:8 rows (even, 0 disables,
-       below 6 disables, base + rows at most 128)
+     - path p: bits 6:0 base row (even), bits 15:8 rows (even). The path is
+       enabled with 6 rows or more and base + rows at most 128; fewer rows
+       disable it, and base + rows above 128 disables it and raises the
+       receive queue overflow alarm once. A write to a path whose queue is
+       not empty flushes the queue (its blocks are dropped and it waits for
+       the next start block) and takes effect within eight cycles. Regions
+       of enabled paths must not overlap; where they do, both paths carry
+       broken packets. Rows per path are given in the plan, section Path
+       queues (six for a path of up to four positions)
    * - 0x804 + 32p
      - ``TX_REGION``
      - RW
      - 0
-     - as RX_REGION, for the transmit queue
+     - as RX_REGION, for the transmit queue, with the transmit queue
+       overflow alarm
    * - 0x808 + 32p
      - ``RATE_A``
      - RW
@@ -405,10 +421,10 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - bits 10:0 blocks held in the receive queue, bits 26:16 in the transmit
        queue
 
-A write to a region register takes effect only while the path is idle in
-that direction (its queue empty); a write at another time is still stored and
-takes effect once the queue has emptied. Calendar registers may be written at
-any time; software writes only the calendar that is not in use.
+A region write to a path whose queue is not empty drops the path's held
+blocks, makes it drop input until the next start block, and takes effect
+within eight cycles. Calendar registers may be written at any time; software
+writes only the calendar that is not in use.
 
 Further details of the fields:
 
@@ -515,7 +531,7 @@ core-side input goes straight to one.
    * - ``tx_entry_ready``
      - out
      - 1
-     - the lane takes it on this edge when valid is 1
+     - the entry offered moves at this edge
    * - ``tx_entry_data``
      - in
      - 264
@@ -555,4 +571,20 @@ core-side input goes straight to one.
    * - ``lane_status_rx_overflow``, ``lane_status_tx_underrun``
      - out
      - 1 each
-     - one-cycle pulses from the FIFOs
+     - one-cycle pulses: a receive FIFO write dropped, or a run of transmit
+       positions sent as error blocks
+
+A transmit entry moves at a rising ``core_clk`` edge at which
+``tx_entry_valid`` and ``tx_entry_ready`` are both 1, and at no other edge.
+An entry offered while ready is 0 is not taken, so the top offers it again.
+The lane samples valid, data and flags only at the edge, so they need not be
+held between offers. Ready may fall in any cycle, also while an entry is
+offered, and there is no credit for entries after it falls. Ready is 0 while
+the transmit write side is in reset, and after that reset the entries taken
+up to the first one with ``tx_entry_start`` are dropped.
+
+On ``tx_data`` the overhead block appears every 1 + 20 x ``OH_INTERVAL``
+blocks from the first period start after reset, whatever the entries
+deliver. A position whose entry comes late carries four error blocks, and
+the late entry is dropped. An overhead whose start entry is missing carries
+the last C, CR and CA sent and fails its check.

@@ -26,6 +26,13 @@ Sizes and rates
   time.
 - PATHS is a parameter from 8 to 24. Path numbers are five bits at every size.
   The default, set from the first synthesis counts, is given in the README.
+- A path queue has 128 rows of eight places, and every enabled path owns a
+  region of at least six rows sized by the rule in Path queues. With that
+  rule any calendar of up to 16 paths fits, so at PATHS 8 and 16 every path
+  can be enabled. Above 16 paths the regions of a full calendar need more
+  than 128 rows. At most 21 paths can be enabled at once (six rows each,
+  so at most four positions each), and in general the rows of the rule must
+  add up to 128 or less.
 
 Block stream rules
 ------------------
@@ -34,10 +41,12 @@ A path carries a stream of 66-bit blocks. A packet is a start block, data and
 control blocks, and a terminate block. Between packets there are idles and
 ordered sets.
 
-- Idles are removed on receive and on demap, and inserted only where the last
-  block sent on the path ended a packet or was itself an idle.
-- OAM blocks are taken out of the receive stream in order, and inserted into
-  the transmit stream only between packets, in the order written.
+- Idles are removed on receive and on demap, and inserted only outside a
+  packet (after a terminate and before the next start).
+- OAM blocks are taken out of the receive stream and inserted into the
+  transmit stream only between packets. Their order is kept per path only:
+  blocks of two paths can reach the OAM receive buffer in the other order
+  than they arrived, because the gather hands paths on fullest first.
 - START_LEVEL is 24 blocks. A start block is sent only when the path's blocks
   held from that start block on number at least START_LEVEL, or include a
   terminate block. Until then the path sends idles.
@@ -52,13 +61,26 @@ ordered sets.
   terminate block with no data, which end the broken packet.
 
 The specified rates: a path's ODUflex rate (RATE_A or RATE_B) lies from 1.000
-to 1.010 times the rate of its slots, and packets are at most 1,200 blocks. A
-packet that starts with 24 blocks held then loses at most 12 blocks of its
-reserve, and one word of eight plus the read pipeline's three words in flight
-stay covered. The smallest region that allows this is START_LEVEL plus three
-words, 48 blocks or six rows, so a region of fewer rows disables the path.
-A path of many slots needs a larger region, see Map scheduler and framer
-output.
+to 1.010 times the rate of its slots, packets are at most 1,200 blocks, and
+the framer takes every word offered. Under these rates no packet underruns
+and no region of the size given in Path queues overflows:
+
+- Inside a packet the map reads a path only when it holds eight places
+  beyond the reads already chosen, so the words in flight are never owed by
+  the reserve. What the reserve must cover is the map's excess over the
+  client, at most 1 % of 1,200 blocks or 12 blocks a packet, and the gaps
+  between the path's positions in a round.
+- A packet starts with 24 places held from its start, so 12 remain after the
+  excess, which still cover one word. Within a round the level can fall
+  below eight while the path's positions are absent from the words, for less
+  than 12.8 cycles at line rate. The path then keeps its credit (at most
+  three words) instead of reading short, and only a path that has owed two
+  words for 15 cycles reads what it holds.
+- The framer pays for every word it holds off. A path's credit is capped at
+  three words, so a hold-off beyond that is lost from the map rate and only
+  the 1 % margin and the client's idles win it back. The region sizes below
+  hold with ``map_ready`` high; a framer that holds off for long on a busy
+  path overflows its queue.
 
 Lane partition
 --------------
@@ -66,6 +88,9 @@ Lane partition
 Receive
 ~~~~~~~
 
+- ``rx_fclk0`` to ``rx_fclk3`` are forwarded from one transmit clock at the
+  far end, so they have one frequency and differ only in phase. The lanes
+  are verified with equal periods.
 - ``rx_data`` is captured by 264 registers at the pins on ``rx_fclk`` and
   written every cycle into an eight-entry asynchronous FIFO with Gray-coded
   pointers through two-register synchronizers. A write to a full FIFO is
@@ -116,29 +141,65 @@ Receive
 Transmit
 ~~~~~~~~
 
-- The top offers entries of four slots on ``tx_entry_*``. An entry marked
-  ``tx_entry_start`` has the overhead block (C, CR, CA from the entry, the lane
-  number, the check byte) sent just before it.
-- Offered entries go through input registers into an eight-entry
-  asynchronous FIFO to ``tx_clk``, one entry per FIFO place with its start
-  bit, C, CR, CA and the lane number (270 bits). ``tx_entry_ready`` comes
-  from a register and is 1 only while the FIFO has room for the entry in the
-  input register, for one more that the top may hand over before it sees
-  ``tx_entry_ready`` fall, and for the next one. The overhead is inserted
-  after the FIFO, so no entry ever needs two FIFO places.
-- The ``tx_clk`` side starts reading once the FIFO holds four entries. It
-  then sends one four-block word every cycle, packing the block stream
-  (overhead, then the entries) with up to three blocks of the previous entry
-  held back. Once every four periods the overhead fills a word with the three
-  held blocks, and the entry then waits one cycle in the FIFO.
-- If the ``tx_clk`` side finds the FIFO empty it sends error blocks, pulses
-  ``lane_status_tx_underrun`` and waits for four entries again. The held
-  blocks are kept, so the stream goes on with the error words inserted.
-  Error blocks are also sent while waiting for the first four entries after a
-  reset.
+- The top offers entries of four slots on ``tx_entry_*``. An entry moves at a
+  rising ``core_clk`` edge at which ``tx_entry_valid`` and ``tx_entry_ready``
+  are both 1. An entry offered while ready is 0 is not taken, and valid need
+  not be held until it is. ``tx_entry_ready`` comes from a register and the
+  entry inputs go straight into input registers. Ready is 1 only while the
+  FIFO has room for the entry in the input register, the entry that may move
+  at the next edge and one more, so no credit is kept on either side.
+- An entry marked ``tx_entry_start`` is the first of a period, and the
+  overhead block (C, CR, CA from the entry, the lane number, the check byte)
+  goes out just before it.
+- Taken entries go into an eight-entry asynchronous FIFO to ``tx_clk``, one
+  entry per place with its start bit, C, CR, CA, the lane number and
+  ``OH_INTERVAL`` (280 bits). The overhead is inserted after the FIFO, so no
+  entry ever needs two places.
+- The ``tx_clk`` side starts once the FIFO holds four entries, the first of
+  them a period start, and from then on sends one four-block word every
+  cycle until the next reset. Error blocks are sent before the start.
+- The ``tx_clk`` side counts the entry positions of the line itself, 5 x
+  ``OH_INTERVAL`` a period (taken from each start entry sent, below 8 as 8),
+  and puts the overhead before position 0. The overhead therefore appears
+  every 1 + 20 x ``OH_INTERVAL`` blocks whatever the FIFO delivers, and the
+  far end keeps lock through any fault on our side.
+- Words are packed from the block stream (overhead, then the entries) with up
+  to three blocks of the previous entry held back. Once every four periods
+  the overhead fills a word with the three held blocks, and the entry
+  position moves to the next cycle.
+
+After a transmit FIFO underrun the lane keeps its line positions:
+
+- A position whose entry is missing is sent as four error blocks, and the FIFO
+  read pointer still moves past it. The late entry is written behind the read
+  pointer and never read, so every later entry goes out at its own position.
+- The read side may thus run ahead of the write side. The write side then
+  counts the FIFO as empty and keeps ``tx_entry_ready`` at 1, so the top
+  catches up at its full rate. At two blocks a cycle per lane the top gains
+  0.11 entries a nanosecond, so a gap of D entries costs about 4.6 D positions
+  of error blocks.
+- If the missing entry is a period start, the overhead still goes out at its
+  place, with the last C, CR and CA sent and a failed check. The far end
+  keeps lock and leaves this lane out of its majority for that period.
+- Each run of positions sent as error blocks pulses
+  ``lane_status_tx_underrun`` once.
+
+Entries that do not fit their positions are not sent:
+
+- A start entry that reaches the FIFO head before position 0 waits there,
+  with error blocks sent meanwhile, and any other entry found at position 0 is
+  dropped. A period of the wrong length (after an ``OH_INTERVAL`` change, for
+  example) is thus realigned at the next period start. Note that a waiting
+  start can hold ``tx_entry_ready`` low for up to a period.
+- The read side runs at most 1,024 entries (2.6 us) ahead. At that limit it
+  stops moving past missing entries, so that the writer catches up at its
+  own rate, and it sends no entry until a start entry meets position 0.
 - After a transmit reset the lane drops offered entries until one carries
-  ``tx_entry_start``, so that each period on the lane starts with its
-  overhead. The dropped entries are still taken with ``tx_entry_ready``.
+  ``tx_entry_start``. The dropped entries are still taken with
+  ``tx_entry_ready``.
+
+Launch:
+
 - The launch registers sit at the pins on their own leaf of the ``tx_clk``
   tree. ``tx_fclk`` is ``tx_clk`` through an inverter and a delay cell that
   matches the launch registers' clock-to-output, placed at the centre of the
@@ -159,6 +220,12 @@ Resets and status
 - The capture registers take no reset. They sample the pins in every cycle,
   during a reset too, and nothing is written into the FIFO until two cycles
   after the write side's reset ends.
+- The FIFO sides take synchronous resets, so each side's clock must run
+  during at least the minimum reset length. A side whose clock has stopped
+  keeps its pointer through a reset, and when the clock returns the other
+  side sees stale entries and a pointer that jumps by several bits. A lane
+  whose ``rx_fclk`` has stopped must therefore get ``rx_rst_n`` again once
+  ``rx_fclk`` runs, and the same holds for ``tx_clk`` and ``tx_rst_n``.
 - ``lane_status_rx_reset`` and ``lane_status_tx_reset`` are 1 while the
   receive read side or the transmit write side is in reset. They are
   registered from those synchronizers' outputs, one ``core_clk`` cycle late.
@@ -192,9 +259,14 @@ Deskew
   alarm, but only once every lane has delivered a start since the last exit
   from alignment and since it came up, because a lane that has just come back
   is late without any skew. With all lanes written in the same cycles, a skew
-  of 118 entries aligns and 119 raises the alarm. 118 entries are 302 ns, and
-  300 ns of skew needs a period longer than 938 blocks (47 rounds) to pair
-  the right starts.
+  of 118 entries aligns and 119 raises the alarm. 118 entries are 302 ns.
+- A period is ``5 * OH_INTERVAL`` entries on each lane. A lane that is late by
+  s entries still holds its previous start, younger than 119 entries, when
+  the others deliver theirs unless the period minus s is at least 119
+  entries, and the controller can then pair starts one period apart without
+  any alarm. The right starts are paired only when the period minus the skew
+  is at least 119 entries, so 300 ns (118 entries) needs ``OH_INTERVAL`` of
+  48 or more, and every deskew test runs at 48 rounds or more.
 - Aligned, the four buffers are read in lockstep when every lane holds an
   entry in its bank that has not been read, a read slot is free, and there
   was no read in the previous cycle. A read of entry k (slots 4k to 4k+3 of
@@ -258,9 +330,21 @@ We build it as follows.
   keeps the amount taken out of the buffer independent of the blocks' types.
 - The filter classifies the group as it is registered, forms the keep mask and
   places in a second register, and compacts on the way to the queue writer.
-  A path drops its input until a start block after reset, after ``flush`` and
-  after a queue overflow of its own. The calendar select of a path's latest
-  append goes with its blocks as ``wr_cal``. Receive writes no error tags.
+  A path drops its input until a start block after reset, after ``flush``,
+  after a queue overflow of its own and while its queue is flushed for a
+  region change. The calendar select of a path's latest append goes with its
+  blocks as ``wr_cal``. Receive writes no error tags.
+- ``flush`` empties every gather buffer, and the group handed on in the cycle
+  of the flush is dropped whole in the filter. Those blocks came before the
+  flush, and a start among them would otherwise open a packet that the
+  blocks after the flush continue.
+- An overflow is found by the queue one cycle after the write is offered,
+  and the filter's next write was formed before it knew. The queue drops
+  that write too, so the drop until start takes effect at the queue writer
+  with no gap. The partial packet left in the queue is ended by the map when
+  it meets the next start inside the packet (see Map scheduler and framer
+  output). The same holds after ``flush``, whose hole is also always followed
+  by a start.
 - The first synthesis counts the gather at 42,400 cells at PATHS = 8 with
   clock gates in place of the write enables, 8,775 of them flops and most of
   the rest the per-path column selects. It is by far the largest unit of the
@@ -287,8 +371,26 @@ The queue is shared by both directions. Its decisions:
 - Pointers are absolute, a row and a place. An advance of up to eight places
   moves to the next row when the place overflows, and the next row is the
   base after the last row of the region, so no wide add is needed. Region
-  bits 0 of base and rows are ignored. A region is taken while its path holds
-  nothing, has no write in progress and no read in flight.
+  bits 0 of base and rows are ignored.
+- A path is enabled when its region has six rows or more and ends at row
+  127 or before. A region of six rows or more that ends past row 127 leaves
+  the path disabled and pulses ``region_fault`` once, which the direction
+  reports as its queue overflow alarm.
+- A changed region is taken at once when the path holds nothing and no
+  write or read of it is under way. Otherwise the path is flushed: from the
+  next cycle ``flushing`` is 1, ``held`` is 0 and every write of the path is
+  dropped (``wr_dropped``), and once the reads in flight have left, the new
+  region is taken with empty pointers. A flush takes at most eight cycles,
+  far less than one AHB transfer. The writer treats ``flushing`` like an
+  overflow and drops its input until a start block, and the map ends a
+  packet that the flush cut with an error block and a terminate. A region
+  write therefore never waits on traffic, and a path can be resized or
+  moved while it carries traffic at the cost of the packets in its queue.
+- The queue does not check that regions are disjoint. Two enabled paths
+  whose regions overlap write over each other's places, so both carry
+  broken packets, while every other path is unaffected. To give rows of path
+  P to path Q, software writes P's region first and Q's after it, which is
+  safe because P's flush is over before the next AHB write arrives.
 - A write is checked against a free count per path, with the write of the
   previous cycle taken from the stage register. The register file inputs are
   registered, so a write reaches the macros one cycle after it is offered and
@@ -306,14 +408,98 @@ The queue is shared by both directions. Its decisions:
 - The writer and the reader may use one row in the same cycle, but never the
   same place: the places read were written at an earlier edge.
 
+Region size. The places of a path in use (held, and read but not yet freed)
+peak just after a start has waited for the start level. With n the path's
+positions in the calendar, the peak is at most:
+
+- START_LEVEL (24) places from the start on, and up to 7 more from the write
+  that crossed the level, because a write brings at most eight;
+- the arrivals while the start waits for its credit, which it had spent on
+  idles: one word time, in which at most 8 blocks arrive because the map rate
+  is at least the slot rate (a higher map rate only shortens the wait),
+  together 39 places, which we round to 40;
+- the arrivals over the ten cycles from the level being reached to the
+  freeing of the first places read (the level register, arbitration, count,
+  issue, the queue's three read stages and the give-back window), at
+  n / 12.8 blocks a cycle, so 0.8 n;
+- the backlog of a stall of the deskew read (a gather stall, or the three
+  cycles of a decode restart, taken as ten cycles in all), which the deskew
+  makes up at a word a cycle, again 0.8 n.
+
+We round 40 + 1.6 n up to 40 + 13n/8 places and give the path that many rows,
+rounded up to an even number, and never fewer than six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Rows
+   * - 1 to 4
+     - 6
+   * - 5 to 14
+     - 8
+   * - 15 to 24
+     - 10
+   * - 25 to 34
+     - 12
+   * - 35 to 44
+     - 14
+   * - 45 to 54
+     - 16
+   * - 55 to 64
+     - 18
+   * - 65 to 73
+     - 20
+   * - 74 to 80
+     - 22
+
+The unit testbench measured these peaks with 1,200-block packets back to
+back, ten-cycle deskew stalls every 300 cycles and the regions of the table,
+giving the larger figure of its runs at PATHS 8 and 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Region places
+     - Peak at 1.000
+     - Peak at 1.010
+   * - 1
+     - 48
+     - 30
+     - 33
+   * - 4
+     - 48
+     - 39
+     - 39
+   * - 24
+     - 80
+     - 69
+     - 63
+   * - 40
+     - 112
+     - 79
+     - 94
+   * - 80
+     - 176
+     - 103
+     - 112
+
 Map scheduler and framer output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Each path has a 16-bit rate accumulator. Every cycle it adds RATE_A or
   RATE_B, chosen by the calendar of the last blocks written into the path's
   queue, so the rate follows a resize when the first blocks of the new
-  calendar reach the queue. A carry makes the path due one more word (at most
-  three owed).
+  calendar reach the queue. A carry gives the path one more word of credit
+  (at most three owed, further carries are lost).
+- A path is due when it has credit, its region is enabled, and its word can
+  go at once: it holds at least eight places beyond the reads already chosen
+  for it (eight for a read in the count stage and the count of a read being
+  issued), or it holds nothing, has nothing on its way and no packet open,
+  or its start waits for the start level, or it has owed two words for 15
+  cycles in a row. A path inside a packet with fewer than eight places is not
+  due and keeps its credit.
 - One due path a cycle, in round-robin order, reads its next eight places.
   The word sent holds the path's blocks up to the first start block that may
   not yet be sent, then idles; or, after an underrun, the error block, the
@@ -321,21 +507,31 @@ Map scheduler and framer output
 - ``map_ready`` is registered at the pin. The output register holds the word
   offered; a holding register keeps the next word from the pipeline when the
   offered one was not taken. One select over the 528-bit word picks between
-  them, so valid data follows ``map_ready`` within three cycles.
+  them.
+- A word offered while ``map_ready`` is low moves at the first edge at which
+  it is high, and the words stored behind it (at most two in the output
+  queue and one in the word register) follow at the next edges while
+  ``map_ready`` stays high. A path that becomes due with nothing in the
+  pipeline has its word offered seven cycles later (arbitration, count,
+  issue, two more read stages, walk and word register, output queue). So
+  with ``map_ready`` high, ``map_valid`` is never low for more than seven
+  consecutive rising edges while some path is due. That is the rule the
+  testbench checks.
 
 The scheduler is a pipeline of arbitration, count, the queue's three read
 stages, the walk over the places read, and a word register in front of the
 output.
 
-- Paths that owe three words are served first, round robin among them, then
-  the others round robin. A word that is given back, or a read squashed with
-  it, returns its credit.
-- The count is the places held, at most eight. A read of fewer than eight
-  places is put off and the credit kept, so that blocks arriving in bursts
-  and the small excess of the map rate do not underrun a packet. A path with
-  nothing held and no packet open sends idles at once. A path that still owes
-  two or more words after its grant and has been put off fifteen times in a
-  row reads what it holds.
+- Due paths that owe three words are served first, round robin among them,
+  then the others round robin. A word that is given back, or a read squashed
+  with it, returns its credit.
+- The count is the places held, at most eight. The due rule keeps short
+  reads out of the arbitration, and the count stage still puts off a read
+  of fewer than eight places (keeping the credit) when its estimate at the
+  grant was wrong, so that blocks arriving in bursts and the small excess of
+  the map rate do not underrun a packet. A path with nothing held and no
+  packet open sends idles at once. A path that has owed two words for 15
+  cycles reads what it holds.
 - Reads are speculative. The start rule is taken one cycle before the read
   is walked, as the places held (``held``) plus those of the read and of the
   younger read of the path in flight, and as ``terms_written`` less the
@@ -354,13 +550,18 @@ output.
   have moved only a cycle later through the ready register, so the output
   shows the holding register instead of the output register once the offered
   word is seen taken. A word finished while the queue and the word register
-  are full is given back, and no path is chosen while the framer holds off.
-- A path's region must hold the start level, the words in flight and the
-  blocks that arrive while a start waits. In the block test the most a queue
-  held, counting places read but not yet freed, was 79 places for one path on
-  all 80 positions and 67 for a path on 24 positions, so we size regions in
-  proportion to the slots, at least 6 rows and 12 rows for a path at full
-  rate.
+  are full is given back.
+- While the framer holds off, paths are still chosen as long as the words
+  in the pipeline, the word register and the output queue number fewer than
+  three, so a word that becomes due during a hold-off is waiting when
+  ``map_ready`` rises, and no word is read only to be given back. Covering
+  the seven cycles of the pipeline after a long hold-off as well would take
+  five more words of output queue, about 2,700 registers, which we did not
+  build.
+- While a path's queue is flushed for a region change, its terminates
+  consumed are set to its terminates written, since the flushed ones are
+  never read. The packet open on the path then ends with an error block and
+  a terminate when the path has owed two words for 15 cycles.
 
 Transmit
 ~~~~~~~~
@@ -394,7 +595,10 @@ to the packer.
   at most eight of its blocks would remain in the buffer; paths that cannot
   cover their next word come first, then full reads of eight, then shorter
   ones, lowest path first. A read that needs the room freed by this cycle's
-  word is cancelled if the word is not built.
+  word is cancelled if the word is not built. Because short reads are
+  allowed, a packet of fewer than eight blocks left alone in the queue is
+  read and sent at the path's next positions without waiting for more
+  traffic.
 - Word decision: every path takes min(positions in the word, blocks it may
   take now), the limit being the read blocks or the blocks ahead of a failing
   start. A path that comes short fills its remaining positions with idles at a
@@ -404,22 +608,94 @@ to the packer.
   the queue but not yet read.
 - After an underrun, reads issued from then on are dropped up to the next start
   block: their blocks still take their positions, as idles.
-- OAM: the first idle that a path puts at a boundary becomes the block at the
-  head of the OAM transmit buffer when it belongs to that path, at most one per
-  word. The head is popped when the word is built, and no word is decided with
-  it in between. A head for a path number of PATHS or more is discarded.
 - Output: the blocks a word takes are in the buffers three cycles after its
   decision, the queue's read latency plus one. Each position is an AND-OR over
   paths and columns of the buffer heads, one row per path and column.
 - Packer: lane L takes blocks L and 4 + L of each word, the even word first.
-  The even word waits in a register and two complete entries are held; the
-  head entry is offered from its registers to every lane not in reset, and it
-  leaves once each lane has taken it or is in reset. A word is decided only
-  while fewer than five words are between decision and departure, counting an
-  entry that leaves in the same cycle.
+  The even word waits in a register and two complete entries are held. The
+  head entry is offered from its registers to every lane not in reset and
+  moves to a lane at an edge where that lane's ``tx_entry_ready`` is 1. An
+  entry not taken stays offered, and no entry is handed over while ready is
+  0. The head leaves once each lane has taken it or is in reset. A word is
+  decided only while fewer than five words are between decision and
+  departure, counting an entry that leaves in the same cycle.
 - The word sequence runs three words ahead of the decision. A period begins
   when the sequence reaches round 0, word 0; its calendar, C, CR and CA are
   fixed then and the first entry of the period carries them.
+- ``OH_INTERVAL`` is sampled when the sequence begins a period, and that
+  value sets the length of the whole period. A value written mid-period
+  takes effect at the next period start on transmit, so every period has
+  either the old or the new length. The lanes check received periods
+  against the register at once, so the receive side loses lock until the far
+  end changes too.
+
+Positions that carry no block of a path get the idle block. These are
+positions whose calendar entry is disabled, positions naming a path of
+PATHS or more, and positions of a path whose transmit region is disabled.
+Such a path has nothing in its queue, so it sends idles, after an error
+block and a terminate if its stream was left inside a packet when the
+region changed. No OAM block is ever placed there.
+
+OAM insertion
+^^^^^^^^^^^^^
+
+The first idle that a path puts at a boundary becomes the block at the head
+of the OAM transmit buffer when it belongs to that path, at most one per word.
+The head is popped when the word is built, and no word is decided with it in
+between. A head that cannot be placed soon is discarded instead, so that it
+never holds back the blocks of other paths behind it. The discard pops the
+head with the word decided next and pulses ``alarm_oam_discard`` when that
+word is built. A head is discarded when:
+
+- its path number is PATHS or more, or its path has no enabled transmit
+  region (at the next word decided);
+- ten words in a row, a whole round, have been decided with no position of
+  its path, which covers a path that has no position in the calendar in use;
+- its path has passed 2,048 of its positions while the head waited. Packets
+  are at most 1,200 blocks, so a path that has not reached a boundary by then
+  is sending packets back to back and may never reach one.
+
+The counts start when a block becomes the head. The longest wait is thus
+2,048 positions of the head's path, or ten words for a path without
+positions. Order is kept among the blocks placed, since a discard removes
+only the head.
+
+Demap ready at reset
+^^^^^^^^^^^^^^^^^^^^
+
+``demap_ready`` comes from a register that the core reset clears. The reset
+synchronizer asserts its output as soon as ``core_rst_n`` falls, so
+``demap_ready`` is 0 after the first rising ``core_clk`` edge that follows.
+A word offered at that edge still moves, because ready was 1 before it, and
+it is lost with the rest of the path's state. Nothing counts it, since the
+same reset clears ``DEMAP_DROPS``. After ``core_rst_n`` rises, the
+synchronizer releases at the second edge (the third when the rise meets an
+edge) and ``demap_ready`` rises at the fourth edge (the fifth), so the first
+word moves at the edge after that.
+
+Demap rate
+^^^^^^^^^^
+
+The transmit queue absorbs only bursts, so the framer must keep each path's
+non-idle content (the blocks left after idle removal) within the path's
+positions in the transmit calendar in use:
+
+- Over any interval, the non-idle blocks demapped for a path may exceed the
+  path's positions decided in the same interval by at most
+  B = 8 x rows - START_LEVEL - 8 blocks, where rows is the path's transmit
+  region. That is 16 blocks at the smallest region of 6 rows and 64 blocks at
+  12 rows.
+- The bound follows from the region. After the last idle that the path sent
+  while waiting (with fewer than START_LEVEL blocks from a start held, or
+  none), every position takes a held block, so the path holds at most
+  START_LEVEL - 1 + B blocks. With one word of 8 arriving at once this stays
+  within the 8 x rows places.
+- OAM blocks placed for the path take positions too. A path that also
+  carries OAM must leave room for them, or its packets will run back to back
+  and its OAM heads will be discarded as above.
+- Inside a packet the framer must keep pace with the positions. A packet
+  handed over at no less than the slot rate never underruns, since its start
+  waits for START_LEVEL blocks or its terminate.
 
 Measured with the block test at PATHS = 8, lanes draining at 390.625 MHz:
 one path on 80 positions, two paths on 40 (interleaved or in halves) and
@@ -446,18 +722,47 @@ receive side still follows C. A one-slot resize moves a slot between two paths
 of calendars A and B; with RATE_A and RATE_B set for both calendars, it loses
 no block.
 
-The transmit side decides at the start of each of its periods:
+The transmit side keeps two flags, as the calendar switch model does: CA = 0
+received since our last switch, and CA = 1 received that may complete the
+request. It decides at the start of each of its periods:
 
-- The switch is made when TX_SWITCH is pending and CA = 1 has been received
-  while it was pending. C, CR and CA of the new period are fixed at the same
-  moment, CA as CR received and RX_ACCEPT at that time.
-- After a switch, CR is sent for a new request only once CA = 0 has been
-  received. The far end keeps sending CA = 1 for the periods in flight, and
-  without this rule that acknowledge would complete the next request at once.
+- CR = 1 is sent while TX_SWITCH is pending and CA = 0 has been received
+  since the last switch (or since reset). After a switch the far end keeps
+  sending CA = 1 for the periods in flight, and without this rule that
+  acknowledge would complete the next request at once.
+- A CA = 1 received completes the request only while TX_SWITCH is pending
+  and CA = 0 has been received since the last switch, which is the state in
+  which CR = 1 goes out. The switch is then made at the next period start,
+  and both flags clear.
+- C, CR and CA of the new period are fixed at the same moment, CA as CR
+  received and RX_ACCEPT at that time.
 - The unexpected-switch alarm is raised when the received C changes and no
   period has been sent with CA = 1 since the last change.
+- When a period start and a received overhead meet in one cycle, the period
+  start is taken first.
 - CA and CR received without a majority keep their last values, which repeat
-  information already taken, so they change nothing.
+  information already taken.
+
+The receive side needs two rules of its own, without which the model finds
+periods misrouted:
+
+- ``RX_ACCEPT`` clears itself when the received C changes, so that CA = 1 is
+  never sent for a calendar that software has not written again.
+- Software writes the spare receive calendar, and sets ``RX_ACCEPT``, only
+  once STATUS shows the receive calendar in use equal to the far end's
+  transmit calendar in use, that is once the previous switch has arrived.
+
+A hitless transmit resize also needs the framer's content to follow the
+demap rate above through the switch:
+
+- When a path grows, the calendar is switched first. The framer raises the
+  path's content only after STATUS bit 6 shows the new calendar in use.
+- When a path shrinks, the framer lowers the path's content first and the
+  calendar is switched after that.
+
+Either way the content never exceeds the positions of the calendar in use,
+and the difference around the switch period stays within the burst
+allowance B.
 
 Clocks
 ------

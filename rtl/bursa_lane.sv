@@ -148,7 +148,7 @@ module bursa_lane
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(284)) u_rx_fifo (
+  async_fifo #(.WIDTH(284), .POINTER(5)) u_rx_fifo (
     .write_clk   (rx_clock),
     .write_rst_n (rx_write_rst_n),
     .write       (1'b1),
@@ -190,13 +190,13 @@ module bursa_lane
 
   // TRANSMIT
   logic         tx_fifo_write;
-  logic [269:0] tx_fifo_write_data;
-  logic [3:0]   tx_fifo_write_used;
-  logic         tx_fifo_empty;
-  logic [3:0]   tx_fifo_read_used;
-  logic [269:0] tx_fifo_head;
+  logic [279:0] tx_fifo_write_data;
+  logic [11:0]  tx_fifo_write_used;
+  logic [11:0]  tx_fifo_read_used;
+  logic [279:0] tx_fifo_head;
   logic         tx_advance;
-  logic         tx_pop;
+  logic         tx_read;
+  logic         tx_gap;
   logic [263:0] tx_word;
   logic         tx_underrun_toggle;
 
@@ -210,14 +210,17 @@ module bursa_lane
     .tx_entry_cal   (tx_entry_cal),
     .tx_entry_cr    (tx_entry_cr),
     .tx_entry_ca    (tx_entry_ca),
+    .interval       (interval),
     .lane           (lane),
     .fifo_used      (tx_fifo_write_used),
     .fifo_write     (tx_fifo_write),
     .fifo_data      (tx_fifo_write_data)
   );
 
+  // The read side may run up to 1024 entries ahead of the writer, so the
+  // pointers are wide enough to tell that from a full FIFO.
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(270)) u_tx_fifo (
+  async_fifo #(.WIDTH(280), .POINTER(12)) u_tx_fifo (
     .write_clk   (core_clk),
     .write_rst_n (tx_core_rst_n),
     .write       (tx_fifo_write),
@@ -226,28 +229,30 @@ module bursa_lane
     .write_used  (tx_fifo_write_used),
     .read_clk    (tx_clock),
     .read_rst_n  (tx_read_rst_n),
-    .read        (tx_pop),
+    .read        (tx_read),
     .read_data   (tx_fifo_head),
-    .empty       (tx_fifo_empty),
+    .empty       (),
     .read_used   (tx_fifo_read_used)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   lane_tx_frame u_tx_frame (
-    .clk     (tx_clock),
-    .rst_n   (tx_read_rst_n),
-    .advance (tx_advance),
-    .head    (tx_fifo_head),
-    .pop     (tx_pop),
-    .word    (tx_word)
+    .clk       (tx_clock),
+    .rst_n     (tx_read_rst_n),
+    .advance   (tx_advance),
+    .head      (tx_fifo_head),
+    .fifo_used (tx_fifo_read_used),
+    .read      (tx_read),
+    .gap       (tx_gap),
+    .word      (tx_word)
   );
 
   lane_tx_launch u_tx_launch (
     .clk             (tx_clock),
     .rst_n           (tx_read_rst_n),
-    .fifo_empty      (tx_fifo_empty),
     .fifo_used       (tx_fifo_read_used),
     .advance         (tx_advance),
+    .gap             (tx_gap),
     .word            (tx_word),
     .tx_data         (tx_data),
     .underrun_toggle (tx_underrun_toggle)

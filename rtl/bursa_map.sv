@@ -355,6 +355,7 @@ module bursa_map #(
   logic                tx_alarm_underrun;
   logic                alarm_unexpected_switch;
   logic                demap_drop;
+  logic                alarm_oam_discard;
   logic [PATHS*11-1:0] tx_held;
   logic                oam_tx_valid;
   logic [65:0]         oam_tx_block;
@@ -445,6 +446,7 @@ module bursa_map #(
     .alarm_underrun          (tx_alarm_underrun),
     .alarm_unexpected_switch (alarm_unexpected_switch),
     .demap_drop              (demap_drop),
+    .alarm_oam_discard       (alarm_oam_discard),
     .tx_held                 (tx_held)
   );
 
@@ -528,6 +530,7 @@ module bursa_map #(
     .tx_alarm_underrun       (tx_alarm_underrun),
     .alarm_unexpected_switch (alarm_unexpected_switch),
     .demap_drop              (demap_drop),
+    .alarm_oam_discard       (alarm_oam_discard),
     .tx_held                 (tx_held),
     .oam_tx_valid            (oam_tx_valid),
     .oam_tx_block            (oam_tx_block),

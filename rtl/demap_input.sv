@@ -13,6 +13,7 @@ module demap_input
   output logic             demap_ready,
 
   input  logic [PATHS-1:0] enabled,          // queue region of the path
+  input  logic [PATHS-1:0] flushing,         // region change in progress in the queue
   input  logic [PATHS-1:0] packet_open,      // queued stream of the path ends inside a packet
 
   output logic             wr_valid,
@@ -37,18 +38,18 @@ module demap_input
 );
 
   // READY
-  // Ready rises on the fourth edge after the reset is released.
-  logic [2:0] ready_count;
+  // Ready falls at the first edge of the reset, so a word offered at that
+  // edge is taken and lost. It rises at the second edge after the reset
+  // synchronizer releases, the fourth after core_rst_n rises.
+  logic ready_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_count <= '0;
+      ready_next  <= 1'b0;
       demap_ready <= 1'b0;
     end else begin
-      if (ready_count != 3'd3) begin
-        ready_count <= ready_count + 3'd1;
-      end
-      demap_ready <= ready_count == 3'd3;
+      ready_next  <= 1'b1;
+      demap_ready <= ready_next;
     end
   end
 
@@ -102,7 +103,7 @@ module demap_input
     for (int p = 0; p < PATHS; p++) begin
       if (in_path == 5'(p)) begin
         path_on       = enabled[p];
-        path_dropping = dropping[p] || (wr_overflow && wr_overflow_path == 5'(p));
+        path_dropping = dropping[p] || flushing[p] || (wr_overflow && wr_overflow_path == 5'(p));
         path_open     = packet_open[p];
       end
     end
@@ -218,7 +219,8 @@ module demap_input
     end
   end
 
-  // Drop state, cleared by a start that resumes the path
+  // Drop state, cleared by a start that resumes the path. A flush of the
+  // path's queue throws away part of its stream, so it starts a drop too.
   logic write_now;
   logic discard_now;
 
@@ -230,7 +232,9 @@ module demap_input
       dropping <= '1;
     end else begin
       for (int p = 0; p < PATHS; p++) begin
-        if (in_valid && in_path == 5'(p) && path_on && path_dropping && resume) begin
+        if (flushing[p]) begin
+          dropping[p] <= 1'b1;
+        end else if (in_valid && in_path == 5'(p) && path_on && path_dropping && resume) begin
           dropping[p] <= 1'b0;
         end else if (wr_overflow && wr_overflow_path == 5'(p)) begin
           dropping[p] <= 1'b1;

@@ -12,6 +12,7 @@ module gather
   input  logic [527:0] word_blocks,
   input  logic [3:0]   word_index,
   input  logic         word_cal,
+  input  logic         flush,
 
   input  logic [479:0] cal_a,
   input  logic [479:0] cal_b,
@@ -208,10 +209,16 @@ module gather
         if (accept) begin
           write_place[p] <= write_place[p] + head.demand[p];
         end
-        if (drain_here[p]) begin
+        if (flush) begin
+          read_place[p] <= write_place[p] + (accept ? head.demand[p] : 4'd0);
+        end else if (drain_here[p]) begin
           read_place[p] <= read_place[p] + drained[p];
         end
-        count[p] <= remaining[p] + (accept ? {1'b0, head.demand[p]} : 5'd0);
+        if (flush) begin
+          count[p] <= '0;
+        end else begin
+          count[p] <= remaining[p] + (accept ? {1'b0, head.demand[p]} : 5'd0);
+        end
         if (accept && head.demand[p] != 4'd0) begin
           path_cal[p] <= word_cal;
         end

@@ -9,10 +9,11 @@ module lane_tx_accept (
   input  logic         tx_entry_cal,
   input  logic         tx_entry_cr,
   input  logic         tx_entry_ca,
+  input  logic [9:0]   interval,         // registered
   input  logic [1:0]   lane,             // registered
-  input  logic [3:0]   fifo_used,
+  input  logic [11:0]  fifo_used,        // signed, below 0 while the read side is ahead
   output logic         fifo_write,
-  output logic [269:0] fifo_data         // {lane, CA, CR, C, start, entry}
+  output logic [279:0] fifo_data         // {interval, lane, CA, CR, C, start, entry}
 );
 
   // INPUT REGISTERS
@@ -37,11 +38,12 @@ module lane_tx_accept (
 
   assign taken      = offered && ready_seen;
   assign fifo_write = taken && (entry_start || !waiting_start);
-  assign fifo_data  = {lane, entry_ca, entry_cr, entry_cal, entry_start, entry_data};
+  assign fifo_data  = {interval, lane, entry_ca, entry_cr, entry_cal, entry_start, entry_data};
 
   // READY
-  // Ready is set only when the FIFO can take the entry in the input register,
-  // one more that may be taken while ready is still high, and the next one.
+  // An entry moves at an edge where valid and ready are both 1. Ready is set
+  // only when the FIFO has room for the entry in the input register, the one
+  // that may move at this edge and the one that may move at the next.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_seen     <= 1'b0;
@@ -49,7 +51,7 @@ module lane_tx_accept (
       waiting_start  <= 1'b1;
     end else begin
       ready_seen     <= tx_entry_ready;
-      tx_entry_ready <= 5'(fifo_used) + 5'(taken) + 5'(tx_entry_ready) <= 5'd7;
+      tx_entry_ready <= $signed(fifo_used) <= $signed(12'd7 - 12'(taken) - 12'(tx_entry_ready));
       if (taken && entry_start) begin
         waiting_start <= 1'b0;
       end

@@ -8,6 +8,7 @@ module map_output (
   input  logic [527:0] word_blocks,
   output logic         word_accept,   // the offered word enters at this edge
   output logic         stalled,       // the framer held off the word offered last
+  output logic [1:0]   stored,        // words held here
 
   output logic [527:0] map_data,
   output logic [4:0]   map_path,
@@ -31,6 +32,7 @@ module map_output (
   logic [527:0] next_blocks;
 
   assign taken   = ready_q && offered_q;
+  assign stored  = {1'b0, head_valid} + {1'b0, next_valid};
   assign stalled = !ready_q && offered_q;
 
   assign map_valid = taken ? next_valid : head_valid;

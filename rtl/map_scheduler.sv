@@ -14,6 +14,7 @@ module map_scheduler
   input  logic [PATHS*11-1:0] terms_written,
   input  logic [PATHS-1:0]    last_cal,
   input  logic [PATHS-1:0]    enabled,
+  input  logic [PATHS-1:0]    flushing,
 
   output logic                rd_valid,
   output logic [4:0]          rd_path,
@@ -25,6 +26,7 @@ module map_scheduler
 
   input  logic                word_accept,
   input  logic                stalled,
+  input  logic [1:0]          stored,        // words in the output queue
   output logic                word_valid,
   output logic [4:0]          word_path,
   output logic [527:0]        word_blocks,
@@ -58,7 +60,7 @@ module map_scheduler
   logic        waiting     [PATHS];   // head of queue is a start not yet sendable
   logic [10:0] consumed    [PATHS];   // terminates consumed, mod 2048
   logic        start_ready [PATHS];
-  logic [3:0]  deferrals   [PATHS];   // short reads put off in a row
+  logic [3:0]  patience    [PATHS];   // cycles owing two words while not sendable
 
   logic [PATHS-1:0] grant;
   logic [PATHS-1:0] restore;          // due credit given back this cycle
@@ -70,7 +72,7 @@ module map_scheduler
   logic [10:0] count_free;
   logic [3:0]  count_places;
   logic [1:0]  count_due;
-  logic [3:0]  count_deferrals;
+  logic [3:0]  count_patience;
   logic        count_wait;
   logic        count_busy;    // a read of the path is on its way
   logic        count_defer;
@@ -104,10 +106,10 @@ module map_scheduler
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        deferrals[p] <= '0;
-      end else if (record_valid[0] && count_path == 5'(p)) begin
-        deferrals[p] <= count_short ? deferrals[p] + {3'd0, deferrals[p] != 4'd15} : 4'd0;
+      if (!rst_n || level_ok[p] || due[p] < 2'd2) begin
+        patience[p] <= '0;
+      end else if (patience[p] != 4'd15) begin
+        patience[p] <= patience[p] + 4'd1;
       end
     end
 
@@ -121,12 +123,56 @@ module map_scheduler
     end
   end
 
-  // ARBITRATION
-  // No path is chosen while the framer holds off or the finished word cannot
-  // leave, since the words read meanwhile would only be given back.
-  logic blocked;
+  // SENDABLE PATHS
+  // A path inside a packet with fewer than eight places is left out here
+  // rather than chosen and put off, so it never takes the grant from a path
+  // that can send.
+  logic [PATHS-1:0] sendable;
+  logic [PATHS-1:0] level_ok;
+  logic [3:0]       issue_count;
 
-  assign blocked = stalled || out_valid && !word_accept;
+  assign issue_count = record_valid[ISSUE] ? record_count[ISSUE] : 4'd0;
+
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      logic [4:0]  chosen;
+      logic        moving;
+      logic [10:0] level;
+      chosen = '0;
+      moving = 1'b0;
+      if (record_valid[0] && record_path[0] == 5'(p)) begin
+        chosen = chosen + 5'd8;
+      end
+      if (record_path[ISSUE] == 5'(p)) begin
+        chosen = chosen + {1'b0, issue_count};
+      end
+      for (int s = 0; s < RECORDS; s++) begin
+        moving = moving || record_valid[s] && record_path[s] == 5'(p);
+      end
+      level = held[11*p +: 11];
+      level_ok[p] = level >= 11'd8 + {6'd0, chosen} ||
+                    level == 11'd0 && !moving && !in_packet[p] ||
+                    waiting[p] && !start_ready[p];
+      sendable[p] = due[p] != 2'd0 && enabled[p] &&
+                    (level_ok[p] || due[p] >= 2'd2 && patience[p] == 4'd15);
+    end
+  end
+
+  // ARBITRATION
+  // While the framer holds off, paths are chosen only as long as their words
+  // find a place in the word register and the output queue, so that nothing
+  // is read only to be given back.
+  logic       blocked;
+  logic [3:0] in_pipe;
+
+  always_comb begin
+    in_pipe = {3'b000, out_valid} + {2'b00, stored};
+    for (int s = 0; s < RECORDS; s++) begin
+      in_pipe = in_pipe + {3'b000, record_valid[s]};
+    end
+  end
+
+  assign blocked = stalled ? in_pipe >= 4'd3 : out_valid && !word_accept;
 
   logic [PATHS-1:0] candidates;
   logic [PATHS-1:0] after_last;
@@ -140,7 +186,7 @@ module map_scheduler
     logic [PATHS-1:0] upper;
     logic             found;
     for (int p = 0; p < PATHS; p++) begin
-      candidates[p] = due[p] != 2'd0 && enabled[p] && !blocked;
+      candidates[p] = sendable[p] && !blocked;
       urgent[p]     = candidates[p] && due[p] == 2'd3;
       after_last[p] = 5'(p) > last_grant;
     end
@@ -195,12 +241,12 @@ module map_scheduler
 
 
   always_comb begin
-    count_due       = '0;
-    count_deferrals = '0;
+    count_due      = '0;
+    count_patience = '0;
     for (int p = 0; p < PATHS; p++) begin
       if (count_path == 5'(p)) begin
-        count_due       = count_due | due[p];
-        count_deferrals = count_deferrals | deferrals[p];
+        count_due      = count_due | due[p];
+        count_patience = count_patience | patience[p];
       end
     end
   end
@@ -226,7 +272,7 @@ module map_scheduler
     count_places = count_wait ? 4'd0 : (count_free > 11'd8) ? 4'd8 : count_free[3:0];
     count_short  = record_valid[0] && !count_wait && count_free < 11'd8 &&
                    (count_defer || count_busy || count_free != 11'd0) &&
-                   !(count_due >= 2'd2 && count_deferrals == 4'd15);
+                   !(count_due >= 2'd2 && count_patience == 4'd15);
     count_cancel = record_valid[0] && ret_valid && ret_path == count_path || count_short;
     for (int p = 0; p < PATHS; p++) begin
       cancel[p] = count_cancel && count_path == 5'(p);
@@ -508,6 +554,10 @@ module map_scheduler
           end
         end else if (late_valid && late_path == 5'(p)) begin
           consumed[p] <= consumed[p] + {7'd0, late_terms};
+        end
+        // A flushed path has lost its terminates with its places
+        if (flushing[p]) begin
+          consumed[p] <= terms_written[11*p +: 11];
         end
       end
     end

@@ -38,7 +38,9 @@ module path_queue
   output logic [PATHS*11-1:0] held,
   output logic [PATHS*11-1:0] terms_written,
   output logic [PATHS-1:0]    last_cal,
-  output logic [PATHS-1:0]    enabled
+  output logic [PATHS-1:0]    enabled,
+  output logic [PATHS-1:0]    flushing,       // region change in progress, writes of the path dropped
+  output logic                region_fault    // pulse: a region of 6 rows or more ends past row 127
 );
 
   localparam int RD_LATENCY = 3;   // rd_valid to rd_data_valid, in cycles
@@ -54,6 +56,7 @@ module path_queue
   logic [10:0] terms      [PATHS];
   logic        path_cal   [PATHS];
   logic        path_on    [PATHS];
+  logic        path_flush [PATHS];
 
   // WRITE STAGE
   logic       pw_valid;   // accepted write of the previous cycle
@@ -70,6 +73,7 @@ module path_queue
   logic [6:0]  wr_last;
   logic [10:0] wr_free;
   logic        wr_on;
+  logic        wr_flush;
 
   always_comb begin
     wr_ptr_mux = '0;
@@ -77,6 +81,7 @@ module path_queue
     wr_last    = '0;
     wr_free    = '0;
     wr_on      = 1'b0;
+    wr_flush   = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
       wr_hit[p] = wr_path == 5'(p);
       if (wr_hit[p]) begin
@@ -85,6 +90,7 @@ module path_queue
         wr_last    = wr_last | last_row[p];
         wr_free    = wr_free | free_count[p];
         wr_on      = wr_on | path_on[p];
+        wr_flush   = wr_flush | path_flush[p];
       end
     end
   end
@@ -104,7 +110,7 @@ module path_queue
   assign wr_need    = {1'b0, wr_count} + (wr_bypass ? {1'b0, pw_count} : 5'd0);
   assign wr_fit     = wr_free >= {6'd0, wr_need};
   assign wr_blocked = pw_overflow && pw_path == wr_path;
-  assign wr_attempt = wr_valid && wr_on && wr_count != 4'd0;
+  assign wr_attempt = wr_valid && wr_on && !wr_flush && wr_count != 4'd0;
   assign wr_take    = wr_attempt && wr_fit && !wr_blocked;
 
   // Pointer advance and region wrap
@@ -193,7 +199,7 @@ module path_queue
       pw_valid         <= wr_take;
       pw_overflow      <= wr_attempt && !wr_fit && !wr_blocked;
       wr_overflow      <= wr_attempt && !wr_fit && !wr_blocked;
-      wr_dropped       <= wr_attempt && !wr_take;
+      wr_dropped       <= wr_attempt && !wr_take || wr_valid && wr_on && wr_flush && wr_count != 4'd0;
     end
   end
 
@@ -379,21 +385,61 @@ module path_queue
     end
   end
 
+  logic [PATHS-1:0] fault_new;
+
   for (genvar p = 0; p < PATHS; p++) begin : g_path
     logic       write_here;
     logic       read_here;
     logic       ret_here;
     logic       retire_here;
-    logic       empty;
+    logic       quiet;
+    logic       load;
     logic [6:0] delta;          // signed change of the held count
     logic [5:0] free_delta;
 
+    // Region asked for
+    logic [6:0] new_base;
+    logic [7:0] new_rows;
+    logic [8:0] new_end;
+    logic       new_long;
+    logic       new_on;
+    logic       new_fault;
+    logic       fault_seen;
+    logic       differs;
+
+    assign new_base  = {region_base[7*p+1 +: 6], 1'b0};
+    assign new_rows  = {region_rows[8*p+1 +: 7], 1'b0};
+    assign new_end   = {2'b00, new_base} + {1'b0, new_rows};
+    assign new_long  = new_rows >= 8'(MIN_REGION_ROWS);
+    assign new_on    = new_long && new_end <= 9'd128;
+    assign new_fault = new_long && !new_on;
+    assign differs   = new_on != path_on[p] ||
+                       new_on && (new_base != base[p] || new_base + new_rows[6:0] - 7'd1 != last_row[p]);
+
+    // A changed region is taken once nothing of the path is moving. A path
+    // that still holds places is flushed first: its held count goes to zero
+    // and its writes are dropped until the reads in flight have left.
     assign write_here  = pw_valid && pw_path == 5'(p);
     assign read_here   = rd_take && !rd_conflict && rd_path == 5'(p);
     assign ret_here    = ret_take && ret_path == 5'(p);
     assign retire_here = stage_valid[STAGES-1] && stage_path[STAGES-1] == 5'(p);
-    assign empty       = held_count[p] == 11'd0 && !write_here && !in_flight[p] &&
-                         !(wr_valid && wr_hit[p]);
+    assign quiet       = !write_here && !in_flight[p] && !(rd_take && rd_path == 5'(p)) &&
+                         (path_flush[p] || held_count[p] == 11'd0 && !(wr_valid && wr_hit[p]));
+    // A flush, once begun, ends only with a load, since the pointers no
+    // longer match the held count.
+    assign load        = (differs || path_flush[p]) && quiet;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        path_flush[p] <= 1'b0;
+        fault_seen    <= 1'b0;
+      end else begin
+        path_flush[p] <= (differs || path_flush[p]) && !load;
+        fault_seen    <= new_fault;
+      end
+    end
+
+    assign fault_new[p] = new_fault && !fault_seen;
     assign delta       = (write_here ? {3'b000, pw_count} : 7'd0) +
                          (ret_here ? {1'b0, ret_places} : 7'd0) -
                          (read_here ? {3'b000, rd_count} : 7'd0);
@@ -403,7 +449,6 @@ module path_queue
     assign free_delta  = (retire_here ? {2'b00, retire_places} : 6'd0) -
                          (write_here ? {2'b00, pw_count} : 6'd0);
 
-    // Region taken while the path is empty
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         base[p]      <= '0;
@@ -412,14 +457,13 @@ module path_queue
         write_ptr[p] <= '0;
         read_ptr[p]  <= '0;
         free_count[p] <= '0;
-      end else if (empty) begin
-        base[p]      <= {region_base[7*p+1 +: 6], 1'b0};
-        last_row[p]  <= {region_base[7*p+1 +: 6], 1'b0} + {region_rows[8*p+1 +: 6], 1'b0} - 7'd1;
-        path_on[p]   <= region_rows[8*p+1 +: 7] >= 7'(MIN_REGION_ROWS / 2);
-        write_ptr[p] <= {region_base[7*p+1 +: 6], 4'd0};
-        read_ptr[p]  <= {region_base[7*p+1 +: 6], 4'd0};
-        free_count[p] <= (region_rows[8*p+1 +: 7] >= 7'(MIN_REGION_ROWS / 2)) ?
-                         {region_rows[8*p+1 +: 7], 4'd0} : 11'd0;
+      end else if (load) begin
+        base[p]       <= new_base;
+        last_row[p]   <= new_base + new_rows[6:0] - 7'd1;
+        path_on[p]    <= new_on;
+        write_ptr[p]  <= {new_base, 3'd0};
+        read_ptr[p]   <= {new_base, 3'd0};
+        free_count[p] <= new_on ? {new_rows, 3'd0} : 11'd0;
       end else begin
         if (write_here) begin
           write_ptr[p] <= pw_ptr;
@@ -439,7 +483,11 @@ module path_queue
         terms[p]      <= '0;
         path_cal[p]   <= 1'b0;
       end else begin
-        held_count[p] <= held_count[p] + {{4{delta[6]}}, delta};
+        if (differs || path_flush[p]) begin
+          held_count[p] <= '0;
+        end else begin
+          held_count[p] <= held_count[p] + {{4{delta[6]}}, delta};
+        end
         if (write_here) begin
           terms[p]    <= terms[p] + {7'd0, pw_terms};
           path_cal[p] <= pw_cal;
@@ -451,6 +499,15 @@ module path_queue
     assign terms_written[11*p +: 11] = terms[p];
     assign last_cal[p]               = path_cal[p];
     assign enabled[p]                = path_on[p];
+    assign flushing[p]               = path_flush[p];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region_fault <= 1'b0;
+    end else begin
+      region_fault <= fault_new != '0;
+    end
   end
 
   // REGISTER FILES

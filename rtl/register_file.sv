@@ -62,6 +62,7 @@ module register_file #(
   output logic [65:0]        oam_tx_block,
   output logic [4:0]         oam_tx_path,
   input  logic               oam_tx_pop,
+  input  logic               alarm_oam_discard,
 
   // Lanes, lane L in bit L (blk_err in bits 3L+2 : 3L)
   input  logic [3:0]         lane_status_locked,
@@ -187,16 +188,29 @@ module register_file #(
 
   // CONTROL AND INTERVAL
   logic [9:0] interval;
+  logic       accept;
+  logic       rx_cal_last;
+  logic       rx_cal_change;
+
+  // RX_ACCEPT clears when the received calendar changes, and that clear wins
+  // over a CONTROL write in the same cycle. The output is gated in the cycle
+  // of the change too, so CA is never built for the calendar just left.
+  assign rx_cal_change = rx_cal != rx_cal_last;
+  assign rx_accept     = accept && !rx_cal_change;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_accept         <= 1'b0;
+      accept            <= 1'b0;
+      rx_cal_last       <= 1'b0;
       tx_switch_request <= 1'b0;
       interval          <= 10'd1023;
     end else begin
+      rx_cal_last       <= rx_cal;
       tx_switch_request <= misc_write[CONTROL_REG] && command_data[1];
-      if (misc_write[CONTROL_REG]) begin
-        rx_accept <= command_data[0];
+      if (rx_cal_change) begin
+        accept <= 1'b0;
+      end else if (misc_write[CONTROL_REG]) begin
+        accept <= command_data[0];
       end
       if (misc_write[INTERVAL_REG]) begin
         interval <= command_data[9:0];
@@ -208,16 +222,17 @@ module register_file #(
   assign lane_config_interval = oh_interval;
 
   // ALARMS
-  logic [25:0] alarms;
-  logic [25:0] alarm_event;
-  logic [25:0] alarm_clear;
+  logic [27:0] alarms;
+  logic [27:0] alarm_event;
+  logic [27:0] alarm_clear;
+  logic        oam_tx_refused;
 
-  assign alarm_event = {alarm_unexpected_switch, lane_status_rx_overflow, lane_status_tx_underrun,
+  assign alarm_event = {alarm_oam_discard, oam_tx_refused, alarm_unexpected_switch, lane_status_rx_overflow, lane_status_tx_underrun,
                         lane_status_oh_miss, lane_status_oh_bad, alarm_oam_overflow,
                         tx_alarm_underrun, rx_alarm_underrun, tx_alarm_queue_overflow,
                         rx_alarm_queue_overflow, alarm_overflow, alarm_misaligned, alarm_range,
                         alarm_no_majority};
-  assign alarm_clear = misc_write[ALARMS_REG] ? command_data[25:0] : '0;
+  assign alarm_clear = misc_write[ALARMS_REG] ? command_data[27:0] : '0;
 
   // A new alarm wins over a clearing write in the same cycle
   always_ff @(posedge clk) begin
@@ -270,6 +285,9 @@ module register_file #(
   logic [3:0]  oam_tx_held;
   logic [31:0] oam_tx_low;     // OAM_TX_DATA0
   logic [31:0] oam_tx_high;    // OAM_TX_DATA1
+
+  // The buffer ignores a push while it holds eight, even in a cycle that pops
+  assign oam_tx_refused = misc_write[OAM_TX_DATA2_REG] && oam_tx_held == 4'd8;
 
   oam_rx_buffer u_oam_rx (
     .clk        (clk),
@@ -405,10 +423,10 @@ module register_file #(
       misc_word[i] = '0;
     end
     misc_word[ID_REG]            = ID_VALUE;
-    misc_word[CONTROL_REG]       = {30'd0, tx_switch_pending, rx_accept};
-    misc_word[STATUS_REG]        = {21'd0, ca_sent, cr_sent, rx_ca, rx_cr, tx_cal, rx_cal, aligned,
-                                    lane_status_locked};
-    misc_word[ALARMS_REG]        = {6'd0, alarms};
+    misc_word[CONTROL_REG]       = {31'd0, rx_accept};
+    misc_word[STATUS_REG]        = {20'd0, tx_switch_pending, ca_sent, cr_sent, rx_ca, rx_cr, tx_cal,
+                                    rx_cal, aligned, lane_status_locked};
+    misc_word[ALARMS_REG]        = {4'd0, alarms};
     misc_word[INTERVAL_REG]      = {22'd0, interval};
     misc_word[BLOCK_ERRORS_REG]  = block_errors;
     misc_word[DEMAP_DROPS_REG]   = demap_drops;

@@ -15,6 +15,7 @@ module rx_filter
   input  logic [527:0] drain_blocks,
 
   input  logic         flush,
+  input  logic [PATHS-1:0] flushing,
   input  logic         wr_overflow,
   input  logic [4:0]   wr_overflow_path,
 
@@ -42,6 +43,7 @@ module rx_filter
   logic [7:0]   group_oam;
   logic [7:0]   group_start;
   logic [7:0]   group_term;
+  logic         group_stale;      // taken before a flush, dropped whole
 
   logic [7:0] oam_left;
   logic [7:0] after_second;       // at or after the second OAM block left
@@ -61,6 +63,16 @@ module rx_filter
 
   assign hold        = (pending & after_second) != 8'd0;
   assign drain_ready = !hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_stale <= 1'b0;
+    end else if (hold) begin
+      group_stale <= group_stale || flush;
+    end else begin
+      group_stale <= flush;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,6 +107,7 @@ module rx_filter
   logic [7:0] pass;               // blocks handled in this pass
   logic [7:0] before_start;       // no start block earlier in the group
   logic       drop_now;
+  logic       drop_all;
   logic [7:0] keep;
   logic       start_seen;
 
@@ -106,17 +119,21 @@ module rx_filter
       any_start = any_start || (pending[k] && group_start[k]);
       before_start[k] = !any_start;
     end
-    drop_now = flush || (wr_overflow && wr_overflow_path == group_path);
+    drop_all = flush || group_stale;
+    drop_now = drop_all || (wr_overflow && wr_overflow_path == group_path);
     for (int p = 0; p < PATHS; p++) begin
-      if (group_path == 5'(p) && dropping[p]) begin
+      if (group_path == 5'(p) && (dropping[p] || flushing[p])) begin
         drop_now = 1'b1;
       end
     end
-    keep = pass & ~group_idle & ~group_oam & ~(drop_now ? before_start : 8'd0);
-    start_seen = (pass & group_start) != 8'd0;
+    keep = pass & ~group_idle & ~group_oam & ~(drop_all ? 8'hFF : drop_now ? before_start : 8'd0);
+    start_seen = !drop_all && (pass & group_start) != 8'd0;
   end
 
-  // Drop until start: after reset, alignment loss and queue overflow
+  // Drop until start: after reset, alignment loss, queue overflow and
+  // region change. A group drained before a flush is dropped whole, because
+  // its blocks are older than the flush and a start among them would join
+  // its packet to the blocks after the flush.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropping <= '1;
@@ -126,7 +143,7 @@ module rx_filter
           dropping[p] <= 1'b1;
         end else if (pass != 8'd0 && group_path == 5'(p)) begin
           dropping[p] <= drop_now && !start_seen;
-        end else if (wr_overflow && wr_overflow_path == 5'(p)) begin
+        end else if (wr_overflow && wr_overflow_path == 5'(p) || flushing[p]) begin
           dropping[p] <= 1'b1;
         end
       end

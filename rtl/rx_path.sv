@@ -114,6 +114,7 @@ module rx_path
     .word_blocks  (word_blocks),
     .word_index   (word_index),
     .word_cal     (word_cal),
+    .flush        (flush),
     .cal_a        (rx_cal_a),
     .cal_b        (rx_cal_b),
     .drain_ready  (drain_ready),
@@ -131,6 +132,7 @@ module rx_path
   logic         wr_cal;
   logic         wr_overflow;
   logic [4:0]   wr_overflow_path;
+  logic [PATHS-1:0] flushing;
 
   rx_filter #(.PATHS(PATHS)) u_filter (
     .clk                (clk),
@@ -142,6 +144,7 @@ module rx_path
     .drain_cal          (drain_cal),
     .drain_blocks       (drain_blocks),
     .flush              (flush),
+    .flushing           (flushing),
     .wr_overflow        (wr_overflow),
     .wr_overflow_path   (wr_overflow_path),
     .wr_valid           (wr_valid),
@@ -167,6 +170,7 @@ module rx_path
   logic [PATHS*11-1:0] terms_written;
   logic [PATHS-1:0]    last_cal;
   logic [PATHS-1:0]    enabled;
+  logic                region_fault;
 
   /* verilator lint_off PINCONNECTEMPTY */
   path_queue #(.PATHS(PATHS)) u_queue (
@@ -197,15 +201,18 @@ module rx_path
     .held             (rx_held),
     .terms_written    (terms_written),
     .last_cal         (last_cal),
-    .enabled          (enabled)
+    .enabled          (enabled),
+    .flushing         (flushing),
+    .region_fault     (region_fault)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign alarm_queue_overflow = wr_overflow;
+  assign alarm_queue_overflow = wr_overflow || region_fault;
 
   // MAP SCHEDULER AND OUTPUT
   logic         word_accept;
   logic         stalled;
+  logic [1:0]   stored;
   logic         out_valid;
   logic [4:0]   out_path;
   logic [527:0] out_blocks;
@@ -219,6 +226,7 @@ module rx_path
     .terms_written  (terms_written),
     .last_cal       (last_cal),
     .enabled        (enabled),
+    .flushing       (flushing),
     .rd_valid       (rd_valid),
     .rd_path        (rd_path),
     .rd_count       (rd_count),
@@ -228,6 +236,7 @@ module rx_path
     .ret_count      (ret_count),
     .word_accept    (word_accept),
     .stalled        (stalled),
+    .stored         (stored),
     .word_valid     (out_valid),
     .word_path      (out_path),
     .word_blocks    (out_blocks),
@@ -242,6 +251,7 @@ module rx_path
     .word_blocks (out_blocks),
     .word_accept (word_accept),
     .stalled     (stalled),
+    .stored      (stored),
     .map_data    (map_data),
     .map_path    (map_path),
     .map_valid   (map_valid),

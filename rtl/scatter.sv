@@ -27,6 +27,7 @@ module scatter
   input  logic [2:0]         update_start_index,
   input  logic               update_tagged,
   input  logic               update_open,
+  input  logic [PATHS-1:0]   enabled,
   output logic [PATHS-1:0]   packet_open,
   output logic               rd_valid,
   output logic [4:0]         rd_path,
@@ -48,7 +49,8 @@ module scatter
   output logic               word_odd,
   output logic               word_period_start,
 
-  output logic               alarm_underrun
+  output logic               alarm_underrun,
+  output logic               alarm_oam_discard
 );
 
   localparam logic [2:0] KIND_IDLE  = 3'd0;
@@ -132,30 +134,60 @@ module scatter
   // packet boundary. The head is popped when the word is built, so no
   // decision uses it until then.
   logic       stage_oam [3];
+  logic       stage_discard [3];
   logic       stage_valid [3];
   logic       oam_busy;
+  logic       oam_waiting;
   logic       oam_go;
   logic       oam_discard;
   logic       oam_short;
+  logic       oam_enabled;
+  logic       oam_present;
+  logic [3:0] want_head;
   logic [1:0] oam_fill;
+  logic [3:0] oam_absent;          // words in a row without a position of the head's path
+  logic [11:0] oam_passed;         // positions of the head's path decided while it waited
 
   assign oam_busy = (stage_valid[0] && stage_oam[0]) || (stage_valid[1] && stage_oam[1]) ||
                     (stage_valid[2] && stage_oam[2]);
 
   always_comb begin
-    oam_short = 1'b0;
-    oam_fill  = FILL_OWED;
+    oam_short   = 1'b0;
+    oam_enabled = 1'b0;
+    oam_present = 1'b0;
+    want_head   = '0;
+    oam_fill    = FILL_OWED;
     for (int p = 0; p < PATHS; p++) begin
       if (oam_tx_path == 5'(p)) begin
-        oam_short = short_of[p];
-        oam_fill  = fill[p];
+        oam_short   = short_of[p];
+        oam_enabled = enabled[p];
+        oam_present = want[p] != 4'd0;
+        want_head   = want[p];
+        oam_fill    = fill[p];
       end
     end
   end
 
-  // A block for a path outside PATHS can never be placed and is discarded.
-  assign oam_go      = oam_tx_valid && !oam_busy && oam_short && oam_fill == FILL_IDLE;
-  assign oam_discard = oam_tx_valid && !oam_busy && oam_tx_path >= 5'(PATHS);
+  // Discard rule, so that one head never blocks the buffer: a path of
+  // PATHS or more or with its region disabled at once, a path without a
+  // position in ten words in a row (a whole round), and a path that has
+  // passed 2,048 of its positions, more than the longest packet, without a
+  // boundary.
+  assign oam_waiting = oam_tx_valid && !oam_busy;
+  assign oam_go      = oam_waiting && oam_enabled && oam_short && oam_fill == FILL_IDLE;
+  assign oam_discard = oam_waiting && !oam_go &&
+                       (!oam_enabled || (!oam_present && oam_absent == 4'd9) ||
+                        oam_passed[11]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !oam_tx_valid || oam_tx_pop) begin
+      oam_absent <= '0;
+      oam_passed <= '0;
+    end else if (go && !oam_busy) begin
+      oam_absent <= oam_present ? 4'd0 : oam_absent + 4'd1;
+      oam_passed <= oam_passed + 12'(want_head);
+    end
+  end
 
   // POSITIONS
   logic [23:0] kind;
@@ -395,7 +427,8 @@ module scatter
     if (go) begin
       stage_odd[0]   <= cur_odd;
       stage_first[0] <= cur_period_start;
-      stage_oam[0]   <= oam_go || oam_discard;
+      stage_oam[0]     <= oam_go || oam_discard;
+      stage_discard[0] <= oam_discard;
       stage_entry[0] <= cur_entry;
       stage_kind[0]  <= kind;
       stage_place[0] <= block_place;
@@ -403,7 +436,8 @@ module scatter
     for (int s = 1; s < 3; s++) begin
       stage_odd[s]   <= stage_odd[s-1];
       stage_first[s] <= stage_first[s-1];
-      stage_oam[s]   <= stage_oam[s-1];
+      stage_oam[s]     <= stage_oam[s-1];
+      stage_discard[s] <= stage_discard[s-1];
       stage_entry[s] <= stage_entry[s-1];
       stage_kind[s]  <= stage_kind[s-1];
       stage_place[s] <= stage_place[s-1];
@@ -411,6 +445,14 @@ module scatter
   end
 
   assign oam_tx_pop        = stage_valid[2] && stage_oam[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alarm_oam_discard <= 1'b0;
+    end else begin
+      alarm_oam_discard <= stage_valid[2] && stage_discard[2];
+    end
+  end
   assign word_valid        = stage_valid[2];
   assign word_odd          = stage_odd[2];
   assign word_period_start = stage_first[2];

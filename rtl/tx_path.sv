@@ -46,12 +46,14 @@ module tx_path
   output logic                alarm_queue_overflow,
   output logic                alarm_underrun,
   output logic                alarm_unexpected_switch,
+  output logic                alarm_oam_discard,
   output logic                demap_drop,
   output logic [PATHS*11-1:0] tx_held
 );
 
   // DEMAP INPUT
   logic [PATHS-1:0] enabled;
+  logic [PATHS-1:0] flushing;
   logic [PATHS-1:0] packet_open;
   logic             wr_valid;
   logic [4:0]       wr_path;
@@ -67,6 +69,8 @@ module tx_path
   logic [2:0]       update_start_index;
   logic             update_tagged;
   logic             update_open;
+  logic             demap_overflow;
+  logic             region_fault;
 
   demap_input #(.PATHS(PATHS)) u_demap (
     .clk                  (clk),
@@ -76,6 +80,7 @@ module tx_path
     .demap_valid          (demap_valid),
     .demap_ready          (demap_ready),
     .enabled              (enabled),
+    .flushing             (flushing),
     .packet_open          (packet_open),
     .wr_valid             (wr_valid),
     .wr_path              (wr_path),
@@ -92,8 +97,10 @@ module tx_path
     .update_tagged        (update_tagged),
     .update_open          (update_open),
     .demap_drop           (demap_drop),
-    .alarm_queue_overflow (alarm_queue_overflow)
+    .alarm_queue_overflow (demap_overflow)
   );
+
+  assign alarm_queue_overflow = demap_overflow | region_fault;
 
   // PATH QUEUE
   logic             rd_valid;
@@ -133,7 +140,9 @@ module tx_path
     .held             (tx_held),
     .terms_written    (),
     .last_cal         (),
-    .enabled          (enabled)
+    .enabled          (enabled),
+    .flushing         (flushing),
+    .region_fault     (region_fault)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -215,6 +224,7 @@ module tx_path
     .update_start_index (update_start_index),
     .update_tagged      (update_tagged),
     .update_open        (update_open),
+    .enabled            (enabled),
     .packet_open        (packet_open),
     .rd_valid           (rd_valid),
     .rd_path            (rd_path),
@@ -231,7 +241,8 @@ module tx_path
     .word_data          (word_data),
     .word_odd           (word_odd),
     .word_period_start  (word_period_start),
-    .alarm_underrun     (alarm_underrun)
+    .alarm_underrun     (alarm_underrun),
+    .alarm_oam_discard  (alarm_oam_discard)
   );
 
   // PACKER

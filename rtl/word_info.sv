@@ -30,11 +30,10 @@ module word_info
   // entries, then ranks and counts, then the current word.
   logic [3:0] word;
   logic [9:0] round;
-  logic [9:0] last_round;
+  logic [9:0] last_round;          // of the period in sequence
   logic       first;
 
-  assign last_round = (oh_interval < 10'd8) ? 10'd7 : oh_interval - 10'd1;
-  assign first      = word == 4'd0 && round == 10'd0;
+  assign first = word == 4'd0 && round == 10'd0;
 
   // PIPELINE CONTROL
   logic entry_valid;
@@ -52,10 +51,14 @@ module word_info
     if (!rst_n) begin
       word        <= '0;
       round       <= '0;
+      last_round  <= 10'd7;
       entry_valid <= 1'b0;
       next_valid  <= 1'b0;
       cur_valid   <= 1'b0;
     end else begin
+      if (entry_load && first) begin
+        last_round <= (oh_interval < 10'd8) ? 10'd7 : oh_interval - 10'd1;
+      end
       if (entry_load) begin
         entry_valid <= 1'b1;
         if (word == 4'(WORDS_PER_ROUND - 1)) begin

@@ -150,7 +150,8 @@ foreach inst [$block getInsts] {
 
 # PINS
 # Each lane's ports sit exactly over the partition's own pins, so that they
-# join by abutment and keep the partition's order.
+# join by abutment and keep the partition's order. Their nets stay as they
+# are, since the partition has its own port buffers.
 foreach inst $lanes {
   regexp {(\d)$} [$inst getName] -> index
   set x0 [um [lindex [$inst getOrigin] 0]]
@@ -163,21 +164,7 @@ foreach inst $lanes {
     set x [expr {$x0 + ([um [$box xMin]] + [um [$box xMax]]) / 2}]
     place_pin -pin_name $base$index$bit -layer $pin_layer -location [list $x 0] \
       -pin_size $pin_size -force_to_die_boundary
-  }
-}
-
-# Nets that join a port to partition pins alone stay as they are, since the
-# partition has its own port buffers.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set blocks_only [expr {[llength [$net getITerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set blocks_only 0
-    }
-  }
-  if {$blocks_only} {
-    $net setDoNotTouch 1
+    [[$block findBTerm $base$index$bit] getNet] setDoNotTouch 1
   }
 }
 
