@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers with no part in it, who
 worked concrete cases through it: ordinary operation, limits, errors and mode
-changes, and budgets. A second reading of the plan added cases C1 to C4. Each
+changes, and budgets. A second reading of the plan added cases C1 to C4, and
+a review of the specification as changed by them, by a reader with no part in
+it, added D1 to D19. Each
 row gives the failing case, its severity, the fix now in the plan (or the
 reason for none) and the test or run that covers it. A cover marked *open* has
 not run yet.
@@ -73,7 +75,8 @@ not run yet.
      - 300 ns is 117.2 entries, so 118 are needed, and pairing period starts
        across 300 ns needs a period longer than 938 blocks.
      - minor
-     - 118 entries of skew and 10 spare; deskew runs use at least 47 rounds.
+     - 118 entries of skew and 10 spare; deskew runs use at least 48 rounds
+       (see D7).
      - Bench run ``deskew`` at 300 ns and beyond.
    * - R8
      - The gather and scatter buffers alone are 33,800 flops at 16 paths, so
@@ -142,3 +145,98 @@ not run yet.
        idles, then drops input until the next start block; losing alignment
        flushes every path the same way.
      - Bench run ``resets`` with ``rx_rst_n`` in mid-packet (*open*).
+   * - D1
+     - Region sizing contradicted the plan's own peaks: a path on 24 positions got 6 rows (48 places) against a peak of 67.
+     - serious
+     - Peak derived as 40 + 13n/8 places for n positions, with a rows table (6 rows up to 4 positions, 10 for 24, 22 for 80).
+     - Bench runs ``workload`` and ``calendars`` program regions from the table (*open*).
+   * - D2
+     - The three-cycle map_ready rule could not hold: a due path mid-packet with 5 places held is put off for up to 6.4 cycles.
+     - serious
+     - Due is defined as able to send a word at once; paths are still chosen during a hold-off up to the output depth; the longest gap with ready high is stated (7 edges).
+     - Bench run ``backpressure`` (*open*).
+   * - D3
+     - hresetn alone after an odd number of transfers, or core_rst_n alone after a write, could replay the held access.
+     - serious
+     - The request toggle takes no hresetn; under core reset the acknowledge follows the synchronized request and waiting transfers end with ERROR.
+     - Bench run ``resets`` (*open*).
+   * - D4
+     - The switch rule accepted a stale CA = 1 right after a switch, and RX_ACCEPT stayed set for a calendar never written (model findings F1, F2).
+     - serious
+     - CR for a new request only after CA = 0 has been received; RX_ACCEPT clears itself when the received calendar changes; the receive software rule is stated.
+     - Calendar switch model (``make model``); bench run ``resize`` (*open*).
+   * - D5
+     - A read-modify-write of CONTROL re-raised TX_SWITCH after a switch had completed.
+     - serious
+     - TX_SWITCH is write-1-to-request and reads 0; the pending state is in STATUS.
+     - Bench run ``ahb`` (*open*).
+   * - D6
+     - A transmit FIFO underrun inserted error words, so the lane ran 20 blocks late and the far end misrouted for up to three periods.
+     - serious
+     - The transmit clock side counts line positions itself; missing entries become error blocks at their positions and late entries are dropped.
+     - Bench run ``calendars`` (no underrun alarm) and ``resets`` (*open*).
+   * - D7
+     - At OH_INTERVAL 47 a 300 ns skew can pair starts one period apart and stay misaligned silently.
+     - minor
+     - The condition is period minus skew of at least 119 entries, so OH_INTERVAL is at least 48.
+     - Bench run ``deskew`` at 48 rounds (*open*).
+   * - D8
+     - Region writes stayed pending forever for a path that never empties, and overlaps were undefined.
+     - serious
+     - A region write to a non-empty path flushes it; a region past row 127 disables the path with an alarm; overlaps are software's fault and stated.
+     - Bench run ``ahb`` (*open*).
+   * - D9
+     - The transmit OAM buffer blocked every path behind a head whose path had no positions.
+     - serious
+     - Such a head is discarded with an alarm (no enabled region, a full round without its positions, or 2,048 positions without a boundary); a write to a full buffer raises an alarm.
+     - Bench run ``oam`` (*open*).
+   * - D10
+     - The demap direction had no rate contract, so a transmit resize could not be hitless.
+     - serious
+     - The framer's per-path content is at most the slot rate of the calendar in use plus a burst of 8 x rows - 32 blocks; calendar first on grow, client first on shrink.
+     - Bench run ``resize`` (*open*).
+   * - D11
+     - The idle rule contradicted OAM insertion and continuous ordered sets.
+     - minor
+     - Idles are inserted only outside a packet.
+     - No-idle-inside-a-packet check on every bench run.
+   * - D12
+     - Reset edges at demap_ready and on AHB were not given to the cycle.
+     - minor
+     - Stated in edges: demap_ready falls after the first edge of core_rst_n and rises at the fourth edge after release; AHB likewise in hclk edges.
+     - Bench run ``resets`` (*open*).
+   * - D13
+     - A reset with rx_fclk stopped leaves the FIFO pointers out of step.
+     - minor
+     - Each clock must run during its reset; a lane whose clock stopped is reset again once it runs.
+     - None: a stated rule for the system.
+   * - D14
+     - OAM blocks of different paths can leave in another order than they arrived.
+     - minor
+     - Order is kept per path only, as stated.
+     - Bench run ``oam`` checks per-path order.
+   * - D15
+     - 24 paths of six rows need 144 rows against 128.
+     - minor
+     - At most 21 paths can be enabled at PATHS 24; all at 8 and 16.
+     - None: a stated limit.
+   * - D16
+     - Lane clock frequencies and tolerance were not stated.
+     - minor
+     - rx_fclk0 to rx_fclk3 share the far end's transmit clock; only phase differs.
+     - Bench uses equal lane periods.
+   * - D17
+     - The tx_entry handshake was stated two ways.
+     - minor
+     - Plain valid and ready, taken only at an edge with both high.
+     - Lane and top RTL agree; bench runs move traffic through it.
+   * - D18
+     - The transmit content of unused positions was not specified.
+     - minor
+     - Idle blocks.
+     - Bench run ``calendars`` (*open*).
+   * - D19
+     - An OH_INTERVAL write mid-period could make a 1,024-round period.
+     - minor
+     - Sampled at each period start on transmit.
+     - Bench run ``lock`` (*open*).

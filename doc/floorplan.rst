@@ -186,6 +186,12 @@ same step, so that they pass the clock while the chains shift. The eight
 reset synchronizer flops of a partition keep their asynchronous reset and
 stay off the chains.
 
+``scan_en`` then reaches every scan flop and clock gate, about 38,600 pins at
+the top. Repair did not finish buffering that as one net in 20 minutes, so
+the placement script builds its lower levels by location: a BUFx4 for the
+enables in each 8 um tile, at their centre, and a BUFx12f for the tile
+buffers in each 64 um tile. Repair builds the levels above.
+
 Port budgets at the partition
 -----------------------------
 

@@ -245,42 +245,73 @@ into holding registers that no reset clears, and toggles its request. It holds
 ``hreadyout`` low until the core's acknowledge has come back, and one cycle
 more. At the nominal clocks a transfer has six or seven wait states.
 
+Neither reset alone can replay an access or lose one silently. ``hresetn``
+leaves the request toggle, the holding registers and the slave's synchronizer
+of the acknowledge as they are, so the access last completed is not executed
+again. ``core_rst_n`` clears the core's acknowledge toggle, but the core takes
+no request until the slave has seen the core in reset and returned its request
+toggle to 0, so the access last completed is not executed into the freshly
+reset registers either.
+
 ``hresetn`` never withdraws a raised request. A transfer whose address phase
 ended before ``hresetn`` fell is executed exactly once, with its own address
-and data, and its response is lost; a transfer whose address phase had not
-ended is not executed. A configuration write cut by ``hresetn`` therefore
-leaves the old or the new value and changes no other register. The write data
-is taken from ``hwdata`` at the end of the first data-phase cycle, so the master
-must keep ``hwdata`` valid through that cycle even when ``hresetn`` falls in it.
-(Should a request cut by ``hresetn`` still be outstanding when the next
-transfer arrives, that transfer waits for it.)
+and data, and its response is lost. It is not executed when the core is seen in
+reset, or when a request cut by an earlier ``hresetn`` is still outstanding. A
+transfer whose address phase had not ended is not executed. A configuration
+write cut by ``hresetn`` therefore leaves the old or the new value and changes
+no other register. The write data is taken from ``hwdata`` at the end of the
+first data-phase cycle, so the master must keep ``hwdata`` valid through that
+cycle even when ``hresetn`` falls in it. Should a request cut by ``hresetn``
+still be outstanding when the next transfer arrives, that transfer waits for
+it.
 
-The slave sees the core's reset through a synchronized ready level. The
-responses around both resets are:
+The slave sees the core's reset through a synchronized ready level. In the
+table below the ``hclk`` edges are counted from the first rising edge after
+the reset pin changes (edge 1), and a transfer is placed by the edge at which
+its address phase ends. The edges hold for resets of the minimum length given
+in the plan and for ``core_clk`` at 1.0 GHz, and they allow for a synchronizer
+that takes a change one edge late. After ``hresetn`` rises exactly at an edge,
+the two ERROR edges can become three.
 
 .. list-table::
    :header-rows: 1
 
-   * - Transfer
+   * - Reset
+     - Address phase ends at
      - Response
-   * - address phase ends while ``hresetn`` is low, or at the first two
-       ``hclk`` edges after it rises (three when the release meets an edge)
+   * - ``hresetn`` falls
+     - edge 1 or later, while ``hresetn`` is low
      - ERROR, not executed
-   * - not executed by the core when ``core_rst_n`` falls
-     - ERROR, and never executed later
-   * - executed by the core in the last cycles before ``core_rst_n`` falls
+   * - ``hresetn`` rises
+     - edge 1 or 2
+     - ERROR, not executed
+   * - ``hresetn`` rises
+     - edge 3 or later
+     - OKAY, executed once (with the core out of reset)
+   * - ``core_rst_n`` falls
+     - before edge 1, executed by the core before the fall
      - OKAY or ERROR
-   * - address phase ends while ``core_rst_n`` is low, or at the first
-       ``hclk`` edge after it rises
+   * - ``core_rst_n`` falls
+     - before edge 1, not executed before the fall
+     - ERROR, never executed later
+   * - ``core_rst_n`` falls
+     - edge 1 or later, while ``core_rst_n`` is low
      - ERROR, not executed
-   * - address phase ends at the fifth ``hclk`` edge after ``core_rst_n``
-       rises or later
-     - OKAY
+   * - ``core_rst_n`` rises
+     - edge 1
+     - ERROR, not executed
+   * - ``core_rst_n`` rises
+     - edge 2 or 3
+     - ERROR and not executed, or OKAY and executed once
+   * - ``core_rst_n`` rises
+     - edge 4 or later
+     - OKAY, executed once
 
-A transfer that gets OKAY has been executed exactly once, by a core out of
-reset. These outcomes hold for resets of the minimum length given in the plan;
-a shorter core reset can lose the response of a transfer that was waiting, but
-never runs a request twice.
+A transfer that is waiting when ``core_rst_n`` falls starts its ERROR
+response (``hresp`` high, ``hreadyout`` low) by edge 5. A transfer that gets
+OKAY has been executed exactly once, by a core out of reset. A core reset
+shorter than the minimum can lose the response of a transfer that was
+waiting, but never runs a request twice.
 
 Registers
 ---------
@@ -307,15 +338,17 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - RW
      - 0
      - bit 0 ``RX_ACCEPT``: our receive side has its other calendar ready, so
-       CA is sent when CR is received; bit 1 ``TX_SWITCH``: write 1 to request
-       a transmit calendar switch, reads 1 until the switch is made
+       CA is sent when CR is received, cleared when the receive calendar in
+       use changes; bit 1 ``TX_SWITCH``: write 1 to request a transmit
+       calendar switch, reads 0
    * - 0x008
      - ``STATUS``
      - RO
      - 0
      - bits 3:0 lane locked; bit 4 deskew aligned; bit 5 receive calendar in
        use; bit 6 transmit calendar in use; bit 7 CR received; bit 8 CA
-       received; bit 9 CR sent; bit 10 CA sent
+       received; bit 9 CR sent; bit 10 CA sent; bit 11 transmit calendar
+       switch pending
    * - 0x00C
      - ``ALARMS``
      - W1C
@@ -326,7 +359,9 @@ RW registers read back what was written. W1C bits clear when written with 1.
        transmit underrun in a packet; bit 8 OAM receive buffer overflow; bits
        12:9 overhead check failed (lane 3:0); bits 16:13 overhead missing
        (lane 3:0); bits 20:17 transmit FIFO underrun (lane 3:0); bits 24:21
-       receive FIFO overflow (lane 3:0); bit 25 unexpected calendar switch
+       receive FIFO overflow (lane 3:0); bit 25 unexpected calendar switch;
+       bit 26 OAM transmit buffer full at a write of OAM_TX_DATA2; bit 27 OAM
+       transmit block discarded because its path cannot take it
    * - 0x010
      - ``OH_INTERVAL``
      - RW
@@ -363,7 +398,8 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - ``OAM_TX_DATA0..2``
      - WO
      -
-     - as OAM_RX_DATA; writing DATA2 queues the entry (ignored when 8 are held)
+     - as OAM_RX_DATA; writing DATA2 queues the entry (dropped with ALARMS bit
+       26 when 8 are held)
    * - 0x400 + 4n
      - ``RX_CAL_A``
      - RW
@@ -432,8 +468,17 @@ Further details of the fields:
   0 and 8) is not stored and reads 0, so a region is always even.
 - OH_INTERVAL reads back the ten bits written. The lanes and the transmit side
   use 8 when it holds less than 8.
-- CONTROL bit 1 reads the transmit side's pending switch. Writing it with 1
-  sends one request; writing it with 0 has no effect.
+- A write of CONTROL with bit 1 set sends one switch request to the
+  transmit side, and a write with bit 1 clear has no effect. Bit 1 reads 0,
+  so a read-modify-write of CONTROL cannot request a switch that software
+  did not mean. The pending switch is read in STATUS bit 11, which the
+  request sets and the transmit side clears when it switches.
+- RX_ACCEPT is cleared by the hardware when the receive calendar in use
+  (STATUS bit 5) changes, and it is 0 towards the transmit side already in
+  the cycle of the change. CA = 1 is therefore never sent for a calendar that
+  software has not written since. Software writes the spare receive calendar
+  and sets RX_ACCEPT again for the next switch, once STATUS bit 5 shows that
+  the previous switch has arrived.
 - While the OAM receive buffer is empty, OAM_RX_DATA0 to 2 read 0 and a read of
   OAM_RX_DATA2 removes nothing.
 - OAM_TX_DATA0 and OAM_TX_DATA1 keep their values until written again, and
@@ -458,8 +503,11 @@ Requests that meet
 - Reading OAM_RX_DATA2 while a block arrives: the arriving block is queued
   behind the head, and the head is removed. When the buffer already holds 16,
   the arriving block is dropped (ALARMS bit 8) although the read makes room.
-- Writing OAM_TX_DATA2 while 8 entries are held is ignored, even when the
-  transmit side takes an entry in the same cycle.
+- A write of OAM_TX_DATA2 while 8 entries are held is dropped and raises
+  ALARMS bit 26, even when the transmit side takes an entry in the same cycle.
+- A CONTROL write in the cycle in which the receive calendar in use changes
+  leaves RX_ACCEPT at 0, whatever the value of bit 0. A write in a later cycle
+  takes effect.
 - A clearing read of BLOCK_ERRORS or DEMAP_DROPS in a cycle that also counts
   returns the count before that cycle, and the counter restarts from that
   cycle's count, so nothing is lost between reads.

@@ -56,6 +56,50 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate, 38,000 pins at the top,
+# which repair takes far too long to buffer as one net. It is split by
+# location first: a buffer for the enables in each 8 um tile, then one for
+# the tile buffers in each 64 um tile. Repair builds the rest.
+proc split_by_tile {net tile master prefix} {
+  set block [ord::get_db_block]
+  set size [expr {round($tile * 1000)}]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend groups "[expr {$x / $size}] [expr {$y / $size}]" [list $iterm $x $y]
+  }
+  set count 0
+  dict for {key loads} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$count]
+    set output [odb::dbNet_create $block ${prefix}_$count]
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr count
+  }
+  return $count
+}
+set leaves [split_by_tile $scan_enable 8.0 BUFx4_ASAP7_75t_R scan_enable_leaf]
+set branches [split_by_tile $scan_enable 64.0 BUFx12f_ASAP7_75t_R scan_enable_branch]
+puts "scan: scan_en through $branches branch and $leaves leaf buffers"
 global_connect
 
 # ELECTRICAL AND TIMING REPAIR

@@ -15,14 +15,17 @@ const
   MAX_OWED: 3;
 
   -- plan as written (false) or as proposed (true)
-  RELEASE_COUNT: true;        -- reads stop at unreleased starts, nothing given back
+  RELEASE_COUNT: false;       -- reads stop at unreleased starts, nothing given back
+  SQUASH: true;               -- a give-back also takes back the path's younger reads
   OVERFLOW_IN_FILTER: true;   -- overflow and drop-until-start decided in one stage
   END_MARKER: true;           -- lost input ends the queued packet with error and TERM0
-  FREE_AFTER_READ: true;      -- a place is free for the writer once its read is done
+  FREE_AFTER_READ: true;      -- a place is free for the writer once its read is retired
   POINTER_BYPASS: true;
   FLUSH: true;
+  OAM: true;
   CHECK_LIVENESS: false;
-  SHADOW: true;               -- the last path carries anonymous data blocks only
+  SHADOW: true;               -- the last path carries anonymous data blocks only, no idles
+  USES_RELEASE: PART = 2 | (PART = 1 & RELEASE_COUNT);   -- the transmit side always reads released places
   SCATTER_FULL_READS: false;  -- transmit: refill only with a full word
   SCATTER_CREDIT: false;      -- transmit: count the next word's take as free space
   SCATTER_COUNT_DECIDED: true; -- transmit: the decided read counts as in flight
@@ -87,7 +90,7 @@ type
     shadow: boolean;
     in_packet: boolean;
     error_sent: boolean;      -- error block sent, TERM0 must follow
-    gap: boolean;             -- input was lost, the next start may skip ahead
+    gap: boolean;             -- input was lost, a start may skip ahead
     oam_gap: boolean;
     seq: seq_t;
     oam_seq: oam_seq_t;
@@ -159,8 +162,8 @@ end;
 -- Block chosen at a position: 0 continues (idle or data), 1 starts or ends a packet, 2 is an OAM block.
 function choice_ok(s: source_t; choice: 0..2): boolean;
 begin
-  if s.shadow then return choice != 2; endif;
-  return choice != 2 | !s.in_packet;
+  if s.shadow then return choice = 0; endif;
+  return choice != 2 | (OAM & !s.in_packet);
 end;
 
 procedure make_block(var s: source_t; choice: 0..2; var b: block_t);
@@ -208,12 +211,11 @@ begin
     assert !c.in_packet "idle inside a packet";
   case K_OAM:
     assert c.oam_gap | b.oam_seq = c.oam_seq "OAM block lost or out of order";
-    c.oam_gap := false;
     c.oam_seq := 1 - b.oam_seq;
   case K_START:
     assert !c.in_packet "start inside a packet: two packets joined";
+    -- Once input was lost the gap stays, since blocks ahead of the loss are still arriving.
     assert c.gap | b.seq = c.seq "block lost or out of order";
-    c.gap := false;
     c.seq := next_seq(b.seq);
     c.in_packet := true;
   case K_DATA, K_TERM:
@@ -257,8 +259,7 @@ begin
       endif;
 
       -- release count
-      if PART = 0 | !RELEASE_COUNT then
-        newly := newly + 1;
+      if !USES_RELEASE then
       elsif blk[i].kind = K_START then
         if pending[path] then newly := newly + from_start[path]; endif;
         pending[path] := true;
@@ -276,7 +277,7 @@ begin
     endif;
   endfor;
   held[path] := held[path] + count;
-  released[path] := released[path] + newly;
+  if USES_RELEASE then released[path] := released[path] + newly; endif;
 end;
 
 -- RECEIVE CYCLE
@@ -424,6 +425,23 @@ begin
       check_block(check[path], word[i]);
     endfor;
 
+    -- the younger read of the same path, not yet taken, is squashed
+    if SQUASH & give_back > 0 & issued.valid & issued.path = path then
+      for i: 0..W-1 do
+        if i < issued.count then
+          ptr := wrap(issued.first + i);
+          assert queue[path].status[ptr] = READING "squashed place not being read";
+          queue[path].status[ptr] := FULL;
+        endif;
+      endfor;
+      read_ptr[path] := issued.first;
+      held[path] := held[path] + issued.count;
+      if !FREE_AFTER_READ then used[path] := used[path] + issued.count; endif;
+      if owed[path] < MAX_OWED then owed[path] := owed[path] + 1; endif;
+      undefine issued;
+      issued.valid := false;
+    endif;
+
     -- give back the newest places read
     for i: 0..W-1 do
       if i < give_back then
@@ -434,7 +452,11 @@ begin
     endfor;
     read_ptr[path] := wrap(read_ptr[path] + Q - give_back);
     held[path] := held[path] + give_back;
-    used[path] := used[path] + give_back;
+    if FREE_AFTER_READ then
+      used[path] := used[path] - (returned.count - give_back);
+    else
+      used[path] := used[path] + give_back;
+    endif;
   endif;
 
   -- queue writer
@@ -490,21 +512,40 @@ begin
         endif;
         queue[issued.path].status[ptr] := FREE;
         if RELEASE_COUNT then undefine queue[issued.path].place[ptr]; endif;
-        if FREE_AFTER_READ then used[issued.path] := used[issued.path] - 1; endif;
+        if FREE_AFTER_READ & PART = 0 then used[issued.path] := used[issued.path] - 1; endif;
+      endif;
+    endfor;
+  endif;
+
+  -- front end alone: a due path frees its oldest places at once
+  if PART = 0 then
+    for p: path_t do
+      if (due / (p + 1)) % 2 = 1 & (p = 0 | (due % 2) = 0) & held_now[p] > 0 then
+        if held_now[p] > W then n := W; else n := held_now[p]; endif;
+        for i: 0..W-1 do
+          if i < n then
+            ptr := wrap(read_ptr[p] + i);
+            assert queue[p].status[ptr] = FULL "read of a place that was not written";
+            queue[p].status[ptr] := FREE;
+          endif;
+        endfor;
+        read_ptr[p] := wrap(read_ptr[p] + n);
+        held[p] := held[p] - n;
+        used[p] := used[p] - n;
       endif;
     endfor;
   endif;
 
   -- map scheduler: issue a read for one due path
   for p: path_t do
-    if (due / (p + 1)) % 2 = 1 & owed[p] < MAX_OWED then owed[p] := owed[p] + 1; endif;
+    if PART = 1 & (due / (p + 1)) % 2 = 1 & owed[p] < MAX_OWED then owed[p] := owed[p] + 1; endif;
   endfor;
   undefine issued;
   issued.valid := false;
   for step: 0..PATHS-1 do
-    if !issued.valid & owed[(round_robin + step) % PATHS] > 0 then
+    if PART = 1 & !issued.valid & owed[(round_robin + step) % PATHS] > 0 then
       path := (round_robin + step) % PATHS;
-      if RELEASE_COUNT & PART = 1 then avail := released_now[path]; else avail := held_now[path]; endif;
+      if USES_RELEASE then avail := released_now[path]; else avail := held_now[path]; endif;
       if avail > W then n := W; else n := avail; endif;
       issued.valid := true;
       issued.path := path;
@@ -519,7 +560,7 @@ begin
       endfor;
       read_ptr[path] := wrap(read_ptr[path] + n);
       held[path] := held[path] - n;
-      if RELEASE_COUNT then released[path] := released[path] - n; endif;
+      if USES_RELEASE then released[path] := released[path] - n; endif;
       if !FREE_AFTER_READ then used[path] := used[path] - n; endif;
       owed[path] := owed[path] - 1;
       round_robin := (path + 1) % PATHS;
@@ -677,7 +718,7 @@ var
 begin
   s := source[path];
   for i: 0..W-1 do
-    if choice[i] = 2 then return false; endif;
+    if choice[i] = 2 | (s.shadow & choice[i] != 0) then return false; endif;
     make_block(s, choice[i], b);
   endfor;
   return true;
@@ -708,7 +749,7 @@ begin
   -- registers as they stand at the start of the cycle
   used_now := used;
   for p: path_t do
-    if RELEASE_COUNT then avail_now[p] := released[p]; else avail_now[p] := held[p]; endif;
+    avail_now[p] := released[p];
     level_now[p] := scatter[p].count + in_flight[p];
   endfor;
   previous := decided;
@@ -998,7 +1039,7 @@ end;
 
 ruleset valid: 0..1; c0: 0..2; c1: 0..2; due: 0..3; flush: boolean do
 rule "receive front end cycle"
-  PART = 0 & (FLUSH | !flush) & input_ok(valid, choices(c0, c1)) & (valid = 0 | no_marker_due())
+  PART = 0 & due < 3 & (FLUSH | !flush) & input_ok(valid, choices(c0, c1)) & (valid = 0 | no_marker_due())
 ==>
 var none: stage_t;
 begin

@@ -227,7 +227,8 @@ module register_file #(
   logic [27:0] alarm_clear;
   logic        oam_tx_refused;
 
-  assign alarm_event = {alarm_oam_discard, oam_tx_refused, alarm_unexpected_switch, lane_status_rx_overflow, lane_status_tx_underrun,
+  assign alarm_event = {alarm_oam_discard, oam_tx_refused, alarm_unexpected_switch,
+                        lane_status_rx_overflow, lane_status_tx_underrun,
                         lane_status_oh_miss, lane_status_oh_bad, alarm_oam_overflow,
                         tx_alarm_underrun, rx_alarm_underrun, tx_alarm_queue_overflow,
                         rx_alarm_queue_overflow, alarm_overflow, alarm_misaligned, alarm_range,

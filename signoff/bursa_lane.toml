@@ -21,3 +21,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL drives scan_out low"
+
+# PORT BUDGETS
+# Every port is driven by a BUFx4 and loads 4 fF, as at the top's side of the
+# boundary.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Both levels register the core-side buses at the boundary. The top's side
+# takes 550 ps of the period and the lane keeps the rest.
+[[timing.port]]
+name = ["tx_entry_valid", "tx_entry_data*", "tx_entry_start", "tx_entry_cal", "tx_entry_cr", "tx_entry_ca", "lane_config_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.05, 0.55]
+
+[[timing.port]]
+name = ["rx_entry_*", "tx_entry_ready", "lane_status_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+# Shift: scan and the static ports, against the 10 ns test clock.
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode", "tx_entry_valid", "tx_entry_data*", "tx_entry_start", "tx_entry_cal", "tx_entry_cr", "tx_entry_ca", "lane_config_*", "core_rst_n", "tx_rst_n", "rx_rst_n", "rx_data*", "rx_fclk", "tx_clk"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+optional = true
+
+[[timing.port]]
+name = ["scan_out*", "rx_entry_*", "tx_entry_ready", "lane_status_*", "tx_data*", "tx_fclk"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+optional = true

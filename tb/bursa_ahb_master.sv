@@ -23,10 +23,9 @@ module bursa_ahb_master (
 
   ahb_beat_t     beats [$];
   ahb_response_t responses [$];
-  bit        busy = 1'b0;
-  int        wait_limit = 500;
-  int        error_responses = 0;
-  longint    transfers = 0;
+  int            wait_limit = 500;
+  int            error_responses = 0;
+  longint        transfers = 0;
 
   initial begin
     hsel = 1'b0;
@@ -39,46 +38,47 @@ module bursa_ahb_master (
     hwdata = '0;
   end
 
-  task automatic acquire();
-    while (busy) @(posedge hclk);
-    busy = 1'b1;
-  endtask
-
-  task automatic release_bus();
-    busy = 1'b0;
-  endtask
+  // Outputs change 1 ns after the edge; a process resumed by the edge must
+  // not race the design's own sampling of that edge.
+  localparam real OUTPUT_DELAY = 1.0;
 
   function automatic void drive_address(input ahb_beat_t beat);
-    hsel <= beat.select;
-    htrans <= beat.trans;
-    haddr <= beat.address;
-    hwrite <= beat.write;
-    hsize <= beat.size;
-    hburst <= beat.burst;
+    hsel = beat.select;
+    htrans = beat.trans;
+    haddr = beat.address;
+    hwrite = beat.write;
+    hsize = beat.size;
+    hburst = beat.burst;
   endfunction
 
   function automatic void drive_idle();
-    hsel <= 1'b0;
-    htrans <= IDLE;
-    hwrite <= 1'b0;
-    hburst <= 3'd0;
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hburst = 3'd0;
   endfunction
 
   // BEAT SEQUENCER
   // Runs the queued beats in pipelined AHB-Lite order. With `immediate` the
-  // first address phase starts at the current edge, so the caller can place
-  // it in the first cycle after a reset.
+  // first address phase is driven at once, so the caller can place it in
+  // the first cycle after a reset.
   task automatic run_beats(input bit immediate);
-    int next_beat;
-    int address_beat;
-    int data_beat;
-    int waits;
-    bit error_first;
+    int            next_beat;
+    int            address_beat;
+    int            data_beat;
+    int            waits;
+    int            new_address;
+    bit            new_idle;
+    bit            new_data;
+    bit            error_first;
     ahb_response_t result;
 
     responses.delete();
     for (int i = 0; i < beats.size(); i++) responses.push_back('{error: 1'b0, aborted: 1'b1, rdata: '0, waits: 0});
-    if (!immediate) @(posedge hclk);
+    if (!immediate) begin
+      @(posedge hclk);
+      #(OUTPUT_DELAY);
+    end
     if (!hresetn) begin
       drive_idle();
       return;
@@ -92,7 +92,11 @@ module bursa_ahb_master (
 
     forever begin
       @(posedge hclk);
+      new_address = -1;
+      new_idle = 1'b0;
+      new_data = 1'b0;
       if (!hresetn) begin
+        #(OUTPUT_DELAY);
         drive_idle();
         return;
       end
@@ -115,23 +119,27 @@ module bursa_ahb_master (
         error_first = 1'b0;
         waits = 0;
         data_beat = address_beat;
-        if (data_beat >= 0 && beats[data_beat].write) hwdata <= beats[data_beat].wdata;
+        new_data = data_beat >= 0 && beats[data_beat].write;
         if (next_beat < beats.size()) begin
-          drive_address(beats[next_beat]);
+          new_address = next_beat;
           address_beat = next_beat;
           next_beat++;
         end else begin
-          drive_idle();
+          new_idle = 1'b1;
           address_beat = -1;
         end
-        if (data_beat < 0 && address_beat < 0) break;
+        if (data_beat < 0 && address_beat < 0) begin
+          #(OUTPUT_DELAY);
+          drive_idle();
+          break;
+        end
       end else begin
         if (error_first && !hresp) fail("AHB ERROR response withdrawn after its first cycle");
         if (hresp) begin
           error_first = 1'b1;
           // The second ERROR cycle may cancel the next transfer
           if (address_beat >= 0) begin
-            drive_idle();
+            new_idle = 1'b1;
             address_beat = -1;
             next_beat = beats.size();
           end
@@ -140,54 +148,58 @@ module bursa_ahb_master (
         if (waits > wait_limit) begin
           fail($sformatf("AHB transfer to 0x%03h stalled for %0d cycles", beats[data_beat >= 0 ? data_beat : 0].address,
                          waits));
+          #(OUTPUT_DELAY);
           drive_idle();
           return;
         end
       end
+      #(OUTPUT_DELAY);
+      if (new_data) hwdata = beats[data_beat].wdata;
+      if (new_address >= 0) drive_address(beats[new_address]);
+      else if (new_idle) drive_idle();
     end
   endtask
 
-  // SINGLE TRANSFERS
-  task automatic transfer(input logic [31:0] address, input bit write, input logic [31:0] wdata,
-                          input logic [2:0] size, input bit immediate, output ahb_response_t response);
-    ahb_beat_t beat;
-    acquire();
-    beat.select = 1'b1;
-    beat.trans = NONSEQ;
-    beat.write = write;
-    beat.size = size;
-    beat.burst = 3'd0;
-    beat.address = address;
-    beat.wdata = wdata;
-    beats.delete();
-    beats.push_back(beat);
-    run_beats(immediate);
-    response = responses[0];
-    release_bus();
-  endtask
-
-  task automatic write(input int address, input logic [31:0] data);
-    ahb_response_t response;
-    transfer(address, 1'b1, data, 3'd2, 1'b0, response);
-    if (response.aborted) fail($sformatf("AHB write to 0x%03h aborted", address));
-    else if (response.error) fail($sformatf("AHB write to 0x%03h got ERROR", address));
-  endtask
-
-  task automatic read(input int address, output logic [31:0] data);
-    ahb_response_t response;
-    transfer(address, 1'b0, '0, 3'd2, 1'b0, response);
-    data = response.rdata;
-    if (response.aborted) fail($sformatf("AHB read of 0x%03h aborted", address));
-    else if (response.error) fail($sformatf("AHB read of 0x%03h got ERROR", address));
-  endtask
-
-  task automatic read_expect(input int address, input logic [31:0] expected, input logic [31:0] mask,
-                             input string what);
-    logic [31:0] data;
-    read(address, data);
-    if ((data & mask) != (expected & mask))
-      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, address, data,
-                     expected, mask));
-  endtask
+  // SERVER
+  // One process drives the bus, so the sequencer exists once in the model
+  // however many places ask for transfers.
+  initial begin
+    ahb_request_t request;
+    ahb_request_t group [$];
+    string        what [$];
+    int           served;
+    bus = new();
+    served = 0;
+    forever begin
+      wait (ahb_submitted != served);
+      group.delete();
+      what.delete();
+      beats.delete();
+      do begin
+        request = bus.request_q.pop_front();
+        served++;
+        group.push_back(request);
+        what.push_back(bus.request_what.pop_front());
+        beats.push_back(request.beat);
+      end while (!request.last);
+      run_beats(group[0].immediate);
+      bus.group_responses = responses;
+      for (int i = 0; i < group.size(); i++) begin
+        if (group[i].check) begin
+          if (responses[i].aborted)
+            fail($sformatf("%s: AHB %s 0x%03h aborted", what[i], group[i].beat.write ? "write to" : "read of",
+                           group[i].beat.address));
+          else if (responses[i].error)
+            fail($sformatf("%s: AHB %s 0x%03h got ERROR", what[i], group[i].beat.write ? "write to" : "read of",
+                           group[i].beat.address));
+          else if ((responses[i].rdata & group[i].mask) != (group[i].expected & group[i].mask))
+            fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what[i],
+                           group[i].beat.address, responses[i].rdata, group[i].expected, group[i].mask));
+        end
+      end
+      bus.results[request.ticket] = responses[responses.size() - 1];
+      ahb_completed = request.ticket + 1;
+    end
+  end
 
 endmodule

@@ -20,6 +20,7 @@ module bursa_far_end (
   real        tx_phase = 0.0;              // time of a tx_clk rising edge
   bit         timing_checks = 1'b0;
   bit         decode_enable = 1'b0;
+  bit         sending = 1'b0;              // lanes carry the stream, else only data blocks
 
   // SENDING STATE
   int         block_index = 0;             // 0 is the overhead place of the period
@@ -186,10 +187,14 @@ module bursa_far_end (
     logic [263:0] words [4];
     lane_entry_t  item;
     for (int slot = 0; slot < 4; slot++) begin
-      if (block_index == 0) begin_period();
-      for (int lane = 0; lane < 4; lane++) begin
-        if (block_index == 0) words[lane][66*slot +: 66] = overhead_for(lane);
-        else words[lane][66*slot +: 66] = calendar_block(lane, ((block_index - 1) % 20) * 4 + lane);
+      // Separate loops: Verilator evaluates both arms of a wide conditional
+      // assignment, so calls with side effects must not share one
+      if (block_index == 0) begin
+        begin_period();
+        for (int lane = 0; lane < 4; lane++) words[lane][66*slot +: 66] = overhead_for(lane);
+      end else begin
+        for (int lane = 0; lane < 4; lane++)
+          words[lane][66*slot +: 66] = calendar_block(lane, ((block_index - 1) % 20) * 4 + lane);
       end
       block_index++;
       if (block_index > 20 * period_interval) block_index = 0;
@@ -205,8 +210,13 @@ module bursa_far_end (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     always @(negedge rx_fclk[lane]) begin
       lane_entry_t item;
-      if (lane_q[lane].size() == 0) generate_entry();
-      item = lane_q[lane].pop_front();
+      if (sending) begin
+        if (lane_q[lane].size() == 0) generate_entry();
+        item = lane_q[lane].pop_front();
+      end else begin
+        item.data = {noise_block(), noise_block(), noise_block(), noise_block()};
+        item.index = -1;
+      end
       rx_data[lane] <= item.data;
       on_pins[lane] = item.index;
     end

@@ -89,9 +89,8 @@ module bursa_framer (
     packet_source source;
     source = tx_sources[path];
     for (int place = 0; place < 8; place++) begin
-      if (source == null) block = IDLE_BLOCK;
-      else if (source.start_next() && (tokens[path] < 0.0 || (start_late[path] && place != 7))) block = IDLE_BLOCK;
-      else begin
+      block = IDLE_BLOCK;
+      if (source != null && !(source.start_next() && (tokens[path] < 0.0 || (start_late[path] && place != 7)))) begin
         block = source.next();
         if (!is_idle(block)) tokens[path] -= 1.0;
       end
@@ -220,15 +219,10 @@ module bursa_framer (
       if (tokens[path] > token_cap) tokens[path] = token_cap;
     end
 
+    // Extra words only take cycles that no path is due in
     if (demap_accepted) begin
       raw_pending = 1'b0;
-      if (raw_data_q.size() != 0) begin
-        demap_data <= raw_data_q.pop_front();
-        demap_path <= raw_path_q.pop_front();
-        demap_valid <= 1'b1;
-        raw_pending = 1'b1;
-        raw_words++;
-      end else if (demap_enable) begin
+      if (demap_enable) begin
         for (int step = 0; step < paths; step++) begin
           int path;
           path = (next_path + step) % paths;
@@ -238,9 +232,17 @@ module bursa_framer (
             demap_path <= path[4:0];
             demap_valid <= 1'b1;
             next_path = (path + 1) % paths;
+            demap_accepted = 1'b0;
             break;
           end
         end
+      end
+      if (demap_accepted && raw_data_q.size() != 0) begin
+        demap_data <= raw_data_q.pop_front();
+        demap_path <= raw_path_q.pop_front();
+        demap_valid <= 1'b1;
+        raw_pending = 1'b1;
+        raw_words++;
       end
     end
 

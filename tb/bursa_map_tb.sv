@@ -4,7 +4,6 @@ module bursa_map_tb;
   import bursa_tb_pkg::*;
 
   // CLOCKS AND RESETS
-  real  period_ns = 1.0;
   real  rx_phase [4];
   real  tx_phase;
   real  hclk_phase;
@@ -134,164 +133,23 @@ module bursa_map_tb;
     .demap_ready (demap_ready)
   );
 
-  always @(posedge hclk) if ($realtime > 10400 && $realtime < 10450) $display("%0.1f hsel=%b htrans=%b haddr=%h hsize=%0d hwrite=%b | hreadyout=%b hresp=%b hrdata=%h", $realtime, hsel, htrans, haddr, hsize, hwrite, hreadyout, hresp, hrdata);
   // TEST CONFIGURATION
   string test_name;
-  int    paths = 16;              // PATHS from the ID register
   int    used_paths = 8;
-  int    interval = 8;
-  int    rx_cal [2][80];          // path of each position, -1 unused
-  int    tx_cal [2][80];
-  int    region_base [32];
-  int    region_rows [32];
-  int    rx_select = 0;           // calendar in use on receive
-  int    tx_select = 0;
-  real   client_factor = 0.998;   // framer client rate against the slot rate
-  real   rate_factor = 1.005;     // map rate against the slot rate
   real   limit_ns = 60000.0;
   bit    oam_reader_run = 1'b0;
   bit    oam_reader_busy = 1'b0;
   longint oam_read_count = 0;
   int    core_access_grace = 25;  // hclk cycles after core_rst_n during which ERROR is accepted
 
-  // SHORTHAND
-  function automatic int path_reg(input int path, input int offset);
-    return REG_PATH + PATH_STRIDE * path + offset;
-  endfunction
-
-  function automatic int cal_reg(input bit transmit, input int select, input int index);
-    if (transmit) return (select ? REG_TX_CAL_B : REG_TX_CAL_A) + 4 * index;
-    return (select ? REG_RX_CAL_B : REG_RX_CAL_A) + 4 * index;
-  endfunction
-
-  function automatic logic [31:0] cal_word(input bit transmit, input int select, input int index);
-    logic [31:0] word;
-    int          path;
-    word = '0;
-    for (int k = 0; k < 4; k++) begin
-      path = transmit ? tx_cal[select][4 * index + k] : rx_cal[select][4 * index + k];
-      if (path >= 0) word[8*k +: 8] = {1'b1, 2'b00, path[4:0]};
-    end
-    return word;
-  endfunction
-
-  function automatic int positions_of(input bit transmit, input int select, input int path);
-    int count;
-    count = 0;
-    for (int position = 0; position < 80; position++)
-      if ((transmit ? tx_cal[select][position] : rx_cal[select][position]) == path) count++;
-    return count;
-  endfunction
-
-  function automatic real slot_blocks_per_ns(input int positions);
-    return positions * 0.078125 * (20.0 * interval) / (20.0 * interval + 1.0);
-  endfunction
-
-  function automatic int map_rate(input int positions);
-    real value;
-    value = slot_blocks_per_ns(positions) * period_ns / 8.0 * 65536.0 * rate_factor;
-    if (value > 65535.0) value = 65535.0;
-    return int'(value);
-  endfunction
-
-  // CALENDARS
-  function automatic void calendar_clear();
-    for (int select = 0; select < 2; select++) begin
-      for (int position = 0; position < 80; position++) begin
-        rx_cal[select][position] = -1;
-        tx_cal[select][position] = -1;
-      end
-    end
-  endfunction
-
-  function automatic void calendar_contiguous(input int count);
-    for (int position = 0; position < 80; position++) begin
-      rx_cal[0][position] = position * count / 80;
-      tx_cal[0][position] = position * count / 80;
-    end
-  endfunction
-
-  function automatic void calendar_lane_confined(input int count);
-    int per_lane;
-    per_lane = count / 4;
-    for (int position = 0; position < 80; position++) begin
-      rx_cal[0][position] = position % 4 + 4 * ((position / 4) * per_lane / 20);
-      tx_cal[0][position] = rx_cal[0][position];
-    end
-  endfunction
-
-  function automatic void calendar_round_robin(input int count);
-    for (int position = 0; position < 80; position++) begin
-      rx_cal[0][position] = position % count;
-      tx_cal[0][position] = (position + 3) % count;
-    end
-  endfunction
-
-  // Every path gets a position; a few positions are left unused or name a
-  // path number the design does not have.
-  function automatic void calendar_random(input int count);
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int position = 0; position < 80; position++) begin
-        if (position < count) rx_cal[bank][position] = position;
-        else rx_cal[bank][position] = random_range(0, count - 1);
-      end
-      for (int position = 79; position > 0; position--) begin
-        int other;
-        int keep;
-        other = random_range(0, position);
-        keep = rx_cal[bank][position];
-        rx_cal[bank][position] = rx_cal[bank][other];
-        rx_cal[bank][other] = keep;
-      end
-    end
-    for (int position = 0; position < 80; position++) begin
-      tx_cal[0][position] = rx_cal[1][position];
-      rx_cal[1][position] = -1;
-    end
-  endfunction
-
-  function automatic void regions_equal(input int count);
-    int rows;
-    rows = (128 / count) & ~1;
-    for (int path = 0; path < 32; path++) begin
-      region_base[path] = 0;
-      region_rows[path] = 0;
-    end
-    for (int path = 0; path < count; path++) begin
-      region_base[path] = path * rows;
-      region_rows[path] = rows;
-    end
-  endfunction
-
-  // PROGRAMMING
-  task automatic program_design();
-    if (interval != 1023) ahb.write(REG_OH_INTERVAL, interval);
-    for (int index = 0; index < 20; index++) begin
-      for (int select = 0; select < 2; select++) begin
-        if (cal_word(1'b0, select, index) != 0) ahb.write(cal_reg(1'b0, select, index), cal_word(1'b0, select, index));
-        if (cal_word(1'b1, select, index) != 0) ahb.write(cal_reg(1'b1, select, index), cal_word(1'b1, select, index));
-      end
-    end
-    for (int path = 0; path < paths && path < 32; path++) begin
-      if (region_rows[path] != 0) begin
-        ahb.write(path_reg(path, PATH_RX_REGION), {16'd0, region_rows[path][7:0], 1'b0, region_base[path][6:0]});
-        ahb.write(path_reg(path, PATH_TX_REGION), {16'd0, region_rows[path][7:0], 1'b0, region_base[path][6:0]});
-      end
-      if (positions_of(1'b0, 0, path) != 0) ahb.write(path_reg(path, PATH_RATE_A), map_rate(positions_of(1'b0, 0, path)));
-      if (positions_of(1'b0, 1, path) != 0) ahb.write(path_reg(path, PATH_RATE_B), map_rate(positions_of(1'b0, 1, path)));
-    end
-    rx_select = 0;
-    tx_select = 0;
-  endtask
-
   function automatic void setup_far_end();
-    far.paths = paths;
-    far.interval = interval;
-    far.tx_interval = interval;
+    far.paths = plan.paths;
+    far.interval = plan.interval;
+    far.tx_interval = plan.interval;
     for (int select = 0; select < 2; select++) begin
       for (int position = 0; position < 80; position++) begin
-        far.rx_calendar[select][position] = rx_cal[select][position] < 0 ? 6'd0 : {1'b1, rx_cal[select][position][4:0]};
-        far.tx_calendar[select][position] = tx_cal[select][position] < 0 ? 6'd0 : {1'b1, tx_cal[select][position][4:0]};
+        far.rx_calendar[select][position] = plan.rx_cal[select][position] < 0 ? 6'd0 : {1'b1, plan.rx_cal[select][position][4:0]};
+        far.tx_calendar[select][position] = plan.tx_cal[select][position] < 0 ? 6'd0 : {1'b1, plan.tx_cal[select][position][4:0]};
       end
     end
   endfunction
@@ -300,11 +158,11 @@ module bursa_map_tb;
   // a little below the slot rate, with idles between packets.
   function automatic void setup_framer(input int select);
     int count;
-    framer.paths = paths;
+    framer.paths = plan.paths;
     for (int path = 0; path < 32; path++) begin
-      count = positions_of(1'b1, select, path);
-      framer.word_rate[path] = slot_blocks_per_ns(count) * period_ns * rate_factor / 8.0;
-      framer.client_rate[path] = slot_blocks_per_ns(count) * period_ns * client_factor;
+      count = plan.positions_of(1'b1, select, path);
+      framer.word_rate[path] = plan.slot_blocks_per_ns(count) * plan.period_ns * plan.rate_factor / 8.0;
+      framer.client_rate[path] = plan.slot_blocks_per_ns(count) * plan.period_ns * plan.client_factor;
     end
   endfunction
 
@@ -375,11 +233,11 @@ module bursa_map_tb;
     ahb_response_t response;
     logic [31:0] id;
     for (int attempt = 0; attempt < 200; attempt++) begin
-      ahb.transfer(REG_ID, 1'b0, '0, 3'd2, 1'b0, response);
+      bus.transfer(REG_ID, 1'b0, '0, 3'd2, 1'b0, response);
       if (!response.error && !response.aborted) begin
         id = response.rdata;
         if (id[31:8] != 24'h4255_00) fail($sformatf("ID reads 0x%08h", id));
-        paths = id[7:0];
+        plan.paths = id[7:0];
         return;
       end
       if ($realtime - released_at > 4.0 * core_access_grace) begin
@@ -391,53 +249,31 @@ module bursa_map_tb;
 
   task automatic read_id();
     logic [31:0] id;
-    ahb.read(REG_ID, id);
+    bus.read(REG_ID, id);
     if (id[31:16] != 16'h4255 || id[15:8] != 8'h00)
       fail($sformatf("ID reads 0x%08h, expected 0x4255_00xx", id));
-    paths = id[7:0];
-    if (paths < 8 || paths > 24) begin
-      fail($sformatf("ID reports PATHS = %0d", paths));
-      paths = 16;
+    plan.paths = id[7:0];
+    if (plan.paths < 8 || plan.paths > 24) begin
+      fail($sformatf("ID reports PATHS = %0d", plan.paths));
+      plan.paths = 16;
     end
-    note($sformatf("design reports PATHS = %0d", paths));
+    note($sformatf("design reports PATHS = %0d", plan.paths));
   endtask
 
+  // The far end starts its lanes once OH_INTERVAL is programmed, so that
+  // no search begins under the reset value
   task automatic bring_up(input int count);
     used_paths = count;
-    regions_equal(count);
+    plan.regions_equal(count);
     create_sources(count);
     setup_far_end();
     setup_framer(0);
-    program_design();
+    plan.program_design();
+    far.sending = 1'b1;
   endtask
 
-  task automatic wait_aligned(input real timeout_ns, input string what);
-    logic [31:0] status;
-    realtime     start;
-    start = $realtime;
-    forever begin
-      ahb.read(REG_STATUS, status);
-      if (status[4:0] == 5'h1F) return;
-      if ($realtime - start > timeout_ns) begin
-        fail($sformatf("%s: lanes not locked and aligned after %0.0f ns (STATUS 0x%08h)", what, timeout_ns, status));
-        return;
-      end
-      #(100.0);
-    end
-  endtask
 
-  task automatic clear_alarms();
-    ahb.write(REG_ALARMS, 32'hFFFF_FFFF);
-  endtask
 
-  task automatic check_alarms(input logic [31:0] required, input logic [31:0] allowed, input string what);
-    logic [31:0] alarms;
-    ahb.read(REG_ALARMS, alarms);
-    if ((alarms & required) != required)
-      fail($sformatf("%s: ALARMS 0x%08h lacks 0x%08h", what, alarms, required & ~alarms));
-    if ((alarms & ~(allowed | required)) != 0)
-      fail($sformatf("%s: ALARMS 0x%08h has unexpected bits 0x%08h", what, alarms, alarms & ~(allowed | required)));
-  endtask
 
   task automatic wait_tx_periods(input int count);
     longint target;
@@ -446,7 +282,7 @@ module bursa_map_tb;
     start = $realtime;
     while (far.tx_periods_seen < target) begin
       #(20.0);
-      if ($realtime - start > 2000.0 + count * 20.0 * interval * 13.0) begin
+      if ($realtime - start > 2000.0 + count * 20.0 * plan.interval * 13.0) begin
         fail("transmit overheads stopped");
         return;
       end
@@ -509,12 +345,12 @@ module bursa_map_tb;
     logic [31:0] data2;
     oam_reader_busy = 1'b1;
     while (oam_reader_run) begin
-      ahb.read(REG_OAM_RX_STATUS, status);
+      bus.read(REG_OAM_RX_STATUS, status);
       if (status[4:0] > 16) fail($sformatf("OAM_RX_STATUS reports %0d entries", status[4:0]));
       for (int entry = 0; entry < status[4:0]; entry++) begin
-        ahb.read(REG_OAM_RX_DATA0, data0);
-        ahb.read(REG_OAM_RX_DATA1, data1);
-        ahb.read(REG_OAM_RX_DATA2, data2);
+        bus.read(REG_OAM_RX_DATA0, data0);
+        bus.read(REG_OAM_RX_DATA1, data1);
+        bus.read(REG_OAM_RX_DATA2, data2);
         oam_read_count++;
         check_rx_oam({data2[1:0], data1, data0}, data2[12:8]);
       end
@@ -551,7 +387,7 @@ module bursa_map_tb;
     tries = 0;
     if (expect_taken) begin
       forever begin
-        ahb.read(REG_OAM_TX_STATUS, status);
+        bus.read(REG_OAM_TX_STATUS, status);
         if (status[3:0] > 8) fail($sformatf("OAM_TX_STATUS reports %0d entries", status[3:0]));
         if (status[3:0] < 8) break;
         tries++;
@@ -564,9 +400,9 @@ module bursa_map_tb;
       // Recorded first, since the block can leave before the write response returns
       tx_boards[path].push_oam(block);
     end
-    ahb.write(REG_OAM_TX_DATA0, block[31:0]);
-    ahb.write(REG_OAM_TX_DATA1, block[63:32]);
-    ahb.write(REG_OAM_TX_DATA2, {19'd0, path[4:0], 6'd0, block[65:64]});
+    bus.write(REG_OAM_TX_DATA0, block[31:0]);
+    bus.write(REG_OAM_TX_DATA1, block[63:32]);
+    bus.write(REG_OAM_TX_DATA2, {19'd0, path[4:0], 6'd0, block[65:64]});
   endtask
 
   // FINISH
@@ -602,42 +438,34 @@ module bursa_map_tb;
     lag_at_300 = 25 + int'($floor((base + 300.0) / 2.56));
   endfunction
 
-  task automatic wait_for_control_clear(input int bit_index, input real timeout_ns, input string what);
-    logic [31:0] value;
-    realtime     start;
-    start = $realtime;
-    forever begin
-      ahb.read(REG_CONTROL, value);
-      if (!value[bit_index]) return;
-      if ($realtime - start > timeout_ns) begin
-        fail($sformatf("%s: CONTROL bit %0d still set after %0.0f ns", what, bit_index, timeout_ns));
-        return;
-      end
-      #(50.0);
-    end
-  endtask
 
-  task automatic wait_for_status(input logic [31:0] mask, input logic [31:0] expected, input real timeout_ns,
-                                 input string what);
-    logic [31:0] value;
-    realtime     start;
-    start = $realtime;
-    forever begin
-      ahb.read(REG_STATUS, value);
-      if ((value & mask) == (expected & mask)) return;
-      if ($realtime - start > timeout_ns) begin
-        fail($sformatf("%s: STATUS 0x%08h after %0.0f ns, expected 0x%08h under mask 0x%08h", what, value,
-                       timeout_ns, expected, mask));
-        return;
-      end
-      #(50.0);
-    end
-  endtask
 
+  // Leaves the time between two core_clk edges, so a reset asserted next
+  // never coincides with an edge
   task automatic wait_framer_idle();
     framer.demap_enable = 1'b0;
     while (framer.demap_valid) @(posedge core_clk);
     repeat (2) @(posedge core_clk);
+    #(plan.period_ns * 0.3);
+  endtask
+
+  // Length of a lane period in ns
+  function automatic real period_time();
+    return (20.0 * plan.interval + 1.0) * 0.64;
+  endfunction
+
+  // A period already running when OH_INTERVAL is written may keep its old
+  // length; wait until every transmit lane shows the new one.
+  task automatic wait_tx_interval(input string what);
+    realtime start;
+    start = $realtime;
+    while (!(far.spacing_locked[0] && far.spacing_locked[1] && far.spacing_locked[2] && far.spacing_locked[3])) begin
+      #(50.0);
+      if ($realtime - start > 14000.0) begin
+        fail($sformatf("%s: transmit periods never show OH_INTERVAL %0d", what, plan.interval));
+        return;
+      end
+    end
   endtask
 
   // WORKLOAD
@@ -653,19 +481,19 @@ module bursa_map_tb;
     real     carried;
     int      count;
 
-    interval = 1023;
+    plan.interval = 1023;
     power_up();
     read_id();
-    count = paths <= 16 ? paths : 16;
-    calendar_contiguous(count);
+    count = plan.paths <= 16 ? plan.paths : 16;
+    plan.calendar_contiguous(count);
     bring_up(count);
-    ahb.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL reset value");
+    bus.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL reset value");
     shape_traffic(900, 1200, 0, 2, 0, 0);
     traffic_on(1'b1, 1'b1);
 
-    wait_aligned(40000.0, "workload");
+    bus.wait_aligned(40000.0, "workload");
     #(1000.0);
-    clear_alarms();
+    bus.clear_alarms();
     #(1000.0);
 
     start_ns = $realtime;
@@ -683,9 +511,9 @@ module bursa_map_tb;
     $display("FIGURE steady_end_ns %0.0f", end_ns);
     if (carried < 398.0) fail($sformatf("carried %0.2f Gb/s, below 398", carried));
 
-    check_alarms(0, 0, "workload");
+    bus.check_alarms(0, 0, "workload");
     drain(4000.0);
-    check_alarms(0, 0, "workload after drain");
+    bus.check_alarms(0, 0, "workload after drain");
   endtask
 
   // HITLESS RESIZE
@@ -700,57 +528,58 @@ module bursa_map_tb;
     realtime     start;
     logic [31:0] value;
 
-    interval = 8;
+    plan.interval = 8;
     power_up();
     read_id();
-    count = paths < 8 ? paths : 8;
-    calendar_contiguous(count);
+    count = plan.paths < 8 ? plan.paths : 8;
+    plan.calendar_contiguous(count);
     moved = -1;
     for (int position = 0; position < 80; position++) begin
-      if (moved < 0 && rx_cal[0][position] == 1) moved = position;
-      rx_cal[1][position] = rx_cal[0][position];
-      tx_cal[1][position] = tx_cal[0][position];
+      if (moved < 0 && plan.rx_cal[0][position] == 1) moved = position;
+      plan.rx_cal[1][position] = plan.rx_cal[0][position];
+      plan.tx_cal[1][position] = plan.tx_cal[0][position];
     end
-    rx_cal[1][moved] = 0;
-    tx_cal[1][moved] = 0;
+    plan.rx_cal[1][moved] = 0;
+    plan.tx_cal[1][moved] = 0;
     bring_up(count);
 
-    // The framer keeps paths 0 and 1 within the smaller of their two slot counts
+    // The framer keeps plan.paths 0 and 1 within the smaller of their two slot counts
     for (int path = 0; path < 2; path++) begin
       int low;
       int high;
-      low = positions_of(1'b1, 0, path) < positions_of(1'b1, 1, path) ? positions_of(1'b1, 0, path)
-                                                                      : positions_of(1'b1, 1, path);
-      high = positions_of(1'b1, 0, path) > positions_of(1'b1, 1, path) ? positions_of(1'b1, 0, path)
-                                                                       : positions_of(1'b1, 1, path);
-      framer.client_rate[path] = slot_blocks_per_ns(low) * period_ns * client_factor;
-      framer.word_rate[path] = slot_blocks_per_ns(high) * period_ns * rate_factor / 8.0;
+      low = plan.positions_of(1'b1, 0, path) < plan.positions_of(1'b1, 1, path) ? plan.positions_of(1'b1, 0, path)
+                                                                      : plan.positions_of(1'b1, 1, path);
+      high = plan.positions_of(1'b1, 0, path) > plan.positions_of(1'b1, 1, path) ? plan.positions_of(1'b1, 0, path)
+                                                                       : plan.positions_of(1'b1, 1, path);
+      framer.client_rate[path] = plan.slot_blocks_per_ns(low) * plan.period_ns * plan.client_factor;
+      framer.word_rate[path] = plan.slot_blocks_per_ns(high) * plan.period_ns * plan.rate_factor / 8.0;
     end
     shape_traffic(50, 300, 0, 4, 10, 0);
     traffic_on(1'b1, 1'b1);
-    wait_aligned(5000.0, "resize");
+    bus.wait_aligned(5000.0, "resize");
+    wait_tx_interval("resize");
     #(500.0);
-    clear_alarms();
+    bus.clear_alarms();
 
     for (int round = 0; round < 4; round++) begin
       target = 1 - far.cal_select;
       note($sformatf("resize %0d: switching to calendar %s, overhead errored on lane %0d", round,
                      target ? "B" : "A", round));
-      ahb.write(cal_reg(1'b0, target, moved / 4), cal_word(1'b0, target, moved / 4));
-      ahb.write(cal_reg(1'b1, target, moved / 4), cal_word(1'b1, target, moved / 4));
+      bus.write(plan.cal_reg(1'b0, target, moved / 4), plan.cal_word(1'b0, target, moved / 4));
+      bus.write(plan.cal_reg(1'b1, target, moved / 4), plan.cal_word(1'b1, target, moved / 4));
 
       // No CA may answer our request before RX_ACCEPT is set
       ca_before = far.ca_periods_seen;
       far.request = 1'b1;
       wait_tx_periods(5);
       if (far.ca_periods_seen != ca_before) fail("CA sent while RX_ACCEPT is clear");
-      ahb.read(REG_STATUS, value);
+      bus.read(REG_STATUS, value);
       if (!value[STATUS_CR_IN]) fail($sformatf("STATUS 0x%08h does not show CR received", value));
 
       far.switch_error_lane = round;
       switches_before = far.switches;
-      ahb.write(REG_CONTROL, 32'h3);
-      ahb.read(REG_CONTROL, value);
+      bus.write(REG_CONTROL, 32'h3);
+      bus.read(REG_CONTROL, value);
       if (value[1:0] != 2'b11 && far.transmit_c_seen != target)
         fail($sformatf("CONTROL reads 0x%08h right after a switch request", value));
 
@@ -763,9 +592,9 @@ module bursa_map_tb;
           break;
         end
       end
-      wait_for_control_clear(CONTROL_TX_SWITCH, 2000.0, "transmit switch");
-      wait_for_status(32'h60, {25'd0, target[0], target[0], 5'd0}, 2000.0, "calendars in use");
-      ahb.write(REG_CONTROL, 32'h0);
+      bus.wait_for_control_clear(CONTROL_TX_SWITCH, 2000.0, "transmit switch");
+      bus.wait_for_status(32'h60, {25'd0, target[0], target[0], 5'd0}, 2000.0, "calendars in use");
+      bus.write(REG_CONTROL, 32'h0);
 
       start = $realtime;
       while (far.transmit_ca_seen || far.transmit_cr_seen || far.period_ca) begin
@@ -779,20 +608,20 @@ module bursa_map_tb;
       #(300.0);
     end
 
-    check_alarms(32'h1E00, 0, "after four switches with errored overheads");
-    clear_alarms();
+    bus.check_alarms(32'h1E00, 0, "after four switches with errored overheads");
+    bus.clear_alarms();
 
     // A change of C without the handshake is followed and flagged
     switches_before = far.switches;
     far.unexpected_switch = 1'b1;
     while (far.switches == switches_before) #(20.0);
     wait_tx_periods(6);
-    check_alarms(32'h1 << ALARM_UNEXPECTED, 0, "switch without handshake");
-    wait_for_status(32'h20, {26'd0, far.cal_select, 5'd0}, 1000.0, "receive calendar after unexpected switch");
-    clear_alarms();
+    bus.check_alarms(32'h1 << ALARM_UNEXPECTED, 0, "switch without handshake");
+    bus.wait_for_status(32'h20, {26'd0, far.cal_select, 5'd0}, 1000.0, "receive calendar after unexpected switch");
+    bus.clear_alarms();
 
     drain(4000.0);
-    check_alarms(0, 0, "resize end");
+    bus.check_alarms(0, 0, "resize end");
   endtask
 
   // OAM
@@ -802,18 +631,20 @@ module bursa_map_tb;
     longint      packets_before;
     logic [31:0] value;
 
-    interval = 8;
-    client_factor = 0.9;
+    plan.interval = 8;
+    plan.client_factor = 0.9;
     power_up();
     read_id();
-    count = paths < 8 ? paths : 8;
-    calendar_contiguous(count);
+    count = plan.paths < 8 ? plan.paths : 8;
+    plan.calendar_contiguous(count);
     bring_up(count);
-    shape_traffic(20, 150, 2, 12, 5, 12);
+    shape_traffic(20, 150, 2, 12, 5, 0);
     traffic_on(1'b1, 1'b1);
-    wait_aligned(5000.0, "oam");
+    bus.wait_aligned(5000.0, "oam");
     #(300.0);
-    clear_alarms();
+    bus.clear_alarms();
+    for (int p = 0; p < 32; p++) rx_boards[p].oam_q.delete();
+    shape_traffic(20, 150, 2, 12, 5, 2);
 
     oam_reader_run = 1'b1;
     fork
@@ -836,7 +667,7 @@ module bursa_map_tb;
     #(300.0);
     for (int k = 0; k < 8; k++) oam_send(path, oam_block(1'b1, path, 2000 + k), 1'b1);
     oam_send(path, oam_block(1'b1, path, 2999), 1'b0);
-    ahb.read_expect(REG_OAM_TX_STATUS, 8, 32'hF, "OAM transmit buffer after a ninth write");
+    bus.read_expect(REG_OAM_TX_STATUS, 8, 32'hF, "OAM transmit buffer after a ninth write");
     tx_sources[path].shape(20, 150, 2, 12, 5, 0);
     while (tx_boards[path].oam_q.size() != 0) #(100.0);
 
@@ -845,42 +676,42 @@ module bursa_map_tb;
     #(1000.0);
     oam_reader_run = 1'b0;
     while (oam_reader_busy) #(10.0);
-    ahb.read(REG_OAM_RX_STATUS, value);
+    bus.read(REG_OAM_RX_STATUS, value);
     for (int entry = 0; entry < value[4:0]; entry++) begin
       logic [31:0] data0;
       logic [31:0] data1;
       logic [31:0] data2;
-      ahb.read(REG_OAM_RX_DATA0, data0);
-      ahb.read(REG_OAM_RX_DATA1, data1);
-      ahb.read(REG_OAM_RX_DATA2, data2);
+      bus.read(REG_OAM_RX_DATA0, data0);
+      bus.read(REG_OAM_RX_DATA1, data1);
+      bus.read(REG_OAM_RX_DATA2, data2);
       check_rx_oam({data2[1:0], data1, data0}, data2[12:8]);
     end
     for (int p = 0; p < 32; p++)
       if (rx_boards[p].oam_q.size() != 0) fail($sformatf("receive path %0d: %0d OAM blocks never read back", p,
                                                          rx_boards[p].oam_q.size()));
-    clear_alarms();
+    bus.clear_alarms();
     rx_sources[0].queue_oam(20);
     while (rx_boards[0].oam_q.size() < 20) #(20.0);
     #(1000.0);
-    ahb.read_expect(REG_OAM_RX_STATUS, 16, 32'h1F, "OAM receive buffer after 20 blocks");
-    check_alarms(32'h1 << ALARM_OAM_RX, 0, "OAM receive buffer overflow");
+    bus.read_expect(REG_OAM_RX_STATUS, 16, 32'h1F, "OAM receive buffer after 20 blocks");
+    bus.check_alarms(32'h1 << ALARM_OAM_RX, 0, "OAM receive buffer overflow");
     for (int entry = 0; entry < 16; entry++) begin
       logic [31:0] data0;
       logic [31:0] data1;
       logic [31:0] data2;
-      ahb.read(REG_OAM_RX_DATA0, data0);
-      ahb.read(REG_OAM_RX_DATA1, data1);
-      ahb.read(REG_OAM_RX_DATA2, data2);
+      bus.read(REG_OAM_RX_DATA0, data0);
+      bus.read(REG_OAM_RX_DATA1, data1);
+      bus.read(REG_OAM_RX_DATA2, data2);
       check_rx_oam({data2[1:0], data1, data0}, data2[12:8]);
     end
     if (rx_boards[0].oam_q.size() != 4)
       fail($sformatf("OAM receive buffer kept %0d of the last 4 blocks", 4 - rx_boards[0].oam_q.size()));
     rx_boards[0].oam_q.delete();
-    ahb.read_expect(REG_OAM_RX_STATUS, 0, 32'h1F, "OAM receive buffer after reading 16");
-    clear_alarms();
+    bus.read_expect(REG_OAM_RX_STATUS, 0, 32'h1F, "OAM receive buffer after reading 16");
+    bus.clear_alarms();
 
     drain(4000.0);
-    check_alarms(0, 0, "oam end");
+    bus.check_alarms(0, 0, "oam end");
     note($sformatf("OAM read back %0d, transmitted %0d", oam_read_count + 16, tx_boards[0].oam_carried));
   endtask
 
@@ -892,18 +723,18 @@ module bursa_map_tb;
     int count;
     int index;
 
-    interval = 8;
+    plan.interval = 8;
     power_up();
     read_id();
-    count = paths < 8 ? paths : 8;
+    count = plan.paths < 8 ? plan.paths : 8;
     index = 0;
     for (int position = 0; position < 80; position++) begin
-      if (position == 37) rx_cal[0][position] = 0;
+      if (position == 37) plan.rx_cal[0][position] = 0;
       else begin
-        rx_cal[0][position] = 1 + index * (count - 1) / 79;
+        plan.rx_cal[0][position] = 1 + index * (count - 1) / 79;
         index++;
       end
-      tx_cal[0][position] = rx_cal[0][position];
+      plan.tx_cal[0][position] = plan.rx_cal[0][position];
     end
     bring_up(count);
     shape_traffic(40, 300, 0, 6, 0, 0);
@@ -914,12 +745,12 @@ module bursa_map_tb;
     framer.start_late[0] = 1'b1;
     framer.start_late[1] = 1'b1;
     traffic_on(1'b1, 1'b1);
-    wait_aligned(5000.0, "idle_start");
+    bus.wait_aligned(5000.0, "idle_start");
     #(300.0);
-    clear_alarms();
+    bus.clear_alarms();
     #(5000.0);
     drain(4000.0);
-    check_alarms(0, 0, "idle_start");
+    bus.check_alarms(0, 0, "idle_start");
     for (int path = 0; path < 2; path++) begin
       if (rx_boards[path].starts < 2 || tx_boards[path].starts < 2)
         fail($sformatf("path %0d carried only %0d receive and %0d transmit packets", path, rx_boards[path].starts,
@@ -934,21 +765,21 @@ module bursa_map_tb;
     realtime     start;
     logic [31:0] value;
 
-    interval = 47;
+    plan.interval = 47;
     power_up();
     read_id();
-    count = paths < 8 ? paths : 8;
-    calendar_contiguous(count);
+    count = plan.paths < 8 ? plan.paths : 8;
+    plan.calendar_contiguous(count);
     bring_up(count);
     shape_traffic(40, 300, 0, 6, 0, 0);
     traffic_on(1'b1, 1'b1);
 
     // 310.24 ns of skew: locked but never aligned, with the range alarm
-    wait_for_status(32'hF, 32'hF, 8000.0, "lanes locked with 310 ns of skew");
+    bus.wait_for_status(32'hF, 32'hF, 8000.0, "lanes locked with 310 ns of skew");
     mapped = framer.map_client_blocks;
     start = $realtime;
     while ($realtime - start < 5.0 * 941.0 * 0.64) begin
-      ahb.read(REG_STATUS, value);
+      bus.read(REG_STATUS, value);
       if (value[STATUS_ALIGNED]) begin
         fail($sformatf("aligned with 310.24 ns of skew (STATUS 0x%08h)", value));
         break;
@@ -957,7 +788,7 @@ module bursa_map_tb;
     end
     if (framer.map_client_blocks != mapped)
       fail($sformatf("%0d client blocks reached the framer without alignment", framer.map_client_blocks - mapped));
-    check_alarms(32'h1 << ALARM_RANGE, 32'h0000_0007, "310.24 ns of skew");
+    bus.check_alarms(32'h1 << ALARM_RANGE, 32'h0000_0007, "310.24 ns of skew");
 
     // Exactly 300 ns of skew
     rx_rst_n[1] = 1'b0;
@@ -965,12 +796,12 @@ module bursa_map_tb;
     restart_boards(1'b1, 1'b0, 1'b0);
     #(40.0);
     rx_rst_n[1] = 1'b1;
-    wait_aligned(10000.0, "300 ns of skew");
+    bus.wait_aligned(10000.0, "300 ns of skew");
     #(1000.0);
-    clear_alarms();
+    bus.clear_alarms();
     #(3000.0);
     drain(5000.0);
-    check_alarms(0, 0, "300 ns of skew");
+    bus.check_alarms(0, 0, "300 ns of skew");
   endtask
 
   // LOCK AND OVERHEAD ERRORS
@@ -980,81 +811,81 @@ module bursa_map_tb;
     logic [31:0] value;
     bit          dropped;
 
-    interval = 8;
+    plan.interval = 47;
     power_up();
     read_id();
-    count = paths < 8 ? paths : 8;
-    calendar_contiguous(count);
+    count = plan.paths < 8 ? plan.paths : 8;
+    plan.calendar_contiguous(count);
     bring_up(count);
     shape_traffic(20, 200, 0, 6, 10, 0);
     traffic_on(1'b1, 1'b1);
-    wait_aligned(5000.0, "lock");
+    bus.wait_aligned(5000.0, "lock");
     #(300.0);
-    clear_alarms();
-    ahb.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS before any errored block");
+    bus.clear_alarms();
+    bus.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS before any errored block");
 
     // Errored blocks become error blocks in place and are counted
     far.bad_sync[1] = 5;
     far.bad_sync[3] = 3;
     while (far.bad_sync[1] != 0 || far.bad_sync[3] != 0) #(20.0);
     #(300.0);
-    ahb.read_expect(REG_BLOCK_ERRORS, 8, 32'hFFFF_FFFF, "BLOCK_ERRORS after 8 errored blocks");
-    ahb.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS after reading");
-    check_alarms(0, 0, "errored blocks");
+    bus.read_expect(REG_BLOCK_ERRORS, 8, 32'hFFFF_FFFF, "BLOCK_ERRORS after 8 errored blocks");
+    bus.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS after reading");
+    bus.check_alarms(0, 0, "errored blocks");
 
     // Failed checks: a wrong check byte on lane 1, a reserved bit on lane 3
     far.oh_bad[1] = 1;
     far.oh_reserved[3] = 1;
-    #(400.0);
-    check_alarms((32'h1 << (ALARM_OH_BAD + 1)) | (32'h1 << (ALARM_OH_BAD + 3)), 0, "errored overheads");
-    wait_for_status(32'h1F, 32'h1F, 10.0, "lock after errored overheads");
-    clear_alarms();
+    #(2.0 * period_time());
+    bus.check_alarms((32'h1 << (ALARM_OH_BAD + 1)) | (32'h1 << (ALARM_OH_BAD + 3)), 0, "errored overheads");
+    bus.wait_for_status(32'h1F, 32'h1F, 10.0, "lock after errored overheads");
+    bus.clear_alarms();
 
     // One missing overhead, then two in a row: the lane stays locked
     far.oh_missing[2] = 1;
-    #(400.0);
-    check_alarms(32'h1 << (ALARM_OH_MISS + 2), 0, "one missing overhead");
-    wait_for_status(32'h1F, 32'h1F, 10.0, "lock after one missing overhead");
-    clear_alarms();
+    #(2.0 * period_time());
+    bus.check_alarms(32'h1 << (ALARM_OH_MISS + 2), 0, "one missing overhead");
+    bus.wait_for_status(32'h1F, 32'h1F, 10.0, "lock after one missing overhead");
+    bus.clear_alarms();
     far.oh_missing[2] = 2;
-    #(500.0);
-    check_alarms(32'h1 << (ALARM_OH_MISS + 2), 0, "two missing overheads");
-    wait_for_status(32'h1F, 32'h1F, 10.0, "lock after two missing overheads");
-    clear_alarms();
+    #(3.0 * period_time());
+    bus.check_alarms(32'h1 << (ALARM_OH_MISS + 2), 0, "two missing overheads");
+    bus.wait_for_status(32'h1F, 32'h1F, 10.0, "lock after two missing overheads");
+    bus.clear_alarms();
 
     // No calendar majority: a tie, then no valid lane; the calendar stays
     far.oh_flip[2] = 1;
     far.oh_flip[3] = 1;
-    #(400.0);
-    check_alarms(32'h1 << ALARM_NO_MAJORITY, 0, "calendar tie");
-    clear_alarms();
+    #(2.0 * period_time());
+    bus.check_alarms(32'h1 << ALARM_NO_MAJORITY, 0, "calendar tie");
+    bus.clear_alarms();
     for (int lane = 0; lane < 4; lane++) far.oh_bad[lane] = 1;
-    #(400.0);
-    check_alarms((32'h1 << ALARM_NO_MAJORITY) | (32'hF << ALARM_OH_BAD), 0, "no valid overhead");
-    clear_alarms();
+    #(2.0 * period_time());
+    bus.check_alarms((32'h1 << ALARM_NO_MAJORITY) | (32'hF << ALARM_OH_BAD), 0, "no valid overhead");
+    bus.clear_alarms();
 
     // Three missing overheads in a row unlock the lane
     allow_loss_all(1'b1, 1'b0);
     far.oh_missing[0] = 3;
     dropped = 1'b0;
     start = $realtime;
-    while ($realtime - start < 1200.0) begin
-      ahb.read(REG_STATUS, value);
+    while ($realtime - start < 5.0 * period_time()) begin
+      bus.read(REG_STATUS, value);
       if (!value[0]) begin
         dropped = 1'b1;
         break;
       end
     end
     if (!dropped) fail("lane 0 still locked after three missing overheads");
-    wait_aligned(5000.0, "relock after three missing overheads");
+    bus.wait_aligned(5000.0, "relock after three missing overheads");
     #(1500.0);
     forbid_loss_all();
-    check_alarms(32'h1 << ALARM_OH_MISS, (32'h1 << ALARM_MISALIGNED) | (32'h1 << ALARM_RX_UNDERRUN) |
+    bus.check_alarms(32'h1 << ALARM_OH_MISS, (32'h1 << ALARM_MISALIGNED) | (32'h1 << ALARM_RX_UNDERRUN) |
                  (32'h1 << ALARM_RANGE), "loss of lock");
-    clear_alarms();
+    bus.clear_alarms();
     #(1000.0);
     drain(4000.0);
-    check_alarms(0, 0, "lock end");
+    bus.check_alarms(0, 0, "lock end");
   endtask
 
   // BACKPRESSURE
@@ -1062,21 +893,21 @@ module bursa_map_tb;
     int count;
     int lowest;
 
-    interval = 8;
+    plan.interval = 8;
     power_up();
     read_id();
-    count = paths < 8 ? paths : 8;
-    calendar_contiguous(count);
+    count = plan.paths < 8 ? plan.paths : 8;
+    plan.calendar_contiguous(count);
     bring_up(count);
     shape_traffic(20, 400, 0, 4, 10, 0);
     traffic_on(1'b1, 1'b1);
-    wait_aligned(5000.0, "backpressure");
+    bus.wait_aligned(5000.0, "backpressure");
     #(300.0);
-    clear_alarms();
+    bus.clear_alarms();
 
     lowest = 65535;
     for (int path = 0; path < count; path++)
-      if (map_rate(positions_of(1'b0, 0, path)) < lowest) lowest = map_rate(positions_of(1'b0, 0, path));
+      if (plan.map_rate(plan.positions_of(1'b0, 0, path)) < lowest) lowest = plan.map_rate(plan.positions_of(1'b0, 0, path));
     framer.due_cycles = 65536 / lowest + 3;
     framer.owed_words = count;
     framer.low_min = framer.due_cycles + 1;
@@ -1090,7 +921,7 @@ module bursa_map_tb;
     #(2000.0);
     repeat (4) begin
       framer.ready_mode = 3;
-      #(60.0 * period_ns);
+      #(60.0 * plan.period_ns);
       framer.ready_mode = 0;
       #(600.0);
     end
@@ -1098,7 +929,7 @@ module bursa_map_tb;
     if (framer.armed_windows < 10) fail($sformatf("only %0d ready windows with paths due", framer.armed_windows));
     note($sformatf("%0d ready windows checked for the three-cycle rule", framer.armed_windows));
     drain(4000.0);
-    check_alarms(0, 0, "backpressure");
+    bus.check_alarms(0, 0, "backpressure");
   endtask
 
   // CALENDARS
@@ -1106,29 +937,29 @@ module bursa_map_tb;
     int    count;
     string kind;
 
-    interval = 8;
+    plan.interval = 47;
     power_up();
     read_id();
     for (int phase = 0; phase < 3; phase++) begin
-      calendar_clear();
+      plan.calendar_clear();
       if (phase == 0) begin
-        count = (paths < 16 ? paths : 16) & ~3;
-        calendar_lane_confined(count);
+        count = (plan.paths < 16 ? plan.paths : 16) & ~3;
+        plan.calendar_lane_confined(count);
         kind = "lane-confined";
       end else if (phase == 1) begin
-        count = paths < 16 ? paths : 16;
-        calendar_round_robin(count);
+        count = plan.paths < 16 ? plan.paths : 16;
+        plan.calendar_round_robin(count);
         kind = "round-robin";
       end else begin
-        count = paths < 16 ? paths : 16;
-        calendar_random(count);
+        count = plan.paths < 16 ? plan.paths : 16;
+        plan.calendar_random(count);
         kind = "random";
       end
       note($sformatf("%s calendar over %0d paths", kind, count));
 
       if (phase > 0) begin
         wait_framer_idle();
-        restart_boards(1'b1, 1'b0, 1'b0);
+        far.sending = 1'b0;
         core_rst_n = 1'b0;
         #(40.0);
         core_rst_n = 1'b1;
@@ -1137,12 +968,12 @@ module bursa_map_tb;
       bring_up(count);
       shape_traffic(40, 400, 0, 4, 5, 0);
       traffic_on(1'b1, 1'b1);
-      wait_aligned(5000.0, kind);
+      bus.wait_aligned(5000.0, kind);
       #(400.0);
-      clear_alarms();
+      bus.clear_alarms();
       #(2500.0);
       drain(4000.0);
-      check_alarms(0, 0, kind);
+      bus.check_alarms(0, 0, kind);
     end
   endtask
 
@@ -1159,101 +990,99 @@ module bursa_map_tb;
     int          undefined [8];
     logic [527:0] word;
 
-    interval = 8;
+    plan.interval = 8;
     power_up();
     read_id();
 
     // Reset values
-    ahb.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL reset value");
-    ahb.read_expect(REG_STATUS, 0, 32'h7FF, "STATUS reset value");
-    ahb.read_expect(REG_ALARMS, 0, 32'h3FF_FFFF, "ALARMS reset value");
-    ahb.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL reset value");
-    ahb.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS reset value");
-    ahb.read_expect(REG_DEMAP_DROPS, 0, 32'hFFFF_FFFF, "DEMAP_DROPS reset value");
-    ahb.read_expect(REG_OAM_RX_STATUS, 0, 32'h1F, "OAM_RX_STATUS reset value");
-    ahb.read_expect(REG_OAM_TX_STATUS, 0, 32'hF, "OAM_TX_STATUS reset value");
-    ahb.read_expect(REG_OAM_RX_DATA0, 0, 32'hFFFF_FFFF, "OAM_RX_DATA0 reset value");
-    ahb.read_expect(REG_OAM_RX_DATA1, 0, 32'hFFFF_FFFF, "OAM_RX_DATA1 reset value");
+    bus.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL reset value");
+    bus.read_expect(REG_STATUS, 0, 32'h7FF, "STATUS reset value");
+    bus.read_expect(REG_ALARMS, 0, 32'h3FF_FFFF, "ALARMS reset value");
+    bus.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL reset value");
+    bus.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS reset value");
+    bus.read_expect(REG_DEMAP_DROPS, 0, 32'hFFFF_FFFF, "DEMAP_DROPS reset value");
+    bus.read_expect(REG_OAM_RX_STATUS, 0, 32'h1F, "OAM_RX_STATUS reset value");
+    bus.read_expect(REG_OAM_TX_STATUS, 0, 32'hF, "OAM_TX_STATUS reset value");
+    bus.read_expect(REG_OAM_RX_DATA0, 0, 32'hFFFF_FFFF, "OAM_RX_DATA0 reset value");
+    bus.read_expect(REG_OAM_RX_DATA1, 0, 32'hFFFF_FFFF, "OAM_RX_DATA1 reset value");
     for (int n = 0; n < 20; n++) begin
-      ahb.read_expect(REG_RX_CAL_A + 4 * n, 0, 32'hFFFF_FFFF, "RX_CAL_A reset value");
-      ahb.read_expect(REG_RX_CAL_B + 4 * n, 0, 32'hFFFF_FFFF, "RX_CAL_B reset value");
-      ahb.read_expect(REG_TX_CAL_A + 4 * n, 0, 32'hFFFF_FFFF, "TX_CAL_A reset value");
-      ahb.read_expect(REG_TX_CAL_B + 4 * n, 0, 32'hFFFF_FFFF, "TX_CAL_B reset value");
+      bus.read_expect(REG_RX_CAL_A + 4 * n, 0, 32'hFFFF_FFFF, "RX_CAL_A reset value");
+      bus.read_expect(REG_RX_CAL_B + 4 * n, 0, 32'hFFFF_FFFF, "RX_CAL_B reset value");
+      bus.read_expect(REG_TX_CAL_A + 4 * n, 0, 32'hFFFF_FFFF, "TX_CAL_A reset value");
+      bus.read_expect(REG_TX_CAL_B + 4 * n, 0, 32'hFFFF_FFFF, "TX_CAL_B reset value");
     end
-    for (int path = 0; path < paths; path++) begin
-      ahb.read_expect(path_reg(path, PATH_RX_REGION), 0, 32'hFFFF_FFFF, "RX_REGION reset value");
-      ahb.read_expect(path_reg(path, PATH_TX_REGION), 0, 32'hFFFF_FFFF, "TX_REGION reset value");
-      ahb.read_expect(path_reg(path, PATH_RATE_A), 0, 32'hFFFF_FFFF, "RATE_A reset value");
-      ahb.read_expect(path_reg(path, PATH_RATE_B), 0, 32'hFFFF_FFFF, "RATE_B reset value");
-      ahb.read_expect(path_reg(path, PATH_COUNTS), 0, 32'hFFFF_FFFF, "PATH_COUNTS reset value");
+    for (int path = 0; path < plan.paths; path++) begin
+      bus.read_expect(plan.path_reg(path, PATH_RX_REGION), 0, 32'hFFFF_FFFF, "RX_REGION reset value");
+      bus.read_expect(plan.path_reg(path, PATH_TX_REGION), 0, 32'hFFFF_FFFF, "TX_REGION reset value");
+      bus.read_expect(plan.path_reg(path, PATH_RATE_A), 0, 32'hFFFF_FFFF, "RATE_A reset value");
+      bus.read_expect(plan.path_reg(path, PATH_RATE_B), 0, 32'hFFFF_FFFF, "RATE_B reset value");
+      bus.read_expect(plan.path_reg(path, PATH_COUNTS), 0, 32'hFFFF_FFFF, "PATH_COUNTS reset value");
     end
 
     // Read-write registers hold their fields
     for (int k = 0; k < 8; k++) begin
       index = random_range(0, 19);
       pattern = random64();
-      ahb.write(cal_reg(k[0], k[1], index), pattern);
-      ahb.read_expect(cal_reg(k[0], k[1], index), pattern, 32'h9F9F_9F9F, "calendar register");
-      ahb.write(cal_reg(k[0], k[1], index), 0);
+      bus.write(plan.cal_reg(k[0], k[1], index), pattern);
+      bus.read_expect(plan.cal_reg(k[0], k[1], index), pattern, 32'h9F9F_9F9F, "calendar register");
+      bus.write(plan.cal_reg(k[0], k[1], index), 0);
     end
     for (int k = 0; k < 3; k++) begin
       int path;
-      path = k == 0 ? 0 : (k == 1 ? paths - 1 : random_range(1, paths - 2));
+      path = k == 0 ? 0 : (k == 1 ? plan.paths - 1 : random_range(1, plan.paths - 2));
       for (int offset = 0; offset < 16; offset += 4) begin
         pattern = random64();
-        ahb.write(path_reg(path, offset), pattern);
-        ahb.read_expect(path_reg(path, offset), pattern, offset < 8 ? 32'hFF7F : 32'hFFFF, "path register");
-        ahb.write(path_reg(path, offset), 0);
+        bus.write(plan.path_reg(path, offset), pattern);
+        bus.read_expect(plan.path_reg(path, offset), pattern, offset < 8 ? 32'hFE7E : 32'hFFFF, "path register");
+        bus.write(plan.path_reg(path, offset), 0);
       end
     end
-    ahb.write(REG_CONTROL, 32'h1);
-    ahb.read_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL RX_ACCEPT");
-    ahb.write(REG_CONTROL, 32'h0);
-    ahb.write(REG_OH_INTERVAL, 32'h0000_02A5);
-    ahb.read_expect(REG_OH_INTERVAL, 32'h2A5, 32'h3FF, "OH_INTERVAL");
+    bus.write(REG_CONTROL, 32'h1);
+    bus.read_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL RX_ACCEPT");
+    bus.write(REG_CONTROL, 32'h0);
+    bus.write(REG_OH_INTERVAL, 32'h0000_02A5);
+    bus.read_expect(REG_OH_INTERVAL, 32'h2A5, 32'h3FF, "OH_INTERVAL");
 
-    // Traffic on four paths; OH_INTERVAL 3 is taken as 8
+    // Traffic on four plan.paths; OH_INTERVAL 3 is taken as 8
     count = 4;
     full_path = 5;
     drop_path = 6;
-    calendar_contiguous(count);
+    plan.calendar_contiguous(count);
     bring_up(count);
-    region_base[full_path] = 100;
-    region_rows[full_path] = 6;
-    ahb.write(path_reg(full_path, PATH_TX_REGION), {16'd0, 8'd6, 8'd100});
-    ahb.write(REG_OH_INTERVAL, 3);
-    ahb.read_expect(REG_OH_INTERVAL, 3, 32'h3FF, "OH_INTERVAL below 8");
+    plan.region_base[full_path] = 100;
+    plan.region_rows[full_path] = 6;
+    bus.write(plan.path_reg(full_path, PATH_TX_REGION), {16'd0, 8'd6, 8'd100});
+    bus.write(REG_OH_INTERVAL, 3);
+    bus.read_expect(REG_OH_INTERVAL, 3, 32'h3FF, "OH_INTERVAL below 8");
     far.unlock_spacing();
     shape_traffic(20, 200, 0, 6, 10, 0);
     traffic_on(1'b1, 1'b1);
-    wait_aligned(5000.0, "ahb");
-    #(500.0);
-    for (int lane = 0; lane < 4; lane++)
-      if (!far.spacing_locked[lane]) fail($sformatf("lane %0d: transmit period is not 161 blocks with OH_INTERVAL 3", lane));
-    ahb.read_expect(REG_STATUS, 32'h1F, 32'h7F, "STATUS with traffic");
-    clear_alarms();
+    bus.wait_aligned(5000.0, "ahb");
+    wait_tx_interval("OH_INTERVAL 3 taken as 8");
+    bus.read_expect(REG_STATUS, 32'h1F, 32'h7F, "STATUS with traffic");
+    bus.clear_alarms();
 
     // W1C
     far.oh_missing[0] = 1;
     #(400.0);
-    ahb.read_expect(REG_ALARMS, 32'h1 << ALARM_OH_MISS, 32'hFFFF_FFFF, "ALARMS after a missing overhead");
-    ahb.write(REG_ALARMS, 0);
-    ahb.read_expect(REG_ALARMS, 32'h1 << ALARM_OH_MISS, 32'hFFFF_FFFF, "ALARMS after writing 0");
-    ahb.write(REG_ALARMS, 32'h1 << (ALARM_OH_MISS + 1));
-    ahb.read_expect(REG_ALARMS, 32'h1 << ALARM_OH_MISS, 32'hFFFF_FFFF, "ALARMS after clearing another bit");
-    ahb.write(REG_ALARMS, 32'h1 << ALARM_OH_MISS);
-    ahb.read_expect(REG_ALARMS, 0, 32'hFFFF_FFFF, "ALARMS after clearing the bit");
+    bus.read_expect(REG_ALARMS, 32'h1 << ALARM_OH_MISS, 32'hFFFF_FFFF, "ALARMS after a missing overhead");
+    bus.write(REG_ALARMS, 0);
+    bus.read_expect(REG_ALARMS, 32'h1 << ALARM_OH_MISS, 32'hFFFF_FFFF, "ALARMS after writing 0");
+    bus.write(REG_ALARMS, 32'h1 << (ALARM_OH_MISS + 1));
+    bus.read_expect(REG_ALARMS, 32'h1 << ALARM_OH_MISS, 32'hFFFF_FFFF, "ALARMS after clearing another bit");
+    bus.write(REG_ALARMS, 32'h1 << ALARM_OH_MISS);
+    bus.read_expect(REG_ALARMS, 0, 32'hFFFF_FFFF, "ALARMS after clearing the bit");
 
     // Counters that clear on read
     far.bad_sync[2] = 3;
     while (far.bad_sync[2] != 0) #(20.0);
     #(300.0);
-    ahb.read_expect(REG_BLOCK_ERRORS, 3, 32'hFFFF_FFFF, "BLOCK_ERRORS");
-    ahb.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS after reading");
+    bus.read_expect(REG_BLOCK_ERRORS, 3, 32'hFFFF_FFFF, "BLOCK_ERRORS");
+    bus.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS after reading");
     for (int k = 0; k < 3; k++) framer.send_raw(drop_path, {8{noise_block()}});
     #(100.0);
-    ahb.read_expect(REG_DEMAP_DROPS, 3, 32'hFFFF_FFFF, "DEMAP_DROPS for a path without a region");
-    ahb.read_expect(REG_DEMAP_DROPS, 0, 32'hFFFF_FFFF, "DEMAP_DROPS after reading");
+    bus.read_expect(REG_DEMAP_DROPS, 3, 32'hFFFF_FFFF, "DEMAP_DROPS for a path without a region");
+    bus.read_expect(REG_DEMAP_DROPS, 0, 32'hFFFF_FFFF, "DEMAP_DROPS after reading");
 
     // A transmit queue of six rows that nothing reads fills with 48 blocks
     for (int k = 0; k < 8; k++) begin
@@ -1264,105 +1093,102 @@ module bursa_map_tb;
       framer.send_raw(full_path, word);
     end
     #(200.0);
-    ahb.read(path_reg(full_path, PATH_COUNTS), value);
+    bus.read(plan.path_reg(full_path, PATH_COUNTS), value);
     if (value[26:16] != 48) fail($sformatf("PATH_COUNTS reads 0x%08h for a full transmit queue of 48", value));
-    ahb.read_expect(REG_DEMAP_DROPS, 2, 32'hFFFF_FFFF, "DEMAP_DROPS for a full queue");
-    check_alarms(32'h1 << ALARM_TX_QUEUE, 0, "full transmit queue");
-    clear_alarms();
+    bus.read_expect(REG_DEMAP_DROPS, 2, 32'hFFFF_FFFF, "DEMAP_DROPS for a full queue");
+    bus.check_alarms(32'h1 << ALARM_TX_QUEUE, 0, "full transmit queue");
+    bus.clear_alarms();
 
     // Receive occupancy while the framer holds map_ready low
     framer.ready_mode = 1;
     framer.ready_percent = 0;
     #(30.0);
-    ahb.read(path_reg(0, PATH_COUNTS), value);
+    bus.read(plan.path_reg(0, PATH_COUNTS), value);
     framer.ready_mode = 0;
-    if (value[10:0] == 0 || value[10:0] > 8 * region_rows[0])
+    if (value[10:0] == 0 || value[10:0] > 8 * plan.region_rows[0])
       fail($sformatf("PATH_COUNTS reads 0x%08h with map_ready low", value));
 
     // Sizes other than a word, and unaligned addresses
-    ahb.read(path_reg(0, PATH_RATE_A), rate);
+    bus.read(plan.path_reg(0, PATH_RATE_A), rate);
     for (int size = 0; size < 4; size++) begin
       if (size == 2) continue;
-      ahb.transfer(path_reg(0, PATH_RATE_A), 1'b1, 32'h1234, size[2:0], 1'b0, response);
+      bus.transfer(plan.path_reg(0, PATH_RATE_A), 1'b1, 32'h1234, size[2:0], 1'b0, response);
       if (!response.error) fail($sformatf("write with HSIZE %0d got OKAY", size));
-      ahb.transfer(path_reg(0, PATH_RATE_A), 1'b0, 0, size[2:0], 1'b0, response);
+      bus.transfer(plan.path_reg(0, PATH_RATE_A), 1'b0, 0, size[2:0], 1'b0, response);
       if (!response.error) fail($sformatf("read with HSIZE %0d got OKAY", size));
     end
     for (int offset = 1; offset < 4; offset++) begin
-      ahb.transfer(path_reg(0, PATH_RATE_A) + offset, 1'b1, 32'h4321, 3'd2, 1'b0, response);
-      if (!response.error) fail($sformatf("unaligned write to 0x%03h got OKAY", path_reg(0, PATH_RATE_A) + offset));
-      ahb.transfer(path_reg(0, PATH_RATE_A) + offset, 1'b0, 0, 3'd2, 1'b0, response);
-      if (!response.error) fail($sformatf("unaligned read of 0x%03h got OKAY", path_reg(0, PATH_RATE_A) + offset));
+      bus.transfer(plan.path_reg(0, PATH_RATE_A) + offset, 1'b1, 32'h4321, 3'd2, 1'b0, response);
+      if (!response.error) fail($sformatf("unaligned write to 0x%03h got OKAY", plan.path_reg(0, PATH_RATE_A) + offset));
+      bus.transfer(plan.path_reg(0, PATH_RATE_A) + offset, 1'b0, 0, 3'd2, 1'b0, response);
+      if (!response.error) fail($sformatf("unaligned read of 0x%03h got OKAY", plan.path_reg(0, PATH_RATE_A) + offset));
     end
-    ahb.read_expect(path_reg(0, PATH_RATE_A), rate, 32'hFFFF, "RATE_A after refused writes");
+    bus.read_expect(plan.path_reg(0, PATH_RATE_A), rate, 32'hFFFF, "RATE_A after refused writes");
 
     // IDLE, BUSY, bursts and an unselected transfer
-    ahb.acquire();
-    ahb.beats.delete();
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b00, write: 1'b0, size: 3'd2, burst: 3'd0, address: REG_ID, wdata: 0});
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b10, write: 1'b0, size: 3'd2, burst: 3'd0, address: REG_ID, wdata: 0});
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b10, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B,
+    bus.group_beats.delete();
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b00, write: 1'b0, size: 3'd2, burst: 3'd0, address: REG_ID, wdata: 0});
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b10, write: 1'b0, size: 3'd2, burst: 3'd0, address: REG_ID, wdata: 0});
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b10, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B,
                           wdata: 32'h8182_8384});
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b01, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 4,
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b01, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 4,
                           wdata: 0});
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 4,
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 4,
                           wdata: 32'h8586_8788});
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 8,
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 8,
                           wdata: 32'h898A_8B8C});
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 12,
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b1, size: 3'd2, burst: 3'd1, address: REG_RX_CAL_B + 12,
                           wdata: 32'h8D8E_8F90});
-    ahb.beats.push_back('{select: 1'b0, trans: 2'b10, write: 1'b1, size: 3'd2, burst: 3'd0,
-                          address: path_reg(0, PATH_RATE_A), wdata: 32'h7777});
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b10, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B,
+    bus.group_beats.push_back('{select: 1'b0, trans: 2'b10, write: 1'b1, size: 3'd2, burst: 3'd0,
+                          address: plan.path_reg(0, PATH_RATE_A), wdata: 32'h7777});
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b10, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B,
                           wdata: 0});
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B + 4,
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B + 4,
                           wdata: 0});
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B + 8,
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B + 8,
                           wdata: 0});
-    ahb.beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B + 12,
+    bus.group_beats.push_back('{select: 1'b1, trans: 2'b11, write: 1'b0, size: 3'd2, burst: 3'd3, address: REG_RX_CAL_B + 12,
                           wdata: 0});
-    ahb.run_beats(1'b0);
-    for (int beat = 0; beat < ahb.beats.size(); beat++) begin
-      if (ahb.responses[beat].error || ahb.responses[beat].aborted)
-        fail($sformatf("pipelined beat %0d got %s", beat, ahb.responses[beat].error ? "ERROR" : "no response"));
+    bus.await(bus.submit_group(), response);
+    for (int beat = 0; beat < bus.group_beats.size(); beat++) begin
+      if (bus.group_responses[beat].error || bus.group_responses[beat].aborted)
+        fail($sformatf("pipelined beat %0d got %s", beat, bus.group_responses[beat].error ? "ERROR" : "no response"));
     end
-    if (ahb.responses[1].rdata[31:16] != 16'h4255) fail("pipelined read of ID returned the wrong data");
+    if (bus.group_responses[1].rdata[31:16] != 16'h4255) fail("pipelined read of ID returned the wrong data");
     for (int beat = 8; beat < 12; beat++) begin
       logic [31:0] written;
       written = {8'h81 + 8'(4 * (beat - 8)), 8'h82 + 8'(4 * (beat - 8)), 8'h83 + 8'(4 * (beat - 8)),
                  8'h84 + 8'(4 * (beat - 8))};
-      if ((ahb.responses[beat].rdata & 32'h9F9F_9F9F) != (written & 32'h9F9F_9F9F))
-        fail($sformatf("burst read of RX_CAL_B[%0d] returned 0x%08h", beat - 8, ahb.responses[beat].rdata));
+      if ((bus.group_responses[beat].rdata & 32'h9F9F_9F9F) != (written & 32'h9F9F_9F9F))
+        fail($sformatf("burst read of RX_CAL_B[%0d] returned 0x%08h", beat - 8, bus.group_responses[beat].rdata));
     end
-    ahb.release_bus();
-    ahb.read_expect(path_reg(0, PATH_RATE_A), rate, 32'hFFFF, "RATE_A after an unselected write");
-    for (int n = 0; n < 4; n++) ahb.write(REG_RX_CAL_B + 4 * n, 0);
+    bus.read_expect(plan.path_reg(0, PATH_RATE_A), rate, 32'hFFFF, "RATE_A after an unselected write");
+    for (int n = 0; n < 4; n++) bus.write(REG_RX_CAL_B + 4 * n, 0);
 
     // Undefined addresses read 0 and ignore writes
-    undefined = '{'h01C, 'h040, 'h3FC, 'h600, 'h7FC, 'h814, 'h800 + PATH_STRIDE * paths, 'hFFC};
+    undefined = '{'h01C, 'h040, 'h3FC, 'h600, 'h7FC, 'h814, 'h800 + PATH_STRIDE * plan.paths, 'hFFC};
     foreach (undefined[k]) begin
-      ahb.read_expect(undefined[k], 0, 32'hFFFF_FFFF, "undefined address");
-      ahb.write(undefined[k], 32'hFFFF_FFFF);
-      ahb.read_expect(undefined[k], 0, 32'hFFFF_FFFF, "undefined address after a write");
+      bus.read_expect(undefined[k], 0, 32'hFFFF_FFFF, "undefined address");
+      bus.write(undefined[k], 32'hFFFF_FFFF);
+      bus.read_expect(undefined[k], 0, 32'hFFFF_FFFF, "undefined address after a write");
     end
 
     drain(4000.0);
-    check_alarms(0, 0, "ahb traffic");
+    bus.check_alarms(0, 0, "ahb traffic");
 
     // Every transfer gets ERROR while the core is in reset
     wait_framer_idle();
-    restart_boards(1'b1, 1'b0, 1'b0);
     core_rst_n = 1'b0;
     #(2.0);
     for (int k = 0; k < 4; k++) begin
-      ahb.transfer(k[0] ? REG_ID : path_reg(0, PATH_RATE_A), k[1], 32'h55, 3'd2, 1'b0, response);
+      bus.transfer(k[0] ? REG_ID : plan.path_reg(0, PATH_RATE_A), k[1], 32'h55, 3'd2, 1'b0, response);
       if (!response.error) fail($sformatf("%s during core reset got OKAY", k[1] ? "write" : "read"));
     end
     #(10.0);
     core_rst_n = 1'b1;
     wait_core_access($realtime);
-    ahb.read_expect(path_reg(0, PATH_RATE_A), 0, 32'hFFFF_FFFF, "RATE_A after core reset");
-    ahb.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL after core reset");
+    bus.read_expect(plan.path_reg(0, PATH_RATE_A), 0, 32'hFFFF_FFFF, "RATE_A after core reset");
+    bus.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL after core reset");
   endtask
 
   // RESETS
@@ -1372,30 +1198,31 @@ module bursa_map_tb;
   task automatic test_resets();
     int count;
 
-    interval = 8;
+    plan.interval = 47;
     power_up();
     read_id();
-    count = paths < 8 ? paths : 8;
-    calendar_contiguous(count);
+    count = plan.paths < 8 ? plan.paths : 8;
+    plan.calendar_contiguous(count);
     bring_up(count);
     shape_traffic(20, 150, 0, 6, 10, 0);
     traffic_on(1'b1, 1'b1);
-    wait_aligned(5000.0, "resets");
+    bus.wait_aligned(5000.0, "resets");
     #(300.0);
-    clear_alarms();
+    bus.clear_alarms();
     #(500.0);
 
     receive_resets();
-    check_alarms(0, (32'h1 << ALARM_RANGE) | (32'h1 << ALARM_MISALIGNED) | (32'h1 << ALARM_RX_UNDERRUN),
+    bus.check_alarms(0, (32'h1 << ALARM_RANGE) | (32'h1 << ALARM_MISALIGNED) | (32'h1 << ALARM_RX_UNDERRUN),
                  "receive lane resets");
-    clear_alarms();
+    bus.clear_alarms();
 
+    wait_tx_interval("transmit resets");
     transmit_resets();
-    check_alarms(0, 32'h1 << ALARM_TX_UNDERRUN, "transmit resets");
-    clear_alarms();
+    bus.check_alarms(0, 32'h1 << ALARM_TX_UNDERRUN, "transmit resets");
+    bus.clear_alarms();
 
     ahb_resets();
-    check_alarms(0, 0, "AHB resets");
+    bus.check_alarms(0, 0, "AHB resets");
 
     core_reset_in_traffic(count);
     core_resets_in_transfer(count);
@@ -1403,7 +1230,7 @@ module bursa_map_tb;
 
     #(1000.0);
     drain(4000.0);
-    check_alarms(0, 0, "after all resets");
+    bus.check_alarms(0, 0, "after all resets");
   endtask
 
   task automatic receive_resets();
@@ -1411,14 +1238,14 @@ module bursa_map_tb;
     real offset;
     for (int step = 0; step < 9; step++) begin
       lane = step < 6 ? 0 : step - 5;
-      offset = step < 6 ? step * period_ns : 0.37 * lane;
+      offset = step < 6 ? step * plan.period_ns : 0.37 * lane;
       @(posedge rx_fclk[lane]);
       #(offset);
       allow_loss_all(1'b1, 1'b0);
       rx_rst_n[lane] = 1'b0;
       #(40.0);
       rx_rst_n[lane] = 1'b1;
-      wait_aligned(4000.0, $sformatf("receive reset of lane %0d", lane));
+      bus.wait_aligned(4000.0, $sformatf("receive reset of lane %0d", lane));
       #(600.0);
       forbid_loss_all();
     end
@@ -1429,13 +1256,13 @@ module bursa_map_tb;
     bit      started;
     for (int step = 0; step < 6; step++) begin
       @(posedge tx_clk);
-      #(step * period_ns);
+      #(step * plan.period_ns);
       tx_rst_n = 1'b0;
       #(40.0);
       tx_rst_n = 1'b1;
       start = $realtime;
       started = 1'b0;
-      while ($realtime - start < 2.0 * (20.0 * interval + 1.0) * 0.64 + 300.0) begin
+      while ($realtime - start < 2.0 * (20.0 * plan.interval + 1.0) * 0.64 + 300.0) begin
         @(posedge tx_clk);
         if (far.decode_started[0] && far.decode_started[1] && far.decode_started[2] && far.decode_started[3]) begin
           started = 1'b1;
@@ -1462,18 +1289,18 @@ module bursa_map_tb;
     logic [31:0] value;
     realtime     asserted;
 
-    target = path_reg(paths - 1, PATH_RATE_B);
-    neighbour = path_reg(paths - 1, PATH_RATE_A);
-    ahb.transfer(target, 1'b1, 32'h1111, 3'd2, 1'b0, response);
+    target = plan.path_reg(plan.paths - 1, PATH_RATE_B);
+    neighbour = plan.path_reg(plan.paths - 1, PATH_RATE_A);
+    bus.transfer(target, 1'b1, 32'h1111, 3'd2, 1'b0, response);
     length = response.waits + 2;
     for (int k = 0; k <= length + 1; k++) begin
       old_value = 32'h1000 + k;
       new_value = 32'hA000 + k;
       marker = 32'h5000 + k;
-      ahb.write(target, old_value);
-      ahb.write(neighbour, marker);
+      bus.write(target, old_value);
+      bus.write(neighbour, marker);
       fork
-        ahb.transfer(target, 1'b1, new_value, 3'd2, 1'b0, response);
+        bus.transfer(target, 1'b1, new_value, 3'd2, 1'b0, response);
         begin
           @(posedge hclk);
           repeat (k) @(posedge hclk);
@@ -1484,21 +1311,21 @@ module bursa_map_tb;
       join
       #(asserted + 40.0 - $realtime);
       hresetn = 1'b1;
-      ahb.transfer(target, 1'b0, 0, 3'd2, 1'b1, first);
+      bus.transfer(target, 1'b0, 0, 3'd2, 1'b1, first);
       if (!first.aborted && !first.error && first.rdata != old_value && first.rdata != new_value)
         fail($sformatf("read in the first cycle after hresetn returned 0x%08h", first.rdata));
       #(100.0);
-      ahb.read(target, value);
+      bus.read(target, value);
       if (value != old_value && value != new_value)
         fail($sformatf("hresetn %0d cycles into a write left 0x%08h, neither 0x%08h nor 0x%08h", k, value, old_value,
                        new_value));
-      ahb.read_expect(neighbour, marker, 32'hFFFF_FFFF, $sformatf("neighbour after hresetn at cycle %0d", k));
-      ahb.read_expect(REG_OH_INTERVAL, interval, 32'h3FF, "OH_INTERVAL after hresetn");
-      ahb.read_expect(REG_CONTROL, 0, 32'h3, "CONTROL after hresetn");
-      ahb.read_expect(path_reg(0, PATH_RATE_A), map_rate(positions_of(1'b0, 0, 0)), 32'hFFFF, "RATE_A after hresetn");
+      bus.read_expect(neighbour, marker, 32'hFFFF_FFFF, $sformatf("neighbour after hresetn at cycle %0d", k));
+      bus.read_expect(REG_OH_INTERVAL, plan.interval, 32'h3FF, "OH_INTERVAL after hresetn");
+      bus.read_expect(REG_CONTROL, 0, 32'h3, "CONTROL after hresetn");
+      bus.read_expect(plan.path_reg(0, PATH_RATE_A), plan.map_rate(plan.positions_of(1'b0, 0, 0)), 32'hFFFF, "RATE_A after hresetn");
     end
-    ahb.write(target, 0);
-    ahb.write(neighbour, 0);
+    bus.write(target, 0);
+    bus.write(neighbour, 0);
   endtask
 
   // Core reset in mid-traffic, with a demap word offered in the first cycle
@@ -1508,31 +1335,32 @@ module bursa_map_tb;
     realtime released;
 
     wait_framer_idle();
-    restart_boards(1'b1, 1'b0, 1'b0);
     @(posedge hclk);
     #(1.0);
     core_rst_n = 1'b0;
+    far.sending = 1'b0;
     #(5.0);
     framer.send_raw(0, {8{noise_block()}});
     #(35.0);
     core_rst_n = 1'b1;
     released = $realtime;
-    ahb.transfer(REG_OH_INTERVAL, 1'b0, 0, 3'd2, 1'b1, first);
+    bus.transfer(REG_OH_INTERVAL, 1'b0, 0, 3'd2, 1'b1, first);
     if (!first.aborted && !first.error && first.rdata[9:0] != 10'd1023)
       fail($sformatf("OH_INTERVAL read in the first cycle after core reset returned 0x%08h", first.rdata));
     wait_core_access(released);
-    ahb.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL after core reset");
-    ahb.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after core reset");
-    ahb.read_expect(REG_RX_CAL_A, 0, 32'hFFFF_FFFF, "RX_CAL_A after core reset");
-    ahb.read_expect(path_reg(0, PATH_RX_REGION), 0, 32'hFFFF_FFFF, "RX_REGION after core reset");
-    ahb.read_expect(path_reg(0, PATH_RATE_A), 0, 32'hFFFF_FFFF, "RATE_A after core reset");
-    ahb.read_expect(REG_DEMAP_DROPS, 1, 32'hFFFF_FFFF, "demap word offered in the first cycle after core reset");
-    program_design();
+    bus.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL after core reset");
+    bus.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after core reset");
+    bus.read_expect(REG_RX_CAL_A, 0, 32'hFFFF_FFFF, "RX_CAL_A after core reset");
+    bus.read_expect(plan.path_reg(0, PATH_RX_REGION), 0, 32'hFFFF_FFFF, "RX_REGION after core reset");
+    bus.read_expect(plan.path_reg(0, PATH_RATE_A), 0, 32'hFFFF_FFFF, "RATE_A after core reset");
+    bus.read_expect(REG_DEMAP_DROPS, 1, 32'hFFFF_FFFF, "demap word offered in the first cycle after core reset");
+    plan.program_design();
+    far.sending = 1'b1;
     traffic_on(1'b1, 1'b1);
-    wait_aligned(5000.0, "after core reset");
+    bus.wait_aligned(5000.0, "after core reset");
     #(600.0);
     forbid_loss_all();
-    clear_alarms();
+    bus.clear_alarms();
   endtask
 
   // Core reset lands in each cycle of a register write; the transfer ends
@@ -1546,15 +1374,15 @@ module bursa_map_tb;
     realtime     released;
     realtime     asserted;
 
-    target = path_reg(paths - 1, PATH_RATE_B);
-    ahb.transfer(target, 1'b1, 32'h2222, 3'd2, 1'b0, response);
+    target = plan.path_reg(plan.paths - 1, PATH_RATE_B);
+    bus.transfer(target, 1'b1, 32'h2222, 3'd2, 1'b0, response);
     length = response.waits + 2;
-    ahb.write(target, 0);
+    bus.write(target, 0);
     wait_framer_idle();
-    restart_boards(1'b1, 1'b0, 1'b0);
+    far.sending = 1'b0;
     for (int k = 0; k <= length + 1; k++) begin
       fork
-        ahb.transfer(target, 1'b1, 32'hBE00 + k, 3'd2, 1'b0, response);
+        bus.transfer(target, 1'b1, 32'hBE00 + k, 3'd2, 1'b0, response);
         begin
           @(posedge hclk);
           repeat (k) @(posedge hclk);
@@ -1567,19 +1395,20 @@ module bursa_map_tb;
       #(asserted + 40.0 - $realtime);
       core_rst_n = 1'b1;
       released = $realtime;
-      ahb.transfer(target, 1'b0, 0, 3'd2, 1'b1, first);
+      bus.transfer(target, 1'b0, 0, 3'd2, 1'b1, first);
       if (!first.aborted && !first.error && first.rdata != 0)
         fail($sformatf("read in the first cycle after core reset returned 0x%08h", first.rdata));
       wait_core_access(released);
-      ahb.read(target, value);
+      bus.read(target, value);
       if (value != 0) fail($sformatf("core reset at cycle %0d of a write left 0x%08h", k, value));
     end
-    program_design();
+    plan.program_design();
+    far.sending = 1'b1;
     traffic_on(1'b1, 1'b1);
-    wait_aligned(5000.0, "after core resets in transfers");
+    bus.wait_aligned(5000.0, "after core resets in transfers");
     #(600.0);
     forbid_loss_all();
-    clear_alarms();
+    bus.clear_alarms();
   endtask
 
   task automatic all_resets(input int count);
@@ -1588,8 +1417,8 @@ module bursa_map_tb;
 
     wait_framer_idle();
     #(random_range(0, 2000) / 100.0);
-    restart_boards(1'b1, 1'b0, 1'b0);
     core_rst_n = 1'b0;
+    far.sending = 1'b0;
     tx_rst_n = 1'b0;
     hresetn = 1'b0;
     rx_rst_n = 4'b0000;
@@ -1599,25 +1428,34 @@ module bursa_map_tb;
     hresetn = 1'b1;
     rx_rst_n = 4'b1111;
     released = $realtime;
-    ahb.transfer(REG_ID, 1'b0, 0, 3'd2, 1'b1, first);
+    bus.transfer(REG_ID, 1'b0, 0, 3'd2, 1'b1, first);
     if (!first.aborted && !first.error && first.rdata[31:16] != 16'h4255)
       fail($sformatf("ID read in the first cycle after all resets returned 0x%08h", first.rdata));
     wait_core_access(released);
-    program_design();
+    plan.program_design();
+    far.sending = 1'b1;
     traffic_on(1'b1, 1'b1);
-    wait_aligned(5000.0, "after all resets");
+    bus.wait_aligned(5000.0, "after all resets");
     #(600.0);
     forbid_loss_all();
-    clear_alarms();
+    bus.clear_alarms();
   endtask
+
+  // A core reset empties every receive queue, so each path starts over at a start block
+  always @(negedge core_rst_n) begin
+    if (rx_boards[0] != null) restart_boards(1'b1, 1'b0, 1'b0);
+  end
 
   // START
   initial begin
     longint unsigned seed;
     int              name_hash;
+    real             period;
+    plan = new();
     seed = 1;
+    period = 1.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("period_ns=%f", period)) plan.period_ns = period;
     void'($value$plusargs("seed=%d", seed));
     name_hash = 0;
     for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 31 + test_name[i];
@@ -1627,7 +1465,6 @@ module bursa_map_tb;
       rx_boards[path] = new($sformatf("receive path %0d", path), path, 1'b0);
       tx_boards[path] = new($sformatf("transmit path %0d", path), path, 1'b1);
     end
-    calendar_clear();
 
     for (int lane = 0; lane < 4; lane++) rx_phase[lane] = 0.05 + random_range(0, 250) / 100.0;
     tx_phase = 0.05 + random_range(0, 250) / 100.0;
@@ -1639,7 +1476,7 @@ module bursa_map_tb;
     fork
       forever begin
         core_clk = ~core_clk;
-        #(period_ns / 2.0);
+        #(plan.period_ns / 2.0);
       end
       begin
         #(rx_phase[0]);

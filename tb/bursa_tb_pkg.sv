@@ -77,23 +77,40 @@ package bursa_tb_pkg;
     int          waits;
   } ahb_response_t;
 
+  typedef struct packed {
+    ahb_beat_t   beat;
+    logic        last;
+    logic        immediate;
+    logic        check;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int          ticket;
+  } ahb_request_t;
+
   // RUN STATE
   int     error_count = 0;
   int     errors_printed = 0;
   int     error_stop = 100;
   longint lane_captured [4] = '{-1, -1, -1, -1};
 
+  // Kept in a class so that each call stays a call
+  class bench_log;
+    static function void fail(input string message);
+      if (error_count >= error_stop) return;
+      error_count++;
+      if (errors_printed < 40) begin
+        errors_printed++;
+        $display("[%0.3f ns] ERROR %s", $realtime, message);
+      end
+      if (error_count >= error_stop) begin
+        $display("BENCH FAIL (%0d errors)", error_count);
+        $finish;
+      end
+    endfunction
+  endclass
+
   function automatic void fail(input string message);
-    if (error_count >= error_stop) return;
-    error_count++;
-    if (errors_printed < 40) begin
-      errors_printed++;
-      $display("[%0.3f ns] ERROR %s", $realtime, message);
-    end
-    if (error_count >= error_stop) begin
-      $display("BENCH FAIL (%0d errors)", error_count);
-      $finish;
-    end
+    bench_log::fail(message);
   endfunction
 
   function automatic void note(input string message);
@@ -160,24 +177,30 @@ package bursa_tb_pkg;
     return {noise, SYNC_DATA};
   endfunction
 
+  class block_text;
+    static function string describe(input logic [65:0] block);
+      string kind;
+      if (is_idle(block)) return "idle";
+      if (block == ERROR_BLOCK) return "error block";
+      if (block == TERM0_BLOCK) return "terminate 0x87 without data";
+      if (block[1:0] == SYNC_DATA) kind = "data";
+      else if (is_start(block)) kind = "start";
+      else if (is_terminate(block)) kind = "terminate";
+      else if (is_oam(block)) kind = "OAM";
+      else if (is_overhead(block)) kind = "overhead";
+      else kind = "control";
+      if (block[65] && !is_overhead(block)) begin
+        if (is_oam(block)) return $sformatf("%s %s path %0d seq %0d (%h)", block[64] ? "tx" : "rx", kind,
+                                            block[63:59], block[58:38], block);
+        return $sformatf("%s %s path %0d seq %0d (%h)", block[64] ? "tx" : "rx", kind, block[63:59],
+                         block[58:34], block);
+      end
+      return $sformatf("%s (%h)", kind, block);
+    endfunction
+  endclass
+
   function automatic string describe(input logic [65:0] block);
-    string kind;
-    if (is_idle(block)) return "idle";
-    if (block == ERROR_BLOCK) return "error block";
-    if (block == TERM0_BLOCK) return "terminate 0x87 without data";
-    if (block[1:0] == SYNC_DATA) kind = "data";
-    else if (is_start(block)) kind = "start";
-    else if (is_terminate(block)) kind = "terminate";
-    else if (is_oam(block)) kind = "OAM";
-    else if (is_overhead(block)) kind = "overhead";
-    else kind = "control";
-    if (block[65] && !is_overhead(block)) begin
-      if (is_oam(block)) return $sformatf("%s %s path %0d seq %0d (%h)", block[64] ? "tx" : "rx", kind,
-                                          block[63:59], block[58:38], block);
-      return $sformatf("%s %s path %0d seq %0d (%h)", block[64] ? "tx" : "rx", kind, block[63:59],
-                       block[58:34], block);
-    end
-    return $sformatf("%s (%h)", kind, block);
+    return block_text::describe(block);
   endfunction
 
   // EXPECTED BLOCKS
@@ -498,6 +521,321 @@ package bursa_tb_pkg;
     endfunction
 
   endclass
+
+  // AHB CLIENT
+  int ahb_submitted = 0;             // requests queued
+  int ahb_completed = 0;             // tickets below this one are done
+
+  // Transfers are queued here and driven by the master's single process;
+  // being class methods they are compiled once, not at every call.
+  class ahb_client;
+    ahb_request_t  request_q [$];
+    string         request_what [$];
+    ahb_response_t results [int];
+    ahb_beat_t     group_beats [$];
+    ahb_response_t group_responses [$];
+    int            next_ticket;
+
+    function new();
+      next_ticket = 0;
+    endfunction
+
+    function int submit(input logic [31:0] address, input bit write, input logic [31:0] wdata,
+                        input logic [2:0] size, input bit immediate, input bit check,
+                        input logic [31:0] expected, input logic [31:0] mask, input string what);
+      ahb_request_t request;
+      request.beat.select = 1'b1;
+      request.beat.trans = 2'b10;
+      request.beat.write = write;
+      request.beat.size = size;
+      request.beat.burst = 3'd0;
+      request.beat.address = address;
+      request.beat.wdata = wdata;
+      request.last = 1'b1;
+      request.immediate = immediate;
+      request.check = check;
+      request.expected = expected;
+      request.mask = mask;
+      request.ticket = next_ticket;
+      next_ticket++;
+      request_q.push_back(request);
+      request_what.push_back(what);
+      ahb_submitted++;
+      return request.ticket;
+    endfunction
+
+    function int submit_group();
+      ahb_request_t request;
+      for (int i = 0; i < group_beats.size(); i++) begin
+        request.beat = group_beats[i];
+        request.last = i == group_beats.size() - 1;
+        request.immediate = 1'b0;
+        request.check = 1'b0;
+        request.expected = '0;
+        request.mask = '0;
+        request.ticket = next_ticket;
+        request_q.push_back(request);
+        request_what.push_back("");
+        ahb_submitted++;
+      end
+      next_ticket++;
+      return request.ticket;
+    endfunction
+
+    task await(input int ticket, output ahb_response_t response);
+      wait (ahb_completed > ticket);
+      response = results[ticket];
+      results.delete(ticket);
+    endtask
+
+    task transfer(input logic [31:0] address, input bit write, input logic [31:0] wdata,
+                  input logic [2:0] size, input bit immediate, output ahb_response_t response);
+      await(submit(address, write, wdata, size, immediate, 1'b0, '0, '0, ""), response);
+    endtask
+
+    task write(input int address, input logic [31:0] data);
+      ahb_response_t response;
+      await(submit(address, 1'b1, data, 3'd2, 1'b0, 1'b1, '0, '0, "write"), response);
+    endtask
+
+    task read(input int address, output logic [31:0] data);
+      ahb_response_t response;
+      await(submit(address, 1'b0, '0, 3'd2, 1'b0, 1'b1, '0, '0, "read"), response);
+      data = response.rdata;
+    endtask
+
+    task read_expect(input int address, input logic [31:0] expected, input logic [31:0] mask,
+                     input string what);
+      ahb_response_t response;
+      await(submit(address, 1'b0, '0, 3'd2, 1'b0, 1'b1, expected, mask, what), response);
+    endtask
+
+    task wait_aligned(input real timeout_ns, input string what);
+      logic [31:0] status;
+      realtime     start;
+      start = $realtime;
+      forever begin
+        read(REG_STATUS, status);
+        if (status[4:0] == 5'h1F) return;
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("%s: lanes not locked and aligned after %0.0f ns (STATUS 0x%08h)", what, timeout_ns, status));
+          return;
+        end
+        #(100.0);
+      end
+    endtask
+
+    task clear_alarms();
+      write(REG_ALARMS, 32'hFFFF_FFFF);
+    endtask
+
+    task check_alarms(input logic [31:0] required, input logic [31:0] allowed, input string what);
+      logic [31:0] alarms;
+      read(REG_ALARMS, alarms);
+      if ((alarms & required) != required)
+        fail($sformatf("%s: ALARMS 0x%08h lacks 0x%08h", what, alarms, required & ~alarms));
+      if ((alarms & ~(allowed | required)) != 0)
+        fail($sformatf("%s: ALARMS 0x%08h has unexpected bits 0x%08h", what, alarms, alarms & ~(allowed | required)));
+    endtask
+
+    task wait_for_control_clear(input int bit_index, input real timeout_ns, input string what);
+      logic [31:0] value;
+      realtime     start;
+      start = $realtime;
+      forever begin
+        read(REG_CONTROL, value);
+        if (!value[bit_index]) return;
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("%s: CONTROL bit %0d still set after %0.0f ns", what, bit_index, timeout_ns));
+          return;
+        end
+        #(50.0);
+      end
+    endtask
+
+    task wait_for_status(input logic [31:0] mask, input logic [31:0] expected, input real timeout_ns,
+                                   input string what);
+      logic [31:0] value;
+      realtime     start;
+      start = $realtime;
+      forever begin
+        read(REG_STATUS, value);
+        if ((value & mask) == (expected & mask)) return;
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("%s: STATUS 0x%08h after %0.0f ns, expected 0x%08h under mask 0x%08h", what, value,
+                         timeout_ns, expected, mask));
+          return;
+        end
+        #(50.0);
+      end
+    endtask
+
+  endclass
+
+  ahb_client bus;
+
+  // TEST PLAN
+  // Calendars, regions and rates of a run, and how they are programmed
+  class bench_plan;
+    int  paths;
+    int  interval;
+    real period_ns;
+    real rate_factor;
+    real client_factor;
+    int  rx_cal [2][80];
+    int  tx_cal [2][80];
+    int  region_base [32];
+    int  region_rows [32];
+    int  rx_select;
+    int  tx_select;
+
+    function new();
+      paths = 16;
+      interval = 8;
+      period_ns = 1.0;
+      rate_factor = 1.005;
+      client_factor = 0.998;
+      rx_select = 0;
+      tx_select = 0;
+      calendar_clear();
+      for (int path = 0; path < 32; path++) begin
+        region_base[path] = 0;
+        region_rows[path] = 0;
+      end
+    endfunction
+
+    function int path_reg(input int path, input int offset);
+      return REG_PATH + PATH_STRIDE * path + offset;
+    endfunction
+
+    function int cal_reg(input bit transmit, input int select, input int index);
+      if (transmit) return (select ? REG_TX_CAL_B : REG_TX_CAL_A) + 4 * index;
+      return (select ? REG_RX_CAL_B : REG_RX_CAL_A) + 4 * index;
+    endfunction
+
+    function logic [31:0] cal_word(input bit transmit, input int select, input int index);
+      logic [31:0] word;
+      int          path;
+      word = '0;
+      for (int k = 0; k < 4; k++) begin
+        path = transmit ? tx_cal[select][4 * index + k] : rx_cal[select][4 * index + k];
+        if (path >= 0) word[8*k +: 8] = {1'b1, 2'b00, path[4:0]};
+      end
+      return word;
+    endfunction
+
+    function int positions_of(input bit transmit, input int select, input int path);
+      int count;
+      count = 0;
+      for (int position = 0; position < 80; position++)
+        if ((transmit ? tx_cal[select][position] : rx_cal[select][position]) == path) count++;
+      return count;
+    endfunction
+
+    function real slot_blocks_per_ns(input int positions);
+      return positions * 0.078125 * (20.0 * interval) / (20.0 * interval + 1.0);
+    endfunction
+
+    function int map_rate(input int positions);
+      real value;
+      value = slot_blocks_per_ns(positions) * period_ns / 8.0 * 65536.0 * rate_factor;
+      if (value > 65535.0) value = 65535.0;
+      return int'(value);
+    endfunction
+
+    // CALENDARS
+    function void calendar_clear();
+      for (int select = 0; select < 2; select++) begin
+        for (int position = 0; position < 80; position++) begin
+          rx_cal[select][position] = -1;
+          tx_cal[select][position] = -1;
+        end
+      end
+    endfunction
+
+    function void calendar_contiguous(input int count);
+      for (int position = 0; position < 80; position++) begin
+        rx_cal[0][position] = position * count / 80;
+        tx_cal[0][position] = position * count / 80;
+      end
+    endfunction
+
+    function void calendar_lane_confined(input int count);
+      int per_lane;
+      per_lane = count / 4;
+      for (int position = 0; position < 80; position++) begin
+        rx_cal[0][position] = position % 4 + 4 * ((position / 4) * per_lane / 20);
+        tx_cal[0][position] = rx_cal[0][position];
+      end
+    endfunction
+
+    function void calendar_round_robin(input int count);
+      for (int position = 0; position < 80; position++) begin
+        rx_cal[0][position] = position % count;
+        tx_cal[0][position] = (position + 3) % count;
+      end
+    endfunction
+
+    // Every path gets a position; a few positions are left unused or name a
+    // path number the design does not have.
+    function void calendar_random(input int count);
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int position = 0; position < 80; position++) begin
+          if (position < count) rx_cal[bank][position] = position;
+          else rx_cal[bank][position] = random_range(0, count - 1);
+        end
+        for (int position = 79; position > 0; position--) begin
+          int other;
+          int keep;
+          other = random_range(0, position);
+          keep = rx_cal[bank][position];
+          rx_cal[bank][position] = rx_cal[bank][other];
+          rx_cal[bank][other] = keep;
+        end
+      end
+      for (int position = 0; position < 80; position++) begin
+        tx_cal[0][position] = rx_cal[1][position];
+        rx_cal[1][position] = -1;
+      end
+    endfunction
+
+    function void regions_equal(input int count);
+      int rows;
+      rows = (128 / count) & ~1;
+      for (int path = 0; path < 32; path++) begin
+        region_base[path] = 0;
+        region_rows[path] = 0;
+      end
+      for (int path = 0; path < count; path++) begin
+        region_base[path] = path * rows;
+        region_rows[path] = rows;
+      end
+    endfunction
+
+    // PROGRAMMING
+    task program_design();
+      if (interval != 1023) bus.write(REG_OH_INTERVAL, interval);
+      for (int index = 0; index < 20; index++) begin
+        for (int select = 0; select < 2; select++) begin
+          if (cal_word(1'b0, select, index) != 0) bus.write(cal_reg(1'b0, select, index), cal_word(1'b0, select, index));
+          if (cal_word(1'b1, select, index) != 0) bus.write(cal_reg(1'b1, select, index), cal_word(1'b1, select, index));
+        end
+      end
+      for (int path = 0; path < paths && path < 32; path++) begin
+        if (region_rows[path] != 0) begin
+          bus.write(path_reg(path, PATH_RX_REGION), {16'd0, region_rows[path][7:0], 1'b0, region_base[path][6:0]});
+          bus.write(path_reg(path, PATH_TX_REGION), {16'd0, region_rows[path][7:0], 1'b0, region_base[path][6:0]});
+        end
+        if (positions_of(1'b0, 0, path) != 0) bus.write(path_reg(path, PATH_RATE_A), map_rate(positions_of(1'b0, 0, path)));
+        if (positions_of(1'b0, 1, path) != 0) bus.write(path_reg(path, PATH_RATE_B), map_rate(positions_of(1'b0, 1, path)));
+      end
+      rx_select = 0;
+      tx_select = 0;
+    endtask
+
+  endclass
+
+  bench_plan plan;
 
   // SHARED SCOREBOARDS AND SOURCES
   path_board    rx_boards [32];
