@@ -533,11 +533,11 @@ def write_cases(folder):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     for name, paths, calendar in calendar_cases():
-        lines = [f"{(0x20 | p) if p is not None else 0:02x}" for p in calendar]
+        lines = [f"{(0x80 | p) if p is not None else 0:02x}" for p in calendar]
         (folder / f"calendar_{name}.hex").write_text("\n".join(lines) + "\n")
-        if name.startswith(("random-16", "one-path", "two-path-40")) and not name.endswith("interleaved"):
+        if name in ("random-16", "two-path-40"):
             resized = resize_pair(calendar, paths)
-            lines = [f"{(0x20 | p) if p is not None else 0:02x}" for p in resized]
+            lines = [f"{(0x80 | p) if p is not None else 0:02x}" for p in resized]
             (folder / f"calendar_{name}_resized.hex").write_text("\n".join(lines) + "\n")
     return sorted(p.name for p in folder.iterdir())
 
@@ -549,22 +549,25 @@ def rate_table(read_latency):
     for name, paths, calendar in calendar_cases():
         rx = gather_rate(calendar, paths)
         rx_line = gather_rate(calendar, paths, line=True)
-        tx = scatter_rate(calendar, paths, read_latency=read_latency)
-        rows.append((name, rx, rx_line, tx))
+        landed = scatter_rate(calendar, paths, read_latency=read_latency)
+        accounts = scatter_rate(calendar, paths, read_latency=read_latency, accounts=True)
+        rows.append((name, rx, rx_line, landed, accounts))
     return rows
 
 
 def print_rates(read_latency):
-    print(f"scatter read latency {read_latency} cycles, buffers {BUFFER} blocks, line rate {LINE_RATE}")
-    print(f"{'calendar':26} {'rx cyc/rnd':>10} {'rx stall':>8} {'rx rate':>7} {'backlog':>7} "
-          f"{'tx cyc/rnd':>10} {'tx stall':>8} {'tx rate':>7}")
-    worst = LINE_RATE * 10
-    for name, rx, rx_line, tx in rate_table(read_latency):
-        print(f"{name:26} {rx['cycles_per_round']:10.2f} {rx['stalls_per_round']:8.2f} {rx['rate']:7.2f} "
-              f"{rx_line['backlog_peak']:7d} {tx['cycles_per_round']:10.2f} {tx['stalls_per_round']:8.2f} "
-              f"{tx['rate']:7.2f}")
-        worst = min(worst, rx["rate"], tx["rate"])
-    print(f"lowest rate {worst:.2f} blocks per cycle against {LINE_RATE}")
+    print(f"read latency {read_latency} cycles, buffers {BUFFER} blocks, line rate {LINE_RATE} blocks per cycle")
+    print(f"{'calendar':24} {'rx cyc/rnd':>10} {'stalls':>6} {'rate':>5} {'backlog':>7}"
+          f" {'tx landed':>9} {'rate':>5} {'tx accounts':>11} {'rate':>5}")
+    worst = {"rx": LINE_RATE * 2, "landed": LINE_RATE * 2, "accounts": LINE_RATE * 2}
+    for name, rx, rx_line, landed, accounts in rate_table(read_latency):
+        print(f"{name:24} {rx['cycles_per_round']:10.2f} {rx['stalls_per_round']:6.2f} {rx['rate']:5.2f}"
+              f" {rx_line['backlog_peak']:7d} {landed['cycles_per_round']:9.2f} {landed['rate']:5.2f}"
+              f" {accounts['cycles_per_round']:11.2f} {accounts['rate']:5.2f}")
+        worst["rx"] = min(worst["rx"], rx["rate"])
+        worst["landed"] = min(worst["landed"], landed["rate"])
+        worst["accounts"] = min(worst["accounts"], accounts["rate"])
+    print("lowest rate: " + ", ".join(f"{k} {v:.2f}" for k, v in worst.items()) + f" against {LINE_RATE}")
     return worst
 
 
@@ -599,7 +602,7 @@ def main(argv=None):
                 result = map_rate(slots, args.read_latency, give_back)
                 read = sum(r for r, _ in result)
                 need = sum(n for _, n in result)
-                print(f"{label:12} {'give-back' if give_back else 'release':9} read {read:5.2f} need {need:5.2f} blocks/cycle")
+                print(f"{label:12} {'serial' if give_back else 'pipelined':9} read {read:5.2f} need {need:5.2f} blocks/cycle")
     elif args.command == "loopback":
         paths, calendar = named[args.calendar]
         faults = loopback(calendar, resize_pair(calendar, paths), paths)

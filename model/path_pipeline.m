@@ -357,8 +357,10 @@ var
   used_now: array [path_t] of count_t;
   held_now: array [path_t] of count_t;
   released_now: array [path_t] of count_t;
+  pointer_now: array [path_t] of place_t;
 begin
   -- registers as they stand at the start of the cycle
+  pointer_now := pointer;
   used_now := used;
   held_now := held;
   released_now := released;
@@ -452,6 +454,12 @@ begin
     endfor;
     read_ptr[path] := wrap(read_ptr[path] + Q - give_back);
     held[path] := held[path] + give_back;
+    if issued.valid & issued.path = path then ptr := issued.first; else ptr := read_ptr[path]; endif;
+    for i: 0..W-1 do
+      if i < returned.count - give_back then
+        undefine queue[path].place[wrap(ptr + Q - 1 - i)];
+      endif;
+    endfor;
     if FREE_AFTER_READ then
       used[path] := used[path] - (returned.count - give_back);
     else
@@ -569,7 +577,7 @@ begin
 
   if PART = 1 then
     write := injected;
-    if write.valid then write.ptr := pointer[write.path]; endif;
+    if write.valid then write.ptr := pointer_now[write.path]; endif;
     return;
   endif;
 
@@ -643,7 +651,7 @@ begin
       endif;
     endfor;
   endif;
-  if next_write.valid then next_write.ptr := pointer[next_write.path]; endif;
+  if next_write.valid then next_write.ptr := pointer_now[next_write.path]; endif;
   write := next_write;
 
   -- gather: the fullest buffer drains, the word is appended
@@ -745,8 +753,10 @@ var
   avail_now: array [path_t] of count_t;
   level_now: array [path_t] of 0..2*GB;
   previous: read_t;
+  pointer_now: array [path_t] of place_t;
 begin
   -- registers as they stand at the start of the cycle
+  pointer_now := pointer;
   used_now := used;
   for p: path_t do
     avail_now[p] := released[p];
@@ -959,7 +969,7 @@ begin
       endif;
     endif;
   endif;
-  if next_write.valid then next_write.ptr := pointer[next_write.path]; endif;
+  if next_write.valid then next_write.ptr := pointer_now[next_write.path]; endif;
   write := next_write;
 end;
 

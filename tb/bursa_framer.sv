@@ -47,7 +47,6 @@ module bursa_framer (
   bit     held_valid = 1'b0;
   logic [527:0] held_data;
   logic [4:0]   held_path;
-  int     next_path = 0;
   int     phase_left = 0;
   bit     phase_high = 1'b1;
   int     low_run = 0;
@@ -222,19 +221,25 @@ module bursa_framer (
     // Extra words only take cycles that no path is due in
     if (demap_accepted) begin
       raw_pending = 1'b0;
+      // The path furthest behind its rate goes first, so no path waits
+      // for a round of the others
       if (demap_enable) begin
-        for (int step = 0; step < paths; step++) begin
-          int path;
-          path = (next_path + step) % paths;
-          if (word_credit[path] >= 1.0) begin
-            word_credit[path] -= 1.0;
-            demap_data <= build_word(path);
-            demap_path <= path[4:0];
-            demap_valid <= 1'b1;
-            next_path = (path + 1) % paths;
-            demap_accepted = 1'b0;
-            break;
+        int  chosen;
+        real most;
+        chosen = -1;
+        most = 0.999;
+        for (int path = 0; path < paths; path++) begin
+          if (word_credit[path] > most) begin
+            most = word_credit[path];
+            chosen = path;
           end
+        end
+        if (chosen >= 0) begin
+          word_credit[chosen] -= 1.0;
+          demap_data <= build_word(chosen);
+          demap_path <= chosen[4:0];
+          demap_valid <= 1'b1;
+          demap_accepted = 1'b0;
         end
       end
       if (demap_accepted && raw_data_q.size() != 0) begin

@@ -160,6 +160,8 @@ module bursa_map_tb;
     int count;
     framer.paths = plan.paths;
     for (int path = 0; path < 32; path++) begin
+      framer.word_credit[path] = 0.0;
+      framer.tokens[path] = 0.0;
       count = plan.positions_of(1'b1, select, path);
       framer.word_rate[path] = plan.slot_blocks_per_ns(count) * plan.period_ns * plan.rate_factor / 8.0;
       framer.client_rate[path] = plan.slot_blocks_per_ns(count) * plan.period_ns * plan.client_factor;
@@ -262,9 +264,9 @@ module bursa_map_tb;
 
   // The far end starts its lanes once OH_INTERVAL is programmed, so that
   // no search begins under the reset value
-  task automatic bring_up(input int count);
+  task automatic bring_up(input int count, input int region_share = 0);
     used_paths = count;
-    plan.regions_equal(count);
+    plan.regions_equal(count, region_share > count ? region_share : count);
     create_sources(count);
     setup_far_end();
     setup_framer(0);
@@ -439,6 +441,10 @@ module bursa_map_tb;
   endfunction
 
 
+
+  task automatic wait_raw_words();
+    while (framer.raw_data_q.size() != 0 || framer.raw_pending) @(posedge core_clk);
+  endtask
 
   // Leaves the time between two core_clk edges, so a reset asserted next
   // never coincides with an edge
@@ -629,6 +635,7 @@ module bursa_map_tb;
     int          count;
     int          path;
     longint      packets_before;
+    logic [65:0] long_start;
     logic [31:0] value;
 
     plan.interval = 8;
@@ -636,7 +643,11 @@ module bursa_map_tb;
     power_up();
     read_id();
     count = plan.paths < 8 ? plan.paths : 8;
-    plan.calendar_contiguous(count);
+    // The last path holds two positions only, so its long packets last microseconds
+    for (int position = 0; position < 80; position++) begin
+      plan.rx_cal[0][position] = position < 78 ? position * (count - 1) / 78 : count - 1;
+      plan.tx_cal[0][position] = plan.rx_cal[0][position];
+    end
     bring_up(count);
     shape_traffic(20, 150, 2, 12, 5, 0);
     traffic_on(1'b1, 1'b1);
@@ -664,7 +675,8 @@ module bursa_map_tb;
     packets_before = tx_sources[path].packets;
     tx_sources[path].shape(1200, 1200, 4, 8, 0, 0);
     while (tx_sources[path].packets == packets_before) #(10.0);
-    #(300.0);
+    long_start = tx_sources[path].start_block;
+    while (tx_boards[path].start_block != long_start) #(10.0);
     for (int k = 0; k < 8; k++) oam_send(path, oam_block(1'b1, path, 2000 + k), 1'b1);
     oam_send(path, oam_block(1'b1, path, 2999), 1'b0);
     bus.read_expect(REG_OAM_TX_STATUS, 8, 32'hF, "OAM transmit buffer after a ninth write");
@@ -712,7 +724,12 @@ module bursa_map_tb;
 
     drain(4000.0);
     bus.check_alarms(0, 0, "oam end");
-    note($sformatf("OAM read back %0d, transmitted %0d", oam_read_count + 16, tx_boards[0].oam_carried));
+    begin
+      longint sent;
+      sent = 0;
+      for (int p = 0; p < 32; p++) sent += tx_boards[p].oam_carried;
+      note($sformatf("OAM blocks read back %0d, transmitted %0d", oam_read_count + 16, sent));
+    end
   endtask
 
   // IDLE RULES AND START LEVEL
@@ -940,7 +957,7 @@ module bursa_map_tb;
     plan.interval = 47;
     power_up();
     read_id();
-    for (int phase = 0; phase < 3; phase++) begin
+    for (int phase = 0; phase < 4; phase++) begin
       plan.calendar_clear();
       if (phase == 0) begin
         count = (plan.paths < 16 ? plan.paths : 16) & ~3;
@@ -950,10 +967,14 @@ module bursa_map_tb;
         count = plan.paths < 16 ? plan.paths : 16;
         plan.calendar_round_robin(count);
         kind = "round-robin";
-      end else begin
+      end else if (phase == 2) begin
         count = plan.paths < 16 ? plan.paths : 16;
         plan.calendar_random(count);
         kind = "random";
+      end else begin
+        count = 1;
+        plan.calendar_single();
+        kind = "single-path";
       end
       note($sformatf("%s calendar over %0d paths", kind, count));
 
@@ -1044,11 +1065,11 @@ module bursa_map_tb;
     bus.read_expect(REG_OH_INTERVAL, 32'h2A5, 32'h3FF, "OH_INTERVAL");
 
     // Traffic on four plan.paths; OH_INTERVAL 3 is taken as 8
-    count = 4;
-    full_path = 5;
-    drop_path = 6;
-    plan.calendar_contiguous(count);
-    bring_up(count);
+    count = 6;
+    full_path = 6;
+    drop_path = 7;
+    plan.calendar_round_robin(count);
+    bring_up(count, 8);
     plan.region_base[full_path] = 100;
     plan.region_rows[full_path] = 6;
     bus.write(plan.path_reg(full_path, PATH_TX_REGION), {16'd0, 8'd6, 8'd100});
@@ -1080,6 +1101,7 @@ module bursa_map_tb;
     bus.read_expect(REG_BLOCK_ERRORS, 3, 32'hFFFF_FFFF, "BLOCK_ERRORS");
     bus.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS after reading");
     for (int k = 0; k < 3; k++) framer.send_raw(drop_path, {8{noise_block()}});
+    wait_raw_words();
     #(100.0);
     bus.read_expect(REG_DEMAP_DROPS, 3, 32'hFFFF_FFFF, "DEMAP_DROPS for a path without a region");
     bus.read_expect(REG_DEMAP_DROPS, 0, 32'hFFFF_FFFF, "DEMAP_DROPS after reading");
@@ -1092,7 +1114,8 @@ module bursa_map_tb;
       end
       framer.send_raw(full_path, word);
     end
-    #(200.0);
+    wait_raw_words();
+    #(100.0);
     bus.read(plan.path_reg(full_path, PATH_COUNTS), value);
     if (value[26:16] != 48) fail($sformatf("PATH_COUNTS reads 0x%08h for a full transmit queue of 48", value));
     bus.read_expect(REG_DEMAP_DROPS, 2, 32'hFFFF_FFFF, "DEMAP_DROPS for a full queue");

@@ -237,6 +237,7 @@ package bursa_tb_pkg;
     longint      skipped;
     longint      oam_carried;
     longint      starts;
+    logic [65:0] start_block;
 
     function new(input string name, input int path, input bit transmit);
       this.name = name;
@@ -396,6 +397,7 @@ package bursa_tb_pkg;
         check_start_level(now);
         in_packet = 1'b1;
         starts++;
+        start_block = head.block;
       end else if (is_terminate(head.block)) begin
         in_packet = 1'b0;
       end
@@ -445,6 +447,7 @@ package bursa_tb_pkg;
     longint oam_number;
     longint packets;
     longint oam_sent;
+    logic [65:0] start_block;
 
     function new(input int path, input bit transmit);
       this.path = path;
@@ -517,7 +520,8 @@ package bursa_tb_pkg;
       if (random_percent(oam_percent)) oam_left = random_range(1, 2);
       packets++;
       number++;
-      return control_block(TYPE_START, transmit, path, number);
+      start_block = control_block(TYPE_START, transmit, path, number);
+      return start_block;
     endfunction
 
   endclass
@@ -778,30 +782,44 @@ package bursa_tb_pkg;
 
     // Every path gets a position; a few positions are left unused or name a
     // path number the design does not have.
+    // Every path gets a position and path 0 about half of the rest, so
+    // paths differ widely in size; two positions are left unused and one
+    // names path 31, which the design does not have.
     function void calendar_random(input int count);
       for (int bank = 0; bank < 2; bank++) begin
+        int table_ [80];
         for (int position = 0; position < 80; position++) begin
-          if (position < count) rx_cal[bank][position] = position;
-          else rx_cal[bank][position] = random_range(0, count - 1);
+          if (position < count) table_[position] = position;
+          else if (random_percent(50)) table_[position] = 0;
+          else table_[position] = random_range(0, count - 1);
         end
+        for (int position = count; position < count + 3; position++) table_[position] = position == count ? 31 : -1;
         for (int position = 79; position > 0; position--) begin
           int other;
           int keep;
           other = random_range(0, position);
-          keep = rx_cal[bank][position];
-          rx_cal[bank][position] = rx_cal[bank][other];
-          rx_cal[bank][other] = keep;
+          keep = table_[position];
+          table_[position] = table_[other];
+          table_[other] = keep;
         end
-      end
-      for (int position = 0; position < 80; position++) begin
-        tx_cal[0][position] = rx_cal[1][position];
-        rx_cal[1][position] = -1;
+        for (int position = 0; position < 80; position++) begin
+          if (bank == 0) rx_cal[0][position] = table_[position];
+          else tx_cal[0][position] = table_[position];
+        end
       end
     endfunction
 
-    function void regions_equal(input int count);
+    function void calendar_single();
+      for (int position = 0; position < 80; position++) begin
+        rx_cal[0][position] = 0;
+        tx_cal[0][position] = 0;
+      end
+    endfunction
+
+    // Regions for the first count paths, each 1/share of the queue
+    function void regions_equal(input int count, input int share);
       int rows;
-      rows = (128 / count) & ~1;
+      rows = (128 / share) & ~1;
       for (int path = 0; path < 32; path++) begin
         region_base[path] = 0;
         region_rows[path] = 0;
