@@ -176,8 +176,8 @@ clean-top:
 ci: ci-signoff ci-flow floorplan-check ci-early
 
 ci-signoff:
-	signoff run signoff/bursa_lane.toml --only lock,design,bench
-	signoff run signoff/bursa_map.toml --only lock,design,bench
+	signoff run signoff/bursa_lane.toml --only lock,design,bench --out build/signoff/ci_bursa_lane
+	signoff run signoff/bursa_map.toml --only lock,design,bench --out build/signoff/ci_bursa_map
 
 # The top's early run reads the lane's views at every corner.
 ci-early: $(LANE)/global_place.odb $(LANE_VIEWS) $(TOP)/synth.v

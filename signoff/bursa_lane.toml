@@ -54,3 +54,17 @@ name = ["scan_out*", "rx_entry_*", "tx_entry_ready", "lane_status_*", "tx_data*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 optional = true
+
+# MACROS OF THE BENCH
+# The lane is simulated inside the top, so the top's memories need models here.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
