@@ -6,9 +6,9 @@ block order, the calendars, the stream rules and the rates of the gather and
 scatter corner turn. Two Murphi models, checked with Rumur, cover the
 protocols where requests meet: the calendar switch carried in the overhead,
 and the path pipeline from gather to map output and from the transmit queue
-to the lanes. Each model was run against the plan as first written, and the
-faults it found are now rules of the plan, listed below with the bench test
-that each one needs.
+to the lanes. Each model was run against the plan as first written. The
+faults it found, the rules that remove them (which the plan must take up),
+and the bench test that each one needs are listed below.
 
 ``make -C model`` runs everything outside CI. The Murphi runs use two
 threads and take about 15 minutes together, every run under five minutes.
@@ -160,7 +160,7 @@ lane-confined, and the full list is printed by
 - Deciding the word on blocks read, and building it when the read latency has
   passed, removes the latency from the loop. Every calendar then runs at
   7.97 positions per cycle or better (27% margin), limited only by one read
-  of eight per cycle. The plan now states this rule for the scatter.
+  of eight per cycle. The plan must state this rule for the scatter.
 
 Transmit rate of one path on 80 positions against read latency and buffer
 size, on landed blocks (``bursa_model.py scatter``):
@@ -269,17 +269,17 @@ modulo 3, which is enough with at most one switch outstanding per direction.
      - 277 s
      - no error (run by hand)
    * - CR raised again before CA has fallen
-     - 11,796
+     - 10,923
      - 0 s
-     - unexpected-switch alarm, 15 steps
+     - unexpected-switch alarm, 18 steps
    * - RX_ACCEPT left to software
-     - 31,143
+     - 33,038
      - 0 s
-     - misrouted period, 20 steps
+     - misrouted period, 23 steps
    * - all four overheads failing in the switch period
-     - 52,695
+     - 59,761
      - 0 s
-     - misrouted period, 14 steps
+     - misrouted period, 8 steps
 
 What the model decided:
 
@@ -367,24 +367,25 @@ five minutes, so ``make`` leaves it off.
      - Time
      - Result
    * - receive front end, flush
-     - 1,645,044
-     - 246 s
+     - 1,712,332
+     - 258 s
      - no error
    * - receive front end, OAM
-     - see ``build/model``
-     -
+     - 2,751,668
+     - 241 s
      - no error
    * - receive queue and map
-     - 1,662,668
-     - 211 s
+     - 1,772,288
+     - 223 s
      - no error
    * - transmit
-     - 2,163,112
-     - 159 s
+     - 2,173,390
+     - 167 s
      - no error
 
-Counterexamples with the plan as first written (each run ends on its own
-assertion within a second or a few minutes):
+Counterexamples with the plan as first written, each ending on its own
+assertion within ten seconds. The search is threaded, so the trace found can
+differ from run to run; ``build/model/NAME.log`` keeps the last one.
 
 .. list-table::
    :header-rows: 1
@@ -405,9 +406,9 @@ assertion within a second or a few minutes):
      - after an overflow the queue holds a packet without its end followed by
        the next start: two packets joined
    * - flush as planned
-     - blocks gathered before the flush are dropped up to the next start, a
-       terminate among them is lost, and the next packet is joined to the
-       queued one
+     - a start gathered in the cycle of the flush stays in the gather buffer
+       and passes drop until start, and the first packet after the flush is
+       joined to it (5 cycles)
    * - no pointer bypass
      - two writes of one path in consecutive cycles: the second overwrites
        the first (5 cycles)
@@ -434,7 +435,9 @@ What the model decided:
   sees a terminated packet and never a join.
 - A flush empties the gather buffers and the drained register, and the filter
   queues the end marker for every path whose queued stream is inside a
-  packet, one path a cycle, before the next word is gathered.
+  packet, one path a cycle, before the next word is gathered. Emptying only
+  the gather buffers is not enough, because blocks already drained then meet
+  drop until start and a terminate among them is lost.
 - If the error block of an underrun takes the last place of a map word, the
   path's next word carries TERM0 and idles, and the blocks read for it are
   dropped up to the next start.

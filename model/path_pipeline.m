@@ -21,6 +21,10 @@ const
   END_MARKER: true;           -- lost input ends the queued packet with error and TERM0
   FREE_AFTER_READ: true;      -- a place is free for the writer once its read is retired
   POINTER_BYPASS: true;
+  DROP_NEXT_WRITE: false;     -- the writer also drops the path's write after an overflow
+  MAP_ENDS_JOIN: false;       -- the map ends a packet at a start found inside it
+  ERROR_REPLACES_LAST: false; -- with one slot left, the error block replaces the last block
+  START_DROPPED_WHOLE: true;  -- a start that would be replaced goes as an idle instead
   FLUSH: true;
   OAM: true;
   CHECK_LIVENESS: false;
@@ -113,6 +117,8 @@ var
   last_valid: boolean;
   last_path: path_t;
   last_next: place_t;
+  overflow_valid: boolean;                 -- the write of the last cycle did not fit
+  overflow_path: path_t;
   pointer: array [path_t] of place_t;
   queue: array [path_t] of queue_t;
   used: array [path_t] of count_t;         -- the writer's count of places taken
@@ -213,7 +219,8 @@ begin
     assert c.oam_gap | b.oam_seq = c.oam_seq "OAM block lost or out of order";
     c.oam_seq := 1 - b.oam_seq;
   case K_START:
-    assert !c.in_packet "start inside a packet: two packets joined";
+    -- the queue may hold a join after lost input when the map side ends it
+    assert !c.in_packet | (PART = 0 & MAP_ENDS_JOIN & c.gap) "start inside a packet: two packets joined";
     -- Once input was lost the gap stays, since blocks ahead of the loss are still arriving.
     assert c.gap | b.seq = c.seq "block lost or out of order";
     c.seq := next_seq(b.seq);
@@ -358,9 +365,14 @@ var
   held_now: array [path_t] of count_t;
   released_now: array [path_t] of count_t;
   pointer_now: array [path_t] of place_t;
+  dropping_now: array [path_t] of boolean;
+  drop: boolean;
+  overflowed: owner_t;
+  fills: boolean;
 begin
   -- registers as they stand at the start of the cycle
   pointer_now := pointer;
+  dropping_now := dropping;
   used_now := used;
   held_now := held;
   released_now := released;
@@ -385,14 +397,43 @@ begin
         b := returned.blk[i];
         if b.kind = K_START & !RELEASE_COUNT then
           terms_after := terms[path] > 0;
+          fills := returned.count - i >= W - sent;
           for j: 0..W-1 do
-            if j > i & j < returned.count & returned.blk[j].kind = K_TERM then terms_after := true; endif;
+            if j > i & j < returned.count & returned.blk[j].kind = K_TERM then
+              terms_after := true;
+              fills := true;
+            endif;
           endfor;
           may_start := returned.count - i + held_now[path] >= START_LEVEL | terms_after;
+          -- a packet starting in a word fills the word or ends in it
+          if MAP_ENDS_JOIN then may_start := may_start & fills; endif;
         else
           may_start := true;
         endif;
-        if b.kind = K_START & !may_start then
+        if MAP_ENDS_JOIN & b.kind = K_START & out_in_packet[path] then
+          -- start inside a packet: input was lost, end the packet and read the start again
+          cut := true;
+          give_back := returned.count - i;
+          check[path].gap := true;
+          if sent = W - 1 & ERROR_REPLACES_LAST & START_DROPPED_WHOLE & word[sent - 1].kind = K_START then
+            -- the broken packet began in this word: it is dropped whole
+            undefine word[sent - 1];
+            word[sent - 1].kind := K_IDLE;
+          else
+            if sent = W - 1 & ERROR_REPLACES_LAST then
+              sent := sent - 1;
+            endif;
+            word[sent].kind := K_ERR;
+            sent := sent + 1;
+            if sent < W then
+              word[sent].kind := K_TERM0;
+              sent := sent + 1;
+            else
+              out_term_due[path] := true;
+            endif;
+          endif;
+          out_in_packet[path] := false;
+        elsif b.kind = K_START & !may_start then
           cut := true;
           give_back := returned.count - i;
         elsif out_dropping[path] & b.kind != K_START then
@@ -409,6 +450,10 @@ begin
     endfor;
     if sent < W & out_in_packet[path] then
       -- underrun inside a packet
+      if sent = W - 1 & ERROR_REPLACES_LAST then
+        sent := sent - 1;
+        check[path].gap := true;
+      endif;
       word[sent].kind := K_ERR;
       sent := sent + 1;
       if sent < W then
@@ -446,6 +491,11 @@ begin
 
     -- give back the newest places read
     for i: 0..W-1 do
+      if i >= returned.count - give_back & i < returned.count & !RELEASE_COUNT then
+        if returned.blk[i].kind = K_TERM | returned.blk[i].kind = K_TERM0 then terms[path] := terms[path] + 1; endif;
+      endif;
+    endfor;
+    for i: 0..W-1 do
       if i < give_back then
         ptr := wrap(read_ptr[path] + Q - 1 - i);
         assert queue[path].status[ptr] = FREE "given-back place was written or read again";
@@ -468,6 +518,7 @@ begin
   endif;
 
   -- queue writer
+  overflowed := PATHS;
   if write.valid then
     if POINTER_BYPASS & last_valid & last_path = write.path then
       ptr := last_next;
@@ -478,6 +529,12 @@ begin
       fits := true;
     else
       fits := used_now[write.path] + write.count <= Q;
+    endif;
+    if !fits then
+      overflowed := write.path;
+    endif;
+    if DROP_NEXT_WRITE & overflow_valid & overflow_path = write.path then
+      fits := false;
     endif;
     if fits then
       queue_write(queue[write.path], write.path, ptr, write.count, write.blk);
@@ -499,6 +556,8 @@ begin
     undefine last_path;
     undefine last_next;
   endif;
+  overflow_valid := overflowed < PATHS;
+  if overflow_valid then overflow_path := overflowed; else undefine overflow_path; endif;
 
   -- queue read: data of last cycle's issue is taken
   returned.valid := false;
@@ -586,6 +645,7 @@ begin
   next_write.valid := false;
   if drained.valid then
     path := drained.path;
+    drop := dropping_now[path];
     k := 0;
     for i: 0..W-1 do
       if i < drained.count then
@@ -593,15 +653,17 @@ begin
         if b.kind = K_OAM then
           check_block(check[path], b);
         elsif b.kind = K_IDLE then
-        elsif dropping[path] & b.kind != K_START & !source[path].shadow then
+        elsif drop & b.kind != K_START & !source[path].shadow then
           check[path].gap := true;
         else
-          dropping[path] := false;
+          drop := false;
           next_write.blk[k] := b;
           k := k + 1;
         endif;
       endif;
     endfor;
+    -- an overflow found by the writer this cycle wins over a start passed here
+    dropping[path] := drop | overflowed = path;
     if k > 0 then
       fits := true;
       if OVERFLOW_IN_FILTER then
@@ -1011,6 +1073,9 @@ begin
   if write.valid & write.path = path then
     if write.count > space then space := 0; else space := space - write.count; endif;
   endif;
+  if marker & MAP_ENDS_JOIN then
+    return !source[path].shadow & source[path].in_packet & count = 1 & choice[0] = 1 & choice[1] = 0 & count + 2 <= space;
+  endif;
   if marker then
     return !source[path].shadow & count = 2 & choice[0] = 0 & choice[1] = 0 & source[path].in_packet & count <= space;
   endif;
@@ -1078,7 +1143,12 @@ begin
     injected.valid := true;
     injected.path := path;
     injected.count := count;
-    if marker then
+    if marker & MAP_ENDS_JOIN then
+      -- input lost inside a packet: the next start follows at once
+      source[path].in_packet := false;
+      check[path].gap := true;
+      make_block(source[path], 1, injected.blk[0]);
+    elsif marker then
       injected.blk[0].kind := K_ERR;
       injected.blk[1].kind := K_TERM0;
       source[path].in_packet := false;
@@ -1126,6 +1196,8 @@ begin
   last_valid := false;
   undefine last_path;
   undefine last_next;
+  overflow_valid := false;
+  undefine overflow_path;
   round_robin := 0;
   undefine issued;
   issued.valid := false;

@@ -69,9 +69,22 @@ Overflow and DRC are for routed runs only. Cells exclude taps.
      - 
      - 10.8%
      - `top_first_synthesis.rst`_
+   * - top-2
+     - bursa_map
+     - placed
+     - -966
+     - -6,772,383
+     - +20
+     - 
+     - 
+     - 257,584
+     - 33.4%
+     - 12.6%
+     - `top_first_placement.rst`_
 
 .. _lane_first_placement.rst: lane_first_placement.rst
 .. _top_first_synthesis.rst: top_first_synthesis.rst
+.. _top_first_placement.rst: top_first_placement.rst
 
 The checks of the flow itself were each seen to fail on a bad input, as
 `flow_checks.rst`_ records.

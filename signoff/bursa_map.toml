@@ -66,3 +66,13 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# SHIFT CLOCKS OF THE PARTITION MODELS
+# The partitions' timing models keep their tx_clk and rx_fclk pins in shift,
+# where the partitions clock those sides from core_clk. The top's shift SDC
+# therefore declares both clocks at the 100 MHz shift rate.
+[[timing.clock]]
+name = ["tx_clk", "rx_fclk*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.075]
