@@ -850,3 +850,77 @@ other clock, enough for each synchronizer, pipeline and handshake below.
      - the AHB slave's state and its side of the handshake. A request already
        raised completes in the core; its response is lost.
      - every core register, including all configuration
+
+Modes and scan
+--------------
+
+There are two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, ``core_clk`` runs at 100 MHz, and the clock muxes feed
+the ``rx_fclk``, ``tx_clk`` and ``hclk`` domains from the ``core_clk`` pin, so
+every register shifts on one clock. The reset synchronizers hold their outputs
+released while ``test_mode`` is 1.
+
+- Every register is on a chain: 8 chains in each partition and 16 at the top,
+  so the die has ``scan_in[47:0]`` and ``scan_out[47:0]``. Lane L's chains are
+  bits 16 + 8L to 23 + 8L.
+- ASAP7's only scan register, SDFH, has no asynchronous reset and the flow
+  maps registers to DFFHQN, so the RTL uses synchronous resets throughout.
+  The two registers of each reset synchronizer keep their asynchronous clear
+  and get a scan mux in front of D.
+- A lockup latch (DLLx1) goes where a chain passes from one clock tree to
+  another, and no chain ends on a synchronizer's first stage.
+- The scan ports stand in the RTL, with ``scan_out`` driven low, and the flow
+  stitches the chains after placement.
+
+Size
+----
+
+The requirements plan 26,000 cells per partition and 20,000 at the top, about
+124,000 in all. A partition is mostly its two FIFOs (8 entries of 284 and
+280 bits with their selects) and synthesizes to about 15,700 cells. The top
+is dominated by the corner turn: each path's sixteen-block gather and scatter
+buffers need a one-hot select of eight inputs on every column, and at
+PATHS = 8 the gather is about 42,000 cells and the transmit path about
+83,000. The first synthesis counts 202,181 cells at the top, so PATHS is set
+to its minimum of 8, which comes nearest the planned total. The planned top
+size cannot be met with per-path register buffers; a memory-based corner turn
+would be the change that meets it.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from this plan and the
+interface note, independently of the RTL, and acts as the far end of the lanes
+and as the framer. It has ten runs (``+test=NAME``) that together take about 25
+seconds, and it builds in under a minute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - all 80 slots on every path both ways at line rate with OH_INTERVAL 1023;
+       prints ``FIGURE carried_gbps``, the smaller direction's non-idle client
+       blocks per ns times 64; gives the activity for power
+   * - ``resize``
+     - hitless one-slot resize with an errored overhead on each lane in turn in
+       the switch period; RATE_A and RATE_B
+   * - ``oam``
+     - OAM order both ways, insertion only between packets
+   * - ``idle_start``
+     - idle rules and START_LEVEL with a sparse path
+   * - ``deskew``
+     - skew of exactly 300 ns and beyond
+   * - ``lock``
+     - lock, loss of lock, errored overheads and blocks
+   * - ``resets``
+     - each reset alone in mid-traffic and all together, at the minimum
+       length, across the cycles of each crossing; an access in the first cycle
+       after each reset; hresetn during a configuration write
+   * - ``ahb``
+     - register kinds, W1C, ERROR responses
+   * - ``backpressure``
+     - map backpressure and the three-cycle rule
+   * - ``calendars``
+     - lane-confined, round-robin and random calendars at line rate
