@@ -31,13 +31,13 @@ after placement:
    * - Item
      - Value
    * - Synthesized cells
-     - 15,727 (2,821 um2), 6,362 plain flops, 8 reset flops, 20 clock gates
+     - 16,764 (2,947 um2), 6,574 plain flops, 8 reset flops, 20 clock gates
    * - Scan flops in place of the plain ones
-     - + 464 um2
+     - + 479 um2
    * - Core at 56%
-     - 84.24 x 69.66 um (258 rows)
+     - 84.24 x 72.90 um (270 rows)
    * - Die, with a 1.08 um margin
-     - 86.40 x 71.82 um
+     - 86.40 x 75.06 um
 
 The plan's estimate was 96 x 60 um at 26,000 cells. The lane has fewer cells
 than planned but more area, since a third of its cells are flops.
@@ -88,21 +88,21 @@ tracks. Each macro and partition keeps a halo of 1.08 um, where rows are cut.
      - To (um)
    * - Lane partitions
      - 0
-     - 71.82
+     - 75.06
    * - Deskew payload macros (fakeram7_64x256)
-     - 75.60
-     - 122.40
+     - 77.76
+     - 124.56
    * - Deskew tag macros (fakeram7_64x28)
-     - 125.28
-     - 131.28
+     - 126.72
+     - 132.72
    * - Column head and bus strip
-     - 131.28
-     - 177.12
+     - 132.72
+     - 179.28
 
 The bus strip is 45 um, as the east-west buses need after the lane logic has
-cut them to two blocks a cycle. The height is then 177.12 um and the 4:1
-outline makes the die 708.48 um wide. The four partitions take 345.6 um and
-the east region the remaining 361.8 um.
+cut them to two blocks a cycle. The height is then 179.28 um and the 4:1
+outline makes the die 717.12 um wide. The four partitions take 345.6 um and
+the east region the remaining 370.4 um.
 
 Deskew columns
 ~~~~~~~~~~~~~~
@@ -128,7 +128,7 @@ both banks shares the write data of slice m, so both face strip m:
 ``(0,0) | strip 0 | (1,0) (0,1) | strip 1 | ... | strip 8 | (1,8)``
 
 Bank 0 is mirrored (pins east) and bank 1 is not (pins west), so the macros
-in the middle stand in back-to-back pairs. The nine strips are 23.2 um wide
+in the middle stand in back-to-back pairs. The nine strips are 24.2 um wide
 and hold the queue writers and readers of their slice. They are placement
 regions, not channels. The band south of the receive queue holds the gather,
 filter, map and demap logic next to the framer pins, and the band north of

@@ -160,7 +160,8 @@ lane-confined, and the full list is printed by
 - Deciding the word on blocks read, and building it when the read latency has
   passed, removes the latency from the loop. Every calendar then runs at
   7.97 positions per cycle or better (27% margin), limited only by one read
-  of eight per cycle. The plan must state this rule for the scatter.
+  of eight per cycle. This is the rule of the plan's transmit design, whose
+  word decision works on accounts of blocks read.
 
 Transmit rate of one path on 80 positions against read latency and buffer
 size, on landed blocks (``bursa_model.py scatter``):
@@ -313,8 +314,10 @@ blocks (two words), a calendar of two words, and a read latency of two
 cycles. The second path carries anonymous data blocks only. It still takes
 part in every choice between paths (the fullest drain, the queue writer and
 its pointer bypass, the round-robin scheduler and the refill choice), but its
-own stream is not checked. The model is checked in three parts, because
-their product is far past five minutes:
+own stream is not checked. The model follows the plan's rules, and each rule
+that guards against a hazard is a constant that ``make`` turns off once to
+show the fault it prevents. It is checked in three parts, because their
+product is far past five minutes:
 
 .. list-table::
    :header-rows: 1
@@ -325,19 +328,22 @@ their product is far past five minutes:
    * - receive front end
      - deskew words (nondeterministic valid), gather append, stall and
        fullest drain (stopping after an OAM block), filter with idle and OAM
-       removal, drop until start, overflow decision and end marker, queue
-       writer with its pointer table read a cycle early and the bypass, queue
-       places, flush; a due path frees its oldest places
-     - four calendars, region of 6 places, sequence numbers modulo 2; one
-       run with flush and no OAM, one with OAM and no flush (calendars 0 and
-       1)
+       removal and drop until start, queue writer with its pointer table
+       read a cycle early, the bypass and the overflow drop (including the
+       path's next write), queue places, flush; a due path frees its oldest
+       places
+     - four calendars in two runs with flush and no OAM, and one run with
+       OAM and no flush (calendars 0 and 1); region of 6 places, sequence
+       numbers modulo 2
    * - receive queue and map
      - queue writer and bypass, queue places, held count updated the cycle
        after, owed words (at most 2), round-robin issue, read pipeline,
-       START_LEVEL at the output, give-back with squash of the younger read,
-       underrun sequence
+       START_LEVEL and the rule that a packet starting in a word fills it or
+       ends in it, give-back with squash of the younger read, a start inside
+       a packet, underrun sequence
      - region of 6 places, START_LEVEL 3, sequence numbers modulo 2;
-       writes come in as the front end makes them, including end markers
+       writes come in as the front end makes them, including a start that
+       follows lost input directly
    * - transmit
      - demap input with idle deletion, overflow and end marker, queue
        writer and bypass, queue places with the release count, refill
@@ -347,110 +353,100 @@ their product is far past five minutes:
      - four calendars, region of 4 places, START_LEVEL 2, order checked by
        block kind only
 
-Every block path through the model checks ownership (a place is written only
-when free and read only when written, a give-back returns only places that no
-one has touched since), the scatter buffers against overflow, and at the
-output of each path: no idle, OAM or data block outside its place in a
-packet, no start inside a packet (two packets joined), every error block
-followed by TERM0, and kept blocks in order with none lost or repeated until
-the first loss of input (an overflow, a flush or an underrun). OAM blocks are
-checked for order at the receive filter. Deadlock is checked by Rumur's
-stuttering rule. The liveness property (every queued block is eventually
-sent) is in the model, but at these sizes Rumur's liveness pass runs far past
-five minutes, so ``make`` leaves it off.
+Every run checks ownership (a place is written only when free and read only
+when written, a give-back returns only places that no one has touched since)
+and the scatter buffers against overflow. At the output of each path it
+checks that no idle, OAM, error or data block stands outside its place in a
+packet, that no start comes inside a packet (two packets joined), that every
+error block is followed by TERM0, and that kept blocks come in order with
+none lost or repeated until the first loss of input (an overflow, a flush or
+an underrun). In the front-end runs the queued stream is checked instead, and
+there a start inside a packet is allowed only after lost input, since the map
+ends that packet. OAM blocks are checked for order at the receive filter.
+Deadlock is checked by Rumur's stuttering rule. The liveness property (every
+queued block is eventually sent) is in the model, but at these sizes Rumur's
+liveness pass runs far past five minutes, so ``make`` leaves it off.
+
+RESULTS_TABLE
+
+Counterexamples, each from a run with one rule taken away and each ending on
+its own assertion within ten seconds. The search is threaded, so the trace
+found can differ from run to run; ``build/model/NAME.log`` keeps the last
+one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - States
-     - Time
-     - Result
-   * - receive front end, flush
-     - 1,712,332
-     - 258 s
-     - no error
-   * - receive front end, OAM
-     - 2,751,668
-     - 241 s
-     - no error
-   * - receive queue and map
-     - 1,772,288
-     - 223 s
-     - no error
-   * - transmit
-     - 2,173,390
-     - 167 s
-     - no error
-
-Counterexamples with the plan as first written, each ending on its own
-assertion within ten seconds. The search is threaded, so the trace found can
-differ from run to run; ``build/model/NAME.log`` keeps the last one.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
+   * - Rule taken away
      - Found
-   * - give-back of the newest places, reads pipelined
+   * - give-back squashes the younger reads
      - a start held below START_LEVEL is given back while the path's next
        read is in flight, and the give-back returns that read's places
-       (4 cycles)
-   * - places freed at read issue
+       (6 cycles)
+   * - places free only when the read is retired
      - the writer fills a place in the same cycle as its read
-   * - overflow decided in the writer
-     - the write after the dropped one was filtered before the drop took
-       effect, and the next start is queued behind a packet with no end: two
-       packets joined
-   * - no end marker
-     - after an overflow the queue holds a packet without its end followed by
-       the next start: two packets joined
-   * - flush as planned
-     - a start gathered in the cycle of the flush stays in the gather buffer
-       and passes drop until start, and the first packet after the flush is
-       joined to it (5 cycles)
-   * - no pointer bypass
+   * - the map ends a packet at a start inside it
+     - after lost input the queue holds a packet without its end followed by
+       the next start, and both go to the framer as one (6 cycles)
+   * - a start about to be replaced by the error block goes as an idle
+     - a packet cut after its start block, with the next start in the last
+       slot of the word: the error block replaces the start, and the framer
+       gets an error block and TERM0 outside any packet (7 cycles)
+   * - the writer also drops the path's next write after an overflow
+     - the write after the dropped one was filtered before the overflow was
+       known, and its data blocks continue a packet whose start was dropped
+       (9 cycles)
+   * - a flush empties the gather buffers and the group handed on
+     - a start gathered before the flush passes drop until start, and the
+       data after the flush continue its packet
+   * - the pointer bypass
      - two writes of one path in consecutive cycles: the second overwrites
        the first (5 cycles)
-   * - refill credited with a word not built
+   * - a refill credited with the word being built is cancelled if the word
+       is not built (the model gives no credit)
      - the lanes refuse the word, the refill lands anyway, and the scatter
        buffer overflows
-   * - decided refill not counted in flight
+   * - the decided refill counts as in flight
      - two refills of one path in consecutive cycles overflow the scatter
        buffer
 
 What the model decided:
 
 - A give-back returns the places after the cut and squashes every younger
-  read of the path still in the read pipeline, and the path's owed word is
-  handed back for each squashed read. Reads of one path are pipelined.
+  read of the path still in the read pipeline, and each squashed read hands
+  its owed word back. Reads of one path are pipelined.
 - A place read from the queue is free for the writer only once the read is
   retired (given back or not), never at issue.
-- Overflow is decided in the filter stage, against the free places less the
-  write already between filter and writer. The filter also owns drop until
-  start, so both act at one point in the stream.
-- A write is accepted only if it leaves two places free. When input of a
-  path is lost while its queued stream is inside a packet, the filter queues
-  the error block and TERM0 in place of the dropped write, so the map side
-  sees a terminated packet and never a join.
-- A flush empties the gather buffers and the drained register, and the filter
-  queues the end marker for every path whose queued stream is inside a
-  packet, one path a cycle, before the next word is gathered. Emptying only
-  the gather buffers is not enough, because blocks already drained then meet
-  drop until start and a terminate among them is lost.
-- If the error block of an underrun takes the last place of a map word, the
-  path's next word carries TERM0 and idles, and the blocks read for it are
-  dropped up to the next start.
-- A refill may count the room of the word being decided, but is cancelled if
-  that word is not built. The read decided last cycle counts as in flight.
+- A write of a path whose previous write did not fit is dropped as well,
+  because the filter formed it before the overflow was known.
+- A flush empties the gather buffers, and the group handed on in the cycle
+  of the flush is dropped whole.
+- A start found inside a packet ends that packet with the error block and
+  TERM0 and is read again. When only the last slot of the word is free, the
+  error block replaces the last block read, except when that block is the
+  start of the broken packet: that start goes out as an idle and no error
+  block or TERM0 follows, so the packet is dropped whole. The plan as first
+  revised let the error block replace the start.
+- A packet that starts in a word must fill the word or end in it, so that an
+  underrun never falls in the word of its own start.
+- The decided refill counts as in flight, and a refill that relies on the
+  room of the word being built is cancelled if that word is not built.
 - The transmit word is decided on blocks read, landed or not (see the rates
   above).
 
-It leaves out the map output's holding register and framer ready, OAM on the
-transmit side, region changes, calendar switches inside the pipeline, the
-data of the second path, and liveness in the ``make`` runs. The sizes are far
-below the design's: eight-block words, sixteen-block buffers, a 48-place
-minimum region and START_LEVEL 24 are scaled to two, four, six and three.
+We first checked a different receive design, in which the filter decides
+overflow against the free places less the write in flight and queues the
+error block and TERM0 itself. It also removes the joins, but the plan took
+the writer-side drop and the map-side end instead; the constants
+``OVERFLOW_IN_FILTER`` and ``END_MARKER`` still select it.
+
+It leaves out the map output's output queue and framer ready, the start
+rule's count of the younger read, OAM on the transmit side, region changes,
+calendar switches inside the pipeline, the data of the second path, the
+refill credit itself (the model gives none), and liveness in the ``make``
+runs. The sizes are far below the design's: eight-block words,
+sixteen-block buffers, a 48-place minimum region and START_LEVEL 24 are
+scaled to two, four, six (four on transmit) and three (two on transmit).
 
 Bench tests
 -----------
@@ -482,9 +478,17 @@ Each counterexample is a test for the top-level testbench:
      - Idles until the level or the terminate is reached, then the packet
        intact: no block repeated or skipped.
    * - Receive queue full
-     - A small region and a map rate below the input, long packets.
+     - A small region and a map rate below the input, long packets, writes of
+       one path in consecutive cycles at the overflow.
      - The packet cut by the overflow ends with the error block and TERM0;
-       no start inside a packet at the framer; the alarm.
+       no data of the cut packet after it; no start inside a packet at the
+       framer; the alarm.
+   * - Start right after a cut start
+     - Overflow a path's receive queue just after a start block, so that the
+       next start follows it directly, with the first start in the last but
+       one slot of a map word.
+     - No error block or TERM0 outside a packet at the framer; the cut packet
+       is either ended by the error block and TERM0 or not sent at all.
    * - Flush in a packet
      - Lose alignment (one lane's lock) in the middle of packets on several
        paths, then realign.

@@ -14,18 +14,19 @@ const
   LAST_CALENDAR: 3;
   MAX_OWED: 3;
 
-  -- plan as written (false) or as proposed (true)
+  -- rules; the Makefile turns single ones off to show what they prevent
   RELEASE_COUNT: false;       -- reads stop at unreleased starts, nothing given back
   SQUASH: true;               -- a give-back also takes back the path's younger reads
-  OVERFLOW_IN_FILTER: true;   -- overflow and drop-until-start decided in one stage
-  END_MARKER: true;           -- lost input ends the queued packet with error and TERM0
+  OVERFLOW_IN_FILTER: false;  -- overflow decided in the filter, which queues end markers
+  END_MARKER: true;           -- lost input ends the queued packet with error and TERM0 (transmit, or filter overflow)
   FREE_AFTER_READ: true;      -- a place is free for the writer once its read is retired
   POINTER_BYPASS: true;
-  DROP_NEXT_WRITE: false;     -- the writer also drops the path's write after an overflow
-  MAP_ENDS_JOIN: false;       -- the map ends a packet at a start found inside it
-  ERROR_REPLACES_LAST: false; -- with one slot left, the error block replaces the last block
+  DROP_NEXT_WRITE: true;      -- the writer also drops the path's write after an overflow
+  MAP_ENDS_JOIN: true;        -- the map ends a packet at a start found inside it
+  ERROR_REPLACES_LAST: true;  -- with one slot left, the error block replaces the last block
   START_DROPPED_WHOLE: true;  -- a start that would be replaced goes as an idle instead
   FLUSH: true;
+  FLUSH_EMPTIES: true;        -- a flush empties the gather buffers and the group handed on
   OAM: true;
   CHECK_LIVENESS: false;
   SHADOW: true;               -- the last path carries anonymous data blocks only, no idles
@@ -198,11 +199,12 @@ begin
   endif;
 end;
 
--- Source loses the rest of its packets (alignment lost or framer restart).
+-- Alignment lost: the line moves on while the lanes realign, so the stream
+-- resumes where it stands, a block later, possibly inside a packet.
 procedure source_restart(var s: source_t; var c: checker_t);
 begin
-  if s.in_packet then
-    s.in_packet := false;
+  if !s.shadow then
+    s.seq := next_seq(s.seq);
     c.gap := true;
   endif;
 end;
@@ -406,7 +408,7 @@ begin
           endfor;
           may_start := returned.count - i + held_now[path] >= START_LEVEL | terms_after;
           -- a packet starting in a word fills the word or ends in it
-          if MAP_ENDS_JOIN then may_start := may_start & fills; endif;
+          may_start := may_start & fills;
         else
           may_start := true;
         endif;
@@ -764,14 +766,14 @@ begin
       source_restart(source[p], check[p]);
       dropping[p] := true;
       check[p].oam_gap := true;
-      if OVERFLOW_IN_FILTER then
+      if FLUSH_EMPTIES then
         if gather[p].count > 0 | (drained.valid & drained.path = p) then check[p].gap := true; endif;
         gather[p].count := 0;
         undefine gather[p].blk;
-        marker_due[p] := END_MARKER;
+        marker_due[p] := END_MARKER & OVERFLOW_IN_FILTER;
       endif;
     endfor;
-    if OVERFLOW_IN_FILTER then
+    if FLUSH_EMPTIES then
       undefine drained;
       drained.valid := false;
     endif;
@@ -1073,7 +1075,7 @@ begin
   if write.valid & write.path = path then
     if write.count > space then space := 0; else space := space - write.count; endif;
   endif;
-  if marker & MAP_ENDS_JOIN then
+  if marker & !END_MARKER then
     return !source[path].shadow & source[path].in_packet & count = 1 & choice[0] = 1 & choice[1] = 0 & count + 2 <= space;
   endif;
   if marker then
@@ -1143,7 +1145,7 @@ begin
     injected.valid := true;
     injected.path := path;
     injected.count := count;
-    if marker & MAP_ENDS_JOIN then
+    if marker & !END_MARKER then
       -- input lost inside a packet: the next start follows at once
       source[path].in_packet := false;
       check[path].gap := true;

@@ -57,6 +57,18 @@ Overflow and DRC are for routed runs only. Cells exclude taps.
      - 56.4%
      - 10.1%
      - `lane_first_placement.rst`_
+   * - lane-4
+     - bursa_lane
+     - placed
+     - +234
+     - 0
+     - +18
+     - 
+     - 
+     - 17,007
+     - 56.8%
+     - 5.7%
+     - `lane_first_placement.rst`_
    * - top-1
      - bursa_map
      - synthesized
@@ -74,7 +86,7 @@ Overflow and DRC are for routed runs only. Cells exclude taps.
      - placed
      - -966
      - -6,772,383
-     - +20
+     - -356
      - 
      - 
      - 257,584

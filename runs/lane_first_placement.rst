@@ -76,8 +76,16 @@ Results
      - +244
      - +15.6
      - +18
+   * - 4, later RTL
+     - 86.4 x 75.1
+     - 17,007
+     - 5.7%
+     - 56.8%
+     - +234
+     - +19.9
+     - +18
 
-Runs 2 and 3 have no failing endpoint in either mode. The RTL changed between
+Runs 2 to 4 have no failing endpoint in either mode. The RTL changed between
 runs 1 and 2 (20,694 cells synthesized against 15,727), so only the transmit
 window and the Vt share compare directly. The hold figure is the worst over
 all clocks and modes, before the tree.

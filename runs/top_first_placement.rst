@@ -35,6 +35,61 @@ Diagnosis
   about 42,000 and 40,000 cells at PATHS = 8) dominates, see
   ``top_first_synthesis.rst``.
 
+Failing endpoints by start and end
+----------------------------------
+
+The core_clk endpoints that fail, grouped by the registers where their worst
+path starts and ends (first run, same netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Worst (ps)
+   * - ``u_rx.u_gather.expect_cal``
+     - ``u_rx.u_gather.buffer``
+     - 5,176
+     - -904
+   * - ``u_tx.u_queue.stage_path``
+     - ``u_tx.u_scatter.u_buffer``
+     - 3,919
+     - -254
+   * - ``u_rx.u_gather.head``
+     - ``u_rx.u_gather.buffer``
+     - 3,272
+     - -832
+   * - ``u_rx.u_gather.selected``
+     - ``u_rx.u_filter.group_*``
+     - 411
+     - -833
+   * - ``u_tx.u_scatter.stage_*``
+     - ``u_tx.u_packer.entry``, ``even_data``
+     - 1,584
+     - -945
+   * - ``u_core_reset.release_n``
+     - deskew and gather registers
+     - 104
+     - -643
+   * - ``u_rx.u_filter.oam_path``
+     - ``u_rx.u_queue.bank_wdata``
+     - 544
+     - -399
+
+The worst path has 15 gates of logic (about 700 ps at SS) and spends the rest
+in fanout buffers and seven repeaters of one long wire, since the corner turn's
+selects fan out over the whole east region. The synchronous core reset leaves
+one synchronizer for 38,000 flops across the die, which one cycle cannot
+reach either. Repair inserted 50,681 buffers in 15,248 nets before timing
+repair, and timing repair took WNS from -1,648 to -940 ps.
+
+The lane abstracts carry the partition's clock tree paths as estimated on its
+unbuffered clock nets (``rx_fclk`` min 299 ps, max 1,330 ps). Against the
+top's ideal clocks the receive check loses exactly the 299 ps: the partition
+alone meets the same capture with +65 ps. The shift hold figure (-356 ps on
+1,060 endpoints) is before any hold repair, which waits for the tree.
+
 Not checked
 -----------
 

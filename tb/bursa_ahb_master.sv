@@ -24,8 +24,6 @@ module bursa_ahb_master (
   ahb_beat_t     beats [$];
   ahb_response_t responses [$];
   int            wait_limit = 500;
-  int            error_responses = 0;
-  longint        transfers = 0;
 
   initial begin
     hsel = 1'b0;
@@ -107,8 +105,6 @@ module bursa_ahb_master (
           result.rdata = hrdata;
           result.waits = waits;
           responses[data_beat] = result;
-          transfers++;
-          if (hresp) error_responses++;
           if (hresp && !error_first)
             fail($sformatf("AHB ERROR response to 0x%03h without its first cycle", beats[data_beat].address));
           if (beats[data_beat].trans inside {IDLE, BUSY} && beats[data_beat].select) begin

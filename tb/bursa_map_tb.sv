@@ -135,8 +135,6 @@ module bursa_map_tb;
 
   // TEST CONFIGURATION
   string test_name;
-  int    used_paths = 8;
-  real   limit_ns = 60000.0;
   bit    oam_reader_run = 1'b0;
   bit    oam_reader_busy = 1'b0;
   longint oam_read_count = 0;
@@ -265,7 +263,6 @@ module bursa_map_tb;
   // The far end starts its lanes once OH_INTERVAL is programmed, so that
   // no search begins under the reset value
   task automatic bring_up(input int count, input int region_share = 0);
-    used_paths = count;
     plan.regions_equal(count, region_share > count ? region_share : count);
     create_sources(count);
     setup_far_end();
@@ -549,7 +546,7 @@ module bursa_map_tb;
     plan.tx_cal[1][moved] = 0;
     bring_up(count);
 
-    // The framer keeps plan.paths 0 and 1 within the smaller of their two slot counts
+    // The framer keeps paths 0 and 1 within the smaller of their two slot counts
     for (int path = 0; path < 2; path++) begin
       int low;
       int high;
@@ -1064,7 +1061,7 @@ module bursa_map_tb;
     bus.write(REG_OH_INTERVAL, 32'h0000_02A5);
     bus.read_expect(REG_OH_INTERVAL, 32'h2A5, 32'h3FF, "OH_INTERVAL");
 
-    // Traffic on four plan.paths; OH_INTERVAL 3 is taken as 8
+    // Traffic on six paths; OH_INTERVAL 3 is taken as 8
     count = 6;
     full_path = 6;
     drop_path = 7;
