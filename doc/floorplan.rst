@@ -203,3 +203,17 @@ The partition keeps 420 ps after the 30 ps uncertainty for a clock-to-output
 and an output buffer, or an input buffer and a setup time, and the top keeps
 the same for its flop and the route across the column. Minimum delays are
 50 ps on inputs and 0 on outputs.
+
+What has been run
+-----------------
+
+Both levels have been synthesized at full size and placed on this floorplan,
+with scan flops in place, and timed at SS with the sign-off derates and
+uncertainties on parasitics estimated from placement. The run records in
+``runs/`` give the figures. The partition meets every clock in both modes.
+The top misses core_clk by about 0.97 ns in the corner-turn logic and the
+core reset, as its record explains. The top's figures rest on the partition
+abstracts, written from the placed partition before its clock tree, and on
+the memories' typical-only views, so they are estimates. No clock tree,
+routing, extraction or drop analysis has been run yet, and the scan chains
+are not stitched.

@@ -332,9 +332,10 @@ product is far past five minutes:
        read a cycle early, the bypass and the overflow drop (including the
        path's next write), queue places, flush; a due path frees its oldest
        places
-     - four calendars in two runs with flush and no OAM, and one run with
-       OAM and no flush (calendars 0 and 1); region of 6 places, sequence
-       numbers modulo 2
+     - region of 6 places; four calendars with flush and no OAM (sequence
+       numbers modulo 2 for calendars 0 and 1, order by block kind only for
+       calendars 2 and 3, one run each or two), and calendar 0 with OAM and
+       no flush
    * - receive queue and map
      - queue writer and bypass, queue places, held count updated the cycle
        after, owed words (at most 2), round-robin issue, read pipeline,

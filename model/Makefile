@@ -20,7 +20,7 @@ murphi:
 	$(RUN) receive_front_flush_0 $(PIPELINE) pass $(FRONT) OAM=false LAST_CALENDAR=0
 	$(RUN) receive_front_flush_1 $(PIPELINE) pass $(FRONT) OAM=false FIRST_CALENDAR=1 LAST_CALENDAR=1
 	$(RUN) receive_front_flush_23 $(PIPELINE) pass $(FRONT) OAM=false FIRST_CALENDAR=2 SEQ=1
-	$(RUN) receive_front_oam $(PIPELINE) pass $(FRONT) FLUSH=false LAST_CALENDAR=0
+	$(RUN) receive_front_oam $(PIPELINE) pass $(FRONT) FLUSH=false LAST_CALENDAR=0 SEQ=1
 	$(RUN) receive_queue_map $(PIPELINE) pass $(QUEUE)
 	$(RUN) transmit_scatter $(PIPELINE) pass $(TRANSMIT)
 

@@ -340,6 +340,9 @@ module bursa_far_end (
         if (entry[5] && entry[4:0] < paths) begin
           if (!is_idle(items[lane].block) && !is_oam(items[lane].block)) tx_client_blocks++;
           tx_boards[entry[4:0]].take(items[lane].block, now);
+        end else if (!is_idle(items[lane].block)) begin
+          fail($sformatf("lane %0d: position %0d has no path but carries %s", lane,
+                         (items[lane].count % 20) * 4 + lane, describe(items[lane].block)));
         end
       end
     end

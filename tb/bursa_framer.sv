@@ -23,7 +23,7 @@ module bursa_framer (
   int     paths = 16;
   real    word_rate [32];          // demap words per cycle of each path
   real    client_rate [32];        // client blocks per cycle of each path
-  real    token_cap = 40.0;
+  real    token_cap [32];          // client blocks a path may bank, within its burst allowance
   bit     start_late [32];         // a start block waits for the last place of a word
   bit     demap_enable = 1'b0;
   bit     record_demap = 1'b1;
@@ -72,6 +72,7 @@ module bursa_framer (
       word_rate[path] = 0.0;
       client_rate[path] = 0.0;
       start_late[path] = 1'b0;
+      token_cap[path] = 0.0;
       word_credit[path] = 0.0;
       tokens[path] = 0.0;
     end
@@ -139,11 +140,11 @@ module bursa_framer (
         if (demap_ready) fail("demap_ready is 1 while core_rst_n is asserted");
         if (map_valid) fail("map_valid is 1 while core_rst_n is asserted");
       end
-      if (core_rst_n && reset_seen && edges_since_release <= 3 && demap_ready)
+      if (core_rst_n && reset_seen && edges_since_release <= 4 && demap_ready)
         fail($sformatf("demap_ready is 1 %0d cycles after core_rst_n was released", edges_since_release));
       if (core_rst_n && reset_seen && edges_since_release <= 2 && map_valid)
         fail("map_valid is 1 right after core_rst_n was released");
-      if (core_rst_n && edges_since_release >= 5 && !demap_ready)
+      if (core_rst_n && edges_since_release >= 6 && !demap_ready)
         fail("demap_ready is 0 outside core reset");
     end
 
@@ -167,8 +168,9 @@ module bursa_framer (
       held_data = map_data;
       held_path = map_path;
 
-      // Three-cycle rule: after a long low phase every rated path owes a
-      // word, so valid words must follow each other within three edges.
+      // After a long low phase every rated path owes a word and holds a
+      // word's worth, so with map_ready high valid may not stay low for
+      // more than seven edges until those words have gone.
       if (!map_ready) begin
         low_run++;
         armed = 0;
@@ -185,8 +187,8 @@ module bursa_framer (
             wait_edges = 0;
           end else begin
             wait_edges++;
-            if (wait_edges >= 3) begin
-              fail("no valid map word by the third edge after map_ready was seen high with paths due");
+            if (wait_edges > 7) begin
+              fail("map_valid low for more than seven edges with map_ready high and paths due");
               armed = 0;
             end
           end
@@ -215,7 +217,7 @@ module bursa_framer (
       word_credit[path] += word_rate[path];
       if (word_credit[path] > 3.0) word_credit[path] = 3.0;
       tokens[path] += client_rate[path];
-      if (tokens[path] > token_cap) tokens[path] = token_cap;
+      if (tokens[path] > token_cap[path]) tokens[path] = token_cap[path];
     end
 
     // Extra words only take cycles that no path is due in

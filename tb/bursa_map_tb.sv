@@ -160,6 +160,9 @@ module bursa_map_tb;
     for (int path = 0; path < 32; path++) begin
       framer.word_credit[path] = 0.0;
       framer.tokens[path] = 0.0;
+      // Burst allowance of the plan, section Demap rate, less a word and the in-packet excess
+      framer.token_cap[path] = 8.0 * plan.region_rows[path] - START_LEVEL - 8 - 16;
+      if (framer.token_cap[path] < 0.0) framer.token_cap[path] = 0.0;
       count = plan.positions_of(1'b1, select, path);
       framer.word_rate[path] = plan.slot_blocks_per_ns(count) * plan.period_ns * plan.rate_factor / 8.0;
       framer.client_rate[path] = plan.slot_blocks_per_ns(count) * plan.period_ns * plan.client_factor;
@@ -263,7 +266,8 @@ module bursa_map_tb;
   // The far end starts its lanes once OH_INTERVAL is programmed, so that
   // no search begins under the reset value
   task automatic bring_up(input int count, input int region_share = 0);
-    plan.regions_equal(count, region_share > count ? region_share : count);
+    if (region_share == 0) plan.regions_by_rule(count);
+    else plan.regions_equal(count, region_share > count ? region_share : count);
     create_sources(count);
     setup_far_end();
     setup_framer(0);
@@ -582,9 +586,10 @@ module bursa_map_tb;
       far.switch_error_lane = round;
       switches_before = far.switches;
       bus.write(REG_CONTROL, 32'h3);
-      bus.read(REG_CONTROL, value);
-      if (value[1:0] != 2'b11 && far.transmit_c_seen != target)
-        fail($sformatf("CONTROL reads 0x%08h right after a switch request", value));
+      bus.read(REG_STATUS, value);
+      if (!value[STATUS_TX_PENDING] && far.transmit_c_seen != target)
+        fail($sformatf("STATUS 0x%08h shows no pending switch right after the request", value));
+      bus.read_expect(REG_CONTROL, 32'h1, 32'h3, "CONTROL with a switch pending");
 
       start = $realtime;
       while (far.switches == switches_before || far.transmit_c_seen != target) begin
@@ -595,9 +600,9 @@ module bursa_map_tb;
           break;
         end
       end
-      bus.wait_for_control_clear(CONTROL_TX_SWITCH, 2000.0, "transmit switch");
+      bus.wait_for_status(32'h1 << STATUS_TX_PENDING, 0, 2000.0, "transmit switch");
       bus.wait_for_status(32'h60, {25'd0, target[0], target[0], 5'd0}, 2000.0, "calendars in use");
-      bus.write(REG_CONTROL, 32'h0);
+      bus.read_expect(REG_CONTROL, 32'h0, 32'h3, "RX_ACCEPT after the receive calendar changed");
 
       start = $realtime;
       while (far.transmit_ca_seen || far.transmit_cr_seen || far.period_ca) begin
@@ -666,7 +671,7 @@ module bursa_map_tb;
     end
     #(1500.0);
 
-    // Eight blocks wait behind a long packet; a ninth write is ignored
+    // Eight blocks wait behind a long packet; a ninth write is dropped with an alarm
     path = count - 1;
     while (tx_boards[path].oam_q.size() != 0) #(50.0);
     packets_before = tx_sources[path].packets;
@@ -677,6 +682,8 @@ module bursa_map_tb;
     for (int k = 0; k < 8; k++) oam_send(path, oam_block(1'b1, path, 2000 + k), 1'b1);
     oam_send(path, oam_block(1'b1, path, 2999), 1'b0);
     bus.read_expect(REG_OAM_TX_STATUS, 8, 32'hF, "OAM transmit buffer after a ninth write");
+    bus.check_alarms(32'h1 << ALARM_OAM_TX_FULL, 0, "ninth OAM transmit write");
+    bus.clear_alarms();
     tx_sources[path].shape(20, 150, 2, 12, 5, 0);
     while (tx_boards[path].oam_q.size() != 0) #(100.0);
 
@@ -779,7 +786,7 @@ module bursa_map_tb;
     realtime     start;
     logic [31:0] value;
 
-    plan.interval = 47;
+    plan.interval = 48;
     power_up();
     read_id();
     count = plan.paths < 8 ? plan.paths : 8;
@@ -825,7 +832,7 @@ module bursa_map_tb;
     logic [31:0] value;
     bit          dropped;
 
-    plan.interval = 47;
+    plan.interval = 48;
     power_up();
     read_id();
     count = plan.paths < 8 ? plan.paths : 8;
@@ -912,7 +919,7 @@ module bursa_map_tb;
     read_id();
     count = plan.paths < 8 ? plan.paths : 8;
     plan.calendar_contiguous(count);
-    bring_up(count);
+    bring_up(count, count);
     shape_traffic(20, 400, 0, 4, 10, 0);
     traffic_on(1'b1, 1'b1);
     bus.wait_aligned(5000.0, "backpressure");
@@ -941,7 +948,7 @@ module bursa_map_tb;
     end
     framer.ready_mode = 0;
     if (framer.armed_windows < 10) fail($sformatf("only %0d ready windows with paths due", framer.armed_windows));
-    note($sformatf("%0d ready windows checked for the three-cycle rule", framer.armed_windows));
+    note($sformatf("%0d ready windows checked for the seven-edge rule", framer.armed_windows));
     drain(4000.0);
     bus.check_alarms(0, 0, "backpressure");
   endtask
@@ -951,7 +958,7 @@ module bursa_map_tb;
     int    count;
     string kind;
 
-    plan.interval = 47;
+    plan.interval = 48;
     power_up();
     read_id();
     for (int phase = 0; phase < 4; phase++) begin
@@ -978,6 +985,7 @@ module bursa_map_tb;
       if (phase > 0) begin
         wait_framer_idle();
         far.sending = 1'b0;
+        allow_loss_all(1'b1, 1'b0);
         core_rst_n = 1'b0;
         #(40.0);
         core_rst_n = 1'b1;
@@ -1218,7 +1226,7 @@ module bursa_map_tb;
   task automatic test_resets();
     int count;
 
-    plan.interval = 47;
+    plan.interval = 48;
     power_up();
     read_id();
     count = plan.paths < 8 ? plan.paths : 8;
@@ -1359,6 +1367,7 @@ module bursa_map_tb;
     #(1.0);
     core_rst_n = 1'b0;
     far.sending = 1'b0;
+    allow_loss_all(1'b1, 1'b0);
     #(5.0);
     framer.send_raw(0, {8{noise_block()}});
     #(35.0);
@@ -1400,6 +1409,7 @@ module bursa_map_tb;
     bus.write(target, 0);
     wait_framer_idle();
     far.sending = 1'b0;
+    allow_loss_all(1'b1, 1'b0);
     for (int k = 0; k <= length + 1; k++) begin
       fork
         bus.transfer(target, 1'b1, 32'hBE00 + k, 3'd2, 1'b0, response);
@@ -1436,9 +1446,10 @@ module bursa_map_tb;
     realtime released;
 
     wait_framer_idle();
-    #(random_range(0, 2000) / 100.0);
+    #(random_range(0, 20) * plan.period_ns + 0.37 * plan.period_ns);
     core_rst_n = 1'b0;
     far.sending = 1'b0;
+    allow_loss_all(1'b1, 1'b0);
     tx_rst_n = 1'b0;
     hresetn = 1'b0;
     rx_rst_n = 4'b0000;
@@ -1488,7 +1499,7 @@ module bursa_map_tb;
 
     for (int lane = 0; lane < 4; lane++) rx_phase[lane] = 0.05 + random_range(0, 250) / 100.0;
     tx_phase = 0.05 + random_range(0, 250) / 100.0;
-    hclk_phase = 0.05 + random_range(0, 390) / 100.0;
+    hclk_phase = 0.137 + random_range(0, 380) / 100.0;
     if (test_name == "deskew") plan_deskew_phases();
     for (int lane = 0; lane < 4; lane++) far.set_lag(lane, 25 + lane_skew_entries[lane]);
     far.tx_phase = tx_phase;

@@ -40,6 +40,7 @@ package bursa_tb_pkg;
   localparam int STATUS_CA_IN      = 8;
   localparam int STATUS_CR_OUT     = 9;
   localparam int STATUS_CA_OUT     = 10;
+  localparam int STATUS_TX_PENDING = 11;
 
   // ALARM BITS
   localparam int ALARM_NO_MAJORITY    = 0;
@@ -56,6 +57,8 @@ package bursa_tb_pkg;
   localparam int ALARM_TX_FIFO        = 17;
   localparam int ALARM_RX_FIFO        = 21;
   localparam int ALARM_UNEXPECTED     = 25;
+  localparam int ALARM_OAM_TX_FULL    = 26;
+  localparam int ALARM_OAM_DISCARD    = 27;
 
   localparam logic [7:0] TERMINATE_TYPES [8] = '{8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF};
 
@@ -394,7 +397,8 @@ package bursa_tb_pkg;
       head = expect_q[0];
       if (is_start(head.block)) begin
         if (in_packet) fail($sformatf("%s: start block %s inside a packet", name, describe(head.block)));
-        check_start_level(now);
+        // A packet cut by a loss of input may start short
+        if (!loss_allowed) check_start_level(now);
         in_packet = 1'b1;
         starts++;
         start_block = head.block;
@@ -614,6 +618,7 @@ package bursa_tb_pkg;
       await(submit(address, 1'b0, '0, 3'd2, 1'b0, 1'b1, expected, mask, what), response);
     endtask
 
+    // Register-level waits and alarm checks
     task wait_aligned(input real timeout_ns, input string what);
       logic [31:0] status;
       realtime     start;
@@ -642,23 +647,8 @@ package bursa_tb_pkg;
         fail($sformatf("%s: ALARMS 0x%08h has unexpected bits 0x%08h", what, alarms, alarms & ~(allowed | required)));
     endtask
 
-    task wait_for_control_clear(input int bit_index, input real timeout_ns, input string what);
-      logic [31:0] value;
-      realtime     start;
-      start = $realtime;
-      forever begin
-        read(REG_CONTROL, value);
-        if (!value[bit_index]) return;
-        if ($realtime - start > timeout_ns) begin
-          fail($sformatf("%s: CONTROL bit %0d still set after %0.0f ns", what, bit_index, timeout_ns));
-          return;
-        end
-        #(50.0);
-      end
-    endtask
-
     task wait_for_status(input logic [31:0] mask, input logic [31:0] expected, input real timeout_ns,
-                                   input string what);
+                         input string what);
       logic [31:0] value;
       realtime     start;
       start = $realtime;
@@ -814,6 +804,33 @@ package bursa_tb_pkg;
         rx_cal[0][position] = 0;
         tx_cal[0][position] = 0;
       end
+    endfunction
+
+    // Regions by the sizing rule of the plan: 40 + 13n/8 places for a path
+    // of n positions (the larger of its calendars), in even rows, at least six
+    function void regions_by_rule(input int count);
+      int base;
+      int positions;
+      int rows;
+      base = 0;
+      for (int path = 0; path < 32; path++) begin
+        region_base[path] = 0;
+        region_rows[path] = 0;
+      end
+      for (int path = 0; path < count; path++) begin
+        positions = 0;
+        for (int select = 0; select < 2; select++) begin
+          if (positions_of(1'b0, select, path) > positions) positions = positions_of(1'b0, select, path);
+          if (positions_of(1'b1, select, path) > positions) positions = positions_of(1'b1, select, path);
+        end
+        rows = (40 * 8 + 13 * positions + 63) / 64;
+        rows = rows + rows % 2;
+        if (rows < 6) rows = 6;
+        region_base[path] = base;
+        region_rows[path] = rows;
+        base += rows;
+      end
+      if (base > 128) fail($sformatf("regions by the sizing rule need %0d rows", base));
     endfunction
 
     // Regions for the first count paths, each 1/share of the queue
