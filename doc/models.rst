@@ -11,7 +11,7 @@ faults it found, the rules that remove them (which the plan must take up),
 and the bench test that each one needs are listed below.
 
 ``make -C model`` runs everything outside CI. The Murphi runs use two
-threads and take about 15 minutes together, every run under five minutes.
+threads and take about 20 minutes together, every run under five minutes.
 Outputs and counterexample traces go to ``build/model``.
 
 Reference model
@@ -33,13 +33,14 @@ sizes from the RTL package, so the two cannot drift apart. It contains:
   parameter;
 - the map read rate, with reads of one path pipelined or serialised;
 - the stream rules: START_LEVEL, idles only at packet boundaries, the
-  underrun sequence (error block, TERM0, idles, drop until a start), and OAM
+  underrun sequence (error block, TERM0, idles, drop until a start), the end
+  of a packet at a start found inside it, and OAM
   insertion at packet boundaries;
 - an end-to-end run through a one-slot resize, in which packets and OAM
   blocks go out through scatter and come back through gather, filter and
   map, and the receive side switches at the period that C announces.
 
-``python3 model/test_model.py`` is its self-test (12 checks). The test of a
+``python3 model/test_model.py`` is its self-test (13 checks). The test of a
 receive switch one period late must find misrouted blocks, so the resize
 check is seen to fail on bad input.
 
@@ -259,7 +260,7 @@ modulo 3, which is enough with at most one switch outstanding per direction.
      - Result
    * - as specified, one bad lane a period
      - 1,678,897
-     - 24 s
+     - 22 s
      - no error, liveness holds
    * - up to three bad lanes a period
      - 18,024,129
@@ -270,17 +271,17 @@ modulo 3, which is enough with at most one switch outstanding per direction.
      - 277 s
      - no error (run by hand)
    * - CR raised again before CA has fallen
-     - 10,923
+     - 6,172
      - 0 s
-     - unexpected-switch alarm, 18 steps
+     - unexpected-switch alarm, 20 steps
    * - RX_ACCEPT left to software
-     - 33,038
+     - 33,812
      - 0 s
      - misrouted period, 23 steps
    * - all four overheads failing in the switch period
-     - 59,761
+     - 50,675
      - 0 s
-     - misrouted period, 8 steps
+     - misrouted period, 12 steps
 
 What the model decided:
 
@@ -333,9 +334,9 @@ product is far past five minutes:
        path's next write), queue places, flush; a due path frees its oldest
        places
      - region of 6 places; four calendars with flush and no OAM (sequence
-       numbers modulo 2 for calendars 0 and 1, order by block kind only for
-       calendars 2 and 3, one run each or two), and calendar 0 with OAM and
-       no flush
+       numbers modulo 2 for calendars 0 and 1, one run each, and order by
+       block kind only for calendars 2 and 3 in one run), and calendar 0
+       with OAM and no flush, order by block kind only
    * - receive queue and map
      - queue writer and bypass, queue places, held count updated the cycle
        after, owed words (at most 2), round-robin issue, read pipeline,
@@ -368,7 +369,37 @@ Deadlock is checked by Rumur's stuttering rule. The liveness property (every
 queued block is eventually sent) is in the model, but at these sizes Rumur's
 liveness pass runs far past five minutes, so ``make`` leaves it off.
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - receive front end, flush, calendar 0
+     - 1,544,076
+     - 215 s
+     - no error
+   * - receive front end, flush, calendar 1
+     - 401,536
+     - 53 s
+     - no error
+   * - receive front end, flush, calendars 2 and 3
+     - 1,217,877
+     - 208 s
+     - no error
+   * - receive front end, OAM, calendar 0
+     - 1,808,240
+     - 163 s
+     - no error
+   * - receive queue and map
+     - 1,689,828
+     - 240 s
+     - no error
+   * - transmit
+     - 2,173,390
+     - 164 s
+     - no error
 
 Counterexamples, each from a run with one rule taken away and each ending on
 its own assertion within ten seconds. The search is threaded, so the trace
@@ -383,7 +414,7 @@ one.
    * - give-back squashes the younger reads
      - a start held below START_LEVEL is given back while the path's next
        read is in flight, and the give-back returns that read's places
-       (6 cycles)
+       (5 cycles)
    * - places free only when the read is retired
      - the writer fills a place in the same cycle as its read
    * - the map ends a packet at a start inside it
@@ -392,14 +423,14 @@ one.
    * - a start about to be replaced by the error block goes as an idle
      - a packet cut after its start block, with the next start in the last
        slot of the word: the error block replaces the start, and the framer
-       gets an error block and TERM0 outside any packet (7 cycles)
+       gets an error block and TERM0 outside any packet (6 cycles)
    * - the writer also drops the path's next write after an overflow
      - the write after the dropped one was filtered before the overflow was
        known, and its data blocks continue a packet whose start was dropped
        (9 cycles)
    * - a flush empties the gather buffers and the group handed on
      - a start gathered before the flush passes drop until start, and the
-       data after the flush continue its packet
+       data after the flush continue its packet (5 cycles)
    * - the pointer bypass
      - two writes of one path in consecutive cycles: the second overwrites
        the first (5 cycles)

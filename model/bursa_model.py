@@ -331,41 +331,58 @@ def map_rate(paths_slots, read_latency=2, give_back=False, cycles=20000, ratio=1
 
 class MapPath:
     """Map side of one path: words of eight from the queue, the START_LEVEL
-    rule, idles only at packet boundaries, and the underrun sequence."""
+    rule, idles only at packet boundaries, a start inside a packet after lost
+    input, and the underrun sequence."""
 
     def __init__(self):
         self.in_packet = False
         self.dropping = False
-        self.term_due = False
+        self.started_at = None        # slot of this word's start block
 
     def word(self, queue):
         out = []
-        if self.term_due:
-            out.append(TERM0)
-            self.term_due = False
+        self.started_at = None
         while len(out) < WORD and queue:
             kind = kind_of(queue[0])
-            if kind == "start" and not may_start(queue):
+            if kind == "start" and self.in_packet:
+                # input was lost: end the packet, the start is read again
+                self.end_packet(out)
+                break
+            if kind == "start" and not (may_start(queue) and fills_word(queue, WORD - len(out))):
                 break
             block = queue.popleft()
             if self.dropping and kind != "start":
                 continue
             self.dropping = False
-            out.append(block)
             if kind == "start":
                 self.in_packet = True
+                self.started_at = len(out)
             elif kind == "terminate":
                 self.in_packet = False
+            out.append(block)
         if len(out) < WORD and self.in_packet:
-            out.append(ERROR)
-            if len(out) < WORD:
-                out.append(TERM0)
-            else:
-                self.term_due = True
-            self.in_packet = False
+            self.end_packet(out)
             self.dropping = True
-        out += [IDLE] * (WORD - len(out))
-        return out
+        return out + [IDLE] * (WORD - len(out))
+
+    def end_packet(self, out):
+        """Error block and TERM0; with one slot left the error block replaces
+        the last block, and a start there is sent as an idle instead."""
+        self.in_packet = False
+        if len(out) == WORD - 1:
+            if self.started_at == len(out) - 1:
+                out[-1] = IDLE
+                return
+            out.pop()
+        out += [ERROR, TERM0]
+
+
+def fills_word(queue, free):
+    """A packet starting in a word fills the rest of the word or ends in it."""
+    for i, block in enumerate(queue):
+        if i >= free or kind_of(block) == "terminate":
+            return True
+    return False
 
 
 def may_start(queue):

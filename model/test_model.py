@@ -109,13 +109,35 @@ def underrun_sequence():
     word = path.word(queue)
     assert word[:2] == [m.start_block(7), m.terminate_block(7)]
 
+    # one slot left: the error block replaces the last block read
     path = m.MapPath()
     queue = deque([m.start_block(1)] + [m.data_block(i) for i in range(30)])
     path.word(queue)
     queue.clear()
     queue.extend(m.data_block(i) for i in range(7))
-    assert path.word(queue)[7] == m.ERROR
-    assert path.word(deque([m.start_block(9), m.terminate_block(9)]))[0] == m.TERM0
+    assert path.word(queue)[6:] == [m.ERROR, m.TERM0]
+
+
+@test
+def start_inside_packet():
+    path = m.MapPath()
+    queue = deque([m.start_block(1)] + [m.data_block(i) for i in range(30)])
+    path.word(queue)
+    queue.clear()
+    queue.extend([m.data_block(0), m.start_block(2), m.terminate_block(2)])
+    word = path.word(queue)
+    assert word[:3] == [m.data_block(0), m.ERROR, m.TERM0]
+    assert path.word(queue)[:2] == [m.start_block(2), m.terminate_block(2)]
+
+    # a packet cut after its start, next start in the last slot: the first goes as an idle
+    path = m.MapPath()
+    path.in_packet = True
+    queue = deque([m.data_block(i) for i in range(5)])
+    queue.extend([m.terminate_block(0), m.start_block(3), m.start_block(4), m.terminate_block(4)])
+    word = path.word(queue)
+    assert word == [m.data_block(i) for i in range(5)] + [m.terminate_block(0), m.IDLE, m.IDLE]
+    assert m.check_boundaries(word) is None
+    assert path.word(queue)[:2] == [m.start_block(4), m.terminate_block(4)]
 
 
 @test
