@@ -483,7 +483,18 @@ scaled to two, four, six (four on transmit) and three (two on transmit).
 Bench tests
 -----------
 
-Each counterexample is a test for the top-level testbench:
+Each counterexample is a test in the top-level testbench, in the run given
+in the last column (the plan, section Verification). Two stimuli differ from
+the model's, because the bench drives only the pins:
+
+- The lanes' ``tx_entry_ready`` cannot be reached, so the bench stops
+  ``tx_clk`` for two to four periods at a time. The lane FIFOs then fill and
+  the lanes refuse entries, and the framer makes up for each stop before its
+  next packet start so that it stays within its burst allowance.
+- With all four overheads failing in the switch period, the moved position
+  carries an idle in that period. Its blocks would go to the path of the old
+  calendar, which the plan accepts, and the bench checks the alarm and the
+  switch one period late instead.
 
 .. list-table::
    :header-rows: 1
@@ -491,48 +502,63 @@ Each counterexample is a test for the top-level testbench:
    * - Case
      - Stimulus
      - Expected
+     - Run
    * - Back-to-back switches
-     - As far end, keep sending CA = 1 for a few periods after our switch.
-       Write the next TX_SWITCH in the cycle after it clears.
-     - CR stays 0 until CA = 0 is received; the second switch waits for a
-       fresh CA = 1; no unexpected-switch alarm at the far end.
+     - As far end, keep sending CA = 1 for four periods after our switch.
+       Write the next TX_SWITCH as soon as STATUS shows the first one done.
+     - CR stays 0 until CA = 0 has been sent; the second switch waits for a
+       CA = 1 sent after that; no unexpected-switch alarm at the far end.
+     - ``resize``
    * - RX_ACCEPT after a switch
      - Set RX_ACCEPT once; as far end, switch, then raise CR again.
      - RX_ACCEPT reads 0 after the received C changed; CA stays 0 for the
        second request.
+     - ``resize`` (every switch after the first)
    * - Errored overhead in the switch period
      - In a one-slot resize, fail the overhead check of each lane in turn in
-       the switch period.
-     - No block misrouted or lost; with all four failing, the alarm.
+       the switch period, then of all four.
+     - No block misrouted or lost; with all four failing, the no-majority
+       alarm and the calendar changed one period late.
+     - ``resize``
    * - Start below START_LEVEL, path read back to back
-     - One path at a high map rate, a start block and a few data blocks
-       queued with no terminate, the rest of the packet arriving later.
+     - One path at twice its slot rate, all its packets shorter than
+       START_LEVEL, so that each start waits for its terminate.
      - Idles until the level or the terminate is reached, then the packet
        intact: no block repeated or skipped.
+     - ``idle_start`` (path 1)
    * - Receive queue full
-     - A small region and a map rate below the input, long packets, writes of
-       one path in consecutive cycles at the overflow.
+     - A region of six rows and half the map rate on a path of ten
+       positions in two consecutive words, packets of 300 to 600 blocks.
      - The packet cut by the overflow ends with the error block and TERM0;
        no data of the cut packet after it; no start inside a packet at the
        framer; the alarm.
+     - ``backpressure``
    * - Start right after a cut start
-     - Overflow a path's receive queue just after a start block, so that the
-       next start follows it directly, with the first start in the last but
-       one slot of a map word.
+     - With the map rate at 0, queue 46 blocks and a start in place 46 of a
+       six-row region, overflow the rest of its packet, then send short
+       packets and restore the rate, so that the next start lands in place
+       47 behind the cut one (place 7 of the word that has the cut start in
+       place 6).
      - No error block or TERM0 outside a packet at the framer; the cut packet
        is either ended by the error block and TERM0 or not sent at all.
+     - ``backpressure``
    * - Flush in a packet
-     - Lose alignment (one lane's lock) in the middle of packets on several
-       paths, then realign.
+     - Lose alignment (three missing overheads on lane 0) in the middle of
+       packets on all paths, then realign.
      - Every path's open packet ends with the error block and TERM0; no
        joined packet; later packets intact.
+     - ``lock``, and ``resets`` (nine receive lane resets in traffic)
    * - Same path written on consecutive cycles
-     - One path on all 80 positions (and two paths of 40) at line rate.
+     - One path on all 80 positions, and two paths of 40 (in halves and
+       interleaved), at line rate.
      - No loss or reordering.
+     - ``calendars``
    * - Transmit lanes refusing words
-     - One path on all 80 positions, tx_entry_ready pulled low at random.
-     - No scatter overflow or reordering; line rate sustained when ready
-       returns.
+     - One path on all 80 positions, ``tx_clk`` stopped at random as above.
+     - No scatter overflow or reordering; line rate and no transmit FIFO
+       underrun when the lanes run again.
+     - ``calendars`` (single-path phase)
    * - Transmit rate
      - One path on all 80 positions and two paths of 40 at line rate.
      - No transmit FIFO underrun.
+     - ``calendars``

@@ -70,13 +70,22 @@ module bursa_map #(
 );
 
   // CORE RESET
-  logic rst_n;
+  // One leaf per region: the deskew buffers of each lane column, the deskew
+  // control, the gather, the filter with the receive queue, the map, the
+  // transmit path and the registers.
+  logic [3:0] rst_n_lane;
+  logic       rst_n_deskew;
+  logic       rst_n_gather;
+  logic       rst_n_queue;
+  logic       rst_n_map;
+  logic       rst_n_tx;
+  logic       rst_n_regs;
 
-  reset_synchronizer u_core_reset (
+  reset_synchronizer #(.LEAVES(10)) u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (rst_n)
+    .rst_n_out ({rst_n_regs, rst_n_tx, rst_n_map, rst_n_queue, rst_n_gather, rst_n_deskew, rst_n_lane})
   );
 
   // AHB CLOCK
@@ -365,7 +374,11 @@ module bursa_map #(
   // RECEIVE PATH
   rx_path #(.PATHS(PATHS)) u_rx (
     .clk                  (core_clk),
-    .rst_n                (rst_n),
+    .lane_rst_n           (rst_n_lane),
+    .deskew_rst_n         (rst_n_deskew),
+    .gather_rst_n         (rst_n_gather),
+    .queue_rst_n          (rst_n_queue),
+    .map_rst_n            (rst_n_map),
     .rx_entry_valid       (rx_entry_valid),
     .rx_entry_data        (rx_entry_data),
     .rx_entry_start       (rx_entry_start),
@@ -410,7 +423,7 @@ module bursa_map #(
   // TRANSMIT PATH
   tx_path #(.PATHS(PATHS)) u_tx (
     .clk                     (core_clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (rst_n_tx),
     .demap_data              (demap_data),
     .demap_path              (demap_path),
     .demap_valid             (demap_valid),
@@ -484,7 +497,7 @@ module bursa_map #(
 
   register_file #(.PATHS(PATHS)) u_regs (
     .clk                     (core_clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (rst_n_regs),
     .reg_request             (reg_request),
     .reg_address             (reg_address),
     .reg_write               (reg_write),

@@ -55,8 +55,7 @@ module demap_input
 
   // INPUT REGISTERS
   // The blocks are classified ahead of the input registers, which the
-  // framer's input delay of 450 ps leaves room for, so that the compaction
-  // below fits its cycle.
+  // framer's input delay of 450 ps leaves room for.
   logic         in_valid;
   logic [527:0] in_data;
   logic [4:0]   in_path;
@@ -73,15 +72,95 @@ module demap_input
     end
   end
 
+  // The input registers load through copies of the ready register, one for
+  // each block, so that demap_ready itself drives only the pin.
+  logic [7:0] ready_copy;
+
+  for (genvar k = 0; k < 8; k++) begin : g_input
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= ready_next;
+      end
+    end
+
+    assign ready_copy[k] = copy;
+
+    always_ff @(posedge clk) begin
+      if (demap_valid && ready_copy[k]) begin
+        in_data[66*k +: 66] <= demap_data[66*k +: 66];
+        idle[k]             <= is_idle(demap_data[66*k +: 66]);
+        start[k]            <= is_start(demap_data[66*k +: 66]);
+        terminate[k]        <= is_terminate(demap_data[66*k +: 66]);
+        error[k]            <= demap_data[66*k +: 66] == ERROR_BLOCK;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (demap_valid && demap_ready) begin
-      in_data <= demap_data;
       in_path <= demap_path;
+    end
+  end
+
+  // COMPACTION SELECTS
+  // Three ways to compact a word do not depend on its path: every client
+  // block, the blocks from the first start on, and the same two places
+  // later behind an error block and a terminate. Their selects (place m
+  // takes block k) are registered with a copy of the word, and the path
+  // then picks one of them.
+  logic [3:0] place_all  [9];       // client blocks before k
+  logic [3:0] place_from [9];       // the same from the first start on
+  logic [7:0] from_start;
+
+  always_comb begin
+    logic seen;
+    seen          = 1'b0;
+    place_all[0]  = '0;
+    place_from[0] = '0;
+    for (int k = 0; k < 8; k++) begin
+      seen            = seen || start[k];
+      from_start[k]   = seen;
+      place_all[k+1]  = place_all[k] + 4'(!idle[k]);
+      place_from[k+1] = place_from[k] + 4'(!idle[k] && seen);
+    end
+  end
+
+  logic         mid_valid;
+  logic [4:0]   mid_path;
+  logic [575:0] mid_blocks;          // tags and block of each input place
+  logic [7:0]   select_all  [8];     // place m takes block k
+  logic [7:0]   select_from [8];
+  logic [7:0]   select_late [8];
+  logic         mid_start;           // the word holds a start
+  logic [3:0]   mid_all;             // client blocks
+  logic [3:0]   mid_after;           // client blocks from the first start on
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mid_valid <= 1'b0;
+    end else begin
+      mid_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mid_path  <= in_path;
+    mid_start <= from_start[7];
+    mid_all   <= place_all[8];
+    mid_after <= place_from[8];
+    for (int k = 0; k < 8; k++) begin
+      mid_blocks[72*k +: 72] <= {3'b000, error[k], terminate[k], start[k], in_data[66*k +: 66]};
+    end
+    for (int m = 0; m < 8; m++) begin
       for (int k = 0; k < 8; k++) begin
-        idle[k]      <= is_idle(demap_data[66*k +: 66]);
-        start[k]     <= is_start(demap_data[66*k +: 66]);
-        terminate[k] <= is_terminate(demap_data[66*k +: 66]);
-        error[k]     <= demap_data[66*k +: 66] == ERROR_BLOCK;
+        select_all[m][k]  <= !idle[k] && place_all[k] == 4'(m);
+        select_from[m][k] <= !idle[k] && from_start[k] && place_from[k] == 4'(m);
+        select_late[m][k] <= !idle[k] && from_start[k] && place_from[k] + 4'd2 == 4'(m);
       end
     end
   end
@@ -91,150 +170,130 @@ module demap_input
   // block. If the queued stream was left inside a packet, an error block and
   // a terminate go ahead of that start, and a start with too little room in
   // its word for them is dropped as well.
+  //
+  // The path's state is looked up while the selects are formed. A start of
+  // the same path in the word ahead, and an overflow reported meanwhile, are
+  // applied to the looked-up drop state in the next cycle.
   logic [PATHS-1:0] dropping;
+  logic             look_on;
+  logic             look_dropping;
+  logic             look_open;
+  logic             mid_on;
+  logic             mid_dropping;
+  logic             mid_open;
+  logic             resumed;             // the word ahead resumed its path
+  logic [4:0]       resumed_path;
   logic             path_on;
   logic             path_dropping;
   logic             path_open;
 
   always_comb begin
-    path_on       = 1'b0;
-    path_dropping = 1'b0;
-    path_open     = 1'b0;
+    look_on       = 1'b0;
+    look_dropping = 1'b0;
+    look_open     = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
       if (in_path == 5'(p)) begin
-        path_on       = enabled[p];
-        path_dropping = dropping[p] || flushing[p] || (wr_overflow && wr_overflow_path == 5'(p));
-        path_open     = packet_open[p];
+        look_on       = enabled[p];
+        look_dropping = dropping[p] || flushing[p] || (wr_overflow && wr_overflow_path == 5'(p));
+        look_open     = packet_open[p];
       end
     end
   end
 
-  // Blocks from the first start on, and whether the closing pair fits
-  logic [3:0] place_all  [9];       // non-idle blocks before k
-  logic [3:0] place_from [9];       // the same from the first start on
-  logic [7:0] from_start;
-  logic [3:0] after_start;
-  logic       has_start;
-  logic       closing;
-  logic       resume;
-  logic [7:0] keep;
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      seen          = seen || start[k];
-      from_start[k] = seen;
-    end
+  always_ff @(posedge clk) begin
+    mid_on       <= look_on;
+    mid_dropping <= look_dropping;
+    mid_open     <= look_open;
   end
 
-  assign has_start = from_start[7];
+  assign path_on       = mid_on;
+  assign path_dropping = mid_dropping && !(resumed && resumed_path == mid_path) ||
+                         (wr_overflow && wr_overflow_path == mid_path);
+  assign path_open     = mid_open;
+
+  logic       closing;
+  logic       resume;
+  logic       prepend;
+  logic [3:0] packed_count;
+
   assign closing   = path_dropping && path_open;
-  assign resume    = has_start && (!closing || after_start <= 4'd6);
+  assign resume    = mid_start && (!closing || mid_after <= 4'd6);
+  assign prepend   = path_dropping && resume && closing;
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      keep[k] = !idle[k] && (!path_dropping || (resume && from_start[k]));
+    if (!path_dropping) begin
+      packed_count = mid_all;
+    end else if (!resume) begin
+      packed_count = '0;
+    end else if (prepend) begin
+      packed_count = mid_after + 4'd2;
+    end else begin
+      packed_count = mid_after;
     end
   end
 
   // COMPACTION
-  // The places of both kinds of kept set are counted ahead of the path
-  // lookup, which then only selects one.
-  logic [3:0]   place [8];
+  // The word is compacted both as a word kept whole and as one that resumes
+  // a drop, the latter from the looked-up state alone, and the path's drop
+  // state then picks one.
+  logic [7:0]   late_closing;        // copies of mid_open, one for each place
+  logic [575:0] whole_places;
+  logic [575:0] resumed_places;
   logic [575:0] packed_places;
-  logic [3:0]   packed_count;
-  logic         prepend;
 
-  assign prepend = path_dropping && resume && closing;
+  for (genvar m = 0; m < 8; m++) begin : g_place
+    logic copy;
 
-  always_comb begin
-    place_all[0]  = '0;
-    place_from[0] = '0;
-    for (int k = 0; k < 8; k++) begin
-      place_all[k+1]  = place_all[k] + 4'(!idle[k]);
-      place_from[k+1] = place_from[k] + 4'(!idle[k] && from_start[k]);
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= look_open;
     end
-  end
 
-  assign after_start = place_from[8];
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      if (!path_dropping) begin
-        place[k] = place_all[k];
-      end else if (prepend) begin
-        place[k] = place_from[k] + 4'd2;
-      end else begin
-        place[k] = place_from[k];
-      end
-    end
-    if (!path_dropping) begin
-      packed_count = place_all[8];
-    end else if (!resume) begin
-      packed_count = '0;
-    end else if (prepend) begin
-      packed_count = place_from[8] + 4'd2;
-    end else begin
-      packed_count = place_from[8];
-    end
+    assign late_closing[m] = copy;
   end
 
   always_comb begin
-    packed_places = '0;
-    if (prepend) begin
-      packed_places[71:0]   = {3'b000, 1'b1, 1'b0, 1'b0, ERROR_BLOCK};
-      packed_places[143:72] = {3'b000, 1'b0, 1'b1, 1'b0, TERM0_BLOCK};
-    end
     for (int m = 0; m < 8; m++) begin
+      logic [7:0]  resumed_select;
+      logic [71:0] whole_block;
+      logic [71:0] resumed_block;
+      resumed_select = late_closing[m] ? select_late[m] : select_from[m];
+      whole_block    = '0;
+      resumed_block  = '0;
       for (int k = 0; k < 8; k++) begin
-        if (keep[k] && place[k] == 4'(m)) begin
-          packed_places[72*m +: 72] = packed_places[72*m +: 72] |
-            {3'b000, error[k], terminate[k], start[k], in_data[66*k +: 66]};
-        end
+        whole_block   = whole_block | ({72{select_all[m][k]}} & mid_blocks[72*k +: 72]);
+        resumed_block = resumed_block | ({72{resumed_select[k]}} & mid_blocks[72*k +: 72]);
       end
+      whole_places[72*m +: 72]   = whole_block;
+      resumed_places[72*m +: 72] = resumed_block;
     end
-  end
-
-  // Summary of the tags written
-  logic       sum_start;
-  logic [2:0] sum_start_index;
-  logic       sum_tagged;
-  logic       sum_open;
-
-  always_comb begin
-    sum_start       = 1'b0;
-    sum_start_index = '0;
-    sum_tagged      = prepend;
-    sum_open        = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      if (keep[k] && start[k]) begin
-        sum_start       = 1'b1;
-        sum_start_index = place[k][2:0];
-      end
-      if (keep[k] && (start[k] || terminate[k])) begin
-        sum_tagged = 1'b1;
-        sum_open   = start[k];
-      end
+    if (late_closing[0]) begin
+      resumed_places[71:0]   = {3'b000, 1'b1, 1'b0, 1'b0, ERROR_BLOCK};
+      resumed_places[143:72] = {3'b000, 1'b0, 1'b1, 1'b0, TERM0_BLOCK};
     end
+    packed_places = path_dropping ? resumed_places : whole_places;
   end
 
   // Drop state, cleared by a start that resumes the path. A flush of the
-  // path's queue throws away part of its stream, so it starts a drop too.
+  // path's queue throws away part of its stream, so it starts a drop too. A
+  // word whose client blocks all fall in a drop is counted as dropped.
   logic write_now;
   logic discard_now;
 
-  assign write_now   = in_valid && path_on && packed_count != 4'd0;
-  assign discard_now = in_valid && !path_on;
+  assign write_now   = mid_valid && path_on && packed_count != 4'd0;
+  assign discard_now = mid_valid && (!path_on || packed_count == 4'd0 && mid_all != 4'd0);
 
   always_ff @(posedge clk) begin
+    resumed_path <= mid_path;
     if (!rst_n) begin
+      resumed  <= 1'b0;
       dropping <= '1;
     end else begin
+      resumed <= mid_valid && path_on && path_dropping && resume;
       for (int p = 0; p < PATHS; p++) begin
         if (flushing[p]) begin
           dropping[p] <= 1'b1;
-        end else if (in_valid && in_path == 5'(p) && path_on && path_dropping && resume) begin
+        end else if (mid_valid && mid_path == 5'(p) && path_on && path_dropping && resume) begin
           dropping[p] <= 1'b0;
         end else if (wr_overflow && wr_overflow_path == 5'(p)) begin
           dropping[p] <= 1'b1;
@@ -254,25 +313,15 @@ module demap_input
 
   always_ff @(posedge clk) begin
     if (write_now) begin
-      wr_path   <= in_path;
+      wr_path   <= mid_path;
       wr_count  <= packed_count;
       wr_blocks <= packed_places;
     end
   end
 
-  // The summary follows the write by one cycle, when the queue reports
-  // whether it was taken.
+  // The summary of the tags written follows the write by one cycle, when
+  // the queue reports whether it was taken.
   logic       tried;
-  logic [4:0] tried_path;
-  logic [3:0] tried_count;
-  logic       tried_start;
-  logic [2:0] tried_start_index;
-  logic       tried_tagged;
-  logic       tried_open;
-  logic       sum_start_q;
-  logic [2:0] sum_start_index_q;
-  logic       sum_tagged_q;
-  logic       sum_open_q;
   logic       path_on_now;
 
   always_comb begin
@@ -293,31 +342,29 @@ module demap_input
   end
 
   always_ff @(posedge clk) begin
-    if (write_now) begin
-      sum_start_q       <= sum_start;
-      sum_start_index_q <= sum_start_index;
-      sum_tagged_q      <= sum_tagged;
-      sum_open_q        <= sum_open;
+    update_path        <= wr_path;
+    update_count       <= wr_count;
+    update_start       <= 1'b0;
+    update_start_index <= '0;
+    update_tagged      <= 1'b0;
+    update_open        <= 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (4'(k) < wr_count && wr_blocks[72*k+66]) begin
+        update_start       <= 1'b1;
+        update_start_index <= 3'(k);
+      end
+      if (4'(k) < wr_count && (wr_blocks[72*k+66] || wr_blocks[72*k+67])) begin
+        update_tagged <= 1'b1;
+        update_open   <= wr_blocks[72*k+66];
+      end
     end
-    tried_path        <= wr_path;
-    tried_count       <= wr_count;
-    tried_start       <= sum_start_q;
-    tried_start_index <= sum_start_index_q;
-    tried_tagged      <= sum_tagged_q;
-    tried_open        <= sum_open_q;
   end
 
-  assign update_valid       = tried && !wr_dropped;
-  assign update_path        = tried_path;
-  assign update_count       = tried_count;
-  assign update_start       = tried_start;
-  assign update_start_index = tried_start_index;
-  assign update_tagged      = tried_tagged;
-  assign update_open        = tried_open;
+  assign update_valid = tried && !wr_dropped;
 
   // DROP COUNT
-  // A word dropped for a disabled path and one refused by the queue can
-  // meet in one cycle, so the second pulse waits.
+  // A word dropped before the queue and one refused by the queue can meet
+  // in one cycle, so the second pulse waits.
   logic       discarded;
   logic [1:0] drops_owed;
 

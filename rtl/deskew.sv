@@ -2,6 +2,7 @@
 module deskew (
   input  logic             clk,
   input  logic            rst_n,
+  input  logic [3:0]      lane_rst_n,       // buffer of lane L in bit L
 
   input  logic [3:0]      rx_entry_valid,
   input  logic [4*264-1:0] rx_entry_data,   // lane L in bits 264L+263:264L
@@ -44,27 +45,28 @@ module deskew (
   logic [27:0]  read_address;
   logic         land_strobe;
   logic         land_slot;
-  logic         head_slot;
-  logic         head_half;
   logic [527:0] lane_blocks;
   logic [7:0]   lane_idle;
   logic [7:0]   lane_oam;
   logic [7:0]   lane_err;
-  logic [3:0]   head_start;
-  logic [3:0]   head_cal;
-  logic [3:0]   head_cal_ok;
-  logic [3:0]   head_cr;
-  logic [3:0]   head_ca;
+  logic [1:0][3:0] slot_start;   // tags of the entry in each read slot, per lane
+  logic [1:0][3:0] slot_cal_one;  // votes, clear where the overhead failed its check
+  logic [1:0][3:0] slot_cal_zero;
+  logic [1:0][3:0] slot_cr_one;
+  logic [1:0][3:0] slot_cr_zero;
+  logic [1:0][3:0] slot_ca_one;
+  logic [1:0][3:0] slot_ca_zero;
   logic         load;
   logic         clear;
+  logic [1:0]   slot_valid;
 
   // LANE BUFFERS
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [4:0] head_tags;
+    logic [13:0] slot_flags;
 
     deskew_buffer u_buffer (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (lane_rst_n[lane]),
       .entry_valid    (rx_entry_valid[lane]),
       .entry_data     (rx_entry_data[264*lane +: 264]),
       .entry_tags     ({rx_entry_err[4*lane +: 4], rx_entry_oam[4*lane +: 4], rx_entry_idle[4*lane +: 4],
@@ -76,20 +78,28 @@ module deskew (
       .read_address   (read_address[7*lane +: 7]),
       .land_strobe    (land_strobe),
       .land_slot      (land_slot),
-      .head_slot      (head_slot),
-      .head_half      (head_half),
+      .aligned        (aligned),
+      .slot_valid     (slot_valid),
+      .slot_start     (slot_start),
+      .word_valid     (word_valid),
+      .word_ready     (word_ready),
+      .clear          (clear),
       .head_blocks    (lane_blocks[132*lane +: 132]),
       .head_idle      (lane_idle[2*lane +: 2]),
       .head_oam       (lane_oam[2*lane +: 2]),
       .head_err       (lane_err[2*lane +: 2]),
-      .head_tags      (head_tags)
+      .slot_flags     (slot_flags)
     );
 
-    assign head_start[lane] = head_tags[0];
-    assign head_cal[lane] = head_tags[1];
-    assign head_cal_ok[lane] = head_tags[2];
-    assign head_cr[lane] = head_tags[3];
-    assign head_ca[lane] = head_tags[4];
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      assign slot_start[slot][lane]    = slot_flags[7*slot];
+      assign slot_cal_one[slot][lane]  = slot_flags[7*slot + 1];
+      assign slot_cal_zero[slot][lane] = slot_flags[7*slot + 2];
+      assign slot_cr_one[slot][lane]   = slot_flags[7*slot + 3];
+      assign slot_cr_zero[slot][lane]  = slot_flags[7*slot + 4];
+      assign slot_ca_one[slot][lane]   = slot_flags[7*slot + 5];
+      assign slot_ca_zero[slot][lane]  = slot_flags[7*slot + 6];
+    end
   end
 
   // CONTROL
@@ -106,13 +116,12 @@ module deskew (
     .read_address     (read_address),
     .land_strobe      (land_strobe),
     .land_slot        (land_slot),
-    .head_slot        (head_slot),
-    .head_half        (head_half),
-    .head_start       (head_start),
+    .slot_start       (slot_start),
     .word_valid       (word_valid),
     .word_ready       (word_ready),
     .load             (load),
     .clear            (clear),
+    .slot_valid       (slot_valid),
     .flush            (flush),
     .aligned          (aligned),
     .alarm_range      (alarm_range),
@@ -126,16 +135,19 @@ module deskew (
     .rst_n             (rst_n),
     .load              (load),
     .clear             (clear),
-    .head_half         (head_half),
+    .aligned           (aligned),
+    .slot_valid        (slot_valid),
     .lane_blocks       (lane_blocks),
     .lane_idle         (lane_idle),
     .lane_oam          (lane_oam),
     .lane_err          (lane_err),
-    .head_start        (head_start),
-    .head_cal          (head_cal),
-    .head_cal_ok       (head_cal_ok),
-    .head_cr           (head_cr),
-    .head_ca           (head_ca),
+    .slot_start        (slot_start),
+    .slot_cal_one      (slot_cal_one),
+    .slot_cal_zero     (slot_cal_zero),
+    .slot_cr_one       (slot_cr_one),
+    .slot_cr_zero      (slot_cr_zero),
+    .slot_ca_one       (slot_ca_one),
+    .slot_ca_zero      (slot_ca_zero),
     .word_valid        (word_valid),
     .word_ready        (word_ready),
     .word_blocks       (word_blocks),

@@ -13,13 +13,17 @@ module deskew_buffer (
   input  logic [6:0]   read_address,
   input  logic         land_strobe,
   input  logic         land_slot,
-  input  logic         head_slot,
-  input  logic         head_half,
+  input  logic         aligned,
+  input  logic [1:0]   slot_valid,
+  input  logic [1:0][3:0] slot_start,    // period start of the entry in each slot, per lane
+  input  logic         word_valid,
+  input  logic         word_ready,
+  input  logic         clear,
   output logic [131:0] head_blocks,      // slots 2h and 2h+1 of the head entry
   output logic [1:0]   head_idle,
   output logic [1:0]   head_oam,
   output logic [1:0]   head_err,
-  output logic [4:0]   head_tags         // {ca, cr, cal_ok, cal, start} of the head entry
+  output logic [13:0]  slot_flags        // start and votes of the entry in slot s, bits 7s+6:7s
 );
 
   // ENTRY PACKING
@@ -88,12 +92,19 @@ module deskew_buffer (
     end
   end
 
-  // Entries reach the banks in order, so the commit pointer only counts writes.
+  // Entries reach the banks in order, so the commit pointer only counts
+  // writes. It counts them one cycle after the write, from a register, to
+  // keep the bank read decode out of its carry path. An entry is then
+  // readable one cycle later, which costs latency but no rate.
+  logic [1:0] bank_written;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      bank_written <= 2'b00;
       commit_pointer <= 8'd0;
     end else begin
-      commit_pointer <= commit_pointer + 8'(bank_write[0]) + 8'(bank_write[1]);
+      bank_written <= bank_write;
+      commit_pointer <= commit_pointer + 8'(bank_written[0]) + 8'(bank_written[1]);
     end
   end
 
@@ -129,45 +140,100 @@ module deskew_buffer (
 
   // READ SLOTS
   // Read data is valid for one cycle only, so it lands in a slot at once.
-  logic         land_bank;
+  // The bank select has a copy for each quarter of the entry.
+  logic [3:0]   land_bank;
   logic [255:0] slot_payload [2];
   logic [24:0]  slot_tag_word [2];
+  logic [24:0]  land_tag_word;
+  logic [6:0]   slot_vote [2];       // {ca 0, ca 1, cr 0, cr 1, cal 0, cal 1, start}
 
-  always_ff @(posedge clk) begin
-    if (read_strobe) begin
-      land_bank <= read_address[0];
+  for (genvar c = 0; c < 4; c++) begin : g_land
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (read_strobe) begin
+        land_bank[c] <= read_address[0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (land_strobe) begin
-      slot_payload[land_slot] <= read_payload[land_bank];
-      slot_tag_word[land_slot] <= read_tag_word[land_bank][24:0];
+      for (int c = 0; c < 4; c++) begin
+        slot_payload[land_slot][64*c +: 64] <= read_payload[land_bank[c]][64*c +: 64];
+      end
+      slot_tag_word[land_slot] <= land_tag_word[24:0];
+    end
+  end
+
+  // Each overhead field is landed as a vote for one and a vote for zero,
+  // both clear when the check failed, so that the majority after the slot
+  // needs no masking.
+  assign land_tag_word = read_tag_word[land_bank[0]][24:0];
+
+  always_ff @(posedge clk) begin
+    if (land_strobe) begin
+      slot_vote[land_slot] <= {land_tag_word[10] && !land_tag_word[12], land_tag_word[10] && land_tag_word[12],
+                               land_tag_word[10] && !land_tag_word[11], land_tag_word[10] && land_tag_word[11],
+                               land_tag_word[10] && !land_tag_word[9],  land_tag_word[10] && land_tag_word[9],
+                               land_tag_word[8]};
     end
   end
 
   // HEAD SELECT
-  logic [255:0] head_payload;
-  logic [24:0]  head_tag_word;
+  // The buffer keeps its own copies of the controller's head slot and half,
+  // one-hot as bit 2 * slot + half, a copy for each block of the head. Each
+  // copy moves on with a load formed from itself as the controller forms
+  // its own, so that the controller's load fans out to no buffer.
+  logic [1:0][3:0] pick;
+  logic [1:0]      slot_split;
 
   always_comb begin
-    head_payload = slot_payload[head_slot];
-    head_tag_word = slot_tag_word[head_slot];
     for (int s = 0; s < 2; s++) begin
-      if (head_half) begin
-        head_blocks[66*s +: 66] = {head_payload[64*(s+2) +: 64], head_tag_word[2*(s+2) +: 2]};
-        head_idle[s] = head_tag_word[13 + s + 2];
-        head_oam[s] = head_tag_word[17 + s + 2];
-        head_err[s] = head_tag_word[21 + s + 2];
-      end else begin
-        head_blocks[66*s +: 66] = {head_payload[64*s +: 64], head_tag_word[2*s +: 2]};
-        head_idle[s] = head_tag_word[13 + s];
-        head_oam[s] = head_tag_word[17 + s];
-        head_err[s] = head_tag_word[21 + s];
+      slot_split[s] = |slot_start[s] && !(&slot_start[s]);
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_pick
+    logic pick_valid;
+    logic pick_misaligned;
+    logic pick_load;
+
+    assign pick_valid      = (pick[c][0] || pick[c][1]) ? slot_valid[0] : slot_valid[1];
+    assign pick_misaligned = pick[c][0] && slot_split[0] || pick[c][2] && slot_split[1];
+    assign pick_load       = aligned && pick_valid && (!word_valid || word_ready) && !pick_misaligned;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        pick[c] <= 4'b0001;
+      end else if (pick_load) begin
+        pick[c] <= {pick[c][2:0], pick[c][3]};
       end
     end
-    head_tags = head_tag_word[12:8];
   end
+
+  always_comb begin
+    head_blocks = '0;
+    head_idle   = '0;
+    head_oam    = '0;
+    head_err    = '0;
+    for (int s = 0; s < 2; s++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int half = 0; half < 2; half++) begin
+          if (pick[s][2*slot + half]) begin
+            head_blocks[66*s +: 66] = head_blocks[66*s +: 66] |
+                                      {slot_payload[slot][64*(s + 2*half) +: 64],
+                                       slot_tag_word[slot][2*(s + 2*half) +: 2]};
+            head_idle[s] = head_idle[s] | slot_tag_word[slot][13 + s + 2*half];
+            head_oam[s]  = head_oam[s] | slot_tag_word[slot][17 + s + 2*half];
+            head_err[s]  = head_err[s] | slot_tag_word[slot][21 + s + 2*half];
+          end
+        end
+      end
+    end
+  end
+
+  assign slot_flags = {slot_vote[1], slot_vote[0]};
 
   // CHECKS
   always_ff @(posedge clk) begin

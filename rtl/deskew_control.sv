@@ -16,14 +16,13 @@ module deskew_control
   output logic [27:0] read_address,      // lane L in bits 7L+6:7L
   output logic        land_strobe,
   output logic        land_slot,
-  output logic        head_slot,
-  output logic        head_half,
-  input  logic [3:0]  head_start,
+  input  logic [1:0][3:0] slot_start,   // period start of the entry in each slot, per lane
 
   input  logic        word_valid,
   input  logic        word_ready,
   output logic        load,
   output logic        clear,
+  output logic [1:0]  slot_valid,
 
   output logic        flush,
   output logic        aligned,
@@ -113,7 +112,8 @@ module deskew_control
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       overflow[lane] = entry_valid[lane] &&
-                       write_pointer[8*lane +: 8] - read_pointer[lane] == 8'd128;
+                       write_pointer[8*lane +: 7] == read_pointer[lane][6:0] &&
+                       write_pointer[8*lane + 7] != read_pointer[lane][7];
     end
   end
 
@@ -155,7 +155,7 @@ module deskew_control
     for (int lane = 0; lane < 4; lane++) begin
       if (align) begin
         read_pointer[lane] <= start_pointer[lane];
-      end else if (go) begin
+      end else if (go_pointer) begin
         read_pointer[lane] <= read_pointer[lane] + 8'd1;
       end
     end
@@ -176,6 +176,27 @@ module deskew_control
 
   assign go = aligned && !settle && &entry_ready && (slots_booked != 2'd2 || release_slot);
 
+  // The pointers and addresses take the read decision from their own copy of
+  // the head slot and half, which keeps the read fanout off the head state.
+  logic head_slot_pointer;
+  logic head_half_pointer;
+  logic release_pointer;
+  logic go_pointer;
+
+  assign release_pointer = aligned && slot_valid[head_slot_pointer] && head_half_pointer && (!word_valid || word_ready);
+  assign go_pointer = aligned && !settle && &entry_ready && (slots_booked != 2'd2 || release_pointer);
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || exit_pending) begin
+      head_slot_pointer <= 1'b0;
+      head_half_pointer <= 1'b0;
+    end else if (load) begin
+      head_slot_pointer <= head_slot_pointer ^ head_half_pointer;
+      head_half_pointer <= !head_half_pointer;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || exit_pending) begin
       settle <= 1'b0;
@@ -195,6 +216,8 @@ module deskew_control
   always_ff @(posedge clk) begin
     if (go) begin
       read_slot <= tail_slot;
+    end
+    if (go_pointer) begin
       for (int lane = 0; lane < 4; lane++) begin
         read_address[7*lane +: 7] <= read_pointer[lane][6:0];
       end
@@ -210,13 +233,26 @@ module deskew_control
   // SLOTS AND WORD LOAD
   // Each slot gives two words, the first from entry blocks 0 and 1. A period
   // start on some lanes only is caught before the slot's first word moves.
-  logic [1:0] slot_valid;
   logic       head_valid;
+  logic       head_slot;
+  logic       head_half;
 
   assign head_valid = slot_valid[head_slot];
-  assign misaligned = aligned && head_valid && !head_half && |head_start && !(&head_start);
+
+  // A start on some lanes only, found per slot from the slot registers
+  logic [1:0] slot_split;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_split[slot] = |slot_start[slot] && !(&slot_start[slot]);
+    end
+  end
+
+  assign misaligned = aligned && head_valid && !head_half && slot_split[head_slot];
   assign load = aligned && head_valid && (!word_valid || word_ready) && !misaligned;
-  assign release_slot = load && head_half;
+  // The second half of a slot never fails the start check, so its release
+  // does not wait for it.
+  assign release_slot = aligned && head_valid && head_half && (!word_valid || word_ready);
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -230,6 +266,9 @@ module deskew_control
     end
   end
 
+  // Kept apart from the copies in the word register, which follow the same
+  // steps
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n || exit_pending) begin
       head_slot <= 1'b0;

@@ -5,16 +5,19 @@ module deskew_serializer (
 
   input  logic         load,
   input  logic         clear,
-  input  logic         head_half,
+  input  logic         aligned,
+  input  logic [1:0]   slot_valid,
   input  logic [527:0] lane_blocks,      // lane L in bits 132L+131:132L, its slots 2c and 2c+1
   input  logic [7:0]   lane_idle,        // lane L in bits 2L+1:2L
   input  logic [7:0]   lane_oam,
   input  logic [7:0]   lane_err,
-  input  logic [3:0]   head_start,
-  input  logic [3:0]   head_cal,
-  input  logic [3:0]   head_cal_ok,
-  input  logic [3:0]   head_cr,
-  input  logic [3:0]   head_ca,
+  input  logic [1:0][3:0] slot_start,   // tags of the entry in each read slot, per lane
+  input  logic [1:0][3:0] slot_cal_one,  // votes of the lanes whose overhead passed its check
+  input  logic [1:0][3:0] slot_cal_zero,
+  input  logic [1:0][3:0] slot_cr_one,
+  input  logic [1:0][3:0] slot_cr_zero,
+  input  logic [1:0][3:0] slot_ca_one,
+  input  logic [1:0][3:0] slot_ca_zero,
 
   output logic         word_valid,
   input  logic         word_ready,
@@ -33,31 +36,59 @@ module deskew_serializer (
   output logic         alarm_no_majority
 );
 
-  // Majority of the lanes whose overhead passed its check: {decided, value}.
-  // A tie, including no valid lane, is undecided.
-  function automatic logic [1:0] majority(input logic [3:0] value, input logic [3:0] valid);
+  // Majority of the votes: {decided, value}. A tie, including no vote, is
+  // undecided.
+  function automatic logic [1:0] majority(input logic [3:0] one, input logic [3:0] zero);
     logic [2:0] ones;
     logic [2:0] zeros;
-    ones = 3'd0;
-    zeros = 3'd0;
-    for (int lane = 0; lane < 4; lane++) begin
-      ones = ones + 3'(valid[lane] && value[lane]);
-      zeros = zeros + 3'(valid[lane] && !value[lane]);
-    end
+    ones = 3'($countones(one));
+    zeros = 3'($countones(zero));
     return {ones != zeros, ones > zeros};
   endfunction
 
+  // HEAD
+  // Own copies of the controller's head slot and half, which move on with
+  // every word loaded, so that the votes are picked from a local register.
+  logic head_slot;
+  logic head_half;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      head_slot <= 1'b0;
+      head_half <= 1'b0;
+    end else if (load) begin
+      head_slot <= head_slot ^ head_half;
+      head_half <= !head_half;
+    end
+  end
+
   // PERIOD START
+  // The votes of both slots are taken from the slot registers, and the head
+  // slot only picks one.
   logic       period_first;
   logic [1:0] cal_vote;
   logic [1:0] cr_vote;
   logic [1:0] ca_vote;
   logic       cal_next;
+  logic [1:0] slot_first;
+  logic [1:0][1:0] slot_cal_vote;
+  logic [1:0][1:0] slot_cr_vote;
+  logic [1:0][1:0] slot_ca_vote;
 
-  assign period_first = !head_half && &head_start;
-  assign cal_vote = majority(head_cal, head_cal_ok);
-  assign cr_vote = majority(head_cr, head_cal_ok);
-  assign ca_vote = majority(head_ca, head_cal_ok);
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_first[slot]    = &slot_start[slot];
+      slot_cal_vote[slot] = majority(slot_cal_one[slot], slot_cal_zero[slot]);
+      slot_cr_vote[slot]  = majority(slot_cr_one[slot], slot_cr_zero[slot]);
+      slot_ca_vote[slot]  = majority(slot_ca_one[slot], slot_ca_zero[slot]);
+    end
+  end
+
+  assign period_first = !head_half && slot_first[head_slot];
+  assign cal_vote = slot_cal_vote[head_slot];
+  assign cr_vote = slot_cr_vote[head_slot];
+  assign ca_vote = slot_ca_vote[head_slot];
   assign cal_next = period_first && cal_vote[1] ? cal_vote[0] : rx_cal;
 
   always_ff @(posedge clk) begin
@@ -83,10 +114,34 @@ module deskew_serializer (
   end
 
   // WORD REGISTER
-  // Block 4s+L of the word is slot 2c+s of lane L.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int lane = 0; lane < 4; lane++) begin
+  // Block 4s+L of the word is slot 2c+s of lane L. Each lane's blocks are
+  // loaded by a load of their own, formed like the controller's from own
+  // copies of the head slot and half, so that no load signal drives the
+  // whole word.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_word
+    logic copy_slot;
+    logic copy_half;
+    logic copy_valid;
+    logic copy_split;
+    logic copy_load;
+
+    assign copy_valid = slot_valid[copy_slot];
+    assign copy_split = |slot_start[copy_slot] && !(&slot_start[copy_slot]);
+    assign copy_load  = aligned && copy_valid && (!word_valid || word_ready) && !(!copy_half && copy_split);
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        copy_slot <= 1'b0;
+        copy_half <= 1'b0;
+      end else if (copy_load) begin
+        copy_slot <= copy_slot ^ copy_half;
+        copy_half <= !copy_half;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (copy_load) begin
         for (int s = 0; s < 2; s++) begin
           word_blocks[66*(4*s+lane) +: 66] <= lane_blocks[132*lane + 66*s +: 66];
           word_idle[4*s+lane] <= lane_idle[2*lane+s];

@@ -10,6 +10,8 @@ module gather
   input  logic         word_valid,
   output logic         word_ready,
   input  logic [527:0] word_blocks,
+  input  logic [7:0]   word_idle,
+  input  logic [7:0]   word_oam,
   input  logic [3:0]   word_index,
   input  logic         word_cal,
   input  logic         flush,
@@ -17,209 +19,565 @@ module gather
   input  logic [479:0] cal_a,
   input  logic [479:0] cal_b,
 
-  input  logic         drain_ready,
+  input  logic [3:0]   drain_ready,     // copies of one register
   output logic         drain_valid,
   output logic [4:0]   drain_path,
   output logic [3:0]   drain_count,
   output logic         drain_cal,
-  output logic [527:0] drain_blocks    // oldest block first
+  output logic [527:0] drain_columns,   // place p of the drain in column p mod 8
+  output logic [31:0]  drain_class,     // column j: {term, start, oam, idle} in bits 4j+3:4j
+  output logic [63:0]  drain_shift      // block k: one-hot first place mod 8, bits 8k+7:8k
 );
 
-  // WORD DECODE
-  // The decode of the next two words is prepared from the calendar ahead of
-  // time, so that word_ready and the append selects start from registers.
+  localparam int COLUMNS = WORD_BLOCKS;
+
+  // Write plan of one word for one path: the block that each column takes,
+  // whether it takes one, and its row.
   typedef struct packed {
-    logic [7:0]       valid;
-    logic [7:0][4:0]  path;
-    logic [7:0][2:0]  rank;      // earlier blocks of the same path
+    logic [COLUMNS-1:0][2:0] source;
+    logic [COLUMNS-1:0]      take;
+    logic [COLUMNS-1:0]      row;
+  } plan_t;
+
+  // Decode of one word: the path of each block, each block's rank among
+  // the blocks of its path, and the blocks per path.
+  typedef struct packed {
+    logic [PATHS-1:0][7:0] mine;         // block i belongs to path p
+    logic [7:0][2:0]       rank;
     logic [PATHS-1:0][3:0] demand;
   } decode_t;
 
-  function automatic decode_t decode_word(input logic [479:0] cal, input logic [3:0] index);
-    decode_t result;
-    result = '0;
-    for (int i = 0; i < 8; i++) begin
-      logic [5:0] entry;
-      entry = '0;
-      for (int c = 0; c < WORDS_PER_ROUND; c++) begin
-        if (index == 4'(c)) begin
-          entry = cal[6*(8*c+i) +: 6];
-        end
-      end
-      result.valid[i] = entry[5] && 32'(entry[4:0]) < PATHS;
-      result.path[i]  = entry[4:0];
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < i; j++) begin
-        if (result.valid[j] && result.path[j] == result.path[i]) begin
-          result.rank[i] = result.rank[i] + 3'd1;
-        end
-      end
-    end
-    for (int p = 0; p < PATHS; p++) begin
-      for (int i = 0; i < 8; i++) begin
-        if (result.valid[i] && result.path[i] == 5'(p)) begin
-          result.demand[p] = result.demand[p] + 4'd1;
-        end
-      end
-    end
-    return result;
+  typedef struct packed {
+    logic [PATHS-1:0][3:0] demand;
+    logic [PATHS-1:0][3:0] end_place;
+    plan_t [PATHS-1:0]     plan;
+  } prepared_t;
+
+  // PREPARATION
+  // Each word's decode is prepared three cycles ahead from the calendar:
+  // fetch of its eight entries with their paths compared, decode, then its
+  // write plan against the write places that the words before it leave.
+  logic [3:0][WORDS_PER_ROUND-1:0] fill_select;   // word to fetch next, one-hot, a copy for each pair of blocks
+  logic [3:0]  fill_cal;      // calendar to fetch from, a copy for each pair of blocks
+  logic        resync;
+  logic [3:0]  resync_fill;   // copies for the fetch select, one for each pair of blocks
+  logic [PATHS-1:0] resync_path;   // copy for each path's flag copies and demands
+  logic        accept;        // shared control's copy of the handshake
+  logic [PATHS-1:0] accept_write;  // the same, a copy for each path's buffers
+  logic [PATHS-1:0] accept_path;   // and for its counts
+  logic [PATHS-1:0] accept_words; // copy for each path's prepared words
+  logic        accept_drain;       // copy for the drain choice
+  logic [3:0]  accept_prep;        // copies for the fetch select
+  logic [PATHS-1:0] accept_place;  // copy for each path's places
+  logic        accept_fetch;       // copy for the fetch, decode and tail registers
+  logic        accept_level;       // copy for the levels and readiness
+
+  logic        fetch_valid;
+  logic [PATHS-1:0][7:0] fetch_mine;   // block i of the word belongs to path p
+  logic [7:0][7:0]       fetch_same;   // blocks i and j < i belong to one path
+  logic        decode_valid;
+  decode_t     decode;
+  logic        head_valid;
+  prepared_t   head;          // word expected now
+  logic        second_valid;
+  prepared_t   second;        // word after it
+  logic [3:0]  tail_place [PATHS];   // write place after every prepared word
+  logic [3:0]  write_place [PATHS];
+
+  logic fetch_move;
+  logic decode_move;
+  logic head_load;            // head empty, or accepted with no second
+  logic second_load;
+
+  // The steps follow the handshake, so each group of registers takes them
+  // from its own handshake copy: {fetch_move, decode_move, second_load, head_load}.
+  function automatic logic [3:0] steps(input logic taken, input logic fetch_full,
+                                       input logic decode_full, input logic head_full,
+                                       input logic second_full);
+    logic head_step;
+    logic second_step;
+    logic decode_step;
+    head_step   = decode_full && (!head_full || taken && !second_full);
+    second_step = decode_full && !head_step && (!second_full || taken);
+    decode_step = !decode_full || head_step || second_step;
+    return {!fetch_full || decode_step, decode_step, second_step, head_step};
   endfunction
 
-  logic [3:0] fill_index;    // index of the next decode to prepare
-  logic [3:0] expect_index;  // index of the word to take next
-  logic       expect_cal;
-  decode_t    fill_decode;
-  decode_t    head;          // decode of the expected word
-  decode_t    second;        // decode of the word after it
-  logic [1:0] prepared;
+  logic [3:0][3:0] steps_prep;
+  logic [3:0] steps_fetch;
+  logic [PATHS-1:0][3:0] steps_words;
 
-  assign fill_decode = decode_word(expect_cal ? cal_b : cal_a, fill_index);
+  assign {fetch_move, decode_move, second_load, head_load} =
+         steps(accept, fetch_valid, decode_valid, head_valid, second_valid);
+  for (genvar c = 0; c < 4; c++) begin : g_steps_prep
+    assign steps_prep[c] = steps(accept_prep[c], fetch_valid, decode_valid, head_valid, second_valid);
+  end
+  assign steps_fetch = steps(accept_fetch, fetch_valid, decode_valid, head_valid, second_valid);
 
-  // WORD HANDSHAKE
-  logic ready_q;
-  logic match;
-  logic accept;
-  logic resync;
+  // Copies of the head and second flags: one for each path's prepared words,
+  // whose data select they drive, and one for each path's levels.
+  localparam int VALID_COPIES = 2 * PATHS;
 
-  assign match      = word_index == expect_index && word_cal == expect_cal;
-  assign word_ready = ready_q && match;
-  assign accept     = word_valid && word_ready;
-  assign resync     = word_valid && !match;
+  logic [VALID_COPIES-1:0] valid_accept;
+  logic [VALID_COPIES-1:0] head_valid_copy;
+  logic [VALID_COPIES-1:0] second_valid_copy;
+  logic [PATHS-1:0]        head_valid_level;
+  logic [PATHS-1:0]        second_valid_level;
 
-  logic pop;
-  logic push;
+  assign valid_accept       = {{PATHS{accept_level}}, accept_words};
+  assign head_valid_level   = head_valid_copy[2*PATHS-1:PATHS];
+  assign second_valid_level = second_valid_copy[2*PATHS-1:PATHS];
 
-  assign pop  = accept;
-  assign push = !resync && (prepared != 2'd2 || pop);
+  for (genvar g = 0; g < VALID_COPIES; g++) begin : g_valid_copy
+    logic [3:0] copy_steps;
+
+    assign copy_steps = steps(valid_accept[g], fetch_valid, decode_valid, head_valid_copy[g], second_valid_copy[g]);
+    if (g < PATHS) begin : g_words
+      assign steps_words[g] = copy_steps;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n || resync_path[g % PATHS]) begin
+        head_valid_copy[g]   <= 1'b0;
+        second_valid_copy[g] <= 1'b0;
+      end else begin
+        head_valid_copy[g]   <= copy_steps[0] || head_valid_copy[g] && !(valid_accept[g] && !second_valid_copy[g]);
+        second_valid_copy[g] <= copy_steps[1] || second_valid_copy[g] && !valid_accept[g];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prepared     <= 2'd0;
-      fill_index   <= 4'd0;
-      expect_index <= 4'd0;
-      expect_cal   <= 1'b0;
+      fetch_valid  <= 1'b0;
+      decode_valid <= 1'b0;
+      head_valid   <= 1'b0;
+      second_valid <= 1'b0;
     end else if (resync) begin
-      prepared     <= 2'd0;
-      fill_index   <= word_index;
-      expect_index <= word_index;
-      expect_cal   <= word_cal;
+      fetch_valid  <= 1'b0;
+      decode_valid <= 1'b0;
+      head_valid   <= 1'b0;
+      second_valid <= 1'b0;
     end else begin
-      prepared <= prepared + {1'b0, push} - {1'b0, pop};
-      if (push) begin
-        fill_index <= (fill_index == 4'd9) ? 4'd0 : fill_index + 4'd1;
+      if (fetch_move) begin
+        fetch_valid <= 1'b1;
       end
-      if (pop) begin
-        expect_index <= (expect_index == 4'd9) ? 4'd0 : expect_index + 4'd1;
+      if (decode_move) begin
+        decode_valid <= fetch_valid;
+      end
+      head_valid   <= head_load || head_valid && !(accept && !second_valid);
+      second_valid <= second_load || second_valid && !accept;
+    end
+  end
+
+  // Fetch, with its own copies of the calendar select
+  for (genvar c = 0; c < 4; c++) begin : g_fill_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_cal[c]    <= 1'b0;
+        fill_select[c] <= WORDS_PER_ROUND'(1);
+      end else if (resync_fill[c]) begin
+        fill_cal[c]    <= word_cal;
+        fill_select[c] <= WORDS_PER_ROUND'(1) << word_index;
+      end else if (steps_prep[c][3]) begin
+        fill_select[c] <= {fill_select[c][WORDS_PER_ROUND-2:0], fill_select[c][WORDS_PER_ROUND-1]};
+      end
+    end
+  end
+
+  logic [47:0] entries_a;
+  logic [47:0] entries_b;
+  logic [47:0] entries;
+
+  always_comb begin
+    entries_a = '0;
+    entries_b = '0;
+    for (int c = 0; c < WORDS_PER_ROUND; c++) begin
+      for (int b = 0; b < 48; b++) begin
+        if (fill_select[b / 12][c]) begin
+          entries_a[b] = entries_a[b] | cal_a[48*c + b];
+          entries_b[b] = entries_b[b] | cal_b[48*c + b];
+        end
+      end
+    end
+    for (int b = 0; b < 48; b++) begin
+      entries[b] = fill_cal[b / 12] ? entries_b[b] : entries_a[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (steps_fetch[3]) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int p = 0; p < PATHS; p++) begin
+          fetch_mine[p][i] <= entries[6*i+5] && entries[6*i +: 5] == 5'(p);
+        end
+        for (int j = 0; j < 8; j++) begin
+          fetch_same[i][j] <= j < i && entries[6*i+5] && entries[6*j+5] &&
+                              entries[6*i +: 5] == entries[6*j +: 5] && 32'(entries[6*i +: 5]) < PATHS;
+        end
+      end
+    end
+  end
+
+  // Decode
+  decode_t fetched;
+
+  always_comb begin
+    fetched.mine = fetch_mine;
+    for (int i = 0; i < 8; i++) begin
+      fetched.rank[i] = 3'($countones(fetch_same[i]));
+    end
+    for (int p = 0; p < PATHS; p++) begin
+      fetched.demand[p] = 4'($countones(fetch_mine[p]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (steps_fetch[2]) begin
+      decode <= fetched;
+    end
+  end
+
+  // Write plan against the tail place: block i of path p goes to column
+  // (place + rank) mod 8.
+  prepared_t planned;
+
+  always_comb begin
+    planned = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      planned.demand[p]    = decode.demand[p];
+      planned.end_place[p] = tail_place[p] + decode.demand[p];
+      for (int i = 0; i < 8; i++) begin
+        logic [2:0] column;
+        column = tail_place[p][2:0] + decode.rank[i];
+        for (int j = 0; j < COLUMNS; j++) begin
+          if (decode.mine[p][i] && column == 3'(j)) begin
+            planned.plan[p].source[j] = planned.plan[p].source[j] | 3'(i);
+            planned.plan[p].take[j]   = 1'b1;
+          end
+        end
+      end
+      for (int j = 0; j < COLUMNS; j++) begin
+        planned.plan[p].row[j] = tail_place[p][3] ^ (3'(j) < tail_place[p][2:0]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      head <= (prepared == 2'd2) ? second : fill_decode;
-    end else if (push && prepared == 2'd0) begin
-      head <= fill_decode;
+    for (int p = 0; p < PATHS; p++) begin
+      if (!rst_n) begin
+        tail_place[p] <= '0;
+      end else if (resync) begin
+        tail_place[p] <= write_place[p];
+      end else if (steps_fetch[0] || steps_fetch[1]) begin
+        tail_place[p] <= planned.end_place[p];
+      end
     end
-    if (push && (prepared == 2'd1 && !pop || prepared == 2'd2)) begin
-      second <= fill_decode;
+  end
+
+  // The head takes the second word when there is one, and the word just
+  // planned otherwise, so its data select does not wait for the handshake.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PATHS; p++) begin
+      if (steps_words[p][0] || accept_words[p]) begin
+        if (head_valid_copy[p] && second_valid_copy[p]) begin
+          head.demand[p]    <= second.demand[p];
+          head.end_place[p] <= second.end_place[p];
+          head.plan[p]      <= second.plan[p];
+        end else begin
+          head.demand[p]    <= planned.demand[p];
+          head.end_place[p] <= planned.end_place[p];
+          head.plan[p]      <= planned.plan[p];
+        end
+      end
+      if (steps_words[p][1]) begin
+        second.demand[p]    <= planned.demand[p];
+        second.end_place[p] <= planned.end_place[p];
+        second.plan[p]      <= planned.plan[p];
+      end
     end
+  end
+
+  // WORD HANDSHAKE
+  // The handshake reaches every buffer, so it is formed in copies, each from
+  // its own copy of the expected index and calendar: for each
+  // path one for its buffers, one for its counts and demands, one for its
+  // places and flag copies and one for its prepared words, four each for
+  // the fetch select and its restart, and one each for the shared control,
+  // the restart of the preparation, the drain choice, the fetch and decode
+  // registers and the levels. The readiness registers
+  // are fewer, each shared by a group of copies.
+  localparam int HANDSHAKES = 4 * PATHS + 13;
+  localparam int READY_COPIES = 4;
+
+  logic [READY_COPIES-1:0]    ready_copy;
+  logic [HANDSHAKES-1:0][3:0] index_copy;   // index of the word to take next
+  logic [HANDSHAKES-1:0]      cal_copy;
+  logic [HANDSHAKES-1:0]      match;
+  logic [HANDSHAKES-1:0]      accept_copy;
+
+  for (genvar c = 0; c < HANDSHAKES; c++) begin : g_handshake
+    assign match[c]       = word_index == index_copy[c] && word_cal == cal_copy[c];
+    assign accept_copy[c] = word_valid && ready_copy[c % READY_COPIES] && match[c];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        index_copy[c] <= 4'd0;
+        cal_copy[c]   <= 1'b0;
+      end else if (word_valid && !match[c]) begin
+        index_copy[c] <= word_index;
+        cal_copy[c]   <= word_cal;
+      end else if (accept_copy[c]) begin
+        index_copy[c] <= (index_copy[c] == 4'(WORDS_PER_ROUND - 1)) ? 4'd0 : index_copy[c] + 4'd1;
+      end
+    end
+  end
+
+  // Each readiness register takes the handshake from the copy of the same
+  // number, which it also serves.
+  logic fit_same;
+  logic fit_next;
+
+  for (genvar r = 0; r < READY_COPIES; r++) begin : g_ready
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n || word_valid && !match[r]) begin
+        ready_copy[r] <= 1'b0;
+      end else begin
+        ready_copy[r] <= accept_copy[r] ? fit_next : fit_same;
+      end
+    end
+  end
+
+  assign accept_write = accept_copy[PATHS-1:0];
+  assign accept_path  = accept_copy[2*PATHS-1:PATHS];
+  assign accept_place = accept_copy[3*PATHS-1:2*PATHS];
+  assign accept_words = accept_copy[4*PATHS-1:3*PATHS];
+  assign accept_prep  = accept_copy[4*PATHS+3:4*PATHS];
+  assign accept       = accept_copy[4*PATHS+8];
+  assign accept_drain = accept_copy[4*PATHS+10];
+  assign accept_fetch = accept_copy[4*PATHS+11];
+  assign accept_level = accept_copy[4*PATHS+12];
+  assign word_ready   = ready_copy[(2*PATHS) % READY_COPIES] && match[2*PATHS];
+  assign resync      = word_valid && !match[4*PATHS+9];
+  assign resync_path = {PATHS{word_valid}} & ~match[3*PATHS-1:2*PATHS];
+
+  for (genvar c = 0; c < 4; c++) begin : g_resync_fill
+    assign resync_fill[c] = word_valid && !match[4*PATHS+4+c];
   end
 
   // BUFFERS
-  // Place p of a path is column p mod 8, row p / 8.
-  logic [65:0] buffer [PATHS][2][8];
-  logic [3:0]  write_place [PATHS];
-  logic [3:0]  read_place  [PATHS];
+  // Place p of a path is column p mod 8, row p / 8. The head's plan was
+  // prepared against the current write place, so an accepted word is
+  // written through one select per column. Each place keeps the block's
+  // class beside it for the filter.
+  logic [65:0] buffer [PATHS][2][COLUMNS];
+  logic [3:0]  buffer_class [PATHS][2][COLUMNS];
+  logic [3:0]  word_class [8];
+  logic [3:0]  read_place [PATHS];
   logic [4:0]  count [PATHS];
   logic        path_cal [PATHS];
-  logic [PATHS-1:0] selected;      // path drained in this cycle, one-hot
-
-  // Drain amount and count after the drain
-  logic [PATHS-1:0] drain_here;
-  logic [3:0]  drained [PATHS];
-  logic [4:0]  remaining [PATHS];
-
-  always_comb begin
-    for (int p = 0; p < PATHS; p++) begin
-      drain_here[p] = selected[p] && drain_ready && count[p] != 5'd0;
-      drained[p]    = (count[p] > 5'd8) ? 4'd8 : count[p][3:0];
-      remaining[p]  = drain_here[p] ? count[p] - {1'b0, drained[p]} : count[p];
-    end
-  end
-
-  // Destination place of every block of the expected word
-  logic [3:0] destination [8];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      logic [3:0] start;
-      start = '0;
-      for (int p = 0; p < PATHS; p++) begin
-        if (head.path[i] == 5'(p)) begin
-          start = start | write_place[p];
-        end
-      end
-      destination[i] = start + {1'b0, head.rank[i]};
+      word_class[i] = {is_terminate(word_blocks[66*i +: 66]), is_start(word_blocks[66*i +: 66]),
+                       word_oam[i], word_idle[i]};
     end
   end
 
-  // Append in order at the write place, one rotation per path
-  for (genvar p = 0; p < PATHS; p++) begin : g_path
-    logic [7:0]       mine;
-    logic [15:0]      place_write;
-    logic [7:0][7:0]  column_take;   // [column][block]
-    logic [7:0][65:0] column_data;
+  for (genvar p = 0; p < PATHS; p++) begin : g_write
+    for (genvar j = 0; j < COLUMNS; j++) begin : g_column
+      logic [65:0] column_data;
+      logic [3:0]  column_class;
 
-    always_comb begin
-      place_write = '0;
-      column_take = '0;
-      for (int i = 0; i < 8; i++) begin
-        mine[i] = accept && head.valid[i] && head.path[i] == 5'(p);
-        if (mine[i]) begin
-          place_write[destination[i]]        = 1'b1;
-          column_take[destination[i][2:0]][i] = 1'b1;
-        end
-      end
-      for (int j = 0; j < 8; j++) begin
-        column_data[j] = '0;
+      always_comb begin
+        column_data  = '0;
+        column_class = '0;
         for (int i = 0; i < 8; i++) begin
-          column_data[j] = column_data[j] | ({66{column_take[j][i]}} & word_blocks[66*i +: 66]);
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int r = 0; r < 2; r++) begin
-        for (int j = 0; j < 8; j++) begin
-          if (place_write[8*r+j]) begin
-            buffer[p][r][j] <= column_data[j];
+          if (head.plan[p].source[j] == 3'(i)) begin
+            column_data  = column_data | word_blocks[66*i +: 66];
+            column_class = column_class | word_class[i];
           end
         end
       end
-    end
 
-    always_ff @(posedge clk) begin
+      always_ff @(posedge clk) begin
+        if (accept_write[p] && head.plan[p].take[j]) begin
+          buffer[p][head.plan[p].row[j]][j]       <= column_data;
+          buffer_class[p][head.plan[p].row[j]][j] <= column_class;
+        end
+      end
+    end
+  end
+
+  // DRAIN AMOUNTS
+  // The drain choice and the drain stage are registered, so the hand-over
+  // of this cycle is known early. Every count that the append or the drain
+  // can leave is formed from registers, and the late signals only choose.
+  // count_head keeps each count with the head's demand added, so that the
+  // count after an append needs no adder.
+  logic [COLUMNS:0][PATHS-1:0] selected;     // one-hot path drained now, a copy per column and one for the counts
+  logic [5:0]  count_head  [PATHS];          // count + head demand
+  logic [PATHS-1:0] drain_here;
+  logic [3:0]  drained     [PATHS];
+  logic [3:0]  head_demand [PATHS];          // of the head, or the word about to become it
+  logic [3:0]  next_demand [PATHS];          // of the word after the head
+
+  // Both demands are kept in registers, formed from the next state of the
+  // prepared words.
+  // Each path takes the steps from its own handshake copy and flags.
+  always_ff @(posedge clk) begin
+    logic [3:0] steps_need;
+    logic       head_valid_next;
+    logic       second_valid_next;
+    logic [3:0] head_next;
+    logic [3:0] second_next;
+    logic [3:0] decode_next;
+    for (int p = 0; p < PATHS; p++) begin
+      steps_need        = steps(accept_path[p], fetch_valid, decode_valid, head_valid_level[p], second_valid_level[p]);
+      head_valid_next   = !resync_path[p] && (steps_need[0] || head_valid_level[p] && !(accept_path[p] && !second_valid_level[p]));
+      second_valid_next = !resync_path[p] && (steps_need[1] || second_valid_level[p] && !accept_path[p]);
+      if (steps_need[0] || accept_path[p]) begin
+        head_next = (head_valid_level[p] && second_valid_level[p]) ? second.demand[p] : decode.demand[p];
+      end else begin
+        head_next = head.demand[p];
+      end
+      second_next    = steps_need[1] ? decode.demand[p] : second.demand[p];
+      decode_next    = steps_need[2] ? fetched.demand[p] : decode.demand[p];
+      head_demand[p] <= head_valid_next ? head_next : decode_next;
+      next_demand[p] <= second_valid_next ? second_next : decode_next;
+    end
+  end
+  logic [PATHS-1:0][4:0] level_kept;
+  logic [PATHS-1:0][4:0] level_taken;
+  logic [PATHS-1:0][4:0] kept_level;         // without a drain
+  logic [PATHS-1:0][4:0] kept_lower;         // with one
+  logic [PATHS-1:0][4:0] taken_level;
+  logic [PATHS-1:0][4:0] taken_lower;
+  logic [5:0]  level_same  [PATHS];          // level_kept with the new head's demand
+  logic [5:0]  level_next  [PATHS];          // level_taken with the next head's demand
+  logic [PATHS-1:0] room_same;
+  logic [PATHS-1:0] room_next;
+  logic [PATHS-1:0] count_eight;             // count of eight or more
+  logic [PATHS-1:0] eight_kept;
+  logic [PATHS-1:0] eight_taken;
+
+  // Room for each outcome, compared straight from register sums. A drain
+  // of eight moves the limit from 16 to 24, and a drain of fewer than eight
+  // always leaves room, since both demands are at most eight.
+  logic [PATHS-1:0] same_full_room;
+  logic [PATHS-1:0] same_drained_room;
+  logic [PATHS-1:0] next_full_room;
+  logic [PATHS-1:0] next_drained_room;
+
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      logic       eight;
+      logic [5:0] decode_sum;
+      logic [6:0] next_sum;
+      eight      = count_eight[p];
+      decode_sum = {1'b0, count[p]} + {2'b00, decode.demand[p]};
+      next_sum   = {1'b0, count_head[p]} + {3'b000, next_demand[p]};
+      if (head_valid_level[p]) begin
+        same_full_room[p]    = count_head[p] <= 6'd16;
+        same_drained_room[p] = !eight || count_head[p] <= 6'd24;
+      end else begin
+        same_full_room[p]    = decode_sum <= 6'd16;
+        same_drained_room[p] = !eight || decode_sum <= 6'd24;
+      end
+      next_full_room[p]    = next_sum <= 7'd16;
+      next_drained_room[p] = !eight || next_sum <= 7'd24;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      logic       eight;
+      logic [4:0] kept_drained;
+      logic [4:0] taken_drained;
+      logic [5:0] same_full;
+      logic [5:0] same_drained;
+      logic [5:0] next_full;
+      logic [5:0] next_drained;
+      drain_here[p]  = selected[COLUMNS][p] && drain_ready[p % 4];
+      drained[p]     = (count[p] > 5'd8) ? 4'd8 : count[p][3:0];
+
+      // A drain leaves count - 8, or nothing below eight
+      eight         = count_eight[p];
+      kept_drained  = eight ? count[p] - 5'd8 : 5'd0;
+      taken_drained = eight ? 5'(count_head[p] - 6'd8) : {1'b0, head.demand[p]};
+      if (head_valid_level[p]) begin
+        same_full    = count_head[p];
+        same_drained = {1'b0, taken_drained};
+      end else begin
+        same_full    = {1'b0, count[p]} + {2'b00, decode.demand[p]};
+        same_drained = {1'b0, kept_drained} + {2'b00, decode.demand[p]};
+      end
+
+      next_full     = count_head[p] + {2'b00, next_demand[p]};
+      next_drained  = {1'b0, taken_drained} + {2'b00, next_demand[p]};
+
+      kept_level[p]    = count[p];
+      kept_lower[p]    = kept_drained;
+      taken_level[p]   = count_head[p][4:0];
+      taken_lower[p]   = taken_drained;
+      level_kept[p]    = drain_here[p] ? kept_drained : count[p];
+      level_taken[p]   = drain_here[p] ? taken_drained : count_head[p][4:0];
+      level_same[p]    = drain_here[p] ? same_drained : same_full;
+      level_next[p]    = drain_here[p] ? next_drained : next_full;
+      room_same[p]     = drain_here[p] ? same_drained_room[p] : same_full_room[p];
+      room_next[p]     = drain_here[p] ? next_drained_room[p] : next_full_room[p];
+
+      // The same outcomes for the flag, which a drain of eight keeps only
+      // from sixteen
+      eight_kept[p]    = drain_here[p] ? count[p][4] : count_eight[p];
+      if (drain_here[p]) begin
+        eight_taken[p] = count_eight[p] ? count_head[p][4] : head.demand[p][3];
+      end else begin
+        eight_taken[p] = count_head[p][4] || count_head[p][3];
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PATHS; p++) begin
+      if (!rst_n || flush) begin
+        count_eight[p] <= 1'b0;
+      end else begin
+        count_eight[p] <= accept_path[p] ? eight_taken[p] : eight_kept[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PATHS; p++) begin
       if (!rst_n) begin
         write_place[p] <= '0;
         read_place[p]  <= '0;
         count[p]       <= '0;
+        count_head[p]  <= '0;
         path_cal[p]    <= 1'b0;
       end else begin
-        if (accept) begin
-          write_place[p] <= write_place[p] + head.demand[p];
+        if (accept_place[p]) begin
+          write_place[p] <= head.end_place[p];
         end
         if (flush) begin
-          read_place[p] <= write_place[p] + (accept ? head.demand[p] : 4'd0);
+          read_place[p] <= accept_place[p] ? head.end_place[p] : write_place[p];
         end else if (drain_here[p]) begin
           read_place[p] <= read_place[p] + drained[p];
         end
         if (flush) begin
-          count[p] <= '0;
+          count[p]      <= '0;
+          count_head[p] <= {2'b00, accept_path[p] ? next_demand[p] : head_demand[p]};
         end else begin
-          count[p] <= remaining[p] + (accept ? {1'b0, head.demand[p]} : 5'd0);
+          count[p]      <= accept_path[p] ? level_taken[p] : level_kept[p];
+          count_head[p] <= accept_path[p] ? level_next[p] : level_same[p];
         end
-        if (accept && head.demand[p] != 4'd0) begin
+        if (accept_place[p] && head.demand[p] != 4'd0) begin
           path_cal[p] <= word_cal;
         end
       end
@@ -227,55 +585,93 @@ module gather
   end
 
   // READINESS
-  // A word is taken only when every path has room for its blocks. The
-  // flag is prepared for the word expected in the next cycle.
-  logic fit_same;
-  logic fit_next;
-
-  always_comb begin
-    fit_same = prepared != 2'd0;
-    fit_next = prepared == 2'd2;
-    for (int p = 0; p < PATHS; p++) begin
-      logic [5:0] with_head;
-      with_head = {1'b0, remaining[p]} + {2'b00, head.demand[p]};
-      if (with_head > 6'd16) begin
-        fit_same = 1'b0;
-      end
-      if (with_head + {2'b00, second.demand[p]} > 6'd16) begin
-        fit_next = 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-    end else if (resync) begin
-      ready_q <= 1'b0;
-    end else if (accept) begin
-      ready_q <= fit_next;
-    end else begin
-      ready_q <= fit_same;
-    end
-  end
+  // A word is taken only when every path has room for its blocks. The flag
+  // is prepared for the word expected in the next cycle, which is the head
+  // or the word after it.
+  assign fit_same = (head_valid_level[0] || decode_valid) && &room_same;
+  assign fit_next = (second_valid_level[0] || decode_valid) && &room_next;
 
   // DRAIN CHOICE
   // The fullest path after this cycle's append and drain is drained next,
-  // the lowest path number winning a tie.
-  logic [4:0] next_count [PATHS];
-  logic [PATHS-1:0] fullest;
-
-  always_comb begin
-    for (int p = 0; p < PATHS; p++) begin
-      next_count[p] = remaining[p] + (accept ? {1'b0, head.demand[p]} : 5'd0);
-    end
-    fullest = '1;
+  // the lowest path number winning a tie, and none when every buffer is
+  // empty. Both outcomes of the append are ranked, and the word handshake
+  // picks one at the end.
+  // At most one path drains, so each pair is compared with neither, the
+  // first or the second drained, and the drain picks the comparison.
+  function automatic logic [PATHS-1:0] fullest(input logic [PATHS-1:0][4:0] level,
+                                               input logic [PATHS-1:0][4:0] lower,
+                                               input logic [PATHS-1:0]      draining);
+    logic [PATHS-1:0] result;
+    result = '1;
     for (int p = 0; p < PATHS; p++) begin
       for (int q = p + 1; q < PATHS; q++) begin
-        if (next_count[p] >= next_count[q]) begin
-          fullest[q] = 1'b0;
+        logic ahead;
+        if (draining[p]) begin
+          ahead = lower[p] >= level[q];
+        end else if (draining[q]) begin
+          ahead = level[p] >= lower[q];
         end else begin
-          fullest[p] = 1'b0;
+          ahead = level[p] >= level[q];
+        end
+        if (ahead) begin
+          result[q] = 1'b0;
+        end else begin
+          result[p] = 1'b0;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  logic [PATHS-1:0] fullest_kept;
+  logic [PATHS-1:0] fullest_taken;
+
+  assign fullest_kept  = fullest(kept_level, kept_lower, drain_here) & {PATHS{level_kept != '0}};
+  assign fullest_taken = fullest(taken_level, taken_lower, drain_here) & {PATHS{level_taken != '0}};
+
+  // One copy of the choice per column, so that each drives one column's
+  // selects, and one for the counts.
+  for (genvar j = 0; j <= COLUMNS; j++) begin : g_choice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        selected[j] <= '0;
+      end else begin
+        selected[j] <= flush ? '0 : accept_drain ? fullest_taken : fullest_kept;
+      end
+    end
+  end
+
+  // DRAIN STAGE
+  // Row select per column and the path select, into a register. The
+  // rotation to the oldest place is left to the filter.
+  logic [7:0][65:0] columns_now;
+  logic [7:0][3:0]  class_now;
+  logic [3:0]       first_now;
+  logic [4:0]       count_now;
+  logic [4:0]       path_now;
+  logic             cal_now;
+
+  always_comb begin
+    columns_now = '0;
+    class_now   = '0;
+    first_now   = '0;
+    count_now   = '0;
+    path_now    = '0;
+    cal_now     = 1'b0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (selected[0][p]) begin
+        first_now = first_now | read_place[p];
+        count_now = count_now | count[p];
+        path_now  = path_now | 5'(p);
+        cal_now   = cal_now | path_cal[p];
+      end
+      for (int j = 0; j < COLUMNS; j++) begin
+        logic row;
+        row = (3'(j) >= read_place[p][2:0]) ? read_place[p][3] : !read_place[p][3];
+        if (selected[j][p]) begin
+          columns_now[j] = columns_now[j] | buffer[p][row][j];
+          class_now[j]   = class_now[j] | buffer_class[p][row][j];
         end
       end
     end
@@ -283,50 +679,39 @@ module gather
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      selected <= '0;
-    end else begin
-      selected <= fullest;
+      drain_valid <= 1'b0;
+    end else if (flush) begin
+      drain_valid <= 1'b0;
+    end else if (drain_ready[0]) begin
+      drain_valid <= count_now != 5'd0;
     end
   end
 
-  // DRAIN READ
-  // Row select per column, path select, then rotate the oldest block to 0.
-  logic [7:0][65:0] drain_columns;
-  logic [3:0] selected_read;
-  logic [4:0] selected_count;
-
-  always_comb begin
-    drain_columns  = '0;
-    selected_read  = '0;
-    selected_count = '0;
-    drain_path     = '0;
-    drain_cal      = 1'b0;
-    for (int p = 0; p < PATHS; p++) begin
-      if (selected[p]) begin
-        selected_read  = selected_read | read_place[p];
-        selected_count = selected_count | count[p];
-        drain_path     = drain_path | 5'(p);
-        drain_cal      = drain_cal | path_cal[p];
-      end
-      for (int j = 0; j < 8; j++) begin
-        logic row;
-        row = (3'(j) >= read_place[p][2:0]) ? read_place[p][3] : !read_place[p][3];
-        if (selected[p]) begin
-          drain_columns[j] = drain_columns[j] | buffer[p][row][j];
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (drain_ready[1]) begin
+      drain_path  <= path_now;
+      drain_count <= (count_now > 5'd8) ? 4'd8 : count_now[3:0];
+      drain_cal   <= cal_now;
     end
-    drain_blocks = '0;
-    for (int k = 0; k < 8; k++) begin
-      for (int r = 0; r < 8; r++) begin
-        if (selected_read[2:0] == 3'(r)) begin
-          drain_blocks[66*k +: 66] = drain_blocks[66*k +: 66] | drain_columns[(k + r) % 8];
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_ready[2]) begin
+      drain_columns <= columns_now;
+      drain_class   <= class_now;
+    end
+  end
+
+  // One copy of the shift per output block
+  for (genvar k = 0; k < 8; k++) begin : g_shift
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (drain_ready[3]) begin
+        for (int r = 0; r < 8; r++) begin
+          drain_shift[8*k + r] <= first_now[2:0] == 3'(r);
         end
       end
     end
   end
-
-  assign drain_valid = selected_count != 5'd0;
-  assign drain_count = (selected_count > 5'd8) ? 4'd8 : selected_count[3:0];
 
 endmodule

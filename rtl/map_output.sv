@@ -19,10 +19,16 @@ module map_output (
   // The word offered in a cycle is known to have moved only one cycle
   // later, through the ready register. The output register keeps that word
   // and the holding register the next, and the select shows the holding
-  // register once the offered word is seen to have moved.
-  logic         ready_q;
-  logic         offered_q;
-  logic         taken;
+  // register once the offered word is seen to have moved. The select reaches
+  // every output bit, so the ready and offer registers are kept in copies:
+  // one for each group of data bits and one for the control.
+  localparam int GROUPS = 5;
+  localparam int GROUP_BITS = (528 + GROUPS - 1) / GROUPS;
+
+  logic [GROUPS:0] ready_q;
+  logic [GROUPS:0] offered_q;
+  logic [GROUPS:0] taken_copy;
+  logic            taken;
 
   logic         head_valid;
   logic [4:0]   head_path;
@@ -31,21 +37,31 @@ module map_output (
   logic [4:0]   next_path;
   logic [527:0] next_blocks;
 
-  assign taken   = ready_q && offered_q;
+  for (genvar c = 0; c <= GROUPS; c++) begin : g_ready
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_q[c]   <= 1'b0;
+        offered_q[c] <= 1'b0;
+      end else begin
+        ready_q[c]   <= map_ready;
+        offered_q[c] <= map_valid;
+      end
+    end
+
+    assign taken_copy[c] = ready_q[c] && offered_q[c];
+  end
+
+  assign taken   = taken_copy[GROUPS];
   assign stored  = {1'b0, head_valid} + {1'b0, next_valid};
-  assign stalled = !ready_q && offered_q;
+  assign stalled = !ready_q[GROUPS] && offered_q[GROUPS];
 
   assign map_valid = taken ? next_valid : head_valid;
   assign map_path  = taken ? next_path : head_path;
-  assign map_data  = taken ? next_blocks : head_blocks;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q   <= 1'b0;
-      offered_q <= 1'b0;
-    end else begin
-      ready_q   <= map_ready;
-      offered_q <= map_valid;
+  always_comb begin
+    for (int b = 0; b < 528; b++) begin
+      map_data[b] = taken_copy[b / GROUP_BITS] ? next_blocks[b] : head_blocks[b];
     end
   end
 

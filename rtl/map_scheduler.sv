@@ -34,74 +34,99 @@ module map_scheduler
   output logic                alarm_underrun
 );
 
-  localparam logic [1:0] KIND_IDLE  = 2'd0;
-  localparam logic [1:0] KIND_DATA  = 2'd1;
-  localparam logic [1:0] KIND_ERROR = 2'd2;
-  localparam logic [1:0] KIND_TERM  = 2'd3;
-
   // Records of words on their way, one per stage:
-  // 0 arbitration, 1 count, 2 to 4 the queue's read stages
-  localparam int RECORDS = 5;
+  // 0 arbitration, 1 count, 2 to 4 the queue's read stages, 5 the walk
+  localparam int RECORDS = 6;
   localparam int ISSUE   = 1;   // record whose read enters the queue
-  localparam int LOOK    = 3;   // record whose start rule is prepared
-  localparam int LAST    = 4;   // record processed with the read data
+  localparam int TAGS    = 4;   // record whose read data arrive
+  localparam int LOOK    = 4;   // record whose start rule is prepared
+  localparam int LAST    = 5;   // record walked
 
-  logic       record_valid    [RECORDS];
-  logic [4:0] record_path     [RECORDS];
-  logic [3:0] record_count    [RECORDS];
-  logic       record_squashed [RECORDS];
-  logic       record_idle     [RECORDS];   // idles sent without a read while waiting
+  // Each record keeps its path both as a number and one-hot, so that the
+  // per-path state is picked without a decoder.
+  logic             record_valid    [RECORDS];
+  logic [4:0]       record_path     [RECORDS];
+  logic [PATHS-1:0] record_hot      [RECORDS];
+  logic [3:0]       record_count    [RECORDS];
+  logic [7:0]       record_mask     [RECORDS];   // places below the count
+  logic             record_squashed [RECORDS];
+  logic             record_idle     [RECORDS];   // idles sent without a read while waiting
 
   // PER-PATH STATE
   logic [15:0] accumulator [PATHS];
   logic [1:0]  due         [PATHS];
-  logic        in_packet   [PATHS];
-  logic        dropping    [PATHS];
-  logic        waiting     [PATHS];   // head of queue is a start not yet sendable
+  logic [PATHS-1:0] in_packet;
+  logic [PATHS-1:0] dropping;
+  logic [PATHS-1:0] waiting;          // head of queue is a start not yet sendable
   logic [10:0] consumed    [PATHS];   // terminates consumed, mod 2048
-  logic        start_ready [PATHS];
+  logic [PATHS-1:0] start_ready;
   logic [3:0]  patience    [PATHS];   // cycles owing two words while not sendable
 
   logic [PATHS-1:0] grant;
   logic [PATHS-1:0] restore;          // due credit given back this cycle
+  logic [PATHS-1:0] restored;         // and in the cycle before
+  logic [PATHS-1:0] cancelled;
   logic [PATHS-1:0] cancel;
-
-  // Count stage
-  logic [4:0]  count_path;
-  logic [10:0] count_held;
-  logic [10:0] count_free;
-  logic [3:0]  count_places;
-  logic [1:0]  count_due;
-  logic [3:0]  count_patience;
-  logic        count_wait;
-  logic        count_busy;    // a read of the path is on its way
-  logic        count_defer;
-  logic        count_short;
-  logic        count_cancel;
+  logic [PATHS-1:0] level_ok;
+  logic [1:0]  due_kept    [PATHS];   // due after this cycle without a grant
+  logic [1:0]  due_granted [PATHS];   // and with one
 
   // Word stage
   logic            out_valid;
   logic [4:0]      out_path;
-  logic [7:0][1:0] out_kind;
+  logic [7:0]      out_sent;          // place goes out as data
+  logic [7:0]      out_error;
+  logic [7:0]      out_term;
   logic [527:0]    out_blocks;
 
   // RATE ACCUMULATORS
-  for (genvar p = 0; p < PATHS; p++) begin : g_rate
-    logic [16:0] sum;
-    logic [1:0]  credit;
+  // The due count after the grant is formed for both outcomes of the
+  // arbitration, which only picks one. Credit given back by the walk or the
+  // count stage returns a cycle later, off their paths. The accumulator adds
+  // in two halves, the low half's carry joining the high half a cycle
+  // later, and its carry is registered before it counts as credit. The rate
+  // is unchanged, each credit coming at most two cycles late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restored  <= '0;
+      cancelled <= '0;
+    end else begin
+      restored  <= restore;
+      cancelled <= cancel;
+    end
+  end
 
-    assign sum    = {1'b0, accumulator[p]} + {1'b0, last_cal[p] ? rate_b[16*p +: 16] : rate_a[16*p +: 16]};
-    assign credit = {1'b0, sum[16]} + {1'b0, restore[p]} + {1'b0, cancel[p]};
+  for (genvar p = 0; p < PATHS; p++) begin : g_rate
+    logic [15:0] rate;
+    logic [8:0]  low_sum;
+    logic [8:0]  high_sum;
+    logic        low_carry;
+    logic        credit;
+    logic [2:0]  total;
+    logic [1:0]  kept;
+    logic [1:0]  granted;
+
+    assign rate     = last_cal[p] ? rate_b[16*p +: 16] : rate_a[16*p +: 16];
+    assign low_sum  = {1'b0, accumulator[p][7:0]} + {1'b0, rate[7:0]};
+    assign high_sum = {1'b0, accumulator[p][15:8]} + {1'b0, rate[15:8]} + {8'd0, low_carry};
+    assign total    = {1'b0, due[p]} + {2'b00, credit} + {2'b00, restored[p]} + {2'b00, cancelled[p]};
+    assign kept     = (total > 3'd3) ? 2'd3 : total[1:0];
+    assign granted  = (total > 3'd4) ? 2'd3 : 2'(total - 3'd1);
+
+    assign due_kept[p]    = kept;
+    assign due_granted[p] = granted;
 
     always_ff @(posedge clk) begin
       if (!rst_n || !enabled[p]) begin
         accumulator[p] <= '0;
+        low_carry      <= 1'b0;
+        credit         <= 1'b0;
         due[p]         <= '0;
       end else begin
-        logic [2:0] total;
-        accumulator[p] <= sum[15:0];
-        total = {1'b0, due[p]} + {1'b0, credit} - {2'b00, grant[p]};
-        due[p] <= (total > 3'd3) ? 2'd3 : total[1:0];
+        accumulator[p] <= {high_sum[7:0], low_sum[7:0]};
+        low_carry      <= low_sum[8];
+        credit         <= high_sum[8];
+        due[p]         <= grant[p] ? granted : kept;
       end
     end
 
@@ -126,35 +151,69 @@ module map_scheduler
   // SENDABLE PATHS
   // A path inside a packet with fewer than eight places is left out here
   // rather than chosen and put off, so it never takes the grant from a path
-  // that can send.
+  // that can send. The test is formed a cycle ahead, once for a grant in
+  // that cycle and once without, and the grant only picks one. The level is
+  // the places held less the read being issued and eight for each read
+  // chosen since. Writes of that cycle are not counted, so the test never
+  // passes more than the truth, and the count stage checks the read again.
   logic [PATHS-1:0] sendable;
-  logic [PATHS-1:0] level_ok;
-  logic [3:0]       issue_count;
+  logic [PATHS-1:0] urgent;            // sendable and owing three words
+  logic [PATHS-1:0] level_ok_granted;  // for a path granted in the cycle before
+  logic [PATHS-1:0] level_ok_passed;
+  logic [PATHS-1:0] sendable_granted;
+  logic [PATHS-1:0] sendable_passed;
+  logic [PATHS-1:0] urgent_granted;
+  logic [PATHS-1:0] urgent_passed;
 
-  assign issue_count = record_valid[ISSUE] ? record_count[ISSUE] : 4'd0;
+  function automatic logic at_least(input logic [10:0] level, input logic [4:0] threshold);
+    return level[10:5] != 6'd0 || level[4:0] >= threshold;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PATHS; p++) begin
+      logic [10:0] level;
+      logic [5:0]  chosen;      // places chosen beyond the held count
+      logic        moving;
+      logic        idle_ok;
+      logic        passed_ok;
+      logic        granted_ok;
+      logic        patient;     // patience reaches 15 in the next cycle
+      level   = held[11*p +: 11];
+      chosen  = (rd_valid && record_hot[ISSUE][p]) ? {2'b00, rd_count} : 6'd0;
+      if (record_valid[0] && record_hot[0][p]) begin
+        chosen = chosen + 6'd8;
+      end
+      moving = 1'b0;
+      for (int s = 0; s < RECORDS - 1; s++) begin
+        moving = moving || record_valid[s] && record_hot[s][p];
+      end
+      idle_ok    = waiting[p] && !start_ready[p];
+      passed_ok  = level >= 11'(chosen + 6'd8) ||
+                   level == 11'd0 && !moving && !in_packet[p] ||
+                   idle_ok;
+      granted_ok = level >= 11'(chosen + 6'd16) || idle_ok;
+      patient    = !level_ok[p] && due[p] >= 2'd2 && patience[p] >= 4'd14;
+      level_ok_passed[p]  <= passed_ok;
+      level_ok_granted[p] <= granted_ok;
+      if (!rst_n || !enabled[p]) begin
+        sendable_passed[p]  <= 1'b0;
+        sendable_granted[p] <= 1'b0;
+        urgent_passed[p]    <= 1'b0;
+        urgent_granted[p]   <= 1'b0;
+      end else begin
+        sendable_passed[p]  <= due_kept[p] != 2'd0 && (passed_ok || due_kept[p] >= 2'd2 && patient);
+        sendable_granted[p] <= due_granted[p] != 2'd0 && (granted_ok || due_granted[p] >= 2'd2 && patient);
+        urgent_passed[p]    <= due_kept[p] == 2'd3 && (passed_ok || patient);
+        urgent_granted[p]   <= due_granted[p] == 2'd3 && (granted_ok || patient);
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
-      logic [4:0]  chosen;
-      logic        moving;
-      logic [10:0] level;
-      chosen = '0;
-      moving = 1'b0;
-      if (record_valid[0] && record_path[0] == 5'(p)) begin
-        chosen = chosen + 5'd8;
-      end
-      if (record_path[ISSUE] == 5'(p)) begin
-        chosen = chosen + {1'b0, issue_count};
-      end
-      for (int s = 0; s < RECORDS; s++) begin
-        moving = moving || record_valid[s] && record_path[s] == 5'(p);
-      end
-      level = held[11*p +: 11];
-      level_ok[p] = level >= 11'd8 + {6'd0, chosen} ||
-                    level == 11'd0 && !moving && !in_packet[p] ||
-                    waiting[p] && !start_ready[p];
-      sendable[p] = due[p] != 2'd0 && enabled[p] &&
-                    (level_ok[p] || due[p] >= 2'd2 && patience[p] == 4'd15);
+      level_ok[p] = record_hot[0][p] ? level_ok_granted[p] : level_ok_passed[p];
+      sendable[p] = enabled[p] && (record_hot[0][p] ? sendable_granted[p] : sendable_passed[p]);
+      urgent[p]   = enabled[p] && (record_hot[0][p] ? urgent_granted[p] : urgent_passed[p]);
     end
   end
 
@@ -162,50 +221,63 @@ module map_scheduler
   // While the framer holds off, paths are chosen only as long as their words
   // find a place in the word register and the output queue, so that nothing
   // is read only to be given back.
+  // The records past the arbitration are counted a cycle early, with a
+  // read cancelled in the count stage still counted for that cycle.
   logic       blocked;
   logic [3:0] in_pipe;
+  logic [2:0] in_records;
 
-  always_comb begin
-    in_pipe = {3'b000, out_valid} + {2'b00, stored};
-    for (int s = 0; s < RECORDS; s++) begin
-      in_pipe = in_pipe + {3'b000, record_valid[s]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_records <= '0;
+    end else begin
+      logic [2:0] total;
+      total = '0;
+      for (int s = 0; s < RECORDS - 1; s++) begin
+        total = total + {2'b00, record_valid[s]};
+      end
+      in_records <= total;
     end
   end
 
+  assign in_pipe = {1'b0, in_records} + {3'b000, record_valid[0]} + {3'b000, out_valid} + {2'b00, stored};
+
   assign blocked = stalled ? in_pipe >= 4'd3 : out_valid && !word_accept;
 
-  logic [PATHS-1:0] candidates;
+  // Round robin from the path after the last grant, kept as a mask
   logic [PATHS-1:0] after_last;
-  logic [4:0]       last_grant;
 
-  // Paths that owe three words go first, since their next credit would be
-  // lost; round robin within each group.
-  always_comb begin
-    logic [PATHS-1:0] urgent;
-    logic [PATHS-1:0] pool;
+  function automatic logic [PATHS-1:0] first_of(input logic [PATHS-1:0] pool,
+                                                input logic [PATHS-1:0] after);
     logic [PATHS-1:0] upper;
+    logic [PATHS-1:0] result;
     logic             found;
-    for (int p = 0; p < PATHS; p++) begin
-      candidates[p] = sendable[p] && !blocked;
-      urgent[p]     = candidates[p] && due[p] == 2'd3;
-      after_last[p] = 5'(p) > last_grant;
-    end
-    pool  = (urgent != '0) ? urgent : candidates;
-    upper = pool & after_last;
-    grant = '0;
-    found = 1'b0;
+    upper  = pool & after;
+    result = '0;
+    found  = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
       if (upper[p] && !found) begin
-        grant[p] = 1'b1;
+        result[p] = 1'b1;
         found = 1'b1;
       end
     end
     for (int p = 0; p < PATHS; p++) begin
       if (upper == '0 && pool[p] && !found) begin
-        grant[p] = 1'b1;
+        result[p] = 1'b1;
         found = 1'b1;
       end
     end
+    return result;
+  endfunction
+
+  // Paths that owe three words go first, since their next credit would be
+  // lost; round robin within each group. The hold-off only gates the choice,
+  // so that it stays off the round-robin logic.
+  logic [PATHS-1:0] choice;
+
+  always_comb begin
+    choice = (urgent != '0) ? first_of(urgent, after_last) : first_of(sendable, after_last);
+    grant  = blocked ? '0 : choice;
   end
 
   logic [4:0] grant_path;
@@ -221,9 +293,16 @@ module map_scheduler
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= '0;
-    end else if (grant != '0) begin
-      last_grant <= grant_path;
+      after_last <= {{(PATHS-1){1'b1}}, 1'b0};
+    end else if (!blocked && sendable != '0) begin
+      for (int p = 0; p < PATHS; p++) begin
+        after_last[p] <= 1'b0;
+        for (int q = 0; q < p; q++) begin
+          if (choice[q]) begin
+            after_last[p] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -236,46 +315,97 @@ module map_scheduler
   // empty path between packets sends idles at once. A path that still owes
   // two words after its grant and has waited fifteen times in a row goes
   // ahead with what it holds.
+  //
+  // The places free are taken a cycle early for every path, after a read
+  // of eight when the path was granted in that cycle, which is then issued
+  // just before. The writes of that cycle are missing, and a shorter or
+  // cancelled read is taken as eight, so the count never exceeds the truth.
+  // Reads on their way are found a cycle early in the same way, a read just
+  // granted counting as one. A path that begins a flush has lost its places
+  // and reads none.
+  logic [3:0]  free_places [PATHS];  // at most eight
+  logic [7:0]  free_mask   [PATHS];
+  logic [PATHS-1:0] free_below;
+  logic [PATHS-1:0] free_none;
+  logic [PATHS-1:0] on_way;
+  logic [3:0]  count_free;
+  logic [7:0]  count_mask;
+  logic [3:0]  count_places;
+  logic [1:0]  count_due;
+  logic [3:0]  count_patience;
+  logic        count_wait;
+  logic        count_defer;
+  logic        count_busy;    // a read of the path is on its way
+  logic        count_below;   // fewer than eight places free
+  logic        count_none;    // no place free
+  logic        count_short;
+  logic        count_cancel;
+  logic [PATHS-1:0] ret_hot;
 
-  assign count_path = record_path[0];
-
-
-  always_comb begin
-    count_due      = '0;
-    count_patience = '0;
+  always_ff @(posedge clk) begin
     for (int p = 0; p < PATHS; p++) begin
-      if (count_path == 5'(p)) begin
-        count_due      = count_due | due[p];
-        count_patience = count_patience | patience[p];
+      logic [10:0] level;
+      logic [3:0]  places;
+      logic        moving;
+      level = held[11*p +: 11];
+      if (rd_valid && record_hot[ISSUE][p]) begin
+        level = level - {7'd0, rd_count};
       end
+      if (record_hot[0][p]) begin
+        places        = at_least(level, 5'd16) ? 4'd8 : at_least(level, 5'd8) ? 4'(level[2:0]) : 4'd0;
+        free_below[p] <= !at_least(level, 5'd16);
+        free_none[p]  <= 1'b0;
+      end else begin
+        places        = at_least(level, 5'd8) ? 4'd8 : level[3:0];
+        free_below[p] <= !at_least(level, 5'd8);
+        free_none[p]  <= level == 11'd0;
+      end
+      free_places[p] <= places;
+      free_mask[p]   <= 8'((1 << places) - 1);
+      moving = record_valid[0] && record_hot[0][p];
+      for (int s = ISSUE; s < RECORDS - 1; s++) begin
+        moving = moving || record_valid[s] && !record_squashed[s] && record_count[s] != 4'd0 && record_hot[s][p];
+      end
+      on_way[p] <= moving;
     end
   end
 
   always_comb begin
-    count_busy = 1'b0;
-    for (int s = ISSUE; s < RECORDS; s++) begin
-      if (record_valid[s] && !record_squashed[s] && record_count[s] != 4'd0 && record_path[s] == count_path) begin
-        count_busy = 1'b1;
-      end
-    end
-    count_held  = '0;
-    count_wait  = 1'b0;
-    count_defer = 1'b0;
+    logic flush_now;
+    count_free     = '0;
+    count_due      = '0;
+    count_patience = '0;
+    count_wait     = 1'b0;
+    count_defer    = 1'b0;
+    count_mask  = '0;
+    count_below = 1'b0;
+    count_none  = 1'b0;
+    count_busy  = 1'b0;
+    flush_now   = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
-      if (count_path == 5'(p)) begin
-        count_held  = count_held | held[11*p +: 11];
-        count_wait  = count_wait | (waiting[p] && !start_ready[p]);
-        count_defer = count_defer | in_packet[p];
+      if (record_hot[0][p]) begin
+        count_free     = count_free | free_places[p];
+        count_mask     = count_mask | free_mask[p];
+        count_below    = count_below | free_below[p];
+        count_none     = count_none | free_none[p];
+        count_busy     = count_busy | on_way[p];
+        flush_now      = flush_now | flushing[p];
+        count_due      = count_due | due[p];
+        count_patience = count_patience | patience[p];
+        count_wait     = count_wait | (waiting[p] && !start_ready[p]);
+        count_defer    = count_defer | in_packet[p];
       end
     end
-    count_free = count_held - ((rd_valid && rd_path == count_path) ? {7'd0, rd_count} : 11'd0);
-    count_places = count_wait ? 4'd0 : (count_free > 11'd8) ? 4'd8 : count_free[3:0];
-    count_short  = record_valid[0] && !count_wait && count_free < 11'd8 &&
-                   (count_defer || count_busy || count_free != 11'd0) &&
+    count_below  = count_below || flush_now;
+    count_none   = count_none || flush_now;
+    count_places = (count_wait || flush_now) ? 4'd0 : count_free;
+    count_mask   = (count_wait || flush_now) ? 8'd0 : count_mask;
+    count_short  = record_valid[0] && !count_wait && count_below &&
+                   (count_defer || count_busy || !count_none) &&
                    !(count_due >= 2'd2 && count_patience == 4'd15);
-    count_cancel = record_valid[0] && ret_valid && ret_path == count_path || count_short;
+    count_cancel = record_valid[0] && ret_valid && (ret_hot & record_hot[0]) != '0 || count_short;
     for (int p = 0; p < PATHS; p++) begin
-      cancel[p] = count_cancel && count_path == 5'(p);
+      cancel[p] = count_cancel && record_hot[0][p];
     end
   end
 
@@ -297,18 +427,23 @@ module map_scheduler
 
   always_ff @(posedge clk) begin
     record_path[0]     <= grant_path;
+    record_hot[0]      <= grant;
     record_count[0]    <= '0;
     record_squashed[0] <= 1'b0;
     record_idle[0]     <= 1'b0;
-    record_path[1]     <= count_path;
+    record_path[1]     <= record_path[0];
+    record_hot[1]      <= record_hot[0];
     record_count[1]    <= count_places;
+    record_mask[1]     <= count_mask;
     record_squashed[1] <= 1'b0;
     record_idle[1]     <= count_wait;
     for (int s = 2; s < RECORDS; s++) begin
       record_path[s]     <= record_path[s-1];
+      record_hot[s]      <= record_hot[s-1];
       record_count[s]    <= record_count[s-1];
+      record_mask[s]     <= record_mask[s-1];
       record_idle[s]     <= record_idle[s-1];
-      record_squashed[s] <= record_squashed[s-1] || (ret_valid && ret_path == record_path[s-1]);
+      record_squashed[s] <= record_squashed[s-1] || (ret_valid && (ret_hot & record_hot[s-1]) != '0);
     end
   end
 
@@ -319,51 +454,146 @@ module map_scheduler
   // START RULE, ONE CYCLE AHEAD
   // Places held from the first place of the next read on, and the
   // terminates among them, both taken one cycle early and so never more
-  // than the truth.
-  logic [4:0]  look_path;
+  // than the truth. The level is compared as held against START_LEVEL + k
+  // less the places of the reads ahead.
+  logic [4:0]  level_needed [8];   // START_LEVEL + k less the reads ahead
+  logic        last_same;          // the read walked is of the path looked at
+  logic        consume_same;       // so is the read walked in the cycle before
+  logic        consume_valid;      // terminates of that walk not yet added
+  logic [PATHS-1:0] consume_hot;
+  logic [3:0]  consume_terms;
+  logic [3:0]  terms_all;          // of the read walked next
+  logic [4:0]  outstanding  [PATHS];
   logic [10:0] look_held;
-  logic [10:0] look_written;
-  logic [10:0] look_consumed;
-  logic [11:0] look_level;
-  logic [3:0]  look_last_terms;   // terminates of the read now processed
-  logic [10:0] look_terms;
+  logic [4:0]  look_outstanding;
+  logic [5:0]  look_terms;
   logic [7:0]  allow_level;
-  logic [3:0]  allow_terms;
+  logic [7:0]  allow_terms;        // bit j: more than j terminates held
 
-  assign look_path = record_path[LOOK];
+  // The reads ahead are summed a cycle early. A give-back squashes every
+  // younger read of its path, the one looked at too, so a squash in
+  // between never leaves a stale sum in use.
+  always_ff @(posedge clk) begin
+    logic [4:0] reads;
+    reads = {1'b0, record_count[LOOK-1]};
+    for (int s = ISSUE; s < LOOK - 1; s++) begin
+      if (record_valid[s] && !record_squashed[s] && (record_hot[s] & record_hot[LOOK-1]) != '0) begin
+        reads = reads + {1'b0, record_count[s]};
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      level_needed[k] <= 5'(START_LEVEL + k) - reads;
+    end
+    last_same    <= record_valid[LOOK] && (record_hot[LOOK] & record_hot[LOOK-1]) != '0;
+    consume_same <= (record_hot[LAST] & record_hot[LOOK-1]) != '0;
+  end
+
+  // Terminates written and not consumed, per path, at most 31. They are
+  // counted a cycle early against the consumed count of the next cycle, so
+  // only the terminates written meanwhile are missing.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PATHS; p++) begin
+      logic [10:0] difference;
+      logic [5:0]  remaining;
+      difference = terms_written[11*p +: 11] - consumed[p];
+      remaining  = (difference[10:5] != 6'd0) ? 6'd31 : {1'b0, difference[4:0]};
+      if (consume_valid && consume_hot[p]) begin
+        remaining = remaining - {2'b00, consume_terms};
+      end
+      outstanding[p] <= (flushing[p] || remaining[5]) ? 5'd0 : remaining[4:0];
+    end
+  end
 
   always_comb begin
-    look_held     = '0;
-    look_written  = '0;
-    look_consumed = '0;
+    look_held        = '0;
+    look_outstanding = '0;
     for (int p = 0; p < PATHS; p++) begin
-      if (look_path == 5'(p)) begin
-        look_held     = look_held | held[11*p +: 11];
-        look_written  = look_written | terms_written[11*p +: 11];
-        look_consumed = look_consumed | consumed[p];
+      if (record_hot[LOOK][p]) begin
+        look_held        = look_held | held[11*p +: 11];
+        look_outstanding = look_outstanding | outstanding[p];
       end
     end
-    look_level = {1'b0, look_held} + {8'd0, record_count[LOOK]};
-    if (record_valid[LOOK-1] && !record_squashed[LOOK-1] && record_path[LOOK-1] == look_path) begin
-      look_level = look_level + {8'd0, record_count[LOOK-1]};
+    look_terms = {1'b0, look_outstanding};
+    if (last_same) begin
+      look_terms = look_terms - {2'b00, terms_all};
     end
-    look_last_terms = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (4'(k) < record_count[LAST] && rd_data_blocks[72*k+67]) begin
-        look_last_terms = look_last_terms + 4'd1;
-      end
-    end
-    look_terms = look_written - look_consumed;
-    if (record_valid[LAST] && record_path[LAST] == look_path) begin
-      look_terms = look_terms - {7'd0, look_last_terms};
+    if (consume_valid && consume_same) begin
+      look_terms = look_terms - {2'b00, consume_terms};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      allow_level[k] <= look_level >= 12'(START_LEVEL + k);
+      allow_level[k] <= at_least(look_held, level_needed[k]);
     end
-    allow_terms <= (look_terms > 11'd9) ? 4'd9 : look_terms[3:0];
+    for (int j = 0; j < 8; j++) begin
+      allow_terms[j] <= look_terms > 6'(j);
+    end
+  end
+
+  // TAG STAGE
+  // Everything of the walk that depends on the read data alone is formed
+  // here, a cycle ahead, so that the walk itself only meets the path state.
+  function automatic logic [3:0] ones(input logic [7:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int k = 0; k < 8; k++) begin
+      total = total + 4'(bits[k]);
+    end
+    return total;
+  endfunction
+
+  logic [7:0]  start_tag;
+  logic [8:0]  term_last;       // a terminate after the last start before place k
+  logic [8:0]  start_before;
+  logic [2:0]  terms_before [8];
+  logic [7:0]  before_hot   [8];   // terms_before one-hot
+  logic [7:0]  fill_or_end;       // a start here fills the word or ends in it
+  logic [3:0]  places_after [8];  // places of the read from place k on
+  logic [527:0] read_blocks;
+
+  always_ff @(posedge clk) begin
+    logic [7:0] starts;
+    logic [7:0] terms;
+    for (int k = 0; k < 8; k++) begin
+      starts[k] = record_mask[TAGS][k] && rd_data_blocks[72*k+66];
+      terms[k]  = record_mask[TAGS][k] && rd_data_blocks[72*k+67];
+    end
+    start_tag <= starts;
+    for (int k = 0; k <= 8; k++) begin
+      logic ended;
+      logic started;
+      ended   = 1'b0;
+      started = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        logic start_between;
+        start_between = 1'b0;
+        for (int i = j + 1; i < k; i++) begin
+          start_between = start_between || starts[i];
+        end
+        ended   = ended || terms[j] && !start_between;
+        started = started || starts[j];
+      end
+      term_last[k]    <= ended;
+      start_before[k] <= started;
+    end
+    for (int k = 0; k < 8; k++) begin
+      logic later;
+      later = 1'b0;
+      for (int j = k + 1; j < 8; j++) begin
+        later = later || terms[j];
+      end
+      terms_before[k] <= 3'(ones(terms & 8'((1 << k) - 1)));
+      for (int j = 0; j < 8; j++) begin
+        before_hot[k][j] <= ones(terms & 8'((1 << k) - 1)) == 4'(j);
+      end
+      fill_or_end[k]  <= record_count[TAGS] == 4'd8 || later;
+      places_after[k] <= record_count[TAGS] - 4'(k);
+    end
+    terms_all <= ones(terms);
+    for (int k = 0; k < 8; k++) begin
+      read_blocks[66*k +: 66] <= rd_data_blocks[72*k +: 66];
+    end
   end
 
   // WORD COMPOSITION
@@ -371,31 +601,31 @@ module map_scheduler
   logic [3:0]  places;
   logic        squashed;
   logic        absorb;
-  logic [7:0]  start_tag;
-  logic [7:0]  term_tag;
   logic        start_in_packet;
   logic        start_dropping;
+  logic        commit;          // the word goes out and the path's state moves on
 
   assign path     = record_path[LAST];
   assign places   = record_count[LAST];
   // An idle word prepared while waiting is dropped when an older read has
   // started the packet meanwhile.
-  assign squashed = !record_valid[LAST] || record_squashed[LAST] || (ret_valid && ret_path == path) ||
+  assign squashed = !record_valid[LAST] || record_squashed[LAST] ||
+                    (ret_valid && (ret_hot & record_hot[LAST]) != '0) ||
                     (record_idle[LAST] && start_in_packet);
   assign absorb   = !out_valid || word_accept;
 
-  always_comb begin
-    start_in_packet = 1'b0;
-    start_dropping  = 1'b0;
-    for (int p = 0; p < PATHS; p++) begin
-      if (path == 5'(p)) begin
-        start_in_packet = start_in_packet | in_packet[p];
-        start_dropping  = start_dropping | dropping[p];
-      end
-    end
-    for (int k = 0; k < 8; k++) begin
-      start_tag[k] = 4'(k) < places && rd_data_blocks[72*k+66];
-      term_tag[k]  = 4'(k) < places && rd_data_blocks[72*k+67];
+  // The path's packet and drop state for the read walked next, bypassed
+  // from the walk of this cycle when it is of the same path
+  logic in_packet_new;
+  logic dropping_new;
+
+  always_ff @(posedge clk) begin
+    if (commit && last_same) begin
+      start_in_packet <= in_packet_new;
+      start_dropping  <= dropping_new;
+    end else begin
+      start_in_packet <= (record_hot[TAGS] & in_packet) != '0;
+      start_dropping  <= (record_hot[TAGS] & dropping) != '0;
     end
   end
 
@@ -403,104 +633,89 @@ module map_scheduler
   // packets a start goes only under the start rule, and otherwise the word
   // stops there; a dropping path discards up to its first start. A start
   // inside a packet (after an overflow or a flush) ends that packet with an
-  // error block and a terminate, and the start is read again.
-  logic [7:0]  stop;
+  // error block and a terminate, and the start is read again. Each place is
+  // decided from prefixes over the places before it, so that the walk has
+  // no chain through the word.
+  logic [7:0]  boundary_at;    // between packets before the place
+  logic [7:0]  drop_at;        // discarding before the place
+  logic [7:0]  allowed;        // a start here may go
+  logic [7:0]  bad;            // a start here stops the word or is cut
+  logic [7:0]  first_bad;
   logic [7:0]  cut;            // start inside a packet
-  logic [7:0]  sent;           // place goes out as data
   logic [7:0]  taken;          // place consumed
-  logic        stopped;        // word ends before its last place
-  logic        aborted;
-  logic [3:0]  stop_return;
-  logic [3:0]  end_place;      // where the error block goes
+  logic [7:0]  sent;           // place goes out as data
   logic        boundary_end;
   logic        dropping_end;
+  logic        stopped;        // word ends before its last place
+  logic        aborted;
   logic        underrun;
-  logic [7:0][1:0] kind;
+  logic        drop_whole;     // the cut packet began in the slot before
+  logic [3:0]  stop_return;
   logic [3:0]  terms_taken;
-  logic [3:0]  terms_all;
-
-  logic [7:0] term_after;       // a terminate later in the read
 
   always_comb begin
-    logic later;
-    later = 1'b0;
-    for (int k = 7; k >= 0; k--) begin
-      term_after[k] = later;
-      later = later || term_tag[k];
+    for (int k = 0; k < 8; k++) begin
+      boundary_at[k] = term_last[k] || !start_before[k] && !start_in_packet;
+      drop_at[k]     = start_dropping && !start_before[k];
+      // A packet starting in this word must also fill it or end in it
+      allowed[k]     = (allow_level[k] || (allow_terms & before_hot[k]) != 8'd0) && fill_or_end[k];
+      bad[k]         = start_tag[k] && !(boundary_at[k] && allowed[k]);
+    end
+    boundary_end = term_last[8] || !start_before[8] && !start_in_packet;
+    dropping_end = start_dropping && !start_before[8];
+    for (int k = 0; k < 8; k++) begin
+      first_bad[k] = bad[k] && (bad & 8'((1 << k) - 1)) == 8'd0;
+      cut[k]       = first_bad[k] && !boundary_at[k];
+      taken[k]     = record_mask[LAST][k] && (bad & 8'((2 << k) - 1)) == 8'd0;
+      sent[k]      = taken[k] && !(drop_at[k] && !start_tag[k]);
+    end
+    stopped     = bad != 8'd0;
+    aborted     = cut != 8'd0;
+    underrun    = !stopped && !boundary_end && places != 4'd8;
+    drop_whole  = cut[7] && start_tag[6];
+    terms_taken = '0;
+    stop_return = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (first_bad[k]) begin
+        terms_taken = {1'b0, terms_before[k]};
+        stop_return = places_after[k];
+      end
     end
   end
 
-  always_comb begin
-    logic       boundary;
-    logic       drop;
-    logic       live;
-    logic [3:0] terms_before;
-    boundary     = !start_in_packet;
-    drop         = start_dropping;
-    live         = 1'b1;
-    terms_before = '0;
-    stop_return  = '0;
-    terms_taken  = '0;
-    end_place    = places;
-    for (int k = 0; k < 8; k++) begin
-      logic allowed;
-      // A packet starting in this word must also fill it or end in it
-      allowed  = (allow_level[k] || allow_terms > terms_before) && (places == 4'd8 || term_after[k]);
-      stop[k]  = live && start_tag[k] && boundary && !allowed;
-      cut[k]   = live && start_tag[k] && !boundary;
-      if (stop[k] || cut[k]) begin
-        stop_return = places - 4'(k);
-      end
-      if (cut[k]) begin
-        end_place = 4'(k);
-      end
-      live     = live && !stop[k] && !cut[k];
-      taken[k] = live && 4'(k) < places;
-      sent[k]  = taken[k] && !(drop && !start_tag[k]);
-      if (taken[k] && term_tag[k]) begin
-        terms_taken = terms_taken + 4'd1;
-      end
-      if (start_tag[k]) begin
-        boundary = 1'b0;
-        drop     = 1'b0;
-      end
-      if (term_tag[k]) begin
-        boundary = 1'b1;
-      end
-      terms_before = terms_before + {3'd0, term_tag[k]};
-    end
-    terms_all    = terms_before;
-    aborted      = cut != 8'd0;
-    stopped      = stop != 8'd0 || aborted;
-    boundary_end = boundary;
-    dropping_end = drop;
-    underrun     = !stopped && !boundary_end && places != 4'd8;
+  // Error block, then a terminate with no data, then idles. With one slot
+  // left the error block takes the place before it, which is dropped. When
+  // that place holds the start of the packet being cut, the start goes out
+  // as an idle instead and the packet is dropped whole, since an error
+  // block and a terminate there would stand outside any packet.
+  logic [7:0] error_mark;
+  logic [7:0] term_mark;
+  logic [7:0] sent_mark;
 
-    // Error block, then a terminate with no data, then idles. With one slot
-    // left the error block takes the place before it, which is dropped.
+  logic [7:0] ended_at;    // the packet is ended at this place
+
+  always_comb begin
     for (int k = 0; k < 8; k++) begin
-      kind[k] = sent[k] ? KIND_DATA : KIND_IDLE;
-      if (underrun || aborted) begin
-        if (4'(k) == end_place - (end_place == 4'd7 ? 4'd1 : 4'd0)) begin
-          kind[k] = KIND_ERROR;
-        end else if (4'(k) == end_place + (end_place == 4'd7 ? 4'd0 : 4'd1)) begin
-          kind[k] = KIND_TERM;
-        end
-      end
+      ended_at[k]  = cut[k] || underrun && places == 4'(k);
+      sent_mark[k] = sent[k] && !(drop_whole && k == 6);
     end
+    error_mark = {1'b0, ended_at[7] || ended_at[6], ended_at[5:0]} & {8{!drop_whole}};
+    term_mark  = {ended_at[7] || ended_at[6], ended_at[5:0], 1'b0} & {8{!drop_whole}};
   end
 
   // Results of the word
-  logic commit;   // the word goes out and the path's state moves on
-
-  assign commit = !squashed && absorb;
+  assign commit        = !squashed && absorb;
+  assign in_packet_new = !stopped && !underrun && !boundary_end;
+  assign dropping_new  = !stopped && (underrun || dropping_end);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_valid      <= 1'b0;
+      ret_hot        <= '0;
       alarm_underrun <= 1'b0;
     end else begin
       ret_valid      <= !squashed && places != 4'd0 && (!absorb || stopped);
+      ret_hot        <= (!squashed && places != 4'd0 && (!absorb || stopped)) ? record_hot[LAST] : '0;
       alarm_underrun <= commit && underrun;
     end
   end
@@ -512,27 +727,23 @@ module map_scheduler
 
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
-      restore[p] = record_valid[LAST] && path == 5'(p) && !commit;
+      restore[p] = record_valid[LAST] && record_hot[LAST][p] && !commit;
     end
   end
 
-  // Terminates before a stop are added one cycle late; the path's next
-  // read is processed well after that.
-  logic       late_valid;
-  logic [4:0] late_path;
-  logic [3:0] late_terms;
-
+  // Terminates consumed are added a cycle after the walk, those before the
+  // stop when the word stopped. The start rule subtracts them meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      late_valid <= 1'b0;
+      consume_valid <= 1'b0;
     end else begin
-      late_valid <= commit && stopped;
+      consume_valid <= commit;
     end
   end
 
   always_ff @(posedge clk) begin
-    late_path  <= path;
-    late_terms <= terms_taken;
+    consume_hot   <= record_hot[LAST];
+    consume_terms <= stopped ? terms_taken : terms_all;
   end
 
   for (genvar p = 0; p < PATHS; p++) begin : g_state
@@ -541,56 +752,63 @@ module map_scheduler
         in_packet[p] <= 1'b0;
         dropping[p]  <= 1'b0;
         waiting[p]   <= 1'b0;
-        consumed[p]  <= '0;
-      end else begin
-        if (commit && path == 5'(p)) begin
-          in_packet[p] <= !stopped && !underrun && !boundary_end;
-          dropping[p]  <= !stopped && (underrun || dropping_end);
-          if (places != 4'd0) begin
-            waiting[p] <= stopped && !aborted;
-          end
-          if (!stopped) begin
-            consumed[p] <= consumed[p] + {7'd0, terms_all};
-          end
-        end else if (late_valid && late_path == 5'(p)) begin
-          consumed[p] <= consumed[p] + {7'd0, late_terms};
+      end else if (commit && record_hot[LAST][p]) begin
+        in_packet[p] <= in_packet_new;
+        dropping[p]  <= dropping_new;
+        if (places != 4'd0) begin
+          waiting[p] <= stopped && !aborted;
         end
-        // A flushed path has lost its terminates with its places
-        if (flushing[p]) begin
-          consumed[p] <= terms_written[11*p +: 11];
-        end
+      end
+    end
+
+    // A flushed path has lost its terminates with its places
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        consumed[p] <= '0;
+      end else if (flushing[p]) begin
+        consumed[p] <= terms_written[11*p +: 11];
+      end else if (consume_valid && consume_hot[p]) begin
+        consumed[p] <= consumed[p] + {7'd0, consume_terms};
       end
     end
   end
 
   // WORD STAGE
-  // The composed word waits here while the output queue is full.
+  // The composed word waits here while the output queue is full. The kind
+  // of each place is kept as marks and resolved on the way out. The word
+  // is loaded whenever the stage is free, since a word that does not go out
+  // leaves the stage empty, so the late commit reaches only the valid bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (!out_valid || word_accept) begin
+    end else if (absorb) begin
       out_valid <= commit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit) begin
-      out_path <= path;
-      out_kind <= kind;
+    if (absorb) begin
+      out_path  <= path;
+      out_sent  <= sent_mark;
+      out_error <= error_mark;
+      out_term  <= term_mark;
       for (int k = 0; k < 8; k++) begin
-        out_blocks[66*k +: 66] <= rd_data_blocks[72*k +: 66];
+        out_blocks[66*k +: 66] <= read_blocks[66*k +: 66];
       end
     end
   end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      case (out_kind[k])
-        KIND_DATA:  word_blocks[66*k +: 66] = out_blocks[66*k +: 66];
-        KIND_ERROR: word_blocks[66*k +: 66] = ERROR_BLOCK;
-        KIND_TERM:  word_blocks[66*k +: 66] = TERM0_BLOCK;
-        default:    word_blocks[66*k +: 66] = IDLE_BLOCK;
-      endcase
+      if (out_error[k]) begin
+        word_blocks[66*k +: 66] = ERROR_BLOCK;
+      end else if (out_term[k]) begin
+        word_blocks[66*k +: 66] = TERM0_BLOCK;
+      end else if (out_sent[k]) begin
+        word_blocks[66*k +: 66] = out_blocks[66*k +: 66];
+      end else begin
+        word_blocks[66*k +: 66] = IDLE_BLOCK;
+      end
     end
   end
 

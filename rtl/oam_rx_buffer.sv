@@ -19,7 +19,7 @@ module oam_rx_buffer (
   logic [65:0] block_store [DEPTH];
   logic [4:0]  path_store  [DEPTH];
   logic [3:0]  write_ptr;
-  logic [3:0]  read_ptr;
+  logic [DEPTH-1:0] read_select;   // one-hot read pointer, one select per entry
   logic        push;
   logic        take;
 
@@ -38,22 +38,30 @@ module oam_rx_buffer (
   // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      held      <= '0;
+      write_ptr   <= '0;
+      read_select <= DEPTH'(1);
+      held        <= '0;
     end else begin
       if (push) begin
         write_ptr <= write_ptr + 4'd1;
       end
       if (take) begin
-        read_ptr <= read_ptr + 4'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       held <= held + 5'(push) - 5'(take);
     end
   end
 
   // HEAD
-  assign head_block = held != 5'd0 ? block_store[read_ptr] : '0;
-  assign head_path  = held != 5'd0 ? path_store[read_ptr] : '0;
+  always_comb begin
+    head_block = '0;
+    head_path  = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_select[e] && held != 5'd0) begin
+        head_block = head_block | block_store[e];
+        head_path  = head_path | path_store[e];
+      end
+    end
+  end
 
 endmodule

@@ -2,7 +2,8 @@
 module path_queue
   import bursa_pkg::*;
 #(
-  parameter int PATHS = 16
+  parameter int PATHS     = 16,
+  parameter int GIVE_BACK = 1    // cycles from rd_data_valid to the give-back
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -49,6 +50,7 @@ module path_queue
   // PER-PATH STATE
   logic [6:0]  base       [PATHS];   // first row, even
   logic [6:0]  last_row   [PATHS];   // base + rows - 1, odd
+  logic [7:0]  rows       [PATHS];
   logic [9:0]  write_ptr  [PATHS];   // {row, place}
   logic [9:0]  read_ptr   [PATHS];
   logic [10:0] held_count [PATHS];
@@ -65,10 +67,18 @@ module path_queue
   logic [3:0] pw_terms;
   logic       pw_cal;
   logic [9:0] pw_ptr;
+  logic [6:0] pw_base;
+  logic [6:0] pw_last;
+  logic [6:0] pw_next_row;  // row after the one pw_ptr stands in
+  logic [PATHS-1:0] pw_hit; // one-hot path of the accepted write
+  logic [3:0] pw_room;      // copy of pw_count for the room check
   logic       pw_overflow;
+
+  logic [6:0]  write_next [PATHS];   // row after the write row, kept beside the pointer
 
   logic [PATHS-1:0] wr_hit;
   logic [9:0]  wr_ptr_mux;
+  logic [6:0]  wr_next_mux;
   logic [6:0]  wr_base;
   logic [6:0]  wr_last;
   logic [10:0] wr_free;
@@ -76,21 +86,23 @@ module path_queue
   logic        wr_flush;
 
   always_comb begin
-    wr_ptr_mux = '0;
-    wr_base    = '0;
-    wr_last    = '0;
-    wr_free    = '0;
-    wr_on      = 1'b0;
-    wr_flush   = 1'b0;
+    wr_ptr_mux  = '0;
+    wr_next_mux = '0;
+    wr_base     = '0;
+    wr_last     = '0;
+    wr_free     = '0;
+    wr_on       = 1'b0;
+    wr_flush    = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
       wr_hit[p] = wr_path == 5'(p);
       if (wr_hit[p]) begin
-        wr_ptr_mux = wr_ptr_mux | write_ptr[p];
-        wr_base    = wr_base | base[p];
-        wr_last    = wr_last | last_row[p];
-        wr_free    = wr_free | free_count[p];
-        wr_on      = wr_on | path_on[p];
-        wr_flush   = wr_flush | path_flush[p];
+        wr_ptr_mux  = wr_ptr_mux | write_ptr[p];
+        wr_next_mux = wr_next_mux | write_next[p];
+        wr_base     = wr_base | base[p];
+        wr_last     = wr_last | last_row[p];
+        wr_free     = wr_free | free_count[p];
+        wr_on       = wr_on | path_on[p];
+        wr_flush    = wr_flush | path_flush[p];
       end
     end
   end
@@ -98,44 +110,53 @@ module path_queue
   // The previous write of the same path has not reached the per-path
   // registers yet, so its result is taken from the stage register.
   logic       wr_bypass;
-  logic [9:0] wr_ptr;
   logic [4:0] wr_need;
   logic       wr_fit;
   logic       wr_blocked;
   logic       wr_take;
   logic       wr_attempt;
 
+  assign pw_next_row = (pw_ptr[9:3] == pw_last) ? pw_base : pw_ptr[9:3] + 7'd1;
+
   assign wr_bypass  = pw_valid && pw_path == wr_path;
-  assign wr_ptr     = wr_bypass ? pw_ptr : wr_ptr_mux;
-  assign wr_need    = {1'b0, wr_count} + (wr_bypass ? {1'b0, pw_count} : 5'd0);
-  assign wr_fit     = wr_free >= {6'd0, wr_need};
+  assign wr_need    = {1'b0, wr_count} + {1'b0, pw_room};
+  assign wr_fit     = wr_bypass ? |wr_free[10:5] || wr_free[4:0] >= wr_need :
+                                  |wr_free[10:4] || wr_free[3:0] >= wr_count;
   assign wr_blocked = pw_overflow && pw_path == wr_path;
   assign wr_attempt = wr_valid && wr_on && !wr_flush && wr_count != 4'd0;
   assign wr_take    = wr_attempt && wr_fit && !wr_blocked;
 
-  // Pointer advance and region wrap
-  logic [2:0] wr_place;
-  logic [6:0] wr_row;
-  logic [3:0] wr_sum;
-  logic [6:0] wr_row_next;
-  logic [9:0] wr_ptr_new;
+  // Pointer advance and region wrap. The pointer from the stage register
+  // and the one looked up by path are advanced side by side, and the bypass
+  // picks one.
+  typedef struct packed {
+    logic [9:0] ptr_new;
+    logic [6:0] row;
+    logic [6:0] row_next;
+    logic [2:0] place;
+    logic       second;      // the write reaches the next row
+  } advance_t;
 
-  assign wr_place    = wr_ptr[2:0];
-  assign wr_row      = wr_ptr[9:3];
-  assign wr_sum      = {1'b0, wr_place} + wr_count;
-  assign wr_row_next = (wr_row == wr_last) ? wr_base : wr_row + 7'd1;
-  assign wr_ptr_new  = {wr_sum[3] ? wr_row_next : wr_row, wr_sum[2:0]};
+  function automatic advance_t advance(input logic [9:0] ptr, input logic [6:0] row_next,
+                                       input logic [3:0] count);
+    advance_t   result;
+    logic [3:0] sum;
+    sum             = {1'b0, ptr[2:0]} + count;
+    result.row      = ptr[9:3];
+    result.row_next = row_next;
+    result.place    = ptr[2:0];
+    result.second   = sum > 4'd8;
+    result.ptr_new  = {sum[3] ? row_next : ptr[9:3], sum[2:0]};
+    return result;
+  endfunction
 
-  // Places written in the first and second row
-  logic [7:0] wr_mask_first;
-  logic [7:0] wr_mask_second;
+  advance_t wr_from_stage;
+  advance_t wr_from_path;
+  advance_t wr_step;
 
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      wr_mask_first[q]  = 4'(q) >= {1'b0, wr_place} && 4'(q) < wr_sum;
-      wr_mask_second[q] = wr_sum[3] && 3'(q) < wr_sum[2:0];
-    end
-  end
+  assign wr_from_stage = advance(pw_ptr, pw_next_row, wr_count);
+  assign wr_from_path  = advance(wr_ptr_mux, wr_next_mux, wr_count);
+  assign wr_step       = wr_bypass ? wr_from_stage : wr_from_path;
 
   // Terminates among the written places
   logic [3:0] wr_terms;
@@ -149,44 +170,91 @@ module path_queue
     end
   end
 
-  // Rotate place 0 to the write place
-  logic [575:0] wr_rotated;
-
-  always_comb begin
-    wr_rotated = '0;
-    for (int q = 0; q < 8; q++) begin
-      for (int k = 0; k < 8; k++) begin
-        if (wr_place == 3'(k)) begin
-          wr_rotated[72*q +: 72] = wr_rotated[72*q +: 72] | wr_blocks[72*((q - k + 8) % 8) +: 72];
-        end
-      end
-    end
-  end
-
-  // Register file inputs, one row in each bank
+  // Register file inputs, one row in each bank. The blocks are registered
+  // as offered, and rotated to the write place on their way to the macros,
+  // so that the rotation select comes from a register.
   logic         bank_we    [2];
   logic [5:0]   bank_waddr [2];
-  logic [7:0]   bank_wmask [2];
+  logic [7:0]   write_mask [2];   // places written in each bank's row
   logic [575:0] bank_wdata;
+  logic [63:0]  write_shift;     // place q: one-hot write place, bits 8q+7:8q
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_we[0] <= 1'b0;
       bank_we[1] <= 1'b0;
     end else begin
-      bank_we[0] <= wr_take && (wr_row[0] ? wr_sum > 4'd8 : 1'b1);
-      bank_we[1] <= wr_take && (wr_row[0] ? 1'b1 : wr_sum > 4'd8);
+      bank_we[0] <= wr_take && (wr_step.row[0] ? wr_step.second : 1'b1);
+      bank_we[1] <= wr_take && (wr_step.row[0] ? 1'b1 : wr_step.second);
     end
   end
 
   always_ff @(posedge clk) begin
     if (wr_take) begin
-      bank_waddr[0] <= wr_row[0] ? wr_row_next[6:1] : wr_row[6:1];
-      bank_waddr[1] <= wr_row[0] ? wr_row[6:1] : wr_row_next[6:1];
-      bank_wmask[0] <= wr_row[0] ? wr_mask_second : wr_mask_first;
-      bank_wmask[1] <= wr_row[0] ? wr_mask_first : wr_mask_second;
-      bank_wdata    <= wr_rotated;
+      bank_waddr[0] <= wr_step.row[0] ? wr_step.row_next[6:1] : wr_step.row[6:1];
+      bank_waddr[1] <= wr_step.row[0] ? wr_step.row[6:1] : wr_step.row_next[6:1];
+      bank_wdata    <= wr_blocks;
     end
+  end
+
+  // One copy of the rotation select per place
+  for (genvar q = 0; q < 8; q++) begin : g_write_shift
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (wr_take) begin
+        for (int k = 0; k < 8; k++) begin
+          write_shift[8*q + k] <= wr_step.place == 3'(k);
+        end
+      end
+    end
+  end
+
+  // Write masks from the place and count of the write being taken: place q
+  // is written when its distance from the first place is below the count, in
+  // the first row from the first place on and in the next row before it.
+  // They are registered in a copy for each macro, because one mask register
+  // would fan out along the whole macro row.
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      logic [2:0] distance;
+      logic       written;
+      distance = 3'(q) - wr_step.place;
+      written  = {1'b0, distance} < wr_count;
+      write_mask[0][q] = written && ((3'(q) >= wr_step.place) ^ wr_step.row[0]);
+      write_mask[1][q] = written && ((3'(q) >= wr_step.place) ^ !wr_step.row[0]);
+    end
+  end
+
+  logic [575:0] write_rotated;
+
+  always_comb begin
+    write_rotated = '0;
+    for (int q = 0; q < 8; q++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (write_shift[8*q + k]) begin
+          write_rotated[72*q +: 72] = write_rotated[72*q +: 72] | bank_wdata[72*((q - k + 8) % 8) +: 72];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pw_hit <= '0;
+    end else begin
+      pw_hit <= wr_take ? wr_hit : '0;
+    end
+  end
+
+  // Two kept registers, so that synthesis does not merge them
+  (* keep *)
+  always_ff @(posedge clk) begin
+    pw_room <= wr_count;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    pw_count <= wr_count;
   end
 
   always_ff @(posedge clk) begin
@@ -205,10 +273,11 @@ module path_queue
 
   always_ff @(posedge clk) begin
     pw_path          <= wr_path;
-    pw_count         <= wr_count;
     pw_terms         <= wr_terms;
     pw_cal           <= wr_cal;
-    pw_ptr           <= wr_ptr_new;
+    pw_ptr           <= wr_step.ptr_new;
+    pw_base          <= wr_base;
+    pw_last          <= wr_last;
     wr_overflow_path <= wr_path;
     wr_dropped_path  <= wr_path;
   end
@@ -216,7 +285,16 @@ module path_queue
   // READ STAGE
   // Stage s holds a read issued s + 1 cycles ago. Stage RD_LATENCY - 1 is the
   // output, and the last stage is the cycle in which it can be given back.
-  localparam int STAGES = RD_LATENCY + 1;
+  // Each stage keeps the rows after and before its end row, so that neither
+  // a following read nor a give-back needs the region bounds.
+  localparam int STAGES = RD_LATENCY + GIVE_BACK;
+
+  // The sum of the younger reads below has room for two
+  if (GIVE_BACK < 1 || GIVE_BACK > 2) begin : g_give_back_check
+    $error("path_queue: GIVE_BACK must be 1 or 2");
+  end
+
+  logic [6:0] read_next [PATHS];        // row after the read row
 
   logic       stage_valid    [STAGES];
   logic [4:0] stage_path     [STAGES];
@@ -224,28 +302,51 @@ module path_queue
   logic [3:0] stage_keep     [STAGES];   // places freed when the read retires
   logic       stage_squashed [STAGES];
   logic [9:0] stage_end      [STAGES];   // read pointer after the read
-  logic [2:0] stage_place    [2];
-  logic       stage_odd      [2];        // first row in bank 1
+  logic [6:0] stage_next     [STAGES];   // row after the end row
+  logic [6:0] stage_prev     [STAGES];   // row before the end row
+  logic [PATHS-1:0] retire_hit;          // one-hot path of a valid read in the last stage
+  logic [PATHS-1:0] stage_hit [STAGES];  // one-hot path of the valid read in each stage
+  logic [6:0] stage_base;                // region of the read in stage 0
+  logic [6:0] stage_last;
+  logic [2:0] stage_place;               // first place of the read in stage 0
+  logic       stage_odd;                 // its first row is in bank 1
+  logic [1:0][7:0] read_bank;            // column q of the read in stage 1 comes from bank 1, two copies
+  logic [63:0] read_shift;               // block k of that read: one-hot first place, bits 8k+7:8k
 
+  logic [PATHS-1:0] rd_hit;
   logic [9:0] rd_ptr_mux;
+  logic [6:0] rd_next_mux;
   logic [6:0] rd_base;
   logic [6:0] rd_last;
 
   always_comb begin
-    rd_ptr_mux = '0;
-    rd_base    = '0;
-    rd_last    = '0;
+    rd_ptr_mux  = '0;
+    rd_next_mux = '0;
+    rd_base     = '0;
+    rd_last     = '0;
     for (int p = 0; p < PATHS; p++) begin
-      if (rd_path == 5'(p)) begin
-        rd_ptr_mux = rd_ptr_mux | read_ptr[p];
-        rd_base    = rd_base | base[p];
-        rd_last    = rd_last | last_row[p];
+      rd_hit[p] = rd_path == 5'(p);
+      if (rd_hit[p]) begin
+        rd_ptr_mux  = rd_ptr_mux | read_ptr[p];
+        rd_next_mux = rd_next_mux | read_next[p];
+        rd_base     = rd_base | base[p];
+        rd_last     = rd_last | last_row[p];
       end
     end
   end
 
+  // Rows around the end row of the read in stage 0
+  logic [6:0] stage_end_row;
+  logic [6:0] stage_row_next;
+  logic [6:0] stage_row_prev;
+
+  assign stage_end_row  = stage_end[0][9:3];
+  assign stage_row_next = (stage_end_row == stage_last) ? stage_base : stage_end_row + 7'd1;
+  assign stage_row_prev = (stage_end_row == stage_base) ? stage_last : stage_end_row - 7'd1;
+
   // The previous read of the same path is taken from stage 0
   logic       rd_take;
+  logic       rd_bypass;
   logic [9:0] rd_ptr;
   logic [2:0] rd_place;
   logic [6:0] rd_row;
@@ -254,12 +355,12 @@ module path_queue
   logic [9:0] rd_ptr_new;
 
   assign rd_take     = rd_valid && rd_count != 4'd0;
-  assign rd_ptr      = (stage_valid[0] && !stage_squashed[0] && stage_path[0] == rd_path) ?
-                       stage_end[0] : rd_ptr_mux;
+  assign rd_bypass   = stage_valid[0] && !stage_squashed[0] && stage_path[0] == rd_path;
+  assign rd_ptr      = rd_bypass ? stage_end[0] : rd_ptr_mux;
   assign rd_place    = rd_ptr[2:0];
   assign rd_row      = rd_ptr[9:3];
   assign rd_sum      = {1'b0, rd_place} + rd_count;
-  assign rd_row_next = (rd_row == rd_last) ? rd_base : rd_row + 7'd1;
+  assign rd_row_next = rd_bypass ? stage_row_next : rd_next_mux;
   assign rd_ptr_new  = {rd_sum[3] ? rd_row_next : rd_row, rd_sum[2:0]};
 
   logic       bank_re    [2];
@@ -285,45 +386,56 @@ module path_queue
   // GIVE-BACK
   // A give-back names the read in the last stage. Its last ret_count places
   // and every younger read of the path, including one issued in the same
-  // cycle, return to the queue.
+  // cycle, return to the queue. The places of the younger reads are summed a
+  // cycle ahead: a read that reaches the last stage unsquashed saw no
+  // give-back of its path in the cycle before, so the sum still holds.
   logic       ret_take;
-  logic [6:0] ret_base;
-  logic [6:0] ret_last;
   logic [9:0] ret_ptr;
   logic [6:0] ret_row;
   logic       ret_borrow;
-  logic [6:0] ret_row_prev;
   logic [9:0] ret_ptr_new;
+  logic [6:0] ret_next_new;
   logic [STAGES-2:0] ret_younger;
+  logic [5:0] younger_places;            // of the reads younger than the one in the last stage
   logic [5:0] ret_places;
 
-  always_comb begin
-    ret_base = '0;
-    ret_last = '0;
-    for (int p = 0; p < PATHS; p++) begin
-      if (ret_path == 5'(p)) begin
-        ret_base = ret_base | base[p];
-        ret_last = ret_last | last_row[p];
-      end
-    end
-  end
-
-  assign ret_take     = ret_valid && stage_valid[STAGES-1] && !stage_squashed[STAGES-1] &&
-                        stage_path[STAGES-1] == ret_path;
+  // The reader names the read in the last stage by protocol, so its path
+  // is not compared here; the check at the end of the file holds it to that.
+  assign ret_take     = ret_valid && stage_valid[STAGES-1] && !stage_squashed[STAGES-1];
   assign ret_ptr      = stage_end[STAGES-1];
   assign ret_row      = ret_ptr[9:3];
   assign ret_borrow   = {1'b0, ret_ptr[2:0]} < ret_count;
-  assign ret_row_prev = (ret_row == ret_base) ? ret_last : ret_row - 7'd1;
-  assign ret_ptr_new  = {ret_borrow ? ret_row_prev : ret_row, ret_ptr[2:0] - ret_count[2:0]};
+  assign ret_ptr_new  = {ret_borrow ? stage_prev[STAGES-1] : ret_row, ret_ptr[2:0] - ret_count[2:0]};
+  assign ret_next_new = ret_borrow ? ret_row : stage_next[STAGES-1];
+  assign ret_places   = {2'b00, ret_count} + younger_places;
 
   always_comb begin
-    ret_places = {2'b00, ret_count};
     for (int s = 0; s < STAGES - 1; s++) begin
       ret_younger[s] = ret_take && stage_valid[s] && !stage_squashed[s] && stage_path[s] == ret_path;
-      if (ret_younger[s]) begin
-        ret_places = ret_places + {2'b00, stage_count[s]};
+    end
+  end
+
+  // Summed as a tree: the read being issued and every stage before the
+  // one next to last
+  logic [3:0] younger_term [4];
+  logic [5:0] younger_next;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      younger_term[s] = '0;
+    end
+    younger_term[STAGES-2] = (rd_take && (rd_hit & stage_hit[STAGES-2]) != '0) ? rd_count : 4'd0;
+    for (int s = 0; s < STAGES - 2; s++) begin
+      if (!stage_squashed[s] && (stage_hit[s] & stage_hit[STAGES-2]) != '0) begin
+        younger_term[s] = stage_count[s];
       end
     end
+    younger_next = ({2'b00, younger_term[0]} + {2'b00, younger_term[1]}) +
+                   ({2'b00, younger_term[2]} + {2'b00, younger_term[3]});
+  end
+
+  always_ff @(posedge clk) begin
+    younger_places <= younger_next;
   end
 
   logic rd_conflict;
@@ -331,6 +443,21 @@ module path_queue
   assign rd_conflict = rd_take && ret_take && rd_path == ret_path;
 
   // Read pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STAGES; s++) begin
+        stage_hit[s] <= '0;
+      end
+    end else begin
+      stage_hit[0] <= rd_take ? rd_hit : '0;
+      for (int s = 1; s < STAGES; s++) begin
+        stage_hit[s] <= stage_hit[s-1];
+      end
+    end
+  end
+
+  assign retire_hit = stage_hit[STAGES-1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < STAGES; s++) begin
@@ -350,6 +477,12 @@ module path_queue
     stage_keep[0]     <= rd_conflict ? 4'd0 : rd_count;
     stage_squashed[0] <= rd_conflict;
     stage_end[0]      <= rd_ptr_new;
+    stage_base        <= rd_base;
+    stage_last        <= rd_last;
+    stage_place       <= rd_place;
+    stage_odd         <= rd_row[0];
+    stage_next[1]     <= stage_row_next;
+    stage_prev[1]     <= stage_row_prev;
     for (int s = 1; s < STAGES; s++) begin
       stage_path[s]     <= stage_path[s-1];
       stage_count[s]    <= stage_count[s-1];
@@ -357,10 +490,30 @@ module path_queue
       stage_squashed[s] <= stage_squashed[s-1] || ret_younger[s-1];
       stage_end[s]      <= stage_end[s-1];
     end
-    stage_place[0] <= rd_place;
-    stage_odd[0]   <= rd_row[0];
-    stage_place[1] <= stage_place[0];
-    stage_odd[1]   <= stage_odd[0];
+    for (int s = 2; s < STAGES; s++) begin
+      stage_next[s] <= stage_next[s-1];
+      stage_prev[s] <= stage_prev[s-1];
+    end
+  end
+
+  // Column banks and rotation of the read in stage 1, one copy of the
+  // rotation per block
+  for (genvar c = 0; c < 2; c++) begin : g_read_bank
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < 8; q++) begin
+        read_bank[c][q] <= !((3'(q) >= stage_place) ^ stage_odd);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_read_shift
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < 8; r++) begin
+        read_shift[8*k + r] <= stage_place == 3'(r);
+      end
+    end
   end
 
   assign rd_data_valid    = stage_valid[RD_LATENCY-1];
@@ -368,10 +521,8 @@ module path_queue
   assign rd_data_count    = stage_count[RD_LATENCY-1];
   assign rd_data_squashed = stage_squashed[RD_LATENCY-1];
 
-  // Places that leave the give-back window
-  logic [3:0] retire_places;
-
-  assign retire_places = ret_take ? stage_keep[STAGES-1] - ret_count : stage_keep[STAGES-1];
+  // Places leave the give-back window with the read in the last stage, less
+  // those given back.
 
   // PER-PATH UPDATE
   logic [PATHS-1:0] in_flight;
@@ -380,7 +531,7 @@ module path_queue
     for (int p = 0; p < PATHS; p++) begin
       in_flight[p] = 1'b0;
       for (int s = 0; s < STAGES; s++) begin
-        in_flight[p] = in_flight[p] || (stage_valid[s] && stage_path[s] == 5'(p));
+        in_flight[p] = in_flight[p] || stage_hit[s][p];
       end
     end
   end
@@ -394,8 +545,6 @@ module path_queue
     logic       retire_here;
     logic       quiet;
     logic       load;
-    logic [6:0] delta;          // signed change of the held count
-    logic [5:0] free_delta;
 
     // Region asked for
     logic [6:0] new_base;
@@ -406,6 +555,7 @@ module path_queue
     logic       new_fault;
     logic       fault_seen;
     logic       differs;
+    logic       changed;    // the region asked for differed in the cycle before
 
     assign new_base  = {region_base[7*p+1 +: 6], 1'b0};
     assign new_rows  = {region_rows[8*p+1 +: 7], 1'b0};
@@ -413,67 +563,94 @@ module path_queue
     assign new_long  = new_rows >= 8'(MIN_REGION_ROWS);
     assign new_on    = new_long && new_end <= 9'd128;
     assign new_fault = new_long && !new_on;
-    assign differs   = new_on != path_on[p] ||
-                       new_on && (new_base != base[p] || new_base + new_rows[6:0] - 7'd1 != last_row[p]);
+    assign differs   = new_on != path_on[p] || new_on && (new_base != base[p] || new_rows != rows[p]);
 
     // A changed region is taken once nothing of the path is moving. A path
     // that still holds places is flushed first: its held count goes to zero
     // and its writes are dropped until the reads in flight have left.
-    assign write_here  = pw_valid && pw_path == 5'(p);
+    assign write_here  = pw_hit[p];
     assign read_here   = rd_take && !rd_conflict && rd_path == 5'(p);
-    assign ret_here    = ret_take && ret_path == 5'(p);
-    assign retire_here = stage_valid[STAGES-1] && stage_path[STAGES-1] == 5'(p);
-    assign quiet       = !write_here && !in_flight[p] && !(rd_take && rd_path == 5'(p)) &&
+    assign ret_here    = ret_take && retire_hit[p];
+    assign retire_here = retire_hit[p];
+    assign quiet       = !write_here && !in_flight[p] && !(rd_take && rd_hit[p]) &&
                          (path_flush[p] || held_count[p] == 11'd0 && !(wr_valid && wr_hit[p]));
     // A flush, once begun, ends only with a load, since the pointers no
-    // longer match the held count.
-    assign load        = (differs || path_flush[p]) && quiet;
+    // longer match the held count. The region compare is registered to keep
+    // it off the pointer updates, so a change is acted on a cycle later.
+    assign load        = (changed || path_flush[p]) && quiet;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        changed       <= 1'b0;
         path_flush[p] <= 1'b0;
         fault_seen    <= 1'b0;
       end else begin
-        path_flush[p] <= (differs || path_flush[p]) && !load;
+        changed       <= differs && !load;
+        path_flush[p] <= (changed || path_flush[p]) && !load;
         fault_seen    <= new_fault;
       end
     end
 
     assign fault_new[p] = new_fault && !fault_seen;
-    assign delta       = (write_here ? {3'b000, pw_count} : 7'd0) +
-                         (ret_here ? {1'b0, ret_places} : 7'd0) -
-                         (read_here ? {3'b000, rd_count} : 7'd0);
 
-    // Places read are freed for the writer only once they can no longer be
-    // given back, so a give-back never finds them overwritten.
-    assign free_delta  = (retire_here ? {2'b00, retire_places} : 6'd0) -
-                         (write_here ? {2'b00, pw_count} : 6'd0);
+    // Counts: every outcome is summed in parallel and the late events only
+    // choose. A read and a give-back of one path in one cycle never both
+    // count, since that read is squashed.
+    logic [3:0]  written;
+    logic [10:0] held_written;
+    logic [10:0] held_read;
+    logic [10:0] held_returned;
+    logic [10:0] free_kept;
+    logic [10:0] free_retired;
+    logic [10:0] free_returned;
 
+    assign written       = write_here ? pw_count : 4'd0;
+    assign held_written  = held_count[p] + {7'd0, written};
+    assign held_read     = held_count[p] + {7'd0, written} - {7'd0, rd_count};
+    assign held_returned = held_count[p] + {5'd0, {2'b00, written} + ret_places};
+    assign free_kept     = free_count[p] - {7'd0, written};
+    assign free_retired  = free_count[p] + {7'd0, stage_keep[STAGES-1]} - {7'd0, written};
+    assign free_returned = free_retired - {7'd0, ret_count};
+
+    // The region, pointers and free count take no reset: a path is used
+    // only once its region has been loaded.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        base[p]      <= '0;
-        last_row[p]  <= '0;
-        path_on[p]   <= 1'b0;
-        write_ptr[p] <= '0;
-        read_ptr[p]  <= '0;
-        free_count[p] <= '0;
+        path_on[p] <= 1'b0;
       end else if (load) begin
+        path_on[p] <= new_on;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
         base[p]       <= new_base;
+        rows[p]       <= new_rows;
         last_row[p]   <= new_base + new_rows[6:0] - 7'd1;
-        path_on[p]    <= new_on;
         write_ptr[p]  <= {new_base, 3'd0};
+        write_next[p] <= new_base + 7'd1;
         read_ptr[p]   <= {new_base, 3'd0};
+        read_next[p]  <= new_base + 7'd1;
         free_count[p] <= new_on ? {new_rows, 3'd0} : 11'd0;
       end else begin
         if (write_here) begin
-          write_ptr[p] <= pw_ptr;
+          write_ptr[p]  <= pw_ptr;
+          write_next[p] <= pw_next_row;
         end
         if (ret_here) begin
-          read_ptr[p] <= ret_ptr_new;
+          read_ptr[p]  <= ret_ptr_new;
+          read_next[p] <= ret_next_new;
         end else if (stage_valid[0] && !stage_squashed[0] && stage_path[0] == 5'(p)) begin
-          read_ptr[p] <= stage_end[0];
+          read_ptr[p]  <= stage_end[0];
+          read_next[p] <= stage_row_next;
         end
-        free_count[p] <= free_count[p] + {{5{free_delta[5]}}, free_delta};
+        if (!retire_here) begin
+          free_count[p] <= free_kept;
+        end else if (ret_take) begin
+          free_count[p] <= free_returned;
+        end else begin
+          free_count[p] <= free_retired;
+        end
       end
     end
 
@@ -483,10 +660,14 @@ module path_queue
         terms[p]      <= '0;
         path_cal[p]   <= 1'b0;
       end else begin
-        if (differs || path_flush[p]) begin
+        if (changed || path_flush[p]) begin
           held_count[p] <= '0;
+        end else if (ret_here) begin
+          held_count[p] <= held_returned;
+        end else if (read_here) begin
+          held_count[p] <= held_read;
         end else begin
-          held_count[p] <= held_count[p] + {{4{delta[6]}}, delta};
+          held_count[p] <= held_written;
         end
         if (write_here) begin
           terms[p]    <= terms[p] + {7'd0, pw_terms};
@@ -514,10 +695,23 @@ module path_queue
   logic [575:0] bank_rdata [2];
   logic [575:0] bank_mask_bits [2];
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int q = 0; q < 8; q++) begin
-        bank_mask_bits[b][72*q +: 72] = {72{bank_wmask[b][q]}};
+  // Macro m holds bits 64m to 64m + 63 of the row, which fall in places
+  // FIRST and LAST.
+  for (genvar b = 0; b < 2; b++) begin : g_mask
+    for (genvar m = 0; m < MACROS; m++) begin : g_macro
+      localparam int FIRST = 64 * m / 72;
+      localparam int LAST  = (64 * m + 63) / 72;
+      logic [1:0] mask_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (wr_take) begin
+          mask_copy <= {write_mask[b][LAST], write_mask[b][FIRST]};
+        end
+      end
+
+      for (genvar i = 0; i < 64; i++) begin : g_bit
+        assign bank_mask_bits[b][64*m + i] = (64 * m + i) / 72 == FIRST ? mask_copy[0] : mask_copy[1];
       end
     end
   end
@@ -528,7 +722,7 @@ module path_queue
         .clk   (clk),
         .we    (bank_we[b]),
         .waddr (bank_waddr[b]),
-        .wdata (bank_wdata[64*m +: 64]),
+        .wdata (write_rotated[64*m +: 64]),
         .wmask (bank_mask_bits[b][64*m +: 64]),
         .re    (bank_re[b]),
         .raddr (bank_raddr[b]),
@@ -545,10 +739,8 @@ module path_queue
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      if ((3'(q) >= stage_place[1]) ^ stage_odd[1]) begin
-        read_columns[72*q +: 72] = bank_rdata[0][72*q +: 72];
-      end else begin
-        read_columns[72*q +: 72] = bank_rdata[1][72*q +: 72];
+      for (int b = 0; b < 72; b++) begin
+        read_columns[72*q + b] = read_bank[b / 36][q] ? bank_rdata[1][72*q + b] : bank_rdata[0][72*q + b];
       end
     end
   end
@@ -556,9 +748,9 @@ module path_queue
   always_comb begin
     read_rotated = '0;
     for (int k = 0; k < 8; k++) begin
-      for (int p = 0; p < 8; p++) begin
-        if (stage_place[1] == 3'(p)) begin
-          read_rotated[72*k +: 72] = read_rotated[72*k +: 72] | read_columns[72*((k + p) % 8) +: 72];
+      for (int r = 0; r < 8; r++) begin
+        if (read_shift[8*k + r]) begin
+          read_rotated[72*k +: 72] = read_rotated[72*k +: 72] | read_columns[72*((k + r) % 8) +: 72];
         end
       end
     end
@@ -573,7 +765,7 @@ module path_queue
   // A give-back names an unsquashed read in the last stage
   always_ff @(posedge clk) begin
     if (rst_n && ret_valid) begin
-      assert (ret_take);
+      assert (ret_take && stage_path[STAGES-1] == ret_path);
     end
   end
 

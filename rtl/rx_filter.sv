@@ -8,11 +8,13 @@ module rx_filter
   input  logic         rst_n,
 
   input  logic         drain_valid,
-  output logic         drain_ready,
+  output logic [3:0]   drain_ready,     // copies of one register
   input  logic [4:0]   drain_path,
   input  logic [3:0]   drain_count,
   input  logic         drain_cal,
-  input  logic [527:0] drain_blocks,
+  input  logic [527:0] drain_columns,   // place p of the drain in column p mod 8
+  input  logic [31:0]  drain_class,     // column j: {term, start, oam, idle} in bits 4j+3:4j
+  input  logic [63:0]  drain_shift,     // block k: one-hot first place mod 8
 
   input  logic         flush,
   input  logic [PATHS-1:0] flushing,
@@ -33,107 +35,201 @@ module rx_filter
 );
 
   // INPUT STAGE
-  // A group with several OAM blocks stays here for one pass per OAM block,
-  // and the gather is held meanwhile.
-  logic [7:0]   pending;          // blocks still to pass
-  logic [4:0]   group_path;
-  logic         group_cal;
-  logic [527:0] group_blocks;
-  logic [7:0]   group_idle;
-  logic [7:0]   group_oam;
-  logic [7:0]   group_start;
-  logic [7:0]   group_term;
-  logic         group_stale;      // taken before a flush, dropped whole
-
-  logic [7:0] oam_left;
-  logic [7:0] after_second;       // at or after the second OAM block left
-  logic       hold;
+  // The drained places are rotated so that the oldest is block 0, and the
+  // keep masks and compaction routes are prepared for both outcomes of the
+  // drop until start, so that the next stage only chooses.
+  logic             hold;
+  logic [527:0]     rotated;
+  logic [7:0]       in_idle;
+  logic [7:0]       in_oam;
+  logic [7:0]       in_start;
+  logic [7:0]       in_term;
+  logic [7:0]       in_pending;
 
   always_comb begin
-    logic [1:0] seen;
-    oam_left = pending & group_oam;
-    seen = 2'd0;
+    rotated  = '0;
+    in_idle  = '0;
+    in_oam   = '0;
+    in_start = '0;
+    in_term  = '0;
     for (int k = 0; k < 8; k++) begin
-      if (oam_left[k] && seen != 2'd2) begin
-        seen = seen + 2'd1;
+      for (int r = 0; r < 8; r++) begin
+        if (drain_shift[8*k + r]) begin
+          rotated[66*k +: 66] = rotated[66*k +: 66] | drain_columns[66*((k + r) % 8) +: 66];
+          in_idle[k]  = in_idle[k] | drain_class[4*((k + r) % 8)];
+          in_oam[k]   = in_oam[k] | drain_class[4*((k + r) % 8) + 1];
+          in_start[k] = in_start[k] | drain_class[4*((k + r) % 8) + 2];
+          in_term[k]  = in_term[k] | drain_class[4*((k + r) % 8) + 3];
+        end
       end
-      after_second[k] = seen == 2'd2;
+      in_pending[k] = drain_valid && 4'(k) < drain_count;
     end
   end
 
-  assign hold        = (pending & after_second) != 8'd0;
-  assign drain_ready = !hold;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_stale <= 1'b0;
-    end else if (hold) begin
-      group_stale <= group_stale || flush;
-    end else begin
-      group_stale <= flush;
+  // Routes of the kept blocks: route[m][k] sends block k to place m
+  function automatic logic [63:0] routes(input logic [7:0] keep);
+    logic [63:0] result;
+    logic [2:0]  place;
+    result = '0;
+    place  = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (keep[k]) begin
+        result[8*place + k] = 1'b1;
+      end
+      place = place + 3'(keep[k]);
     end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] ones(input logic [7:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int k = 0; k < 8; k++) begin
+      total = total + 4'(bits[k]);
+    end
+    return total;
+  endfunction
+
+  logic [7:0] in_keep_all;
+  logic [7:0] in_keep_late;      // blocks from the first start on
+  logic       in_any_start;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      seen = seen || in_pending[k] && in_start[k];
+      in_keep_all[k]  = in_pending[k] && !in_idle[k] && !in_oam[k];
+      in_keep_late[k] = in_keep_all[k] && seen;
+    end
+    in_any_start = seen;
+  end
+
+  // Group register
+  logic [4:0]   group_path;
+  logic [PATHS-1:0] group_select;     // one-hot path
+  logic         group_cal;
+  logic [527:0] group_blocks;
+  logic [7:0]   group_start;
+  logic [7:0]   group_term;
+  logic [63:0]  group_route_all;
+  logic [63:0]  group_route_late;
+  logic [3:0]   group_kept_all;
+  logic [3:0]   group_kept_late;
+  logic         group_any_start;
+  logic         group_data;           // the blocks of the group are still to pass
+  logic [7:0]   group_oam;            // OAM blocks still to leave
+  logic [3:0]   group_oam_count;
+  logic         group_some_all;       // some block kept without a drop
+  logic         group_some_late;      // some block kept with one
+  logic         group_stale;          // taken before a flush, dropped whole
+
+  // OAM blocks leave one per cycle, the first of them with the group's
+  // data. A group holding several stays for one more cycle per block, and
+  // the gather is held meanwhile.
+  logic [7:0] oam_now;
+  logic [7:0] oam_after;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      oam_now[k] = group_oam[k] && !found;
+      found = found || group_oam[k];
+    end
+    oam_after = group_oam & ~oam_now;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
+      group_data      <= 1'b0;
+      group_oam       <= '0;
+      group_oam_count <= '0;
+      group_stale     <= 1'b0;
     end else if (hold) begin
-      pending <= pending & after_second;
-    end else if (drain_valid) begin
-      for (int k = 0; k < 8; k++) begin
-        pending[k] <= 4'(k) < drain_count;
-      end
+      group_data      <= 1'b0;
+      group_oam       <= oam_after;
+      group_oam_count <= group_oam_count - 4'd1;
+      group_stale     <= group_stale || flush;
     end else begin
-      pending <= '0;
+      group_data      <= in_pending != 8'd0;
+      group_oam       <= in_pending & in_oam;
+      group_oam_count <= ones(in_pending & in_oam);
+      group_stale     <= flush;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!hold && drain_valid) begin
-      group_path   <= drain_path;
-      group_cal    <= drain_cal;
-      group_blocks <= drain_blocks;
-      for (int k = 0; k < 8; k++) begin
-        group_idle[k]  <= is_idle(drain_blocks[66*k +: 66]);
-        group_oam[k]   <= is_oam(drain_blocks[66*k +: 66]);
-        group_start[k] <= is_start(drain_blocks[66*k +: 66]);
-        group_term[k]  <= is_terminate(drain_blocks[66*k +: 66]);
+      group_path       <= drain_path;
+      group_cal        <= drain_cal;
+      group_blocks     <= rotated;
+      group_start      <= in_pending & in_start;
+      group_term       <= in_term;
+      group_route_all  <= routes(in_keep_all);
+      group_route_late <= routes(in_keep_late);
+      group_kept_all   <= ones(in_keep_all);
+      group_kept_late  <= ones(in_keep_late);
+      group_some_all   <= in_keep_all != 8'd0;
+      group_some_late  <= in_keep_late != 8'd0;
+      group_any_start  <= in_any_start;
+      for (int p = 0; p < PATHS; p++) begin
+        group_select[p] <= drain_path == 5'(p);
       end
     end
   end
 
-  // KEEP MASK
-  logic [PATHS-1:0] dropping;
-  logic [7:0] pass;               // blocks handled in this pass
-  logic [7:0] before_start;       // no start block earlier in the group
-  logic       drop_now;
-  logic       drop_all;
-  logic [7:0] keep;
-  logic       start_seen;
+  // The hold is registered, one copy for each group of its loads
+  logic hold_next;
 
-  always_comb begin
-    logic any_start;
-    pass = pending & ~after_second;
-    any_start = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      any_start = any_start || (pending[k] && group_start[k]);
-      before_start[k] = !any_start;
-    end
-    drop_all = flush || group_stale;
-    drop_now = drop_all || (wr_overflow && wr_overflow_path == group_path);
-    for (int p = 0; p < PATHS; p++) begin
-      if (group_path == 5'(p) && (dropping[p] || flushing[p])) begin
-        drop_now = 1'b1;
+  assign hold_next = hold ? group_oam_count >= 4'd3 : ones(in_pending & in_oam) >= 4'd2;
+
+  for (genvar c = 0; c < 4; c++) begin : g_hold
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        drain_ready[c] <= 1'b1;
+      end else begin
+        drain_ready[c] <= !hold_next;
       end
     end
-    keep = pass & ~group_idle & ~group_oam & ~(drop_all ? 8'hFF : drop_now ? before_start : 8'd0);
-    start_seen = !drop_all && (pass & group_start) != 8'd0;
   end
 
+  assign hold = !drain_ready[0];
+
+  // KEEP STAGE
   // Drop until start: after reset, alignment loss, queue overflow and
   // region change. A group drained before a flush is dropped whole, because
   // its blocks are older than the flush and a start among them would join
   // its packet to the blocks after the flush.
+  logic [PATHS-1:0] dropping;
+  logic       drop_all;
+  logic       drop_now;
+  logic       start_seen;
+  logic [63:0] route;
+  logic [3:0]  kept;
+  logic        some;
+
+  always_comb begin
+    drop_all   = flush || group_stale;
+    drop_now   = drop_all || wr_overflow && wr_overflow_path == group_path ||
+                 (group_select & (dropping | flushing)) != '0;
+    start_seen = !drop_all && group_any_start;
+    if (!group_data || drop_all) begin
+      route = '0;
+      kept  = '0;
+      some  = 1'b0;
+    end else if (drop_now) begin
+      route = group_route_late;
+      kept  = group_kept_late;
+      some  = group_some_late;
+    end else begin
+      route = group_route_all;
+      kept  = group_kept_all;
+      some  = group_some_all;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropping <= '1;
@@ -141,7 +237,7 @@ module rx_filter
       for (int p = 0; p < PATHS; p++) begin
         if (flush) begin
           dropping[p] <= 1'b1;
-        end else if (pass != 8'd0 && group_path == 5'(p)) begin
+        end else if (group_data && group_select[p]) begin
           dropping[p] <= drop_now && !start_seen;
         end else if (wr_overflow && wr_overflow_path == 5'(p) || flushing[p]) begin
           dropping[p] <= 1'b1;
@@ -150,27 +246,12 @@ module rx_filter
     end
   end
 
-  // Place of each kept block after compaction
-  logic [7:0][2:0] target;
-  logic [3:0]      kept;
-
-  always_comb begin
-    logic [3:0] sum;
-    sum = '0;
-    for (int k = 0; k < 8; k++) begin
-      target[k] = sum[2:0];
-      sum = sum + {3'd0, keep[k]};
-    end
-    kept = sum;
-  end
-
   // COMPACTION STAGE
   logic         out_valid;
   logic [4:0]   out_path;
   logic [3:0]   out_count;
   logic         out_cal;
-  logic [7:0]   out_keep;
-  logic [7:0][2:0] out_target;
+  logic [63:0]  out_route;
   logic [527:0] out_blocks;
   logic [7:0]   out_start;
   logic [7:0]   out_term;
@@ -181,18 +262,17 @@ module rx_filter
       out_valid <= 1'b0;
       out_oam   <= '0;
     end else begin
-      out_valid <= kept != 4'd0;
-      out_oam   <= pass & group_oam;
+      out_valid <= some;
+      out_oam   <= oam_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pass != 8'd0) begin
+    out_route <= route;
+    if (group_data || group_oam != 8'd0) begin
       out_path   <= group_path;
       out_count  <= kept;
       out_cal    <= group_cal;
-      out_keep   <= keep;
-      out_target <= target;
       out_blocks <= group_blocks;
       out_start  <= group_start;
       out_term   <= group_term;
@@ -203,7 +283,7 @@ module rx_filter
     wr_blocks = '0;
     for (int m = 0; m < 8; m++) begin
       for (int k = 0; k < 8; k++) begin
-        if (out_keep[k] && out_target[k] == 3'(m)) begin
+        if (out_route[8*m + k]) begin
           wr_blocks[72*m +: 72] = wr_blocks[72*m +: 72] |
                                   {3'd0, 1'b0, out_term[k], out_start[k], out_blocks[66*k +: 66]};
         end

@@ -5,7 +5,11 @@ module rx_path
   parameter int PATHS = 16
 ) (
   input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic [3:0]           lane_rst_n,     // deskew buffers, one per lane column
+  input  logic                 deskew_rst_n,   // deskew control and word register
+  input  logic                 gather_rst_n,
+  input  logic                 queue_rst_n,    // filter and path queue
+  input  logic                 map_rst_n,      // scheduler and map output
 
   input  logic [3:0]           rx_entry_valid,
   input  logic [4*264-1:0]     rx_entry_data,
@@ -56,6 +60,8 @@ module rx_path
   logic         word_valid;
   logic         word_ready;
   logic [527:0] word_blocks;
+  logic [7:0]   word_idle;
+  logic [7:0]   word_oam;
   logic [3:0]   word_index;
   logic         word_cal;
   logic         flush;
@@ -63,7 +69,8 @@ module rx_path
   /* verilator lint_off PINCONNECTEMPTY */
   deskew u_deskew (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (deskew_rst_n),
+    .lane_rst_n        (lane_rst_n),
     .rx_entry_valid    (rx_entry_valid),
     .rx_entry_data     (rx_entry_data),
     .rx_entry_start    (rx_entry_start),
@@ -79,8 +86,8 @@ module rx_path
     .word_valid        (word_valid),
     .word_ready        (word_ready),
     .word_blocks       (word_blocks),
-    .word_idle         (),
-    .word_oam          (),
+    .word_idle         (word_idle),
+    .word_oam          (word_oam),
     .word_err          (),
     .word_index        (word_index),
     .word_period_start (),
@@ -100,18 +107,22 @@ module rx_path
 
   // GATHER AND FILTER
   logic         drain_valid;
-  logic         drain_ready;
+  logic [3:0]   drain_ready;
   logic [4:0]   drain_path;
   logic [3:0]   drain_count;
   logic         drain_cal;
-  logic [527:0] drain_blocks;
+  logic [527:0] drain_columns;
+  logic [31:0]  drain_class;
+  logic [63:0]  drain_shift;
 
   gather #(.PATHS(PATHS)) u_gather (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (gather_rst_n),
     .word_valid   (word_valid),
     .word_ready   (word_ready),
     .word_blocks  (word_blocks),
+    .word_idle    (word_idle),
+    .word_oam     (word_oam),
     .word_index   (word_index),
     .word_cal     (word_cal),
     .flush        (flush),
@@ -121,8 +132,10 @@ module rx_path
     .drain_valid  (drain_valid),
     .drain_path   (drain_path),
     .drain_count  (drain_count),
-    .drain_cal    (drain_cal),
-    .drain_blocks (drain_blocks)
+    .drain_cal     (drain_cal),
+    .drain_columns (drain_columns),
+    .drain_class   (drain_class),
+    .drain_shift   (drain_shift)
   );
 
   logic         wr_valid;
@@ -136,13 +149,15 @@ module rx_path
 
   rx_filter #(.PATHS(PATHS)) u_filter (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (queue_rst_n),
     .drain_valid        (drain_valid),
     .drain_ready        (drain_ready),
     .drain_path         (drain_path),
     .drain_count        (drain_count),
     .drain_cal          (drain_cal),
-    .drain_blocks       (drain_blocks),
+    .drain_columns      (drain_columns),
+    .drain_class        (drain_class),
+    .drain_shift        (drain_shift),
     .flush              (flush),
     .flushing           (flushing),
     .wr_overflow        (wr_overflow),
@@ -173,9 +188,11 @@ module rx_path
   logic                region_fault;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  path_queue #(.PATHS(PATHS)) u_queue (
+  // The scheduler gives a read back two cycles after its data, since its
+  // walk over the places read takes two stages.
+  path_queue #(.PATHS(PATHS), .GIVE_BACK(2)) u_queue (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (queue_rst_n),
     .region_base      (rx_region_base),
     .region_rows      (rx_region_rows),
     .wr_valid         (wr_valid),
@@ -219,7 +236,7 @@ module rx_path
 
   map_scheduler #(.PATHS(PATHS)) u_scheduler (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (map_rst_n),
     .rate_a         (rate_a),
     .rate_b         (rate_b),
     .held           (rx_held),
@@ -245,7 +262,7 @@ module rx_path
 
   map_output u_output (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (map_rst_n),
     .word_valid  (out_valid),
     .word_path   (out_path),
     .word_blocks (out_blocks),

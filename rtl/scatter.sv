@@ -7,7 +7,7 @@ module scatter
   input  logic               clk,
   input  logic               rst_n,
 
-  // Word to build
+  // Word to decide
   input  logic               cur_valid,
   input  logic [47:0]        cur_entry,
   input  logic [23:0]        cur_rank,
@@ -16,6 +16,7 @@ module scatter
   input  logic               cur_odd,
   input  logic               cur_period_start,
   input  logic               credit_ok,
+  input  logic               line_ahead,     // the lanes hold words beyond the packer's entry
   output logic               advance,
 
   // Transmit path queue
@@ -32,9 +33,11 @@ module scatter
   output logic               rd_valid,
   output logic [4:0]         rd_path,
   output logic [3:0]         rd_count,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               rd_data_valid,
   input  logic [4:0]         rd_data_path,
   input  logic [3:0]         rd_data_count,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [575:0]       rd_data_blocks,
 
   // OAM transmit buffer head
@@ -43,10 +46,11 @@ module scatter
   input  logic [4:0]         oam_tx_path,
   output logic               oam_tx_pop,
 
-  // Built word, three cycles after its decision
+  // Built word, four cycles after its decision, and its slot one cycle ahead
+  output logic               word_soon_valid,
+  output logic               word_soon_odd,
   output logic               word_valid,
   output logic [527:0]       word_data,
-  output logic               word_odd,
   output logic               word_period_start,
 
   output logic               alarm_underrun,
@@ -65,51 +69,79 @@ module scatter
 
   localparam int BUFFER_PLACES = 16;
   localparam logic [4:0] LEVEL_SHORT = 5'(START_LEVEL - 2);   // blocks after a start that still fail
-
-  // PER-PATH ACCOUNTS
-  // Blocks read from the queue and not yet given to a word are "read". The
-  // last start block written is tracked by its rank minus read (gap), which
-  // no decision changes, and the blocks that the path may take now are kept
-  // ready in "cap", so that the decision only compares.
-  logic [4:0]  read      [PATHS];   // read and not decided, at most 16
-  logic [4:0]  cap       [PATHS];
-  logic [3:0]  place     [PATHS];   // buffer place of the next block to decide
-  logic [11:0] gap       [PATHS];   // signed: rank of the last start minus read
-  logic [4:0]  tail      [PATHS];   // blocks written after the last start, saturating
-  logic [PATHS-1:0] open;           // the written stream ends inside a packet
-  logic [PATHS-1:0] at_start;       // the last start fails START_LEVEL within the read blocks
-  logic [PATHS-1:0] term_owed;      // underrun with no room left for its terminate
+  localparam logic [3:0] ROUND_WORDS = 4'(WORDS_PER_ROUND);
 
   // ISSUE OF THE CHOSEN READ
-  logic       choice_valid;
-  logic [4:0] choice_path;
-  logic [3:0] choice_count;
-  logic       choice_needs_go;
-  logic       go_last;
-  logic       go;
+  logic             choice_valid;
+  logic [PATHS-1:0] hit;             // the path whose read is issued now
+  logic [4:0]       choice_path;
+  logic [3:0]       choice_count;
+  logic [3:0]       issue_amount [PATHS];   // a copy of the read count per path, zero for the others
 
-  assign rd_valid = choice_valid && (!choice_needs_go || go_last);
+  assign rd_valid = choice_valid;
   assign rd_path  = choice_path;
   assign rd_count = choice_count;
 
-  // DECISIONS
+  // PER-PATH ACCOUNTS
+  // The blocks of a path that are read (issued, also in this cycle) and not
+  // yet given to a word are its available blocks. The count is kept with
+  // and without the read issued in this cycle, so that the decision only
+  // selects. Reads stop just before a start that fails START_LEVEL, so the
+  // available blocks never hold a start that may not go yet. The last start
+  // written is kept as its place behind the reads issued (gap).
+  logic [4:0]  avail_none [PATHS];
+  logic [4:0]  avail_read [PATHS];
+  logic [PATHS-1:0] wait_none;       // the next block in the queue is a start that fails
+  logic [PATHS-1:0] wait_read;
+  logic [PATHS-1:0] lack_none;       // fewer blocks available than positions wanted
+  logic [PATHS-1:0] lack_read;
+  logic [11:0] gap        [PATHS];   // signed, negative once the start is read
+  logic [4:0]  tail       [PATHS];   // blocks written after the last start, saturating
+  logic [3:0]  place      [PATHS];   // buffer place of the next block to decide
+  logic [3:0]  absent     [PATHS];   // words decided since the path's last position
+  logic [PATHS-1:0] open;            // the written stream ends inside a packet
+  logic [PATHS-1:0] term_owed;       // underrun with no room left for its terminate
+
+  // DECISION
+  // Whether a path comes short is registered a cycle ahead, for the word
+  // that will then be current, so that the word decision only selects.
+  logic [4:0] avail   [PATHS];
   logic [3:0] want    [PATHS];
   logic [3:0] take    [PATHS];
+  logic [4:0] remain  [PATHS];       // available blocks left after the take
   logic [1:0] fill    [PATHS];
-  logic [PATHS-1:0] short_of;       // positions left after the blocks taken
+  logic [PATHS-1:0] at_start;
+  logic [PATHS-1:0] short_of;        // positions left after the blocks taken
+  logic [PATHS-1:0] last_short;      // exactly one position left
   logic [PATHS-1:0] stall;
   logic [PATHS-1:0] underrun;
-  logic [PATHS-1:0] held_any;
-  logic [4:0] issued  [PATHS];
+  logic       go;
 
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
-      want[p]     = cur_valid ? cur_count[4*p +: 4] : 4'd0;
-      take[p]     = term_owed[p] ? 4'd0 : (5'(want[p]) < cap[p] ? want[p] : cap[p][3:0]);
-      short_of[p] = want[p] != take[p];
-      held_any[p] = held[11*p +: 11] != 11'd0;
-      issued[p]   = (rd_valid && rd_path == 5'(p)) ? 5'(rd_count) : 5'd0;
-      stall[p]    = short_of[p] && !term_owed[p] && !at_start[p] && held_any[p];
+      logic [5:0] diff;
+      logic       rest;
+      avail[p]    = hit[p] ? avail_read[p] : avail_none[p];
+      at_start[p] = hit[p] ? wait_read[p] : wait_none[p];
+      want[p]     = cur_count[4*p +: 4];   // no word is decided before cur_valid
+      diff        = {1'b0, avail[p]} - {2'b00, want[p]};
+      last_short[p] = !term_owed[p] && diff == 6'h3F;
+      if (term_owed[p]) begin
+        short_of[p] = want[p] != 4'd0;
+        take[p]     = '0;
+        remain[p]   = avail[p];
+      end else begin
+        short_of[p] = hit[p] ? lack_read[p] : lack_none[p];
+        take[p]     = short_of[p] ? avail[p][3:0] : want[p];
+        remain[p]   = short_of[p] ? 5'd0 : diff[4:0];
+      end
+      // Blocks still in the queue, counting those of this cycle's read,
+      // which costs one extra cycle of waiting when that read empties the
+      // queue. A packet whose queue is empty also waits while the packer
+      // holds an entry that the lanes have not taken, because the line is
+      // then covered for several entries and the framer may only be late.
+      rest     = held[11*p +: 11] != 11'd0;
+      stall[p] = short_of[p] && !term_owed[p] && !at_start[p] && (rest || open[p] && line_ahead);
       if (term_owed[p]) begin
         fill[p] = FILL_OWED;
       end else if (open[p] && !at_start[p]) begin
@@ -133,9 +165,9 @@ module scatter
   // The head of the OAM buffer replaces the first idle of its path at a
   // packet boundary. The head is popped when the word is built, so no
   // decision uses it until then.
-  logic       stage_oam [3];
-  logic       stage_discard [3];
-  logic       stage_valid [3];
+  logic       stage_oam     [4];
+  logic       stage_discard [4];
+  logic       stage_valid   [4];
   logic       oam_busy;
   logic       oam_waiting;
   logic       oam_go;
@@ -148,8 +180,12 @@ module scatter
   logic [3:0] oam_absent;          // words in a row without a position of the head's path
   logic [11:0] oam_passed;         // positions of the head's path decided while it waited
 
-  assign oam_busy = (stage_valid[0] && stage_oam[0]) || (stage_valid[1] && stage_oam[1]) ||
-                    (stage_valid[2] && stage_oam[2]);
+  always_comb begin
+    oam_busy = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      oam_busy = oam_busy || (stage_valid[s] && stage_oam[s]);
+    end
+  end
 
   always_comb begin
     oam_short   = 1'b0;
@@ -179,116 +215,227 @@ module scatter
                        (!oam_enabled || (!oam_present && oam_absent == 4'd9) ||
                         oam_passed[11]);
 
+  // The positions passed are added a cycle late, which the limit of 2,048
+  // allows for.
+  logic       passed_valid;
+  logic [3:0] passed_count;
+
   always_ff @(posedge clk) begin
+    passed_valid <= go && !oam_busy;
+    passed_count <= want_head;
     if (!rst_n || !oam_tx_valid || oam_tx_pop) begin
       oam_absent <= '0;
       oam_passed <= '0;
-    end else if (go && !oam_busy) begin
-      oam_absent <= oam_present ? 4'd0 : oam_absent + 4'd1;
-      oam_passed <= oam_passed + 12'(want_head);
+    end else begin
+      if (go && !oam_busy) begin
+        oam_absent <= oam_present ? 4'd0 : oam_absent + 4'd1;
+      end
+      if (passed_valid) begin
+        oam_passed <= oam_passed + 12'(passed_count);
+      end
     end
   end
 
-  // POSITIONS
-  logic [23:0] kind;
-  logic [31:0] block_place;
+  // REFILL CHOICE
+  // The read of the next cycle is chosen from the room that the blocks
+  // available now leave, whether or not this cycle's word is built, and a
+  // read may be shorter than eight to fill that room. A path reads only
+  // while it has had a position in the last round of words, so the queue of
+  // a path outside the calendar keeps its blocks. Paths that cannot cover
+  // this word and the next come first, then full reads of eight, then
+  // shorter ones, lowest path first.
+  logic [PATHS-1:0] fits;
+  logic [PATHS-1:0] urgent;
+  logic [PATHS-1:0] full;
+  logic [3:0]       amount [PATHS];
+  logic [PATHS-1:0] fails;
+  logic [PATHS-1:0] left_zero;       // the queue holds nothing behind this cycle's read
+  logic [PATHS-1:0] read_all;        // the read chosen takes the rest of the queue
+  logic [PATHS-1:0] gap_binds;       // the read chosen ends at the failing start
+  logic [PATHS-1:0] gap_reached;     // the failing start is next in the queue
+
+  // Only the low bits of the queue count and of the gap take part, since a
+  // read is at most eight.
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      logic [3:0] issued;
+      logic       held_big;
+      logic [5:0] left_small;
+      logic       left_big;
+      logic       gap_far;
+      logic [5:0] gap_small;
+      logic [4:0] room;
+      logic [3:0] limit;
+      logic       present;
+      logic [3:0] ahead;
+      ahead       = next_count[4*p +: 4];
+      issued      = issue_amount[p];
+      held_big    = held[11*p+5 +: 6] != 6'd0;
+      left_small  = {1'b0, held[11*p +: 5]} - {2'b00, issued};
+      left_big    = held_big || left_small[4:3] != 2'd0;
+      left_zero[p] = !held_big && left_small == 6'd0;
+      gap_far     = gap[p][11] || gap[p][10:5] != 6'd0;
+      gap_small   = {1'b0, gap[p][4:0]} - {2'b00, issued};
+      room        = 5'(BUFFER_PLACES) - avail[p];
+      fails[p]    = open[p] && tail[p] <= LEVEL_SHORT;
+      limit       = left_big ? 4'd8 : left_small[3:0];
+      if (room < 5'(limit)) begin
+        limit = room[3:0];
+      end
+      gap_reached[p] = fails[p] && !gap_far && gap_small == 6'd0;
+      gap_binds[p]   = fails[p] && !gap_far && gap_small <= 6'(limit);
+      amount[p]      = gap_binds[p] ? gap_small[3:0] : limit;
+      read_all[p]    = !left_big && limit == left_small[3:0];
+      // The classes are formed beside the amount, not from it.
+      present     = absent[p] != ROUND_WORDS || want[p] != 4'd0 || ahead != 4'd0;
+      fits[p]     = present && !left_zero[p] && room != 5'd0 && !gap_reached[p];
+      urgent[p]   = fits[p] && avail[p] < 5'(want[p]) + 5'(ahead);
+      full[p]     = present && left_big && room >= 5'd8 && !(fails[p] && !gap_far && gap_small < 6'd8);
+    end
+  end
+
+  logic [PATHS-1:0] candidates;
+  logic [PATHS-1:0] lowest;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      logic [4:0] path;
-      logic       used;
-      logic [2:0] rank;
-      logic [3:0] path_take;
-      logic [1:0] path_fill;
-      logic [3:0] path_place;
-      logic [2:0] beyond;
-      path       = cur_entry[6*i +: 5];
-      used       = cur_entry[6*i+5] && path < 5'(PATHS);
-      rank       = cur_rank[3*i +: 3];
-      path_take  = '0;
-      path_fill  = FILL_IDLE;
-      path_place = '0;
+    logic found;
+    if (urgent != '0) begin
+      candidates = urgent;
+    end else if (full != '0) begin
+      candidates = full;
+    end else begin
+      candidates = fits;
+    end
+    found = 1'b0;
+    for (int p = 0; p < PATHS; p++) begin
+      lowest[p] = candidates[p] && !found;
+      found     = found || candidates[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_valid <= 1'b0;
+      hit          <= '0;
       for (int p = 0; p < PATHS; p++) begin
-        if (path == 5'(p)) begin
-          path_take  = take[p];
-          path_fill  = fill[p];
-          path_place = place[p];
-        end
+        issue_amount[p] <= '0;
       end
-      beyond     = rank - path_take[2:0];
-      block_place[4*i +: 4] = path_place + 4'(rank);
-      if (!used) begin
-        kind[3*i +: 3] = KIND_IDLE;
-      end else if (4'(rank) < path_take) begin
-        kind[3*i +: 3] = KIND_BLOCK;
-      end else if (path_fill == FILL_UNDERRUN && beyond == 3'd0) begin
-        kind[3*i +: 3] = KIND_ERROR;
-      end else if (path_fill == FILL_UNDERRUN && beyond == 3'd1) begin
-        kind[3*i +: 3] = KIND_TERM;
-      end else if (path_fill == FILL_OWED && rank == 3'd0) begin
-        kind[3*i +: 3] = KIND_TERM;
-      end else if (oam_go && path == oam_tx_path && beyond == 3'd0) begin
-        kind[3*i +: 3] = KIND_OAM;
-      end else begin
-        kind[3*i +: 3] = KIND_IDLE;
+    end else begin
+      choice_valid <= candidates != '0;
+      hit          <= lowest;
+      for (int p = 0; p < PATHS; p++) begin
+        issue_amount[p] <= lowest[p] ? amount[p] : 4'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    choice_path  <= '0;
+    choice_count <= '0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (lowest[p]) begin
+        choice_path  <= 5'(p);
+        choice_count <= amount[p];
       end
     end
   end
 
   // ACCOUNT UPDATE
+  // The start waits are decided for the next cycle from the same low bits:
+  // a start written in this cycle is next in the queue only when the queue
+  // empties behind the read and the start is the first place written.
   for (genvar p = 0; p < PATHS; p++) begin : g_account
     logic        written;
+    logic        retagged;
+    logic        new_start;
+    logic        first_place;
     logic [4:0]  tail_next;
-    logic        open_next;
+    logic        open_kept;
+    logic        open_cut;
     logic        fails_next;
-    logic [11:0] gap_base;
+    logic        next_none;
+    logic        next_read;
     logic [11:0] gap_next;
-    logic [4:0]  read_sum;
-    logic [4:0]  limit_sum;
+    logic [4:0]  read_go;
+    logic [4:0]  read_stay;
+    logic [3:0]  want_go;
+    logic [3:0]  want_stay;
+    logic [3:0]  place_short;
+    logic [3:0]  place_full;
 
-    assign written = update_valid && update_path == 5'(p);
+    assign written     = update_valid && update_path == 5'(p);
+    assign retagged    = written && update_tagged;
+    assign new_start   = written && update_start;
+    assign first_place = update_start_index == 3'd0;
 
     always_comb begin
-      if (written && update_start) begin
+      if (new_start) begin
         tail_next = 5'(update_count - 4'd1 - 4'(update_start_index));
-      end else if (written) begin
-        tail_next = (tail[p] + 5'(update_count) < tail[p]) ? 5'd31 : tail[p] + 5'(update_count);
+        gap_next  = {1'b0, held[11*p +: 11]} + 12'(update_start_index) - 12'(issue_amount[p]);
+        next_none = first_place && left_zero[p];
+        next_read = first_place && read_all[p] && !gap_binds[p];
       end else begin
-        tail_next = tail[p];
+        if (written) begin
+          tail_next = (tail[p] + 5'(update_count) < tail[p]) ? 5'd31 : tail[p] + 5'(update_count);
+        end else begin
+          tail_next = tail[p];
+        end
+        // a read never passes a failing start, so a gap read past stays negative
+        gap_next  = (hit[p] && !gap[p][11]) ? gap[p] - 12'(issue_amount[p]) : gap[p];
+        next_none = gap_reached[p];
+        next_read = gap_binds[p];
       end
-      if (written && update_tagged) begin
-        open_next = update_open;
-      end else begin
-        open_next = open[p] && !underrun[p];
-      end
-      fails_next = open_next && tail_next <= LEVEL_SHORT;
-      gap_base   = (written && update_start) ?
-                   {1'b0, held[11*p +: 11]} + 12'(update_start_index) : gap[p];
-      gap_next   = gap_base - 12'(issued[p]);
-      read_sum   = read[p] + issued[p];
-      limit_sum  = read_sum + ((fails_next && gap_next[11]) ? gap_next[4:0] : 5'd0);
+      place_short = place[p] + avail[p][3:0];
+      place_full  = place[p] + want[p];
+      // the word current in the next cycle, decided or not
+      want_go    = next_count[4*p +: 4];
+      want_stay  = cur_valid ? cur_count[4*p +: 4] : next_count[4*p +: 4];
+      read_go    = remain[p] + 5'(amount[p]);
+      read_stay  = avail[p] + 5'(amount[p]);
+      open_kept  = retagged ? update_open : open[p];
+      open_cut   = retagged ? update_open : open[p] && !(short_of[p] && fill[p] == FILL_UNDERRUN);
+      fails_next = (go ? open_cut : open_kept) && tail_next <= LEVEL_SHORT;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        read[p]      <= '0;
-        cap[p]       <= '0;
-        place[p]     <= '0;
-        gap[p]       <= '0;
-        tail[p]      <= 5'd31;
-        open[p]      <= 1'b0;
-        at_start[p]  <= 1'b0;
-        term_owed[p] <= 1'b0;
+        avail_none[p] <= '0;
+        avail_read[p] <= '0;
+        wait_none[p]  <= 1'b0;
+        wait_read[p]  <= 1'b0;
+        lack_none[p]  <= 1'b0;
+        lack_read[p]  <= 1'b0;
+        gap[p]        <= '1;
+        tail[p]       <= 5'd31;
+        open[p]       <= 1'b0;
+        place[p]      <= '0;
+        absent[p]     <= ROUND_WORDS;
+        term_owed[p]  <= 1'b0;
       end else begin
-        // The word decision comes late in the cycle, so it only selects.
-        read[p]     <= go ? read_sum - 5'(take[p]) : read_sum;
-        cap[p]      <= go ? limit_sum - 5'(take[p]) : limit_sum;
-        place[p]    <= go ? place[p] + take[p] : place[p];
-        gap[p]      <= gap_next;
-        tail[p]     <= tail_next;
-        open[p]     <= open_next;
-        at_start[p] <= fails_next && (gap_next[11] || gap_next == 12'd0);
-        if (underrun[p] && take[p] + 4'd1 == want[p]) begin
+        tail[p]      <= tail_next;
+        gap[p]       <= gap_next;
+        wait_none[p] <= fails_next && next_none;
+        wait_read[p] <= fails_next && next_read;
+        if (go) begin
+          avail_none[p] <= remain[p];
+          avail_read[p] <= read_go;
+          lack_none[p]  <= remain[p] < 5'(want_go);
+          lack_read[p]  <= read_go < 5'(want_go);
+          open[p]       <= open_cut;
+          place[p]      <= term_owed[p] ? place[p] : short_of[p] ? place_short : place_full;
+          if (want[p] != 4'd0) begin
+            absent[p] <= '0;
+          end else if (absent[p] != ROUND_WORDS) begin
+            absent[p] <= absent[p] + 4'd1;
+          end
+        end else begin
+          avail_none[p] <= avail[p];
+          avail_read[p] <= read_stay;
+          lack_none[p]  <= avail[p] < 5'(want_stay);
+          lack_read[p]  <= read_stay < 5'(want_stay);
+          open[p]       <= open_kept;
+        end
+        if (underrun[p] && last_short[p]) begin
           term_owed[p] <= 1'b1;
         end else if (go && want[p] != 4'd0) begin
           term_owed[p] <= 1'b0;
@@ -299,9 +446,12 @@ module scatter
 
   assign packet_open = open;
 
-  // A read never lands on a place whose block is still undecided, and its
-  // data comes back in the third cycle, which the word pipeline relies on.
+  // A read never lands on a place whose block is still to be built, and
+  // its places come back in the third cycle, which the word pipeline
+  // relies on.
   logic [2:0] reads_back;
+  logic [4:0] read_path_q [3];
+  logic [3:0] read_count_q [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -309,166 +459,174 @@ module scatter
     end else begin
       reads_back <= {reads_back[1:0], rd_valid};
       for (int p = 0; p < PATHS; p++) begin
-        assert (6'(read[p]) + 6'(issued[p]) <= 6'(BUFFER_PLACES));
+        assert (avail[p] <= 5'(BUFFER_PLACES));
+        assert (!cur_valid || term_owed[p] || short_of[p] == (avail[p] < 5'(want[p])));
+        assert (!fits[p] || amount[p] != 4'd0);
+        assert (full[p] == (fits[p] && amount[p] == 4'd8));
       end
       assert (rd_data_valid == reads_back[2]);
-    end
-  end
-
-  // REFILL CHOICE
-  // The read for the next cycle is chosen assuming that this cycle's word
-  // is built. A read that needs the room this word frees is cancelled when
-  // the word is not built. A path reads only while at most eight of its
-  // blocks would remain, so any read of up to eight fits.
-  logic [PATHS-1:0] fits;
-  logic [PATHS-1:0] urgent;
-  logic [PATHS-1:0] full;
-  logic [PATHS-1:0] needs_go;
-  logic [3:0]       amount [PATHS];
-
-  always_comb begin
-    for (int p = 0; p < PATHS; p++) begin
-      logic [4:0]  occupied;
-      logic [10:0] left;
-      occupied    = read[p] + issued[p];
-      left        = held[11*p +: 11] - 11'(issued[p]);
-      amount[p]   = (left >= 11'd8) ? 4'd8 : left[3:0];
-      fits[p]     = left != 11'd0 && occupied <= 5'd8 + 5'(take[p]);
-      needs_go[p] = 6'(occupied) + 6'(amount[p]) > 6'(BUFFER_PLACES);
-      urgent[p]   = fits[p] && (occupied < 5'(next_count[4*p +: 4]) + 5'(take[p]) ||
-                                occupied < 5'(want[p]));
-      full[p]     = fits[p] && left >= 11'd8;
-    end
-  end
-
-  logic [PATHS-1:0] candidates;
-  logic             choose;
-  logic [4:0]       chosen;
-
-  always_comb begin
-    if (urgent != '0) begin
-      candidates = urgent;
-    end else if (full != '0) begin
-      candidates = full;
-    end else begin
-      candidates = fits;
-    end
-    choose = candidates != '0;
-    chosen = '0;
-    for (int p = PATHS - 1; p >= 0; p--) begin
-      if (candidates[p]) begin
-        chosen = 5'(p);
-      end
+      assert (!rd_data_valid || (rd_data_path == read_path_q[2] && rd_data_count == read_count_q[2]));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      choice_valid <= 1'b0;
-      go_last      <= 1'b0;
-    end else begin
-      choice_valid <= choose;
-      go_last      <= go;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    choice_path     <= chosen;
-    choice_count    <= '0;
-    choice_needs_go <= 1'b0;
-    for (int p = 0; p < PATHS; p++) begin
-      if (chosen == 5'(p)) begin
-        choice_count    <= amount[p];
-        choice_needs_go <= needs_go[p];
-      end
+    read_path_q[0]  <= rd_path;
+    read_count_q[0] <= rd_count;
+    for (int s = 1; s < 3; s++) begin
+      read_path_q[s]  <= read_path_q[s-1];
+      read_count_q[s] <= read_count_q[s-1];
     end
   end
 
   // UNDERRUN
-  // Reads issued after an underrun carry the rest of the broken packet;
-  // the buffer drops their blocks up to the next start. Reads issued before
-  // it land within two cycles, so the flag reaches the buffer after them.
-  logic [PATHS-1:0] underrun_late [2];
+  // The rest of a broken packet comes with the reads issued after the
+  // underrun. Their places arrive from the fourth cycle on, so the flag
+  // reaches the buffer with them.
+  logic [PATHS-1:0] underrun_late [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      underrun_late[0] <= '0;
-      underrun_late[1] <= '0;
-      alarm_underrun   <= 1'b0;
+      for (int s = 0; s < 3; s++) begin
+        underrun_late[s] <= '0;
+      end
+      alarm_underrun <= 1'b0;
     end else begin
       underrun_late[0] <= underrun;
       underrun_late[1] <= underrun_late[0];
+      underrun_late[2] <= underrun_late[1];
       alarm_underrun   <= underrun != '0;
     end
   end
 
   // WORD PIPELINE
-  // The blocks of a word are in the buffer three cycles after its decision,
-  // the latency of a read issued in the cycle before.
-  logic        stage_odd   [3];
-  logic        stage_first [3];
+  // Stage 0 keeps the decision per path, from which the kind and buffer
+  // place of each position are formed. The buffer decodes its selects from
+  // stage 2, and the word is built in stage 3, four cycles after its
+  // decision, when the blocks of a read issued in the decision's cycle have
+  // arrived.
+  logic [3:0]  stage_take  [PATHS];
+  logic [1:0]  stage_fill  [PATHS];
+  logic [3:0]  stage_place [PATHS];
+  logic        stage_odd   [4];
+  logic        stage_first [4];
+  logic [4:0]  stage_oam_path;
   logic [47:0] stage_entry [3];
-  logic [23:0] stage_kind  [3];
-  logic [31:0] stage_place [3];
+  logic [23:0] stage_rank;
+  logic [23:0] position_kind;
+  logic [31:0] position_place;
+  logic [23:0] stage_kind  [2];
+  logic [31:0] stage_block [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
       stage_valid[0] <= go;
-      stage_valid[1] <= stage_valid[0];
-      stage_valid[2] <= stage_valid[1];
+      for (int s = 1; s < 4; s++) begin
+        stage_valid[s] <= stage_valid[s-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go) begin
-      stage_odd[0]   <= cur_odd;
-      stage_first[0] <= cur_period_start;
-      stage_oam[0]     <= oam_go || oam_discard;
-      stage_discard[0] <= oam_discard;
-      stage_entry[0] <= cur_entry;
-      stage_kind[0]  <= kind;
-      stage_place[0] <= block_place;
+    for (int p = 0; p < PATHS; p++) begin
+      stage_take[p]  <= take[p];
+      stage_fill[p]  <= fill[p];
+      stage_place[p] <= place[p];
     end
-    for (int s = 1; s < 3; s++) begin
-      stage_odd[s]   <= stage_odd[s-1];
-      stage_first[s] <= stage_first[s-1];
+    stage_odd[0]     <= cur_odd;
+    stage_first[0]   <= cur_period_start;
+    stage_oam[0]     <= oam_go || oam_discard;
+    stage_discard[0] <= oam_discard;
+    stage_oam_path   <= oam_tx_path;
+    stage_entry[0]   <= cur_entry;
+    stage_rank       <= cur_rank;
+    for (int s = 1; s < 4; s++) begin
+      stage_odd[s]     <= stage_odd[s-1];
+      stage_first[s]   <= stage_first[s-1];
       stage_oam[s]     <= stage_oam[s-1];
       stage_discard[s] <= stage_discard[s-1];
-      stage_entry[s] <= stage_entry[s-1];
-      stage_kind[s]  <= stage_kind[s-1];
-      stage_place[s] <= stage_place[s-1];
+    end
+    stage_entry[1] <= stage_entry[0];
+    stage_entry[2] <= stage_entry[1];
+    stage_kind[0]  <= position_kind;
+    stage_block[0] <= position_place;
+    stage_kind[1]  <= stage_kind[0];
+    stage_block[1] <= stage_block[0];
+  end
+
+  // POSITIONS
+  // The OAM head takes the position after its path's blocks.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [4:0] path;
+      logic       used;
+      logic [2:0] rank;
+      logic [3:0] path_take;
+      logic [1:0] path_fill;
+      logic [3:0] path_place;
+      logic [2:0] beyond;
+      path       = stage_entry[0][6*i +: 5];
+      used       = stage_entry[0][6*i+5] && path < 5'(PATHS);
+      rank       = stage_rank[3*i +: 3];
+      path_take  = '0;
+      path_fill  = FILL_IDLE;
+      path_place = '0;
+      for (int p = 0; p < PATHS; p++) begin
+        if (path == 5'(p)) begin
+          path_take  = stage_take[p];
+          path_fill  = stage_fill[p];
+          path_place = stage_place[p];
+        end
+      end
+      beyond = rank - path_take[2:0];
+      position_place[4*i +: 4] = path_place + 4'(rank);
+      if (!used) begin
+        position_kind[3*i +: 3] = KIND_IDLE;
+      end else if (4'(rank) < path_take) begin
+        position_kind[3*i +: 3] = KIND_BLOCK;
+      end else if (path_fill == FILL_UNDERRUN && beyond == 3'd0) begin
+        position_kind[3*i +: 3] = KIND_ERROR;
+      end else if (path_fill == FILL_UNDERRUN && beyond == 3'd1) begin
+        position_kind[3*i +: 3] = KIND_TERM;
+      end else if (path_fill == FILL_OWED && rank == 3'd0) begin
+        position_kind[3*i +: 3] = KIND_TERM;
+      end else if (stage_oam[0] && !stage_discard[0] && path == stage_oam_path && beyond == 3'd0) begin
+        position_kind[3*i +: 3] = KIND_OAM;
+      end else begin
+        position_kind[3*i +: 3] = KIND_IDLE;
+      end
     end
   end
 
-  assign oam_tx_pop        = stage_valid[2] && stage_oam[2];
+  assign oam_tx_pop        = stage_valid[3] && stage_oam[3];
+  assign word_soon_valid   = stage_valid[2];
+  assign word_soon_odd     = stage_odd[2];
+  assign word_valid        = stage_valid[3];
+  assign word_period_start = stage_first[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alarm_oam_discard <= 1'b0;
     end else begin
-      alarm_oam_discard <= stage_valid[2] && stage_discard[2];
+      alarm_oam_discard <= stage_valid[3] && stage_discard[3];
     end
   end
-  assign word_valid        = stage_valid[2];
-  assign word_odd          = stage_odd[2];
-  assign word_period_start = stage_first[2];
 
   // BUFFERS
   scatter_buffer #(.PATHS(PATHS)) u_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
-    .arrive_valid  (rd_data_valid),
-    .arrive_path   (rd_data_path),
-    .arrive_count  (rd_data_count),
+    .issue_valid   (rd_valid),
+    .issue_path    (rd_path),
+    .issue_count   (rd_count),
     .arrive_places (rd_data_blocks),
-    .drop_set      (underrun_late[1]),
-    .read_entry    (stage_entry[2]),
-    .read_kind     (stage_kind[2]),
-    .read_place    (stage_place[2]),
+    .drop_set      (underrun_late[2]),
+    .build_entry   (stage_entry[2]),
+    .build_kind    (stage_kind[1]),
+    .build_place   (stage_block[1]),
     .oam_block     (oam_tx_block),
     .word          (word_data)
   );

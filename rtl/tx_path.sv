@@ -199,9 +199,11 @@ module tx_path
 
   // SCATTER
   logic         credit_ok;
+  logic         line_ahead;
+  logic         word_soon_valid;
+  logic         word_soon_odd;
   logic         word_valid;
   logic [527:0] word_data;
-  logic         word_odd;
   logic         word_period_start;
 
   scatter #(.PATHS(PATHS)) u_scatter (
@@ -215,6 +217,7 @@ module tx_path
     .cur_odd            (cur_odd),
     .cur_period_start   (cur_period_start),
     .credit_ok          (credit_ok),
+    .line_ahead         (line_ahead),
     .advance            (advance),
     .held               (tx_held),
     .update_valid       (update_valid),
@@ -237,9 +240,10 @@ module tx_path
     .oam_tx_block       (oam_tx_block),
     .oam_tx_path        (oam_tx_path),
     .oam_tx_pop         (oam_tx_pop),
+    .word_soon_valid    (word_soon_valid),
+    .word_soon_odd      (word_soon_odd),
     .word_valid         (word_valid),
     .word_data          (word_data),
-    .word_odd           (word_odd),
     .word_period_start  (word_period_start),
     .alarm_underrun     (alarm_underrun),
     .alarm_oam_discard  (alarm_oam_discard)
@@ -249,15 +253,17 @@ module tx_path
   tx_packer u_packer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .word_soon_valid   (word_soon_valid),
+    .word_soon_odd     (word_soon_odd),
     .word_valid        (word_valid),
     .word_data         (word_data),
-    .word_odd          (word_odd),
     .word_period_start (word_period_start),
     .tx_cal            (tx_cal),
     .cr_sent           (cr_sent),
     .ca_sent           (ca_sent),
     .advance           (advance),
     .credit_ok         (credit_ok),
+    .line_ahead        (line_ahead),
     .tx_entry_valid    (tx_entry_valid),
     .tx_entry_data     (tx_entry_data),
     .tx_entry_start    (tx_entry_start),

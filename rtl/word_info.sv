@@ -15,7 +15,7 @@ module word_info
   input  logic               period_cal,     // calendar of a period begun now
   input  logic               tx_cal,         // calendar of the current period
 
-  input  logic               advance,        // the current word is built
+  input  logic               advance,        // the current word is decided
   output logic               cur_valid,
   output logic [47:0]        cur_entry,      // position i: {enable, path} in bits 6i+5:6i
   output logic [23:0]        cur_rank,       // position i: earlier positions of its path in the word
@@ -26,58 +26,53 @@ module word_info
 );
 
   // WORD SEQUENCE
-  // The sequence runs three words ahead of the word being built: calendar
-  // entries, then ranks and counts, then the current word.
+  // The sequence runs three words ahead of the word being decided:
+  // calendar entries, then ranks and counts, then the current word. It
+  // never runs dry, so once the three stages have filled after reset they
+  // all move with the decision.
   logic [3:0] word;
   logic [9:0] round;
   logic [9:0] last_round;          // of the period in sequence
   logic       first;
+  logic       word_last;
+  logic       round_last;
+  logic [9:0] round_after;         // the round that follows the current one
+  logic [1:0] filled;
+  logic       load;
 
-  assign first = word == 4'd0 && round == 10'd0;
-
-  // PIPELINE CONTROL
-  logic entry_valid;
-  logic next_valid;
-  logic cur_load;
-  logic next_load;
-  logic entry_load;
-
-  assign cur_load     = next_valid && (!cur_valid || advance);
-  assign next_load    = entry_valid && (!next_valid || cur_load);
-  assign entry_load   = !entry_valid || next_load;
-  assign period_begin = entry_load && first;
+  assign first        = word == 4'd0 && round == 10'd0;
+  assign word_last    = word == 4'(WORDS_PER_ROUND - 1);
+  assign round_last   = round >= last_round;
+  assign load         = !cur_valid || advance;
+  assign period_begin = load && first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word        <= '0;
       round       <= '0;
+      round_after <= 10'd1;
       last_round  <= 10'd7;
-      entry_valid <= 1'b0;
-      next_valid  <= 1'b0;
+      filled      <= '0;
       cur_valid   <= 1'b0;
     end else begin
-      if (entry_load && first) begin
+      if (load && first) begin
         last_round <= (oh_interval < 10'd8) ? 10'd7 : oh_interval - 10'd1;
       end
-      if (entry_load) begin
-        entry_valid <= 1'b1;
-        if (word == 4'(WORDS_PER_ROUND - 1)) begin
+      // A round lasts ten loads, so the next round number is prepared in
+      // the cycles after a change.
+      round_after <= round_last ? 10'd0 : round + 10'd1;
+      if (load) begin
+        if (word_last) begin
           word  <= '0;
-          round <= (round >= last_round) ? 10'd0 : round + 10'd1;
+          round <= round_after;
         end else begin
           word <= word + 4'd1;
         end
       end
-      if (next_load) begin
-        next_valid <= 1'b1;
-      end else if (cur_load) begin
-        next_valid <= 1'b0;
+      if (filled != 2'd3) begin
+        filled <= filled + 2'd1;
       end
-      if (cur_load) begin
-        cur_valid <= 1'b1;
-      end else if (advance) begin
-        cur_valid <= 1'b0;
-      end
+      cur_valid <= cur_valid || filled == 2'd2;
     end
   end
 
@@ -100,7 +95,7 @@ module word_info
   end
 
   always_ff @(posedge clk) begin
-    if (entry_load) begin
+    if (load) begin
       entry       <= entry_pick;
       entry_odd   <= word[0];
       entry_first <= first;
@@ -140,19 +135,17 @@ module word_info
   logic        next_period_start;
 
   always_ff @(posedge clk) begin
-    if (next_load) begin
+    if (load) begin
       next_entry        <= entry;
       next_rank         <= rank;
       next_count        <= count;
       next_odd          <= entry_odd;
       next_period_start <= entry_first;
-    end
-    if (cur_load) begin
-      cur_entry        <= next_entry;
-      cur_rank         <= next_rank;
-      cur_count        <= next_count;
-      cur_odd          <= next_odd;
-      cur_period_start <= next_period_start;
+      cur_entry         <= next_entry;
+      cur_rank          <= next_rank;
+      cur_count         <= next_count;
+      cur_odd           <= next_odd;
+      cur_period_start  <= next_period_start;
     end
   end
 

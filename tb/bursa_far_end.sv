@@ -21,6 +21,7 @@ module bursa_far_end (
   bit         timing_checks = 1'b0;
   bit         decode_enable = 1'b0;
   bit         sending = 1'b0;              // lanes carry the stream, else only data blocks
+  bit         tx_faults = 1'b0;            // transmitted overheads may fail their check
 
   // SENDING STATE
   int         block_index = 0;             // 0 is the overhead place of the period
@@ -35,8 +36,14 @@ module bursa_far_end (
   bit         switch_in_period = 1'b0;
   bit         period_cr = 1'b0;
   bit         period_ca = 1'b0;
-  int         switch_error_lane = -1;
+  logic [3:0] switch_error_lanes = '0;     // overheads to fail in our next switch period
+  int         switch_idle_position = -1;   // position sent as an idle in that period
+  int         ca_hold = 0;                 // periods of CA = 1 after CR = 0 is seen
+  int         ca_hold_left = 0;
+  bit         ca_zero_sent = 1'b0;         // since the design's last switch
+  bit         ca_fresh = 1'b0;             // CA = 1 sent after that CA = 0
   longint     switches = 0;
+  longint     transmit_switches = 0;
   int         oh_bad [4] = '{0, 0, 0, 0};        // periods with a wrong check byte
   int         oh_reserved [4] = '{0, 0, 0, 0};   // periods with a reserved bit set
   int         oh_missing [4] = '{0, 0, 0, 0};    // periods with no overhead block
@@ -70,6 +77,7 @@ module bursa_far_end (
   logic [2:0] decode_flags [4];
   int         reset_samples [4] = '{0, 0, 0, 0};
   bit         lanes_out_of_step = 1'b0;
+  bit         transmit_c_known = 1'b0;
   bit         transmit_c_seen = 1'b0;
   bit         transmit_cr_seen = 1'b0;
   bit         transmit_ca_seen = 1'b0;
@@ -123,6 +131,13 @@ module bursa_far_end (
     end
     period_cr = request;
     period_ca = accept_enable && transmit_cr_seen;
+    if (period_ca) ca_hold_left = ca_hold;
+    else if (ca_hold_left > 0) begin
+      ca_hold_left--;
+      period_ca = 1'b1;
+    end
+    if (!period_ca) ca_zero_sent = 1'b1;
+    else if (ca_zero_sent) ca_fresh = 1'b1;
   endfunction
 
   function automatic logic [65:0] overhead_for(input int lane);
@@ -134,9 +149,9 @@ module bursa_far_end (
       select = !select;
     end
     block = overhead_block(select, period_cr, period_ca, lane[1:0]);
-    if (switch_in_period && switch_error_lane == lane) begin
+    if (switch_in_period && switch_error_lanes[lane]) begin
       block[26] = !block[26];
-      switch_error_lane = -1;
+      switch_error_lanes[lane] = 1'b0;
       errored_overheads++;
     end
     if (oh_bad[lane] > 0) begin
@@ -164,6 +179,11 @@ module bursa_far_end (
     entry = rx_calendar[cal_select][position];
     path = entry[4:0];
     if (!entry[5] || path >= paths || rx_sources[path] == null) return noise_block();
+    if (switch_in_period && position == switch_idle_position) return IDLE_BLOCK;
+    if (rx_sources[path].wait_position >= 0) begin
+      if (position != rx_sources[path].wait_position) return IDLE_BLOCK;
+      rx_sources[path].wait_position = -1;
+    end
 
     block = rx_sources[path].next();
     if (is_idle(block)) return block;
@@ -251,13 +271,24 @@ module bursa_far_end (
       tx_q[lane].delete();
     end
     lanes_out_of_step = 1'b0;
+    transmit_c_known = 1'b0;
   endfunction
 
   function automatic void unlock_spacing();
     for (int lane = 0; lane < 4; lane++) spacing_locked[lane] = 1'b0;
   endfunction
 
+  // The design sends CR = 1 only after CA = 0 has reached it since its last
+  // switch, and switches only on a CA = 1 sent after that CA = 0.
   function automatic void handshake(input logic [65:0] block);
+    if (transmit_c_known && block[10] != transmit_c_seen) begin
+      if (!ca_fresh) fail("transmit calendar switched without a CA = 1 sent after CA = 0");
+      ca_zero_sent = 1'b0;
+      ca_fresh = 1'b0;
+      transmit_switches++;
+    end
+    if (block[11] && !ca_zero_sent) fail("CR = 1 sent before CA = 0 was sent since the last switch");
+    transmit_c_known = 1'b1;
     transmit_c_seen = block[10];
     transmit_cr_seen = block[11];
     transmit_ca_seen = block[12];
@@ -282,7 +313,7 @@ module bursa_far_end (
     for (int slot = 0; slot < 4; slot++) begin
       block = data[66*slot +: 66];
       if (is_overhead(block)) begin
-        if (!overhead_check_ok(block))
+        if (!overhead_check_ok(block) && !tx_faults)
           fail($sformatf("lane %0d: transmitted overhead fails its check (%h)", lane, block));
         if (block[19:18] != lane[1:0])
           fail($sformatf("lane %0d: transmitted overhead carries lane number %0d", lane, block[19:18]));

@@ -26,6 +26,7 @@ module bursa_framer (
   real    token_cap [32];          // client blocks a path may bank, within its burst allowance
   bit     start_late [32];         // a start block waits for the last place of a word
   bit     demap_enable = 1'b0;
+  bit     demap_hold = 1'b0;       // no new words and no credit
   bit     record_demap = 1'b1;
   bit     checks_enable = 1'b0;
   int     ready_mode = READY_ALWAYS;
@@ -54,6 +55,7 @@ module bursa_framer (
   int     wait_edges = 0;
   longint armed_windows = 0;
   longint map_words = 0;
+  longint path_words [32];
   longint map_client_blocks = 0;
   longint map_idle_blocks = 0;
   longint demap_words = 0;
@@ -75,6 +77,7 @@ module bursa_framer (
       token_cap[path] = 0.0;
       word_credit[path] = 0.0;
       tokens[path] = 0.0;
+      path_words[path] = 0;
     end
   end
 
@@ -140,11 +143,11 @@ module bursa_framer (
         if (demap_ready) fail("demap_ready is 1 while core_rst_n is asserted");
         if (map_valid) fail("map_valid is 1 while core_rst_n is asserted");
       end
-      if (core_rst_n && reset_seen && edges_since_release <= 4 && demap_ready)
+      if (core_rst_n && reset_seen && edges_since_release <= 5 && demap_ready)
         fail($sformatf("demap_ready is 1 %0d cycles after core_rst_n was released", edges_since_release));
       if (core_rst_n && reset_seen && edges_since_release <= 2 && map_valid)
         fail("map_valid is 1 right after core_rst_n was released");
-      if (core_rst_n && edges_since_release >= 6 && !demap_ready)
+      if (core_rst_n && edges_since_release >= 7 && !demap_ready)
         fail("demap_ready is 0 outside core reset");
     end
 
@@ -158,6 +161,7 @@ module bursa_framer (
       if (moved) begin
         map_words++;
         if (map_path >= paths) fail($sformatf("map_path %0d is not below PATHS", map_path));
+        else path_words[map_path]++;
         for (int place = 0; place < 8; place++) begin
           if (is_idle(map_data[66*place +: 66])) map_idle_blocks++;
           else map_client_blocks++;
@@ -170,7 +174,7 @@ module bursa_framer (
 
       // After a long low phase every rated path owes a word and holds a
       // word's worth, so with map_ready high valid may not stay low for
-      // more than seven edges until those words have gone.
+      // more than eight edges until those words have gone.
       if (!map_ready) begin
         low_run++;
         armed = 0;
@@ -187,8 +191,8 @@ module bursa_framer (
             wait_edges = 0;
           end else begin
             wait_edges++;
-            if (wait_edges > 7) begin
-              fail("map_valid low for more than seven edges with map_ready high and paths due");
+            if (wait_edges > 8) begin
+              fail("map_valid low for more than eight edges with map_ready high and paths due");
               armed = 0;
             end
           end
@@ -213,7 +217,7 @@ module bursa_framer (
       demap_accepted = !demap_valid;
     end
 
-    for (int path = 0; path < paths; path++) begin
+    for (int path = 0; path < paths && !demap_hold; path++) begin
       word_credit[path] += word_rate[path];
       if (word_credit[path] > 3.0) word_credit[path] = 3.0;
       tokens[path] += client_rate[path];
@@ -225,7 +229,7 @@ module bursa_framer (
       raw_pending = 1'b0;
       // The path furthest behind its rate goes first, so no path waits
       // for a round of the others
-      if (demap_enable) begin
+      if (demap_enable && !demap_hold) begin
         int  chosen;
         real most;
         chosen = -1;

@@ -15,6 +15,8 @@ module bursa_map_tb;
   logic tx_rst_n = 1'b0;
   logic hresetn = 1'b0;
   logic [3:0] rx_rst_n = 4'b0000;
+  int   tx_stall = 0;             // tx_clk periods to hold low
+  real  core_stall = 0.0;         // ns to hold core_clk low
 
   // DESIGN PORTS
   logic [3:0][263:0] rx_data;
@@ -265,14 +267,14 @@ module bursa_map_tb;
 
   // The far end starts its lanes once OH_INTERVAL is programmed, so that
   // no search begins under the reset value
-  task automatic bring_up(input int count, input int region_share = 0);
+  task automatic bring_up(input int count, input int region_share = 0, input bit lanes_on = 1'b1);
     if (region_share == 0) plan.regions_by_rule(count);
     else plan.regions_equal(count, region_share > count ? region_share : count);
     create_sources(count);
     setup_far_end();
     setup_framer(0);
     plan.program_design();
-    far.sending = 1'b1;
+    far.sending = lanes_on;
   endtask
 
 
@@ -420,6 +422,8 @@ module bursa_map_tb;
   function automatic real limit_for(input string name);
     if (name == "workload") return 60000.0;
     if (name == "resets") return 90000.0;
+    if (name == "calendars") return 80000.0;
+    if (name == "lock") return 60000.0;
     return 40000.0;
   endfunction
 
@@ -525,12 +529,11 @@ module bursa_map_tb;
 
   // HITLESS RESIZE
   // One position moves from path 1 (calendar A) to path 0 (calendar B) and
-  // back, four times, each switch period with one errored overhead.
+  // back, four times with one errored overhead in the switch period and once
+  // with all four errored. Then two transmit switches back to back.
   task automatic test_resize();
     int          count;
     int          moved;
-    int          target;
-    longint      ca_before;
     longint      switches_before;
     realtime     start;
     logic [31:0] value;
@@ -568,55 +571,17 @@ module bursa_map_tb;
     #(500.0);
     bus.clear_alarms();
 
-    for (int round = 0; round < 4; round++) begin
-      target = 1 - far.cal_select;
-      note($sformatf("resize %0d: switching to calendar %s, overhead errored on lane %0d", round,
-                     target ? "B" : "A", round));
-      bus.write(plan.cal_reg(1'b0, target, moved / 4), plan.cal_word(1'b0, target, moved / 4));
-      bus.write(plan.cal_reg(1'b1, target, moved / 4), plan.cal_word(1'b1, target, moved / 4));
-
-      // No CA may answer our request before RX_ACCEPT is set
-      ca_before = far.ca_periods_seen;
-      far.request = 1'b1;
-      wait_tx_periods(5);
-      if (far.ca_periods_seen != ca_before) fail("CA sent while RX_ACCEPT is clear");
-      bus.read(REG_STATUS, value);
-      if (!value[STATUS_CR_IN]) fail($sformatf("STATUS 0x%08h does not show CR received", value));
-
-      far.switch_error_lane = round;
-      switches_before = far.switches;
-      bus.write(REG_CONTROL, 32'h3);
-      bus.read(REG_STATUS, value);
-      if (!value[STATUS_TX_PENDING] && far.transmit_c_seen != target)
-        fail($sformatf("STATUS 0x%08h shows no pending switch right after the request", value));
-      bus.read_expect(REG_CONTROL, 32'h1, 32'h3, "CONTROL with a switch pending");
-
-      start = $realtime;
-      while (far.switches == switches_before || far.transmit_c_seen != target) begin
-        #(20.0);
-        if ($realtime - start > 6000.0) begin
-          fail($sformatf("calendar switch not made: far end switched %0d times, transmit C %0d",
-                         far.switches - switches_before, far.transmit_c_seen));
-          break;
-        end
-      end
-      bus.wait_for_status(32'h1 << STATUS_TX_PENDING, 0, 2000.0, "transmit switch");
-      bus.wait_for_status(32'h60, {25'd0, target[0], target[0], 5'd0}, 2000.0, "calendars in use");
-      bus.read_expect(REG_CONTROL, 32'h0, 32'h3, "RX_ACCEPT after the receive calendar changed");
-
-      start = $realtime;
-      while (far.transmit_ca_seen || far.transmit_cr_seen || far.period_ca) begin
-        #(20.0);
-        if ($realtime - start > 3000.0) begin
-          fail("CR and CA do not return to 0 after the switch");
-          break;
-        end
-      end
-      if (far.switch_error_lane != -1) fail("the switch period carried no errored overhead");
-      #(300.0);
-    end
-
+    for (int round = 0; round < 4; round++) resize_switch(moved, 4'b0001 << round);
     bus.check_alarms(32'h1E00, 0, "after four switches with errored overheads");
+    bus.clear_alarms();
+
+    // With every overhead of the switch period failing, the old calendar
+    // stays for that period and the alarm is raised. The moved position
+    // carries an idle then, since its blocks would go to the old path.
+    far.switch_idle_position = moved;
+    resize_switch(moved, 4'b1111);
+    far.switch_idle_position = -1;
+    bus.check_alarms(32'h1E01, 0, "switch with all four overheads errored");
     bus.clear_alarms();
 
     // A change of C without the handshake is followed and flagged
@@ -628,8 +593,91 @@ module bursa_map_tb;
     bus.wait_for_status(32'h20, {26'd0, far.cal_select, 5'd0}, 1000.0, "receive calendar after unexpected switch");
     bus.clear_alarms();
 
+    // Back-to-back transmit switches while the far end holds CA = 1 for four
+    // periods after CR falls: the second request waits for CA = 0, then for
+    // a fresh CA = 1 (checked at the far end)
+    far.ca_hold = 4;
+    switches_before = far.transmit_switches;
+    bus.write(REG_CONTROL, 32'h1 << CONTROL_TX_SWITCH);
+    start = $realtime;
+    do begin
+      bus.read(REG_STATUS, value);
+      if ($realtime - start > 3000.0) begin
+        fail("first of two back-to-back transmit switches not made");
+        break;
+      end
+    end while (value[STATUS_TX_PENDING]);
+    bus.write(REG_CONTROL, 32'h1 << CONTROL_TX_SWITCH);
+    if (!far.period_ca) fail("second switch request made after the far end stopped sending CA = 1");
+    start = $realtime;
+    while (far.transmit_switches < switches_before + 2) begin
+      #(20.0);
+      if ($realtime - start > 4000.0) begin
+        fail($sformatf("back-to-back transmit switches: %0d of 2 made", far.transmit_switches - switches_before));
+        break;
+      end
+    end
+    far.ca_hold = 0;
+    bus.wait_for_status(32'h1 << STATUS_TX_PENDING, 0, 2000.0, "second back-to-back switch");
+
     drain(4000.0);
     bus.check_alarms(0, 0, "resize end");
+  endtask
+
+  // One switch of both directions with the far end, failing the overhead of
+  // the lanes in error_lanes in the switch period
+  task automatic resize_switch(input int moved, input logic [3:0] error_lanes);
+    int          target;
+    longint      ca_before;
+    longint      switches_before;
+    realtime     start;
+    logic [31:0] value;
+
+    target = 1 - far.cal_select;
+    note($sformatf("resize: switching to calendar %s, overhead errored on lanes %b", target ? "B" : "A",
+                   error_lanes));
+    bus.write(plan.cal_reg(1'b0, target, moved / 4), plan.cal_word(1'b0, target, moved / 4));
+    bus.write(plan.cal_reg(1'b1, target, moved / 4), plan.cal_word(1'b1, target, moved / 4));
+
+    // No CA may answer our request before RX_ACCEPT is set
+    ca_before = far.ca_periods_seen;
+    far.request = 1'b1;
+    wait_tx_periods(5);
+    if (far.ca_periods_seen != ca_before) fail("CA sent while RX_ACCEPT is clear");
+    bus.read(REG_STATUS, value);
+    if (!value[STATUS_CR_IN]) fail($sformatf("STATUS 0x%08h does not show CR received", value));
+
+    far.switch_error_lanes = error_lanes;
+    switches_before = far.switches;
+    bus.write(REG_CONTROL, 32'h3);
+    bus.read(REG_STATUS, value);
+    if (!value[STATUS_TX_PENDING] && far.transmit_c_seen != target)
+      fail($sformatf("STATUS 0x%08h shows no pending switch right after the request", value));
+    bus.read_expect(REG_CONTROL, 32'h1, 32'h3, "CONTROL with a switch pending");
+
+    start = $realtime;
+    while (far.switches == switches_before || far.transmit_c_seen != target) begin
+      #(20.0);
+      if ($realtime - start > 6000.0) begin
+        fail($sformatf("calendar switch not made: far end switched %0d times, transmit C %0d",
+                       far.switches - switches_before, far.transmit_c_seen));
+        break;
+      end
+    end
+    bus.wait_for_status(32'h1 << STATUS_TX_PENDING, 0, 2000.0, "transmit switch");
+    bus.wait_for_status(32'h60, {25'd0, target[0], target[0], 5'd0}, 2000.0, "calendars in use");
+    bus.read_expect(REG_CONTROL, 32'h0, 32'h3, "RX_ACCEPT after the receive calendar changed");
+
+    start = $realtime;
+    while (far.transmit_ca_seen || far.transmit_cr_seen || far.period_ca) begin
+      #(20.0);
+      if ($realtime - start > 3000.0) begin
+        fail("CR and CA do not return to 0 after the switch");
+        break;
+      end
+    end
+    if (far.switch_error_lanes != 0) fail("the switch period carried no errored overhead");
+    #(300.0);
   endtask
 
   // OAM
@@ -739,12 +787,15 @@ module bursa_map_tb;
   // IDLE RULES AND START LEVEL
   // Path 0 holds one position and sends packets after long runs of idles,
   // with its start blocks in the last place of a framer word; path 1 sends
-  // packets shorter than START_LEVEL.
+  // packets shorter than START_LEVEL and is mapped at twice its slot rate,
+  // so its starts wait for their terminates while it is read back to back.
   task automatic test_idle_start();
-    int count;
-    int index;
+    int     count;
+    int     index;
+    longint words [32];
+    real    expected;
 
-    plan.interval = 8;
+    plan.interval = 11;
     power_up();
     read_id();
     count = plan.paths < 8 ? plan.paths : 8;
@@ -757,7 +808,23 @@ module bursa_map_tb;
       end
       plan.tx_cal[0][position] = plan.rx_cal[0][position];
     end
-    bring_up(count);
+    bring_up(count, 0, 1'b0);
+
+    // With nothing received yet, calendar A is in use and every path holds
+    // nothing, so each sends idle words at its RATE_A
+    #(50.0);
+    for (int path = 0; path < count; path++) words[path] = framer.path_words[path];
+    #(400.0);
+    for (int path = 0; path < count; path++) begin
+      expected = 400.0 / plan.period_ns * plan.map_rate(plan.positions_of(1'b0, 0, path)) / 65536.0;
+      words[path] = framer.path_words[path] - words[path];
+      if (words[path] < expected - 4.0 || words[path] > expected + 4.0)
+        fail($sformatf("path %0d sent %0d idle words in 400 ns before any block arrived, expected %0.1f", path,
+                       words[path], expected));
+    end
+
+    bus.write(plan.path_reg(1, PATH_RATE_A), 2 * plan.map_rate(plan.positions_of(1'b0, 0, 1)));
+    far.sending = 1'b1;
     shape_traffic(40, 300, 0, 6, 0, 0);
     rx_sources[0].shape(24, 60, 40, 150, 30, 0);
     tx_sources[0].shape(24, 60, 40, 150, 30, 0);
@@ -767,6 +834,7 @@ module bursa_map_tb;
     framer.start_late[1] = 1'b1;
     traffic_on(1'b1, 1'b1);
     bus.wait_aligned(5000.0, "idle_start");
+    wait_tx_interval("idle_start");
     #(300.0);
     bus.clear_alarms();
     #(5000.0);
@@ -828,6 +896,7 @@ module bursa_map_tb;
   // LOCK AND OVERHEAD ERRORS
   task automatic test_lock();
     int          count;
+    longint      cut_packets;
     realtime     start;
     logic [31:0] value;
     bit          dropped;
@@ -885,7 +954,10 @@ module bursa_map_tb;
     bus.check_alarms((32'h1 << ALARM_NO_MAJORITY) | (32'hF << ALARM_OH_BAD), 0, "no valid overhead");
     bus.clear_alarms();
 
-    // Three missing overheads in a row unlock the lane
+    // Three missing overheads in a row unlock the lane. The flush ends the
+    // packet open on each path with the error block and TERM0.
+    cut_packets = 0;
+    for (int path = 0; path < count; path++) cut_packets -= rx_boards[path].cut;
     allow_loss_all(1'b1, 1'b0);
     far.oh_missing[0] = 3;
     dropped = 1'b0;
@@ -901,12 +973,60 @@ module bursa_map_tb;
     bus.wait_aligned(5000.0, "relock after three missing overheads");
     #(1500.0);
     forbid_loss_all();
+    for (int path = 0; path < count; path++) cut_packets += rx_boards[path].cut;
+    if (cut_packets < 2) fail($sformatf("loss of lock ended %0d open packets, expected several", cut_packets));
     bus.check_alarms(32'h1 << ALARM_OH_MISS, (32'h1 << ALARM_MISALIGNED) | (32'h1 << ALARM_RX_UNDERRUN) |
                  (32'h1 << ALARM_RANGE), "loss of lock");
     bus.clear_alarms();
     #(1000.0);
+
+    core_clock_stall(60.0);
+    core_clock_stall(3000.0);
+    #(1000.0);
     drain(4000.0);
     bus.check_alarms(0, 0, "lock end");
+  endtask
+
+  // CORE CLOCK STALL
+  // With core_clk stopped, every receive FIFO overflows (the write is dropped
+  // and raises the alarm) and every transmit FIFO underruns. The receive lanes
+  // then count their periods from the wrong blocks until three missed
+  // overheads unlock them, and the transmit lanes keep their line positions,
+  // past 2.6 us waiting for a period start. The receive traffic stops at
+  // packet boundaries meanwhile, so that every block lost or misplaced is an
+  // idle. The transmit traffic goes on once the clock runs again, and its
+  // packets may be cut while the top catches up with the lanes or waits for
+  // them, which can underrun or fill the transmit queues.
+  task automatic core_clock_stall(input real length_ns);
+    longint periods;
+
+    drain(4000.0);
+    bus.clear_alarms();
+    allow_loss_all(1'b1, 1'b1);
+    restart_boards(1'b1, 1'b1, 1'b1);
+    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b1;
+    far.tx_faults = 1'b1;
+    periods = far.tx_periods_seen;
+    while (far.tx_periods_seen == periods) #(10.0);
+    #(100.0);
+    core_stall = length_ns;
+    wait (core_stall == 0.0);
+    traffic_on(1'b0, 1'b1);
+    #(6.0 * period_time());
+    bus.wait_aligned(10000.0, $sformatf("after a core_clk stall of %0.0f ns", length_ns));
+    wait_tx_periods(2);
+    far.tx_faults = 1'b0;
+    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b0;
+    bus.check_alarms((32'hF << ALARM_RX_FIFO) | (32'hF << ALARM_TX_FIFO),
+                     (32'h1 << ALARM_NO_MAJORITY) | (32'h1 << ALARM_RANGE) | (32'h1 << ALARM_MISALIGNED) |
+                     (32'h1 << ALARM_RX_UNDERRUN) | (32'h1 << ALARM_TX_QUEUE) | (32'h1 << ALARM_TX_UNDERRUN) |
+                     (32'hF << ALARM_OH_BAD) | (32'hF << ALARM_OH_MISS),
+                     $sformatf("core_clk stall of %0.0f ns", length_ns));
+    bus.clear_alarms();
+    restart_boards(1'b1, 1'b0, 1'b1);
+    traffic_on(1'b1, 1'b0);
+    #(1500.0);
+    forbid_loss_all();
   endtask
 
   // BACKPRESSURE
@@ -948,9 +1068,100 @@ module bursa_map_tb;
     end
     framer.ready_mode = 0;
     if (framer.armed_windows < 10) fail($sformatf("only %0d ready windows with paths due", framer.armed_windows));
-    note($sformatf("%0d ready windows checked for the seven-edge rule", framer.armed_windows));
-    drain(4000.0);
+    note($sformatf("%0d ready windows checked for the eight-edge rule", framer.armed_windows));
     bus.check_alarms(0, 0, "backpressure");
+
+    receive_overflow();
+    cut_start();
+    drain(4000.0);
+    bus.check_alarms(0, 0, "backpressure end");
+  endtask
+
+  // RECEIVE QUEUE FULL
+  // Path 0 (positions 0 to 9, two words written in consecutive cycles) gets
+  // a six-row region and half its map rate under long packets. Each packet
+  // cut by an overflow must end with the error block and TERM0, and the path
+  // takes nothing more until the next start.
+  task automatic receive_overflow();
+    int     rate;
+    longint cut_packets;
+
+    rate = plan.map_rate(plan.positions_of(1'b0, 0, 0));
+    rx_boards[0].lossy = 1'b1;
+    rx_boards[0].allow_loss();
+    bus.write(plan.path_reg(0, PATH_RX_REGION), {16'd0, 8'd6, 8'd0});
+    rx_sources[0].shape(300, 600, 0, 2, 0, 0);
+    #(1000.0);
+    bus.clear_alarms();
+    cut_packets = rx_boards[0].cut;
+    bus.write(plan.path_reg(0, PATH_RATE_A), rate / 2);
+    #(4000.0);
+    bus.write(plan.path_reg(0, PATH_RATE_A), rate);
+    bus.check_alarms(32'h1 << ALARM_RX_QUEUE, 32'h1 << ALARM_RX_UNDERRUN, "receive queue overflow");
+    if (rx_boards[0].cut - cut_packets < 2)
+      fail($sformatf("overflow of path 0 cut %0d packets, expected several", rx_boards[0].cut - cut_packets));
+    rx_sources[0].shape(20, 400, 0, 4, 10, 0);
+  endtask
+
+  // START RIGHT AFTER A CUT START
+  // With no map rate, path 0 queues a packet of 46 blocks and a start in place
+  // 46 of its six-row region, and the rest of that packet overflows. Short
+  // packets follow once the rate is back, and the first that fits puts its
+  // start in place 47, so one word carries both starts in places 6 and 7.
+  // The cut start is the last block of a round because the gather would drop
+  // it with the next blocks if it handed them on together; an attempt counts
+  // only when the queue holds 47 blocks.
+  task automatic cut_start();
+    packet_source source;
+    int           rate;
+    int           hits;
+    realtime      start;
+    logic [31:0]  value;
+
+    source = rx_sources[0];
+    rate = plan.map_rate(plan.positions_of(1'b0, 0, 0));
+    hits = 0;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      source.stopping = 1'b1;
+      start = $realtime;
+      do begin
+        #(100.0);
+        bus.read(plan.path_reg(0, PATH_COUNTS), value);
+        if ($realtime - start > 3000.0) fail($sformatf("receive queue of path 0 not empty (PATH_COUNTS 0x%08h)", value));
+      end while ((value[10:0] != 0 || !source.between_packets()) && $realtime - start <= 3000.0);
+      bus.write(plan.path_reg(0, PATH_RATE_A), 0);
+      #(100.0);
+
+      // Fill: 46 blocks, three idles, then a start whose next write overflows
+      source.script_packet(46);
+      repeat (3) source.script_q.push_back(IDLE_BLOCK);
+      source.script_packet(10);
+      rx_boards[0].watched = source.script_q[49];
+      rx_boards[0].watched_seen = 1'b0;
+      source.wait_position = 0;
+      #(600.0);
+      bus.read(plan.path_reg(0, PATH_COUNTS), value);
+
+      // One packet of five blocks a round, then the rate again
+      for (int k = 0; k < 8; k++) begin
+        source.script_packet(5);
+        repeat (5) source.script_q.push_back(IDLE_BLOCK);
+      end
+      source.wait_position = 0;
+      bus.write(plan.path_reg(0, PATH_RATE_A), rate / 2);
+      #(1000.0);
+      if (value[10:0] == 47 && !rx_boards[0].watched_seen) hits++;
+    end
+    note($sformatf("cut start met the next start in the last place of a word in %0d of 4 attempts", hits));
+    if (hits == 0) fail("the cut start never met the next start in the last place of a word");
+
+    // Back to the sizing rule
+    bus.write(plan.path_reg(0, PATH_RATE_A), rate);
+    bus.write(plan.path_reg(0, PATH_RX_REGION), {16'd0, plan.region_rows[0][7:0], 1'b0, plan.region_base[0][6:0]});
+    source.stopping = 1'b0;
+    rx_boards[0].lossy = 1'b0;
+    #(1000.0);
+    bus.clear_alarms();
   endtask
 
   // CALENDARS
@@ -961,7 +1172,7 @@ module bursa_map_tb;
     plan.interval = 48;
     power_up();
     read_id();
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 6; phase++) begin
       plan.calendar_clear();
       if (phase == 0) begin
         count = (plan.paths < 16 ? plan.paths : 16) & ~3;
@@ -975,6 +1186,14 @@ module bursa_map_tb;
         count = plan.paths < 16 ? plan.paths : 16;
         plan.calendar_random(count);
         kind = "random";
+      end else if (phase == 3) begin
+        count = 2;
+        plan.calendar_contiguous(count);
+        kind = "two-path halves";
+      end else if (phase == 4) begin
+        count = 2;
+        plan.calendar_round_robin(count);
+        kind = "two-path interleaved";
       end else begin
         count = 1;
         plan.calendar_single();
@@ -998,9 +1217,28 @@ module bursa_map_tb;
       #(400.0);
       bus.clear_alarms();
       #(2500.0);
+      if (phase == 5) transmit_stalls();
       drain(4000.0);
       bus.check_alarms(0, 0, kind);
     end
+  endtask
+
+  // Stalls of tx_clk for whole periods fill the lane FIFOs, so the lanes
+  // refuse entries at random, and line rate must return with no FIFO
+  // underrun. The framer finishes its packet meanwhile, then gives up its
+  // banked tokens and owes the stall's blocks before its next start, so that
+  // it stays within its burst allowance.
+  task automatic transmit_stalls();
+    repeat (20) begin
+      #(random_range(100, 250) * 1.0);
+      tx_stall = random_range(2, 4);
+      for (int path = 0; path < plan.paths; path++) begin
+        if (framer.tokens[path] > 0.0) framer.tokens[path] = 0.0;
+        framer.tokens[path] -= framer.client_rate[path] * 2.56 * tx_stall / plan.period_ns;
+      end
+      wait (tx_stall == 0);
+    end
+    #(1000.0);
   endtask
 
   // AHB
@@ -1204,6 +1442,30 @@ module bursa_map_tb;
     drain(4000.0);
     bus.check_alarms(0, 0, "ahb traffic");
 
+    // Words refused by the full queue and words without a region back to
+    // back, so that two drops meet in one cycle; each word counts once
+    framer.demap_hold = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      if (k < 4 || k >= 8 && k % 2 == 0) begin
+        // Two idles leave room for the error block and TERM0 that end the
+        // queued packet ahead of the start
+        for (int place = 0; place < 8; place++) begin
+          if (place < 2) word[66*place +: 66] = IDLE_BLOCK;
+          else if (place == 2) word[66*place +: 66] = control_block(TYPE_START, 1'b1, full_path, 100 + 8 * k);
+          else word[66*place +: 66] = data_block(1'b1, full_path, 100 + 8 * k + place);
+        end
+        framer.send_raw(full_path, word);
+      end else begin
+        framer.send_raw(drop_path, {8{noise_block()}});
+      end
+    end
+    wait_raw_words();
+    #(100.0);
+    bus.read_expect(REG_DEMAP_DROPS, 16, 32'hFFFF_FFFF, "DEMAP_DROPS after 16 words dropped back to back");
+    bus.check_alarms(0, 32'h1 << ALARM_TX_QUEUE, "demap words refused back to back");
+    bus.clear_alarms();
+    framer.demap_hold = 1'b0;
+
     // Every transfer gets ERROR while the core is in reset
     wait_framer_idle();
     core_rst_n = 1'b0;
@@ -1340,8 +1602,8 @@ module bursa_map_tb;
       #(asserted + 40.0 - $realtime);
       hresetn = 1'b1;
       bus.transfer(target, 1'b0, 0, 3'd2, 1'b1, first);
-      if (!first.aborted && !first.error && first.rdata != old_value && first.rdata != new_value)
-        fail($sformatf("read in the first cycle after hresetn returned 0x%08h", first.rdata));
+      if (!first.error) fail($sformatf("read in the first cycle after hresetn got %s, not ERROR",
+                                       first.aborted ? "no response" : "OKAY"));
       #(100.0);
       bus.read(target, value);
       if (value != old_value && value != new_value)
@@ -1374,8 +1636,8 @@ module bursa_map_tb;
     core_rst_n = 1'b1;
     released = $realtime;
     bus.transfer(REG_OH_INTERVAL, 1'b0, 0, 3'd2, 1'b1, first);
-    if (!first.aborted && !first.error && first.rdata[9:0] != 10'd1023)
-      fail($sformatf("OH_INTERVAL read in the first cycle after core reset returned 0x%08h", first.rdata));
+    if (!first.error) fail($sformatf("read in the first cycle after core reset got %s, not ERROR",
+                                     first.aborted ? "no response" : "OKAY"));
     wait_core_access(released);
     bus.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL after core reset");
     bus.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after core reset");
@@ -1426,8 +1688,8 @@ module bursa_map_tb;
       core_rst_n = 1'b1;
       released = $realtime;
       bus.transfer(target, 1'b0, 0, 3'd2, 1'b1, first);
-      if (!first.aborted && !first.error && first.rdata != 0)
-        fail($sformatf("read in the first cycle after core reset returned 0x%08h", first.rdata));
+      if (!first.error) fail($sformatf("read in the first cycle after core reset at cycle %0d got %s, not ERROR", k,
+                                       first.aborted ? "no response" : "OKAY"));
       wait_core_access(released);
       bus.read(target, value);
       if (value != 0) fail($sformatf("core reset at cycle %0d of a write left 0x%08h", k, value));
@@ -1460,8 +1722,8 @@ module bursa_map_tb;
     rx_rst_n = 4'b1111;
     released = $realtime;
     bus.transfer(REG_ID, 1'b0, 0, 3'd2, 1'b1, first);
-    if (!first.aborted && !first.error && first.rdata[31:16] != 16'h4255)
-      fail($sformatf("ID read in the first cycle after all resets returned 0x%08h", first.rdata));
+    if (!first.error) fail($sformatf("ID read in the first cycle after all resets got %s, not ERROR",
+                                     first.aborted ? "no response" : "OKAY"));
     wait_core_access(released);
     plan.program_design();
     far.sending = 1'b1;
@@ -1508,6 +1770,10 @@ module bursa_map_tb;
       forever begin
         core_clk = ~core_clk;
         #(plan.period_ns / 2.0);
+        if (!core_clk && core_stall > 0.0) begin
+          #(core_stall);
+          core_stall = 0.0;
+        end
       end
       begin
         #(rx_phase[0]);
@@ -1542,6 +1808,10 @@ module bursa_map_tb;
         forever begin
           tx_clk = ~tx_clk;
           #(1.28);
+          if (!tx_clk && tx_stall > 0) begin
+            #(2.56 * tx_stall);
+            tx_stall = 0;
+          end
         end
       end
       begin

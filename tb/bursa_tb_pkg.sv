@@ -153,25 +153,27 @@ package bursa_tb_pkg;
   endfunction
 
   // BLOCKS
-  // Client blocks carry a marker bit, the direction, the path and a running
-  // number, so every block of a run is unique and readable in a message.
+  // Client blocks carry a marker bit, a random bit, the direction, the path
+  // and a running number, so every block of a run is unique and readable in
+  // a message. Bit 64 is random so that no bit of a queue place stays
+  // constant.
   function automatic logic [65:0] data_block(input bit transmit, input int path, input longint number);
     logic [63:0] noise;
     noise = random64();
-    return {1'b1, transmit, path[4:0], number[24:0], noise[31:0], SYNC_DATA};
+    return {1'b1, noise[63], transmit, path[4:0], number[23:0], noise[31:0], SYNC_DATA};
   endfunction
 
   function automatic logic [65:0] control_block(input logic [7:0] kind, input bit transmit,
                                                 input int path, input longint number);
     logic [63:0] noise;
     noise = random64();
-    return {1'b1, transmit, path[4:0], number[24:0], noise[23:0], kind, SYNC_CONTROL};
+    return {1'b1, noise[63], transmit, path[4:0], number[23:0], noise[23:0], kind, SYNC_CONTROL};
   endfunction
 
   function automatic logic [65:0] oam_block(input bit transmit, input int path, input longint number);
     logic [63:0] noise;
     noise = random64();
-    return {1'b1, transmit, path[4:0], number[20:0], OCODE_OAM, noise[23:0], TYPE_ORDERED, SYNC_CONTROL};
+    return {1'b1, noise[63], transmit, path[4:0], number[19:0], OCODE_OAM, noise[23:0], TYPE_ORDERED, SYNC_CONTROL};
   endfunction
 
   function automatic logic [65:0] noise_block();
@@ -193,10 +195,10 @@ package bursa_tb_pkg;
       else if (is_overhead(block)) kind = "overhead";
       else kind = "control";
       if (block[65] && !is_overhead(block)) begin
-        if (is_oam(block)) return $sformatf("%s %s path %0d seq %0d (%h)", block[64] ? "tx" : "rx", kind,
-                                            block[63:59], block[58:38], block);
-        return $sformatf("%s %s path %0d seq %0d (%h)", block[64] ? "tx" : "rx", kind, block[63:59],
-                         block[58:34], block);
+        if (is_oam(block)) return $sformatf("%s %s path %0d seq %0d (%h)", block[63] ? "tx" : "rx", kind,
+                                            block[62:58], block[57:38], block);
+        return $sformatf("%s %s path %0d seq %0d (%h)", block[63] ? "tx" : "rx", kind, block[62:58],
+                         block[57:34], block);
       end
       return $sformatf("%s (%h)", kind, block);
     endfunction
@@ -235,12 +237,16 @@ package bursa_tb_pkg;
     bit          loss_allowed;
     bit          partial_allowed;
     bit          underrun_open;
+    bit          lossy;             // input may be lost at any time, as on an overflowing queue
     longint      carried;
     longint      idles;
     longint      skipped;
     longint      oam_carried;
     longint      starts;
+    longint      cut;               // packets ended by the error block and TERM0
     logic [65:0] start_block;
+    logic [65:0] watched;
+    bit          watched_seen;
 
     function new(input string name, input int path, input bit transmit);
       this.name = name;
@@ -251,6 +257,10 @@ package bursa_tb_pkg;
       skipped = 0;
       oam_carried = 0;
       starts = 0;
+      cut = 0;
+      lossy = 1'b0;
+      watched = '0;
+      watched_seen = 1'b0;
       restart(1'b0);
     endfunction
 
@@ -269,7 +279,7 @@ package bursa_tb_pkg;
     endfunction
 
     function void forbid_loss();
-      if (!hunting) loss_allowed = 1'b0;
+      if (!hunting && !lossy) loss_allowed = 1'b0;
     endfunction
 
     function void push(input logic [65:0] block, input bit on_lane, input int lane, input longint mark);
@@ -314,6 +324,8 @@ package bursa_tb_pkg;
         if (block != TERM0_BLOCK) begin
           fail($sformatf("%s: error block not followed by terminate 0x87 but by %s", name, describe(block)));
           resync();
+        end else begin
+          cut++;
         end
         return;
       end
@@ -387,7 +399,7 @@ package bursa_tb_pkg;
         fail($sformatf("%s: %0d blocks lost before %s", name, index, describe(block)));
       skipped += index;
       for (int i = 0; i < index; i++) void'(expect_q.pop_front());
-      loss_allowed = 1'b0;
+      loss_allowed = lossy;
       partial_allowed = 1'b0;
       return 1'b1;
     endfunction
@@ -395,6 +407,7 @@ package bursa_tb_pkg;
     function void accept(input longint now);
       expected_t head;
       head = expect_q[0];
+      if (head.block == watched) watched_seen = 1'b1;
       if (is_start(head.block)) begin
         if (in_packet) fail($sformatf("%s: start block %s inside a packet", name, describe(head.block)));
         // A packet cut by a loss of input may start short
@@ -452,6 +465,8 @@ package bursa_tb_pkg;
     longint packets;
     longint oam_sent;
     logic [65:0] start_block;
+    logic [65:0] script_q [$];       // blocks sent ahead of the generated stream
+    int     wait_position;           // idles until this calendar position comes round
 
     function new(input int path, input bit transmit);
       this.path = path;
@@ -472,6 +487,7 @@ package bursa_tb_pkg;
       oam_number = 0;
       packets = 0;
       oam_sent = 0;
+      wait_position = -1;
     endfunction
 
     function void shape(input int length_min, input int length_max, input int gap_min, input int gap_max,
@@ -496,8 +512,21 @@ package bursa_tb_pkg;
       oam_left += count;
     endfunction
 
+    // A packet of `length` blocks for the script, numbered as the stream
+    function void script_packet(input int length);
+      number++;
+      script_q.push_back(control_block(TYPE_START, transmit, path, number));
+      for (int i = 1; i < length - 1; i++) begin
+        number++;
+        script_q.push_back(data_block(transmit, path, number));
+      end
+      number++;
+      script_q.push_back(control_block(TERMINATE_TYPES[random_range(0, 7)], transmit, path, number));
+    endfunction
+
     function logic [65:0] next();
       int length;
+      if (script_q.size() != 0) return script_q.pop_front();
       if (remaining > 0) begin
         remaining--;
         number++;
