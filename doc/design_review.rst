@@ -5,10 +5,13 @@ The plan was reviewed before design work by readers with no part in it, who
 worked concrete cases through it: ordinary operation, limits, errors and mode
 changes, and budgets. A second reading of the plan added cases C1 to C4, and
 a review of the specification as changed by them, by a reader with no part in
-it, added D1 to D19. Each
-row gives the failing case, its severity, the fix now in the plan (or the
-reason for none) and the test or run that covers it. A cover marked *open* has
-not run yet.
+it, added D1 to D19. The transmit faults found by the bench, the cycle-time
+changes after the first top placement and the protocol models' last case are
+E1 to E4, and a review of the specification as changed by them, again by a
+reader with no part in it, added E5 to E12. Findings of the project's own
+checks are F1 and F2. Each row gives the failing case, its severity, the fix
+now in the plan (or the reason for none) and the test or run that covers it.
+A cover marked *open* has not been seen to run that case yet.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +130,8 @@ not run yet.
      - Regions under six rows disable the path; demap words for a disabled
        path or a full queue are dropped and counted; demap_ready falls only
        in reset.
-     - Bench run ``backpressure`` with a disabled and a slotless path
-       (*open*).
+     - Bench run ``ahb`` (demap words dropped for a full queue and for a path
+       without a region).
    * - C3
      - One path on all 80 slots: a refill loop of four cycles with a
        sixteen-block buffer moves at most 4 blocks a cycle (256 Gb/s).
@@ -136,7 +139,7 @@ not run yet.
      - Refills chosen one cycle ahead from the coming words' demand, counting
        reads in flight.
      - Reference model one-path and two-path calendars; bench run
-       ``calendars`` (*open*).
+       ``calendars`` (one path on 80 positions, two of 40). See also E2.
    * - C4
      - A lane reset in mid-packet starves the path (no idle may be sent), and
        after relock the next blocks join a foreign packet.
@@ -148,13 +151,13 @@ not run yet.
    * - D1
      - Region sizing contradicted the plan's own peaks: a path on 24 positions got 6 rows (48 places) against a peak of 67.
      - serious
-     - Peak derived as 40 + 13n/8 places for n positions, with a rows table (6 rows up to 4 positions, 10 for 24, 22 for 80).
-     - Bench runs ``workload`` and ``calendars`` program regions from the table (*open*).
+     - Peak derived as 40 + 13n/8 places for n positions, with a rows table (6 rows up to 4 positions, 10 for 24, 22 for 80). The map pipeline of E3 makes it 40 + 7n/4 (24 rows for 78 to 80 positions).
+     - Bench runs ``workload`` and ``calendars`` program regions from the table (*open*: the bench still sizes by 40 + 13n/8).
    * - D2
      - The three-cycle map_ready rule could not hold: a due path mid-packet with 5 places held is put off for up to 6.4 cycles.
      - serious
-     - Due is defined as able to send a word at once; paths are still chosen during a hold-off up to the output depth; the longest gap with ready high is stated (7 edges).
-     - Bench run ``backpressure`` (*open*).
+     - Due is defined as able to send a word at once; paths are still chosen during a hold-off up to the output depth; the longest gap with ready high is stated (7 edges, 8 after E3).
+     - Bench run ``backpressure`` (8 edges).
    * - D3
      - hresetn alone after an odd number of transfers, or core_rst_n alone after a write, could replay the held access.
      - serious
@@ -240,3 +243,93 @@ not run yet.
      - minor
      - Sampled at each period start on transmit.
      - Bench run ``lock`` (*open*).
+   * - E1
+     - A path with no position in the transmit calendar was refilled up to
+       sixteen blocks ahead, so its six-row queue emptied into the scatter
+       buffer and a full queue never dropped or counted a demap word.
+     - serious
+     - A path reads only while it has had a position in the last ten words
+       decided or has one in the two words ahead.
+     - Bench run ``ahb``.
+   * - E2
+     - The word decision did not count the read issued in its own cycle, but
+       the refill choice did. After a partial take one path on 80 positions
+       fell into a loop of take, stall and cancelled read at 4 blocks a cycle,
+       its queue overflowed and underran, and the lanes sent error blocks from
+       then on.
+     - serious
+     - The decision counts the read of its own cycle (words are built four
+       cycles after the decision); refills are chosen from the room left now;
+       reads stop before a start that fails START_LEVEL.
+     - Bench run ``calendars``. No check targets the recovery after an
+       underrun (*open*).
+   * - E3
+     - The first placed top missed core_clk by 966 ps on 18,981 endpoints: the
+       corner turn's wide selects fanned out over the whole die, and one reset
+       synchronizer drove 38,000 registers.
+     - serious
+     - Pipeline stages through deskew, gather, filter, path queue and map
+       scheduler (map latency eight cycles), register copies per path or
+       block, write masks registered per macro, no reset on data storage,
+       and eleven kept reset leaves.
+     - Top placement (runs table); not within 5% of the period yet (*open*).
+   * - E4
+     - A packet cut right after its start, with the next start in the last
+       slot of the map word (slots 6 and 7), sent an error block and a
+       terminate with no packet open.
+     - serious
+     - The start in slot 6 goes out as an idle and the broken packet is
+       dropped whole.
+     - Bench run ``backpressure`` (both starts placed in slots 6 and 7).
+   * - E5
+     - The clock budget split counted each partition with its mean insertion.
+       Two partitions of 50 ps skew each, means 46 ps apart and pins placed to
+       match, spread their registers by 146 ps.
+     - serious
+     - The top counts each partition pin with the partition's earliest and
+       latest register.
+     - Clock tree check of the hierarchy (*open*: needs the top's tree).
+   * - E6
+     - ``demap_ready`` came from a register only, so a word offered at the
+       first edge after ``core_rst_n`` fell was taken while the path was in
+       reset.
+     - serious
+     - The ready register is ANDed with a reset leaf of its own, which is
+       cleared asynchronously.
+     - No bench check yet (*open*).
+   * - E7
+     - Packets of 64 blocks sent back to back, eight a word, start at place 0
+       with eight blocks from the start on. After one transmit queue overflow
+       the queued stream stays open, every later start needs ten places (error
+       block, terminate and eight blocks) and is dropped whole, so nothing is
+       ever written and the path loses all its traffic.
+     - serious
+     - None yet. Either the two blocks that do not fit are carried into the
+       next write, or the open flag is cleared once the scatter has closed the
+       packet at its underrun.
+     - *open*
+   * - E8
+     - Text that a verifier would trip on: eight instead of ten cycles for a
+       region write, one give-back time for both queues, the third cause of
+       ``DEMAP_DROPS`` missing from the interface, "five cycles" for an edge
+       count, ERROR expected after the lane resets, the word wait rule without
+       "short of blocks", three stored words instead of two, and the
+       three-cycle rule never stated.
+     - minor
+     - Each corrected in the plan and the interface.
+     - Reading of the corrected text.
+   * - F1
+     - In the synthesized netlist, ``hreadyout`` becomes unknown at the first
+       AHB transfer and ``map_valid`` follows, because one bit of the AHB
+       slave's state stays unknown through reset. The RTL hides it, since an
+       ``if`` on an unknown takes its ``else`` branch.
+     - serious
+     - None yet.
+     - Four-state simulation of the netlists (*open*).
+   * - F2
+     - 33 clock gates at the top have their enable tied high after synthesis,
+       and OpenSTA passes no clock through them, so the flow leaves 387
+       registers untimed.
+     - minor
+     - None yet.
+     - Clock tree check (*open*).

@@ -207,16 +207,18 @@ Valid, data and path stay unchanged until the word has moved. On the map side
 ready is low and is held there. A word offered while ``map_ready`` is low
 moves at the first edge at which it is high, and up to two more words stored
 behind it follow at the next edges while it stays high. With ``map_ready``
-high, ``map_valid`` is never low for more than seven consecutive rising edges
+high, ``map_valid`` is never low for more than eight consecutive rising edges
 while some path is due. A path is due when it has map credit from its RATE,
-its receive region is enabled, and it holds at least eight blocks beyond the
-words already chosen for it, or holds none and has no packet open, or waits
-with a start for the start level, or has owed two words for 15 cycles (the
-plan, section Map scheduler and framer output). Every word the framer holds
-off is owed to the path's rate, which can bank only three words. ``demap_ready`` is 1
-except while ``core_rst_n`` is in effect (asserted, or released less than four
-cycles ago). A demap word whose path has no enabled transmit region, or whose
-queue is full, is dropped and counted in ``DEMAP_DROPS``; it never holds
+its receive region is enabled, and in the cycle before it held at least eight
+blocks beyond the words already chosen for it, or held none and had no packet
+open, or it waits with a start for the start level, or has owed two words for
+15 cycles (the plan, section Map scheduler and framer output). Every word the framer holds
+off is owed to the path's rate, which can bank only three words. ``demap_ready`` is 0
+while ``core_rst_n`` is asserted, falling with it, and rises at the fifth rising
+edge after ``core_rst_n`` rises (the sixth when the rise meets an edge). A demap
+word is dropped and counted in ``DEMAP_DROPS`` when its path has no enabled
+transmit region, when its queue is full, or when it has client blocks and all
+of them fall in the path's drop up to a start block. A drop never holds
 ``demap_ready`` low.
 
 Lane receive and transmit
@@ -301,10 +303,10 @@ the two ERROR edges can become three.
      - edge 1
      - ERROR, not executed
    * - ``core_rst_n`` rises
-     - edge 2 or 3
+     - edge 2, 3 or 4
      - ERROR and not executed, or OKAY and executed once
    * - ``core_rst_n`` rises
-     - edge 4 or later
+     - edge 5 or later
      - OKAY, executed once
 
 A transfer that is waiting when ``core_rst_n`` falls starts its ERROR
@@ -376,7 +378,7 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - ``DEMAP_DROPS``
      - RO, clears on read
      - 0
-     - demap words dropped, saturating
+     - demap words dropped (see Framer link), saturating
    * - 0x020
      - ``OAM_RX_STATUS``
      - RO
@@ -429,7 +431,7 @@ RW registers read back what was written. W1C bits clear when written with 1.
        disable it, and base + rows above 128 disables it and raises the
        receive queue overflow alarm once. A write to a path whose queue is
        not empty flushes the queue (its blocks are dropped and it waits for
-       the next start block) and takes effect within eight cycles. Regions
+       the next start block) and takes effect within ten cycles of the write. Regions
        of enabled paths must not overlap; where they do, both paths carry
        broken packets. Rows per path are given in the plan, section Path
        queues (six for a path of up to four positions)
@@ -459,7 +461,7 @@ RW registers read back what was written. W1C bits clear when written with 1.
 
 A region write to a path whose queue is not empty drops the path's held
 blocks, makes it drop input until the next start block, and takes effect
-within eight cycles. Calendar registers may be written at any time; software
+within ten cycles of the write. Calendar registers may be written at any time; software
 writes only the calendar that is not in use.
 
 Further details of the fields:
@@ -494,7 +496,8 @@ Requests that meet
   the reader of one queue can touch the same row in one cycle but never the
   same place, because the reader reads only places counted as held, which
   happens the cycle after the write, and places read become free for writing
-  four cycles after the read.
+  five cycles after the read in the receive queue and four in the transmit
+  queue.
 - A deskew bank is single-port. A write that meets a read of the same bank is
   held in the lane's one-entry write buffer and written in the next cycle,
   which never carries a read of that bank.

@@ -249,8 +249,9 @@ Deskew
   bank is read in that cycle, the write waits one more cycle, which never has
   a read of that bank because a lane is read at most every other cycle. A
   bank receives at most every other entry, so the buffer is always free in
-  time. An entry may be read only once it is in its bank; a commit pointer
-  per lane counts the entries written.
+  time. An entry may be read only once it is in its bank. A commit pointer
+  per lane counts each entry one cycle after its bank write, from a
+  register, which delays a read but never the read rate.
 - The controller keeps the address of the newest period start of each lane
   and its age, the number of entries the lane has written since. When all
   four lanes hold one, the four read pointers are set to those addresses and
@@ -292,6 +293,17 @@ Deskew
   keeps their old values without an alarm. The results, ``oh_strobe`` and
   the alarm change in the cycle in which the period's first word is first
   offered, and that word already carries the new calendar.
+- Each buffer keeps its own copies of the controller's head slot and half,
+  one for each block of the head, and of the bank being landed, one for
+  each quarter of the entry, so that no select fans out over the lanes.
+  The word register keeps one more copy for each lane's blocks, and the
+  read pointers one of their own. Every copy moves on with a load that it
+  forms from itself with the same terms as the controller's, so that no
+  load or read decision drives the whole word or crosses the lanes. C,
+  CR and CA land in the slot as a vote for one and a vote for zero, both
+  clear where the overhead failed its check. The calendar votes and the
+  misaligned check are formed for both read slots from the slot registers,
+  and the head slot only picks one.
 
 Gather and receive filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,9 +313,9 @@ Gather and receive filter
   calendar leaves unused, or that name a path of PATHS or more, are dropped.
 - The read of the deskew buffers stalls only when some path's buffer cannot
   take that path's blocks of the next word.
-- Every cycle the fullest buffer hands up to eight blocks on. The hand-over
-  stops after the first OAM block, so that at most one OAM block leaves per
-  cycle.
+- Every cycle the fullest buffer hands up to eight blocks on. At most one
+  OAM block leaves per cycle, so a group that holds several keeps the
+  hand-over waiting for one cycle per further OAM block.
 - The filter copies the OAM block to the OAM receive buffer (16 entries; a
   block that finds it full is dropped with an alarm), removes OAM and idle
   blocks, and compacts the rest. A path that is dropping its input until a
@@ -311,33 +323,54 @@ Gather and receive filter
 
 We build it as follows.
 
-- The calendar decode of the next two words (path, rank among the path's
-  blocks of the word, and blocks per path) is prepared in registers from the
-  expected word index and calendar select. ``word_ready`` is a register
-  ANDed with a compare of ``word_index`` and ``word_cal``, so the deskew's
-  word outputs must come from registers. A word with another index or select
-  restarts the preparation, which holds ``word_ready`` low for three cycles.
-  This happens after alignment and at a calendar switch.
-- A gather buffer is eight columns (place mod 8) of two rows of 66-bit blocks.
-  Column j of path P takes the block whose place, the write place of P plus
-  its rank, is j mod 8. The hand-over reads eight places from the read place:
-  a row select per column, the path select, and a rotation. The fullest path
-  is chosen one cycle ahead from the counts that the append and hand-over of
-  that cycle leave, the lowest path number winning a tie.
-- The hand-over takes up to eight blocks and the filter splits a group that
-  holds several OAM blocks into one pass per OAM block, holding the gather
-  meanwhile. This is the same as stopping after the first OAM block, and
-  keeps the amount taken out of the buffer independent of the blocks' types.
-- The filter classifies the group as it is registered, forms the keep mask and
-  places in a second register, and compacts on the way to the queue writer.
-  A path drops its input until a start block after reset, after ``flush``,
-  after a queue overflow of its own and while its queue is flushed for a
-  region change. The calendar select of a path's latest append goes with its
-  blocks as ``wr_cal``. Receive writes no error tags.
-- ``flush`` empties every gather buffer, and the group handed on in the cycle
-  of the flush is dropped whole in the filter. Those blocks came before the
-  flush, and a start among them would otherwise open a packet that the
-  blocks after the flush continue.
+- The decode of the coming words is prepared in three registered steps from
+  the expected word index and calendar select: the word's calendar entries
+  with their paths compared, the rank of each block among its path's blocks,
+  and each path's write plan (the block that each column takes, and its row)
+  against the write places that the words before it leave. Two prepared
+  words are kept. ``word_ready`` is a register ANDed with a compare of
+  ``word_index`` and ``word_cal``, so the deskew's word outputs must come
+  from registers. The compare is kept in copies, one for each path's
+  buffers, counts, places and prepared words, four for the fetch select and
+  one for each group of shared control, so that no copy drives more than a
+  few dozen loads. The register is kept in four copies, each shared by a
+  group of compares. The flags that tell which prepared words are held have
+  copies for each path's words and counts. A word with
+  another index or select restarts the preparation, which holds
+  ``word_ready`` low for four cycles. This happens after alignment and at a
+  calendar switch.
+- A gather buffer is eight columns (place mod 8) of two rows of 66-bit
+  blocks. Each place also keeps four class bits: idle and OAM from the
+  lane's tags, start and terminate found at the gather input. An accepted
+  word is written through one select per column, taken from the head's
+  write plan.
+- The hand-over reads eight places from the read place, with a row select
+  per column and the path select, into a drain register. The filter rotates
+  the oldest place to block 0. The fullest path is chosen one cycle ahead
+  from the counts that the append and hand-over of that cycle leave, none
+  when every buffer is empty, the lowest path number winning a tie. Every
+  count that the cycle can leave is formed from registers, and the
+  handshake and the drain only choose among them. The choice is registered
+  in one copy per column and one for the counts.
+- The filter passes the blocks it keeps from a group in the first cycle,
+  together with the group's first OAM block, and each further OAM block in
+  one more cycle, holding the gather meanwhile. The hold comes from a
+  register, formed from the group's OAM count. The kept blocks and the OAM
+  blocks leave in the order of a hand-over that stops after each OAM block,
+  and the amount taken out of the buffer does not depend on the blocks'
+  types.
+- The filter rotates the drained places into order as it registers the
+  group, and prepares the compaction routes for both outcomes of the drop
+  until start (every kept block, or those from the first start on). The
+  next stage only chooses one, and the blocks are compacted on the way to
+  the queue writer. A path drops its input until a start block after reset,
+  after ``flush``, after a queue overflow of its own and while its queue is
+  flushed for a region change. The calendar select of a path's latest append
+  goes with its blocks as ``wr_cal``. Receive writes no error tags.
+- ``flush`` empties every gather buffer and the drain register, and the
+  group handed on in the cycle of the flush is dropped whole in the filter.
+  Those blocks came before the flush, and a start among them would
+  otherwise open a packet that the blocks after the flush continue.
 - An overflow is found by the queue one cycle after the write is offered,
   and the filter's next write was formed before it knew. The queue drops
   that write too, so the drop until start takes effect at the queue writer
@@ -376,11 +409,13 @@ The queue is shared by both directions. Its decisions:
   127 or before. A region of six rows or more that ends past row 127 leaves
   the path disabled and pulses ``region_fault`` once, which the direction
   reports as its queue overflow alarm.
-- A changed region is taken at once when the path holds nothing and no
-  write or read of it is under way. Otherwise the path is flushed: from the
-  next cycle ``flushing`` is 1, ``held`` is 0 and every write of the path is
+- The queue compares the region asked for with the one in use and
+  registers the result, so it acts on a change one cycle later. The changed
+  region is then taken at once when the path holds nothing and no write or
+  read of it is under way. Otherwise the path is flushed: from the next
+  cycle ``flushing`` is 1, ``held`` is 0 and every write of the path is
   dropped (``wr_dropped``), and once the reads in flight have left, the new
-  region is taken with empty pointers. A flush takes at most eight cycles,
+  region is taken with empty pointers. A flush takes at most ten cycles,
   far less than one AHB transfer. The writer treats ``flushing`` like an
   overflow and drops its input until a start block, and the map ends a
   packet that the flush cut with an error block and a terminate. A region
@@ -399,14 +434,32 @@ The queue is shared by both directions. Its decisions:
   dropped too, since its writer learns of the overflow only then. It is not
   reported on ``wr_overflow``. The added outputs ``wr_dropped`` and
   ``wr_dropped_path`` pulse for every dropped write of an enabled path.
-- A read returns after ``RD_LATENCY`` = 3 cycles with place 0 the oldest. In
-  the cycle after ``rd_data_valid`` the reader may give back the last
-  ``ret_count`` places of that read. Every younger read of the path still in
-  flight, and one issued in the same cycle, is given back with it and marked
-  by ``rd_data_squashed``. Places read become free for the writer only when
+- A read returns after ``RD_LATENCY`` = 3 cycles with place 0 the oldest.
+  ``GIVE_BACK`` cycles after ``rd_data_valid`` the reader may give back the
+  last ``ret_count`` places of that read. ``GIVE_BACK`` is 1 on transmit and
+  2 on receive, where the map walks a read in two stages. Every younger read
+  of the path still in flight, and one issued in the same cycle, is given
+  back with it and marked by ``rd_data_squashed``. Places read become free for the writer only when
   they leave that window, so a give-back never finds them overwritten.
 - The writer and the reader may use one row in the same cycle, but never the
   same place: the places read were written at an earlier edge.
+
+For the cycle time we build it as follows.
+
+- The blocks of a write are registered as offered and rotated to the write
+  place between that register and the macros, the rotation select coming
+  from a register. The write step thus ends at the register inputs.
+- Each path keeps the row after its write row and after its read row beside
+  the pointers, and each read stage the rows after and before its end row,
+  so that neither a pointer step nor a give-back needs the region bounds.
+  The pointer from the stage register and the one looked up by path are
+  advanced side by side, and the bypass picks one.
+- The held and free counts are formed for every outcome of the cycle's
+  write, read, give-back and retirement in parallel, and the late events
+  only choose. The places of the reads younger than the one in the last
+  stage are summed a cycle ahead, which holds because a read that reaches
+  the last stage unsquashed saw no give-back of its path in the cycle
+  before.
 
 Region size. The places of a path in use (held, and read but not yet freed)
 peak just after a start has waited for the start level. With n the path's
@@ -418,15 +471,16 @@ positions in the calendar, the peak is at most:
   idles: one word time, in which at most 8 blocks arrive because the map rate
   is at least the slot rate (a higher map rate only shortens the wait),
   together 39 places, which we round to 40;
-- the arrivals over the ten cycles from the level being reached to the
-  freeing of the first places read (the level register, arbitration, count,
-  issue, the queue's three read stages and the give-back window), at
-  n / 12.8 blocks a cycle, so 0.8 n;
-- the backlog of a stall of the deskew read (a gather stall, or the three
+- the arrivals over the twelve cycles from the level being reached to the
+  freeing of the first places read (the level register, the level test a
+  cycle ahead, arbitration, count, issue, the queue's three read stages, the
+  tag stage and the give-back window), at n / 12.8 blocks a cycle, so
+  0.94 n;
+- the backlog of a stall of the deskew read (a gather stall, or the four
   cycles of a decode restart, taken as ten cycles in all), which the deskew
   makes up at a word a cycle, again 0.8 n.
 
-We round 40 + 1.6 n up to 40 + 13n/8 places and give the path that many rows,
+We round 40 + 1.74 n up to 40 + 7n/4 places and give the path that many rows,
 rounded up to an even number, and never fewer than six:
 
 .. list-table::
@@ -436,26 +490,31 @@ rounded up to an even number, and never fewer than six:
      - Rows
    * - 1 to 4
      - 6
-   * - 5 to 14
+   * - 5 to 13
      - 8
-   * - 15 to 24
+   * - 14 to 22
      - 10
-   * - 25 to 34
+   * - 23 to 32
      - 12
-   * - 35 to 44
+   * - 33 to 41
      - 14
-   * - 45 to 54
+   * - 42 to 50
      - 16
-   * - 55 to 64
+   * - 51 to 59
      - 18
-   * - 65 to 73
+   * - 60 to 68
      - 20
-   * - 74 to 80
+   * - 69 to 77
      - 22
+   * - 78 to 80
+     - 24
 
 The unit testbench measured these peaks with 1,200-block packets back to
-back, ten-cycle deskew stalls every 300 cycles and the regions of the table,
-giving the larger figure of its runs at PATHS 8 and 16:
+back, ten-cycle deskew stalls every 300 cycles and the regions of the
+earlier rule (40 + 13n/8 places), giving the larger figure of its runs at
+PATHS 8 and 16. They were taken with the map pipeline two cycles shorter
+than now. The two cycles add at most n / 6.4 places (13 at 80 positions),
+which the regions of the table above still cover.
 
 .. list-table::
    :header-rows: 1
@@ -494,12 +553,13 @@ Map scheduler and framer output
   calendar reach the queue. A carry gives the path one more word of credit
   (at most three owed, further carries are lost).
 - A path is due when it has credit, its region is enabled, and its word can
-  go at once: it holds at least eight places beyond the reads already chosen
-  for it (eight for a read in the count stage and the count of a read being
-  issued), or it holds nothing, has nothing on its way and no packet open,
-  or its start waits for the start level, or it has owed two words for 15
-  cycles in a row. A path inside a packet with fewer than eight places is not
-  due and keeps its credit.
+  go at once. The level is taken from the cycle before: the path then held
+  at least eight places beyond the reads already chosen for it (eight for a
+  read granted in that cycle or in the count stage, and the count of a read
+  being issued), or it held nothing, had nothing on its way and no packet
+  open, or its start waits for the start level, or it has owed two words for
+  15 cycles in a row. A path inside a packet with fewer than eight places is
+  not due and keeps its credit.
 - One due path a cycle, in round-robin order, reads its next eight places.
   The word sent holds the path's blocks up to the first start block that may
   not yet be sent, then idles; or, after an underrun, the error block, the
@@ -509,18 +569,20 @@ Map scheduler and framer output
   offered one was not taken. One select over the 528-bit word picks between
   them.
 - A word offered while ``map_ready`` is low moves at the first edge at which
-  it is high, and the words stored behind it (at most two in the output
-  queue and one in the word register) follow at the next edges while
-  ``map_ready`` stays high. A path that becomes due with nothing in the
-  pipeline has its word offered seven cycles later (arbitration, count,
-  issue, two more read stages, walk and word register, output queue). So
-  with ``map_ready`` high, ``map_valid`` is never low for more than seven
-  consecutive rising edges while some path is due. That is the rule the
+  it is high, and the words stored behind it (one more in the output queue
+  and one in the word register) follow at the next edges while ``map_ready``
+  stays high. This is the three-cycle rule: after ready rises, the words
+  already stored move at the first three edges, since ready is registered at
+  our pin and reaches the output through one select. A path that becomes due with nothing in the
+  pipeline has its word offered eight cycles later (arbitration, count,
+  issue, two more read stages, tag stage, walk and word register, output
+  queue). So with ``map_ready`` high, ``map_valid`` is never low for more
+  than eight consecutive rising edges while some path is due. That is the rule the
   testbench checks.
 
 The scheduler is a pipeline of arbitration, count, the queue's three read
-stages, the walk over the places read, and a word register in front of the
-output.
+stages, a tag stage, the walk over the places read, and a word register in
+front of the output.
 
 - Due paths that owe three words are served first, round robin among them,
   then the others round robin. A word that is given back, or a read squashed
@@ -534,7 +596,7 @@ output.
   cycles reads what it holds.
 - Reads are speculative. The start rule is taken one cycle before the read
   is walked, as the places held (``held``) plus those of the read and of the
-  younger read of the path in flight, and as ``terms_written`` less the
+  younger reads of the path in flight, and as ``terms_written`` less the
   terminates consumed, both never more than the truth. A packet starting in a
   word must also fill the word or end in it.
 - A start that may not go yet ends the word: the blocks before it go out,
@@ -546,6 +608,13 @@ output.
 - At an underrun the error block goes in the first free slot and the
   terminate after it; with only the last slot free, the error block replaces
   the last block read, which is dropped.
+- A packet can be cut right after its start, with the next start in the
+  last slot of the word (a start in slot 6 and the start that cuts it in
+  slot 7). The error block would then replace the start, and the framer
+  would get an error block and a terminate outside any packet. Instead the
+  start in slot 6 goes out as an idle, no error block or terminate follows,
+  and the broken packet is dropped whole. The start in slot 7 is read
+  again.
 - The output queue holds two words. The word offered in a cycle is known to
   have moved only a cycle later through the ready register, so the output
   shows the holding register instead of the output register once the offered
@@ -555,13 +624,36 @@ output.
   in the pipeline, the word register and the output queue number fewer than
   three, so a word that becomes due during a hold-off is waiting when
   ``map_ready`` rises, and no word is read only to be given back. Covering
-  the seven cycles of the pipeline after a long hold-off as well would take
-  five more words of output queue, about 2,700 registers, which we did not
+  the eight cycles of the pipeline after a long hold-off as well would take
+  six more words of output queue, about 3,200 registers, which we did not
   build.
 - While a path's queue is flushed for a region change, its terminates
   consumed are set to its terminates written, since the flushed ones are
   never read. The packet open on the path then ends with an error block and
   a terminate when the path has owed two words for 15 cycles.
+
+For the cycle time we build it as follows.
+
+- The tag stage forms everything of the walk that depends on the read data
+  alone: for each place the starts and terminates before it, whether a
+  terminate follows, and the places left from it. The walk then meets only
+  the path state and the start rule.
+- The path's packet and drop state for the next walk is registered, taken
+  from the walk of the same cycle when both reads are of one path.
+- The terminates consumed are added a cycle after the walk, and the start
+  rule subtracts those of that cycle meanwhile. The terminates outstanding
+  per path are formed a cycle ahead.
+- The count stage takes the places free from per-path registers formed a
+  cycle earlier, once alone and once after a read of eight issued just
+  before. A shorter read issued just before is taken as eight, so the count
+  never exceeds the truth. A path that begins a flush in that cycle reads
+  nothing.
+- Credit given back by the walk or the count stage returns a cycle later.
+  The accumulator adds in two halves, and its carry is registered before it
+  counts, so a credit comes at most two cycles late and the rate is
+  unchanged.
+- The hold-off check only gates the round-robin choice, and the records
+  past the arbitration are counted for it a cycle ahead.
 
 Transmit
 ~~~~~~~~
@@ -569,56 +661,81 @@ Transmit
 The transmit path runs in four steps: the demap input writes each framer word
 into the transmit queue, a refill choice moves blocks from the queue into the
 scatter buffers, a word decision fixes what every position of the next word
-carries, and three cycles later the word is read out of the buffers and handed
+carries, and four cycles later the word is read out of the buffers and handed
 to the packer.
 
 - Demap input: the framer word is registered at the pins, its idles are
-  removed and the rest is compacted, place 0 first, for the queue writer. A
-  word for a path without an enabled region, and a word that the queue refuses,
-  is dropped whole and pulses ``demap_drop`` once (a second drop in the same
+  removed and the rest is compacted, place 0 first, for the queue writer.
+  The compaction takes two stages: the first forms, from the block kinds
+  alone, the selects of the three ways a word can be compacted (every client
+  block, the blocks from the first start on, and these behind an error block
+  and a terminate), and the second picks one for the word's path. A word for
+  a path without an enabled region, a word that the queue refuses, and a
+  word whose client blocks all fall in a drop up to a start block are
+  dropped whole and pulse ``demap_drop`` once (a second drop in the same
   cycle is pulsed in the next one). After a reset or an overflow the path drops
   its input up to a start block. If the stream already queued for the path
   ends inside a packet, an error block and a terminate (type 0x87) are written
   just ahead of that start; a start whose word has no room for both is dropped
   as well, so a packet is never joined to part of another.
 - Accounts: for each path we keep the blocks read from the queue and not yet
-  given to a word (at most 16), and, from the tags of every accepted write,
-  the blocks written after the last start and whether the written stream ends
-  inside a packet. These counts alone decide START_LEVEL: a start fails while
-  fewer than 24 blocks from it on have been written and no terminate follows
-  it. The decision never waits for block data.
+  given to a word (at most 16), counting a read issued in the same cycle, and,
+  from the tags of every accepted write, the blocks written after the last
+  start, the start's place behind the reads issued and whether the written
+  stream ends inside a packet. These counts alone decide START_LEVEL: a start
+  fails while fewer than 24 blocks from it on have been written and no
+  terminate follows it. Reads stop just before a failing start, so the blocks
+  read never hold a start that may not go yet. The decision never waits for
+  block data.
 - Scatter buffer: sixteen places per path, place n holding the block of read
   sequence n mod 16, so column n mod 8 and row (n / 8) mod 2. A refill is
   rotated once to the path's write place and written with per-place enables.
-- Refill choice: every cycle we choose the read of the next cycle, assuming
-  that this cycle's word is built. A path may read min(8, held) blocks while
-  at most eight of its blocks would remain in the buffer; paths that cannot
-  cover their next word come first, then full reads of eight, then shorter
-  ones, lowest path first. A read that needs the room freed by this cycle's
-  word is cancelled if the word is not built. Because short reads are
-  allowed, a packet of fewer than eight blocks left alone in the queue is
-  read and sent at the path's next positions without waiting for more
-  traffic.
-- Word decision: every path takes min(positions in the word, blocks it may
-  take now), the limit being the read blocks or the blocks ahead of a failing
-  start. A path that comes short fills its remaining positions with idles at a
-  boundary, or after an underrun inside a packet with an error block, a
+  The write place is taken when the read is issued, and the enables and
+  column selects are registered in the cycle before the blocks arrive. A
+  block dropped after an underrun is stored as the idle block.
+- Refill choice: every cycle we choose the read of the next cycle from the
+  room that the blocks read now leave in the buffer, whether or not this
+  cycle's word is built. A path reads up to min(8, held, room) blocks, and no
+  further than a failing start. Paths that cannot cover this word and the
+  next come first, then full reads of eight, then shorter ones, lowest path
+  first. A path reads only while it has had a position in the last ten words
+  decided (or has one in the two words ahead), so the queue of a path outside
+  the calendar in use keeps its blocks and fills to its region. Because short
+  reads are allowed, a packet of fewer than eight blocks left alone in the
+  queue is read and sent at the path's next positions without waiting for
+  more traffic, and a buffer left part full (after a start wait, say) is
+  topped up to sixteen, so one path on all 80 positions keeps eight blocks a
+  cycle.
+- Word decision: every path takes min(positions in the word, blocks read),
+  the read issued in the same cycle included. A path that comes short fills
+  its remaining positions with idles at a boundary (also when a failing start
+  is next), or after an underrun inside a packet with an error block, a
   terminate (carried to the path's next position if the word has none left)
-  and idles. The word waits only while a path is short of blocks that are in
-  the queue but not yet read.
-- After an underrun, reads issued from then on are dropped up to the next start
-  block: their blocks still take their positions, as idles.
-- Output: the blocks a word takes are in the buffers three cycles after its
-  decision, the queue's read latency plus one. Each position is an AND-OR over
-  paths and columns of the buffer heads, one row per path and column.
+  and idles. The word waits while a path is short of blocks that are in the
+  queue but not yet read, and while a path inside a packet is short of blocks
+  for this word, has an empty queue, and the packer holds a complete entry
+  that the lanes have not taken.
+  The line is then covered for several entries, so a framer that is only
+  late (while ``tx_clk`` stalls, for example) causes no underrun.
+- After an underrun, reads issued from the next cycle on are dropped up to the
+  next start block: their blocks still take their positions, as idles.
+- Output: the blocks a word takes are in the buffers four cycles after its
+  decision, the queue's read latency plus one counted from a read issued with
+  the decision. Each position is an AND-OR over paths and columns of the
+  buffer heads, one row per path and column. Its selects are decoded a
+  cycle ahead into registers that drive one 66-bit block each.
 - Packer: lane L takes blocks L and 4 + L of each word, the even word first.
-  The even word waits in a register and two complete entries are held. The
-  head entry is offered from its registers to every lane not in reset and
-  moves to a lane at an edge where that lane's ``tx_entry_ready`` is 1. An
-  entry not taken stays offered, and no entry is handed over while ready is
-  0. The head leaves once each lane has taken it or is in reset. A word is
-  decided only while fewer than five words are between decision and
-  departure, counting an entry that leaves in the same cycle.
+  Four entries are kept in a ring, each filled by its even and its odd word
+  through write enables set a cycle ahead, one register for every block. The
+  head entry is offered through a select that is one-hot and registered, one
+  copy for every block, to every lane not in reset, and moves to a lane at an
+  edge where that lane's ``tx_entry_ready`` is 1. An entry not taken stays
+  offered, and no entry is handed over while ready is 0. The head leaves once
+  each lane has taken it or is in reset. A word is decided only while fewer
+  than eight words are between decision and departure. A credit returns in
+  the cycle after its entry leaves, so no lane's ready reaches the decision,
+  and a word's credit comes back about seven cycles after its decision,
+  which eight credits cover at one word a cycle.
 - The word sequence runs three words ahead of the decision. A period begins
   when the sequence reaches round 0, word 0; its calendar, C, CR and CA are
   fixed then and the first entry of the period carries them.
@@ -663,15 +780,13 @@ only the head.
 Demap ready at reset
 ^^^^^^^^^^^^^^^^^^^^
 
-``demap_ready`` comes from a register that the core reset clears. The reset
-synchronizer asserts its output as soon as ``core_rst_n`` falls, so
-``demap_ready`` is 0 after the first rising ``core_clk`` edge that follows.
-A word offered at that edge still moves, because ready was 1 before it, and
-it is lost with the rest of the path's state. Nothing counts it, since the
-same reset clears ``DEMAP_DROPS``. After ``core_rst_n`` rises, the
-synchronizer releases at the second edge (the third when the rise meets an
-edge) and ``demap_ready`` rises at the fourth edge (the fifth), so the first
-word moves at the edge after that.
+``demap_ready`` is a register that the core reset clears, ANDed with a reset
+leaf of its own. The leaves are cleared asynchronously as soon as
+``core_rst_n`` falls, so the pin falls with it and no word is taken while the
+path is in reset. After ``core_rst_n`` rises, the reset leaves release at the
+third edge (the fourth when the rise meets an edge) and ``demap_ready`` rises
+at the fifth edge (the sixth), so the first word moves at the edge after
+that.
 
 Demap rate
 ^^^^^^^^^^
@@ -813,6 +928,34 @@ Clock tree targets: ``core_clk`` 600 ps insertion and 100 ps skew through the
 hierarchy, ``rx_fclk`` 350 ps and 80 ps, ``tx_clk`` 600 ps and 100 ps, the
 launch registers within 40 ps of each other.
 
+``core_clk`` and ``tx_clk`` pass through a tree at the top before they reach
+a partition's pin, so their budgets are split between the levels. Both are
+measured at SS from the clock pin of the level to each register's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Partition, insertion and skew
+     - Top, to the partition pins
+   * - ``core_clk``
+     - 320 ps, 50 ps
+     - 280 ps, 50 ps
+   * - ``tx_clk``
+     - 320 ps, 50 ps
+     - 280 ps, 50 ps
+   * - ``rx_fclk``
+     - 350 ps, 80 ps
+     - none, the pin is the partition's
+
+The top's skew counts its own registers and, for each partition pin, both
+the pin's arrival plus the partition's earliest register and the pin's
+arrival plus its latest. Counting the mean instead would let two partitions
+that each meet 50 ps, with means 46 ps apart and pins placed to match them,
+spread their registers by 146 ps. With every partition register counted so,
+the registers arrive at most 600 ps after the die pin and within 100 ps of
+every other register of the clock.
+
 Resets
 ------
 
@@ -822,6 +965,32 @@ registers take a synchronous reset from that synchronizer, because ASAP7 has
 no scan register with an asynchronous reset. Every reset must be held low for
 at least 40 ns, which is ten ``hclk`` cycles and more than four cycles of every
 other clock, enough for each synchronizer, pipeline and handshake below.
+
+The core reset of the top reaches registers across the whole die, farther
+than one cycle reaches from a single register. Its synchronizer therefore
+drives ten leaf registers, one per region:
+
+- the deskew buffers of each lane column (four);
+- the deskew control and word register;
+- the gather;
+- the receive filter with the receive path queue;
+- the map scheduler and output;
+- the transmit path;
+- the register file.
+
+The leaves are a third stage with the same asynchronous clear, so every
+region enters reset as ``core_rst_n`` falls and leaves it at the same edge,
+the third after ``core_rst_n`` rises (the fourth when the rise meets an
+edge), one later than the synchronizer alone. The minimum length is
+unchanged by the leaves, which delay only the release. Every pipeline of the
+core is cleared by the first ``core_clk`` edge of the reset. The slowest
+handshake is the AHB slave's view of the core: the ready level falls at
+that edge and must be seen through two ``hclk`` registers, which takes at
+most 16 ns with a synchronizer one edge late.
+
+Registers that only hold data (the gather buffers, the prepared and staged
+words, the queue's pointers and free counts before their region is loaded)
+take no reset. The lanes keep their own synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -865,12 +1034,24 @@ released while ``test_mode`` is 1.
   bits 16 + 8L to 23 + 8L.
 - ASAP7's only scan register, SDFH, has no asynchronous reset and the flow
   maps registers to DFFHQN, so the RTL uses synchronous resets throughout.
-  The two registers of each reset synchronizer keep their asynchronous clear
-  and get a scan mux in front of D.
+  The registers of each reset synchronizer, the core reset's leaves among
+  them, keep their asynchronous clear and get a scan mux in front of D.
 - A lockup latch (DLLx1) goes where a chain passes from one clock tree to
   another, and no chain ends on a synchronizer's first stage.
 - The scan ports stand in the RTL, with ``scan_out`` driven low, and the flow
-  stitches the chains after placement.
+  stitches the chains after placement. The registers are taken tree by tree
+  from west to east (``rx_fclk``, ``core_clk``, ``tx_clk`` in a lane), within
+  a tree gate by gate, and within a gate's registers in bands by location.
+  The list is cut into chains of equal length, 822 or 821 registers in a
+  lane, so a lane has two lockup latches. Registers behind one clock gate
+  stay together because neighbours behind different gates sit on different
+  subtrees, and every hop between them would need a hold buffer.
+- SDFH has only an inverted output, so every register on a chain inverts
+  what it passes on. A lockup latch does not invert.
+- Each synchronizer's first stage is followed on its chain by its own second
+  stage, so that it feeds nothing else in function.
+- The launch registers of ``tx_data`` drive their chain through a buffer of
+  their own, which keeps their clock-to-output equal across the group.
 
 Size
 ----
@@ -891,8 +1072,8 @@ Verification
 
 The self-checking top-level testbench is written from this plan and the
 interface note, independently of the RTL, and acts as the far end of the lanes
-and as the framer. It has ten runs (``+test=NAME``) that together take about 25
-seconds, and it builds in under a minute:
+and as the framer. It has ten runs (``+test=NAME``) that together take 10 to 25
+seconds, and it builds in about two minutes with two compile jobs:
 
 .. list-table::
    :header-rows: 1
@@ -905,22 +1086,36 @@ seconds, and it builds in under a minute:
        blocks per ns times 64; gives the activity for power
    * - ``resize``
      - hitless one-slot resize with an errored overhead on each lane in turn in
-       the switch period; RATE_A and RATE_B
+       the switch period; RATE_A and RATE_B; all four overheads errored in the
+       switch period (no-majority alarm, calendar one period late); two
+       transmit switches back to back while the far end holds CA = 1 for four
+       periods
    * - ``oam``
      - OAM order both ways, insertion only between packets
    * - ``idle_start``
-     - idle rules and START_LEVEL with a sparse path
+     - idle rules and START_LEVEL with a sparse path; idle words at RATE_A
+       before any block arrives; packets shorter than START_LEVEL on a path
+       mapped at twice its slot rate; OH_INTERVAL 11
    * - ``deskew``
      - skew of exactly 300 ns and beyond
    * - ``lock``
-     - lock, loss of lock, errored overheads and blocks
+     - lock, loss of lock (the open packet of each path ends with the error
+       block and TERM0), errored overheads and blocks; ``core_clk`` stopped
+       for 60 ns and for 3 us (receive FIFO overflow, transmit FIFO underrun,
+       recovery)
    * - ``resets``
      - each reset alone in mid-traffic and all together, at the minimum
        length, across the cycles of each crossing; an access in the first cycle
-       after each reset; hresetn during a configuration write
+       after each reset, which gets ERROR after ``hresetn`` and ``core_rst_n``
+       and OKAY after the lane resets; hresetn during a configuration write
    * - ``ahb``
-     - register kinds, W1C, ERROR responses
+     - register kinds, W1C, ERROR responses; demap words dropped back to back
+       for a full queue and for a path without a region
    * - ``backpressure``
-     - map backpressure and the three-cycle rule
+     - map backpressure and the three-cycle rule; a receive queue of six rows
+       at half its map rate; a start queued right behind a cut start
    * - ``calendars``
-     - lane-confined, round-robin and random calendars at line rate
+     - lane-confined, round-robin and random calendars, two paths of 40
+       positions (halves and interleaved) and one path of 80 at line rate;
+       ``tx_clk`` stopped for two to four periods at a time, so that the lanes
+       refuse entries

@@ -72,7 +72,8 @@ module bursa_map #(
   // CORE RESET
   // One leaf per region: the deskew buffers of each lane column, the deskew
   // control, the gather, the filter with the receive queue, the map, the
-  // transmit path and the registers.
+  // transmit path and the registers. One more gates demap_ready, so that
+  // the ready pin falls as soon as core_rst_n does.
   logic [3:0] rst_n_lane;
   logic       rst_n_deskew;
   logic       rst_n_gather;
@@ -80,12 +81,13 @@ module bursa_map #(
   logic       rst_n_map;
   logic       rst_n_tx;
   logic       rst_n_regs;
+  logic       rst_n_demap;
 
-  reset_synchronizer #(.LEAVES(10)) u_core_reset (
+  reset_synchronizer #(.LEAVES(11)) u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out ({rst_n_regs, rst_n_tx, rst_n_map, rst_n_queue, rst_n_gather, rst_n_deskew, rst_n_lane})
+    .rst_n_out ({rst_n_demap, rst_n_regs, rst_n_tx, rst_n_map, rst_n_queue, rst_n_gather, rst_n_deskew, rst_n_lane})
   );
 
   // AHB CLOCK
@@ -424,6 +426,7 @@ module bursa_map #(
   tx_path #(.PATHS(PATHS)) u_tx (
     .clk                     (core_clk),
     .rst_n                   (rst_n_tx),
+    .ready_rst_n             (rst_n_demap),
     .demap_data              (demap_data),
     .demap_path              (demap_path),
     .demap_valid             (demap_valid),

@@ -6,6 +6,7 @@ module demap_input
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,       // reset leaf with asynchronous assertion
 
   input  logic [527:0]     demap_data,
   input  logic [4:0]       demap_path,
@@ -38,20 +39,24 @@ module demap_input
 );
 
   // READY
-  // Ready falls at the first edge of the reset, so a word offered at that
-  // edge is taken and lost. It rises at the second edge after the reset
-  // synchronizer releases, the fourth after core_rst_n rises.
+  // The ready register rises at the second edge after the reset leaves
+  // release, the fifth after core_rst_n rises. The pin is the register ANDed
+  // with a reset leaf of its own, so that it falls as core_rst_n falls and no
+  // word is taken while the path is in reset.
   logic ready_next;
+  logic ready_register;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_next  <= 1'b0;
-      demap_ready <= 1'b0;
+      ready_next     <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
-      ready_next  <= 1'b1;
-      demap_ready <= ready_next;
+      ready_next     <= 1'b1;
+      ready_register <= ready_next;
     end
   end
+
+  assign demap_ready = ready_register && ready_rst_n;
 
   // INPUT REGISTERS
   // The blocks are classified ahead of the input registers, which the

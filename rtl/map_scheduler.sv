@@ -534,15 +534,6 @@ module map_scheduler
   // TAG STAGE
   // Everything of the walk that depends on the read data alone is formed
   // here, a cycle ahead, so that the walk itself only meets the path state.
-  function automatic logic [3:0] ones(input logic [7:0] bits);
-    logic [3:0] total;
-    total = '0;
-    for (int k = 0; k < 8; k++) begin
-      total = total + 4'(bits[k]);
-    end
-    return total;
-  endfunction
-
   logic [7:0]  start_tag;
   logic [8:0]  term_last;       // a terminate after the last start before place k
   logic [8:0]  start_before;
@@ -583,14 +574,14 @@ module map_scheduler
       for (int j = k + 1; j < 8; j++) begin
         later = later || terms[j];
       end
-      terms_before[k] <= 3'(ones(terms & 8'((1 << k) - 1)));
+      terms_before[k] <= 3'($countones(terms & 8'((1 << k) - 1)));
       for (int j = 0; j < 8; j++) begin
-        before_hot[k][j] <= ones(terms & 8'((1 << k) - 1)) == 4'(j);
+        before_hot[k][j] <= 4'($countones(terms & 8'((1 << k) - 1))) == 4'(j);
       end
       fill_or_end[k]  <= record_count[TAGS] == 4'd8 || later;
       places_after[k] <= record_count[TAGS] - 4'(k);
     end
-    terms_all <= ones(terms);
+    terms_all <= 4'($countones(terms));
     for (int k = 0; k < 8; k++) begin
       read_blocks[66*k +: 66] <= rd_data_blocks[72*k +: 66];
     end

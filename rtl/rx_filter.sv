@@ -81,15 +81,6 @@ module rx_filter
     return result;
   endfunction
 
-  function automatic logic [3:0] ones(input logic [7:0] bits);
-    logic [3:0] total;
-    total = '0;
-    for (int k = 0; k < 8; k++) begin
-      total = total + 4'(bits[k]);
-    end
-    return total;
-  endfunction
-
   logic [7:0] in_keep_all;
   logic [7:0] in_keep_late;      // blocks from the first start on
   logic       in_any_start;
@@ -154,7 +145,7 @@ module rx_filter
     end else begin
       group_data      <= in_pending != 8'd0;
       group_oam       <= in_pending & in_oam;
-      group_oam_count <= ones(in_pending & in_oam);
+      group_oam_count <= 4'($countones(in_pending & in_oam));
       group_stale     <= flush;
     end
   end
@@ -168,8 +159,8 @@ module rx_filter
       group_term       <= in_term;
       group_route_all  <= routes(in_keep_all);
       group_route_late <= routes(in_keep_late);
-      group_kept_all   <= ones(in_keep_all);
-      group_kept_late  <= ones(in_keep_late);
+      group_kept_all   <= 4'($countones(in_keep_all));
+      group_kept_late  <= 4'($countones(in_keep_late));
       group_some_all   <= in_keep_all != 8'd0;
       group_some_late  <= in_keep_late != 8'd0;
       group_any_start  <= in_any_start;
@@ -182,7 +173,7 @@ module rx_filter
   // The hold is registered, one copy for each group of its loads
   logic hold_next;
 
-  assign hold_next = hold ? group_oam_count >= 4'd3 : ones(in_pending & in_oam) >= 4'd2;
+  assign hold_next = hold ? group_oam_count >= 4'd3 : 4'($countones(in_pending & in_oam)) >= 4'd2;
 
   for (genvar c = 0; c < 4; c++) begin : g_hold
     (* keep *)

@@ -6,6 +6,7 @@ module tx_path
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                ready_rst_n,     // reset leaf that gates demap_ready
 
   input  logic [527:0]        demap_data,
   input  logic [4:0]          demap_path,
@@ -75,6 +76,7 @@ module tx_path
   demap_input #(.PATHS(PATHS)) u_demap (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .ready_rst_n          (ready_rst_n),
     .demap_data           (demap_data),
     .demap_path           (demap_path),
     .demap_valid          (demap_valid),
