@@ -1,0 +1,180 @@
+Own sign-off checks
+===================
+
+The signoff command leaves some of the targets unmeasured, and we cover them
+with the scripts in ``scripts/signoff/``. Their make fragment,
+``scripts/signoff/signoff.mk``, has a target for each and ``signoff-own``,
+which runs them all after both levels have been signed off (their outputs
+under ``build/signoff/``) and fails if any of them misses. Each prints one PASS or
+FAIL line with its figures and writes its figures to ``build/own/``. A script
+whose input is missing fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Tool
+   * - SLVT share, per level and for the whole hierarchy
+     - ``slvt_share.tcl``
+     - OpenROAD (database only)
+   * - Partition utilization and channel widths at the top
+     - ``floorplan_targets.tcl``
+     - OpenROAD (database only)
+   * - No control output unknown after reset, RTL and final netlists
+     - ``reset_x.sh``, ``reset_x_tb.sv``
+     - Icarus Verilog
+   * - Clock insertion and skew through the hierarchy, launch registers
+     - ``clock_tree.tcl``, ``clock_tree.py``
+     - OpenSTA in OpenROAD, SS and FF
+   * - Static drop of both levels added per rail
+     - ``ir_drop.py``
+     - the command's reports
+   * - Flat timing across the hierarchy, both modes, SS and FF
+     - ``flat_timing.sh``, ``flat_timing.tcl``, ``flat_design.tcl``, ``flat_lanes.tcl``
+     - OpenSTA
+   * - Per-lane receive margin and transmit skew (``build/own/lane_table.rst``)
+     - ``lane_table.tcl``, ``lane_table.py``
+     - OpenSTA
+
+No script measures the slew on the clock paths, since no SDC in
+``constraints/`` sets ``set_max_transition -clock_path``. The command already
+judges the slew at the registers' clock pins.
+
+Definitions
+-----------
+
+- Cells are the logic cells of a level's database. Well taps, fillers and
+  decaps are left out, and so are the partitions and macros, which count at
+  their own level. The hierarchy adds the top's cells to four times the lane's.
+- Partition utilization is taken as the floorplan sizes the partition: the
+  synthesized cells of ``floorplan.odb``, each DFFHQN counted as its SDFH,
+  over the core of the judged database. The floorplan note states no
+  tolerance, so the script allows 1.5 points, as the CI floorplan check does.
+  The judged database's own utilization is printed beside it.
+- A channel is the gap between two facing partitions or macros with nothing
+  hard between them. The path-queue strips and bands and the column heads,
+  which the floorplan makes placement regions, are listed apart and not
+  judged.
+- Clock insertion is the latest rising arrival at a sink from the top's clock
+  pin, with no derate, at SS and at FF. Sinks are the register clock pins and
+  the memories' clock pins at the top, and each partition pin's arrival plus
+  the earliest and latest sink behind it in the lane. Skew is the spread of
+  all of them. The launch registers are those that start the paths to
+  ``tx_data``.
+- The flat runs read the routed netlists and SPEF files that the command
+  writes (``layout/final.v`` and ``parasitics/CORNER.spef`` of each level),
+  and repeat the lane SDC's inner constraints (clock mux arcs, FIFO crossings)
+  for each copy, since the top's SDC leaves them to the lane.
+- Icarus cannot read two RTL modules (``gather`` indexes members of a packed
+  struct in a loop, ``map_scheduler`` uses ``level_ok`` before declaring it).
+  Those two are simulated as Yosys elaborates them at the top's PATHS, and
+  the rest of the RTL as written.
+
+Results on the present databases
+--------------------------------
+
+The lane was placed and had a first clock tree, the top was placed on the
+lane's placed abstract, and neither level had been routed or signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Run on
+     - Result
+   * - slvt_share
+     - ``place.odb`` of both levels
+     - PASS: lane 5.7% of 17,009, top 12.6% of 257,586, hierarchy 11.2% of 325,622
+   * - floorplan_targets
+     - ``place.odb`` of both levels
+     - PASS: utilization 55.8% as sized (56.8% placed), 33 channels, widest 9.95 um
+   * - reset_x rtl
+     - the RTL
+     - PASS: 1,950 samples of 92 outputs, none unknown
+   * - reset_x synth
+     - both ``synth.v``
+     - FAIL: ``hreadyout`` unknown from the first AHB transfer, ``map_valid`` later
+   * - clock_tree
+     - ``place.odb`` of both levels, ideal clocks
+     - FAIL as a dry run (no tree measured), every figure 0
+   * - clock_tree, lane level
+     - lane ``clock_tree.odb``
+     - core_clk 270 ps insertion and 24 ps skew at SS (147 and 11 at FF),
+       rx_fclk 236 and 15, tx_clk 231 and 11, launch registers within 6 ps
+   * - ir_drop
+     - no sign-off report
+     - FAIL: cannot run
+   * - flat_timing
+     - no routed netlist
+     - FAIL: cannot run
+   * - lane_table
+     - top ``place.odb`` with the lane views (estimate)
+     - FAIL: receive setup -228 ps at SS, transmit outside the window
+
+The synthesized netlist fails because the AHB slave's state register is not
+forced by its reset in gates. Its reset value depends on the state itself
+(ERROR1 moves to ERROR2 during reset), so one bit of the one-hot state stays
+unknown through reset, and the first transfer spreads it to ``hreadyout``.
+``map_valid`` turns unknown later in the same run.
+The RTL passes, because an ``if`` on an unknown condition takes its ``else``
+branch. The reset branch has to decide from signals that are known in reset
+(a registered transfer flag, for example) rather than from the state.
+
+The lane table estimate before routing does not hold: the lane's views carry
+its own clock tree (``macro clock tree delay`` of -299 ps at the receive
+pins), while the top's clocks are still ideal. It is printed only to show the
+script at work.
+
+The top has 33 clock gates (ICGx1) whose enable is tied high, ahead of 387
+registers. OpenSTA passes no edge through them, so their registers have no
+clock arrival (and are unconstrained endpoints in the flat dry run). The clock
+script cuts those ties in its own session, which changes no delay.
+
+Each check seen to fail
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - Failing line
+   * - slvt_share
+     - limit lowered to 10% (``SLVT_LIMIT=10``)
+     - ``FAIL slvt_share: over the limit: bursa_map, hierarchy; bursa_lane 5.7% of 17009, bursa_map 12.6% of 257586, hierarchy 11.2% of 325622 cells (4 partitions), limit 10.0%``
+   * - floorplan_targets
+     - copy of the top's database with lane 1's bank 1 payload macro moved 3.024 um east
+     - ``FAIL floorplan_targets: channels over the limit: 1; partition utilization 55.8% (target 56.0% within 1.5), 33 channels at the top, widest 12.97 um (limit 10.0)``
+   * - floorplan_targets
+     - tolerance lowered to 0.1 points
+     - ``FAIL floorplan_targets: utilization off its target; partition utilization 55.8% (target 56.0% within 0.1), ...``
+   * - reset_x
+     - copy of the RTL whose ``map_output`` holds ``head_valid`` in reset instead of clearing it
+     - ``FAIL reset_x/rtl: 1950 unknown samples of map_valid, first at 50.0 ns: map_valid is x``
+   * - clock_tree
+     - both levels' ``place.odb`` timed as if their trees were built
+     - ``FAIL clock_tree: core_clk at SS, rx_fclk0 at SS, ... launch registers at FF; worst insertion/skew core_clk 46139/39083 ps, launch spread 97 ps, rx_fclk0 2115/1722 ps, ..., tx_clk 1909/1231 ps``
+   * - ir_drop
+     - reports written by ``tests/cases/ir_reports.py``, the top's VDD drop raised to 2.47%
+     - ``FAIL ir_drop: over 3% on VDD: VDD 0.61 + 2.47 = 3.08%, VSS 0.58 + 1.77 = 2.35%``
+   * - flat_timing
+     - no routed netlists
+     - ``FAIL flat_timing: cannot run, no build/signoff/bursa_lane/layout/final.v``
+   * - flat_timing
+     - dry run on the placed netlists without parasitics (``NO_SPEF=1``)
+     - ``FAIL flat_timing: func SS: setup -117.6 ps (691 failing, TNS -21098.0), hold 17.2 ps (0 failing, TNS 0.0), dry run without parasitics; func FF: ... hold -17.8 ps (3939 failing, ...)``
+   * - lane_table
+     - no routed netlists
+     - ``FAIL lane_table: cannot run, no build/signoff/bursa_lane/layout/final.v``
+
+The same reports with the top's VDD drop at 1.84% pass
+(``PASS ir_drop: VDD 0.61 + 1.84 = 2.45%, VSS 0.58 + 1.77 = 2.35% (limit 3%)``).
+
+Not run yet
+-----------
+
+Flat timing, the flat lane table, the four-state run on the final netlists and
+the sum of the drops need the command's full runs of both levels, and fail
+until those exist. The clock check runs on the tree databases
+(``clock_tree.odb``) of both levels, and the top has none yet.
