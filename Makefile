@@ -8,15 +8,17 @@ TOP := build/bursa_map
 LANE_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_lane)
 TOP_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_map)
 
-.PHONY: all lane top synth-lane floorplan-lane pdn-lane global-place-lane place-lane \
-  timing-lane abstract-lane synth-top floorplan-top pdn-top global-place-top place-top \
-  timing-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-top pictures \
+.PHONY: all lane top signoff synth-lane floorplan-lane pdn-lane global-place-lane place-lane \
+  timing-lane scan-lane cts-lane global-route-lane route-lane final-lane gds-lane \
+  final-timing-lane abstract-lane synth-top floorplan-top pdn-top global-place-top place-top \
+  timing-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
+  pictures \
   model bench clean-lane clean-top FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 all: lane top
-lane: timing-lane abstract-lane
+lane: timing-lane final-timing-lane gds-lane abstract-lane
 top: timing-top
 
 # CONTENT HASHES
@@ -109,15 +111,59 @@ $(LANE)/reports/timing.txt: $(call hashes,$(LANE),$(LANE)/place.odb $(LANE_SETUP
     flow/timing.tcl)
 	$(call timing_report,bursa_lane)
 
+$(LANE)/scan.odb: $(call hashes,$(LANE),$(LANE)/place.odb $(LANE_SETUP) flow/scan.tcl)
+	$(call openroad_stage,bursa_lane,flow/scan.tcl,scan)
+
+# The tree and the forwarded clock are built at SS alone, then repair loads
+# SS and FF: setup and hold in function, then hold in shift.
+$(LANE)/cts.odb: $(call hashes,$(LANE),$(LANE)/scan.odb $(LANE_SETUP) $(LANE_SDC) \
+    flow/cts.tcl flow/repair.tcl)
+	$(call openroad_stage,bursa_lane,flow/cts.tcl,cts,CORNER=SS)
+	$(call openroad_stage,bursa_lane,flow/repair.tcl,repair.func,CORNERS='SS FF' MODE=func FROM=clock_tree TO=cts_func)
+	$(call openroad_stage,bursa_lane,flow/repair.tcl,repair.shift,CORNERS='SS FF' MODE=shift FROM=cts_func TO=cts)
+
+$(LANE)/global_route.odb: $(call hashes,$(LANE),$(LANE)/cts.odb $(LANE_SETUP) $(LANE_SDC) \
+    flow/global_route.tcl)
+	$(call openroad_stage,bursa_lane,flow/global_route.tcl,global_route,CORNERS='SS FF')
+
+$(LANE)/route.odb: $(call hashes,$(LANE),$(LANE)/global_route.odb $(LANE_SETUP) flow/detail_route.tcl)
+	$(call openroad_stage,bursa_lane,flow/detail_route.tcl,detail_route)
+
+LANE_FINAL := $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef
+
+$(LANE_FINAL) &: $(call hashes,$(LANE),$(LANE)/route.odb $(LANE_SETUP) flow/final.tcl)
+	$(call openroad_stage,bursa_lane,flow/final.tcl,final)
+
+$(LANE)/final.gds: $(call hashes,$(LANE),$(LANE)/final.def flow/gds.py)
+	klayout -zz -rd design=bursa_lane -rd def_file=$(LANE)/final.def -rd gds=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/gds.py > $(LANE)/logs/gds.log 2>&1 \
+	  || (tail -20 $(LANE)/logs/gds.log; exit 1)
+
+# Each mode and corner in a session of its own, on extracted parasitics.
+# $(1) mode, $(2) corner
+define final_timing
+$(call openroad_stage,bursa_lane,flow/timing.tcl,timing.final.$(1).$(2),STAGE=final MODE=$(1) CORNER=$(2) REPORT=final.$(1).$(2))
+endef
+
+$(LANE)/reports/final_timing.txt: $(call hashes,$(LANE),$(LANE)/final.odb $(LANE_SETUP) $(LANE_SDC) \
+    flow/timing.tcl)
+	$(call final_timing,func,SS)
+	$(call final_timing,func,FF)
+	$(call final_timing,shift,SS)
+	$(call final_timing,shift,FF)
+	cat $(foreach report,func.SS func.FF shift.SS shift.FF,$(LANE)/reports/final.$(report).txt) > $@
+
 # The views are written one corner a session, so that each keeps its own
-# clock-to-output.
+# clock-to-output. CI writes them from the placed lane (LANE_VIEW_STAGE=place),
+# which is all its early checks of the top need.
+LANE_VIEW_STAGE ?= final
 LANE_VIEWS := $(LANE)/views/bursa_lane.lef $(foreach corner,ss tt ff,$(LANE)/views/bursa_lane_$(corner).lib)
 
-$(LANE_VIEWS) &: $(call hashes,$(LANE),$(LANE)/place.odb $(LANE_SETUP) $(LANE_SDC) \
+$(LANE_VIEWS) &: $(call hashes,$(LANE),$(LANE)/$(LANE_VIEW_STAGE).odb $(LANE_SETUP) $(LANE_SDC) \
     flow/bursa_lane/abstract.tcl)
-	$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.ss,CORNER=SS)
-	$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.tt,CORNER=TT)
-	$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.ff,CORNER=FF)
+	$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.ss,CORNER=SS STAGE=$(LANE_VIEW_STAGE))
+	$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.tt,CORNER=TT STAGE=$(LANE_VIEW_STAGE))
+	$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.ff,CORNER=FF STAGE=$(LANE_VIEW_STAGE))
 
 $(TOP)/floorplan.odb: $(call hashes,$(TOP),$(TOP)/synth.v $(LANE_VIEWS) $(TOP_SETUP) \
     flow/bursa_map/floorplan.tcl)
@@ -145,6 +191,13 @@ pdn-lane: $(LANE)/pdn.odb
 global-place-lane: $(LANE)/global_place.odb
 place-lane: $(LANE)/place.odb
 timing-lane: $(LANE)/reports/timing.txt
+scan-lane: $(LANE)/scan.odb
+cts-lane: $(LANE)/cts.odb
+global-route-lane: $(LANE)/global_route.odb
+route-lane: $(LANE)/route.odb
+final-lane: $(LANE)/final.odb
+gds-lane: $(LANE)/final.gds
+final-timing-lane: $(LANE)/reports/final_timing.txt
 abstract-lane: $(LANE)/views/bursa_lane.lef
 
 synth-top: $(TOP)/synth.v
@@ -156,7 +209,15 @@ timing-top: $(TOP)/reports/timing.txt
 
 # PICTURES
 # Small pictures of the placed levels for the run records.
-pictures: runs/bursa_lane_place.png runs/bursa_map_place.png
+pictures: runs/bursa_lane_place.png runs/bursa_map_place.png runs/bursa_lane_route.png \
+  runs/bursa_lane_congestion.png
+
+runs/bursa_lane_route.png: $(LANE)/final.gds flow/layout_picture.py
+	klayout -zz -rd gds=$< -rd picture=$@ -rd width=1200 \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/layout_picture.py > /dev/null
+
+runs/bursa_lane_congestion.png: $(LANE)/global_route.odb flow/picture.py
+	openroad -no_init -python flow/picture.py $< $@ 800 congestion > /dev/null
 
 runs/%_place.png: build/%/place.odb flow/picture.py
 	openroad -no_init -python flow/picture.py $< $@ 1200 > /dev/null
@@ -173,14 +234,22 @@ clean-top:
 # The landing check: the sign-off function groups, the lane through global
 # placement with its flow and floorplan checks, and early constraint checks on
 # both levels (the top on its synthesized netlist).
-ci: ci-signoff ci-flow floorplan-check ci-early
+# The sign-off runs need only the sources, so they go beside the flow. Their
+# log is printed at the end.
+ci:
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory ci-signoff > build/signoff/ci_signoff.log 2>&1 & job=$$!; \
+	  $(MAKE) --no-print-directory ci-flow floorplan-check ci-early; flow=$$?; \
+	  wait $$job; checks=$$?; cat build/signoff/ci_signoff.log; \
+	  test $$flow -eq 0 -a $$checks -eq 0
 
 ci-signoff:
-	signoff run signoff/bursa_lane.toml --only lock,design,bench --out build/signoff/ci_bursa_lane
-	signoff run signoff/bursa_map.toml --only lock,design,bench --out build/signoff/ci_bursa_map
+	signoff run signoff/bursa_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_bursa_lane
+	signoff run signoff/bursa_map.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bursa_map
 
 # The top's early run reads the lane's views at every corner.
-ci-early: $(LANE)/global_place.odb $(LANE_VIEWS) $(TOP)/synth.v
+ci-early: $(LANE)/global_place.odb $(TOP)/synth.v
+	$(MAKE) --no-print-directory LANE_VIEW_STAGE=place $(LANE_VIEWS)
 	signoff run signoff/bursa_lane.toml --early $(LANE)/global_place.odb
 	signoff run signoff/bursa_map.toml --early $(TOP)/synth.v
 
@@ -194,6 +263,11 @@ floorplan-check: $(LANE)/global_place.odb
 	$(call openroad_stage,bursa_lane,scripts/floorplan_check.tcl,floorplan_check,STAGE=global_place)
 	@cat $(LANE)/reports/floorplan_check.txt
 
+# The routed lane, with its chains, outside CI.
+floorplan-check-final: $(LANE)/final.odb
+	$(call openroad_stage,bursa_lane,scripts/floorplan_check.tcl,floorplan_check.final,STAGE=final)
+	@cat $(LANE)/reports/floorplan_check.txt
+
 floorplan-check-top: $(TOP)/place.odb
 	$(call openroad_stage,bursa_map,scripts/floorplan_check.tcl,floorplan_check,STAGE=place)
 	@cat $(TOP)/reports/floorplan_check.txt
@@ -204,3 +278,15 @@ model:
 
 bench:
 	@echo "bench: no testbench target yet"; exit 1
+
+# SIGN-OFF
+# Every level from its sources to GDS, the command on each, then the
+# project's own checks. The top has no stages after placement yet, so its
+# run fails on the missing layout.
+signoff: $(LANE)/final.gds $(LANE_VIEWS) $(LANE)/reports/final_timing.txt
+	signoff run signoff/bursa_lane.toml --out build/signoff/bursa_lane; lane=$$?; \
+	  signoff run signoff/bursa_map.toml --out build/signoff/bursa_map; top=$$?; \
+	  $(MAKE) --no-print-directory signoff-own; own=$$?; \
+	  test $$lane -eq 0 -a $$top -eq 0 -a $$own -eq 0
+
+include scripts/signoff/signoff.mk

@@ -188,9 +188,42 @@ stay off the chains.
 
 ``scan_en`` then reaches every scan flop and clock gate, about 38,600 pins at
 the top. Repair did not finish buffering that as one net in 20 minutes, so
-the placement script builds its lower levels by location: a BUFx4 for the
-enables in each 8 um tile, at their centre, and a BUFx12f for the tile
-buffers in each 64 um tile. Repair builds the levels above.
+the placement script builds its lower levels by location: a BUFx12f for the
+enables in each 8 um tile, at their centre, and another for the tile buffers
+in each 64 um tile. Repair builds the levels above. The timer holds
+``scan_en`` constant in both modes, so repair never sees these nets' slew,
+and a BUFx4 left 0.44 ns at SS against the 0.32 ns limit.
+
+The chains are stitched on the placed database, in the order the plan
+gives (Modes and scan). Each lockup latch is placed at the register before
+it, and the launch registers' scan buffers at their registers.
+
+Clock tree
+----------
+
+The tree is built at SS with the clock wires estimated on M5 and
+BUFx4, BUFx8 and BUFx12f buffers (LVT). Two steps around the builder are our
+own:
+
+- The test inputs of the clock muxes are taken off ``core_clk`` before the
+  tree is built and hung on the port afterwards. Left on, the builder
+  delays them to the mean arrival of the ``core_clk`` registers, and in
+  shift the ``rx_fclk`` and ``tx_clk`` trees then come a whole tree late,
+  which cost 1,700 hold buffers in the first run.
+- The forwarded clock gets delay cells between its inverter and its port
+  buffer, and every ``rx_data`` input gets the same cells between its port
+  buffer and its capture register, until setup and hold slack at the pins
+  agree within 8 ps at SS. The cells are the kit's delay cells (HB1 to HB4),
+  largest first.
+
+Repair then loads SS and FF together: setup and hold in function, then hold
+in shift, with margins of 20 ps and 5 ps. The lane groups' registers, port
+buffers and delay cells are left as matched, and ``tx_data`` is left out of
+that repair, since with two corners loaded the generated clock's latency
+mixes them. Both windows are judged one corner a session.
+
+Routing uses M2 to M6 for signals and M4 to M6 for the clock, with the
+platform's 25% derating of every layer.
 
 Port budgets at the partition
 -----------------------------
@@ -209,11 +242,16 @@ What has been run
 
 Both levels have been synthesized at full size and placed on this floorplan,
 with scan flops in place, and timed at SS with the sign-off derates and
-uncertainties on parasitics estimated from placement. The run records in
-``runs/`` give the figures. The partition meets every clock in both modes.
+uncertainties. The run records in ``runs/`` give the figures.
+
+The partition has been taken on to GDS: chains stitched, tree built, routed
+on M2 to M6 with no overflow and no router violation, filled, and timed on
+extracted parasitics at SS and FF in both modes. Its views (LEF, and Liberty
+at SS, TT and FF) are written from that routed database, one corner a
+session. The sign-off run on it is recorded in ``runs/``.
+
 The top misses core_clk by about 0.97 ns in the corner-turn logic and the
-core reset, as its record explains. The top's figures rest on the partition
-abstracts, written from the placed partition before its clock tree, and on
-the memories' typical-only views, so they are estimates. No clock tree,
-routing, extraction or drop analysis has been run yet, and the scan chains
-are not stitched.
+core reset, as its record explains. Its figures rest on the partition
+abstracts written from the placed partition and on the memories'
+typical-only views, so they are estimates. The top has no clock tree,
+routing or extraction yet, and its chains are not stitched.

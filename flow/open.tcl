@@ -17,22 +17,36 @@ foreach block $block_views {
 }
 
 # TIMING
-# One corner a session, SS unless asked. Standard cells come first, so that
-# the session takes their units (ps, fF). The memories have a typical view only.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+# One corner a session, SS unless asked. Repair stages load SS and FF
+# together (CORNERS). Standard cells come first, so that the session takes
+# their units (ps, fF). The memories have a typical view only.
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners SS
+}
+set corner [lindex $corners 0]
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  foreach group {AO OA SIMPLE} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+foreach library_corner $corners {
+  set option [expr {[llength $corners] > 1 ? [list -corner [string tolower $library_corner]] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
+    read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${library_corner}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_211120.lib.gz
+    }
   }
-}
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach block $block_views {
-  read_liberty $build/../$block/views/${block}_[string tolower $corner].lib
+  foreach macro $macro_masters {
+    read_liberty {*}$option $platform/lib/NLDM/$macro.lib
+  }
+  foreach block $block_views {
+    read_liberty {*}$option $build/../$block/views/${block}_[string tolower $library_corner].lib
+  }
 }
 
 # The platform bars the weakest sizes. DFFHQx4 has no scan twin, and SDFL,

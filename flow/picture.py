@@ -51,9 +51,40 @@ def write_png(path, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def congestion(block, pixels, scale):
+    """Colours each global routing cell by its usage over its capacity,
+    summed over the routing layers: white up to 40%, yellow at 70%, red at
+    full and black above."""
+    grid = block.getGCellGrid()
+    die = block.getDieArea()
+    height = pixels.shape[0]
+    layers = [layer for layer in block.getTech().getLayers() if layer.getRoutingLevel() >= 2]
+    xs = list(grid.getGridX()) + [die.xMax()]
+    ys = list(grid.getGridY()) + [die.yMax()]
+    for i in range(len(xs) - 1):
+        for j in range(len(ys) - 1):
+            usage = sum(grid.getUsage(layer, i, j) for layer in layers)
+            capacity = sum(grid.getCapacity(layer, i, j) for layer in layers)
+            load = usage / capacity if capacity else 0.0
+            if load > 1.0:
+                colour = (0, 0, 0)
+            elif load > 0.7:
+                colour = (255, int(255 * (1.0 - load) / 0.3), 0)
+            elif load > 0.4:
+                colour = (255, 255, int(255 * (0.7 - load) / 0.3))
+            else:
+                colour = (255, 255, 255)
+            x0 = int((xs[i] - die.xMin()) * scale)
+            x1 = max(x0 + 1, int((xs[i + 1] - die.xMin()) * scale))
+            y0 = int((die.yMax() - ys[j + 1]) * scale)
+            y1 = max(y0 + 1, int((die.yMax() - ys[j]) * scale))
+            pixels[max(0, y0):min(height, y1), max(0, x0):x1] = colour
+
+
 def main():
     database, picture = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+    mode = sys.argv[4] if len(sys.argv) > 4 else "cells"
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
@@ -69,6 +100,12 @@ def main():
         y0 = int((die.yMax() - box.yMax()) * scale)
         y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
         pixels[max(0, y0):min(height, y1), max(0, x0):min(width, x1)] = colour
+
+    if mode == "congestion":
+        congestion(block, pixels, scale)
+        write_png(picture, pixels)
+        print(f"{picture}: {width} x {height} pixels")
+        return
 
     fill(block.getCoreArea(), COLOURS["core"])
     order = ["block", "macro", "logic", "buffer", "flop", "clock"]

@@ -56,11 +56,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate, 38,000 pins at the top,
 # which repair takes far too long to buffer as one net. It is split by
 # location first: a buffer for the enables in each 8 um tile, then one for
-# the tile buffers in each 64 um tile. Repair builds the rest.
+# the tile buffers in each 64 um tile. Repair builds the rest. The timer
+# holds scan_en constant in both modes and never sees the slew of these
+# nets, so the tile buffer is sized for a full tile (0.44 ns at SS from a
+# BUFx4, against the 0.32 ns limit).
 proc split_by_tile {net tile master prefix} {
   set block [ord::get_db_block]
   set size [expr {round($tile * 1000)}]
@@ -83,7 +87,7 @@ proc split_by_tile {net tile master prefix} {
       incr sum_y [lindex $load 2]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$count]
-    set output [odb::dbNet_create $block ${prefix}_$count]
+    set output [odb::dbNet_create $block ${prefix}_${count}_y]
     $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -97,7 +101,7 @@ proc split_by_tile {net tile master prefix} {
   }
   return $count
 }
-set leaves [split_by_tile $scan_enable 8.0 BUFx4_ASAP7_75t_R scan_enable_leaf]
+set leaves [split_by_tile $scan_enable 8.0 BUFx12f_ASAP7_75t_R scan_enable_leaf]
 set branches [split_by_tile $scan_enable 64.0 BUFx12f_ASAP7_75t_R scan_enable_branch]
 puts "scan: scan_en through $branches branch and $leaves leaf buffers"
 global_connect

@@ -2,11 +2,30 @@ source $::env(PROJECT_DIR)/flow/open.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
 open_stage $stage
+set tree [expr {$stage ni {global_place place scan}}]
+set ::clock_tree_built $tree
 read_sdc $project/constraints/$design.$mode.sdc
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in
+# shift scan_en is left free and the gated registers are timed too.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
-estimate_parasitics -placement
 set block [ord::get_db_block]
-set report $build/reports/timing.$mode
+set report $build/reports/[expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "timing.$mode"}]
+
+# PARASITICS
+# Routed stages are extracted with the platform's rules, the others are
+# estimated from placement with the clock wires on their own layer.
+if {$stage in {route final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  if {$tree} {
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
+  estimate_parasitics -placement
+}
 
 # SLACK BY CLOCK
 proc group_slack {clock side} {
@@ -31,11 +50,89 @@ proc group_slack {clock side} {
 }
 
 set summary [open $report.txt w]
-puts $summary "stage $stage, mode $mode, corner SS"
+puts $summary "stage $stage, mode $mode, corner $corner"
 puts $summary [format "%-10s %-28s %-28s" clock "setup WNS TNS failing (ps)" "hold WNS TNS failing (ps)"]
 foreach clock [get_clocks *] {
   set name [get_full_name $clock]
   puts $summary [format "%-10s %-28s %-28s" $name [group_slack $name max] [group_slack $name min]]
+}
+
+# PIN WINDOWS
+# Worst setup and hold slack of the lane groups at their pins.
+proc pin_window {paths} {
+  set slacks {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths {*}$paths -path_delay $side] 0]
+    lappend slacks [expr {$path eq "" ? "-" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+  }
+  return $slacks
+}
+
+if {$mode eq "func" && [info exists captured_data]} {
+  lassign [pin_window [list -from [get_ports $captured_data]]] setup hold
+  puts $summary [format "%-10s setup %s, hold %s (ps)" receive $setup $hold]
+  lassign [pin_window [list -to [get_ports $forwarded_data]]] setup hold
+  puts $summary [format "%-10s setup %s, hold %s (ps)" transmit $setup $hold]
+}
+
+# CLOCK TREES
+# Insertion from the clock port to every register clock pin, rising edge.
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc spread {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    return "-"
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  return [format "%.1f %.1f %.1f %d" $low $high [expr {$high - $low}] [llength $arrivals]]
+}
+
+if {$tree} {
+  sta::find_timing_cmd 0
+  puts $summary [format "%-10s %-34s" clock "insertion min max skew sinks (ps)"]
+  foreach clock [get_clocks *] {
+    if {[get_property $clock is_generated]} {
+      continue
+    }
+    puts $summary [format "%-10s %-34s" [get_full_name $clock] \
+      [spread [all_registers -clock $clock -clock_pins]]]
+  }
+  if {$mode eq "func" && [info exists forwarded_data]} {
+    set launch {}
+    foreach port [get_ports $forwarded_data] {
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$driver ne ""} {
+        lappend launch [get_pins [$driver getName]/CLK]
+      }
+    }
+    puts $summary [format "%-10s %-34s" launch [spread $launch]]
+  }
 }
 
 # CELLS

@@ -1,10 +1,13 @@
 Runs
 ====
 
-Every run is timed at SS with 5% derates, the specification's uncertainties
-and ideal clocks, on parasitics estimated from placement. WNS and TNS are
-core_clk setup in function. Hold is the worst over all clocks and both modes.
-Overflow and DRC are for routed runs only. Cells exclude taps.
+Every run is timed at SS with 5% derates and the specification's
+uncertainties. Placed runs have ideal clocks and parasitics estimated from
+placement, runs past the clock tree propagated clocks, and routed runs
+parasitics extracted from the layout. WNS and TNS are core_clk setup in
+function. Hold is the worst over all clocks and both modes, at SS and FF
+once the tree is built. Overflow and DRC are for routed runs only. Cells
+exclude taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +72,42 @@ Overflow and DRC are for routed runs only. Cells exclude taps.
      - 56.8%
      - 5.7%
      - `lane_first_placement.rst`_
+   * - lane-5
+     - bursa_lane
+     - clock tree
+     - +111
+     - 0
+     - +5
+     -
+     -
+     - 19,636
+     - 62.8%
+     - 5.4%
+     - `lane_clock_tree.rst`_
+   * - lane-6
+     - bursa_lane
+     - routed
+     - +232
+     - 0
+     - -19
+     - 0
+     - 0
+     - 19,641
+     - 62.8%
+     - 5.4%
+     - `lane_first_route.rst`_
+   * - lane-7
+     - bursa_lane
+     - routed
+     - +226
+     - 0
+     - -19
+     - 0
+     - 0
+     - 20,207
+     - 64.4%
+     - 5.3%
+     - `lane_second_route.rst`_
    * - top-1
      - bursa_map
      - synthesized
@@ -93,10 +132,38 @@ Overflow and DRC are for routed runs only. Cells exclude taps.
      - 33.4%
      - 12.6%
      - `top_first_placement.rst`_
+   * - top-3
+     - bursa_map
+     - placed
+     - -945
+     - -1,564,688
+     - -356
+     - 
+     - 
+     - 252,819
+     - 32.9%
+     - 15.7%
+     - `top_second_placement.rst`_
+   * - top-4
+     - bursa_map
+     - placed
+     - -488
+     - -1,167,069
+     - -356
+     - 
+     - 
+     - 260,908
+     - 34.4%
+     - 14.9%
+     - `top_second_placement.rst`_
 
 .. _lane_first_placement.rst: lane_first_placement.rst
+.. _lane_clock_tree.rst: lane_clock_tree.rst
+.. _lane_first_route.rst: lane_first_route.rst
+.. _lane_second_route.rst: lane_second_route.rst
 .. _top_first_synthesis.rst: top_first_synthesis.rst
 .. _top_first_placement.rst: top_first_placement.rst
+.. _top_second_placement.rst: top_second_placement.rst
 
 The checks of the flow itself were each seen to fail on a bad input, as
 `flow_checks.rst`_ records.

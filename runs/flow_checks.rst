@@ -47,6 +47,26 @@ judged the 56% sizing after timing-driven placement had resized cells (54.4%),
 and judged a flop half outside the core before legalization. It now judges
 the sizing on the floorplan's netlist (55.9%) and cells by their centres.
 
+Chain check on a damaged database
+---------------------------------
+
+``make floorplan-check-final`` runs the same script on the routed lane, where
+it also traces every chain from its ``scan_out`` back to its ``scan_in``. A
+copy of the stitched lane had its first lockup latch removed (its input
+joined straight to the next register) and ``scan_out[7]`` moved onto the
+first stage of a synchronizer:
+
+::
+
+   ok   8 chains of 822 822 822 821 822 822 822 821 flops   (before)
+   FAIL chain 3 passes from u_rx_fifo.u_read_sync.q\[3\]$_SDFF_PN0_ to
+        u_rx_align.held\[0\]\[246\]$_DFFE_PP_ without a lockup latch
+   FAIL chain 7 ends on the synchronizer stage u_rx_overflow_sync.stage$_SDFF_PN0_
+   FAIL 658 scan flops are on two chains
+   FAIL 821 scan flops are on no chain
+   FAIL chain lengths differ: 822 822 822 821 822 822 822 658
+   6 failures
+
 Not checked
 -----------
 

@@ -41,7 +41,7 @@ if {![regexp {top_layer\s*=\s*"(M\d)"} $limits -> top_layer] ||
     fail "supply pins on $supply_pin_layer, the limits say $top_supply_layer"
   }
 }
-if {$utilization != $target_utilization && $design eq "bursa_lane"} {
+if {$design eq "bursa_lane" && $utilization != $target_utilization} {
   fail "the partition is sized at $utilization, not $target_utilization"
 }
 set config [read [open $project/flow/$design/config.mk]]
@@ -51,7 +51,7 @@ if {![regexp {DONT_USE_CELLS\s*=[^\n]*DFFHQx4} $config]} {
 if {![regexp {CORNER\s*=\s*WC} $config]} {
   fail "synthesis does not map at the slow corner"
 }
-pass "flow settings: routing to $max_layer, supply pins on $supply_pin_layer, sized at $utilization"
+pass "flow settings: routing to $max_layer, supply pins on $supply_pin_layer"
 
 # UTILIZATION
 # The synthesized cells, each plain flop counted as its scan twin, fill the
@@ -67,7 +67,7 @@ set scan_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock] || [string match TAPCELL* $name]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     continue
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -164,10 +164,120 @@ if {[llength $scan_flops]} {
   if {$loose} {
     fail "$loose scan or clock gate enables do not reach scan_en"
   } else {
-    pass "[llength $scan_flops] scan flops and every clock gate on scan_en; chains not yet stitched"
+    pass "[llength $scan_flops] scan flops and every clock gate on scan_en"
   }
 } else {
   pass "[llength $plain_flops] plain flops, each with a scan twin; not yet swapped"
+}
+
+# CHAINS
+# Each chain is traced back from its scan_out through buffers and lockup
+# latches to its scan_in. Every scan flop lies on exactly one chain, the
+# chains differ in length by at most one flop, a lockup latch stands
+# wherever a chain passes to another clock tree, and no chain ends on a
+# synchronizer's first stage.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc tree_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [driver_of $net]] ne ""} {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return [$net getName]
+}
+
+set stitched 0
+foreach inst $scan_flops {
+  set source [driver_of [[$inst findITerm SI] getNet]]
+  if {$source ne "" && [$source getInst] ne $inst} {
+    set stitched 1
+    break
+  }
+}
+if {!$stitched} {
+  if {[llength $scan_flops]} {
+    pass "chains not yet stitched"
+  }
+} else {
+  set chained {}
+  set lengths {}
+  set shared 0
+  set before $failures
+  set chain 0
+  while {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
+    set net [$port getNet]
+    set flops {}
+    set lockup 0
+    set last ""
+    while {1} {
+      if {[$net getBTerms] ne "" && [string match "scan_in*" [[lindex [$net getBTerms] 0] getName]]} {
+        break
+      }
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        fail "chain $chain is broken at net [$net getName]"
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {$last ne "" && [tree_root $inst] ne [tree_root $last] && !$lockup} {
+          fail "chain $chain passes from [$inst getName] to [$last getName] without a lockup latch"
+        }
+        if {![llength $flops] && [string match {*sync.stage*} [$inst getName]]} {
+          fail "chain $chain ends on the synchronizer stage [$inst getName]"
+        }
+        if {[dict exists $chained $inst]} {
+          incr shared
+        }
+        dict set chained $inst $chain
+        lappend flops $inst
+        set last $inst
+        set lockup 0
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[string match DLL* $master]} {
+        set lockup 1
+        set net [[$inst findITerm D] getNet]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        fail "chain $chain runs through $master [$inst getName]"
+        break
+      }
+    }
+    lappend lengths [llength $flops]
+    incr chain
+  }
+  if {$chain != $scan_chains} {
+    fail "$chain chains, the settings ask for $scan_chains"
+  }
+  if {$shared} {
+    fail "$shared scan flops are on two chains"
+  }
+  if {[dict size $chained] != [llength $scan_flops]} {
+    fail "[expr {[llength $scan_flops] - [dict size $chained]}] scan flops are on no chain"
+  }
+  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail "chain lengths differ: $lengths"
+  }
+  if {$failures == $before} {
+    pass "$chain chains of $lengths flops"
+  }
 }
 
 # PINS

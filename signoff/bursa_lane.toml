@@ -22,6 +22,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL drives scan_out low"
 
+# Chains that pass from one clock tree to another do so through a lockup
+# latch, open while the launching clock is low.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between clock trees"
+
 # PORT BUDGETS
 # Every port is driven by a BUFx4 and loads 4 fF, as at the top's side of the
 # boundary.

@@ -1,5 +1,4 @@
 # FLOORPLAN
-set utilization 0.56                ;# the partitions' share; the top is sized by its macros
 set core_margin 1.08
 set macro_grid {0.432 2.16}         ;# sites and M5 tracks across, rows and M4 tracks up
 set macro_halo 1.08
@@ -21,4 +20,3 @@ set block_views {bursa_lane}
 # PLACEMENT
 set timing_driven 0
 set place_density 0.60
-set threads 4

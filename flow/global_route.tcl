@@ -1,0 +1,55 @@
+source $::env(PROJECT_DIR)/flow/open.tcl
+open_stage cts
+set ::clock_tree_built 1
+read_sdc $project/constraints/$design.func.sdc
+set block [ord::get_db_block]
+
+# LAYERS
+# Signals use M2 to the top layer, clock trunks M4 and above.
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ROUTE
+# Overflow is reported, not stopped on, so that the congestion map and the
+# database stay for reading. The stage fails on it at the end.
+file mkdir $build/reports
+file delete $build/reports/congestion.rpt
+utl::teeFileBegin $build/reports/global_route.rpt
+global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
+utl::teeFileEnd
+estimate_parasitics -global_routing
+
+# REPAIR
+# The forwarded group is left out as in the repair after the tree: with two
+# corners loaded its window reads wrong.
+set_false_path -to [get_ports $forwarded_data]
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+utl::teeFileAppendBegin $build/reports/global_route.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt -allow_congestion \
+  -verbose
+utl::teeFileEnd
+estimate_parasitics -global_routing
+check_placement
+global_connect
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+# OVERFLOW
+# The router writes its congestion markers only where a layer overflows.
+set overflow 0
+if {[file exists $build/reports/congestion.rpt]} {
+  set overflow [llength [regexp -all -inline {violation} [read [open $build/reports/congestion.rpt]]]]
+}
+if {$overflow} {
+  save_stage global_route_overflow
+  error "global route: $overflow congested places, see reports/congestion.rpt"
+}
+save_stage global_route
