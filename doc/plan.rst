@@ -1063,9 +1063,10 @@ is dominated by the corner turn: each path's sixteen-block gather and scatter
 buffers need a one-hot select of eight inputs on every column, and at
 PATHS = 8 the gather is about 42,000 cells and the transmit path about
 83,000. The first synthesis counts 202,181 cells at the top, so PATHS is set
-to its minimum of 8, which comes nearest the planned total. The planned top
-size cannot be met with per-path register buffers; a memory-based corner turn
-would be the change that meets it.
+to its minimum of 8, which comes nearest the planned total. The pipeline
+stages and register copies added for the cycle time bring the top to 232,174
+cells. The planned top size cannot be met with per-path register buffers, and
+a memory-based corner turn would be the change that meets it.
 
 Verification
 ------------
