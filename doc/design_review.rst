@@ -9,7 +9,7 @@ it, added D1 to D19. The transmit faults found by the bench, the cycle-time
 changes after the first top placement and the protocol models' last case are
 E1 to E4, and a review of the specification as changed by them, again by a
 reader with no part in it, added E5 to E12. Findings of the project's own
-checks are F1 and F2. Each row gives the failing case, its severity, the fix
+checks and of the gate-level runs are F1 to F3. Each row gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
 
@@ -333,3 +333,11 @@ A cover marked *open* has not been seen to run that case yet.
      - minor
      - None yet.
      - Clock tree check (*open*).
+   * - F3
+     - The gate-level runs of the lane failed at the first clock edge from
+       every random or all-ones start state: the bench held ``core_rst_n``
+       low from time 0, so it never fell and the reset synchronizers kept
+       their start values while the top's assertions read them.
+     - minor
+     - The bench drops ``core_rst_n`` 0.1 ns before the first clock edge.
+     - Gate-level runs of the lane (*open*: sign-off not run again).

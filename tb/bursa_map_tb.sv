@@ -11,7 +11,7 @@ module bursa_map_tb;
   logic tx_clk = 1'b0;
   logic hclk = 1'b0;
   logic [3:0] rx_fclk = 4'b0000;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic tx_rst_n = 1'b0;
   logic hresetn = 1'b0;
   logic [3:0] rx_rst_n = 4'b0000;
@@ -1766,6 +1766,10 @@ module bursa_map_tb;
     for (int lane = 0; lane < 4; lane++) far.set_lag(lane, 25 + lane_skew_entries[lane]);
     far.tx_phase = tx_phase;
 
+    // The core reset falls before the first clock edge, so that the reset
+    // synchronizers clear from any start state before a check can read them.
+    core_rst_n = 1'b0;
+    #(0.1);
     fork
       forever begin
         core_clk = ~core_clk;
