@@ -42,6 +42,37 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for SDFH"
 
+# CONSTANT CLOCK GATES
+# Synthesis leaves some gates with their enable tied high. OpenSTA passes no
+# clock edge through such a gate, so its registers would go untimed in the
+# flow. The gate is removed and its registers take its clock directly.
+set constant_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [[$inst findITerm ENA] getNet]
+  set tied 0
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$gated getITerms] {
+    $iterm disconnect
+    $iterm connect $clock
+  }
+  odb::dbNet_destroy $gated
+  incr constant_gates
+}
+puts "clock: $constant_gates clock gates with a constant enable removed"
+
 # Clock gates pass the clock while the chains shift.
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
