@@ -302,12 +302,23 @@ A cover marked *open* has not been seen to run that case yet.
        with eight blocks from the start on. After one transmit queue overflow
        the queued stream stays open, every later start needs ten places (error
        block, terminate and eight blocks) and is dropped whole, so nothing is
-       ever written and the path loses all its traffic.
+       ever written and the path loses all its traffic. The RTL already
+       cleared the flag when the scatter cut the packet at an underrun, so it
+       recovered once the queue had run dry, but the plan did not say so.
      - serious
-     - None yet. Either the two blocks that do not fit are carried into the
-       next write, or the open flag is cleared once the scatter has closed the
-       packet at its underrun.
-     - *open*
+     - A start whose word has no room for the error block and the terminate
+       is dropped, and the two are written alone, which closes the stream
+       for the next start. Words of the path in the three cycles until the
+       open flag shows that write are dropped too. The scatter's cut at an
+       underrun is stated as the other way the stream closes.
+     - A directed run outside the bench: path 0 of eight paths sends 64-block
+       packets back to back and is driven at twice its slot rate for 1.5 us.
+       With the fix it has 3 closing writes and 2 underruns instead of 10
+       underruns, and 145 words dropped instead of 192. Alone on 80
+       positions it has 23 closing writes and no underrun instead of 12,
+       and 321 words dropped instead of 444. Both carry their full rate
+       afterwards. All ten bench runs pass. A bench check of the case is
+       still *open*.
    * - E8
      - Text that a verifier would trip on: eight instead of ten cycles for a
        region write, one give-back time for both queues, the third cause of
@@ -322,10 +333,20 @@ A cover marked *open* has not been seen to run that case yet.
      - In the synthesized netlist, ``hreadyout`` becomes unknown at the first
        AHB transfer and ``map_valid`` follows, because one bit of the AHB
        slave's state stays unknown through reset. The RTL hides it, since an
-       ``if`` on an unknown takes its ``else`` branch.
+       ``if`` on an unknown takes its ``else`` branch. The state kept its
+       value through reset so that ERROR1 could still be followed by ERROR2,
+       and synthesis coded it one-hot, so its idle bit was taken from its
+       own unknown value.
      - serious
-     - None yet.
-     - Four-state simulation of the netlists (*open*).
+     - The state register resets to idle, and the first ERROR cycle of a
+       transfer sampled in reset is kept in a flag of its own, loaded from
+       the bus alone. No state bit after ``hresetn`` depends on its
+       power-up value.
+     - Four-state check on the synthesized top (``reset_x.sh synth``): no
+       unknown sample of the 92 control outputs in 1,950 core cycles, and
+       the ID and STATUS reads answer OKAY. On the RTL the check does not compile under Icarus
+       (``deskew_buffer``, ``deskew_control``, ``path_queue``, ``scatter``,
+       ``tx_packer``), so it is *open* there.
    * - F2
      - 33 clock gates at the top have their enable tied high after synthesis,
        and OpenSTA passes no clock through them, so the flow leaves 387

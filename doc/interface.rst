@@ -221,6 +221,27 @@ transmit region, when its queue is full, or when it has client blocks and all
 of them fall in the path's drop up to a start block. A drop never holds
 ``demap_ready`` low.
 
+After a reset of the core, a transmit queue overflow or a region change, a
+path drops its demap words until a start block is taken. If the blocks
+already queued for the path end inside a packet (their last start has no
+terminate after it), the packet is ended on the lane with an error block and
+a terminate 0x87 before the next start goes out:
+
+- A start word with six client blocks or fewer from its first start on is
+  written from that start on, behind the error block and the terminate.
+- A start word with seven or eight client blocks from its first start on is
+  dropped and counted once, and the error block and the terminate are
+  written alone. The words of the same path taken at the next three rising
+  edges are dropped as well, and counted when they hold client blocks. The
+  path's next start after them is taken whole, with nothing ahead of it.
+- If the queue refuses the two blocks, the packet stays open and the next
+  start is treated in the same way.
+- If the path runs out of queued blocks first, the packet is cut at that
+  underrun (error block, terminate, then idles) and the next start is taken
+  whole.
+
+The error block and the terminate go out once for each packet that is cut.
+
 Lane receive and transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -266,6 +287,13 @@ first data-phase cycle, so the master must keep ``hwdata`` valid through that
 cycle even when ``hresetn`` falls in it. Should a request cut by ``hresetn``
 still be outstanding when the next transfer arrives, that transfer waits for
 it.
+
+``hresetn`` sets the slave's transfer state to idle at the first rising
+``hclk`` edge after it falls. From the second edge on, ``hreadyout`` and
+``hresp`` depend only on the bus (a transfer sampled in reset gets both ERROR
+cycles) and not on the state before the reset, so they are known after a
+reset from any power-up state. The holding registers and the request toggle
+keep their values, as above.
 
 The slave sees the core's reset through a synchronized ready level. In the
 table below the ``hclk`` edges are counted from the first rising edge after

@@ -674,10 +674,22 @@ to the packer.
   word whose client blocks all fall in a drop up to a start block are
   dropped whole and pulse ``demap_drop`` once (a second drop in the same
   cycle is pulsed in the next one). After a reset or an overflow the path drops
-  its input up to a start block. If the stream already queued for the path
-  ends inside a packet, an error block and a terminate (type 0x87) are written
-  just ahead of that start; a start whose word has no room for both is dropped
-  as well, so a packet is never joined to part of another.
+  its input up to a start block.
+- Closing the queued stream: if the stream already queued for the path ends
+  inside a packet, the packet is ended with an error block and a terminate
+  (type 0x87) at that start, so a packet is never joined to part of another.
+  The two go just ahead of the start when its word holds six blocks or fewer
+  from the start on. Otherwise the word and the two blocks do not fit in one
+  write of eight, so the two are written alone and the word is dropped. The
+  next start of the path then finds the stream closed and is taken whole. A
+  path whose packets start at place 0 of a full word thus loses the packet
+  cut by the overflow and the next one, once the queue has room for the two
+  closing blocks, and not all its later traffic. A closing write shows in
+  the scatter's open flag three cycles after it is decided, and every word
+  of the path in those cycles is dropped rather than checked against the old
+  flag. The stream also counts as closed once the scatter has ended the
+  packet at an underrun. The exact rule seen at the pins is in the interface
+  note, section Framer link.
 - Accounts: for each path we keep the blocks read from the queue and not yet
   given to a word (at most 16), counting a read issued in the same cycle, and,
   from the tags of every accepted write, the blocks written after the last

@@ -38,6 +38,7 @@ module ahb_slave (
 
   state_t state;
   state_t state_next;
+  logic   reset_error;              // first ERROR cycle given in reset
 
   // RESET AND CROSSINGS
   logic rst_n;
@@ -149,21 +150,37 @@ module ahb_slave (
       end
     endcase
 
+    // second cycle of an ERROR given in reset
+    if (reset_error) begin
+      state_next = ERROR2;
+    end
+
     // Transfers sampled while the slave is held in reset get ERROR too
     if (!rst_n) begin
       state_next = IDLE;
       if (transfer) begin
         state_next = ERROR1;
-      end else if (state == ERROR1) begin
+      end else if (reset_error || state == ERROR1) begin
         state_next = ERROR2;
       end
     end
   end
 
+  // The state register resets to a constant and the ERROR cycles given in
+  // reset are remembered apart, so that no state bit after hresetn depends
+  // on its value before.
   always_ff @(posedge hclk) begin
-    state     <= state_next;
-    hreadyout <= state_next == IDLE || state_next == ERROR2;
-    hresp     <= state_next == ERROR1 || state_next == ERROR2;
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    reset_error <= !rst_n && transfer;
+    hreadyout   <= state_next == IDLE || state_next == ERROR2;
+    hresp       <= state_next == ERROR1 || state_next == ERROR2;
   end
 
   // READ DATA

@@ -173,8 +173,9 @@ module demap_input
   // PATH STATE
   // After a reset or an overflow the path drops its input until a start
   // block. If the queued stream was left inside a packet, an error block and
-  // a terminate go ahead of that start, and a start with too little room in
-  // its word for them is dropped as well.
+  // a terminate go ahead of that start. A start with too little room in its
+  // word for them is dropped, and the two are written alone, so that the
+  // next start finds the stream closed.
   //
   // The path's state is looked up while the selects are formed. A start of
   // the same path in the word ahead, and an overflow reported meanwhile, are
@@ -191,6 +192,11 @@ module demap_input
   logic             path_on;
   logic             path_dropping;
   logic             path_open;
+  logic             look_closed;
+  logic             mid_closed;          // the path was closed alone in the last three cycles
+  logic             close_now;
+  logic             wr_closing;
+  logic             tried_closing;
 
   always_comb begin
     look_on       = 1'b0;
@@ -205,10 +211,27 @@ module demap_input
     end
   end
 
+  // The queue's open flag shows a closing write three cycles after the
+  // decision, so until then every word of that path is dropped rather than
+  // read against the stale flag.
+  always_comb begin
+    look_closed = close_now && mid_path == in_path ||
+                  wr_valid && wr_closing && wr_path == in_path ||
+                  tried_closing && update_path == in_path;
+  end
+
   always_ff @(posedge clk) begin
     mid_on       <= look_on;
     mid_dropping <= look_dropping;
     mid_open     <= look_open;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mid_closed <= 1'b0;
+    end else begin
+      mid_closed <= look_closed;
+    end
   end
 
   assign path_on       = mid_on;
@@ -217,23 +240,26 @@ module demap_input
   assign path_open     = mid_open;
 
   logic       closing;
+  logic       taken;               // a start that ends the drop or closes the stream
   logic       resume;
-  logic       prepend;
   logic [3:0] packed_count;
 
   assign closing   = path_dropping && path_open;
-  assign resume    = mid_start && (!closing || mid_after <= 4'd6);
-  assign prepend   = path_dropping && resume && closing;
+  assign taken     = mid_start && !mid_closed;
+  assign resume    = taken && (!closing || mid_after <= 4'd6);
+  assign close_now = mid_valid && path_on && closing && taken && mid_after > 4'd6;
 
   always_comb begin
     if (!path_dropping) begin
       packed_count = mid_all;
-    end else if (!resume) begin
+    end else if (!taken) begin
       packed_count = '0;
-    end else if (prepend) begin
+    end else if (!closing) begin
+      packed_count = mid_after;
+    end else if (mid_after <= 4'd6) begin
       packed_count = mid_after + 4'd2;
     end else begin
-      packed_count = mid_after;
+      packed_count = 4'd2;
     end
   end
 
@@ -285,8 +311,8 @@ module demap_input
   logic write_now;
   logic discard_now;
 
-  assign write_now   = mid_valid && path_on && packed_count != 4'd0;
-  assign discard_now = mid_valid && (!path_on || packed_count == 4'd0 && mid_all != 4'd0);
+  assign write_now   = mid_valid && path_on && (path_dropping ? taken : mid_all != 4'd0);
+  assign discard_now = mid_valid && (!path_on || path_dropping && !resume && mid_all != 4'd0);
 
   always_ff @(posedge clk) begin
     resumed_path <= mid_path;
@@ -310,9 +336,11 @@ module demap_input
   // QUEUE WRITE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_valid <= 1'b0;
+      wr_valid   <= 1'b0;
+      wr_closing <= 1'b0;
     end else begin
-      wr_valid <= write_now;
+      wr_valid   <= write_now;
+      wr_closing <= close_now;
     end
   end
 
@@ -340,9 +368,11 @@ module demap_input
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tried <= 1'b0;
+      tried         <= 1'b0;
+      tried_closing <= 1'b0;
     end else begin
-      tried <= wr_valid && path_on_now;
+      tried         <= wr_valid && path_on_now;
+      tried_closing <= wr_valid && wr_closing && path_on_now;
     end
   end
 
@@ -369,9 +399,13 @@ module demap_input
 
   // DROP COUNT
   // A word dropped before the queue and one refused by the queue can meet
-  // in one cycle, so the second pulse waits.
+  // in one cycle, so the second pulse waits. A word closed alone was counted
+  // when it was dropped, so the queue's refusal of its two blocks is not.
   logic       discarded;
+  logic       refused;
   logic [1:0] drops_owed;
+
+  assign refused = wr_dropped && !tried_closing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -379,9 +413,9 @@ module demap_input
       drops_owed <= '0;
     end else begin
       discarded <= discard_now;
-      if (discarded && wr_dropped) begin
+      if (discarded && refused) begin
         drops_owed <= (drops_owed == 2'd3) ? 2'd3 : drops_owed + 2'd1;
-      end else if (!discarded && !wr_dropped && drops_owed != 2'd0) begin
+      end else if (!discarded && !refused && drops_owed != 2'd0) begin
         drops_owed <= drops_owed - 2'd1;
       end
     end
@@ -391,7 +425,7 @@ module demap_input
     if (!rst_n) begin
       demap_drop <= 1'b0;
     end else begin
-      demap_drop <= discarded || wr_dropped || drops_owed != 2'd0;
+      demap_drop <= discarded || refused || drops_owed != 2'd0;
     end
   end
 
