@@ -152,7 +152,7 @@ A cover marked *open* has not been seen to run that case yet.
      - Region sizing contradicted the plan's own peaks: a path on 24 positions got 6 rows (48 places) against a peak of 67.
      - serious
      - Peak derived as 40 + 13n/8 places for n positions, with a rows table (6 rows up to 4 positions, 10 for 24, 22 for 80). The map pipeline of E3 makes it 40 + 7n/4 (24 rows for 78 to 80 positions).
-     - Bench runs ``workload`` and ``calendars`` program regions from the table (*open*: the bench still sizes by 40 + 13n/8).
+     - Bench runs ``workload`` and ``calendars`` program the regions of the table (24 rows for the single path on 80 positions).
    * - D2
      - The three-cycle map_ready rule could not hold: a due path mid-packet with 5 places held is put off for up to 6.4 cycles.
      - serious
@@ -207,7 +207,7 @@ A cover marked *open* has not been seen to run that case yet.
      - Reset edges at demap_ready and on AHB were not given to the cycle.
      - minor
      - Stated in edges: demap_ready falls after the first edge of core_rst_n and rises at the fourth edge after release; AHB likewise in hclk edges.
-     - Bench run ``resets`` (*open*).
+     - The bench checks ``demap_ready`` at every edge of every core reset and of the six after it (see E6). Bench run ``resets`` checks the AHB response in the first ``hclk`` cycle after each reset, but not the later edges of the table (*open*).
    * - D13
      - A reset with rx_fclk stopped leaves the FIFO pointers out of step.
      - minor
@@ -296,7 +296,11 @@ A cover marked *open* has not been seen to run that case yet.
      - serious
      - The ready register is ANDed with a reset leaf of its own, which is
        cleared asynchronously.
-     - No bench check yet (*open*).
+     - Bench run ``resets``: a demap word offered from the first edge after
+       ``core_rst_n`` falls is held through the reset and must move at the
+       sixth edge after the release. Every run checks that ``demap_ready``
+       is low at each edge while ``core_rst_n`` is low and at the five
+       edges after it rises, and high from the sixth.
    * - E7
      - Packets of 64 blocks sent back to back, eight a word, start at place 0
        with eight blocks from the start on. After one transmit queue overflow
@@ -307,7 +311,11 @@ A cover marked *open* has not been seen to run that case yet.
      - None yet. Either the two blocks that do not fit are carried into the
        next write, or the open flag is cleared once the scatter has closed the
        packet at its underrun.
-     - *open*
+     - Bench run ``backpressure`` (transmit queue overflow): short packets
+       keep path 7's queue full until a packet is cut eight blocks after its
+       start, then packets of 64 blocks must be carried again within 3 us.
+       The run fails on the present RTL, which keeps the cut packet and
+       drops every later start (*open*).
    * - E8
      - Text that a verifier would trip on: eight instead of ten cycles for a
        region write, one give-back time for both queues, the third cause of

@@ -49,6 +49,7 @@ module bursa_far_end (
   int         oh_missing [4] = '{0, 0, 0, 0};    // periods with no overhead block
   int         oh_flip [4] = '{0, 0, 0, 0};       // periods announcing the other calendar
   int         bad_sync [4] = '{0, 0, 0, 0};      // client data blocks to send with a bad sync header
+  int         fake_overhead [4] = '{0, 0, 0, 0}; // overhead blocks to send at calendar positions
   longint     bad_sync_sent = 0;
   longint     errored_overheads = 0;
 
@@ -176,6 +177,10 @@ module bursa_far_end (
     logic [5:0]  entry;
     logic [65:0] block;
     int          path;
+    if (fake_overhead[lane] > 0) begin
+      fake_overhead[lane]--;
+      return overhead_block(cal_select, period_cr, period_ca, lane[1:0]);
+    end
     entry = rx_calendar[cal_select][position];
     path = entry[4:0];
     if (!entry[5] || path >= paths || rx_sources[path] == null) return noise_block();

@@ -45,6 +45,10 @@ module bursa_framer (
   int     edges_in_reset = 0;
   int     edges_since_release = 1000;
   bit     reset_seen = 1'b0;
+  realtime release_time = -1.0;
+  realtime clock_edge_time = -1.0;
+  bit     release_on_edge = 1'b0;
+  int     demap_release_edge = 0;  // edge after the release at which the first word moved
   bit     held_valid = 1'b0;
   logic [527:0] held_data;
   logic [4:0]   held_path;
@@ -79,6 +83,11 @@ module bursa_framer (
       tokens[path] = 0.0;
       path_words[path] = 0;
     end
+  end
+
+  always @(posedge core_rst_n) begin
+    release_time = $realtime;
+    release_on_edge = clock_edge_time == $realtime;
   end
 
   function automatic void send_raw(input int path, input logic [527:0] data);
@@ -132,23 +141,34 @@ module bursa_framer (
       reset_seen = 1'b1;
       held_valid = 1'b0;
       armed = 0;
+      demap_release_edge = 0;
     end else begin
       if (edges_since_release == 0) edges_in_reset = 0;
       edges_since_release++;
     end
+    clock_edge_time = $realtime;
+    if (release_time == $realtime) release_on_edge = 1'b1;
 
     // PORT RULES DURING RESET
+    // demap_ready rises at the fifth edge after the release and the first
+    // word moves at the sixth. A release that meets an edge may count that
+    // edge or not, so it is held to the wider bounds. The first edge of the
+    // run is not checked, since the reset falls at time 0 from no state.
     if (checks_enable) begin
-      if (!core_rst_n && edges_in_reset >= 2) begin
-        if (demap_ready) fail("demap_ready is 1 while core_rst_n is asserted");
-        if (map_valid) fail("map_valid is 1 while core_rst_n is asserted");
+      if (!core_rst_n && (edges_in_reset >= 2 || cycle > 1) && demap_ready) begin
+        if (demap_valid) fail($sformatf("demap word taken at edge %0d after core_rst_n fell", edges_in_reset));
+        else fail($sformatf("demap_ready is 1 at edge %0d after core_rst_n fell", edges_in_reset));
       end
-      if (core_rst_n && reset_seen && edges_since_release <= 5 && demap_ready)
-        fail($sformatf("demap_ready is 1 %0d cycles after core_rst_n was released", edges_since_release));
+      if (!core_rst_n && edges_in_reset >= 2 && map_valid)
+        fail("map_valid is 1 while core_rst_n is asserted");
+      if (core_rst_n && reset_seen && demap_ready && edges_since_release <= (release_on_edge ? 4 : 5)) begin
+        if (demap_valid) fail($sformatf("demap word taken at edge %0d after core_rst_n rose", edges_since_release));
+        else fail($sformatf("demap_ready is 1 at edge %0d after core_rst_n rose", edges_since_release));
+      end
       if (core_rst_n && reset_seen && edges_since_release <= 2 && map_valid)
         fail("map_valid is 1 right after core_rst_n was released");
-      if (core_rst_n && edges_since_release >= 7 && !demap_ready)
-        fail("demap_ready is 0 outside core reset");
+      if (core_rst_n && !demap_ready && edges_since_release >= (release_on_edge ? 7 : 6))
+        fail($sformatf("demap_ready is 0 at edge %0d after core_rst_n rose", edges_since_release));
     end
 
     // MAP OUTPUT
@@ -203,6 +223,7 @@ module bursa_framer (
     // DEMAP INPUT
     if (demap_valid && demap_ready && core_rst_n) begin
       demap_words++;
+      if (demap_release_edge == 0) demap_release_edge = edges_since_release;
       if (!raw_pending) begin
         if (record_demap) begin
           for (int place = 0; place < 8; place++) begin

@@ -268,8 +268,15 @@ module bursa_map_tb;
   // The far end starts its lanes once OH_INTERVAL is programmed, so that
   // no search begins under the reset value
   task automatic bring_up(input int count, input int region_share = 0, input bit lanes_on = 1'b1);
-    if (region_share == 0) plan.regions_by_rule(count);
-    else plan.regions_equal(count, region_share > count ? region_share : count);
+    if (region_share == 0) begin
+      string rows;
+      plan.regions_by_positions(count);
+      rows = "";
+      for (int path = 0; path < count; path++) rows = {rows, $sformatf(" %0d", plan.region_rows[path])};
+      note($sformatf("region rows, path 0 on:%s", rows));
+    end else begin
+      plan.regions_equal(count, region_share > count ? region_share : count);
+    end
     create_sources(count);
     setup_far_end();
     setup_framer(0);
@@ -970,6 +977,11 @@ module bursa_map_tb;
       end
     end
     if (!dropped) fail("lane 0 still locked after three missing overheads");
+
+    // An overhead pattern at a calendar position is the first candidate of
+    // the search. It is not confirmed a period later, so the lane locks one
+    // period late on the real overhead.
+    far.fake_overhead[0] = 1;
     bus.wait_aligned(5000.0, "relock after three missing overheads");
     #(1500.0);
     forbid_loss_all();
@@ -1073,6 +1085,7 @@ module bursa_map_tb;
 
     receive_overflow();
     cut_start();
+    transmit_overflow(count - 1);
     drain(4000.0);
     bus.check_alarms(0, 0, "backpressure end");
   endtask
@@ -1155,13 +1168,82 @@ module bursa_map_tb;
     note($sformatf("cut start met the next start in the last place of a word in %0d of 4 attempts", hits));
     if (hits == 0) fail("the cut start never met the next start in the last place of a word");
 
-    // Back to the sizing rule
+    // Back to the normal region
     bus.write(plan.path_reg(0, PATH_RATE_A), rate);
     bus.write(plan.path_reg(0, PATH_RX_REGION), {16'd0, plan.region_rows[0][7:0], 1'b0, plan.region_base[0][6:0]});
     source.stopping = 1'b0;
     rx_boards[0].lossy = 1'b0;
     #(1000.0);
     bus.clear_alarms();
+  endtask
+
+  // TRANSMIT QUEUE OVERFLOW
+  // Packets of 16 blocks at about three times the path's slot rate keep its
+  // queue full, until a start word is taken and the terminate word behind
+  // it is refused. The cut packet then holds fewer than START_LEVEL blocks
+  // and no terminate. Packets of 64 blocks follow back to back at the
+  // path's rate, eight a word from place 0. The path drops its input only
+  // up to a start block, so it must carry them again, and from the first
+  // one carried on it may lose none.
+  task automatic transmit_overflow(input int path);
+    packet_source source;
+    path_board    board;
+    real          word_rate;
+    longint       packets_before;
+    realtime      start;
+    logic [31:0]  value;
+
+    source = tx_sources[path];
+    board = tx_boards[path];
+    note($sformatf("transmit path %0d: queue overflow, then packets of 64 blocks back to back", path));
+    source.stopping = 1'b1;
+    start = $realtime;
+    while ((!source.between_packets() || board.pending() != 0) && $realtime - start < 4000.0) #(50.0);
+    if (board.pending() != 0) fail($sformatf("transmit path %0d: %0d blocks still outstanding before the overflow", path,
+                                             board.pending()));
+    bus.clear_alarms();
+    bus.read(REG_DEMAP_DROPS, value);
+
+    // Overflow
+    board.lossy = 1'b1;
+    board.allow_loss();
+    word_rate = framer.word_rate[path];
+    framer.word_rate[path] = 1.0;
+    repeat (40) source.script_packet(16);
+    while (source.script_q.size() != 0) #(10.0);
+    framer.word_rate[path] = word_rate;
+    #(500.0);
+    bus.check_alarms(32'h1 << ALARM_TX_QUEUE, 32'h1 << ALARM_TX_UNDERRUN, "transmit queue overflow");
+    bus.read(REG_DEMAP_DROPS, value);
+    if (value == 0) fail("DEMAP_DROPS counts no word refused by the full transmit queue");
+    bus.read(plan.path_reg(path, PATH_COUNTS), value);
+    note($sformatf("transmit path %0d: %0d blocks left in the queue after the overflow", path, value[26:16]));
+    bus.clear_alarms();
+
+    // Packets after the overflow
+    board.strict_after = source.number;
+    board.settled = 1'b0;
+    framer.tokens[path] = 0.0;
+    source.shape(64, 64, 0, 0, 0, 0);
+    packets_before = source.packets;
+    source.stopping = 1'b0;
+    #(3000.0);
+    if (board.settled) begin
+      note($sformatf("transmit path %0d: packets of 64 blocks carried again after the overflow", path));
+    end else begin
+      fail($sformatf("transmit path %0d: none of the %0d packets of 64 blocks sent after its queue overflow reached the lanes",
+                     path, source.packets - packets_before));
+      source.stopping = 1'b1;
+      while (!source.between_packets()) #(50.0);
+      #(100.0);
+      board.strict_after = -1;
+      board.lossy = 1'b0;
+      board.restart(1'b1);
+      board.expect_q.delete();
+    end
+    bus.check_alarms(0, 32'h1 << ALARM_TX_UNDERRUN, "packets after the transmit queue overflow");
+    bus.clear_alarms();
+    source.shape(20, 400, 0, 4, 10, 0);
   endtask
 
   // CALENDARS
@@ -1252,6 +1334,7 @@ module bursa_map_tb;
     int          drop_path;
     int          index;
     int          undefined [8];
+    longint      starts;
     logic [527:0] word;
 
     plan.interval = 8;
@@ -1373,6 +1456,18 @@ module bursa_map_tb;
     framer.ready_mode = 0;
     if (value[10:0] == 0 || value[10:0] > 8 * plan.region_rows[0])
       fail($sformatf("PATH_COUNTS reads 0x%08h with map_ready low", value));
+
+    // A region moved under traffic flushes the path, which then drops its
+    // input up to the next start block and carries on
+    starts = tx_boards[1].starts;
+    tx_boards[1].allow_loss();
+    plan.region_base[1] = 108;
+    bus.write(plan.path_reg(1, PATH_TX_REGION), {16'd0, 8'd16, 8'd108});
+    bus.read_expect(plan.path_reg(1, PATH_TX_REGION), {16'd0, 8'd16, 8'd108}, 32'hFFFF, "TX_REGION moved under traffic");
+    #(1500.0);
+    if (tx_boards[1].starts == starts) fail("transmit path 1 carries no packet after its region moved under traffic");
+    bus.read(REG_DEMAP_DROPS, value);
+    bus.clear_alarms();
 
     // Sizes other than a word, and unaligned addresses
     bus.read(plan.path_reg(0, PATH_RATE_A), rate);
@@ -1618,26 +1713,31 @@ module bursa_map_tb;
     bus.write(neighbour, 0);
   endtask
 
-  // Core reset in mid-traffic, with a demap word offered in the first cycle
-  // after it and a register read in the first hclk cycle after it.
+  // Core reset in mid-traffic. A demap word is offered from the first edge
+  // after the fall and held through the reset; the framer checks that
+  // demap_ready stays low, and the word must move at the sixth edge after
+  // the release. A register read follows in the first hclk cycle after it.
   task automatic core_reset_in_traffic(input int count);
     ahb_response_t first;
     realtime released;
 
     wait_framer_idle();
-    @(posedge hclk);
-    #(1.0);
+    framer.send_raw(0, {8{noise_block()}});
+    wait (framer.demap_valid);
+    #(0.3 * plan.period_ns);
     core_rst_n = 1'b0;
     far.sending = 1'b0;
     allow_loss_all(1'b1, 1'b0);
-    #(5.0);
-    framer.send_raw(0, {8{noise_block()}});
-    #(35.0);
+    #(40.0);
     core_rst_n = 1'b1;
     released = $realtime;
     bus.transfer(REG_OH_INTERVAL, 1'b0, 0, 3'd2, 1'b1, first);
     if (!first.error) fail($sformatf("read in the first cycle after core reset got %s, not ERROR",
                                      first.aborted ? "no response" : "OKAY"));
+    wait_raw_words();
+    if (framer.demap_release_edge != 6)
+      fail($sformatf("demap word held through core reset moved at edge %0d after the release, expected 6",
+                     framer.demap_release_edge));
     wait_core_access(released);
     bus.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL after core reset");
     bus.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after core reset");

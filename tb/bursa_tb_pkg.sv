@@ -247,6 +247,8 @@ package bursa_tb_pkg;
     logic [65:0] start_block;
     logic [65:0] watched;
     bit          watched_seen;
+    longint      strict_after;      // loss ends at the first start numbered above this
+    bit          settled;
 
     function new(input string name, input int path, input bit transmit);
       this.name = name;
@@ -261,6 +263,8 @@ package bursa_tb_pkg;
       lossy = 1'b0;
       watched = '0;
       watched_seen = 1'b0;
+      strict_after = -1;
+      settled = 1'b0;
       restart(1'b0);
     endfunction
 
@@ -408,6 +412,12 @@ package bursa_tb_pkg;
       expected_t head;
       head = expect_q[0];
       if (head.block == watched) watched_seen = 1'b1;
+      if (strict_after >= 0 && is_start(head.block) && longint'(head.block[57:34]) > strict_after) begin
+        strict_after = -1;
+        settled = 1'b1;
+        lossy = 1'b0;
+        loss_allowed = 1'b0;
+      end
       if (is_start(head.block)) begin
         if (in_packet) fail($sformatf("%s: start block %s inside a packet", name, describe(head.block)));
         // A packet cut by a loss of input may start short
@@ -835,9 +845,16 @@ package bursa_tb_pkg;
       end
     endfunction
 
-    // Regions by the sizing rule of the plan: 40 + 13n/8 places for a path
-    // of n positions (the larger of its calendars), in even rows, at least six
-    function void regions_by_rule(input int count);
+    // Rows for a path of n positions: 40 + 7n/4 places in even rows, at least six
+    function int rows_for(input int positions);
+      int most [10] = '{4, 13, 22, 32, 41, 50, 59, 68, 77, 80};
+      for (int step = 0; step < 10; step++)
+        if (positions <= most[step]) return 6 + 2 * step;
+      return 24;
+    endfunction
+
+    // Regions packed from row 0, sized for the larger of each path's calendars
+    function void regions_by_positions(input int count);
       int base;
       int positions;
       int rows;
@@ -852,14 +869,12 @@ package bursa_tb_pkg;
           if (positions_of(1'b0, select, path) > positions) positions = positions_of(1'b0, select, path);
           if (positions_of(1'b1, select, path) > positions) positions = positions_of(1'b1, select, path);
         end
-        rows = (40 * 8 + 13 * positions + 63) / 64;
-        rows = rows + rows % 2;
-        if (rows < 6) rows = 6;
+        rows = rows_for(positions);
         region_base[path] = base;
         region_rows[path] = rows;
         base += rows;
       end
-      if (base > 128) fail($sformatf("regions by the sizing rule need %0d rows", base));
+      if (base > 128) fail($sformatf("regions need %0d rows", base));
     endfunction
 
     // Regions for the first count paths, each 1/share of the queue
