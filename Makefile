@@ -11,7 +11,7 @@ TOP_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_map)
 .PHONY: all lane top signoff synth-lane floorplan-lane pdn-lane global-place-lane place-lane \
   timing-lane scan-lane cts-lane global-route-lane route-lane final-lane gds-lane \
   final-timing-lane abstract-lane synth-top floorplan-top pdn-top global-place-top place-top \
-  timing-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
+  timing-top scan-top cts-top global-route-top route-top final-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
   pictures \
   model bench clean-lane clean-top FORCE
 .SECONDARY:
@@ -184,6 +184,28 @@ $(TOP)/reports/timing.txt: $(call hashes,$(TOP),$(TOP)/place.odb $(TOP_SETUP) $(
     flow/timing.tcl)
 	$(call timing_report,bursa_map)
 
+$(TOP)/scan.odb: $(call hashes,$(TOP),$(TOP)/place.odb $(TOP_SETUP) flow/scan.tcl)
+	$(call openroad_stage,bursa_map,flow/scan.tcl,scan)
+
+# As for the lane: the tree at SS alone, then repair at SS and FF.
+$(TOP)/cts.odb: $(call hashes,$(TOP),$(TOP)/scan.odb $(TOP_SETUP) $(TOP_SDC) \
+    flow/cts.tcl flow/repair.tcl)
+	$(call openroad_stage,bursa_map,flow/cts.tcl,cts,CORNER=SS)
+	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.func,CORNERS='SS FF' MODE=func FROM=clock_tree TO=cts_func)
+	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.shift,CORNERS='SS FF' MODE=shift FROM=cts_func TO=cts)
+
+$(TOP)/global_route.odb: $(call hashes,$(TOP),$(TOP)/cts.odb $(TOP_SETUP) $(TOP_SDC) \
+    flow/global_route.tcl)
+	$(call openroad_stage,bursa_map,flow/global_route.tcl,global_route,CORNERS='SS FF')
+
+$(TOP)/route.odb: $(call hashes,$(TOP),$(TOP)/global_route.odb $(TOP_SETUP) flow/detail_route.tcl)
+	$(call openroad_stage,bursa_map,flow/detail_route.tcl,detail_route)
+
+TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
+
+$(TOP_FINAL) &: $(call hashes,$(TOP),$(TOP)/route.odb $(TOP_SETUP) flow/final.tcl)
+	$(call openroad_stage,bursa_map,flow/final.tcl,final)
+
 # LEVEL TARGETS
 synth-lane: $(LANE)/synth.v
 floorplan-lane: $(LANE)/floorplan.odb
@@ -206,6 +228,11 @@ pdn-top: $(TOP)/pdn.odb
 global-place-top: $(TOP)/global_place.odb
 place-top: $(TOP)/place.odb
 timing-top: $(TOP)/reports/timing.txt
+scan-top: $(TOP)/scan.odb
+cts-top: $(TOP)/cts.odb
+global-route-top: $(TOP)/global_route.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
 
 # PICTURES
 # Small pictures of the placed levels for the run records.
@@ -244,8 +271,8 @@ ci:
 	  test $$flow -eq 0 -a $$checks -eq 0
 
 ci-signoff:
-	signoff run signoff/bursa_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_bursa_lane
-	signoff run signoff/bursa_map.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bursa_map
+	signoff run signoff/bursa_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_bursa_lane
+	signoff run signoff/bursa_map.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_bursa_map
 
 # The top's early run reads the lane's views at every corner.
 ci-early: $(LANE)/global_place.odb $(TOP)/synth.v

@@ -22,6 +22,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # delay cell that match the launch flop, so its edge at the pin is taken to
   # lag tx_clk by the launch flop's clock-to-output and the output buffer.
   set_clock_latency 80 [get_clocks tx_fclk*]
+  # Before the tree: the partitions' views carry their own insertion of 150
+  # to 190 ps at SS, which the top's tree takes up by reaching their clock
+  # pins that much before its own registers. The pins get that lead now, so
+  # that paths into and out of the partitions are placed as they will be
+  # timed.
+  set_clock_latency -170 [get_pins {u_lane*/core_clk u_lane*/tx_clk}]
 }
 
 # MODE
@@ -37,6 +43,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_load 4 [all_outputs]
 if {![info exists ::timing_model]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  # The clocks come from the chip's clock drivers, not from logic.
+  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_R -pin Y [get_ports {core_clk tx_clk hclk rx_fclk*}]
 }
 
 # DERATES
@@ -87,10 +95,12 @@ set_output_delay {*}$ahb -max 2000 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # SCAN PORTS
-set_input_delay {*}$core -max 500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# In function scan_en holds every scan flop on its functional input, so
+# scan_in reaches no register that captures it and scan_out carries nothing.
+# The scan inputs' setup arcs take no condition from scan_en, so these paths
+# are false here and timed in shift.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # Each domain reset is asynchronous at the pin and released by that domain's

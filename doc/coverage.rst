@@ -31,9 +31,10 @@ stimulus were added for the rest:
 - run ``ahb`` moves the transmit region of a path under traffic, which
   flushes its queue and sets the drop state of the demap input.
 
-The coverage check needs every run to pass. Run ``backpressure`` fails until
-E7 is fixed, so we took the figures above from a copy of the bench in which
-that one check prints its message instead of failing.
+The figures are those of the coverage check on the merged tree in which
+the fix for E7 is present and all ten runs pass (commit after faa8e98, 77 s
+at three jobs). Before the fix the coverage check could not run, because it
+needs every run to pass.
 
 Branches not reached
 --------------------
@@ -53,8 +54,8 @@ Branches not reached
        at least ten, so only a slowed or stopped ``core_clk`` gets there.
    * - ``clock_mux.sv:9``
      - ``test_mode`` selects the test clock
-     - Shift mode. Every run holds ``test_mode`` at 0, and the scan shift
-       simulation covers the mode. Out of reach of a functional run.
+     - Shift mode. Every functional run holds ``test_mode`` at 0. The scan
+       shift simulation, which would reach it, is not written yet.
    * - ``demap_input.sv:383``
      - owed drop count held at 3
      - Needs more cycles with two demap drops than cycles without. Run

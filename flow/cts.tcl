@@ -39,7 +39,7 @@ foreach clock [all_clocks] {
   foreach load [net_loads $net] {
     set inst [$load getInst]
     if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]] ||
-        [[$load getMTerm] getName] eq "CLK"} {
+        [[$load getMTerm] getName] eq "CLK" || [[$inst getMaster] isBlock]} {
       continue
     }
     if {[llength [net_loads $net]] > 1} {
@@ -50,17 +50,161 @@ foreach clock [all_clocks] {
 }
 puts "clock: [llength $test_inputs] test clock mux inputs off the tree"
 
+# CLOCK GATE CLONES
+# A gate whose registers are spread over the die gets a subtree of its own,
+# many levels deeper than the rest of the tree. Such a gate is cloned once
+# for each tile that holds some of its registers, each clone placed among
+# them, and every gate is sized up to drive its subtree's root.
+if {[info exists gate_clone_tile]} {
+  set size [expr {round($gate_clone_tile * 1000)}]
+  set clones 0
+  set cloned_gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set groups {}
+    foreach load [net_loads $gated] {
+      set box [[$load getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend groups "[expr {$x / $size}] [expr {$y / $size}]" [list $load $x $y]
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+    set first 1
+    dict for {tile loads} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set location [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      # The first tile keeps the gate itself.
+      if {$first} {
+        $inst setLocation {*}$location
+        set first 0
+        continue
+      }
+      set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$clones]
+      $clone setLocation {*}$location
+      $clone setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block [$inst getName]_clone_${clones}_gclk]
+      [$clone findITerm GCLK] connect $output
+      foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr clones
+    }
+    incr cloned_gates
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    }
+  }
+  detailed_placement
+  puts "clock: $cloned_gates clock gates cloned into $clones more, one a ${gate_clone_tile} um tile"
+}
+
+# MEMORY CLOCKS
+# The tree builder would put the macros on a tree of their own, balanced
+# apart from the registers' tree and clocked well before it. Their clock
+# pins are taken off here and hang on a leaf of the register tree after it.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend memory_clocks [list $iterm $net]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "clock: [llength $memory_clocks] memory clock pins off the tree"
+
 # TREE
 # The platform's clock wire estimate (51 ohm/um) is far above the M5 that
 # carries the trunks (19 ohm/um), and makes the builder stack buffers.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+# The builder would balance the gated subtrees and the partitions against the
+# register tree by a chain of delay buffers at its root, 500 ps long at the
+# top. The partitions' pins are matched by hand below instead.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 foreach entry $test_inputs {
   lassign $entry load net
   $load connect $net
 }
+
+# Each memory clock pin joins the leaf net of the nearest register that the
+# same root clocks without a gate between them.
+proc leaf_nets {root} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set source $net
+    while {[set driver [net_driver $source]] ne "" &&
+           [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set source [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[$source getName] eq $root} {
+      set box [$inst getBBox]
+      lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $leaves
+}
+
+set leaves_by_root {}
+set used_leaves {}
+foreach entry $memory_clocks {
+  lassign $entry iterm net
+  set root [$net getName]
+  if {![dict exists $leaves_by_root $root]} {
+    dict set leaves_by_root $root [leaf_nets $root]
+  }
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach leaf [dict get $leaves_by_root $root] {
+    lassign $leaf leaf_net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance && ![dict exists $used_leaves [$leaf_net getName]]} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no register leaf of $root for [[$iterm getInst] getName]"
+  }
+  dict set used_leaves [$best getName] 1
+  $iterm connect $best
+}
+puts "clock: [llength $memory_clocks] memory clock pins on register leaves"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -73,91 +217,189 @@ estimate_parasitics -placement
 # centred and the pins keep their spread. Each step takes the largest cell
 # that does not overshoot the centre by more than the tolerance, placed at
 # its load and legalized before the window is read again.
-proc window {paths} {
-  set slacks {}
-  foreach side {max min} {
-    set path [lindex [find_timing_paths {*}$paths -path_delay $side] 0]
-    lappend slacks [sta::time_sta_ui [$path slack]]
+if {[info exists forwarded_clock]} {
+  proc window {paths} {
+    set slacks {}
+    foreach side {max min} {
+      set path [lindex [find_timing_paths {*}$paths -path_delay $side] 0]
+      lappend slacks [sta::time_sta_ui [$path slack]]
+    }
+    return $slacks
   }
-  return $slacks
-}
 
-# Delay before each load pin until setup and hold slack agree. A positive
-# sign moves the loads' arrival later (a forwarded clock), a negative one the
-# data (a captured input).
-proc centre_window {name paths loads sign} {
-  global forward_delay_cells forward_tolerance
-  lassign [window $paths] setup hold
-  puts [format "window: %s before, setup %.1f ps, hold %.1f ps" $name $setup $hold]
-  set count 0
-  while {$sign * ($hold - $setup) / 2 > $forward_tolerance} {
-    set gap [expr {$sign * ($hold - $setup) / 2}]
-    set placed {}
-    foreach cell $forward_delay_cells {
-      if {![llength $placed]} {
-        foreach load $loads {
-          set index [llength $placed]
-          set origin [[[[ord::get_db_block] findITerm $load] getInst] getLocation]
-          insert_buffer -buffer_cell $cell -load_pins [get_pins $load] \
-            -location [lmap value $origin {expr {$value / 1000.0}}] \
-            -buffer_name ${name}_delay_${count}_$index -net_name ${name}_delay_${count}_${index}_y
-          lappend placed [[net_driver [[[ord::get_db_block] findITerm $load] getNet]] getInst]
+  # Delay before each load pin until setup and hold slack agree. A positive
+  # sign moves the loads' arrival later (a forwarded clock), a negative one the
+  # data (a captured input).
+  proc centre_window {name paths loads sign} {
+    global forward_delay_cells forward_tolerance
+    lassign [window $paths] setup hold
+    puts [format "window: %s before, setup %.1f ps, hold %.1f ps" $name $setup $hold]
+    set count 0
+    while {$sign * ($hold - $setup) / 2 > $forward_tolerance} {
+      set gap [expr {$sign * ($hold - $setup) / 2}]
+      set placed {}
+      foreach cell $forward_delay_cells {
+        if {![llength $placed]} {
+          foreach load $loads {
+            set index [llength $placed]
+            set origin [[[[ord::get_db_block] findITerm $load] getInst] getLocation]
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $load] \
+              -location [lmap value $origin {expr {$value / 1000.0}}] \
+              -buffer_name ${name}_delay_${count}_$index -net_name ${name}_delay_${count}_${index}_y
+            lappend placed [[net_driver [[[ord::get_db_block] findITerm $load] getNet]] getInst]
+          }
+        } else {
+          foreach inst $placed {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+          }
         }
-      } else {
-        foreach inst $placed {
-          $inst swapMaster [[ord::get_db] findMaster $cell]
+        detailed_placement
+        estimate_parasitics -placement
+        lassign [window $paths] setup hold
+        if {$sign * ($hold - $setup) / 2 > -$forward_tolerance} {
+          break
         }
       }
-      detailed_placement
-      estimate_parasitics -placement
-      lassign [window $paths] setup hold
-      if {$sign * ($hold - $setup) / 2 > -$forward_tolerance} {
+      if {$sign * ($hold - $setup) / 2 < -$gap} {
+        foreach inst $placed {
+          remove_cell $inst
+        }
+        estimate_parasitics -placement
+        lassign [window $paths] setup hold
         break
       }
+      puts "window: $name gets [[[lindex $placed 0] getMaster] getName]"
+      incr count
     }
-    if {$sign * ($hold - $setup) / 2 < -$gap} {
-      foreach inst $placed {
-        remove_cell $inst
+    puts [format "window: %s after %d delay cells, setup %.1f ps, hold %.1f ps" $name $count $setup $hold]
+  }
+
+  proc remove_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach load [net_loads $output] {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+
+  # The forwarded clock leaves through an inverter and the port buffer that
+  # every data pin of its group has, while the data adds the launch flop's
+  # clock-to-output and an inverter. Its delay cells stand between the inverter
+  # and the port buffer.
+  set port_buffer [[net_driver [[$block findBTerm $forwarded_clock] getNet]] getInst]
+  centre_window $forwarded_clock [list -to [get_ports $forwarded_data]] \
+    [list [$port_buffer getName]/A] 1
+
+  # Each captured input gets its delay cells between its port buffer and its
+  # capture register, matched to the tree in front of the register.
+  set capture_pins {}
+  foreach port [get_ports $captured_data] {
+    set buffer [[lindex [net_loads [[$block findBTerm [get_full_name $port]] getNet]] 0] getInst]
+    foreach load [net_loads [[$buffer findITerm Y] getNet]] {
+      lappend capture_pins [$load getName /]
+    }
+  }
+  centre_window [string trimright [lindex $captured_data 0] *] [list -from [get_ports $captured_data]] $capture_pins -1
+}
+
+# PARTITION CLOCK PINS
+# A partition's registers are clocked its own insertion after its pin, which
+# its slow view gives as the clock tree path of the pin. A pin on a clock
+# that also clocks the top's registers gets a chain of delay buffers so that
+# the pin plus that insertion meets the registers' mean arrival. Pins of a
+# clock that only the partitions use are brought to the latest of them.
+proc view_insertions {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set insertions {}
+  foreach {match pin body} [regexp -all -inline {pin\("(\w+)"\) \{\s*direction : input;\s*clock : true;(.*?)\n    \}} $text] {
+    set sum 0.0
+    set count 0
+    foreach {all value} [regexp -all -inline {values\("([0-9.]+)"\)} $body] {
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+    if {$count} {
+      dict set insertions $pin [expr {$sum / $count}]
+    }
+  }
+  return $insertions
+}
+
+proc pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {$path eq "NULL" ? "" : [sta::time_sta_ui [$path arrival]]}]
+}
+
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [pin_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+if {[llength $block_views]} {
+  set partition_pins {}
+  foreach view $block_views {
+    set insertions [view_insertions $build/../$view/views/${view}_ss.lib]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $view} {
+        continue
       }
-      estimate_parasitics -placement
-      lassign [window $paths] setup hold
-      break
+      dict for {name insertion} $insertions {
+        set net [[$inst findITerm $name] getNet]
+        if {$net ne "NULL" && [net_driver $net] ne ""} {
+          set pin [get_pins [$inst getName]/$name]
+          lappend partition_pins [list $pin [get_full_name [get_property $pin clocks]] $insertion]
+        }
+      }
     }
-    puts "window: $name gets [[[lindex $placed 0] getMaster] getName]"
-    incr count
   }
-  puts [format "window: %s after %d delay cells, setup %.1f ps, hold %.1f ps" $name $count $setup $hold]
-}
-
-proc remove_cell {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach load [net_loads $output] {
-    $load disconnect
-    $load connect $input
+  set targets {}
+  foreach entry $partition_pins {
+    lassign $entry pin clock insertion
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock [mean_register_arrival [get_clocks $clock]]
+    }
+    if {[dict get $targets $clock] eq ""} {
+      dict set targets $clock -1e9
+      foreach other $partition_pins {
+        if {[lindex $other 1] eq $clock} {
+          dict set targets $clock [expr {max([dict get $targets $clock], [pin_arrival [lindex $other 0]] + [lindex $other 2])}]
+        }
+      }
+    }
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
-# The forwarded clock leaves through an inverter and the port buffer that
-# every data pin of its group has, while the data adds the launch flop's
-# clock-to-output and an inverter. Its delay cells stand between the inverter
-# and the port buffer.
-set port_buffer [[net_driver [[$block findBTerm $forwarded_clock] getNet]] getInst]
-centre_window $forwarded_clock [list -to [get_ports $forwarded_data]] \
-  [list [$port_buffer getName]/A] 1
-
-# Each captured input gets its delay cells between its port buffer and its
-# capture register, matched to the tree in front of the register.
-set capture_pins {}
-foreach port [get_ports $captured_data] {
-  set buffer [[lindex [net_loads [[$block findBTerm [get_full_name $port]] getNet]] 0] getInst]
-  foreach load [net_loads [[$buffer findITerm Y] getNet]] {
-    lappend capture_pins [$load getName /]
+  foreach entry $partition_pins {
+    lassign $entry pin clock insertion
+    set name [string map {/ _} [get_full_name $pin]]
+    set count [expr {max(0, round(([dict get $targets $clock] - $insertion - [pin_arrival $pin]) / $partition_delay_step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $partition_delay_cell -load_pins $pin \
+        -buffer_name ${name}_delay_$index -net_name ${name}_delay_${index}_y
+    }
+    puts [format "clock: %s gets %d delay buffers, for %.1f ps at its registers" [get_full_name $pin] $count [dict get $targets $clock]]
+  }
+  estimate_parasitics -placement
+  foreach entry $partition_pins {
+    lassign $entry pin clock insertion
+    puts [format "clock: %s at %.1f ps, its registers at %.1f ps" [get_full_name $pin] [pin_arrival $pin] [expr {[pin_arrival $pin] + $insertion}]]
   }
 }
-centre_window [string trimright [lindex $captured_data 0] *] [list -from [get_ports $captured_data]] $capture_pins -1
 
 # LEGAL PLACEMENT
 detailed_placement

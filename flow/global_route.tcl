@@ -24,7 +24,9 @@ estimate_parasitics -global_routing
 # REPAIR
 # The forwarded group is left out as in the repair after the tree: with two
 # corners loaded its window reads wrong.
-set_false_path -to [get_ports $forwarded_data]
+if {[info exists forwarded_data]} {
+  set_false_path -to [get_ports $forwarded_data]
+}
 unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -19,39 +19,41 @@ set block [ord::get_db_block]
 # the delay cells of the captured inputs. Repair must not resize them, since
 # it would see the transmit window with the clock latencies of two corners
 # mixed.
-set kept 0
-foreach port [concat [get_ports $forwarded_clock] [get_ports $forwarded_data]] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+if {[info exists forwarded_clock]} {
+  set kept 0
+  foreach port [concat [get_ports $forwarded_clock] [get_ports $forwarded_data]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
       }
+      if {$driver eq ""} {
+        break
+      }
+      $driver setDoNotTouch 1
+      incr kept
+      # The forwarded clock stops at its inverter, the data at its flop.
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUF|INV|HB)} $master] ||
+          ([string match INV* $master] && [get_full_name $port] eq $forwarded_clock)} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
     }
-    if {$driver eq ""} {
-      break
-    }
-    $driver setDoNotTouch 1
-    incr kept
-    # The forwarded clock stops at its inverter, the data at its flop.
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master] ||
-        ([string match INV* $master] && [get_full_name $port] eq $forwarded_clock)} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
   }
-}
-# The delay cells of both groups stay too.
-foreach inst [$block getInsts] {
-  if {[string match *_delay_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr kept
+  # The delay cells of both groups stay too.
+  foreach inst [$block getInsts] {
+    if {[string match *_delay_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
   }
+  puts "repair: $kept cells of the lane groups kept as they are"
+  set_false_path -to [get_ports $forwarded_data]
 }
-puts "repair: $kept cells of the lane groups kept as they are"
-set_false_path -to [get_ports $forwarded_data]
 
 # REPAIR
 # Setup at SS, hold at SS and FF, each with a margin. In shift only hold is

@@ -121,7 +121,7 @@ foreach inst $order {
 # of their own, so that each sees the same load as its neighbours and the
 # group keeps one clock-to-output.
 set launch {}
-foreach port [get_ports $forwarded_data] {
+foreach port [expr {[info exists forwarded_data] ? [get_ports $forwarded_data] : {}}] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
   while {[set driver [net_driver $net]] ne ""} {
     set inst [$driver getInst]

@@ -20,3 +20,26 @@ set block_views {bursa_lane}
 # PLACEMENT
 set timing_driven 0
 set place_density 0.60
+
+# SCAN
+set scan_chains 16
+set port_buffer BUFx4_ASAP7_75t_L
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_buffer BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+set clock_min_layer M4
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set gate_clone_tile 40.0            ;# um
+set clock_gate_cell ICGx3_ASAP7_75t_R
+set partition_delay_cell BUFx12f_ASAP7_75t_L
+set partition_delay_step 17.5       ;# ps, one buffer of the chain at SS
+
+# TIMING REPAIR
+set setup_margin 20.0               ;# ps
+set hold_margin 10.0                ;# ps
+
+# GLOBAL ROUTE
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
