@@ -274,25 +274,26 @@ Deskew
   each lane) lands in one of two read slots per lane, which give word 2k
   (slots 4k and 4k+1) and word 2k+1 (slots 4k+2 and 4k+3). Block 4s+L of
   word c is slot 2c+s of lane L, and the word index runs 0 to 9 from each
-  period start. The words are offered from a registered word stage. The
-  deskew can give one word per cycle, and a read's first word is offered
-  four cycles after the read is decided.
+  period start. The words leave from a registered word stage, one for each
+  credit from the gather (see Crossing to the gather). The deskew can give
+  one word per cycle, and a read's first word leaves the word stage four
+  cycles after the read is decided.
 - The controller leaves alignment when a period start is read on some lanes
   but not all (misaligned alarm), when an entry arrives at a buffer that holds
   128 entries not yet read (overflow alarm), or when a lane loses lock or is
   in reset (no deskew alarm, since the lane status reports it). A misaligned
   entry is caught before its first word is offered. The exit takes effect one
-  cycle after its cause. It drops every word not yet taken, pulses flush with
-  no word offered, and forgets every period start held, because those
-  entries may already have been read. The paths then drop their input until
-  the next start block.
+  cycle after its cause. It drops every word not yet taken, including those
+  in the gather's input buffer, pulses flush with no word sent, and forgets
+  every period start held, because those entries may already have been
+  read. The paths then drop their input until the next start block.
 - At each period start read, the receive calendar for the period is taken as
   the majority C of the lanes whose overhead passed its check. With no
   majority (a tie, or no lane valid) the calendar in use stays and the alarm
   is raised. CR and CA received are taken by the same majority, and a tie
   keeps their old values without an alarm. The results, ``oh_strobe`` and
-  the alarm change in the cycle in which the period's first word is first
-  offered, and that word already carries the new calendar.
+  the alarm change in the cycle in which the period's first word leaves
+  the word stage, and that word already carries the new calendar.
 - Each buffer keeps its own copies of the controller's head slot and half,
   one for each block of the head, and of the bank being landed, one for
   each quarter of the entry, so that no select fans out over the lanes.
@@ -304,6 +305,41 @@ Deskew
   clear where the overhead failed its check. The calendar votes and the
   misaligned check are formed for both read slots from the slot registers,
   and the head slot only picks one.
+
+Crossing to the gather
+~~~~~~~~~~~~~~~~~~~~~~
+
+The deskew logic sits at the head of the lane columns and the gather further
+east, up to 600 um away, which a repeated wire covers in 300 to 450 ps. Every
+signal between them therefore leaves a register and enters a register with
+no logic on the way, and the word handshake is replaced by credits.
+
+- The gather has an input buffer of six words: the head, which the word
+  handshake below reads, and a store of five. A word enters through an
+  arrival register and goes to the head, or to the store while the head is
+  held.
+- The deskew holds six credits and loads a word into the word stage only
+  with a credit. The gather returns one for every word it takes, through a
+  register at each end. A credit goes round in six cycles (load, word
+  stage, arrival register, head, return register at the gather, return
+  register at the deskew), so six credits allow a word every cycle.
+- ``flush`` crosses through a register of its own beside the arrival
+  register. The buffer drops everything it holds when the flush arrives and
+  returns the credits of those words, so the count needs no reset on an
+  exit. The word stage is cleared by the exit, so every word sent before it
+  is in the buffer or already taken by then.
+- A word reaches the head two cycles after it leaves the word stage, so a
+  read's first word can be taken six cycles after the read is decided, two
+  more than before the crossing was registered.
+- The gather and the filter see ``flush`` one cycle after the deskew's exit,
+  both in the same cycle.
+- ``oh_strobe``, ``rx_cal``, ``rx_cr`` and ``rx_ca`` reach the transmit side,
+  and the same with ``aligned`` and the deskew alarms reach the register
+  file, through two registers each. Both see a change in the same cycle,
+  two cycles after the deskew, so ``RX_ACCEPT`` still clears in the cycle
+  in which the transmit side first sees the new calendar. The lane status
+  outputs reach the register file through two registers as well, and each
+  partition takes ``lane_config_interval`` from a register of its own.
 
 Gather and receive filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,24 +365,31 @@ We build it as follows.
   and each path's write plan (the block that each column takes, and its row)
   against the write places that the words before it leave. Two prepared
   words are kept. ``word_ready`` is a register ANDed with a compare of
-  ``word_index`` and ``word_cal``, so the deskew's word outputs must come
-  from registers. The compare is kept in copies, one for each path's
-  buffers, counts, places and prepared words, four for the fetch select and
-  one for each group of shared control, so that no copy drives more than a
-  few dozen loads. The register is kept in four copies, each shared by a
-  group of compares. The flags that tell which prepared words are held have
-  copies for each path's words and counts. A word with
-  another index or select restarts the preparation, which holds
-  ``word_ready`` low for four cycles. This happens after alignment and at a
-  calendar switch.
+  ``word_index`` and ``word_cal``, taken from the head of the input buffer.
+  The compare is kept in copies, one for each path's buffers, counts,
+  places and prepared words, four for the fetch select, one for each group
+  of shared control and nine for the input buffer, so that no copy drives
+  more than a few dozen loads. Each copy registers its compare, formed
+  from the next index and select of the head and of its own copy, so the
+  handshake starts from registers. The readiness register and the head's
+  valid flag are kept in four copies, each shared by a group of compares.
+  The flags that tell which prepared words are held have copies for each
+  path's words and counts. A word with another index or select restarts
+  the preparation, which holds ``word_ready`` low for four cycles. This
+  happens after alignment and at a calendar switch.
+- The head's data is kept in two copies, one for each half of the paths,
+  each loaded in four parts by handshake copies of its own, so that the
+  copies stand among the buffers that they feed.
 - A gather buffer is eight columns (place mod 8) of two rows of 66-bit
   blocks. Each place also keeps four class bits: idle and OAM from the
   lane's tags, start and terminate found at the gather input. An accepted
   word is written through one select per column, taken from the head's
   write plan.
 - The hand-over reads eight places from the read place, with a row select
-  per column and the path select, into a drain register. The filter rotates
-  the oldest place to block 0. The fullest path is chosen one cycle ahead
+  per column and the path select, into a drain register. The row selects
+  are registered beside the read place, formed for both outcomes of the
+  cycle's drain, so that the read place is not decoded on the way to the
+  drain register. The filter rotates the oldest place to block 0. The fullest path is chosen one cycle ahead
   from the counts that the append and hand-over of that cycle leave, none
   when every buffer is empty, the lowest path number winning a tie. Every
   count that the cycle can leave is formed from registers, and the
@@ -968,15 +1011,17 @@ other clock, enough for each synchronizer, pipeline and handshake below.
 
 The core reset of the top reaches registers across the whole die, farther
 than one cycle reaches from a single register. Its synchronizer therefore
-drives ten leaf registers, one per region:
+drives fourteen leaf registers, one per region:
 
 - the deskew buffers of each lane column (four);
 - the deskew control and word register;
-- the gather;
+- the gather (four): the registers of paths 0 to PATHS/2 - 1, those of the
+  other paths, the preparation, and the input buffer with the drain choice;
 - the receive filter with the receive path queue;
 - the map scheduler and output;
 - the transmit path;
-- the register file.
+- the register file;
+- the gate of ``demap_ready``, so that the pin falls with ``core_rst_n``.
 
 The leaves are a third stage with the same asynchronous clear, so every
 region enters reset as ``core_rst_n`` falls and leaves it at the same edge,

@@ -71,19 +71,19 @@ module bursa_map #(
 
   // CORE RESET
   // One leaf per region: the deskew buffers of each lane column, the deskew
-  // control, the gather, the filter with the receive queue, the map, the
-  // transmit path and the registers. One more gates demap_ready, so that
+  // control, four in the gather, the filter with the receive queue, the map,
+  // the transmit path and the registers. One more gates demap_ready, so that
   // the ready pin falls as soon as core_rst_n does.
   logic [3:0] rst_n_lane;
   logic       rst_n_deskew;
-  logic       rst_n_gather;
+  logic [3:0] rst_n_gather;
   logic       rst_n_queue;
   logic       rst_n_map;
   logic       rst_n_tx;
   logic       rst_n_regs;
   logic       rst_n_demap;
 
-  reset_synchronizer #(.LEAVES(11)) u_core_reset (
+  reset_synchronizer #(.LEAVES(14)) u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
@@ -127,6 +127,7 @@ module bursa_map #(
   logic [3:0]       tx_entry_ca;
 
   logic [9:0]       lane_config_interval;
+  logic [9:0]       lane_interval [4];   // a copy at each partition
   logic [3:0]       lane_status_locked;
   logic [3:0]       lane_status_rx_reset;
   logic [3:0]       lane_status_tx_reset;
@@ -151,6 +152,18 @@ module bursa_map #(
 
   // Top chains 0 to 15 are stitched by the flow.
   assign scan_out[15:0] = 16'd0;
+
+  // Each partition takes the interval from a register of its own, since the
+  // register file lies at the east end of the die.
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!rst_n_lane[lane]) begin
+        lane_interval[lane] <= 10'd1023;
+      end else begin
+        lane_interval[lane] <= lane_config_interval;
+      end
+    end
+  end
 
   // LANE PARTITIONS
   bursa_lane u_lane0 (
@@ -184,7 +197,7 @@ module bursa_map #(
     .tx_entry_cal            (tx_entry_cal[0]),
     .tx_entry_cr             (tx_entry_cr[0]),
     .tx_entry_ca             (tx_entry_ca[0]),
-    .lane_config_interval    (lane_config_interval),
+    .lane_config_interval    (lane_interval[0]),
     .lane_config_lane        (2'd0),
     .lane_status_locked      (lane_status_locked[0]),
     .lane_status_rx_reset    (lane_status_rx_reset[0]),
@@ -227,7 +240,7 @@ module bursa_map #(
     .tx_entry_cal            (tx_entry_cal[1]),
     .tx_entry_cr             (tx_entry_cr[1]),
     .tx_entry_ca             (tx_entry_ca[1]),
-    .lane_config_interval    (lane_config_interval),
+    .lane_config_interval    (lane_interval[1]),
     .lane_config_lane        (2'd1),
     .lane_status_locked      (lane_status_locked[1]),
     .lane_status_rx_reset    (lane_status_rx_reset[1]),
@@ -270,7 +283,7 @@ module bursa_map #(
     .tx_entry_cal            (tx_entry_cal[2]),
     .tx_entry_cr             (tx_entry_cr[2]),
     .tx_entry_ca             (tx_entry_ca[2]),
-    .lane_config_interval    (lane_config_interval),
+    .lane_config_interval    (lane_interval[2]),
     .lane_config_lane        (2'd2),
     .lane_status_locked      (lane_status_locked[2]),
     .lane_status_rx_reset    (lane_status_rx_reset[2]),
@@ -313,7 +326,7 @@ module bursa_map #(
     .tx_entry_cal            (tx_entry_cal[3]),
     .tx_entry_cr             (tx_entry_cr[3]),
     .tx_entry_ca             (tx_entry_ca[3]),
-    .lane_config_interval    (lane_config_interval),
+    .lane_config_interval    (lane_interval[3]),
     .lane_config_lane        (2'd3),
     .lane_status_locked      (lane_status_locked[3]),
     .lane_status_rx_reset    (lane_status_rx_reset[3]),
@@ -422,6 +435,43 @@ module bursa_map #(
     .rx_held              (rx_held)
   );
 
+  // RECEIVE STATUS
+  // The overhead results and alarms leave the deskew at the lane columns,
+  // so they cross to the east in two register stages, a chain for each
+  // consumer. Both chains have the same length, so the transmit side and
+  // RX_ACCEPT see a change of the received calendar in the same cycle.
+  logic [1:0][3:0] overhead_tx;       // {oh_strobe, rx_cal, rx_cr, rx_ca}
+  logic [1:0][7:0] overhead_regs;     // {rx_cal, rx_cr, rx_ca, aligned, deskew alarms}
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_tx) begin
+      overhead_tx <= '0;
+    end else begin
+      overhead_tx <= {overhead_tx[0], {oh_strobe, rx_cal, rx_cr, rx_ca}};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_regs) begin
+      overhead_regs <= '0;
+    end else begin
+      overhead_regs <= {overhead_regs[0], {rx_cal, rx_cr, rx_ca, aligned,
+                                           alarm_no_majority, alarm_range, alarm_misaligned, alarm_overflow}};
+    end
+  end
+
+  // The lane status crosses to the register file the same way
+  logic [1:0][31:0] status_regs;      // {locked, oh_bad, oh_miss, blk_err, rx_overflow, tx_underrun}
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_regs) begin
+      status_regs <= '0;
+    end else begin
+      status_regs <= {status_regs[0], {lane_status_locked, lane_status_oh_bad, lane_status_oh_miss,
+                                       lane_status_blk_err, lane_status_rx_overflow, lane_status_tx_underrun}};
+    end
+  end
+
   // TRANSMIT PATH
   tx_path #(.PATHS(PATHS)) u_tx (
     .clk                     (core_clk),
@@ -446,10 +496,10 @@ module bursa_map #(
     .oh_interval             (oh_interval),
     .rx_accept               (rx_accept),
     .tx_switch_request       (tx_switch_request),
-    .oh_strobe               (oh_strobe),
-    .rx_cal                  (rx_cal),
-    .rx_cr                   (rx_cr),
-    .rx_ca                   (rx_ca),
+    .oh_strobe               (overhead_tx[1][3]),
+    .rx_cal                  (overhead_tx[1][2]),
+    .rx_cr                   (overhead_tx[1][1]),
+    .rx_ca                   (overhead_tx[1][0]),
     .oam_tx_valid            (oam_tx_valid),
     .oam_tx_block            (oam_tx_block),
     .oam_tx_path             (oam_tx_path),
@@ -522,14 +572,14 @@ module bursa_map #(
     .lane_config_interval    (lane_config_interval),
     .rx_accept               (rx_accept),
     .tx_switch_request       (tx_switch_request),
-    .aligned                 (aligned),
-    .rx_cal                  (rx_cal),
-    .rx_cr                   (rx_cr),
-    .rx_ca                   (rx_ca),
-    .alarm_no_majority       (alarm_no_majority),
-    .alarm_range             (alarm_range),
-    .alarm_misaligned        (alarm_misaligned),
-    .alarm_overflow          (alarm_overflow),
+    .aligned                 (overhead_regs[1][4]),
+    .rx_cal                  (overhead_regs[1][7]),
+    .rx_cr                   (overhead_regs[1][6]),
+    .rx_ca                   (overhead_regs[1][5]),
+    .alarm_no_majority       (overhead_regs[1][3]),
+    .alarm_range             (overhead_regs[1][2]),
+    .alarm_misaligned        (overhead_regs[1][1]),
+    .alarm_overflow          (overhead_regs[1][0]),
     .rx_alarm_queue_overflow (rx_alarm_queue_overflow),
     .rx_alarm_underrun       (rx_alarm_underrun),
     .alarm_oam_overflow      (alarm_oam_overflow),
@@ -552,12 +602,12 @@ module bursa_map #(
     .oam_tx_block            (oam_tx_block),
     .oam_tx_path             (oam_tx_path),
     .oam_tx_pop              (oam_tx_pop),
-    .lane_status_locked      (lane_status_locked),
-    .lane_status_oh_bad      (lane_status_oh_bad),
-    .lane_status_oh_miss     (lane_status_oh_miss),
-    .lane_status_blk_err     (lane_status_blk_err),
-    .lane_status_rx_overflow (lane_status_rx_overflow),
-    .lane_status_tx_underrun (lane_status_tx_underrun)
+    .lane_status_locked      (status_regs[1][31:28]),
+    .lane_status_oh_bad      (status_regs[1][27:24]),
+    .lane_status_oh_miss     (status_regs[1][23:20]),
+    .lane_status_blk_err     (status_regs[1][19:8]),
+    .lane_status_rx_overflow (status_regs[1][7:4]),
+    .lane_status_tx_underrun (status_regs[1][3:0])
   );
 
 endmodule

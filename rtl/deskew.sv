@@ -1,6 +1,8 @@
 // Receive deskew: four lane buffers read in lockstep into a stream of eight-block words.
-module deskew (
-  input  logic             clk,
+module deskew #(
+  parameter int CREDITS = 6           // places of the gather's input buffer
+) (
+  input  logic            clk,
   input  logic            rst_n,
   input  logic [3:0]      lane_rst_n,       // buffer of lane L in bit L
 
@@ -18,7 +20,7 @@ module deskew (
   input  logic [3:0]      lane_rx_reset,
 
   output logic            word_valid,
-  input  logic            word_ready,
+  input  logic [3:0]      credit_return,
   output logic [527:0]    word_blocks,
   output logic [7:0]      word_idle,
   output logic [7:0]      word_oam,
@@ -59,6 +61,8 @@ module deskew (
   logic         load;
   logic         clear;
   logic [1:0]   slot_valid;
+  logic [3:0]   credit_lane;
+  logic [3:0]   credit_word;
 
   // LANE BUFFERS
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -81,8 +85,7 @@ module deskew (
       .aligned        (aligned),
       .slot_valid     (slot_valid),
       .slot_start     (slot_start),
-      .word_valid     (word_valid),
-      .word_ready     (word_ready),
+      .credit         (credit_lane[lane]),
       .clear          (clear),
       .head_blocks    (lane_blocks[132*lane +: 132]),
       .head_idle      (lane_idle[2*lane +: 2]),
@@ -103,7 +106,7 @@ module deskew (
   end
 
   // CONTROL
-  deskew_control u_control (
+  deskew_control #(.CREDITS(CREDITS)) u_control (
     .clk              (clk),
     .rst_n            (rst_n),
     .entry_valid      (rx_entry_valid),
@@ -117,8 +120,9 @@ module deskew (
     .land_strobe      (land_strobe),
     .land_slot        (land_slot),
     .slot_start       (slot_start),
-    .word_valid       (word_valid),
-    .word_ready       (word_ready),
+    .credit_return    (credit_return),
+    .credit_lane      (credit_lane),
+    .credit_word      (credit_word),
     .load             (load),
     .clear            (clear),
     .slot_valid       (slot_valid),
@@ -136,6 +140,7 @@ module deskew (
     .load              (load),
     .clear             (clear),
     .aligned           (aligned),
+    .credit            (credit_word),
     .slot_valid        (slot_valid),
     .lane_blocks       (lane_blocks),
     .lane_idle         (lane_idle),
@@ -149,7 +154,6 @@ module deskew (
     .slot_ca_one       (slot_ca_one),
     .slot_ca_zero      (slot_ca_zero),
     .word_valid        (word_valid),
-    .word_ready        (word_ready),
     .word_blocks       (word_blocks),
     .word_idle         (word_idle),
     .word_oam          (word_oam),

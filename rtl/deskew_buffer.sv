@@ -16,8 +16,7 @@ module deskew_buffer (
   input  logic         aligned,
   input  logic [1:0]   slot_valid,
   input  logic [1:0][3:0] slot_start,    // period start of the entry in each slot, per lane
-  input  logic         word_valid,
-  input  logic         word_ready,
+  input  logic         credit,           // a word may be loaded in this cycle
   input  logic         clear,
   output logic [131:0] head_blocks,      // slots 2h and 2h+1 of the head entry
   output logic [1:0]   head_idle,
@@ -200,7 +199,7 @@ module deskew_buffer (
 
     assign pick_valid      = (pick[c][0] || pick[c][1]) ? slot_valid[0] : slot_valid[1];
     assign pick_misaligned = pick[c][0] && slot_split[0] || pick[c][2] && slot_split[1];
-    assign pick_load       = aligned && pick_valid && (!word_valid || word_ready) && !pick_misaligned;
+    assign pick_load       = aligned && pick_valid && credit && !pick_misaligned;
 
     (* keep *)
     always_ff @(posedge clk) begin

@@ -1,7 +1,9 @@
 // Deskew controller: lane alignment, lockstep reads of the four buffers and the read slots.
 module deskew_control
   import bursa_pkg::*;
-(
+#(
+  parameter int CREDITS = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -18,8 +20,9 @@ module deskew_control
   output logic        land_slot,
   input  logic [1:0][3:0] slot_start,   // period start of the entry in each slot, per lane
 
-  input  logic        word_valid,
-  input  logic        word_ready,
+  input  logic [3:0]  credit_return,     // words taken or dropped at the gather
+  output logic [3:0]  credit_lane,       // copies of the credit flag, one per lane buffer
+  output logic [3:0]  credit_word,       // and one per lane of the word register
   output logic        load,
   output logic        clear,
   output logic [1:0]  slot_valid,
@@ -167,6 +170,49 @@ module deskew_control
     end
   end
 
+  // WORD CREDITS
+  // A word may be loaded only against a free place in the gather's input
+  // buffer. The gather returns a credit for every word it takes and for
+  // every word that a flush drops there, so the count needs no reset on an
+  // exit. The flag is registered from the next count, in copies for the
+  // buffers and the word register, so the load needs no compare. Both
+  // outcomes of the load are counted and compared from registers, and the
+  // load only picks one, because it comes from the slot registers of all
+  // four lanes.
+  localparam int COUNT_BITS = $clog2(CREDITS + 1);
+
+  logic [COUNT_BITS-1:0] credits;
+  logic [COUNT_BITS-1:0] credits_kept;
+  logic [COUNT_BITS-1:0] credits_spent;
+  logic [COUNT_BITS-1:0] credits_next;
+  logic                  credit_next;
+  logic                  credit;
+  logic                  credit_pointer;
+  logic                  sent;
+
+  assign sent          = load && !exit_pending;
+  assign credits_kept  = credits + COUNT_BITS'(credit_return);
+  assign credits_spent = credits_kept - COUNT_BITS'(1);
+  assign credits_next  = sent ? credits_spent : credits_kept;
+  assign credit_next   = sent ? credits_spent != '0 : credits_kept != '0;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits        <= COUNT_BITS'(CREDITS);
+      credit         <= 1'b1;
+      credit_pointer <= 1'b1;
+      credit_lane    <= '1;
+      credit_word    <= '1;
+    end else begin
+      credits        <= credits_next;
+      credit         <= credit_next;
+      credit_pointer <= credit_next;
+      credit_lane    <= {4{credit_next}};
+      credit_word    <= {4{credit_next}};
+    end
+  end
+
   // LOCKSTEP READ
   // A read is issued when every lane has a committed entry and a slot is free
   // or frees in this cycle. Reads are never in consecutive cycles.
@@ -183,7 +229,7 @@ module deskew_control
   logic release_pointer;
   logic go_pointer;
 
-  assign release_pointer = aligned && slot_valid[head_slot_pointer] && head_half_pointer && (!word_valid || word_ready);
+  assign release_pointer = aligned && slot_valid[head_slot_pointer] && head_half_pointer && credit_pointer;
   assign go_pointer = aligned && !settle && &entry_ready && (slots_booked != 2'd2 || release_pointer);
 
   (* keep *)
@@ -249,10 +295,10 @@ module deskew_control
   end
 
   assign misaligned = aligned && head_valid && !head_half && slot_split[head_slot];
-  assign load = aligned && head_valid && (!word_valid || word_ready) && !misaligned;
+  assign load = aligned && head_valid && credit && !misaligned;
   // The second half of a slot never fails the start check, so its release
   // does not wait for it.
-  assign release_slot = aligned && head_valid && head_half && (!word_valid || word_ready);
+  assign release_slot = aligned && head_valid && head_half && credit;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin

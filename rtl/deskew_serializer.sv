@@ -6,6 +6,7 @@ module deskew_serializer (
   input  logic         load,
   input  logic         clear,
   input  logic         aligned,
+  input  logic [3:0]   credit,           // a word may be loaded, a copy per lane
   input  logic [1:0]   slot_valid,
   input  logic [527:0] lane_blocks,      // lane L in bits 132L+131:132L, its slots 2c and 2c+1
   input  logic [7:0]   lane_idle,        // lane L in bits 2L+1:2L
@@ -19,8 +20,7 @@ module deskew_serializer (
   input  logic [1:0][3:0] slot_ca_one,
   input  logic [1:0][3:0] slot_ca_zero,
 
-  output logic         word_valid,
-  input  logic         word_ready,
+  output logic         word_valid,       // one cycle per word loaded
   output logic [527:0] word_blocks,
   output logic [7:0]   word_idle,
   output logic [7:0]   word_oam,
@@ -127,7 +127,7 @@ module deskew_serializer (
 
     assign copy_valid = slot_valid[copy_slot];
     assign copy_split = |slot_start[copy_slot] && !(&slot_start[copy_slot]);
-    assign copy_load  = aligned && copy_valid && (!word_valid || word_ready) && !(!copy_half && copy_split);
+    assign copy_load  = aligned && copy_valid && credit[lane] && !(!copy_half && copy_split);
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -155,10 +155,8 @@ module deskew_serializer (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       word_valid <= 1'b0;
-    end else if (load) begin
-      word_valid <= 1'b1;
-    end else if (word_ready) begin
-      word_valid <= 1'b0;
+    end else begin
+      word_valid <= load;
     end
   end
 

@@ -2,19 +2,21 @@
 module gather
   import bursa_pkg::*;
 #(
-  parameter int PATHS = 16
+  parameter int PATHS   = 16,
+  parameter int CREDITS = 6         // places of the input buffer, the head among them
 ) (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic [3:0]   rst_n,       // leaves: paths of each half, preparation, input and drain
 
-  input  logic         word_valid,
-  output logic         word_ready,
-  input  logic [527:0] word_blocks,
-  input  logic [7:0]   word_idle,
-  input  logic [7:0]   word_oam,
-  input  logic [3:0]   word_index,
-  input  logic         word_cal,
-  input  logic         flush,
+  input  logic         in_valid,    // one cycle per word, sent against a credit
+  input  logic [527:0] in_blocks,
+  input  logic [7:0]   in_idle,
+  input  logic [7:0]   in_oam,
+  input  logic [3:0]   in_index,
+  input  logic         in_cal,
+  input  logic         in_flush,
+  output logic [3:0]   credit_return,
+  output logic         flush_filter,  // the flush as the gather sees it, for the filter
 
   input  logic [479:0] cal_a,
   input  logic [479:0] cal_b,
@@ -52,6 +54,196 @@ module gather
     logic [PATHS-1:0][3:0] end_place;
     plan_t [PATHS-1:0]     plan;
   } prepared_t;
+
+  // RESET LEAVES
+  logic [PATHS-1:0] rst_half_n;
+  logic             rst_prep_n;
+  logic             rst_input_n;
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_half
+    assign rst_half_n[p] = rst_n[(p >= PATHS / 2) ? 1 : 0];
+  end
+  assign rst_prep_n  = rst_n[2];
+  assign rst_input_n = rst_n[3];
+
+  // INPUT BUFFER
+  // Words come from the deskew at the lane columns, so they and the flush
+  // enter through plain registers, and credits go back the same way. A word
+  // goes from the arrival register into the head, or into the store while
+  // the head is held. The head's index and calendar are kept apart from its
+  // data, and their next values go to the handshake copies, which compare
+  // them a cycle ahead. The head data has a copy for each half of the
+  // paths, placed among their buffers.
+  localparam int STORE        = CREDITS - 1;
+  localparam int HEADS        = 2;
+  localparam int PARTS        = 4;              // of each head copy, loaded apart
+  localparam int CONTROL      = HEADS * PARTS;  // the handshake copy of the control
+  localparam int INPUT_COPIES = CONTROL + 1;
+
+  typedef struct packed {
+    logic [527:0] blocks;
+    logic [7:0]   idle;
+    logic [7:0]   oam;
+    logic [3:0]   index;
+    logic         cal;
+  } word_t;
+
+  localparam int WORD_BITS = $bits(word_t);
+  localparam int DATA_LOW  = 5;                                  // above index and calendar
+  localparam int PART_BITS = (WORD_BITS - DATA_LOW + PARTS - 1) / PARTS;
+
+  logic              arrive_valid;
+  word_t             arrive;
+  logic              flush;            // buffer's copy of the flush
+  logic [PATHS-1:0]  flush_path;       // one per path's counts and places
+  logic              flush_drain;
+  word_t             store [STORE];
+  logic [STORE-1:0]  store_write;      // one-hot places
+  logic [CONTROL:0][STORE-1:0] store_read;   // one-hot, a copy for each part and the control
+  logic [3:0]        store_count;
+  logic [CONTROL:0]  store_held;       // copies as store_read
+  logic [HEADS-1:0][WORD_BITS-1:DATA_LOW] head_data;
+  logic              word_valid;
+  logic [3:0]        word_group;       // copies of word_valid, one per readiness group
+  logic [INPUT_COPIES-1:0] accept_input;
+  logic [INPUT_COPIES-1:0] head_take;
+  logic              store_pop;
+  logic              store_push;
+  logic [3:0]        next_index;       // of the head after this cycle
+  logic              next_cal;
+
+  logic [HEADS-1:0][527:0] word_blocks;
+  logic [HEADS-1:0][7:0]   word_idle;
+  logic [HEADS-1:0][7:0]   word_oam;
+  logic [3:0]   word_index;
+  logic         word_cal;
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_head
+    assign {word_blocks[h], word_idle[h], word_oam[h]} = head_data[h];
+  end
+
+  always_ff @(posedge clk) begin
+    arrive <= {in_blocks, in_idle, in_oam, in_index, in_cal};
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_input_n) begin
+      arrive_valid <= 1'b0;
+      flush        <= 1'b0;
+      flush_path   <= '0;
+      flush_drain  <= 1'b0;
+      flush_filter <= 1'b0;
+    end else begin
+      arrive_valid <= in_valid;
+      flush        <= in_flush;
+      flush_path   <= {PATHS{in_flush}};
+      flush_drain  <= in_flush;
+      flush_filter <= in_flush;
+    end
+  end
+
+  for (genvar k = 0; k < INPUT_COPIES; k++) begin : g_take
+    assign head_take[k] = !word_valid || accept_input[k];
+  end
+
+  assign store_pop  = head_take[CONTROL] && store_held[CONTROL];
+  assign store_push = arrive_valid && !(head_take[CONTROL] && !store_held[CONTROL]);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STORE; e++) begin
+      if (store_push && store_write[e]) begin
+        store[e] <= arrive;
+      end
+    end
+  end
+
+  // Head control
+  word_t control_head;
+
+  always_comb begin
+    control_head = '0;
+    for (int e = 0; e < STORE; e++) begin
+      if (store_read[CONTROL][e]) begin
+        control_head = control_head | store[e];
+      end
+    end
+    if (!head_take[CONTROL]) begin
+      next_index = word_index;
+      next_cal   = word_cal;
+    end else if (store_held[CONTROL]) begin
+      next_index = control_head.index;
+      next_cal   = control_head.cal;
+    end else begin
+      next_index = arrive.index;
+      next_cal   = arrive.cal;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_index <= next_index;
+    word_cal   <= next_cal;
+  end
+
+  // Head data in four parts per copy, each loaded by its own handshake copy
+  for (genvar k = 0; k < CONTROL; k++) begin : g_head_part
+    localparam int HEAD = k / PARTS;
+    localparam int LOW  = DATA_LOW + (k % PARTS) * PART_BITS;
+    localparam int HIGH = (k % PARTS == PARTS - 1) ? WORD_BITS - 1 : LOW + PART_BITS - 1;
+
+    logic [HIGH:LOW] part_head;
+
+    always_comb begin
+      part_head = '0;
+      for (int e = 0; e < STORE; e++) begin
+        if (store_read[k][e]) begin
+          part_head = part_head | store[e][HIGH:LOW];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_take[k]) begin
+        head_data[HEAD][HIGH:LOW] <= store_held[k] ? part_head : arrive[HIGH:LOW];
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_input_n || flush) begin
+      word_valid  <= 1'b0;
+      store_write <= STORE'(1);
+      store_read  <= {(CONTROL + 1){STORE'(1)}};
+      store_count <= '0;
+      store_held  <= '0;
+    end else begin
+      if (head_take[CONTROL]) begin
+        word_valid <= store_held[CONTROL] || arrive_valid;
+      end
+      if (store_push) begin
+        store_write <= {store_write[STORE-2:0], store_write[STORE-1]};
+      end
+      if (store_pop) begin
+        for (int k = 0; k <= CONTROL; k++) begin
+          store_read[k] <= {store_read[k][STORE-2:0], store_read[k][STORE-1]};
+        end
+      end
+      store_count <= store_count + 4'(store_push) - 4'(store_pop);
+      store_held  <= {(CONTROL + 1){store_count + 4'(store_push) - 4'(store_pop) != 4'd0}};
+    end
+  end
+
+  // A flush drops the words held here and returns their credits
+  always_ff @(posedge clk) begin
+    if (!rst_input_n) begin
+      credit_return <= '0;
+    end else if (flush) begin
+      credit_return <= store_count + 4'(word_valid) + 4'(arrive_valid);
+    end else begin
+      credit_return <= 4'(accept_input[CONTROL]);
+    end
+  end
 
   // PREPARATION
   // Each word's decode is prepared three cycles ahead from the calendar:
@@ -138,7 +330,7 @@ module gather
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n || resync_path[g % PATHS]) begin
+      if (!rst_half_n[g % PATHS] || resync_path[g % PATHS]) begin
         head_valid_copy[g]   <= 1'b0;
         second_valid_copy[g] <= 1'b0;
       end else begin
@@ -149,7 +341,7 @@ module gather
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_prep_n) begin
       fetch_valid  <= 1'b0;
       decode_valid <= 1'b0;
       head_valid   <= 1'b0;
@@ -175,7 +367,7 @@ module gather
   for (genvar c = 0; c < 4; c++) begin : g_fill_select
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_prep_n) begin
         fill_cal[c]    <= 1'b0;
         fill_select[c] <= WORDS_PER_ROUND'(1);
       end else if (resync_fill[c]) begin
@@ -267,7 +459,7 @@ module gather
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PATHS; p++) begin
-      if (!rst_n) begin
+      if (!rst_half_n[p]) begin
         tail_place[p] <= '0;
       end else if (resync) begin
         tail_place[p] <= write_place[p];
@@ -307,9 +499,10 @@ module gather
   // places and flag copies and one for its prepared words, four each for
   // the fetch select and its restart, and one each for the shared control,
   // the restart of the preparation, the drain choice, the fetch and decode
-  // registers and the levels. The readiness registers
-  // are fewer, each shared by a group of copies.
-  localparam int HANDSHAKES = 4 * PATHS + 13;
+  // registers and the levels, and one for each part of the input buffer's
+  // head. The readiness registers are fewer, each shared by a group of
+  // copies.
+  localparam int HANDSHAKES = 4 * PATHS + 13 + INPUT_COPIES;
   localparam int READY_COPIES = 4;
 
   logic [READY_COPIES-1:0]    ready_copy;
@@ -317,22 +510,56 @@ module gather
   logic [HANDSHAKES-1:0]      cal_copy;
   logic [HANDSHAKES-1:0]      match;
   logic [HANDSHAKES-1:0]      accept_copy;
+  logic [HANDSHAKES-1:0]      handshake_rst_n;
 
+  for (genvar c = 0; c < HANDSHAKES; c++) begin : g_handshake_reset
+    if (c < 4 * PATHS) begin : g_path
+      assign handshake_rst_n[c] = rst_half_n[c % PATHS];
+    end else if (c < 4 * PATHS + 13) begin : g_shared
+      assign handshake_rst_n[c] = rst_prep_n;
+    end else begin : g_input
+      assign handshake_rst_n[c] = rst_input_n;
+    end
+  end
+
+  // Each copy keeps the compare of its expected word with the head as a
+  // register, formed from both next values, so that the handshake starts
+  // from registers.
   for (genvar c = 0; c < HANDSHAKES; c++) begin : g_handshake
-    assign match[c]       = word_index == index_copy[c] && word_cal == cal_copy[c];
-    assign accept_copy[c] = word_valid && ready_copy[c % READY_COPIES] && match[c];
+    logic [3:0] index_next;
+    logic       cal_next;
+    logic       valid;
+
+    // The input buffer's own copies take the flag that it keeps itself
+    if (c >= 4 * PATHS + 13) begin : g_input
+      assign valid = word_valid;
+    end else begin : g_group
+      assign valid = word_group[c % READY_COPIES];
+    end
+
+    assign accept_copy[c] = valid && ready_copy[c % READY_COPIES] && match[c];
+
+    always_comb begin
+      if (!handshake_rst_n[c]) begin
+        index_next = 4'd0;
+        cal_next   = 1'b0;
+      end else if (valid && !match[c]) begin
+        index_next = word_index;
+        cal_next   = word_cal;
+      end else if (accept_copy[c]) begin
+        index_next = (index_copy[c] == 4'(WORDS_PER_ROUND - 1)) ? 4'd0 : index_copy[c] + 4'd1;
+        cal_next   = cal_copy[c];
+      end else begin
+        index_next = index_copy[c];
+        cal_next   = cal_copy[c];
+      end
+    end
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        index_copy[c] <= 4'd0;
-        cal_copy[c]   <= 1'b0;
-      end else if (word_valid && !match[c]) begin
-        index_copy[c] <= word_index;
-        cal_copy[c]   <= word_cal;
-      end else if (accept_copy[c]) begin
-        index_copy[c] <= (index_copy[c] == 4'(WORDS_PER_ROUND - 1)) ? 4'd0 : index_copy[c] + 4'd1;
-      end
+      index_copy[c] <= index_next;
+      cal_copy[c]   <= cal_next;
+      match[c]      <= next_index == index_next && next_cal == cal_next;
     end
   end
 
@@ -344,10 +571,23 @@ module gather
   for (genvar r = 0; r < READY_COPIES; r++) begin : g_ready
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n || word_valid && !match[r]) begin
+      if (!rst_prep_n || word_valid && !match[r]) begin
         ready_copy[r] <= 1'b0;
       end else begin
         ready_copy[r] <= accept_copy[r] ? fit_next : fit_same;
+      end
+    end
+  end
+
+  // Each copy of the valid flag moves on with the handshake copy of its
+  // own group, so that it needs nothing from the other groups.
+  for (genvar r = 0; r < 4; r++) begin : g_word_group
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_input_n || flush) begin
+        word_group[r] <= 1'b0;
+      end else if (!word_group[r] || accept_copy[r]) begin
+        word_group[r] <= store_held[CONTROL] || arrive_valid;
       end
     end
   end
@@ -361,7 +601,7 @@ module gather
   assign accept_drain = accept_copy[4*PATHS+10];
   assign accept_fetch = accept_copy[4*PATHS+11];
   assign accept_level = accept_copy[4*PATHS+12];
-  assign word_ready   = ready_copy[(2*PATHS) % READY_COPIES] && match[2*PATHS];
+  assign accept_input = accept_copy[4*PATHS+13 +: INPUT_COPIES];
   assign resync      = word_valid && !match[4*PATHS+9];
   assign resync_path = {PATHS{word_valid}} & ~match[3*PATHS-1:2*PATHS];
 
@@ -376,19 +616,23 @@ module gather
   // class beside it for the filter.
   logic [65:0] buffer [PATHS][2][COLUMNS];
   logic [3:0]  buffer_class [PATHS][2][COLUMNS];
-  logic [3:0]  word_class [8];
+  logic [3:0]  word_class [HEADS][8];
   logic [3:0]  read_place [PATHS];
   logic [4:0]  count [PATHS];
   logic        path_cal [PATHS];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      word_class[i] = {is_terminate(word_blocks[66*i +: 66]), is_start(word_blocks[66*i +: 66]),
-                       word_oam[i], word_idle[i]};
+      for (int h = 0; h < HEADS; h++) begin
+        word_class[h][i] = {is_terminate(word_blocks[h][66*i +: 66]), is_start(word_blocks[h][66*i +: 66]),
+                            word_oam[h][i], word_idle[h][i]};
+      end
     end
   end
 
   for (genvar p = 0; p < PATHS; p++) begin : g_write
+    localparam int HEAD = (p >= PATHS / 2) ? 1 : 0;
+
     for (genvar j = 0; j < COLUMNS; j++) begin : g_column
       logic [65:0] column_data;
       logic [3:0]  column_class;
@@ -398,8 +642,8 @@ module gather
         column_class = '0;
         for (int i = 0; i < 8; i++) begin
           if (head.plan[p].source[j] == 3'(i)) begin
-            column_data  = column_data | word_blocks[66*i +: 66];
-            column_class = column_class | word_class[i];
+            column_data  = column_data | word_blocks[HEAD][66*i +: 66];
+            column_class = column_class | word_class[HEAD][i];
           end
         end
       end
@@ -545,7 +789,7 @@ module gather
   (* keep *)
   always_ff @(posedge clk) begin
     for (int p = 0; p < PATHS; p++) begin
-      if (!rst_n || flush) begin
+      if (!rst_half_n[p] || flush_path[p]) begin
         count_eight[p] <= 1'b0;
       end else begin
         count_eight[p] <= accept_path[p] ? eight_taken[p] : eight_kept[p];
@@ -555,7 +799,7 @@ module gather
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PATHS; p++) begin
-      if (!rst_n) begin
+      if (!rst_half_n[p]) begin
         write_place[p] <= '0;
         read_place[p]  <= '0;
         count[p]       <= '0;
@@ -565,12 +809,12 @@ module gather
         if (accept_place[p]) begin
           write_place[p] <= head.end_place[p];
         end
-        if (flush) begin
+        if (flush_path[p]) begin
           read_place[p] <= accept_place[p] ? head.end_place[p] : write_place[p];
         end else if (drain_here[p]) begin
           read_place[p] <= read_place[p] + drained[p];
         end
-        if (flush) begin
+        if (flush_path[p]) begin
           count[p]      <= '0;
           count_head[p] <= {2'b00, accept_path[p] ? next_demand[p] : head_demand[p]};
         end else begin
@@ -581,6 +825,27 @@ module gather
           path_cal[p] <= word_cal;
         end
       end
+    end
+  end
+
+  // READ ROWS
+  // The row that each column reads from is registered beside the read place,
+  // for both outcomes of this cycle's drain, so that the drain stage takes
+  // its selects from registers. After a flush the rows follow one cycle
+  // later, while no path is selected yet.
+  function automatic logic [COLUMNS-1:0] read_rows(input logic [3:0] place);
+    logic [COLUMNS-1:0] rows;
+    for (int j = 0; j < COLUMNS; j++) begin
+      rows[j] = (3'(j) >= place[2:0]) ? place[3] : !place[3];
+    end
+    return rows;
+  endfunction
+
+  logic [COLUMNS-1:0] read_row [PATHS];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PATHS; p++) begin
+      read_row[p] <= drain_here[p] ? read_rows(read_place[p] + drained[p]) : read_rows(read_place[p]);
     end
   end
 
@@ -634,17 +899,17 @@ module gather
   for (genvar j = 0; j <= COLUMNS; j++) begin : g_choice
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_input_n) begin
         selected[j] <= '0;
       end else begin
-        selected[j] <= flush ? '0 : accept_drain ? fullest_taken : fullest_kept;
+        selected[j] <= flush_drain ? '0 : accept_drain ? fullest_taken : fullest_kept;
       end
     end
   end
 
   // DRAIN STAGE
-  // Row select per column and the path select, into a register. The
-  // rotation to the oldest place is left to the filter.
+  // Row select per column and the path select, both registered, into a
+  // register. The rotation to the oldest place is left to the filter.
   logic [7:0][65:0] columns_now;
   logic [7:0][3:0]  class_now;
   logic [3:0]       first_now;
@@ -667,20 +932,18 @@ module gather
         cal_now   = cal_now | path_cal[p];
       end
       for (int j = 0; j < COLUMNS; j++) begin
-        logic row;
-        row = (3'(j) >= read_place[p][2:0]) ? read_place[p][3] : !read_place[p][3];
         if (selected[j][p]) begin
-          columns_now[j] = columns_now[j] | buffer[p][row][j];
-          class_now[j]   = class_now[j] | buffer_class[p][row][j];
+          columns_now[j] = columns_now[j] | buffer[p][read_row[p][j]][j];
+          class_now[j]   = class_now[j] | buffer_class[p][read_row[p][j]][j];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_input_n) begin
       drain_valid <= 1'b0;
-    end else if (flush) begin
+    end else if (flush_drain) begin
       drain_valid <= 1'b0;
     end else if (drain_ready[0]) begin
       drain_valid <= count_now != 5'd0;

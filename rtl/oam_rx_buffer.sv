@@ -22,10 +22,11 @@ module oam_rx_buffer (
   logic [DEPTH-1:0] read_select;   // one-hot read pointer, one select per entry
   logic        push;
   logic        take;
+  logic        filled;           // held is not zero, registered for the read mux
 
   assign in_ready = held != 5'(DEPTH);
   assign push     = in_valid && in_ready;
-  assign take     = pop && held != 5'd0;
+  assign take     = pop && filled;
 
   // STORE
   always_ff @(posedge clk) begin
@@ -41,6 +42,7 @@ module oam_rx_buffer (
       write_ptr   <= '0;
       read_select <= DEPTH'(1);
       held        <= '0;
+      filled      <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= write_ptr + 4'd1;
@@ -49,6 +51,7 @@ module oam_rx_buffer (
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       held <= held + 5'(push) - 5'(take);
+      filled <= held + 5'(push) - 5'(take) != 5'd0;
     end
   end
 
@@ -57,7 +60,7 @@ module oam_rx_buffer (
     head_block = '0;
     head_path  = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (read_select[e] && held != 5'd0) begin
+      if (read_select[e] && filled) begin
         head_block = head_block | block_store[e];
         head_path  = head_path | path_store[e];
       end

@@ -218,7 +218,16 @@ module register_file #(
     end
   end
 
-  assign oh_interval          = interval[9:3] != 7'd0 ? interval : 10'd8;
+  // The interval in use is registered, because it leaves for the lane
+  // partitions at the west end of the die.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oh_interval <= 10'd1023;
+    end else begin
+      oh_interval <= interval[9:3] != 7'd0 ? interval : 10'd8;
+    end
+  end
+
   assign lane_config_interval = oh_interval;
 
   // ALARMS

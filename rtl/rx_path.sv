@@ -7,7 +7,7 @@ module rx_path
   input  logic                 clk,
   input  logic [3:0]           lane_rst_n,     // deskew buffers, one per lane column
   input  logic                 deskew_rst_n,   // deskew control and word register
-  input  logic                 gather_rst_n,
+  input  logic [3:0]           gather_rst_n,   // gather paths by half, preparation, input and drain
   input  logic                 queue_rst_n,    // filter and path queue
   input  logic                 map_rst_n,      // scheduler and map output
 
@@ -57,8 +57,12 @@ module rx_path
 );
 
   // DESKEW
+  // The words cross from the lane columns to the gather against credits,
+  // which cover the trip there and back.
+  localparam int CREDITS = 6;
+
   logic         word_valid;
-  logic         word_ready;
+  logic [3:0]   credit_return;
   logic [527:0] word_blocks;
   logic [7:0]   word_idle;
   logic [7:0]   word_oam;
@@ -67,7 +71,7 @@ module rx_path
   logic         flush;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  deskew u_deskew (
+  deskew #(.CREDITS(CREDITS)) u_deskew (
     .clk               (clk),
     .rst_n             (deskew_rst_n),
     .lane_rst_n        (lane_rst_n),
@@ -84,7 +88,7 @@ module rx_path
     .lane_locked       (lane_locked),
     .lane_rx_reset     (lane_rx_reset),
     .word_valid        (word_valid),
-    .word_ready        (word_ready),
+    .credit_return     (credit_return),
     .word_blocks       (word_blocks),
     .word_idle         (word_idle),
     .word_oam          (word_oam),
@@ -115,17 +119,20 @@ module rx_path
   logic [31:0]  drain_class;
   logic [63:0]  drain_shift;
 
-  gather #(.PATHS(PATHS)) u_gather (
-    .clk          (clk),
-    .rst_n        (gather_rst_n),
-    .word_valid   (word_valid),
-    .word_ready   (word_ready),
-    .word_blocks  (word_blocks),
-    .word_idle    (word_idle),
-    .word_oam     (word_oam),
-    .word_index   (word_index),
-    .word_cal     (word_cal),
-    .flush        (flush),
+  logic         gather_flush;
+
+  gather #(.PATHS(PATHS), .CREDITS(CREDITS)) u_gather (
+    .clk           (clk),
+    .rst_n         (gather_rst_n),
+    .in_valid      (word_valid),
+    .in_blocks     (word_blocks),
+    .in_idle       (word_idle),
+    .in_oam        (word_oam),
+    .in_index      (word_index),
+    .in_cal        (word_cal),
+    .in_flush      (flush),
+    .credit_return (credit_return),
+    .flush_filter  (gather_flush),
     .cal_a        (rx_cal_a),
     .cal_b        (rx_cal_b),
     .drain_ready  (drain_ready),
@@ -158,7 +165,7 @@ module rx_path
     .drain_columns      (drain_columns),
     .drain_class        (drain_class),
     .drain_shift        (drain_shift),
-    .flush              (flush),
+    .flush              (gather_flush),
     .flushing           (flushing),
     .wr_overflow        (wr_overflow),
     .wr_overflow_path   (wr_overflow_path),
