@@ -9,7 +9,7 @@ LANE_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_lane)
 TOP_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_map)
 
 .PHONY: all lane top signoff synth-lane floorplan-lane pdn-lane global-place-lane place-lane \
-  timing-lane scan-lane cts-lane global-route-lane route-lane final-lane gds-lane \
+  timing-lane scan-lane cts-lane global-route-lane route-lane eco-lane final-lane gds-lane \
   final-timing-lane abstract-lane synth-top floorplan-top pdn-top global-place-top place-top \
   timing-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
   pictures \
@@ -129,9 +129,16 @@ $(LANE)/global_route.odb: $(call hashes,$(LANE),$(LANE)/cts.odb $(LANE_SETUP) $(
 $(LANE)/route.odb: $(call hashes,$(LANE),$(LANE)/global_route.odb $(LANE_SETUP) flow/detail_route.tcl)
 	$(call openroad_stage,bursa_lane,flow/detail_route.tcl,detail_route)
 
+# The ECO round times the routed lane on its extracted parasitics, repairs
+# hold and slew in the mode of the settings, and routes the changed nets.
+$(LANE)/eco.odb: $(call hashes,$(LANE),$(LANE)/route.odb $(LANE_SETUP) $(LANE_SDC) \
+    flow/extract.tcl flow/eco.tcl)
+	$(call openroad_stage,bursa_lane,flow/extract.tcl,extract.route,FROM=route)
+	$(call openroad_stage,bursa_lane,flow/eco.tcl,eco,CORNERS='SS FF' FROM=route TO=eco)
+
 LANE_FINAL := $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef
 
-$(LANE_FINAL) &: $(call hashes,$(LANE),$(LANE)/route.odb $(LANE_SETUP) flow/final.tcl)
+$(LANE_FINAL) &: $(call hashes,$(LANE),$(LANE)/eco.odb $(LANE_SETUP) flow/final.tcl)
 	$(call openroad_stage,bursa_lane,flow/final.tcl,final)
 
 $(LANE)/final.gds: $(call hashes,$(LANE),$(LANE)/final.def flow/gds.py)
@@ -195,6 +202,7 @@ scan-lane: $(LANE)/scan.odb
 cts-lane: $(LANE)/cts.odb
 global-route-lane: $(LANE)/global_route.odb
 route-lane: $(LANE)/route.odb
+eco-lane: $(LANE)/eco.odb
 final-lane: $(LANE)/final.odb
 gds-lane: $(LANE)/final.gds
 final-timing-lane: $(LANE)/reports/final_timing.txt

@@ -1,5 +1,5 @@
 source $::env(PROJECT_DIR)/flow/open.tcl
-open_stage route
+open_stage eco
 
 # FILL
 # Every gap in the rows gets a decap or filler cell. The placer needs them in

@@ -61,6 +61,12 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 
+# Function holds scan_en at 0, so only shift sees its slew. Its tree is
+# repaired here, with a margin for the routed wires.
+if {$mode eq "shift"} {
+  repair_design -slew_margin $slew_margin
+}
+
 # The delay cells, barred elsewhere for their weak drive, take a third of
 # the hold buffers' count on the scan hops.
 unset_dont_use {HB*xp67_ASAP7*}

@@ -134,9 +134,75 @@ foreach port [get_ports $forwarded_data] {
 }
 puts "scan: [dict size $launch] launch flops with a scan buffer"
 
+# CHAIN ENDS
+# Every chain starts and ends on an ungated flop of the scan clock's own
+# tree, the one nearest its scan_in or scan_out pin. scan_out then leaves
+# from the clock that times it in function, and scan_in meets a flop that is
+# clocked near the mean arrival its input delay counts from. A chain that
+# runs on another tree reaches these ends through lockup latches.
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [net_driver $net]] ne ""} {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
+proc pin_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest {candidates point} {
+  lassign $point px py
+  set best ""
+  set best_distance 1e18
+  foreach inst $candidates {
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set candidates {}
+set previous_inst ""
+foreach inst $order {
+  if {[clock_root [[$inst findITerm CLK] getNet]] eq $scan_clock && ![gated $inst] &&
+      ![first_stage $inst] && !($previous_inst ne "" && [first_stage $previous_inst]) &&
+      ![dict exists $launch $inst]} {
+    lappend candidates $inst
+  }
+  set previous_inst $inst
+}
+if {[llength $candidates] < 2 * $scan_chains} {
+  error "scan: [llength $candidates] ungated $scan_clock flops for [expr {2 * $scan_chains}] chain ends"
+}
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach {side port} {heads scan_in tails scan_out} {
+    set inst [nearest $candidates [pin_centre "$port\[$chain\]"]]
+    set candidates [lsearch -all -inline -exact -not $candidates $inst]
+    set order [lsearch -all -inline -exact -not $order $inst]
+    lappend $side $inst
+  }
+}
+
 # CHAINS
-# The ordered flops are cut into chains of equal length. A cut that would
-# end a chain on a first stage moves down by one.
+# The remaining flops are cut into chains of equal length. A cut that would
+# end a chain's run on a first stage moves down by one.
 set total [llength $order]
 set cuts {0}
 for {set chain 1} {$chain < $scan_chains} {incr chain} {
@@ -158,8 +224,15 @@ set report [open $build/reports/scan_chains.txt w]
 puts $report [format "%-6s %-7s %-8s %-40s %s" chain flops lockups first last]
 set lockups 0
 set buffers 0
+proc chain_members {chain} {
+  global order cuts heads tails
+  return [concat [lindex $heads $chain] \
+    [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]] \
+    [lindex $tails $chain]]
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set members [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+  set members [chain_members $chain]
 
   # Port buffer on scan_in, as on every other input.
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -224,12 +297,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report
-puts "scan: $total flops on $scan_chains chains, $lockups lockup latches"
+puts "scan: [expr {$total + 2 * $scan_chains}] flops on $scan_chains chains, $lockups lockup latches"
 
 # The chain order, one flop a line, for the shift simulation.
 set listing [open $build/reports/scan_order.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  foreach inst [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]] {
+  foreach inst [chain_members $chain] {
     puts $listing "$chain [$inst getName]"
   }
 }

@@ -108,6 +108,18 @@ exclude taps and fill.
      - 64.4%
      - 5.3%
      - `lane_second_route.rst`_
+   * - lane-8
+     - bursa_lane
+     - routed
+     - +232
+     - 0
+     - +10
+     - 0
+     - 0
+     - 20,270
+     - 64.5%
+     - 5.2%
+     - `lane_third_route.rst`_
    * - top-1
      - bursa_map
      - synthesized
@@ -161,6 +173,7 @@ exclude taps and fill.
 .. _lane_clock_tree.rst: lane_clock_tree.rst
 .. _lane_first_route.rst: lane_first_route.rst
 .. _lane_second_route.rst: lane_second_route.rst
+.. _lane_third_route.rst: lane_third_route.rst
 .. _top_first_synthesis.rst: top_first_synthesis.rst
 .. _top_first_placement.rst: top_first_placement.rst
 .. _top_second_placement.rst: top_second_placement.rst

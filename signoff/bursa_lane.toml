@@ -29,6 +29,30 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches between clock trees"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.write_pointer[4]", "u_rx_fifo.read_gray", "u_rx_fifo.read_pointer[4]", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+reason = "FIFO pointers cross in Gray code through two registers, and synthesis keeps one register for the top bit of a receive pointer, which is the same in binary and Gray"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_capture.overflow_toggle", "u_tx_launch.underrun_toggle"]
+reason = "receive overflow and transmit underrun events reach core_clk as toggles through two registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.memory", "u_tx_fifo.memory"]
+reason = "a FIFO entry is read only after the write pointer that covers it has crossed, and it stays unchanged until the read pointer has crossed back"
+
+# Shift has no reset entry of its own, because test_mode holds every reset
+# synchronizer released and the reset pins reach no register there.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-register reset synchronizer in every domain that it clears"
+
 # PORT BUDGETS
 # Every port is driven by a BUFx4 and loads 4 fF, as at the top's side of the
 # boundary.

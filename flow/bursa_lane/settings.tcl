@@ -30,6 +30,7 @@ set scan_chains 8
 set port_buffer BUFx4_ASAP7_75t_L
 set lockup_latch DLLx1_ASAP7_75t_L
 set scan_buffer BUFx2_ASAP7_75t_L
+set scan_clock core_clk             ;# every chain starts and ends on its tree
 
 # CLOCK TREE
 set clock_wire_layer M5
@@ -45,3 +46,9 @@ set forwarded_data {tx_data*}
 # TIMING REPAIR
 set setup_margin 20.0               ;# ps
 set hold_margin 10.0                ;# ps, as routing and extraction read hold a few ps worse
+set slew_margin 20                  ;# percent, for the scan_en tree repaired in shift
+
+# ECO
+# Hold is repaired once more on the routed lane, in the mode that routing
+# moved furthest from the repair before it.
+set eco_mode shift
