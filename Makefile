@@ -11,7 +11,7 @@ TOP_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_map)
 .PHONY: all lane top signoff synth-lane floorplan-lane pdn-lane global-place-lane place-lane \
   timing-lane scan-lane cts-lane global-route-lane route-lane eco-lane final-lane gds-lane \
   final-timing-lane abstract-lane synth-top floorplan-top pdn-top global-place-top place-top \
-  timing-top scan-top cts-top global-route-top route-top final-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
+  timing-top scan-top cts-top global-route-top route-top eco-top final-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
   pictures \
   model bench clean-lane clean-top FORCE
 .SECONDARY:
@@ -208,9 +208,14 @@ $(TOP)/global_route.odb: $(call hashes,$(TOP),$(TOP)/cts.odb $(TOP_SETUP) $(TOP_
 $(TOP)/route.odb: $(call hashes,$(TOP),$(TOP)/global_route.odb $(TOP_SETUP) flow/detail_route.tcl)
 	$(call openroad_stage,bursa_map,flow/detail_route.tcl,detail_route)
 
+$(TOP)/eco.odb: $(call hashes,$(TOP),$(TOP)/route.odb $(TOP_SETUP) $(TOP_SDC) \
+    flow/extract.tcl flow/eco.tcl)
+	$(call openroad_stage,bursa_map,flow/extract.tcl,extract.route,FROM=route)
+	$(call openroad_stage,bursa_map,flow/eco.tcl,eco,CORNERS='SS FF' FROM=route TO=eco)
+
 TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
 
-$(TOP_FINAL) &: $(call hashes,$(TOP),$(TOP)/route.odb $(TOP_SETUP) flow/final.tcl)
+$(TOP_FINAL) &: $(call hashes,$(TOP),$(TOP)/eco.odb $(TOP_SETUP) flow/final.tcl)
 	$(call openroad_stage,bursa_map,flow/final.tcl,final)
 
 # LEVEL TARGETS
@@ -240,6 +245,7 @@ scan-top: $(TOP)/scan.odb
 cts-top: $(TOP)/cts.odb
 global-route-top: $(TOP)/global_route.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
 
 # PICTURES

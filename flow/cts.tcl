@@ -353,6 +353,7 @@ proc mean_register_arrival {clock} {
 }
 
 if {[llength $block_views]} {
+  sta::find_timing_cmd 0
   set partition_pins {}
   foreach view $block_views {
     set insertions [view_insertions $build/../$view/views/${view}_ss.lib]
@@ -384,15 +385,24 @@ if {[llength $block_views]} {
       }
     }
   }
+  # Every chain is sized from the arrivals before any is inserted, so that
+  # the timer is updated only once.
+  set chains {}
   foreach entry $partition_pins {
     lassign $entry pin clock insertion
-    set name [string map {/ _} [get_full_name $pin]]
     set count [expr {max(0, round(([dict get $targets $clock] - $insertion - [pin_arrival $pin]) / $partition_delay_step))}]
+    lappend chains [list $pin $count [dict get $targets $clock]]
+  }
+  foreach chain $chains {
+    lassign $chain pin count target
+    set name [string map {/ _} [get_full_name $pin]]
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0 + 2.0}]]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $partition_delay_cell -load_pins $pin \
+      insert_buffer -buffer_cell $partition_delay_cell -load_pins $pin -location $location \
         -buffer_name ${name}_delay_$index -net_name ${name}_delay_${index}_y
     }
-    puts [format "clock: %s gets %d delay buffers, for %.1f ps at its registers" [get_full_name $pin] $count [dict get $targets $clock]]
+    puts [format "clock: %s gets %d delay buffers, for %.1f ps at its registers" [get_full_name $pin] $count $target]
   }
   estimate_parasitics -placement
   foreach entry $partition_pins {

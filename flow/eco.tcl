@@ -9,7 +9,9 @@ read_sdc $project/constraints/$design.$mode.sdc
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
-set_false_path -to [get_ports $forwarded_data]
+if {[info exists forwarded_data]} {
+  set_false_path -to [get_ports $forwarded_data]
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

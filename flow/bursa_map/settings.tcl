@@ -26,6 +26,7 @@ set scan_chains 16
 set port_buffer BUFx4_ASAP7_75t_L
 set lockup_latch DLLx1_ASAP7_75t_L
 set scan_buffer BUFx2_ASAP7_75t_L
+set scan_clock core_clk             ;# every chain starts and ends on its tree
 
 # CLOCK TREE
 set clock_min_layer M4
@@ -40,6 +41,10 @@ set partition_delay_step 17.5       ;# ps, one buffer of the chain at SS
 # TIMING REPAIR
 set setup_margin 20.0               ;# ps
 set hold_margin 10.0                ;# ps
+set slew_margin 20                  ;# percent, for the scan_en tree repaired in shift
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# ECO
+set eco_mode shift
