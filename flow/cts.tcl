@@ -335,10 +335,15 @@ proc pin_arrival {pin} {
   return [expr {$path eq "NULL" ? "" : [sta::time_sta_ui [$path arrival]]}]
 }
 
+# Every sixteenth register is enough for the mean.
 proc mean_register_arrival {clock} {
   set sum 0.0
   set count 0
+  set index 0
   foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[incr index] % 16} {
+      continue
+    }
     set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
     if {[[$inst getMaster] isBlock]} {
       continue
@@ -365,7 +370,7 @@ if {[llength $block_views]} {
         set net [[$inst findITerm $name] getNet]
         if {$net ne "NULL" && [net_driver $net] ne ""} {
           set pin [get_pins [$inst getName]/$name]
-          lappend partition_pins [list $pin [get_full_name [get_property $pin clocks]] $insertion]
+          lappend partition_pins [list $pin [get_full_name [get_property $pin clocks]] $insertion [$inst findITerm $name]]
         }
       }
     }
@@ -389,14 +394,14 @@ if {[llength $block_views]} {
   # the timer is updated only once.
   set chains {}
   foreach entry $partition_pins {
-    lassign $entry pin clock insertion
+    lassign $entry pin clock insertion iterm
     set count [expr {max(0, round(([dict get $targets $clock] - $insertion - [pin_arrival $pin]) / $partition_delay_step))}]
-    lappend chains [list $pin $count [dict get $targets $clock]]
+    lappend chains [list $pin $count [dict get $targets $clock] $iterm]
   }
   foreach chain $chains {
-    lassign $chain pin count target
+    lassign $chain pin count target iterm
     set name [string map {/ _} [get_full_name $pin]]
-    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set box [$iterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0 + 2.0}]]
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $partition_delay_cell -load_pins $pin -location $location \
