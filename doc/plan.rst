@@ -661,8 +661,9 @@ Transmit
 The transmit path runs in four steps: the demap input writes each framer word
 into the transmit queue, a refill choice moves blocks from the queue into the
 scatter buffers, a word decision fixes what every position of the next word
-carries, and four cycles later the word is read out of the buffers and handed
-to the packer.
+carries, and five cycles later the word is read out of the buffers. It is
+registered twice at the buffers and then sent to the packer, which has a
+slice at each lane column.
 
 - Demap input: the framer word is registered at the pins, its idles are
   removed and the rest is compacted, place 0 first, for the queue writer.
@@ -691,8 +692,13 @@ to the packer.
   sequence n mod 16, so column n mod 8 and row (n / 8) mod 2. A refill is
   rotated once to the path's write place and written with per-place enables.
   The write place is taken when the read is issued, and the enables and
-  column selects are registered in the cycle before the blocks arrive. A
-  block dropped after an underrun is stored as the idle block.
+  column selects are registered in the cycle before the blocks arrive. The
+  queue's read data passes a register at the buffer's input before it is
+  rotated and written, so a read reaches the store four cycles after it is
+  issued. Its start tags are decoded a cycle earlier, while the read is in
+  the queue's output register, so that the write only chooses between each
+  block and the idle block. A block dropped after an underrun is stored as
+  the idle block.
 - Refill choice: every cycle we choose the read of the next cycle from the
   room that the blocks read now leave in the buffer, whether or not this
   cycle's word is built. A path reads up to min(8, held, room) blocks, and no
@@ -713,29 +719,55 @@ to the packer.
   terminate (carried to the path's next position if the word has none left)
   and idles. The word waits while a path is short of blocks that are in the
   queue but not yet read, and while a path inside a packet is short of blocks
-  for this word, has an empty queue, and the packer holds a complete entry
-  that the lanes have not taken.
-  The line is then covered for several entries, so a framer that is only
-  late (while ``tx_clk`` stalls, for example) causes no underrun.
+  for this word, has an empty queue, and some packer slice holds at least
+  four complete entries that its lane has not taken. The line is then
+  covered for several entries, so a framer that is only late (while
+  ``tx_clk`` stalls, for example) causes no underrun.
+- The threshold of four entries follows from the refill time. The decision
+  sees a slice's count two cycles late, and a word decided when the wait
+  ends is offered to the lanes nine cycles after its decision. Over those
+  eleven cycles a lane sends about 4.3 entries, and its FIFO as the read
+  side sees it holds only about three, because the write pointer takes two
+  registers to cross. With a threshold of one entry the lanes run dry after
+  a path has waited, and every lane sends a position of error blocks inside
+  the packets in flight.
 - After an underrun, reads issued from the next cycle on are dropped up to the
   next start block: their blocks still take their positions, as idles.
-- Output: the blocks a word takes are in the buffers four cycles after its
-  decision, the queue's read latency plus one counted from a read issued with
-  the decision. Each position is an AND-OR over paths and columns of the
-  buffer heads, one row per path and column. Its selects are decoded a
-  cycle ahead into registers that drive one 66-bit block each.
-- Packer: lane L takes blocks L and 4 + L of each word, the even word first.
-  Four entries are kept in a ring, each filled by its even and its odd word
+- Output: the blocks a word takes are in the buffers five cycles after its
+  decision, the queue's read latency, the input register and one more,
+  counted from a read issued with the decision. Each position is an AND-OR
+  over paths and columns of the buffer heads, one row per path and column.
+  Its selects are decoded a cycle ahead into registers that drive one 66-bit
+  block each, and the row of each path and column is decoded a cycle before
+  that. The AND-OR is cut into two registered steps. Each pair of columns
+  forms its part of every position, and the four parts and the inserted
+  blocks are then joined into the word register, from which the word leaves
+  for the lane columns seven cycles after its decision.
+- Packer: the packer is four slices, one at each lane column, and nothing in
+  one cycle combines the readies of two lanes. Lane L's slice takes blocks L
+  and 4 + L of each word, the even word first, from the word register into a
+  register of its own, with the word's slot one cycle ahead. Eight entries
+  are kept in the slice's ring, each filled by its even and its odd word
   through write enables set a cycle ahead, one register for every block. The
   head entry is offered through a select that is one-hot and registered, one
-  copy for every block, to every lane not in reset, and moves to a lane at an
-  edge where that lane's ``tx_entry_ready`` is 1. An entry not taken stays
-  offered, and no entry is handed over while ready is 0. The head leaves once
-  each lane has taken it or is in reset. A word is decided only while fewer
-  than eight words are between decision and departure. A credit returns in
-  the cycle after its entry leaves, so no lane's ready reaches the decision,
-  and a word's credit comes back about seven cycles after its decision,
-  which eight credits cover at one word a cycle.
+  copy for every block, and leaves at an edge where the lane's
+  ``tx_entry_ready`` is 1. An entry not taken stays offered, and no entry is
+  handed over while ready is 0. A slice whose lane is in transmit reset
+  offers nothing and drops its head entry in every cycle.
+- A slice takes the transmit reset through two registers of its own,
+  because one reset leaf cannot reach all four lane columns in a cycle. It
+  enters and leaves reset two cycles after the rest of the path, which no
+  word can reach in that time.
+- Credits: each lane has a count of the words decided and not yet given
+  back. A word is counted a cycle after its decision, and a word is decided
+  only while every count is below fifteen, which leaves room for the word
+  not yet counted and keeps the decision away from the counts. A
+  slice's pops return through a register at the slice and one at the
+  decision, so no lane's ready reaches the decision. From decision to
+  offer a word takes nine cycles, and a pop is counted at the decision
+  three cycles after it. The loop therefore takes about twelve cycles when
+  the lanes take their entries at once, and fifteen credits cover it at one
+  word a cycle. The lanes need 0.78 words a cycle.
 - The word sequence runs three words ahead of the decision. A period begins
   when the sequence reaches round 0, word 0; its calendar, C, CR and CA are
   fixed then and the first entry of the period carries them.
@@ -1012,8 +1044,8 @@ take no reset. The lanes keep their own synchronizers.
      - everything else
    * - ``tx_rst_n``
      - both sides of every lane's transmit FIFO and the launch registers (which
-       send zeros). The lanes report transmit reset, and the packer leaves them
-       out of the lockstep until they are out of reset.
+       send zeros). The lanes report transmit reset, and each lane's packer
+       slice drops its entries until its lane is out of reset.
      - the core's transmit path
    * - ``hresetn``
      - the AHB slave's state and its side of the handshake. A request already

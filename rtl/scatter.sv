@@ -16,7 +16,7 @@ module scatter
   input  logic               cur_odd,
   input  logic               cur_period_start,
   input  logic               credit_ok,
-  input  logic               line_ahead,     // the lanes hold words beyond the packer's entry
+  input  logic               line_ahead,     // the packer holds entries that cover the line
   output logic               advance,
 
   // Transmit path queue
@@ -46,7 +46,7 @@ module scatter
   input  logic [4:0]         oam_tx_path,
   output logic               oam_tx_pop,
 
-  // Built word, four cycles after its decision, and its slot one cycle ahead
+  // Built word, seven cycles after its decision, and its slot one cycle ahead
   output logic               word_soon_valid,
   output logic               word_soon_odd,
   output logic               word_valid,
@@ -165,9 +165,9 @@ module scatter
   // The head of the OAM buffer replaces the first idle of its path at a
   // packet boundary. The head is popped when the word is built, so no
   // decision uses it until then.
-  logic       stage_oam     [4];
-  logic       stage_discard [4];
-  logic       stage_valid   [4];
+  logic       stage_oam     [5];
+  logic       stage_discard [5];
+  logic       stage_valid   [7];
   logic       oam_busy;
   logic       oam_waiting;
   logic       oam_go;
@@ -182,7 +182,7 @@ module scatter
 
   always_comb begin
     oam_busy = 1'b0;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 5; s++) begin
       oam_busy = oam_busy || (stage_valid[s] && stage_oam[s]);
     end
   end
@@ -480,20 +480,21 @@ module scatter
 
   // UNDERRUN
   // The rest of a broken packet comes with the reads issued after the
-  // underrun. Their places arrive from the fourth cycle on, so the flag
-  // reaches the buffer with them.
-  logic [PATHS-1:0] underrun_late [3];
+  // underrun. Their places reach the buffer store from the fifth cycle on,
+  // so the flag reaches the buffer with them.
+  logic [PATHS-1:0] underrun_late [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         underrun_late[s] <= '0;
       end
       alarm_underrun <= 1'b0;
     end else begin
       underrun_late[0] <= underrun;
-      underrun_late[1] <= underrun_late[0];
-      underrun_late[2] <= underrun_late[1];
+      for (int s = 1; s < 4; s++) begin
+        underrun_late[s] <= underrun_late[s-1];
+      end
       alarm_underrun   <= underrun != '0;
     end
   end
@@ -501,30 +502,31 @@ module scatter
   // WORD PIPELINE
   // Stage 0 keeps the decision per path, from which the kind and buffer
   // place of each position are formed. The buffer decodes its selects from
-  // stage 2, and the word is built in stage 3, four cycles after its
+  // stage 3, and the word is built in stage 4, five cycles after its
   // decision, when the blocks of a read issued in the decision's cycle have
-  // arrived.
+  // passed the buffer's input register. The select takes two more
+  // registered steps, so the word leaves in stage 6.
   logic [3:0]  stage_take  [PATHS];
   logic [1:0]  stage_fill  [PATHS];
   logic [3:0]  stage_place [PATHS];
-  logic        stage_odd   [4];
-  logic        stage_first [4];
+  logic        stage_odd   [6];
+  logic        stage_first [7];
   logic [4:0]  stage_oam_path;
-  logic [47:0] stage_entry [3];
+  logic [47:0] stage_entry [4];
   logic [23:0] stage_rank;
   logic [23:0] position_kind;
   logic [31:0] position_place;
-  logic [23:0] stage_kind  [2];
-  logic [31:0] stage_block [2];
+  logic [23:0] stage_kind  [3];
+  logic [31:0] stage_block [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 7; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
       stage_valid[0] <= go;
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s < 7; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end
     end
@@ -543,18 +545,24 @@ module scatter
     stage_oam_path   <= oam_tx_path;
     stage_entry[0]   <= cur_entry;
     stage_rank       <= cur_rank;
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s < 5; s++) begin
       stage_odd[s]     <= stage_odd[s-1];
       stage_first[s]   <= stage_first[s-1];
       stage_oam[s]     <= stage_oam[s-1];
       stage_discard[s] <= stage_discard[s-1];
     end
-    stage_entry[1] <= stage_entry[0];
-    stage_entry[2] <= stage_entry[1];
+    stage_odd[5]   <= stage_odd[4];
+    stage_first[5] <= stage_first[4];
+    stage_first[6] <= stage_first[5];
+    for (int s = 1; s < 4; s++) begin
+      stage_entry[s] <= stage_entry[s-1];
+    end
     stage_kind[0]  <= position_kind;
     stage_block[0] <= position_place;
-    stage_kind[1]  <= stage_kind[0];
-    stage_block[1] <= stage_block[0];
+    for (int s = 1; s < 3; s++) begin
+      stage_kind[s]  <= stage_kind[s-1];
+      stage_block[s] <= stage_block[s-1];
+    end
   end
 
   // POSITIONS
@@ -601,17 +609,17 @@ module scatter
     end
   end
 
-  assign oam_tx_pop        = stage_valid[3] && stage_oam[3];
-  assign word_soon_valid   = stage_valid[2];
-  assign word_soon_odd     = stage_odd[2];
-  assign word_valid        = stage_valid[3];
-  assign word_period_start = stage_first[3];
+  assign oam_tx_pop        = stage_valid[4] && stage_oam[4];
+  assign word_soon_valid   = stage_valid[5];
+  assign word_soon_odd     = stage_odd[5];
+  assign word_valid        = stage_valid[6];
+  assign word_period_start = stage_first[6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alarm_oam_discard <= 1'b0;
     end else begin
-      alarm_oam_discard <= stage_valid[3] && stage_discard[3];
+      alarm_oam_discard <= stage_valid[4] && stage_discard[4];
     end
   end
 
@@ -622,11 +630,14 @@ module scatter
     .issue_valid   (rd_valid),
     .issue_path    (rd_path),
     .issue_count   (rd_count),
-    .arrive_places (rd_data_blocks),
-    .drop_set      (underrun_late[2]),
-    .build_entry   (stage_entry[2]),
-    .build_kind    (stage_kind[1]),
-    .build_place   (stage_block[1]),
+    .read_places   (rd_data_blocks),
+    .drop_set      (underrun_late[3]),
+    .build_entry   (stage_entry[3]),
+    .build_kind    (stage_kind[2]),
+    .build_place   (stage_block[2]),
+    .early_entry   (stage_entry[2]),
+    .early_kind    (stage_kind[1]),
+    .early_place   (stage_block[1]),
     .oam_block     (oam_tx_block),
     .word          (word_data)
   );

@@ -11,17 +11,21 @@ module scatter_buffer
   input  logic             issue_valid,
   input  logic [4:0]       issue_path,
   input  logic [3:0]       issue_count,
-  input  logic [575:0]     arrive_places,    // place 0 oldest
+  input  logic [575:0]     read_places,      // place 0 oldest
 
   // Places arriving from the next cycle on are dropped up to the next start
   input  logic [PATHS-1:0] drop_set,
 
-  // Word to build in the next cycle, position i in field i
+  // Word to build in the next cycle, position i in field i, and the same
+  // fields a cycle earlier
   input  logic [47:0]      build_entry,      // {enable, path}
   input  logic [23:0]      build_kind,
   input  logic [31:0]      build_place,      // buffer place of a block
+  input  logic [47:0]      early_entry,
+  input  logic [23:0]      early_kind,
+  input  logic [31:0]      early_place,
   input  logic [65:0]      oam_block,
-  output logic [527:0]     word
+  output logic [527:0]     word              // registered, two cycles after the build
 );
 
   localparam logic [2:0] KIND_IDLE  = 3'd0;
@@ -35,15 +39,27 @@ module scatter_buffer
   // n mod 8, row (n / 8) mod 2. A dropped block is stored as an idle.
   logic [65:0] store [PATHS][16];
 
+  // INPUT REGISTER
+  // The queue's read data is registered here before it is spread over the
+  // store, so that the trip from the queue does not share a cycle with the
+  // column select and the store's fanout.
+  logic [65:0] arrive_places [8];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      arrive_places[k] <= read_places[72*k +: 66];
+    end
+  end
+
   // ARRIVAL CONTROL
   // The write of a read is prepared while the queue reads it: the path's
   // write place is taken at the issue, and the enables and column selects
   // are registered in the cycle before the places arrive.
   logic [3:0]  write_place [PATHS];
-  logic        issue_q   [2];
-  logic [4:0]  path_q    [2];
-  logic [3:0]  base_q    [2];
-  logic [3:0]  count_q   [2];
+  logic        issue_q   [3];
+  logic [4:0]  path_q    [3];
+  logic [3:0]  base_q    [3];
+  logic [3:0]  count_q   [3];
   logic [3:0]  issue_base;
 
   always_comb begin
@@ -57,14 +73,16 @@ module scatter_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_q[0] <= 1'b0;
-      issue_q[1] <= 1'b0;
+      for (int s = 0; s < 3; s++) begin
+        issue_q[s] <= 1'b0;
+      end
       for (int p = 0; p < PATHS; p++) begin
         write_place[p] <= '0;
       end
     end else begin
       issue_q[0] <= issue_valid;
       issue_q[1] <= issue_q[0];
+      issue_q[2] <= issue_q[1];
       for (int p = 0; p < PATHS; p++) begin
         if (issue_valid && issue_path == 5'(p)) begin
           write_place[p] <= write_place[p] + issue_count;
@@ -77,38 +95,62 @@ module scatter_buffer
     path_q[0]  <= issue_path;
     base_q[0]  <= issue_base;
     count_q[0] <= issue_count;
-    path_q[1]  <= path_q[0];
-    base_q[1]  <= base_q[0];
-    count_q[1] <= count_q[0];
+    for (int s = 1; s < 3; s++) begin
+      path_q[s]  <= path_q[s-1];
+      base_q[s]  <= base_q[s-1];
+      count_q[s] <= count_q[s-1];
+    end
   end
 
   logic [PATHS-1:0] arrive_hot;          // path of the places arriving
-  logic [7:0]       arrive_mask;         // places that carry a block
   logic [15:0]      place_written;       // buffer places written, any path
   logic [7:0]       column_take [8];     // column j takes arriving place k
+  logic [7:0]       column_started;      // column j takes a place at or after a start
+  logic             arrive_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrive_hot <= '0;
     end else begin
       for (int p = 0; p < PATHS; p++) begin
-        arrive_hot[p] <= issue_q[1] && path_q[1] == 5'(p);
+        arrive_hot[p] <= issue_q[2] && path_q[2] == 5'(p);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The start tags are looked at while the places are still in the queue's
+  // output register, so that the store write only chooses between the
+  // block and the idle block. Each place sees the places up to it at once.
+  logic [7:0] read_starts;
+  logic [7:0] read_started;
+
+  always_comb begin
     for (int k = 0; k < 8; k++) begin
-      arrive_mask[k] <= 4'(k) < count_q[1];
+      read_starts[k] = read_places[72*k+66] && 4'(k) < count_q[2];
+    end
+    for (int k = 0; k < 8; k++) begin
+      read_started[k] = (read_starts & (8'hFF >> (7 - k))) != 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_start <= read_starts != 8'd0;
+    for (int j = 0; j < 8; j++) begin
+      logic started;
+      started = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        started = started | (3'(j) - base_q[2][2:0] == 3'(k) && read_started[k]);
+      end
+      column_started[j] <= started;
     end
     for (int q = 0; q < 16; q++) begin
       logic [3:0] offset;
-      offset           = 4'(q) - base_q[1];
-      place_written[q] <= offset < count_q[1];
+      offset           = 4'(q) - base_q[2];
+      place_written[q] <= offset < count_q[2];
     end
     for (int j = 0; j < 8; j++) begin
       for (int k = 0; k < 8; k++) begin
-        column_take[j][k] <= 3'(j) - base_q[1][2:0] == 3'(k) && 4'(k) < count_q[1];
+        column_take[j][k] <= 3'(j) - base_q[2][2:0] == 3'(k) && 4'(k) < count_q[2];
       end
     end
   end
@@ -117,36 +159,17 @@ module scatter_buffer
   // Before the first start of a read that arrives while its path drops,
   // every place is replaced by the idle block.
   logic [PATHS-1:0] dropping;
-  logic             arrive_dropping;
-  logic             arrive_start;
-  logic [7:0]       arrive_starts;
-  logic [7:0]       place_kept;
+  logic [7:0]       arrive_dropping;     // one copy per column
   logic [65:0]      column_block [8];
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      arrive_starts[k] = arrive_mask[k] && arrive_places[72*k+66];
-    end
-    // each place looks at the places up to it at once, not through a chain
-    for (int k = 0; k < 8; k++) begin
-      logic [7:0] upto;
-      upto          = 8'hFF >> (7 - k);
-      place_kept[k] = !arrive_dropping || (arrive_starts & upto) != 8'd0;
-    end
-    arrive_start = arrive_starts != 8'd0;
-  end
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [65:0] block;
-      logic        kept;
       block = '0;
-      kept  = 1'b0;
       for (int k = 0; k < 8; k++) begin
-        block = block | ({66{column_take[j][k]}} & arrive_places[72*k +: 66]);
-        kept  = kept | (column_take[j][k] && place_kept[k]);
+        block = block | ({66{column_take[j][k]}} & arrive_places[k][65:0]);
       end
-      column_block[j] = kept ? block : IDLE_BLOCK;
+      column_block[j] = (!arrive_dropping[j] || column_started[j]) ? block : IDLE_BLOCK;
     end
   end
 
@@ -166,17 +189,32 @@ module scatter_buffer
     end
   end
 
+  logic arrive_dropping_next;
+
+  always_comb begin
+    arrive_dropping_next = 1'b0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (issue_q[2] && path_q[2] == 5'(p)) begin
+        arrive_dropping_next = dropping_next[p];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dropping        <= '0;
-      arrive_dropping <= 1'b0;
+      dropping <= '0;
     end else begin
-      dropping        <= dropping_next;
-      arrive_dropping <= 1'b0;
-      for (int p = 0; p < PATHS; p++) begin
-        if (issue_q[1] && path_q[1] == 5'(p)) begin
-          arrive_dropping <= dropping_next[p];
-        end
+      dropping <= dropping_next;
+    end
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : g_drop
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arrive_dropping[j] <= 1'b0;
+      end else begin
+        arrive_dropping[j] <= arrive_dropping_next;
       end
     end
   end
@@ -199,7 +237,8 @@ module scatter_buffer
   // column.
   logic [7:0] pick [8][PATHS];          // position, path: column one-hot
   logic [7:0] upper [PATHS];            // the column's block is in row 1
-  logic [7:0] row_low [PATHS];          // copies of upper for bits 32:0 and 65:33
+  logic [7:0] row_next [PATHS];
+  logic [7:0] row_low [PATHS];          // copies of row_next for bits 32:0 and 65:33
   logic [7:0] row_high [PATHS];
   logic [7:0] insert_idle;
   logic [7:0] insert_error;
@@ -212,11 +251,19 @@ module scatter_buffer
       upper[p] = '0;
       for (int i = 0; i < 8; i++) begin
         for (int j = 0; j < 8; j++) begin
-          upper[p][j] = upper[p][j] || (build_kind[3*i +: 3] == KIND_BLOCK && build_entry[6*i+5] &&
-                                        build_entry[6*i +: 5] == 5'(p) &&
-                                        build_place[4*i +: 4] == 4'(8 + j));
+          upper[p][j] = upper[p][j] || (early_kind[3*i +: 3] == KIND_BLOCK && early_entry[6*i+5] &&
+                                        early_entry[6*i +: 5] == 5'(p) &&
+                                        early_place[4*i +: 4] == 4'(8 + j));
         end
       end
+    end
+  end
+
+  // The row choice is decoded from the word's fields a cycle earlier and
+  // registered, so that its copies load from a register alone.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PATHS; p++) begin
+      row_next[p] <= upper[p];
     end
   end
 
@@ -227,12 +274,12 @@ module scatter_buffer
 
       (* keep *)
       always_ff @(posedge clk) begin
-        low_copy <= upper[p][j];
+        low_copy <= row_next[p][j];
       end
 
       (* keep *)
       always_ff @(posedge clk) begin
-        high_copy <= upper[p][j];
+        high_copy <= row_next[p][j];
       end
 
       assign row_low[p][j]  = low_copy;
@@ -269,17 +316,35 @@ module scatter_buffer
     end
   end
 
-  always_comb begin
+  // The select is cut in two registered steps: each pair of columns forms
+  // its part of every position beside the buffer, and the parts and the
+  // inserted blocks are then joined into the word register, from which the
+  // word travels to the lane slices of the packer.
+  logic [65:0] part [4][8];             // column pair, position
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      logic [65:0] block;
-      block = ({66{insert_idle[i]}} & IDLE_BLOCK) | ({66{insert_error[i]}} & ERROR_BLOCK) |
-              ({66{insert_term[i]}} & TERM0_BLOCK) | ({66{insert_oam[i]}} & oam_held);
-      for (int p = 0; p < PATHS; p++) begin
-        for (int j = 0; j < 8; j++) begin
-          block = block | ({66{pick[i][p][j]}} & head[p][j]);
+      for (int c = 0; c < 4; c++) begin
+        logic [65:0] block;
+        if (c == 0) begin
+          block = ({66{insert_idle[i]}} & IDLE_BLOCK) | ({66{insert_error[i]}} & ERROR_BLOCK) |
+                  ({66{insert_term[i]}} & TERM0_BLOCK) | ({66{insert_oam[i]}} & oam_held);
+        end else begin
+          block = '0;
         end
+        for (int p = 0; p < PATHS; p++) begin
+          for (int j = 2 * c; j < 2 * c + 2; j++) begin
+            block = block | ({66{pick[i][p][j]}} & head[p][j]);
+          end
+        end
+        part[c][i] <= block;
       end
-      word[66*i +: 66] = block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      word[66*i +: 66] <= part[0][i] | part[1][i] | part[2][i] | part[3][i];
     end
   end
 

@@ -1,11 +1,11 @@
-// Transmit packer: two words make one entry of four slots for each lane, offered to the lanes together.
+// Transmit packer: a slice per lane packs two words into each entry of four slots and offers it to its lane.
 module tx_packer
   import bursa_pkg::*;
 (
   input  logic            clk,
   input  logic            rst_n,
 
-  // Word built in the next cycle
+  // Word registered in the next cycle
   input  logic            word_soon_valid,
   input  logic            word_soon_odd,
 
@@ -16,10 +16,10 @@ module tx_packer
   input  logic            cr_sent,
   input  logic            ca_sent,
 
-  // A word may be decided only with room for it here
+  // A word may be decided only with room for it in every slice
   input  logic            advance,
   output logic            credit_ok,
-  output logic            line_ahead,        // a complete entry waits for the lanes
+  output logic            line_ahead,        // a slice holds entries that cover the line
 
   output logic [3:0]      tx_entry_valid,
   output logic [4*264-1:0] tx_entry_data,
@@ -31,186 +31,282 @@ module tx_packer
   input  logic [3:0]      lane_tx_reset
 );
 
-  // Four entries in a ring, each filled by an even and an odd word. A word
-  // is decided only while fewer than eight words are between its decision
-  // and the last lane taking its entry. A word takes about seven cycles
-  // from its decision to the return of its credit, so eight credits keep a
-  // word a cycle going after a stall.
-  localparam int SLOTS = 4;
-  localparam logic [3:0] CREDITS = 4'(2 * SLOTS);
+  // Each slice sits at its own lane column, and the lanes' readies never meet
+  // in one cycle. A word is decided only while fewer than CREDITS words of
+  // any lane are between their decision and the return of that lane's pop.
+  // The loop takes about twelve cycles when a lane takes its entries at
+  // once, so fifteen usable credits keep a word a cycle going after a stall.
+  localparam int SLOTS = 8;
+  localparam logic [4:0] CREDITS = 5'(2 * SLOTS);
 
-  // SLOTS
-  // Lane L takes blocks L and 4 + L of the even word, then of the odd word.
-  // Block b of a word goes to lane b mod 4, so the even half of a lane's
-  // entry is bits 131:0 and the odd half bits 263:132.
-  logic [1055:0] entry       [SLOTS];
-  logic [3:0]    entry_flags [SLOTS];   // {start, C, CR, CA}
+  // A word decided now is offered to the lane nine cycles later, the
+  // decision sees the slices two cycles late, and the lane's FIFO covers
+  // only about three entries of line. The decision is therefore told that
+  // the line is covered only while a slice holds four complete entries.
+  localparam logic [3:0] COVER = 4'd4;
 
-  // WRITE ENABLES
-  // Set a cycle ahead, one copy for every block of the word, so that no
-  // register drives more than one block of enables.
-  logic [1:0] write_slot;
-  logic [7:0] even_load [SLOTS];
-  logic [7:0] odd_load  [SLOTS];
+  logic [3:0] popped;                    // at the slices
+  logic [3:0] holding;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_slot <= '0;
-    end else if (word_soon_valid && word_soon_odd) begin
-      write_slot <= write_slot + 2'd1;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+
+    // SLICE RESET
+    // The slice takes the transmit reset through two registers of its own,
+    // because one leaf cannot reach every lane column within a cycle. It
+    // enters and leaves reset two cycles after the rest of the path.
+    logic reset_near;
+    logic slice_rst_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_near <= rst_n;
     end
-  end
 
-  for (genvar k = 0; k < SLOTS; k++) begin : g_load
-    for (genvar b = 0; b < 8; b++) begin : g_copy
-      logic even_copy;
-      logic odd_copy;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_rst_n <= reset_near;
+    end
 
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          even_copy <= 1'b0;
-        end else begin
-          even_copy <= word_soon_valid && !word_soon_odd && write_slot == 2'(k);
+    // INPUT REGISTERS
+    // Lane L takes blocks L and 4 + L of each word. The word's slot arrives a
+    // cycle ahead of its blocks, and both come from registers at the scatter
+    // with no logic on the way.
+    logic         soon_valid;
+    logic         soon_odd;
+    logic [131:0] half;                  // {block 4 + L, block L}
+    logic [3:0]   flags;                 // {start, C, CR, CA}
+
+    // The copies that are equal in every slice are kept apart, so that
+    // synthesis does not merge them into one register for all four lanes.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      soon_valid <= word_soon_valid;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      soon_odd <= word_soon_odd;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      flags <= {word_period_start, tx_cal, cr_sent, ca_sent};
+    end
+
+    always_ff @(posedge clk) begin
+      half <= {word_data[66*(lane+4) +: 66], word_data[66*lane +: 66]};
+    end
+
+    // WRITE ENABLES
+    // Set a cycle ahead, one copy for each block of the half word.
+    logic [2:0] write_slot;
+    logic [1:0] even_load [SLOTS];
+    logic [1:0] odd_load  [SLOTS];
+
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n) begin
+        write_slot <= '0;
+      end else if (soon_valid && soon_odd) begin
+        write_slot <= write_slot + 3'd1;
+      end
+    end
+
+    for (genvar k = 0; k < SLOTS; k++) begin : g_load
+      for (genvar b = 0; b < 2; b++) begin : g_copy
+        logic even_copy;
+        logic odd_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          even_copy <= soon_valid && !soon_odd && write_slot == 3'(k);
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          odd_copy <= soon_valid && soon_odd && write_slot == 3'(k);
+        end
+
+        assign even_load[k][b] = even_copy;
+        assign odd_load[k][b]  = odd_copy;
+      end
+    end
+
+    // RING
+    // The even word fills bits 131:0 of an entry and the odd word bits
+    // 263:132.
+    logic [263:0] entry       [SLOTS];
+    logic [3:0]   entry_flags [SLOTS];
+
+    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+      for (genvar b = 0; b < 2; b++) begin : g_block
+        always_ff @(posedge clk) begin
+          if (even_load[k][b]) begin
+            entry[k][66*b +: 66] <= half[66*b +: 66];
+          end
+          if (odd_load[k][b]) begin
+            entry[k][132 + 66*b +: 66] <= half[66*b +: 66];
+          end
         end
       end
 
-      (* keep *)
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          odd_copy <= 1'b0;
-        end else begin
-          odd_copy <= word_soon_valid && word_soon_odd && write_slot == 2'(k);
+        if (even_load[k][0]) begin
+          entry_flags[k] <= flags;
         end
       end
-
-      assign even_load[k][b] = even_copy;
-      assign odd_load[k][b]  = odd_copy;
     end
-  end
 
-  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
-    for (genvar b = 0; b < 8; b++) begin : g_block
-      localparam int LANE = b % 4;
-      localparam int HIGH = b / 4;
-      always_ff @(posedge clk) begin
-        if (even_load[k][b]) begin
-          entry[k][264*LANE + 66*HIGH +: 66] <= word_data[66*b +: 66];
+    // OFFER
+    // The head entry is offered through a select that is one-hot and
+    // registered, one copy for each block of the entry, and leaves at an
+    // edge where the lane is ready. A lane in transmit reset drops its
+    // entries, so its credits keep coming back.
+    logic [3:0]       held;              // complete entries, 0 to SLOTS
+    logic [3:0]       held_next;
+    logic             arrive;            // an entry is completed in this cycle
+    logic             pop;
+    logic [2:0]       read_slot;
+    logic [2:0]       read_next;
+    logic [SLOTS-1:0] read_hot [4];
+    logic [3:0]       head_flags;
+
+    assign tx_entry_valid[lane] = held != 4'd0 && !lane_tx_reset[lane];
+    assign pop                  = held != 4'd0 && (tx_entry_ready[lane] || lane_tx_reset[lane]);
+    assign read_next            = read_slot + 3'(pop);
+    assign held_next            = held + 4'(arrive) - 4'(pop);
+
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n) begin
+        arrive    <= 1'b0;
+        held      <= '0;
+        read_slot <= '0;
+      end else begin
+        arrive    <= soon_valid && soon_odd;
+        held      <= held_next;
+        read_slot <= read_next;
+      end
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : g_offer
+      for (genvar k = 0; k < SLOTS; k++) begin : g_copy
+        logic hot;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          hot <= read_next == 3'(k);
         end
-        if (odd_load[k][b]) begin
-          entry[k][264*LANE + 132 + 66*HIGH +: 66] <= word_data[66*b +: 66];
+
+        assign read_hot[g][k] = hot;
+      end
+    end
+
+    always_comb begin
+      head_flags = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (read_slot == 3'(k)) begin
+          head_flags = entry_flags[k];
         end
+      end
+      for (int g = 0; g < 4; g++) begin
+        logic [65:0] block;
+        block = '0;
+        for (int k = 0; k < SLOTS; k++) begin
+          block = block | ({66{read_hot[g][k]}} & entry[k][66*g +: 66]);
+        end
+        tx_entry_data[264*lane + 66*g +: 66] = block;
+      end
+    end
+
+    assign tx_entry_start[lane] = head_flags[3];
+    assign tx_entry_cal[lane]   = head_flags[2];
+    assign tx_entry_cr[lane]    = head_flags[1];
+    assign tx_entry_ca[lane]    = head_flags[0];
+
+    // RETURN
+    always_ff @(posedge clk) begin
+      popped[lane]  <= pop;
+      holding[lane] <= held_next >= COVER;
+    end
+
+    logic word_seen;
+    logic loading;
+
+    always_comb begin
+      loading = 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        loading = loading || even_load[k][0] || odd_load[k][0];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (even_load[k][0]) begin
-        entry_flags[k] <= {word_period_start, tx_cal, cr_sent, ca_sent};
-      end
+      word_seen <= word_valid;
     end
-  end
 
-  // OFFER
-  // The head entry is offered through a select that is one-hot and
-  // registered, one copy for every block of the entry.
-  logic [2:0]       held;                // complete entries, 0 to 4
-  logic [1:0]       read_slot;
-  logic [1:0]       read_next;
-  logic [SLOTS-1:0] read_hot [16];
-  logic [3:0]       taken;
-  logic [3:0]       accept;
-  logic [3:0]       done;
-  logic             arrive;              // an entry is completed in this cycle
-  logic             pop;
-  logic [3:0]       head_flags;
-
-  always_comb begin
-    head_flags = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (read_slot == 2'(k)) begin
-        head_flags = entry_flags[k];
+    always_ff @(posedge clk) begin
+      if (slice_rst_n) begin
+        assert (!arrive || held != 4'(SLOTS) || pop);
+        assert (word_seen == loading);
       end
-    end
-    for (int g = 0; g < 16; g++) begin
-      logic [65:0] block;
-      block = '0;
-      for (int k = 0; k < SLOTS; k++) begin
-        block = block | ({66{read_hot[g][k]}} & entry[k][66*g +: 66]);
-      end
-      tx_entry_data[66*g +: 66] = block;
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      tx_entry_valid[lane] = held != 3'd0 && !taken[lane] && !lane_tx_reset[lane];
-      accept[lane]         = tx_entry_valid[lane] && tx_entry_ready[lane];
-      done[lane]           = taken[lane] || accept[lane] || lane_tx_reset[lane];
-      tx_entry_start[lane] = head_flags[3];
-      tx_entry_cal[lane]   = head_flags[2];
-      tx_entry_cr[lane]    = head_flags[1];
-      tx_entry_ca[lane]    = head_flags[0];
-    end
-  end
-
-  assign pop        = held != 3'd0 && done == 4'hF;
-  assign line_ahead = held != 3'd0;
-  assign read_next = read_slot + 2'(pop);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrive    <= 1'b0;
-      held      <= '0;
-      taken     <= '0;
-      read_slot <= '0;
-    end else begin
-      arrive    <= word_soon_valid && word_soon_odd;
-      held      <= held + 3'(arrive) - 3'(pop);
-      read_slot <= read_next;
-      if (pop) begin
-        taken <= '0;
-      end else begin
-        taken <= taken | accept;
-      end
-    end
-  end
-
-  for (genvar g = 0; g < 16; g++) begin : g_offer
-    for (genvar k = 0; k < SLOTS; k++) begin : g_copy
-      logic hot;
-
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          hot <= k == 0;
-        end else begin
-          hot <= read_next == 2'(k);
-        end
-      end
-
-      assign read_hot[g][k] = hot;
     end
   end
 
   // CREDITS
-  // A credit returns in the cycle after its entry leaves, so that no lane's
-  // ready reaches the word decision.
-  logic [3:0] used;
-  logic [3:0] used_next;
-
-  assign used_next = used + 4'(advance) - (pop ? 4'd2 : 4'd0);
+  // The pops and the slices' state come back to the decision through a
+  // register at each end of the trip. The cover flag takes one more
+  // register beside the decision, because it reaches every path's stall.
+  logic [3:0] returned;
+  logic [3:0] waiting;
+  logic       covered;
+  logic       advanced;
+  logic [4:0] used      [4];
+  logic [4:0] used_next [4];
+  logic [3:0] room;
 
   always_ff @(posedge clk) begin
+    returned <= popped;
+    waiting  <= holding;
+    covered  <= waiting != 4'd0;
+  end
+
+  // A word decided is counted a cycle later, and the room left counts one
+  // word in its place, so that the decision reaches only a register here.
+  // This costs a credit in the cycles without a decision.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used      <= '0;
-      credit_ok <= 1'b0;
+      advanced <= 1'b0;
     end else begin
-      used      <= used_next;
-      credit_ok <= used_next < CREDITS;
+      advanced <= advance;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      used_next[lane] = used[lane] + 5'(advanced) - (returned[lane] ? 5'd2 : 5'd0);
+      room[lane]      = used_next[lane] < CREDITS - 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        used[lane] <= '0;
+      end
+      credit_ok <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        used[lane] <= used_next[lane];
+      end
+      credit_ok <= room == 4'hF;
+    end
+  end
+
+  assign line_ahead = covered;
+
+  always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!arrive || held != 3'(SLOTS) || pop);
-      assert (arrive == (word_valid && (odd_load[0][0] || odd_load[1][0] || odd_load[2][0] || odd_load[3][0])));
+      for (int lane = 0; lane < 4; lane++) begin
+        assert (!returned[lane] || used[lane] >= 5'd2);
+      end
     end
   end
 
