@@ -9,7 +9,9 @@ it, added D1 to D19. The transmit faults found by the bench, the cycle-time
 changes after the first top placement and the protocol models' last case are
 E1 to E4, and a review of the specification as changed by them, again by a
 reader with no part in it, added E5 to E12. Findings of the project's own
-checks and of the gate-level runs are F1 to F3. Each row gives the failing case, its severity, the fix
+checks and of the gate-level runs are F1 to F3, and a review of the later
+changes to the closing rule and the deskew crossing, by a reader with no part
+in them, added G1 to G3. Each row gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
 
@@ -321,7 +323,9 @@ A cover marked *open* has not been seen to run that case yet.
        The run failed before the fix. A directed run outside the bench (path
        0 of eight paths, 64-block packets back to back at twice the slot
        rate for 1.5 us) had 3 closing writes and 2 underruns with the fix,
-       against 10 underruns without it.
+       against 10 underruns without it. The window of three cycles covered
+       only the closing write, and the unit run of G1 covers its extension
+       to every write.
    * - E8
      - Text that a verifier would trip on: eight instead of ten cycles for a
        region write, one give-back time for both queues, the third cause of
@@ -369,3 +373,44 @@ A cover marked *open* has not been seen to run that case yet.
      - minor
      - The bench drops ``core_rst_n`` 0.1 ns before the first clock edge.
      - Gate-level runs of the lane (*open*: sign-off not run again).
+   * - G1
+     - Every write of a path, not only a closing one, reaches the scatter's
+       open flag three cycles after its decision, and a start that ends a
+       drop was checked against the stale flag. A path that drops with its
+       stream closed and has ten free places takes ``S D D D D D D D`` whole,
+       then refuses ``D x8`` (overflow) and the word after it. The start word
+       ``S D T I I I I I`` that follows still sees the stream closed and is
+       queued whole, so START and seven data blocks are joined to START,
+       data, TERM. In the same way a path inside a packet queues ``D D T``,
+       overflows on the next start word, and a later start sees the stale
+       open flag and puts ERROR and TERM0 between two packets.
+     - serious
+     - While a path drops, a start is dropped and counted whenever its path
+       has a write in the decision, write or update stage, refused writes
+       included. The next start reads the flag up to date. This takes in the
+       closing window of E7.
+     - Unit testbench of ``demap_input`` with a model of the queue's refusals
+       and of the open flag, outside the bench. Before the fix it queued the
+       joined packet and the stray ERROR and TERM0. After it the start is
+       dropped (three words counted instead of two), and a later start ends
+       the open packet, or is taken whole behind the closed one. The ten
+       bench runs pass (*open*: none of them replays either case).
+   * - G2
+     - The gather's ``credit_return`` register drove the deskew controller's
+       adder, compare and mux directly over up to 600 um, against the
+       plan's rule of a register at each end of the crossing, and a credit
+       went round in five cycles instead of the six stated.
+     - minor
+     - The deskew controller registers the returned credits before its
+       adder. Six credits stay, and the loop is the six cycles of the plan.
+     - Bench run ``workload``: ``carried_gbps`` 399.12 (at least 398), the
+       figure of the five-cycle loop.
+   * - G3
+     - Text: the plan's closing rule counted six blocks from the start where
+       the interface and the RTL count client blocks, and the Deskew section
+       had a misaligned entry caught before its first word was offered,
+       although the word handshake is gone.
+     - minor
+     - Client blocks (idles removed) in the plan, and "loaded into the word
+       stage" in the Deskew section.
+     - Reading of the corrected text.

@@ -222,10 +222,17 @@ of them fall in the path's drop up to a start block. A drop never holds
 ``demap_ready`` low.
 
 After a reset of the core, a transmit queue overflow or a region change, a
-path drops its demap words until a start block is taken. If the blocks
-already queued for the path end inside a packet (their last start has no
-terminate after it), the packet is ended on the lane with an error block and
-a terminate 0x87 before the next start goes out:
+path drops its demap words until a start block is taken. While it drops, a
+start word is dropped as well, and counted, when one of the path's words
+taken at the three rising edges before it was offered to the queue, and the
+drop then goes on to the next start word. A word is offered when it is not
+dropped ahead of the queue (it is written whole or from its start, or the
+error block and the terminate are written alone for it), whether or not the
+queue then takes it.
+
+If the blocks already queued for the path end inside a packet (their last
+start has no terminate after it), the packet is ended on the lane with an
+error block and a terminate 0x87 before the next start goes out:
 
 - A start word with six client blocks or fewer from its first start on is
   written from that start on, behind the error block and the terminate.

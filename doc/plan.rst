@@ -282,11 +282,12 @@ Deskew
   but not all (misaligned alarm), when an entry arrives at a buffer that holds
   128 entries not yet read (overflow alarm), or when a lane loses lock or is
   in reset (no deskew alarm, since the lane status reports it). A misaligned
-  entry is caught before its first word is offered. The exit takes effect one
-  cycle after its cause. It drops every word not yet taken, including those
-  in the gather's input buffer, pulses flush with no word sent, and forgets
-  every period start held, because those entries may already have been
-  read. The paths then drop their input until the next start block.
+  entry is caught before its first word is loaded into the word stage. The
+  exit takes effect one cycle after its cause. It drops every word not yet
+  taken, including those in the gather's input buffer, pulses flush with no
+  word sent, and forgets every period start held, because those entries may
+  already have been read. The paths then drop their input until the next
+  start block.
 - At each period start read, the receive calendar for the period is taken as
   the majority C of the lanes whose overhead passed its check. With no
   majority (a tie, or no lane valid) the calendar in use stays and the alarm
@@ -721,18 +722,26 @@ to the packer.
 - Closing the queued stream: if the stream already queued for the path ends
   inside a packet, the packet is ended with an error block and a terminate
   (type 0x87) at that start, so a packet is never joined to part of another.
-  The two go just ahead of the start when its word holds six blocks or fewer
-  from the start on. Otherwise the word and the two blocks do not fit in one
-  write of eight, so the two are written alone and the word is dropped. The
-  next start of the path then finds the stream closed and is taken whole. A
-  path whose packets start at place 0 of a full word thus loses the packet
-  cut by the overflow and the next one, once the queue has room for the two
-  closing blocks, and not all its later traffic. A closing write shows in
-  the scatter's open flag three cycles after it is decided, and every word
-  of the path in those cycles is dropped rather than checked against the old
-  flag. The stream also counts as closed once the scatter has ended the
-  packet at an underrun. The exact rule seen at the pins is in the interface
-  note, section Framer link.
+  The two go just ahead of the start when its word holds six client blocks
+  or fewer (idles removed) from the start on. Otherwise the word and the two
+  blocks do not fit in one write of eight, so the two are written alone and
+  the word is dropped. The next start of the path then finds the stream
+  closed and is taken whole. A path whose packets start at place 0 of a full
+  word thus loses the packet cut by the overflow and the next one, once the
+  queue has room for the two closing blocks, and not all its later traffic.
+  The stream also counts as closed once the scatter has ended the packet at
+  an underrun. The exact rule seen at the pins is in the interface note,
+  section Framer link.
+- Stale open flag: every write of a path, not only a closing one, shows in
+  the scatter's open flag three cycles after it is decided. A start that
+  would end a drop is therefore dropped, and counted, while its path has a
+  write in the decision, write or update stage. Writes that the queue will
+  refuse count as well, because the refusal is known only in the update
+  stage. Checked against the old flag, such a start would be joined to a
+  packet that a write in flight had opened, or would put an error block and
+  a terminate behind a packet that a write in flight had ended. While a path
+  drops, only a taken start writes, so the next start after the writes in
+  flight have passed reads the flag up to date.
 - Accounts: for each path we keep the blocks read from the queue and not yet
   given to a word (at most 16), counting a read issued in the same cycle, and,
   from the tags of every accepted write, the blocks written after the last

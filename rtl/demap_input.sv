@@ -192,10 +192,12 @@ module demap_input
   logic             path_on;
   logic             path_dropping;
   logic             path_open;
-  logic             look_closed;
-  logic             mid_closed;          // the path was closed alone in the last three cycles
+  logic             look_pending;
+  logic             mid_pending;         // a write of the path has not reached the open flag
   logic             close_now;
+  logic             write_now;
   logic             wr_closing;
+  logic             tried;
   logic             tried_closing;
 
   always_comb begin
@@ -211,13 +213,15 @@ module demap_input
     end
   end
 
-  // The queue's open flag shows a closing write three cycles after the
-  // decision, so until then every word of that path is dropped rather than
-  // read against the stale flag.
+  // The scatter's open flag shows a write three cycles after its decision.
+  // A start that would end a drop is therefore dropped while its path has a
+  // write in the decision, write or update stage, rather than checked
+  // against the stale flag. Writes that the queue will refuse count too,
+  // since the refusal is not yet known.
   always_comb begin
-    look_closed = close_now && mid_path == in_path ||
-                  wr_valid && wr_closing && wr_path == in_path ||
-                  tried_closing && update_path == in_path;
+    look_pending = write_now && mid_path == in_path ||
+                   wr_valid && wr_path == in_path ||
+                   tried && update_path == in_path;
   end
 
   always_ff @(posedge clk) begin
@@ -228,9 +232,9 @@ module demap_input
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mid_closed <= 1'b0;
+      mid_pending <= 1'b0;
     end else begin
-      mid_closed <= look_closed;
+      mid_pending <= look_pending;
     end
   end
 
@@ -245,7 +249,7 @@ module demap_input
   logic [3:0] packed_count;
 
   assign closing   = path_dropping && path_open;
-  assign taken     = mid_start && !mid_closed;
+  assign taken     = mid_start && !mid_pending;
   assign resume    = taken && (!closing || mid_after <= 4'd6);
   assign close_now = mid_valid && path_on && closing && taken && mid_after > 4'd6;
 
@@ -308,7 +312,6 @@ module demap_input
   // Drop state, cleared by a start that resumes the path. A flush of the
   // path's queue throws away part of its stream, so it starts a drop too. A
   // word whose client blocks all fall in a drop is counted as dropped.
-  logic write_now;
   logic discard_now;
 
   assign write_now   = mid_valid && path_on && (path_dropping ? taken : mid_all != 4'd0);
@@ -354,7 +357,6 @@ module demap_input
 
   // The summary of the tags written follows the write by one cycle, when
   // the queue reports whether it was taken.
-  logic       tried;
   logic       path_on_now;
 
   always_comb begin

@@ -179,7 +179,20 @@ module deskew_control
   // outcomes of the load are counted and compared from registers, and the
   // load only picks one, because it comes from the slot registers of all
   // four lanes.
+  //
+  // The returned credits are registered here before the adder, because
+  // the gather's return register is up to 600 um away.
   localparam int COUNT_BITS = $clog2(CREDITS + 1);
+
+  logic [3:0]            credits_returned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_returned <= '0;
+    end else begin
+      credits_returned <= credit_return;
+    end
+  end
 
   logic [COUNT_BITS-1:0] credits;
   logic [COUNT_BITS-1:0] credits_kept;
@@ -191,7 +204,7 @@ module deskew_control
   logic                  sent;
 
   assign sent          = load && !exit_pending;
-  assign credits_kept  = credits + COUNT_BITS'(credit_return);
+  assign credits_kept  = credits + COUNT_BITS'(credits_returned);
   assign credits_spent = credits_kept - COUNT_BITS'(1);
   assign credits_next  = sent ? credits_spent : credits_kept;
   assign credit_next   = sent ? credits_spent != '0 : credits_kept != '0;
