@@ -783,18 +783,24 @@ slice at each lane column.
   terminate (carried to the path's next position if the word has none left)
   and idles. The word waits while a path is short of blocks that are in the
   queue but not yet read, and while a path inside a packet is short of blocks
-  for this word, has an empty queue, and some packer slice holds at least
-  four complete entries that its lane has not taken. The line is then
-  covered for several entries, so a framer that is only late (while
+  for this word, has an empty queue, and every lane has at least eight
+  words decided and not yet popped (its credit count, below). The line is
+  then covered for several entries, so a framer that is only late (while
   ``tx_clk`` stalls, for example) causes no underrun.
-- The threshold of four entries follows from the refill time. The decision
-  sees a slice's count two cycles late, and a word decided when the wait
-  ends is offered to the lanes nine cycles after its decision. Over those
-  eleven cycles a lane sends about 4.3 entries, and its FIFO as the read
-  side sees it holds only about three, because the write pointer takes two
-  registers to cross. With a threshold of one entry the lanes run dry after
-  a path has waited, and every lane sends a position of error blocks inside
-  the packets in flight.
+- The cover threshold of eight words follows from the refill time. The
+  counts sit at the decision and the flag is formed from them a cycle
+  ahead, but a lane's last two pops (four words) may still be on their way
+  back. When the wait ends, a lane therefore still has at least three words
+  in its slice or on the way to it, and its FIFO as the read side sees it
+  holds about three entries, because the write pointer takes two registers
+  to cross. The next word decided is offered nine cycles later, in which a
+  lane sends at most four entries, so no lane runs dry.
+- While the lanes take their entries at once, the credits keep the counts
+  at 13 to 15 words, so a path may wait about eight cycles for a late framer
+  word. The credits also keep only three or four complete entries in a
+  slice. A flag taken from the entries held in the slices would therefore
+  need a threshold of one entry to be set most of the time, and with one
+  entry the lanes run dry after a path has waited.
 - After an underrun, reads issued from the next cycle on are dropped up to the
   next start block: their blocks still take their positions, as idles.
 - Output: the blocks a word takes are in the buffers five cycles after its

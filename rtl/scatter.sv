@@ -16,7 +16,7 @@ module scatter
   input  logic               cur_odd,
   input  logic               cur_period_start,
   input  logic               credit_ok,
-  input  logic               line_ahead,     // the packer holds entries that cover the line
+  input  logic               line_ahead,     // every lane has words that cover the line
   output logic               advance,
 
   // Transmit path queue
@@ -137,9 +137,9 @@ module scatter
       end
       // Blocks still in the queue, counting those of this cycle's read,
       // which costs one extra cycle of waiting when that read empties the
-      // queue. A packet whose queue is empty also waits while the packer
-      // holds an entry that the lanes have not taken, because the line is
-      // then covered for several entries and the framer may only be late.
+      // queue. A packet whose queue is empty also waits while every lane
+      // has enough words decided and not yet taken to cover the line,
+      // because the framer may then only be late.
       rest     = held[11*p +: 11] != 11'd0;
       stall[p] = short_of[p] && !term_owed[p] && !at_start[p] && (rest || open[p] && line_ahead);
       if (term_owed[p]) begin

@@ -19,7 +19,7 @@ module tx_packer
   // A word may be decided only with room for it in every slice
   input  logic            advance,
   output logic            credit_ok,
-  output logic            line_ahead,        // a slice holds entries that cover the line
+  output logic            line_ahead,        // every lane has words that cover the line
 
   output logic [3:0]      tx_entry_valid,
   output logic [4*264-1:0] tx_entry_data,
@@ -39,14 +39,14 @@ module tx_packer
   localparam int SLOTS = 8;
   localparam logic [4:0] CREDITS = 5'(2 * SLOTS);
 
-  // A word decided now is offered to the lane nine cycles later, the
-  // decision sees the slices two cycles late, and the lane's FIFO covers
-  // only about three entries of line. The decision is therefore told that
-  // the line is covered only while a slice holds four complete entries.
-  localparam logic [3:0] COVER = 4'd4;
+  // The decision waits for a late framer word only while every lane has at
+  // least COVER words decided and not popped. A lane's last two pops (four
+  // words) may still be counted, but its FIFO covers about three entries,
+  // so the lane has line for the nine cycles to the next word's offer when
+  // the wait ends.
+  localparam logic [4:0] COVER = 5'd8;
 
   logic [3:0] popped;                    // at the slices
-  logic [3:0] holding;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
 
@@ -224,8 +224,7 @@ module tx_packer
 
     // RETURN
     always_ff @(posedge clk) begin
-      popped[lane]  <= pop;
-      holding[lane] <= held_next >= COVER;
+      popped[lane] <= pop;
     end
 
     logic word_seen;
@@ -251,21 +250,18 @@ module tx_packer
   end
 
   // CREDITS
-  // The pops and the slices' state come back to the decision through a
-  // register at each end of the trip. The cover flag takes one more
-  // register beside the decision, because it reaches every path's stall.
+  // The pops come back to the decision through a register at each end of
+  // the trip.
   logic [3:0] returned;
-  logic [3:0] waiting;
   logic       covered;
   logic       advanced;
   logic [4:0] used      [4];
   logic [4:0] used_next [4];
   logic [3:0] room;
+  logic [3:0] ahead;
 
   always_ff @(posedge clk) begin
     returned <= popped;
-    waiting  <= holding;
-    covered  <= waiting != 4'd0;
   end
 
   // A word decided is counted a cycle later, and the room left counts one
@@ -283,6 +279,7 @@ module tx_packer
     for (int lane = 0; lane < 4; lane++) begin
       used_next[lane] = used[lane] + 5'(advanced) - (returned[lane] ? 5'd2 : 5'd0);
       room[lane]      = used_next[lane] < CREDITS - 5'd1;
+      ahead[lane]     = used_next[lane] >= COVER;
     end
   end
 
@@ -292,11 +289,13 @@ module tx_packer
         used[lane] <= '0;
       end
       credit_ok <= 1'b0;
+      covered   <= 1'b0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         used[lane] <= used_next[lane];
       end
       credit_ok <= room == 4'hF;
+      covered   <= ahead == 4'hF;
     end
   end
 
