@@ -313,20 +313,27 @@ if {[info exists forwarded_clock]} {
 # clock that only the partitions use are brought to the latest of them.
 proc view_insertions {file} {
   set channel [open $file]
-  set text [read $channel]
-  close $channel
   set insertions {}
-  foreach {match pin body} [regexp -all -inline {pin\("(\w+)"\) \{\s*direction : input;\s*clock : true;(.*?)\n    \}} $text] {
-    set sum 0.0
-    set count 0
-    foreach {all value} [regexp -all -inline {values\("([0-9.]+)"\)} $body] {
-      set sum [expr {$sum + $value}]
-      incr count
-    }
-    if {$count} {
-      dict set insertions $pin [expr {$sum / $count}]
+  set pin ""
+  set clock 0
+  set values {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^    pin\("(\w+)"\)} $line -> name]} {
+      set pin $name
+      set clock 0
+      set values {}
+    } elseif {$pin ne "" && [string match "*clock : true;*" $line]} {
+      set clock 1
+    } elseif {$pin ne "" && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+      lappend values $value
+    } elseif {$pin ne "" && $line eq "    \}"} {
+      if {$clock && [llength $values]} {
+        dict set insertions $pin [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      }
+      set pin ""
     }
   }
+  close $channel
   return $insertions
 }
 
