@@ -11,7 +11,9 @@ E1 to E4, and a review of the specification as changed by them, again by a
 reader with no part in it, added E5 to E12. Findings of the project's own
 checks and of the gate-level runs are F1 to F3, and a review of the later
 changes to the closing rule and the deskew crossing, by a reader with no part
-in them, added G1 to G3. Each row gives the failing case, its severity, the fix
+in them, added G1 to G3, and a review of the transmit pipelining (lane
+slices of the packer, credits per lane) by another such reader added H1 to
+H5. Each row gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
 
@@ -414,3 +416,51 @@ A cover marked *open* has not been seen to run that case yet.
      - Client blocks (idles removed) in the plan, and "loaded into the word
        stage" in the Deskew section.
      - Reading of the corrected text.
+   * - H1
+     - The word decision waited for a late framer word while every lane had
+       eight words decided and not popped, but the count includes the nine
+       cycles of words on their way to the slices. With PATHS = 8 on the
+       contiguous calendar, every path inside a packet and the framer
+       stopped for 100 ns, the flag came back as soon as decisions resumed
+       and each path's first word waited again. After five to eight such
+       waits a lane's FIFO ran dry and all four lanes sent up to six error
+       positions (18 of 56 phase and start cases with eight waits).
+     - serious
+     - The threshold is ten words, the words of one credit loop at line
+       rate.
+     - Unit testbench of the review around the packer and four lane
+       transmit chains: no error position in 168 runs with ten (one, eight
+       or sixteen waits in a row). The ten bench runs pass with ten
+       (*open*: no bench run stops the framer that long).
+   * - H2
+     - A lane whose transmit side is in reset drops its entries at once, so
+       its count stayed near eight and cancelled the wait for the others: a
+       framer word two cycles late cut a packet. Only reachable while the
+       lanes' reset synchronizers differ by a cycle.
+     - minor
+     - A lane in transmit reset counts as covered, from its reset registered
+       at the decision.
+     - Reading of the RTL (*open*: the review's unit run with one lane held
+       in reset was not repeated on the fixed RTL).
+   * - H3
+     - Text: the cover derivation claimed three words in a slice or on the
+       way when the wait ends, where a return can leave one entry, and it
+       covered a single wait only.
+     - minor
+     - Derivation replaced by the loop argument of H1.
+     - Reading of the corrected text.
+   * - H4
+     - Text: the counts were said to sit at 13 to 15 words, where they reach
+       16, so an assertion of at most 15 would fail.
+     - minor
+     - 13 to 16 words, at most 16.
+     - Reading of the corrected text.
+   * - H5
+     - Text: the reset section had every pipeline cleared at the first edge
+       and every region released at the same edge, which the packer slices
+       are not.
+     - minor
+     - The slices' two extra edges are stated.
+     - Reading of the corrected text; the review's unit runs of core and
+       transmit reset alone in mid-traffic at six start phases lost no
+       entry.

@@ -783,24 +783,25 @@ slice at each lane column.
   terminate (carried to the path's next position if the word has none left)
   and idles. The word waits while a path is short of blocks that are in the
   queue but not yet read, and while a path inside a packet is short of blocks
-  for this word, has an empty queue, and every lane has at least eight
-  words decided and not yet popped (its credit count, below). The line is
-  then covered for several entries, so a framer that is only late (while
-  ``tx_clk`` stalls, for example) causes no underrun.
-- The cover threshold of eight words follows from the refill time. The
-  counts sit at the decision and the flag is formed from them a cycle
-  ahead, but a lane's last two pops (four words) may still be on their way
-  back. When the wait ends, a lane therefore still has at least three words
-  in its slice or on the way to it, and its FIFO as the read side sees it
-  holds about three entries, because the write pointer takes two registers
-  to cross. The next word decided is offered nine cycles later, in which a
-  lane sends at most four entries, so no lane runs dry.
+  for this word, has an empty queue, and every lane has at least ten
+  words decided and not yet popped (its credit count, below), or is in
+  transmit reset. The line is then covered for several entries, so a
+  framer that is only late (while ``tx_clk`` stalls, for example) causes
+  no underrun.
+- The cover threshold of ten words is the words of one credit loop at line
+  rate (0.78 a cycle over about 12 cycles). A lane's count includes the
+  words still in the nine cycles between the decision and the offer, so
+  with a threshold of eight the flag returned as soon as decisions resumed,
+  and several paths waiting in turn after a framer stop let a lane's FIFO
+  run dry. A lane in transmit reset counts as covered, since its slice
+  drops its entries at once, and its reset is registered at the decision.
 - While the lanes take their entries at once, the credits keep the counts
-  at 13 to 15 words, so a path may wait about eight cycles for a late framer
-  word. The credits also keep only three or four complete entries in a
-  slice. A flag taken from the entries held in the slices would therefore
-  need a threshold of one entry to be set most of the time, and with one
-  entry the lanes run dry after a path has waited.
+  at 13 to 16 words, never more than 16 (the slice's eight entries), so a
+  path may wait about six cycles for a late framer word. The credits also
+  keep only three or four complete entries in a slice. A flag taken from
+  the entries held in the slices would therefore need a threshold of one
+  entry to be set most of the time, and with one entry the lanes run dry
+  after a path has waited.
 - After an underrun, reads issued from the next cycle on are dropped up to the
   next start block: their blocks still take their positions, as idles.
 - Output: the blocks a word takes are in the buffers five cycles after its
@@ -1087,7 +1088,10 @@ region enters reset as ``core_rst_n`` falls and leaves it at the same edge,
 the third after ``core_rst_n`` rises (the fourth when the rise meets an
 edge), one later than the synchronizer alone. The minimum length is
 unchanged by the leaves, which delay only the release. Every pipeline of the
-core is cleared by the first ``core_clk`` edge of the reset. The slowest
+core is cleared by the first ``core_clk`` edge of the reset, except the
+packer's four lane slices: their reset passes two registers of their own at
+the lane columns, so they clear at the third edge and leave reset two edges
+after the rest of the transmit path. The slowest
 handshake is the AHB slave's view of the core: the ready level falls at
 that edge and must be seen through two ``hclk`` registers, which takes at
 most 16 ns with a synchronizer one edge late.
@@ -1168,7 +1172,9 @@ buffers need a one-hot select of eight inputs on every column, and at
 PATHS = 8 the gather is about 42,000 cells and the transmit path about
 83,000. The first synthesis counts 202,181 cells at the top, so PATHS is set
 to its minimum of 8, which comes nearest the planned total. The pipeline
-stages and register copies added for the cycle time bring the top to 232,174
+stages and register copies added for the cycle time brought the top to
+232,174 cells, and the transport stages between the lane columns and the
+east region (credits to the gather, lane slices of the packer) to 259,557
 cells. The planned top size cannot be met with per-path register buffers, and
 a memory-based corner turn would be the change that meets it.
 

@@ -351,8 +351,7 @@ proc mean_register_arrival {clock} {
     if {[incr index] % 16} {
       continue
     }
-    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
       continue
     }
     set arrival [pin_arrival $pin]

@@ -40,11 +40,12 @@ module tx_packer
   localparam logic [4:0] CREDITS = 5'(2 * SLOTS);
 
   // The decision waits for a late framer word only while every lane has at
-  // least COVER words decided and not popped. A lane's last two pops (four
-  // words) may still be counted, but its FIFO covers about three entries,
-  // so the lane has line for the nine cycles to the next word's offer when
-  // the wait ends.
-  localparam logic [4:0] COVER = 5'd8;
+  // least COVER words decided and not popped. The count includes the words
+  // still in the pipeline to the slices, so COVER is the words of one credit
+  // loop at line rate (0.78 a cycle over 12 cycles). With 8, several waits
+  // in a row let a lane run dry. A lane in transmit reset counts as covered,
+  // since its slice drops its entries at once.
+  localparam logic [4:0] COVER = 5'd10;
 
   logic [3:0] popped;                    // at the slices
 
@@ -259,6 +260,7 @@ module tx_packer
   logic [4:0] used_next [4];
   logic [3:0] room;
   logic [3:0] ahead;
+  logic [3:0] reset_seen;                // lane resets, registered at the decision
 
   always_ff @(posedge clk) begin
     returned <= popped;
@@ -279,8 +281,12 @@ module tx_packer
     for (int lane = 0; lane < 4; lane++) begin
       used_next[lane] = used[lane] + 5'(advanced) - (returned[lane] ? 5'd2 : 5'd0);
       room[lane]      = used_next[lane] < CREDITS - 5'd1;
-      ahead[lane]     = used_next[lane] >= COVER;
+      ahead[lane]     = used_next[lane] >= COVER || reset_seen[lane];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= lane_tx_reset;
   end
 
   always_ff @(posedge clk) begin
