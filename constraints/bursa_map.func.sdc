@@ -43,8 +43,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_load 4 [all_outputs]
 if {![info exists ::timing_model]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-  # The clocks come from the chip's clock drivers, not from logic.
-  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_R -pin Y [get_ports {core_clk tx_clk hclk rx_fclk*}]
 }
 
 # DERATES
@@ -95,6 +93,10 @@ set_output_delay {*}$ahb -max 2000 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # SCAN PORTS
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # In function scan_en holds every scan flop on its functional input, so
 # scan_in reaches no register that captures it and scan_out carries nothing.
 # The scan inputs' setup arcs take no condition from scan_en, so these paths

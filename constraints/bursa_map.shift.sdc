@@ -29,8 +29,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_load 4 [all_outputs]
 if {![info exists ::timing_model]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-  # The clocks come from the chip's clock drivers, not from logic.
-  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_R -pin Y [get_ports {core_clk tx_clk rx_fclk*}]
 }
 
 # DERATES

@@ -374,8 +374,8 @@ if {[llength $block_views]} {
       }
       dict for {name insertion} $insertions {
         set net [[$inst findITerm $name] getNet]
-        if {$net ne "NULL" && [net_driver $net] ne ""} {
-          set pin [get_pins [$inst getName]/$name]
+        set pin [get_pins [$inst getName]/$name]
+        if {$net ne "NULL" && [net_driver $net] ne "" && [pin_arrival $pin] ne ""} {
           lappend partition_pins [list $pin [get_full_name [get_property $pin clocks]] $insertion [$inst findITerm $name]]
         }
       }
@@ -416,9 +416,13 @@ if {[llength $block_views]} {
     puts [format "clock: %s gets %d delay buffers, for %.1f ps at its registers" [get_full_name $pin] $count $target]
   }
   estimate_parasitics -placement
+  sta::find_timing_cmd 0
   foreach entry $partition_pins {
-    lassign $entry pin clock insertion
-    puts [format "clock: %s at %.1f ps, its registers at %.1f ps" [get_full_name $pin] [pin_arrival $pin] [expr {[pin_arrival $pin] + $insertion}]]
+    lassign $entry pin clock insertion iterm
+    set arrival [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {$arrival ne ""} {
+      puts [format "clock: %s at %.1f ps, its registers at %.1f ps" [get_full_name $pin] $arrival [expr {$arrival + $insertion}]]
+    }
   }
 }
 
