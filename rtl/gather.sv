@@ -500,10 +500,12 @@ module gather
   // the fetch select and its restart, and one each for the shared control,
   // the restart of the preparation, the drain choice, the fetch and decode
   // registers and the levels, and one for each part of the input buffer's
-  // head. The readiness registers are fewer, each shared by a group of
-  // copies.
+  // head. Every copy outside the input buffer has a readiness register of
+  // its own beside it, since one register shared by a group had to reach
+  // the whole gather region in a cycle. The input buffer's copies share the
+  // first four.
   localparam int HANDSHAKES = 4 * PATHS + 13 + INPUT_COPIES;
-  localparam int READY_COPIES = 4;
+  localparam int READY_COPIES = 4 * PATHS + 13;
 
   logic [READY_COPIES-1:0]    ready_copy;
   logic [HANDSHAKES-1:0][3:0] index_copy;   // index of the word to take next
@@ -531,13 +533,13 @@ module gather
     logic       valid;
 
     // The input buffer's own copies take the flag that it keeps itself
-    if (c >= 4 * PATHS + 13) begin : g_input
+    if (c >= READY_COPIES) begin : g_input
       assign valid = word_valid;
+      assign accept_copy[c] = valid && ready_copy[c % 4] && match[c];
     end else begin : g_group
-      assign valid = word_group[c % READY_COPIES];
+      assign valid = word_group[c % 4];
+      assign accept_copy[c] = valid && ready_copy[c] && match[c];
     end
-
-    assign accept_copy[c] = valid && ready_copy[c % READY_COPIES] && match[c];
 
     always_comb begin
       if (!handshake_rst_n[c]) begin
