@@ -365,8 +365,9 @@ A cover marked *open* has not been seen to run that case yet.
        tie-high cell's net and clocks its registers directly, before the
        scan flops are swapped in. The 33 gates of the synthesized top (commit
        28579e0) match that rule and no other gate does.
-     - Placement log line ``clock: N clock gates with a constant enable
-       removed`` (*open*: not yet seen in a top placement run).
+     - Placement log of run top-5: ``clock: 36 clock gates with a constant
+       enable removed``. Whether their registers are then timed is not yet
+       read from a report (*open*).
    * - F3
      - The gate-level runs of the lane failed at the first clock edge from
        every random or all-ones start state: the bench held ``core_rst_n``

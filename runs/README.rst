@@ -168,6 +168,30 @@ exclude taps and fill.
      - 34.4%
      - 14.9%
      - `top_second_placement.rst`_
+   * - top-5
+     - bursa_map
+     - placed
+     - -210
+     - -13,894
+     - -70
+     - 
+     - 
+     - 275,554
+     - 36.7%
+     - 14.2%
+     - `top_third_placement.rst`_
+   * - top-ct-G
+     - bursa_map
+     - clock tree (trial, top-4 placement)
+     - -1,083
+     - -1,951,452
+     - -99
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_clock_tree.rst`_
 
 .. _lane_first_placement.rst: lane_first_placement.rst
 .. _lane_clock_tree.rst: lane_clock_tree.rst
@@ -177,6 +201,8 @@ exclude taps and fill.
 .. _top_first_synthesis.rst: top_first_synthesis.rst
 .. _top_first_placement.rst: top_first_placement.rst
 .. _top_second_placement.rst: top_second_placement.rst
+.. _top_third_placement.rst: top_third_placement.rst
+.. _top_clock_tree.rst: top_clock_tree.rst
 
 The checks of the flow itself were each seen to fail on a bad input, as
 `flow_checks.rst`_ records.

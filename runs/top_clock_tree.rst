@@ -84,11 +84,34 @@ of the top's registers on that clock.
      - 1,586
      - up to 960
      - 
+   * - G
+     - E with the specification's BUFx4 clock driver and partition pin
+       chains (``flow/cts.tcl`` as committed)
+     - 0
+     - up to 724, mean 603
+     - 
 
 In trial E the worst register sits behind a gate clone: 479 ps to the
 gate's clock pin (ten levels of the gate tree, 74 ps of it from the port to
 the root buffer), 58 ps in the gate, and 103 ps in the two levels below it.
 Ungated registers arrive from 418 ps on.
+
+Trial G ran the committed stage. The clock ports keep the specification's
+BUFx4 driver, which trial E had replaced. The chains found the partitions'
+core_clk pins already later than they should be, so none was inserted:
+
+::
+
+   clock: u_lane0/core_clk gets 0 delay buffers, for 603.4 ps at its registers
+   clock: u_lane0/core_clk at 515.3 ps, its registers at 685.8 ps
+   clock: u_lane3/core_clk at 496.1 ps, its registers at 666.6 ps
+   clock: u_lane1/tx_clk gets 1 delay buffers, for 300.1 ps at its registers
+
+The builder puts the partitions' pins on the gate tree, which reaches them
+about as late as the gates, so the partitions' registers come 65 to 95 ps
+after the top's mean. A chain can only delay a pin. The pins must be taken
+off the tree like the memories and fed from an earlier level of it, which
+is the next change to the stage.
 
 What failed or is open
 ----------------------
@@ -99,8 +122,8 @@ What failed or is open
   the top's registers themselves, before the partitions' 151 to 191 ps are
   added.
 - The partition pin chains were first run with a regular expression over
-  the lane's Liberty file that backtracked for more than half an hour, and
-  no trial has yet finished with them.
+  the lane's Liberty file that backtracked for more than half an hour. The
+  view is now read line by line (trial G).
 - Setup and hold repair after the tree was started once (trial A): it
   found 33,066 violating endpoints and was stopped. A global route of the
   trial A tree ran 30 minutes into its overflow iterations and was stopped,
