@@ -27,6 +27,7 @@ module bursa_far_end (
   int         block_index = 0;             // 0 is the overhead place of the period
   int         period_interval = 8;
   longint     entry_count = 0;
+  longint     start_entries [$];           // entries that hold an overhead, latest last
   longint     period_count = 0;
   bit         cal_select = 1'b0;           // C of the period being built
   bit         request = 1'b0;              // we ask the design's receive side to switch
@@ -40,6 +41,7 @@ module bursa_far_end (
   int         switch_idle_position = -1;   // position sent as an idle in that period
   int         ca_hold = 0;                 // periods of CA = 1 after CR = 0 is seen
   int         ca_hold_left = 0;
+  int         ca_force = -1;               // CA sent in every period when 0 or 1
   bit         ca_zero_sent = 1'b0;         // since the design's last switch
   bit         ca_fresh = 1'b0;             // CA = 1 sent after that CA = 0
   longint     switches = 0;
@@ -139,6 +141,7 @@ module bursa_far_end (
     end
     if (!period_ca) ca_zero_sent = 1'b1;
     else if (ca_zero_sent) ca_fresh = 1'b1;
+    if (ca_force >= 0) period_ca = ca_force[0];
   endfunction
 
   function automatic logic [65:0] overhead_for(input int lane);
@@ -216,6 +219,8 @@ module bursa_far_end (
       // assignment, so calls with side effects must not share one
       if (block_index == 0) begin
         begin_period();
+        start_entries.push_back(entry_count);
+        if (start_entries.size() > 4) void'(start_entries.pop_front());
         for (int lane = 0; lane < 4; lane++) words[lane][66*slot +: 66] = overhead_for(lane);
       end else begin
         for (int lane = 0; lane < 4; lane++)

@@ -898,6 +898,46 @@ module bursa_map_tb;
     #(3000.0);
     drain(5000.0);
     bus.check_alarms(0, 0, "300 ns of skew");
+
+    // OH_INTERVAL changed between the period starts of lane 2 and lane 1
+    // Lane 1 trails lane 2 by 117 entries. The write lands when lane 2 is 40
+    // entries into a period that lane 1 has not reached, so the lanes end
+    // different periods with the new length and the next start is read on
+    // some lanes only.
+    traffic_on(1'b1, 1'b1);
+    #(2.0 * period_time());
+    allow_loss_all(1'b1, 1'b1);
+    bus.clear_alarms();
+    start = $realtime;
+    forever begin
+      bit found;
+      @(posedge rx_fclk[2]);
+      found = 1'b0;
+      foreach (far.start_entries[k])
+        if (far.start_entries[k] == lane_captured[2] - 40 && far.start_entries[k] > lane_captured[1] + 60) found = 1'b1;
+      if (found) break;
+      if ($realtime - start > 3.0 * period_time()) begin
+        fail("no start of lane 2 found ahead of lane 1");
+        break;
+      end
+    end
+    plan.interval = 49;
+    bus.write(REG_OH_INTERVAL, plan.interval);
+    far.interval = plan.interval;
+    far.tx_interval = plan.interval;
+    far.unlock_spacing();
+    #(3.0 * period_time());
+    bus.check_alarms(32'h1 << ALARM_MISALIGNED, (32'hF << ALARM_OH_MISS) | (32'hF << ALARM_OH_BAD) |
+                     (32'h1 << ALARM_NO_MAJORITY) | (32'h1 << ALARM_RANGE) | (32'h1 << ALARM_RX_UNDERRUN) |
+                     (32'h1 << ALARM_TX_UNDERRUN), "OH_INTERVAL written between lane starts");
+    bus.wait_aligned(10000.0, "realignment after OH_INTERVAL 49");
+    wait_tx_interval("OH_INTERVAL 49");
+    #(1000.0);
+    forbid_loss_all();
+    bus.clear_alarms();
+    #(2000.0);
+    drain(5000.0);
+    bus.check_alarms(0, 0, "after OH_INTERVAL 49");
   endtask
 
   // LOCK AND OVERHEAD ERRORS
@@ -959,6 +999,21 @@ module bursa_map_tb;
     for (int lane = 0; lane < 4; lane++) far.oh_bad[lane] = 1;
     #(2.0 * period_time());
     bus.check_alarms((32'h1 << ALARM_NO_MAJORITY) | (32'hF << ALARM_OH_BAD), 0, "no valid overhead");
+    bus.clear_alarms();
+
+    // CA received from lane 1 alone
+    far.ca_force = 1;
+    #(2.0 * period_time());
+    bus.read_expect(REG_STATUS, 32'h1 << 8, 32'h1 << 8, "STATUS with CA sent on every lane");
+    far.ca_force = 0;
+    far.oh_bad[0] = 4;
+    far.oh_bad[2] = 4;
+    far.oh_bad[3] = 4;
+    #(2.5 * period_time());
+    bus.read_expect(REG_STATUS, 0, 32'h1 << 8, "STATUS with CA = 0 valid on lane 1 only");
+    far.ca_force = -1;
+    #(3.0 * period_time());
+    bus.check_alarms(32'hD << ALARM_OH_BAD, 0, "overheads failed on lanes 0, 2 and 3");
     bus.clear_alarms();
 
     // Three missing overheads in a row unlock the lane. The flush ends the
