@@ -180,6 +180,18 @@ exclude taps and fill.
      - 36.7%
      - 14.2%
      - `top_third_placement.rst`_
+   * - top-6
+     - bursa_map
+     - placed
+     - -42
+     - -649
+     - -70
+     - 
+     - 
+     - 275,300
+     - 36.7%
+     - 14.4%
+     - `top_third_placement.rst`_
    * - top-ct-G
      - bursa_map
      - clock tree (trial, top-4 placement)

@@ -72,7 +72,19 @@ Diagnosis
 Every group of top-4 that crossed the die is gone. What is left is one
 register shared by a quarter of the gather's handshake copies, which must
 reach their compares across the whole gather region in a cycle. Commit
-5f13748 gives each copy its own readiness register beside it (top-6).
+5f13748 gives each copy its own readiness register beside it, and run
+top-6 placed that RTL on the same floorplan and flow:
+
+::
+
+   core_clk   -41.7 -649.0 43              -70.3 -119075.7 2250
+   cells 275300, flops 59847 (scan 59829), SLVT 14.4%, cell area 46535.7 um2, utilization 36.7%
+
+The placed top is now within 5% of the period (-41.7 ps against -50 ps),
+with 43 failing endpoints spread over the gather, the filter, the transmit
+info stage and the packer's offer copies, none worse than -42 ps. The
+picture ``bursa_map_place.png`` shows top-6: macros purple, partitions
+grey, flops green, logic blue, buffers orange.
 
 The hold figure is that of ideal clocks with the partitions' 170 ps lead,
 before any hold repair. The rx_fclk and tx_fclk rows (-44 ps setup and
