@@ -23,7 +23,7 @@ whose input is missing fails.
      - OpenROAD (database only)
    * - No control output unknown after reset, RTL and final netlists
      - ``reset_x.sh``, ``reset_x_tb.sv``
-     - Icarus Verilog
+     - Icarus Verilog, Yosys for four modules
    * - Clock insertion and skew through the hierarchy, launch registers
      - ``clock_tree.tcl``, ``clock_tree.py``
      - OpenSTA in OpenROAD, SS and FF
@@ -66,10 +66,15 @@ Definitions
   writes (``layout/final.v`` and ``parasitics/CORNER.spef`` of each level),
   and repeat the lane SDC's inner constraints (clock mux arcs, FIFO crossings)
   for each copy, since the top's SDC leaves them to the lane.
-- Icarus cannot read two RTL modules (``gather`` indexes members of a packed
-  struct in a loop, ``map_scheduler`` uses ``level_ok`` before declaring it).
-  Those two are simulated as Yosys elaborates them at the top's PATHS, and
-  the rest of the RTL as written.
+- Icarus 13 cannot read four RTL modules as written, and none of its
+  language flags changes that. ``gather``, ``deskew_buffer`` and
+  ``path_queue`` index an outer dimension of a packed array with a loop
+  variable, and ``deskew_control`` uses ``go_pointer`` before its
+  declaration. Those four are simulated as Yosys elaborates them, once for
+  each parameter set that their parents pass, behind a wrapper under the
+  module's own name. The processes are kept (no ``proc``), so an ``if`` or
+  ``case`` on an unknown value still takes its ``else`` or default branch as
+  in the RTL. The rest of the RTL is simulated as written.
 
 Results on the present databases
 --------------------------------
@@ -90,11 +95,12 @@ lane's placed abstract, and neither level had been routed or signed off.
      - ``place.odb`` of both levels
      - PASS: utilization 55.8% as sized (56.8% placed), 33 channels, widest 9.95 um
    * - reset_x rtl
-     - the RTL
-     - PASS: 1,950 samples of 92 outputs, none unknown
+     - the RTL, four modules through Yosys
+     - PASS: 1,950 samples of 92 outputs from 50 ns to 2,000 ns, none unknown
    * - reset_x synth
      - both ``synth.v``
-     - FAIL: ``hreadyout`` unknown from the first AHB transfer, ``map_valid`` later
+     - PASS: 1,950 samples of 92 outputs from 50 ns to 2,000 ns, none unknown
+       (top-6 netlist, commit 5f13748)
    * - clock_tree
      - ``place.odb`` of both levels, ideal clocks
      - FAIL as a dry run (no tree measured), every figure 0
@@ -112,14 +118,35 @@ lane's placed abstract, and neither level had been routed or signed off.
      - top ``place.odb`` with the lane views (estimate)
      - FAIL: receive setup -228 ps at SS, transmit outside the window
 
-The synthesized netlist fails because the AHB slave's state register is not
-forced by its reset in gates. Its reset value depends on the state itself
-(ERROR1 moves to ERROR2 during reset), so one bit of the one-hot state stays
-unknown through reset, and the first transfer spreads it to ``hreadyout``.
-``map_valid`` turns unknown later in the same run.
-The RTL passes, because an ``if`` on an unknown condition takes its ``else``
-branch. The reset branch has to decide from signals that are known in reset
-(a registered transfer flag, for example) rather than from the state.
+An earlier synthesized netlist failed because the AHB slave's state register
+was not forced by its reset in gates. Its reset value depended on the state
+itself (ERROR1 moved to ERROR2 during reset), so one bit of the one-hot state
+stayed unknown through reset, and the first transfer spread it to
+``hreadyout``. The RTL passed, because an ``if`` on an unknown condition takes
+its ``else`` branch. The reset branch now decides from signals that are known
+in reset (review F1), and the top-6 netlist passes.
+
+Before the four modules went through Yosys, the RTL run stopped in Icarus
+(``rtl/rx_path.sv:124: error: parameter `CREDITS' not found``, since the
+elaborated ``gather`` had lost its parameters, and behind it
+``Array index expressions must be constant here`` in ``deskew_buffer``,
+``path_queue`` and ``gather``, ``Unable to bind wire/reg/memory `go_pointer'``
+in ``deskew_control``). It now passes. An unknown written into the map
+output's ``head_valid`` after reset reaches ``map_valid`` within one cycle
+and fails the run (table below). Icarus reads three of the modules as written
+after these edits, which we have not made because the netlist is being built
+from the present RTL:
+
+- ``deskew_buffer.sv`` line 186, ``pick`` as ``logic [3:0] pick [2]``
+  (read at line 222)
+- ``path_queue.sv`` line 313, ``read_bank`` as ``logic [7:0] read_bank [2]``
+  (read at line 743)
+- ``deskew_control.sv``, the declaration of ``go_pointer`` (line 243) moved
+  ahead of the read pointers (line 152)
+
+``gather`` has no such small edit. Its arrays are also assigned whole (line
+217) and its decode struct has array members indexed in loops (line 422,
+which stops Icarus with an internal assertion), so it stays with Yosys.
 
 The lane table estimate before routing does not hold: the lane's views carry
 its own clock tree (``macro clock tree delay`` of -299 ps at the receive
@@ -150,8 +177,8 @@ Each check seen to fail
      - tolerance lowered to 0.1 points
      - ``FAIL floorplan_targets: utilization off its target; partition utilization 55.8% (target 56.0% within 0.1), ...``
    * - reset_x
-     - copy of the RTL whose ``map_output`` holds ``head_valid`` in reset instead of clearing it
-     - ``FAIL reset_x/rtl: 1950 unknown samples of map_valid, first at 50.0 ns: map_valid is x``
+     - copy of the testbench that writes an unknown into ``head_valid`` of the map output 300 ns after the resets end
+     - ``FAIL reset_x/rtl: 1649 unknown samples of map_valid, first at 351.0 ns: map_valid is x``
    * - clock_tree
      - both levels' ``place.odb`` timed as if their trees were built
      - ``FAIL clock_tree: core_clk at SS, rx_fclk0 at SS, ... launch registers at FF; worst insertion/skew core_clk 46139/39083 ps, launch spread 97 ps, rx_fclk0 2115/1722 ps, ..., tx_clk 1909/1231 ps``
