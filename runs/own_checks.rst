@@ -24,6 +24,10 @@ whose input is missing fails.
    * - No control output unknown after reset, RTL and final netlists
      - ``reset_x.sh``, ``reset_x_tb.sv``
      - Icarus Verilog
+   * - Every chain shifts a pattern end to end, final netlists
+     - ``scan_shift.sh``, ``scan_shift.py``, ``scan_shift_tb.sv``,
+       ``scan_shift_icg.v``
+     - Yosys (cell models), Verilator
    * - Clock insertion and skew through the hierarchy, launch registers
      - ``clock_tree.tcl``, ``clock_tree.py``
      - OpenSTA in OpenROAD, SS and FF
@@ -178,3 +182,96 @@ Flat timing, the flat lane table, the four-state run on the final netlists and
 the sum of the drops need the command's full runs of both levels, and fail
 until those exist. The clock check runs on the tree databases
 (``clock_tree.odb``) of both levels, and the top has none yet.
+
+Scan shift
+----------
+
+``scan_shift.sh`` flushes every chain of both final netlists in shift mode,
+the lane alone and the top with the four lanes in it. It traces each chain
+from its ``scan_out`` bit back to a ``scan_in`` bit through buffers,
+inverters, lockup latches and the scan flops' SI pins, and through a
+partition from its ``scan_out`` pin to its ``scan_in`` pin. The trace gives
+the length (the scan flops passed) and the polarity, since each SDFH and
+each inverter inverts. The testbench holds ``test_mode`` and ``scan_en`` at
+1, clocks ``core_clk`` alone and holds every other input inactive. Each
+chain gets 0011 repeated for the longest chain's length plus eight cycles,
+then a single 1, both at a phase of its own so that two crossed chains
+differ. Every ``scan_out`` bit must repeat its input exactly its length
+later, with the traced polarity, on every cycle from then on.
+
+- The cell models come from the kit's typical Liberty through Yosys
+  ``read_liberty``. Yosys leaves out the clock gates (a statetable), so
+  their model is written from ``scan_shift_icg.v``, and the taps, fillers and
+  decaps get empty modules.
+- Verilator settles every derived clock before the flops update, so the
+  zero-delay cells shift exactly one stage an edge across the clock muxes,
+  the clock gates and the lockup latches. Timing is left to the command's
+  shift mode.
+- Verilator builds only the fan-in of the scan outputs, without the scan
+  flops' D inputs. ``scan_en`` selects SI, so the functional logic cannot
+  reach a chain, and a flop whose SE is not held high captures an open input
+  and fails. Verilator took five minutes over the whole top before it was
+  stitched, and takes three and a half over the stitched top's cone.
+- A chain that cannot be traced, a chain count other than the settings'
+  (8 in a lane, 16 at the top plus 8 for each of the four lanes), a scan flop
+  on no chain, or a missing netlist or simulation result fails the check.
+- Registers without a scan flop are counted and printed, not judged. They
+  are the reset synchronizers' DFFASRHQN: 8 in a lane, and 18 at the top
+  (the core reset's two stages and fourteen leaves, the AHB reset's two).
+
+The tables go to ``build/own/scan_shift/LEVEL.txt``:
+
+.. code-block:: text
+
+   chain        scan_in     through flops lockups polarity  result note
+   scan_out[0]  scan_in[0]  -       3740  0       true      PASS
+   scan_out[1]  scan_in[1]  -       3739  0       inverting PASS
+   ...
+   scan_out[15] scan_in[15] -       3739  2       inverting PASS
+   scan_out[16] scan_in[16] u_lane0 822   2       true      PASS
+   ...
+   scan_out[47] scan_in[47] u_lane3 821   2       inverting PASS
+
+No routed top and no signoff run of both levels existed yet, so the check ran
+on the lane's routed netlist and on the top's scanned placement (written
+from ``scan.odb`` with ``write_verilog``, the lane as a block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run on
+     - Result
+   * - bursa_lane
+     - routed ``final.v`` of the flow
+     - PASS: 8 chains of 821 or 822 flops, 6,574 flops of 6,574, 10 lockup latches
+   * - bursa_lane
+     - ``layout/final.v`` of an earlier signoff run of the lane
+     - PASS, the same figures
+   * - bursa_map
+     - top ``scan.odb`` netlist with the routed lane
+     - PASS: 48 chains, 16 of 3,739 or 3,740 flops, 86,125 flops of 86,125,
+       4 minutes for both levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failing line
+   * - lane copy with one link cut (a flop's SI on the tie-high net)
+     - ``FAIL scan_shift: bursa_lane: 822 scan flops on no chain, first \lane_status_tx_reset$_DFF_P_; 1 chains failed, first scan_out[2]; ...``
+       (table: ``chain passes through _24855_ (TIEHIx1_ASAP7_75t_L) at _14666_``)
+   * - lane copy with one flop's SE tied low
+     - ``FAIL scan_shift: bursa_lane: 1 chains failed, first scan_out[5]; ...``
+       (table: ``416 wrong bits, first at cycle 823``)
+   * - top copy with one flop's SE tied low
+     - ``FAIL scan_shift: bursa_map: 1 chains failed, first scan_out[9]; ...``
+       (table: ``1875 wrong bits, first at cycle 3741``)
+   * - no netlists
+     - ``FAIL scan_shift: bursa_lane: no .../build/signoff/bursa_lane/layout/final.v, bursa_map: no ...``
+
+The trace follows the netlist, so a chain that is stitched in another order
+than the scan report lists still passes, as long as it shifts. Only the
+lane's flow netlist and the top's placement were simulated. The routed top
+and the command's final netlists of both levels are still to come, and the
+script reads them unchanged.

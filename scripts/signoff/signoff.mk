@@ -11,7 +11,7 @@ OWN_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 2 -exit
 export SIGNOFF_OUT
 
 OWN_CHECKS := signoff-slvt signoff-floorplan signoff-reset-x signoff-clock-tree signoff-ir \
-  signoff-flat-timing signoff-lane-table
+  signoff-flat-timing signoff-lane-table signoff-scan-shift
 
 .PHONY: signoff-own $(OWN_CHECKS) signoff-reset-x-rtl signoff-reset-x-synth signoff-reset-x-final
 
@@ -84,4 +84,13 @@ signoff-lane-table:
 	    > $(OWN_OUT)/lane_table/$$corner.log 2>&1 || status=1; \
 	done; \
 	python3 $(OWN_SCRIPTS)/lane_table.py || status=1; \
+	exit $$status
+
+# SCAN SHIFT
+# Every chain of both final netlists, traced and flushed in Verilator.
+signoff-scan-shift:
+	@mkdir -p $(OWN_OUT)
+	@FLOW_HOME=$(FLOW_HOME) $(OWN_SCRIPTS)/scan_shift.sh > $(OWN_OUT)/scan_shift.log 2>&1; \
+	status=$$?; grep -E '^(chain |scan_out|(PASS|FAIL) scan_shift/)' $(OWN_OUT)/scan_shift.log; \
+	grep -E '^(PASS|FAIL) scan_shift:' $(OWN_OUT)/scan_shift.log || echo "FAIL scan_shift: see $(OWN_OUT)/scan_shift.log"; \
 	exit $$status
