@@ -396,8 +396,17 @@ A cover marked *open* has not been seen to run that case yet.
        and of the open flag, outside the bench. Before the fix it queued the
        joined packet and the stray ERROR and TERM0. After it the start is
        dropped (three words counted instead of two), and a later start ends
-       the open packet, or is taken whole behind the closed one. The ten
-       bench runs pass (*open*: none of them replays either case).
+       the open packet, or is taken whole behind the closed one. Bench run
+       ``ahb`` replays both cases after its last core reset, on two paths
+       that have a six-row region but no calendar position, so that nothing
+       reads their queues. One has 37 blocks queued with its stream closed
+       and the other 40 with it open. Four words then follow at consecutive
+       edges: a write that opens the stream (a start and seven data blocks)
+       or closes it (``D D T``), a word that the queue refuses, a dropped
+       word and the start word ``S D T``. The run requires
+       45 and 43 blocks queued and three words in ``DEMAP_DROPS`` each time.
+       With the demap input from before the fix it fails with 48 blocks
+       queued and two drops in both cases.
    * - G2
      - The gather's ``credit_return`` register drove the deskew controller's
        adder, compare and mux directly over up to 600 um, against the
@@ -431,8 +440,17 @@ A cover marked *open* has not been seen to run that case yet.
        rate.
      - Unit testbench of the review around the packer and four lane
        transmit chains: no error position in 168 runs with ten (one, eight
-       or sixteen waits in a row). The ten bench runs pass with ten
-       (*open*: no bench run stops the framer that long).
+       or sixteen waits in a row). Bench run ``backpressure`` stops the
+       framer six times in mid-traffic, eight paths on the contiguous
+       calendar each inside a packet of 300 to 600 blocks. Its demap words
+       stop for 25 to 100 ns, ``map_ready`` is low for the first 40 ns, and
+       the framer then catches up with its banked credit. Paths that run
+       dry end their packets with ERROR and TERM0 (30 cut in the run). No
+       transmit FIFO underrun or run of error blocks may appear, and nothing
+       may be lost or reordered from each path's first start after a stop,
+       in either direction. With the threshold put back to eight the run
+       still passes, so it covers the recovery but not the review's case of
+       waits in a row (*open*).
    * - H2
      - A lane whose transmit side is in reset drops its entries at once, so
        its count stayed near eight and cancelled the wait for the others: a
@@ -441,8 +459,14 @@ A cover marked *open* has not been seen to run that case yet.
      - minor
      - A lane in transmit reset counts as covered, from its reset registered
        at the decision.
-     - Reading of the RTL (*open*: the review's unit run with one lane held
-       in reset was not repeated on the fixed RTL).
+     - Bench run ``resets``: every lane is held in transmit reset for about
+       400 ns while the framer holds back its words for 120 ns of it, and no
+       transmit underrun may be raised before the release. With the reset
+       term taken out of the cover flag the run fails with that alarm, since
+       the slices then drop their entries at once and the decision runs
+       ahead of the framer. One lane in reset while the others run needs
+       their synchronizers a cycle apart, which the pins cannot bring about,
+       so the review's unit run of that case stays unrepeated (*open*).
    * - H3
      - Text: the cover derivation claimed three words in a slice or on the
        way when the wait ends, where a return can leave one entry, and it

@@ -140,6 +140,7 @@ module bursa_map_tb;
   bit    oam_reader_run = 1'b0;
   bit    oam_reader_busy = 1'b0;
   longint oam_read_count = 0;
+  longint script_number = 5000;
   int    core_access_grace = 25;  // hclk cycles after core_rst_n during which ERROR is accepted
 
   function automatic void setup_far_end();
@@ -431,6 +432,7 @@ module bursa_map_tb;
     if (name == "resets") return 90000.0;
     if (name == "calendars") return 80000.0;
     if (name == "lock") return 60000.0;
+    if (name == "backpressure") return 60000.0;
     return 40000.0;
   endfunction
 
@@ -1138,11 +1140,81 @@ module bursa_map_tb;
     note($sformatf("%0d ready windows checked for the eight-edge rule", framer.armed_windows));
     bus.check_alarms(0, 0, "backpressure");
 
+    framer_stops();
     receive_overflow();
     cut_start();
     transmit_overflow(count - 1);
     drain(4000.0);
     bus.check_alarms(0, 0, "backpressure end");
+  endtask
+
+  // LONG FRAMER STOPS
+  // Every path is inside a packet when the framer stops its demap words for
+  // 25 to 100 ns, with map_ready low for the first 40 ns, and then catches
+  // up with the three words of credit that each path has banked. A path
+  // whose transmit queue runs dry meanwhile, or in the tight catch-up after
+  // it, ends its packet with the error block and TERM0 and drops the rest,
+  // and a hold-off beyond the map credit may overflow a receive queue. No
+  // lane may run out of entries (no transmit FIFO underrun, no run of error
+  // blocks), and from each path's first start after the stop nothing may
+  // be lost in either direction.
+  task automatic framer_stops();
+    longint cut_before;
+    longint cut_after;
+    real    length;
+    bit     settled;
+
+    shape_traffic(300, 600, 0, 2, 0, 0);
+    #(1500.0);
+    bus.clear_alarms();
+    cut_before = 0;
+    for (int path = 0; path < 32; path++) cut_before += tx_boards[path].cut;
+
+    for (int stop = 0; stop < 6; stop++) begin
+      length = 25.0 + 15.0 * stop;
+      @(posedge core_clk);
+      #(0.3 + 0.13 * stop);
+      for (int path = 0; path < plan.paths; path++) begin
+        for (int side = 0; side < 2; side++) begin
+          path_board board;
+          board = side ? tx_boards[path] : rx_boards[path];
+          board.lossy = 1'b1;
+          board.allow_loss();
+          board.strict_after = side ? tx_sources[path].number : rx_sources[path].number;
+          board.settled = 1'b0;
+        end
+      end
+      framer.demap_enable = 1'b0;
+      framer.ready_mode = 1;
+      framer.ready_percent = 0;
+      #(length < 40.0 ? length : 40.0);
+      framer.ready_mode = 0;
+      if (length > 40.0) #(length - 40.0);
+      framer.demap_enable = 1'b1;
+
+      for (int wait_step = 0; wait_step < 40; wait_step++) begin
+        #(50.0);
+        settled = 1'b1;
+        for (int path = 0; path < plan.paths; path++) settled &= tx_boards[path].settled & rx_boards[path].settled;
+        if (settled) break;
+      end
+      if (!settled) fail($sformatf("paths carry no whole packet 2 us after a framer stop of %0.0f ns", length));
+      for (int path = 0; path < plan.paths; path++) begin
+        tx_boards[path].strict_after = -1;
+        tx_boards[path].lossy = 1'b0;
+        rx_boards[path].strict_after = -1;
+        rx_boards[path].lossy = 1'b0;
+      end
+      forbid_loss_all();
+    end
+
+    cut_after = 0;
+    for (int path = 0; path < 32; path++) cut_after += tx_boards[path].cut;
+    note($sformatf("framer stops of 25 to 100 ns: %0d transmit packets cut", cut_after - cut_before));
+    bus.check_alarms(0, (32'h1 << ALARM_TX_UNDERRUN) | (32'h1 << ALARM_RX_QUEUE) | (32'h1 << ALARM_RX_UNDERRUN),
+                     "framer stops of 25 to 100 ns");
+    bus.clear_alarms();
+    shape_traffic(20, 400, 0, 4, 10, 0);
   endtask
 
   // RECEIVE QUEUE FULL
@@ -1629,6 +1701,63 @@ module bursa_map_tb;
     wait_core_access($realtime);
     bus.read_expect(plan.path_reg(0, PATH_RATE_A), 0, 32'hFFFF_FFFF, "RATE_A after core reset");
     bus.read_expect(REG_OH_INTERVAL, 1023, 32'h3FF, "OH_INTERVAL after core reset");
+
+    stale_open_flag(plan.paths - 2, 1'b1);
+    stale_open_flag(plan.paths - 1, 1'b0);
+  endtask
+
+  // STALE OPEN FLAG
+  // A path without calendar positions keeps every block it queues. Its
+  // queue is filled to 37 places with a closed stream, or to 40 with an
+  // open one, and four words follow at consecutive edges: a write that
+  // opens or closes the stream, a word that the queue refuses, a dropped
+  // word, and a start word three edges after the first. The start must be
+  // dropped and counted, since writes of its path are still in flight.
+  // Checked against the open flag from before the first write, it would be
+  // queued whole behind the open packet, or behind an error block and TERM0
+  // after the closed one.
+  function automatic logic [527:0] pattern_word(input int path, input string kinds);
+    logic [527:0] word;
+    for (int place = 0; place < 8; place++) begin
+      script_number++;
+      case (kinds[place])
+        "S": word[66*place +: 66] = control_block(TYPE_START, 1'b1, path, script_number);
+        "T": word[66*place +: 66] = control_block(TERMINATE_TYPES[0], 1'b1, path, script_number);
+        "D": word[66*place +: 66] = data_block(1'b1, path, script_number);
+        default: word[66*place +: 66] = IDLE_BLOCK;
+      endcase
+    end
+    return word;
+  endfunction
+
+  task automatic stale_open_flag(input int path, input bit closed);
+    logic [31:0] value;
+    int          base;
+    int          expected;
+
+    base = 6 * (plan.paths - 1 - path);
+    bus.write(plan.path_reg(path, PATH_TX_REGION), {16'd0, 8'd6, 1'b0, base[6:0]});
+    bus.read(REG_DEMAP_DROPS, value);
+    framer.send_raw(path, pattern_word(path, "SDDDDDDD"));
+    repeat (closed ? 3 : 4) framer.send_raw(path, pattern_word(path, "DDDDDDDD"));
+    if (closed) framer.send_raw(path, pattern_word(path, "DDDDTIII"));
+    wait_raw_words();
+    repeat (8) @(posedge core_clk);
+
+    framer.send_raw(path, pattern_word(path, closed ? "SDDDDDDD" : "DDTIIIII"));
+    framer.send_raw(path, pattern_word(path, closed ? "DDDDDDDD" : "SDDDDDDD"));
+    framer.send_raw(path, pattern_word(path, "DDDDDDDD"));
+    framer.send_raw(path, pattern_word(path, "SDTIIIII"));
+    wait_raw_words();
+    #(100.0);
+    expected = closed ? 45 : 43;
+    bus.read(plan.path_reg(path, PATH_COUNTS), value);
+    if (value[26:16] != expected)
+      fail($sformatf("transmit path %0d: %0d blocks queued after a start met writes in flight, expected %0d", path,
+                     value[26:16], expected));
+    bus.read_expect(REG_DEMAP_DROPS, 3, 32'hFFFF_FFFF, "DEMAP_DROPS after a start met writes in flight");
+    bus.check_alarms(32'h1 << ALARM_TX_QUEUE, 32'hFFFF_FFFF, "stale open flag");
+    bus.clear_alarms();
   endtask
 
   // RESETS
@@ -1713,6 +1842,24 @@ module bursa_map_tb;
       #(600.0);
       forbid_loss_all();
     end
+
+    // A lane in transmit reset counts as covered, so while every lane is
+    // in reset a path that runs dry inside a packet waits for its framer
+    // words instead of cutting the packet. The lanes drop every entry at
+    // once meanwhile, and without that rule their counts fall below the
+    // cover threshold.
+    bus.clear_alarms();
+    @(posedge tx_clk);
+    tx_rst_n = 1'b0;
+    #(30.0);
+    framer.demap_hold = 1'b1;
+    #(120.0);
+    framer.demap_hold = 1'b0;
+    #(200.0);
+    bus.check_alarms(0, ~(32'h1 << ALARM_TX_UNDERRUN), "framer words held inside a transmit reset");
+    tx_rst_n = 1'b1;
+    #(2.0 * period_time() + 600.0);
+    forbid_loss_all();
   endtask
 
   // hresetn lands in each cycle of a configuration write; the register ends
