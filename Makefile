@@ -11,7 +11,7 @@ TOP_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_map)
 .PHONY: all lane top signoff synth-lane floorplan-lane pdn-lane global-place-lane place-lane \
   timing-lane scan-lane cts-lane global-route-lane route-lane eco-lane final-lane gds-lane \
   final-timing-lane abstract-lane synth-top floorplan-top pdn-top global-place-top place-top \
-  timing-top scan-top cts-top global-route-top route-top eco-top final-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
+  timing-top scan-top cts-top global-route-top route-top eco-top final-top gds-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
   pictures \
   model bench clean-lane clean-top FORCE
 .SECONDARY:
@@ -218,6 +218,17 @@ TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
 $(TOP_FINAL) &: $(call hashes,$(TOP),$(TOP)/eco.odb $(TOP_SETUP) flow/final.tcl)
 	$(call openroad_stage,bursa_map,flow/final.tcl,final)
 
+# The top takes the lane's layout and leaves the kit's memories empty, since
+# the kit has no layout for them.
+TOP_MACRO_LEFS := $(LANE)/views/bursa_lane.lef \
+  $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+$(TOP)/final.gds: $(call hashes,$(TOP),$(TOP)/final.def $(LANE)/final.gds $(LANE)/views/bursa_lane.lef flow/gds.py)
+	klayout -zz -rd design=bursa_map -rd def_file=$(TOP)/final.def -rd gds=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd macro_lefs="$(TOP_MACRO_LEFS)" \
+	  -rd macros=$(LANE)/final.gds -rd hollow='fake.*' -r flow/gds.py > $(TOP)/logs/gds.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/gds.log; exit 1)
+
 # LEVEL TARGETS
 synth-lane: $(LANE)/synth.v
 floorplan-lane: $(LANE)/floorplan.odb
@@ -247,18 +258,19 @@ global-route-top: $(TOP)/global_route.odb
 route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
 # PICTURES
 # Small pictures of the placed levels for the run records.
 pictures: runs/bursa_lane_place.png runs/bursa_map_place.png runs/bursa_lane_route.png \
-  runs/bursa_lane_congestion.png
+  runs/bursa_lane_congestion.png runs/bursa_map_congestion.png runs/bursa_map_route.png
 
-runs/bursa_lane_route.png: $(LANE)/final.gds flow/layout_picture.py
+runs/%_route.png: build/%/final.gds flow/layout_picture.py
 	klayout -zz -rd gds=$< -rd picture=$@ -rd width=1200 \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/layout_picture.py > /dev/null
 
-runs/bursa_lane_congestion.png: $(LANE)/global_route.odb flow/picture.py
-	openroad -no_init -python flow/picture.py $< $@ 800 congestion > /dev/null
+runs/%_congestion.png: build/%/global_route.odb flow/picture.py
+	openroad -no_init -python flow/picture.py $< $@ 1200 congestion > /dev/null
 
 runs/%_place.png: build/%/place.odb flow/picture.py
 	openroad -no_init -python flow/picture.py $< $@ 1200 > /dev/null

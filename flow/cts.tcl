@@ -6,12 +6,8 @@ set block [ord::get_db_block]
 
 # NETS
 proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : $driver}]
 }
 
 proc net_loads {net} {
@@ -135,6 +131,66 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: [llength $memory_clocks] memory clock pins off the tree"
+
+# PARTITION CLOCKS
+# A partition pin on a clock that also clocks the top's registers would be
+# put on the gate tree and reached as late as the gates, which is later than
+# its own insertion allows. Such pins are taken off here and fed after the
+# tree from a level early enough for a delay chain to finish the match.
+proc view_insertions {file} {
+  set channel [open $file]
+  set insertions {}
+  set pin ""
+  set clock 0
+  set values {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^    pin\("(\w+)"\)} $line -> name]} {
+      set pin $name
+      set clock 0
+      set values {}
+    } elseif {$pin ne "" && [string match "*clock : true;*" $line]} {
+      set clock 1
+    } elseif {$pin ne "" && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+      lappend values $value
+    } elseif {$pin ne "" && $line eq "    \}"} {
+      if {$clock && [llength $values]} {
+        dict set insertions $pin [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      }
+      set pin ""
+    }
+  }
+  close $channel
+  return $insertions
+}
+
+set fed_pins {}
+foreach view $block_views {
+  dict set view_clocks $view [view_insertions $build/../$view/views/${view}_ss.lib]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $view} {
+      continue
+    }
+    foreach name [dict keys [dict get $view_clocks $view]] {
+      set iterm [$inst findITerm $name]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set registers 0
+      foreach load [net_loads $net] {
+        if {![[[$load getInst] getMaster] isBlock]} {
+          incr registers
+        }
+      }
+      if {$registers} {
+        set clock [get_full_name [get_property [get_pins [$inst getName]/$name] clocks]]
+        lappend fed_pins [list $iterm [$net getName] $clock [dict get $view_clocks $view $name]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "clock: [llength $fed_pins] partition clock pins off the tree"
 
 # TREE
 # The platform's clock wire estimate (51 ohm/um) is far above the M5 that
@@ -311,32 +367,6 @@ if {[info exists forwarded_clock]} {
 # that also clocks the top's registers gets a chain of delay buffers so that
 # the pin plus that insertion meets the registers' mean arrival. Pins of a
 # clock that only the partitions use are brought to the latest of them.
-proc view_insertions {file} {
-  set channel [open $file]
-  set insertions {}
-  set pin ""
-  set clock 0
-  set values {}
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^    pin\("(\w+)"\)} $line -> name]} {
-      set pin $name
-      set clock 0
-      set values {}
-    } elseif {$pin ne "" && [string match "*clock : true;*" $line]} {
-      set clock 1
-    } elseif {$pin ne "" && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
-      lappend values $value
-    } elseif {$pin ne "" && $line eq "    \}"} {
-      if {$clock && [llength $values]} {
-        dict set insertions $pin [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      }
-      set pin ""
-    }
-  }
-  close $channel
-  return $insertions
-}
-
 proc pin_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   return [expr {$path eq "NULL" ? "" : [sta::time_sta_ui [$path arrival]]}]
@@ -363,11 +393,109 @@ proc mean_register_arrival {clock} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
+# Each pin taken off before the tree is fed by a new buffer from the tree
+# net nearest to it whose driver reaches the pin's level in time: the
+# registers' mean arrival, less the view's insertion and a feed allowance.
+proc tree_path {net} {
+  set names [list [$net getName]]
+  while {[set driver [net_driver $net]] ne "" &&
+         [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend names [$net getName]
+  }
+  return $names
+}
+
+proc feed_source {sources root x y latest} {
+  global feed_window
+  set best ""
+  set best_distance 1e18
+  foreach source $sources {
+    lassign $source net path arrival source_x source_y
+    set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+    if {[lsearch -exact $path $root] < 0 || $arrival > $latest || $arrival < $latest - $feed_window} {
+      continue
+    }
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# The wire from a distant source is not known until it is estimated, so a
+# pin that comes late is fed again from an earlier level, by its lateness.
+if {[llength $fed_pins]} {
+  sta::find_timing_cmd 0
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact [concat $clock_buffers $clock_root_buffer] [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set arrival [pin_arrival [get_pins [$inst getName]/Y]]
+    if {$output ne "NULL" && $arrival ne ""} {
+      set box [$inst getBBox]
+      lappend sources [list $output [tree_path $output] $arrival [$box xMin] [$box yMin]]
+    }
+  }
+  set feeds {}
+  foreach entry $fed_pins {
+    lassign $entry iterm root clock insertion
+    set need [expr {[mean_register_arrival [get_clocks $clock]] - $insertion}]
+    set box [$iterm getBBox]
+    set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_feed
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $partition_delay_cell] $name]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + 2000}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_y]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    lappend feeds [list $iterm $root $buffer $need [expr {$need - $feed_allowance}]]
+  }
+  for {set round 1} {$round <= $feed_rounds} {incr round} {
+    set next {}
+    set moved 0
+    foreach feed $feeds {
+      lassign $feed iterm root buffer need latest
+      set input [$buffer findITerm A]
+      if {$round > 1} {
+        set late [expr {[pin_arrival [get_pins [$iterm getName /]]] - $need}]
+        if {$late <= $feed_tolerance} {
+          lappend next $feed
+          continue
+        }
+        set latest [expr {$latest - $late}]
+        $input disconnect
+      }
+      set box [$iterm getBBox]
+      lassign [feed_source $sources $root [$box xMin] [$box yMin] $latest] source distance
+      if {$source eq ""} {
+        error "clock: no tree net of $root reaches [$iterm getName /] by $latest ps"
+      }
+      $input connect $source
+      incr moved
+      puts [format "clock: round %d, %s fed from %s, %.1f um away, by %.1f ps" \
+        $round [$iterm getName /] [$source getName] [expr {$distance / 1000.0}] $latest]
+      lappend next [list $iterm $root $buffer $need $latest]
+    }
+    set feeds $next
+    if {!$moved} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::find_timing_cmd 0
+  }
+}
+
 if {[llength $block_views]} {
   sta::find_timing_cmd 0
   set partition_pins {}
   foreach view $block_views {
-    set insertions [view_insertions $build/../$view/views/${view}_ss.lib]
+    set insertions [dict get $view_clocks $view]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $view} {
         continue

@@ -1,5 +1,6 @@
 import glob
 import os
+import re
 import sys
 
 import pya
@@ -13,6 +14,7 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+lefs += [path for path in globals().get("macro_lefs", "").split() if path]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
@@ -35,7 +37,10 @@ for stream in streams:
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(design).copy_tree(top)
-empty = [cell.name for cell in output.each_cell() if cell.is_empty() and cell.name != design]
+# The kit's memories have no layout at all, so they stay empty by name.
+hollow = globals().get("hollow", "")
+empty = [cell.name for cell in output.each_cell() if cell.is_empty() and cell.name != design
+         and not (hollow and re.fullmatch(hollow, cell.name))]
 orphans = [cell.name for cell in output.each_cell() if cell.name != design and cell.parent_cells() == 0]
 if empty or orphans:
     print("gds: cells without layout: " + " ".join(empty + orphans))

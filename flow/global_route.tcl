@@ -4,6 +4,14 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/$design.func.sdc
 set block [ord::get_db_block]
 
+# A level whose placement is known to overflow can still be routed for its
+# figures, and can leave timing repair to the tree stage.
+foreach {name value} {route_with_overflow 0 global_route_repair 1} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
 # LAYERS
 # Signals use M2 to the top layer, clock trunks M4 and above.
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -27,16 +35,18 @@ estimate_parasitics -global_routing
 if {[info exists forwarded_data]} {
   set_false_path -to [get_ports $forwarded_data]
 }
-unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-utl::teeFileAppendBegin $build/reports/global_route.rpt
-global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt -allow_congestion \
-  -verbose
-utl::teeFileEnd
-estimate_parasitics -global_routing
+if {$global_route_repair} {
+  unset_dont_use {HB*xp67_ASAP7*}
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  utl::teeFileAppendBegin $build/reports/global_route.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt -allow_congestion \
+    -verbose
+  utl::teeFileEnd
+  estimate_parasitics -global_routing
+}
 check_placement
 global_connect
 report_worst_slack -max
@@ -50,8 +60,11 @@ set overflow 0
 if {[file exists $build/reports/congestion.rpt]} {
   set overflow [llength [regexp -all -inline {violation} [read [open $build/reports/congestion.rpt]]]]
 }
-if {$overflow} {
+if {$overflow && !$route_with_overflow} {
   save_stage global_route_overflow
   error "global route: $overflow congested places, see reports/congestion.rpt"
+}
+if {$overflow} {
+  puts "global route: $overflow congested places kept for detailed routing, see reports/congestion.rpt"
 }
 save_stage global_route

@@ -7,13 +7,10 @@ set db [ord::get_db]
 # A register belongs to the tree whose root its clock reaches through
 # buffers, inverters and clock gates. A root is a port or the output of any
 # other cell, such as a test clock mux.
+# The search runs in the database, since a clock net has thousands of loads.
 proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : $driver}]
 }
 
 proc clock_root {net} {

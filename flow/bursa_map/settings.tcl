@@ -2,7 +2,7 @@
 set core_margin 1.08
 set macro_grid {0.432 2.16}         ;# sites and M5 tracks across, rows and M4 tracks up
 set macro_halo 1.08
-set bus_strip 45.0
+set bus_strip 90.0                  ;# um, twice the plan's, for the wiring of the corner turn
 set pin_layer M5
 set south_pitch 0.144
 set north_pitch 0.144
@@ -37,6 +37,10 @@ set gate_clone_tile 40.0            ;# um
 set clock_gate_cell ICGx3_ASAP7_75t_R
 set partition_delay_cell BUFx12f_ASAP7_75t_L
 set partition_delay_step 17.5       ;# ps, one buffer of the chain at SS
+set feed_allowance 40.0             ;# ps, feed buffer and its wire
+set feed_window 120.0               ;# ps, earliest tree level a pin is fed from
+set feed_rounds 3
+set feed_tolerance 10.0             ;# ps, lateness a pin keeps its feed with
 
 # TIMING REPAIR
 set setup_margin 20.0               ;# ps
@@ -45,6 +49,14 @@ set slew_margin 20                  ;# percent, for the scan_en tree repaired in
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# The top-7 placement still overflows in a few places at five rounds of
+# global routing (15,812 tracks). It is routed regardless for a first set of
+# figures, with repair left to the tree stage and detailed routing cut short.
+set route_with_overflow 1
+set global_route_repair 0
+
+# DETAILED ROUTE
+set route_iterations 5
 
 # ECO
 set eco_mode shift
