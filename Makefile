@@ -11,7 +11,7 @@ TOP_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_map)
 .PHONY: all lane top signoff synth-lane floorplan-lane pdn-lane global-place-lane place-lane \
   timing-lane scan-lane cts-lane global-route-lane route-lane eco-lane final-lane gds-lane \
   final-timing-lane abstract-lane synth-top floorplan-top pdn-top global-place-top place-top \
-  timing-top scan-top cts-top global-route-top route-top eco-top final-top gds-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
+  timing-top scan-top cts-top global-route-top route-top eco-top final-top gds-top route-probe-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
   pictures \
   model bench clean-lane clean-top FORCE
 .SECONDARY:
@@ -320,6 +320,12 @@ floorplan-check: $(LANE)/global_place.odb
 floorplan-check-final: $(LANE)/final.odb
 	$(call openroad_stage,bursa_lane,scripts/floorplan_check.tcl,floorplan_check.final,STAGE=final)
 	@cat $(LANE)/reports/floorplan_check.txt
+
+# A placement judged by a short global route, with its congestion map.
+route-probe-top: $(TOP)/place.odb
+	$(call openroad_stage,bursa_map,scripts/route_probe.tcl,route_probe,STAGE=place OUT=$(PROJECT_DIR)/$(TOP)/probe/place)
+	openroad -no_init -python flow/picture.py $(TOP)/probe/place.odb $(TOP)/probe/congestion.png 1200 congestion > /dev/null
+	@grep -A12 'Final congestion report' $(TOP)/logs/route_probe.log
 
 floorplan-check-top: $(TOP)/place.odb
 	$(call openroad_stage,bursa_map,scripts/floorplan_check.tcl,floorplan_check,STAGE=place)

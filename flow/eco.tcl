@@ -2,6 +2,12 @@ source $::env(PROJECT_DIR)/flow/open.tcl
 open_stage $::env(FROM)
 set block [ord::get_db_block]
 set mode $eco_mode
+
+# A level routed only for its first figures passes on unchanged.
+if {$mode eq "none"} {
+  save_stage $::env(TO)
+  return
+}
 set ::clock_tree_built 1
 read_sdc $project/constraints/$design.$mode.sdc
 # As in the repair after the tree, scan_en is left free in shift so that the

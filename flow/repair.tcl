@@ -52,6 +52,8 @@ if {[info exists forwarded_clock]} {
     }
   }
   puts "repair: $kept cells of the lane groups kept as they are"
+}
+if {[info exists forwarded_data]} {
   set_false_path -to [get_ports $forwarded_data]
 }
 

@@ -43,6 +43,9 @@ set feed_rounds 3
 set feed_tolerance 10.0             ;# ps, lateness a pin keeps its feed with
 
 # TIMING REPAIR
+# The transmit groups are matched inside the partitions, and the top only
+# passes them to the pins, so repair leaves them to the partitions' flow.
+set forwarded_data {tx_data*}
 set setup_margin 20.0               ;# ps
 set hold_margin 10.0                ;# ps
 set slew_margin 20                  ;# percent, for the scan_en tree repaired in shift
@@ -51,12 +54,14 @@ set slew_margin 20                  ;# percent, for the scan_en tree repaired in
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # The top-7 placement still overflows in a few places at five rounds of
 # global routing (15,812 tracks). It is routed regardless for a first set of
-# figures, with repair left to the tree stage and detailed routing cut short.
+# figures, with repair left to the tree stage and detailed routing cut to
+# its first pass.
 set route_with_overflow 1
 set global_route_repair 0
 
 # DETAILED ROUTE
-set route_iterations 5
+set route_iterations 1
 
 # ECO
-set eco_mode shift
+# The first routed pass of the top is not repaired after routing.
+set eco_mode none
