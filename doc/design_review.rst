@@ -13,7 +13,8 @@ checks and of the gate-level runs are F1 to F3, and a review of the later
 changes to the closing rule and the deskew crossing, by a reader with no part
 in them, added G1 to G3, and a review of the transmit pipelining (lane
 slices of the packer, credits per lane) by another such reader added H1 to
-H5. Each row gives the failing case, its severity, the fix
+H5. Findings of the top's first runs past placement are J1 to J3. Each row
+gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
 
@@ -100,8 +101,9 @@ A cover marked *open* has not been seen to run that case yet.
      - Each macro's pins face their own channel or escape over it on M5 and
        M6; the entry bus crosses the macros on M5 and M7; a bus strip of about
        45 um; die about 660 x 165 um.
-     - Global routing of the top with no overflow in the lane columns
-       (*open*: needs the routed top).
+     - Global routing of the top with no overflow in the lane columns:
+       failed on the planned die (top-6), clear with the wider bus strip of
+       J1 (top-7, runs/top_route.rst).
    * - R10
      - After 75 ps of setup uncertainty the late side of the transmit window
        is 75 ps, and an unmatched launch path uses 74 ps of it at SS.
@@ -117,7 +119,10 @@ A cover marked *open* has not been seen to run that case yet.
      - serious
      - Back-to-back macro pairs with pins facing outward into placement
        strips.
-     - Global routing of the east region with no overflow (*open*).
+     - Global routing of the east region with no overflow: failed on the
+       planned die (top-6); at the die of J1 the regfiles stand clear and
+       the overflow left (15,812 tracks at five rounds) lies in the logic
+       west of them (top-7, runs/top_route.rst).
    * - C1
      - A path grows from one slot to two and carries 190-block packets. Its
        single rate setting cannot change at the switch period, so a packet
@@ -489,3 +494,32 @@ A cover marked *open* has not been seen to run that case yet.
      - Reading of the corrected text; the review's unit runs of core and
        transmit reset alone in mid-traffic at six start phases lost no
        entry.
+   * - J1
+     - The top synthesizes to 259,737 cells against the 40,000 planned, and
+       on the planned die (717.12 x 179.28 um) its 5.63 m of wire fill 67.7%
+       of every routing layer. Global routing overflows by 402,670 tracks,
+       worst over the lane columns and among the regfiles.
+     - serious
+     - The bus strip grows from 45 to 90 um, which makes the die 898.56 x
+       224.64 um at the same 4:1 outline. The size itself needs the corner
+       turn in memory, which is open.
+     - Global routing probe of top-6 and top-7 (runs/top_route.rst):
+       overflow 402,670 and 15,812 tracks at five rounds.
+   * - J2
+     - The reset synchronizers' registers (DFFASRHQN, 8 in a lane and 18 at
+       the top) are on no chain, where the plan puts a scan mux in front of
+       each. They cannot be loaded or observed in shift.
+     - minor
+     - None yet. The scan stage takes SDFH registers only.
+     - Scan shift simulation, which counts them (*open*).
+   * - J3
+     - The tree builder puts the partitions' core_clk pins on the clock gate
+       tree, which reaches them as late as the gates (496 to 526 ps in the
+       trials), so the partitions' registers come 65 to 95 ps after the
+       top's mean. A delay chain can only add to that.
+     - serious
+     - The pins are taken off before the tree and each is fed by a buffer
+       from the nearest tree net that reaches it early enough, then matched
+       by a delay chain. A pin that still comes late is fed again from an
+       earlier level.
+     - Clock tree stage of top-7 (runs/top_route.rst).

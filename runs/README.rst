@@ -6,7 +6,7 @@ uncertainties. Placed runs have ideal clocks and parasitics estimated from
 placement, runs past the clock tree propagated clocks, and routed runs
 parasitics extracted from the layout. WNS and TNS are core_clk setup in
 function. Hold is the worst over all clocks and both modes, at SS and FF
-once the tree is built. Overflow and DRC are for routed runs only. Cells
+once the tree is built. Overflow is that of global routing, DRC that of routed runs. Cells
 exclude taps and fill.
 
 .. list-table::
@@ -204,8 +204,57 @@ exclude taps and fill.
      - 
      - 
      - `top_clock_tree.rst`_
+   * - top-6 probe
+     - bursa_map
+     - global route, five rounds
+     - 
+     - 
+     - 
+     - 402,670
+     - 
+     - 275,300
+     - 36.7%
+     - 14.4%
+     - `top_route.rst`_
+   * - top-7
+     - bursa_map
+     - clock tree, before repair
+     - -742
+     - -47,169
+     - -105
+     - 15,812 (probe)
+     - 
+     - 291,185
+     - 24.8%
+     - 14.3%
+     - `top_route.rst`_
+   * - top-7
+     - bursa_map
+     - repaired after the tree (function)
+     - -42
+     - -395
+     - -55
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_route.rst`_
+   * - top-8 probe
+     - bursa_map
+     - global route, five rounds (density 0.45)
+     - 
+     - 
+     - 
+     - 3,098
+     - 
+     - 
+     - 
+     - 
+     - `top_route.rst`_
 
 .. _lane_first_placement.rst: lane_first_placement.rst
+.. _top_route.rst: top_route.rst
 .. _lane_clock_tree.rst: lane_clock_tree.rst
 .. _lane_first_route.rst: lane_first_route.rst
 .. _lane_second_route.rst: lane_second_route.rst
