@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # A level whose placement is known to overflow can still be routed for its
 # figures, and can leave timing repair to the tree stage.
-foreach {name value} {route_with_overflow 0 global_route_repair 1} {
+foreach {name value} {route_with_overflow 0 global_route_repair 1 global_route_rounds 50} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -25,7 +25,8 @@ foreach {layer adjustment} $layer_adjustments {
 file mkdir $build/reports
 file delete $build/reports/congestion.rpt
 utl::teeFileBegin $build/reports/global_route.rpt
-global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $global_route_rounds
 utl::teeFileEnd
 estimate_parasitics -global_routing
 

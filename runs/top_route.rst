@@ -137,9 +137,21 @@ insertion and 100 ps of skew are missed by the top alone.
 The transmit groups read -1,146 ps after the tree, where they met setup at
 placement with the ideal latency that the SDC gives tx_fclk before the tree
 (required time -697 ps at ``tx_data0[103]`` against an arrival of 449 ps).
-Their cause is not yet found. A first repair chased them and left core_clk
-alone, so the top's repair now leaves the transmit outputs to the
-partitions' flow, as the lane does.
+A first repair chased them and left core_clk alone, so the top's repair now
+leaves the transmit outputs to the partitions' flow, as the lane does.
+
+The cause is in the lane's view. ``write_timing_model`` gives the output
+``tx_fclk`` two arcs from ``tx_clk``, one per edge, since the clock passes
+straight through. The setup check's capture path takes the falling-edge arc
+for the falling ``tx_fclk`` edge, and that arc's fall delay is the rising
+edge's less half a period::
+
+   46.8  151.0 v u_lane0/tx_clk (bursa_lane)
+ -942.8 -791.8 v u_lane0/tx_fclk (bursa_lane)
+
+The hold check takes the rising-edge arc (323.6 ps) and reads +65.5 ps. The
+view must give ``tx_fclk`` only the arcs that the real clock path has,
+which is open.
 
 The worst core_clk endpoints after the tree were the enables of one clock
 gate's 14 clones, whose unbuffered enable net spans the clones' tiles
@@ -160,4 +172,10 @@ left::
    worst slack min -55.07
 
 The worst hold endpoints, before and after, are the path-queue regfiles'
-write-mask pins (-154 ps before repair). Shift repair followed.
+write-mask pins (-154 ps before repair).
+
+Shift repair took 7 minutes: 2,760 buffers on the slew of the scan enable
+tree and 1,803 hold buffers, with hold left at -373.9 ps. At FF the worst
+shift endpoints are the transmit ports, whose shift budget counts from the
+mean core_clk arrival of 348 ps, while ``tx_fclk3`` leaves at 109 ps
+(-239.6 ps) and ``tx_data3[66]`` at 244 ps (-104.6 ps).
