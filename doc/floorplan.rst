@@ -97,12 +97,15 @@ tracks. Each macro and partition keeps a halo of 1.08 um, where rows are cut.
      - 132.72
    * - Column head and bus strip
      - 132.72
-     - 179.28
+     - 224.64
 
-The bus strip is 45 um, as the east-west buses need after the lane logic has
-cut them to two blocks a cycle. The height is then 179.28 um and the 4:1
-outline makes the die 717.12 um wide. The four partitions take 345.6 um and
-the east region the remaining 370.4 um.
+The east-west buses need a bus strip of 45 um after the lane logic has cut
+them to two blocks a cycle, which gave a height of 179.28 um and a die of
+717.12 um at the 4:1 outline. The top then synthesized to 259,737 cells
+against the 40,000 planned, and its wiring overflowed global routing on that
+die by 402,670 tracks (review J1). The bus strip is therefore 90 um. The
+height is 224.64 um and the 4:1 outline makes the die 898.56 um wide. The
+four partitions take 345.6 um and the east region the remaining 552.96 um.
 
 Deskew columns
 ~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # A level whose placement is known to overflow can still be routed for its
 # figures, and can leave timing repair to the tree stage.
-foreach {name value} {route_with_overflow 0 global_route_repair 1 global_route_rounds 50} {
+foreach {name value} {route_with_overflow 0 global_route_repair 1 global_route_rounds 50 clock_rules 1} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -19,9 +19,25 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# CLOCK RULES
+# Where the tree's wide spacing rule meets overflow, the router drops it net
+# by net and routes again, one set of rounds each time. A level that
+# overflows anyway has the rules taken off first.
+if {!$clock_rules} {
+  set plain 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "global route: $plain clock nets without their spacing rule"
+}
+
 # ROUTE
 # Overflow is reported, not stopped on, so that the congestion map and the
-# database stay for reading. The stage fails on it at the end.
+# database stay for reading. The stage fails on it at the end unless the
+# level is routed with overflow.
 file mkdir $build/reports
 file delete $build/reports/congestion.rpt
 utl::teeFileBegin $build/reports/global_route.rpt

@@ -59,6 +59,7 @@ set layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_with_overflow 1
 set global_route_repair 0
 set global_route_rounds 5            ;# each round of overflow removal takes minutes here
+set clock_rules 0
 
 # DETAILED ROUTE
 set route_iterations 1
