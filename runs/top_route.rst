@@ -179,3 +179,50 @@ tree and 1,803 hold buffers, with hold left at -373.9 ps. At FF the worst
 shift endpoints are the transmit ports, whose shift budget counts from the
 mean core_clk arrival of 348 ps, while ``tx_fclk3`` leaves at 109 ps
 (-239.6 ps) and ``tx_data3[66]`` at 244 ps (-104.6 ps).
+
+Global route
+------------
+
+The first global route of the repaired top ran into a loop of the router's:
+where the tree's double-spacing rule met overflow, it dropped the rule on
+some clock nets and began its rounds again, three sets in 27 minutes. The
+run was stopped, and a level routed with overflow now has the rules taken
+off first (4,404 clock nets) and five rounds::
+
+   global route: 4404 clock nets without their spacing rule
+   Total         22596276       8649070           38.28%            23 / 21 / 61055
+   [INFO GRT-0018] Total wirelength: 5824689 um
+   global route: 15025 congested places kept for detailed routing, see reports/congestion.rpt
+
+The tree, the repair buffers and the hold buffers raised the overflow from
+the placed probe's 15,812 tracks to 61,055 (38.3% of every layer in use).
+The lane columns stay nearly clear, with one spot at the east edge of
+lane 3's pins. The rest lies in the logic north of the first regfile
+pairs, as in the probe.
+
+.. image:: bursa_map_congestion.png
+   :width: 700
+
+Timing at global route
+----------------------
+
+With global-routing parasitics, core_clk setup reads -1,148 ps (TNS -86 ns
+with the transmit outputs left out). The worst paths run from the framer's
+``demap_data`` inputs and from the AHB registers into core_clk registers,
+and half of each path is hold buffers (HB4xp67) that the repair in shift put
+there::
+
+   Startpoint: demap_data[215] (input port clocked by core_clk)
+   Endpoint: u_tx.u_demap.idle[3]$_DFFE_PP_
+        740.4  740.4   clock network delay (propagated)
+   1    7.4  139.2  171.9 1370.3 v hold28700/Y (HB4xp67_ASAP7_75t_R)
+   1    2.1   28.9   55.1 1633.6 v _360147_/Y (OR4x1_ASAP7_75t_SL)
+   1    1.6   48.9  122.2 1755.8 v hold28755/Y (HB4xp67_ASAP7_75t_R)
+
+In shift every input is budgeted from the mean core_clk arrival with a
+minimum delay of 0, and the top's registers arrive up to 175 ps after that
+mean, so shift asks for hold delay on every input path. Repair in shift
+sees only the 10 ns shift period and spends setup that function needs.
+The cure is a tree within the specification's 100 ps of skew, and hold
+repair in shift that keeps function's setup margin. Neither is in this
+pass, so its routed timing is dominated by these buffers.
