@@ -194,11 +194,13 @@ $(TOP)/reports/timing.txt: $(call hashes,$(TOP),$(TOP)/place.odb $(TOP_SETUP) $(
 $(TOP)/scan.odb: $(call hashes,$(TOP),$(TOP)/place.odb $(TOP_SETUP) flow/scan.tcl)
 	$(call openroad_stage,bursa_map,flow/scan.tcl,scan)
 
-# As for the lane: the tree at SS alone, then repair at SS and FF.
+# As for the lane: the tree at SS alone, then repair at SS and FF. The top's
+# tree is balanced at SS before repair.
 $(TOP)/cts.odb: $(call hashes,$(TOP),$(TOP)/scan.odb $(TOP_SETUP) $(TOP_SDC) \
-    flow/cts.tcl flow/repair.tcl)
+    flow/cts.tcl flow/balance.tcl flow/repair.tcl)
 	$(call openroad_stage,bursa_map,flow/cts.tcl,cts,CORNER=SS)
-	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.func,CORNERS='SS FF' MODE=func FROM=clock_tree TO=cts_func)
+	$(call openroad_stage,bursa_map,flow/balance.tcl,balance,CORNER=SS)
+	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.func,CORNERS='SS FF' MODE=func FROM=clock_balanced TO=cts_func)
 	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.shift,CORNERS='SS FF' MODE=shift FROM=cts_func TO=cts)
 
 $(TOP)/global_route.odb: $(call hashes,$(TOP),$(TOP)/cts.odb $(TOP_SETUP) $(TOP_SDC) \

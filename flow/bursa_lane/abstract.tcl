@@ -28,3 +28,53 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
 }
 write_timing_model -library_name $view -cell_name $design $build/views/$view.lib
+
+# FORWARDED CLOCK ARCS
+# The model gives tx_fclk both output transitions on both tx_clk edges. The
+# inverter makes only the opposite one, and the two others carry delays that
+# no path has (-943 ps on the routed lane), which the top's capture path then
+# takes. Each edge arc keeps only its real transition.
+proc keep_real_arcs {file pin} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set inside 0
+  set edge ""
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp "^    pin\\(\"$pin\"\\)" $line]} {
+      set inside 1
+    } elseif {$inside && $line eq "    \}"} {
+      set inside 0
+    }
+    if {$inside && [regexp {timing_type : (rising|falling)_edge;} $line -> edge]} {
+      lappend kept $line
+      continue
+    }
+    if {$skip} {
+      if {[string trim $line] eq "\}"} {
+        set skip 0
+      }
+      continue
+    }
+    if {$inside && (($edge eq "rising" && [regexp {^\s+(cell_rise|rise_transition)\(} $line]) ||
+                    ($edge eq "falling" && [regexp {^\s+(cell_fall|fall_transition)\(} $line]))} {
+      set skip 1
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped != 4} {
+    error "abstract: $dropped tables dropped from $pin in $file, 4 expected"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+  puts "abstract: $pin keeps the falling output on the rising tx_clk edge and the rising one on the falling edge"
+}
+
+keep_real_arcs $build/views/$view.lib tx_fclk
+

@@ -19,7 +19,7 @@ set block_views {bursa_lane}
 
 # PLACEMENT
 set timing_driven 0
-set place_density 0.60
+set place_density 0.45             ;# 0.60 packed the corner turn north of the first regfile pairs
 
 # SCAN
 set scan_chains 16
@@ -42,10 +42,19 @@ set feed_window 120.0               ;# ps, earliest tree level a pin is fed from
 set feed_rounds 3
 set feed_tolerance 10.0             ;# ps, lateness a pin keeps its feed with
 
+# CLOCK BALANCE
+# The builder leaves the ungated registers and the shallow gated subtrees
+# early. Those nets get buffers up to a target arrival after the tree.
+set balance_clock core_clk
+set balance_cell BUFx4_ASAP7_75t_L
+set balance_step 14.0               ;# ps, one buffer of the chain at SS
+set balance_quantile 0.90           ;# target arrival, as a share of the registers
+set balance_rounds 2
+
 # TIMING REPAIR
 # The transmit groups are matched inside the partitions, and the top only
 # passes them to the pins, so repair leaves them to the partitions' flow.
-set forwarded_data {tx_data*}
+set forwarded_data {tx_data* tx_fclk*}
 set setup_margin 20.0               ;# ps
 set hold_margin 10.0                ;# ps
 set slew_margin 20                  ;# percent, for the scan_en tree repaired in shift
