@@ -197,11 +197,10 @@ puts "clock: [llength $fed_pins] partition clock pins off the tree"
 # carries the trunks (19 ohm/um), and makes the builder stack buffers.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-# The builder would balance the gated subtrees and the partitions against the
-# register tree by a chain of delay buffers at its root, 500 ps long at the
-# top. The partitions' pins are matched by hand below instead. A level that
-# sets tree_insertion_delay to 1 lets the builder balance its gated subtrees.
-set insertion_option [expr {[info exists tree_insertion_delay] && $tree_insertion_delay ? {} : {-no_insertion_delay}}]
+# The builder balances the gated subtrees against the register tree by a
+# chain of delay buffers at its root. A level that sets tree_insertion_delay
+# to 0 builds without it and balances afterwards.
+set insertion_option [expr {[info exists tree_insertion_delay] && !$tree_insertion_delay ? {-no_insertion_delay} : {}}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets {*}$insertion_option
 foreach entry $test_inputs {
