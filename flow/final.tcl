@@ -16,6 +16,18 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# MARGIN BLOCKAGES
+# The routing blockages of the die margins hold no metal, and the abstract
+# and the GDS must not carry them.
+set core [[ord::get_db_block] getCoreArea]
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax] ||
+      [$box yMax] <= [$core yMin] || [$box yMin] >= [$core yMax]} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # DATABASE, DEF AND NETLIST
 # Both are written before extraction, which drops the router's patches.
 save_stage final

@@ -19,6 +19,45 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# DIE MARGINS
+# A side of the die with no pins keeps signal wires out of its margin, so
+# that a partition's abstract ends at its core. The top's grid cannot repair
+# the rails above a row of partitions whose obstructions reach into the
+# margins between them. The blockages are taken off again in the final stage.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set pin_sides {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] <= [$die xMin]} {dict set pin_sides west 1}
+      if {[$box xMax] >= [$die xMax]} {dict set pin_sides east 1}
+      if {[$box yMin] <= [$die yMin]} {dict set pin_sides south 1}
+      if {[$box yMax] >= [$die yMax]} {dict set pin_sides north 1}
+    }
+  }
+}
+set margins [dict create \
+  west [list [$die xMin] [$die yMin] [$core xMin] [$die yMax]] \
+  east [list [$core xMax] [$die yMin] [$die xMax] [$die yMax]] \
+  south [list [$die xMin] [$die yMin] [$die xMax] [$core yMin]] \
+  north [list [$die xMin] [$core yMax] [$die xMax] [$die yMax]]]
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer $min_layer] getRoutingLevel]
+set highest [[$tech findLayer $max_layer] getRoutingLevel]
+dict for {side box} $margins {
+  if {[dict exists $pin_sides $side]} {
+    continue
+  }
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $lowest && $level <= $highest} {
+      odb::dbObstruction_create $block $layer {*}$box
+    }
+  }
+  puts "global route: no signal wires in the $side margin"
+}
+
 # CLOCK RULES
 # Where the tree's wide spacing rule meets overflow, the router drops it net
 # by net and routes again, one set of rounds each time. A level that
