@@ -89,10 +89,11 @@ proc spread {label} {
   set values [lsort -real [dict values $arrivals]]
   set count [llength $values]
   set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
-  puts [format "balance: %s, %d sinks, %.1f to %.1f ps, mean %.1f, 5%% %.1f, 50%% %.1f, 95%% %.1f" \
+  puts [format "balance: %s, %d sinks, %.1f to %.1f ps, mean %.1f, 1%% %.1f, 5%% %.1f, 50%% %.1f, 95%% %.1f, 99%% %.1f" \
     $label $count [lindex $values 0] [lindex $values end] $mean \
-    [lindex $values [expr {$count * 5 / 100}]] [lindex $values [expr {$count / 2}]] \
-    [lindex $values [expr {$count * 95 / 100}]]]
+    [lindex $values [expr {$count / 100}]] [lindex $values [expr {$count * 5 / 100}]] \
+    [lindex $values [expr {$count / 2}]] [lindex $values [expr {$count * 95 / 100}]] \
+    [lindex $values [expr {$count * 99 / 100}]]]
   return $values
 }
 

@@ -42,11 +42,9 @@ set feed_window 120.0               ;# ps, earliest tree level a pin is fed from
 set feed_rounds 3
 set feed_tolerance 10.0             ;# ps, lateness a pin keeps its feed with
 
-set tree_insertion_delay 0          ;# the builder's root chain took 500 ps with the partitions on the tree
-
 # CLOCK BALANCE
-# The builder leaves the ungated registers and the shallow gated subtrees
-# early. Those nets get buffers up to a target arrival after the tree.
+# Some of the built tree's leaf nets come up to 80 ps early at the top. They
+# get buffers up to a target arrival before repair.
 set balance_clock core_clk
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_step 27.0               ;# ps, one BUFx4 of a chain at SS, as measured on the lane
