@@ -129,12 +129,30 @@ $(LANE)/global_route.odb: $(call hashes,$(LANE),$(LANE)/cts.odb $(LANE_SETUP) $(
 $(LANE)/route.odb: $(call hashes,$(LANE),$(LANE)/global_route.odb $(LANE_SETUP) flow/detail_route.tcl)
 	$(call openroad_stage,bursa_lane,flow/detail_route.tcl,detail_route)
 
+# An ECO round whose routing stops on a pin without access is resumed in a
+# new session, up to three times. $(1) level, $(2) from, $(3) to
+define eco_round
+@rm -f build/$(1)/$(3)_resume.odb
+$(call openroad_stage,$(1),flow/extract.tcl,extract.$(2),FROM=$(2))
+$(call openroad_stage,$(1),flow/eco.tcl,$(3),CORNERS='SS FF' FROM=$(2) TO=$(3)) || \
+  for attempt in 1 2 3; do \
+    test -f build/$(1)/$(3)_resume.odb || exit 1; \
+    echo "eco: resumed, attempt $$attempt"; \
+    DESIGN=$(1) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(PROJECT_DIR)/build/$(1) FLOW_HOME=$(FLOW_HOME) \
+      RESUME=1 TO=$(3) openroad -no_init -threads $(THREADS) -exit flow/eco_route.tcl \
+      > build/$(1)/logs/$(3)_route.$$attempt.log 2>&1 && exit 0; \
+    tail -5 build/$(1)/logs/$(3)_route.$$attempt.log; \
+  done; exit 1
+endef
+
 # The ECO round times the routed lane on its extracted parasitics, repairs
 # hold and slew in the mode of the settings, and routes the changed nets.
+# Its routing moves some clock wires, which left lane-10 at -11.6 ps of hold
+# at FF after one round, so a second round follows on the first's wiring.
 $(LANE)/eco.odb: $(call hashes,$(LANE),$(LANE)/route.odb $(LANE_SETUP) $(LANE_SDC) \
-    flow/extract.tcl flow/eco.tcl)
-	$(call openroad_stage,bursa_lane,flow/extract.tcl,extract.route,FROM=route)
-	$(call openroad_stage,bursa_lane,flow/eco.tcl,eco,CORNERS='SS FF' FROM=route TO=eco)
+    flow/extract.tcl flow/eco.tcl flow/eco_route.tcl)
+	$(call eco_round,bursa_lane,route,eco_first)
+	$(call eco_round,bursa_lane,eco_first,eco)
 
 LANE_FINAL := $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef
 
@@ -211,9 +229,8 @@ $(TOP)/route.odb: $(call hashes,$(TOP),$(TOP)/global_route.odb $(TOP_SETUP) flow
 	$(call openroad_stage,bursa_map,flow/detail_route.tcl,detail_route)
 
 $(TOP)/eco.odb: $(call hashes,$(TOP),$(TOP)/route.odb $(TOP_SETUP) $(TOP_SDC) \
-    flow/extract.tcl flow/eco.tcl)
-	$(call openroad_stage,bursa_map,flow/extract.tcl,extract.route,FROM=route)
-	$(call openroad_stage,bursa_map,flow/eco.tcl,eco,CORNERS='SS FF' FROM=route TO=eco)
+    flow/extract.tcl flow/eco.tcl flow/eco_route.tcl)
+	$(call eco_round,bursa_map,route,eco)
 
 TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
 

@@ -13,7 +13,8 @@ checks and of the gate-level runs are F1 to F3, and a review of the later
 changes to the closing rule and the deskew crossing, by a reader with no part
 in them, added G1 to G3, and a review of the transmit pipelining (lane
 slices of the packer, credits per lane) by another such reader added H1 to
-H5. Findings of the top's first runs past placement are J1 to J3. Each row
+H5. Findings of the top's first runs past placement are J1 to J3, and those
+of the rebuild of both levels on a new machine J4 to J7. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -523,3 +524,44 @@ A cover marked *open* has not been seen to run that case yet.
        by a delay chain. A pin that still comes late is fed again from an
        earlier level.
      - Clock tree stage of top-7 (runs/top_route.rst).
+   * - J4
+     - The lane's timing view gives ``tx_fclk`` both output transitions on
+       both ``tx_clk`` edges. The inverter makes only the opposite one, and
+       the other two carry delays that no path has (-943 ps in the routed
+       view of lane-8), which the top's capture path of the transmit window
+       takes. The transmit groups read -1,146 ps after the top's tree.
+     - serious
+     - The view keeps only the falling output on the rising edge and the
+       rising output on the falling edge. The abstract stage fails unless it
+       removes exactly those four tables.
+     - Lane views of lane-10; the transmit groups at the top's tree stage of
+       top-9 (runs/top_second_route.rst).
+   * - J5
+     - The tree builder, run without its insertion-delay balance so that it
+       would not add a long chain at the root, left the top's registers
+       spread from 171 to 871 ps (top-7) and the lane's from 94 to 209 ps
+       (lane-9, whose hold then missed by 33 ps). The port budgets count
+       from the mean, so the early and late registers miss hold in shift
+       and the clocks check.
+     - serious
+     - Both levels build with the builder's balance again. At the top a
+       balance stage then pads the early leaf nets with buffer chains up to
+       the 90% arrival.
+     - Clock tree stages of lane-10 and top-9 (runs/top_second_route.rst).
+   * - J6
+     - The lane's router ran six nets into the die margin on the east side
+       (up to 85.6 um against a core edge of 85.32 um). The abstract's
+       obstructions followed, and the top's power grid could not repair the
+       rails above the row of lanes (PDN-0179).
+     - serious
+     - Global routing blocks the margins of die sides that carry no pins,
+       and the final stage takes the blockages off.
+     - Top power grid stage on lane-10's abstract (top-9).
+   * - J7
+     - The ECO round's detailed routing stopped on a scan enable pin that
+       had lost its access point (DRT-1231), on a net the round did not
+       touch.
+     - minor
+     - The round takes that net's wires off and routes again, up to five
+       times.
+     - ECO round of lane-10.

@@ -163,6 +163,60 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   }
 }
 
+# TEST CLOCK MUXES
+# In shift a test clock mux passes the clock from its port to a domain whose
+# tree is far shallower than this one, so the domain shifts hundreds of ps
+# early and every path between the two needs hold delay. Each mux input on
+# the root gets a buffer chain that brings the domain to the target in
+# shift. The chain is on the test input only, off the functional clock.
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [sink_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set test_inputs {}
+foreach iterm [$root getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm isInputSignal] && ![is_clock_cell $master] && ![$master isSequential] && ![$master isBlock]} {
+    lappend test_inputs $iterm
+  }
+}
+foreach iterm $test_inputs {
+  set mux [$iterm getInst]
+  set domain [walk_tree [clock_output $mux]]
+  set functional ""
+  foreach other [$mux getITerms] {
+    if {[$other isInputSignal] && $other ne $iterm &&
+        [llength [get_property [sta_pin [$other getName /]] clocks]]} {
+      set functional [$other getName /]
+    }
+  }
+  if {$functional eq "" || ![llength $domain]} {
+    error "balance: [$mux getName] has no functional clock or no registers"
+  }
+  sta::find_timing_cmd 0
+  set latency [expr {[mean_arrival $domain] - [sink_arrival $functional]}]
+  set shift_arrival [expr {[sink_arrival [$iterm getName /]] + $latency}]
+  set count [expr {max(0, int(floor(($target - $shift_arrival) / $balance_step)))}]
+  set origin [lmap value [$mux getLocation] {expr {$value / 1000.0}}]
+  set name [string map {/ _ . _} [$iterm getName /]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $balance_cell -load_pins [sta_pin [$iterm getName /]] -location $origin \
+      -buffer_name ${name}_shift_$index -net_name ${name}_shift_${index}_y
+  }
+  puts [format "balance: %s, %d registers %.1f ps behind it, %d buffers for %.1f ps in shift" \
+    [$iterm getName /] [llength $domain] $latency $count [expr {$target - $shift_arrival}]]
+}
+detailed_placement
+
 close $balance_report
 check_placement
 global_connect

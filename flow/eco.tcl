@@ -87,39 +87,4 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells adde
 utl::teeFileBegin $build/reports/eco_global_route.rpt
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -verbose
 utl::teeFileEnd
-# The router can stop on a pin of an untouched net that has lost its access
-# point (DRT-1231). That net's wires are taken off as well, and the route
-# is run again.
-set attempts 0
-while {1} {
-  utl::teeFileBegin $build/reports/eco_detailed_route.log
-  set failed [catch {detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set channel [open $build/reports/eco_detailed_route.log]
-  set text [read $channel]
-  close $channel
-  if {[incr attempts] > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    error "eco: detailed route failed: $message"
-  }
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: no instance for $pin"
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: [$net getName] rerouted, its pin $pin had no access point"
-}
-check_antennas -report_file $build/reports/eco_antennas.rpt
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
-global_connect
-
-save_stage $::env(TO)
+source $project/flow/eco_route.tcl

@@ -127,7 +127,8 @@ if {$tree} {
         }
         set net [[$driver findITerm A] getNet]
       }
-      if {$driver ne ""} {
+      # At the top the groups leave the partitions, which time them.
+      if {$driver ne "" && [$driver findITerm CLK] ne "NULL"} {
         lappend launch [get_pins [$driver getName]/CLK]
       }
     }
