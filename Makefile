@@ -147,12 +147,9 @@ endef
 
 # The ECO round times the routed lane on its extracted parasitics, repairs
 # hold and slew in the mode of the settings, and routes the changed nets.
-# Its routing moves some clock wires, which left lane-10 at -11.6 ps of hold
-# at FF after one round, so a second round follows on the first's wiring.
 $(LANE)/eco.odb: $(call hashes,$(LANE),$(LANE)/route.odb $(LANE_SETUP) $(LANE_SDC) \
     flow/extract.tcl flow/eco.tcl flow/eco_route.tcl)
-	$(call eco_round,bursa_lane,route,eco_first)
-	$(call eco_round,bursa_lane,eco_first,eco)
+	$(call eco_round,bursa_lane,route,eco)
 
 LANE_FINAL := $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef
 
