@@ -19,7 +19,7 @@ TOP_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_map)
 
 all: lane top
 lane: timing-lane final-timing-lane gds-lane abstract-lane
-top: timing-top
+top: timing-top gds-top
 
 # CONTENT HASHES
 # A stage depends on the hashes of its inputs. A hash file is rewritten only
@@ -356,9 +356,8 @@ bench:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the command on each, then the
-# project's own checks. The top has no stages after placement yet, so its
-# run fails on the missing layout.
-signoff: $(LANE)/final.gds $(LANE_VIEWS) $(LANE)/reports/final_timing.txt
+# project's own checks.
+signoff: $(LANE)/final.gds $(LANE_VIEWS) $(LANE)/reports/final_timing.txt $(TOP)/final.gds
 	signoff run signoff/bursa_lane.toml --out build/signoff/bursa_lane; lane=$$?; \
 	  signoff run signoff/bursa_map.toml --out build/signoff/bursa_map; top=$$?; \
 	  $(MAKE) --no-print-directory signoff-own; own=$$?; \

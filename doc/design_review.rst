@@ -14,7 +14,7 @@ changes to the closing rule and the deskew crossing, by a reader with no part
 in them, added G1 to G3, and a review of the transmit pipelining (lane
 slices of the packer, credits per lane) by another such reader added H1 to
 H5. Findings of the top's first runs past placement are J1 to J3, and those
-of the rebuild of both levels on a new machine J4 to J7. Each row
+of the rebuild of both levels on a new machine J4 to J8. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -560,8 +560,20 @@ A cover marked *open* has not been seen to run that case yet.
    * - J7
      - The ECO round's detailed routing stopped on a scan enable pin that
        had lost its access point (DRT-1231), on a net the round did not
-       touch.
+       touch. Routing again in the same session stayed at 93 violations
+       through every pass.
      - minor
-     - The round takes that net's wires off and routes again, up to five
+     - The round takes that net's wires off, saves its database and stops,
+       and the Makefile resumes the routing in a new session, up to three
        times.
-     - ECO round of lane-10.
+     - ECO round of lane-10: resumed once, routed with no violation.
+   * - J8
+     - The flow's own timing report, which extracts the routed lane in its
+       session, reads lane-10's hold at FF as -11.6 ps (six scan hops
+       without a buffer). The ECO round, which reads the extracted SPEF,
+       and the sign-off read +10.0 ps on the same database. The clock
+       arrivals differ by up to 28 ps between the two readings.
+     - minor
+     - None yet. The sign-off's figure stands, and the flow's report is
+       not used to judge the lane.
+     - Sign-off run of lane-10 (*open*: the cause of the difference).
