@@ -14,7 +14,7 @@ changes to the closing rule and the deskew crossing, by a reader with no part
 in them, added G1 to G3, and a review of the transmit pipelining (lane
 slices of the packer, credits per lane) by another such reader added H1 to
 H5. Findings of the top's first runs past placement are J1 to J3, and those
-of the rebuild of both levels on a new machine J4 to J8. Each row
+of the rebuild of both levels on a new machine J4 to J9. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -577,3 +577,13 @@ A cover marked *open* has not been seen to run that case yet.
      - None yet. The sign-off's figure stands, and the flow's report is
        not used to judge the lane.
      - Sign-off run of lane-10 (*open*: the cause of the difference).
+   * - J9
+     - In the gate-level runs every register without a reset starts at a
+       random value. From one of the three random starts the transmit
+       packer's assertion (``word_seen == loading``) fired at the first clock
+       edge, before the slice's own reset registers had been cleared, and
+       every test of lane-10's gatesim failed on both netlists.
+     - minor
+     - The bench holds the design's assertions off from time zero until the
+       first reset has been released in every domain.
+     - Second sign-off run of lane-10 (gatesim, *open* at this commit).

@@ -224,12 +224,18 @@ module bursa_map_tb;
   endfunction
 
   // BRING-UP
+  // Registers without a reset start at random values in the gate-level
+  // runs, so the design's assertions are held off until the first reset has
+  // run through every domain.
+  initial $assertoff;
+
   task automatic power_up();
     #40.0;
     core_rst_n = 1'b1;
     tx_rst_n = 1'b1;
     hresetn = 1'b1;
     rx_rst_n = 4'b1111;
+    $asserton;
     wait_core_access(40.0);
   endtask
 

@@ -61,10 +61,10 @@ set slew_margin 20                  ;# percent, for the scan_en tree repaired in
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
-# The top-7 placement still overflows in a few places at five rounds of
-# global routing (15,812 tracks). It is routed regardless for a first set of
+# The top still overflows in a few places at five rounds of global routing
+# (15,093 tracks on top-9). It is routed regardless for a first set of
 # figures, with repair left to the tree stage and detailed routing cut to
-# its first pass.
+# its first two passes (the initial route and one repair pass).
 set route_with_overflow 1
 set global_route_repair 0
 set global_route_rounds 5            ;# each round of overflow removal takes minutes here
