@@ -252,6 +252,66 @@ exclude taps and fill.
      - 
      - 
      - `top_route.rst`_
+   * - lane-9
+     - bursa_lane
+     - routed, ECO (tree without the builder's balance)
+     - +166
+     - 0
+     - -33
+     - 0
+     - 0
+     - 21,226
+     - 65.6%
+     - 5.0%
+     - `top_second_route.rst`_
+   * - lane-10
+     - bursa_lane
+     - routed, ECO
+     - +232 (sign-off +43)
+     - 0
+     - +10 (sign-off)
+     - 0
+     - 0
+     - 20,275
+     - 64.1%
+     - 5.2%
+     - `top_second_route.rst`_
+   * - top-9
+     - bursa_map
+     - placed
+     - -5
+     - -14
+     - 
+     - 
+     - 
+     - 276,050
+     - 
+     - 
+     - `top_second_route.rst`_
+   * - top-9
+     - bursa_map
+     - repaired after the tree (function, SS)
+     - -438
+     - -16,249
+     - +12
+     - 
+     - 
+     - 324,160
+     - 26.8%
+     - 13.4%
+     - `top_second_route.rst`_
+   * - top-9
+     - bursa_map
+     - global route, five rounds
+     - -672
+     - -68,445
+     - -111
+     - 15,093
+     - 
+     - 
+     - 
+     - 
+     - `top_second_route.rst`_
 
 .. _lane_first_placement.rst: lane_first_placement.rst
 .. _top_route.rst: top_route.rst
@@ -264,8 +324,13 @@ exclude taps and fill.
 .. _top_second_placement.rst: top_second_placement.rst
 .. _top_third_placement.rst: top_third_placement.rst
 .. _top_clock_tree.rst: top_clock_tree.rst
+.. _top_second_route.rst: top_second_route.rst
+.. _repair_modes.rst: repair_modes.rst
 
 The checks of the flow itself were each seen to fail on a bad input, as
 `flow_checks.rst`_ records.
 
 .. _flow_checks.rst: flow_checks.rst
+
+The experiment with both modes in one repair session is in
+`repair_modes.rst`_.
