@@ -160,3 +160,19 @@ columns are clear.
 
 .. image:: bursa_map_congestion.png
    :width: 700
+
+Top-9: detailed routing
+-----------------------
+
+Detailed routing ran at ten threads from the global route. Its first pass
+took 1 h 39 min, peaked at 47.8 GB against the machine's 47 GB (swap was
+added while it ran), and left 164,832 violations on 5.31 m of wire::
+
+   [INFO DRT-0199]   Number of violations = 164832.
+   [INFO DRT-0267] cpu time = 11:14:19, elapsed time = 01:39:20, memory = 38042.55 (MB), peak = 47797.13 (MB)
+
+The setting of one routing iteration gives the router's end iteration, so a
+second pass followed. It ran at about 13 minutes for each tenth of the die
+and was stopped, so top-9 has no routed database, GDS or sign-off run. The
+next detailed route of the top needs fewer threads for its memory, an end
+iteration of 0 for a single pass, and a placement without the overflow.
