@@ -576,7 +576,8 @@ A cover marked *open* has not been seen to run that case yet.
      - minor
      - None yet. The sign-off's figure stands, and the flow's report is
        not used to judge the lane.
-     - Sign-off run of lane-10 (*open*: the cause of the difference).
+     - Sign-off run of lane-10, hold +10.0 ps (*open*: the cause of the
+       difference).
    * - J9
      - In the gate-level runs every register without a reset starts at a
        random value. From one of the three random starts the transmit
@@ -586,4 +587,5 @@ A cover marked *open* has not been seen to run that case yet.
      - minor
      - The bench holds the design's assertions off from time zero until the
        first reset has been released in every domain.
-     - Second sign-off run of lane-10 (gatesim, *open* at this commit).
+     - Second sign-off run of lane-10: gatesim passes 20 of 20 items, from
+       three random starts and from all ones, on both netlists.

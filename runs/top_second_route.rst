@@ -43,6 +43,46 @@ again (review J7)::
 
    eco: scan_enable_leaf_44_y rerouted, its pin u_tx_fifo.memory\[6\]\[267\]$_DFFE_PP_/SE had no access point
 
+Lane-10: sign-off
+-----------------
+
+The first full run of lane-10 failed gatesim on every test from its second
+random start: the transmit packer's assertion fired at the first clock edge,
+before the slice's reset registers had been cleared. The bench now holds the
+design's assertions off until the first reset is released (review J9). The
+second run, on commit 32615f8, took 27 minutes at three jobs::
+
+   PASS  slack        33 of 33 items passed
+   PASS  gatesim      20 of 20 items passed
+   figures: ... power_mw=5.9831 period_ns=1 setup_slack_ns=0.042601 hold_slack_ns=0.010044 ...
+   SIGNOFF PASS
+
+.. list-table:: Lane sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - lane-8
+     - lane-10
+   * - Setup slack (ps)
+     - +44.4
+     - +42.6
+   * - Hold slack (ps)
+     - +9.8
+     - +10.0
+   * - Power (mW)
+     - 5.99
+     - 5.98
+   * - Wire (um)
+     - 148,163
+     - 148,091
+   * - IR drop
+     - 0.28%
+     - 0.28%
+
+The flow's own report of the final lane, which extracts in its session,
+reads -11.6 ps of hold at FF on six scan hops, where the ECO round and the
+sign-off, which both read the extracted SPEF, read +10.0 ps (review J8).
+
 Top-9: placement
 ----------------
 
