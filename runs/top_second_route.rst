@@ -216,3 +216,31 @@ second pass followed. It ran at about 13 minutes for each tenth of the die
 and was stopped, so top-9 has no routed database, GDS or sign-off run. The
 next detailed route of the top needs fewer threads for its memory, an end
 iteration of 0 for a single pass, and a placement without the overflow.
+
+Top-10: the test clock mux delayed in shift
+-------------------------------------------
+
+Top-10 took top-9's tree through the balance stage of the current scripts,
+which adds 17 buffers (479 ps) in front of the hclk mux's test input, and
+then through both repairs, each at six threads. In function at SS the AHB
+crossing now keeps +294.6 ps on its maximum delay, where top-9 had lost
+630 ps to shift's hold buffers, and core_clk setup reads -228.6 ps against
+-437.5 ps on top-9::
+
+   stage cts, mode func, corner SS
+   core_clk   -228.6 -12426.4 177          12.1 0.0 0
+
+The worst core_clk paths are now the path queues' write masks. One
+``mask_copy`` register reaches a regfile's mask pins through two hold
+buffers and a daisy chain of 15 BUFx16f that slew repair laid along the
+pin column, 1.07 ns in all, and the regfile's clock arrives 72 ps before the
+register's::
+
+   782.8 ^ u_tx.u_queue.g_mask[1].g_macro[0].mask_copy[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+  1856.6 v load_slew9861/Y (BUFx16f_ASAP7_75t_R)
+  1858.9 v u_tx.u_queue.g_bank[1].g_macro[0].u_regfile.u_macro/wmask_in[59] (fakeregfile_64x64)
+  -228.6   slack (VIOLATED)
+
+Shift repair added 2,217 hold buffers (1,763 on top-9) and left shift hold
+at +8.8 ps. The mask fanout needs a tree or more copies of the register,
+which is open.
