@@ -312,6 +312,18 @@ exclude taps and fill.
      - 
      - 
      - `top_second_route.rst`_
+   * - top-10
+     - bursa_map
+     - repaired after the tree (function, SS)
+     - -229
+     - -12,426
+     - +12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_second_route.rst`_
 
 .. _lane_first_placement.rst: lane_first_placement.rst
 .. _top_route.rst: top_route.rst
