@@ -324,6 +324,18 @@ exclude taps and fill.
      - 
      - 
      - `top_second_route.rst`_
+   * - top-10
+     - bursa_map
+     - global route, five rounds
+     - -287
+     - -24,246
+     - -62
+     - 15,096
+     - 
+     - 
+     - 
+     - 
+     - `top_second_route.rst`_
 
 .. _lane_first_placement.rst: lane_first_placement.rst
 .. _top_route.rst: top_route.rst

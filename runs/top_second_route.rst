@@ -244,3 +244,14 @@ register's::
 Shift repair added 2,217 hold buffers (1,763 on top-9) and left shift hold
 at +8.8 ps. The mask fanout needs a tree or more copies of the register,
 which is open.
+
+Its global route at five rounds overflowed by 15,096 tracks, as top-9's did,
+and read -287.4 ps of setup and -62.2 ps of hold at SS and FF, against
+-672.2 and -110.6 ps on top-9::
+
+   Total         22540709       9126313           40.49%            19 / 12 / 15096
+   worst slack max -287.38
+   worst slack min -62.22
+   tns max -24246.12
+
+Top-10 was not routed in detail.
