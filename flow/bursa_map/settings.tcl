@@ -64,14 +64,17 @@ set layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # The top still overflows in a few places at five rounds of global routing
 # (15,093 tracks on top-9). It is routed regardless for a first set of
 # figures, with repair left to the tree stage and detailed routing cut to
-# its first two passes (the initial route and one repair pass).
+# its first pass.
 set route_with_overflow 1
 set global_route_repair 0
 set global_route_rounds 5            ;# each round of overflow removal takes minutes here
 set clock_rules 0
 
 # DETAILED ROUTE
-set route_iterations 1
+# Top-9's first pass took 1 h 39 min at 10 threads (peak 47.8 GB) and left
+# 164,832 violations; its second pass was no faster. The first routed top
+# takes the first pass alone (the end iteration counts from 0).
+set route_iterations 0
 
 # ECO
 # The first routed pass of the top is not repaired after routing.
