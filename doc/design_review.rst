@@ -568,16 +568,25 @@ A cover marked *open* has not been seen to run that case yet.
        times.
      - ECO round of lane-10: resumed once, routed with no violation.
    * - J8
-     - The flow's own timing report, which extracts the routed lane in its
-       session, reads lane-10's hold at FF as -11.6 ps (six scan hops
+     - The flow's own timing report, which extracted the routed lane in its
+       session, read lane-10's hold at FF as -11.6 ps (six scan hops
        without a buffer). The ECO round, which reads the extracted SPEF,
-       and the sign-off read +10.0 ps on the same database. The clock
-       arrivals differ by up to 28 ps between the two readings.
-     - minor
-     - None yet. The sign-off's figure stands, and the flow's report is
-       not used to judge the lane.
-     - Sign-off run of lane-10, hold +10.0 ps (*open*: the cause of the
-       difference).
+       and the sign-off read +10.0 ps on the same database. Extracted in
+       the session, the lane's clock arrivals came out 27 to 37 ps earlier
+       at FF and 47 to 61 ps earlier at SS than with the SPEF that the final
+       stage wrote from the same database with the same rules. The lane's
+       timing views were written the same way, so they gave the top a lane
+       latency about 50 ps too early at SS. Why the two readings of one
+       extraction differ inside OpenROAD was not traced.
+     - major
+     - The timing report and the view sessions read the SPEF that the
+       routed stage's extraction wrote, and stop if it is missing; the lane's
+       views were written again.
+     - Lane-10's final timing report on its SPEF: FF hold +10.0 ps and SS
+       transmit setup +42.6 ps, the sign-off's figures; core_clk
+       insertion 240.5 to 270.3 ps at SS (193.2 to 208.5 before). The top
+       built on the earlier views (top-10) is timed by the sign-off with the
+       new ones.
    * - J9
      - In the gate-level runs every register without a reset starts at a
        random value. From one of the three random starts the transmit

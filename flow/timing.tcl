@@ -15,11 +15,17 @@ set block [ord::get_db_block]
 set report $build/reports/[expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "timing.$mode"}]
 
 # PARASITICS
-# Routed stages are extracted with the platform's rules, the others are
+# Routed stages read the SPEF that their extraction wrote (the extract and
+# final stages), as the ECO round and the sign-off do. Extracted in this
+# session instead, lane-10's clock arrivals read up to 28 ps apart from the
+# SPEF's and its FF hold 21.6 ps worse (review J8). The others are
 # estimated from placement with the clock wires on their own layer.
 if {$stage in {route final}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/$stage.spef
+  if {![file exists $spef]} {
+    error "timing: $spef is missing; the $stage stage's extraction writes it"
+  }
+  read_spef $spef
 } else {
   if {$tree} {
     set_wire_rc -clock -layer $clock_wire_layer

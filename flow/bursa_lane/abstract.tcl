@@ -13,10 +13,16 @@ read_sdc $project/constraints/$design.func.sdc
 delete_generated_clock [get_clocks tx_fclk]
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
-# The routed lane is extracted, a placed one estimated.
+# The routed lane takes the SPEF that its final stage extracted, a placed one
+# is estimated. Extracted again in this session, the lane's clock arrivals
+# came out up to 60 ps earlier than the SPEF and the sign-off give (review
+# J8), and the views carried that early latency to the top.
 if {$stage eq "final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/final.spef
+  if {![file exists $spef]} {
+    error "abstract: $spef is missing; the final stage's extraction writes it"
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
