@@ -13,8 +13,29 @@ if {![grt::have_routes]} {
 detailed_route \
   -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $build/reports/antennas.rpt
-if {![design_is_routed]} {
-  error "detailed route: nets are left unrouted"
-}
 
+# The database is saved before it is judged: top-10's first pass ran 1 h 51 min
+# and was lost to this check. A level routed with overflow for its first
+# figures (route_with_overflow) keeps its unrouted nets, named in a report;
+# any other level stops on them.
 save_stage route
+if {![info exists route_with_overflow]} {
+  set route_with_overflow 0
+}
+if {![design_is_routed -verbose]} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  set channel [open $build/reports/route_unrouted.rpt w]
+  puts $channel "[llength $unrouted] nets with two or more pins and no wire"
+  puts $channel [join $unrouted \n]
+  close $channel
+  if {!$route_with_overflow} {
+    file delete $build/route.odb
+    error "detailed route: nets are left unrouted ($build/reports/route_unrouted.rpt)"
+  }
+  puts "detailed route: [llength $unrouted] nets without a wire, kept for the first figures"
+}
