@@ -34,3 +34,23 @@ times it with the new views.
 Why one extraction reads differently in the session and through its SPEF
 was not traced inside OpenROAD. Both scripts now read the SPEF and stop if
 it is missing.
+
+Top-10's first detailed routing, lost
+-------------------------------------
+
+Top-10's global route (15,096 tracks of overflow) went into detailed routing
+at ten threads with the end iteration at 0, one pass. The pass ran 1 h 51 min
+and used all 47 GB of memory and 32 GB of swap; top-9's same pass had taken
+1 h 39 min without swap::
+
+   [INFO DRT-0199]   Number of violations = 165081.
+   [INFO DRT-0267] cpu time = 13:12:32, elapsed time = 01:50:45, memory = 39860.73 (MB), peak = 47667.87 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   Error: detail_route.tcl, 18 detailed route: nets are left unrouted
+
+The stage judged the routing before it saved the database, so the pass was
+lost. It now saves first; a level routed with overflow for its first figures
+(``route_with_overflow``) writes its unrouted nets to
+``reports/route_unrouted.rpt`` and goes on, and any other level stops and
+leaves no database. The same pass was started again at once on the same
+global route.
