@@ -54,3 +54,24 @@ lost. It now saves first; a level routed with overflow for its first figures
 ``reports/route_unrouted.rpt`` and goes on, and any other level stops and
 leaves no database. The same pass was started again at once on the same
 global route.
+
+Where top-10's global route overflows
+-------------------------------------
+
+Top-10's global route used 40.5% of the derated resources and overflowed
+by 15,096 tracks, most on M4 (6,786), M6 (3,765) and M2 (2,946). Its
+congestion report lists 9,332 overflowing cells; counted in 50 um squares
+(x across the die from the west edge, y up from the south edge; the lanes
+stand along the south edge west of x = 450 um) they lie in a few columns of
+the corner turn and nowhere east of x = 700 um::
+
+   y \ x   200  250  300  350  400  450  500  550  600  650
+   200       0    0    0    0   16   14    2    9  973    0
+   150       0    0    0    4  129  585   47  443 1282    2
+   100      15    1   39  120  105   89  872   22  738 1023
+    50      12   13  655  899  561   28  278   10  153  181
+
+The eastern third of the die is nearly empty while the placer packs the
+corner turn's logic into the columns between the path-queue macros. A lower
+density or padding for those modules, so that the placer spreads them east,
+is the next step; it needs a new placement and was not run this session.
