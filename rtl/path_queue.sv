@@ -696,22 +696,26 @@ module path_queue
   logic [575:0] bank_mask_bits [2];
 
   // Macro m holds bits 64m to 64m + 63 of the row, which fall in places
-  // FIRST and LAST.
+  // FIRST and LAST. Each group of eight mask pins has its own copy of its
+  // place's bit: place boundaries fall on multiples of 72 bits, so no group
+  // straddles one, and a copy register beside its group drives eight pins
+  // (one copy for each place drove up to 64 pins, chained along the
+  // macro's pin column by slew repair).
   for (genvar b = 0; b < 2; b++) begin : g_mask
     for (genvar m = 0; m < MACROS; m++) begin : g_macro
-      localparam int FIRST = 64 * m / 72;
-      localparam int LAST  = (64 * m + 63) / 72;
-      logic [1:0] mask_copy;
+      logic [7:0] mask_copy;
 
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (wr_take) begin
-          mask_copy <= {write_mask[b][LAST], write_mask[b][FIRST]};
+      for (genvar g = 0; g < 8; g++) begin : g_group
+        localparam int PLACE = (64 * m + 8 * g) / 72;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (wr_take) begin
+            mask_copy[g] <= write_mask[b][PLACE];
+          end
         end
-      end
 
-      for (genvar i = 0; i < 64; i++) begin : g_bit
-        assign bank_mask_bits[b][64*m + i] = (64 * m + i) / 72 == FIRST ? mask_copy[0] : mask_copy[1];
+        assign bank_mask_bits[b][64*m + 8*g +: 8] = {8{mask_copy[g]}};
       end
     end
   end
