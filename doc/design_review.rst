@@ -598,3 +598,18 @@ A cover marked *open* has not been seen to run that case yet.
        first reset has been released in every domain.
      - Second sign-off run of lane-10: gatesim passes 20 of 20 items, from
        three random starts and from all ones, on both netlists.
+   * - J10
+     - The path queues' write mask had one copy register for each place a
+       regfile macro's row falls in, so one register drove up to 64 of the
+       macro's mask pins. The pins stand in one column on the macro's edge,
+       and slew repair chained 15 BUFx16f along it: on top-10 the worst
+       core_clk path after repair (-228.6 ps at SS) ran from such a copy
+       through the chain, 1.07 ns in all.
+     - major
+     - A copy register for each group of eight mask pins. A place boundary
+       falls on a multiple of 72 bits and a group starts on a multiple of 8,
+       so no group straddles two places. The path queues hold 288 copies
+       against 72; the synthesized top has 260,761 cells against 259,737.
+     - The bench (19 of 19 items) on the change. The top's timing with it
+       (top-11) is *open*: the top routed this session (top-10) was built
+       before it.
