@@ -235,8 +235,10 @@ $(TOP_FINAL) &: $(call hashes,$(TOP),$(TOP)/eco.odb $(TOP_SETUP) flow/final.tcl)
 	$(call openroad_stage,bursa_map,flow/final.tcl,final)
 
 # The top takes the lane's layout and leaves the kit's memories empty, since
-# the kit has no layout for them.
-TOP_MACRO_LEFS := $(LANE)/views/bursa_lane.lef \
+# the kit has no layout for them. KLayout reads a relative LEF path from the
+# DEF's folder, so the lane's LEF is given in full (top-10's GDS was streamed
+# with a dummy macro for the lane, whose cell then came from the lane's GDS).
+TOP_MACRO_LEFS := $(abspath $(LANE)/views/bursa_lane.lef) \
   $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 $(TOP)/final.gds: $(call hashes,$(TOP),$(TOP)/final.def $(LANE)/final.gds $(LANE)/views/bursa_lane.lef flow/gds.py)
