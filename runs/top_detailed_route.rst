@@ -75,3 +75,29 @@ The eastern third of the die is nearly empty while the placer packs the
 corner turn's logic into the columns between the path-queue macros. A lower
 density or padding for those modules, so that the placer spreads them east,
 is the next step; it needs a new placement and was not run this session.
+
+Top-10 routed
+-------------
+
+The same pass, run again at ten threads on the same global route (commit
+2d51f87), gave the same result, so the pass repeats exactly at a fixed
+thread count. It took 1 h 38 min, peaked at 47.8 GB with up to 32 GB of swap,
+and left 165,081 violations, most of them end-of-line keep-outs and shorts
+on M2 and M4::
+
+   [INFO DRT-0199]   Number of violations = 165081.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0      1   8730    354   3251    120   7995    336   4352    274   4279    216    895
+   eolKeepOut           0      0  31245      0   5395      0  13502      0   4294      0   2035      0    525
+   Total wire length = 5316026 um.
+   Total number of vias = 4909806.
+   detailed route: 2120 nets without a wire, kept for the first figures
+
+The 2,120 nets without a wire are the lanes' 2,112 data ports and eight
+forwarded clocks. The floorplan puts each of those ports exactly over the
+partition's pin, so they join by abutment and need none
+(``reports/route_unrouted.rpt``). The ECO stage passes the database on
+unchanged at the top (``eco_mode none``); here the routed database was copied
+to it. The final stage filled the rows and wrote the database, DEF, netlist
+and SPEF in six minutes, the extraction covering 327,484 nets, and the GDS
+was streamed with the lane's layout in a minute.
