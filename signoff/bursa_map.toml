@@ -76,3 +76,52 @@ name = ["tx_clk", "rx_fclk*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.075]
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain passes between clock trees"
+
+[[allow]]
+what = "constant_output"
+names = ["map_path[3]", "map_path[4]"]
+reason = "the framer's path number is five bits wide for up to 24 paths, and at PATHS = 8 its two top bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]",
+  "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]",
+  "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
+  "hburst", "hprot", "htrans[0]"]
+reason = "the AHB slave decodes a 4 KB register window, takes single transfers of any burst type and protection, and tells a transfer from idle and busy by htrans[1] alone"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.reg_request", "u_regs.core_ready", "u_regs.reg_acknowledge"]
+reason = "the register access handshake between hclk and core_clk: request and acknowledge levels cross through two registers each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.reg_write", "u_ahb.reg_write_data", "u_ahb.reg_address", "u_regs.reg_read_data"]
+reason = "the access's direction, address and write data are held from before the request toggles until its acknowledge returns, and the read data from before the acknowledge toggles until the next request; each side loads them only on its synchronized handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-register reset synchronizer in the domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.rx_rst_n", "u_lane*.tx_rst_n"]
+modes = ["func"]
+reason = "the lanes' reset pins go straight to their own reset synchronizers, which the lane's run checks as reset crossings"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "scan data reaches the lanes' chains only while scan_en shifts them, with every domain clocked from core_clk"
