@@ -101,3 +101,42 @@ unchanged at the top (``eco_mode none``); here the routed database was copied
 to it. The final stage filled the rows and wrote the database, DEF, netlist
 and SPEF in six minutes, the extraction covering 327,484 nets, and the GDS
 was streamed with the lane's layout in a minute.
+
+Top-10's sign-off run
+---------------------
+
+The sign-off ran on top-10's final database and GDS from a checkout of commit
+814da5d (the RTL of commit 5f13748), with the decks in a run of their own
+beside the rest. The decks' run, in 2 h 7 min at four cores::
+
+   FAIL  lvs          5 of 7 items passed, 2112 s
+           fail shorts: 6885 shorts: VDD to VSS to _000013_ to _000045_, demap_data[247] to demap_data[255], ...
+           fail opens: 1 of 327486 nets open: VSS (_359876_/VSS on M1 at 331.587 76.140 um does not reach port VSS)
+   FAIL  drc          3 of 25 items passed, 5736 s
+           fail rule/M4.AUX.3: 3247 of 'M4 may not bend' at (563.12, 195.74) in bursa_map, ...
+           fail rule/M4.S.1: 2788 of 'Min. vertical spacing between M4 : 24nm' at (568.38, 197.66) in bursa_map, ...
+           fail rule/V4.S.1-2-3: 923 of 'Min. spacing between V4 : 33nm' at (563.80, 196.00) ...
+           note: the deck ran on 414 of the die's 2070 windows; --seed draws others
+
+The GDS holds every wire of the database (gds/wires and gds/cells pass), and
+22 rules fail, all on the router's leftovers in the corner turn's columns
+(x = 410 to 610 um). The VSS open is the row right above the lanes (see the
+grid below).
+
+The other checks' run, at eight cores, reported so far::
+
+   PASS  lock, design, bench (19 of 19), coverage, mutants, gatesim (20 of 20), equiv (6 of 6), placement (4 of 4)
+   OPEN  size         fail cells: 2.2961e+05 cells (at most 60000), buffers and ties aside
+   FAIL  structure    2 lockup latches, map_path[3] and [4] constant, 28 unread AHB inputs, none listed
+   FAIL  crossings    1151 crossings with no [[crossing]] entry (the top's configuration had none)
+   FAIL  rtl          1 of 1629 outputs (demap_ready) and 15832 of 53275 registers' next states differ from the RTL;
+                      13831 registers of the RTL have no partner in the netlist
+   FAIL  grid         connected/VSS: 430 pins and shapes are cut off: PHY_EDGE_ROW_278_1_Left_7826/VSS, FILLER_278_2/VSS, ...
+
+Row 278 (y = 76.14 um) is the first row above the lanes, from x = 0 to
+345.8 um; its VSS rail reaches no strap. The equivalence of the final
+netlist with the synthesized one and the bench on both netlists pass, so
+the RTL comparison's differences, found where 13,831 of the RTL's registers
+found no partner, are not traced to a cause yet. The configuration has had
+the missing structure and crossing entries since (each with its reason); no
+run has read them.
