@@ -140,3 +140,32 @@ the RTL comparison's differences, found where 13,831 of the RTL's registers
 found no partner, are not traced to a cause yet. The configuration has had
 the missing structure and crossing entries since (each with its reason); no
 run has read them.
+
+The rest of the run, and the own checks on it::
+
+   FAIL  electrical   slew/func/SS: 11042 pins over; worst u_rx.u_filter.group_route_late[26]$_SDFFCE_PN0P_/D 11.35 ns (at most 0.32)
+   FAIL  parasitics   SS: 2120 of 327256 loaded nets have no or partial parasitics (unrouted or open?): rx_data0[0], ...
+   PASS  corners      11 of 11 items passed
+   OPEN  slack        setup/func/SS: -0.29634 ns, u_tx.u_queue.g_mask[0].g_macro[0].mask_copy[0]$_DFFE_PP_/QN to
+                      u_tx.u_queue.g_bank[0].g_macro[0].u_regfile.u_macro/wmask_in[60]; 882 of 131480 endpoints miss
+                      hold/func/FF: -0.06347 ns, u_tx.u_queue.bank_wdata[91]$_DFFE_PP_/QN to ...u_regfile.u_macro/wdata_in[51]
+                      output_hold/shift/SS: -0.33466 ns, u_lane0/tx_data[2] to tx_data0[2]; 1060 of 1675 endpoints miss
+   PASS  power        9 of 9 items passed
+
+   FAIL flat_timing: func SS: setup -296.3 ps (882 failing), hold -61.8 ps (464 failing); func FF: hold -63.5 ps
+        (8946 failing); shift SS: hold -74.3 ps (633 failing); shift FF: hold -90.0 ps (793 failing)
+   PASS lane_table: worst receive slack 81.4 ps, transmit transitions within 108.8 ps of falling tx_fclk (limit 150)
+   PASS slvt_share: bursa_lane 5.2% of 20276, bursa_map 13.4% of 323721, hierarchy 11.8% of 404825 cells (4 partitions)
+   PASS floorplan_targets: partition utilization 55.8% (target 56.0% within 1.5), 32 channels at the top, widest 9.95 um
+   PASS scan_shift/bursa_map: 48 chains of 48, 86125 flops of 86125, lengths 821 to 3740, 50 registers without scan
+   FAIL reset_x/final: 512 unknown samples of scan_out bits 111111111111111111111111111111110000000000000000
+
+The worst setup path is the write-mask fanout that review J10 changes in the
+RTL since; the flat timing of the hierarchy agrees with the sign-off's at SS
+and FF in function. The 2,120 nets without parasitics are the abutted lane
+ports (pending row, marked as the command's). The slew misses sit on nets of
+the unfinished routing. The per-lane table is ``runs/top10_lane_table.rst``.
+The layout picture of the GDS is ``runs/bursa_map_route.png``:
+
+.. image:: bursa_map_route.png
+   :width: 600
