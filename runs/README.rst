@@ -336,6 +336,18 @@ exclude taps and fill.
      - 
      - 
      - `top_second_route.rst`_
+   * - top-10
+     - bursa_map
+     - routed, one pass; sign-off (commit 814da5d)
+     - -296
+     - -43,697
+     - -63
+     - 15,096
+     - 165,081
+     - 323,721
+     - 
+     - 13.4%
+     - `top_detailed_route.rst`_
 
 .. _lane_first_placement.rst: lane_first_placement.rst
 .. _top_route.rst: top_route.rst
@@ -349,6 +361,7 @@ exclude taps and fill.
 .. _top_third_placement.rst: top_third_placement.rst
 .. _top_clock_tree.rst: top_clock_tree.rst
 .. _top_second_route.rst: top_second_route.rst
+.. _top_detailed_route.rst: top_detailed_route.rst
 .. _repair_modes.rst: repair_modes.rst
 
 The checks of the flow itself were each seen to fail on a bad input, as
