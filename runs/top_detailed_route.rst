@@ -1,5 +1,5 @@
 Top-10 routed, and the lane's timing read from its SPEF
-======================================================
+=======================================================
 
 This record covers the first detailed routing of the top to a database, its
 GDS and its first sign-off run, and a fault in the flow's own timing of the
