@@ -169,3 +169,8 @@ The layout picture of the GDS is ``runs/bursa_map_route.png``:
 
 .. image:: bursa_map_route.png
    :width: 600
+
+When the session ended, the run had not reported routing, ir, clocks, sdc,
+constrained, exceptions, macros, levels, goals, faults or record: a timing
+audit of func at SS had run single-threaded for over half an hour and held
+them. Those checks are not judged on the top yet.
