@@ -79,6 +79,10 @@ Stack and outline
 Macros sit on a grid of 0.432 um across and 2.16 um up. Up is the common step
 of the 0.27 um rows and the 0.048 um M4 tracks, so the macros' M4 pins land on
 tracks. Each macro and partition keeps a halo of 1.08 um, where rows are cut.
+The core grid's straps end on the partitions' halo, so the row that starts
+exactly there would have its lower rail cut off from the grid. That row is
+removed over the partitions, and the power grid stage checks that every
+placed supply pin reaches the grid.
 
 .. list-table::
    :header-rows: 1

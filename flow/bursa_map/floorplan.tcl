@@ -192,4 +192,24 @@ foreach bterm [$block getBTerms] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The core grid's straps end on the lanes' keep-out, so the lower rail of a
+# row that starts exactly there gets no via and is cut off from the grid.
+# That row is removed over the lanes, with the taps placed in it.
+set keepout_top [expr {round(($lane_height + $macro_halo) * 1000)}]
+set lanes_east [expr {round((4 * $lane_width + $macro_halo) * 1000)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] != $keepout_top || [$box xMax] > $lanes_east} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell yMin] == [$box yMin] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "top: row [$row getName] removed over the lanes"
+  odb::dbRow_destroy $row
+}
+
 save_stage floorplan

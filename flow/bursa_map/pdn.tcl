@@ -36,4 +36,8 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# Every supply pin placed so far, taps and end caps, must reach the grid.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 save_stage pdn
