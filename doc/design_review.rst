@@ -14,7 +14,8 @@ changes to the closing rule and the deskew crossing, by a reader with no part
 in them, added G1 to G3, and a review of the transmit pipelining (lane
 slices of the packer, credits per lane) by another such reader added H1 to
 H5. Findings of the top's first runs past placement are J1 to J3, and those
-of the rebuild of both levels on a new machine J4 to J9. Each row
+of the rebuild of both levels on a new machine J4 to J9, and those of the
+top's first routed run J10 to J12. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -613,3 +614,27 @@ A cover marked *open* has not been seen to run that case yet.
      - The bench (19 of 19 items) on the change. The top's timing with it
        (top-11) is *open*: the top routed this session (top-10) was built
        before it.
+   * - J11
+     - The row right above the lanes (top-10, row 278 at y = 76.14 um, x = 0
+       to 345.8 um) starts exactly on the lanes' halo, where the core grid's
+       M5 straps end. Its lower rail meets no strap fully, so it gets no via,
+       and the sign-off's grid check found 430 VSS pins of its taps, end
+       caps and fillers cut off; LVS reported the same net as open.
+     - serious
+     - The floorplan removes that row over the lanes together with the taps
+       placed in it, and the power grid stage runs check_power_grid on VDD
+       and VSS, which stops the flow on a cut-off pin.
+     - The top's power grid stage on the floorplan before the change fails
+       (PSM-0069, the row's taps unconnected) and passes after it (top-11);
+       the sign-off's grid check on a routed top is *open*.
+   * - J12
+     - The four-state reset simulation of top-10's final netlists left
+       scan_out[16] to scan_out[47] unknown in function after reset. They
+       are the lanes' chain ends, registers with no reset that the RTL's
+       tied-low scan_out does not show.
+     - minor
+     - Each scan_out port of the top leaves through an AND2 with
+       test_mode, added by the scan stage, so it is low in function and
+       passes the chain in both test modes.
+     - The own reset simulation and scan shift on top-11's final netlists
+       (*open* until that run).

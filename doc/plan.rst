@@ -1147,7 +1147,9 @@ released while ``test_mode`` is 1.
 - A lockup latch (DLLx1) goes where a chain passes from one clock tree to
   another, and no chain ends on a synchronizer's first stage.
 - The scan ports stand in the RTL, with ``scan_out`` driven low, and the flow
-  stitches the chains after placement. The registers are taken tree by tree
+  stitches the chains after placement. The registers at the chains' ends
+  have no reset, so each ``scan_out`` leaves the top through an AND with
+  ``test_mode`` and is low in function. The registers are taken tree by tree
   from west to east (``rx_fclk``, ``core_clk``, ``tx_clk`` in a lane), within
   a tree gate by gate, and within a gate's registers in bands by location.
   The list is cut into chains of equal length, 822 or 821 registers in a

@@ -305,6 +305,41 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $listing
 
+# SCAN OUTPUT GATES
+# The chain ends hold no reset, so in function scan_out would show unknown
+# data after reset. Each scan_out port takes its chain's end through an AND
+# with test_mode, and stays low in function.
+if {[info exists scan_out_gate]} {
+  set gate_master [$db findMaster $scan_out_gate]
+  set test_mode [[$block findBTerm test_mode] getNet]
+  foreach iterm [$test_mode getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set test_mode [[[$iterm getInst] findITerm Y] getNet]
+      break
+    }
+  }
+  set gates 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_out\[*} [$bterm getName]]} {
+      continue
+    }
+    set driver [[net_driver [$bterm getNet]] getInst]
+    set input [$driver findITerm A]
+    set chain_end [$input getNet]
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$gates]
+    $gate setOrigin {*}[$driver getOrigin]
+    $gate setPlacementStatus PLACED
+    $input disconnect
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect $test_mode
+    set gated [new_net scan_out_gate_${gates}_y]
+    [$gate findITerm Y] connect $gated
+    $input connect $gated
+    incr gates
+  }
+  puts "scan: $gates scan outputs gated by test_mode"
+}
+
 # LEGAL PLACEMENT
 global_connect
 detailed_placement

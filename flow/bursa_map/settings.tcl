@@ -19,7 +19,10 @@ set block_views {bursa_lane}
 
 # PLACEMENT
 set timing_driven 0
-set place_density 0.45             ;# 0.60 packed the corner turn north of the first regfile pairs
+# 0.60 packed the corner turn north of the first regfile pairs. 0.36 spread
+# it over the east third, but its wire grew by 12% and global routing's
+# overflow by 64%.
+set place_density 0.45
 
 # SCAN
 set scan_chains 16
@@ -27,6 +30,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 set lockup_latch DLLx1_ASAP7_75t_L
 set scan_buffer BUFx2_ASAP7_75t_L
 set scan_clock core_clk             ;# every chain starts and ends on its tree
+set scan_out_gate AND2x2_ASAP7_75t_L ;# scan_out low in function
 
 # CLOCK TREE
 set clock_min_layer M4
