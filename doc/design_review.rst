@@ -15,7 +15,7 @@ in them, added G1 to G3, and a review of the transmit pipelining (lane
 slices of the packer, credits per lane) by another such reader added H1 to
 H5. Findings of the top's first runs past placement are J1 to J3, and those
 of the rebuild of both levels on a new machine J4 to J9, and those of the
-top's first routed run J10 to J12. Each row
+top's first routed run J10 to J13. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -638,3 +638,21 @@ A cover marked *open* has not been seen to run that case yet.
        passes the chain in both test modes.
      - The own reset simulation and scan shift on top-11's final netlists
        (*open* until that run).
+   * - J13
+     - The sign-off's RTL comparison of the top's netlist left 13,785 of
+       the RTL's registers without a partner, and with them the next states
+       of 16,059 registers and the output demap_ready unproved. Synthesis
+       widened the memories that the register arrays become (the scatter's
+       store[8][16] came out as two words of 4,224 bits) and named their
+       registers by the widened words; a merged read register and an FSM's
+       old state register came out with generated names.
+     - major
+     - The synthesis script runs the coarse steps itself, with memory
+       widening and read-register merging off and without FSM recoding.
+       The top then synthesizes to 260,656 cells (260,761 before) with
+       every array register named as in the RTL.
+     - The RTL comparison on the synthesized netlists: the lane passes, and
+       the top has 374 RTL registers without a partner (13,785 before) and
+       its macro inputs proved, while the scatter's store (8,448 registers),
+       215 other registers and demap_ready still differ, behind registers
+       that the two sides name by different aliases (*open*).

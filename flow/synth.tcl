@@ -15,7 +15,29 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # GENERIC SYNTHESIS
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
+
+# The coarse steps of synth -flatten, with three changes so that every
+# register keeps the name that the RTL gives it. Memory widening would join
+# several words of an unpacked array into one (store[0] would then hold
+# store[0] to store[3]), a read register merged into its memory would come
+# back as an unnamed copy of the address register, and FSM recoding would
+# leave the old state register unnamed beside the new one.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden -nordff
+opt_clean
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 
 chformal -remove

@@ -348,7 +348,44 @@ exclude taps and fill.
      - 
      - 13.4%
      - `top_detailed_route.rst`_
+   * - top-11
+     - bursa_map
+     - placed (J10 RTL, commit 1196111)
+     - -40
+     - -347
+     - -50
+     - 
+     - 
+     - 277,253
+     - 23.1%
+     - 14.2%
+     - `top11_route.rst`_
+   * - top-11
+     - bursa_map
+     - repaired after the tree (function, SS)
+     - -117
+     - -9,451
+     - -66
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top11_route.rst`_
+   * - top-11
+     - bursa_map
+     - global route, five rounds
+     - -247
+     - -42,302
+     - -106
+     - 14,701
+     - 
+     - 
+     - 
+     - 
+     - `top11_route.rst`_
 
+.. _top11_route.rst: top11_route.rst
 .. _lane_first_placement.rst: lane_first_placement.rst
 .. _top_route.rst: top_route.rst
 .. _lane_clock_tree.rst: lane_clock_tree.rst
