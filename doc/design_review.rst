@@ -625,8 +625,8 @@ A cover marked *open* has not been seen to run that case yet.
        placed in it, and the power grid stage runs check_power_grid on VDD
        and VSS, which stops the flow on a cut-off pin.
      - The top's power grid stage on the floorplan before the change fails
-       (PSM-0069, the row's taps unconnected) and passes after it (top-11);
-       the sign-off's grid check on a routed top is *open*.
+       (PSM-0069, the row's taps unconnected) and passes after it, and the
+       sign-off's grid check passes on top-11's routed database.
    * - J12
      - The four-state reset simulation of top-10's final netlists left
        scan_out[16] to scan_out[47] unknown in function after reset. They
@@ -636,8 +636,9 @@ A cover marked *open* has not been seen to run that case yet.
      - Each scan_out port of the top leaves through an AND2 with
        test_mode, added by the scan stage, so it is low in function and
        passes the chain in both test modes.
-     - The own reset simulation and scan shift on top-11's final netlists
-       (*open* until that run).
+     - The own four-state reset simulation on top-11's final netlists of
+       both levels: no unknown sample in 1,950 samples of 92 outputs (512
+       on top-10).
    * - J13
      - The sign-off's RTL comparison of the top's netlist left 13,785 of
        the RTL's registers without a partner, and with them the next states

@@ -384,6 +384,18 @@ exclude taps and fill.
      - 
      - 
      - `top11_route.rst`_
+   * - top-11
+     - bursa_map
+     - routed, one pass
+     - 
+     - 
+     - 
+     - 14,701
+     - 165,692
+     - 
+     - 
+     - 
+     - `top11_route.rst`_
 
 .. _top11_route.rst: top11_route.rst
 .. _lane_first_placement.rst: lane_first_placement.rst

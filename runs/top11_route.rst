@@ -185,3 +185,83 @@ queue's ``pw_hit``, the gather's ``read_place``) and the check another
 (``write_here``, ``store_held``), and the registers that read them cannot be
 compared. Top-11 itself was synthesized before this change, so the lane and
 the top must both be built again with it.
+
+Detailed routing
+----------------
+
+One pass of detailed routing at ten threads took 1 h 50 min from the start
+of the stage (1 h 35 min in the pass), peaked at 47.5 GB and used up to
+16 GB of swap. It left about as many violations as top-10's pass, most of
+them end-of-line keep-outs, shorts and spacing on M2 and M4::
+
+   [INFO DRT-0199]   Number of violations = 165692.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   9069    341   3115    133   8373    364   4091    223   3635     71    505
+   eolKeepOut           0  32275      0   5710      0  14257      0   3760      0   1316      0     84
+   [INFO DRT-0267] cpu time = 12:15:03, elapsed time = 01:34:59, memory = 37214.57 (MB), peak = 47464.63 (MB)
+   Total wire length = 5322102 um.
+   detailed route: 2120 nets without a wire, kept for the first figures
+
+The unwired nets are again the lanes' abutted data ports and forwarded
+clocks. The overflow of the global route, which the density did not move,
+decides the routing: the top cannot route clean until the transmit corner
+turn's wiring shrinks (review J1).
+
+Final stage, GDS and the checks that ran
+----------------------------------------
+
+The ECO stage passes the routed database on unchanged at the top
+(``eco_mode none``); the final stage filled the rows and wrote the
+database, DEF, netlist and SPEF in six minutes, and the GDS was streamed
+with the lane's layout in one. There was no time for a whole sign-off run.
+The sign-off ran the checks that top-10 failed for want of configuration
+or on the grid row, on top-11's final database (checkout of commit
+f104764)::
+
+   FAIL  structure    7 of 8 items passed, 158 s
+           fail pending/*: nothing fails under the pending row bursa_map:structure: remove the row
+   FAIL  grid         7 of 8 items passed, 687 s
+           fail pending/*: nothing fails under the pending row bursa_map:grid: remove the row
+   OPEN  crossings    5 of 7 items passed, 497 s
+           fail reset/core_rst_n: core_rst_n reaches u_lane0.core_rst_n, which is no flip-flop, ...
+           fail other/core_rst_n: core_rst_n, u_lane*.core_rst_n: matches no crossing that an earlier entry has not taken
+
+Structure and the grid pass, and their pending rows are gone. The reset
+entry took the core reset's path into the lanes before the entry written
+for it, since the first entry that matches takes a crossing. With the
+lanes' entry first, crossings pass as well::
+
+   FAIL  crossings    7 of 8 items passed, 296 s
+           fail pending/*: nothing fails under the pending row bursa_map:crossings: remove the row
+
+The own checks on the flow's final netlists of top-11 and the rebuilt lane
+(the sign-off's export of them was not made)::
+
+   PASS reset_x/final: 0 unknown samples (1950 samples of 92 outputs from 50.0 ns to 2000.0 ns)
+   PASS slvt_share: bursa_lane 5.2% of 20276, bursa_map 13.1% of 324795, hierarchy 11.5% of 405899 cells (4 partitions), limit 32.0%
+   PASS floorplan_targets: partition utilization 55.8% (target 56.0% within 1.5), 32 channels at the top, widest 9.95 um (limit 10.0)
+
+The scan shift script first failed on the top: its chain trace knew
+buffers, inverters, scan flops and lockup latches, and stopped at the new
+scan output gates, so it found no chain at all. It now passes an AND2
+whose other input comes from the test_mode port through buffers only, and
+fails on any other gate.
+
+::
+
+   PASS scan_shift/bursa_lane: 8 chains of 8, 6574 flops of 6574, lengths 821 to 822, 8 registers without scan
+   PASS scan_shift/bursa_map: 48 chains of 48, 86349 flops of 86349, lengths 821 to 3754, 50 registers without scan
+
+On a copy of the top's netlist whose scan output gates take scan_en in
+place of test_mode, the trace fails as it should::
+
+   scan_out[0]  -  -  -  -  -  FAIL   chain passes through scan_out_gate_0 (AND2x2_ASAP7_75t_L), which test_mode does not enable
+
+Not run on top-11: the sign-off's other checks (slack, electrical,
+parasitics, drc, lvs, ir, clocks and the rest), flat timing, the per-lane
+table, the clock tree script and the IR drop sum. The layout picture of the
+GDS is ``runs/bursa_map_route.png``, the congestion map of the global route
+``runs/bursa_map_congestion.png``:
+
+.. image:: bursa_map_congestion.png
+   :width: 600

@@ -108,17 +108,17 @@ from = ["u_ahb.reg_write", "u_ahb.reg_write_data", "u_ahb.reg_address", "u_regs.
 reason = "the access's direction, address and write data are held from before the request toggles until its acknowledge returns, and the read data from before the acknowledge toggles until the next request; each side loads them only on its synchronized handshake"
 
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "hresetn"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-register reset synchronizer in the domain that it clears"
-
-[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
 to = ["u_lane*.core_rst_n", "u_lane*.rx_rst_n", "u_lane*.tx_rst_n"]
 modes = ["func"]
 reason = "the lanes' reset pins go straight to their own reset synchronizers, which the lane's run checks as reset crossings"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-register reset synchronizer in the domain that it clears"
 
 [[crossing]]
 scheme = "other"

@@ -12,6 +12,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 LATCH = re.compile(r"^(DLL|DHL)")
 PLAIN_FLOP = re.compile(r"^DFF")
+GATE = re.compile(r"^AND2")
 
 
 class TraceError(Exception):
@@ -280,12 +281,37 @@ class Netlist:
                 net = self.input_net(module, instance, "A")
             elif BUFFER.match(cell):
                 net = self.input_net(module, instance, "A")
+            elif GATE.match(cell):
+                net = self.gated_input(module, instance, cell)
             else:
                 raise TraceError(f"chain passes through {instance} ({cell}) at {net}")
         chain = {"scan_in": net, "flops": flops[::-1], "latches": latches, "inversions": inversions,
                  "blocks": blocks[::-1]}
         self.chain_cache[key] = chain
         return chain
+
+    # A scan output's AND2 takes test_mode on one input, through buffers
+    # only, and passes the chain on the other.
+    def gated_input(self, module, instance, cell):
+        drivers = self.connections(module)
+        chain_inputs = []
+        for pin in ("A", "B"):
+            net = self.input_net(module, instance, pin)
+            source = net
+            while True:
+                while source in module.aliases:
+                    source = module.aliases[source]
+                if source not in drivers:
+                    break
+                driver, _ = drivers[source]
+                if not BUFFER.match(module.instances[driver][0]):
+                    break
+                source = self.input_net(module, driver, "A")
+            if source != "test_mode":
+                chain_inputs.append(net)
+        if len(chain_inputs) != 1:
+            raise TraceError(f"chain passes through {instance} ({cell}), which test_mode does not enable")
+        return chain_inputs[0]
 
     # Cells that can reach a scan output in shift. A scan flop's D input is
     # left out, because scan_en selects SI, so a flop whose SE is not held
