@@ -512,8 +512,19 @@ A cover marked *open* has not been seen to run that case yet.
        the top) are on no chain, where the plan puts a scan mux in front of
        each. They cannot be loaded or observed in shift.
      - minor
-     - None yet. The scan stage takes SDFH registers only.
-     - Scan shift simulation, which counts them (*open*).
+     - The scan stage takes them onto the chains of their own clock tree.
+       Each gets an AO22 in front of D that selects the chain when scan_en
+       is high, with an inverter for the other product, and keeps its
+       asynchronous clear, which test_mode holds released in shift. A reset
+       synchronizer's release register follows its first stage on the chain.
+       The scan shift simulation counts them with the scan registers, so a
+       register of either kind that no chain reaches fails it.
+     - Scan shift simulation: on the final netlists of lane-10 (before the
+       change) it fails with the 8 registers on no chain; on the scan stage
+       run on the placements of lane-10 and top-11 it passes with 6,582 of 6,582
+       and 86,399 of 86,399 registers on chains, and with an AO22 that is
+       not selected by scan_en alone it fails. The crossings check passes
+       on that scan stage of the lane.
    * - J3
      - The tree builder puts the partitions' core_clk pins on the clock gate
        tree, which reaches them as late as the gates (496 to 526 ps in the

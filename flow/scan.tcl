@@ -36,9 +36,15 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The reset synchronizers' registers keep their asynchronous clear and have
+# no scan twin, so they join the chains through a mux in front of D.
+proc muxed {inst} {
+  return [string match DFFASRHQN* [[$inst getMaster] getName]]
+}
+
 set domains {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] || [muxed $inst]} {
     dict lappend domains [clock_root [[$inst findITerm CLK] getNet]] $inst
   }
 }
@@ -97,15 +103,24 @@ foreach root [lsort -command {apply {{a b} {
 # SYNCHRONIZERS
 # A synchronizer's first stage must feed its second stage and nothing else,
 # so on the chain the second stage follows it directly and no chain ends on it.
+# A reset synchronizer's second stage is its release register.
 proc first_stage {inst} {
-  return [string match {*sync.stage*} [$inst getName]]
+  set name [$inst getName]
+  return [expr {[string match {*sync.stage*} $name] || ([muxed $inst] && [string match {*.stage$*} $name])}]
+}
+
+proc second_stage {inst} {
+  if {[muxed $inst]} {
+    return [string map {.stage$ .release_n$} [$inst getName]]
+  }
+  return [string map {.stage .q} [$inst getName]]
 }
 
 foreach inst $order {
   if {![first_stage $inst]} {
     continue
   }
-  set partner [$block findInst [string map {.stage .q} [$inst getName]]]
+  set partner [$block findInst [second_stage $inst]]
   if {$partner eq "NULL"} {
     error "scan: no second stage for [$inst getName]"
   }
@@ -176,7 +191,7 @@ proc nearest {candidates point} {
 set candidates {}
 set previous_inst ""
 foreach inst $order {
-  if {[clock_root [[$inst findITerm CLK] getNet]] eq $scan_clock && ![gated $inst] &&
+  if {[clock_root [[$inst findITerm CLK] getNet]] eq $scan_clock && ![gated $inst] && ![muxed $inst] &&
       ![first_stage $inst] && !($previous_inst ne "" && [first_stage $previous_inst]) &&
       ![dict exists $launch $inst]} {
     lappend candidates $inst
@@ -216,16 +231,55 @@ proc new_net {name} {
 }
 
 set input_buffer [$db findMaster $port_buffer]
+set mux_gate [$db findMaster $scan_mux]
+set mux_inverter [$db findMaster $scan_mux_inverter]
 set lockup [$db findMaster $lockup_latch]
 set report [open $build/reports/scan_chains.txt w]
 puts $report [format "%-6s %-7s %-8s %-40s %s" chain flops lockups first last]
 set lockups 0
 set buffers 0
+set muxes 0
 proc chain_members {chain} {
   global order cuts heads tails
   return [concat [lindex $heads $chain] \
     [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]] \
     [lindex $tails $chain]]
+}
+
+# SCAN MUXES
+# D = scan_en ? chain : D, as an AO22 with an inverter on scan_en. Each takes
+# the scan enable leaf of the nearest scan register.
+set enable_leaves {}
+foreach inst $order {
+  if {![muxed $inst]} {
+    lappend enable_leaves $inst
+  }
+}
+
+proc scan_mux {inst} {
+  global block mux_gate mux_inverter enable_leaves muxes
+  set enable [[[nearest $enable_leaves [centre $inst]] findITerm SE] getNet]
+  set inverter [odb::dbInst_create $block $mux_inverter scan_mux_inverter_$muxes]
+  set gate [odb::dbInst_create $block $mux_gate scan_mux_$muxes]
+  foreach cell [list $inverter $gate] {
+    $cell setLocation {*}[$inst getOrigin]
+    $cell setPlacementStatus PLACED
+  }
+  [$inverter findITerm A] connect $enable
+  set enable_n [new_net scan_mux_${muxes}_enable_n]
+  [$inverter findITerm Y] connect $enable_n
+
+  set data [$inst findITerm D]
+  set function [$data getNet]
+  $data disconnect
+  [$gate findITerm A1] connect $function
+  [$gate findITerm A2] connect $enable_n
+  [$gate findITerm B2] connect $enable
+  set output [new_net scan_mux_${muxes}_y]
+  [$gate findITerm Y] connect $output
+  $data connect $output
+  incr muxes
+  return [$gate findITerm B1]
 }
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -261,8 +315,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       incr lockups
       incr chain_lockups
     }
-    set scan_input [$inst findITerm SI]
-    $scan_input disconnect
+    if {[muxed $inst]} {
+      set scan_input [scan_mux $inst]
+    } else {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+    }
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {[dict exists $launch $inst]} {
@@ -294,7 +352,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report
-puts "scan: [expr {$total + 2 * $scan_chains}] flops on $scan_chains chains, $lockups lockup latches"
+puts "scan: [expr {$total + 2 * $scan_chains}] flops on $scan_chains chains, $lockups lockup latches, $muxes scan muxes"
 
 # The chain order, one flop a line, for the shift simulation.
 set listing [open $build/reports/scan_order.txt w]

@@ -30,6 +30,8 @@ set scan_chains 8
 set port_buffer BUFx4_ASAP7_75t_L
 set lockup_latch DLLx1_ASAP7_75t_L
 set scan_buffer BUFx2_ASAP7_75t_L
+set scan_mux AO22x1_ASAP7_75t_L    ;# reset synchronizers
+set scan_mux_inverter INVx1_ASAP7_75t_L
 set scan_clock core_clk             ;# every chain starts and ends on its tree
 
 # CLOCK TREE

@@ -10,9 +10,12 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-F
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+MUXED_FLOP = re.compile(r"^DFFASRHQN")
+CHAIN_FLOP = re.compile(r"^(SDF[HL]|DFFASRHQN)")
 LATCH = re.compile(r"^(DLL|DHL)")
-PLAIN_FLOP = re.compile(r"^DFF")
+PLAIN_FLOP = re.compile(r"^DFF(?!ASRHQN)")
 GATE = re.compile(r"^AND2")
+MUX = re.compile(r"^AO22")
 
 
 class TraceError(Exception):
@@ -273,6 +276,10 @@ class Netlist:
                 flops.append(instance)
                 inversions += 1
                 net = self.input_net(module, instance, "SI")
+            elif MUXED_FLOP.match(cell):
+                flops.append(instance)
+                inversions += 1
+                net = self.muxed_input(module, self.input_net(module, instance, "D"))
             elif LATCH.match(cell):
                 latches += 1
                 net = self.input_net(module, instance, "D")
@@ -311,6 +318,36 @@ class Netlist:
                 chain_inputs.append(net)
         if len(chain_inputs) != 1:
             raise TraceError(f"chain passes through {instance} ({cell}), which test_mode does not enable")
+        return chain_inputs[0]
+
+    def source(self, module, net):
+        drivers = self.connections(module)
+        while True:
+            while net in module.aliases:
+                net = module.aliases[net]
+            if net not in drivers:
+                return net
+            driver, _ = drivers[net]
+            if not BUFFER.match(module.instances[driver][0]):
+                return net
+            net = self.input_net(module, driver, "A")
+
+    # A register without a scan twin takes its D through an AO22 whose one
+    # product is the chain and scan_en, through buffers only.
+    def muxed_input(self, module, net):
+        drivers = self.connections(module)
+        while net in module.aliases:
+            net = module.aliases[net]
+        driver = drivers.get(net)
+        cell = module.instances[driver[0]][0] if driver else None
+        if cell is None or not MUX.match(cell):
+            raise TraceError(f"no scan mux in front of the register at {net}")
+        chain_inputs = []
+        for data, select in (("A1", "A2"), ("A2", "A1"), ("B1", "B2"), ("B2", "B1")):
+            if self.source(module, self.input_net(module, driver[0], select)) == "scan_en":
+                chain_inputs.append(self.input_net(module, driver[0], data))
+        if len(chain_inputs) != 1:
+            raise TraceError(f"scan mux {driver[0]} ({cell}) is not selected by scan_en alone")
         return chain_inputs[0]
 
     # Cells that can reach a scan output in shift. A scan flop's D input is
@@ -437,7 +474,7 @@ def trace_command(arguments):
                 names.append(prefix + name)
         return names
 
-    all_flops = registers(top, "", SCAN_FLOP)
+    all_flops = registers(top, "", CHAIN_FLOP)
     on_chains = [flop for entry in chains for flop in entry.get("flops", [])]
     if len(set(on_chains)) != len(on_chains):
         failures.append("a flop is on two chains")
