@@ -13,8 +13,7 @@ TOP_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_map)
   final-timing-lane abstract-lane synth-top floorplan-top pdn-top global-place-top place-top \
   timing-top scan-top cts-top global-route-top route-top eco-top final-top gds-top route-probe-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
   pictures \
-  model bench clean-lane clean-top FORCE
-.SECONDARY:
+  model clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: lane top
@@ -24,6 +23,10 @@ top: timing-top gds-top
 # CONTENT HASHES
 # A stage depends on the hashes of its inputs. A hash file is rewritten only
 # when the content it covers changes, so a stage never reruns for a new date.
+# No file may be intermediate, because make looks past a missing intermediate
+# file to the dates of the files behind it, and reruns stages whose hashes
+# have not changed.
+.NOTINTERMEDIATE:
 define update_hash
 @mkdir -p $(@D)
 @sha256sum $(1) > $@.new
@@ -134,7 +137,7 @@ $(LANE)/route.odb: $(call hashes,$(LANE),$(LANE)/global_route.odb $(LANE_SETUP) 
 define eco_round
 @rm -f build/$(1)/$(3)_resume.odb
 $(call openroad_stage,$(1),flow/extract.tcl,extract.$(2),FROM=$(2))
-$(call openroad_stage,$(1),flow/eco.tcl,$(3),CORNERS='SS FF' FROM=$(2) TO=$(3)) || \
+$(call openroad_stage,$(1),flow/eco.tcl,$(3),CORNERS='SS FF' FROM=$(2) TO=$(3)) || { \
   for attempt in 1 2 3; do \
     test -f build/$(1)/$(3)_resume.odb || exit 1; \
     echo "eco: resumed, attempt $$attempt"; \
@@ -142,7 +145,7 @@ $(call openroad_stage,$(1),flow/eco.tcl,$(3),CORNERS='SS FF' FROM=$(2) TO=$(3)) 
       RESUME=1 TO=$(3) openroad -no_init -threads $(THREADS) -exit flow/eco_route.tcl \
       > build/$(1)/logs/$(3)_route.$$attempt.log 2>&1 && exit 0; \
     tail -5 build/$(1)/logs/$(3)_route.$$attempt.log; \
-  done; exit 1
+  done; exit 1; }
 endef
 
 # The ECO round times the routed lane on its extracted parasitics, repairs
@@ -352,9 +355,6 @@ floorplan-check-top: $(TOP)/place.odb
 # OTHER AREAS
 model:
 	$(MAKE) -C model
-
-bench:
-	@echo "bench: no testbench target yet"; exit 1
 
 # SIGN-OFF
 # Every level from its sources to GDS, the command on each, then the
