@@ -15,7 +15,7 @@ in them, added G1 to G3, and a review of the transmit pipelining (lane
 slices of the packer, credits per lane) by another such reader added H1 to
 H5. Findings of the top's first runs past placement are J1 to J3, and those
 of the rebuild of both levels on a new machine J4 to J9, and those of the
-top's first routed run J10 to J13. Each row
+top's first routed run J10 to J13, and those of lane-12 J14 and J15. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -668,3 +668,33 @@ A cover marked *open* has not been seen to run that case yet.
        its macro inputs proved, while the scatter's store (8,448 registers),
        215 other registers and demap_ready still differ, behind registers
        that the two sides name by different aliases (*open*).
+   * - J14
+     - The ECO round of lane-12 inserted 56 hold buffers and one slew buffer,
+       and its detailed routing, which also rips up neighbouring nets,
+       routed test_mode again without the piece that reached its port on the
+       north edge. The router reported no violation, and the sign-off's
+       routing, lvs and parasitics checks failed on the open.
+     - serious
+     - After the ECO's routing, every routed net with a port is checked for
+       a wire shape on the pin's layer over the pin (a port that abuts a
+       partition's pin needs none). A net that misses it loses its wires,
+       and the round is resumed in a new session, up to three times.
+     - The check finds test_mode on lane-12's ECO database and nothing on
+       its routed database before the ECO or on top-11's ECO database; the
+       resumed routing and the lane's second sign-off run are recorded in
+       the lane-12 run record.
+   * - J15
+     - The Makefile marked every file intermediate (.SECONDARY with no
+       prerequisites). With a stage output missing, make then compared the
+       dates of the files behind it and reran stages whose inputs had not
+       changed: a call for the top's global placement synthesized it again.
+       The ECO recipe also ended in an exit status of 1 after a first
+       attempt that succeeded, which deleted the ECO database. Lane-12's
+       build stopped there.
+     - minor
+     - No file is intermediate (.NOTINTERMEDIATE), and the ECO recipe exits
+       0 once its routing and port check pass.
+     - A reproduction with stand-in tools outside the project: the old
+       Makefile reran twelve lane stages for a missing ECO database and the
+       new one reruns that stage alone. Lane-12's ECO database was kept by
+       a hard link when the old recipe deleted it.

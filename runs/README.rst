@@ -396,7 +396,20 @@ exclude taps and fill.
      - 
      - 
      - `top11_route.rst`_
+   * - lane-12
+     - bursa_lane
+     - routed, ECO, signed off
+     - +94.6 (sign-off +47.6)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 20,081
+     - 64.2%
+     - 5.2%
+     - `lane12_rebuild.rst`_
 
+.. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _top11_route.rst: top11_route.rst
 .. _lane_first_placement.rst: lane_first_placement.rst
 .. _top_route.rst: top_route.rst
