@@ -426,6 +426,10 @@ exclude taps and fill.
 .. _top_detailed_route.rst: top_detailed_route.rst
 .. _repair_modes.rst: repair_modes.rst
 
+Top-11's sign-off runs are recorded in `top11_signoff.rst`_.
+
+.. _top11_signoff.rst: top11_signoff.rst
+
 The checks of the flow itself were each seen to fail on a bad input, as
 `flow_checks.rst`_ records.
 
