@@ -184,17 +184,25 @@ $(LANE)/reports/final_timing.txt: $(call hashes,$(LANE),$(LANE)/final.odb $(LANE
 	$(call final_timing,shift,FF)
 	cat $(foreach report,func.SS func.FF shift.SS shift.FF,$(LANE)/reports/final.$(report).txt) > $@
 
-# The views are written one corner a session, so that each keeps its own
-# clock-to-output. CI writes them from the placed lane (LANE_VIEW_STAGE=place),
-# which is all its early checks of the top need.
+# The views are written one corner and mode a session, so that each keeps its
+# own clock-to-output, and each corner's two models are then joined. CI writes
+# them from the placed lane (LANE_VIEW_STAGE=place), which is all its early
+# checks of the top need.
 LANE_VIEW_STAGE ?= final
 LANE_VIEWS := $(LANE)/views/bursa_lane.lef $(foreach corner,ss tt ff,$(LANE)/views/bursa_lane_$(corner).lib)
 
+# $(1) corner, $(2) its name in the view's file
+define lane_view
+$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.func.$(1),CORNER=$(1) MODE=func STAGE=$(LANE_VIEW_STAGE))
+$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.shift.$(1),CORNER=$(1) MODE=shift STAGE=$(LANE_VIEW_STAGE))
+tclsh flow/bursa_lane/view_modes.tcl $(LANE)/views/bursa_lane_$(2)
+endef
+
 $(LANE_VIEWS) &: $(call hashes,$(LANE),$(LANE)/$(LANE_VIEW_STAGE).odb $(LANE_SETUP) $(LANE_SDC) \
-    flow/bursa_lane/abstract.tcl)
-	$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.ss,CORNER=SS STAGE=$(LANE_VIEW_STAGE))
-	$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.tt,CORNER=TT STAGE=$(LANE_VIEW_STAGE))
-	$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.ff,CORNER=FF STAGE=$(LANE_VIEW_STAGE))
+    flow/bursa_lane/abstract.tcl flow/bursa_lane/view_modes.tcl)
+	$(call lane_view,SS,ss)
+	$(call lane_view,TT,tt)
+	$(call lane_view,FF,ff)
 
 $(TOP)/floorplan.odb: $(call hashes,$(TOP),$(TOP)/synth.v $(LANE_VIEWS) $(TOP_SETUP) \
     flow/bursa_map/floorplan.tcl)

@@ -1,13 +1,14 @@
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
-# The partitions' timing models were written in function, where tx_clk and
-# rx_fclk clock their lane sides. In shift the partitions clock those sides
-# from core_clk inside, so the models' arcs are timed on quiet clocks of the
-# shift period, aligned with core_clk.
+# The partitions' views hold a function and a shift set of arcs, each enabled
+# by its own value of test_mode. In shift every lane side is timed from
+# core_clk through its test clock mux, and the arcs of tx_clk and rx_fclk are
+# off. Those pins still get quiet clocks of the shift period, since the views
+# list them as clock pins and the timer reports a clock pin without a clock.
 create_clock -name tx_clk -period 10000 [get_ports tx_clk]
 foreach lane {0 1 2 3} {
-  # Quiet lane clock for the partition model, as above.
+  # Quiet lane clock on the partition's clock pin, as above.
   create_clock -name rx_fclk$lane -period 10000 [get_ports rx_fclk$lane]
 }
 
@@ -20,7 +21,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift: the clock muxes give every domain core_clk from its pin.
+# Shift: the clock muxes give every domain core_clk from its pin, and the
+# partitions' views take their shift arcs.
 set_case_analysis 1 [get_ports test_mode]
 # Shift: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
@@ -48,8 +50,9 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
 # They hold still while the chains shift and get the scan ports' budget. hclk
-# and the resets are held off by the clock mux and the reset synchronizers,
-# and tx_fclk carries its lane clock out as data.
+# and the resets are held off by the clock mux and the reset synchronizers.
+# Every register behind these ports shifts on core_clk, so the budgets count
+# from its mean arrival, and tx_fclk carries core_clk out inverted, as data.
 set quiet_inputs [get_ports {rx_data* hclk map_ready demap_data* demap_path* demap_valid hsel
   haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready core_rst_n tx_rst_n hresetn rx_rst_n*}]
 set quiet_outputs [get_ports {tx_data* tx_fclk* map_data* map_path* map_valid demap_ready

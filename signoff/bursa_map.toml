@@ -67,10 +67,11 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# SHIFT CLOCKS OF THE PARTITION MODELS
-# The partitions' timing models keep their tx_clk and rx_fclk pins in shift,
-# where the partitions clock those sides from core_clk. The top's shift SDC
-# therefore declares both clocks at the 100 MHz shift rate.
+# SHIFT CLOCKS OF THE PARTITION VIEWS
+# The partitions' views keep tx_clk and rx_fclk as clock pins in both modes,
+# though their arcs hold only in function. In shift the lane sides are timed
+# from core_clk, and the top's shift SDC gives those pins quiet clocks at the
+# 100 MHz shift rate.
 [[timing.clock]]
 name = ["tx_clk", "rx_fclk*"]
 modes = ["shift"]

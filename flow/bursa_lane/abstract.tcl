@@ -4,13 +4,21 @@ open_stage $stage
 
 # The views are written without the SDC's port drivers, which would count a
 # driver's delay into every arc of the model.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set ::timing_model 1
 set ::clock_tree_built [expr {$stage eq "final"}]
-read_sdc $project/constraints/$design.func.sdc
+read_sdc $project/constraints/$design.$mode.sdc
 
-# tx_fclk leaves the model as an output timed from tx_clk, so that the top can
-# create its forwarded clock through the partition.
-delete_generated_clock [get_clocks tx_fclk]
+if {$mode eq "func"} {
+  # tx_fclk leaves the model as an output timed from tx_clk, so that the top
+  # can create its forwarded clock through the partition.
+  delete_generated_clock [get_clocks tx_fclk]
+} else {
+  # OpenSTA passes no edge through a clock gate whose SE is held at 1, which
+  # would leave the gated registers' ports without arcs. scan_en is left free,
+  # so the shift model holds the arcs through both inputs of the scan flops.
+  unset_case_analysis [get_ports scan_en]
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
 # The routed lane takes the SPEF that its final stage extracted, a placed one
@@ -27,19 +35,21 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-# The LEF is written once, with the slow view.
+# The LEF is written once, with the slow function view. Each mode's model
+# goes to a file of its own, and view_modes.tcl joins the two into the view.
 set view ${design}_[string tolower $corner]
 file mkdir $build/views
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
 }
-write_timing_model -library_name $view -cell_name $design $build/views/$view.lib
+write_timing_model -library_name $view -cell_name $design $build/views/$view.$mode.lib
 
 # FORWARDED CLOCK ARCS
-# The model gives tx_fclk both output transitions on both tx_clk edges. The
-# inverter makes only the opposite one, and the two others carry delays that
-# no path has (-943 ps on the routed lane), which the top's capture path then
-# takes. Each edge arc keeps only its real transition.
+# The model gives tx_fclk both output transitions on both edges of its clock
+# (tx_clk in function, core_clk in shift). The inverter makes only the
+# opposite one, and the two others carry delays that no path has (-943 ps on
+# the routed lane), which the top's capture path then takes. Each edge arc
+# keeps only its real transition.
 proc keep_real_arcs {file pin} {
   set channel [open $file]
   set lines [split [read $channel] \n]
@@ -79,8 +89,8 @@ proc keep_real_arcs {file pin} {
   set channel [open $file w]
   puts -nonewline $channel [join $kept \n]
   close $channel
-  puts "abstract: $pin keeps the falling output on the rising tx_clk edge and the rising one on the falling edge"
+  puts "abstract: $pin keeps the falling output on the rising clock edge and the rising one on the falling edge"
 }
 
-keep_real_arcs $build/views/$view.lib tx_fclk
+keep_real_arcs $build/views/$view.$mode.lib tx_fclk
 
