@@ -15,7 +15,7 @@ in them, added G1 to G3, and a review of the transmit pipelining (lane
 slices of the packer, credits per lane) by another such reader added H1 to
 H5. Findings of the top's first runs past placement are J1 to J3, and those
 of the rebuild of both levels on a new machine J4 to J9, and those of the
-top's first routed run J10 to J13, and those of lane-12 J14 and J15. Each row
+top's first routed run J10 to J13, those of lane-12 J14 and J15, and that of the shift views J16. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -698,3 +698,23 @@ A cover marked *open* has not been seen to run that case yet.
        Makefile reran twelve lane stages for a missing ECO database and the
        new one reruns that stage alone. Lane-12's ECO database was kept by
        a hard link when the old recipe deleted it.
+   * - J16
+     - The lane's timing views were written from its function SDC alone, so
+       in shift the top launched tx_data from the lanes' tx_clk pins and
+       checked rx_data against rx_fclk, where the lanes clock both sides
+       from core_clk through their test muxes. The quiet tx_clk reached the
+       lanes 147 to 187 ps after the die pin while the port budgets count
+       from core_clk's mean (836 ps at SS), and the sign-off's shift output
+       hold at the transmit ports missed by 379.7 ps on top-11. The receive
+       side passed by 719 ps against a clock that reaches no register.
+     - serious
+     - Each corner's view holds a function and a shift model, each written
+       in a session of its own from its mode's SDC, with ``when``
+       conditions on test_mode, so the top's case analysis takes the
+       mode's arcs. The shift model is written with scan_en free, and the
+       tree builder's insertion figures stay those of function.
+     - The sign-off's sdc and slack checks on top-11 with the joined views
+       (``runs/top11_shift_views.rst``): shift output hold passes at SS and
+       misses by 20.4 and 35.2 ps at TT and FF, where lane 3's core_clk pin
+       arrives 75 ps before the other lanes'; flat timing and the views now
+       agree on where the boundary misses lie.

@@ -408,8 +408,33 @@ exclude taps and fill.
      - 64.2%
      - 5.2%
      - `lane12_rebuild.rst`_
+   * - top-12
+     - bursa_map
+     - placed (commit f78a8aa)
+     - -64
+     - -2,269
+     - -56
+     - 
+     - 
+     - 276,960
+     - 23.1%
+     - 14.5%
+     - `top12_route.rst`_
+   * - top-12
+     - bursa_map
+     - global route
+     - -301
+     - -27,327
+     - -63
+     - 16,617
+     - 
+     - 
+     - 
+     - 
+     - `top12_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
+.. _top12_route.rst: top12_route.rst
 .. _top11_route.rst: top11_route.rst
 .. _lane_first_placement.rst: lane_first_placement.rst
 .. _top_route.rst: top_route.rst
