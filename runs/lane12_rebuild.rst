@@ -123,5 +123,11 @@ drop 0.23%, and the record check finds every figure within 2% of the
 committed row. The scan shift simulation of the final netlist passes with
 6,582 of 6,582 registers on eight chains of 822 and 823.
 
+With the views of review J16 (commit 0a70447), ``make abstract-lane``
+rewrote lane-12's views from its final database and reran nothing else. Each
+corner's view takes 1,675 shift arcs beside its function arcs::
+
+   view_modes: build/bursa_lane/views/bursa_lane_ss.lib takes 1675 shift arcs beside the function arcs
+
 .. image:: bursa_lane_route.png
    :width: 400
