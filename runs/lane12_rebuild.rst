@@ -1,5 +1,5 @@
 Lane-12: synthesis with RTL names, scan of the reset synchronizers
-=================================================================
+==================================================================
 
 Lane-12 is the lane built with the synthesis of review J13 (coarse steps
 without memory widening, read-register merging or FSM recoding) and the scan
