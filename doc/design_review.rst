@@ -15,7 +15,8 @@ in them, added G1 to G3, and a review of the transmit pipelining (lane
 slices of the packer, credits per lane) by another such reader added H1 to
 H5. Findings of the top's first runs past placement are J1 to J3, and those
 of the rebuild of both levels on a new machine J4 to J9, and those of the
-top's first routed run J10 to J13, those of lane-12 J14 and J15, and that of the shift views J16. Each row
+top's first routed run J10 to J13, those of lane-12 J14 and J15, that of
+the shift views J16, and that of the merged registers J17. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -718,3 +719,29 @@ A cover marked *open* has not been seen to run that case yet.
        misses by 20.4 and 35.2 ps at TT and FF, where lane 3's core_clk pin
        arrives 75 ps before the other lanes'; flat timing and the views now
        agree on where the boundary misses lie.
+   * - J17
+     - The RTL comparison of J13 still left 374 of the top's RTL registers
+       without a partner, and the scatter's store (8,448 registers), 215
+       other registers and demap_ready differed. Synthesis had merged
+       registers of equal next state and no reset value, 237 register bits
+       into 102 flip-flops: kept copies (the gather's flush_path and
+       store_held, joined bit by bit by word reduction whatever their keep
+       attribute), demap_ready's register with the input copies, the
+       queues' read stages with the scheduler's and the scatter's records,
+       and values that the RTL held twice. In the RTL the registers of such
+       a pair start apart, so neither had a partner, nor any register that
+       reads them. The queues' region base, size and last row also lost
+       their constant low bit as memory words, which renumbered the bits.
+     - major
+     - Synthesis keeps every flip-flop through the generic steps and word
+       reduction skips kept cells, so no two registers are merged, while
+       constant registers are still removed. Where the RTL held one value
+       twice it now holds it once: the queue's overflow and its path are
+       the write stage's registers, the serializer's word calendar is
+       rx_cal, the scheduler's error and terminate marks are one register,
+       the demap's late selects are its selects two places on, and the
+       queues keep a region in row pairs. The top synthesizes to 259,126
+       cells (260,656 before) and the lane to 16,587 (16,618).
+     - The RTL comparison on the synthesized netlists: the top passes (all
+       60,441 registers and 1,629 outputs proved), and so does the lane.
+       The bench (19 of 19 items) on the change.

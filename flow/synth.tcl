@@ -13,24 +13,29 @@ read_verilog $::env(PROJECT_DIR)/flow/clock_cells.v
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # GENERIC SYNTHESIS
-set synth_args [concat $::env(SYNTH_ARGS) \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-
-# The coarse steps of synth -flatten, with three changes so that every
+# The coarse and fine steps of synth -flatten, with changes so that every
 # register keeps the name that the RTL gives it. Memory widening would join
 # several words of an unpacked array into one (store[0] would then hold
 # store[0] to store[3]), a read register merged into its memory would come
 # back as an unnamed copy of the address register, and FSM recoding would
 # leave the old state register unnamed beside the new one.
+#
+# Every flip-flop is also kept through these steps, so that no two
+# registers of equal next state are merged (keep_register marks those that
+# the RTL does not keep). Such registers start at different values, so a
+# merged pair is not the RTL, and copies made for fanout would be lost. Word
+# reduction skips kept cells because it joins equal bits of one register.
+# Constant registers are still removed.
 yosys proc
 check
 flatten
+setattr -set keep 1 -set keep_register 1 t:$*dff* a:keep %d
 opt_expr
 opt_clean
 check
 opt -nodffe -nosdff
 opt
-wreduce
+wreduce t:* a:keep %d
 peepopt
 opt_clean
 alumacc
@@ -38,12 +43,21 @@ share
 opt
 memory -nomap -nowiden -nordff
 opt_clean
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+opt -fast -full
+memory_map
+setattr -set keep 1 -set keep_register 1 t:$*dff* a:keep %d
+opt -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast
+hierarchy -check
+check
 
 chformal -remove
 delete t:\$print
+setattr -unset keep a:keep_register
+setattr -unset keep_register
 yosys rename -wire
-opt -purge
+opt_clean -purge
 
 # CLOCK GATES
 # Registers that share an enable get one gate. SE is tied low here and is

@@ -140,7 +140,7 @@ module demap_input
   logic [575:0] mid_blocks;          // tags and block of each input place
   logic [7:0]   select_all  [8];     // place m takes block k
   logic [7:0]   select_from [8];
-  logic [7:0]   select_late [8];
+  logic [7:0]   select_late [8];     // select_from two places on
   logic         mid_start;           // the word holds a start
   logic [3:0]   mid_all;             // client blocks
   logic [3:0]   mid_after;           // client blocks from the first start on
@@ -165,9 +165,17 @@ module demap_input
       for (int k = 0; k < 8; k++) begin
         select_all[m][k]  <= !idle[k] && place_all[k] == 4'(m);
         select_from[m][k] <= !idle[k] && from_start[k] && place_from[k] == 4'(m);
-        select_late[m][k] <= !idle[k] && from_start[k] && place_from[k] + 4'd2 == 4'(m);
       end
     end
+  end
+
+  // A late block lands two places on, so the first two places take none
+  for (genvar m = 0; m < 2; m++) begin : g_late_none
+    assign select_late[m] = '0;
+  end
+
+  for (genvar m = 2; m < 8; m++) begin : g_late
+    assign select_late[m] = select_from[m-2];
   end
 
   // PATH STATE

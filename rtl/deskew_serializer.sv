@@ -164,10 +164,8 @@ module deskew_serializer (
     if (!rst_n) begin
       word_index <= 4'd0;
       word_period_start <= 1'b0;
-      word_cal <= 1'b0;
     end else if (load) begin
       word_period_start <= period_first;
-      word_cal <= cal_next;
       if (period_first || word_index == 4'd9) begin
         word_index <= 4'd0;
       end else begin
@@ -175,5 +173,8 @@ module deskew_serializer (
       end
     end
   end
+
+  // The word carries the calendar of its load
+  assign word_cal = rx_cal;
 
 endmodule

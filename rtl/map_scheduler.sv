@@ -75,6 +75,7 @@ module map_scheduler
   logic            out_valid;
   logic [4:0]      out_path;
   logic [7:0]      out_sent;          // place goes out as data
+  logic [6:0]      out_end;           // the error block and the terminate after it, one place apart
   logic [7:0]      out_error;
   logic [7:0]      out_term;
   logic [527:0]    out_blocks;
@@ -679,8 +680,7 @@ module map_scheduler
   // that place holds the start of the packet being cut, the start goes out
   // as an idle instead and the packet is dropped whole, since an error
   // block and a terminate there would stand outside any packet.
-  logic [7:0] error_mark;
-  logic [7:0] term_mark;
+  logic [6:0] end_mark;    // place of the error block, the terminate one place later
   logic [7:0] sent_mark;
 
   logic [7:0] ended_at;    // the packet is ended at this place
@@ -690,8 +690,7 @@ module map_scheduler
       ended_at[k]  = cut[k] || underrun && places == 4'(k);
       sent_mark[k] = sent[k] && !(drop_whole && k == 6);
     end
-    error_mark = {1'b0, ended_at[7] || ended_at[6], ended_at[5:0]} & {8{!drop_whole}};
-    term_mark  = {ended_at[7] || ended_at[6], ended_at[5:0], 1'b0} & {8{!drop_whole}};
+    end_mark = {ended_at[7] || ended_at[6], ended_at[5:0]} & {7{!drop_whole}};
   end
 
   // Results of the word
@@ -781,13 +780,15 @@ module map_scheduler
     if (absorb) begin
       out_path  <= path;
       out_sent  <= sent_mark;
-      out_error <= error_mark;
-      out_term  <= term_mark;
+      out_end   <= end_mark;
       for (int k = 0; k < 8; k++) begin
         out_blocks[66*k +: 66] <= read_blocks[66*k +: 66];
       end
     end
   end
+
+  assign out_error = {1'b0, out_end};
+  assign out_term  = {out_end, 1'b0};
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin

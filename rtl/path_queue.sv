@@ -48,7 +48,10 @@ module path_queue
   localparam int MACROS = 9;
 
   // PER-PATH STATE
-  logic [6:0]  base       [PATHS];   // first row, even
+  logic [5:0]  base_pair  [PATHS];   // first row / 2, regions are even
+  logic [6:0]  row_pairs  [PATHS];   // rows / 2
+  logic [5:0]  last_pair  [PATHS];   // last row / 2
+  logic [6:0]  base       [PATHS];   // first row
   logic [6:0]  last_row   [PATHS];   // base + rows - 1, odd
   logic [7:0]  rows       [PATHS];
   logic [9:0]  write_ptr  [PATHS];   // {row, place}
@@ -259,28 +262,29 @@ module path_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pw_valid         <= 1'b0;
-      pw_overflow      <= 1'b0;
-      wr_overflow      <= 1'b0;
-      wr_dropped       <= 1'b0;
+      pw_valid    <= 1'b0;
+      pw_overflow <= 1'b0;
+      wr_dropped  <= 1'b0;
     end else begin
-      pw_valid         <= wr_take;
-      pw_overflow      <= wr_attempt && !wr_fit && !wr_blocked;
-      wr_overflow      <= wr_attempt && !wr_fit && !wr_blocked;
-      wr_dropped       <= wr_attempt && !wr_take || wr_valid && wr_on && wr_flush && wr_count != 4'd0;
+      pw_valid    <= wr_take;
+      pw_overflow <= wr_attempt && !wr_fit && !wr_blocked;
+      wr_dropped  <= wr_attempt && !wr_take || wr_valid && wr_on && wr_flush && wr_count != 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    pw_path          <= wr_path;
-    pw_terms         <= wr_terms;
-    pw_cal           <= wr_cal;
-    pw_ptr           <= wr_step.ptr_new;
-    pw_base          <= wr_base;
-    pw_last          <= wr_last;
-    wr_overflow_path <= wr_path;
-    wr_dropped_path  <= wr_path;
+    pw_path  <= wr_path;
+    pw_terms <= wr_terms;
+    pw_cal   <= wr_cal;
+    pw_ptr   <= wr_step.ptr_new;
+    pw_base  <= wr_base;
+    pw_last  <= wr_last;
   end
+
+  // Overflow and drop reports from the write stage
+  assign wr_overflow      = pw_overflow;
+  assign wr_overflow_path = pw_path;
+  assign wr_dropped_path  = pw_path;
 
   // READ STAGE
   // Stage s holds a read issued s + 1 cycles ago. Stage RD_LATENCY - 1 is the
@@ -622,11 +626,17 @@ module path_queue
       end
     end
 
+    // A region holds whole row pairs, so its base, size and last row are
+    // kept without their low bit
+    assign base[p]     = {base_pair[p], 1'b0};
+    assign rows[p]     = {row_pairs[p], 1'b0};
+    assign last_row[p] = {last_pair[p], 1'b1};
+
     always_ff @(posedge clk) begin
       if (load) begin
-        base[p]       <= new_base;
-        rows[p]       <= new_rows;
-        last_row[p]   <= new_base + new_rows[6:0] - 7'd1;
+        base_pair[p]  <= new_base[6:1];
+        row_pairs[p]  <= new_rows[7:1];
+        last_pair[p]  <= new_end[6:1] - 6'd1;
         write_ptr[p]  <= {new_base, 3'd0};
         write_next[p] <= new_base + 7'd1;
         read_ptr[p]   <= {new_base, 3'd0};
