@@ -37,10 +37,13 @@ set scan_out_gate AND2x2_ASAP7_75t_L ;# scan_out low in function
 # CLOCK TREE
 set clock_min_layer M4
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# SLVT buffers and gates took the mean core_clk arrival at the top's
+# registers from 766 ps (LVT buffers, RVT gates) to 670 ps on top-12's
+# placement, nearer the 600 ps of insertion allowed.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set gate_clone_tile 40.0            ;# um
-set clock_gate_cell ICGx3_ASAP7_75t_R
+set clock_gate_cell ICGx3_ASAP7_75t_SL
 set partition_delay_cell BUFx12f_ASAP7_75t_L
 set partition_delay_step 17.5       ;# ps, one buffer of the chain at SS
 set feed_allowance 40.0             ;# ps, feed buffer and its wire
