@@ -132,25 +132,29 @@ $(LANE)/global_route.odb: $(call hashes,$(LANE),$(LANE)/cts.odb $(LANE_SETUP) $(
 $(LANE)/route.odb: $(call hashes,$(LANE),$(LANE)/global_route.odb $(LANE_SETUP) flow/detail_route.tcl)
 	$(call openroad_stage,bursa_lane,flow/detail_route.tcl,detail_route)
 
-# An ECO round whose routing stops on a pin without access, or leaves a port
-# apart from its net's wires, is resumed in a new session, up to three times.
+# An ECO round whose routing stops on a pin without access or with nets left
+# apart, or leaves a port apart from its net's wires, is resumed in a new
+# session, up to five times. The nets left apart are read from the last log.
 # $(1) level, $(2) from, $(3) to
 define eco_round
 @rm -f build/$(1)/$(3)_resume.odb
 $(call openroad_stage,$(1),flow/extract.tcl,extract.$(2),FROM=$(2))
 $(call openroad_stage,$(1),flow/eco.tcl,$(3),CORNERS='SS FF' FROM=$(2) TO=$(3)) && routed=1 || routed=0; \
-  for attempt in 1 2 3 4; do \
+  last=build/$(1)/logs/$(3).log; \
+  for attempt in 1 2 3 4 5 6; do \
     if [ $$routed -eq 1 ]; then \
       rm -f build/$(1)/$(3)_resume.odb; \
       BUILD_DIR=$(PROJECT_DIR)/build/$(1) TO=$(3) openroad -no_init -python flow/eco_ports.py \
         > build/$(1)/logs/$(3)_ports.$$attempt.log 2>&1 && exit 0; \
       grep '^eco:' build/$(1)/logs/$(3)_ports.$$attempt.log; \
     fi; \
-    test $$attempt -lt 4 -a -f build/$(1)/$(3)_resume.odb || exit 1; \
+    test $$attempt -lt 6 -a -f build/$(1)/$(3)_resume.odb || exit 1; \
     echo "eco: resumed, attempt $$attempt"; \
+    broken=$$(sed -n 's/^Error: checkConnectivity break, net //p' $$last | sort -u | tr '\n' ' '); \
     DESIGN=$(1) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(PROJECT_DIR)/build/$(1) FLOW_HOME=$(FLOW_HOME) \
-      RESUME=1 TO=$(3) openroad -no_init -threads $(THREADS) -exit flow/eco_route.tcl \
+      RESUME=1 TO=$(3) BROKEN_NETS="$$broken" openroad -no_init -threads $(THREADS) -exit flow/eco_route.tcl \
       > build/$(1)/logs/$(3)_route.$$attempt.log 2>&1 && routed=1 || { routed=0; tail -5 build/$(1)/logs/$(3)_route.$$attempt.log; }; \
+    last=build/$(1)/logs/$(3)_route.$$attempt.log; \
   done; exit 1
 endef
 

@@ -16,7 +16,8 @@ slices of the packer, credits per lane) by another such reader added H1 to
 H5. Findings of the top's first runs past placement are J1 to J3, and those
 of the rebuild of both levels on a new machine J4 to J9, and those of the
 top's first routed run J10 to J13, those of lane-12 J14 and J15, that of
-the shift views J16, and that of the merged registers J17. Each row
+the shift views J16, that of the merged registers J17, and that of
+lane-13 J18. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -745,3 +746,17 @@ A cover marked *open* has not been seen to run that case yet.
      - The RTL comparison on the synthesized netlists: the top passes (all
        60,441 registers and 1,629 outputs proved), and so does the lane.
        The bench (19 of 19 items) on the change.
+   * - J18
+     - The ECO round of lane-13 was resumed three times and then stopped:
+       twice on a pin without an access point (DRT-1231) and once on
+       test_mode's port, as J14 handles, and then with a net of the receive
+       entry output left apart by the router (DRT-0206, rx_entry_data[180]
+       with one pin not reached). The router names such a net only on its
+       standard output, and the round had no case for it, so the lane's
+       build failed and deleted the ECO database.
+     - serious
+     - On DRT-0206 the round is saved as it stands and resumed. The
+       Makefile reads the nets that the router left apart from the last
+       session's log and passes them to the next, which takes off their
+       wires before routing again. A round may be resumed five times.
+     - Lane-13's build (see the lane-13 run record).
