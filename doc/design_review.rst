@@ -132,7 +132,12 @@ A cover marked *open* has not been seen to run that case yet.
      - serious
      - RATE_A and RATE_B per path; the accumulator takes the rate of the
        calendar of the latest blocks written into the path's queue.
-     - Bench run ``resize`` with long packets across the switch (*open*).
+     - Bench run ``resize``. Paths 0 and 1 carry packets of up to 300
+       blocks, longer than the 103 ns switch period, through six receive
+       and seven transmit switches of one position between them, with RATE_A
+       and RATE_B set. Every block must arrive in order with no queue or
+       underrun alarm. With the rate taken from RATE_A alone the run fails
+       with error blocks inside path 0's packets.
    * - C2
      - A two-row region cannot reach START_LEVEL, the scatter never reads it,
        and a single demap_ready held low stops every transmit path. The same
@@ -158,7 +163,12 @@ A cover marked *open* has not been seen to run that case yet.
      - An underrun inside a packet sends an error block, a terminate block and
        idles, then drops input until the next start block; losing alignment
        flushes every path the same way.
-     - Bench run ``resets`` with ``rx_rst_n`` in mid-packet (*open*).
+     - Bench run ``resets``. Each of nine ``rx_rst_n`` pulses (lane 0 at
+       six phases, then lanes 1 to 3) must end at least one open packet, and
+       each ends seven or eight. The scoreboards require the error block and
+       TERM0, then only idles up to the next start, and fail on an idle
+       inside a packet. Without the filter's drop until start after a flush
+       the run fails with blocks joined across the gap.
    * - D1
      - Region sizing contradicted the plan's own peaks: a path on 24 positions got 6 rows (48 places) against a peak of 67.
      - serious
@@ -173,42 +183,42 @@ A cover marked *open* has not been seen to run that case yet.
      - hresetn alone after an odd number of transfers, or core_rst_n alone after a write, could replay the held access.
      - serious
      - The request toggle takes no hresetn; under core reset the acknowledge follows the synchronized request and waiting transfers end with ERROR.
-     - Bench run ``resets`` (*open*).
+     - Bench run ``resets``. ``hresetn`` in each cycle of a configuration write must leave the old value if the address phase had not ended and the new one otherwise. An OAM block written just before ``hresetn``, with the request level at 0 and at 1, must go out once, and a core reset in each cycle of a write must leave the reset value. With ``hresetn`` clearing the request toggle the run fails with the OAM block sent twice, and with the core taking requests at once after its reset it fails with the write replayed.
    * - D4
      - The switch rule accepted a stale CA = 1 right after a switch, and RX_ACCEPT stayed set for a calendar never written (model findings F1, F2).
      - serious
      - CR for a new request only after CA = 0 has been received; RX_ACCEPT clears itself when the received calendar changes; the receive software rule is stated.
-     - Calendar switch model (``make model``); bench run ``resize`` (*open*).
+     - Calendar switch model (``make model``) and bench run ``resize``. The far end fails the run on CR = 1 before CA = 0 has been sent since the last switch, and on a switch without a fresh CA = 1, while it holds CA at 1 for four periods between two back-to-back requests. CONTROL must read RX_ACCEPT = 0 after every receive switch. With either rule taken out of the RTL the run fails.
    * - D5
      - A read-modify-write of CONTROL re-raised TX_SWITCH after a switch had completed.
      - serious
      - TX_SWITCH is write-1-to-request and reads 0; the pending state is in STATUS.
-     - Bench run ``ahb`` (*open*).
+     - Bench run ``resize``. CONTROL bit 1 must read 0 while each switch is pending and after it, while STATUS bit 11 shows the pending switch. A read-modify-write of CONTROL that sets RX_ACCEPT after the last switch must make no switch and send no CR = 1 for four periods. With bit 1 reading the pending state the run fails.
    * - D6
      - A transmit FIFO underrun inserted error words, so the lane ran 20 blocks late and the far end misrouted for up to three periods.
      - serious
      - The transmit clock side counts line positions itself; missing entries become error blocks at their positions and late entries are dropped.
-     - Bench run ``calendars`` (no underrun alarm) and ``resets`` (*open*).
+     - Bench run ``lock`` stops ``core_clk`` for 60 ns and for 3 us, which underruns every transmit FIFO (the alarm is required). The far end fails the run on any period other than 1 + 20 x OH_INTERVAL blocks and on misplaced blocks once the paths resume. Bench run ``calendars`` stops ``tx_clk`` twenty times with no underrun alarm. With the line position held on a missing entry, ``lock`` fails with overheads missing after 961 blocks.
    * - D7
      - At OH_INTERVAL 47 a 300 ns skew can pair starts one period apart and stay misaligned silently.
      - minor
      - The condition is period minus skew of at least 119 entries, so OH_INTERVAL is at least 48.
-     - Bench run ``deskew`` at 48 rounds (*open*).
+     - Bench run ``deskew`` at 48 rounds. Lane 1 trails the other three by 300 ns, so their starts arrive when its previous start is 122 entries old, and the lanes must align with no alarm and every receive block in order. At 47 rounds the same run fails with blocks a period apart joined in the paths' packets.
    * - D8
      - Region writes stayed pending forever for a path that never empties, and overlaps were undefined.
      - serious
      - A region write to a non-empty path flushes it; a region past row 127 disables the path with an alarm; overlaps are software's fault and stated.
-     - Bench run ``ahb`` (*open*).
+     - Bench run ``ahb``. Path 1's transmit region is moved under traffic and the path must carry packets again. A region write to a path holding 43 blocks that nothing reads must leave its queue empty at the next read. Regions past row 127 must raise both queue overflow alarms once, and a demap word for the path is dropped and counted. With the row bound, the single alarm or the flush taken out of the RTL the run fails.
    * - D9
      - The transmit OAM buffer blocked every path behind a head whose path had no positions.
      - serious
      - Such a head is discarded with an alarm (no enabled region, a full round without its positions, or 2,048 positions without a boundary); a write to a full buffer raises an alarm.
-     - Bench run ``oam`` (*open*).
+     - Bench runs ``ahb`` and ``oam``. Heads of a path with a position but no region, of a path with a region but no position and of path 31 are discarded with the alarm, and the blocks behind them must go out within 2 us. A head whose path is inside a packet of 2,400 blocks must still wait after 1,500 of its positions and be gone before the packet ends. A ninth write to a full buffer raises its alarm. With any one discard rule taken out of the RTL a check fails.
    * - D10
      - The demap direction had no rate contract, so a transmit resize could not be hitless.
      - serious
      - The framer's per-path content is at most the slot rate of the calendar in use plus a burst of 8 x rows - 32 blocks; calendar first on grow, client first on shrink.
-     - Bench run ``resize`` (*open*).
+     - Bench run ``resize``. The framer lowers the client rate of the shrinking path before each transmit switch and raises the growing one once STATUS bit 6 shows the new calendar. Every transmit block of both paths must reach the lanes in order, with no queue or underrun alarm.
    * - D11
      - The idle rule contradicted OAM insertion and continuous ordered sets.
      - minor
@@ -218,7 +228,7 @@ A cover marked *open* has not been seen to run that case yet.
      - Reset edges at demap_ready and on AHB were not given to the cycle.
      - minor
      - Stated in edges: demap_ready falls after the first edge of core_rst_n and rises at the fourth edge after release; AHB likewise in hclk edges.
-     - The bench checks ``demap_ready`` at every edge of every core reset and of the six after it (see E6). Bench run ``resets`` checks the AHB response in the first ``hclk`` cycle after each reset, but not the later edges of the table (*open*).
+     - The bench checks ``demap_ready`` at every edge of every core reset and of the six after it (see E6). Bench run ``resets`` checks the AHB table. A write whose address phase ends after ``hresetn`` falls is not executed, and one that ended before is. After ``hresetn`` rises a transfer gets ERROR at edges 1 and 2 and OKAY at edge 3, and only the write at edge 3 is executed. A write at edge 1 after ``core_rst_n`` falls gets ERROR, a waiting one shows its first ERROR cycle by edge 5, and none is executed after the reset. After ``core_rst_n`` rises a transfer gets ERROR at edge 1 and OKAY at edge 5, where the write is executed.
    * - D13
      - A reset with rx_fclk stopped leaves the FIFO pointers out of step.
      - minor
@@ -248,12 +258,12 @@ A cover marked *open* has not been seen to run that case yet.
      - The transmit content of unused positions was not specified.
      - minor
      - Idle blocks.
-     - Bench run ``calendars`` (*open*).
+     - The far end fails every run on a block other than an idle at a position that carries no path's blocks. Such positions are all of them before the calendars are written, two unused positions and one of path 31 in the random calendars of run ``calendars``, and in run ``ahb`` a position of path 7, which has no transmit region. With unused positions sent as error blocks the runs fail at the first transmitted period.
    * - D19
      - An OH_INTERVAL write mid-period could make a 1,024-round period.
      - minor
      - Sampled at each period start on transmit.
-     - Bench run ``lock`` (*open*).
+     - Bench runs ``lock`` and ``deskew``. OH_INTERVAL is cut from 48 to 24 rounds 70 to 80% into a transmit period and raised back in ``lock``, and raised from 48 to 49 in ``deskew``. The far end fails the run on a period of neither the old nor the new length and on an overhead missing past both. With only the new length accepted, ``lock`` fails on both periods in flight, so they kept their old length.
    * - E1
      - A path with no position in the transmit calendar was refilled up to
        sixteen blocks ahead, so its six-row queue emptied into the scatter
@@ -272,8 +282,13 @@ A cover marked *open* has not been seen to run that case yet.
      - The decision counts the read of its own cycle (words are built four
        cycles after the decision); refills are chosen from the room left now;
        reads stop before a start that fails START_LEVEL.
-     - Bench run ``calendars``. No check targets the recovery after an
-       underrun (*open*).
+     - Bench run ``calendars``. Its single-path phase then stops the framer
+       three times for 100 ns inside a long packet. Each stop must cut the
+       packet with the error block and TERM0 and raise the underrun alarm,
+       and from its first start after the stop the path must carry every
+       packet whole with no lane FIFO underrun. Without the drop of reads
+       after an underrun the run fails with the rest of the cut packet sent
+       after TERM0.
    * - E3
      - The first placed top missed core_clk by 966 ps on 18,981 endpoints: the
        corner turn's wide selects fanned out over the whole die, and one reset

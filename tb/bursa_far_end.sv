@@ -15,6 +15,7 @@ module bursa_far_end (
   int         paths = 16;
   int         interval = 8;                // rounds per period sent to us
   int         tx_interval = 1023;          // rounds per period expected from us
+  int         tx_interval_old = -1;        // also accepted while the lanes are not locked to tx_interval
   logic [5:0] rx_calendar [2][80];         // {enable, path} per position, what we send
   logic [5:0] tx_calendar [2][80];         // what the design is programmed to send
   real        tx_phase = 0.0;              // time of a tx_clk rising edge
@@ -333,6 +334,9 @@ module bursa_far_end (
             fail($sformatf("lane %0d: transmitted period of %0d calendar blocks, expected %0d", lane,
                            decode_count[lane], 20 * tx_interval));
             spacing_locked[lane] = 1'b0;
+          end else if (tx_interval_old >= 0 && decode_count[lane] != 20 * tx_interval_old) begin
+            fail($sformatf("lane %0d: transmitted period of %0d calendar blocks after OH_INTERVAL changed, expected %0d or %0d",
+                           lane, decode_count[lane], 20 * tx_interval_old, 20 * tx_interval));
           end
         end else begin
           first_overhead_count[lane]++;
@@ -352,6 +356,12 @@ module bursa_far_end (
         if (spacing_locked[lane] && decode_count[lane] > 20 * tx_interval) begin
           fail($sformatf("lane %0d: transmitted overhead missing after %0d blocks", lane, decode_count[lane]));
           spacing_locked[lane] = 1'b0;
+        end
+        if (!spacing_locked[lane] && tx_interval_old >= 0 && decode_count[lane] > 20 * tx_interval &&
+            decode_count[lane] > 20 * tx_interval_old) begin
+          fail($sformatf("lane %0d: transmitted overhead missing after %0d blocks while OH_INTERVAL changed", lane,
+                         decode_count[lane]));
+          tx_interval_old = -1;
         end
       end
     end

@@ -550,6 +550,7 @@ module bursa_map_tb;
     int          count;
     int          moved;
     longint      switches_before;
+    longint      cr_before;
     realtime     start;
     logic [31:0] value;
 
@@ -568,17 +569,15 @@ module bursa_map_tb;
     plan.tx_cal[1][moved] = 0;
     bring_up(count);
 
-    // The framer keeps paths 0 and 1 within the smaller of their two slot counts
+    // Words of paths 0 and 1 at the rate of the larger slot count, client
+    // blocks at the rate of the calendar in use
     for (int path = 0; path < 2; path++) begin
-      int low;
       int high;
-      low = plan.positions_of(1'b1, 0, path) < plan.positions_of(1'b1, 1, path) ? plan.positions_of(1'b1, 0, path)
-                                                                      : plan.positions_of(1'b1, 1, path);
       high = plan.positions_of(1'b1, 0, path) > plan.positions_of(1'b1, 1, path) ? plan.positions_of(1'b1, 0, path)
                                                                        : plan.positions_of(1'b1, 1, path);
-      framer.client_rate[path] = plan.slot_blocks_per_ns(low) * plan.period_ns * plan.client_factor;
       framer.word_rate[path] = plan.slot_blocks_per_ns(high) * plan.period_ns * plan.rate_factor / 8.0;
     end
+    resize_client_rates(0, 0);
     shape_traffic(50, 300, 0, 4, 10, 0);
     traffic_on(1'b1, 1'b1);
     bus.wait_aligned(5000.0, "resize");
@@ -613,6 +612,7 @@ module bursa_map_tb;
     // a fresh CA = 1 (checked at the far end)
     far.ca_hold = 4;
     switches_before = far.transmit_switches;
+    resize_client_rates(far.transmit_c_seen, !far.transmit_c_seen);
     bus.write(REG_CONTROL, 32'h1 << CONTROL_TX_SWITCH);
     start = $realtime;
     do begin
@@ -634,10 +634,33 @@ module bursa_map_tb;
     end
     far.ca_hold = 0;
     bus.wait_for_status(32'h1 << STATUS_TX_PENDING, 0, 2000.0, "second back-to-back switch");
+    resize_client_rates(far.transmit_c_seen, far.transmit_c_seen);
+
+    // A read-modify-write of CONTROL after the switches requests none
+    switches_before = far.transmit_switches;
+    cr_before = far.cr_periods_seen;
+    bus.read(REG_CONTROL, value);
+    bus.write(REG_CONTROL, value | 32'h1);
+    bus.read_expect(REG_STATUS, 0, 32'h1 << STATUS_TX_PENDING, "STATUS after a read-modify-write of CONTROL");
+    wait_tx_periods(4);
+    if (far.transmit_switches != switches_before || far.cr_periods_seen != cr_before)
+      fail("a read-modify-write of CONTROL after a switch requested another");
+    bus.write(REG_CONTROL, 0);
 
     drain(4000.0);
     bus.check_alarms(0, 0, "resize end");
   endtask
+
+  // Demap rate rule of a resize: a path that shrinks is lowered before the
+  // switch, and a path that grows is raised once STATUS shows the new calendar
+  function automatic void resize_client_rates(input int select_now, input int select_next);
+    int low;
+    for (int path = 0; path < 2; path++) begin
+      low = plan.positions_of(1'b1, select_now, path);
+      if (plan.positions_of(1'b1, select_next, path) < low) low = plan.positions_of(1'b1, select_next, path);
+      framer.client_rate[path] = plan.slot_blocks_per_ns(low) * plan.period_ns * plan.client_factor;
+    end
+  endfunction
 
   // One switch of both directions with the far end, failing the overhead of
   // the lanes in error_lanes in the switch period
@@ -664,6 +687,7 @@ module bursa_map_tb;
 
     far.switch_error_lanes = error_lanes;
     switches_before = far.switches;
+    resize_client_rates(1 - target, target);
     bus.write(REG_CONTROL, 32'h3);
     bus.read(REG_STATUS, value);
     if (!value[STATUS_TX_PENDING] && far.transmit_c_seen != target)
@@ -681,6 +705,7 @@ module bursa_map_tb;
     end
     bus.wait_for_status(32'h1 << STATUS_TX_PENDING, 0, 2000.0, "transmit switch");
     bus.wait_for_status(32'h60, {25'd0, target[0], target[0], 5'd0}, 2000.0, "calendars in use");
+    resize_client_rates(target, target);
     bus.read_expect(REG_CONTROL, 32'h0, 32'h3, "RX_ACCEPT after the receive calendar changed");
 
     start = $realtime;
@@ -733,6 +758,27 @@ module bursa_map_tb;
       #(random_range(20, 120) * 1.0);
     end
     #(1500.0);
+
+    // A head whose path passes 2,048 of its positions inside one packet of
+    // 2,400 blocks is discarded before that packet ends, and not before
+    // 1,500 positions
+    path = 0;
+    while (tx_boards[path].oam_q.size() != 0) #(50.0);
+    bus.clear_alarms();
+    packets_before = tx_sources[path].packets;
+    tx_sources[path].shape(2400, 2400, 4, 8, 0, 0);
+    while (tx_sources[path].packets == packets_before) #(10.0);
+    long_start = tx_sources[path].start_block;
+    tx_sources[path].shape(20, 150, 2, 12, 5, 0);
+    while (tx_boards[path].start_block != long_start) #(10.0);
+    oam_send(path, oam_block(1'b1, path, 2500), 1'b0);
+    #(1500.0 / plan.positions_of(1'b1, 0, path) * 12.8);
+    bus.read_expect(REG_OAM_TX_STATUS, 1, 32'hF, "OAM head after 1,500 positions of its path inside a packet");
+    bus.check_alarms(0, 0, "OAM head after 1,500 positions of its path inside a packet");
+    while (tx_boards[path].start_block == long_start) #(20.0);
+    bus.read_expect(REG_OAM_TX_STATUS, 0, 32'hF, "OAM head after a packet of 2,400 blocks");
+    bus.check_alarms(32'h1 << ALARM_OAM_DISCARD, 0, "OAM head after a packet of 2,400 blocks");
+    bus.clear_alarms();
 
     // Eight blocks wait behind a long packet; a ninth write is dropped with an alarm
     path = count - 1;
@@ -894,12 +940,17 @@ module bursa_map_tb;
       fail($sformatf("%0d client blocks reached the framer without alignment", framer.map_client_blocks - mapped));
     bus.check_alarms(32'h1 << ALARM_RANGE, 32'h0000_0007, "310.24 ns of skew");
 
-    // Exactly 300 ns of skew
-    rx_rst_n[1] = 1'b0;
+    // Exactly 300 ns of skew, lane 1 behind the other three. Lanes 0 and 3
+    // join lane 2, so their starts arrive when lane 1's previous start is
+    // 122 entries old and forgotten. At 47 rounds it would be 117 entries
+    // old, still held, and paired with them.
+    rx_rst_n = 4'b0100;
+    far.set_lag(0, 25 + lane_skew_entries[2]);
     far.set_lag(1, lag_at_300);
+    far.set_lag(3, 25 + lane_skew_entries[2]);
     restart_boards(1'b1, 1'b0, 1'b0);
     #(40.0);
-    rx_rst_n[1] = 1'b1;
+    rx_rst_n = 4'b1111;
     bus.wait_aligned(10000.0, "300 ns of skew");
     #(1000.0);
     bus.clear_alarms();
@@ -929,6 +980,7 @@ module bursa_map_tb;
         break;
       end
     end
+    far.tx_interval_old = plan.interval;
     plan.interval = 49;
     bus.write(REG_OH_INTERVAL, plan.interval);
     far.interval = plan.interval;
@@ -940,6 +992,7 @@ module bursa_map_tb;
                      (32'h1 << ALARM_TX_UNDERRUN), "OH_INTERVAL written between lane starts");
     bus.wait_aligned(10000.0, "realignment after OH_INTERVAL 49");
     wait_tx_interval("OH_INTERVAL 49");
+    far.tx_interval_old = -1;
     #(1000.0);
     forbid_loss_all();
     bus.clear_alarms();
@@ -1055,11 +1108,47 @@ module bursa_map_tb;
     bus.clear_alarms();
     #(1000.0);
 
+    interval_change(24, 1'b1);
+    interval_change(48, 1'b0);
+
     core_clock_stall(60.0);
     core_clock_stall(3000.0);
     #(1000.0);
     drain(4000.0);
     bus.check_alarms(0, 0, "lock end");
+  endtask
+
+  // OH_INTERVAL CHANGED ON TRANSMIT
+  // The transmit side takes OH_INTERVAL at each period start, so a period
+  // has the old or the new length. A shorter value is written late in a
+  // transmit period, past the end that it would give. The receive lanes
+  // lose lock until the far end follows.
+  task automatic interval_change(input int rounds, input bit late);
+    realtime start;
+
+    if (late) begin
+      start = $realtime;
+      while (far.decode_count[0] < 14 * plan.interval || far.decode_count[0] > 16 * plan.interval) begin
+        @(posedge tx_clk);
+        if ($realtime - start > 3.0 * period_time()) begin
+          fail("no transmit period position found for the OH_INTERVAL write");
+          break;
+        end
+      end
+    end
+    allow_loss_all(1'b1, 1'b0);
+    far.tx_interval_old = plan.interval;
+    plan.interval = rounds;
+    bus.write(REG_OH_INTERVAL, rounds);
+    far.interval = rounds;
+    far.tx_interval = rounds;
+    far.unlock_spacing();
+    wait_tx_interval($sformatf("OH_INTERVAL %0d", rounds));
+    far.tx_interval_old = -1;
+    bus.wait_aligned(10000.0, $sformatf("realignment after OH_INTERVAL %0d", rounds));
+    #(1000.0);
+    forbid_loss_all();
+    bus.clear_alarms();
   endtask
 
   // CORE CLOCK STALL
@@ -1432,7 +1521,10 @@ module bursa_map_tb;
       #(400.0);
       bus.clear_alarms();
       #(2500.0);
-      if (phase == 5) transmit_stalls();
+      if (phase == 5) begin
+        transmit_stalls();
+        transmit_underruns();
+      end
       drain(4000.0);
       bus.check_alarms(0, 0, kind);
     end
@@ -1454,6 +1546,40 @@ module bursa_map_tb;
       wait (tx_stall == 0);
     end
     #(1000.0);
+  endtask
+
+  // RECOVERY AFTER A TRANSMIT UNDERRUN
+  // The framer stops its words for 100 ns while the single path is inside
+  // a long packet, so the path runs dry and ends the packet with the error
+  // block and TERM0. From its first start after the stop it must carry
+  // every packet whole, and no lane may run out of entries.
+  task automatic transmit_underruns();
+    path_board board;
+    longint    cut_before;
+
+    board = tx_boards[0];
+    bus.clear_alarms();
+    for (int stop = 0; stop < 3; stop++) begin
+      // 60 blocks of the packet handed over, well past START_LEVEL, and 150 to come
+      while (tx_sources[0].remaining < 150 ||
+             tx_sources[0].number - longint'(tx_sources[0].start_block[57:34]) < 60) #(2.0);
+      cut_before = board.cut;
+      board.lossy = 1'b1;
+      board.allow_loss();
+      board.strict_after = tx_sources[0].number;
+      board.settled = 1'b0;
+      framer.demap_enable = 1'b0;
+      #(100.0);
+      framer.demap_enable = 1'b1;
+      for (int wait_step = 0; wait_step < 40 && !board.settled; wait_step++) #(50.0);
+      if (!board.settled) fail("transmit path 0 carries no whole packet 2 us after an underrun");
+      if (board.cut == cut_before) fail("a framer stop of 100 ns inside a packet caused no underrun on path 0");
+      board.strict_after = -1;
+      board.lossy = 1'b0;
+      forbid_loss_all();
+    end
+    bus.check_alarms(32'h1 << ALARM_TX_UNDERRUN, 0, "transmit underruns of the single path");
+    bus.clear_alarms();
   endtask
 
   // AHB
@@ -1528,7 +1654,12 @@ module bursa_map_tb;
     full_path = 6;
     drop_path = 7;
     plan.calendar_round_robin(count);
+    // Path 7 gets one transmit position but no region and no framer words,
+    // so that position carries idles
+    plan.tx_cal[0][79] = drop_path;
     bring_up(count, 8);
+    framer.word_rate[drop_path] = 0.0;
+    framer.word_credit[drop_path] = 0.0;
     plan.region_base[full_path] = 100;
     plan.region_rows[full_path] = 6;
     bus.write(plan.path_reg(full_path, PATH_TX_REGION), {16'd0, 8'd6, 8'd100});
@@ -1552,6 +1683,25 @@ module bursa_map_tb;
     bus.read_expect(REG_ALARMS, 32'h1 << ALARM_OH_MISS, 32'hFFFF_FFFF, "ALARMS after clearing another bit");
     bus.write(REG_ALARMS, 32'h1 << ALARM_OH_MISS);
     bus.read_expect(REG_ALARMS, 0, 32'hFFFF_FFFF, "ALARMS after clearing the bit");
+
+    // OAM heads of a path with a position but no transmit region, of a path
+    // without positions and of a path beyond PATHS are discarded, and the
+    // blocks queued behind each of them go out within 2 us
+    for (int k = 0; k < 3; k++) begin
+      int path;
+      path = k == 0 ? drop_path : (k == 1 ? full_path : 31);
+      oam_send(path, oam_block(1'b1, path, 3000 + k), 1'b0);
+      oam_send(k, oam_block(1'b1, k, 3100 + k), 1'b1);
+    end
+    for (int wait_step = 0; wait_step < 40; wait_step++) begin
+      if (tx_boards[0].oam_q.size() + tx_boards[1].oam_q.size() + tx_boards[2].oam_q.size() == 0) break;
+      #(50.0);
+    end
+    for (int k = 0; k < 3; k++)
+      if (tx_boards[k].oam_q.size() != 0) fail($sformatf("OAM block of path %0d held behind a head that no path takes", k));
+    bus.read_expect(REG_OAM_TX_STATUS, 0, 32'hF, "OAM transmit buffer after three heads discarded");
+    bus.check_alarms(32'h1 << ALARM_OAM_DISCARD, 0, "OAM heads no path takes");
+    bus.clear_alarms();
 
     // Counters that clear on read
     far.bad_sync[2] = 3;
@@ -1710,6 +1860,41 @@ module bursa_map_tb;
 
     stale_open_flag(plan.paths - 2, 1'b1);
     stale_open_flag(plan.paths - 1, 1'b0);
+    region_rules(plan.paths - 1);
+  endtask
+
+  // REGION WRITES
+  // A region write to a path that holds blocks flushes it at once, and a
+  // region past row 127 disables the path and raises its queue overflow
+  // alarm once. The path holds blocks that nothing reads.
+  task automatic region_rules(input int path);
+    logic [31:0] value;
+
+    bus.read(plan.path_reg(path, PATH_COUNTS), value);
+    if (value[26:16] == 0) fail($sformatf("transmit path %0d holds no blocks before its region moves", path));
+    bus.write(plan.path_reg(path, PATH_TX_REGION), {16'd0, 8'd6, 8'd64});
+    bus.read_expect(plan.path_reg(path, PATH_COUNTS), 0, 32'h07FF_0000, "transmit queue after its region moved");
+
+    bus.clear_alarms();
+    bus.write(plan.path_reg(path, PATH_TX_REGION), {16'd0, 8'd6, 8'd124});
+    bus.write(plan.path_reg(path, PATH_RX_REGION), {16'd0, 8'd6, 8'd124});
+    bus.read_expect(plan.path_reg(path, PATH_TX_REGION), {16'd0, 8'd6, 8'd124}, 32'hFFFF, "TX_REGION past row 127");
+    bus.read(REG_DEMAP_DROPS, value);
+    framer.send_raw(path, pattern_word(path, "SDDDDDDD"));
+    wait_raw_words();
+    #(100.0);
+    bus.read_expect(REG_DEMAP_DROPS, 1, 32'hFFFF_FFFF, "demap word for a region past row 127");
+    bus.read_expect(plan.path_reg(path, PATH_COUNTS), 0, 32'h07FF_07FF, "queues of a region past row 127");
+    bus.read(REG_ALARMS, value);
+    if (value[ALARM_RX_QUEUE] !== 1'b1 || value[ALARM_TX_QUEUE] !== 1'b1)
+      fail($sformatf("regions past row 127: ALARMS 0x%08h lacks a queue overflow bit", value));
+    bus.clear_alarms();
+    #(500.0);
+    bus.read(REG_ALARMS, value);
+    if (value[ALARM_RX_QUEUE] || value[ALARM_TX_QUEUE])
+      fail($sformatf("regions past row 127: queue overflow alarm raised again (ALARMS 0x%08h)", value));
+    bus.write(plan.path_reg(path, PATH_TX_REGION), 0);
+    bus.write(plan.path_reg(path, PATH_RX_REGION), 0);
   endtask
 
   // STALE OPEN FLAG
@@ -1808,12 +1993,17 @@ module bursa_map_tb;
     bus.check_alarms(0, 0, "after all resets");
   endtask
 
+  // Each lane reset lands inside packets, which must end with the error
+  // block and TERM0 (checked by the scoreboards) before the next start.
   task automatic receive_resets();
-    int  lane;
-    real offset;
+    int     lane;
+    real    offset;
+    longint cut_packets;
     for (int step = 0; step < 9; step++) begin
       lane = step < 6 ? 0 : step - 5;
       offset = step < 6 ? step * plan.period_ns : 0.37 * lane;
+      cut_packets = 0;
+      for (int path = 0; path < plan.paths; path++) cut_packets -= rx_boards[path].cut;
       @(posedge rx_fclk[lane]);
       #(offset);
       allow_loss_all(1'b1, 1'b0);
@@ -1823,6 +2013,10 @@ module bursa_map_tb;
       bus.wait_aligned(4000.0, $sformatf("receive reset of lane %0d", lane));
       #(600.0);
       forbid_loss_all();
+      for (int path = 0; path < plan.paths; path++) cut_packets += rx_boards[path].cut;
+      if (cut_packets == 0) fail($sformatf("receive reset of lane %0d ended no open packet", lane));
+      note($sformatf("receive reset of lane %0d: %0d packets ended with the error block and TERM0", lane,
+                     cut_packets));
     end
   endtask
 
@@ -1909,14 +2103,53 @@ module bursa_map_tb;
                                        first.aborted ? "no response" : "OKAY"));
       #(100.0);
       bus.read(target, value);
-      if (value != old_value && value != new_value)
-        fail($sformatf("hresetn %0d cycles into a write left 0x%08h, neither 0x%08h nor 0x%08h", k, value, old_value,
-                       new_value));
+      if (value != (k == 0 ? old_value : new_value))
+        fail($sformatf("hresetn %0d cycles into a write left 0x%08h, expected 0x%08h", k, value,
+                       k == 0 ? old_value : new_value));
       bus.read_expect(neighbour, marker, 32'hFFFF_FFFF, $sformatf("neighbour after hresetn at cycle %0d", k));
       bus.read_expect(REG_OH_INTERVAL, plan.interval, 32'h3FF, "OH_INTERVAL after hresetn");
       bus.read_expect(REG_CONTROL, 0, 32'h3, "CONTROL after hresetn");
       bus.read_expect(plan.path_reg(0, PATH_RATE_A), plan.map_rate(plan.positions_of(1'b0, 0, 0)), 32'hFFFF, "RATE_A after hresetn");
     end
+
+    // A write whose address phase ends at the second hclk edge after
+    // hresetn rises gets ERROR and is not executed; at the third it gets
+    // OKAY and is executed.
+    for (int edge_count = 2; edge_count <= 3; edge_count++) begin
+      old_value = 32'h3000;
+      new_value = 32'h3000 + edge_count;
+      bus.write(target, old_value);
+      @(posedge hclk);
+      #(1.0);
+      hresetn = 1'b0;
+      #(40.0);
+      hresetn = 1'b1;
+      repeat (edge_count - 1) @(posedge hclk);
+      #(1.0);
+      bus.transfer(target, 1'b1, new_value, 3'd2, 1'b1, response);
+      if (response.error != (edge_count == 2))
+        fail($sformatf("write at hclk edge %0d after hresetn rose got %s", edge_count, response.error ? "ERROR" : "OKAY"));
+      #(100.0);
+      bus.read_expect(target, edge_count == 2 ? old_value : new_value, 32'hFFFF_FFFF,
+                      $sformatf("write at hclk edge %0d after hresetn rose", edge_count));
+    end
+
+    // The access completed last before hresetn is not executed again: an
+    // OAM block queued just before must go out once, with the request
+    // level at 0 and at 1.
+    for (int parity = 0; parity < 2; parity++) begin
+      if (parity != 0) bus.read(REG_ID, value);
+      oam_send(0, oam_block(1'b1, 0, 4000 + parity), 1'b1);
+      @(posedge hclk);
+      #(1.0);
+      hresetn = 1'b0;
+      #(40.0);
+      hresetn = 1'b1;
+      #(100.0);
+    end
+    for (int wait_step = 0; wait_step < 60 && tx_boards[0].oam_q.size() != 0; wait_step++) #(50.0);
+    #(1000.0);
+    bus.read_expect(REG_OAM_TX_STATUS, 0, 32'hF, "OAM transmit buffer after hresetn");
     bus.write(target, 0);
     bus.write(neighbour, 0);
   endtask
@@ -1992,6 +2225,11 @@ module bursa_map_tb;
         end
       join
       if (response.aborted) fail($sformatf("write with core reset at cycle %0d got no response", k));
+      if (k == 0 && !response.error) fail("write whose address phase ended in core reset got OKAY");
+      // A waiting transfer shows its first ERROR cycle by the fifth hclk edge
+      if (k > 0 && response.error && response.waits > k + 4)
+        fail($sformatf("write with core reset at cycle %0d showed ERROR only after %0d wait cycles", k,
+                       response.waits));
       #(asserted + 40.0 - $realtime);
       core_rst_n = 1'b1;
       released = $realtime;
@@ -2002,6 +2240,20 @@ module bursa_map_tb;
       bus.read(target, value);
       if (value != 0) fail($sformatf("core reset at cycle %0d of a write left 0x%08h", k, value));
     end
+
+    // A write whose address phase ends at the fifth hclk edge after
+    // core_rst_n rises gets OKAY and is executed
+    @(posedge hclk);
+    #(1.0);
+    core_rst_n = 1'b0;
+    #(40.0);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge hclk);
+    #(1.0);
+    bus.transfer(target, 1'b1, 32'hC5C5, 3'd2, 1'b1, response);
+    if (response.error || response.aborted) fail("write at hclk edge 5 after core_rst_n rose got no OKAY");
+    bus.read_expect(target, 32'hC5C5, 32'hFFFF_FFFF, "write at hclk edge 5 after core_rst_n rose");
+    bus.write(target, 0);
     plan.program_design();
     far.sending = 1'b1;
     traffic_on(1'b1, 1'b1);
