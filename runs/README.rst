@@ -432,8 +432,46 @@ exclude taps and fill.
      - 
      - 
      - `top12_route.rst`_
+   * - lane-13
+     - bursa_lane
+     - routed, ECO, signed off
+     - +59.8 (sign-off +33.8)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 20,171
+     - 64.4%
+     - 7.0%
+     - `lane13_rebuild.rst`_
+   * - top-13
+     - bursa_map
+     - placed (commit 9009efd)
+     - -45
+     - -2,067
+     - -54
+     - 
+     - 
+     - 275,215
+     - 23.1%
+     - 14.6%
+     - `top13_route.rst`_
+   * - top-13
+     - bursa_map
+     - global route
+     - -188
+     - -20,765
+     - -85
+     - 13,480
+     - 
+     - 
+     - 
+     - 
+     - `top13_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
+.. _lane13_rebuild.rst: lane13_rebuild.rst
+.. _top13_route.rst: top13_route.rst
 .. _top12_route.rst: top12_route.rst
 .. _top11_route.rst: top11_route.rst
 .. _lane_first_placement.rst: lane_first_placement.rst

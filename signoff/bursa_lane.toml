@@ -32,8 +32,8 @@ reason = "scan lockup latches between clock trees"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.write_gray", "u_rx_fifo.write_pointer[4]", "u_rx_fifo.read_gray", "u_rx_fifo.read_pointer[4]", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.read_pointer[11]"]
-reason = "FIFO pointers cross in Gray code through two registers, and synthesis keeps one register for a pointer's top bit, which is the same in binary and Gray"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+reason = "FIFO pointers cross in Gray code through two registers"
 
 [[crossing]]
 scheme = "synchroniser"
