@@ -16,8 +16,8 @@ slices of the packer, credits per lane) by another such reader added H1 to
 H5. Findings of the top's first runs past placement are J1 to J3, and those
 of the rebuild of both levels on a new machine J4 to J9, and those of the
 top's first routed run J10 to J13, those of lane-12 J14 and J15, that of
-the shift views J16, that of the merged registers J17, and that of
-lane-13 J18. Each row
+the shift views J16, that of the merged registers J17, that of lane-13
+J18, and that of the top's first drop analysis J19. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -775,3 +775,22 @@ A cover marked *open* has not been seen to run that case yet.
        session's log and passes them to the next, which takes off their
        wires before routing again. A round may be resumed five times.
      - Lane-13's build (see the lane-13 run record).
+   * - J19
+     - The sign-off's drop analysis of top-11 reads 2.50% on VDD and 2.48%
+       on VSS against the top's share of 2.0%, at the receive queue's
+       register files at the east end. A register file draws 6.5 mW (its
+       two clock pins take 5.4 mW at 1 GHz), and its current ran along its
+       M4 pins to one or two core M5 straps off its middle, then along M6
+       for up to 6.6 um to an M7 strap. The last 9 um of the core had no M7
+       strap.
+     - serious
+     - The register files and tag memories get grids of their own with M5
+       straps on their middle (and M6 straps on the tags, which are 6 um
+       high), every M6 and M7 crossing gets 21 cuts, and one more M7 pair
+       stands at the east edge.
+     - Sign-off ir on top-11 (fails as stated). Our own estimate of the new
+       grid, which reproduces top-11's figures within 3%, gives 1.35% and
+       1.37%. Top-14's placement with the new grid reads -47.1 ps of setup,
+       and its route probe overflows by 2,351 tracks against top-13's 2,549
+       (``runs/top13_route.rst``). The sign-off on a top built with it is
+       *open*.

@@ -158,12 +158,92 @@ Power grid
 ~~~~~~~~~~
 
 The top repeats the partition's rails and M5 and M6 straps, and adds M7 straps
-(0.544 um) every 10.8 um over the whole die. M7 carries the supply pins and
-is the only layer that crosses a partition, where it meets the partition's M6
-straps. The cuts between M6 and M7 are spread with a cut pitch of
-0.34 x 0.08 um, since the default array breaks the deck's V6 spacing. The
-memories' M4 supply pins are met by the M5 straps that pass over them. The
+(0.544 um) every 10.8 um over the whole die. That pitch would leave the last
+9 um of the core bare, so one more pair stands at its east edge. M7 carries
+the supply pins and is the only layer that crosses a partition, where it
+meets the partition's M6 straps. Each crossing of M6 and M7 has 21 cuts at a
+pitch of 0.08 um, since the default array breaks the deck's V6 spacing. The
 top's share of the drop is 2.0%.
+
+With the M7 straps as the supply pins, nearly all of the top's drop lies
+between an M7 strap and a memory. The sign-off's drop analysis draws a memory's
+current from the middle of each of its M4 supply pins, and counts the
+memory at its Liberty power in the workload plus the specification's figure. The two clock
+pins of a register file alone take 5.4 mW at 1 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power (mW)
+     - Current (mA)
+   * - fakeregfile_64x64
+     - 36
+     - 6.5
+     - 9.3
+   * - fakeram7_64x256
+     - 8
+     - 6.9
+     - 9.8
+   * - fakeram7_64x28
+     - 8
+     - 3.8
+     - 5.5
+   * - bursa_lane
+     - 4
+     - 5.9
+     - 8.5
+
+On the first grid a register file (8.36 um wide) was crossed by one or two
+core M5 straps, often more than 1 um from its middle, and its current ran
+along M6 for up to 6.6 um to an M7 strap. Top-11 dropped 17.5 mV (2.50%) at
+a register file, while the payload macros, under six straps a net, dropped
+3.5 mV. The register files and the tag memories therefore have grids of their
+own, which replace the core's M5 straps over them:
+
+- A register file carries three pairs of M5 straps (0.12 um) 2.7 um apart,
+  the middle pair on its centre.
+- A tag memory carries three such pairs 5.4 um apart, centred likewise, and
+  two pairs of M6 straps (0.288 um) 2.7 um apart, cut down to M7. At 6 um
+  high it would otherwise reach only one core M6 strap a net.
+
+We estimate the drop with ``analyze_power_grid`` on the power grid stage's
+database, with the M7 straps as sources and the figures above on the
+macros, and the standard cells left out. On top-11's grid the estimate gave
+every memory within 3% of the sign-off's figure on both rails (17.48 mV
+against 17.50 mV at the worst), since the standard cells' 127 mW adds little
+next to the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst place
+   * - Top-11, sign-off
+     - 17.50 mV (2.50%)
+     - 17.39 mV (2.48%)
+     - receive queue, macro 8
+   * - Top-11, estimate
+     - 17.48 mV
+     - 17.43 mV
+     - the same
+   * - 21 cuts at each M6 and M7 crossing
+     - 16.28 mV
+     - 16.32 mV
+     - the same
+   * - Current grid, estimate
+     - 9.42 mV (1.35%)
+     - 9.59 mV (1.37%)
+     - tag memories of bank 1
+
+Register files then drop at most 8.5 mV. With the partition's own 0.28%, a
+rail drops about 1.7% against the specification's 3%. In the corner turn's
+columns (x = 450 to 650 um) the change takes only M5 tracks. Where they
+cross the queue rows, 330 of the 4,167 tracks are blocked instead of 260, and
+M2, M4, M6 and M7 lose none.
 
 Clocks
 ------
