@@ -1,0 +1,144 @@
+Top-13: the top with unmerged registers and an SLVT clock tree
+==============================================================
+
+Top-13 is the top built with the synthesis of review J17, which keeps every
+flip-flop, and the RTL that holds once what it held twice, through global
+routing. Its tree uses SLVT buffers and clock gates. The lanes are lane-12's
+views with both modes (review J16), because lane-13 was still in its ECO
+round when the tree was built. Lane-13 differs from lane-12 only by the
+synthesis of J17 (16,587 cells against 16,618) and its routing.
+The stages were run one script at a time in a clone of commit 9009efd, at
+four threads from the floorplan to the placed timing and at eight from the
+tree on. Detailed routing was not run, for the reason given in the top-12
+record: with the overflow below it, one pass takes two hours and 60 GB and
+gives no more than top-11's did.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-12
+     - Top-13
+   * - Cells synthesized
+     - 260,656
+     - 259,126
+   * - Cells placed
+     - 276,960
+     - 275,215
+   * - core_clk setup placed (SS)
+     - -64.1 ps, 94 endpoints, TNS -2.27 ns
+     - -45.1 ps, 143 endpoints, TNS -2.07 ns
+   * - The top's flops on its 16 chains
+     - 60,062, 2 lockup latches, 18 scan muxes
+     - 60,107, 2 lockup latches, 18 scan muxes
+
+The placed miss is now within the 50 ps that placement allows. The worst
+path runs from the receive filter's drain readiness to the gather's drain
+selection (``u_rx.u_filter.drain_ready[3]`` to
+``u_rx.u_gather.selected[12]``), eleven gates and two wire buffers of 81 ps
+each::
+
+   -45.1 u_rx.u_filter.drain_ready[3]$_DFF_P_ -> u_rx.u_gather.selected[12]$_DFF_P_
+   -43.8 u_rx.u_filter.drain_ready[3]$_DFF_P_ -> u_rx.u_gather.selected[20]$_DFF_P_
+   -41.9 u_rx.u_filter.drain_ready[3]$_DFF_P_ -> u_rx.u_gather.selected[52]$_DFF_P_
+
+The handshake chain of top-12 (``ready_copy`` to ``g_handshake[45]``) is
+gone. The receive windows read -87.3 ps at placement with ideal clocks, as
+on top-12 (-87.0 ps). They are judged with the built tree at the lane and
+flat.
+
+Clock tree
+----------
+
+The tree builder's buffers and the cloned clock gates were LVT and RVT up to
+top-12. With SLVT cells the top's registers arrive about 80 ps earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, core_clk at the top's registers)
+     - Top-12
+     - Top-13
+   * - Before the balance stage
+     - 686.2 to 855.1 ps, mean 766.2
+     - 637.4 to 773.8 ps, mean 685.1
+   * - Balance target (90% of the registers)
+     - 793.6 ps
+     - 709.9 ps
+   * - After the balance stage
+     - 
+     - 674.5 to 773.8 ps, mean 704.1 (1% to 99%: 683.0 to 744.5), 928
+       buffers
+   * - Lane core_clk pins, lanes' registers
+     - 550.9 to 575.8 ps, 762.9 to 787.9 ps
+     - 460.9 to 484.1 ps, 673.0 to 696.2 ps
+   * - After repair in function (SS and FF)
+     - setup -27.9 ps, hold -94.3 ps
+     - setup -22.8 ps (TNS -0.09 ns), hold -72.2 ps (199 hold buffers)
+
+The specification's 600 ps of insertion is still missed, by about 100 ps at
+the mean. Hold repair stopped with RSZ-0064 at -72.4 ps, the worst at the
+demap input registers (``u_tx.u_demap.in_data[213]``).
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-12
+     - Top-13
+   * - Overflow (tracks)
+     - 16,617
+     - 13,480 (M2 2,609, M3 586, M4 5,865, M5 442, M6 3,646, M7 332)
+   * - Wire
+     - 6.05 m
+     - 6.06 m
+   * - Setup (SS), after global routing
+     - -301.0 ps, TNS -27.3 ns
+     - -187.5 ps, TNS -20.8 ns
+   * - Hold (SS and FF)
+     - -63.3 ps
+     - -85.4 ps
+
+The overflow stays over the corner turn's columns (x = 450 to 650 um), as
+on every top since top-7. The map below is from top-13's global routing.
+
+.. image:: top13_congestion.png
+   :width: 600
+
+Not run on top-13: detailed routing, final, GDS and the sign-off of the
+routed top.
+
+Top-14: the power grid of J19, through placement
+------------------------------------------------
+
+Top-14 is top-13's netlist placed on the power grid of review J19, with
+lane-13's views, at four threads in a clone of the commit that brought the
+grid. The grid adds M5 straps over the register files and tag memories, M6
+straps over the tags and one M7 pair at the east edge. Its placed timing and
+a route probe of five rounds on each placement show no cost to the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-13
+     - Top-14
+   * - Cells placed
+     - 275,215
+     - 275,418
+   * - core_clk setup placed (SS)
+     - -45.1 ps, 143 endpoints, TNS -2.07 ns
+     - -47.1 ps, 47 endpoints, TNS -0.93 ns
+   * - Route probe overflow (tracks)
+     - 2,549 (M4 1,031, M6 926, M2 366)
+     - 2,351 (M4 984, M6 817, M2 333)
+
+The probe routes the placed cells without the tree and stops after five
+rounds, so its overflow is far below a full global route's, and only the
+comparison counts. Top-14 went no further than placement.
