@@ -111,6 +111,26 @@ on every top since top-7. The map below is from top-13's global routing.
 .. image:: top13_congestion.png
    :width: 600
 
+Checks on the netlist after global routing
+-------------------------------------------
+
+The sign-off's logic checks ran on top-13's database after global routing,
+through a copy of the top's configuration that names it in place of the
+final database (three jobs)::
+
+   PASS  structure    7 of 7 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  rtl          6 of 6 items passed, 1449 s
+
+The RTL comparison proves 1,629 of 1,629 outputs, the next states of 60,441
+of 60,441 registers, 60,061 registers' clocks and resets and 9,852 of 9,852
+macro inputs equal to the RTL, with scan_en and test_mode at 0. On top-11's
+final netlist, synthesized before J13 and J17, 16,055 registers' next
+states differed. The scan shift simulation of the same netlist with
+lane-13's final netlist passes::
+
+   PASS scan_shift/bursa_map: 48 chains of 48, 86451 flops of 86451, lengths 823 to 3757, 0 registers without scan
+
 Not run on top-13: detailed routing, final, GDS and the sign-off of the
 routed top.
 
