@@ -468,6 +468,18 @@ exclude taps and fill.
      - 
      - 
      - `top13_route.rst`_
+   * - top-14
+     - bursa_map
+     - placed (power grid of J19)
+     - -47
+     - -928
+     - -48
+     - 
+     - 
+     - 275,418
+     - 23.2%
+     - 14.6%
+     - `top13_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _lane13_rebuild.rst: lane13_rebuild.rst

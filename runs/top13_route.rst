@@ -161,4 +161,11 @@ a route probe of five rounds on each placement show no cost to the logic:
 
 The probe routes the placed cells without the tree and stops after five
 rounds, so its overflow is far below a full global route's, and only the
-comparison counts. Top-14 went no further than placement.
+comparison counts. Top-14 went no further than placement. The sign-off's
+power and ir checks, run on its placed database through a copy of the
+configuration, stop before any figure::
+
+   ERROR power        0 of 1 items passed, 1211 s
+           error run: extraction found no routed net; see .../parasitics/SS.log
+
+so the grid's drop is judged by the sign-off only on a routed top.
