@@ -14,27 +14,19 @@ requirement is 90 % of lines and of branches.
      - Total
      - Percent
    * - Lines
-     - 2,665
-     - 2,665
+     - 2,858
+     - 2,858
      - 100.0
    * - Branches
-     - 914
-     - 922
-     - 99.1
+     - 967
+     - 974
+     - 99.3
 
-Before the checks for E6, E7 and D1 of the review table were added, the
-runs reached 2,661 lines (99.85 %) and 912 branches (98.9 %). Two pieces of
-stimulus were added for the rest:
-
-- run ``lock`` places an overhead pattern at a calendar position while lane
-  0 searches, so the candidate is not confirmed and the search starts again;
-- run ``ahb`` moves the transmit region of a path under traffic, which
-  flushes its queue and sets the drop state of the demap input.
-
-The figures are those of the coverage check on the merged tree in which
-the fix for E7 is present and all ten runs pass (commit after faa8e98, 77 s
-at three jobs). Before the fix the coverage check could not run, because it
-needs every run to pass.
+The figures are those of the coverage check in the clean-clone CI run of
+commit c71cfc8, whose bench carries the checks for the review's covers (C1,
+C4, D3 to D10, D12, D18, D19 and E2). The lane's own bench figures are 318 of
+318 lines and 112 of 113 branches; its one branch not reached is the clock
+mux's test side.
 
 Branches not reached
 --------------------
@@ -46,7 +38,7 @@ Branches not reached
    * - Place
      - Branch
      - Reason
-   * - ``ahb_slave.sv:119``
+   * - ``ahb_slave.sv:120``
      - a transfer waits in START for an outstanding request
      - The request must have been cut by ``hresetn`` and still be
        outstanding when the next transfer arrives. At the nominal clocks the
@@ -56,18 +48,15 @@ Branches not reached
      - ``test_mode`` selects the test clock
      - Shift mode. Every functional run holds ``test_mode`` at 0. The scan
        shift simulation, which would reach it, is not written yet.
-   * - ``demap_input.sv:383``
+   * - ``demap_input.sv:427``
      - owed drop count held at 3
      - Needs more cycles with two demap drops than cycles without. Run
        ``ahb`` drops 16 words back to back, alternately refused by a full
        queue and sent to a path without a region, and stays below it.
-   * - ``gather.sv:569``
-     - flush in the cycle of an accepted word
-     - A coincidence of alignment loss and gather timing that no run meets.
-   * - ``map_scheduler.sv:499``
+   * - ``map_scheduler.sv:500``
      - more than 31 terminates outstanding on a path
      - Needs over 31 short packets held in one receive queue.
-   * - ``register_file.sv:272`` and ``:277``
+   * - ``register_file.sv:281`` and ``:286``
      - ``BLOCK_ERRORS`` and ``DEMAP_DROPS`` saturate
      - Needs 2^32 events between two reads. Out of reach of any run.
    * - ``word_info.sv:59``
