@@ -63,3 +63,184 @@ Branches not reached
      - ``OH_INTERVAL`` below 8
      - The register file already passes values below 8 as 8, so the input
        never holds one. Out of reach from the top.
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic at each level, and runs every run of the testbench against
+each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
+3`` and the same with ``signoff/bursa_lane.toml``. The bars are 85 % and
+70 %.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - Top, before
+     - 26 of 30 (86.7 %)
+     - 17 of 20 (85 %)
+   * - Top, after
+     - 27 of 30 (90 %)
+     - 17 of 20 (85 %)
+   * - Lane, before
+     - 26 of 30 (86.7 %)
+     - 18 of 20 (90 %)
+   * - Lane, after
+     - 28 of 30 (93.3 %)
+     - 18 of 20 (90 %)
+
+The figures after are from the checks added to runs ``resize`` and
+``lock`` for top 1, lane 2 and lane 18. The draw is the same before and
+after, since the sign-off takes it from the RTL. The proofs below do not
+enter these figures, which count only what the runs catch. All ten runs
+pass (``signoff run signoff/bursa_map.toml --only bench``), and with the
+checks for the review's covers beside them they take 37.1 s of simulation
+together.
+
+A survivor is answered in one of two ways. Either a check in the testbench
+fails on it, which we confirm by applying the change by hand to a copy of
+the RTL and running the bench, or a proof shows that the mutated module
+gives the same outputs as the original. The proofs are the scripts in
+``tests/proofs/``, and ``tests/proofs/run.sh`` runs them all. Each script
+names its mutant, exits non-zero when its proof does not close, and with
+``--broken`` applies a change that does alter the outputs instead, which
+must fail.
+
+The miter proofs (``tests/proofs/miter.sh``) read the original and the
+mutated module with Yosys (``read_slang``) and give ABC's sequential
+equivalence check (``dprove``: signal correspondence, induction,
+interpolation and PDR) the miter of the two. Both copies start with every
+register at zero and then see any input sequence, resets included.
+Submodules that the change does not touch, such as the memories, are cut
+out of both copies: their outputs become shared inputs and their inputs are
+compared, so the proof holds whatever they do. Constants that the RTL
+leaves undefined are taken as zero in both copies. The launch proof is an
+SBY miter solved with ``abc pdr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 34 36
+
+   * - Mutant
+     - Place
+     - Change
+     - Answer
+   * - top 1
+     - ``gather.sv:809``
+     - the reset write of path 5's calendar select is enabled in every
+       cycle, so the select falls to calendar A in every cycle without an
+       append of path 5
+     - run ``resize``: with calendar B in use, RATE_A of every path is
+       cleared for 3 us, which must cost no block and raise no alarm.
+       Applied by hand, the change fails the run on path 5, whose packets
+       end in error blocks.
+   * - top 18
+     - ``deskew_control.sv:311``
+     - a word is loaded in the cycle in which a split period start is
+       found
+     - open: ``top_18_deskew_load.sh`` is undecided, see below
+   * - top 22
+     - ``bursa_map.sv:200``
+     - lane 0 takes its interval from lane 1's copy of the register
+     - ``top_22_lane_interval.sh``, closed in 10 s
+   * - top 24
+     - ``regfile_64x64.sv:13``
+     - write mask pin 61 of macro 8 in bank 1 of the receive queue held at
+       0, so tag bit 69 of place 7 is never written
+     - ``top_24_queue_mask.sh``, closed in 14 minutes. The map reads only
+       bits 67:0 of a place. The sign-off's note names pin 56 of the same
+       group of eight pins, which share one mask copy, and its mutated
+       netlist holds pin 61. Pin 56 (block bit 64) applied by hand fails
+       runs ``workload``, ``calendars``, ``backpressure`` and ``oam``.
+   * - top 93
+     - ``scatter.sv:408``
+     - the start gap of path 1 keeps its value through reset
+     - ``top_93_scatter_gap.sh``, closed in 20 s
+   * - top 97
+     - ``deskew_buffer.sv:201``
+     - lane 1's head copy for block 0 moves on past a slot 0 that holds a
+       period start on some lanes only
+     - ``top_97_deskew_pick.sh``, closed in 45 s, with the assumption below
+   * - top 108
+     - ``demap_input.sv:90``
+     - the input register's ready copy for block 5 comes out of reset at 1
+     - ``top_108_demap_copy.sh``, closed in 70 s
+   * - lane 2
+     - ``async_fifo.sv:67``
+     - the receive FIFO counts as full at 10 entries instead of 8
+     - run ``lock``: core_clk stops for 60 ns in receive traffic, and no
+       client block may reach the framer twice. Applied by hand, the change
+       sends the two entries written over the oldest twice, and the run
+       fails.
+   * - lane 8
+     - ``lane_tx_launch.sv:41``
+     - ``in_gap`` toggles instead of holding until the line starts
+     - ``lane_8_launch_gap.sh``, closed in 2 s, with the assumption below
+   * - lane 15
+     - ``lane_rx_align.sv:274``
+     - ``rx_entry_oam`` loads in every cycle instead of with each entry
+     - open, see below
+   * - lane 18
+     - ``lane_tx_frame.sv:35``
+     - the transmit read side stops 896 entries ahead of the writer
+       instead of 1,024
+     - run ``lock``: core_clk stops for 2.45 us, which leaves every read
+       side at least 949 entries ahead, below the limit, so lane 0 may send
+       no entry for 5 us after the clock returns (12.6 us measured). Applied
+       by hand, the change stops the read side at 896, and lane 0 sends
+       entries again 2.8 us after the clock returns.
+   * - lane 99
+     - ``async_fifo.sv:105``
+     - the receive FIFO counts as empty while it holds one entry
+     - open, see below
+   * - lane 107
+     - ``lane_rx_align.sv:80``
+     - the error flags of the blocks held from the previous word never load
+     - open, see below
+
+Two proofs rest on an assumption about the module's inputs:
+
+- Top 97 takes the four buffers' resets (``lane_rst_n``) as equal to the
+  controller's (``rst_n``). All five are leaves of the core reset
+  synchronizer, registers with the same input, clock and asynchronous clear,
+  so they never differ. Without the assumption the proof fails, since a
+  buffer's head copies then run apart from the controller's.
+- Lane 8 takes ``gap`` as 0 in the first cycle of ``advance`` after reset.
+  The frame shares the launch registers' reset, so it is at position 0 in
+  that cycle, and ``gap`` is then 1 only if the FIFO head is not a start
+  entry. The write side drops every entry up to the first start after a
+  reset of either FIFO side, and the line starts only with four entries
+  held, so the head is that start. This holds while ``tx_clk`` runs through
+  the reset, as the Bursa-MAP plan requires (section Resets and status).
+
+The top 93 proof adds one output to both copies, the gap of path 1 where
+the count of blocks after the last start is below 31 and zero elsewhere. It
+changes neither design, and being equal in both it gives the proof the
+invariant that it needs: the gap is read only while a failing start is
+pending, which takes a start written since reset, and that start reloads
+the gap. Without it, ABC's PDR had not closed the proof after 48 minutes.
+
+The open survivors:
+
+- Top 18 loads one more word, with stale blocks and the next word index,
+  in the cycle that finds the split start. The exit one cycle later clears
+  the word stage, and the gather drops the word with the flush and returns
+  its credit, so we expect no change of any block. The word does reach the
+  gather, though, and may restart its preparation at another time, which
+  would move words in time only. ``top_18_deskew_load.sh`` proves the
+  receive path from the lane entries to the gather's output, with the
+  memories and everything after the gather cut out and its reset leaves
+  taken as equal. It found no difference in 20 cycles, and PDR had not
+  closed it after 40 minutes, so it stays undecided and
+  ``tests/proofs/run.sh`` fails on it.
+- Lane 15 and lane 107 change only lane outputs that the top never reads:
+  ``rx_entry_oam`` while ``rx_entry_valid`` is 0 (the deskew buffer takes
+  the tags only with an entry), and ``rx_entry_err``, which the deskew
+  carries to a word flag that the receive path leaves unconnected. No run
+  of the top's bench can catch them. A bench at the lane's own ports could.
+- Lane 99 delays every receive entry by one ``rx_fclk`` cycle and loses
+  none while ``rx_fclk`` runs. Only a stopped ``rx_fclk`` would strand the
+  last entry, and no run stops it.

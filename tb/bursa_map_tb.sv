@@ -437,7 +437,7 @@ module bursa_map_tb;
     if (name == "workload") return 60000.0;
     if (name == "resets") return 90000.0;
     if (name == "calendars") return 80000.0;
-    if (name == "lock") return 60000.0;
+    if (name == "lock") return 90000.0;
     if (name == "backpressure") return 60000.0;
     return 40000.0;
   endfunction
@@ -598,6 +598,8 @@ module bursa_map_tb;
     bus.check_alarms(32'h1E01, 0, "switch with all four overheads errored");
     bus.clear_alarms();
 
+    rate_of_calendar_in_use(count);
+
     // A change of C without the handshake is followed and flagged
     switches_before = far.switches;
     far.unexpected_switch = 1'b1;
@@ -661,6 +663,22 @@ module bursa_map_tb;
       framer.client_rate[path] = plan.slot_blocks_per_ns(low) * plan.period_ns * plan.client_factor;
     end
   endfunction
+
+  // RATE OF THE CALENDAR IN USE
+  // With calendar B in use on receive, every path is mapped at its RATE_B
+  // alone. RATE_A of every path is cleared for a while, which must cost no
+  // block and raise no alarm, and is then restored.
+  task automatic rate_of_calendar_in_use(input int count);
+    logic [31:0] value;
+
+    bus.read(REG_STATUS, value);
+    if (!value[STATUS_RX_CAL]) fail($sformatf("STATUS 0x%08h does not show receive calendar B in use", value));
+    for (int path = 0; path < count; path++) bus.write(plan.path_reg(path, PATH_RATE_A), 0);
+    #(3000.0);
+    bus.check_alarms(0, 0, "RATE_A cleared while calendar B is in use");
+    for (int path = 0; path < count; path++)
+      bus.write(plan.path_reg(path, PATH_RATE_A), plan.map_rate(plan.positions_of(1'b0, 0, path)));
+  endtask
 
   // One switch of both directions with the far end, failing the overhead of
   // the lanes in error_lanes in the switch period
@@ -1114,6 +1132,8 @@ module bursa_map_tb;
     core_clock_stall(60.0);
     core_clock_stall(3000.0);
     #(1000.0);
+    receive_fifo_full();
+    read_ahead_stall();
     drain(4000.0);
     bus.check_alarms(0, 0, "lock end");
   endtask
@@ -1149,6 +1169,113 @@ module bursa_map_tb;
     #(1000.0);
     forbid_loss_all();
     bus.clear_alarms();
+  endtask
+
+  // TRANSMIT READ AHEAD
+  // A stall of 957 positions leaves every transmit read side at least 949
+  // entries ahead of its writer, below the limit of 1,024, so it goes on
+  // moving past the missing entries. The writer then catches up at 0.11
+  // entries a nanosecond, which takes over 8 us, and until then every entry
+  // position carries error blocks. A read side that stopped short of 1,024
+  // would send the next period start as soon as the writer reached it.
+  function automatic bit carries_entry(input logic [263:0] word);
+    for (int slot = 0; slot < 4; slot++)
+      if (word[66*slot +: 66] != ERROR_BLOCK && !is_overhead(word[66*slot +: 66])) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic read_ahead_stall();
+    realtime restart;
+
+    drain(4000.0);
+    bus.clear_alarms();
+    allow_loss_all(1'b1, 1'b1);
+    restart_boards(1'b1, 1'b1, 1'b1);
+    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b1;
+    far.tx_faults = 1'b1;
+    core_stall = 2450.0;
+    wait (core_stall == 0.0);
+    restart = $realtime;
+    traffic_on(1'b0, 1'b1);
+    do @(posedge tx_fclk[0]); while (!carries_entry(tx_data[0]));
+    if ($realtime - restart < 5000.0)
+      fail($sformatf("lane 0 sends entries %0.0f ns after a stall below the read-ahead limit",
+                     $realtime - restart));
+    bus.wait_aligned(10000.0, "after a core_clk stall below the read-ahead limit");
+    wait_tx_periods(2);
+    far.tx_faults = 1'b0;
+    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b0;
+    bus.check_alarms((32'hF << ALARM_RX_FIFO) | (32'hF << ALARM_TX_FIFO),
+                     (32'h1 << ALARM_NO_MAJORITY) | (32'h1 << ALARM_RANGE) | (32'h1 << ALARM_MISALIGNED) |
+                     (32'h1 << ALARM_RX_UNDERRUN) | (32'h1 << ALARM_TX_QUEUE) | (32'h1 << ALARM_TX_UNDERRUN) |
+                     (32'hF << ALARM_OH_BAD) | (32'hF << ALARM_OH_MISS),
+                     "core_clk stall below the read-ahead limit");
+    bus.clear_alarms();
+    restart_boards(1'b1, 1'b0, 1'b1);
+    traffic_on(1'b1, 1'b0);
+    #(1500.0);
+    forbid_loss_all();
+  endtask
+
+  // RECEIVE FIFO FULL
+  // With core_clk stopped, a receive FIFO keeps its eight oldest entries and
+  // drops every later write. Receive traffic goes on through the stop, so
+  // the lanes lose blocks and deliver the rest out of place until they lock
+  // again. The path scoreboards are set aside until the traffic has stopped
+  // at packet boundaries once more, and every client block at the map port
+  // is checked to arrive at most once instead, since a FIFO that wrote over
+  // held entries would send the later ones twice.
+  bit                duplicate_watch = 1'b0;
+  bit                delivered [logic [65:0]];
+
+  always @(posedge core_clk) begin
+    if (duplicate_watch && map_valid && map_ready) begin
+      for (int place = 0; place < 8; place++) begin
+        logic [65:0] block;
+        block = map_data[66*place +: 66];
+        if (block[65] && !block[63] && !is_idle(block) && !is_overhead(block)) begin
+          if (delivered.exists(block)) fail($sformatf("receive block delivered twice: %s", describe(block)));
+          delivered[block] = 1'b1;
+        end
+      end
+    end
+  end
+
+  task automatic receive_fifo_full();
+    drain(4000.0);
+    bus.clear_alarms();
+    allow_loss_all(1'b1, 1'b1);
+    restart_boards(1'b1, 1'b1, 1'b1);
+    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b1;
+    far.tx_faults = 1'b1;
+    traffic_on(1'b1, 1'b0);
+    #(1500.0);
+    for (int path = 0; path < 32; path++) rx_boards[path].muted = 1'b1;
+    delivered.delete();
+    duplicate_watch = 1'b1;
+    core_stall = 60.0;
+    wait (core_stall == 0.0);
+    #(6.0 * period_time());
+    bus.wait_aligned(10000.0, "after a core_clk stall in receive traffic");
+    wait_tx_periods(2);
+    for (int path = 0; path < 32; path++) if (rx_sources[path] != null) rx_sources[path].stopping = 1'b1;
+    #(2000.0);
+    duplicate_watch = 1'b0;
+    far.tx_faults = 1'b0;
+    restart_boards(1'b1, 1'b1, 1'b1);
+    for (int path = 0; path < 32; path++) begin
+      tx_boards[path].lossy = 1'b0;
+      rx_boards[path].muted = 1'b0;
+    end
+    bus.check_alarms(32'hF << ALARM_RX_FIFO,
+                     (32'h1 << ALARM_NO_MAJORITY) | (32'h1 << ALARM_RANGE) | (32'h1 << ALARM_MISALIGNED) |
+                     (32'h1 << ALARM_RX_UNDERRUN) | (32'hF << ALARM_TX_FIFO) | (32'h1 << ALARM_TX_UNDERRUN) |
+                     (32'hF << ALARM_OH_BAD) | (32'hF << ALARM_OH_MISS),
+                     "core_clk stall in receive traffic");
+    bus.clear_alarms();
+    traffic_on(1'b1, 1'b0);
+    #(1500.0);
+    forbid_loss_all();
   endtask
 
   // CORE CLOCK STALL

@@ -238,6 +238,7 @@ package bursa_tb_pkg;
     bit          partial_allowed;
     bit          underrun_open;
     bit          lossy;             // input may be lost at any time, as on an overflowing queue
+    bit          muted;             // output not followed while a disturbance is judged otherwise
     longint      carried;
     longint      idles;
     longint      skipped;
@@ -261,6 +262,7 @@ package bursa_tb_pkg;
       starts = 0;
       cut = 0;
       lossy = 1'b0;
+      muted = 1'b0;
       watched = '0;
       watched_seen = 1'b0;
       strict_after = -1;
@@ -304,6 +306,7 @@ package bursa_tb_pkg;
     endfunction
 
     function void take(input logic [65:0] block, input longint now);
+      if (muted) return;
       if (is_idle(block)) begin
         idles++;
         if (in_packet && !hunting && !underrun_open)
