@@ -520,8 +520,12 @@ A cover marked *open* has not been seen to run that case yet.
        worst over the lane columns and among the regfiles.
      - serious
      - The bus strip grows from 45 to 90 um, which makes the die 898.56 x
-       224.64 um at the same 4:1 outline. The size itself needs the corner
-       turn in memory, which is open.
+       224.64 um at the same 4:1 outline. The size is open. Top-13's
+       synthesis holds 60,809 flip-flops and clock gates, 29,398 of them in
+       the gather and scatter buffers, 9,471 in the transmit packer and 5,390
+       in the deskew, so a corner turn in memory alone would still leave about
+       134,000 cells at the present 4.3 cells a flip-flop. The word registers
+       of the packer and deskew would have to shrink with it.
      - Global routing probe of top-6 and top-7 (runs/top_route.rst):
        overflow 402,670 and 15,812 tracks at five rounds.
    * - J2

@@ -1177,8 +1177,12 @@ to its minimum of 8, which comes nearest the planned total. The pipeline
 stages and register copies added for the cycle time brought the top to
 232,174 cells, and the transport stages between the lane columns and the
 east region (credits to the gather, lane slices of the packer) to 259,557
-cells. The planned top size cannot be met with per-path register buffers, and
-a memory-based corner turn would be the change that meets it.
+cells. The planned top size cannot be met with per-path register buffers.
+Of the 60,809 flip-flops and clock gates of the top (synthesis of review
+J17), the gather and scatter hold 29,398, the transmit packer 9,471 and the
+deskew 5,390. A corner turn in memory would therefore not meet the size on
+its own, and the word registers of the packer and deskew would have to
+shrink with it.
 
 Verification
 ------------

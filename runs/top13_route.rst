@@ -169,3 +169,22 @@ configuration, stop before any figure::
            error run: extraction found no routed net; see .../parasitics/SS.log
 
 so the grid's drop is judged by the sign-off only on a routed top.
+
+Flip-flops by unit
+------------------
+
+``scripts/flops_by_unit.py`` counts the flip-flops and clock gates of the
+synthesized top by the first two levels of their instance names. On
+top-13's netlist (259,070 cells besides the 52 memories and 4 partitions)::
+
+   60809 flip-flops and clock gates of 259070 cells
+      15885  u_rx.u_gather
+      13513  u_tx.u_scatter
+       9471  u_tx.u_packer
+       5390  u_rx.u_deskew
+       2829  u_regs
+
+The gather and scatter buffers hold 29,398 of them. The other units hold
+31,411, more than half of the 60,000 cells that the size allows before
+their logic is counted, so the corner turn is not the only unit that the
+size of review J1 turns on.
