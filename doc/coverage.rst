@@ -90,15 +90,20 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
      - 18 of 20 (90 %)
    * - Lane, after
      - 28 of 30 (93.3 %)
-     - 18 of 20 (90 %)
+     - 19 of 20 (95 %)
 
 The figures after are from the checks added to runs ``resize`` and
-``lock`` for top 1, lane 2 and lane 18. The draw is the same before and
-after, since the sign-off takes it from the RTL. The proofs below do not
-enter these figures, which count only what the runs catch. All ten runs
-pass (``signoff run signoff/bursa_map.toml --only bench``), and with the
-checks for the review's covers beside them they take 37.1 s of simulation
-together.
+``lock`` for top 1, lane 2, lane 18 and lane 99. The top's figures are
+those of the clean-clone CI of commit 0932a92. The lane's come from
+``signoff run signoff/bursa_lane.toml --only mutants -j 2`` on commit
+9dcfa43 with the receive clock stop added to run ``lock``, which leaves
+lanes 8, 15 and 107. The draw is the same before and after, since the
+sign-off takes it from the RTL. The proofs below do not enter these
+figures, which count only what the runs catch. All ten runs pass
+(``signoff run signoff/bursa_map.toml --only lock,design,bench -j 2`` on
+the same tree) and take 31.7 s of simulation together, against 34.2 s for
+commit 9dcfa43 alone on the same machine. The clock stop adds 3 us of
+simulated time to run ``lock``.
 
 A survivor is answered in one of two ways. Either a check in the testbench
 fails on it, which we confirm by applying the change by hand to a copy of
@@ -194,8 +199,17 @@ SBY miter solved with ``abc pdr``.
        entries again 2.8 us after the clock returns.
    * - lane 99
      - ``async_fifo.sv:105``
-     - the receive FIFO counts as empty while it holds one entry
-     - open, see below
+     - the receive FIFO counts as empty only while its read side is ahead,
+       so the read side takes each entry before the entry's write pointer
+       has crossed. The sign-off holds the constant 0 as one signed bit, so
+       the inverted bit compares with -1, not with 1.
+     - run ``lock``: every ``rx_fclk`` stops in receive traffic after the
+       same far-end entry, and the open packets must end in an underrun
+       with no block out of order. With the clock running, the early read
+       finds the entry already written in zero-delay simulation. Applied by
+       hand (``<= $signed(1'b1)``), the change reads one place past the last
+       entry written, its stale blocks reach path 2 in place of its own, and
+       the run fails.
    * - lane 107
      - ``lane_rx_align.sv:80``
      - the error flags of the blocks held from the previous word never load
@@ -236,11 +250,15 @@ The open survivors:
   taken as equal. It found no difference in 20 cycles, and PDR had not
   closed it after 40 minutes, so it stays undecided and
   ``tests/proofs/run.sh`` fails on it.
-- Lane 15 and lane 107 change only lane outputs that the top never reads:
-  ``rx_entry_oam`` while ``rx_entry_valid`` is 0 (the deskew buffer takes
-  the tags only with an entry), and ``rx_entry_err``, which the deskew
-  carries to a word flag that the receive path leaves unconnected. No run
-  of the top's bench can catch them. A bench at the lane's own ports could.
-- Lane 99 delays every receive entry by one ``rx_fclk`` cycle and loses
-  none while ``rx_fclk`` runs. Only a stopped ``rx_fclk`` would strand the
-  last entry, and no run stops it.
+- Lane 15 changes ``rx_entry_oam`` only while ``rx_entry_valid`` is 0.
+  The Bursa-MAP interface (section Ports of bursa_lane) and the plan
+  (section Receive) give the tags as the classifications of an entry's
+  blocks and leave their value between entries free, so no check may hold
+  them there. The deskew buffer takes the tags only with an entry.
+- Lane 107 loses the error flag of each block that an entry takes from the
+  previous word. The flag is specified per block, but the deskew carries it
+  only to a word flag that the receive path leaves unconnected, the block
+  itself is already the error block, and ``BLOCK_ERRORS`` is counted on the
+  FIFO side. No pin of the top shows it, and the sign-off does not let the
+  bench reach inside the design, so only a bench at the lane's own ports
+  could catch it.

@@ -1219,7 +1219,8 @@ seconds, and it builds in about two minutes with two compile jobs:
      - lock, loss of lock (the open packet of each path ends with the error
        block and TERM0), errored overheads and blocks; ``core_clk`` stopped
        for 60 ns and for 3 us (receive FIFO overflow, transmit FIFO underrun,
-       recovery)
+       recovery); every ``rx_fclk`` stopped in receive traffic, after which
+       the open packets end in an underrun with no block out of order
    * - ``resets``
      - each reset alone in mid-traffic and all together, at the minimum
        length, across the cycles of each crossing; an access in the first cycle

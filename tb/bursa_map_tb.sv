@@ -17,6 +17,7 @@ module bursa_map_tb;
   logic [3:0] rx_rst_n = 4'b0000;
   int   tx_stall = 0;             // tx_clk periods to hold low
   real  core_stall = 0.0;         // ns to hold core_clk low
+  longint rx_stop_after [4] = '{-1, -1, -1, -1};  // far-end entry after which rx_fclk stays low
 
   // DESIGN PORTS
   logic [3:0][263:0] rx_data;
@@ -1019,6 +1020,22 @@ module bursa_map_tb;
     bus.check_alarms(0, 0, "after OH_INTERVAL 49");
   endtask
 
+  // Up to eight paths on a contiguous calendar at 48 rounds, with traffic
+  // both ways, aligned and with the alarms cleared
+  task automatic start_contiguous(input int length_max, input string what, output int count);
+    plan.interval = 48;
+    power_up();
+    read_id();
+    count = plan.paths < 8 ? plan.paths : 8;
+    plan.calendar_contiguous(count);
+    bring_up(count);
+    shape_traffic(20, length_max, 0, 6, 10, 0);
+    traffic_on(1'b1, 1'b1);
+    bus.wait_aligned(5000.0, what);
+    #(300.0);
+    bus.clear_alarms();
+  endtask
+
   // LOCK AND OVERHEAD ERRORS
   task automatic test_lock();
     int          count;
@@ -1027,17 +1044,7 @@ module bursa_map_tb;
     logic [31:0] value;
     bit          dropped;
 
-    plan.interval = 48;
-    power_up();
-    read_id();
-    count = plan.paths < 8 ? plan.paths : 8;
-    plan.calendar_contiguous(count);
-    bring_up(count);
-    shape_traffic(20, 200, 0, 6, 10, 0);
-    traffic_on(1'b1, 1'b1);
-    bus.wait_aligned(5000.0, "lock");
-    #(300.0);
-    bus.clear_alarms();
+    start_contiguous(200, "lock", count);
     bus.read_expect(REG_BLOCK_ERRORS, 0, 32'hFFFF_FFFF, "BLOCK_ERRORS before any errored block");
 
     // Errored blocks become error blocks in place and are counted
@@ -1136,6 +1143,7 @@ module bursa_map_tb;
     read_ahead_stall();
     drain(4000.0);
     bus.check_alarms(0, 0, "lock end");
+    receive_clock_stop();
   endtask
 
   // OH_INTERVAL CHANGED ON TRANSMIT
@@ -1171,6 +1179,37 @@ module bursa_map_tb;
     bus.clear_alarms();
   endtask
 
+  // STALL SET-UP AND RECOVERY
+  // Each stall starts from drained traffic. Both directions may then lose
+  // blocks, and the transmitted overheads may fail their check.
+  task automatic begin_stall();
+    drain(4000.0);
+    bus.clear_alarms();
+    allow_loss_all(1'b1, 1'b1);
+    restart_boards(1'b1, 1'b1, 1'b1);
+    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b1;
+    far.tx_faults = 1'b1;
+  endtask
+
+  // Alignment and two transmit periods after the stall, both FIFO alarms,
+  // then receive traffic again
+  task automatic end_stall(input string what);
+    bus.wait_aligned(10000.0, {"after a ", what});
+    wait_tx_periods(2);
+    far.tx_faults = 1'b0;
+    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b0;
+    bus.check_alarms((32'hF << ALARM_RX_FIFO) | (32'hF << ALARM_TX_FIFO),
+                     (32'h1 << ALARM_NO_MAJORITY) | (32'h1 << ALARM_RANGE) | (32'h1 << ALARM_MISALIGNED) |
+                     (32'h1 << ALARM_RX_UNDERRUN) | (32'h1 << ALARM_TX_QUEUE) | (32'h1 << ALARM_TX_UNDERRUN) |
+                     (32'hF << ALARM_OH_BAD) | (32'hF << ALARM_OH_MISS),
+                     what);
+    bus.clear_alarms();
+    restart_boards(1'b1, 1'b0, 1'b1);
+    traffic_on(1'b1, 1'b0);
+    #(1500.0);
+    forbid_loss_all();
+  endtask
+
   // TRANSMIT READ AHEAD
   // A stall of 957 positions leaves every transmit read side at least 949
   // entries ahead of its writer, below the limit of 1,024, so it goes on
@@ -1187,12 +1226,7 @@ module bursa_map_tb;
   task automatic read_ahead_stall();
     realtime restart;
 
-    drain(4000.0);
-    bus.clear_alarms();
-    allow_loss_all(1'b1, 1'b1);
-    restart_boards(1'b1, 1'b1, 1'b1);
-    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b1;
-    far.tx_faults = 1'b1;
+    begin_stall();
     core_stall = 2450.0;
     wait (core_stall == 0.0);
     restart = $realtime;
@@ -1201,20 +1235,7 @@ module bursa_map_tb;
     if ($realtime - restart < 5000.0)
       fail($sformatf("lane 0 sends entries %0.0f ns after a stall below the read-ahead limit",
                      $realtime - restart));
-    bus.wait_aligned(10000.0, "after a core_clk stall below the read-ahead limit");
-    wait_tx_periods(2);
-    far.tx_faults = 1'b0;
-    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b0;
-    bus.check_alarms((32'hF << ALARM_RX_FIFO) | (32'hF << ALARM_TX_FIFO),
-                     (32'h1 << ALARM_NO_MAJORITY) | (32'h1 << ALARM_RANGE) | (32'h1 << ALARM_MISALIGNED) |
-                     (32'h1 << ALARM_RX_UNDERRUN) | (32'h1 << ALARM_TX_QUEUE) | (32'h1 << ALARM_TX_UNDERRUN) |
-                     (32'hF << ALARM_OH_BAD) | (32'hF << ALARM_OH_MISS),
-                     "core_clk stall below the read-ahead limit");
-    bus.clear_alarms();
-    restart_boards(1'b1, 1'b0, 1'b1);
-    traffic_on(1'b1, 1'b0);
-    #(1500.0);
-    forbid_loss_all();
+    end_stall("core_clk stall below the read-ahead limit");
   endtask
 
   // RECEIVE FIFO FULL
@@ -1242,12 +1263,7 @@ module bursa_map_tb;
   end
 
   task automatic receive_fifo_full();
-    drain(4000.0);
-    bus.clear_alarms();
-    allow_loss_all(1'b1, 1'b1);
-    restart_boards(1'b1, 1'b1, 1'b1);
-    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b1;
-    far.tx_faults = 1'b1;
+    begin_stall();
     traffic_on(1'b1, 1'b0);
     #(1500.0);
     for (int path = 0; path < 32; path++) rx_boards[path].muted = 1'b1;
@@ -1291,12 +1307,7 @@ module bursa_map_tb;
   task automatic core_clock_stall(input real length_ns);
     longint periods;
 
-    drain(4000.0);
-    bus.clear_alarms();
-    allow_loss_all(1'b1, 1'b1);
-    restart_boards(1'b1, 1'b1, 1'b1);
-    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b1;
-    far.tx_faults = 1'b1;
+    begin_stall();
     periods = far.tx_periods_seen;
     while (far.tx_periods_seen == periods) #(10.0);
     #(100.0);
@@ -1304,20 +1315,27 @@ module bursa_map_tb;
     wait (core_stall == 0.0);
     traffic_on(1'b0, 1'b1);
     #(6.0 * period_time());
-    bus.wait_aligned(10000.0, $sformatf("after a core_clk stall of %0.0f ns", length_ns));
-    wait_tx_periods(2);
-    far.tx_faults = 1'b0;
-    for (int path = 0; path < 32; path++) tx_boards[path].lossy = 1'b0;
-    bus.check_alarms((32'hF << ALARM_RX_FIFO) | (32'hF << ALARM_TX_FIFO),
-                     (32'h1 << ALARM_NO_MAJORITY) | (32'h1 << ALARM_RANGE) | (32'h1 << ALARM_MISALIGNED) |
-                     (32'h1 << ALARM_RX_UNDERRUN) | (32'h1 << ALARM_TX_QUEUE) | (32'h1 << ALARM_TX_UNDERRUN) |
-                     (32'hF << ALARM_OH_BAD) | (32'hF << ALARM_OH_MISS),
-                     $sformatf("core_clk stall of %0.0f ns", length_ns));
-    bus.clear_alarms();
-    restart_boards(1'b1, 1'b0, 1'b1);
+    end_stall($sformatf("core_clk stall of %0.0f ns", length_ns));
+  endtask
+
+  // RECEIVE CLOCK STOP
+  // Every rx_fclk stops in receive traffic after the same far-end entry.
+  // The core side must read each receive FIFO only up to the last entry
+  // written. A read ahead of the crossed write pointer would deliver the
+  // stale contents of the next place, which the path scoreboards see as
+  // blocks out of order. The packets left open end in an underrun.
+  task automatic receive_clock_stop();
+    longint last;
+
     traffic_on(1'b1, 1'b0);
-    #(1500.0);
-    forbid_loss_all();
+    #(1000.0);
+    allow_loss_all(1'b1, 1'b0);
+    last = 0;
+    for (int lane = 0; lane < 4; lane++) if (lane_captured[lane] > last) last = lane_captured[lane];
+    for (int lane = 0; lane < 4; lane++) rx_stop_after[lane] = last + 2;
+    for (int lane = 0; lane < 4; lane++) wait (lane_captured[lane] == rx_stop_after[lane] && !rx_fclk[lane]);
+    #(2000.0);
+    bus.check_alarms(0, 32'h1 << ALARM_RX_UNDERRUN, "rx_fclk stopped in receive traffic");
   endtask
 
   // BACKPRESSURE
@@ -2085,17 +2103,7 @@ module bursa_map_tb;
   task automatic test_resets();
     int count;
 
-    plan.interval = 48;
-    power_up();
-    read_id();
-    count = plan.paths < 8 ? plan.paths : 8;
-    plan.calendar_contiguous(count);
-    bring_up(count);
-    shape_traffic(20, 150, 0, 6, 10, 0);
-    traffic_on(1'b1, 1'b1);
-    bus.wait_aligned(5000.0, "resets");
-    #(300.0);
-    bus.clear_alarms();
+    start_contiguous(150, "resets", count);
     #(500.0);
 
     receive_resets();
@@ -2426,6 +2434,15 @@ module bursa_map_tb;
     if (rx_boards[0] != null) restart_boards(1'b1, 1'b0, 1'b0);
   end
 
+  task automatic rx_clock(input int lane);
+    #(rx_phase[lane]);
+    forever begin
+      rx_fclk[lane] = ~rx_fclk[lane];
+      #(1.28);
+      if (!rx_fclk[lane] && lane_captured[lane] == rx_stop_after[lane]) wait (rx_stop_after[lane] < 0);
+    end
+  endtask
+
   // START
   initial begin
     longint unsigned seed;
@@ -2466,34 +2483,10 @@ module bursa_map_tb;
           core_stall = 0.0;
         end
       end
-      begin
-        #(rx_phase[0]);
-        forever begin
-          rx_fclk[0] = ~rx_fclk[0];
-          #(1.28);
-        end
-      end
-      begin
-        #(rx_phase[1]);
-        forever begin
-          rx_fclk[1] = ~rx_fclk[1];
-          #(1.28);
-        end
-      end
-      begin
-        #(rx_phase[2]);
-        forever begin
-          rx_fclk[2] = ~rx_fclk[2];
-          #(1.28);
-        end
-      end
-      begin
-        #(rx_phase[3]);
-        forever begin
-          rx_fclk[3] = ~rx_fclk[3];
-          #(1.28);
-        end
-      end
+      rx_clock(0);
+      rx_clock(1);
+      rx_clock(2);
+      rx_clock(3);
       begin
         #(tx_phase);
         forever begin

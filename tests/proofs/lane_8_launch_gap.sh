@@ -8,10 +8,7 @@
 # gap is 1 only if the FIFO head is not a start entry. The write side drops
 # every entry up to the first start after a reset of either side, and the
 # line starts only with four entries held, so the head is that start.
-set -euo pipefail
-cd "$(dirname "$0")/../.."
-work=$(mktemp -d)
-trap '[ -n "${KEEP:-}" ] || rm -rf "$work"' EXIT
+source "$(dirname "$0")/setup.sh"
 
 if [ "${1:-}" = "--broken" ]; then
   # Without the assumption the mutant does change the underrun report

@@ -3,10 +3,7 @@
 # block 5 comes out of reset at 1. Block 5 of the input register then loads
 # during reset, but that register is read only for a word accepted after
 # reset, which loads it again, so the mutant changes no output.
-set -euo pipefail
-cd "$(dirname "$0")/../.."
-work=$(mktemp -d)
-trap '[ -n "${KEEP:-}" ] || rm -rf "$work"' EXIT
+source "$(dirname "$0")/setup.sh"
 
 if [ "${1:-}" = "--broken" ]; then
   # Block 5 of the input register never loads, which does reach the queue

@@ -9,10 +9,7 @@
 # Assumption: the receive path's reset inputs are equal. All are leaves of
 # the core reset synchronizer, registers with the same input, clock and
 # asynchronous clear, so they never differ.
-set -euo pipefail
-cd "$(dirname "$0")/../.."
-work=$(mktemp -d)
-trap '[ -n "${KEEP:-}" ] || rm -rf "$work"' EXIT
+source "$(dirname "$0")/setup.sh"
 
 from="assign load = aligned && head_valid && credit && !misaligned;"
 change="assign load = aligned && head_valid && credit;"
@@ -27,7 +24,7 @@ python3 tests/proofs/mutate.py rtl/deskew.sv "$work/gate_deskew.sv" \
 python3 tests/proofs/mutate.py rtl/rx_path.sv "$work/gate_rx_path.sv" \
   "  deskew #(.CREDITS(CREDITS)) u_deskew (" "  deskew_mutant #(.CREDITS(CREDITS)) u_deskew ("
 
-sources="rtl/models/*.sv $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")"
+sources=$(design_sources)
 ties="queue_rst_n=deskew_rst_n map_rst_n=deskew_rst_n"
 for bit in 0 1 2 3; do
   ties="$ties lane_rst_n[$bit]=deskew_rst_n gather_rst_n[$bit]=deskew_rst_n"

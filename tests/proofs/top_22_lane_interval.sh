@@ -3,12 +3,9 @@
 # from lane 1's copy of the register. The copies load the same value under
 # reset leaves of one synchronizer, so the mutant changes no output. Every
 # instance but the core reset synchronizer is cut out of both copies.
-set -euo pipefail
-cd "$(dirname "$0")/../.."
-work=$(mktemp -d)
-trap '[ -n "${KEEP:-}" ] || rm -rf "$work"' EXIT
+source "$(dirname "$0")/setup.sh"
 
-sources="rtl/models/*.sv $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")"
+sources=$(design_sources)
 change="lane_interval[1]),
     .lane_config_lane        (2'd0),"
 if [ "${1:-}" = "--broken" ]; then

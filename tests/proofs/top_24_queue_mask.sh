@@ -5,10 +5,7 @@
 # the map scheduler reads only the block and the start and terminate tags of
 # a place, so the mutant changes no output. The receive path is proved with
 # its deskew, gather, filter, map output and every other queue macro cut out.
-set -euo pipefail
-cd "$(dirname "$0")/../.."
-work=$(mktemp -d)
-trap '[ -n "${KEEP:-}" ] || rm -rf "$work"' EXIT
+source "$(dirname "$0")/setup.sh"
 
 pin=61
 if [ "${1:-}" = "--broken" ]; then
@@ -22,7 +19,7 @@ python3 tests/proofs/mutate.py rtl/rx_path.sv "$work/gate_rx_path.sv" \
   "  path_queue #(.PATHS(PATHS), .GIVE_BACK(2)) u_queue (" \
   "  path_queue_mutant #(.PATHS(PATHS), .GIVE_BACK(2)) u_queue ("
 
-sources="rtl/models/*.sv $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")"
+sources=$(design_sources)
 cut="deskew* gather* rx_filter* map_output* regfile_64x64*g_bank?0?.*"
 for macro in 0 1 2 3 4 5 6 7; do
   cut="$cut regfile_64x64*g_bank?1?.g_macro?$macro?.*"

@@ -9,10 +9,7 @@
 # below 31 and zero elsewhere. It adds nothing to either design, and being
 # equal in both copies it gives the proof the invariant that it needs. The
 # scatter buffer is cut out of both copies.
-set -euo pipefail
-cd "$(dirname "$0")/../.."
-work=$(mktemp -d)
-trap '[ -n "${KEEP:-}" ] || rm -rf "$work"' EXIT
+source "$(dirname "$0")/setup.sh"
 
 python3 tests/proofs/mutate.py rtl/scatter.sv "$work/observed_scatter.sv" --same-name \
   "  input  logic               rst_n,

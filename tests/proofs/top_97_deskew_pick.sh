@@ -9,10 +9,7 @@
 # Assumption: the buffers' resets (lane_rst_n) equal the controller's
 # (rst_n). All five are leaves of the core reset synchronizer, registers with
 # the same input, clock and asynchronous clear, so they never differ.
-set -euo pipefail
-cd "$(dirname "$0")/../.."
-work=$(mktemp -d)
-trap '[ -n "${KEEP:-}" ] || rm -rf "$work"' EXIT
+source "$(dirname "$0")/setup.sh"
 
 # Lane 1's buffer is the mutated module, given its lane as a parameter
 from="pick[c][0] && slot_split[0]"
