@@ -480,6 +480,18 @@ exclude taps and fill.
      - 23.2%
      - 14.6%
      - `top13_route.rst`_
+   * - top-14
+     - bursa_map
+     - global route (commit 9dcfa43)
+     - -213
+     - -16,049
+     - -63
+     - 14,020
+     - 
+     - 
+     - 
+     - 
+     - `top13_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _lane13_rebuild.rst: lane13_rebuild.rst

@@ -170,6 +170,57 @@ configuration, stop before any figure::
 
 so the grid's drop is judged by the sign-off only on a routed top.
 
+Top-14 through global routing
+-----------------------------
+
+Top-14 went on from its placement through scan, the tree, repair and
+global routing with the scripts of commit 9dcfa43 (the same flow as top-13
+apart from the grid of J19), at eight threads, run one stage at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - Top-13
+     - Top-14
+   * - Top registers before the balance stage
+     - 637.4 to 773.8 ps, mean 685.1
+     - 574.7 to 708.5 ps, mean 626.9
+   * - After the balance stage
+     - 674.5 to 773.8 ps, mean 704.1 (1% to 99%: 683.0 to 744.5)
+     - 588.5 to 708.5 ps, mean 645.7 (1% to 99%: 624.4 to 681.2), 870
+       buffers
+   * - After repair in function (SS and FF)
+     - setup -22.8 ps, hold -72.2 ps (199 hold buffers)
+     - setup -22.5 ps (TNS -0.07 ns), hold -97.1 ps (1,889 hold buffers)
+   * - Global routing overflow (tracks)
+     - 13,480 (M2 2,609, M4 5,865, M6 3,646)
+     - 14,020 (M2 2,940, M4 6,119, M6 3,732)
+   * - Setup and hold after global routing
+     - -187.5 ps (TNS -20.8 ns), -85.4 ps
+     - -213.0 ps (TNS -16.0 ns), -62.6 ps
+
+The grid of J19 leaves the routing as it was: the overflow stays in the
+same places, as the map below shows, and grows by 4%, most of it on M2.
+The tree came out 58 ps earlier at every quantile on this placement, for no
+reason that we have traced, which brings the mean within 46 ps of the
+specification's 600 ps. Hold repair again stops with RSZ-0064, at the
+demap input registers. Their clock runs through a cloned clock gate and
+arrives 116 ps after the reference register of the framer inputs' budget at
+SS, on a branch that parts from it at the root, so the 5% derates count in
+full::
+
+   -97.1  demap_data[215] -> input130/Y -> u_tx.u_demap.in_data[215]$_DFFE_PP_/D
+          capture clock 677.2 ps, launch reference 561.1 ps (early), setup slack +414.8 ps
+
+The same path has 415 ps of setup slack, so delay on the framer inputs
+would mend it, but the repair does not add it. We have not found why.
+Detailed routing was not started, since the overflow is as large as
+top-13's.
+
+.. image:: top14_congestion.png
+   :width: 600
+
 Flip-flops by unit
 ------------------
 
