@@ -135,7 +135,7 @@ both banks shares the write data of slice m, so both face strip m:
 ``(0,0) | strip 0 | (1,0) (0,1) | strip 1 | ... | strip 8 | (1,8)``
 
 Bank 0 is mirrored (pins east) and bank 1 is not (pins west), so the macros
-in the middle stand in back-to-back pairs. The nine strips are 24.2 um wide
+in the middle stand in back-to-back pairs. The nine strips are 44.3 um wide
 and hold the queue writers and readers of their slice. They are placement
 regions, not channels. The band south of the receive queue holds the gather,
 filter, map and demap logic next to the framer pins, and the band north of
