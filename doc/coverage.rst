@@ -93,11 +93,9 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
      - 19 of 20 (95 %)
 
 The figures after are from the checks added to runs ``resize`` and
-``lock`` for top 1, lane 2, lane 18 and lane 99. The top's figures are
-those of the clean-clone CI of commit 0932a92. The lane's come from
-``signoff run signoff/bursa_lane.toml --only mutants -j 2`` on commit
-9dcfa43 with the receive clock stop added to run ``lock``, which leaves
-lanes 8, 15 and 107. The draw is the same before and after, since the
+``lock`` for top 1, lane 2, lane 18 and lane 99. Both levels' figures
+are those of the clean-clone CI of commit 4aeccbc, which leaves lanes 8, 15
+and 107. The draw is the same before and after, since the
 sign-off takes it from the RTL. The proofs below do not enter these
 figures, which count only what the runs catch. All ten runs pass
 (``signoff run signoff/bursa_map.toml --only lock,design,bench -j 2`` on
