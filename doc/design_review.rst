@@ -17,7 +17,8 @@ H5. Findings of the top's first runs past placement are J1 to J3, and those
 of the rebuild of both levels on a new machine J4 to J9, and those of the
 top's first routed run J10 to J13, those of lane-12 J14 and J15, that of
 the shift views J16, that of the merged registers J17, that of lane-13
-J18, and that of the top's first drop analysis J19. Each row
+J18, that of the top's first drop analysis J19, and that of the top's
+overflow study J20. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -798,3 +799,25 @@ A cover marked *open* has not been seen to run that case yet.
        and its route probe overflows by 2,351 tracks against top-13's 2,549
        (``runs/top13_route.rst``). The sign-off on a top built with it is
        *open*.
+
+   * - J20
+     - Top-13 and top-14 overflow global routing by 13,480 and 14,020
+       tracks, nearly all horizontal. 78% lies within 10 um of a
+       back-to-back pair of register files, and 40% over the transmit
+       queue's row, at the pairs that stand inside the gather's and the
+       scatter's bodies. A register file blocks M1 to M4, so the corner
+       turn's own east-west wires cross a pair on M6 alone.
+     - serious
+     - Open. With the transmit row near the south edge (top-15) the scatter
+       followed it across both rows and the route probe rose from 2,351 to
+       6,487 tracks, so that was not kept. With both rows starting at x =
+       520 um (top-16) the gather is clear and global routing falls to
+       8,324 tracks, but the scatter still spans the rows' west end, the
+       gather's calendar lookup runs about 200 um each way (setup -110.8 ps
+       placed against -47.1), and 520 um was not derived. The next
+       candidate starts the rows near x = 600 um, where the area of the
+       corner turn and filter at the placement density ends, and moves the
+       AHB pins and calendars west with them.
+     - Route probes and global routing of top-15 and top-16
+       (``runs/top15_floorplan.rst``); a floorplan in main that routes
+       without overflow is *open*.

@@ -492,10 +492,47 @@ exclude taps and fill.
      - 
      - 
      - `top13_route.rst`_
+   * - top-15
+     - bursa_map
+     - placed, route probe (transmit row at 5%)
+     - 
+     - 
+     - 
+     - 6,487 (probe)
+     - 
+     - 
+     - 
+     - 
+     - `top15_floorplan.rst`_
+   * - top-16
+     - bursa_map
+     - placed (queue rows from x = 520 um)
+     - -111
+     - -3,692
+     - -55
+     - 1,641 (probe)
+     - 
+     - 273,394
+     - 22.9%
+     - 14.4%
+     - `top15_floorplan.rst`_
+   * - top-16
+     - bursa_map
+     - global route
+     - -418
+     - -31,232
+     - -80
+     - 8,324
+     - 
+     - 
+     - 
+     - 
+     - `top15_floorplan.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _lane13_rebuild.rst: lane13_rebuild.rst
 .. _top13_route.rst: top13_route.rst
+.. _top15_floorplan.rst: top15_floorplan.rst
 .. _top12_route.rst: top12_route.rst
 .. _top11_route.rst: top11_route.rst
 .. _lane_first_placement.rst: lane_first_placement.rst
