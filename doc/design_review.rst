@@ -814,10 +814,12 @@ A cover marked *open* has not been seen to run that case yet.
        520 um (top-16) the gather is clear and global routing falls to
        8,324 tracks, but the scatter still spans the rows' west end, the
        gather's calendar lookup runs about 200 um each way (setup -110.8 ps
-       placed against -47.1), and 520 um was not derived. The next
-       candidate starts the rows near x = 600 um, where the area of the
-       corner turn and filter at the placement density ends, and moves the
-       AHB pins and calendars west with them.
-     - Route probes and global routing of top-15 and top-16
+       placed against -47.1), and 520 um was not derived. Starting the
+       rows at x = 600 um, where the area of the corner turn and filter at
+       the placement density ends, with the AHB pins centred at 520 um
+       (top-17), brings the route probe to 506 tracks and placed setup to
+       -153.6 ps on 19 reset paths (TNS -0.57 ns). It is the candidate for
+       main once a full global route and a review confirm it.
+     - Route probes of top-15 to top-17 and global routing of top-16
        (``runs/top15_floorplan.rst``); a floorplan in main that routes
        without overflow is *open*.

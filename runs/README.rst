@@ -528,6 +528,18 @@ exclude taps and fill.
      - 
      - 
      - `top15_floorplan.rst`_
+   * - top-17
+     - bursa_map
+     - placed (queue rows from x = 600 um, AHB pins at 520 um)
+     - -154
+     - -572
+     - -46
+     - 506 (probe)
+     - 
+     - 272,422
+     - 22.9%
+     - 14.4%
+     - `top15_floorplan.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _lane13_rebuild.rst: lane13_rebuild.rst

@@ -137,11 +137,56 @@ global routing maps follow.
 .. image:: top16_congestion.png
    :width: 600
 
+Top-17: the queue rows from x = 600 um, AHB pins moved west
+-----------------------------------------------------------
+
+Top-17 takes top-16's floorplan with the rows starting at x = 600 um, where
+the area that the corner turn's units and the filter need at the placement
+density ends, and centres the AHB pins at x = 520 um instead of 621.5, so
+that the calendars beside the AHB slave come nearer the gather. The strips
+shrink to 16.1 um. Its clone is of commit 1259a53::
+
+   set queue_x 600.0
+   ... hwdata* hready hreadyout hrdata* hresp}] 520.0 \
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - Top-14
+     - Top-16
+     - Top-17
+   * - Route probe overflow (tracks)
+     - 2,351
+     - 1,641
+     - 506 (M4 238, M6 138, M2 125)
+   * - Route probe wire
+     - 
+     - 5.15 m
+     - 5.00 m
+   * - core_clk setup placed
+     - -47.1 ps, 47 endpoints, TNS -0.93 ns
+     - -110.8 ps, 136 endpoints, TNS -3.69 ns
+     - -153.6 ps, 19 endpoints, TNS -0.57 ns
+
+The probe's overflow falls to a fifth of top-14's, and what is left lies at
+x = 500 to 550 um in the north half, west of the rows. The 16 um strips
+show no vertical overflow in the probe (M3 none, M5 4 tracks, M7 1). The
+worst placed paths now run from the core reset synchronizer's leaves to the
+packer's lane resets (``u_core_reset.g_tree.leaf_n[11]`` to
+``u_tx.u_packer.g_lane[0].reset_near``, -153.6 ps), a wire that the repair
+after the tree has not yet had, and the gather's calendar path is no longer
+among the failing ones. Top-17 had not been through the tree, repair or
+global routing when this record was written, and nobody has reviewed it.
+
+.. image:: top17_probe.png
+   :width: 600
+
 Not run
 -------
 
-Neither top-15 nor top-16 went to detailed routing, and neither floorplan
-is in main. A global route of top-13 with 40 rounds of overflow removal in
+None of top-15 to top-17 went to detailed routing, and none of their
+floorplans is in main. A global route of top-13 with 40 rounds of overflow removal in
 place of five was stopped after 19 rounds and 3 h 11 min, each round taking
 5 to 10 minutes, without a figure: the router reports its overflow only at
 the end.
