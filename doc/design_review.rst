@@ -818,7 +818,8 @@ A cover marked *open* has not been seen to run that case yet.
        rows at x = 600 um, where the area of the corner turn and filter at
        the placement density ends, with the AHB pins centred at 520 um
        (top-17), brings the route probe to 506 tracks and placed setup to
-       -153.6 ps on 19 reset paths (TNS -0.57 ns). It is the candidate for
+       -153.6 ps on 19 endpoints, the worst three on the packer's lane resets
+       (TNS -0.57 ns). It is the candidate for
        main once a full global route and a review confirm it.
      - Route probes of top-15 to top-17 and global routing of top-16
        (``runs/top15_floorplan.rst``); a floorplan in main that routes

@@ -172,11 +172,13 @@ shrink to 16.1 um. Its clone is of commit 1259a53::
 The probe's overflow falls to a fifth of top-14's, and what is left lies at
 x = 500 to 550 um in the north half, west of the rows. The 16 um strips
 show no vertical overflow in the probe (M3 none, M5 4 tracks, M7 1). The
-worst placed paths now run from the core reset synchronizer's leaves to the
-packer's lane resets (``u_core_reset.g_tree.leaf_n[11]`` to
-``u_tx.u_packer.g_lane[0].reset_near``, -153.6 ps), a wire that the repair
-after the tree has not yet had, and the gather's calendar path is no longer
-among the failing ones. Top-17 had not been through the tree, repair or
+three worst placed paths run from a leaf of the core reset synchronizer
+at x = 739 um to the packer's lane resets (``u_core_reset.g_tree.leaf_n[11]``
+to ``u_tx.u_packer.g_lane[0].reset_near`` at x = 97 um, -153.6 ps), on a
+buffered net whose buffers run west, east and west again; the other 16 are
+logic paths in the scatter, the transmit word information and the map
+scheduler, up to -29.3 ps. The gather's calendar path is no longer among
+the failing ones. Top-17 had not been through the tree, repair or
 global routing when this record was written, and nobody has reviewed it.
 
 .. image:: top17_probe.png
