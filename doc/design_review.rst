@@ -17,8 +17,9 @@ H5. Findings of the top's first runs past placement are J1 to J3, and those
 of the rebuild of both levels on a new machine J4 to J9, and those of the
 top's first routed run J10 to J13, those of lane-12 J14 and J15, that of
 the shift views J16, that of the merged registers J17, that of lane-13
-J18, that of the top's first drop analysis J19, and that of the top's
-overflow study J20. Each row
+J18, that of the top's first drop analysis J19, that of the top's
+overflow study J20, and those of the review of the queue rows from x = 600
+um (top-17) and of its clock tree J21 to J25. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -808,19 +809,83 @@ A cover marked *open* has not been seen to run that case yet.
        scatter's bodies. A register file blocks M1 to M4, so the corner
        turn's own east-west wires cross a pair on M6 alone.
      - serious
-     - Open. With the transmit row near the south edge (top-15) the scatter
-       followed it across both rows and the route probe rose from 2,351 to
-       6,487 tracks, so that was not kept. With both rows starting at x =
-       520 um (top-16) the gather is clear and global routing falls to
-       8,324 tracks, but the scatter still spans the rows' west end, the
-       gather's calendar lookup runs about 200 um each way (setup -110.8 ps
-       placed against -47.1), and 520 um was not derived. Starting the
-       rows at x = 600 um, where the area of the corner turn and filter at
-       the placement density ends, with the AHB pins centred at 520 um
-       (top-17), brings the route probe to 506 tracks and placed setup to
-       -153.6 ps on 19 endpoints, the worst three on the packer's lane resets
-       (TNS -0.57 ns). It is the candidate for
-       main once a full global route and a review confirm it.
-     - Route probes of top-15 to top-17 and global routing of top-16
-       (``runs/top15_floorplan.rst``); a floorplan in main that routes
-       without overflow is *open*.
+     - The queue rows start at x = 600 um, east of the area that the
+       gather, the scatter and the receive filter need at the placement
+       density (floorplan notes, Path queues), with the AHB pins centred at
+       520 um. The derivation stands in the floorplan notes and both
+       figures in the top's settings. With the transmit row near the south edge (top-15) the
+       scatter followed it across both rows (route probe 6,487 tracks
+       against 2,351), and with the rows from 520 um (top-16) the scatter
+       still spanned the rows' west end (8,324 tracks), so neither was
+       kept.
+     - Top-17 to top-19 (``runs/top18_route.rst``): no register-file pair
+       lies in the gather's or the scatter's body, and global routing
+       overflows by 4,575, 4,725 and 3,194 tracks. What remains lies over the
+       deskew columns of lanes 2 and 3 (J23) and in the scatter buffer's
+       crossbar at x = 500 to 550 um, where no macro stands (J24). A top
+       that routes without overflow is *open*.
+   * - J21
+     - Top-17's three worst placed paths run from the transmit reset leaf
+       at x = 739 um to the packer's first slice reset registers at x = 97
+       to 330 um (-153.6 ps). The packer takes the reset through two
+       registers of its own per slice so that one wire need not cross the
+       die, but the placer put both beside the slice.
+     - moderate
+     - The placement stage puts each such relay register (``relay_registers``
+       in the top's settings) midway between the register that drives it and
+       its loads before repair.
+     - Top-18's placement: core_clk setup -29.3 ps on 16 logic endpoints,
+       none on the resets.
+   * - J22
+     - The memories' clock pins were hung after the tree on the nearest free
+       leaf of the register tree, one pin to a leaf. Lane 3's bank 0
+       payload macro took a leaf 63 um away and came 100 ps after the
+       registers' mean (846.6 ps), the east-end register files up to 834 ps.
+       Their write data then missed hold by up to 169 ps at FF, and repair
+       put 19,768 hold buffers into top-17, 2,245 of them in lane 3's deskew
+       column, which global routing overflowed by 1,660 tracks.
+     - serious
+     - Each memory clock pin is fed after the tree like a partition pin, by
+       a buffer of its own from the nearest tree net that reaches the
+       registers' mean arrival in time.
+     - Top-18's balance stage: 726.7 to 823.3 ps over 60,097 sinks (96.6 ps
+       against top-17's 161.9); hold before repair at FF falls from -168.8
+       ps (TNS -527.6 ns) to -119.9 ps (TNS -352.2 ns), and the lane 3
+       column from 2,245 hold buffers to 1,535.
+   * - J23
+     - The partitions' clock pins are matched to the top registers' mean
+       arrival when the tree is built, but the balance stage then moves that
+       mean 46 ps later (top-18: 710.1 to 755.7 ps). Every lane output into
+       the deskew then needs hold delay (556 endpoints from lane 3 alone at
+       -50.8 ps), and the hold buffers in the deskew channels of lanes 2 and
+       3 overflow global routing by 966 and 883 tracks, where the nets
+       between a lane's two channels cross its bank 0 macro on M6 alone.
+     - serious
+     - The balance stage gives every partition pin on the balanced tree a
+       chain of delay buffers for the move of the mean.
+     - Top-19 (``runs/top18_route.rst``): hold TNS before repair from
+       -352.2 to -336.3 ns, lane 2's column from 966 tracks of overflow to
+       50 and lane 3's from 883 to 669, global routing from 4,725 tracks to
+       3,194.
+   * - J24
+     - The scatter buffer's column select is a crossbar from 64 heads of 66
+       bits to 32 part registers. Placed at the placement density between
+       its part and store register columns, its own east-west wires overflow
+       global routing by about 1,280 tracks at x = 500 to 550 um. The
+       placer's estimate (RUDY) inflated only 56 um2 of cells on top-17 and
+       does not see it.
+     - moderate
+     - Open.
+     - *open*
+   * - J25
+     - After the tree the top's core_clk sinks arrive at a mean of 753.5 ps
+       (top-17) against the specification's 600 ps, 86 ps later than on
+       top-14 with the same netlist. The builder clusters the clock gates
+       as it would macros, four to a leaf buffer up to 177 um across. One
+       such leaf reached a gate 280 um from the other three, about 100 ps
+       later than any other gate, and the builder delayed every other gate
+       (8 to 18 delay buffers each) and the register tree (a chain of 15
+       at its root, 247.5 ps) to match it.
+     - serious
+     - Open.
+     - *open*

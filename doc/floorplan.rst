@@ -128,31 +128,57 @@ macros block nothing.
 Path queues
 ~~~~~~~~~~~
 
-Each queue is one row of 18 fakeregfile_64x64 across the east region, the
-receive queue at 30% of the height and the transmit queue at 58%. Macro m of
-both banks shares the write data of slice m, so both face strip m:
+The two path queues stand at the east end of the die, each as one row of
+18 fakeregfile_64x64 from x = 600 um to the core's east edge, the receive
+queue at 30% of the height and the transmit queue at 58%. Macro m of both
+banks shares the write data of slice m, so both face strip m:
 
 ``(0,0) | strip 0 | (1,0) (0,1) | strip 1 | ... | strip 8 | (1,8)``
 
 Bank 0 is mirrored (pins east) and bank 1 is not (pins west), so the macros
-in the middle stand in back-to-back pairs. The nine strips are 44.3 um wide
-and hold the queue writers and readers of their slice. They are placement
-regions, not channels. The band south of the receive queue holds the gather,
-filter, map and demap logic next to the framer pins, and the band north of
-the transmit queue the register file and the AHB slave.
+in the middle stand in back-to-back pairs.
+
+The die between the lanes' east edge (345.6 um) and the rows holds no macro.
+A register file blocks M1 to M4, so a unit whose own east-west wiring
+crosses a back-to-back pair has only M6 there, and global routing
+overflowed wherever the gather or the scatter spanned a pair (review J20).
+The rows therefore start east of the gather, the scatter and the receive
+filter. These place 25,391 um2 of cells (top-17), which at the placement
+density of 0.45 need 56,424 um2, or 253.6 um of the 222.48 um core height:
+the rows start at 345.6 + 253.6 = 599.2 um, taken as 600 um (``queue_x``
+in the top's settings). The sum leaves out the map output and both OAM
+buffers (about 1,440 um2, which would give 614 um); the placer also puts
+about 3,100 um2 of framer-side and register logic in that span, and about a
+quarter of the scatter's cells stand north of the transmit row's first
+pairs (top-17).
+
+The eighteen macros take 150.48 um and the outer halos 2.16 um, so the
+144.84 um left gives nine strips of 16.1 um between macro edges (15.8 um
+for strip 0 after snapping to the grid) and 13.95 um of rows inside the
+halos. A strip faces the pin edges of its slice's two macros (416 pins on
+about 337 nets) and holds that slice's writer and reader. It is a
+placement region and not a channel, because the logic of the slice needs
+the rows; its wiring leaves north and south on M3, M5 and M7 and over the
+pairs on M6. On top-17's placement the fullest strip needs 53% of its
+derated tracks, against the 124% of review R11's failing case. The
+floorplan check does not hold a strip's width (see the README's list of
+the checks' weaknesses).
 
 Pins
 ~~~~
 
 - Each lane's ports lie exactly over the partition's own pins, on M5 at the
   die edge, so that they join by abutment and keep the partition's order.
-- The framer buses follow on the south edge, centred on the east region, at
-  0.144 um: ``map_data``, ``map_path``, ``map_valid``, ``map_ready``, then the
-  demap ports.
+- The framer buses follow on the south edge, centred on the region east of
+  the lanes (x = 621.5 um, the west end of the queue rows), at 0.144 um:
+  ``map_data``, ``map_path``, ``map_valid``, ``map_ready``, then the demap
+  ports. The map output and the demap stand at their pins, between the
+  gather and filter to the west and the queues to the east.
 - North edge: ``tx_clk`` and the lane resets between lanes 1 and 2, the scan
   ports, ``core_clk``, ``core_rst_n``, ``test_mode`` and ``scan_en`` at the
-  centre of the die, and ``hclk``, ``hresetn`` and the AHB ports over the east
-  region.
+  centre of the die, and ``hclk``, ``hresetn`` and the AHB ports centred at
+  x = 520 um (``ahb_pin_centre``), over the seam between the gather and the
+  scatter, so that the calendar registers settle between their two readers.
 
 Power grid
 ~~~~~~~~~~
@@ -240,10 +266,11 @@ next to the memories.
      - tag memories of bank 1
 
 Register files then drop at most 8.5 mV. With the partition's own 0.28%, a
-rail drops about 1.7% against the specification's 3%. In the corner turn's
-columns (x = 450 to 650 um) the change takes only M5 tracks. Where they
-cross the queue rows, 330 of the 4,167 tracks are blocked instead of 260, and
-M2, M4, M6 and M7 lose none.
+rail drops about 1.7% against the specification's 3%. The macro grids take
+only M5 tracks, and only over the memories themselves; M2, M4, M6 and M7
+lose none. These figures are of the grid with the queue rows across the
+whole east region (top-14); the rows from x = 600 um keep their heights and
+the same grids, and their drop has not been estimated.
 
 Clocks
 ------

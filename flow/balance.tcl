@@ -148,6 +148,7 @@ set balance_report [open $build/reports/balance.rpt w]
 set root [[$block findBTerm $balance_clock] getNet]
 measure $root
 set values [spread before]
+set mean_before [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 set target [lindex $values [expr {int([llength $values] * $balance_quantile)}]]
 puts [format "balance: target %.1f ps" $target]
 
@@ -160,6 +161,35 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   spread "round $round, $inserted buffers"
   if {!$inserted} {
     break
+  }
+}
+
+# PARTITION PINS
+# The partitions' clock pins were matched to the registers' mean arrival
+# when the tree was built, and balancing moves that mean later. Each pin on
+# this tree takes the same move as a chain of delay buffers. Left as built,
+# top-18's lanes were clocked 46 ps before the top's registers, and every
+# lane output into the deskew needed hold buffers.
+set mean_after [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set count [expr {max(0, round(($mean_after - $mean_before) / $partition_delay_step))}]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $block_views [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $sinks [$net getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0 + 2.0}]]
+    set name [string map {/ _} [$iterm getName /]]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $partition_delay_cell -load_pins [sta_pin [$iterm getName /]] \
+        -location $location -buffer_name ${name}_balance_$index -net_name ${name}_balance_${index}_y
+    }
+    puts [format "balance: %s gets %d delay buffers for the mean's move of %.1f ps" \
+      [$iterm getName /] $count [expr {$mean_after - $mean_before}]]
   }
 }
 

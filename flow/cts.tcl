@@ -114,8 +114,24 @@ if {[info exists gate_clone_tile]} {
 # MEMORY CLOCKS
 # The tree builder would put the macros on a tree of their own, balanced
 # apart from the registers' tree and clocked well before it. Their clock
-# pins are taken off here and hang on a leaf of the register tree after it.
-set memory_clocks {}
+# pins are taken off here and, like the partition pins below, each is fed
+# after the tree by a buffer of its own from the nearest tree net that
+# reaches the registers' mean arrival in time. Hung on the nearest free leaf
+# of the register tree instead, top-17's deskew and east-end register files
+# came up to 100 ps after the registers' mean, and their inputs then took
+# hold buffers by the thousand (review J21).
+# Names with brackets are looked up whole, since get_pins reads them as
+# patterns.
+proc sta_pin {iterm} {
+  set pin [sta::find_pin [$iterm getName /]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock: no pin [$iterm getName /]"
+  }
+  return $pin
+}
+
+set fed_pins {}
+set memory_pins 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
     continue
@@ -124,13 +140,15 @@ foreach inst [$block getInsts] {
     if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
       set net [$iterm getNet]
       if {$net ne "NULL"} {
-        lappend memory_clocks [list $iterm $net]
+        set clock [get_full_name [get_property [sta_pin $iterm] clocks]]
+        lappend fed_pins [list $iterm [$net getName] $clock 0.0]
         $iterm disconnect
+        incr memory_pins
       }
     }
   }
 }
-puts "clock: [llength $memory_clocks] memory clock pins off the tree"
+puts "clock: $memory_pins memory clock pins off the tree"
 
 # PARTITION CLOCKS
 # A partition pin on a clock that also clocks the top's registers would be
@@ -163,7 +181,6 @@ proc view_insertions {file} {
   return $insertions
 }
 
-set fed_pins {}
 foreach view $block_views {
   dict set view_clocks $view [view_insertions $build/../$view/views/${view}_ss.lib]
   foreach inst [$block getInsts] {
@@ -208,60 +225,6 @@ foreach entry $test_inputs {
   $load connect $net
 }
 
-# Each memory clock pin joins the leaf net of the nearest register that the
-# same root clocks without a gate between them.
-proc leaf_nets {root} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set source $net
-    while {[set driver [net_driver $source]] ne "" &&
-           [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set source [[[$driver getInst] findITerm A] getNet]
-    }
-    if {[$source getName] eq $root} {
-      set box [$inst getBBox]
-      lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  return $leaves
-}
-
-set leaves_by_root {}
-set used_leaves {}
-foreach entry $memory_clocks {
-  lassign $entry iterm net
-  set root [$net getName]
-  if {![dict exists $leaves_by_root $root]} {
-    dict set leaves_by_root $root [leaf_nets $root]
-  }
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e18
-  foreach leaf [dict get $leaves_by_root $root] {
-    lassign $leaf leaf_net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance && ![dict exists $used_leaves [$leaf_net getName]]} {
-      set best $leaf_net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "clock: no register leaf of $root for [[$iterm getInst] getName]"
-  }
-  dict set used_leaves [$best getName] 1
-  $iterm connect $best
-}
-puts "clock: [llength $memory_clocks] memory clock pins on register leaves"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -446,7 +409,7 @@ if {[llength $fed_pins]} {
     lassign $entry iterm root clock insertion
     set need [expr {[mean_register_arrival [get_clocks $clock]] - $insertion}]
     set box [$iterm getBBox]
-    set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_feed
+    regsub -all {[][\\./]+} [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_feed _ name
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $partition_delay_cell] $name]
     $buffer setLocation [$box xMin] [expr {[$box yMin] + 2000}]
     $buffer setPlacementStatus PLACED
@@ -463,7 +426,7 @@ if {[llength $fed_pins]} {
       lassign $feed iterm root buffer need latest
       set input [$buffer findITerm A]
       if {$round > 1} {
-        set late [expr {[pin_arrival [get_pins [$iterm getName /]]] - $need}]
+        set late [expr {[pin_arrival [sta_pin $iterm]] - $need}]
         if {$late <= $feed_tolerance} {
           lappend next $feed
           continue

@@ -137,6 +137,70 @@ set branches [split_by_tile $scan_enable 64.0 BUFx12f_ASAP7_75t_R scan_enable_br
 puts "scan: scan_en through $branches branch and $leaves leaf buffers"
 global_connect
 
+# RELAY REGISTERS
+# A register that only passes a signal on to distant loads stands midway
+# between the register that drives it, through buffers and inverters, and
+# the mean of its loads, so that each of its two wires takes half the
+# distance. The placer leaves it beside its loads. On top-17 the packer's
+# first slice reset register stood at its slice, 640 um from the transmit
+# reset leaf, and that one wire missed setup by 153.6 ps (review J20).
+proc driving_register {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set relays 0
+if {[info exists relay_registers]} {
+  foreach inst [$block getInsts] {
+    if {![regexp $relay_registers [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    set source [driving_register [$inst findITerm D]]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      # Its own scan input hangs on its output until the chains are stitched.
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    if {$source eq "" || !$loads} {
+      error "place: relay register [$inst getName] has no driving register or no load"
+    }
+    lassign [centre $source] source_x source_y
+    set x [expr {($source_x + $sum_x / $loads) / 2}]
+    set y [expr {($source_y + $sum_y / $loads) / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "place: relay %s at (%.1f, %.1f) um, between %s and %d loads" \
+      [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$source getName] $loads]
+    incr relays
+  }
+  if {!$relays} {
+    error "place: no relay register matches $relay_registers"
+  }
+}
+
 # ELECTRICAL AND TIMING REPAIR
 estimate_parasitics -placement
 repair_design

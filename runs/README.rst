@@ -540,8 +540,57 @@ exclude taps and fill.
      - 22.9%
      - 14.4%
      - `top15_floorplan.rst`_
+   * - top-17
+     - bursa_map
+     - global route
+     - -199
+     - -13,640
+     - -51
+     - 4,575
+     - 
+     - 
+     - 
+     - 
+     - `top18_route.rst`_
+   * - top-18
+     - bursa_map
+     - placed (relay registers)
+     - -29
+     - -154
+     - -46
+     - 534 (probe)
+     - 
+     - 272,429
+     - 22.9%
+     - 14.4%
+     - `top18_route.rst`_
+   * - top-18
+     - bursa_map
+     - global route (memory clock feeds)
+     - -212
+     - -11,428
+     - -65
+     - 4,725
+     - 
+     - 
+     - 
+     - 
+     - `top18_route.rst`_
+   * - top-19
+     - bursa_map
+     - global route (lane pins follow the balance)
+     - -198
+     - -9,821
+     - -65
+     - 3,194
+     - 
+     - 
+     - 
+     - 
+     - `top18_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
+.. _top18_route.rst: top18_route.rst
 .. _lane13_rebuild.rst: lane13_rebuild.rst
 .. _top13_route.rst: top13_route.rst
 .. _top15_floorplan.rst: top15_floorplan.rst

@@ -178,8 +178,8 @@ to ``u_tx.u_packer.g_lane[0].reset_near`` at x = 97 um, -153.6 ps), on a
 buffered net whose buffers run west, east and west again; the other 16 are
 logic paths in the scatter, the transmit word information and the map
 scheduler, up to -29.3 ps. The gather's calendar path is no longer among
-the failing ones. Top-17 had not been through the tree, repair or
-global routing when this record was written, and nobody has reviewed it.
+the failing ones. Its tree, repair and global routing are in the record of
+top-18 (``top18_route.rst``).
 
 .. image:: top17_probe.png
    :width: 600

@@ -99,12 +99,15 @@ foreach inst [concat [masters_of fakeram7_64x256] [masters_of fakeram7_64x28]] {
 }
 
 # PATH QUEUES
-# Each queue is a row across the east region. Macro m of both banks faces strip
-# m, where its slice of the queue logic is placed, so the row runs
+# Each queue is a row from queue_x (the settings) to the east edge of the
+# core. Macro m of both banks faces strip m, where its slice of the queue
+# logic is placed, so the row runs
 # (0,0) | strip 0 | (1,0) (0,1) | strip 1 | ... | strip 8 | (1,8), with bank 0
-# mirrored to face east and bank 1 facing west, back to back.
+# mirrored to face east and bank 1 facing west, back to back. The die
+# between the lanes and queue_x holds no macro.
 set region_x [expr {4 * $lane_width}]
 set region_width [expr {$die_width - $core_margin - $region_x}]
+set row_span [expr {$die_width - $core_margin - $queue_x}]
 set rows {u_rx.u_queue 0.30 u_tx.u_queue 0.58}
 foreach {path height} $rows {
   set slices 0
@@ -114,9 +117,9 @@ foreach {path height} $rows {
     }
   }
   set slices [expr {$slices / 2}]
-  set strip [expr {($region_width - 2 * $slices * $queue_width - 2 * $macro_halo) / $slices}]
+  set strip [expr {($row_span - 2 * $slices * $queue_width - 2 * $macro_halo) / $slices}]
   set y [snap [expr {$height * $die_height}] $step_y]
-  set first [expr {$region_x + $macro_halo}]
+  set first [expr {$queue_x + $macro_halo}]
   foreach inst [masters_of fakeregfile_64x64] {
     set name [string map {\\ ""} [$inst getName]]
     if {![string match $path.* $name] ||
@@ -174,12 +177,12 @@ set framer [ports_in_order {map_data* map_path* map_valid map_ready
 place_row $framer [expr {$region_x + $region_width / 2}] 0 $south_pitch
 
 # North edge: tx_clk and the lane resets between lanes 1 and 2, core_clk,
-# test and scan at the centre, the AHB slave over the east region.
+# test and scan at the centre, the AHB slave at ahb_pin_centre (the settings).
 place_row [ports_in_order {tx_clk tx_rst_n rx_rst_n*}] [expr {2 * $lane_width}] $die_height $north_pitch
 place_row [ports_in_order {scan_in* core_clk core_rst_n test_mode scan_en scan_out*}] \
   [expr {$die_width / 2}] $die_height $north_pitch
 place_row [ports_in_order {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot*
-  hwdata* hready hreadyout hrdata* hresp}] [expr {$region_x + $region_width / 2}] \
+  hwdata* hready hreadyout hrdata* hresp}] $ahb_pin_centre \
   $die_height $north_pitch
 
 foreach bterm [$block getBTerms] {

@@ -3,6 +3,17 @@ set core_margin 1.08
 set macro_grid {0.432 2.16}         ;# sites and M5 tracks across, rows and M4 tracks up
 set macro_halo 1.08
 set bus_strip 90.0                  ;# um, twice the plan's, for the wiring of the corner turn
+# A register file blocks M1 to M4, so a unit whose own east-west wiring
+# crosses a back-to-back pair has only M6 there (review J20). The queue rows
+# therefore start east of the gather, scatter and receive filter: their
+# 25,391 um2 of cells (top-17's placement) need 56,424 um2 at the placement
+# density of 0.45, which is 253.6 um of the 222.48 um core height from the
+# lanes' east edge at 345.6 um, so 599.2 um, taken as 600 um. The map output
+# and both OAM buffers (about 1,440 um2 more) are left out of the sum.
+set queue_x 600.0                   ;# um, west end of both queue rows
+# The AHB pins stand over the seam between the gather and the scatter, so
+# that the calendar registers settle between their two readers.
+set ahb_pin_centre 520.0            ;# um
 set pin_layer M5
 set south_pitch 0.144
 set north_pitch 0.144
@@ -23,6 +34,10 @@ set timing_driven 0
 # it over the east third, but its wire grew by 12% and global routing's
 # overflow by 64%.
 set place_density 0.45
+
+# The packer takes the transmit reset through two registers of its own
+# per lane slice; the first stands midway to the reset leaf (review J20).
+set relay_registers {^u_tx\.u_packer\.g_lane\[\d\]\.reset_near}
 
 # SCAN
 set scan_chains 16
