@@ -19,7 +19,7 @@ top's first routed run J10 to J13, those of lane-12 J14 and J15, that of
 the shift views J16, that of the merged registers J17, that of lane-13
 J18, that of the top's first drop analysis J19, that of the top's
 overflow study J20, and those of the review of the queue rows from x = 600
-um (top-17) and of its clock tree J21 to J25. Each row
+um (top-17) and of its clock tree J21 to J26. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -875,7 +875,23 @@ A cover marked *open* has not been seen to run that case yet.
        placer's estimate (RUDY) inflated only 56 um2 of cells on top-17 and
        does not see it.
      - moderate
-     - Open.
+     - Global placement takes its congestion from the global router, with
+       global routing's layer derating.
+     - Top-20 (``runs/top18_route.rst``): the crossbar's overflow falls
+       from 1,371 tracks to 344 and global routing's from 3,194 to 1,460,
+       for 3.9% more wire; placed setup misses placement's 50 ps on a
+       packer path (-65.8 ps), *open*. Setup after global routing reads
+       -360.9 ps, on framer input paths where the shift-mode hold repair
+       put hold buffers that function setup cannot take (J26).
+   * - J26
+     - The shift-mode repair fixes hold with the shift constraints alone.
+       On top-20 it put HB4 hold buffers on the framer inputs into the
+       demap, and function setup after global routing reads -371.7 ps
+       there (``demap_data[336]`` to ``u_tx.u_demap.terminate[5]``).
+     - serious
+     - Open. The shift repair must keep function setup, for example by
+       repairing both modes' hold in one session or by holding the
+       function-mode setup slack as a limit.
      - *open*
    * - J25
      - After the tree the top's core_clk sinks arrive at a mean of 753.5 ps
@@ -887,5 +903,9 @@ A cover marked *open* has not been seen to run that case yet.
        (8 to 18 delay buffers each) and the register tree (a chain of 15
        at its root, 247.5 ps) to match it.
      - serious
-     - Open.
-     - *open*
+     - The builder clusters the gates four to a leaf within 20 um, and a
+       clone tile of more than 64 registers is split in four.
+     - Top-20 (``runs/top18_route.rst``): builder's delay buffers from 735
+       to 639, sinks after the balance stage at 612.9 to 696.1 ps, mean
+       643.7 ps (755.7 on top-19); the 600 ps of insertion is still missed
+       by 43.7 ps, *open*.

@@ -67,6 +67,21 @@ if {[info exists gate_clone_tile]} {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       dict lappend groups "[expr {$x / $size}] [expr {$y / $size}]" [list $load $x $y]
     }
+    # A tile with more registers than a clone should carry is split in four,
+    # since the deepest subtree sets the arrival that every gate is matched to.
+    if {[info exists gate_clone_registers]} {
+      set split {}
+      dict for {tile loads} $groups {
+        if {[llength $loads] <= $gate_clone_registers} {
+          dict set split $tile $loads
+          continue
+        }
+        foreach load $loads {
+          dict lappend split "$tile [expr {2 * [lindex $load 1] / $size % 2}] [expr {2 * [lindex $load 2] / $size % 2}]" $load
+        }
+      }
+      set groups $split
+    }
     if {[dict size $groups] < 2} {
       continue
     }
@@ -218,8 +233,17 @@ estimate_parasitics -placement
 # chain of delay buffers at its root. A level that sets tree_insertion_delay
 # to 0 builds without it and balances afterwards.
 set insertion_option [expr {[info exists tree_insertion_delay] && !$tree_insertion_delay ? {-no_insertion_delay} : {}}]
+# The builder clusters the gates as it would macros, four to a leaf and up
+# to 177 um across by default. One such leaf reached a gate 280 um away, and
+# the builder matched every other gate and the register root to that wire
+# (review J25).
+set gate_cluster_options {}
+if {[info exists gate_cluster_size]} {
+  set gate_cluster_options [list -macro_clustering_size $gate_cluster_size \
+    -macro_clustering_max_diameter $gate_cluster_diameter]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets {*}$insertion_option
+  -sink_clustering_enable -repair_clock_nets {*}$insertion_option {*}$gate_cluster_options
 foreach entry $test_inputs {
   lassign $entry load net
   $load connect $net

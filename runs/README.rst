@@ -588,6 +588,30 @@ exclude taps and fill.
      - 
      - 
      - `top18_route.rst`_
+   * - top-20
+     - bursa_map
+     - placed (placement on the router's congestion)
+     - -66
+     - -99
+     - -46
+     - 143 (probe)
+     - 
+     - 273,077
+     - 22.9%
+     - 14.4%
+     - `top18_route.rst`_
+   * - top-20
+     - bursa_map
+     - global route (compact gate clusters)
+     - -361
+     - -9,257
+     - -67
+     - 1,460
+     - 
+     - 
+     - 
+     - 
+     - `top18_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _top18_route.rst: top18_route.rst

@@ -1,4 +1,4 @@
-Top-17 to top-19: global routing with the queue rows from x = 600 um
+Top-17 to top-20: global routing with the queue rows from x = 600 um
 =====================================================================
 
 Top-17 (``top15_floorplan.rst``) moved both queue rows to start at x = 600
@@ -138,8 +138,98 @@ against top-18's +9.2 ps; we have not read those paths.
 .. image:: top19_congestion.png
    :width: 600
 
+Top-20: placement on the router's congestion, compact gate clusters
+--------------------------------------------------------------------
+
+Top-20 takes top-18's floorplan and power grid with two more changes:
+
+- Global placement takes its congestion from the global router
+  (``-routability_use_grt``, with the same layer derating as global
+  routing), since its own estimate inflated only 56 um2 of cells on top-17
+  and did not see the scatter's crossbar (review J24).
+- The tree builder clusters the clock gates four to a leaf within 20 um
+  instead of 177 um, and a clone tile of more than 64 registers is split in
+  four (review J25).
+
+Global placement and placement ran at three threads and the rest at eight,
+so a rebuild at eight threads will not repeat its placement exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - Top-19
+     - Top-20
+   * - core_clk setup placed
+     - -29.3 ps, 16 endpoints (top-18)
+     - -65.8 ps, 14 endpoints, TNS -0.10 ns (missed)
+   * - Route probe
+     - 534 tracks, 5.00 m (top-18)
+     - 143 tracks, 5.22 m
+   * - Tree after balance, core_clk sinks
+     - 726.7 to 823.3 ps, mean 755.7
+     - 612.9 to 696.1 ps, mean 643.7 (83.2 ps)
+   * - Hold before repair, SS and FF (repair log)
+     - -119.9 ps, TNS -336.3 ns
+     - -104.3 ps, TNS -218.8 ns
+   * - Cells of hold repair (function, both modes)
+     - 17,535, 18,103
+     - 15,039, 15,491
+   * - After repair in function: setup, hold
+     - -40.4 ps (TNS -0.12 ns), -83.7 ps
+     - -21.1 ps (TNS -0.05 ns), -65.4 ps
+   * - Hold after repair in shift
+     - -17.5 ps
+     - -22.2 ps
+   * - Global routing overflow
+     - 3,194 (M2 771, M4 1,287, M6 1,037)
+     - 1,460 (M2 182, M4 721, M6 531)
+   * - Wire
+     - 5.65 m
+     - 5.87 m
+   * - Setup, hold after global routing (SS and FF)
+     - -198.2 ps (TNS -9.82 ns), -65.5 ps
+     - -360.9 ps (TNS -9.26 ns), -67.2 ps
+
+The probe's overflow in the scatter's crossbar fell from 318 tracks to 21,
+and global routing's at x = 500 to 550 um from 1,371 to 344. The gate
+clusters take the builder's delay buffers from 735 to 639 and the mean
+arrival from 755.7 to 643.7 ps, 43.7 ps over the specification's 600 ps,
+with 83.2 ps between the earliest and the latest sink. The earlier tree
+also takes a third of the hold violations away before repair. What is
+left of the overflow lies over lane 2's and lane 3's deskew columns (376
+and 277 tracks) and in the scatter (344).
+
+Two things got worse. The placed setup misses placement's 50 ps on a path
+in the packer (``u_tx.u_packer.returned[0]`` to ``line_ahead``, -65.8 ps),
+whose buffered wire the router-driven placement stretched, and the setup
+after global routing reads -360.9 ps against top-19's -198.2 ps. Repair
+after the tree had closed setup to -21.1 ps, so the loss is in the routed
+wires. The worst paths run from the framer inputs into the demap
+(``demap_data[336]`` to ``u_tx.u_demap.terminate[5]``, -371.7 ps with
+global routing's parasitics) through three HB4 hold buffers of 105 to
+117 ps that are not in the function-mode repair's database, so the
+shift-mode repair put them there. That repair fixes hold in shift alone
+and does not see function setup::
+
+   450.0 1185.3 v input external delay
+   106.4 1295.0 v hold33794/Y (HB4xp67_ASAP7_75t_R)
+    44.1 1339.1 v input264/Y (BUFx4_ASAP7_75t_L)
+   131.3 1470.3 v hold15747/Y (HB4xp67_ASAP7_75t_R)
+   ...
+   104.9 1741.2 v hold33796/Y (HB4xp67_ASAP7_75t_R)
+    47.7 1788.9 v _423884_/Y (AND5x1_ASAP7_75t_R)
+   116.7 1905.7 v hold33797/Y (HB4xp67_ASAP7_75t_R)
+         1905.9   data arrival time
+  -371.74 slack (VIOLATED)
+
+Top-19's -198.2 ps is likely the same; we have not read its paths.
+
+.. image:: top20_congestion.png
+   :width: 600
+
 Not run
 -------
 
 No top here was routed in detail, since the overflow is still above zero.
-The tree's mean insertion (review J25) and the demap's input hold are open.
+The demap's input hold and top-20's setup after global routing are open.

@@ -34,6 +34,11 @@ set timing_driven 0
 # it over the east third, but its wire grew by 12% and global routing's
 # overflow by 64%.
 set place_density 0.45
+# The placer's own estimate (RUDY) spreads a net's demand over its whole
+# box and saw the scatter buffer's crossbar as uncongested (56 um2 of cells
+# inflated on top-17), while global routing overflowed there. The placer
+# takes the global router's congestion instead (review J24).
+set routability_options {-routability_use_grt}
 
 # The packer takes the transmit reset through two registers of its own
 # per lane slice; the first stands midway to the reset leaf (review J20).
@@ -58,7 +63,10 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set gate_clone_tile 40.0            ;# um
+set gate_clone_registers 64         ;# most registers on one clone
 set clock_gate_cell ICGx3_ASAP7_75t_SL
+set gate_cluster_size 4             ;# gates on one leaf buffer
+set gate_cluster_diameter 20.0      ;# um
 set partition_delay_cell BUFx12f_ASAP7_75t_L
 set partition_delay_step 17.5       ;# ps, one buffer of the chain at SS
 set feed_allowance 40.0             ;# ps, feed buffer and its wire
