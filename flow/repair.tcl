@@ -57,6 +57,41 @@ if {[info exists forwarded_data]} {
   set_false_path -to [get_ports $forwarded_data]
 }
 
+# SHIFT HOLD GUARD
+# The shift repair sees the shift constraints alone, where every function
+# path has nine periods of setup slack, and its hold buffers (up to three
+# delay cells of 105 to 130 ps at SS on one framer input of top-20) took
+# 371.7 ps from the function's setup after global routing (review J26).
+# OpenSTA's modes could hold both at once, but it crashes on the port
+# budgets' reference pins with two modes loaded. So the function repair
+# lists the endpoints within shift_hold_guard of a setup miss, and the shift
+# repair leaves their hold alone. Only this session drops their hold check:
+# the SDC keeps it, the timing reports and the sign-off still show any shift
+# hold that they miss.
+proc guard_file {} {
+  global build
+  return $build/reports/shift_hold_guard.txt
+}
+if {$mode eq "shift" && [info exists shift_hold_guard]} {
+  if {![file exists [guard_file]]} {
+    error "repair: [guard_file] is missing; the function repair writes it"
+  }
+  set channel [open [guard_file]]
+  set guarded {}
+  foreach name [split [string trim [read $channel]] \n] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "repair: guarded endpoint $name is not in the design"
+    }
+    lappend guarded $pin
+  }
+  close $channel
+  if {[llength $guarded]} {
+    set_false_path -hold -to $guarded
+  }
+  puts "repair: shift hold left alone at [llength $guarded] endpoints within $shift_hold_guard ps of a function setup miss"
+}
+
 # REPAIR
 # Setup at SS, hold at SS and FF, each with a margin. In shift only hold is
 # repaired, for the paths that cross between trees.
@@ -85,5 +120,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+if {$mode eq "func" && [info exists shift_hold_guard]} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $shift_hold_guard \
+                      -group_path_count 10000000 -endpoint_path_count 1] {
+    lappend names [get_full_name [[$path_end path] pin]]
+  }
+  set names [lsort -unique $names]
+  set channel [open [guard_file] w]
+  puts $channel [join $names \n]
+  close $channel
+  puts "repair: [llength $names] endpoints within $shift_hold_guard ps of a function setup miss, listed for the shift repair"
+}
 
 save_stage $::env(TO)

@@ -90,6 +90,7 @@ set forwarded_data {tx_data* tx_fclk*}
 set setup_margin 20.0               ;# ps
 set hold_margin 10.0                ;# ps
 set slew_margin 20                  ;# percent, for the scan_en tree repaired in shift
+set shift_hold_guard 300.0          ;# ps of function setup slack within which the shift repair adds no hold delay (review J26)
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
@@ -104,9 +105,10 @@ set clock_rules 0
 
 # DETAILED ROUTE
 # Top-9's first pass took 1 h 39 min at 10 threads (peak 47.8 GB) and left
-# 164,832 violations; its second pass was no faster. The first routed top
-# takes the first pass alone (the end iteration counts from 0).
-set route_iterations 0
+# 164,832 violations on 15,093 tracks of global overflow; its second pass was
+# no faster. Top-21 overflows by a tenth of that and takes four passes (the
+# end iteration counts from 0), what fits a session with the stages after.
+set route_iterations 3
 
 # ECO
 # The first routed pass of the top is not repaired after routing.
