@@ -106,9 +106,9 @@ set clock_rules 0
 # DETAILED ROUTE
 # Top-9's first pass took 1 h 39 min at 10 threads (peak 47.8 GB) and left
 # 164,832 violations on 15,093 tracks of global overflow; its second pass was
-# no faster. Top-21 overflows by a tenth of that and takes four passes (the
-# end iteration counts from 0), what fits a session with the stages after.
-set route_iterations 3
+# no faster. The routed top still takes the first pass alone (the end
+# iteration counts from 0), so that the stages after it fit one session.
+set route_iterations 0
 
 # ECO
 # The first routed pass of the top is not repaired after routing.
