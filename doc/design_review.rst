@@ -889,10 +889,20 @@ A cover marked *open* has not been seen to run that case yet.
        demap, and function setup after global routing reads -371.7 ps
        there (``demap_data[336]`` to ``u_tx.u_demap.terminate[5]``).
      - serious
-     - Open. The shift repair must keep function setup, for example by
-       repairing both modes' hold in one session or by holding the
-       function-mode setup slack as a limit.
-     - *open*
+     - The function repair lists what lies within 300 ps of a function
+       setup miss (setting ``shift_hold_guard``): the endpoints, and the nets
+       whose every load pin lies within it. The shift repair does
+       not check those endpoints' hold and does not touch those nets; the
+       SDC and the sign-off keep every hold check. Both modes in one session
+       (OpenSTA's modes) were tried first: the session crashed on the port
+       budgets' reference pins with the second mode loaded.
+     - Top-21 (``runs/top21_route.rst``, endpoints alone): the shift repair
+       finds 788 hold misses against 1,585 and adds 322 hold buffers
+       against 452; function setup after global routing -101.9 ps against
+       -360.9, the worst still a framer input, delayed on its port net for
+       an unlisted endpoint behind the same port, which the net guard of
+       top-22 covers; top-22's routing is *open*. Shift hold left at 26
+       framer inputs into the demap, up to -7.1 ps, *open*.
    * - J25
      - After the tree the top's core_clk sinks arrive at a mean of 753.5 ps
        (top-17) against the specification's 600 ps, 86 ps later than on

@@ -64,32 +64,52 @@ if {[info exists forwarded_data]} {
 # 371.7 ps from the function's setup after global routing (review J26).
 # OpenSTA's modes could hold both at once, but it crashes on the port
 # budgets' reference pins with two modes loaded. So the function repair
-# lists the endpoints within shift_hold_guard of a setup miss, and the shift
-# repair leaves their hold alone. Only this session drops their hold check:
-# the SDC keeps it, the timing reports and the sign-off still show any shift
-# hold that they miss.
+# lists what lies within shift_hold_guard of a function setup miss, and the
+# shift repair leaves it alone:
+# - the endpoints, whose hold this session does not check (the SDC and the
+#   sign-off still do, and the timing reports show any shift hold left);
+# - the nets whose every load is such a pin. Repair delays only the loads
+#   that need it, but a net with one load, such as a framer input's port
+#   net, delays everything behind it: on top-21 the endpoints alone were
+#   guarded, and a buffer on that net for one endpoint outside the list
+#   delayed the listed ones behind the same port.
 proc guard_file {} {
   global build
   return $build/reports/shift_hold_guard.txt
 }
+set guarded_nets {}
 if {$mode eq "shift" && [info exists shift_hold_guard]} {
   if {![file exists [guard_file]]} {
     error "repair: [guard_file] is missing; the function repair writes it"
   }
   set channel [open [guard_file]]
-  set guarded {}
-  foreach name [split [string trim [read $channel]] \n] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "repair: guarded endpoint $name is not in the design"
+  set endpoints {}
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line kind name
+    if {$kind eq "endpoint"} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "repair: guarded endpoint $name is not in the design"
+      }
+      lappend endpoints $pin
+    } elseif {$kind eq "net"} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "repair: guarded net $name is not in the design"
+      }
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend guarded_nets $net
+      }
+    } else {
+      error "repair: unreadable line in [guard_file]: $line"
     }
-    lappend guarded $pin
   }
   close $channel
-  if {[llength $guarded]} {
-    set_false_path -hold -to $guarded
+  if {[llength $endpoints]} {
+    set_false_path -hold -to $endpoints
   }
-  puts "repair: shift hold left alone at [llength $guarded] endpoints within $shift_hold_guard ps of a function setup miss"
+  puts "repair: shift hold left alone at [llength $endpoints] endpoints and [llength $guarded_nets] nets within $shift_hold_guard ps of a function setup miss"
 }
 
 # REPAIR
@@ -111,6 +131,11 @@ if {$mode eq "shift"} {
 unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin $hold_margin
 
+# The guarded nets are free again for the stages after.
+foreach net $guarded_nets {
+  $net setDoNotTouch 0
+}
+
 # LEGAL PLACEMENT
 detailed_placement
 check_placement
@@ -122,16 +147,51 @@ report_tns
 report_design_area
 
 if {$mode eq "func" && [info exists shift_hold_guard]} {
-  set names {}
+  proc critical {pin_name} {
+    global shift_hold_guard
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "repair: no timing pin for $pin_name"
+    }
+    set slack [get_property $pin slack_max]
+    return [expr {$slack ne "INF" && $slack < $shift_hold_guard}]
+  }
+  set lines {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $shift_hold_guard \
                       -group_path_count 10000000 -endpoint_path_count 1] {
-    lappend names [get_full_name [[$path_end path] pin]]
+    lappend lines [list endpoint [get_full_name [[$path_end path] pin]]]
   }
-  set names [lsort -unique $names]
+  set lines [lsort -unique $lines]
+  set endpoint_count [llength $lines]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    set all 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {![critical "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+          set all 0
+          break
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {$all && [$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+        set all [critical [$bterm getName]]
+      }
+    }
+    if {$loads && $all} {
+      lappend lines [list net [$net getName]]
+    }
+  }
   set channel [open [guard_file] w]
-  puts $channel [join $names \n]
+  puts $channel [join $lines \n]
   close $channel
-  puts "repair: [llength $names] endpoints within $shift_hold_guard ps of a function setup miss, listed for the shift repair"
+  puts "repair: $endpoint_count endpoints and [expr {[llength $lines] - $endpoint_count}] nets within $shift_hold_guard ps of a function setup miss, listed for the shift repair"
 }
 
 save_stage $::env(TO)

@@ -612,8 +612,21 @@ exclude taps and fill.
      - 
      - 
      - `top18_route.rst`_
+   * - top-21
+     - bursa_map
+     - global route (shift repair guarded by endpoints)
+     - -102
+     - -4,145
+     - -95
+     - 1,501
+     - 
+     - 
+     - 
+     - 
+     - `top21_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
+.. _top21_route.rst: top21_route.rst
 .. _top18_route.rst: top18_route.rst
 .. _lane13_rebuild.rst: lane13_rebuild.rst
 .. _top13_route.rst: top13_route.rst
