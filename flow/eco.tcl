@@ -3,10 +3,12 @@ open_stage $::env(FROM)
 set block [ord::get_db_block]
 set mode $eco_mode
 
-# A level routed only for its first figures passes on unchanged.
+# A level routed only for its first figures passes on unchanged. The
+# session ends here: a script that openroad runs cannot return at its top
+# (top-21's round stopped on that error after saving).
 if {$mode eq "none"} {
   save_stage $::env(TO)
-  return
+  exit
 }
 set ::clock_tree_built 1
 read_sdc $project/constraints/$design.$mode.sdc
