@@ -624,6 +624,18 @@ exclude taps and fill.
      - 
      - 
      - `top21_route.rst`_
+   * - top-21
+     - bursa_map
+     - detailed route (one pass), final, GDS
+     - 
+     - 
+     - 
+     - 1,501
+     - 128,338
+     - 
+     - 
+     - 
+     - `top21_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _top21_route.rst: top21_route.rst

@@ -111,3 +111,99 @@ hold again on the global routes.
 
 .. image:: top21_congestion.png
    :width: 600
+
+Detailed routing of top-21
+--------------------------
+
+Top-21 was routed in detail from its global routes (scripts of commit
+2934821, one pass, the end iteration 0, at eight threads), taken through
+the ECO stage unchanged (``eco_mode`` none) and the final stage, and
+streamed to GDS with lane-13's layout. The pass took 1 h 55 min and peaked
+at 47.7 GB, which with 48 GB of memory swapped up to 26 GB from its 60%
+mark on: the next pass should run at six threads. The ECO stage stopped
+after saving, on a ``return`` at the script's top that openroad refuses
+with eco_mode none; it now ends the session there (commit d5008d0), and
+the port check, final stage and GDS ran after it from the saved database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-11 (one pass)
+     - Top-21 (one pass)
+   * - Global overflow before
+     - 14,701
+     - 1,501
+   * - Router violations after the pass
+     - 165,692
+     - 128,338
+   * - Shorts
+     - 23,561
+     - 20,145 (M2 7,217, M4 5,355, M5 2,652, M3 2,230, M6 1,715)
+   * - End-of-line keep-out
+     - 31,960 on M2 (other layers not read)
+     - 42,244 (M2 28,476)
+   * - Metal spacing, end-of-line spacing, cut spacing
+     - not read
+     - 18,826, 7,988, 4,397
+   * - Markers to check again
+     - not read
+     - 34,732
+   * - Antenna (check_antennas)
+     - not read
+     - 0 nets
+   * - Nets of two or more pins without a wire
+     - 2,120
+     - 2,120 (the lanes' ports, joined by abutment)
+   * - Wire
+     - not read
+     - 5.15 m (5.87 m in global routing)
+
+The violations are spread over the gather, scatter, packer and queue rows
+(x = 200 to 800 um) with no area standing out: in 100 um by 75 um bins of
+the 53,156 markers that the report lists (at most 10,000 a kind), none
+holds more than 4,688. One pass is not a finished route; the router's
+later passes work on these markers, and the next session resumes from
+this database.
+
+.. image:: top21_route.png
+   :width: 600
+
+Sign-off of top-21
+------------------
+
+The sign-off (1.6d) judged top-21's final database, netlist and GDS in
+groups run beside each other, each with its own output folder, since a
+whole run of the top takes longer than a session leaves (scripts of commit
+d5008d0, lane-13's views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - size
+     - open
+     - 228,980 cells, buffers and ties aside, against 60,000 (259,070
+       synthesized); 60,107 registers
+   * - equiv
+     - pass
+     - 1,629 of 1,629 outputs, 60,109 of 60,109 registers' next states,
+       60,107 clocks and resets, 9,852 of 9,852 macro inputs (scan_en and
+       test_mode at 0)
+   * - rtl
+     - pass (its pending row removed)
+     - 1,629 of 1,629 outputs, 60,441 of 60,441 registers' next states,
+       60,061 clocks and resets, 9,852 of 9,852 macro inputs proved equal
+       to the RTL, 26 minutes; the run failed only on the pending row that
+       no longer covered a miss
+   * - structure
+     - pass
+     - 7 of 7 items
+   * - placement, grid
+     - pass
+     - 4 of 4 and 7 of 7 items
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
