@@ -201,9 +201,15 @@ d5008d0, lane-13's views):
    * - structure
      - pass
      - 7 of 7 items
-   * - placement, grid
+   * - placement, grid, macros
      - pass
-     - 4 of 4 and 7 of 7 items
+     - 4 of 4, 7 of 7 and 19 of 19 items (macros 54 minutes)
    * - antenna
      - not applicable
      - the kit has no antenna rules
+
+Still running when this record was written, and not reported here:
+slack, parasitics, corners and electrical (one group), routing, and power
+and ir. Clocks, sdc, constrained and exceptions (the timing audit), drc,
+lvs, gatesim and crossings were not started: the audit and the decks take
+longer than the session left.
