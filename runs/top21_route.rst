@@ -207,9 +207,15 @@ d5008d0, lane-13's views):
    * - antenna
      - not applicable
      - the kit has no antenna rules
+   * - power
+     - pass
+     - 9 of 9 items, 39 minutes; activity from a run without cell delays,
+       and the lanes and memories at what their Liberty and the limits'
+       macro powers state
 
 Still running when this record was written, and not reported here:
-slack, parasitics, corners and electrical (one group), routing, and power
-and ir. Clocks, sdc, constrained and exceptions (the timing audit), drc,
+slack, parasitics, corners and electrical (one group, its function
+sessions at SS, TT and FF and the shift session at SS done, shift at TT
+and FF running), routing, and ir. Clocks, sdc, constrained and exceptions (the timing audit), drc,
 lvs, gatesim and crossings were not started: the audit and the decks take
 longer than the session left.
