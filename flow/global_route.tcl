@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # A level whose placement is known to overflow can still be routed for its
 # figures, and can leave timing repair to the tree stage.
-foreach {name value} {route_with_overflow 0 global_route_repair 1 global_route_rounds 50 clock_rules 1} {
+foreach {name value} {route_with_overflow 0 global_route_repair 1 global_route_hold_repair 1 global_route_rounds 50 clock_rules 1} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -94,7 +94,9 @@ if {[info exists forwarded_data]} {
 if {$global_route_repair} {
   unset_dont_use {HB*xp67_ASAP7*}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  if {$global_route_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   global_route -start_incremental
   detailed_placement
   utl::teeFileAppendBegin $build/reports/global_route.rpt

@@ -5,10 +5,10 @@ Top-21 and top-22 take top-20's placement, clock tree and function-mode
 repair (``runs/top18_route.rst``) and run the shift-mode repair again with
 a guard for function setup (review J26). Top-21 guards endpoints alone;
 top-22 guards nets as well. Top-21's shift repair and global routing ran at
-eight threads (scripts of commit 917c135), top-22's shift repair at four
-(the guard of nets, committed with this record). Top-22 has not been
-globally routed: its run was stopped to leave memory to top-21's detailed
-routing.
+eight threads (scripts of commit 917c135), top-22's shift repair and global routing at four
+(the guard of nets, commit 6f83113). Top-22's global routing ran with the
+repair on the global routes switched on; its setup repair finished and its
+hold repair did not (see below).
 
 Shift repair
 ------------
@@ -106,8 +106,48 @@ endpoints, against -66.8 ps (TNS -0.65 ns) after the function repair on
 placement's estimate: the lanes' outputs into the deskew's write registers
 (lane 3's the worst) and into the packer's entries. The top has so far been
 repaired only on placement's estimate (``global_route_repair`` 0, from the
-runs with over 10,000 tracks of overflow). The next run repairs setup and
-hold again on the global routes.
+runs with over 10,000 tracks of overflow).
+
+Top-22 routed globally with the repair on the global routes switched on
+(``global_route_repair`` 1 in its own copy of the settings, four threads).
+Before the repair its setup is close to top-21's, and its worst endpoint
+is a clock gate's enable, not a framer input. The port nets were not read
+for hold cells. The setup repair took a
+few minutes. The hold repair found 5,653 endpoints and then ran for over
+80 minutes without finishing its first iteration (its log last grew at
+10:56, and the session stopped at 12:15), so no database was saved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS and FF, global routes)
+     - Top-21
+     - Top-22
+   * - Overflow
+     - 1,501
+     - 1,487 (M2 226, M3 20, M4 739, M5 6, M6 495, M7 1)
+   * - Wire
+     - 5.87 m
+     - 5.86 m
+   * - core_clk setup before repair
+     - -101.9 ps, 180 endpoints (framer input ``demap_data[460]``)
+     - -110.9 ps, 463 endpoints (a clock gate's enable,
+       ``_434240__clone_713/ENA``)
+   * - Setup after the setup repair
+     - not repaired
+     - +20.0 ps (711 cells resized, 551 of them to a faster Vt, 20
+       buffers added, 11 removed)
+   * - Hold found by the hold repair
+     - -95.2 ps, over 3,000 endpoints (not repaired)
+     - -66.7 ps, 5,653 endpoints (TNS -18.3 ns), the worst
+       ``u_rx.u_deskew.g_lane[3].u_buffer.write_payload[0][144]``; the
+       repair did not finish
+
+Repair on the global routes can therefore close setup at the top, but its
+hold repair cannot run there in a session. On placement's estimate, the
+function repair after the tree fixed 17,826 hold endpoints with 1,289
+buffers in about 20 minutes (top-20), so the slowness comes from the
+global routes' parasitics, not from the count.
 
 .. image:: top21_congestion.png
    :width: 600

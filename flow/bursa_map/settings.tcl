@@ -99,7 +99,12 @@ set layer_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # figures, with repair left to the tree stage and detailed routing cut to
 # its first pass.
 set route_with_overflow 1
-set global_route_repair 0
+# Setup is repaired on the global routes, hold is not. Top-22's hold repair
+# there ran for over 80 minutes on 5,653 endpoints without finishing its
+# first iteration, where the repair after the tree fixes three times as many
+# on placement's estimate in 20 minutes.
+set global_route_repair 1
+set global_route_hold_repair 0
 set global_route_rounds 5            ;# each round of overflow removal takes minutes here
 set clock_rules 0
 
