@@ -11,14 +11,14 @@ TOP_RTL := $(shell python3 $(PROJECT_DIR)/scripts/rtl_files.py bursa_map)
 .PHONY: all lane top signoff synth-lane floorplan-lane pdn-lane global-place-lane place-lane \
   timing-lane scan-lane cts-lane global-route-lane route-lane eco-lane final-lane gds-lane \
   final-timing-lane abstract-lane synth-top floorplan-top pdn-top global-place-top place-top \
-  timing-top scan-top cts-top global-route-top route-top eco-top final-top gds-top route-probe-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
+  timing-top scan-top cts-top global-route-top route-top eco-top final-top gds-top views-top handoff route-probe-top ci ci-signoff ci-early ci-flow floorplan-check floorplan-check-final floorplan-check-top \
   pictures \
   model clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 
-all: lane top
+all: lane top handoff
 lane: timing-lane final-timing-lane gds-lane abstract-lane
-top: timing-top gds-top
+top: timing-top gds-top views-top
 
 # CONTENT HASHES
 # A stage depends on the hashes of its inputs. A hash file is rewritten only
@@ -193,20 +193,23 @@ $(LANE)/reports/final_timing.txt: $(call hashes,$(LANE),$(LANE)/final.odb $(LANE
 # them from the placed lane (LANE_VIEW_STAGE=place), which is all its early
 # checks of the top need.
 LANE_VIEW_STAGE ?= final
-LANE_VIEWS := $(LANE)/views/bursa_lane.lef $(foreach corner,ss tt ff,$(LANE)/views/bursa_lane_$(corner).lib)
+LANE_VIEWS := $(LANE)/views/bursa_lane.lef $(LANE)/views/bursa_lane_pins.csv \
+  $(foreach corner,ss tt ff,$(LANE)/views/bursa_lane_$(corner).lib)
 
-# $(1) corner, $(2) its name in the view's file
-define lane_view
-$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.func.$(1),CORNER=$(1) MODE=func STAGE=$(LANE_VIEW_STAGE))
-$(call openroad_stage,bursa_lane,flow/bursa_lane/abstract.tcl,abstract.shift.$(1),CORNER=$(1) MODE=shift STAGE=$(LANE_VIEW_STAGE))
-tclsh flow/bursa_lane/view_modes.tcl $(LANE)/views/bursa_lane_$(2)
+# $(1) level, $(2) stage, $(3) corner, $(4) its name in the view's file
+define level_view
+$(call openroad_stage,$(1),flow/abstract.tcl,abstract.func.$(3),CORNER=$(3) MODE=func STAGE=$(2))
+$(call openroad_stage,$(1),flow/abstract.tcl,abstract.shift.$(3),CORNER=$(3) MODE=shift STAGE=$(2))
+tclsh flow/view_modes.tcl build/$(1)/views/$(1)_$(4)
 endef
 
+VIEW_FLOW := flow/abstract.tcl flow/view_modes.tcl flow/pin_order.tcl
+
 $(LANE_VIEWS) &: $(call hashes,$(LANE),$(LANE)/$(LANE_VIEW_STAGE).odb $(LANE_SETUP) $(LANE_SDC) \
-    flow/bursa_lane/abstract.tcl flow/bursa_lane/view_modes.tcl)
-	$(call lane_view,SS,ss)
-	$(call lane_view,TT,tt)
-	$(call lane_view,FF,ff)
+    $(VIEW_FLOW))
+	$(call level_view,bursa_lane,$(LANE_VIEW_STAGE),SS,ss)
+	$(call level_view,bursa_lane,$(LANE_VIEW_STAGE),TT,tt)
+	$(call level_view,bursa_lane,$(LANE_VIEW_STAGE),FF,ff)
 
 $(TOP)/floorplan.odb: $(call hashes,$(TOP),$(TOP)/synth.v $(LANE_VIEWS) $(TOP_SETUP) \
     flow/bursa_map/floorplan.tcl)
@@ -268,6 +271,37 @@ $(TOP)/final.gds: $(call hashes,$(TOP),$(TOP)/final.def $(LANE)/final.gds $(LANE
 	  -rd macros=$(LANE)/final.gds -rd hollow='fake.*' -r flow/gds.py > $(TOP)/logs/gds.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/gds.log; exit 1)
 
+# The top's views, from its final database and extracted parasitics.
+TOP_VIEWS := $(TOP)/views/bursa_map.lef $(TOP)/views/bursa_map_pins.csv \
+  $(foreach corner,ss tt ff,$(TOP)/views/bursa_map_$(corner).lib)
+
+$(TOP_VIEWS) &: $(call hashes,$(TOP),$(TOP)/final.odb $(TOP)/final.spef $(TOP_SETUP) $(TOP_SDC) \
+    $(VIEW_FLOW))
+	$(call level_view,bursa_map,final,SS,ss)
+	$(call level_view,bursa_map,final,TT,tt)
+	$(call level_view,bursa_map,final,FF,ff)
+
+# HAND-OFF
+# One folder a level: layout, abstract, timing views at SS, TT and FF,
+# netlist, parasitics, the constraints of both modes and the pin order.
+HANDOFF := build/handoff
+
+# $(1) level
+define handoff_level
+rm -rf $(HANDOFF)/$(1)
+mkdir -p $(HANDOFF)/$(1)
+cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
+cp build/$(1)/views/$(1).lef build/$(1)/views/$(1)_pins.csv $(HANDOFF)/$(1)/
+cp $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+endef
+
+handoff: $(LANE)/final.gds $(LANE_FINAL) $(LANE_VIEWS) $(TOP)/final.gds $(TOP_FINAL) $(TOP_VIEWS)
+	$(call handoff_level,bursa_lane)
+	$(call handoff_level,bursa_map)
+
 # LEVEL TARGETS
 synth-lane: $(LANE)/synth.v
 floorplan-lane: $(LANE)/floorplan.odb
@@ -298,6 +332,7 @@ route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
+views-top: $(TOP_VIEWS)
 
 # PICTURES
 # Small pictures of the placed levels for the run records.

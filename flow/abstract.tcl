@@ -9,10 +9,11 @@ set ::timing_model 1
 set ::clock_tree_built [expr {$stage eq "final"}]
 read_sdc $project/constraints/$design.$mode.sdc
 
+# Each forwarded clock leaves the model as an output timed from tx_clk, so
+# that the level above can create its forwarded clock through this one.
+set forwarded [get_ports -quiet tx_fclk*]
 if {$mode eq "func"} {
-  # tx_fclk leaves the model as an output timed from tx_clk, so that the top
-  # can create its forwarded clock through the partition.
-  delete_generated_clock [get_clocks tx_fclk]
+  delete_generated_clock [get_clocks tx_fclk*]
 } else {
   # OpenSTA passes no edge through a clock gate whose SE is held at 1, which
   # would leave the gated registers' ports without arcs. scan_en is left free,
@@ -35,12 +36,14 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-# The LEF is written once, with the slow function view. Each mode's model
-# goes to a file of its own, and view_modes.tcl joins the two into the view.
+# The LEF and the pin order are written once, with the slow function view.
+# Each mode's model goes to a file of its own, and view_modes.tcl joins the
+# two into the view.
 set view ${design}_[string tolower $corner]
 file mkdir $build/views
 if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  source $project/flow/pin_order.tcl
 }
 write_timing_model -library_name $view -cell_name $design $build/views/$view.$mode.lib
 
@@ -92,5 +95,7 @@ proc keep_real_arcs {file pin} {
   puts "abstract: $pin keeps the falling output on the rising clock edge and the rising one on the falling edge"
 }
 
-keep_real_arcs $build/views/$view.$mode.lib tx_fclk
+foreach port $forwarded {
+  keep_real_arcs $build/views/$view.$mode.lib [get_full_name $port]
+}
 
