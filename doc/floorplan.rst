@@ -161,8 +161,8 @@ placement region and not a channel, because the logic of the slice needs
 the rows; its wiring leaves north and south on M3, M5 and M7 and over the
 pairs on M6. On top-17's placement the fullest strip needs 53% of its
 derated tracks, against the 124% of review R11's failing case. The
-floorplan check does not hold a strip's width (see the README's list of
-the checks' weaknesses).
+floorplan check lays both rows out again from the settings and holds every
+register file to its place and orientation and every strip to its width.
 
 Pins
 ~~~~
@@ -179,6 +179,10 @@ Pins
   centre of the die, and ``hclk``, ``hresetn`` and the AHB ports centred at
   x = 520 um (``ahb_pin_centre``), over the seam between the gather and the
   scatter, so that the calendar registers settle between their two readers.
+
+The pin order of each level is written with its views from the final
+database (``build/NAME/views/NAME_pins.csv``, one line a pin with its edge,
+position along the edge, layer and centre), and goes into the hand-off.
 
 Power grid
 ~~~~~~~~~~
@@ -296,9 +300,10 @@ barred). After global placement each DFFHQN is replaced by the SDFH of its
 size at the same place, with its data, clock and output, its SE on
 ``scan_en`` and, until the chains are stitched, its SI on its own output. The
 clock gates (ICGx1, inferred at synthesis) get their SE on ``scan_en`` at the
-same step, so that they pass the clock while the chains shift. The eight
-reset synchronizer flops of a partition keep their asynchronous reset and
-stay off the chains.
+same step, so that they pass the clock while the chains shift. The reset
+synchronizer flops keep their asynchronous reset, since no scan flop has
+one, and join the chains at the scan stage through a scan mux in front of
+their D input (an AO22 with an inverter on ``scan_en``).
 
 ``scan_en`` then reaches every scan flop and clock gate, about 38,600 pins at
 the top. Repair did not finish buffering that as one net in 20 minutes, so

@@ -12,6 +12,7 @@ set placed_utilization_limit 0.65
 set slvt_limit 0.32
 set channel_limit 10.0
 set region_width 30.0
+set queue_rows {u_rx.u_queue 0.30 u_tx.u_queue 0.58}   ;# path and height as a share of the die
 
 proc fail {text} {
   global failures report
@@ -64,6 +65,7 @@ set cells 0
 set slvt 0
 set plain_flops {}
 set scan_flops {}
+set reset_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -83,28 +85,30 @@ foreach inst [$block getInsts] {
     lappend plain_flops $inst
   } elseif {[string match SDFH* $name]} {
     lappend scan_flops $inst
-  } elseif {[string match DFF* $name] && ![string match DFFASRHQN* $name]} {
+  } elseif {[string match DFFASRHQN* $name]} {
+    lappend reset_flops $inst
+  } elseif {[string match DFF* $name]} {
     fail "flop [$inst getName] is a $name, which has no scan twin"
   }
 }
 # The sizing is judged on the floorplan's netlist, before placement adds or
-# resizes cells.
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $build/floorplan.odb
-set synthesized 0.0
-foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isBlock] || [string match TAPCELL* $name]} {
-    continue
-  }
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> size vt]} {
-    set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
-  }
-  set synthesized [expr {$synthesized + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-set sized [expr {$synthesized / $core_area}]
+# resizes cells. Only the partition is sized to a target.
 if {$design eq "bursa_lane"} {
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $build/floorplan.odb
+  set synthesized 0.0
+  foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match TAPCELL* $name]} {
+      continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> size vt]} {
+      set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+    }
+    set synthesized [expr {$synthesized + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set sized [expr {$synthesized / $core_area}]
   if {abs($sized - $target_utilization) > $utilization_slack} {
     fail [format "the scan netlist fills %.1f%% of the core, not %.0f%%" [expr {100 * $sized}] \
       [expr {100 * $target_utilization}]]
@@ -171,18 +175,16 @@ if {[llength $scan_flops]} {
 }
 
 # CHAINS
-# Each chain is traced back from its scan_out through buffers and lockup
-# latches to its scan_in. Every scan flop lies on exactly one chain, the
-# chains differ in length by at most one flop, a lockup latch stands
-# wherever a chain passes to another clock tree, and no chain ends on a
-# synchronizer's first stage.
+# Each chain is traced back from its scan_out through buffers, the scan_out
+# gate, lockup latches and the reset flops' scan muxes to its own scan_in.
+# Every scan and reset flop lies on exactly one chain, the chains differ in
+# length by at most one flop, a lockup latch stands wherever a chain passes
+# to another clock tree, and no chain ends on a synchronizer's first stage.
+# The ports past the level's own chains carry the partitions' chains, each
+# through one partition and no flop of this level.
 proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : $driver}]
 }
 
 proc tree_root {inst} {
@@ -201,83 +203,150 @@ proc tree_root {inst} {
   return [$net getName]
 }
 
+proc source_of {net} {
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Until the chains are stitched each SI takes its own flop's output, which
+# repair may have buffered.
 set stitched 0
 foreach inst $scan_flops {
-  set source [driver_of [[$inst findITerm SI] getNet]]
-  if {$source ne "" && [$source getInst] ne $inst} {
+  if {[source_of [[$inst findITerm SI] getNet]] ne $inst} {
     set stitched 1
     break
   }
 }
-if {!$stitched} {
-  if {[llength $scan_flops]} {
-    pass "chains not yet stitched"
-  }
-} else {
-  set chained {}
-  set lengths {}
-  set shared 0
-  set before $failures
-  set chain 0
-  while {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
-    set net [$port getNet]
-    set flops {}
-    set lockup 0
-    set last ""
-    while {1} {
-      if {[$net getBTerms] ne "" && [string match "scan_in*" [[lindex [$net getBTerms] 0] getName]]} {
-        break
-      }
-      set driver [driver_of $net]
-      if {$driver eq ""} {
-        fail "chain $chain is broken at net [$net getName]"
-        break
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        if {$last ne "" && [tree_root $inst] ne [tree_root $last] && !$lockup} {
-          fail "chain $chain passes from [$inst getName] to [$last getName] without a lockup latch"
-        }
-        if {![llength $flops] && [string match {*sync.stage*} [$inst getName]]} {
-          fail "chain $chain ends on the synchronizer stage [$inst getName]"
-        }
-        if {[dict exists $chained $inst]} {
-          incr shared
-        }
-        dict set chained $inst $chain
-        lappend flops $inst
-        set last $inst
-        set lockup 0
-        set net [[$inst findITerm SI] getNet]
-      } elseif {[string match DLL* $master]} {
-        set lockup 1
-        set net [[$inst findITerm D] getNet]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        set net [[$inst findITerm A] getNet]
-      } else {
-        fail "chain $chain runs through $master [$inst getName]"
-        break
+set partition_chains 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[string match {scan_out\[*} [$mterm getName]]} {
+        incr partition_chains
       }
     }
-    lappend lengths [llength $flops]
+  }
+}
+
+# The scan stage stitches the chains, so every later database must hold them.
+set before $failures
+if {!$stitched && $stage ni {floorplan pdn global_place place}} {
+  fail "no chain is stitched at the $stage stage"
+}
+set chained {}
+set lengths {}
+set shared 0
+set chain 0
+while {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
+  set own [expr {$chain < $scan_chains}]
+  if {$own && !$stitched} {
     incr chain
+    continue
   }
-  if {$chain != $scan_chains} {
-    fail "$chain chains, the settings ask for $scan_chains"
+  set net [$port getNet]
+  set flops {}
+  set lockup 0
+  set gated 0
+  set crossed 0
+  set last ""
+  while {1} {
+    if {$net eq "NULL"} {
+      fail "chain $chain is broken at an unconnected pin"
+      break
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports] && [string match "scan_in*" [[lindex $ports 0] getName]]} {
+      if {[[lindex $ports 0] getName] ne "scan_in\[$chain\]"} {
+        fail "chain $chain starts at [[lindex $ports 0] getName]"
+      }
+      if {!$own && !$crossed} {
+        fail "chain $chain passes through no partition"
+      }
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      fail "chain $chain is broken at net [$net getName]"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$own && [regexp {^(SDFH|DFFASRHQN)} $master]} {
+      if {$last ne "" && [tree_root $inst] ne [tree_root $last] && !$lockup} {
+        fail "chain $chain passes from [$inst getName] to [$last getName] without a lockup latch"
+      }
+      if {![llength $flops] && [string match {*sync.stage*} [$inst getName]]} {
+        fail "chain $chain ends on the synchronizer stage [$inst getName]"
+      }
+      if {[dict exists $chained $inst]} {
+        incr shared
+      }
+      dict set chained $inst $chain
+      lappend flops $inst
+      set last $inst
+      set lockup 0
+      if {[string match SDFH* $master]} {
+        set net [[$inst findITerm SI] getNet]
+      } else {
+        set mux [source_of [[$inst findITerm D] getNet]]
+        if {$mux eq "" || ![string match AO22* [[$mux getMaster] getName]]} {
+          fail "chain $chain reaches the reset flop [$inst getName] without a scan mux"
+          break
+        }
+        set net [[$mux findITerm B1] getNet]
+      }
+    } elseif {$own && [string match DLL* $master]} {
+      set lockup 1
+      set net [[$inst findITerm D] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match AND2* $master] && !$gated && !$crossed && ![llength $flops]} {
+      if {![reaches_port [$inst findITerm B] test_mode]} {
+        fail "the gate [$inst getName] on scan_out\[$chain\] is not held by test_mode"
+      }
+      set gated 1
+      set net [[$inst findITerm A] getNet]
+    } elseif {!$own && !$crossed && [[$inst getMaster] isBlock] &&
+              [regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> bit]} {
+      set crossed 1
+      set net [[$inst findITerm "scan_in\[$bit\]"] getNet]
+    } else {
+      fail "chain $chain runs through $master [$inst getName]"
+      break
+    }
   }
+  if {$own} {
+    lappend lengths [llength $flops]
+  }
+  incr chain
+}
+if {$chain != $scan_chains + $partition_chains} {
+  fail "$chain chains, the settings ask for $scan_chains and the partitions carry $partition_chains"
+}
+if {$stitched} {
   if {$shared} {
     fail "$shared scan flops are on two chains"
   }
-  if {[dict size $chained] != [llength $scan_flops]} {
-    fail "[expr {[llength $scan_flops] - [dict size $chained]}] scan flops are on no chain"
+  set flop_count [expr {[llength $scan_flops] + [llength $reset_flops]}]
+  if {[dict size $chained] != $flop_count} {
+    fail "[expr {$flop_count - [dict size $chained]}] scan and reset flops are on no chain"
   }
-  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "chain lengths differ: $lengths"
   }
-  if {$failures == $before} {
-    pass "$chain chains of $lengths flops"
+}
+if {$failures == $before} {
+  set text [expr {$stitched ? "$scan_chains chains of $lengths flops" : "chains not yet stitched"}]
+  if {$partition_chains} {
+    append text ", $partition_chains partition chains each through one partition"
   }
+  pass $text
 }
 
 # PINS
@@ -410,8 +479,15 @@ foreach a $hard {
       continue
     }
     set master_b [[$b getMaster] getName]
-    set strip [expr {$master_a eq "fakeregfile_64x64" && $master_b eq "fakeregfile_64x64"}]
-    if {$gap > $channel_limit && !$strip} {
+    # The gaps in a queue row are abutting pairs or strips, which are held
+    # to the floorplan's own widths below.
+    if {$master_a eq "fakeregfile_64x64" && $master_b eq "fakeregfile_64x64"} {
+      if {$gap == 0 && ([pin_edge $a] ne "west" || [pin_edge $b] ne "east")} {
+        fail "[$a getName] and [$b getName] abut but are not back to back"
+      }
+      continue
+    }
+    if {$gap > $channel_limit} {
       fail [format "the channel between %s and %s is %.2f um wide" [$a getName] [$b getName] $gap]
     }
     incr channels
@@ -419,14 +495,100 @@ foreach a $hard {
         [pin_edge $a] eq "east" && [pin_edge $b] eq "west"} {
       fail "[$a getName] and [$b getName] face their pins into one channel"
     }
-    if {$master_a eq "fakeregfile_64x64" && $master_b eq "fakeregfile_64x64" && $gap == 0 &&
-        ([pin_edge $a] ne "west" || [pin_edge $b] ne "east")} {
-      fail "[$a getName] and [$b getName] abut but are not back to back"
-    }
   }
 }
 if {[llength $hard]} {
   pass "[llength $hard] macros and blocks, $channels channels of at most $channel_limit um"
+}
+
+# PATH QUEUES
+# Each row is laid out again from the settings as the floorplan derives it.
+# Macro m of bank 0 (mirrored) and of bank 1 face strip m, and the pairs
+# between the strips abut, so the row runs (0,0) (1,0) (0,1) ... (1,m).
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc queue_macro_x {bank slice first strip} {
+  global queue_width step_x
+  if {$bank} {
+    return [snap [expr {$first + $queue_width + $strip + $slice * (2 * $queue_width + $strip)}] $step_x]
+  }
+  if {$slice == 0} {
+    return [snap $first $step_x]
+  }
+  return [expr {[queue_macro_x 1 [expr {$slice - 1}] $first $strip] + $queue_width}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * 1000)}]
+}
+
+if {[info exists queue_x]} {
+  lassign $macro_grid step_x step_y
+  set queue_width [um [[[ord::get_db] findMaster fakeregfile_64x64] getWidth]]
+  set row_span [expr {[um [$die dx]] - $core_margin - $queue_x}]
+  set first [expr {$queue_x + $macro_halo}]
+  foreach {path height} $queue_rows {
+    set macros {}
+    foreach inst $hard {
+      set name [string map {\\ ""} [$inst getName]]
+      if {[string match $path.* $name] && [regexp {g_bank\[(\d)\]\.g_macro\[(\d+)\]} $name -> bank slice]} {
+        dict set macros "$bank $slice" $inst
+      }
+    }
+    set slices [expr {[dict size $macros] / 2}]
+    set strip [expr {($row_span - 2 * $slices * $queue_width - 2 * $macro_halo) / $slices}]
+    set y [snap [expr {$height * [um [$die dy]]}] $step_y]
+
+    # Placement and order
+    set before $failures
+    set sequence {}
+    dict for {key inst} $macros {
+      lassign $key bank slice
+      set x [queue_macro_x $bank $slice $first $strip]
+      set box [$inst getBBox]
+      if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]} {
+        fail [format "%s is at (%.3f, %.3f) um, the floorplan places it at (%.3f, %.3f) um" \
+          [$inst getName] [um [$box xMin]] [um [$box yMin]] $x $y]
+      }
+      set orient [expr {$bank ? "R0" : "MY"}]
+      if {[$inst getOrient] ne $orient} {
+        fail "[$inst getName] is [$inst getOrient], bank $bank stands $orient"
+      }
+      lappend sequence [list [$box xMin] "($bank,$slice)"]
+    }
+    set found [lmap item [lsort -integer -index 0 $sequence] {lindex $item 1}]
+    for {set index 0} {$index < [llength $found]} {incr index} {
+      set wanted "([expr {$index % 2}],[expr {$index / 2}])"
+      if {[lindex $found $index] ne $wanted} {
+        fail "$path holds [lindex $found $index] where its row order puts $wanted"
+        break
+      }
+    }
+    if {$failures == $before} {
+      pass [format "%s: %d register files from x = %.3f um at y = %.3f um, bank 0 mirrored" \
+        $path [dict size $macros] [queue_macro_x 0 0 $first $strip] $y]
+    }
+
+    # Strip widths
+    set before $failures
+    set widths {}
+    for {set slice 0} {$slice < $slices} {incr slice} {
+      set west [[dict get $macros "0 $slice"] getBBox]
+      set east [[dict get $macros "1 $slice"] getBBox]
+      set width [um [expr {[$east xMin] - [$west xMax]}]]
+      set derived [expr {[queue_macro_x 1 $slice $first $strip] - [queue_macro_x 0 $slice $first $strip] - $queue_width}]
+      if {[dbu $width] != [dbu $derived]} {
+        fail [format "strip %d of %s is %.3f um wide, the floorplan derives %.3f um" $slice $path $width $derived]
+      }
+      lappend widths $width
+    }
+    if {$failures == $before} {
+      pass [format "%s: %d strips of %.3f to %.3f um between macro edges (%.3f um before snapping)" \
+        $path $slices [tcl::mathfunc::min {*}$widths] [tcl::mathfunc::max {*}$widths] $strip]
+    }
+  }
 }
 
 set intruders 0
