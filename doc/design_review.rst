@@ -19,7 +19,8 @@ top's first routed run J10 to J13, those of lane-12 J14 and J15, that of
 the shift views J16, that of the merged registers J17, that of lane-13
 J18, that of the top's first drop analysis J19, that of the top's
 overflow study J20, and those of the review of the queue rows from x = 600
-um (top-17) and of its clock tree J21 to J26. Each row
+um (top-17) and of its clock tree J21 to J26, and that of top-21's
+sign-off J27. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -901,8 +902,11 @@ A cover marked *open* has not been seen to run that case yet.
        against 452; function setup after global routing -101.9 ps against
        -360.9, the worst still a framer input, delayed on its port net for
        an unlisted endpoint behind the same port, which the net guard of
-       top-22 covers; top-22's routing is *open*. Shift hold left at 26
-       framer inputs into the demap, up to -7.1 ps, *open*.
+       top-22 covers. Top-22 (endpoints and nets): 320 hold buffers, and
+       after global routing setup -110.9 ps at 463 endpoints, the worst a
+       clock gate's enable and no framer input, +20.0 ps after the setup
+       repair on the global routes; its detailed routing is *open*. Shift
+       hold left at 26 framer inputs into the demap, up to -7.1 ps, *open*.
    * - J25
      - After the tree the top's core_clk sinks arrive at a mean of 753.5 ps
        (top-17) against the specification's 600 ps, 86 ps later than on
@@ -919,3 +923,20 @@ A cover marked *open* has not been seen to run that case yet.
        to 639, sinks after the balance stage at 612.9 to 696.1 ps, mean
        643.7 ps (755.7 on top-19); the 600 ps of insertion is still missed
        by 43.7 ps, *open*.
+   * - J27
+     - Top-21's sign-off drop analysis reads 78.7% (551 mV) on VSS, at the
+       lane 0 clock feed buffer (x = 43.1 um, y = 75.6 um). The row that
+       starts on the lanes' keep-out (row 276, y = 75.6 um) runs on east of
+       the lanes, so the floorplan's removal of J11, which took such a row
+       only where it ended at the lanes, kept it. Its VSS rail gets no via
+       over the lanes and is joined to the grid only east of them, and the
+       drop grows along 344 um of M1 rail to the west end. 372 cells stand
+       on it (315 fillers, 13 taps, the feed buffer and about 40 other
+       cells). The grid check passes, since every shape is connected.
+     - serious
+     - The floorplan takes that row off over the lanes before the taps are
+       placed, and keeps the part east of them.
+     - The top's floorplan stage on top-21's synthesis takes row 276 off
+       west of x = 346.68 um and keeps 10,200 sites east of it, and the
+       power grid stage's check passes. The drop analysis of a routed top
+       with the change is *open*.

@@ -209,6 +209,56 @@ this database.
 .. image:: top21_route.png
    :width: 600
 
+A second pass was started on top-21's routed database, with the global
+routes' guides that it keeps, at six threads and the end iteration 0. The
+router read the routes, rebuilt its pin access and track assignment in
+about 30 minutes, and stopped at the start of its pass on two flop inputs
+that its pin access had left without an access point, a stop that the ECO
+round of the lane meets too (review J18)::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [ERROR DRT-1231] Pin u_tx.u_packer.g_lane\[0\].entry\[7\]\[97\]$_DFFE_PP_/D does not have access point
+   [ERROR DRT-1231] Pin u_tx.u_scatter.u_buffer.word\[188\]$_DFF_P_/D does not have access point
+
+The ECO round resumes such a stop by taking the wires off the named nets
+in a session of its own. On a database with 128,338 violations, each try
+costs the half hour before the pass and names only the pins that it meets
+first, so the second pass was left for a session that can give it several
+hours. No later pass of the top has run.
+
+Hand-off views of top-21
+------------------------
+
+The top's views were written from top-21's final database and its
+extracted SPEF with the view scripts of commit 714445b, one session for
+each corner and mode at two threads (7 to 10 minutes each, about 4 GB),
+and each corner's two models then joined. The lane's views, written again
+from lane-13's final database with the same scripts, compare equal to its
+earlier ones (LEF and SS function model).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top-21
+   * - LEF abstract
+     - 523 kB
+   * - Pin order
+     - 3,411 signal pins, 3,190 on the south edge (lanes 0 to 3 receive
+       then transmit, each forwarded clock at its group's centre, then
+       the framer buses from x = 544.6 um) and 221 on the north edge
+   * - Liberty, each corner
+     - 5.6 MB, 4,938 function arcs and 5,061 shift arcs; core_clk's clock
+       tree path 357.4 to 712.7 ps at SS, 282.4 to 590.0 ps at TT and 242.4
+       to 526.3 ps at FF
+   * - Forwarded clocks
+     - each of tx_fclk0 to tx_fclk3 keeps its one real transition on each
+       clock edge, in both modes and every corner
+
+The views rest on a top whose routing is unfinished (128,338 router
+violations), so they show the form of the hand-off, not figures that
+integration can use.
+
 Sign-off of top-21
 ------------------
 

@@ -191,28 +191,40 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# WELL TAPS
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# The core grid's straps end on the lanes' keep-out, so the lower rail of a
-# row that starts exactly there gets no via and is cut off from the grid.
-# That row is removed over the lanes, with the taps placed in it.
+# ROW ABOVE THE LANES
+# The core grid's straps end on the lanes' keep-out, so the lower rail of the
+# row that starts exactly there gets no via over the lanes. Top-10's row
+# ended at the lanes and was cut off from the grid (review J11); top-21's ran
+# on east of them, so its rail was joined only at that end, and the sign-off
+# read 551 mV of drop on VSS at its west end (review J27). The row is taken
+# off over the lanes before the taps are placed, and what lies east of them
+# stays.
 set keepout_top [expr {round(($lane_height + $macro_halo) * 1000)}]
 set lanes_east [expr {round((4 * $lane_width + $macro_halo) * 1000)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] != $keepout_top || [$box xMax] > $lanes_east} {
+  if {[$box yMin] != $keepout_top || [$box xMin] >= $lanes_east} {
     continue
   }
-  foreach inst [$block getInsts] {
-    set cell [$inst getBBox]
-    if {[$cell yMin] == [$box yMin] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  puts "top: row [$row getName] removed over the lanes"
+  set name [$row getName]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] x y
+  set skipped [expr {int(ceil(double($lanes_east - $x) / $site_width))}]
+  set kept [expr {[$row getSiteCount] - $skipped}]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
   odb::dbRow_destroy $row
+  if {$kept > 0} {
+    odb::dbRow_create $block $name $site [expr {$x + $skipped * $site_width}] $y $orient $direction $kept $spacing
+  }
+  puts [format "top: row %s taken off over the lanes, %d sites kept east of x = %.3f um" \
+    $name [expr {max($kept, 0)}] [expr {($x + $skipped * $site_width) / 1000.0}]]
 }
+
+# WELL TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 save_stage floorplan
