@@ -636,6 +636,30 @@ exclude taps and fill.
      - 
      - 
      - `top21_route.rst`_
+   * - top-21
+     - bursa_map
+     - sign-off (extracted, SS; hold at FF)
+     - -128
+     - -15,690
+     - -120
+     - 1,501
+     - 128,338
+     - 
+     - 
+     - 
+     - `top21_route.rst`_
+   * - top-22
+     - bursa_map
+     - global route (nets guarded too, setup repaired)
+     - +7
+     - 0
+     - -67
+     - 1,484
+     - 
+     - 
+     - 
+     - 
+     - `top21_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _top21_route.rst: top21_route.rst

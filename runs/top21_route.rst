@@ -144,7 +144,12 @@ few minutes. The hold repair found 5,653 endpoints and then ran for over
        repair did not finish
 
 Repair on the global routes can therefore close setup at the top, but its
-hold repair cannot run there in a session. On placement's estimate, the
+hold repair cannot run there in a session. The top now repairs setup alone
+on the global routes (``global_route_hold_repair`` 0, commit e7762ea), and
+top-22's global routing was run again so (four threads, 28 minutes): the
+same setup repair, then the router's incremental pass over the changed
+nets, left setup at +7.1 ps, hold at -66.7 ps (not repaired) and 1,484
+tracks of overflow (M2 225, M4 738, M6 495). On placement's estimate, the
 function repair after the tree fixed 17,826 hold endpoints with 1,289
 buffers in about 20 minutes (top-20), so the slowness comes from the
 global routes' parasitics, not from the count.
@@ -303,9 +308,66 @@ d5008d0, lane-13's views):
        and the lanes and memories at what their Liberty and the limits'
        macro powers state
 
-Still running when this record was written, and not reported here:
-slack, parasitics, corners and electrical (one group, its function
-sessions at SS, TT and FF and the shift session at SS done, shift at TT
-and FF running), routing, and ir. Clocks, sdc, constrained and exceptions (the timing audit), drc,
-lvs, gatesim and crossings were not started: the audit and the decks take
-longer than the session left.
+The first run of the timing group and of routing and ir stopped with the
+session that started them. They were run again on the same database, the
+timing group (slack, parasitics, corners, electrical) at two jobs in 86
+minutes, and ir beside routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - slack
+     - open, 30 of 39 items pass
+     - setup -127.6 ps at SS (491 of 132,358 endpoints, TNS -15.7 ns), the
+       worst from a reset tree leaf to ``u_regs.errors_this_cycle[4]``, and
+       +100.2 ps at TT and +143.0 ps at FF; hold -35.3 ps at SS (374
+       endpoints), -82.4 ps at TT (5,079) and -120.3 ps at FF (13,321);
+       shift hold -48.4 ps at SS (826, ``hwdata[6]``) and as in function at
+       TT and FF, shift output hold -3.0 ps at TT and -30.8 ps at FF (265 of
+       1,675, lane 3's transmit ports); function output windows, recovery,
+       pulse widths and periods pass everywhere
+   * - electrical
+     - open, 0 of 13 items pass
+     - slew over the limit on 5,447 pins at SS, 413 at TT and 280 at FF,
+       the worst 6.78 ns on a filter net of the unfinished routing;
+       capacitance on 6 or 7 pins (29.7 fF against 23.04); port_buffers:
+       2,116 ports meet the lanes' pins by abutment with no buffer of the
+       top between (each lane has its own port buffers behind its pins)
+   * - parasitics
+     - open (the pending row's reason starts with 'tool:')
+     - 2,120 of 317,745 loaded nets without parasitics at SS, TT and FF,
+       the lanes' ports joined by abutment, as on top-11
+   * - corners
+     - pass
+     - 11 of 11 items; one set of RC rules serves every corner
+   * - ir
+     - open, 1 of 2 items pass
+     - VDD 1.35% (9.4 mV), within the top's 2.0%; VSS 78.7% (551 mV) at
+       the lane 0 clock feed, on the row above the lanes (review J27), and
+       at most 9.85 mV (1.41%) off that row
+   * - routing
+     - not reported in this record (still running when it was written)
+     -
+
+At FF, hold misses lie in the transmit packer (7,484 endpoints, to -82.9
+ps), the gather (3,632, to -75.1 ps) and the deskew write registers of
+lanes 3 and 2 (521 to -120.3 ps, 392 to -93.8 ps). The sign-off's clock
+arrivals show the cause: on the routed top the 60,009 register and memory
+clock pins spread over 621.1 to 779.4 ps at SS (mean 690.8 ps), where the
+balance stage had 612.9 to 696.1 ps, and the deskew write registers of
+lanes 1 to 3 are the latest (mean 717.0 to 729.0 ps, up to 779.4 ps) while
+the lanes' own registers were matched to 645 ps. The clock nets were
+routed without their spacing rule (``clock_rules`` 0) through the same
+congestion as the signals. The lanes' clock feeds differ as well: lane 0
+is fed over 262 um of wire from its tree net and lane 3 over 39 um. The
+tree stage put the four pins within 14 ps of each other at SS, but at FF,
+on placement's estimate of top-21's globally routed database, lane 3's pin
+comes 184 ps before lane 0's (269.6 against 454.0 ps), since a long wire
+is as slow at FF as at SS and the buffers are not.
+
+Clocks, sdc, constrained and exceptions (the timing audit), drc, lvs,
+gatesim and crossings were not run on top-21: the audit and the decks take
+longer than a session leaves.
