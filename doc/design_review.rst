@@ -19,8 +19,8 @@ top's first routed run J10 to J13, those of lane-12 J14 and J15, that of
 the shift views J16, that of the merged registers J17, that of lane-13
 J18, that of the top's first drop analysis J19, that of the top's
 overflow study J20, and those of the review of the queue rows from x = 600
-um (top-17) and of its clock tree J21 to J26, and that of top-21's
-sign-off J27. Each row
+um (top-17) and of its clock tree J21 to J26, and those of top-21's
+sign-off J27 and J28. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -940,3 +940,19 @@ A cover marked *open* has not been seen to run that case yet.
        west of x = 346.68 um and keeps 10,200 sites east of it, and the
        power grid stage's check passes. The drop analysis of a routed top
        with the change is *open*.
+   * - J28
+     - Top-21's sign-off misses hold at FF by 120.3 ps on 13,321 endpoints
+       (the transmit packer, the gather and the deskew write registers of
+       lanes 2 and 3). Its register clock pins spread over 621.1 to 779.4
+       ps at SS, where the balance stage, which estimates the clock wires
+       as M5, had 612.9 to 696.1 ps; the global routes already give 657.6
+       to 793.7 ps. The lanes' clock feeds add to it: lane 0's pin is fed
+       over 262 um of wire and lane 3's over 39 um, so the four pins lie
+       within 14 ps at SS and 184 ps apart at FF, where a wire is as slow
+       as at SS and a buffer is not.
+     - serious
+     - None made yet. The tree is balanced and its hold repaired on an
+       estimate that the routes do not keep, and the top's hold repair on
+       the global routes did not finish in 80 minutes on top-22.
+     - *open*; the figures are in the top-21 run record.
+

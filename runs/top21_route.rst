@@ -368,6 +368,41 @@ on placement's estimate of top-21's globally routed database, lane 3's pin
 comes 184 ps before lane 0's (269.6 against 454.0 ps), since a long wire
 is as slow at FF as at SS and the buffers are not.
 
+The clock pins' spread grows from stage to stage. On top-21's globally
+routed database at SS, with the same session's function SDC, the register
+clock pins read 666.1 to 802.5 ps (1% to 99%: 679.8 to 774.7 ps) on
+placement's estimate with the platform's clock wire resistance, and 657.6
+to 793.7 ps (663.4 to 760.4 ps) on the global routes, against 612.9 to
+696.1 ps (621.8 to 686.6 ps) at top-20's balance stage, which estimates
+the clock wires as M5. The sign-off reads 621.1 to 779.4 ps (642.4 to
+744.7 ps) on the extracted routing. The tree is balanced on an estimate
+that the routes do not keep, so its spread grows from 64.8 to 102.3 ps
+in the middle 98% and from 83.2 to 158.3 ps in all.
+
+Own checks on top-21
+--------------------
+
+Flat timing and the lane table ran on the sign-off's netlists and SPEF of
+top-21 and lane-13 (scripts of commit 73d48a3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func SS
+     - setup -127.6 ps (495 endpoints), hold -49.3 ps (421), the worst
+       from lane 3's receive entry registers into its deskew write registers
+   * - flat timing, func FF
+     - setup +55.5 ps, hold -127.8 ps (13,369 endpoints)
+   * - flat timing, shift SS and FF
+     - hold -63.6 ps (786) and -92.6 ps (1,575), the worst from
+       ``rx_data0[8]`` to lane 0's capture register, which the sign-off's
+       shift mode does not time
+   * - lane table
+     - pass: receive slack +82.8 ps or more, transmit transitions -95.7 to
+       +116.0 ps of the falling tx_fclk, at SS and FF on every lane
+
 Clocks, sdc, constrained and exceptions (the timing audit), drc, lvs,
 gatesim and crossings were not run on top-21: the audit and the decks take
 longer than a session leaves.
