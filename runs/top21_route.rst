@@ -112,8 +112,7 @@ Top-22 routed globally with the repair on the global routes switched on
 (``global_route_repair`` 1 in its own copy of the settings, four threads).
 Before the repair its setup is close to top-21's, and its worst endpoint
 is a clock gate's enable, not a framer input. The port nets were not read
-for hold cells. The setup repair took a
-few minutes. The hold repair found 5,653 endpoints and then ran for over
+for hold cells. The setup repair took a few minutes. The hold repair found 5,653 endpoints and then ran for over
 80 minutes without finishing its first iteration (its log last grew at
 10:56, and the session stopped at 12:15), so no database was saved:
 
@@ -151,8 +150,8 @@ same setup repair, then the router's incremental pass over the changed
 nets, left setup at +7.1 ps, hold at -66.7 ps (not repaired) and 1,484
 tracks of overflow (M2 225, M4 738, M6 495). On placement's estimate, the
 function repair after the tree fixed 17,826 hold endpoints with 1,289
-buffers in about 20 minutes (top-20), so the slowness comes from the
-global routes' parasitics, not from the count.
+buffers in about 20 minutes (top-20), so the count of endpoints alone
+does not explain the slowness on the global routes.
 
 .. image:: top21_congestion.png
    :width: 600
@@ -309,8 +308,8 @@ d5008d0, lane-13's views):
        macro powers state
 
 The first run of the timing group and of routing and ir stopped with the
-session that started them. They were run again on the same database, the
-timing group (slack, parasitics, corners, electrical) at two jobs in 86
+session that started them. They were run again on the same database
+(scripts of commit 73d48a3), the timing group (slack, parasitics, corners, electrical) at two jobs in 86
 minutes, and ir beside routing:
 
 .. list-table::
@@ -325,8 +324,8 @@ minutes, and ir beside routing:
        worst from a reset tree leaf to ``u_regs.errors_this_cycle[4]``, and
        +100.2 ps at TT and +143.0 ps at FF; hold -35.3 ps at SS (374
        endpoints), -82.4 ps at TT (5,079) and -120.3 ps at FF (13,321);
-       shift hold -48.4 ps at SS (826, ``hwdata[6]``) and as in function at
-       TT and FF, shift output hold -3.0 ps at TT and -30.8 ps at FF (265 of
+       shift hold -48.4 ps at SS (826, ``hwdata[6]``), -82.4 ps at TT
+       (5,836) and -120.3 ps at FF (14,130), shift output hold -3.0 ps at TT and -30.8 ps at FF (265 of
        1,675, lane 3's transmit ports); function output windows, recovery,
        pulse widths and periods pass everywhere
    * - electrical
