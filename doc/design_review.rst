@@ -942,14 +942,15 @@ A cover marked *open* has not been seen to run that case yet.
        with the change is *open*.
    * - J28
      - Top-21's sign-off misses hold at FF by 120.3 ps on 13,321 endpoints
-       (the transmit packer, the gather and the deskew write registers of
-       lanes 2 and 3). Its register clock pins spread over 621.1 to 779.4
-       ps at SS, where the balance stage, which estimates the clock wires
-       as M5, had 612.9 to 696.1 ps; the global routes already give 657.6
-       to 793.7 ps. The lanes' clock feeds add to it: lane 0's pin is fed
-       over 262 um of wire and lane 3's over 39 um, so the four pins lie
-       within 14 ps at SS and 184 ps apart at FF, where a wire is as slow
-       as at SS and a buffer is not.
+       (the transmit packer, the gather and the deskew of lanes 2 and 3).
+       Its register clock pins spread over 621.1 to 779.4 ps at SS, where
+       the balance stage, which estimates the clock wires as M5, had its
+       register and memory clock pins at 612.9 to 696.1 ps; the global
+       routes already give 657.6 to 793.7 ps. The lanes' clock feeds
+       differ too: lane 0's pin is fed over 262 um of wire and lane 3's
+       over 39 um. Top-20's tree stage put the four pins within 14 ps at
+       SS, and at FF on top-21's global routes lane 3's pin comes 83.4 ps
+       before lane 0's.
      - serious
      - None made yet. The tree is balanced and its hold repaired on an
        estimate that the routes do not keep, and the top's hold repair on

@@ -4,11 +4,11 @@ Top-21 and top-22: the shift repair held to function setup
 Top-21 and top-22 take top-20's placement, clock tree and function-mode
 repair (``runs/top18_route.rst``) and run the shift-mode repair again with
 a guard for function setup (review J26). Top-21 guards endpoints alone;
-top-22 guards nets as well. Top-21's shift repair and global routing ran at
-eight threads (scripts of commit 917c135), top-22's shift repair and global routing at four
-(the guard of nets, commit 6f83113). Top-22's global routing ran with the
-repair on the global routes switched on; its setup repair finished and its
-hold repair did not (see below).
+top-22 guards nets as well. Top-21's shift repair and global routing ran
+at eight threads (scripts of commit 917c135), top-22's shift repair and
+global routing at four (the guard of nets, commit 6f83113). Top-22's
+global routing ran with the repair on the global routes switched on; its
+setup repair finished and its hold repair did not (see below).
 
 Shift repair
 ------------
@@ -112,9 +112,10 @@ Top-22 routed globally with the repair on the global routes switched on
 (``global_route_repair`` 1 in its own copy of the settings, four threads).
 Before the repair its setup is close to top-21's, and its worst endpoint
 is a clock gate's enable, not a framer input. The port nets were not read
-for hold cells. The setup repair took a few minutes. The hold repair found 5,653 endpoints and then ran for over
-80 minutes without finishing its first iteration (its log last grew at
-10:56, and the session stopped at 12:15), so no database was saved:
+for hold cells. The setup repair took a few minutes. The hold repair found
+5,653 endpoints and then ran for over 80 minutes without finishing its
+first iteration (its log last grew at 10:56, and the session stopped at
+12:15), so no database was saved:
 
 .. list-table::
    :header-rows: 1
@@ -143,15 +144,16 @@ for hold cells. The setup repair took a few minutes. The hold repair found 5,653
        repair did not finish
 
 Repair on the global routes can therefore close setup at the top, but its
-hold repair cannot run there in a session. The top now repairs setup alone
-on the global routes (``global_route_hold_repair`` 0, commit e7762ea), and
-top-22's global routing was run again so (four threads, 28 minutes): the
-same setup repair, then the router's incremental pass over the changed
-nets, left setup at +7.1 ps, hold at -66.7 ps (not repaired) and 1,484
-tracks of overflow (M2 225, M4 738, M6 495). On placement's estimate, the
-function repair after the tree fixed 17,826 hold endpoints with 1,289
-buffers in about 20 minutes (top-20), so the count of endpoints alone
-does not explain the slowness on the global routes.
+hold repair did not finish there in 80 minutes. The top now repairs setup
+alone on the global routes (``global_route_hold_repair`` 0, commit
+e7762ea), and top-22's global routing was run again so (four threads, 28
+minutes): the same setup repair, then the router's incremental pass over
+the changed nets, left setup at +7.1 ps, hold at -66.7 ps (not repaired)
+and 1,484 tracks of overflow (M2 225, M4 738, M6 495). On placement's
+estimate, the function repair after the tree found 17,826 hold endpoints
+and inserted 1,289 buffers in about 20 minutes (top-20, ending at -66.8 ps
+with some left, RSZ-0064), so the count of endpoints alone does not
+explain the slowness on the global routes.
 
 .. image:: top21_congestion.png
    :width: 600
@@ -217,8 +219,8 @@ A second pass was started on top-21's routed database, with the global
 routes' guides that it keeps, at six threads and the end iteration 0. The
 router read the routes, rebuilt its pin access and track assignment in
 about 30 minutes, and stopped at the start of its pass on two flop inputs
-that its pin access had left without an access point, a stop that the ECO
-round of the lane meets too (review J18)::
+that it reported without an access point, a stop that the ECO round of
+the lane meets too (review J18)::
 
    [INFO DRT-0195] Start 0th optimization iteration.
    [ERROR DRT-1231] Pin u_tx.u_packer.g_lane\[0\].entry\[7\]\[97\]$_DFFE_PP_/D does not have access point
@@ -252,7 +254,8 @@ earlier ones (LEF and SS function model).
        then transmit, each forwarded clock at its group's centre, then
        the framer buses from x = 544.6 um) and 221 on the north edge
    * - Liberty, each corner
-     - 5.6 MB, 4,938 function arcs and 5,061 shift arcs; core_clk's clock
+     - 5.6 MB, 4,938 timing groups from the function model and 5,061 shift
+       arcs added by the join; core_clk's clock
        tree path 357.4 to 712.7 ps at SS, 282.4 to 590.0 ps at TT and 242.4
        to 526.3 ps at FF
    * - Forwarded clocks
@@ -309,8 +312,8 @@ d5008d0, lane-13's views):
 
 The first run of the timing group and of routing and ir stopped with the
 session that started them. They were run again on the same database
-(scripts of commit 73d48a3), the timing group (slack, parasitics, corners, electrical) at two jobs in 86
-minutes, and ir beside routing:
+(scripts of commit 73d48a3), the timing group (slack, parasitics, corners,
+electrical) at two jobs in 86 minutes, and ir beside routing:
 
 .. list-table::
    :header-rows: 1
@@ -321,17 +324,19 @@ minutes, and ir beside routing:
    * - slack
      - open, 30 of 39 items pass
      - setup -127.6 ps at SS (491 of 132,358 endpoints, TNS -15.7 ns), the
-       worst from a reset tree leaf to ``u_regs.errors_this_cycle[4]``, and
-       +100.2 ps at TT and +143.0 ps at FF; hold -35.3 ps at SS (374
-       endpoints), -82.4 ps at TT (5,079) and -120.3 ps at FF (13,321);
-       shift hold -48.4 ps at SS (826, ``hwdata[6]``), -82.4 ps at TT
-       (5,836) and -120.3 ps at FF (14,130), shift output hold -3.0 ps at TT and -30.8 ps at FF (265 of
-       1,675, lane 3's transmit ports); function output windows, recovery,
-       pulse widths and periods pass everywhere
+       worst from a reset tree leaf to ``u_regs.errors_this_cycle[4]``; met
+       at TT and FF (+40.3 and +50.1 ps, set by the transmit output ports;
+       registers +100.2 and +143.0 ps); hold -35.3 ps at SS (374 endpoints,
+       306 in the packer), -82.4 ps at TT (5,079) and -120.3 ps at FF
+       (13,321); shift hold -48.4 ps at SS (826, ``hwdata[6]``), -82.4 ps at
+       TT (5,836) and -120.3 ps at FF (14,130), shift output hold -3.0 ps at
+       TT and -30.8 ps at FF (265 of 1,675, lane 3's transmit ports);
+       function output windows, recovery, pulse widths and periods pass
+       everywhere
    * - electrical
      - open, 0 of 13 items pass
      - slew over the limit on 5,447 pins at SS, 413 at TT and 280 at FF,
-       the worst 6.78 ns on a filter net of the unfinished routing;
+       the worst 6.78 ns at SS and 6.91 ns at FF on one filter net;
        capacitance on 6 or 7 pins (29.7 fF against 23.04); port_buffers:
        2,116 ports meet the lanes' pins by abutment with no buffer of the
        top between (each lane has its own port buffers behind its pins)
@@ -352,27 +357,29 @@ minutes, and ir beside routing:
      -
 
 At FF, hold misses lie in the transmit packer (7,484 endpoints, to -82.9
-ps), the gather (3,632, to -75.1 ps) and the deskew write registers of
-lanes 3 and 2 (521 to -120.3 ps, 392 to -93.8 ps). The sign-off's clock
-arrivals show the cause: on the routed top the 60,009 register and memory
-clock pins spread over 621.1 to 779.4 ps at SS (mean 690.8 ps), where the
-balance stage had 612.9 to 696.1 ps, and the deskew write registers of
-lanes 1 to 3 are the latest (mean 717.0 to 729.0 ps, up to 779.4 ps) while
-the lanes' own registers were matched to 645 ps. The clock nets were
+ps), the gather (3,632, to -75.1 ps) and the deskew of lanes 3 and 2 (521
+endpoints to -120.3 ps and 392 to -93.8 ps, registers and the deskew
+memories' inputs). The sign-off's clock arrivals point to the tree: on the
+routed top the 60,009 register clock pins spread over 621.1 to 779.4 ps at
+SS (mean 690.8 ps), where the balance stage had its 60,097 register and
+memory clock pins at 612.9 to 696.1 ps, and the deskew registers of lanes
+1 to 3 are the latest (means 717.0 to 729.0 ps, up to 779.4 ps) while the
+lanes' own registers were matched to about 645 ps. The clock nets were
 routed without their spacing rule (``clock_rules`` 0) through the same
-congestion as the signals. The lanes' clock feeds differ as well: lane 0
-is fed over 262 um of wire from its tree net and lane 3 over 39 um. The
-tree stage put the four pins within 14 ps of each other at SS, but at FF,
-on placement's estimate of top-21's globally routed database, lane 3's pin
-comes 184 ps before lane 0's (269.6 against 454.0 ps), since a long wire
-is as slow at FF as at SS and the buffers are not.
+congestion as the signals, which we take to be one cause. The lanes'
+clock feeds differ as well: lane 0 is fed over 262 um of wire from its
+tree net and lane 3 over 39 um. Top-20's tree stage put the four pins
+within 14 ps of each other at SS. At FF, in top-21's globally routed
+database, lane 3's pin comes 83.4 ps before lane 0's on the global routes
+(246.5 against 329.9 ps) and 184.4 ps before it on placement's estimate
+(269.6 against 454.0 ps); lanes 1 and 2 were not read.
 
 The clock pins' spread grows from stage to stage. On top-21's globally
 routed database at SS, with the same session's function SDC, the register
 clock pins read 666.1 to 802.5 ps (1% to 99%: 679.8 to 774.7 ps) on
 placement's estimate with the platform's clock wire resistance, and 657.6
 to 793.7 ps (663.4 to 760.4 ps) on the global routes, against 612.9 to
-696.1 ps (621.8 to 686.6 ps) at top-20's balance stage, which estimates
+696.1 ps (621.8 to 686.6 ps) for registers and memories at top-20's balance stage, which estimates
 the clock wires as M5. The sign-off reads 621.1 to 779.4 ps (642.4 to
 744.7 ps) on the extracted routing. The tree is balanced on an estimate
 that the routes do not keep, so its spread grows from 64.8 to 102.3 ps
@@ -396,8 +403,8 @@ top-21 and lane-13 (scripts of commit 73d48a3):
      - setup +55.5 ps, hold -127.8 ps (13,369 endpoints)
    * - flat timing, shift SS and FF
      - hold -63.6 ps (786) and -92.6 ps (1,575), the worst from
-       ``rx_data0[8]`` to lane 0's capture register, which the sign-off's
-       shift mode does not time
+       ``rx_data0[8]`` to lane 0's capture register (the sign-off, which
+       stops at the lane's pin, reads -30.4 ps there at SS)
    * - lane table
      - pass: receive slack +82.8 ps or more, transmit transitions -95.7 to
        +116.0 ps of the falling tx_fclk, at SS and FF on every lane
