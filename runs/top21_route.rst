@@ -379,8 +379,8 @@ routed database at SS, with the same session's function SDC, the register
 clock pins read 666.1 to 802.5 ps (1% to 99%: 679.8 to 774.7 ps) on
 placement's estimate with the platform's clock wire resistance, and 657.6
 to 793.7 ps (663.4 to 760.4 ps) on the global routes, against 612.9 to
-696.1 ps (621.8 to 686.6 ps) for registers and memories at top-20's balance stage, which estimates
-the clock wires as M5. The sign-off reads 621.1 to 779.4 ps (642.4 to
+696.1 ps (621.8 to 686.6 ps) for registers and memories at top-20's
+balance stage, which estimates the clock wires as M5. The sign-off reads 621.1 to 779.4 ps (642.4 to
 744.7 ps) on the extracted routing. The tree is balanced on an estimate
 that the routes do not keep, so its spread grows from 64.8 to 102.3 ps
 in the middle 98% and from 83.2 to 158.3 ps in all.
