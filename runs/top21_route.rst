@@ -353,8 +353,9 @@ electrical) at two jobs in 86 minutes, and ir beside routing:
        the lane 0 clock feed, on the row above the lanes (review J27), and
        at most 9.85 mV (1.41%) off that row
    * - routing
-     - not reported in this record (still running when it was written)
-     -
+     - not reported
+     - stopped after 3 h 20 min, in its 13th group of tiles (each session
+       up to 17 GB), to leave memory to top-22's detailed routing
 
 At FF, hold misses lie in the transmit packer (7,484 endpoints, to -82.9
 ps), the gather (3,632, to -75.1 ps) and the deskew of lanes 3 and 2 (521
