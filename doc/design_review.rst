@@ -905,8 +905,11 @@ A cover marked *open* has not been seen to run that case yet.
        top-22 covers. Top-22 (endpoints and nets): 320 hold buffers, and
        after global routing setup -110.9 ps at 463 endpoints, the worst a
        clock gate's enable and no framer input, +20.0 ps after the setup
-       repair on the global routes; its detailed routing is *open*. Shift
-       hold left at 26 framer inputs into the demap, up to -7.1 ps, *open*.
+       repair on the global routes. Its one pass of detailed routing leaves
+       127,599 violations against top-21's 128,338, and its extracted SPEF
+       reads setup -105.9 ps at SS in the flow's timing; its sign-off is
+       *open*. Shift hold left at 26 framer inputs into the demap, up to
+       -7.1 ps, *open*.
    * - J25
      - After the tree the top's core_clk sinks arrive at a mean of 753.5 ps
        (top-17) against the specification's 600 ps, 86 ps later than on

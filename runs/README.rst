@@ -660,6 +660,18 @@ exclude taps and fill.
      - 
      - 
      - `top21_route.rst`_
+   * - top-22
+     - bursa_map
+     - detailed route (one pass), final, GDS; flow timing on the SPEF
+     - -106
+     - -6,425
+     - -84
+     - 1,484
+     - 127,599
+     - 
+     - 
+     - 
+     - `top21_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _top21_route.rst: top21_route.rst

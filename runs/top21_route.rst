@@ -215,6 +215,59 @@ this database.
 .. image:: top21_route.png
    :width: 600
 
+Top-22 was routed in detail from its global routes with setup repaired
+(scripts of commit e7762ea, one pass at six threads): 2 h 15 min, peaking
+at 45.9 GB and swapping up to 36 GB while the sign-off's routing check
+of top-21 shared the machine. It ends where top-21 did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (one pass)
+     - Top-21
+     - Top-22
+   * - Router violations
+     - 128,338
+     - 127,599
+   * - Shorts
+     - 20,145 (M2 7,217)
+     - 20,028 (M2 7,108)
+   * - End-of-line keep-out
+     - 42,244 (M2 28,476)
+     - 42,162 (M2 28,782)
+   * - Metal spacing, end-of-line spacing, cut spacing
+     - 18,826, 7,988, 4,397
+     - 18,699, 7,846, 4,404
+   * - Markers to check again
+     - 34,732
+     - 34,456
+   * - Antenna (check_antennas)
+     - 0 nets
+     - 0 nets
+   * - Wire
+     - 5.15 m
+     - 5.15 m
+
+The two share top-20's placement and differ in a few hundred cells (the
+guard of nets and the setup repair), and their first passes differ by
+0.6%. Top-22 was then taken through the ECO stage unchanged, the final
+stage and its GDS (648 MB), and timed on its extracted SPEF by the flow's
+timing stage with lane-13's views (function mode, one session a corner).
+These are the flow's figures, not the sign-off's::
+
+   stage final, mode func, corner SS
+   core_clk   -105.9 -6424.9 279           -19.0 -343.7 75
+   stage final, mode func, corner FF
+   core_clk   180.3 0.0 0                  -84.3 -91686.1 6869
+
+Setup misses at 279 endpoints by up to 105.9 ps at SS, and hold at 6,869
+endpoints by up to 84.3 ps at FF, the worst again from lane 3 into its
+deskew write registers. The sign-off of top-21 read -127.6 ps and -120.3
+ps on the same kind of paths; top-22 has not been signed off.
+
+.. image:: top22_route.png
+   :width: 600
+
 A second pass was started on top-21's routed database, with the global
 routes' guides that it keeps, at six threads and the end iteration 0. The
 router read the routes, rebuilt its pin access and track assignment in
