@@ -263,7 +263,14 @@ These are the flow's figures, not the sign-off's::
 Setup misses at 279 endpoints by up to 105.9 ps at SS, and hold at 6,869
 endpoints by up to 84.3 ps at FF, the worst again from lane 3 into its
 deskew write registers. The sign-off of top-21 read -127.6 ps and -120.3
-ps on the same kind of paths; top-22 has not been signed off.
+ps on the same kind of paths. On top-22 the sign-off (1.6d, scripts of
+commit e7762ea) has run rtl, equiv, structure, placement and grid, which
+all pass: rtl proves 1,629 of 1,629 outputs, 60,441 of 60,441 registers'
+next states and 9,852 of 9,852 macro inputs equal to the RTL (15
+minutes), and structure, placement and grid pass 7, 4 and 7 items. Its
+equiv check first stopped on a missing synthesized netlist in the run's
+folder and passed (6 of 6 items) once the netlist was linked there. Its
+other checks have not run.
 
 .. image:: top22_route.png
    :width: 600
