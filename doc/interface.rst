@@ -9,9 +9,10 @@ of a multi-block bus is bits 65:0 and first in time.
 Blocks
 ------
 
-Every bus carries 66-bit blocks as defined by 64B/66B coding. Bits 1:0 are the
-sync header (``01`` data, ``10`` control, others invalid) and bits 9:2 are the
-block type of a control block. The blocks that the design tells apart are:
+Every bus carries 66-bit blocks as defined by 64B/66B coding. Bits 1:0 hold
+the sync header as a binary number: ``01`` (bit 0 set) for data, ``10`` (bit
+1 set) for control; ``00`` and ``11`` are invalid. Bits 9:2 are the block type
+of a control block. The blocks that the design tells apart are:
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +229,8 @@ taken at the three rising edges before it was offered to the queue, and the
 drop then goes on to the next start word. A word is offered when it is not
 dropped ahead of the queue (it is written whole or from its start, or the
 error block and the terminate are written alone for it), whether or not the
-queue then takes it.
+queue then takes it. A word of the path taken at the edge right after
+a write that the queue refused is offered too, and refused.
 
 If the blocks already queued for the path end inside a packet (their last
 start has no terminate after it), the packet is ended on the lane with an
@@ -256,7 +258,8 @@ Lane receive and transmit
 ``rx_fclkL``. Every ``tx_dataL`` transition falls within 150 ps of the falling
 ``tx_fclkL`` edge, so the far end samples on that falling edge with 1.13 ns of
 setup and hold. Each lane carries one overhead block and then ``OH_INTERVAL``
-rounds of 20 calendar slots, repeatedly.
+rounds of 20 calendar slots, repeatedly. The OAM blocks of one path must be at
+least eight blocks apart.
 
 AHB-Lite
 ~~~~~~~~
@@ -464,9 +467,11 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - path p: bits 6:0 base row (even), bits 15:8 rows (even). The path is
        enabled with 6 rows or more and base + rows at most 128; fewer rows
        disable it, and base + rows above 128 disables it and raises the
-       receive queue overflow alarm once. A write to a path whose queue is
-       not empty flushes the queue (its blocks are dropped and it waits for
-       the next start block) and takes effect within ten cycles of the write. Regions
+       receive queue overflow alarm once. A write that changes the region of a
+       path whose queue is not empty flushes the queue (its blocks are
+       dropped and it waits for the next start block) and takes effect
+       within ten cycles of the write. A write of the region in use changes
+       nothing. Regions
        of enabled paths must not overlap; where they do, both paths carry
        broken packets. Rows per path are given in the plan, section Path
        queues (six for a path of up to four positions)
@@ -494,9 +499,10 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - bits 10:0 blocks held in the receive queue, bits 26:16 in the transmit
        queue
 
-A region write to a path whose queue is not empty drops the path's held
-blocks, makes it drop input until the next start block, and takes effect
-within ten cycles of the write. Calendar registers may be written at any time; software
+A write that changes the region of a path whose queue is not empty drops
+the path's held blocks, makes it drop input until the next start block, and
+takes effect within ten cycles of the write. A write of the region in use
+changes nothing. Calendar registers may be written at any time; software
 writes only the calendar that is not in use.
 
 Further details of the fields:

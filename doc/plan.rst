@@ -46,7 +46,8 @@ ordered sets.
 - OAM blocks are taken out of the receive stream and inserted into the
   transmit stream only between packets. Their order is kept per path only:
   blocks of two paths can reach the OAM receive buffer in the other order
-  than they arrived, because the gather hands paths on fullest first.
+  than they arrived, because the gather hands paths on fullest first. The OAM
+  blocks of one path must be at least eight blocks apart.
 - START_LEVEL is 24 blocks. A start block is sent only when the path's blocks
   held from that start block on number at least START_LEVEL, or include a
   terminate block. Until then the path sends idles.
@@ -1110,6 +1111,10 @@ take no reset. The lanes keep their own synchronizers.
      - every core register: lock, deskew, paths, queues' pointers, scheduler,
        scatter, configuration and alarms; both sides of every lane FIFO; the
        core side of the AHB handshake. AHB transfers get ERROR meanwhile.
+       A packet open on ``map_data`` when ``core_rst_n`` falls is not
+       closed, and each path's first word after the reset begins with a
+       start block, so the framer takes the core reset as the end of every
+       packet.
      - the capture registers; the AHB slave's own state
    * - ``rx_rst_nL``
      - both sides of lane L's receive FIFO, its lock and realigner. The
@@ -1121,7 +1126,10 @@ take no reset. The lanes keep their own synchronizers.
    * - ``tx_rst_n``
      - both sides of every lane's transmit FIFO and the launch registers (which
        send zeros). The lanes report transmit reset, and each lane's packer
-       slice drops its entries until its lane is out of reset.
+       slice drops its entries until its lane is out of reset. Packets open
+       on the paths during the reset can be cut (error block, terminate
+       0x87, ALARMS bit 7), and every packet that the framer begins after
+       the reset ends goes out whole.
      - the core's transmit path
    * - ``hresetn``
      - the AHB slave's state and its side of the handshake. A request already
