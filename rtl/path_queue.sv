@@ -690,7 +690,9 @@ module path_queue
     assign terms_written[11*p +: 11] = terms[p];
     assign last_cal[p]               = path_cal[p];
     assign enabled[p]                = path_on[p];
-    assign flushing[p]               = path_flush[p];
+    // A quiet path is loaded in the cycle of the change, so the change
+    // itself is shown as a flush to start the drop to the next start.
+    assign flushing[p]               = path_flush[p] || changed;
   end
 
   always_ff @(posedge clk) begin
