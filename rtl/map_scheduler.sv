@@ -54,7 +54,7 @@ module map_scheduler
 
   // PER-PATH STATE
   logic [15:0] accumulator [PATHS];
-  logic [1:0]  due         [PATHS];
+  logic [2:0]  due         [PATHS];   // words owed, given-back words included
   logic [PATHS-1:0] in_packet;
   logic [PATHS-1:0] dropping;
   logic [PATHS-1:0] waiting;          // head of queue is a start not yet sendable
@@ -68,8 +68,8 @@ module map_scheduler
   logic [PATHS-1:0] cancelled;
   logic [PATHS-1:0] cancel;
   logic [PATHS-1:0] level_ok;
-  logic [1:0]  due_kept    [PATHS];   // due after this cycle without a grant
-  logic [1:0]  due_granted [PATHS];   // and with one
+  logic [2:0]  due_kept    [PATHS];   // due after this cycle without a grant
+  logic [2:0]  due_granted [PATHS];   // and with one
 
   // Word stage
   logic            out_valid;
@@ -103,16 +103,16 @@ module map_scheduler
     logic [8:0]  high_sum;
     logic        low_carry;
     logic        credit;
-    logic [2:0]  total;
-    logic [1:0]  kept;
-    logic [1:0]  granted;
+    logic [3:0]  total;
+    logic [2:0]  kept;
+    logic [2:0]  granted;
 
     assign rate     = last_cal[p] ? rate_b[16*p +: 16] : rate_a[16*p +: 16];
     assign low_sum  = {1'b0, accumulator[p][7:0]} + {1'b0, rate[7:0]};
     assign high_sum = {1'b0, accumulator[p][15:8]} + {1'b0, rate[15:8]} + {8'd0, low_carry};
-    assign total    = {1'b0, due[p]} + {2'b00, credit} + {2'b00, restored[p]} + {2'b00, cancelled[p]};
-    assign kept     = (total > 3'd3) ? 2'd3 : total[1:0];
-    assign granted  = (total > 3'd4) ? 2'd3 : 2'(total - 3'd1);
+    assign total    = {1'b0, due[p]} + {3'd0, credit} + {3'd0, restored[p]} + {3'd0, cancelled[p]};
+    assign kept     = (total > 4'd7) ? 3'd7 : total[2:0];
+    assign granted  = (total > 4'd8) ? 3'd7 : 3'(total - 4'd1);
 
     assign due_kept[p]    = kept;
     assign due_granted[p] = granted;
@@ -132,7 +132,7 @@ module map_scheduler
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || level_ok[p] || due[p] < 2'd2) begin
+      if (!rst_n || level_ok[p] || due[p] < 3'd2) begin
         patience[p] <= '0;
       end else if (patience[p] != 4'd15) begin
         patience[p] <= patience[p] + 4'd1;
@@ -174,7 +174,8 @@ module map_scheduler
     for (int p = 0; p < PATHS; p++) begin
       logic [10:0] level;
       logic [5:0]  chosen;      // places chosen beyond the held count
-      logic        moving;
+      logic        reading;     // a read with places is on its way
+      logic        empty_ok;
       logic        idle_ok;
       logic        passed_ok;
       logic        granted_ok;
@@ -184,16 +185,18 @@ module map_scheduler
       if (record_valid[0] && record_hot[0][p]) begin
         chosen = chosen + 6'd8;
       end
-      moving = 1'b0;
-      for (int s = 0; s < RECORDS - 1; s++) begin
-        moving = moving || record_valid[s] && record_hot[s][p];
+      // With nothing held, the reads granted in this cycle and the one
+      // before are counted at zero places, so only older reads can open a
+      // packet.
+      reading = 1'b0;
+      for (int s = ISSUE; s < RECORDS - 1; s++) begin
+        reading = reading || record_valid[s] && !record_squashed[s] && record_count[s] != 4'd0 && record_hot[s][p];
       end
+      empty_ok   = level == 11'd0 && !reading && !in_packet[p];
       idle_ok    = waiting[p] && !start_ready[p];
-      passed_ok  = level >= 11'(chosen + 6'd8) ||
-                   level == 11'd0 && !moving && !in_packet[p] ||
-                   idle_ok;
-      granted_ok = level >= 11'(chosen + 6'd16) || idle_ok;
-      patient    = !level_ok[p] && due[p] >= 2'd2 && patience[p] >= 4'd14;
+      passed_ok  = level >= 11'(chosen + 6'd8) || empty_ok || idle_ok;
+      granted_ok = level >= 11'(chosen + 6'd16) || empty_ok || idle_ok;
+      patient    = !level_ok[p] && due[p] >= 3'd2 && patience[p] >= 4'd14;
       level_ok_passed[p]  <= passed_ok;
       level_ok_granted[p] <= granted_ok;
       if (!rst_n || !enabled[p]) begin
@@ -202,10 +205,10 @@ module map_scheduler
         urgent_passed[p]    <= 1'b0;
         urgent_granted[p]   <= 1'b0;
       end else begin
-        sendable_passed[p]  <= due_kept[p] != 2'd0 && (passed_ok || due_kept[p] >= 2'd2 && patient);
-        sendable_granted[p] <= due_granted[p] != 2'd0 && (granted_ok || due_granted[p] >= 2'd2 && patient);
-        urgent_passed[p]    <= due_kept[p] == 2'd3 && (passed_ok || patient);
-        urgent_granted[p]   <= due_granted[p] == 2'd3 && (granted_ok || patient);
+        sendable_passed[p]  <= due_kept[p] != 3'd0 && (passed_ok || due_kept[p] >= 3'd2 && patient);
+        sendable_granted[p] <= due_granted[p] != 3'd0 && (granted_ok || due_granted[p] >= 3'd2 && patient);
+        urgent_passed[p]    <= due_kept[p] >= 3'd3 && (passed_ok || patient);
+        urgent_granted[p]   <= due_granted[p] >= 3'd3 && (granted_ok || patient);
       end
     end
   end
@@ -315,15 +318,18 @@ module map_scheduler
   // of the map rate neither cause an underrun nor stop a packet start. An
   // empty path between packets sends idles at once. A path that still owes
   // two words after its grant and has waited fifteen times in a row goes
-  // ahead with what it holds.
+  // ahead with what it holds, once no read of it is on its way, since such
+  // a read can open a packet whose blocks are not yet counted here.
   //
   // The places free are taken a cycle early for every path, after a read
   // of eight when the path was granted in that cycle, which is then issued
   // just before. The writes of that cycle are missing, and a shorter or
   // cancelled read is taken as eight, so the count never exceeds the truth.
   // Reads on their way are found a cycle early in the same way, a read just
-  // granted counting as one. A path that begins a flush has lost its places
-  // and reads none.
+  // granted counting as one unless nothing was held. It then has no places,
+  // so the grant behind it is counted exactly and an empty path sends a word
+  // for every grant. A path that begins a flush has lost its places and
+  // reads none.
   logic [3:0]  free_places [PATHS];  // at most eight
   logic [7:0]  free_mask   [PATHS];
   logic [PATHS-1:0] free_below;
@@ -332,7 +338,7 @@ module map_scheduler
   logic [3:0]  count_free;
   logic [7:0]  count_mask;
   logic [3:0]  count_places;
-  logic [1:0]  count_due;
+  logic [2:0]  count_due;
   logic [3:0]  count_patience;
   logic        count_wait;
   logic        count_defer;
@@ -355,15 +361,14 @@ module map_scheduler
       if (record_hot[0][p]) begin
         places        = at_least(level, 5'd16) ? 4'd8 : at_least(level, 5'd8) ? 4'(level[2:0]) : 4'd0;
         free_below[p] <= !at_least(level, 5'd16);
-        free_none[p]  <= 1'b0;
       end else begin
         places        = at_least(level, 5'd8) ? 4'd8 : level[3:0];
         free_below[p] <= !at_least(level, 5'd8);
-        free_none[p]  <= level == 11'd0;
       end
+      free_none[p]   <= level == 11'd0;
       free_places[p] <= places;
       free_mask[p]   <= 8'((1 << places) - 1);
-      moving = record_valid[0] && record_hot[0][p];
+      moving = record_valid[0] && record_hot[0][p] && level != 11'd0;
       for (int s = ISSUE; s < RECORDS - 1; s++) begin
         moving = moving || record_valid[s] && !record_squashed[s] && record_count[s] != 4'd0 && record_hot[s][p];
       end
@@ -403,7 +408,7 @@ module map_scheduler
     count_mask   = (count_wait || flush_now) ? 8'd0 : count_mask;
     count_short  = record_valid[0] && !count_wait && count_below &&
                    (count_defer || count_busy || !count_none) &&
-                   !(count_due >= 2'd2 && count_patience == 4'd15);
+                   !(count_due >= 3'd2 && count_patience == 4'd15 && !count_busy);
     count_cancel = record_valid[0] && ret_valid && (ret_hot & record_hot[0]) != '0 || count_short;
     for (int p = 0; p < PATHS; p++) begin
       cancel[p] = count_cancel && record_hot[0][p];
