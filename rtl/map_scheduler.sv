@@ -475,6 +475,8 @@ module map_scheduler
   logic [5:0]  look_terms;
   logic [7:0]  allow_level;
   logic [7:0]  allow_terms;        // bit j: more than j terminates held
+  logic        ahead_reading;      // a younger read of the path has places
+  logic        held_beyond;        // places of the path beyond the read walked next
 
   // The reads ahead are summed a cycle early. A give-back squashes every
   // younger read of its path, the one looked at too, so a squash in
@@ -489,6 +491,13 @@ module map_scheduler
     end
     for (int k = 0; k < 8; k++) begin
       level_needed[k] <= 5'(START_LEVEL + k) - reads;
+    end
+    ahead_reading <= 1'b0;
+    for (int s = ISSUE; s < LOOK - 1; s++) begin
+      if (record_valid[s] && !record_squashed[s] && record_count[s] != 4'd0 &&
+          (record_hot[s] & record_hot[LOOK-1]) != '0) begin
+        ahead_reading <= 1'b1;
+      end
     end
     last_same    <= record_valid[LOOK] && (record_hot[LOOK] & record_hot[LOOK-1]) != '0;
     consume_same <= (record_hot[LAST] & record_hot[LOOK-1]) != '0;
@@ -535,6 +544,7 @@ module map_scheduler
     for (int j = 0; j < 8; j++) begin
       allow_terms[j] <= look_terms > 6'(j);
     end
+    held_beyond <= look_held != 11'd0 || ahead_reading;
   end
 
   // TAG STAGE
@@ -630,7 +640,9 @@ module map_scheduler
   // packets a start goes only under the start rule, and otherwise the word
   // stops there; a dropping path discards up to its first start. A start
   // inside a packet (after an overflow or a flush) ends that packet with an
-  // error block and a terminate, and the start is read again. Each place is
+  // error block and a terminate, and the start is read again. A short word
+  // that ends inside a packet is an underrun only when nothing of the path
+  // is held beyond it, and is otherwise held back. Each place is
   // decided from prefixes over the places before it, so that the walk has
   // no chain through the word.
   logic [7:0]  boundary_at;    // between packets before the place
@@ -645,7 +657,9 @@ module map_scheduler
   logic        dropping_end;
   logic        stopped;        // word ends before its last place
   logic        aborted;
+  logic        short_end;      // fewer than eight places, ending inside a packet
   logic        underrun;
+  logic        holdback;       // and the packet goes on in places held
   logic        drop_whole;     // the cut packet began in the slot before
   logic [3:0]  stop_return;
   logic [3:0]  terms_taken;
@@ -668,7 +682,9 @@ module map_scheduler
     end
     stopped     = bad != 8'd0;
     aborted     = cut != 8'd0;
-    underrun    = !stopped && !boundary_end && places != 4'd8;
+    short_end   = !stopped && !boundary_end && places != 4'd8;
+    underrun    = short_end && !held_beyond;
+    holdback    = short_end && held_beyond;
     drop_whole  = cut[7] && start_tag[6];
     terms_taken = '0;
     stop_return = '0;
@@ -699,7 +715,8 @@ module map_scheduler
   end
 
   // Results of the word
-  assign commit        = !squashed && absorb;
+  // A word held back is given back whole and sent again with more places
+  assign commit        = !squashed && absorb && !holdback;
   assign in_packet_new = !stopped && !underrun && !boundary_end;
   assign dropping_new  = !stopped && (underrun || dropping_end);
 
@@ -709,15 +726,15 @@ module map_scheduler
       ret_hot        <= '0;
       alarm_underrun <= 1'b0;
     end else begin
-      ret_valid      <= !squashed && places != 4'd0 && (!absorb || stopped);
-      ret_hot        <= (!squashed && places != 4'd0 && (!absorb || stopped)) ? record_hot[LAST] : '0;
+      ret_valid      <= !squashed && places != 4'd0 && (!absorb || stopped || holdback);
+      ret_hot        <= (!squashed && places != 4'd0 && (!absorb || stopped || holdback)) ? record_hot[LAST] : '0;
       alarm_underrun <= commit && underrun;
     end
   end
 
   always_ff @(posedge clk) begin
     ret_path  <= path;
-    ret_count <= absorb ? stop_return : places;
+    ret_count <= (absorb && !holdback) ? stop_return : places;
   end
 
   always_comb begin
