@@ -213,7 +213,9 @@ its receive region is enabled, and in the cycle before it held at least eight
 blocks beyond the words already chosen for it, or held none and had no packet
 open, or it waits with a start for the start level, or has owed two words for
 15 cycles (the plan, section Map scheduler and framer output). Every word the framer holds
-off is owed to the path's rate, which can bank only three words. ``demap_ready`` is 0
+off is owed to the path's rate, which can bank seven words, counting the words
+given back from the pipeline when the hold-off is seen (about three words of
+hold-off on a path of 80 positions). ``demap_ready`` is 0
 while ``core_rst_n`` is asserted, falling with it, and rises at the fifth rising
 edge after ``core_rst_n`` rises (the sixth when the rise meets an edge). A demap
 word is dropped and counted in ``DEMAP_DROPS`` when its path has no enabled
@@ -464,9 +466,10 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - path p: bits 6:0 base row (even), bits 15:8 rows (even). The path is
        enabled with 6 rows or more and base + rows at most 128; fewer rows
        disable it, and base + rows above 128 disables it and raises the
-       receive queue overflow alarm once. A write to a path whose queue is
-       not empty flushes the queue (its blocks are dropped and it waits for
-       the next start block) and takes effect within ten cycles of the write. Regions
+       receive queue overflow alarm once. A write that changes the region
+       makes the path wait for the next start block, and a write to a path
+       whose queue is not empty also flushes the queue (its blocks are
+       dropped). It takes effect within ten cycles of the write. Regions
        of enabled paths must not overlap; where they do, both paths carry
        broken packets. Rows per path are given in the plan, section Path
        queues (six for a path of up to four positions)

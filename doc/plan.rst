@@ -74,10 +74,12 @@ and no region of the size given in Path queues overflows:
   excess, which still cover one word. Within a round the level can fall
   below eight while the path's positions are absent from the words, for less
   than 12.8 cycles at line rate. The path then keeps its credit (at most
-  three words) instead of reading short, and only a path that has owed two
+  seven words) instead of reading short, and only a path that has owed two
   words for 15 cycles reads what it holds.
 - The framer pays for every word it holds off. A path's credit is capped at
-  three words, so a hold-off beyond that is lost from the map rate and only
+  seven words, which hold the words given back from the pipeline when the
+  hold-off is seen and about three words of hold-off on a path of 80
+  positions. A longer hold-off is lost from the map rate and only
   the 1 % margin and the client's idles win it back. The region sizes below
   hold with ``map_ready`` high; a framer that holds off for long on a busy
   path overflows its queue.
@@ -408,8 +410,8 @@ We build it as follows.
   until start (every kept block, or those from the first start on). The
   next stage only chooses one, and the blocks are compacted on the way to
   the queue writer. A path drops its input until a start block after reset,
-  after ``flush``, after a queue overflow of its own and while its queue is
-  flushed for a region change. The calendar select of a path's latest append
+  after ``flush``, after a queue overflow of its own and after every region
+  change of its own, also one loaded at once on an empty queue. The calendar select of a path's latest append
   goes with its blocks as ``wr_cal``. Receive writes no error tags.
 - ``flush`` empties every gather buffer and the drain register, and the
   group handed on in the cycle of the flush is dropped whole in the filter.
@@ -595,13 +597,14 @@ Map scheduler and framer output
   RATE_B, chosen by the calendar of the last blocks written into the path's
   queue, so the rate follows a resize when the first blocks of the new
   calendar reach the queue. A carry gives the path one more word of credit
-  (at most three owed, further carries are lost).
+  (at most seven owed, words given back included, and further carries are
+  lost).
 - A path is due when it has credit, its region is enabled, and its word can
   go at once. The level is taken from the cycle before: the path then held
   at least eight places beyond the reads already chosen for it (eight for a
   read granted in that cycle or in the count stage, and the count of a read
-  being issued), or it held nothing, had nothing on its way and no packet
-  open, or its start waits for the start level, or it has owed two words for
+  being issued), or it held nothing, had no read with places on its way and
+  no packet open, or its start waits for the start level, or it has owed two words for
   15 cycles in a row. A path inside a packet with fewer than eight places is
   not due and keeps its credit.
 - One due path a cycle, in round-robin order, reads its next eight places.
@@ -636,8 +639,9 @@ front of the output.
   of fewer than eight places (keeping the credit) when its estimate at the
   grant was wrong, so that blocks arriving in bursts and the small excess of
   the map rate do not underrun a packet. A path with nothing held and no
-  packet open sends idles at once. A path that has owed two words for 15
-  cycles reads what it holds.
+  packet open sends idles at once, one word for each grant. A path that has
+  owed two words for 15 cycles reads what it holds once no read of it is on
+  its way.
 - Reads are speculative. The start rule is taken one cycle before the read
   is walked, as the places held (``held``) plus those of the read and of the
   younger reads of the path in flight, and as ``terms_written`` less the
@@ -667,14 +671,16 @@ front of the output.
 - While the framer holds off, paths are still chosen as long as the words
   in the pipeline, the word register and the output queue number fewer than
   three, so a word that becomes due during a hold-off is waiting when
-  ``map_ready`` rises, and no word is read only to be given back. Covering
+  ``map_ready`` rises. The words already in the pipeline when the hold-off is
+  seen are given back and keep their credit. Covering
   the eight cycles of the pipeline after a long hold-off as well would take
   six more words of output queue, about 3,200 registers, which we did not
   build.
 - While a path's queue is flushed for a region change, its terminates
   consumed are set to its terminates written, since the flushed ones are
-  never read. The packet open on the path then ends with an error block and
-  a terminate when the path has owed two words for 15 cycles.
+  never read. The packet open on the path's map output then ends with an
+  error block and a terminate before the path's next start, or when the path
+  has owed two words for 15 cycles with nothing held.
 
 For the cycle time we build it as follows.
 
