@@ -157,6 +157,10 @@ module map_scheduler
   // the places held less the read being issued and eight for each read
   // chosen since. Writes of that cycle are not counted, so the test never
   // passes more than the truth, and the count stage checks the read again.
+  // A path that has owed two words for 15 cycles is made sendable only when
+  // no read of it is on its way or was granted in the cycle before, and
+  // never right behind its own grant. The count stage would cancel such a
+  // read as busy, and the path would take every grant while sending nothing.
   logic [PATHS-1:0] sendable;
   logic [PATHS-1:0] urgent;            // sendable and owing three words
   logic [PATHS-1:0] level_ok_granted;  // for a path granted in the cycle before
@@ -196,7 +200,8 @@ module map_scheduler
       idle_ok    = waiting[p] && !start_ready[p];
       passed_ok  = level >= 11'(chosen + 6'd8) || empty_ok || idle_ok;
       granted_ok = level >= 11'(chosen + 6'd16) || empty_ok || idle_ok;
-      patient    = !level_ok[p] && due[p] >= 3'd2 && patience[p] >= 4'd14;
+      patient    = !level_ok[p] && due[p] >= 3'd2 && patience[p] >= 4'd14 &&
+                   !reading && !(record_valid[0] && record_hot[0][p]);
       level_ok_passed[p]  <= passed_ok;
       level_ok_granted[p] <= granted_ok;
       if (!rst_n || !enabled[p]) begin
@@ -206,9 +211,9 @@ module map_scheduler
         urgent_granted[p]   <= 1'b0;
       end else begin
         sendable_passed[p]  <= due_kept[p] != 3'd0 && (passed_ok || due_kept[p] >= 3'd2 && patient);
-        sendable_granted[p] <= due_granted[p] != 3'd0 && (granted_ok || due_granted[p] >= 3'd2 && patient);
+        sendable_granted[p] <= due_granted[p] != 3'd0 && granted_ok;
         urgent_passed[p]    <= due_kept[p] >= 3'd3 && (passed_ok || patient);
-        urgent_granted[p]   <= due_granted[p] >= 3'd3 && (granted_ok || patient);
+        urgent_granted[p]   <= due_granted[p] >= 3'd3 && granted_ok;
       end
     end
   end
