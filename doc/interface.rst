@@ -211,11 +211,16 @@ high, ``map_valid`` is never low for more than eight consecutive rising edges
 while some path is due. A path is due when it has map credit from its RATE,
 its receive region is enabled, and in the cycle before it held at least eight
 blocks beyond the words already chosen for it, or held none and had no packet
-open, or it waits with a start for the start level, or has owed two words for
-15 cycles (the plan, section Map scheduler and framer output). Every word the framer holds
-off is owed to the path's rate, which can bank seven words, counting the words
-given back from the pipeline when the hold-off is seen (about three words of
-hold-off on a path of 80 positions). ``demap_ready`` is 0
+open and no read with blocks on its way, or it waits with a start for the
+start level, or has owed two words for 15 cycles with no read of it on its
+way (the plan, section Map scheduler and framer output). Every word the
+framer holds off is owed to the path's rate, which can bank seven words,
+counting the words given back from the pipeline when the hold-off is seen.
+A hold-off of up to four cycles in every 100 cycles is repaid in full on a
+path of 80 positions whose map rate is 0.2 % to 0.8 % above its slot rate.
+The map can then lag by up to seven words, which it sends back to back at
+one word per cycle. A longer or more frequent hold-off is lost from the map
+rate. ``demap_ready`` is 0
 while ``core_rst_n`` is asserted, falling with it, and rises at the fifth rising
 edge after ``core_rst_n`` rises (the sixth when the rise meets an edge). A demap
 word is dropped and counted in ``DEMAP_DROPS`` when its path has no enabled
@@ -467,9 +472,10 @@ RW registers read back what was written. W1C bits clear when written with 1.
        enabled with 6 rows or more and base + rows at most 128; fewer rows
        disable it, and base + rows above 128 disables it and raises the
        receive queue overflow alarm once. A write that changes the region
-       makes the path wait for the next start block, and a write to a path
-       whose queue is not empty also flushes the queue (its blocks are
-       dropped). It takes effect within ten cycles of the write. Regions
+       makes the path drop its input until the next start block, and also
+       flushes the queue when it is not empty (its blocks are dropped). It
+       takes effect within ten cycles of the write. A write of the region
+       in use changes nothing. Regions
        of enabled paths must not overlap; where they do, both paths carry
        broken packets. Rows per path are given in the plan, section Path
        queues (six for a path of up to four positions)
@@ -497,10 +503,8 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - bits 10:0 blocks held in the receive queue, bits 26:16 in the transmit
        queue
 
-A region write to a path whose queue is not empty drops the path's held
-blocks, makes it drop input until the next start block, and takes effect
-within ten cycles of the write. Calendar registers may be written at any time; software
-writes only the calendar that is not in use.
+Calendar registers may be written at any time; software writes only the
+calendar that is not in use.
 
 Further details of the fields:
 

@@ -78,9 +78,10 @@ and no region of the size given in Path queues overflows:
   words for 15 cycles reads what it holds.
 - The framer pays for every word it holds off. A path's credit is capped at
   seven words, which hold the words given back from the pipeline when the
-  hold-off is seen and about three words of hold-off on a path of 80
-  positions. A longer hold-off is lost from the map rate and only
-  the 1 % margin and the client's idles win it back. The region sizes below
+  hold-off is seen as well as the words held off. The hold-off that is
+  repaid in full is given in the interface, section Framer link. A longer
+  one is lost from the map rate, and only the 1 % margin and the client's
+  idles win it back. The region sizes below
   hold with ``map_ready`` high; a framer that holds off for long on a busy
   path overflows its queue.
 
@@ -410,9 +411,10 @@ We build it as follows.
   until start (every kept block, or those from the first start on). The
   next stage only chooses one, and the blocks are compacted on the way to
   the queue writer. A path drops its input until a start block after reset,
-  after ``flush``, after a queue overflow of its own and after every region
-  change of its own, also one loaded at once on an empty queue. The calendar select of a path's latest append
-  goes with its blocks as ``wr_cal``. Receive writes no error tags.
+  after ``flush``, after a queue overflow of its own and after every change
+  of its own region, also one taken at once on an empty queue. The calendar
+  select of a path's latest append goes with its blocks as ``wr_cal``.
+  Receive writes no error tags.
 - ``flush`` empties every gather buffer and the drain register, and the
   group handed on in the cycle of the flush is dropped whole in the filter.
   Those blocks came before the flush, and a start among them would
@@ -456,15 +458,17 @@ The queue is shared by both directions. Its decisions:
   the path disabled and pulses ``region_fault`` once, which the direction
   reports as its queue overflow alarm.
 - The queue compares the region asked for with the one in use and
-  registers the result, so it acts on a change one cycle later. The changed
-  region is then taken at once when the path holds nothing and no write or
-  read of it is under way. Otherwise the path is flushed: from the next
-  cycle ``flushing`` is 1, ``held`` is 0 and every write of the path is
-  dropped (``wr_dropped``), and once the reads in flight have left, the new
-  region is taken with empty pointers. A flush takes at most ten cycles,
-  far less than one AHB transfer. The writer treats ``flushing`` like an
-  overflow and drops its input until a start block, and the map ends a
-  packet that the flush cut with an error block and a terminate. A region
+  registers the result, so it acts on a change one cycle later, and
+  ``flushing`` is 1 from that cycle. The changed region is taken in that
+  cycle when the path holds nothing and no write or read of it is under
+  way, and ``flushing`` then falls after one cycle. Otherwise the path is
+  flushed: ``flushing`` stays 1, from the next cycle ``held`` is 0 and
+  every write of the path is dropped (``wr_dropped``), and once the reads
+  in flight have left, the new region is taken with empty pointers. A flush
+  takes at most ten cycles, far less than one AHB transfer. The writer
+  treats ``flushing`` like an overflow and drops its input until a start
+  block, so every change of region starts that drop, and the map ends a
+  packet that the change cut with an error block and a terminate. A region
   write therefore never waits on traffic, and a path can be resized or
   moved while it carries traffic at the cost of the packets in its queue.
 - The queue does not check that regions are disjoint. Two enabled paths
@@ -604,9 +608,11 @@ Map scheduler and framer output
   at least eight places beyond the reads already chosen for it (eight for a
   read granted in that cycle or in the count stage, and the count of a read
   being issued), or it held nothing, had no read with places on its way and
-  no packet open, or its start waits for the start level, or it has owed two words for
-  15 cycles in a row. A path inside a packet with fewer than eight places is
-  not due and keeps its credit.
+  no packet open, or its start waits for the start level, or it has owed
+  two words for 15 cycles in a row and no read of it was granted in that
+  cycle, is in the count stage or is on its way with places. Otherwise a
+  path inside a packet with fewer than eight places is not due and keeps
+  its credit.
 - One due path a cycle, in round-robin order, reads its next eight places.
   The word sent holds the path's blocks up to the first start block that may
   not yet be sent, then idles; or, after an underrun, the error block, the
@@ -631,9 +637,9 @@ The scheduler is a pipeline of arbitration, count, the queue's three read
 stages, a tag stage, the walk over the places read, and a word register in
 front of the output.
 
-- Due paths that owe three words are served first, round robin among them,
-  then the others round robin. A word that is given back, or a read squashed
-  with it, returns its credit.
+- Due paths that owe three words or more are served first, round robin
+  among them, then the others round robin. A word that is given back, or a
+  read squashed with it, returns its credit.
 - The count is the places held, at most eight. The due rule keeps short
   reads out of the arbitration, and the count stage still puts off a read
   of fewer than eight places (keeping the credit) when its estimate at the
@@ -653,6 +659,11 @@ front of the output.
   tries again.
 - A start found inside a packet, which follows an overflow or a flush, ends
   that packet with an error block and a terminate, and is read again.
+- A word of fewer than eight places that ends inside a packet is an
+  underrun only when the path holds nothing beyond it and no younger read
+  of the path has places. Otherwise the rest of the packet is still held or
+  being read, so the word is given back with its credit, the younger reads
+  of the path are squashed with it, and the places are read again.
 - At an underrun the error block goes in the first free slot and the
   terminate after it; with only the last slot free, the error block replaces
   the last block read, which is dropped.

@@ -162,7 +162,7 @@ module map_scheduler
   // never right behind its own grant. The count stage would cancel such a
   // read as busy, and the path would take every grant while sending nothing.
   logic [PATHS-1:0] sendable;
-  logic [PATHS-1:0] urgent;            // sendable and owing three words
+  logic [PATHS-1:0] urgent;            // sendable and owing three words or more
   logic [PATHS-1:0] level_ok_granted;  // for a path granted in the cycle before
   logic [PATHS-1:0] level_ok_passed;
   logic [PATHS-1:0] sendable_granted;
@@ -279,9 +279,10 @@ module map_scheduler
     return result;
   endfunction
 
-  // Paths that owe three words go first, since their next credit would be
-  // lost; round robin within each group. The hold-off only gates the choice,
-  // so that it stays off the round-robin logic.
+  // Paths that owe three words or more go first, so that a path behind its
+  // rate catches up before its credit reaches the cap of seven. Round robin
+  // within each group. The hold-off only gates the choice, so that it stays
+  // off the round-robin logic.
   logic [PATHS-1:0] choice;
 
   always_comb begin
