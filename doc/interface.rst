@@ -9,10 +9,9 @@ of a multi-block bus is bits 65:0 and first in time.
 Blocks
 ------
 
-Every bus carries 66-bit blocks as defined by 64B/66B coding. Bits 1:0 hold
-the sync header as a binary number: ``01`` (bit 0 set) for data, ``10`` (bit
-1 set) for control; ``00`` and ``11`` are invalid. Bits 9:2 are the block type
-of a control block. The blocks that the design tells apart are:
+Every bus carries 66-bit blocks as defined by 64B/66B coding. Bits 1:0 are the
+sync header (``01`` data, ``10`` control, others invalid) and bits 9:2 are the
+block type of a control block. The blocks that the design tells apart are:
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +211,16 @@ high, ``map_valid`` is never low for more than eight consecutive rising edges
 while some path is due. A path is due when it has map credit from its RATE,
 its receive region is enabled, and in the cycle before it held at least eight
 blocks beyond the words already chosen for it, or held none and had no packet
-open, or it waits with a start for the start level, or has owed two words for
-15 cycles (the plan, section Map scheduler and framer output). Every word the framer holds
-off is owed to the path's rate, which can bank only three words. ``demap_ready`` is 0
+open and no read with blocks on its way, or it waits with a start for the
+start level, or has owed two words for 15 cycles with no read of it on its
+way (the plan, section Map scheduler and framer output). Every word the
+framer holds off is owed to the path's rate, which can bank seven words,
+counting the words given back from the pipeline when the hold-off is seen.
+A hold-off of up to four cycles in every 100 cycles is repaid in full on a
+path of 80 positions whose map rate is 0.2 % to 0.8 % above its slot rate.
+The map can then lag by up to seven words, which it sends back to back at
+one word per cycle. A longer or more frequent hold-off is lost from the map
+rate. ``demap_ready`` is 0
 while ``core_rst_n`` is asserted, falling with it, and rises at the fifth rising
 edge after ``core_rst_n`` rises (the sixth when the rise meets an edge). A demap
 word is dropped and counted in ``DEMAP_DROPS`` when its path has no enabled
@@ -229,8 +235,7 @@ taken at the three rising edges before it was offered to the queue, and the
 drop then goes on to the next start word. A word is offered when it is not
 dropped ahead of the queue (it is written whole or from its start, or the
 error block and the terminate are written alone for it), whether or not the
-queue then takes it. A word of the path taken at the edge right after
-a write that the queue refused is offered too, and refused.
+queue then takes it.
 
 If the blocks already queued for the path end inside a packet (their last
 start has no terminate after it), the packet is ended on the lane with an
@@ -258,8 +263,7 @@ Lane receive and transmit
 ``rx_fclkL``. Every ``tx_dataL`` transition falls within 150 ps of the falling
 ``tx_fclkL`` edge, so the far end samples on that falling edge with 1.13 ns of
 setup and hold. Each lane carries one overhead block and then ``OH_INTERVAL``
-rounds of 20 calendar slots, repeatedly. The OAM blocks of one path must be at
-least eight blocks apart.
+rounds of 20 calendar slots, repeatedly.
 
 AHB-Lite
 ~~~~~~~~
@@ -467,11 +471,11 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - path p: bits 6:0 base row (even), bits 15:8 rows (even). The path is
        enabled with 6 rows or more and base + rows at most 128; fewer rows
        disable it, and base + rows above 128 disables it and raises the
-       receive queue overflow alarm once. A write that changes the region of a
-       path whose queue is not empty flushes the queue (its blocks are
-       dropped and it waits for the next start block) and takes effect
-       within ten cycles of the write. A write of the region in use changes
-       nothing. Regions
+       receive queue overflow alarm once. A write that changes the region
+       makes the path drop its input until the next start block, and also
+       flushes the queue when it is not empty (its blocks are dropped). It
+       takes effect within ten cycles of the write. A write of the region
+       in use changes nothing. Regions
        of enabled paths must not overlap; where they do, both paths carry
        broken packets. Rows per path are given in the plan, section Path
        queues (six for a path of up to four positions)
@@ -499,11 +503,8 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - bits 10:0 blocks held in the receive queue, bits 26:16 in the transmit
        queue
 
-A write that changes the region of a path whose queue is not empty drops
-the path's held blocks, makes it drop input until the next start block, and
-takes effect within ten cycles of the write. A write of the region in use
-changes nothing. Calendar registers may be written at any time; software
-writes only the calendar that is not in use.
+Calendar registers may be written at any time; software writes only the
+calendar that is not in use.
 
 Further details of the fields:
 

@@ -54,7 +54,7 @@ module map_scheduler
 
   // PER-PATH STATE
   logic [15:0] accumulator [PATHS];
-  logic [1:0]  due         [PATHS];
+  logic [2:0]  due         [PATHS];   // words owed, given-back words included
   logic [PATHS-1:0] in_packet;
   logic [PATHS-1:0] dropping;
   logic [PATHS-1:0] waiting;          // head of queue is a start not yet sendable
@@ -68,8 +68,8 @@ module map_scheduler
   logic [PATHS-1:0] cancelled;
   logic [PATHS-1:0] cancel;
   logic [PATHS-1:0] level_ok;
-  logic [1:0]  due_kept    [PATHS];   // due after this cycle without a grant
-  logic [1:0]  due_granted [PATHS];   // and with one
+  logic [2:0]  due_kept    [PATHS];   // due after this cycle without a grant
+  logic [2:0]  due_granted [PATHS];   // and with one
 
   // Word stage
   logic            out_valid;
@@ -103,16 +103,16 @@ module map_scheduler
     logic [8:0]  high_sum;
     logic        low_carry;
     logic        credit;
-    logic [2:0]  total;
-    logic [1:0]  kept;
-    logic [1:0]  granted;
+    logic [3:0]  total;
+    logic [2:0]  kept;
+    logic [2:0]  granted;
 
     assign rate     = last_cal[p] ? rate_b[16*p +: 16] : rate_a[16*p +: 16];
     assign low_sum  = {1'b0, accumulator[p][7:0]} + {1'b0, rate[7:0]};
     assign high_sum = {1'b0, accumulator[p][15:8]} + {1'b0, rate[15:8]} + {8'd0, low_carry};
-    assign total    = {1'b0, due[p]} + {2'b00, credit} + {2'b00, restored[p]} + {2'b00, cancelled[p]};
-    assign kept     = (total > 3'd3) ? 2'd3 : total[1:0];
-    assign granted  = (total > 3'd4) ? 2'd3 : 2'(total - 3'd1);
+    assign total    = {1'b0, due[p]} + {3'd0, credit} + {3'd0, restored[p]} + {3'd0, cancelled[p]};
+    assign kept     = (total > 4'd7) ? 3'd7 : total[2:0];
+    assign granted  = (total > 4'd8) ? 3'd7 : 3'(total - 4'd1);
 
     assign due_kept[p]    = kept;
     assign due_granted[p] = granted;
@@ -132,7 +132,7 @@ module map_scheduler
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || level_ok[p] || due[p] < 2'd2) begin
+      if (!rst_n || level_ok[p] || due[p] < 3'd2) begin
         patience[p] <= '0;
       end else if (patience[p] != 4'd15) begin
         patience[p] <= patience[p] + 4'd1;
@@ -157,8 +157,12 @@ module map_scheduler
   // the places held less the read being issued and eight for each read
   // chosen since. Writes of that cycle are not counted, so the test never
   // passes more than the truth, and the count stage checks the read again.
+  // A path that has owed two words for 15 cycles is made sendable only when
+  // no read of it is on its way or was granted in the cycle before, and
+  // never right behind its own grant. The count stage would cancel such a
+  // read as busy, and the path would take every grant while sending nothing.
   logic [PATHS-1:0] sendable;
-  logic [PATHS-1:0] urgent;            // sendable and owing three words
+  logic [PATHS-1:0] urgent;            // sendable and owing three words or more
   logic [PATHS-1:0] level_ok_granted;  // for a path granted in the cycle before
   logic [PATHS-1:0] level_ok_passed;
   logic [PATHS-1:0] sendable_granted;
@@ -174,7 +178,8 @@ module map_scheduler
     for (int p = 0; p < PATHS; p++) begin
       logic [10:0] level;
       logic [5:0]  chosen;      // places chosen beyond the held count
-      logic        moving;
+      logic        reading;     // a read with places is on its way
+      logic        empty_ok;
       logic        idle_ok;
       logic        passed_ok;
       logic        granted_ok;
@@ -184,16 +189,19 @@ module map_scheduler
       if (record_valid[0] && record_hot[0][p]) begin
         chosen = chosen + 6'd8;
       end
-      moving = 1'b0;
-      for (int s = 0; s < RECORDS - 1; s++) begin
-        moving = moving || record_valid[s] && record_hot[s][p];
+      // With nothing held, the reads granted in this cycle and the one
+      // before are counted at zero places, so only older reads can open a
+      // packet.
+      reading = 1'b0;
+      for (int s = ISSUE; s < RECORDS - 1; s++) begin
+        reading = reading || record_valid[s] && !record_squashed[s] && record_count[s] != 4'd0 && record_hot[s][p];
       end
+      empty_ok   = level == 11'd0 && !reading && !in_packet[p];
       idle_ok    = waiting[p] && !start_ready[p];
-      passed_ok  = level >= 11'(chosen + 6'd8) ||
-                   level == 11'd0 && !moving && !in_packet[p] ||
-                   idle_ok;
-      granted_ok = level >= 11'(chosen + 6'd16) || idle_ok;
-      patient    = !level_ok[p] && due[p] >= 2'd2 && patience[p] >= 4'd14;
+      passed_ok  = level >= 11'(chosen + 6'd8) || empty_ok || idle_ok;
+      granted_ok = level >= 11'(chosen + 6'd16) || empty_ok || idle_ok;
+      patient    = !level_ok[p] && due[p] >= 3'd2 && patience[p] >= 4'd14 &&
+                   !reading && !(record_valid[0] && record_hot[0][p]);
       level_ok_passed[p]  <= passed_ok;
       level_ok_granted[p] <= granted_ok;
       if (!rst_n || !enabled[p]) begin
@@ -202,10 +210,10 @@ module map_scheduler
         urgent_passed[p]    <= 1'b0;
         urgent_granted[p]   <= 1'b0;
       end else begin
-        sendable_passed[p]  <= due_kept[p] != 2'd0 && (passed_ok || due_kept[p] >= 2'd2 && patient);
-        sendable_granted[p] <= due_granted[p] != 2'd0 && (granted_ok || due_granted[p] >= 2'd2 && patient);
-        urgent_passed[p]    <= due_kept[p] == 2'd3 && (passed_ok || patient);
-        urgent_granted[p]   <= due_granted[p] == 2'd3 && (granted_ok || patient);
+        sendable_passed[p]  <= due_kept[p] != 3'd0 && (passed_ok || due_kept[p] >= 3'd2 && patient);
+        sendable_granted[p] <= due_granted[p] != 3'd0 && granted_ok;
+        urgent_passed[p]    <= due_kept[p] >= 3'd3 && (passed_ok || patient);
+        urgent_granted[p]   <= due_granted[p] >= 3'd3 && granted_ok;
       end
     end
   end
@@ -271,9 +279,10 @@ module map_scheduler
     return result;
   endfunction
 
-  // Paths that owe three words go first, since their next credit would be
-  // lost; round robin within each group. The hold-off only gates the choice,
-  // so that it stays off the round-robin logic.
+  // Paths that owe three words or more go first, so that a path behind its
+  // rate catches up before its credit reaches the cap of seven. Round robin
+  // within each group. The hold-off only gates the choice, so that it stays
+  // off the round-robin logic.
   logic [PATHS-1:0] choice;
 
   always_comb begin
@@ -315,15 +324,18 @@ module map_scheduler
   // of the map rate neither cause an underrun nor stop a packet start. An
   // empty path between packets sends idles at once. A path that still owes
   // two words after its grant and has waited fifteen times in a row goes
-  // ahead with what it holds.
+  // ahead with what it holds, once no read of it is on its way, since such
+  // a read can open a packet whose blocks are not yet counted here.
   //
   // The places free are taken a cycle early for every path, after a read
   // of eight when the path was granted in that cycle, which is then issued
   // just before. The writes of that cycle are missing, and a shorter or
   // cancelled read is taken as eight, so the count never exceeds the truth.
   // Reads on their way are found a cycle early in the same way, a read just
-  // granted counting as one. A path that begins a flush has lost its places
-  // and reads none.
+  // granted counting as one unless nothing was held. It then has no places,
+  // so the grant behind it is counted exactly and an empty path sends a word
+  // for every grant. A path that begins a flush has lost its places and
+  // reads none.
   logic [3:0]  free_places [PATHS];  // at most eight
   logic [7:0]  free_mask   [PATHS];
   logic [PATHS-1:0] free_below;
@@ -332,7 +344,7 @@ module map_scheduler
   logic [3:0]  count_free;
   logic [7:0]  count_mask;
   logic [3:0]  count_places;
-  logic [1:0]  count_due;
+  logic [2:0]  count_due;
   logic [3:0]  count_patience;
   logic        count_wait;
   logic        count_defer;
@@ -355,15 +367,14 @@ module map_scheduler
       if (record_hot[0][p]) begin
         places        = at_least(level, 5'd16) ? 4'd8 : at_least(level, 5'd8) ? 4'(level[2:0]) : 4'd0;
         free_below[p] <= !at_least(level, 5'd16);
-        free_none[p]  <= 1'b0;
       end else begin
         places        = at_least(level, 5'd8) ? 4'd8 : level[3:0];
         free_below[p] <= !at_least(level, 5'd8);
-        free_none[p]  <= level == 11'd0;
       end
+      free_none[p]   <= level == 11'd0;
       free_places[p] <= places;
       free_mask[p]   <= 8'((1 << places) - 1);
-      moving = record_valid[0] && record_hot[0][p];
+      moving = record_valid[0] && record_hot[0][p] && level != 11'd0;
       for (int s = ISSUE; s < RECORDS - 1; s++) begin
         moving = moving || record_valid[s] && !record_squashed[s] && record_count[s] != 4'd0 && record_hot[s][p];
       end
@@ -403,7 +414,7 @@ module map_scheduler
     count_mask   = (count_wait || flush_now) ? 8'd0 : count_mask;
     count_short  = record_valid[0] && !count_wait && count_below &&
                    (count_defer || count_busy || !count_none) &&
-                   !(count_due >= 2'd2 && count_patience == 4'd15);
+                   !(count_due >= 3'd2 && count_patience == 4'd15 && !count_busy);
     count_cancel = record_valid[0] && ret_valid && (ret_hot & record_hot[0]) != '0 || count_short;
     for (int p = 0; p < PATHS; p++) begin
       cancel[p] = count_cancel && record_hot[0][p];
@@ -470,6 +481,8 @@ module map_scheduler
   logic [5:0]  look_terms;
   logic [7:0]  allow_level;
   logic [7:0]  allow_terms;        // bit j: more than j terminates held
+  logic        ahead_reading;      // a younger read of the path has places
+  logic        held_beyond;        // places of the path beyond the read walked next
 
   // The reads ahead are summed a cycle early. A give-back squashes every
   // younger read of its path, the one looked at too, so a squash in
@@ -484,6 +497,13 @@ module map_scheduler
     end
     for (int k = 0; k < 8; k++) begin
       level_needed[k] <= 5'(START_LEVEL + k) - reads;
+    end
+    ahead_reading <= 1'b0;
+    for (int s = ISSUE; s < LOOK - 1; s++) begin
+      if (record_valid[s] && !record_squashed[s] && record_count[s] != 4'd0 &&
+          (record_hot[s] & record_hot[LOOK-1]) != '0) begin
+        ahead_reading <= 1'b1;
+      end
     end
     last_same    <= record_valid[LOOK] && (record_hot[LOOK] & record_hot[LOOK-1]) != '0;
     consume_same <= (record_hot[LAST] & record_hot[LOOK-1]) != '0;
@@ -530,6 +550,7 @@ module map_scheduler
     for (int j = 0; j < 8; j++) begin
       allow_terms[j] <= look_terms > 6'(j);
     end
+    held_beyond <= look_held != 11'd0 || ahead_reading;
   end
 
   // TAG STAGE
@@ -625,7 +646,9 @@ module map_scheduler
   // packets a start goes only under the start rule, and otherwise the word
   // stops there; a dropping path discards up to its first start. A start
   // inside a packet (after an overflow or a flush) ends that packet with an
-  // error block and a terminate, and the start is read again. Each place is
+  // error block and a terminate, and the start is read again. A short word
+  // that ends inside a packet is an underrun only when nothing of the path
+  // is held beyond it, and is otherwise held back. Each place is
   // decided from prefixes over the places before it, so that the walk has
   // no chain through the word.
   logic [7:0]  boundary_at;    // between packets before the place
@@ -640,7 +663,9 @@ module map_scheduler
   logic        dropping_end;
   logic        stopped;        // word ends before its last place
   logic        aborted;
+  logic        short_end;      // fewer than eight places, ending inside a packet
   logic        underrun;
+  logic        holdback;       // and the packet goes on in places held
   logic        drop_whole;     // the cut packet began in the slot before
   logic [3:0]  stop_return;
   logic [3:0]  terms_taken;
@@ -663,7 +688,9 @@ module map_scheduler
     end
     stopped     = bad != 8'd0;
     aborted     = cut != 8'd0;
-    underrun    = !stopped && !boundary_end && places != 4'd8;
+    short_end   = !stopped && !boundary_end && places != 4'd8;
+    underrun    = short_end && !held_beyond;
+    holdback    = short_end && held_beyond;
     drop_whole  = cut[7] && start_tag[6];
     terms_taken = '0;
     stop_return = '0;
@@ -694,7 +721,8 @@ module map_scheduler
   end
 
   // Results of the word
-  assign commit        = !squashed && absorb;
+  // A word held back is given back whole and sent again with more places
+  assign commit        = !squashed && absorb && !holdback;
   assign in_packet_new = !stopped && !underrun && !boundary_end;
   assign dropping_new  = !stopped && (underrun || dropping_end);
 
@@ -704,15 +732,15 @@ module map_scheduler
       ret_hot        <= '0;
       alarm_underrun <= 1'b0;
     end else begin
-      ret_valid      <= !squashed && places != 4'd0 && (!absorb || stopped);
-      ret_hot        <= (!squashed && places != 4'd0 && (!absorb || stopped)) ? record_hot[LAST] : '0;
+      ret_valid      <= !squashed && places != 4'd0 && (!absorb || stopped || holdback);
+      ret_hot        <= (!squashed && places != 4'd0 && (!absorb || stopped || holdback)) ? record_hot[LAST] : '0;
       alarm_underrun <= commit && underrun;
     end
   end
 
   always_ff @(posedge clk) begin
     ret_path  <= path;
-    ret_count <= absorb ? stop_return : places;
+    ret_count <= (absorb && !holdback) ? stop_return : places;
   end
 
   always_comb begin
