@@ -120,6 +120,21 @@ module bursa_far_end (
     end
   endfunction
 
+  // Entries already built become noise, keeping each lane's delay
+  function automatic void blank_lanes();
+    lane_entry_t filler;
+    int          size;
+    for (int lane = 0; lane < 4; lane++) begin
+      size = lane_q[lane].size();
+      lane_q[lane].delete();
+      for (int k = 0; k < size; k++) begin
+        filler.data = {noise_block(), noise_block(), noise_block(), noise_block()};
+        filler.index = -1;
+        lane_q[lane].push_back(filler);
+      end
+    end
+  endfunction
+
   // SENDING
   function automatic void begin_period();
     period_count++;

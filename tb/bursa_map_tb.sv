@@ -440,6 +440,7 @@ module bursa_map_tb;
     if (name == "calendars") return 80000.0;
     if (name == "lock") return 90000.0;
     if (name == "backpressure") return 60000.0;
+    if (name == "receive_rules") return 80000.0;
     return 40000.0;
   endfunction
 
@@ -2429,6 +2430,371 @@ module bursa_map_tb;
     bus.clear_alarms();
   endtask
 
+  // RECEIVE RULES
+  // Directed cases, one after another, each from a core reset with a plan
+  // of its own. +case=NAME runs one of them.
+  string       rules_only = "";
+  int          rules_path = -1;          // path whose first client block is kept
+  bit          rules_seen = 1'b0;
+  logic [65:0] rules_first;
+  int          rules_blocks;             // client blocks in the word that held it
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && rules_path >= 0 && !rules_seen && map_valid && map_ready && map_path == rules_path) begin
+      for (int place = 0; place < 8; place++) begin
+        if (!rules_seen && !is_idle(map_data[66*place +: 66])) begin
+          rules_seen = 1'b1;
+          rules_first = map_data[66*place +: 66];
+          rules_blocks = 0;
+          for (int other = 0; other < 8; other++) rules_blocks += !is_idle(map_data[66*other +: 66]);
+        end
+      end
+    end
+  end
+
+  function automatic bit rules_selected(input string name);
+    return rules_only == "" || rules_only == name;
+  endfunction
+
+  function automatic void rules_verdict(input string name, input string result, input bit good);
+    note($sformatf("case %s: %s: %s", name, result, good ? "PASS" : "FAIL"));
+    if (!good) fail($sformatf("case %s failed", name));
+  endfunction
+
+  // Blocks of a script by kind, numbered as the path's stream
+  function automatic void script_kinds(input packet_source source, input string kinds);
+    for (int place = 0; place < kinds.len(); place++) begin
+      if (kinds[place] == "I") begin
+        source.script_q.push_back(IDLE_BLOCK);
+      end else begin
+        source.number++;
+        case (kinds[place])
+          "S": source.script_q.push_back(control_block(TYPE_START, 1'b0, source.path, source.number));
+          "T": source.script_q.push_back(control_block(TERMINATE_TYPES[0], 1'b0, source.path, source.number));
+          default: source.script_q.push_back(data_block(1'b0, source.path, source.number));
+        endcase
+      end
+    end
+  endfunction
+
+  // Core reset with the lanes silent. Entries already built for the lanes
+  // are blanked, so no block of the last case reaches the pins again.
+  task automatic rules_reset();
+    realtime released;
+    far.sending = 1'b0;
+    framer.ready_mode = 0;
+    framer.demap_enable = 1'b0;
+    rules_path = -1;
+    @(posedge core_clk);
+    #(0.3 * plan.period_ns);
+    core_rst_n = 1'b0;
+    #(40.0);
+    core_rst_n = 1'b1;
+    released = $realtime;
+    wait_core_access(released);
+    far.blank_lanes();
+    for (int path = 0; path < 32; path++) begin
+      rx_boards[path].expect_q.delete();
+      rx_boards[path].oam_q.delete();
+      rx_sources[path] = null;
+    end
+    for (int lane = 0; lane < 4; lane++) far.set_lag(lane, 25);
+    plan.interval = 8;
+    plan.calendar_clear();
+  endtask
+
+  // IDLE PATH RATE
+  // One enabled path with no blocks and RATE_A 51,454 (80 positions at
+  // 1.005 and 1023 rounds) must send an idle word for every carry.
+  task automatic rules_idle_rate();
+    longint first_count;
+    longint words;
+    real    expected;
+
+    rules_reset();
+    bus.write(plan.path_reg(0, PATH_RX_REGION), {16'd0, 8'd24, 8'd0});
+    bus.write(plan.path_reg(0, PATH_RATE_A), 51454);
+    repeat (200) @(posedge core_clk);
+    first_count = framer.path_words[0];
+    repeat (2000) @(posedge core_clk);
+    words = framer.path_words[0] - first_count;
+    expected = 2000.0 * 51454.0 / 65536.0;
+    rules_verdict("item4", $sformatf("idle path rate: %0d words in 2000 cycles, expected %0.0f", words, expected),
+                  words >= expected - 4.0 && words <= expected + 4.0);
+    bus.write(plan.path_reg(0, PATH_RX_REGION), 0);
+  endtask
+
+  // SHORT HOLD-OFFS
+  // One path on all 80 positions at 1.005 times its slot rate, packets of
+  // 300 to 1,200 blocks back to back, and map_ready low for two cycles in
+  // every hundred. Each hold-off owes 1.6 words, within the bank of three,
+  // so the queue may neither overflow nor cut a packet.
+  task automatic rules_hold_off();
+    longint      cut;
+    longint      carried;
+    int          errors;
+    logic [31:0] alarms;
+
+    rules_reset();
+    plan.calendar_single();
+    bring_up(1);
+    shape_traffic(300, 1200, 0, 0, 0, 0);
+    traffic_on(1'b1, 1'b0);
+    bus.wait_aligned(5000.0, "item3");
+    #(1000.0);
+    bus.clear_alarms();
+    cut = rx_boards[0].cut;
+    carried = rx_boards[0].carried;
+    errors = error_count;
+
+    framer.low_min = 2;
+    framer.low_max = 2;
+    framer.high_min = 98;
+    framer.high_max = 98;
+    framer.phase_left = 0;
+    framer.phase_high = 1'b1;
+    framer.ready_mode = 2;
+    #(5000.0);
+    framer.ready_mode = 0;
+    #(300.0);
+    bus.read(REG_ALARMS, alarms);
+    cut = rx_boards[0].cut - cut;
+    carried = rx_boards[0].carried - carried;
+    rules_verdict("item3", $sformatf("short hold-offs: ALARMS 0x%08h, %0d packets cut, %0d bench errors, %0d blocks carried; expected no queue alarm and no cut",
+                                     alarms, cut, error_count - errors, carried),
+                  alarms[ALARM_RX_QUEUE] == 1'b0 && alarms[ALARM_RX_UNDERRUN] == 1'b0 && cut == 0 &&
+                  error_count == errors && carried > 20000);
+  endtask
+
+  // PATIENT READ BEHIND A READ
+  // Path 0 has 17 positions: 0 and 1 (first word of a round) and five in
+  // each of the fourth, fifth and sixth words. While map_ready is low it
+  // takes S D T S D D, so it owes three words and has waited for more than
+  // 15 cycles. A later round brings T S in the first word, which makes
+  // eight places, and D D D D T in the fourth word (or the fifth or sixth).
+  // map_ready rises at a chosen cycle after that round reached the pins.
+  // The first read after the rise takes six places when the round is not
+  // yet held and eight when it is. The sweep finds the first delay that
+  // gives eight and repeats the delays around it, where a read of eight and
+  // a second read right behind it meet the last packet while its blocks
+  // arrive. The lane crossing moves the arrival by a cycle or two between
+  // attempts, so each delay is tried several times.
+  task automatic rules_patient_attempt(input packet_source source, input int delay, input int word,
+                                       output int blocks, output bit underrun);
+    logic [65:0] marker;
+    longint      mark;
+    logic [31:0] alarms;
+    string       round;
+
+    framer.ready_percent = 0;
+    framer.ready_mode = 1;
+    repeat (60) @(posedge core_clk);
+    source.wait_position = 0;
+    script_kinds(source, "SDTSDDIIIIIIIIIII");
+    repeat (6) script_kinds(source, "IIIIIIIIIIIIIIIII");
+    round = "TS";
+    for (int group = 0; group < 3; group++) round = {round, group == word ? "DDDDT" : "IIIII"};
+    script_kinds(source, round);
+    marker = source.script_q[source.script_q.size() - 17];
+
+    mark = -1;
+    for (int step = 0; step < 2000 && mark < 0; step++) begin
+      @(posedge core_clk);
+      foreach (rx_boards[0].expect_q[k])
+        if (rx_boards[0].expect_q[k].block == marker) mark = rx_boards[0].expect_q[k].mark;
+    end
+    if (mark < 0) fail("item1: scripted round never reached the lanes");
+    while (lane_captured[0] < mark) @(posedge core_clk);
+    repeat (delay) @(posedge core_clk);
+    rules_seen = 1'b0;
+    rules_path = 0;
+    framer.ready_mode = 0;
+    #(150.0);
+    rules_path = -1;
+    blocks = rules_seen ? rules_blocks : 0;
+    bus.read(REG_ALARMS, alarms);
+    underrun = alarms[ALARM_RX_UNDERRUN];
+    if (underrun) begin
+      note($sformatf("item1: underrun with map_ready raised %0d cycles after the round reached lane 0, tail in word %0d",
+                     delay, word + 3));
+      bus.clear_alarms();
+    end
+  endtask
+
+  task automatic rules_patient_read();
+    packet_source source;
+    longint       cut;
+    int           errors;
+    int           hits;
+    int           attempts;
+    int           boundary;
+    int           blocks;
+    bit           underrun;
+
+    rules_reset();
+    for (int position = 0; position < 80; position++) begin
+      if (position < 2 || position >= 24 && position < 48 && position % 8 < 5) begin
+        plan.rx_cal[0][position] = 0;
+        plan.tx_cal[0][position] = 0;
+      end
+    end
+    bring_up(1);
+    source = rx_sources[0];
+    bus.wait_aligned(5000.0, "item1");
+    #(500.0);
+    bus.clear_alarms();
+    cut = rx_boards[0].cut;
+    errors = error_count;
+    hits = 0;
+    attempts = 0;
+
+    boundary = -1;
+    for (int delay = 0; delay <= 90 && boundary < 0; delay += 3) begin
+      rules_patient_attempt(source, delay, 0, blocks, underrun);
+      attempts++;
+      hits += underrun;
+      if (blocks == 8) boundary = delay;
+    end
+    if (boundary < 0) fail("item1: the first read never took eight places");
+    for (int repeat_count = 0; repeat_count < 6 && boundary >= 0; repeat_count++) begin
+      for (int delay = boundary - 3; delay <= boundary + 2; delay++) begin
+        if (delay < 0) continue;
+        rules_patient_attempt(source, delay, 0, blocks, underrun);
+        attempts++;
+        hits += underrun;
+      end
+    end
+    for (int word = 1; word < 3 && boundary >= 0; word++) begin
+      for (int delay = boundary - 1; delay <= boundary + 1; delay++) begin
+        rules_patient_attempt(source, delay, word, blocks, underrun);
+        attempts++;
+        hits += underrun;
+      end
+    end
+    cut = rx_boards[0].cut - cut;
+    rules_verdict("item1", $sformatf("patient read behind a read: underrun alarm in %0d of %0d attempts around delay %0d, %0d packets cut, %0d bench errors; expected none",
+                                     hits, attempts, boundary, cut, error_count - errors),
+                  hits == 0 && cut == 0 && error_count == errors);
+  endtask
+
+  // REGION CHANGE
+  // Path 0 holds positions 0 to 7, one word a round, so its queue is empty
+  // after most reads. RX_REGION is written with 0 rows while the map output
+  // and the lanes are inside a packet, and written back while the lanes are
+  // inside another one. The path must drop up to the next start, and the
+  // packet left open on the map output must end with the error block and
+  // TERM0 before it. The source runs 40 blocks ahead of the pins. The
+  // disabling write starts 0 to 10 cycles after a word of the path left,
+  // so that some writes find the queue empty.
+  function automatic bit rules_mid_packet(input packet_source source);
+    return source.remaining > 100 && source.number - longint'(source.start_block[57:34]) > 100;
+  endfunction
+
+  task automatic rules_region_change();
+    packet_source source;
+    path_board    board;
+    int           errors;
+    int           bad;
+    bit           open;
+    bit           good;
+    string        first;
+
+    rules_reset();
+    for (int position = 0; position < 8; position++) begin
+      plan.rx_cal[0][position] = 0;
+      plan.tx_cal[0][position] = 0;
+    end
+    bring_up(1);
+    source = rx_sources[0];
+    board = rx_boards[0];
+    shape_traffic(300, 600, 0, 2, 0, 0);
+    traffic_on(1'b1, 1'b0);
+    bus.wait_aligned(5000.0, "item5");
+    #(1000.0);
+    bus.clear_alarms();
+    errors = error_count;
+    bad = 0;
+
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      for (int step = 0; step < 4000 && !(board.in_packet && rules_mid_packet(source)); step++) @(posedge core_clk);
+      for (int step = 0; step < 100 && !(map_valid && map_ready && map_path == 0); step++) @(posedge core_clk);
+      repeat (2 * attempt) @(posedge core_clk);
+      board.allow_loss();
+      bus.write(plan.path_reg(0, PATH_RX_REGION), 0);
+      #(150.0);
+      for (int step = 0; step < 4000 && !rules_mid_packet(source); step++) @(posedge core_clk);
+      open = board.in_packet;
+      rules_seen = 1'b0;
+      rules_path = 0;
+      bus.write(plan.path_reg(0, PATH_RX_REGION), {16'd0, plan.region_rows[0][7:0], 1'b0, plan.region_base[0][6:0]});
+      for (int step = 0; step < 3000 && !rules_seen; step++) @(posedge core_clk);
+      rules_path = -1;
+      first = rules_seen ? describe(rules_first) : "nothing";
+      good = rules_seen && (open ? rules_first == ERROR_BLOCK : is_start(rules_first));
+      if (!good) bad++;
+      note($sformatf("item5: region back with the map output %0s a packet, first block %s, expected %s", open ? "inside" : "outside",
+                     first, open ? "the error block" : "a start block"));
+      #(1500.0);
+    end
+    rules_verdict("item5", $sformatf("region change with an empty queue: %0d of 6 enables wrong, %0d bench errors; expected none",
+                                     bad, error_count - errors),
+                  bad == 0 && error_count == errors);
+  endtask
+
+  // DESKEW AT A SHORT PERIOD
+  // OH_INTERVAL 8 makes a period of 40 entries. Lane 1 is four entries late
+  // and locks first, so when the other lanes deliver a period start it
+  // still holds its start of the period before. The lanes must be aligned
+  // on one period, with the map output intact, or else report the range
+  // alarm and stay unaligned.
+  task automatic rules_short_period();
+    int          count;
+    int          errors;
+    longint      carried;
+    logic [31:0] status;
+    logic [31:0] alarms;
+    bit          good;
+
+    rules_reset();
+    count = plan.paths < 8 ? plan.paths : 8;
+    plan.calendar_contiguous(count);
+    far.set_lag(1, 29);
+    rx_rst_n = 4'b0010;
+    bring_up(count);
+    shape_traffic(20, 300, 0, 6, 10, 0);
+    traffic_on(1'b1, 1'b0);
+    bus.wait_for_status(32'h2, 32'h2, 3000.0, "item8: lane 1 locked");
+    #(2.0 * period_time());
+    rx_rst_n = 4'b1111;
+    restart_boards(1'b1, 1'b0, 1'b0);
+    bus.wait_for_status(32'hF, 32'hF, 3000.0, "item8: lanes locked");
+    #(10.0 * period_time());
+    bus.clear_alarms();
+    errors = error_count;
+    carried = 0;
+    for (int path = 0; path < count; path++) carried -= rx_boards[path].carried;
+    #(2000.0);
+    bus.read(REG_STATUS, status);
+    bus.read(REG_ALARMS, alarms);
+    for (int path = 0; path < count; path++) carried += rx_boards[path].carried;
+    if (status[STATUS_ALIGNED]) good = error_count == errors && carried > 1000 && alarms[3:0] == 0;
+    else good = alarms[ALARM_RANGE];
+    rules_verdict("item8", $sformatf("OH_INTERVAL 8, lane 1 four entries late: STATUS 0x%08h, ALARMS 0x%08h, %0d blocks carried, %0d bench errors in 2 us; expected aligned and intact, or the range alarm",
+                                     status, alarms, carried, error_count - errors), good);
+  endtask
+
+  task automatic test_receive_rules();
+    void'($value$plusargs("case=%s", rules_only));
+    error_stop = 1000000;
+    power_up();
+    read_id();
+    if (rules_selected("item4")) rules_idle_rate();
+    if (rules_selected("item3")) rules_hold_off();
+    if (rules_selected("item1")) rules_patient_read();
+    if (rules_selected("item5")) rules_region_change();
+    if (rules_selected("item8")) rules_short_period();
+  endtask
+
   // A core reset empties every receive queue, so each path starts over at a start block
   always @(negedge core_rst_n) begin
     if (rx_boards[0] != null) restart_boards(1'b1, 1'b0, 1'b0);
@@ -2535,6 +2901,7 @@ module bursa_map_tb;
       "ahb":          test_ahb();
       "backpressure": test_backpressure();
       "calendars":    test_calendars();
+      "receive_rules": test_receive_rules();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
