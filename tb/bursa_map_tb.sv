@@ -2678,14 +2678,14 @@ module bursa_map_tb;
   endtask
 
   // REGION CHANGE
-  // Path 0 holds positions 0 to 7, one word a round, so its queue is empty
-  // after most reads. RX_REGION is written with 0 rows while the map output
-  // and the lanes are inside a packet, and written back while the lanes are
-  // inside another one. The path must drop up to the next start, and the
+  // Path 0 holds positions 0 to 7, one word a round. RX_REGION is written
+  // with 0 rows while the queue is empty, and written back while the lanes
+  // are inside a packet. The path must drop up to the next start, and a
   // packet left open on the map output must end with the error block and
-  // TERM0 before it. The source runs 40 blocks ahead of the pins. The
-  // disabling write starts 0 to 10 cycles after a word of the path left,
-  // so that some writes find the queue empty.
+  // TERM0 before it. The first two writes fall in a gap of 200 idles or
+  // more, the others inside a packet, starting 0 to 6 cycles after a word
+  // of the path left, so that some of them find the queue empty between
+  // two reads. The source runs 40 blocks ahead of the pins.
   function automatic bit rules_mid_packet(input packet_source source);
     return source.remaining > 100 && source.number - longint'(source.start_block[57:34]) > 100;
   endfunction
@@ -2716,9 +2716,16 @@ module bursa_map_tb;
     bad = 0;
 
     for (int attempt = 0; attempt < 6; attempt++) begin
-      for (int step = 0; step < 4000 && !(board.in_packet && rules_mid_packet(source)); step++) @(posedge core_clk);
-      for (int step = 0; step < 100 && !(map_valid && map_ready && map_path == 0); step++) @(posedge core_clk);
-      repeat (2 * attempt) @(posedge core_clk);
+      if (attempt < 2) begin
+        source.shape(300, 600, 200, 300, 0, 0);
+        for (int step = 0; step < 4000 && !(!board.in_packet && source.remaining == 0 && source.gap_left > 100); step++)
+          @(posedge core_clk);
+        source.shape(300, 600, 0, 2, 0, 0);
+      end else begin
+        for (int step = 0; step < 4000 && !(board.in_packet && rules_mid_packet(source)); step++) @(posedge core_clk);
+        for (int step = 0; step < 100 && !(map_valid && map_ready && map_path == 0); step++) @(posedge core_clk);
+        repeat (2 * (attempt - 2)) @(posedge core_clk);
+      end
       board.allow_loss();
       bus.write(plan.path_reg(0, PATH_RX_REGION), 0);
       #(150.0);
@@ -2732,11 +2739,11 @@ module bursa_map_tb;
       first = rules_seen ? describe(rules_first) : "nothing";
       good = rules_seen && (open ? rules_first == ERROR_BLOCK : is_start(rules_first));
       if (!good) bad++;
-      note($sformatf("item5: region back with the map output %0s a packet, first block %s, expected %s", open ? "inside" : "outside",
-                     first, open ? "the error block" : "a start block"));
-      #(1500.0);
+      if (open) note($sformatf("item5: region back with the map output inside a packet, first block %s, expected the error block", first));
+      else note($sformatf("item5: region back with the map output between packets, first block %s, expected a start block", first));
+      #(1000.0);
     end
-    rules_verdict("item5", $sformatf("region change with an empty queue: %0d of 6 enables wrong, %0d bench errors; expected none",
+    rules_verdict("item5", $sformatf("region written to 0 rows and back: %0d of 6 enables wrong, %0d bench errors; expected none",
                                      bad, error_count - errors),
                   bad == 0 && error_count == errors);
   endtask
