@@ -136,7 +136,8 @@
       "+test=resets",
       "+test=ahb",
       "+test=backpressure",
-      "+test=calendars"
+      "+test=calendars",
+      "+test=transmit_rules"
     ],
     "timescale": "1ns/1ps"
   },

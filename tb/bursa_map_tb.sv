@@ -440,6 +440,7 @@ module bursa_map_tb;
     if (name == "calendars") return 80000.0;
     if (name == "lock") return 90000.0;
     if (name == "backpressure") return 60000.0;
+    if (name == "transmit_rules") return 50000.0;
     return 40000.0;
   endfunction
 
@@ -483,12 +484,12 @@ module bursa_map_tb;
 
   // A period already running when OH_INTERVAL is written may keep its old
   // length; wait until every transmit lane shows the new one.
-  task automatic wait_tx_interval(input string what);
+  task automatic wait_tx_interval(input string what, input real timeout_ns = 14000.0);
     realtime start;
     start = $realtime;
     while (!(far.spacing_locked[0] && far.spacing_locked[1] && far.spacing_locked[2] && far.spacing_locked[3])) begin
       #(50.0);
-      if ($realtime - start > 14000.0) begin
+      if ($realtime - start > timeout_ns) begin
         fail($sformatf("%s: transmit periods never show OH_INTERVAL %0d", what, plan.interval));
         return;
       end
@@ -2429,6 +2430,309 @@ module bursa_map_tb;
     bus.clear_alarms();
   endtask
 
+  // TRANSMIT RULES
+  // Each case traces the lane output of one path and compares it block by
+  // block with the stream that the closing rule and the drop after a region
+  // change give. The last case runs short packets on five paths.
+  string case_only = "";             // +case=NAME runs that case alone
+  int    cases_run = 0;
+  int    cases_failed = 0;
+
+  function automatic bit case_selected(input string name);
+    return case_only == "" || case_only == name;
+  endfunction
+
+  function automatic void case_result(input string name, input int errors_before, input string what);
+    cases_run++;
+    if (error_count != errors_before) cases_failed++;
+    note($sformatf("case %s: %s, %s", name, error_count == errors_before ? "PASS" :
+                   $sformatf("FAIL with %0d errors", error_count - errors_before), what));
+  endfunction
+
+  // Words separated by spaces, at consecutive edges. Those marked "e" in
+  // carried are expected on the lanes whole, those marked "s" from their
+  // first start on.
+  function automatic void hand(input int path, input string words, input string carried);
+    logic [527:0] word;
+    int           first;
+    for (int index = 0; 9 * index < words.len(); index++) begin
+      word = word_script::word(path, words.substr(9 * index, 9 * index + 7));
+      framer.send_raw(path, word);
+      first = 8;
+      if (carried[index] == "e") first = 0;
+      if (carried[index] == "s") begin
+        first = 0;
+        while (first < 8 && words[9 * index + first] != "S") first++;
+      end
+      word_script::expect_word(word, first);
+    end
+  endfunction
+
+  function automatic void trace_on(input int path);
+    tx_boards[path].muted = 1'b1;
+    tx_boards[path].tracing = 1'b1;
+    tx_boards[path].trace_q.delete();
+    word_script::expected_q.delete();
+  endfunction
+
+  task automatic wait_blocks(input int path, input int count, input real timeout_ns);
+    realtime start;
+    start = $realtime;
+    while (tx_boards[path].trace_q.size() < count && $realtime - start < timeout_ns) #(10.0);
+  endtask
+
+  function automatic logic [31:0] tx_region(input int path);
+    return {16'd0, plan.region_rows[path][7:0], 1'b0, plan.region_base[path][6:0]};
+  endfunction
+
+  task automatic wait_tx_empty(input int path, input string name);
+    logic [31:0] value;
+    realtime     start;
+    start = $realtime;
+    do bus.read(plan.path_reg(path, PATH_COUNTS), value);
+    while (value[26:16] != 0 && $realtime - start < 300.0);
+    if (value[26:16] != 0) fail($sformatf("%s: transmit queue of path %0d still holds %0d blocks", name, path,
+                                          value[26:16]));
+  endtask
+
+  // Compare the trace once the expected blocks and a little more have had time
+  // to arrive, and judge the drops, the lanes and the queue alarms
+  task automatic finish_case(input int path, input string name, input int errors, input int drops);
+    wait_raw_words();
+    wait_blocks(path, word_script::expected_q.size(), 2000.0);
+    #(200.0);
+    word_script::compare(tx_boards[path], name);
+    bus.read_expect(REG_DEMAP_DROPS, drops, 32'hFFFF_FFFF, $sformatf("%s: DEMAP_DROPS", name));
+    bus.check_alarms(0, ~((32'hF << ALARM_TX_FIFO) | (32'h1 << ALARM_TX_QUEUE)), name);
+    bus.clear_alarms();
+    case_result(name, errors, $sformatf("path %0d lanes:%s", path, word_script::trace_text(tx_boards[path])));
+    tx_boards[path].tracing = 1'b0;
+  endtask
+
+  // A start word inside an open packet: with three client blocks it goes
+  // behind the error block and TERM0; with eight it is dropped, the pair is
+  // written alone, the words at the next three edges are dropped and the
+  // start after them is taken whole
+  task automatic closing_rule(input int path, input bit long_start);
+    string       name;
+    int          errors;
+    logic [31:0] value;
+    name = long_start ? "close_long" : "close_short";
+    errors = error_count;
+    trace_on(path);
+    bus.read(REG_DEMAP_DROPS, value);
+    hand(path, "SDDDDDDD DDDDDDDD DDDDDDDD DDDDDDDD", "eeee");
+    word_script::expect_closing();
+    if (long_start) hand(path, "SDDDDDDD DDDDDDDD DDDDDDDD DDDDDDDD SDDDDDDT", "....e");
+    else hand(path, "IIIIISDD DIIIIIII DIIIIIII DIIIIIII DIIIIIII TSDDDDDT", "eeeeee");
+    finish_case(path, name, errors, long_start ? 4 : 0);
+  endtask
+
+  // A whole packet leaves, TX_REGION goes to 0 and back with the queue empty,
+  // and the words that continue a packet begun meanwhile are dropped up to
+  // the next start
+  task automatic drop_after_region(input int path);
+    string       name;
+    int          errors;
+    logic [31:0] value;
+    name = "drop_after_region";
+    errors = error_count;
+    trace_on(path);
+    hand(path, "SDDDDDDD DDDDDDDT", "ee");
+    wait_blocks(path, 16, 2000.0);
+    wait_tx_empty(path, name);
+    bus.read(REG_DEMAP_DROPS, value);
+    bus.write(plan.path_reg(path, PATH_TX_REGION), 0);
+    hand(path, "SDDDDDDD SDDDDDDD", "..");
+    wait_raw_words();
+    bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+    hand(path, "DDDDDIII DDDDDIII DDDDDIII", "...");
+    wait_raw_words();
+    repeat (8) @(posedge core_clk);
+    hand(path, "TSDDDDDT", "s");
+    finish_case(path, name, errors, 5);
+  endtask
+
+  // A region change cuts an open packet on the lanes, which must be ended
+  // there once with the error block and TERM0, and the next start after the
+  // change is taken whole. With packet_end the packet is handed whole and its
+  // region moves while it leaves; without, the packet has no terminate and
+  // TX_REGION is written to 0 and back after `sent` of its blocks have left.
+  task automatic region_cut(input int path, input bit packet_end, input int sent, input string name);
+    int          errors;
+    int          count;
+    logic [65:0] packet_q [$];
+    logic [31:0] value;
+    errors = error_count;
+    trace_on(path);
+    if (packet_end) hand(path, "SDDDDDDD DDDDDDDD DDDDDDDD DDDDDDDD DDDDDDDD DDDDDDDD DDDDDDDD DDDDDDDD DDDDDDDD DDDDDDDT",
+                         "eeeeeeeeee");
+    else hand(path, "SDDDDDDD DDDDDDDD DDDDDDDD DDDDDDDD", "eeee");
+    packet_q = word_script::expected_q;
+    wait_blocks(path, sent, 2000.0);
+    if (packet_end) begin
+      plan.region_base[path] = plan.region_base[path] == 28 ? 64 : 28;
+      bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+    end else begin
+      bus.write(plan.path_reg(path, PATH_TX_REGION), 0);
+      #(50.0);
+      bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+    end
+    #(200.0);
+    bus.read(REG_DEMAP_DROPS, value);
+    word_script::expected_q.delete();
+    if (packet_end) hand(path, "SDDDDDDD DDDDDDDT", "ee");
+    else hand(path, "TSDDDDDT", "s");
+
+    // Blocks of the cut packet up to the error block, then the rest
+    wait_blocks(path, packet_q.size() + 2 + word_script::expected_q.size(), 1500.0);
+    count = 0;
+    while (count < tx_boards[path].trace_q.size() && count < packet_q.size() &&
+           tx_boards[path].trace_q[count] == packet_q[count]) count++;
+    if (count == 0 || (packet_end && count == packet_q.size()))
+      fail($sformatf("%s: %0d of the %0d blocks of the packet left before its region changed", name, count,
+                     packet_q.size()));
+    word_script::expected_q.push_front(TERM0_BLOCK);
+    word_script::expected_q.push_front(ERROR_BLOCK);
+    for (int i = count - 1; i >= 0; i--) word_script::expected_q.push_front(packet_q[i]);
+    finish_case(path, name, errors, 0);
+  endtask
+
+  // A path without positions holds an open packet that never reached the
+  // lanes. Its region changes, and the next packet must be queued whole,
+  // with nothing ahead of it and no word dropped.
+  task automatic unsent_packet(input int path, input string start_word, input string name);
+    int          errors;
+    logic [31:0] value;
+    logic [31:0] drops;
+    errors = error_count;
+    word_script::expected_q.delete();
+    hand(path, "SDDDDDDD DDDDDDDD", "..");
+    wait_raw_words();
+    #(100.0);
+    bus.read(plan.path_reg(path, PATH_COUNTS), value);
+    if (value[26:16] != 16)
+      fail($sformatf("%s: transmit path %0d holds %0d blocks of its open packet, expected 16", name, path,
+                     value[26:16]));
+    plan.region_rows[path] = 18 - plan.region_rows[path];
+    bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+    wait_tx_empty(path, name);
+    bus.read(REG_DEMAP_DROPS, drops);
+    hand(path, {start_word, " DDDDDDDD DDDDDDDD DDDTIIII"}, "eeee");
+    wait_raw_words();
+    #(100.0);
+    bus.read(plan.path_reg(path, PATH_COUNTS), value);
+    if (value[26:16] != word_script::expected_q.size())
+      fail($sformatf("%s: transmit path %0d holds %0d blocks after a packet of %0d", name, path, value[26:16],
+                     word_script::expected_q.size()));
+    bus.read(REG_DEMAP_DROPS, drops);
+    if (drops != 0) fail($sformatf("%s: DEMAP_DROPS reads %0d, expected 0", name, drops));
+    bus.check_alarms(0, ~((32'hF << ALARM_TX_FIFO) | (32'h1 << ALARM_TX_QUEUE)), name);
+    bus.clear_alarms();
+    case_result(name, errors, $sformatf("path %0d holds %0d blocks after a packet of %0d, DEMAP_DROPS %0d", path,
+                                        value[26:16], word_script::expected_q.size(), drops));
+    plan.region_rows[path] = 18 - plan.region_rows[path];
+    bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+    wait_tx_empty(path, name);
+  endtask
+
+  // Five paths on an even calendar with packets of 10 to 16 client blocks and
+  // 1 to 4 idles, handed at each path's slot rate within its burst allowance.
+  // No lane may run dry and every packet is carried whole. The case stops
+  // after eight errors, so that a failure leaves the log readable.
+  task automatic short_packets(input int count, input real length_ns);
+    string       name;
+    int          errors;
+    realtime     start;
+    longint      carried;
+    logic [31:0] alarms;
+    name = $sformatf("short_packets_%0d", count);
+    errors = error_count;
+    plan.calendar_clear();
+    for (int position = 0; position < 80; position++) begin
+      plan.rx_cal[0][position] = position % count;
+      plan.tx_cal[0][position] = position % count;
+    end
+    bring_up(count);
+    wait_tx_interval(name, 16000.0);
+    shape_traffic(10, 16, 1, 4, 0, 0);
+    traffic_on(1'b0, 1'b1);
+    #(300.0);
+    bus.clear_alarms();
+    carried = 0;
+    for (int path = 0; path < count; path++) carried -= tx_boards[path].carried;
+    start = $realtime;
+    while ($realtime - start < length_ns && error_count - errors < 8) #(100.0);
+    bus.read(REG_ALARMS, alarms);
+    if (error_count - errors >= 8) begin
+      far.tx_faults = 1'b1;
+      for (int path = 0; path < 32; path++) begin
+        tx_boards[path].muted = 1'b1;
+        if (tx_sources[path] != null) tx_sources[path].stopping = 1'b1;
+      end
+      note($sformatf("%s: stopped after %0.0f ns of traffic", name, $realtime - start));
+    end else begin
+      drain(3000.0);
+    end
+    for (int path = 0; path < count; path++) carried += tx_boards[path].carried;
+    if (alarms[20:17] != 0 || alarms[ALARM_TX_UNDERRUN] || alarms[ALARM_TX_QUEUE])
+      fail($sformatf("%s: ALARMS 0x%08h shows a lane underrun, a packet underrun or a queue overflow", name, alarms));
+    case_result(name, errors, $sformatf("%0d client blocks carried, ALARMS 0x%08h", carried, alarms));
+  endtask
+
+  task automatic test_transmit_rules();
+    void'($value$plusargs("case=%s", case_only));
+    plan.interval = 48;
+    power_up();
+    read_id();
+
+    // Paths 0 to 5 spread over 56 positions, each with its own region; path 4
+    // has no position. The cases need no OH_INTERVAL in force, only decoded
+    // transmit lanes.
+    plan.calendar_clear();
+    for (int position = 0; position < 56; position++) begin
+      int path;
+      path = position < 16 ? 0 : position < 32 ? 1 : position < 40 ? 2 : position < 44 ? 3 : 5;
+      plan.rx_cal[0][(position * 3) % 80] = path;
+      plan.tx_cal[0][(position * 3) % 80] = path;
+    end
+    for (int path = 0; path < 32; path++) begin
+      plan.region_base[path] = path < 3 ? 10 * path : path == 3 ? 28 : path < 6 ? 44 + 10 * (path - 4) : 0;
+      plan.region_rows[path] = path == 2 ? 8 : path == 3 ? 16 : path < 6 ? 10 : 0;
+    end
+    create_sources(6);
+    setup_far_end();
+    setup_framer(0);
+    plan.program_design();
+    far.sending = 1'b1;
+    wait (far.decode_started[0] && far.decode_started[1] && far.decode_started[2] && far.decode_started[3]);
+    #(300.0);
+    bus.clear_alarms();
+
+    if (case_selected("close_short")) closing_rule(0, 1'b0);
+    if (case_selected("close_long")) closing_rule(1, 1'b1);
+    if (case_selected("drop_after_region")) drop_after_region(2);
+    if (case_selected("cut_by_region")) region_cut(3, 1'b1, 8, "cut_by_region");
+    if (case_selected("unsent_packet_7")) unsent_packet(4, "ISDDDDDD", "unsent_packet_7");
+    if (case_selected("unsent_packet_3")) unsent_packet(4, "IIIIISDD", "unsent_packet_3");
+    if (case_selected("open_after_underrun")) region_cut(5, 1'b0, 32, "open_after_underrun");
+
+    // Even calendar after a core reset
+    if (case_selected("short_packets_5")) begin
+      wait_framer_idle();
+      far.sending = 1'b0;
+      core_rst_n = 1'b0;
+      #(40.0);
+      core_rst_n = 1'b1;
+      wait_core_access($realtime);
+      for (int path = 0; path < 32; path++) tx_boards[path].muted = 1'b0;
+      short_packets(5, 4000.0);
+    end
+
+    note($sformatf("transmit rules: %0d of %0d cases passed", cases_run - cases_failed, cases_run));
+    if (cases_run == 0) fail($sformatf("no case is named %s", case_only));
+  endtask
+
   // A core reset empties every receive queue, so each path starts over at a start block
   always @(negedge core_rst_n) begin
     if (rx_boards[0] != null) restart_boards(1'b1, 1'b0, 1'b0);
@@ -2535,6 +2839,7 @@ module bursa_map_tb;
       "ahb":          test_ahb();
       "backpressure": test_backpressure();
       "calendars":    test_calendars();
+      "transmit_rules": test_transmit_rules();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

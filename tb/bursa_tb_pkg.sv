@@ -239,6 +239,8 @@ package bursa_tb_pkg;
     bit          underrun_open;
     bit          lossy;             // input may be lost at any time, as on an overflowing queue
     bit          muted;             // output not followed while a disturbance is judged otherwise
+    bit          tracing;           // every block but an idle is also kept in trace_q
+    logic [65:0] trace_q [$];
     longint      carried;
     longint      idles;
     longint      skipped;
@@ -263,6 +265,7 @@ package bursa_tb_pkg;
       cut = 0;
       lossy = 1'b0;
       muted = 1'b0;
+      tracing = 1'b0;
       watched = '0;
       watched_seen = 1'b0;
       strict_after = -1;
@@ -306,6 +309,7 @@ package bursa_tb_pkg;
     endfunction
 
     function void take(input logic [65:0] block, input longint now);
+      if (tracing && !is_idle(block)) trace_q.push_back(block);
       if (muted) return;
       if (is_idle(block)) begin
         idles++;
@@ -453,6 +457,94 @@ package bursa_tb_pkg;
       restart(1'b1);
     endfunction
 
+  endclass
+
+  // WORD SCRIPTS
+  // Framer words written as a string of block kinds, and the lane output of
+  // a traced path compared with the blocks expected. Kept in a class, so
+  // that each call stays a call.
+  class word_script;
+    static longint      number = 20000;
+    static logic [65:0] expected_q [$];
+
+    static function logic [527:0] word(input int path, input string kinds);
+      logic [527:0] result;
+      for (int place = 0; place < 8; place++) begin
+        number++;
+        case (kinds[place])
+          "S": result[66*place +: 66] = control_block(TYPE_START, 1'b1, path, number);
+          "T": result[66*place +: 66] = control_block(TERMINATE_TYPES[3], 1'b1, path, number);
+          "D": result[66*place +: 66] = data_block(1'b1, path, number);
+          default: result[66*place +: 66] = IDLE_BLOCK;
+        endcase
+      end
+      return result;
+    endfunction
+
+    // Client blocks of a word from place `first` on, as the lanes should carry them
+    static function void expect_word(input logic [527:0] value, input int first);
+      for (int place = first; place < 8; place++)
+        if (!is_idle(value[66*place +: 66])) expected_q.push_back(value[66*place +: 66]);
+    endfunction
+
+    static function void expect_closing();
+      expected_q.push_back(ERROR_BLOCK);
+      expected_q.push_back(TERM0_BLOCK);
+    endfunction
+
+    static function string letter(input logic [65:0] block);
+      if (block == ERROR_BLOCK) return "E";
+      if (block == TERM0_BLOCK) return "Z";
+      if (is_start(block)) return "S";
+      if (is_terminate(block)) return "T";
+      if (block[1:0] == SYNC_DATA) return "D";
+      return "?";
+    endfunction
+
+    // Lane output as runs of letters (E error block, Z terminate 0x87 without data)
+    static function string trace_text(input path_board board);
+      string text;
+      string next;
+      string last;
+      int    run;
+      text = "";
+      last = "";
+      run = 0;
+      for (int i = 0; i <= board.trace_q.size(); i++) begin
+        next = i < board.trace_q.size() ? letter(board.trace_q[i]) : "";
+        if (next != last && run > 0) begin
+          text = {text, " ", last};
+          if (run > 1) text = {text, $sformatf("%0d", run)};
+          run = 0;
+        end
+        last = next;
+        run++;
+      end
+      return text.len() == 0 ? " nothing" : text;
+    endfunction
+
+    // Blocks of the trace that match the expected stream from its start
+    static function int matched(input path_board board);
+      int count;
+      count = 0;
+      while (count < board.trace_q.size() && count < expected_q.size() && board.trace_q[count] == expected_q[count])
+        count++;
+      return count;
+    endfunction
+
+    static function void compare(input path_board board, input string name);
+      int count;
+      count = matched(board);
+      if (count < expected_q.size() && count < board.trace_q.size())
+        fail($sformatf("%s: block %0d of %s is %s, expected %s", name, count, board.name,
+                       describe(board.trace_q[count]), describe(expected_q[count])));
+      else if (count < expected_q.size())
+        fail($sformatf("%s: %s carried %0d blocks, expected %0d, next %s", name, board.name, count,
+                       expected_q.size(), describe(expected_q[count])));
+      else if (board.trace_q.size() > count)
+        fail($sformatf("%s: %s carried %s after the expected stream", name, board.name,
+                       describe(board.trace_q[count])));
+    endfunction
   endclass
 
   // PACKET SOURCE
