@@ -137,7 +137,8 @@
       "+test=ahb",
       "+test=backpressure",
       "+test=calendars",
-      "+test=receive_rules"
+      "+test=receive_rules",
+      "+test=transmit_rules"
     ],
     "timescale": "1ns/1ps"
   },
