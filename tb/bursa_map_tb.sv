@@ -2801,6 +2801,8 @@ module bursa_map_tb;
     if (rules_selected("item1")) rules_patient_read();
     if (rules_selected("item5")) rules_region_change();
     if (rules_selected("item8")) rules_short_period();
+  endtask
+
   // TRANSMIT RULES
   // Each case traces the lane output of one path and compares it block by
   // block with the stream that the closing rule and the drop after a region
