@@ -231,8 +231,10 @@ error block and the terminate are written alone for it), whether or not the
 queue then takes it.
 
 If the blocks already queued for the path end inside a packet (their last
-start has no terminate after it), the packet is ended on the lane with an
-error block and a terminate 0x87 before the next start goes out:
+start has no terminate after it) when a start arrives, whether or not the
+path drops, the packet is ended on the lane with an error block and a
+terminate 0x87 before that start goes out. A terminate ahead of the start in
+the same word ends the packet instead, unless the path drops it:
 
 - A start word with six client blocks or fewer from its first start on is
   written from that start on, behind the error block and the terminate.
@@ -247,7 +249,11 @@ error block and a terminate 0x87 before the next start goes out:
   underrun (error block, terminate, then idles) and the next start is taken
   whole.
 
-The error block and the terminate go out once for each packet that is cut.
+A change of the transmit region cuts the packet that the lanes are sending,
+if any: the blocks already read from the queue go out, followed by the error
+block and the terminate, and the first start after the change is taken
+whole. The error block and the terminate go out once for each packet that is
+cut.
 
 Lane receive and transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -718,11 +718,14 @@ slice at each lane column.
   a path without an enabled region, a word that the queue refuses, and a
   word whose client blocks all fall in a drop up to a start block are
   dropped whole and pulse ``demap_drop`` once (a second drop in the same
-  cycle is pulsed in the next one). After a reset or an overflow the path drops
-  its input up to a start block.
+  cycle is pulsed in the next one). After a reset, an overflow or a change of
+  its transmit region the path drops its input up to a start block.
 - Closing the queued stream: if the stream already queued for the path ends
-  inside a packet, the packet is ended with an error block and a terminate
-  (type 0x87) at that start, so a packet is never joined to part of another.
+  inside a packet when a start arrives, whether or not the path drops, the
+  packet is ended with an error block and a terminate (type 0x87) at that
+  start, so a packet is never joined to part of another. A terminate ahead
+  of the start in its own word ends the packet instead, unless the path drops
+  it.
   The two go just ahead of the start when its word holds six client blocks
   or fewer (idles removed) from the start on. Otherwise the word and the two
   blocks do not fit in one write of eight, so the two are written alone and
@@ -731,7 +734,7 @@ slice at each lane column.
   word thus loses the packet cut by the overflow and the next one, once the
   queue has room for the two closing blocks, and not all its later traffic.
   The stream also counts as closed once the scatter has ended the packet at
-  an underrun. The exact rule seen at the pins is in the interface note,
+  an underrun, and after a flush, which empties the queue. The exact rule seen at the pins is in the interface note,
   section Framer link.
 - Stale open flag: every write of a path, not only a closing one, shows in
   the scatter's open flag three cycles after it is decided. A start that
@@ -852,9 +855,11 @@ slice at each lane column.
 Positions that carry no block of a path get the idle block. These are
 positions whose calendar entry is disabled, positions naming a path of
 PATHS or more, and positions of a path whose transmit region is disabled.
-Such a path has nothing in its queue, so it sends idles, after an error
-block and a terminate if its stream was left inside a packet when the
-region changed. No OAM block is ever placed there.
+Such a path has nothing in its queue, so it sends idles. When the queue is
+flushed, the blocks that the scatter has already read still go out, and if
+they end inside a packet, that packet is ended once with an error block and
+a terminate 0x87 at the path's next position. A packet of which nothing was
+read leaves nothing behind. No OAM block is ever placed there.
 
 OAM insertion
 ^^^^^^^^^^^^^

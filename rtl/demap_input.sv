@@ -121,17 +121,28 @@ module demap_input
   logic [3:0] place_all  [9];       // client blocks before k
   logic [3:0] place_from [9];       // the same from the first start on
   logic [7:0] from_start;
+  logic       word_tagged;          // a start or terminate in the word
+  logic       word_open;            // the last of them is a start
+  logic       term_first;           // a terminate ahead of the first start
 
   always_comb begin
     logic seen;
     seen          = 1'b0;
+    word_tagged   = 1'b0;
+    word_open     = 1'b0;
+    term_first    = 1'b0;
     place_all[0]  = '0;
     place_from[0] = '0;
     for (int k = 0; k < 8; k++) begin
+      term_first      = term_first || terminate[k] && !seen;
       seen            = seen || start[k];
       from_start[k]   = seen;
       place_all[k+1]  = place_all[k] + 4'(!idle[k]);
       place_from[k+1] = place_from[k] + 4'(!idle[k] && seen);
+      if (start[k] || terminate[k]) begin
+        word_tagged = 1'b1;
+        word_open   = start[k];
+      end
     end
   end
 
@@ -144,6 +155,9 @@ module demap_input
   logic         mid_start;           // the word holds a start
   logic [3:0]   mid_all;             // client blocks
   logic [3:0]   mid_after;           // client blocks from the first start on
+  logic         mid_tagged;
+  logic         mid_ends_open;
+  logic         mid_term_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,6 +172,9 @@ module demap_input
     mid_start <= from_start[7];
     mid_all   <= place_all[8];
     mid_after <= place_from[8];
+    mid_tagged     <= word_tagged;
+    mid_ends_open  <= word_open;
+    mid_term_first <= term_first;
     for (int k = 0; k < 8; k++) begin
       mid_blocks[72*k +: 72] <= {3'b000, error[k], terminate[k], start[k], in_data[66*k +: 66]};
     end
@@ -179,24 +196,32 @@ module demap_input
   end
 
   // PATH STATE
-  // After a reset or an overflow the path drops its input until a start
-  // block. If the queued stream was left inside a packet, an error block and
-  // a terminate go ahead of that start. A start with too little room in its
-  // word for them is dropped, and the two are written alone, so that the
-  // next start finds the stream closed.
+  // After a reset, an overflow or a region change the path drops its input
+  // until a start block. Whenever a start arrives while the queued stream
+  // is left inside a packet, an error block and a terminate go ahead of
+  // that start. A start with too little room in its word for them is
+  // dropped, the two are written alone, and the path drops its input, so
+  // that the next start finds the stream closed.
   //
   // The path's state is looked up while the selects are formed. A start of
-  // the same path in the word ahead, and an overflow reported meanwhile, are
-  // applied to the looked-up drop state in the next cycle.
+  // the same path in the word ahead, a closing written alone and an
+  // overflow reported meanwhile are applied to the looked-up drop state in
+  // the next cycle.
   logic [PATHS-1:0] dropping;
   logic             look_on;
   logic             look_dropping;
+  logic             look_flushed;
   logic             look_open;
+  logic             queued_open;
   logic             mid_on;
   logic             mid_dropping;
+  logic             mid_flushed;
   logic             mid_open;
   logic             resumed;             // the word ahead resumed its path
+  logic             closed;              // the word ahead was closed alone
   logic [4:0]       resumed_path;
+  logic             wr_tagged;
+  logic             wr_open;
   logic             path_on;
   logic             path_dropping;
   logic             path_open;
@@ -211,13 +236,33 @@ module demap_input
   always_comb begin
     look_on       = 1'b0;
     look_dropping = 1'b0;
-    look_open     = 1'b0;
+    look_flushed  = 1'b0;
+    queued_open   = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
       if (in_path == 5'(p)) begin
         look_on       = enabled[p];
-        look_dropping = dropping[p] || flushing[p] || (wr_overflow && wr_overflow_path == 5'(p));
-        look_open     = packet_open[p];
+        look_dropping = dropping[p] || (wr_overflow && wr_overflow_path == 5'(p));
+        look_flushed  = flushing[p];
+        queued_open   = packet_open[p];
       end
+    end
+  end
+
+  // The open flag is taken from the newest write of the path that has not
+  // reached it yet and holds a start or terminate. A refused write is
+  // counted as written, since the path then drops and its starts wait for
+  // the flag.
+  always_comb begin
+    if (write_now && mid_path == in_path && (close_now || mid_tagged)) begin
+      look_open = !close_now && mid_ends_open;
+    end else if (write_now && mid_path == in_path) begin
+      look_open = path_open;
+    end else if (wr_valid && wr_path == in_path && wr_tagged) begin
+      look_open = wr_open;
+    end else if (tried && update_path == in_path && update_tagged) begin
+      look_open = update_open;
+    end else begin
+      look_open = queued_open;
     end
   end
 
@@ -235,6 +280,7 @@ module demap_input
   always_ff @(posedge clk) begin
     mid_on       <= look_on;
     mid_dropping <= look_dropping;
+    mid_flushed  <= look_flushed;
     mid_open     <= look_open;
   end
 
@@ -247,22 +293,28 @@ module demap_input
   end
 
   assign path_on       = mid_on;
-  assign path_dropping = mid_dropping && !(resumed && resumed_path == mid_path) ||
+  assign path_dropping = mid_flushed ||
+                         mid_dropping && !(resumed && resumed_path == mid_path) ||
+                         closed && resumed_path == mid_path ||
                          (wr_overflow && wr_overflow_path == mid_path);
   assign path_open     = mid_open;
 
+  // A terminate ahead of the start in the same word ends the open packet,
+  // unless the path drops it.
   logic       closing;
+  logic       compact;             // the word is written from its start on
   logic       taken;               // a start that ends the drop or closes the stream
   logic       resume;
   logic [3:0] packed_count;
 
-  assign closing   = path_dropping && path_open;
-  assign taken     = mid_start && !mid_pending;
+  assign closing   = path_open && mid_start && (path_dropping || !mid_term_first);
+  assign compact   = path_dropping || closing;
+  assign taken     = mid_start && !(path_dropping && mid_pending);
   assign resume    = taken && (!closing || mid_after <= 4'd6);
   assign close_now = mid_valid && path_on && closing && taken && mid_after > 4'd6;
 
   always_comb begin
-    if (!path_dropping) begin
+    if (!compact) begin
       packed_count = mid_all;
     end else if (!taken) begin
       packed_count = '0;
@@ -314,30 +366,35 @@ module demap_input
       resumed_places[71:0]   = {3'b000, 1'b1, 1'b0, 1'b0, ERROR_BLOCK};
       resumed_places[143:72] = {3'b000, 1'b0, 1'b1, 1'b0, TERM0_BLOCK};
     end
-    packed_places = path_dropping ? resumed_places : whole_places;
+    packed_places = compact ? resumed_places : whole_places;
   end
 
   // Drop state, cleared by a start that resumes the path. A flush of the
-  // path's queue throws away part of its stream, so it starts a drop too. A
-  // word whose client blocks all fall in a drop is counted as dropped.
+  // path's queue or a change of its region throws away part of its stream,
+  // so it starts a drop too. A word whose client blocks all fall in a drop
+  // is counted as dropped.
   logic discard_now;
 
-  assign write_now   = mid_valid && path_on && (path_dropping ? taken : mid_all != 4'd0);
-  assign discard_now = mid_valid && (!path_on || path_dropping && !resume && mid_all != 4'd0);
+  assign write_now   = mid_valid && path_on && (compact ? taken : mid_all != 4'd0);
+  assign discard_now = mid_valid && (!path_on || compact && !resume && mid_all != 4'd0);
 
   always_ff @(posedge clk) begin
     resumed_path <= mid_path;
     if (!rst_n) begin
       resumed  <= 1'b0;
+      closed   <= 1'b0;
       dropping <= '1;
     end else begin
       resumed <= mid_valid && path_on && path_dropping && resume;
+      closed  <= close_now;
       for (int p = 0; p < PATHS; p++) begin
         if (flushing[p]) begin
           dropping[p] <= 1'b1;
         end else if (mid_valid && mid_path == 5'(p) && path_on && path_dropping && resume) begin
           dropping[p] <= 1'b0;
         end else if (wr_overflow && wr_overflow_path == 5'(p)) begin
+          dropping[p] <= 1'b1;
+        end else if (close_now && mid_path == 5'(p)) begin
           dropping[p] <= 1'b1;
         end
       end
@@ -360,6 +417,8 @@ module demap_input
       wr_path   <= mid_path;
       wr_count  <= packed_count;
       wr_blocks <= packed_places;
+      wr_tagged <= close_now || mid_tagged;
+      wr_open   <= !close_now && mid_ends_open;
     end
   end
 

@@ -690,7 +690,7 @@ module path_queue
     assign terms_written[11*p +: 11] = terms[p];
     assign last_cal[p]               = path_cal[p];
     assign enabled[p]                = path_on[p];
-    assign flushing[p]               = path_flush[p];
+    assign flushing[p] = path_flush[p] || changed;
   end
 
   always_ff @(posedge clk) begin

@@ -29,15 +29,14 @@ module scatter
   input  logic               update_tagged,
   input  logic               update_open,
   input  logic [PATHS-1:0]   enabled,
+  input  logic [PATHS-1:0]   flushing,
   output logic [PATHS-1:0]   packet_open,
   output logic               rd_valid,
   output logic [4:0]         rd_path,
   output logic [3:0]         rd_count,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               rd_data_valid,
   input  logic [4:0]         rd_data_path,
   input  logic [3:0]         rd_data_count,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [575:0]       rd_data_blocks,
 
   // OAM transmit buffer head
@@ -101,6 +100,9 @@ module scatter
   logic [3:0]  absent     [PATHS];   // words decided since the path's last position
   logic [PATHS-1:0] open;            // the written stream ends inside a packet
   logic [PATHS-1:0] term_owed;       // underrun with no room left for its terminate
+  logic [PATHS-1:0] flushed;         // queue flushed, the blocks read still to go
+  logic [PATHS-1:0] settled;         // every read of the flushed path has come back
+  logic [PATHS-1:0] sent_open;       // the blocks read end inside a packet
 
   // DECISION
   // Whether a path comes short is registered a cycle ahead, for the word
@@ -141,9 +143,15 @@ module scatter
       // has enough words decided and not yet taken to cover the line,
       // because the framer may then only be late.
       rest     = held[11*p +: 11] != 11'd0;
-      stall[p] = short_of[p] && !term_owed[p] && !at_start[p] && (rest || open[p] && line_ahead);
+      if (flushed[p]) begin
+        stall[p] = short_of[p] && !term_owed[p] && !settled[p];
+      end else begin
+        stall[p] = short_of[p] && !term_owed[p] && !at_start[p] && (rest || open[p] && line_ahead);
+      end
       if (term_owed[p]) begin
         fill[p] = FILL_OWED;
+      end else if (flushed[p]) begin
+        fill[p] = sent_open[p] ? FILL_UNDERRUN : FILL_IDLE;
       end else if (open[p] && !at_start[p]) begin
         fill[p] = FILL_UNDERRUN;
       end else begin
@@ -155,9 +163,14 @@ module scatter
   assign go      = cur_valid && stall == '0 && credit_ok;
   assign advance = go;
 
+  // A packet cut by a flush is ended like an underrun, without the alarm
+  logic [PATHS-1:0] cut;
+  logic [PATHS-1:0] underrun_late [4];
+
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
-      underrun[p] = go && short_of[p] && fill[p] == FILL_UNDERRUN;
+      cut[p]      = go && short_of[p] && fill[p] == FILL_UNDERRUN;
+      underrun[p] = cut[p] && !flushed[p];
     end
   end
 
@@ -287,7 +300,7 @@ module scatter
       amount[p]      = gap_binds[p] ? gap_small[3:0] : limit;
       read_all[p]    = !left_big && limit == left_small[3:0];
       // The classes are formed beside the amount, not from it.
-      present     = absent[p] != ROUND_WORDS || want[p] != 4'd0 || ahead != 4'd0;
+      present     = !flushed[p] && (absent[p] != ROUND_WORDS || want[p] != 4'd0 || ahead != 4'd0);
       fits[p]     = present && !left_zero[p] && room != 5'd0 && !gap_reached[p];
       urgent[p]   = fits[p] && avail[p] < 5'(want[p]) + 5'(ahead);
       full[p]     = present && left_big && room >= 5'd8 && !(fails[p] && !gap_far && gap_small < 6'd8);
@@ -363,7 +376,7 @@ module scatter
     logic [3:0]  place_short;
     logic [3:0]  place_full;
 
-    assign written     = update_valid && update_path == 5'(p);
+    assign written     = update_valid && update_path == 5'(p) && !flushing[p];
     assign retagged    = written && update_tagged;
     assign new_start   = written && update_start;
     assign first_place = update_start_index == 3'd0;
@@ -393,7 +406,7 @@ module scatter
       read_go    = remain[p] + 5'(amount[p]);
       read_stay  = avail[p] + 5'(amount[p]);
       open_kept  = retagged ? update_open : open[p];
-      open_cut   = retagged ? update_open : open[p] && !(short_of[p] && fill[p] == FILL_UNDERRUN);
+      open_cut   = retagged ? update_open : open[p] && !underrun[p];
       fails_next = (go ? open_cut : open_kept) && tail_next <= LEVEL_SHORT;
     end
 
@@ -412,16 +425,24 @@ module scatter
         absent[p]     <= ROUND_WORDS;
         term_owed[p]  <= 1'b0;
       end else begin
-        tail[p]      <= tail_next;
-        gap[p]       <= gap_next;
-        wait_none[p] <= fails_next && next_none;
-        wait_read[p] <= fails_next && next_read;
+        // A flush empties the queue and drops the writes still on their way
+        if (flushing[p]) begin
+          tail[p]      <= 5'd31;
+          gap[p]       <= '1;
+          wait_none[p] <= 1'b0;
+          wait_read[p] <= 1'b0;
+        end else begin
+          tail[p]      <= tail_next;
+          gap[p]       <= gap_next;
+          wait_none[p] <= fails_next && next_none;
+          wait_read[p] <= fails_next && next_read;
+        end
         if (go) begin
           avail_none[p] <= remain[p];
           avail_read[p] <= read_go;
           lack_none[p]  <= remain[p] < 5'(want_go);
           lack_read[p]  <= read_go < 5'(want_go);
-          open[p]       <= open_cut;
+          open[p]       <= open_cut && !flushing[p];
           place[p]      <= term_owed[p] ? place[p] : short_of[p] ? place_short : place_full;
           if (want[p] != 4'd0) begin
             absent[p] <= '0;
@@ -433,9 +454,9 @@ module scatter
           avail_read[p] <= read_stay;
           lack_none[p]  <= avail[p] < 5'(want_stay);
           lack_read[p]  <= read_stay < 5'(want_stay);
-          open[p]       <= open_kept;
+          open[p]       <= open_kept && !flushing[p];
         end
-        if (underrun[p] && last_short[p]) begin
+        if (cut[p] && last_short[p]) begin
           term_owed[p] <= 1'b1;
         end else if (go && want[p] != 4'd0) begin
           term_owed[p] <= 1'b0;
@@ -445,6 +466,61 @@ module scatter
   end
 
   assign packet_open = open;
+
+  // FLUSH
+  // The blocks already read still go out. The path then reads nothing until
+  // it comes short, and fills that word with an error block and a
+  // terminate if the blocks read end inside a packet, or with idles. A read
+  // comes back four cycles after its issue, so the open flag of the blocks
+  // read is complete five cycles after the last read of the flush.
+  logic       landed_valid;
+  logic [4:0] landed_path;
+  logic       landed_tagged;
+  logic       landed_open;
+  logic [2:0] flush_age [PATHS];
+
+  always_ff @(posedge clk) begin
+    landed_valid  <= rd_data_valid;
+    landed_path   <= rd_data_path;
+    landed_tagged <= 1'b0;
+    landed_open   <= 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (4'(k) < rd_data_count && (rd_data_blocks[72*k+66] || rd_data_blocks[72*k+67])) begin
+        landed_tagged <= 1'b1;
+        landed_open   <= rd_data_blocks[72*k+66];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_flush
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flushed[p]   <= 1'b0;
+        flush_age[p] <= '0;
+        sent_open[p] <= 1'b0;
+      end else begin
+        if (flushing[p]) begin
+          flushed[p] <= 1'b1;
+        end else if (go && short_of[p]) begin
+          flushed[p] <= 1'b0;
+        end
+        if (flushing[p]) begin
+          flush_age[p] <= '0;
+        end else if (flush_age[p] != 3'd5) begin
+          flush_age[p] <= flush_age[p] + 3'd1;
+        end
+        // the read issued with an underrun lands in the same cycle as its
+        // late flag, and the reads after it land behind it
+        if (underrun_late[3][p]) begin
+          sent_open[p] <= 1'b0;
+        end else if (landed_valid && landed_path == 5'(p) && landed_tagged) begin
+          sent_open[p] <= landed_open;
+        end
+      end
+    end
+
+    assign settled[p] = flush_age[p] == 3'd5;
+  end
 
   // A read never lands on a place whose block is still to be built, and
   // its places come back in the third cycle, which the word pipeline
@@ -482,8 +558,6 @@ module scatter
   // The rest of a broken packet comes with the reads issued after the
   // underrun. Their places reach the buffer store from the fifth cycle on,
   // so the flag reaches the buffer with them.
-  logic [PATHS-1:0] underrun_late [4];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
@@ -491,7 +565,7 @@ module scatter
       end
       alarm_underrun <= 1'b0;
     end else begin
-      underrun_late[0] <= underrun;
+      underrun_late[0] <= cut;
       for (int s = 1; s < 4; s++) begin
         underrun_late[s] <= underrun_late[s-1];
       end

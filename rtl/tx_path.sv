@@ -230,6 +230,7 @@ module tx_path
     .update_tagged      (update_tagged),
     .update_open        (update_open),
     .enabled            (enabled),
+    .flushing           (flushing),
     .packet_open        (packet_open),
     .rd_valid           (rd_valid),
     .rd_path            (rd_path),
