@@ -406,6 +406,7 @@ module bursa_map #(
     .rx_entry_err         (rx_entry_err),
     .lane_locked          (lane_status_locked),
     .lane_rx_reset        (lane_status_rx_reset),
+    .oh_interval          (oh_interval),
     .map_data             (map_data),
     .map_path             (map_path),
     .map_valid            (map_valid),

@@ -18,6 +18,7 @@ module deskew #(
   input  logic [15:0]     rx_entry_err,
   input  logic [3:0]      lane_locked,
   input  logic [3:0]      lane_rx_reset,
+  input  logic [9:0]      oh_interval,
 
   output logic            word_valid,
   input  logic [3:0]      credit_return,
@@ -113,6 +114,7 @@ module deskew #(
     .entry_start      (rx_entry_start),
     .lane_locked      (lane_locked),
     .lane_rx_reset    (lane_rx_reset),
+    .oh_interval      (oh_interval),
     .write_pointer    (write_pointer),
     .commit_pointer   (commit_pointer),
     .read_strobe      (read_strobe),

@@ -11,6 +11,7 @@ module deskew_control
   input  logic [3:0]  entry_start,
   input  logic [3:0]  lane_locked,
   input  logic [3:0]  lane_rx_reset,
+  input  logic [9:0]  oh_interval,       // rounds per period, 8 or more
   input  logic [31:0] write_pointer,     // lane L in bits 8L+7:8L
   input  logic [31:0] commit_pointer,
 
@@ -47,6 +48,22 @@ module deskew_control
 
   assign lane_up = lane_locked & ~lane_rx_reset;
 
+  // SKEW LIMIT
+  // A start is held for less than half a period (5 entries a round), so a
+  // late lane has forgotten its previous start when the others deliver
+  // theirs. From 48 rounds on the limit is AGE_LIMIT. The interval comes
+  // from the east end of the die and is registered here first.
+  logic [9:0] interval;
+  logic [7:0] short_period;
+  logic [6:0] age_limit;
+
+  assign short_period = {interval[5:0], 2'b00} + {2'b00, interval[5:0]};
+
+  always_ff @(posedge clk) begin
+    interval  <= oh_interval;
+    age_limit <= interval < 10'd48 ? 7'((short_period - 8'd1) >> 1) : AGE_LIMIT;
+  end
+
   // PERIOD START SEARCH
   // Each lane keeps the address and age of its newest period start. A start
   // that grows older than the skew limit is forgotten, which raises the range
@@ -63,10 +80,11 @@ module deskew_control
 
   assign align = !aligned && &start_held && &lane_up;
 
+  // A start already past a limit that has just been lowered is forgotten too
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       start_forget[lane] = start_held[lane] && entry_valid[lane] && !entry_start[lane] &&
-                           start_age[lane] == AGE_LIMIT;
+                           start_age[lane] >= age_limit;
     end
   end
 

@@ -23,6 +23,7 @@ module rx_path
   input  logic [15:0]          rx_entry_err,
   input  logic [3:0]           lane_locked,
   input  logic [3:0]           lane_rx_reset,
+  input  logic [9:0]           oh_interval,
 
   output logic [527:0]         map_data,
   output logic [4:0]           map_path,
@@ -87,6 +88,7 @@ module rx_path
     .rx_entry_err      (rx_entry_err),
     .lane_locked       (lane_locked),
     .lane_rx_reset     (lane_rx_reset),
+    .oh_interval       (oh_interval),
     .word_valid        (word_valid),
     .credit_return     (credit_return),
     .word_blocks       (word_blocks),
