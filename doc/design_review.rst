@@ -205,9 +205,9 @@ A cover marked *open* has not been seen to run that case yet.
      - The transmit clock side counts line positions itself; missing entries become error blocks at their positions and late entries are dropped.
      - Bench run ``lock`` stops ``core_clk`` for 60 ns and for 3 us, which underruns every transmit FIFO (the alarm is required). The far end fails the run on any period other than 1 + 20 x OH_INTERVAL blocks and on misplaced blocks once the paths resume. Bench run ``calendars`` stops ``tx_clk`` twenty times with no underrun alarm. With the line position held on a missing entry, ``lock`` fails with overheads missing after 961 blocks.
    * - D7
-     - At OH_INTERVAL 47 a 300 ns skew can pair starts one period apart and stay misaligned silently.
-     - minor
-     - The condition is period minus skew of at least 119 entries, so OH_INTERVAL is at least 48.
+     - At OH_INTERVAL 47 a 300 ns skew, and at OH_INTERVAL 8 a skew of 2 to 6 entries, can pair starts one period apart and stay misaligned silently.
+     - serious
+     - A start is held for at most L entries, the smaller of 118 and (5 x OH_INTERVAL - 1) / 2 rounded down, so a late lane's previous start is forgotten before the others deliver theirs. A skew from L + 1 to the period minus L minus 1 raises the range alarm with no alignment. The full 300 ns needs OH_INTERVAL of 48 or more, and below 48 the lanes' skew must stay under half a period.
      - Bench run ``deskew`` at 48 rounds. Lane 1 trails the other three by 300 ns, so their starts arrive when its previous start is 122 entries old, and the lanes must align with no alarm and every receive block in order. At 47 rounds the same run fails with blocks a period apart joined in the paths' packets.
    * - D8
      - Region writes stayed pending forever for a path that never empties, and overlaps were undefined.

@@ -258,6 +258,20 @@ Lane receive and transmit
 setup and hold. Each lane carries one overhead block and then ``OH_INTERVAL``
 rounds of 20 calendar slots, repeatedly.
 
+The receive lanes may be skewed by up to L entries of four blocks (2.56 ns
+each), from the earliest lane's period start to the latest's. With a period
+of P = 5 x ``OH_INTERVAL`` entries, L is the smaller of 118 and (P - 1) / 2
+rounded down, so the full 300 ns is taken from ``OH_INTERVAL`` 48 on (19
+entries at 8, 39 at 16, 79 at 32 and 117 at 47). A skew from L + 1 to
+P - L - 1 entries raises ALARMS bit 1, and STATUS bit 4 stays 0 with no
+receive block sent to the framer. A skew of P - L entries or more cannot be
+told from the skew a period shorter the other way, since the overhead
+carries no period number, and the lanes are aligned on starts a period
+apart with no alarm. Below ``OH_INTERVAL`` 48 the lanes' skew must therefore
+stay under half a period. The skew is counted in entries as they reach
+``core_clk``, so a skew within one entry of a bound may fall on either side
+of it.
+
 AHB-Lite
 ~~~~~~~~
 
@@ -504,7 +518,9 @@ Further details of the fields:
 - Bit 0 of the base and of the rows of RX_REGION and TX_REGION (register bits
   0 and 8) is not stored and reads 0, so a region is always even.
 - OH_INTERVAL reads back the ten bits written. The lanes and the transmit side
-  use 8 when it holds less than 8.
+  use 8 when it holds less than 8. It sets the receive lane skew that the
+  deskew takes and the skew that raises ALARMS bit 1 (see Lane receive and
+  transmit).
 - A write of CONTROL with bit 1 set sends one switch request to the
   transmit side, and a write with bit 1 clear has no effect. Bit 1 reads 0,
   so a read-modify-write of CONTROL cannot request a switch that software

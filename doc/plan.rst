@@ -255,19 +255,69 @@ Deskew
 - The controller keeps the address of the newest period start of each lane
   and its age, the number of entries the lane has written since. When all
   four lanes hold one, the four read pointers are set to those addresses and
-  the controller is aligned. A start is forgotten when its lane writes its
-  119th entry after it. While not aligned, this raises the deskew range
-  alarm, but only once every lane has delivered a start since the last exit
-  from alignment and since it came up, because a lane that has just come back
-  is late without any skew. With all lanes written in the same cycles, a skew
-  of 118 entries aligns and 119 raises the alarm. 118 entries are 302 ns.
-- A period is ``5 * OH_INTERVAL`` entries on each lane. A lane that is late by
-  s entries still holds its previous start, younger than 119 entries, when
-  the others deliver theirs unless the period minus s is at least 119
-  entries, and the controller can then pair starts one period apart without
-  any alarm. The right starts are paired only when the period minus the skew
-  is at least 119 entries, so 300 ns (118 entries) needs ``OH_INTERVAL`` of
-  48 or more, and every deskew test runs at 48 rounds or more.
+  the controller is aligned. A start is forgotten when its lane writes entry
+  L + 1 after it, where L is the skew limit below. While not aligned, this
+  raises the deskew range alarm, but only once every lane has delivered a
+  start since the last exit from alignment and since it came up, because a
+  lane that has just come back is late without any skew. With all lanes
+  written in the same cycles, a skew of L entries aligns on one period and a
+  skew of L + 1 never does.
+- A period is P = ``5 * OH_INTERVAL`` entries on each lane. When the others
+  deliver their starts, a lane that is late by s entries still holds its
+  previous start, which is P - s entries old. The right starts are paired
+  only if s is at most L and P - s is more than L, so L must stay below half
+  a period. We take L as the smaller of 118 entries (302 ns, which covers the
+  300 ns of the requirements) and (P - 1) / 2 rounded down, which keeps the
+  full 300 ns from 48 rounds on. L is registered from a copy of
+  ``OH_INTERVAL`` at the controller, so the age compare reads a register and
+  no arithmetic, and a start already older than a newly lowered limit is
+  forgotten at its lane's next entry.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``OH_INTERVAL``
+       - P (entries)
+       - L (entries)
+       - L (ns)
+       - range alarm (entries of skew)
+     * - 8
+       - 40
+       - 19
+       - 48.6
+       - 20
+     * - 16
+       - 80
+       - 39
+       - 99.8
+       - 40
+     * - 32
+       - 160
+       - 79
+       - 202.2
+       - 80
+     * - 47
+       - 235
+       - 117
+       - 299.5
+       - none
+     * - 48
+       - 240
+       - 118
+       - 302.1
+       - 119 to 121
+     * - 64
+       - 320
+       - 118
+       - 302.1
+       - 119 to 201
+
+- A skew from L + 1 to P - L - 1 entries never finds four starts held
+  together, so the range alarm is raised and no alignment is made. A skew
+  of P - L entries or more looks the same as the skew a period shorter the
+  other way, because the overhead carries no period number, and it is
+  aligned on starts a period apart. From 48 rounds on that begins beyond
+  300 ns. Below 48 rounds the lanes' skew must stay under half a period.
 - Aligned, the four buffers are read in lockstep when every lane holds an
   entry in its bank that has not been read, a read slot is free, and there
   was no read in the previous cycle. A read of entry k (slots 4k to 4k+3 of
