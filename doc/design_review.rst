@@ -88,10 +88,10 @@ A cover marked *open* has not been seen to run that case yet.
        and ``ahb``.
    * - R7
      - 300 ns is 117.2 entries, so 118 are needed, and pairing period starts
-       across 300 ns needs a period longer than 938 blocks.
+       across 300 ns needs a period of at least 240 entries (OH_INTERVAL 48).
      - minor
-     - 118 entries of skew and 10 spare; deskew runs use at least 48 rounds
-       (see D7).
+     - 118 entries of skew and 10 spare; the limit at shorter periods is in
+       D7.
      - Bench run ``deskew`` at 300 ns and beyond.
    * - R8
      - The gather and scatter buffers alone are 33,800 flops at 16 paths, so
@@ -207,8 +207,8 @@ A cover marked *open* has not been seen to run that case yet.
    * - D7
      - At OH_INTERVAL 47 a 300 ns skew, and at OH_INTERVAL 8 a skew of 2 to 6 entries, can pair starts one period apart and stay misaligned silently.
      - serious
-     - A start is held for at most L entries, the smaller of 118 and (5 x OH_INTERVAL - 1) / 2 rounded down, so a late lane's previous start is forgotten before the others deliver theirs. A skew from L + 1 to the period minus L minus 1 raises the range alarm with no alignment. The full 300 ns needs OH_INTERVAL of 48 or more, and below 48 the lanes' skew must stay under half a period.
-     - Bench run ``deskew`` at 48 rounds. Lane 1 trails the other three by 300 ns, so their starts arrive when its previous start is 122 entries old, and the lanes must align with no alarm and every receive block in order. At 47 rounds the same run fails with blocks a period apart joined in the paths' packets.
+     - A start is held for at most L entries, the smaller of 118 and 5 x OH_INTERVAL / 2 - 2 rounded down, so a late lane's previous start is forgotten before the others deliver theirs. A skew from L + 1 to the period minus L minus 1 (three entries or more around half a period) raises the range alarm with no alignment. The full 300 ns needs OH_INTERVAL of 48 or more, and below 48 the lanes' skew must be at most L.
+     - Bench run ``deskew`` at 48 rounds. Lane 1 trails the other three by 300 ns, so their starts arrive when its previous start is 122 entries old, and the lanes must align with no alarm and every receive block in order. At 47 rounds the same run fails with blocks a period apart joined in the paths' packets. Bench run ``receive_rules``, case item8: at 8 rounds lane 1 four entries late locks first and the other lanes follow, and the lanes must align on one period with every receive block in order, or raise the range alarm; it fails on the RTL before the limit (aligned with receive blocks of another period) and passes with it.
    * - D8
      - Region writes stayed pending forever for a path that never empties, and overlaps were undefined.
      - serious

@@ -273,17 +273,17 @@ rounds of 20 calendar slots, repeatedly.
 
 The receive lanes may be skewed by up to L entries of four blocks (2.56 ns
 each), from the earliest lane's period start to the latest's. With a period
-of P = 5 x ``OH_INTERVAL`` entries, L is the smaller of 118 and (P - 1) / 2
-rounded down, so the full 300 ns is taken from ``OH_INTERVAL`` 48 on (19
-entries at 8, 39 at 16, 79 at 32 and 117 at 47). A skew from L + 1 to
+of P = 5 x ``OH_INTERVAL`` entries, L is the smaller of 118 and P / 2 - 2
+rounded down, so the full 300 ns is taken from ``OH_INTERVAL`` 48 on (18
+entries at 8, 38 at 16, 78 at 32 and 115 at 47). A skew from L + 1 to
 P - L - 1 entries raises ALARMS bit 1, and STATUS bit 4 stays 0 with no
 receive block sent to the framer. A skew of P - L entries or more cannot be
 told from the skew a period shorter the other way, since the overhead
 carries no period number, and the lanes are aligned on starts a period
 apart with no alarm. Below ``OH_INTERVAL`` 48 the lanes' skew must therefore
-stay under half a period. The skew is counted in entries as they reach
+be at most L entries. The skew is counted in entries as they reach
 ``core_clk``, so a skew within one entry of a bound may fall on either side
-of it.
+of it, and a skew of half a period always raises the alarm.
 
 AHB-Lite
 ~~~~~~~~

@@ -271,8 +271,10 @@ Deskew
   previous start, which is P - s entries old. The right starts are paired
   only if s is at most L and P - s is more than L, so L must stay below half
   a period. We take L as the smaller of 118 entries (302 ns, which covers the
-  300 ns of the requirements) and (P - 1) / 2 rounded down, which keeps the
-  full 300 ns from 48 rounds on. L is registered from a copy of
+  300 ns of the requirements) and P / 2 - 2 rounded down, which keeps the
+  full 300 ns from 48 rounds on and leaves three entries of skew around half
+  a period that raise the range alarm, one more than the crossing's
+  uncertainty of one entry either way. L is registered from a copy of
   ``OH_INTERVAL`` at the controller, so the age compare reads a register and
   no arithmetic, and a start already older than a newly lowered limit is
   forgotten at its lane's next entry.
@@ -287,24 +289,24 @@ Deskew
        - range alarm (entries of skew)
      * - 8
        - 40
-       - 19
-       - 48.6
-       - 20
+       - 18
+       - 46.1
+       - 19 to 21
      * - 16
        - 80
-       - 39
-       - 99.8
-       - 40
+       - 38
+       - 97.3
+       - 39 to 41
      * - 32
        - 160
-       - 79
-       - 202.2
-       - 80
+       - 78
+       - 199.7
+       - 79 to 81
      * - 47
        - 235
-       - 117
-       - 299.5
-       - none
+       - 115
+       - 294.4
+       - 116 to 119
      * - 48
        - 240
        - 118
@@ -321,7 +323,7 @@ Deskew
   of P - L entries or more looks the same as the skew a period shorter the
   other way, because the overhead carries no period number, and it is
   aligned on starts a period apart. From 48 rounds on that begins beyond
-  300 ns. Below 48 rounds the lanes' skew must stay under half a period.
+  300 ns. Below 48 rounds the lanes' skew must therefore be at most L.
 - Aligned, the four buffers are read in lockstep when every lane holds an
   entry in its bank that has not been read, a read slot is free, and there
   was no read in the previous cycle. A read of entry k (slots 4k to 4k+3 of

@@ -49,10 +49,12 @@ module deskew_control
   assign lane_up = lane_locked & ~lane_rx_reset;
 
   // SKEW LIMIT
-  // A start is held for less than half a period (5 entries a round), so a
-  // late lane has forgotten its previous start when the others deliver
-  // theirs. From 48 rounds on the limit is AGE_LIMIT. The interval comes
-  // from the east end of the die and is registered here first.
+  // A start is held for two entries less than half a period (5 entries a
+  // round), so a late lane has forgotten its previous start when the others
+  // deliver theirs, and a skew of half a period raises the range alarm even
+  // with the lanes one entry apart in the crossing. From 48 rounds on the
+  // limit is AGE_LIMIT. The interval comes from the east end of the die and
+  // is registered here first.
   logic [9:0] interval;
   logic [7:0] short_period;
   logic [6:0] age_limit;
@@ -61,7 +63,7 @@ module deskew_control
 
   always_ff @(posedge clk) begin
     interval  <= oh_interval;
-    age_limit <= interval < 10'd48 ? 7'((short_period - 8'd1) >> 1) : AGE_LIMIT;
+    age_limit <= interval < 10'd48 ? 7'((short_period >> 1) - 8'd2) : AGE_LIMIT;
   end
 
   // PERIOD START SEARCH
