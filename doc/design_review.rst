@@ -20,7 +20,9 @@ the shift views J16, that of the merged registers J17, that of lane-13
 J18, that of the top's first drop analysis J19, that of the top's
 overflow study J20, and those of the review of the queue rows from x = 600
 um (top-17) and of its clock tree J21 to J26, and those of top-21's
-sign-off J27 and J28. Each row
+sign-off J27 and J28. The faults found at the top level's pins after the
+freeze, with the findings of the reviews of their mends by readers with no
+part in them, are K1 to K12. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -959,4 +961,101 @@ A cover marked *open* has not been seen to run that case yet.
        estimate that the routes do not keep, and the top's hold repair on
        the global routes did not finish in 80 minutes on top-22.
      - *open*; the figures are in the top-21 run record.
-
+   * - K1
+     - Receive: a read granted right behind another read of the same path
+       was counted before the blocks of the earlier read's last packet were
+       held, and the walk took every read of fewer than eight places that
+       ended inside a packet as an underrun. A path with few positions and
+       short packets that had owed two words for 15 cycles cut 1 or 2
+       packets in about 69,000 (ALARMS bit 6).
+     - serious
+     - A path that has owed two words for 15 cycles is due only with no read
+       of it on its way, decided a cycle ahead at the due rule. A short word
+       that ends inside a packet whose blocks are still held is given back
+       with its credit instead of being walked as an underrun.
+     - Bench run ``receive_rules``, case item1: a path of 17 positions takes
+       S D T S D D during a hold-off and T S, then D D D D T later, with the
+       release swept over 51 delays. Before the fix 2 of 51 attempts raised
+       the underrun alarm; after it none.
+   * - K2
+     - Transmit: with packets shorter than the start level on several
+       paths, the word decision waited for a read of a path whose start had
+       just become sendable, one read a cycle, and all four lanes underran
+       within a few hundred nanoseconds (ALARMS bits 20:17).
+     - serious
+     - See the row's update below.
+     - Bench run ``transmit_rules``, case short_packets_5: five paths on an
+       even calendar, packets of 10 to 16 client blocks with 1 to 4 idles,
+       handed at the slot rate. It fails before the fix with every lane
+       FIFO underrun after 136 ns of traffic.
+   * - K3
+     - Receive: after a short ``map_ready`` hold-off the three stored words
+       left and the eight-cycle pipeline was empty, and carries that came
+       meanwhile passed the three-word credit cap and were lost. A path on
+       80 positions with two cycles of hold-off in every hundred overflowed
+       its queue and cut 24 to 31 packets in 20 us.
+     - serious
+     - The words in the pipeline when the hold-off is seen are given back
+       with their credit, and the credit cap is seven words. The interface
+       (Framer link) states the hold-off that is repaid.
+     - Bench run ``receive_rules``, case item3: one path on 80 positions at
+       1.005 times its slot rate, ``map_ready`` low two cycles in every 100
+       for 5 us. Before the fix ALARMS read 0x50 with 6 bench errors; after
+       it no alarm and no cut.
+   * - K4
+     - Receive: an enabled path with no client blocks was mapped at one word
+       in seven cycles (286 words in 2,000 cycles at RATE_A 51,454), since
+       an empty path was due only with nothing of it on its way, and a
+       grant right behind another of the same path was put off.
+     - serious
+     - An empty path between packets is due whenever no read with places is
+       on its way, also right after its own grant.
+     - Bench run ``receive_rules``, case item4: 286 words before the fix,
+       1,571 after, against 1,570 carries.
+   * - K5
+     - Both directions: a region change on a quiet path was loaded at once
+       and started no drop to the next start, so the receive map output
+       joined two packets and the transmit side sent data blocks without a
+       start, uncounted in DEMAP_DROPS.
+     - serious
+     - The queue shows every region change as a flush for at least the
+       cycle of the change, so the receive filter and the demap input drop
+       to the next start, and the receive map output ends an open packet
+       with an error block and a terminate 0x87 first.
+     - Bench run ``receive_rules``, case item5 (4 of 6 enables wrong before
+       the fix, none after), and ``transmit_rules``, case
+       drop_after_region (data sent without a start and DEMAP_DROPS 2
+       before, the dropped words counted after).
+   * - K6
+     - Transmit: the closing rule acted only while a path dropped, so a
+       start handed while the path's queued stream ended inside a packet was
+       joined to that packet on the lanes.
+     - serious
+     - The closing rule acts at every start, with the open flag taken from
+       the newest write of the path on its way.
+     - Bench run ``transmit_rules``, cases close_short and close_long: the
+       second start followed the first packet's data before the fix; after
+       it an error block and a terminate 0x87 come first, and the start
+       word of eight client blocks is dropped and counted.
+   * - K7
+     - Transmit: after a region change the closing rule followed the stream
+       written, not the stream sent. A packet cut on the lanes by a region
+       change was not ended, and a packet that never reached the lanes left
+       an error block and a terminate behind, or made the next start word
+       be dropped.
+     - serious
+     - A flush clears the record of the stream written and ignores writes
+       that it wiped. A flag per path records whether the blocks already
+       read end inside a packet, and a flushed path ends that packet on the
+       lanes once with an error block and a terminate 0x87 when it comes
+       short.
+     - Bench run ``transmit_rules``, cases cut_by_region, unsent_packet_7
+       and unsent_packet_3, each failing before the fix, and
+       open_after_underrun, which passes before it too and guards K5.
+   * - K8
+     - Deskew at short periods: the lanes' period starts were held for 118
+       entries whatever the period, so at OH_INTERVAL 8 starts one period
+       apart were paired with no alarm.
+     - serious
+     - See D7.
+     - Bench run ``receive_rules``, case item8 (see D7).
