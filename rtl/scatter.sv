@@ -83,16 +83,20 @@ module scatter
 
   // PER-PATH ACCOUNTS
   // The blocks of a path that are read (issued, also in this cycle) and not
-  // yet given to a word are its available blocks. The count is kept with
+  // yet given to a word are its available blocks. The counts are kept with
   // and without the read issued in this cycle, so that the decision only
-  // selects. Reads stop just before a start that fails START_LEVEL, so the
-  // available blocks never hold a start that may not go yet. The last start
-  // written is kept as its place behind the reads issued (gap).
+  // selects. Reads go on past a start that fails START_LEVEL, up to the
+  // buffer's room, and the blocks from that start on are held back from the
+  // decision until the start may go (usable blocks are those in front of
+  // it). The last start written is kept as its place behind the reads
+  // issued (gap).
   logic [4:0]  avail_none [PATHS];
   logic [4:0]  avail_read [PATHS];
-  logic [PATHS-1:0] wait_none;       // the next block in the queue is a start that fails
+  logic [4:0]  usable_none [PATHS];
+  logic [4:0]  usable_read [PATHS];
+  logic [PATHS-1:0] wait_none;       // a start that fails is read or next in the queue
   logic [PATHS-1:0] wait_read;
-  logic [PATHS-1:0] lack_none;       // fewer blocks available than positions wanted
+  logic [PATHS-1:0] lack_none;       // fewer usable blocks than positions wanted
   logic [PATHS-1:0] lack_read;
   logic [11:0] gap        [PATHS];   // signed, negative once the start is read
   logic [4:0]  tail       [PATHS];   // blocks written after the last start, saturating
@@ -108,9 +112,11 @@ module scatter
   // Whether a path comes short is registered a cycle ahead, for the word
   // that will then be current, so that the word decision only selects.
   logic [4:0] avail   [PATHS];
+  logic [4:0] usable  [PATHS];
   logic [3:0] want    [PATHS];
   logic [3:0] take    [PATHS];
   logic [4:0] remain  [PATHS];       // available blocks left after the take
+  logic [4:0] usable_left [PATHS];   // usable blocks left after the take
   logic [1:0] fill    [PATHS];
   logic [PATHS-1:0] at_start;
   logic [PATHS-1:0] short_of;        // positions left after the blocks taken
@@ -124,18 +130,28 @@ module scatter
       logic [5:0] diff;
       logic       rest;
       avail[p]    = hit[p] ? avail_read[p] : avail_none[p];
+      usable[p]   = hit[p] ? usable_read[p] : usable_none[p];
       at_start[p] = hit[p] ? wait_read[p] : wait_none[p];
       want[p]     = cur_count[4*p +: 4];   // no word is decided before cur_valid
-      diff        = {1'b0, avail[p]} - {2'b00, want[p]};
+      diff        = {1'b0, usable[p]} - {2'b00, want[p]};
       last_short[p] = !term_owed[p] && diff == 6'h3F;
       if (term_owed[p]) begin
-        short_of[p] = want[p] != 4'd0;
-        take[p]     = '0;
-        remain[p]   = avail[p];
+        short_of[p]    = want[p] != 4'd0;
+        take[p]        = '0;
+        remain[p]      = avail[p];
+        usable_left[p] = usable[p];
       end else begin
-        short_of[p] = hit[p] ? lack_read[p] : lack_none[p];
-        take[p]     = short_of[p] ? avail[p][3:0] : want[p];
-        remain[p]   = short_of[p] ? 5'd0 : diff[4:0];
+        short_of[p]    = hit[p] ? lack_read[p] : lack_none[p];
+        take[p]        = short_of[p] ? usable[p][3:0] : want[p];
+        usable_left[p] = short_of[p] ? 5'd0 : diff[4:0];
+        // A flushed path that comes short drops the blocks held back
+        if (!short_of[p]) begin
+          remain[p] = avail[p] - 5'(want[p]);
+        end else if (flushed[p]) begin
+          remain[p] = 5'd0;
+        end else begin
+          remain[p] = avail[p] - usable[p];
+        end
       end
       // Blocks still in the queue, counting those of this cycle's read,
       // which costs one extra cycle of waiting when that read empties the
@@ -151,7 +167,7 @@ module scatter
       if (term_owed[p]) begin
         fill[p] = FILL_OWED;
       end else if (flushed[p]) begin
-        fill[p] = sent_open[p] ? FILL_UNDERRUN : FILL_IDLE;
+        fill[p] = sent_open[p] && !at_start[p] ? FILL_UNDERRUN : FILL_IDLE;
       end else if (open[p] && !at_start[p]) begin
         fill[p] = FILL_UNDERRUN;
       end else begin
@@ -263,20 +279,16 @@ module scatter
   logic [3:0]       amount [PATHS];
   logic [PATHS-1:0] fails;
   logic [PATHS-1:0] left_zero;       // the queue holds nothing behind this cycle's read
-  logic [PATHS-1:0] read_all;        // the read chosen takes the rest of the queue
-  logic [PATHS-1:0] gap_binds;       // the read chosen ends at the failing start
-  logic [PATHS-1:0] gap_reached;     // the failing start is next in the queue
 
-  // Only the low bits of the queue count and of the gap take part, since a
-  // read is at most eight.
+  // Only the low bits of the queue count take part, since a read is at
+  // most eight. A path whose failing start is read is never urgent, since
+  // more blocks cannot help its word.
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
       logic [3:0] issued;
       logic       held_big;
       logic [5:0] left_small;
       logic       left_big;
-      logic       gap_far;
-      logic [5:0] gap_small;
       logic [4:0] room;
       logic [3:0] limit;
       logic       present;
@@ -287,23 +299,18 @@ module scatter
       left_small  = {1'b0, held[11*p +: 5]} - {2'b00, issued};
       left_big    = held_big || left_small[4:3] != 2'd0;
       left_zero[p] = !held_big && left_small == 6'd0;
-      gap_far     = gap[p][11] || gap[p][10:5] != 6'd0;
-      gap_small   = {1'b0, gap[p][4:0]} - {2'b00, issued};
       room        = 5'(BUFFER_PLACES) - avail[p];
       fails[p]    = open[p] && tail[p] <= LEVEL_SHORT;
       limit       = left_big ? 4'd8 : left_small[3:0];
       if (room < 5'(limit)) begin
         limit = room[3:0];
       end
-      gap_reached[p] = fails[p] && !gap_far && gap_small == 6'd0;
-      gap_binds[p]   = fails[p] && !gap_far && gap_small <= 6'(limit);
-      amount[p]      = gap_binds[p] ? gap_small[3:0] : limit;
-      read_all[p]    = !left_big && limit == left_small[3:0];
+      amount[p]   = limit;
       // The classes are formed beside the amount, not from it.
       present     = !flushed[p] && (absent[p] != ROUND_WORDS || want[p] != 4'd0 || ahead != 4'd0);
-      fits[p]     = present && !left_zero[p] && room != 5'd0 && !gap_reached[p];
-      urgent[p]   = fits[p] && avail[p] < 5'(want[p]) + 5'(ahead);
-      full[p]     = present && left_big && room >= 5'd8 && !(fails[p] && !gap_far && gap_small < 6'd8);
+      fits[p]     = present && !left_zero[p] && room != 5'd0;
+      urgent[p]   = fits[p] && !at_start[p] && avail[p] < 5'(want[p]) + 5'(ahead);
+      full[p]     = present && left_big && room >= 5'd8;
     end
   end
 
@@ -354,66 +361,94 @@ module scatter
   end
 
   // ACCOUNT UPDATE
-  // The start waits are decided for the next cycle from the same low bits:
-  // a start written in this cycle is next in the queue only when the queue
-  // empties behind the read and the start is the first place written.
+  // The usable blocks and the start waits of the next cycle are formed
+  // from the gap after this cycle's read, with and without the read chosen
+  // for the next cycle. While a flushed path still has blocks to send, its
+  // usable count and start wait only follow its decisions, since it reads
+  // no more and a start written after the flush belongs to the queue.
   for (genvar p = 0; p < PATHS; p++) begin : g_account
     logic        written;
     logic        retagged;
     logic        new_start;
-    logic        first_place;
     logic [4:0]  tail_next;
     logic        open_kept;
     logic        open_cut;
     logic        fails_next;
-    logic        next_none;
-    logic        next_read;
+    logic        hold;
+    logic        frozen;
     logic [11:0] gap_next;
-    logic [4:0]  read_go;
-    logic [4:0]  read_stay;
+    logic [4:0]  clip_none;
+    logic [4:0]  clip_read;
+    logic [4:0]  base;
+    logic [4:0]  usable_none_next;
+    logic [4:0]  usable_read_next;
+    logic        wait_none_next;
+    logic        wait_read_next;
     logic [3:0]  want_go;
     logic [3:0]  want_stay;
+    logic [3:0]  want_next;
     logic [3:0]  place_short;
     logic [3:0]  place_full;
 
     assign written     = update_valid && update_path == 5'(p) && !flushing[p];
     assign retagged    = written && update_tagged;
     assign new_start   = written && update_start;
-    assign first_place = update_start_index == 3'd0;
 
     always_comb begin
       if (new_start) begin
         tail_next = 5'(update_count - 4'd1 - 4'(update_start_index));
         gap_next  = {1'b0, held[11*p +: 11]} + 12'(update_start_index) - 12'(issue_amount[p]);
-        next_none = first_place && left_zero[p];
-        next_read = first_place && read_all[p] && !gap_binds[p];
       end else begin
         if (written) begin
           tail_next = (tail[p] + 5'(update_count) < tail[p]) ? 5'd31 : tail[p] + 5'(update_count);
         end else begin
           tail_next = tail[p];
         end
-        // a read never passes a failing start, so a gap read past stays negative
-        gap_next  = (hit[p] && !gap[p][11]) ? gap[p] - 12'(issue_amount[p]) : gap[p];
-        next_none = gap_reached[p];
-        next_read = gap_binds[p];
+        // the gap stops once its start is read and may go, so it stays negative
+        gap_next  = (hit[p] && (!gap[p][11] || fails[p])) ? gap[p] - 12'(issue_amount[p]) : gap[p];
       end
-      place_short = place[p] + avail[p][3:0];
-      place_full  = place[p] + want[p];
-      // the word current in the next cycle, decided or not
-      want_go    = next_count[4*p +: 4];
-      want_stay  = cur_valid ? cur_count[4*p +: 4] : next_count[4*p +: 4];
-      read_go    = remain[p] + 5'(amount[p]);
-      read_stay  = avail[p] + 5'(amount[p]);
       open_kept  = retagged ? update_open : open[p];
       open_cut   = retagged ? update_open : open[p] && !underrun[p];
       fails_next = (go ? open_cut : open_kept) && tail_next <= LEVEL_SHORT;
+      hold       = flushing[p] ? fails[p] : fails_next;
+      frozen     = flushed[p] && !(go && short_of[p] && !term_owed[p]);
+
+      // Blocks held back are those read from the failing start on, so the
+      // usable part of a read ends at the gap
+      clip_none = gap_next[11] ? gap_next[4:0] : 5'd0;
+      if ($signed(gap_next) < $signed({8'd0, amount[p]})) begin
+        clip_read = gap_next[4:0];
+      end else begin
+        clip_read = 5'(amount[p]);
+      end
+
+      // the word current in the next cycle, decided or not
+      want_go   = next_count[4*p +: 4];
+      want_stay = cur_valid ? cur_count[4*p +: 4] : next_count[4*p +: 4];
+      want_next = go ? want_go : want_stay;
+      base      = go ? remain[p] : avail[p];
+      if (frozen) begin
+        usable_none_next = go ? usable_left[p] : usable[p];
+        usable_read_next = usable_none_next;
+        wait_none_next   = at_start[p];
+        wait_read_next   = at_start[p];
+      end else begin
+        usable_none_next = base + (hold ? clip_none : 5'd0);
+        usable_read_next = base + (hold ? clip_read : 5'(amount[p]));
+        wait_none_next   = hold && $signed(gap_next) <= 12'sd0;
+        wait_read_next   = hold && $signed(gap_next) <= $signed({8'd0, amount[p]});
+      end
+
+      place_short = place[p] + (flushed[p] ? avail[p][3:0] : usable[p][3:0]);
+      place_full  = place[p] + want[p];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         avail_none[p] <= '0;
         avail_read[p] <= '0;
+        usable_none[p] <= '0;
+        usable_read[p] <= '0;
         wait_none[p]  <= 1'b0;
         wait_read[p]  <= 1'b0;
         lack_none[p]  <= 1'b0;
@@ -429,19 +464,19 @@ module scatter
         if (flushing[p]) begin
           tail[p]      <= 5'd31;
           gap[p]       <= '1;
-          wait_none[p] <= 1'b0;
-          wait_read[p] <= 1'b0;
         end else begin
           tail[p]      <= tail_next;
           gap[p]       <= gap_next;
-          wait_none[p] <= fails_next && next_none;
-          wait_read[p] <= fails_next && next_read;
         end
+        avail_none[p]  <= base;
+        avail_read[p]  <= base + 5'(amount[p]);
+        usable_none[p] <= usable_none_next;
+        usable_read[p] <= usable_read_next;
+        wait_none[p]   <= wait_none_next;
+        wait_read[p]   <= wait_read_next;
+        lack_none[p]   <= usable_none_next < 5'(want_next);
+        lack_read[p]   <= usable_read_next < 5'(want_next);
         if (go) begin
-          avail_none[p] <= remain[p];
-          avail_read[p] <= read_go;
-          lack_none[p]  <= remain[p] < 5'(want_go);
-          lack_read[p]  <= read_go < 5'(want_go);
           open[p]       <= open_cut && !flushing[p];
           place[p]      <= term_owed[p] ? place[p] : short_of[p] ? place_short : place_full;
           if (want[p] != 4'd0) begin
@@ -450,10 +485,6 @@ module scatter
             absent[p] <= absent[p] + 4'd1;
           end
         end else begin
-          avail_none[p] <= avail[p];
-          avail_read[p] <= read_stay;
-          lack_none[p]  <= avail[p] < 5'(want_stay);
-          lack_read[p]  <= read_stay < 5'(want_stay);
           open[p]       <= open_kept && !flushing[p];
         end
         if (cut[p] && last_short[p]) begin
@@ -468,9 +499,10 @@ module scatter
   assign packet_open = open;
 
   // FLUSH
-  // The blocks already read still go out. The path then reads nothing until
+  // The blocks already read in front of a failing start still go out, and
+  // those read from it on are skipped. The path then reads nothing until
   // it comes short, and fills that word with an error block and a
-  // terminate if the blocks read end inside a packet, or with idles. A read
+  // terminate if the blocks sent end inside a packet, or with idles. A read
   // comes back four cycles after its issue, so the open flag of the blocks
   // read is complete five cycles after the last read of the flush.
   logic       landed_valid;
@@ -536,7 +568,8 @@ module scatter
       reads_back <= {reads_back[1:0], rd_valid};
       for (int p = 0; p < PATHS; p++) begin
         assert (avail[p] <= 5'(BUFFER_PLACES));
-        assert (!cur_valid || term_owed[p] || short_of[p] == (avail[p] < 5'(want[p])));
+        assert (usable[p] <= avail[p]);
+        assert (!cur_valid || term_owed[p] || short_of[p] == (usable[p] < 5'(want[p])));
         assert (!fits[p] || amount[p] != 4'd0);
         assert (full[p] == (fits[p] && amount[p] == 4'd8));
       end
