@@ -363,9 +363,11 @@ module scatter
   // ACCOUNT UPDATE
   // The usable blocks and the start waits of the next cycle are formed
   // from the gap after this cycle's read, with and without the read chosen
-  // for the next cycle. While a flushed path still has blocks to send, its
-  // usable count and start wait only follow its decisions, since it reads
-  // no more and a start written after the flush belongs to the queue.
+  // for the next cycle, and for a word that goes (index 1) or stays, so
+  // that the decision only picks one at the registers. While a flushed path
+  // still has blocks to send, its usable count and start wait only follow
+  // its decisions, since it reads no more and a start written after the
+  // flush belongs to the queue.
   for (genvar p = 0; p < PATHS; p++) begin : g_account
     logic        written;
     logic        retagged;
@@ -373,20 +375,20 @@ module scatter
     logic [4:0]  tail_next;
     logic        open_kept;
     logic        open_cut;
-    logic        fails_next;
-    logic        hold;
-    logic        frozen;
     logic [11:0] gap_next;
     logic [4:0]  clip_none;
     logic [4:0]  clip_read;
-    logic [4:0]  base;
-    logic [4:0]  usable_none_next;
-    logic [4:0]  usable_read_next;
-    logic        wait_none_next;
-    logic        wait_read_next;
-    logic [3:0]  want_go;
-    logic [3:0]  want_stay;
-    logic [3:0]  want_next;
+    logic        gap_none;             // the failing start is read or next
+    logic        gap_read;
+    logic        hold        [2];
+    logic        frozen      [2];
+    logic [4:0]  base        [2];
+    logic [4:0]  left        [2];
+    logic [3:0]  want_next   [2];
+    logic [4:0]  usable_none_next [2];
+    logic [4:0]  usable_read_next [2];
+    logic        wait_none_next   [2];
+    logic        wait_read_next   [2];
     logic [3:0]  place_short;
     logic [3:0]  place_full;
 
@@ -407,11 +409,8 @@ module scatter
         // the gap stops once its start is read and may go, so it stays negative
         gap_next  = (hit[p] && (!gap[p][11] || fails[p])) ? gap[p] - 12'(issue_amount[p]) : gap[p];
       end
-      open_kept  = retagged ? update_open : open[p];
-      open_cut   = retagged ? update_open : open[p] && !underrun[p];
-      fails_next = (go ? open_cut : open_kept) && tail_next <= LEVEL_SHORT;
-      hold       = flushing[p] ? fails[p] : fails_next;
-      frozen     = flushed[p] && !(go && short_of[p] && !term_owed[p]);
+      open_kept = retagged ? update_open : open[p];
+      open_cut  = retagged ? update_open : open[p] && !(short_of[p] && fill[p] == FILL_UNDERRUN && !flushed[p]);
 
       // Blocks held back are those read from the failing start on, so the
       // usable part of a read ends at the gap
@@ -421,22 +420,32 @@ module scatter
       end else begin
         clip_read = 5'(amount[p]);
       end
+      gap_none = $signed(gap_next) <= 12'sd0;
+      gap_read = $signed(gap_next) <= $signed({8'd0, amount[p]});
 
       // the word current in the next cycle, decided or not
-      want_go   = next_count[4*p +: 4];
-      want_stay = cur_valid ? cur_count[4*p +: 4] : next_count[4*p +: 4];
-      want_next = go ? want_go : want_stay;
-      base      = go ? remain[p] : avail[p];
-      if (frozen) begin
-        usable_none_next = go ? usable_left[p] : usable[p];
-        usable_read_next = usable_none_next;
-        wait_none_next   = at_start[p];
-        wait_read_next   = at_start[p];
-      end else begin
-        usable_none_next = base + (hold ? clip_none : 5'd0);
-        usable_read_next = base + (hold ? clip_read : 5'(amount[p]));
-        wait_none_next   = hold && $signed(gap_next) <= 12'sd0;
-        wait_read_next   = hold && $signed(gap_next) <= $signed({8'd0, amount[p]});
+      hold[0]      = flushing[p] ? fails[p] : open_kept && tail_next <= LEVEL_SHORT;
+      hold[1]      = flushing[p] ? fails[p] : open_cut && tail_next <= LEVEL_SHORT;
+      frozen[0]    = flushed[p];
+      frozen[1]    = flushed[p] && (!short_of[p] || term_owed[p]);
+      base[0]      = avail[p];
+      base[1]      = remain[p];
+      left[0]      = usable[p];
+      left[1]      = usable_left[p];
+      want_next[0] = cur_valid ? cur_count[4*p +: 4] : next_count[4*p +: 4];
+      want_next[1] = next_count[4*p +: 4];
+      for (int d = 0; d < 2; d++) begin
+        if (frozen[d]) begin
+          usable_none_next[d] = left[d];
+          usable_read_next[d] = left[d];
+          wait_none_next[d]   = at_start[p];
+          wait_read_next[d]   = at_start[p];
+        end else begin
+          usable_none_next[d] = base[d] + (hold[d] ? clip_none : 5'd0);
+          usable_read_next[d] = base[d] + (hold[d] ? clip_read : 5'(amount[p]));
+          wait_none_next[d]   = hold[d] && gap_none;
+          wait_read_next[d]   = hold[d] && gap_read;
+        end
       end
 
       place_short = place[p] + (flushed[p] ? avail[p][3:0] : usable[p][3:0]);
@@ -445,47 +454,55 @@ module scatter
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        avail_none[p] <= '0;
-        avail_read[p] <= '0;
+        avail_none[p]  <= '0;
+        avail_read[p]  <= '0;
         usable_none[p] <= '0;
         usable_read[p] <= '0;
-        wait_none[p]  <= 1'b0;
-        wait_read[p]  <= 1'b0;
-        lack_none[p]  <= 1'b0;
-        lack_read[p]  <= 1'b0;
-        gap[p]        <= '1;
-        tail[p]       <= 5'd31;
-        open[p]       <= 1'b0;
-        place[p]      <= '0;
-        absent[p]     <= ROUND_WORDS;
-        term_owed[p]  <= 1'b0;
+        wait_none[p]   <= 1'b0;
+        wait_read[p]   <= 1'b0;
+        lack_none[p]   <= 1'b0;
+        lack_read[p]   <= 1'b0;
+        gap[p]         <= '1;
+        tail[p]        <= 5'd31;
+        open[p]        <= 1'b0;
+        place[p]       <= '0;
+        absent[p]      <= ROUND_WORDS;
+        term_owed[p]   <= 1'b0;
       end else begin
         // A flush empties the queue and drops the writes still on their way
         if (flushing[p]) begin
-          tail[p]      <= 5'd31;
-          gap[p]       <= '1;
+          tail[p] <= 5'd31;
+          gap[p]  <= '1;
         end else begin
-          tail[p]      <= tail_next;
-          gap[p]       <= gap_next;
+          tail[p] <= tail_next;
+          gap[p]  <= gap_next;
         end
-        avail_none[p]  <= base;
-        avail_read[p]  <= base + 5'(amount[p]);
-        usable_none[p] <= usable_none_next;
-        usable_read[p] <= usable_read_next;
-        wait_none[p]   <= wait_none_next;
-        wait_read[p]   <= wait_read_next;
-        lack_none[p]   <= usable_none_next < 5'(want_next);
-        lack_read[p]   <= usable_read_next < 5'(want_next);
         if (go) begin
-          open[p]       <= open_cut && !flushing[p];
-          place[p]      <= term_owed[p] ? place[p] : short_of[p] ? place_short : place_full;
+          avail_none[p]  <= remain[p];
+          avail_read[p]  <= remain[p] + 5'(amount[p]);
+          usable_none[p] <= usable_none_next[1];
+          usable_read[p] <= usable_read_next[1];
+          wait_none[p]   <= wait_none_next[1];
+          wait_read[p]   <= wait_read_next[1];
+          lack_none[p]   <= usable_none_next[1] < 5'(want_next[1]);
+          lack_read[p]   <= usable_read_next[1] < 5'(want_next[1]);
+          open[p]        <= open_cut && !flushing[p];
+          place[p]       <= term_owed[p] ? place[p] : short_of[p] ? place_short : place_full;
           if (want[p] != 4'd0) begin
             absent[p] <= '0;
           end else if (absent[p] != ROUND_WORDS) begin
             absent[p] <= absent[p] + 4'd1;
           end
         end else begin
-          open[p]       <= open_kept && !flushing[p];
+          avail_none[p]  <= avail[p];
+          avail_read[p]  <= avail[p] + 5'(amount[p]);
+          usable_none[p] <= usable_none_next[0];
+          usable_read[p] <= usable_read_next[0];
+          wait_none[p]   <= wait_none_next[0];
+          wait_read[p]   <= wait_read_next[0];
+          lack_none[p]   <= usable_none_next[0] < 5'(want_next[0]);
+          lack_read[p]   <= usable_read_next[0] < 5'(want_next[0]);
+          open[p]        <= open_kept && !flushing[p];
         end
         if (cut[p] && last_short[p]) begin
           term_owed[p] <= 1'b1;
@@ -542,8 +559,9 @@ module scatter
           flush_age[p] <= flush_age[p] + 3'd1;
         end
         // the read issued with an underrun lands in the same cycle as its
-        // late flag, and the reads after it land behind it
-        if (underrun_late[3][p]) begin
+        // late flag, and the reads after it land behind it. Blocks skipped
+        // from a failing start on leave the blocks sent closed.
+        if (underrun_late[3][p] || go && short_of[p] && flushed[p] && at_start[p]) begin
           sent_open[p] <= 1'b0;
         end else if (landed_valid && landed_path == 5'(p) && landed_tagged) begin
           sent_open[p] <= landed_open;
