@@ -257,7 +257,7 @@ the same word ends the packet instead, unless the path drops it:
   whole.
 
 A change of the transmit region cuts the packet that the lanes are sending,
-if any: the blocks already read from the queue go out, followed by the error
+if any: its blocks already read from the queue go out, followed by the error
 block and the terminate, and the first start after the change is taken
 whole. The error block and the terminate go out once for each packet that is
 cut.

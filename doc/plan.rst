@@ -770,9 +770,10 @@ slice at each lane column.
   start, the start's place behind the reads issued and whether the written
   stream ends inside a packet. These counts alone decide START_LEVEL: a start
   fails while fewer than 24 blocks from it on have been written and no
-  terminate follows it. Reads stop just before a failing start, so the blocks
-  read never hold a start that may not go yet. The decision never waits for
-  block data.
+  terminate follows it. Reads go on past a failing start, and the blocks
+  read from it on are held back from the words until it may go. We keep the
+  usable blocks, those read in front of the failing start, beside the blocks
+  read. The decision never waits for block data.
 - Scatter buffer: sixteen places per path, place n holding the block of read
   sequence n mod 16, so column n mod 8 and row (n / 8) mod 2. A refill is
   rotated once to the path's write place and written with per-place enables.
@@ -784,31 +785,30 @@ slice at each lane column.
   the queue's output register, so that the write only chooses between each
   block and the idle block. A block dropped after an underrun is stored as
   the idle block.
-- Refill choice: every cycle we choose the read of the next cycle from the
-  room that the blocks read now leave in the buffer, whether or not this
-  cycle's word is built. A path reads up to min(8, held, room) blocks, and no
-  further than a failing start. Paths that cannot cover this word and the
-  next come first, then full reads of eight, then shorter ones, lowest path
-  first. A path reads only while it has had a position in the last ten words
-  decided (or has one in the two words ahead), so the queue of a path outside
-  the calendar in use keeps its blocks and fills to its region. Because short
-  reads are allowed, a packet of fewer than eight blocks left alone in the
-  queue is read and sent at the path's next positions without waiting for
-  more traffic, and a buffer left part full (after a start wait, say) is
-  topped up to sixteen, so one path on all 80 positions keeps eight blocks a
-  cycle.
-- Word decision: every path takes min(positions in the word, blocks read),
-  the read issued in the same cycle included. A path that comes short fills
-  its remaining positions with idles at a boundary (also when a failing start
-  is next), or after an underrun inside a packet with an error block, a
-  terminate (carried to the path's next position if the word has none left)
-  and idles. The word waits while a path is short of blocks that are in the
-  queue but not yet read, and while a path inside a packet is short of blocks
-  for this word, has an empty queue, and every lane has at least ten
-  words decided and not yet popped (its credit count, below), or is in
-  transmit reset. The line is then covered for several entries, so a
-  framer that is only late (while ``tx_clk`` stalls, for example) causes
-  no underrun.
+- Refill choice: every cycle we choose the read of the next cycle from the room
+  that the blocks read now leave in the buffer, whether or not this cycle's word
+  is built. A path reads up to min(8, held, room) blocks, also past a failing
+  start, so a packet shorter than START_LEVEL is mostly read when its terminate
+  arrives. Paths that cannot cover this word and the next come first (not a path
+  whose failing start is read), then full reads of eight, then shorter ones,
+  lowest path first. A path reads only while it has had a position in the last
+  ten words decided (or has one in the two words ahead), so the queue of a path
+  outside the calendar in use keeps its blocks and fills to its region. Because
+  short reads are allowed, a packet of fewer than eight blocks left alone in the
+  queue is read and sent at the path's next positions without waiting for more
+  traffic, and a buffer left part full (after a start wait, say) is topped up to
+  sixteen, so one path on all 80 positions keeps eight blocks a cycle.
+- Word decision: every path takes min(positions in the word, usable blocks), the
+  read issued in the same cycle included. A path that comes short fills its
+  remaining positions with idles at a boundary (also when a failing start is
+  read or next in the queue), or after an underrun inside a packet with an error
+  block, a terminate (carried to the path's next position if the word has none
+  left) and idles. The word waits while a path is short of blocks that are in
+  the queue but not yet read, and while a path inside a packet is short of
+  blocks for this word, has an empty queue, and every lane has at least ten
+  words decided and not yet popped (its credit count, below), or is in transmit
+  reset. The line is then covered for several entries, so a framer that is only
+  late (while ``tx_clk`` stalls, for example) causes no underrun.
 - The cover threshold of ten words is the words of one credit loop at line
   rate (0.78 a cycle over about 12 cycles). A lane's count includes the
   words still in the nine cycles between the decision and the offer, so
@@ -874,10 +874,12 @@ Positions that carry no block of a path get the idle block. These are
 positions whose calendar entry is disabled, positions naming a path of
 PATHS or more, and positions of a path whose transmit region is disabled.
 Such a path has nothing in its queue, so it sends idles. When the queue is
-flushed, the blocks that the scatter has already read still go out, and if
-they end inside a packet, that packet is ended once with an error block and
-a terminate 0x87 at the path's next position. A packet of which nothing was
-read leaves nothing behind. No OAM block is ever placed there.
+flushed, the blocks that the scatter has already read in front of a failing
+start still go out, and if they end inside a packet, that packet is ended
+once with an error block and a terminate 0x87 at the path's next position.
+The blocks read from a failing start on are dropped when the path next
+comes short, so a packet whose start never went out leaves nothing behind.
+No OAM block is ever placed there.
 
 OAM insertion
 ^^^^^^^^^^^^^
@@ -942,7 +944,11 @@ Measured with the block test at PATHS = 8, lanes draining at 390.625 MHz:
 one path on 80 positions, two paths on 40 (interleaved or in halves) and
 lane-confined and round-robin calendars of eight paths all carry 6.25 client
 blocks per cycle with no lane underrun, and with the lanes always ready the
-word builder reaches 8 blocks per cycle.
+word builder reaches 8 blocks per cycle. With packets of 10 to 16 blocks and
+1 to 4 idles handed at the slot rate, one to eight paths on even calendars
+fill every position with no lane underrun (5.25 client blocks per cycle).
+Packets of 2 to 6 blocks still run the lanes dry within 100 ns of the start
+of traffic, on even and random calendars, so no rate is claimed for them.
 
 Calendars and hitless resize
 ----------------------------
