@@ -406,7 +406,8 @@ module scatter
       read_go    = remain[p] + 5'(amount[p]);
       read_stay  = avail[p] + 5'(amount[p]);
       open_kept  = retagged ? update_open : open[p];
-      open_cut   = retagged ? update_open : open[p] && !underrun[p];
+      open_cut   = retagged ? update_open :
+                   open[p] && !(short_of[p] && fill[p] == FILL_UNDERRUN && !flushed[p]);
       fails_next = (go ? open_cut : open_kept) && tail_next <= LEVEL_SHORT;
     end
 
@@ -471,13 +472,13 @@ module scatter
   // The blocks already read still go out. The path then reads nothing until
   // it comes short, and fills that word with an error block and a
   // terminate if the blocks read end inside a packet, or with idles. A read
-  // comes back four cycles after its issue, so the open flag of the blocks
-  // read is complete five cycles after the last read of the flush.
+  // or a cut shows in the open flag of the blocks read five cycles after
+  // its issue, so the path waits only while one of its own is that recent.
   logic       landed_valid;
   logic [4:0] landed_path;
   logic       landed_tagged;
   logic       landed_open;
-  logic [2:0] flush_age [PATHS];
+  logic [3:0] recent    [PATHS];   // reads of the path issued in the last four cycles
 
   always_ff @(posedge clk) begin
     landed_valid  <= rd_data_valid;
@@ -496,19 +497,15 @@ module scatter
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         flushed[p]   <= 1'b0;
-        flush_age[p] <= '0;
+        recent[p]    <= '0;
         sent_open[p] <= 1'b0;
       end else begin
         if (flushing[p]) begin
           flushed[p] <= 1'b1;
-        end else if (go && short_of[p]) begin
+        end else if (go && short_of[p] && !term_owed[p]) begin
           flushed[p] <= 1'b0;
         end
-        if (flushing[p]) begin
-          flush_age[p] <= '0;
-        end else if (flush_age[p] != 3'd5) begin
-          flush_age[p] <= flush_age[p] + 3'd1;
-        end
+        recent[p] <= {recent[p][2:0], hit[p]};
         // the read issued with an underrun lands in the same cycle as its
         // late flag, and the reads after it land behind it
         if (underrun_late[3][p]) begin
@@ -519,7 +516,9 @@ module scatter
       end
     end
 
-    assign settled[p] = flush_age[p] == 3'd5;
+    assign settled[p] = !hit[p] && recent[p] == 4'd0 &&
+                        !underrun_late[0][p] && !underrun_late[1][p] &&
+                        !underrun_late[2][p] && !underrun_late[3][p];
   end
 
   // A read never lands on a place whose block is still to be built, and
