@@ -374,9 +374,22 @@ module demap_input
   // so it starts a drop too. A word whose client blocks all fall in a drop
   // is counted as dropped.
   logic discard_now;
+  logic mid_flushing;
+
+  // A region loaded at once is changed while this word, looked up a cycle
+  // earlier, passes, so the word is dropped at the write instead.
+  always_comb begin
+    mid_flushing = 1'b0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (mid_path == 5'(p)) begin
+        mid_flushing = flushing[p];
+      end
+    end
+  end
 
   assign write_now   = mid_valid && path_on && (compact ? taken : mid_all != 4'd0);
-  assign discard_now = mid_valid && (!path_on || compact && !resume && mid_all != 4'd0);
+  assign discard_now = mid_valid && (!path_on || compact && !resume && mid_all != 4'd0) ||
+                       write_now && mid_flushing;
 
   always_ff @(posedge clk) begin
     resumed_path <= mid_path;
@@ -407,7 +420,7 @@ module demap_input
       wr_valid   <= 1'b0;
       wr_closing <= 1'b0;
     end else begin
-      wr_valid   <= write_now;
+      wr_valid   <= write_now && !mid_flushing;
       wr_closing <= close_now;
     end
   end
@@ -425,6 +438,7 @@ module demap_input
   // The summary of the tags written follows the write by one cycle, when
   // the queue reports whether it was taken.
   logic       path_on_now;
+  logic       lost;                // written after its path was disabled
 
   always_comb begin
     path_on_now = 1'b0;
@@ -439,9 +453,11 @@ module demap_input
     if (!rst_n) begin
       tried         <= 1'b0;
       tried_closing <= 1'b0;
+      lost          <= 1'b0;
     end else begin
       tried         <= wr_valid && path_on_now;
       tried_closing <= wr_valid && wr_closing && path_on_now;
+      lost          <= wr_valid && !wr_closing && !path_on_now;
     end
   end
 
@@ -470,11 +486,12 @@ module demap_input
   // A word dropped before the queue and one refused by the queue can meet
   // in one cycle, so the second pulse waits. A word closed alone was counted
   // when it was dropped, so the queue's refusal of its two blocks is not.
+  // A word written to a path disabled meanwhile counts as refused.
   logic       discarded;
   logic       refused;
   logic [1:0] drops_owed;
 
-  assign refused = wr_dropped && !tried_closing;
+  assign refused = wr_dropped && !tried_closing || lost;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
