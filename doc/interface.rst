@@ -256,11 +256,10 @@ the same word ends the packet instead, unless the path drops it:
   underrun (error block, terminate, then idles) and the next start is taken
   whole.
 
-A change of the transmit region cuts the packet that the lanes are sending,
-if any: the blocks already read from the queue go out, followed by the error
-block and the terminate, and the first start after the change is taken
-whole. The error block and the terminate go out once for each packet that is
-cut.
+A change of the transmit region drops the blocks still in the queue, and
+the blocks already read from it go out. If these end inside a packet, that
+packet is ended on the lane once, with an error block and a terminate 0x87.
+The first start after the change is taken whole.
 
 Lane receive and transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,7 +503,8 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - RW
      - 0
      - as RX_REGION, for the transmit queue, with the transmit queue
-       overflow alarm
+       overflow alarm. A flush drops only the blocks still in the queue, and
+       those already read go out (see Framer link)
    * - 0x808 + 32p
      - ``RATE_A``
      - RW

@@ -804,8 +804,8 @@ slice at each lane column.
   word thus loses the packet cut by the overflow and the next one, once the
   queue has room for the two closing blocks, and not all its later traffic.
   The stream also counts as closed once the scatter has ended the packet at
-  an underrun, and after a flush, which empties the queue. The exact rule seen at the pins is in the interface note,
-  section Framer link.
+  an underrun, and after a flush, which empties the queue. The exact rule
+  seen at the pins is in the interface note, section Framer link.
 - Stale open flag: every write of a path, not only a closing one, shows in
   the scatter's open flag three cycles after it is decided. A start that
   would end a drop is therefore dropped, and counted, while its path has a
@@ -861,6 +861,11 @@ slice at each lane column.
   transmit reset. The line is then covered for several entries, so a
   framer that is only late (while ``tx_clk`` stalls, for example) causes
   no underrun.
+- After a flush the path reads nothing, and its first word that comes short
+  waits while a read or an underrun of the path is less than five cycles
+  old, because the open flag of the blocks read shows them only then. The
+  wait lasts five cycles at most, and there is none when the path has read
+  nothing in the four cycles before.
 - The cover threshold of ten words is the words of one credit loop at line
   rate (0.78 a cycle over about 12 cycles). A lane's count includes the
   words still in the nine cycles between the decision and the offer, so
@@ -924,12 +929,13 @@ slice at each lane column.
 
 Positions that carry no block of a path get the idle block. These are
 positions whose calendar entry is disabled, positions naming a path of
-PATHS or more, and positions of a path whose transmit region is disabled.
-Such a path has nothing in its queue, so it sends idles. When the queue is
-flushed, the blocks that the scatter has already read still go out, and if
+PATHS or more, and positions of a path whose transmit region is disabled,
+once the blocks that the path read before the change have gone. No OAM
+block is ever placed there. When the queue is flushed or the region
+disabled, the blocks that the scatter has already read still go out. If
 they end inside a packet, that packet is ended once with an error block and
-a terminate 0x87 at the path's next position. A packet of which nothing was
-read leaves nothing behind. No OAM block is ever placed there.
+a terminate 0x87 at the first position of the path that they leave empty.
+A packet of which nothing was read leaves nothing behind.
 
 OAM insertion
 ^^^^^^^^^^^^^
