@@ -3053,6 +3053,37 @@ module bursa_map_tb;
     case_result(name, errors, $sformatf("%0d client blocks carried, ALARMS 0x%08h", carried, alarms));
   endtask
 
+  // Packets of ten words, one word in `gap` cycles so that the queue runs
+  // empty between words, with TX_REGION moved once in each trial at a delay
+  // stepped by 1.25 ns. While the path waits for the blocks it has read
+  // before the change, no lane may run dry.
+  task automatic region_gap(input int path, input int gap, input int first, input int trials);
+    string       name;
+    int          errors;
+    logic [31:0] alarms;
+    name = $sformatf("region_gap_%0d", gap);
+    errors = error_count;
+    trace_on(path);
+    bus.clear_alarms();
+    for (int trial = first; trial < first + trials; trial++) begin
+      for (int w = 0; w < 10; w++) begin
+        framer.send_raw(path, word_script::word(path, w == 0 ? "SDDDDDDD" : w == 9 ? "DDDDDDDT" : "DDDDDDDD"));
+        for (int f = 1; f < gap; f++) framer.send_raw(path, word_script::word(path, "IIIIIIII"));
+      end
+      @(posedge core_clk);
+      #(5.0 + trial * 1.25);
+      plan.region_base[path] = plan.region_base[path] == 0 ? 64 : 0;
+      bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+      wait_raw_words();
+      #(300.0);
+    end
+    bus.read(REG_ALARMS, alarms);
+    if (alarms[20:17] != 0) fail($sformatf("%s: ALARMS 0x%08h shows a lane underrun", name, alarms));
+    bus.clear_alarms();
+    case_result(name, errors, $sformatf("%0d trials, ALARMS 0x%08h", trials, alarms));
+    tx_boards[path].tracing = 1'b0;
+  endtask
+
   task automatic test_transmit_rules();
     void'($value$plusargs("case=%s", case_only));
     plan.interval = 48;
@@ -3089,6 +3120,8 @@ module bursa_map_tb;
     if (case_selected("unsent_packet_7")) unsent_packet(4, "ISDDDDDD", "unsent_packet_7");
     if (case_selected("unsent_packet_3")) unsent_packet(4, "IIIIISDD", "unsent_packet_3");
     if (case_selected("open_after_underrun")) region_cut(5, 1'b0, 32, "open_after_underrun");
+    if (case_selected("region_gap_11")) region_gap(0, 11, 40, 16);
+    if (case_selected("region_gap_12")) region_gap(0, 12, 40, 16);
 
     // Even calendar after a core reset
     if (case_selected("short_packets_5")) begin
