@@ -22,7 +22,7 @@ overflow study J20, and those of the review of the queue rows from x = 600
 um (top-17) and of its clock tree J21 to J26, and those of top-21's
 sign-off J27 and J28. The faults found at the top level's pins after the
 freeze, with the findings of the reviews of their mends by readers with no
-part in them, are K1 to K12. Each row
+part in them, are K1 to K14. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -983,11 +983,15 @@ A cover marked *open* has not been seen to run that case yet.
        just become sendable, one read a cycle, and all four lanes underran
        within a few hundred nanoseconds (ALARMS bits 20:17).
      - serious
-     - See the row's update below.
+     - Reads go on past a start that fails the start level, up to the
+       buffer's 16 places, and the decision takes only the blocks in front
+       of that start, so a path at a held start sends idles without waiting.
+       Packets of 2 to 6 blocks still underrun the lanes (K2A).
      - Bench run ``transmit_rules``, case short_packets_5: five paths on an
        even calendar, packets of 10 to 16 client blocks with 1 to 4 idles,
        handed at the slot rate. It fails before the fix with every lane
-       FIFO underrun after 136 ns of traffic.
+       FIFO underrun after 136 ns of traffic, and passes after it (no lane
+       underrun, 21,553 blocks carried).
    * - K3
      - Receive: after a short ``map_ready`` hold-off the three stored words
        left and the eight-cycle pipeline was empty, and carries that came
@@ -1059,3 +1063,74 @@ A cover marked *open* has not been seen to run that case yet.
      - serious
      - See D7.
      - Bench run ``receive_rules``, case item8 (see D7).
+   * - K2A
+     - Transmit: with packets of 2 to 6 blocks, on even calendars of 4 and 8
+       paths and random calendars of 3, 5 and 8 paths, all four lanes still
+       underrun within about 70 ns of the start of traffic. The queues are
+       never empty during the framer's first burst, so every position needs
+       a block read, and reads of about five blocks then need about 1.25
+       reads a cycle against the one that the queue gives.
+     - serious
+     - None made yet.
+     - *open*
+   * - K9
+     - Review of K1: a path that had owed two words for 15 cycles was granted
+       in every cycle and each grant was cancelled in the count stage, so
+       ``map_valid`` stayed low for 12 to 14 edges while paths were due
+       (five paths of 16 positions, packets of 2 to 3 blocks), against the
+       interface's eight.
+     - serious
+     - The 15-cycle rule is applied at the due rule, a cycle ahead, only with
+       no read of the path on its way and no grant of it in the count stage,
+       so a patient path is never granted twice in a row.
+     - A unit test of the receive filter, queue, map scheduler and output
+       outside the repository: the longest run of ``map_valid`` low with a
+       path due fell from 12 to 14 edges to 5 to 6. No bench run checks the
+       eight-edge rule, so this is *open* at the pins.
+   * - K10
+     - Review of K8: with a limit of half a period less one entry, the
+       alarm band below 48 rounds was one entry wide or empty, inside the
+       crossing's uncertainty of one entry, so a skew of half a period at
+       OH_INTERVAL 8 was paired a period apart in 1 of 6 trials.
+     - minor
+     - The limit is half a period less two entries (D7), which leaves three
+       entries around half a period that always raise the alarm.
+     - *open*: the bench's item8 case runs a skew of four entries, inside
+       the limit.
+   * - K11
+     - Review of K7: after a transmit region change the decision waited for
+       the flushed path until five cycles after the flush ended, up to 11
+       cycles, and a path carrying one packet at a time with words every 11
+       or 12 cycles underran all four lanes.
+     - serious
+     - The flushed path waits only while a read or an underrun of its own is
+       less than five cycles old.
+     - Bench run ``transmit_rules``, cases region_gap_11 and region_gap_12:
+       ALARMS read 0x001e0080 before the fix and 0x80 after it.
+   * - K12
+     - Review of K5 and K7, by reading: a packet read after an underrun whose
+       terminate was still owed went out unended after a flush, since the
+       owed terminate's word ended the flush; and the demap word in flight
+       when an empty queue took a new region at once escaped the drop and
+       went into the new region uncounted.
+     - serious
+     - The flush ends only at a word that comes short with no terminate
+       owed, and the demap input drops and counts the word in flight when
+       its path's queue shows the change.
+     - *open*: no test shows either case.
+   * - K13
+     - Review of K7, by reading: blocks already in the scatter buffer of a
+       path that has lost its positions stay there through a flush and go
+       out later, ended by an error block and a terminate, so a packet that
+       never reached the lanes can leave a fragment.
+     - minor
+     - None made.
+     - *open*
+   * - K14
+     - Review of K8: in scratch relock runs at skews of 10, 19 and 79 entries,
+       4 runs showed one error block on the map output 1 to 2 us after
+       realignment, with no alarm. The cause is not known; the scratch
+       bench allowed no loss after its lane resets.
+     - unknown
+     - None made.
+     - *open*
