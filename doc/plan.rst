@@ -1283,8 +1283,8 @@ Verification
 
 The self-checking top-level testbench is written from this plan and the
 interface note, independently of the RTL, and acts as the far end of the lanes
-and as the framer. It has ten runs (``+test=NAME``) that together take 10 to 25
-seconds, and it builds in about two minutes with two compile jobs:
+and as the framer. It has twelve runs (``+test=NAME``) that together take 20
+to 30 seconds, and it builds in about two minutes with two compile jobs:
 
 .. list-table::
    :header-rows: 1
@@ -1331,3 +1331,16 @@ seconds, and it builds in about two minutes with two compile jobs:
        positions (halves and interleaved) and one path of 80 at line rate;
        ``tx_clk`` stopped for two to four periods at a time, so that the lanes
        refuse entries
+   * - ``receive_rules``
+     - cases run one after another from a core reset: an empty path mapped
+       at one word per carry; short ``map_ready`` hold-offs repaid; a read
+       granted behind a held read of the same path; a receive region written
+       to 0 rows and back, in a gap and inside a packet; OH_INTERVAL 8 with
+       one lane late (``+case=NAME`` runs one)
+   * - ``transmit_rules``
+     - the closing rule at a start inside an open packet (six or fewer and
+       eight client blocks); the drop after a transmit region change; a
+       packet cut on the lanes by a region change, a packet that never
+       reached them, and one closed by an underrun before the change; a slow
+       path moved while it waits for its framer; five paths of packets of 10
+       to 16 blocks on an even calendar
