@@ -1,7 +1,7 @@
 Bench coverage
 ==============
 
-The ten runs of the top-level testbench are measured together for line and
+The twelve runs of the top-level testbench are measured together for line and
 branch coverage of the RTL with
 ``signoff run signoff/bursa_map.toml --only coverage -j 3``. The
 requirement is 90 % of lines and of branches.
@@ -14,17 +14,17 @@ requirement is 90 % of lines and of branches.
      - Total
      - Percent
    * - Lines
-     - 2,858
-     - 2,858
+     - 2,971
+     - 2,971
      - 100.0
    * - Branches
-     - 967
-     - 974
+     - 1,011
+     - 1,018
      - 99.3
 
-The figures are those of the coverage check in the clean-clone CI run of
-commit c71cfc8, whose bench carries the checks for the review's covers (C1,
-C4, D3 to D10, D12, D18, D19 and E2). The lane's own bench figures are 318 of
+The figures are those of the coverage check on commit 2a87d39, the RTL
+repaired for the review's rows K1 to K14, whose bench carries the checks for
+the review's covers (C1, C4, D3 to D10, D12, D18, D19, E2 and K1 to K8). The lane's own bench figures are 318 of
 318 lines and 112 of 113 branches; its one branch not reached is the clock
 mux's test side.
 
@@ -48,12 +48,12 @@ Branches not reached
      - ``test_mode`` selects the test clock
      - Shift mode. Every functional run holds ``test_mode`` at 0. The scan
        shift simulation, which would reach it, is not written yet.
-   * - ``demap_input.sv:427``
+   * - ``demap_input.sv:503``
      - owed drop count held at 3
      - Needs more cycles with two demap drops than cycles without. Run
        ``ahb`` drops 16 words back to back, alternately refused by a full
        queue and sent to a path without a region, and stays below it.
-   * - ``map_scheduler.sv:500``
+   * - ``map_scheduler.sv:520``
      - more than 31 terminates outstanding on a path
      - Needs over 31 short packets held in one receive queue.
    * - ``register_file.sv:281`` and ``:286``
@@ -85,12 +85,27 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
    * - Top, after
      - 27 of 30 (90 %)
      - 17 of 20 (85 %)
+   * - Top, repaired RTL
+     - 26 of 30 (86.7 %)
+     - 16 of 20 (80 %)
    * - Lane, before
      - 26 of 30 (86.7 %)
      - 18 of 20 (90 %)
    * - Lane, after
      - 28 of 30 (93.3 %)
      - 19 of 20 (95 %)
+
+The repair of the review's rows K1 to K14 changed the top's RTL, and with
+it the draw. On commit 2a87d39 the top's survivors are, in the sign-off's
+numbering: 14 (``scatter.sv:170``, ``at_start`` of path 6 stuck at 1), 18
+(``deskew_control.sv:331``, ``!misaligned`` stuck at 1), 22 (a constant bit
+of ``lane_interval`` in ``bursa_map.sv:200``), 24 (one write mask bit of a
+receive queue register file stuck at 0), 96 (the reset of the scatter's
+``gap`` inverted), 97 (``slot_split`` of lane 1's deskew buffer stuck at
+0), 104 (``ahead_reading`` in ``map_scheduler.sv:503``) and 109 (``copy``
+of demap path 5 stuck at 1). None of them has a test or a proof yet, and
+the sign-off did not try them for differences that no output uses, since
+the design is too large for that step.
 
 The figures after are from the checks added to runs ``resize`` and
 ``lock`` for top 1, lane 2, lane 18 and lane 99. Both levels' figures
