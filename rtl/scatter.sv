@@ -98,6 +98,9 @@ module scatter
   logic [PATHS-1:0] wait_read;
   logic [PATHS-1:0] lack_none;       // fewer usable blocks than positions wanted
   logic [PATHS-1:0] lack_read;
+  logic [PATHS-1:0] edge_none;       // the blocks read end at a packet boundary
+  logic [PATHS-1:0] edge_read;
+  logic [11:0] bound      [PATHS];   // last boundary written, behind the reads issued
   logic [11:0] gap        [PATHS];   // signed, negative once the start is read
   logic [4:0]  tail       [PATHS];   // blocks written after the last start, saturating
   logic [3:0]  place      [PATHS];   // buffer place of the next block to decide
@@ -119,6 +122,7 @@ module scatter
   logic [4:0] usable_left [PATHS];   // usable blocks left after the take
   logic [1:0] fill    [PATHS];
   logic [PATHS-1:0] at_start;
+  logic [PATHS-1:0] at_edge;
   logic [PATHS-1:0] short_of;        // positions left after the blocks taken
   logic [PATHS-1:0] last_short;      // exactly one position left
   logic [PATHS-1:0] stall;
@@ -132,6 +136,7 @@ module scatter
       avail[p]    = hit[p] ? avail_read[p] : avail_none[p];
       usable[p]   = hit[p] ? usable_read[p] : usable_none[p];
       at_start[p] = hit[p] ? wait_read[p] : wait_none[p];
+      at_edge[p]  = hit[p] ? edge_read[p] : edge_none[p];
       want[p]     = cur_count[4*p +: 4];   // no word is decided before cur_valid
       diff        = {1'b0, usable[p]} - {2'b00, want[p]};
       last_short[p] = !term_owed[p] && diff == 6'h3F;
@@ -157,18 +162,22 @@ module scatter
       // which costs one extra cycle of waiting when that read empties the
       // queue. A packet whose queue is empty also waits while every lane
       // has enough words decided and not yet taken to cover the line,
-      // because the framer may then only be late.
+      // because the framer may then only be late. Blocks read up to a
+      // packet boundary are followed by idles rather than a wait once the
+      // line is no longer covered, since one read a cycle cannot keep up
+      // with short packets while the queues are never empty.
       rest     = held[11*p +: 11] != 11'd0;
       if (flushed[p]) begin
         stall[p] = short_of[p] && !term_owed[p] && !settled[p];
       end else begin
-        stall[p] = short_of[p] && !term_owed[p] && !at_start[p] && (rest || open[p] && line_ahead);
+        stall[p] = short_of[p] && !term_owed[p] && !at_start[p] && !(at_edge[p] && !line_ahead) &&
+                   (rest || open[p] && line_ahead);
       end
       if (term_owed[p]) begin
         fill[p] = FILL_OWED;
       end else if (flushed[p]) begin
         fill[p] = sent_open[p] && !at_start[p] ? FILL_UNDERRUN : FILL_IDLE;
-      end else if (open[p] && !at_start[p]) begin
+      end else if (open[p] && !at_start[p] && !at_edge[p]) begin
         fill[p] = FILL_UNDERRUN;
       end else begin
         fill[p] = FILL_IDLE;
@@ -376,6 +385,7 @@ module scatter
     logic        open_kept;
     logic        open_cut;
     logic [11:0] gap_next;
+    logic [11:0] bound_next;
     logic [4:0]  clip_none;
     logic [4:0]  clip_read;
     logic        gap_none;             // the failing start is read or next
@@ -409,6 +419,16 @@ module scatter
         // the gap stops once its start is read and may go, so it stays negative
         gap_next  = (hit[p] && (!gap[p][11] || fails[p])) ? gap[p] - 12'(issue_amount[p]) : gap[p];
       end
+      // A write that ends outside a packet puts the boundary at the end of
+      // the queue, and one that ends inside a packet at its last start
+      if (retagged && !update_open) begin
+        bound_next = {1'b0, held[11*p +: 11]} + 12'(update_count) - 12'(issue_amount[p]);
+      end else if (new_start) begin
+        bound_next = {1'b0, held[11*p +: 11]} + 12'(update_start_index) - 12'(issue_amount[p]);
+      end else begin
+        bound_next = (hit[p] && !bound[p][11]) ? bound[p] - 12'(issue_amount[p]) : bound[p];
+      end
+
       open_kept = retagged ? update_open : open[p];
       open_cut  = retagged ? update_open : open[p] && !(short_of[p] && fill[p] == FILL_UNDERRUN && !flushed[p]);
 
@@ -463,6 +483,9 @@ module scatter
         lack_none[p]   <= 1'b0;
         lack_read[p]   <= 1'b0;
         gap[p]         <= '1;
+        bound[p]       <= '1;
+        edge_none[p]   <= 1'b0;
+        edge_read[p]   <= 1'b0;
         tail[p]        <= 5'd31;
         open[p]        <= 1'b0;
         place[p]       <= '0;
@@ -471,11 +494,17 @@ module scatter
       end else begin
         // A flush empties the queue and drops the writes still on their way
         if (flushing[p]) begin
-          tail[p] <= 5'd31;
-          gap[p]  <= '1;
+          tail[p]      <= 5'd31;
+          gap[p]       <= '1;
+          bound[p]     <= '1;
+          edge_none[p] <= 1'b0;
+          edge_read[p] <= 1'b0;
         end else begin
-          tail[p] <= tail_next;
-          gap[p]  <= gap_next;
+          tail[p]      <= tail_next;
+          gap[p]       <= gap_next;
+          bound[p]     <= bound_next;
+          edge_none[p] <= at_edge[p];
+          edge_read[p] <= bound_next == {8'd0, amount[p]};
         end
         if (go) begin
           avail_none[p]  <= remain[p];
