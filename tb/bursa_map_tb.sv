@@ -3009,26 +3009,30 @@ module bursa_map_tb;
     wait_tx_empty(path, name);
   endtask
 
-  // Five paths on an even calendar with packets of 10 to 16 client blocks and
-  // 1 to 4 idles, handed at each path's slot rate within its burst allowance.
-  // No lane may run dry and every packet is carried whole. The case stops
-  // after eight errors, so that a failure leaves the log readable.
-  task automatic short_packets(input int count, input real length_ns);
-    string       name;
+  // Paths on an even or a random calendar with short packets and 1 to 4
+  // idles, handed at each path's slot rate within its burst allowance. No
+  // lane may run dry and every packet is carried whole. The case stops after
+  // eight errors, so that a failure leaves the log readable.
+  task automatic short_packets(input string name, input int count, input int seed, input int shortest,
+                               input int longest, input real length_ns);
     int          errors;
     realtime     start;
     longint      carried;
     logic [31:0] alarms;
-    name = $sformatf("short_packets_%0d", count);
     errors = error_count;
     plan.calendar_clear();
-    for (int position = 0; position < 80; position++) begin
-      plan.rx_cal[0][position] = position % count;
-      plan.tx_cal[0][position] = position % count;
+    if (seed != 0) begin
+      random_seed(seed);
+      plan.calendar_random(count);
+    end else begin
+      for (int position = 0; position < 80; position++) begin
+        plan.rx_cal[0][position] = position % count;
+        plan.tx_cal[0][position] = position % count;
+      end
     end
     bring_up(count);
     wait_tx_interval(name, 16000.0);
-    shape_traffic(10, 16, 1, 4, 0, 0);
+    shape_traffic(shortest, longest, 1, 4, 0, 0);
     traffic_on(1'b0, 1'b1);
     #(300.0);
     bus.clear_alarms();
@@ -3051,6 +3055,18 @@ module bursa_map_tb;
     if (alarms[20:17] != 0 || alarms[ALARM_TX_UNDERRUN] || alarms[ALARM_TX_QUEUE])
       fail($sformatf("%s: ALARMS 0x%08h shows a lane underrun, a packet underrun or a queue overflow", name, alarms));
     case_result(name, errors, $sformatf("%0d client blocks carried, ALARMS 0x%08h", carried, alarms));
+  endtask
+
+  // Core reset with the lanes still running, between the short packet cases
+  task automatic core_restart();
+    wait_framer_idle();
+    far.sending = 1'b0;
+    core_rst_n = 1'b0;
+    #(40.0);
+    core_rst_n = 1'b1;
+    wait_core_access($realtime);
+    far.tx_faults = 1'b0;
+    for (int path = 0; path < 32; path++) tx_boards[path].muted = 1'b0;
   endtask
 
   task automatic test_transmit_rules();
@@ -3092,14 +3108,14 @@ module bursa_map_tb;
 
     // Even calendar after a core reset
     if (case_selected("short_packets_5")) begin
-      wait_framer_idle();
-      far.sending = 1'b0;
-      core_rst_n = 1'b0;
-      #(40.0);
-      core_rst_n = 1'b1;
-      wait_core_access($realtime);
-      for (int path = 0; path < 32; path++) tx_boards[path].muted = 1'b0;
-      short_packets(5, 4000.0);
+      core_restart();
+      short_packets("short_packets_5", 5, 0, 10, 16, 4000.0);
+    end
+
+    // Packets of 2 to 6 blocks on a random calendar
+    if (case_selected("short_packets_random")) begin
+      core_restart();
+      short_packets("short_packets_random", 8, 1, 2, 6, 3000.0);
     end
 
     note($sformatf("transmit rules: %0d of %0d cases passed", cases_run - cases_failed, cases_run));
