@@ -287,6 +287,7 @@ module scatter
   logic [PATHS-1:0] full;
   logic [3:0]       amount [PATHS];
   logic [PATHS-1:0] fails;
+  logic [PATHS-1:0] unread;          // a short packet written whole but not yet read whole
   logic [PATHS-1:0] left_zero;       // the queue holds nothing behind this cycle's read
 
   // Only the low bits of the queue count take part, since a read is at
@@ -310,6 +311,7 @@ module scatter
       left_zero[p] = !held_big && left_small == 6'd0;
       room        = 5'(BUFFER_PLACES) - avail[p];
       fails[p]    = open[p] && tail[p] <= LEVEL_SHORT;
+      unread[p]   = !open[p] && tail[p] < 5'(BUFFER_PLACES) && !bound[p][11] && bound[p] != 12'd0;
       limit       = left_big ? 4'd8 : left_small[3:0];
       if (room < 5'(limit)) begin
         limit = room[3:0];
@@ -391,6 +393,10 @@ module scatter
     logic        gap_none;             // the failing start is read or next
     logic        gap_read;
     logic        hold        [2];
+    logic        hold_none   [2];
+    logic        hold_read   [2];
+    logic        unread_none;
+    logic        unread_read;
     logic        frozen      [2];
     logic [4:0]  base        [2];
     logic [4:0]  left        [2];
@@ -417,7 +423,7 @@ module scatter
           tail_next = tail[p];
         end
         // the gap stops once its start is read and may go, so it stays negative
-        gap_next  = (hit[p] && (!gap[p][11] || fails[p])) ? gap[p] - 12'(issue_amount[p]) : gap[p];
+        gap_next  = (hit[p] && (!gap[p][11] || fails[p] || unread[p])) ? gap[p] - 12'(issue_amount[p]) : gap[p];
       end
       // A write that ends outside a packet puts the boundary at the end of
       // the queue, and one that ends inside a packet at its last start
@@ -443,9 +449,21 @@ module scatter
       gap_none = $signed(gap_next) <= 12'sd0;
       gap_read = $signed(gap_next) <= $signed({8'd0, amount[p]});
 
+      // A start whose packet fits in the buffer is also held back until the
+      // read reaches the packet's end, so that the path waits on idles at the
+      // start and not inside the packet.
+      unread_none = !flushing[p] && !open_kept && tail_next < 5'(BUFFER_PLACES) &&
+                    $signed(bound_next) > 12'sd0;
+      unread_read = !flushing[p] && !open_kept && tail_next < 5'(BUFFER_PLACES) &&
+                    $signed(bound_next) > $signed({8'd0, amount[p]});
+
       // the word current in the next cycle, decided or not
       hold[0]      = flushing[p] ? fails[p] : open_kept && tail_next <= LEVEL_SHORT;
       hold[1]      = flushing[p] ? fails[p] : open_cut && tail_next <= LEVEL_SHORT;
+      for (int d = 0; d < 2; d++) begin
+        hold_none[d] = hold[d] || unread_none;
+        hold_read[d] = hold[d] || unread_read;
+      end
       frozen[0]    = flushed[p];
       frozen[1]    = flushed[p] && (!short_of[p] || term_owed[p]);
       base[0]      = avail[p];
@@ -461,10 +479,10 @@ module scatter
           wait_none_next[d]   = at_start[p];
           wait_read_next[d]   = at_start[p];
         end else begin
-          usable_none_next[d] = base[d] + (hold[d] ? clip_none : 5'd0);
-          usable_read_next[d] = base[d] + (hold[d] ? clip_read : 5'(amount[p]));
-          wait_none_next[d]   = hold[d] && gap_none;
-          wait_read_next[d]   = hold[d] && gap_read;
+          usable_none_next[d] = base[d] + (hold_none[d] ? clip_none : 5'd0);
+          usable_read_next[d] = base[d] + (hold_read[d] ? clip_read : 5'(amount[p]));
+          wait_none_next[d]   = hold_none[d] && gap_none;
+          wait_read_next[d]   = hold_read[d] && gap_read;
         end
       end
 
