@@ -823,9 +823,15 @@ slice at each lane column.
   stream ends inside a packet. These counts alone decide START_LEVEL: a start
   fails while fewer than 24 blocks from it on have been written and no
   terminate follows it. Reads go on past a failing start, and the blocks
-  read from it on are held back from the words until it may go. We keep the
-  usable blocks, those read in front of the failing start, beside the blocks
-  read. The decision never waits for block data.
+  read from it on are held back from the words until it may go. A start
+  whose packet is written whole with fewer than 16 blocks after it is held
+  back in the same way until the reads reach the end of the write that
+  closed it, so that a short packet goes out only once it is read whole. We
+  keep the usable blocks, those read in front of the held start, beside the
+  blocks read. We also keep the last packet boundary written (the end of a
+  write that leaves the stream outside a packet, or else its last start)
+  behind the reads issued, and whether the blocks read end exactly there.
+  The decision never waits for block data.
 - Scatter buffer: sixteen places per path, place n holding the block of read
   sequence n mod 16, so column n mod 8 and row (n / 8) mod 2. A refill is
   rotated once to the path's write place and written with per-place enables.
@@ -852,15 +858,17 @@ slice at each lane column.
   sixteen, so one path on all 80 positions keeps eight blocks a cycle.
 - Word decision: every path takes min(positions in the word, usable blocks), the
   read issued in the same cycle included. A path that comes short fills its
-  remaining positions with idles at a boundary (also when a failing start is
-  read or next in the queue), or after an underrun inside a packet with an error
+  remaining positions with idles at a boundary (also when a held start is read
+  or next in the queue), or after an underrun inside a packet with an error
   block, a terminate (carried to the path's next position if the word has none
   left) and idles. The word waits while a path is short of blocks that are in
-  the queue but not yet read, and while a path inside a packet is short of
-  blocks for this word, has an empty queue, and every lane has at least ten
-  words decided and not yet popped (its credit count, below), or is in transmit
-  reset. The line is then covered for several entries, so a framer that is only
-  late (while ``tx_clk`` stalls, for example) causes no underrun.
+  the queue but not yet read, unless the blocks read end at a packet boundary
+  and the line is not covered (below), in which case the path sends idles. It
+  also waits while a path inside a packet is short of blocks for this word, has
+  an empty queue, and every lane has at least ten words decided and not yet
+  popped (its credit count, below), or is in transmit reset. The line is then
+  covered for several entries, so a framer that is only late (while ``tx_clk``
+  stalls, for example) causes no underrun.
 - The cover threshold of ten words is the words of one credit loop at line
   rate (0.78 a cycle over about 12 cycles). A lane's count includes the
   words still in the nine cycles between the decision and the offer, so
@@ -984,7 +992,10 @@ positions in the transmit calendar in use:
   while waiting (with fewer than START_LEVEL blocks from a start held, or
   none), every position takes a held block, so the path holds at most
   START_LEVEL - 1 + B blocks. With one word of 8 arriving at once this stays
-  within the 8 x rows places.
+  within the 8 x rows places. Idles sent at a packet boundary while the line
+  is not covered, or while a short packet is read whole, are not counted in
+  this bound. They occur while reads lag the positions, and they have not
+  overflowed a queue in the bench.
 - OAM blocks placed for the path take positions too. A path that also
   carries OAM must leave room for them, or its packets will run back to back
   and its OAM heads will be discarded as above.
@@ -999,8 +1010,12 @@ blocks per cycle with no lane underrun, and with the lanes always ready the
 word builder reaches 8 blocks per cycle. With packets of 10 to 16 blocks and
 1 to 4 idles handed at the slot rate, one to eight paths on even calendars
 fill every position with no lane underrun (5.25 client blocks per cycle).
-Packets of 2 to 6 blocks still run the lanes dry within 100 ns of the start
-of traffic, on even and random calendars, so no rate is claimed for them.
+With packets of 2 to 6 blocks handed the same way, four, five and eight paths
+on even calendars and five and eight paths on four random calendars each carry
+all the traffic offered (3.7 to 3.9 client blocks per cycle) with no lane
+underrun. Two paths on an even calendar and three of four random calendars of
+three paths still run the lanes dry within 350 ns of the start of traffic, so
+no rate is claimed for packets this short.
 
 Calendars and hitless resize
 ----------------------------
