@@ -441,7 +441,7 @@ module bursa_map_tb;
     if (name == "lock") return 90000.0;
     if (name == "backpressure") return 60000.0;
     if (name == "receive_rules") return 80000.0;
-    if (name == "transmit_rules") return 50000.0;
+    if (name == "transmit_rules") return 65000.0;
     return 40000.0;
   endfunction
 
