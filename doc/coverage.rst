@@ -14,15 +14,15 @@ requirement is 90 % of lines and of branches.
      - Total
      - Percent
    * - Lines
-     - 2,971
-     - 2,971
+     - 2,993
+     - 2,993
      - 100.0
    * - Branches
-     - 1,011
      - 1,018
+     - 1,025
      - 99.3
 
-The figures are those of the coverage check on commit 2a87d39, the RTL
+The figures are those of the coverage check on commit 82cbc2c, the RTL
 repaired for the review's rows K1 to K14, whose bench carries the checks for
 the review's covers (C1, C4, D3 to D10, D12, D18, D19, E2 and K1 to K8). The lane's own bench figures are 318 of
 318 lines and 112 of 113 branches; its one branch not reached is the clock
@@ -96,8 +96,9 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
      - 19 of 20 (95 %)
 
 The repair of the review's rows K1 to K14 changed the top's RTL, and with
-it the draw. On commit 2a87d39 the top's survivors are, in the sign-off's
-numbering: 14 (``scatter.sv:170``, ``at_start`` of path 6 stuck at 1), 18
+it the draw. On commit 82cbc2c the top's survivors are, in the sign-off's
+numbering: 14 (``scatter.sv:450``, one bit of ``gap_next`` of path 5
+inverted in the compare that gives ``gap_read``), 18
 (``deskew_control.sv:331``, ``!misaligned`` stuck at 1), 22 (a constant bit
 of ``lane_interval`` in ``bursa_map.sv:200``), 24 (one write mask bit of a
 receive queue register file stuck at 0), 96 (the reset of the scatter's

@@ -986,12 +986,19 @@ A cover marked *open* has not been seen to run that case yet.
      - Reads go on past a start that fails the start level, up to the
        buffer's 16 places, and the decision takes only the blocks in front
        of that start, so a path at a held start sends idles without waiting.
-       Packets of 2 to 6 blocks still underrun the lanes (K2A).
+       A path short at a packet boundary while the lanes are not covered
+       fills its positions with idles, and a short packet's start whose
+       terminate is written waits until the packet is read whole. Packets of
+       2 to 6 blocks on calendars of 1 to 3 paths still underrun the lanes
+       (K2A).
      - Bench run ``transmit_rules``, case short_packets_5: five paths on an
        even calendar, packets of 10 to 16 client blocks with 1 to 4 idles,
        handed at the slot rate. It fails before the fix with every lane
        FIFO underrun after 136 ns of traffic, and passes after it (no lane
-       underrun, 21,553 blocks carried).
+       underrun, 21,553 blocks carried). Case short_packets_random: eight
+       paths on a random calendar, packets of 2 to 6 blocks; it fails before
+       the idle fill (stopped after 36 ns of traffic) and passes after it
+       (11,420 client blocks carried).
    * - K3
      - Receive: after a short ``map_ready`` hold-off the three stored words
        left and the eight-cycle pipeline was empty, and carries that came
@@ -1064,15 +1071,19 @@ A cover marked *open* has not been seen to run that case yet.
      - See D7.
      - Bench run ``receive_rules``, case item8 (see D7).
    * - K2A
-     - Transmit: with packets of 2 to 6 blocks, on even calendars of 4 and 8
-       paths and random calendars of 3, 5 and 8 paths, all four lanes still
-       underrun within about 70 ns of the start of traffic. The queues are
-       never empty during the framer's first burst, so every position needs
-       a block read, and reads of about five blocks then need about 1.25
-       reads a cycle against the one that the queue gives.
+     - Transmit: with packets of 2 to 6 blocks on even calendars of 1, 2 and
+       3 paths, and on a random calendar of 3 paths for 3 of 4 seeds, all
+       four lanes still underrun. These calendars give one path several
+       positions in every word. The blocks read can end inside a whole
+       packet that stands in front of the last start written, which the
+       short-packet hold does not track, and a path waits behind lower
+       paths for the one read a cycle. With the idle fill, idles go out
+       while blocks are queued, so the plan's bound on the transmit queue
+       (B) is no longer proven.
      - serious
      - None made yet.
-     - *open*
+     - *open*; the figures come from unit runs outside the repository, and
+       no bench case runs these calendars.
    * - K9
      - Review of K1: a path that had owed two words for 15 cycles was granted
        in every cycle and each grant was cancelled in the count stage, so
