@@ -22,7 +22,7 @@ overflow study J20, and those of the review of the queue rows from x = 600
 um (top-17) and of its clock tree J21 to J26, and those of top-21's
 sign-off J27 and J28. The faults found at the top level's pins after the
 freeze, with the findings of the reviews of their mends by readers with no
-part in them, are K1 to K14. Each row
+part in them, are K1 to K16. Each row
 gives the failing case, its severity, the fix
 now in the plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
@@ -1071,10 +1071,12 @@ A cover marked *open* has not been seen to run that case yet.
      - See D7.
      - Bench run ``receive_rules``, case item8 (see D7).
    * - K2A
-     - Transmit: with packets of 2 to 6 blocks on even calendars of 1, 2 and
-       3 paths, and on a random calendar of 3 paths for 3 of 4 seeds, all
-       four lanes still underrun. These calendars give one path several
-       positions in every word. The blocks read can end inside a whole
+     - Transmit: with packets of 2 to 6 blocks (1 to 4 idles, slot rate) all
+       four lanes still underrun on even calendars of 1 to 3 paths, on
+       random calendars of 1 to 4 and 6 paths for some seeds, and on random
+       calendars of 5 and 8 paths after 7 to 18 us for some seeds; even
+       calendars of 4, 5 and 8 paths run clean for 20 us. Calendars that
+       give one path several positions in every word fail first. The blocks read can end inside a whole
        packet that stands in front of the last start written, which the
        short-packet hold does not track, and a path waits behind lower
        paths for the one read a cycle. With the idle fill, idles go out
@@ -1082,8 +1084,8 @@ A cover marked *open* has not been seen to run that case yet.
        (B) is no longer proven.
      - serious
      - None made yet.
-     - *open*; the figures come from unit runs outside the repository, and
-       no bench case runs these calendars.
+     - *open*; the figures come from scratch runs of the bench outside the
+       repository, and no bench case runs these calendars.
    * - K9
      - Review of K1: a path that had owed two words for 15 cycles was granted
        in every cycle and each grant was cancelled in the count stage, so
@@ -1145,3 +1147,20 @@ A cover marked *open* has not been seen to run that case yet.
      - unknown
      - None made.
      - *open*
+   * - K15
+     - Review of K2, by reading: the idle fill at a packet boundary sends
+       idles while the path's queue can hold 24 or more blocks of an open
+       packet whose start no longer fails, until the path's next read, so
+       the plan's derivation of the transmit queue bound B no longer covers
+       every idle. No overflow was seen in 160 scratch runs.
+     - serious
+     - See the row's update below.
+     - *open*
+   * - K16
+     - Review of K2, by reading: a flush while a short packet's start is
+       held until it is read whole makes every block read usable, so the
+       start and the part of its packet already read go out, followed by an
+       error block and a terminate, where nothing of that packet should.
+     - minor
+     - See the row's update below.
+     - *open*: a trial of the case missed the window in four tries.
