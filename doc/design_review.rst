@@ -1154,7 +1154,7 @@ A cover marked *open* has not been seen to run that case yet.
        the plan's derivation of the transmit queue bound B no longer covers
        every idle. No overflow was seen in 160 scratch runs.
      - serious
-     - See the row's update below.
+     - None made yet.
      - *open*
    * - K16
      - Review of K2, by reading: a flush while a short packet's start is
@@ -1162,5 +1162,5 @@ A cover marked *open* has not been seen to run that case yet.
        start and the part of its packet already read go out, followed by an
        error block and a terminate, where nothing of that packet should.
      - minor
-     - See the row's update below.
+     - None made yet.
      - *open*: a trial of the case missed the window in four tries.
