@@ -1154,13 +1154,19 @@ A cover marked *open* has not been seen to run that case yet.
        the plan's derivation of the transmit queue bound B no longer covers
        every idle. No overflow was seen in 160 scratch runs.
      - serious
-     - None made yet.
-     - *open*
+     - The idle fill at a boundary goes only while the path's queue holds
+       fewer than 16 blocks, fewer than START_LEVEL, so the bound's
+       derivation holds after it as after a start wait (plan, Demap rate).
+       Otherwise the word waits for the path's read, which is urgent.
+     - *open*: no bench case fills a queue to 16 blocks at a boundary with
+       the line uncovered; the bench's runs pass with the fix.
    * - K16
      - Review of K2, by reading: a flush while a short packet's start is
        held until it is read whole makes every block read usable, so the
        start and the part of its packet already read go out, followed by an
        error block and a terminate, where nothing of that packet should.
      - minor
-     - None made yet.
+     - A flush holds back a short packet's start that waits to be read
+       whole as it holds a failing start, so the blocks read from it on are
+       skipped and that packet leaves nothing behind (plan, Transmit).
      - *open*: a trial of the case missed the window in four tries.

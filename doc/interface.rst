@@ -257,8 +257,9 @@ the same word ends the packet instead, unless the path drops it:
   whole.
 
 A change of the transmit region drops the blocks still in the queue, and
-the blocks already read from it in front of a failing start go out. If these
-end inside a packet, that packet is ended on the lane once, with an error
+the blocks already read from it in front of a held start (one that fails
+START_LEVEL, or a short packet's start waiting to be read whole) go out. If
+these end inside a packet, that packet is ended on the lane once, with an error
 block and a terminate 0x87. The first start after the change is taken whole.
 
 Lane receive and transmit

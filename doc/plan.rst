@@ -848,7 +848,8 @@ slice at each lane column.
   is built. A path reads up to min(8, held, room) blocks, also past a failing
   start, so a packet shorter than START_LEVEL is mostly read when its terminate
   arrives. Paths that cannot cover this word and the next come first (not a path
-  whose failing start is read), then full reads of eight, then shorter ones,
+  whose failing start is read, but a path whose short packet waits to be read
+  whole), then full reads of eight, then shorter ones,
   lowest path first. A path reads only while it has had a position in the last
   ten words decided (or has one in the two words ahead), so the queue of a path
   outside the calendar in use keeps its blocks and fills to its region. Because
@@ -862,8 +863,9 @@ slice at each lane column.
   or next in the queue), or after an underrun inside a packet with an error
   block, a terminate (carried to the path's next position if the word has none
   left) and idles. The word waits while a path is short of blocks that are in
-  the queue but not yet read, unless the blocks read end at a packet boundary
-  and the line is not covered (below), in which case the path sends idles. It
+  the queue but not yet read, unless the blocks read end at a packet boundary,
+  the line is not covered (below) and the queue holds fewer than 16 blocks, in
+  which case the path sends idles. It
   also waits while a path inside a packet is short of blocks for this word, has
   an empty queue, and every lane has at least ten words decided and not yet
   popped (its credit count, below), or is in transmit reset. The line is then
@@ -940,12 +942,13 @@ positions whose calendar entry is disabled, positions naming a path of
 PATHS or more, and positions of a path whose transmit region is disabled,
 once the blocks that the path read before the change have gone. No OAM
 block is ever placed there. When the queue is flushed or the region
-disabled, the blocks that the scatter has already read in front of a
-failing start still go out. If they end inside a packet, that packet is
-ended once with an error block and a terminate 0x87 at the first position
-of the path that they leave empty. The blocks read from a failing start on
-are dropped when the path next comes short, so a packet whose start never
-went out leaves nothing behind.
+disabled, the blocks that the scatter has already read in front of a held
+start (one that fails, or a short packet's start waiting to be read whole)
+still go out. If they end inside a packet, that packet is ended once with
+an error block and a terminate 0x87 at the first position of the path that
+they leave empty. The blocks read from a held start on are dropped when
+the path next comes short, so a packet whose start never went out leaves
+nothing behind.
 
 OAM insertion
 ^^^^^^^^^^^^^
@@ -999,9 +1002,11 @@ positions in the transmit calendar in use:
   none), every position takes a held block, so the path holds at most
   START_LEVEL - 1 + B blocks. With one word of 8 arriving at once this stays
   within the 8 x rows places. Idles sent at a packet boundary while the line
-  is not covered, or while a short packet is read whole, are not counted in
-  this bound. They occur while reads lag the positions, and they have not
-  overflowed a queue in the bench.
+  is not covered go only while the queue holds fewer than 16 blocks, fewer
+  than START_LEVEL, so the bound holds after them as after a wait. Idles sent
+  while a short packet is read whole are not counted in this bound. They
+  occur while reads lag the positions, and they have not overflowed a queue
+  in the bench.
 - OAM blocks placed for the path take positions too. A path that also
   carries OAM must leave room for them, or its packets will run back to back
   and its OAM heads will be discarded as above.

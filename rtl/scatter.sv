@@ -133,6 +133,7 @@ module scatter
     for (int p = 0; p < PATHS; p++) begin
       logic [5:0] diff;
       logic       rest;
+      logic       shallow;
       avail[p]    = hit[p] ? avail_read[p] : avail_none[p];
       usable[p]   = hit[p] ? usable_read[p] : usable_none[p];
       at_start[p] = hit[p] ? wait_read[p] : wait_none[p];
@@ -165,12 +166,16 @@ module scatter
       // because the framer may then only be late. Blocks read up to a
       // packet boundary are followed by idles rather than a wait once the
       // line is no longer covered, since one read a cycle cannot keep up
-      // with short packets while the queues are never empty.
+      // with short packets while the queues are never empty. Those idles go
+      // only while the queue holds fewer than 16 blocks, so that the path's
+      // held blocks stay within the demap rate bound.
       rest     = held[11*p +: 11] != 11'd0;
+      shallow  = held[11*p+4 +: 7] == 7'd0;
       if (flushed[p]) begin
         stall[p] = short_of[p] && !term_owed[p] && !settled[p];
       end else begin
-        stall[p] = short_of[p] && !term_owed[p] && !at_start[p] && !(at_edge[p] && !line_ahead) &&
+        stall[p] = short_of[p] && !term_owed[p] && !at_start[p] &&
+                   !(at_edge[p] && !line_ahead && shallow) &&
                    (rest || open[p] && line_ahead);
       end
       if (term_owed[p]) begin
@@ -292,7 +297,8 @@ module scatter
 
   // Only the low bits of the queue count take part, since a read is at
   // most eight. A path whose failing start is read is never urgent, since
-  // more blocks cannot help its word.
+  // more blocks cannot help its word. A path whose short packet is held
+  // until it is read whole is urgent, since the read releases it.
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
       logic [3:0] issued;
@@ -320,7 +326,7 @@ module scatter
       // The classes are formed beside the amount, not from it.
       present     = !flushed[p] && (absent[p] != ROUND_WORDS || want[p] != 4'd0 || ahead != 4'd0);
       fits[p]     = present && !left_zero[p] && room != 5'd0;
-      urgent[p]   = fits[p] && !at_start[p] && avail[p] < 5'(want[p]) + 5'(ahead);
+      urgent[p]   = fits[p] && !(at_start[p] && fails[p]) && avail[p] < 5'(want[p]) + 5'(ahead);
       full[p]     = present && left_big && room >= 5'd8;
     end
   end
@@ -458,8 +464,10 @@ module scatter
                     $signed(bound_next) > $signed({8'd0, amount[p]});
 
       // the word current in the next cycle, decided or not
-      hold[0]      = flushing[p] ? fails[p] : open_kept && tail_next <= LEVEL_SHORT;
-      hold[1]      = flushing[p] ? fails[p] : open_cut && tail_next <= LEVEL_SHORT;
+      // A flush skips the blocks read from a held start on, whether the
+      // start fails or waits to be read whole.
+      hold[0]      = flushing[p] ? fails[p] || unread[p] : open_kept && tail_next <= LEVEL_SHORT;
+      hold[1]      = flushing[p] ? fails[p] || unread[p] : open_cut && tail_next <= LEVEL_SHORT;
       for (int d = 0; d < 2; d++) begin
         hold_none[d] = hold[d] || unread_none;
         hold_read[d] = hold[d] || unread_read;
