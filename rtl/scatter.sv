@@ -110,6 +110,8 @@ module scatter
   logic [PATHS-1:0] flushed;         // queue flushed, the blocks read still to go
   logic [PATHS-1:0] settled;         // every read of the flushed path has come back
   logic [PATHS-1:0] sent_open;       // the blocks read end inside a packet
+  logic [4:0]  split      [PATHS];   // blocks in front of the last boundary read
+  logic [PATHS-1:0] split_known;
 
   // DECISION
   // Whether a path comes short is registered a cycle ahead, for the word
@@ -127,6 +129,7 @@ module scatter
   logic [PATHS-1:0] last_short;      // exactly one position left
   logic [PATHS-1:0] stall;
   logic [PATHS-1:0] underrun;
+  logic [PATHS-1:0] split_fill;      // idles from a boundary inside the blocks read
   logic       go;
 
   always_comb begin
@@ -141,22 +144,36 @@ module scatter
       want[p]     = cur_count[4*p +: 4];   // no word is decided before cur_valid
       diff        = {1'b0, usable[p]} - {2'b00, want[p]};
       last_short[p] = !term_owed[p] && diff == 6'h3F;
+      rest        = held[11*p +: 11] != 11'd0;
+      shallow     = held[11*p+4 +: 7] == 7'd0;
       if (term_owed[p]) begin
         short_of[p]    = want[p] != 4'd0;
+        split_fill[p]  = 1'b0;
         take[p]        = '0;
         remain[p]      = avail[p];
         usable_left[p] = usable[p];
       end else begin
         short_of[p]    = hit[p] ? lack_read[p] : lack_none[p];
-        take[p]        = short_of[p] ? usable[p][3:0] : want[p];
-        usable_left[p] = short_of[p] ? 5'd0 : diff[4:0];
+        // A short path whose blocks read end inside a packet but hold a
+        // boundary takes the blocks up to it and idles, under the same
+        // conditions as at a boundary at their end.
+        split_fill[p]  = short_of[p] && !flushed[p] && !at_start[p] && !at_edge[p] && split_known[p] &&
+                         !line_ahead && shallow;
+        if (!short_of[p]) begin
+          take[p] = want[p];
+        end else if (split_fill[p]) begin
+          take[p] = split[p][3:0];
+        end else begin
+          take[p] = usable[p][3:0];
+        end
+        usable_left[p] = !short_of[p] ? diff[4:0] : split_fill[p] ? usable[p] - split[p] : 5'd0;
         // A flushed path that comes short drops the blocks held back
         if (!short_of[p]) begin
           remain[p] = avail[p] - 5'(want[p]);
         end else if (flushed[p]) begin
           remain[p] = 5'd0;
         end else begin
-          remain[p] = avail[p] - usable[p];
+          remain[p] = avail[p] - 5'(take[p]);
         end
       end
       // Blocks still in the queue, counting those of this cycle's read,
@@ -169,12 +186,10 @@ module scatter
       // with short packets while the queues are never empty. Those idles go
       // only while the queue holds fewer than 16 blocks, so that the path's
       // held blocks stay within the demap rate bound.
-      rest     = held[11*p +: 11] != 11'd0;
-      shallow  = held[11*p+4 +: 7] == 7'd0;
       if (flushed[p]) begin
         stall[p] = short_of[p] && !term_owed[p] && !settled[p];
       end else begin
-        stall[p] = short_of[p] && !term_owed[p] && !at_start[p] &&
+        stall[p] = short_of[p] && !term_owed[p] && !at_start[p] && !split_fill[p] &&
                    !(at_edge[p] && !line_ahead && shallow) &&
                    (rest || open[p] && line_ahead);
       end
@@ -182,7 +197,7 @@ module scatter
         fill[p] = FILL_OWED;
       end else if (flushed[p]) begin
         fill[p] = sent_open[p] && !at_start[p] ? FILL_UNDERRUN : FILL_IDLE;
-      end else if (open[p] && !at_start[p] && !at_edge[p]) begin
+      end else if (open[p] && !at_start[p] && !at_edge[p] && !split_fill[p]) begin
         fill[p] = FILL_UNDERRUN;
       end else begin
         fill[p] = FILL_IDLE;
@@ -494,7 +509,7 @@ module scatter
         end
       end
 
-      place_short = place[p] + (flushed[p] ? avail[p][3:0] : usable[p][3:0]);
+      place_short = place[p] + (flushed[p] ? avail[p][3:0] : take[p]);
       place_full  = place[p] + want[p];
     end
 
@@ -564,6 +579,36 @@ module scatter
         end else if (go && want[p] != 4'd0) begin
           term_owed[p] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // LAST BOUNDARY READ
+  // A read that reaches the last boundary written records its place in the
+  // buffer, counted from the next block to decide, and the words decided
+  // move it forward. The read stream begins at a boundary after reset.
+  for (genvar p = 0; p < PATHS; p++) begin : g_split
+    logic       found;
+    logic [4:0] seen;
+    logic       seen_known;
+
+    always_comb begin
+      found      = hit[p] && !bound[p][11] && bound[p] <= 12'(issue_amount[p]);
+      seen       = found ? avail_none[p] + bound[p][4:0] : split[p];
+      seen_known = found || split_known[p];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        split[p]       <= '0;
+        split_known[p] <= 1'b1;
+      end else if (flushing[p] || flushed[p]) begin
+        split_known[p] <= 1'b0;
+      end else if (go && (term_owed[p] || seen < 5'(take[p]))) begin
+        split_known[p] <= 1'b0;
+      end else begin
+        split[p]       <= go ? seen - 5'(take[p]) : seen;
+        split_known[p] <= seen_known;
       end
     end
   end
@@ -643,6 +688,8 @@ module scatter
         assert (!cur_valid || term_owed[p] || short_of[p] == (usable[p] < 5'(want[p])));
         assert (!fits[p] || amount[p] != 4'd0);
         assert (full[p] == (fits[p] && amount[p] == 4'd8));
+        assert (!split_known[p] || flushed[p] || split[p] <= avail[p]);
+        assert (!split_fill[p] || usable[p] == avail[p]);
       end
       assert (rd_data_valid == reads_back[2]);
       assert (!rd_data_valid || (rd_data_path == read_path_q[2] && rd_data_count == read_count_q[2]));
