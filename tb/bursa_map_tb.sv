@@ -441,7 +441,7 @@ module bursa_map_tb;
     if (name == "lock") return 90000.0;
     if (name == "backpressure") return 60000.0;
     if (name == "receive_rules") return 80000.0;
-    if (name == "transmit_rules") return 65000.0;
+    if (name == "transmit_rules") return 80000.0;
     return 40000.0;
   endfunction
 
@@ -3009,12 +3009,13 @@ module bursa_map_tb;
     wait_tx_empty(path, name);
   endtask
 
-  // Paths on an even or a random calendar with short packets and 1 to 4
+  // Paths on an even or a random calendar with short packets and a few
   // idles, handed at each path's slot rate within its burst allowance. No
   // lane may run dry and every packet is carried whole. The case stops after
   // eight errors, so that a failure leaves the log readable.
   task automatic short_packets(input string name, input int count, input int seed, input int shortest,
-                               input int longest, input real length_ns);
+                               input int longest, input int fewest_idles, input int most_idles,
+                               input real length_ns);
     int          errors;
     realtime     start;
     longint      carried;
@@ -3032,10 +3033,9 @@ module bursa_map_tb;
     end
     bring_up(count);
     wait_tx_interval(name, 16000.0);
-    shape_traffic(shortest, longest, 1, 4, 0, 0);
-    traffic_on(1'b0, 1'b1);
-    #(300.0);
+    shape_traffic(shortest, longest, fewest_idles, most_idles, 0, 0);
     bus.clear_alarms();
+    traffic_on(1'b0, 1'b1);
     carried = 0;
     for (int path = 0; path < count; path++) carried -= tx_boards[path].carried;
     start = $realtime;
@@ -3142,13 +3142,19 @@ module bursa_map_tb;
     // Even calendar after a core reset
     if (case_selected("short_packets_5")) begin
       core_restart();
-      short_packets("short_packets_5", 5, 0, 10, 16, 4000.0);
+      short_packets("short_packets_5", 5, 0, 10, 16, 1, 4, 4000.0);
     end
 
     // Packets of 2 to 6 blocks on a random calendar
     if (case_selected("short_packets_random")) begin
       core_restart();
-      short_packets("short_packets_random", 8, 1, 2, 6, 3000.0);
+      short_packets("short_packets_random", 8, 1, 2, 6, 1, 4, 3000.0);
+    end
+
+    // One path on nearly every position, packets of 2 to 6 blocks and 0 to 3 idles
+    if (case_selected("short_packets_one")) begin
+      core_restart();
+      short_packets("short_packets_one", 1, 2, 2, 6, 0, 3, 1500.0);
     end
 
     note($sformatf("transmit rules: %0d of %0d cases passed", cases_run - cases_failed, cases_run));
