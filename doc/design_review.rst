@@ -1081,11 +1081,26 @@ A cover marked *open* has not been seen to run that case yet.
        short-packet hold does not track, and a path waits behind lower
        paths for the one read a cycle. With the idle fill, idles go out
        while blocks are queued, so the plan's bound on the transmit queue
-       (B) is no longer proven.
+       (B) is no longer proven. Traced on one path of 77 positions: the
+       word waited whenever the path's blocks read ended inside a packet
+       and its queue held more. The reads brought only what the framer had
+       written a cycle before, so words were decided at 0.66 a cycle
+       against the 0.78 that the lanes take. The lanes' credit counts fell
+       from 13 to 6 and every lane ran dry 132 ns after traffic started.
      - serious
-     - None made yet.
-     - *open*; the figures come from scratch runs of the bench outside the
-       repository, and no bench case runs these calendars.
+     - A read that reaches the last boundary written records its place in
+       the buffer. A short path whose blocks read end inside a packet takes
+       the blocks in front of that place and sends idles, under the
+       conditions of the idle fill at a boundary (line not covered, fewer
+       than 16 blocks queued), so B holds as after K15 (plan, Transmit and
+       Demap rate).
+     - Bench run ``transmit_rules``, case short_packets_one: one path on a
+       random calendar, packets of 2 to 6 blocks with 0 to 3 idles. It
+       fails before the fix with ALARMS 0x001e0000 after 236 ns of traffic,
+       and passes after it (6,702 client blocks carried). Scratch runs of
+       the bench outside the repository, on random calendars of 1 to 8
+       paths: lane underruns in 326 of 480 runs before the fix and in none
+       after it (plan, Demap rate).
    * - K9
      - Review of K1: a path that had owed two words for 15 cycles was granted
        in every cycle and each grant was cancelled in the count stage, so

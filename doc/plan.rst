@@ -831,6 +831,10 @@ slice at each lane column.
   blocks read. We also keep the last packet boundary written (the end of a
   write that leaves the stream outside a packet, or else its last start)
   behind the reads issued, and whether the blocks read end exactly there.
+  A read that reaches or passes that boundary records its place in the
+  buffer, as the blocks in front of it, and every word decided moves the
+  place forward by the blocks it takes. The record is lost when a word takes
+  the boundary's place, and at a flush. After reset it stands at place 0.
   The decision never waits for block data.
 - Scatter buffer: sixteen places per path, place n holding the block of read
   sequence n mod 16, so column n mod 8 and row (n / 8) mod 2. A refill is
@@ -863,9 +867,14 @@ slice at each lane column.
   or next in the queue), or after an underrun inside a packet with an error
   block, a terminate (carried to the path's next position if the word has none
   left) and idles. The word waits while a path is short of blocks that are in
-  the queue but not yet read, unless the blocks read end at a packet boundary,
-  the line is not covered (below) and the queue holds fewer than 16 blocks, in
-  which case the path sends idles. It
+  the queue but not yet read, unless the line is not covered (below), the
+  queue holds fewer than 16 blocks and the blocks read end at a packet
+  boundary or hold the recorded one. The path then sends idles, in the second
+  case after the blocks in front of the recorded boundary, and the rest of
+  the blocks read wait for its next positions. With packets shorter than a
+  word the path would otherwise wait for the framer to bring the rest of a
+  packet whose start is already read, and its positions would be decided at
+  the rate of its client blocks, not of its slots. It
   also waits while a path inside a packet is short of blocks for this word, has
   an empty queue, and every lane has at least ten words decided and not yet
   popped (its credit count, below), or is in transmit reset. The line is then
@@ -1002,8 +1011,10 @@ positions in the transmit calendar in use:
   none), every position takes a held block, so the path holds at most
   START_LEVEL - 1 + B blocks. With one word of 8 arriving at once this stays
   within the 8 x rows places. Idles sent at a packet boundary while the line
-  is not covered go only while the queue holds fewer than 16 blocks, fewer
-  than START_LEVEL, so the bound holds after them as after a wait. Idles sent
+  is not covered, at the end of the blocks read or inside them, go only
+  while the queue holds fewer than 16 blocks, fewer than START_LEVEL, so the
+  bound holds after them as after a wait. The path is short, so it has read
+  at most seven blocks besides, and holds at most 22 blocks in all. Idles sent
   while a short packet is read whole are not counted in this bound. They
   occur while reads lag the positions, and they have not overflowed a queue
   in the bench.
@@ -1021,12 +1032,33 @@ blocks per cycle with no lane underrun, and with the lanes always ready the
 word builder reaches 8 blocks per cycle. With packets of 10 to 16 blocks and
 1 to 4 idles handed at the slot rate, one to eight paths on even calendars
 fill every position with no lane underrun (5.25 client blocks per cycle).
-With packets of 2 to 6 blocks handed the same way, four, five and eight paths
-on even calendars and five and eight paths on four random calendars each carry
-all the traffic offered (3.7 to 3.9 client blocks per cycle) with no lane
-underrun. Two paths on an even calendar and three of four random calendars of
-three paths still run the lanes dry within 350 ns of the start of traffic, so
-no rate is claimed for packets this short.
+With packets of 2 to 6 blocks handed the same way, scratch runs of the bench
+at commit c7ca47a on random calendars of one to eight paths (OH_INTERVAL 48 to
+90, 20 us of traffic each) carried all the traffic offered with no lane
+underrun, no packet underrun and no queue overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idles between packets
+     - Runs
+     - Lane underruns at d4e0523
+     - Lane underruns at c7ca47a
+     - Client blocks per cycle
+   * - 0 to 3
+     - 400
+     - 276
+     - 0
+     - 4.20 to 4.43
+   * - 1 to 4
+     - 80
+     - 50
+     - 0
+     - 3.64 to 3.74
+
+Every run of one to three paths ran the lanes dry at d4e0523, and the
+share fell to 20 % at eight paths. Packets of 10 to 16 blocks (48 runs) and
+of 40 to 400 blocks (32 runs) passed at both commits.
 
 Calendars and hitless resize
 ----------------------------
