@@ -3009,6 +3009,29 @@ module bursa_map_tb;
     wait_tx_empty(path, name);
   endtask
 
+  // A short packet right behind a longer one, on a path of one position.
+  // Its start is read while the longer packet leaves at one block a round,
+  // and it is held until the reads reach its terminate. TX_REGION moves
+  // inside that hold, after `sent` blocks have left: the longer packet goes
+  // out whole, nothing of the short one, and the next packet is taken whole.
+  task automatic flush_short_held(input int path, input int sent);
+    string       name;
+    int          errors;
+    logic [31:0] value;
+    name = "flush_short_held";
+    errors = error_count;
+    trace_on(path);
+    bus.read(REG_DEMAP_DROPS, value);
+    hand(path, "SDDDDDDD DDDDDDDD DDDDDDDT SDDDDDDD DDDDDDTI", "eee..");
+    wait_blocks(path, sent, 2000.0);
+    plan.region_base[path] = plan.region_base[path] == 80 ? 96 : 80;
+    bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+    wait_blocks(path, word_script::expected_q.size(), 1000.0);
+    #(200.0);
+    hand(path, "SDDDDDDD DDDDDDDT", "ee");
+    finish_case(path, name, errors, 0);
+  endtask
+
   // Paths on an even or a random calendar with short packets and 1 to 4
   // idles, handed at each path's slot rate within its burst allowance. No
   // lane may run dry and every packet is carried whole. The case stops after
@@ -3107,18 +3130,19 @@ module bursa_map_tb;
     read_id();
 
     // Paths 0 to 5 spread over 56 positions, each with its own region; path 4
-    // has no position. The cases need no OH_INTERVAL in force, only decoded
-    // transmit lanes.
+    // has no position and path 6 has one. The cases need no OH_INTERVAL in
+    // force, only decoded transmit lanes.
     plan.calendar_clear();
-    for (int position = 0; position < 56; position++) begin
+    for (int position = 0; position < 57; position++) begin
       int path;
-      path = position < 16 ? 0 : position < 32 ? 1 : position < 40 ? 2 : position < 44 ? 3 : 5;
+      path = position < 16 ? 0 : position < 32 ? 1 : position < 40 ? 2 : position < 44 ? 3 : position < 56 ? 5 : 6;
       plan.rx_cal[0][(position * 3) % 80] = path;
       plan.tx_cal[0][(position * 3) % 80] = path;
     end
     for (int path = 0; path < 32; path++) begin
-      plan.region_base[path] = path < 3 ? 10 * path : path == 3 ? 28 : path < 6 ? 44 + 10 * (path - 4) : 0;
-      plan.region_rows[path] = path == 2 ? 8 : path == 3 ? 16 : path < 6 ? 10 : 0;
+      plan.region_base[path] = path < 3 ? 10 * path : path == 3 ? 28 : path < 6 ? 44 + 10 * (path - 4) :
+                               path == 6 ? 80 : 0;
+      plan.region_rows[path] = path == 2 ? 8 : path == 3 ? 16 : path < 6 ? 10 : path == 6 ? 12 : 0;
     end
     create_sources(6);
     setup_far_end();
@@ -3136,6 +3160,7 @@ module bursa_map_tb;
     if (case_selected("unsent_packet_7")) unsent_packet(4, "ISDDDDDD", "unsent_packet_7");
     if (case_selected("unsent_packet_3")) unsent_packet(4, "IIIIISDD", "unsent_packet_3");
     if (case_selected("open_after_underrun")) region_cut(5, 1'b0, 32, "open_after_underrun");
+    if (case_selected("flush_short_held")) flush_short_held(6, 12);
     if (case_selected("region_gap_11")) region_gap(0, 11, 40, 16);
     if (case_selected("region_gap_12")) region_gap(0, 12, 40, 16);
 
