@@ -1159,7 +1159,16 @@ A cover marked *open* has not been seen to run that case yet.
        derivation holds after it as after a start wait (plan, Demap rate).
        Otherwise the word waits for the path's read, which is urgent.
      - *open*: no bench case fills a queue to 16 blocks at a boundary with
-       the line uncovered; the bench's runs pass with the fix.
+       the line uncovered; the bench's runs pass with the fix. The case
+       needs a path whose reads stop exactly at the start of an open packet
+       of 24 blocks or more, and which gets no read while that packet is
+       written, so lower paths must take every read for three cycles while
+       the line is not covered. A count of such decisions in scratch runs
+       outside the repository found none in runs ``workload``,
+       ``calendars``, ``backpressure`` and ``transmit_rules``, nor in a
+       trial of eight paths on a random calendar whose framer spent its
+       whole burst allowance at once, so that every queue sampled held 16
+       blocks or more.
    * - K16
      - Review of K2, by reading: a flush while a short packet's start is
        held until it is read whole makes every block read usable, so the
@@ -1169,4 +1178,12 @@ A cover marked *open* has not been seen to run that case yet.
      - A flush holds back a short packet's start that waits to be read
        whole as it holds a failing start, so the blocks read from it on are
        skipped and that packet leaves nothing behind (plan, Transmit).
-     - *open*: a trial of the case missed the window in four tries.
+     - Bench run ``transmit_rules``, case flush_short_held: a path of one
+       position takes a packet of 24 blocks and right behind it one of 15,
+       whose start is then read while the first packet leaves at one block
+       a round. TX_REGION moves after 12 blocks have left. Before the fix
+       the lanes carry the first packet, then the short packet's start and
+       seven data blocks, an error block and a terminate 0x87; after it the
+       first packet alone, and the next packet whole. Moved after 4 to 18
+       blocks the case gives the same result on the fixed RTL, so the
+       region change falls well inside the hold.

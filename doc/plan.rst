@@ -1361,6 +1361,7 @@ to 30 seconds, and it builds in about two minutes with two compile jobs:
      - the closing rule at a start inside an open packet (six or fewer and
        eight client blocks); the drop after a transmit region change; a
        packet cut on the lanes by a region change, a packet that never
-       reached them, and one closed by an underrun before the change; a slow
-       path moved while it waits for its framer; five paths of packets of 10
-       to 16 blocks on an even calendar
+       reached them, and one closed by an underrun before the change; a
+       region change while a short packet's start waits to be read whole; a
+       slow path moved while it waits for its framer; five paths of packets
+       of 10 to 16 blocks on an even calendar
