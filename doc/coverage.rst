@@ -14,17 +14,20 @@ requirement is 90 % of lines and of branches.
      - Total
      - Percent
    * - Lines
-     - 2,993
-     - 2,993
+     - 2,996
+     - 2,996
      - 100.0
    * - Branches
      - 1,018
      - 1,025
      - 99.3
 
-The figures are those of the coverage check on commit 82cbc2c, the RTL
-repaired for the review's rows K1 to K14, whose bench carries the checks for
-the review's covers (C1, C4, D3 to D10, D12, D18, D19, E2 and K1 to K8). The lane's own bench figures are 318 of
+The figures are those of the coverage check on commit d2e5148, the RTL of
+commit d4e0523 (the repair of the review's rows K1 to K16) with the bench
+that adds case flush_short_held for K16. The bench carries the checks for
+the review's covers (C1, C4, D3 to D10, D12, D18, D19, E2, K1 to K8 and
+K16). On commit 82cbc2c the lines were 2,993 of 2,993 and the branches the
+same 1,018 of 1,025. The lane's own bench figures are 318 of
 318 lines and 112 of 113 branches; its one branch not reached is the clock
 mux's test side.
 
@@ -88,6 +91,9 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
    * - Top, repaired RTL
      - 26 of 30 (86.7 %)
      - 16 of 20 (80 %)
+   * - Top, K15 and K16 fixes
+     - 26 of 30 (86.7 %)
+     - 16 of 20 (80 %)
    * - Lane, before
      - 26 of 30 (86.7 %)
      - 18 of 20 (90 %)
@@ -104,9 +110,18 @@ of ``lane_interval`` in ``bursa_map.sv:200``), 24 (one write mask bit of a
 receive queue register file stuck at 0), 96 (the reset of the scatter's
 ``gap`` inverted), 97 (``slot_split`` of lane 1's deskew buffer stuck at
 0), 104 (``ahead_reading`` in ``map_scheduler.sv:503``) and 109 (``copy``
-of demap path 5 stuck at 1). None of them has a test or a proof yet, and
-the sign-off did not try them for differences that no output uses, since
-the design is too large for that step.
+of demap path 5 stuck at 1). The sign-off did not try them for differences
+that no output uses, since the design is too large for that step.
+
+The K15 and K16 fixes (commit d4e0523) leave the draw as it was. The
+mutant check on commit d2e5148 (``signoff run signoff/bursa_map.toml --only
+design,bench,coverage,mutants -j 3``, 20 minutes for the mutants) gives the
+row above and the same eight survivors under the same numbers. Five of
+them are the mutants that the proofs below already named under the earlier
+draw's numbers: 18, 22, 24 and 97 kept their numbers, top 93 is now 96 and
+top 108 is now 109, and the proofs are named after the new numbers. The
+proofs for 22, 96, 97 and 109 were run again on the RTL of d4e0523 and
+close (12 s, 21 s, 40 s and 66 s). Mutants 14 and 104 have no test or proof yet.
 
 The figures after are from the checks added to runs ``resize`` and
 ``lock`` for top 1, lane 2, lane 18 and lane 99. Both levels' figures
@@ -157,14 +172,14 @@ SBY miter solved with ``abc pdr``.
        Applied by hand, the change fails the run on path 5, whose packets
        end in error blocks.
    * - top 18
-     - ``deskew_control.sv:311``
+     - ``deskew_control.sv:331``
      - a word is loaded in the cycle in which a split period start is
        found
      - open: ``top_18_deskew_load.sh`` is undecided, see below
    * - top 22
      - ``bursa_map.sv:200``
      - lane 0 takes its interval from lane 1's copy of the register
-     - ``top_22_lane_interval.sh``, closed in 10 s
+     - ``top_22_lane_interval.sh``, closed in 12 s on commit d4e0523
    * - top 24
      - ``regfile_64x64.sv:13``
      - write mask pin 61 of macro 8 in bank 1 of the receive queue held at
@@ -174,19 +189,20 @@ SBY miter solved with ``abc pdr``.
        group of eight pins, which share one mask copy, and its mutated
        netlist holds pin 61. Pin 56 (block bit 64) applied by hand fails
        runs ``workload``, ``calendars``, ``backpressure`` and ``oam``.
-   * - top 93
-     - ``scatter.sv:408``
+   * - top 96
+     - ``scatter.sv:511``
      - the start gap of path 1 keeps its value through reset
-     - ``top_93_scatter_gap.sh``, closed in 20 s
+     - ``top_96_scatter_gap.sh``, closed in 21 s on commit d4e0523
    * - top 97
      - ``deskew_buffer.sv:201``
      - lane 1's head copy for block 0 moves on past a slot 0 that holds a
        period start on some lanes only
-     - ``top_97_deskew_pick.sh``, closed in 45 s, with the assumption below
-   * - top 108
+     - ``top_97_deskew_pick.sh``, closed in 40 s on commit d4e0523, with the
+       assumption below
+   * - top 109
      - ``demap_input.sv:90``
      - the input register's ready copy for block 5 comes out of reset at 1
-     - ``top_108_demap_copy.sh``, closed in 70 s
+     - ``top_109_demap_copy.sh``, closed in 66 s on commit d4e0523
    * - lane 2
      - ``async_fifo.sv:67``
      - the receive FIFO counts as full at 10 entries instead of 8
@@ -244,7 +260,7 @@ Two proofs rest on an assumption about the module's inputs:
   held, so the head is that start. This holds while ``tx_clk`` runs through
   the reset, as the Bursa-MAP plan requires (section Resets and status).
 
-The top 93 proof adds one output to both copies, the gap of path 1 where
+The top 96 proof adds one output to both copies, the gap of path 1 where
 the count of blocks after the last start is below 31 and zero elsewhere. It
 changes neither design, and being equal in both it gives the proof the
 invariant that it needs: the gap is read only while a failing start is
@@ -253,6 +269,16 @@ the gap. Without it, ABC's PDR had not closed the proof after 48 minutes.
 
 The open survivors:
 
+- Top 14 inverts bit 2 of path 5's start gap in the compare that tells
+  whether a read issued in the next cycle reaches a held start
+  (``scatter.sv:456``). It can change only the start wait of path 5 in a
+  cycle with a read of that path, while a held start lies near the end of
+  the read. No bench check or proof has been written for it.
+- Top 104 inverts the test, in ``map_scheduler.sv:503``, of a younger read
+  of the same path with places on its way (``ahead_reading``), so that
+  records without places, squashed or not valid count instead. The flag
+  feeds ``held_beyond`` of the walk. No bench check or proof has been
+  written for it.
 - Top 18 loads one more word, with stale blocks and the next word index,
   in the cycle that finds the split start. The exit one cycle later clears
   the word stage, and the gather drops the word with the flush and returns

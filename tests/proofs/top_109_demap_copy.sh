@@ -1,5 +1,5 @@
 #!/bin/bash
-# Top mutant 108 (draw "control", demap_input.sv line 90): the ready copy of
+# Top mutant 109 (draw "control", demap_input.sv line 90): the ready copy of
 # block 5 comes out of reset at 1. Block 5 of the input register then loads
 # during reset, but that register is read only for a word accepted after
 # reset, which loads it again, so the mutant changes no output.

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Top mutant 18 (draw "all", deskew_control.sv line 311): a word is loaded in
+# Top mutant 18 (draw "all", deskew_control.sv line 331): a word is loaded in
 # the cycle in which the head slot holds a period start on some lanes only.
 # The exit from alignment one cycle later clears the word stage, and the
 # gather drops the extra word with the flush and returns its credit. The

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Top mutant 93 (draw "control", scatter.sv line 408): the start gap of path 1
+# Top mutant 96 (draw "control", scatter.sv line 511): the start gap of path 1
 # keeps its value through reset instead of taking -1. The gap is read only
 # where a failing start is pending (open and at most 22 blocks written after
 # the last start), and after reset the tail count stays at 31 until a start
@@ -24,7 +24,7 @@ endmodule" \
 
 endmodule"
 
-from="        gap[p]        <= '1;"
+from="        gap[p]         <= '1;"
 change="        if (p != 1) gap[p] <= '1;"
 if [ "${1:-}" = "--broken" ]; then
   # Path 1 reloads its gap one place too far at a start
