@@ -1097,10 +1097,10 @@ A cover marked *open* has not been seen to run that case yet.
      - Bench run ``transmit_rules``, case short_packets_one: one path on a
        random calendar, packets of 2 to 6 blocks with 0 to 3 idles. It
        fails before the fix with ALARMS 0x001e0000 after 236 ns of traffic,
-       and passes after it (6,702 client blocks carried). Scratch runs of
-       the bench outside the repository, on random calendars of 1 to 8
-       paths: lane underruns in 326 of 480 runs before the fix and in none
-       after it (plan, Demap rate).
+       and passes after it (6,702 client blocks carried). The transmit
+       sweep (``tests/sweep/run.sh``), 480 runs of packets of 2 to 6
+       blocks on random calendars of 1 to 8 paths, runs clean after it
+       (run record of the transmit sweep).
    * - K9
      - Review of K1: a path that had owed two words for 15 cycles was granted
        in every cycle and each grant was cancelled in the count stage, so

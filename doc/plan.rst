@@ -864,7 +864,10 @@ slice at each lane column.
 - Word decision: every path takes min(positions in the word, usable blocks), the
   read issued in the same cycle included. A path that comes short fills its
   remaining positions with idles at a boundary (also when a held start is read
-  or next in the queue), or after an underrun inside a packet with an error
+  or next in the queue, but for a short packet's start waiting to be read
+  whole only while its queue holds fewer than 8 blocks; with more, the word
+  waits for the path's read, which is then urgent), or after an underrun
+  inside a packet with an error
   block, a terminate (carried to the path's next position if the word has none
   left) and idles. The word waits while a path is short of blocks that are in
   the queue but not yet read, unless the line is not covered (below), the
@@ -1006,18 +1009,23 @@ positions in the transmit calendar in use:
   B = 8 x rows - START_LEVEL - 8 blocks, where rows is the path's transmit
   region. That is 16 blocks at the smallest region of 6 rows and 64 blocks at
   12 rows.
-- The bound follows from the region. After the last idle that the path sent
-  while waiting (with fewer than START_LEVEL blocks from a start held, or
-  none), every position takes a held block, so the path holds at most
-  START_LEVEL - 1 + B blocks. With one word of 8 arriving at once this stays
-  within the 8 x rows places. Idles sent at a packet boundary while the line
-  is not covered, at the end of the blocks read or inside them, go only
-  while the queue holds fewer than 16 blocks, fewer than START_LEVEL, so the
-  bound holds after them as after a wait. The path is short, so it has read
-  at most seven blocks besides, and holds at most 22 blocks in all. Idles sent
-  while a short packet is read whole are not counted in this bound. They
-  occur while reads lag the positions, and they have not overflowed a queue
-  in the bench.
+- The bound follows from the region. A path sends an idle while it holds
+  blocks in three cases only, and each leaves it holding at most
+  START_LEVEL - 1 blocks (queued and read together):
+
+  - a start waits for START_LEVEL blocks or its terminate, so fewer than
+    START_LEVEL blocks are held, all from that start on;
+  - a short packet's start waits to be read whole, which sends idles only
+    while fewer than 8 blocks are queued, and at most 15 of the packet are
+    read, so at most 22 are held;
+  - the line is not covered and the blocks read end at a packet boundary or
+    hold one, which sends idles only while fewer than 16 blocks are queued,
+    and the path is short, so at most 7 more are read and 22 are held.
+
+  After the last such idle every position takes a held block, so the path
+  holds at most START_LEVEL - 1 + B blocks. With one word of 8 arriving at
+  once this stays within the 8 x rows places, and the region never
+  overflows.
 - OAM blocks placed for the path take positions too. A path that also
   carries OAM must leave room for them, or its packets will run back to back
   and its OAM heads will be discarded as above.
@@ -1032,33 +1040,34 @@ blocks per cycle with no lane underrun, and with the lanes always ready the
 word builder reaches 8 blocks per cycle. With packets of 10 to 16 blocks and
 1 to 4 idles handed at the slot rate, one to eight paths on even calendars
 fill every position with no lane underrun (5.25 client blocks per cycle).
-With packets of 2 to 6 blocks handed the same way, scratch runs of the bench
-at commit c7ca47a on random calendars of one to eight paths (OH_INTERVAL 48 to
-90, 20 us of traffic each) carried all the traffic offered with no lane
-underrun, no packet underrun and no queue overflow:
+The transmit sweep (``tests/sweep/run.sh``) hands packets at each path's
+slot rate on random calendars of one to eight paths, OH_INTERVAL 48 to 90,
+for 20 us of traffic in each run. Every run carries all the traffic offered
+with no lane underrun, no packet underrun and no queue overflow:
 
 .. list-table::
    :header-rows: 1
 
-   * - Idles between packets
+   * - Packet blocks
+     - Idles between packets
      - Runs
-     - Lane underruns at d4e0523
-     - Lane underruns at c7ca47a
      - Client blocks per cycle
-   * - 0 to 3
+   * - 2 to 6
+     - 0 to 3
      - 400
-     - 276
-     - 0
      - 4.20 to 4.43
-   * - 1 to 4
+   * - 2 to 6
+     - 1 to 4
      - 80
-     - 50
-     - 0
      - 3.64 to 3.74
-
-Every run of one to three paths ran the lanes dry at d4e0523, and the
-share fell to 20 % at eight paths. Packets of 10 to 16 blocks (48 runs) and
-of 40 to 400 blocks (32 runs) passed at both commits.
+   * - 10 to 16
+     - 1 to 4
+     - 48
+     - 5.00 to 5.09
+   * - 40 to 400
+     - 0 to 3
+     - 32
+     - 6.01 to 6.09
 
 Calendars and hitless resize
 ----------------------------

@@ -673,6 +673,31 @@ exclude taps and fill.
      - 
      - `top21_route.rst`_
 
+   * - top-23
+     - bursa_map
+     - placed (repaired RTL, commit 3ab5739)
+     - -65
+     - -2,654
+     - -49
+     - 
+     - 
+     - 281,358
+     - 23.6%
+     - 14.7%
+     - `top23_cts.rst`_
+   * - top-23
+     - bursa_map
+     - clock tree and repair of both modes
+     - -70
+     - -442
+     - -86
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top23_cts.rst`_
+
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _top21_route.rst: top21_route.rst
 .. _top18_route.rst: top18_route.rst
@@ -707,3 +732,10 @@ The checks of the flow itself were each seen to fail on a bad input, as
 
 The experiment with both modes in one repair session is in
 `repair_modes.rst`_.
+
+.. _top23_cts.rst: top23_cts.rst
+
+The transmit sweep with short packets, over three commits of the scatter,
+is in `short_packet_sweep.rst`_.
+
+.. _short_packet_sweep.rst: short_packet_sweep.rst

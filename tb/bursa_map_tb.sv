@@ -442,6 +442,7 @@ module bursa_map_tb;
     if (name == "backpressure") return 60000.0;
     if (name == "receive_rules") return 80000.0;
     if (name == "transmit_rules") return 80000.0;
+    if (name == "sweep") return 200000.0;
     return 40000.0;
   endfunction
 
@@ -3186,6 +3187,34 @@ module bursa_map_tb;
     if (cases_run == 0) fail($sformatf("no case is named %s", case_only));
   endtask
 
+  // SHORT PACKET SWEEP
+  // Not a run of the sign-off bench. One point of the transmit rate sweep
+  // that tests/short_packet_sweep.sh runs over calendars, periods and
+  // packet shapes; the result line gives the client blocks carried.
+  task automatic test_sweep();
+    int  count, calendar_seed, shortest, longest, fewest_idles, most_idles;
+    real length_ns;
+    count = 1;
+    calendar_seed = 1;
+    shortest = 2;
+    longest = 6;
+    fewest_idles = 0;
+    most_idles = 3;
+    length_ns = 20000.0;
+    plan.interval = 48;
+    void'($value$plusargs("paths=%d", count));
+    void'($value$plusargs("calendar=%d", calendar_seed));
+    void'($value$plusargs("interval=%d", plan.interval));
+    void'($value$plusargs("shortest=%d", shortest));
+    void'($value$plusargs("longest=%d", longest));
+    void'($value$plusargs("fewest_idles=%d", fewest_idles));
+    void'($value$plusargs("most_idles=%d", most_idles));
+    void'($value$plusargs("length=%f", length_ns));
+    power_up();
+    read_id();
+    short_packets("sweep", count, calendar_seed, shortest, longest, fewest_idles, most_idles, length_ns);
+  endtask
+
   // A core reset empties every receive queue, so each path starts over at a start block
   always @(negedge core_rst_n) begin
     if (rx_boards[0] != null) restart_boards(1'b1, 1'b0, 1'b0);
@@ -3294,6 +3323,7 @@ module bursa_map_tb;
       "calendars":    test_calendars();
       "receive_rules": test_receive_rules();
       "transmit_rules": test_transmit_rules();
+      "sweep":        test_sweep();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
