@@ -14,20 +14,19 @@ requirement is 90 % of lines and of branches.
      - Total
      - Percent
    * - Lines
-     - 2,996
-     - 2,996
+     - 3,022
+     - 3,022
      - 100.0
    * - Branches
-     - 1,018
-     - 1,025
+     - 1,029
+     - 1,036
      - 99.3
 
-The figures are those of the coverage check on commit d2e5148, the RTL of
-commit d4e0523 (the repair of the review's rows K1 to K16) with the bench
-that adds case flush_short_held for K16. The bench carries the checks for
+The figures are those of the coverage check on commit 5b6933f, the RTL of
+commit 6f97b04 (the repair of the review's rows K1 to K17 and K2A). The bench carries the checks for
 the review's covers (C1, C4, D3 to D10, D12, D18, D19, E2, K1 to K8 and
-K16). On commit 82cbc2c the lines were 2,993 of 2,993 and the branches the
-same 1,018 of 1,025. The lane's own bench figures are 318 of
+K16). On commit d2e5148 (the RTL of d4e0523) the lines were 2,996 of
+2,996 and the branches 1,018 of 1,025. The lane's own bench figures are 318 of
 318 lines and 112 of 113 branches; its one branch not reached is the clock
 mux's test side.
 
@@ -94,6 +93,9 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
    * - Top, K15 and K16 fixes
      - 26 of 30 (86.7 %)
      - 16 of 20 (80 %)
+   * - Top, K2A and K17 fixes
+     - 26 of 30 (86.7 %)
+     - 16 of 20 (80 %)
    * - Lane, before
      - 26 of 30 (86.7 %)
      - 18 of 20 (90 %)
@@ -103,7 +105,7 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
 
 The repair of the review's rows K1 to K14 changed the top's RTL, and with
 it the draw. On commit 82cbc2c the top's survivors are, in the sign-off's
-numbering: 14 (``scatter.sv:450``, one bit of ``gap_next`` of path 5
+numbering: 14 (``scatter.sv:480`` on commit 5b6933f, one bit of ``gap_next`` of path 5
 inverted in the compare that gives ``gap_read``), 18
 (``deskew_control.sv:331``, ``!misaligned`` stuck at 1), 22 (a constant bit
 of ``lane_interval`` in ``bursa_map.sv:200``), 24 (one write mask bit of a
@@ -122,6 +124,14 @@ draw's numbers: 18, 22, 24 and 97 kept their numbers, top 93 is now 96 and
 top 108 is now 109, and the proofs are named after the new numbers. The
 proofs for 22, 96, 97 and 109 were run again on the RTL of d4e0523 and
 close (12 s, 21 s, 40 s and 66 s). Mutants 14 and 104 have no test or proof yet.
+
+The K2A and K17 fixes (commits c7ca47a and 6f97b04) also leave the draw as
+it was. The mutant check on commit 5b6933f (``signoff run
+signoff/bursa_map.toml --only design,bench,coverage,mutants -j 4``, 14
+minutes for the mutants) gives the same eight survivors under the same
+numbers, with 14 now at ``scatter.sv:480`` and 96 at ``scatter.sv:535``.
+The proofs for 22, 96, 97 and 109 were run again on the RTL of 6f97b04
+and close.
 
 The figures after are from the checks added to runs ``resize`` and
 ``lock`` for top 1, lane 2, lane 18 and lane 99. Both levels' figures
@@ -190,7 +200,7 @@ SBY miter solved with ``abc pdr``.
        netlist holds pin 61. Pin 56 (block bit 64) applied by hand fails
        runs ``workload``, ``calendars``, ``backpressure`` and ``oam``.
    * - top 96
-     - ``scatter.sv:511``
+     - ``scatter.sv:535``
      - the start gap of path 1 keeps its value through reset
      - ``top_96_scatter_gap.sh``, closed in 21 s on commit d4e0523
    * - top 97
