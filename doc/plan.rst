@@ -1398,4 +1398,6 @@ to 30 seconds, and it builds in about two minutes with two compile jobs:
        slow path moved while it waits for its framer; five paths of packets
        of 10 to 16 blocks on an even calendar; eight paths of packets of 2
        to 6 blocks on a random calendar; one path on 77 positions with
-       packets of 2 to 6 blocks and 0 to 3 idles
+       packets of 2 to 6 blocks and 0 to 3 idles; eight paths of 2 to 6
+       positions on six-row regions, handed back-to-back packets of 2 to 6
+       blocks as early as the demap rate bound allows

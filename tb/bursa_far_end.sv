@@ -90,10 +90,12 @@ module bursa_far_end (
   longint     cr_periods_seen = 0;
   longint     tx_client_blocks = 0;
   longint     tx_positions_seen = 0;
+  longint     path_positions [32];         // positions of each path that have left the lanes
   int         first_overhead_count [4] = '{0, 0, 0, 0};
 
   initial begin
     for (int lane = 0; lane < 4; lane++) rx_data[lane] = {4{noise_block()}};
+    for (int path = 0; path < 32; path++) path_positions[path] = 0;
     for (int select = 0; select < 2; select++) begin
       for (int position = 0; position < 80; position++) begin
         rx_calendar[select][position] = '0;
@@ -404,6 +406,7 @@ module bursa_far_end (
         entry = tx_calendar[items[lane].flags[0]][(items[lane].count % 20) * 4 + lane];
         tx_positions_seen++;
         if (entry[5] && entry[4:0] < paths) begin
+          path_positions[entry[4:0]]++;
           if (!is_idle(items[lane].block) && !is_oam(items[lane].block)) tx_client_blocks++;
           tx_boards[entry[4:0]].take(items[lane].block, now);
         end else if (!is_idle(items[lane].block)) begin

@@ -37,6 +37,9 @@ module bursa_framer (
   int     high_max = 150;
   int     due_cycles = 1000;       // low cycles after which every rated path owes a word
   int     owed_words = 0;          // words owed after such a low phase
+  bit     at_bound = 1'b0;         // words handed as early as the demap rate bound allows
+  int     bound [32];              // client blocks a path may run ahead of its positions
+  longint positions [32];          // positions decided for each path, as the testbench counts them
 
   // STATE
   real    word_credit [32];
@@ -68,6 +71,9 @@ module bursa_framer (
   logic [4:0]   raw_path_q [$];
   bit     demap_accepted = 1'b0;
   bit     raw_pending = 1'b0;
+  longint handed [32];             // client blocks handed for each path
+  longint excess_least [32];       // least of handed - positions so far
+  longint excess_most [32];        // most that handed - positions rose over its least
 
   initial begin
     map_ready = 1'b1;
@@ -82,7 +88,10 @@ module bursa_framer (
       word_credit[path] = 0.0;
       tokens[path] = 0.0;
       path_words[path] = 0;
+      bound[path] = 0;
+      positions[path] = 0;
     end
+    restart_bound();
   end
 
   always @(posedge core_rst_n) begin
@@ -95,6 +104,15 @@ module bursa_framer (
     raw_path_q.push_back(path[4:0]);
   endfunction
 
+  // Each path starts with its whole allowance
+  function automatic void restart_bound();
+    for (int path = 0; path < 32; path++) begin
+      handed[path] = 0;
+      excess_least[path] = -positions[path];
+      excess_most[path] = 0;
+    end
+  endfunction
+
   function automatic logic [527:0] build_word(input int path);
     logic [527:0] word;
     logic [65:0]  block;
@@ -102,9 +120,13 @@ module bursa_framer (
     source = tx_sources[path];
     for (int place = 0; place < 8; place++) begin
       block = IDLE_BLOCK;
-      if (source != null && !(source.start_next() && (tokens[path] < 0.0 || (start_late[path] && place != 7)))) begin
+      if (source != null && !(source.start_next() && (tokens[path] < 0.0 && !at_bound ||
+                                                      start_late[path] && place != 7))) begin
         block = source.next();
-        if (!is_idle(block)) tokens[path] -= 1.0;
+        if (!is_idle(block)) begin
+          tokens[path] -= 1.0;
+          handed[path]++;
+        end
       end
       word[66*place +: 66] = block;
     end
@@ -245,12 +267,44 @@ module bursa_framer (
       if (tokens[path] > token_cap[path]) tokens[path] = token_cap[path];
     end
 
+    // Blocks handed less positions, against their least so far. A path at
+    // the bound takes a word of eight client blocks only while that stays
+    // within `bound` of the least.
+    for (int path = 0; path < paths; path++) begin
+      longint excess;
+      excess = handed[path] - positions[path];
+      if (excess < excess_least[path]) excess_least[path] = excess;
+      if (excess - excess_least[path] > excess_most[path]) excess_most[path] = excess - excess_least[path];
+    end
+
     // Extra words only take cycles that no path is due in
     if (demap_accepted) begin
       raw_pending = 1'b0;
+      // The path with the most room under its bound goes first
+      if (demap_enable && !demap_hold && at_bound) begin
+        int     chosen;
+        longint most;
+        longint room;
+        chosen = -1;
+        most = 7;
+        for (int path = 0; path < paths; path++) begin
+          room = excess_least[path] + bound[path] - (handed[path] - positions[path]);
+          if (tx_sources[path] != null && tx_sources[path].enabled &&
+              !(tx_sources[path].stopping && tx_sources[path].between_packets()) && room > most) begin
+            most = room;
+            chosen = path;
+          end
+        end
+        if (chosen >= 0) begin
+          demap_data <= build_word(chosen);
+          demap_path <= chosen[4:0];
+          demap_valid <= 1'b1;
+          demap_accepted = 1'b0;
+        end
+      end
       // The path furthest behind its rate goes first, so no path waits
       // for a round of the others
-      if (demap_enable && !demap_hold) begin
+      if (demap_enable && !demap_hold && !at_bound) begin
         int  chosen;
         real most;
         chosen = -1;

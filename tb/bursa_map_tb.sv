@@ -2806,7 +2806,7 @@ module bursa_map_tb;
   // TRANSMIT RULES
   // Each case traces the lane output of one path and compares it block by
   // block with the stream that the closing rule and the drop after a region
-  // change give. The last case runs short packets on five paths.
+  // change give. The last cases run short packets on several paths.
   string case_only = "";             // +case=NAME runs that case alone
   int    cases_run = 0;
   int    cases_failed = 0;
@@ -3111,6 +3111,101 @@ module bursa_map_tb;
     tx_boards[path].tracing = 1'b0;
   endtask
 
+  // Back-to-back packets of 2 to 6 blocks on paths of 2 to 6 positions spread
+  // over the round, each path handed its words as early as the demap rate
+  // bound of its six-row region allows (B = 16). No queue may overflow or
+  // hold more than its places, no packet may be cut and no lane may run dry.
+  // +bound_extra=N raises every path's allowance by N blocks.
+  task automatic demap_bound(input string name, input int count, input real length_ns);
+    int          errors;
+    int          extra;
+    int          peak [32];
+    realtime     start;
+    longint      carried;
+    logic [31:0] value;
+    logic [31:0] alarms;
+    string       figures;
+    errors = error_count;
+    extra = 0;
+    void'($value$plusargs("bound_extra=%d", extra));
+
+    // Path p on p % 5 + 2 positions, evenly spaced from its own offset. The
+    // first period after the core reset runs at the reset OH_INTERVAL, so the
+    // case keeps 1023 and need not wait for a period of another length.
+    plan.interval = 1023;
+    plan.calendar_clear();
+    for (int path = 0; path < count; path++) begin
+      int positions;
+      positions = path % 5 + 2;
+      for (int k = 0; k < positions; k++) begin
+        int position;
+        position = (7 * path + k * 80 / positions) % 80;
+        while (plan.tx_cal[0][position] >= 0) position = (position + 1) % 80;
+        plan.tx_cal[0][position] = path;
+      end
+    end
+    for (int path = 0; path < 32; path++) begin
+      plan.region_base[path] = path < count ? 6 * path : 0;
+      plan.region_rows[path] = path < count ? 6 : 0;
+    end
+    create_sources(count);
+    setup_far_end();
+    setup_framer(0);
+    plan.program_design();
+    wait (far.decode_started[0] && far.decode_started[1] && far.decode_started[2] && far.decode_started[3]);
+    #(300.0);
+
+    shape_traffic(2, 6, 0, 0, 0, 0);
+    bus.clear_alarms();
+    for (int path = 0; path < 32; path++) begin
+      framer.bound[path] = 8 * plan.region_rows[path] - START_LEVEL - 8 + extra;
+      peak[path] = 0;
+    end
+    framer.at_bound = 1'b1;
+    framer.restart_bound();
+    traffic_on(1'b0, 1'b1);
+    carried = 0;
+    for (int path = 0; path < count; path++) carried -= tx_boards[path].carried;
+
+    // Held blocks sampled in turn, one AHB read each
+    start = $realtime;
+    while ($realtime - start < length_ns && error_count - errors < 8) begin
+      for (int path = 0; path < count; path++) begin
+        bus.read(plan.path_reg(path, PATH_COUNTS), value);
+        if (value[26:16] > peak[path]) peak[path] = value[26:16];
+      end
+    end
+    bus.read(REG_ALARMS, alarms);
+    if (error_count - errors >= 8) begin
+      far.tx_faults = 1'b1;
+      for (int path = 0; path < 32; path++) begin
+        tx_boards[path].muted = 1'b1;
+        if (tx_sources[path] != null) tx_sources[path].stopping = 1'b1;
+      end
+      note($sformatf("%s: stopped after %0.0f ns of traffic", name, $realtime - start));
+    end else begin
+      drain(3000.0);
+    end
+    framer.at_bound = 1'b0;
+
+    figures = "";
+    for (int path = 0; path < count; path++) begin
+      carried += tx_boards[path].carried;
+      if (peak[path] > 8 * plan.region_rows[path])
+        fail($sformatf("%s: transmit path %0d held %0d blocks in %0d places", name, path, peak[path],
+                       8 * plan.region_rows[path]));
+      if (tx_boards[path].cut != 0) fail($sformatf("%s: transmit path %0d cut %0d packets", name, path,
+                                                   tx_boards[path].cut));
+      figures = {figures, $sformatf(" %0d (%0d, %0d)", peak[path], plan.positions_of(1'b1, 0, path),
+                                    framer.excess_most[path])};
+    end
+    if (alarms[20:17] != 0 || alarms[ALARM_TX_UNDERRUN] || alarms[ALARM_TX_QUEUE])
+      fail($sformatf("%s: ALARMS 0x%08h shows a lane underrun, a packet underrun or a queue overflow", name, alarms));
+    figures = {$sformatf("B %0d, held peak of %0d places by path (positions, most blocks handed over positions):",
+                         framer.bound[0], 8 * plan.region_rows[0]), figures};
+    case_result(name, errors, $sformatf("%s, %0d client blocks carried, ALARMS 0x%08h", figures, carried, alarms));
+  endtask
+
   // Core reset with the lanes still running, between the short packet cases
   task automatic core_restart();
     wait_framer_idle();
@@ -3182,9 +3277,27 @@ module bursa_map_tb;
       short_packets("short_packets_one", 1, 2, 2, 6, 0, 3, 1500.0);
     end
 
+    // Demap rate bound on six-row regions, OH_INTERVAL at its reset value
+    if (case_selected("demap_bound")) begin
+      core_restart();
+      demap_bound("demap_bound", 8, 3000.0);
+    end
+
     note($sformatf("transmit rules: %0d of %0d cases passed", cases_run - cases_failed, cases_run));
     if (cases_run == 0) fail($sformatf("no case is named %s", case_only));
   endtask
+
+  // POSITIONS DECIDED
+  // The framer counts a path's positions as they leave the lanes. The count
+  // never leads the decisions and lags them by the words in flight (up to 16
+  // credited words in the packer, the lane FIFO and the launch, about three
+  // rounds). The framer's allowance starts with that lag already standing, so
+  // only a change of the lag counts. Over an interval in which the lag
+  // shrinks the framer is early by the shrink, and where it grows the framer
+  // is late. The words in flight vary by a few words, and a path of six
+  // evenly spaced positions has one in every 13, so the framer stays within
+  // two or three blocks of the bound.
+  always @(posedge core_clk) for (int path = 0; path < 32; path++) framer.positions[path] = far.path_positions[path];
 
   // A core reset empties every receive queue, so each path starts over at a start block
   always @(negedge core_rst_n) begin
