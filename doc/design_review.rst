@@ -1202,3 +1202,25 @@ A cover marked *open* has not been seen to run that case yet.
        first packet alone, and the next packet whole. Moved after 4 to 18
        blocks the case gives the same result on the fixed RTL, so the
        region change falls well inside the hold.
+   * - K17
+     - Review of K2A, by reading: a short packet's start held until it is
+       read whole sends idles at every queue depth, and each such idle
+       leaves one more block queued. The plan's derivation of the transmit
+       queue bound B then held only with an exception, so a framer that
+       keeps B was no longer shown never to overflow the region.
+     - serious
+     - Such a start waits on idles only while its queue holds fewer than 8
+       blocks, so at most 22 blocks are held after the idle (15 read, 7
+       queued). With 8 or more queued the word waits for the path's read,
+       which is then urgent. The derivation holds without exception (plan,
+       Demap rate).
+     - Bench run ``transmit_rules``, case demap_bound: eight paths of 2 to
+       6 positions on six-row regions (B = 16), each handed back-to-back
+       packets of 2 to 6 blocks as early as B allows. No queue overflows,
+       no packet is cut and the held count stays at or below 8 of 48
+       places. The same case with 40 blocks beyond B overflows (ALARMS
+       0x00000020). *Open*: the case gives the same figures on the scatter
+       before the fix (commit 3ab5739), since its traffic never queues 8
+       blocks behind a start that waits to be read whole, so no bench case
+       reaches the new wait. The transmit sweep (560 runs) passes with
+       the fix at the rates it had before it.
