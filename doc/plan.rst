@@ -1388,7 +1388,8 @@ to 30 seconds, and it builds in about two minutes with two compile jobs:
        at one word per carry; short ``map_ready`` hold-offs repaid; a read
        granted behind a held read of the same path; a receive region written
        to 0 rows and back, in a gap and inside a packet; OH_INTERVAL 8 with
-       one lane late (``+case=NAME`` runs one)
+       one lane late; the longest run of ``map_valid`` low while a path is
+       due after hold-offs of 4 to 40 cycles (``+case=NAME`` runs one)
    * - ``transmit_rules``
      - the closing rule at a start inside an open packet (six or fewer and
        eight client blocks); the drop after a transmit region change; a

@@ -2791,6 +2791,261 @@ module bursa_map_tb;
                                      status, alarms, carried, error_count - errors), good);
   endtask
 
+  // GAP AFTER LONG HOLD-OFFS
+  // Longest run of edges with map_valid low and map_ready high while some
+  // path is due, after map_ready hold-offs of 4 to 40 cycles. On the paths
+  // of 40 and 80 positions the longer ones earn more than the seven words
+  // that the map can repay. Due is rebuilt at the pins:
+  // - Credit is the accumulator of the plan (two halves, carry registered)
+  //   at the path's RATE_A, less the words seen, banking at most ten words
+  //   (the seven owed and the three the output holds during a hold-off). Its
+  //   phase is set by the path's first word, taken as offered eight edges
+  //   after the path became due, which is the uncontended latency.
+  // - An empty path holds nothing and has no packet open. A path with
+  //   traffic counts as holding eight blocks once eight of its blocks have
+  //   reached the receive pins and not the framer, or once it has owed two
+  //   words for 15 edges.
+  // Both err towards due, since words in flight count as owed and blocks
+  // still in the lanes, the deskew or the gather count as held. Only the
+  // credit phase can fall an edge late, when the first word met another.
+  // Traffic comes in short packets, so that a queue overflow drops few
+  // blocks and no path waits inside a packet whose rest was dropped.
+  localparam int GAP_LIMIT = 7;          // edges, the longest gap of run receive_rules
+  localparam int GAP_BANK  = 10;
+
+  bit          gap_on = 1'b0;
+  int          gap_paths = 0;
+  bit          gap_traffic [32];
+  bit          gap_synced [32];
+  logic [15:0] gap_rate [32];
+  logic [15:0] gap_sum [32];
+  bit          gap_low_carry [32];
+  bit          gap_credit [32];
+  int          gap_owed [32];
+  int          gap_patience [32];
+  int          gap_run = 0;
+  int          gap_credit_run = 0;       // the same with credit alone as due
+  int          gap_low_run = 0;
+  int          gap_high_run = 0;
+  int          gap_last_low = 0;          // cycles of the last hold-off
+  int          gap_last_high = 0;         // and of map_ready high before it
+  int          gap_since_rise = 0;
+  int          gap_rise_at_start = 0;
+  int          gap_low_at_start = 0;
+  int          gap_high_at_start = 0;
+  int          gap_longest = 0;
+  int          gap_longest_low = 0;
+  int          gap_longest_high = 0;
+  string       gap_name = "";
+  string       gap_longest_name = "";
+  int          gap_longest_after = 0;
+  int          gap_credit_longest = 0;
+  int          gap_case_longest = 0;
+  longint      gap_count [32];           // runs by length, the last bin open
+
+  function automatic void gap_step(input int path);
+    logic [8:0] low_sum;
+    logic [8:0] high_sum;
+    low_sum  = {1'b0, gap_sum[path][7:0]} + {1'b0, gap_rate[path][7:0]};
+    high_sum = {1'b0, gap_sum[path][15:8]} + {1'b0, gap_rate[path][15:8]} + {8'd0, gap_low_carry[path]};
+    if (gap_credit[path] && gap_owed[path] < GAP_BANK) gap_owed[path]++;
+    gap_sum[path]       = {high_sum[7:0], low_sum[7:0]};
+    gap_low_carry[path] = low_sum[8];
+    gap_credit[path]    = high_sum[8];
+  endfunction
+
+  function automatic void gap_clear(input int path);
+    gap_sum[path]       = '0;
+    gap_low_carry[path] = 1'b0;
+    gap_credit[path]    = 1'b0;
+    gap_owed[path]      = 0;
+    gap_patience[path]  = 0;
+  endfunction
+
+  // Replay the accumulator from zero to eight edges past its first credit
+  function automatic void gap_sync(input int path);
+    int steps;
+    gap_clear(path);
+    steps = 0;
+    while (gap_owed[path] == 0 && steps < 70000) begin
+      gap_step(path);
+      steps++;
+    end
+    repeat (8) gap_step(path);
+    gap_owed[path]--;
+    gap_synced[path] = 1'b1;
+  endfunction
+
+  function automatic bit gap_held(input int path);
+    int     count;
+    longint now;
+    now = now_ps();
+    count = 0;
+    foreach (rx_boards[path].expect_q[k]) begin
+      if (!arrived(rx_boards[path].expect_q[k], now) || count == 8) break;
+      count++;
+    end
+    return count == 8;
+  endfunction
+
+  function automatic bit gap_due(input int path);
+    if (!gap_synced[path] || gap_owed[path] < 1) return 1'b0;
+    return !gap_traffic[path] || gap_patience[path] >= 15 || gap_held(path);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !gap_on) begin
+      gap_run = 0;
+      gap_credit_run = 0;
+      gap_low_run = 0;
+    end else begin
+      bit due;
+      bit owed;
+
+      // Credit and words per path
+      due = 1'b0;
+      owed = 1'b0;
+      for (int path = 0; path < gap_paths; path++) begin
+        if (gap_synced[path]) gap_step(path);
+        if (map_valid && map_ready && map_path == path) begin
+          if (gap_synced[path]) gap_owed[path]--;
+          else gap_sync(path);
+        end
+        if (gap_owed[path] >= 2) gap_patience[path]++;
+        else gap_patience[path] = 0;
+        due |= gap_due(path);
+        owed |= gap_synced[path] && gap_owed[path] >= 1;
+      end
+
+      // Hold-off length and edges since map_ready rose
+      if (!map_ready) begin
+        if (gap_high_run != 0) gap_last_high = gap_high_run;
+        gap_high_run = 0;
+        gap_low_run++;
+        gap_since_rise = 0;
+      end else begin
+        if (gap_low_run != 0) gap_last_low = gap_low_run;
+        gap_low_run = 0;
+        gap_high_run++;
+        gap_since_rise++;
+      end
+
+      // A run ends at a word, at a hold-off or when no path is due
+      if (map_ready && !map_valid && due) begin
+        if (gap_run == 0) begin
+          gap_rise_at_start = gap_since_rise;
+          gap_low_at_start = gap_last_low;
+          gap_high_at_start = gap_last_high;
+        end
+        gap_run++;
+      end else if (gap_run != 0) begin
+        gap_count[gap_run < 31 ? gap_run : 31]++;
+        if (gap_run > gap_case_longest) gap_case_longest = gap_run;
+        if (gap_run > gap_longest) begin
+          gap_longest = gap_run;
+          gap_longest_low = gap_low_at_start;
+          gap_longest_high = gap_high_at_start;
+          gap_longest_after = gap_rise_at_start;
+          gap_longest_name = gap_name;
+        end
+        gap_run = 0;
+      end
+
+      if (map_ready && !map_valid && owed) begin
+        gap_credit_run++;
+        if (gap_credit_run > gap_credit_longest) gap_credit_longest = gap_credit_run;
+      end else begin
+        gap_credit_run = 0;
+      end
+    end
+  end
+
+  // Each hold-off length at each spacing
+  task automatic gap_sweep();
+    int lows [7] = '{4, 5, 6, 8, 12, 20, 40};
+    int highs [4] = '{3, 10, 30, 100};
+    foreach (highs[h]) begin
+      foreach (lows[l]) begin
+        @(posedge core_clk);
+        #(0.1);
+        framer.ready_percent = 0;
+        framer.ready_mode = 1;
+        repeat (lows[l]) @(posedge core_clk);
+        #(0.1);
+        framer.ready_mode = 0;
+        repeat (highs[h]) @(posedge core_clk);
+      end
+    end
+  endtask
+
+  // The first paths carry traffic, the rest stay empty. Every path takes
+  // its credit phase from its first idle word, before any traffic starts.
+  task automatic gap_case(input string name, input int count, input int traffic, input real factor);
+    realtime start;
+
+    rules_reset();
+    plan.rate_factor = factor;
+    if (count == 1) plan.calendar_single();
+    else plan.calendar_contiguous(count);
+    for (int path = 0; path < 32; path++) begin
+      gap_traffic[path] = path < traffic;
+      gap_synced[path] = 1'b0;
+      gap_clear(path);
+      gap_rate[path] = path < count ? 16'(plan.map_rate(plan.positions_of(1'b0, 0, path))) : 16'd0;
+    end
+    gap_paths = count;
+    gap_name = name;
+    gap_case_longest = 0;
+    gap_on = 1'b1;
+    bring_up(count, 0, traffic != 0);
+    start = $realtime;
+    for (int path = 0; path < count; path++)
+      while (!gap_synced[path] && $realtime - start < 2000.0) @(posedge core_clk);
+    for (int path = 0; path < count; path++)
+      if (!gap_synced[path]) fail($sformatf("gap: path %0d sent no word in %s", path, name));
+
+    if (traffic != 0) begin
+      for (int path = traffic; path < count; path++) rx_sources[path] = null;
+      shape_traffic(20, 60, 0, 0, 0, 0);
+      for (int path = 0; path < traffic; path++) begin
+        rx_boards[path].lossy = 1'b1;
+        rx_boards[path].allow_loss();
+      end
+      traffic_on(1'b1, 1'b0);
+      bus.wait_aligned(5000.0, {"gap, ", name});
+      #(300.0);
+    end
+
+    gap_sweep();
+    gap_on = 1'b0;
+    plan.rate_factor = 1.005;
+    for (int path = 0; path < traffic; path++) rx_boards[path].lossy = 1'b0;
+    note($sformatf("gap: %s: longest %0d edges", name, gap_case_longest));
+  endtask
+
+  task automatic rules_gap();
+    string histogram;
+    int    errors;
+
+    errors = error_count;
+    foreach (gap_count[length]) gap_count[length] = 0;
+    gap_longest = 0;
+    gap_credit_longest = 0;
+    gap_case("one empty path of 80 positions", 1, 0, 1.005);
+    gap_case("one path of 80 positions with traffic at its rate", 1, 1, 1.0);
+    gap_case("two paths of 40 positions, one with traffic above its rate and one empty", 2, 1, 0.995);
+    gap_case("eight paths of 10 positions, four with traffic above their rate and four empty", 8, 4, 0.995);
+
+    histogram = "";
+    for (int length = 1; length < 32; length++)
+      if (gap_count[length] != 0) histogram = {histogram, $sformatf(" %0d:%0d", length, gap_count[length])};
+    note($sformatf("gap: runs by length in edges (length:runs):%s", histogram));
+    note($sformatf("gap: longest run with credit alone taken as due: %0d edges", gap_credit_longest));
+    rules_verdict("gap", $sformatf("longest run of map_valid low with map_ready high and a path due: %0d edges, from %0d edges after a hold-off of %0d cycles that followed %0d cycles of map_ready high, %s; limit %0d",
+                                   gap_longest, gap_longest_after, gap_longest_low, gap_longest_high, gap_longest_name, GAP_LIMIT),
+                  gap_longest <= GAP_LIMIT && error_count == errors);
+  endtask
+
   task automatic test_receive_rules();
     void'($value$plusargs("case=%s", rules_only));
     error_stop = 1000000;
@@ -2801,6 +3056,7 @@ module bursa_map_tb;
     if (rules_selected("item1")) rules_patient_read();
     if (rules_selected("item5")) rules_region_change();
     if (rules_selected("item8")) rules_short_period();
+    if (rules_selected("gap")) rules_gap();
   endtask
 
   // TRANSMIT RULES
