@@ -1113,8 +1113,11 @@ A cover marked *open* has not been seen to run that case yet.
        so a patient path is never granted twice in a row.
      - A unit test of the receive filter, queue, map scheduler and output
        outside the repository: the longest run of ``map_valid`` low with a
-       path due fell from 12 to 14 edges to 5 to 6. No bench run checks the
-       eight-edge rule, so this is *open* at the pins.
+       path due fell from 12 to 14 edges to 5 to 6. *Open* at the pins for
+       this case. The bench's run ``receive_rules``, case gap, checks the
+       eight-edge rule at the pins after ``map_ready`` hold-offs of 4 to 40
+       cycles on paths of 10, 40 and 80 positions, and reads 7 edges at
+       most, its limit. With that limit at 6 the case fails.
    * - K10
      - Review of K8: with a limit of half a period less one entry, the
        alarm band below 48 rounds was one entry wide or empty, inside the

@@ -2529,7 +2529,7 @@ module bursa_map_tb;
   // SHORT HOLD-OFFS
   // One path on all 80 positions at 1.005 times its slot rate, packets of
   // 300 to 1,200 blocks back to back, and map_ready low for two cycles in
-  // every hundred. Each hold-off owes 1.6 words, within the bank of three,
+  // every hundred. Each hold-off owes 1.6 words, within the bank of seven,
   // so the queue may neither overflow nor cut a packet.
   task automatic rules_hold_off();
     longint      cut;
