@@ -1206,24 +1206,44 @@ A cover marked *open* has not been seen to run that case yet.
        blocks the case gives the same result on the fixed RTL, so the
        region change falls well inside the hold.
    * - K17
-     - Review of K2A, by reading: a short packet's start held until it is
-       read whole sends idles at every queue depth, and each such idle
-       leaves one more block queued. The plan's derivation of the transmit
-       queue bound B then held only with an exception, so a framer that
-       keeps B was no longer shown never to overflow the region.
+     - Review of K2A: the plan's derivation of the transmit queue bound B
+       left out the idles sent while a short packet's start waits to be
+       read whole, so a framer that keeps B was no longer shown never to
+       overflow the region.
      - serious
-     - Such a start waits on idles only while its queue holds fewer than 8
-       blocks, so at most 22 blocks are held after the idle (15 read, 7
-       queued). With 8 or more queued the word waits for the path's read,
-       which is then urgent. The derivation holds without exception (plan,
-       Demap rate).
+     - None needed in the RTL. The held start is the last start written,
+       every block in front of it has been read and taken, and fewer than
+       16 blocks follow it, so such an idle leaves at most 16 blocks held,
+       below START_LEVEL, and the bound holds after it as after a start
+       wait. The derivation now states every kind of idle (plan, Demap
+       rate).
      - Bench run ``transmit_rules``, case demap_bound: eight paths of 2 to
        6 positions on six-row regions (B = 16), each handed back-to-back
        packets of 2 to 6 blocks as early as B allows. No queue overflows,
        no packet is cut and the held count stays at or below 8 of 48
        places. The same case with 40 blocks beyond B overflows (ALARMS
-       0x00000020). *Open*: the case gives the same figures on the scatter
-       before the fix (commit 3ab5739), since its traffic never queues 8
-       blocks behind a start that waits to be read whole, so no bench case
-       reaches the new wait. The transmit sweep (560 runs) passes with
-       the fix at the rates it had before it.
+       0x00000020), and with 16 beyond it does not, since the scatter
+       buffer takes most of the excess.
+   * - K18
+     - Review of a fix tried for K17, which made the word wait for the
+       read of a short packet's start held to be read whole whenever 8 or
+       more blocks were queued: by K17's reasoning those idles were already
+       within the bound, and the wait stalled the word decision (13,072
+       cycles in 18 scratch runs of packets of 9 to 11 blocks on 1 to 3
+       paths, none before it), against the rule that a held start sends
+       idles without waiting. It also counted the read issued in the same
+       cycle as still queued.
+     - minor
+     - The wait is removed, and the scatter is that of K2A.
+     - The transmit sweep (``tests/sweep/run.sh``) on the RTL without the
+       wait (run record of the transmit sweep).
+   * - K19
+     - Review of K17, by reading: the derivation counts the blocks held
+       when the idle is decided, not the words that the demap input has
+       accepted and not yet written to the queue (up to four by the same
+       reading), which also arrive after the idle.
+     - unknown
+     - None made.
+     - *open*: not checked beyond case demap_bound, whose framer keeps the
+       bound but does not aim a burst at the cycles right after such an
+       idle.

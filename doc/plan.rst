@@ -864,10 +864,7 @@ slice at each lane column.
 - Word decision: every path takes min(positions in the word, usable blocks), the
   read issued in the same cycle included. A path that comes short fills its
   remaining positions with idles at a boundary (also when a held start is read
-  or next in the queue, but for a short packet's start waiting to be read
-  whole only while its queue holds fewer than 8 blocks; with more, the word
-  waits for the path's read, which is then urgent), or after an underrun
-  inside a packet with an error
+  or next in the queue), or after an underrun inside a packet with an error
   block, a terminate (carried to the path's next position if the word has none
   left) and idles. The word waits while a path is short of blocks that are in
   the queue but not yet read, unless the line is not covered (below), the
@@ -1015,9 +1012,9 @@ positions in the transmit calendar in use:
 
   - a start waits for START_LEVEL blocks or its terminate, so fewer than
     START_LEVEL blocks are held, all from that start on;
-  - a short packet's start waits to be read whole, which sends idles only
-    while fewer than 8 blocks are queued, and at most 15 of the packet are
-    read, so at most 22 are held;
+  - a short packet's start waits to be read whole. The held start is the
+    last start written, every block in front of it has been read and
+    taken, and fewer than 16 blocks follow it, so at most 16 are held;
   - the line is not covered and the blocks read end at a packet boundary or
     hold one, which sends idles only while fewer than 16 blocks are queued,
     and the path is short, so at most 7 more are read and 22 are held.

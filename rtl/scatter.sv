@@ -130,7 +130,6 @@ module scatter
   logic [PATHS-1:0] stall;
   logic [PATHS-1:0] underrun;
   logic [PATHS-1:0] split_fill;      // idles from a boundary inside the blocks read
-  logic [PATHS-1:0] deep_wait;       // a start held to be read whole, 8 or more blocks queued
   logic       go;
 
   always_comb begin
@@ -147,12 +146,6 @@ module scatter
       last_short[p] = !term_owed[p] && diff == 6'h3F;
       rest        = held[11*p +: 11] != 11'd0;
       shallow     = held[11*p+4 +: 7] == 7'd0;
-      // A held start that does not fail START_LEVEL waits to be read whole.
-      // It waits on idles only while the queue holds fewer than 8 blocks,
-      // so that the blocks held after such an idle stay within the demap
-      // rate bound (at most 15 read from the start and 7 queued).
-      deep_wait[p] = at_start[p] && !(open[p] && tail[p] <= LEVEL_SHORT) &&
-                     held[11*p+3 +: 8] != 8'd0;
       if (term_owed[p]) begin
         short_of[p]    = want[p] != 4'd0;
         split_fill[p]  = 1'b0;
@@ -196,9 +189,9 @@ module scatter
       if (flushed[p]) begin
         stall[p] = short_of[p] && !term_owed[p] && !settled[p];
       end else begin
-        stall[p] = short_of[p] && !term_owed[p] &&
-                   (!at_start[p] && !split_fill[p] && !(at_edge[p] && !line_ahead && shallow) &&
-                    (rest || open[p] && line_ahead) || deep_wait[p]);
+        stall[p] = short_of[p] && !term_owed[p] && !at_start[p] && !split_fill[p] &&
+                   !(at_edge[p] && !line_ahead && shallow) &&
+                   (rest || open[p] && line_ahead);
       end
       if (term_owed[p]) begin
         fill[p] = FILL_OWED;
@@ -320,8 +313,7 @@ module scatter
   // Only the low bits of the queue count take part, since a read is at
   // most eight. A path whose failing start is read is never urgent, since
   // more blocks cannot help its word. A path whose short packet is held
-  // until it is read whole is urgent, since the read releases it, and
-  // always while the decision waits on it.
+  // until it is read whole is urgent, since the read releases it.
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
       logic [3:0] issued;
@@ -349,8 +341,7 @@ module scatter
       // The classes are formed beside the amount, not from it.
       present     = !flushed[p] && (absent[p] != ROUND_WORDS || want[p] != 4'd0 || ahead != 4'd0);
       fits[p]     = present && !left_zero[p] && room != 5'd0;
-      urgent[p]   = fits[p] && !(at_start[p] && fails[p]) &&
-                    (avail[p] < 5'(want[p]) + 5'(ahead) || deep_wait[p]);
+      urgent[p]   = fits[p] && !(at_start[p] && fails[p]) && avail[p] < 5'(want[p]) + 5'(ahead);
       full[p]     = present && left_big && room >= 5'd8;
     end
   end
