@@ -22,8 +22,9 @@ requirement is 90 % of lines and of branches.
      - 1,036
      - 99.3
 
-The figures are those of the coverage check on commit 5b6933f, the RTL of
-commit 6f97b04 (the repair of the review's rows K1 to K17 and K2A). The bench carries the checks for
+The figures are those of the coverage check in the clean-clone CI of
+commit 73b470e, the RTL after the repair of the review's rows K1 to K16
+and K2A (the RTL of commit 3ab5739). The bench carries the checks for
 the review's covers (C1, C4, D3 to D10, D12, D18, D19, E2, K1 to K8 and
 K16). On commit d2e5148 (the RTL of d4e0523) the lines were 2,996 of
 2,996 and the branches 1,018 of 1,025. The lane's own bench figures are 318 of
@@ -93,7 +94,7 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
    * - Top, K15 and K16 fixes
      - 26 of 30 (86.7 %)
      - 16 of 20 (80 %)
-   * - Top, K2A and K17 fixes
+   * - Top, K2A fix
      - 26 of 30 (86.7 %)
      - 16 of 20 (80 %)
    * - Lane, before
@@ -105,7 +106,7 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
 
 The repair of the review's rows K1 to K14 changed the top's RTL, and with
 it the draw. On commit 82cbc2c the top's survivors are, in the sign-off's
-numbering: 14 (``scatter.sv:480`` on commit 5b6933f, one bit of ``gap_next`` of path 5
+numbering: 14 (``scatter.sv:471`` on commit 73b470e, one bit of ``gap_next`` of path 5
 inverted in the compare that gives ``gap_read``), 18
 (``deskew_control.sv:331``, ``!misaligned`` stuck at 1), 22 (a constant bit
 of ``lane_interval`` in ``bursa_map.sv:200``), 24 (one write mask bit of a
@@ -125,13 +126,12 @@ top 108 is now 109, and the proofs are named after the new numbers. The
 proofs for 22, 96, 97 and 109 were run again on the RTL of d4e0523 and
 close (12 s, 21 s, 40 s and 66 s). Mutants 14 and 104 have no test or proof yet.
 
-The K2A and K17 fixes (commits c7ca47a and 6f97b04) also leave the draw as
-it was. The mutant check on commit 5b6933f (``signoff run
-signoff/bursa_map.toml --only design,bench,coverage,mutants -j 4``, 14
-minutes for the mutants) gives the same eight survivors under the same
-numbers, with 14 now at ``scatter.sv:480`` and 96 at ``scatter.sv:535``.
-The proofs for 22, 96, 97 and 109 were run again on the RTL of 6f97b04
-and close.
+The K2A fix (commit c7ca47a) also leaves the draw as it was. The mutant
+check in the clean-clone CI of commit 73b470e (``make ci``, 11 minutes for
+the top's mutants at six jobs) gives the same eight survivors under the
+same numbers, with 14 now at ``scatter.sv:471`` and 96 at
+``scatter.sv:526``. The proofs for 22, 96, 97 and 109 were run again on
+that RTL and close (11 s, 20 s, 43 s and 63 s).
 
 The figures after are from the checks added to runs ``resize`` and
 ``lock`` for top 1, lane 2, lane 18 and lane 99. Both levels' figures
@@ -189,7 +189,7 @@ SBY miter solved with ``abc pdr``.
    * - top 22
      - ``bursa_map.sv:200``
      - lane 0 takes its interval from lane 1's copy of the register
-     - ``top_22_lane_interval.sh``, closed in 12 s on commit d4e0523
+     - ``top_22_lane_interval.sh``, closed in 11 s on commit 73b470e
    * - top 24
      - ``regfile_64x64.sv:13``
      - write mask pin 61 of macro 8 in bank 1 of the receive queue held at
@@ -200,19 +200,19 @@ SBY miter solved with ``abc pdr``.
        netlist holds pin 61. Pin 56 (block bit 64) applied by hand fails
        runs ``workload``, ``calendars``, ``backpressure`` and ``oam``.
    * - top 96
-     - ``scatter.sv:535``
+     - ``scatter.sv:526``
      - the start gap of path 1 keeps its value through reset
-     - ``top_96_scatter_gap.sh``, closed in 21 s on commit d4e0523
+     - ``top_96_scatter_gap.sh``, closed in 20 s on commit 73b470e
    * - top 97
      - ``deskew_buffer.sv:201``
      - lane 1's head copy for block 0 moves on past a slot 0 that holds a
        period start on some lanes only
-     - ``top_97_deskew_pick.sh``, closed in 40 s on commit d4e0523, with the
+     - ``top_97_deskew_pick.sh``, closed in 43 s on commit 73b470e, with the
        assumption below
    * - top 109
      - ``demap_input.sv:90``
      - the input register's ready copy for block 5 comes out of reset at 1
-     - ``top_109_demap_copy.sh``, closed in 66 s on commit d4e0523
+     - ``top_109_demap_copy.sh``, closed in 63 s on commit 73b470e
    * - lane 2
      - ``async_fifo.sv:67``
      - the receive FIFO counts as full at 10 entries instead of 8

@@ -5,28 +5,33 @@ The sweep runs the bench's test ``sweep`` (``tests/sweep/run.sh``): one to
 eight paths on random calendars (calendar seeds 1 to 50 for the shortest
 packets), OH_INTERVAL 48 to 90, each path's packets handed at its slot
 rate for 20 us, and tabulates lane underruns (ALARMS bits 20:17), packet
-underruns, queue overflows and the client blocks carried per cycle.
+underruns, queue overflows and the client blocks carried per cycle. A run
+fails on any of these alarms or a bench error, and the sweep fails on any
+failed run or a run without a result line.
 
 Before the repair of K2A, packets of 2 to 6 blocks ran the lanes dry in
-most runs of one to three paths, since the word waited whenever a path's
-blocks read ended inside a packet while its queue held more (review K2A).
-The runs at commits d4e0523 and c7ca47a were made with a copy of the same
-test outside the repository, before the sweep was added to the bench; the
-run at commit 6f97b04 (the bound of review K17) is that of
-``tests/sweep/run.sh``.
+most runs, since the word waited whenever a path's blocks read ended inside
+a packet while its queue held more (review K2A). The RTL of commit 6f97b04
+carried the wait of review K18, since removed. The RTL of commit 73b470e is
+that of c7ca47a. The runs at c7ca47a were made with a copy of the same test
+outside the repository, before the sweep was added to the bench; the
+others are runs of ``tests/sweep/run.sh`` (``RTL_DIR`` pointing at the
+older RTL).
 
 .. list-table::
    :header-rows: 1
 
    * - Packet blocks, idles
      - Runs
-     - d4e0523: lane underruns
-     - c7ca47a: lane underruns
-     - 6f97b04: runs failed
-     - 6f97b04: client blocks per cycle
+     - Failed at d4e0523
+     - at c7ca47a
+     - at 6f97b04
+     - at 73b470e
+     - Client blocks per cycle at 73b470e
    * - 2 to 6, 0 to 3
      - 400
      - 276
+     - 0
      - 0
      - 0
      - 4.20 to 4.43
@@ -35,9 +40,11 @@ run at commit 6f97b04 (the bound of review K17) is that of
      - 50
      - 0
      - 0
+     - 0
      - 3.64 to 3.74
    * - 10 to 16, 1 to 4
      - 48
+     - 0
      - 0
      - 0
      - 0
@@ -47,14 +54,17 @@ run at commit 6f97b04 (the bound of review K17) is that of
      - 0
      - 0
      - 0
+     - 0
      - 6.01 to 6.09
 
-At d4e0523 every run of one to three paths ran the lanes dry, and the
-share fell to 20% at eight paths. The rates at 6f97b04 equal those of
-c7ca47a to the second decimal, so the wait for a short packet's read above
-8 queued blocks (K17) cost no throughput in these runs.
+Every failure at d4e0523 was a lane underrun. The sweep's summary then ends
+``SWEEP FAIL (326 runs failed or gave no result)``, which is the script seen
+to fail on a bad input. The rates at 6f97b04 and 73b470e agree to the
+second decimal. The wait of K18 did not show in these rates; the review
+that removed it counted its stalls with packets of 9 to 16 blocks, which
+the sweep does not run.
 
-From the sweep's summary at 6f97b04::
+From the sweep's summary at 73b470e::
 
   short            1    50     0     0     0     0  4.39 to 4.42
   short            8    50     0     0     0     0  4.20 to 4.42

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Top mutant 96 (draw "control", scatter.sv line 535): the start gap of path 1
+# Top mutant 96 (draw "control", scatter.sv line 526): the start gap of path 1
 # keeps its value through reset instead of taking -1. The gap is read only
 # where a failing start is pending (open and at most 22 blocks written after
 # the last start), and after reset the tail count stays at 31 until a start
