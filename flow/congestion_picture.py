@@ -19,14 +19,14 @@ markers = 0
 for entry in text.split("violation type: ")[1:]:
     box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", entry)
     if box is None:
-        raise SystemExit(f"congestion_picture: no bbox in entry {markers + 1}")
+        raise RuntimeError(f"congestion_picture: no bbox in entry {markers + 1}")
     x0, y0, x1, y1 = (float(v) for v in box.groups())
     layer = horizontal if entry.startswith("Horizontal") else vertical
     # Markers are one gcell wide, so they are grown to stay visible
     top.shapes(layer).insert(pya.DBox(x0 - 1.5, y0 - 1.5, x1 + 1.5, y1 + 1.5))
     markers += 1
 if markers == 0 and "violation" in text:
-    raise SystemExit("congestion_picture: markers could not be read")
+    raise RuntimeError("congestion_picture: markers could not be read")
 
 layout.write(png + ".gds")
 view = pya.LayoutView()
