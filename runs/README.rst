@@ -684,7 +684,7 @@ exclude taps and fill.
      - 281,358
      - 23.6%
      - 14.7%
-     - `top23_cts.rst`_
+     - `top23_global_route.rst`_
    * - top-23
      - bursa_map
      - clock tree and repair of both modes
@@ -696,7 +696,19 @@ exclude taps and fill.
      - 
      - 
      - 
-     - `top23_cts.rst`_
+     - `top23_global_route.rst`_
+   * - top-23
+     - bursa_map
+     - global route (setup repaired on the global routes)
+     - +11
+     - 0
+     - -85
+     - 2,636
+     - 
+     - 
+     - 
+     - 
+     - `top23_global_route.rst`_
 
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _top21_route.rst: top21_route.rst
@@ -733,7 +745,7 @@ The checks of the flow itself were each seen to fail on a bad input, as
 The experiment with both modes in one repair session is in
 `repair_modes.rst`_.
 
-.. _top23_cts.rst: top23_cts.rst
+.. _top23_global_route.rst: top23_global_route.rst
 
 The transmit sweep with short packets, over three commits of the scatter,
 is in `short_packet_sweep.rst`_.
