@@ -3289,6 +3289,21 @@ module bursa_map_tb;
     finish_case(path, name, errors, 0);
   endtask
 
+  // After eight errors the lanes' checks are muted and the sources stop, so
+  // that a failure leaves the log readable; otherwise the traffic drains
+  task automatic end_traffic(input string name, input int errors, input realtime start);
+    if (error_count - errors >= 8) begin
+      far.tx_faults = 1'b1;
+      for (int path = 0; path < 32; path++) begin
+        tx_boards[path].muted = 1'b1;
+        if (tx_sources[path] != null) tx_sources[path].stopping = 1'b1;
+      end
+      note($sformatf("%s: stopped after %0.0f ns of traffic", name, $realtime - start));
+    end else begin
+      drain(3000.0);
+    end
+  endtask
+
   // Paths on an even or a random calendar with short packets and a few
   // idles, handed at each path's slot rate within its burst allowance. No
   // lane may run dry and every packet is carried whole. The case stops after
@@ -3321,16 +3336,7 @@ module bursa_map_tb;
     start = $realtime;
     while ($realtime - start < length_ns && error_count - errors < 8) #(100.0);
     bus.read(REG_ALARMS, alarms);
-    if (error_count - errors >= 8) begin
-      far.tx_faults = 1'b1;
-      for (int path = 0; path < 32; path++) begin
-        tx_boards[path].muted = 1'b1;
-        if (tx_sources[path] != null) tx_sources[path].stopping = 1'b1;
-      end
-      note($sformatf("%s: stopped after %0.0f ns of traffic", name, $realtime - start));
-    end else begin
-      drain(3000.0);
-    end
+    end_traffic(name, errors, start);
     for (int path = 0; path < count; path++) carried += tx_boards[path].carried;
     if (alarms[20:17] != 0 || alarms[ALARM_TX_UNDERRUN] || alarms[ALARM_TX_QUEUE])
       fail($sformatf("%s: ALARMS 0x%08h shows a lane underrun, a packet underrun or a queue overflow", name, alarms));
@@ -3433,16 +3439,7 @@ module bursa_map_tb;
       end
     end
     bus.read(REG_ALARMS, alarms);
-    if (error_count - errors >= 8) begin
-      far.tx_faults = 1'b1;
-      for (int path = 0; path < 32; path++) begin
-        tx_boards[path].muted = 1'b1;
-        if (tx_sources[path] != null) tx_sources[path].stopping = 1'b1;
-      end
-      note($sformatf("%s: stopped after %0.0f ns of traffic", name, $realtime - start));
-    end else begin
-      drain(3000.0);
-    end
+    end_traffic(name, errors, start);
     framer.at_bound = 1'b0;
 
     figures = "";
