@@ -79,6 +79,17 @@ columns. Lane 3's deskew column was also the worst on top-21, and has
 grown with the repaired RTL. The horizontal band at y = 75 um lies on the
 row above the lanes that the floorplan keeps free of cells (review J27).
 
+A count of the standard cells placed above the lanes (y = 75 to 224 um) on
+the globally routed database, by instance name, finds the gather's cells
+spread west over the deskew columns: in lane 3's column (x = 259 to 346
+um) 2,934 cells are named in the gather, 1,246 in the transmit packer and
+1,039 in lane 3's deskew, beside 18,408 that synthesis or the repair
+named without a unit. In lane 2's column the gather has 1,980 and the
+packer 2,550. Lane 3's column is the one next to the gather's own region
+(x = 346 to 432 um, 5,491 gather cells), so its channels carry the
+deskew's traffic and the gather's spill-over together. Keeping the gather
+out of the deskew columns is the change to judge first at global routing.
+
 .. list-table::
    :header-rows: 1
 
