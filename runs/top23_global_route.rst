@@ -66,10 +66,18 @@ is not repaired there (``global_route_hold_repair`` 0) and stays at -85.5
 ps. The router's incremental pass then left 2,636 tracks of overflow,
 most on M4 (1,223) and M6 (1,055), at 2,036 places.
 
+.. image:: top23_overflow.png
+   :width: 600
+
+The places where a layer overflows (``flow/congestion_picture.py`` on the
+router's report) are red for horizontal and blue for vertical congestion.
+The usage of the global routes summed over the layers
+(``flow/picture.py``, white up to 40%, yellow at 70%, red at full):
+
 .. image:: top23_congestion.png
    :width: 600
 
-Red marks horizontal and blue vertical congestion. Of the 2,578 tracks
+ Of the 2,578 tracks
 that the markers carry, 1,244 are on places whose named nets are lane 3's
 deskew buffer (payload read data and entry data, x = 269 to 313 um, y = 71
 to 133 um), and most of the rest lie in the same columns (x = 200 to 400
