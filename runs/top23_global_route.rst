@@ -77,8 +77,7 @@ The usage of the global routes summed over the layers
 .. image:: top23_congestion.png
    :width: 600
 
- Of the 2,578 tracks
-that the markers carry, 1,244 are on places whose named nets are lane 3's
+Of the 2,578 tracks that the markers carry, 1,244 are on places whose named nets are lane 3's
 deskew buffer (payload read data and entry data, x = 269 to 313 um, y = 71
 to 133 um), and most of the rest lie in the same columns (x = 200 to 400
 um, 1,971 in all) on nets that the repair named. A second group, 524 tracks
