@@ -1407,4 +1407,6 @@ to 30 seconds, and it builds in about two minutes with two compile jobs:
        to 6 blocks on a random calendar; one path on 77 positions with
        packets of 2 to 6 blocks and 0 to 3 idles; eight paths of 2 to 6
        positions on six-row regions, handed back-to-back packets of 2 to 6
-       blocks as early as the demap rate bound allows
+       blocks as early as the demap rate bound allows; the same bound on one
+       path of 80 positions, each packet handed after a pause with its start
+       in the last place of its word

@@ -441,7 +441,7 @@ module bursa_map_tb;
     if (name == "lock") return 90000.0;
     if (name == "backpressure") return 60000.0;
     if (name == "receive_rules") return 80000.0;
-    if (name == "transmit_rules") return 80000.0;
+    if (name == "transmit_rules") return 100000.0;
     if (name == "sweep") return 200000.0;
     return 40000.0;
   endfunction
@@ -3067,6 +3067,7 @@ module bursa_map_tb;
   string case_only = "";             // +case=NAME runs that case alone
   int    cases_run = 0;
   int    cases_failed = 0;
+  bit    wide_pausing = 1'b0;       // packets of demap_bound_wide wait after each other
 
   function automatic bit case_selected(input string name);
     return case_only == "" || case_only == name;
@@ -3463,6 +3464,113 @@ module bursa_map_tb;
     case_result(name, errors, $sformatf("%s, %0d client blocks carried, ALARMS 0x%08h", figures, carried, alarms));
   endtask
 
+  // Paths spread evenly over all 80 positions on six-row regions (B = 16).
+  // Every packet follows a pause in which the queue runs empty, and its start
+  // block takes the last place of its word. The start then fails START_LEVEL
+  // while the framer, at the bound, hands a word at every edge that the
+  // bound allows, so the idles of the failing start are decided with several
+  // words still in the demap input. No queue may overflow, hold more than
+  // its places or cut a packet. +bound_extra=N raises the allowance by N
+  // blocks.
+  task automatic demap_bound_wide(input string name, input int count, input real length_ns);
+    int          errors;
+    int          extra;
+    int          peak [32];
+    realtime     start;
+    longint      carried;
+    logic [31:0] value;
+    logic [31:0] alarms;
+    string       figures;
+    errors = error_count;
+    extra = 0;
+    void'($value$plusargs("bound_extra=%d", extra));
+
+    plan.interval = 1023;
+    plan.calendar_clear();
+    for (int position = 0; position < 80; position++) plan.tx_cal[0][position] = position * count / 80;
+    for (int path = 0; path < 32; path++) begin
+      plan.region_base[path] = path < count ? 6 * path : 0;
+      plan.region_rows[path] = path < count ? 6 : 0;
+    end
+    create_sources(count);
+    setup_far_end();
+    setup_framer(0);
+    plan.program_design();
+    wait (far.decode_started[0] && far.decode_started[1] && far.decode_started[2] && far.decode_started[3]);
+    #(300.0);
+
+    shape_traffic(200, 600, 0, 0, 0, 0);
+    bus.clear_alarms();
+    for (int path = 0; path < 32; path++) begin
+      framer.bound[path] = 8 * plan.region_rows[path] - START_LEVEL - 8 + extra;
+      framer.start_late[path] = path < count;
+      peak[path] = 0;
+    end
+    framer.at_bound = 1'b1;
+    framer.restart_bound();
+    traffic_on(1'b0, 1'b1);
+    carried = 0;
+    for (int path = 0; path < count; path++) carried -= tx_boards[path].carried;
+
+    // Pause of 60 to 100 ns after each packet has been handed
+    wide_pausing = 1'b1;
+    for (int path = 0; path < count; path++) begin
+      fork
+        automatic int source = path;
+        while (wide_pausing) begin
+          longint packets;
+          packets = tx_sources[source].packets;
+          while (wide_pausing && tx_sources[source].packets == packets) #(1.0);
+          while (wide_pausing && !tx_sources[source].between_packets()) #(1.0);
+          if (wide_pausing) begin
+            tx_sources[source].stopping = 1'b1;
+            #(random_range(60, 100) * 1.0);
+            if (wide_pausing) tx_sources[source].stopping = 1'b0;
+          end
+        end
+      join_none
+    end
+
+    start = $realtime;
+    while ($realtime - start < length_ns && error_count - errors < 8) begin
+      for (int path = 0; path < count; path++) begin
+        bus.read(plan.path_reg(path, PATH_COUNTS), value);
+        if (value[26:16] > peak[path]) peak[path] = value[26:16];
+      end
+    end
+    wide_pausing = 1'b0;
+    bus.read(REG_ALARMS, alarms);
+    if (error_count - errors >= 8) begin
+      far.tx_faults = 1'b1;
+      for (int path = 0; path < 32; path++) begin
+        tx_boards[path].muted = 1'b1;
+        if (tx_sources[path] != null) tx_sources[path].stopping = 1'b1;
+      end
+      note($sformatf("%s: stopped after %0.0f ns of traffic", name, $realtime - start));
+    end else begin
+      drain(3000.0);
+    end
+    framer.at_bound = 1'b0;
+    for (int path = 0; path < 32; path++) framer.start_late[path] = 1'b0;
+
+    figures = "";
+    for (int path = 0; path < count; path++) begin
+      carried += tx_boards[path].carried;
+      if (peak[path] > 8 * plan.region_rows[path])
+        fail($sformatf("%s: transmit path %0d held %0d blocks in %0d places", name, path, peak[path],
+                       8 * plan.region_rows[path]));
+      if (tx_boards[path].cut != 0) fail($sformatf("%s: transmit path %0d cut %0d packets", name, path,
+                                                   tx_boards[path].cut));
+      figures = {figures, $sformatf(" %0d (%0d, %0d, %0d packets)", peak[path], plan.positions_of(1'b1, 0, path),
+                                    framer.excess_most[path], tx_sources[path].packets)};
+    end
+    if (alarms[20:17] != 0 || alarms[ALARM_TX_UNDERRUN] || alarms[ALARM_TX_QUEUE])
+      fail($sformatf("%s: ALARMS 0x%08h shows a lane underrun, a packet underrun or a queue overflow", name, alarms));
+    figures = {$sformatf("B %0d, held peak of %0d places by path (positions, most blocks handed over positions):",
+                         framer.bound[0], 8 * plan.region_rows[0]), figures};
+    case_result(name, errors, $sformatf("%s, %0d client blocks carried, ALARMS 0x%08h", figures, carried, alarms));
+  endtask
+
   // Core reset with the lanes still running, between the short packet cases
   task automatic core_restart();
     wait_framer_idle();
@@ -3538,6 +3646,12 @@ module bursa_map_tb;
     if (case_selected("demap_bound")) begin
       core_restart();
       demap_bound("demap_bound", 8, 3000.0);
+    end
+
+    // The same bound on one path of 80 positions
+    if (case_selected("demap_bound_80")) begin
+      core_restart();
+      demap_bound_wide("demap_bound_80", 1, 3000.0);
     end
 
     note($sformatf("transmit rules: %0d of %0d cases passed", cases_run - cases_failed, cases_run));
