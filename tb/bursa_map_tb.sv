@@ -3476,6 +3476,7 @@ module bursa_map_tb;
     int          errors;
     int          extra;
     int          peak [32];
+    longint      packets [32];
     realtime     start;
     longint      carried;
     logic [31:0] value;
@@ -3510,7 +3511,10 @@ module bursa_map_tb;
     framer.restart_bound();
     traffic_on(1'b0, 1'b1);
     carried = 0;
-    for (int path = 0; path < count; path++) carried -= tx_boards[path].carried;
+    for (int path = 0; path < count; path++) begin
+      carried -= tx_boards[path].carried;
+      packets[path] = tx_sources[path].packets;
+    end
 
     // Pause of 60 to 100 ns after each packet has been handed
     wide_pausing = 1'b1;
@@ -3562,7 +3566,7 @@ module bursa_map_tb;
       if (tx_boards[path].cut != 0) fail($sformatf("%s: transmit path %0d cut %0d packets", name, path,
                                                    tx_boards[path].cut));
       figures = {figures, $sformatf(" %0d (%0d, %0d, %0d packets)", peak[path], plan.positions_of(1'b1, 0, path),
-                                    framer.excess_most[path], tx_sources[path].packets)};
+                                    framer.excess_most[path], tx_sources[path].packets - packets[path])};
     end
     if (alarms[20:17] != 0 || alarms[ALARM_TX_UNDERRUN] || alarms[ALARM_TX_QUEUE])
       fail($sformatf("%s: ALARMS 0x%08h shows a lane underrun, a packet underrun or a queue overflow", name, alarms));
