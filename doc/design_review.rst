@@ -1126,8 +1126,14 @@ A cover marked *open* has not been seen to run that case yet.
      - minor
      - The limit is half a period less two entries (D7), which leaves three
        entries around half a period that always raise the alarm.
-     - *open*: the bench's item8 case runs a skew of four entries, inside
-       the limit.
+     - Bench run ``receive_rules``, case half_period: at OH_INTERVAL 8 the
+       lanes are stopped in reset behind one far-end entry and restarted
+       with lane 1 late by 19.25, 19.625, 20, 20.375 and 20.75 entries, and
+       every trial must raise ALARMS bit 1 with STATUS bit 4 at 0 and no
+       client block at the framer. On the RTL before the limit four of the
+       five trials aligned, three of them without the alarm, and receive
+       blocks of the wrong period reached the framer; after it all five
+       raise the alarm and none aligns.
    * - K11
      - Review of K7: after a transmit region change the decision waited for
        the flushed path until five cycles after the flush ended, up to 11
@@ -1148,7 +1154,23 @@ A cover marked *open* has not been seen to run that case yet.
      - The flush ends only at a word that comes short with no terminate
        owed, and the demap input drops and counts the word in flight when
        its path's queue shows the change.
-     - *open*: no test shows either case.
+     - Bench run ``transmit_rules``, case owed_terminate: a path of one
+       position runs dry inside a packet of 24 blocks, so its terminate is
+       owed to the next round, and ``tx_clk`` stops for 102 ns to hold the
+       word decisions while a packet of 32 blocks is handed and read and
+       TX_REGION moves. In five trials a quarter round apart the 16 or 17
+       blocks read must go out ended by an error block and a terminate
+       0x87, and they do. With the fix taken out of the scatter, trials
+       that stopped ``tx_clk`` 0 to 44 ns after the lanes carried the
+       packet's 24th block passed as well, so the case is not yet seen to
+       tell the two apart and this part stays *open*. Case
+       region_in_flight: a start word and a data word are
+       handed to a path without positions 10 to 19 cycles after a TX_REGION
+       write that lands with its queue empty. With the drop at the demap
+       input's write taken out, the start word handed at 14 cycles went into
+       the new region without its data word (8 blocks held, DEMAP_DROPS 1);
+       with it, that word is dropped and counted (no block held, DEMAP_DROPS
+       2), and every trial leaves 0 or 16 blocks.
    * - K13
      - Review of K7, by reading: blocks already in the scatter buffer of a
        path that has lost its positions stay there through a flush and go

@@ -1394,17 +1394,21 @@ to 30 seconds, and it builds in about two minutes with two compile jobs:
        at one word per carry; short ``map_ready`` hold-offs repaid; a read
        granted behind a held read of the same path; a receive region written
        to 0 rows and back, in a gap and inside a packet; OH_INTERVAL 8 with
-       one lane late; the longest run of ``map_valid`` low while a path is
-       due after hold-offs of 4 to 40 cycles (``+case=NAME`` runs one)
+       one lane late; OH_INTERVAL 8 with one lane 19.25 to 20.75 entries
+       late, which must raise the range alarm; the longest run of
+       ``map_valid`` low while a path is due after hold-offs of 4 to 40
+       cycles (``+case=NAME`` runs one)
    * - ``transmit_rules``
      - the closing rule at a start inside an open packet (six or fewer and
        eight client blocks); the drop after a transmit region change; a
        packet cut on the lanes by a region change, a packet that never
        reached them, and one closed by an underrun before the change; a
        region change while a short packet's start waits to be read whole; a
-       slow path moved while it waits for its framer; five paths of packets
-       of 10 to 16 blocks on an even calendar; eight paths of packets of 2
-       to 6 blocks on a random calendar; one path on 77 positions with
-       packets of 2 to 6 blocks and 0 to 3 idles; eight paths of 2 to 6
-       positions on six-row regions, handed back-to-back packets of 2 to 6
-       blocks as early as the demap rate bound allows
+       packet read while an underrun's terminate is owed and then moved by a
+       region change; a start word in flight when an empty queue takes its
+       new region; a slow path moved while it waits for its framer; five
+       paths of packets of 10 to 16 blocks on an even calendar; eight
+       paths of packets of 2 to 6 blocks on a random calendar; one path on
+       77 positions with packets of 2 to 6 blocks and 0 to 3 idles; eight
+       paths of 2 to 6 positions on six-row regions, handed back-to-back
+       packets of 2 to 6 blocks as early as the demap rate bound allows

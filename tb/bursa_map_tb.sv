@@ -440,8 +440,8 @@ module bursa_map_tb;
     if (name == "calendars") return 80000.0;
     if (name == "lock") return 90000.0;
     if (name == "backpressure") return 60000.0;
-    if (name == "receive_rules") return 80000.0;
-    if (name == "transmit_rules") return 80000.0;
+    if (name == "receive_rules") return 90000.0;
+    if (name == "transmit_rules") return 95000.0;
     if (name == "sweep") return 200000.0;
     return 40000.0;
   endfunction
@@ -2792,6 +2792,80 @@ module bursa_map_tb;
                                      status, alarms, carried, error_count - errors), good);
   endtask
 
+  // HALF A PERIOD OF SKEW
+  // OH_INTERVAL 8 gives a period of 40 entries and a skew limit of 18, so
+  // lane 1 trailing the others by 19 to 21 entries must raise the range
+  // alarm and never align. The lanes are stopped in reset at one far-end
+  // entry and restarted with lane 1 later by the trial's skew, which steps
+  // its phase across the crossing's uncertainty of one entry.
+  real half_period_skews [5] = '{19.25, 19.625, 20.0, 20.375, 20.75};
+
+  task automatic rules_half_period();
+    int          count;
+    int          aligned;
+    int          missed;
+    longint      mapped;
+    realtime     start;
+    logic [31:0] status;
+    logic [31:0] alarms;
+    string       results;
+
+    rules_reset();
+    count = plan.paths < 8 ? plan.paths : 8;
+    plan.calendar_contiguous(count);
+    rx_rst_n = 4'b0000;
+    bring_up(count);
+    shape_traffic(20, 300, 0, 6, 10, 0);
+    traffic_on(1'b1, 1'b0);
+    aligned = 0;
+    missed = 0;
+    results = "";
+    for (int trial = 0; trial < 5; trial++) begin
+      lanes_restart(half_period_skews[trial]);
+      restart_boards(1'b1, 1'b0, 1'b0);
+      rx_rst_n = 4'b1111;
+
+      // Locked lanes, then eight periods with the alarm and never aligned
+      bus.wait_for_status(32'hF, 32'hF, 3000.0, "half_period: lanes locked");
+      bus.clear_alarms();
+      mapped = framer.map_client_blocks;
+      start = $realtime;
+      while ($realtime - start < 8.0 * period_time()) begin
+        bus.read(REG_STATUS, status);
+        if (status[STATUS_ALIGNED]) break;
+        #(50.0);
+      end
+      bus.read(REG_ALARMS, alarms);
+      if (status[STATUS_ALIGNED] || framer.map_client_blocks != mapped) aligned++;
+      if (!alarms[ALARM_RANGE]) missed++;
+      results = {results, $sformatf(" %0.3f (STATUS 0x%03h, ALARMS 0x%08h, %0d blocks)", half_period_skews[trial],
+                                    status, alarms, framer.map_client_blocks - mapped)};
+    end
+    rules_verdict("half_period", $sformatf("OH_INTERVAL 8, lane 1 late by%s; aligned in %0d and no range alarm in %0d of 5 trials, expected none",
+                                           results, aligned, missed), aligned == 0 && missed == 0);
+    lanes_restart(0.0);
+    rx_rst_n = 4'b1111;
+  endtask
+
+  // Lanes held in reset and their clocks stopped behind the same far-end
+  // entry, then restarted together but for lane 1, `late` entries later
+  task automatic lanes_restart(input real late);
+    longint last;
+    rx_rst_n = 4'b0000;
+    wait (lane_captured[0] >= 0 && lane_captured[1] >= 0 && lane_captured[2] >= 0 && lane_captured[3] >= 0);
+    last = 0;
+    for (int lane = 0; lane < 4; lane++) if (lane_captured[lane] > last) last = lane_captured[lane];
+    for (int lane = 0; lane < 4; lane++) rx_stop_after[lane] = last + 2;
+    for (int lane = 0; lane < 4; lane++) wait (lane_captured[lane] == rx_stop_after[lane] && !rx_fclk[lane]);
+    #(3.0);
+    rx_stop_after[0] = -1;
+    rx_stop_after[2] = -1;
+    rx_stop_after[3] = -1;
+    #(2.56 * late);
+    rx_stop_after[1] = -1;
+    #(20.0);
+  endtask
+
   // GAP AFTER LONG HOLD-OFFS
   // Longest run of edges with map_valid low and map_ready high while some
   // path is due, after map_ready hold-offs of 4 to 40 cycles. On the paths
@@ -3057,6 +3131,7 @@ module bursa_map_tb;
     if (rules_selected("item1")) rules_patient_read();
     if (rules_selected("item5")) rules_region_change();
     if (rules_selected("item8")) rules_short_period();
+    if (rules_selected("half_period")) rules_half_period();
     if (rules_selected("gap")) rules_gap();
   endtask
 
@@ -3289,6 +3364,119 @@ module bursa_map_tb;
     finish_case(path, name, errors, 0);
   endtask
 
+  // A packet of 24 blocks without a terminate runs dry on a path of one
+  // position, so its error block takes the round's position and the
+  // terminate is owed to the next round. tx_clk stops meanwhile, which holds
+  // the word decisions about two rounds ahead of the lanes, and a long
+  // packet is handed and read before TX_REGION moves. The blocks read from
+  // it must go out ended by an error block and a terminate 0x87. The stop
+  // is stepped by a quarter round over one round, from 25.6 ns after the
+  // lanes carry the packet's 21st block, when the packet has run dry.
+  task automatic owed_terminate(input int path);
+    string       name;
+    int          errors;
+    int          count;
+    logic [65:0] packet_q [$];
+    logic [31:0] value;
+    logic [31:0] alarms;
+    name = "owed_terminate";
+    errors = error_count;
+    trace_on(path);
+    bus.read(REG_DEMAP_DROPS, value);
+    bus.clear_alarms();
+    for (int trial = 0; trial < 5; trial++) begin
+      hand(path, "SDDDDDDD DDDDDDDD DDDDDDDD", "eee");
+      wait_blocks(path, word_script::expected_q.size() - 4, 2000.0);
+      while (tx_boards[path].trace_q.size() < word_script::expected_q.size() - 3) @(posedge core_clk);
+      word_script::expect_closing();
+      #(25.6 + 3.2 * trial);
+      tx_stall = 40;
+
+      // Packet read while the terminate is owed, then the region change
+      packet_q.delete();
+      for (int w = 0; w < 4; w++) begin
+        logic [527:0] word;
+        word = word_script::word(path, w == 0 ? "SDDDDDDD" : "DDDDDDDD");
+        framer.send_raw(path, word);
+        for (int place = 0; place < 8; place++) packet_q.push_back(word[66*place +: 66]);
+      end
+      #(15.0);
+      plan.region_base[path] = plan.region_base[path] == 80 ? 96 : 80;
+      bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+      wait (tx_stall == 0);
+
+      // Its blocks read, then the error block and TERM0
+      wait_blocks(path, word_script::expected_q.size() + 20, 600.0);
+      count = 0;
+      while (word_script::expected_q.size() + count < tx_boards[path].trace_q.size() && count < packet_q.size() &&
+             tx_boards[path].trace_q[word_script::expected_q.size() + count] == packet_q[count]) count++;
+      note($sformatf("%s: trial %0d, %0d blocks of the packet read before the region change", name, trial, count));
+      for (int i = 0; i < count; i++) word_script::expected_q.push_back(packet_q[i]);
+      if (count > 0) word_script::expect_closing();
+      wait_blocks(path, word_script::expected_q.size(), 600.0);
+      bus.read(REG_ALARMS, alarms);
+      if (!alarms[ALARM_TX_UNDERRUN]) fail($sformatf("%s: trial %0d, ALARMS 0x%08h shows no underrun", name, trial, alarms));
+      bus.clear_alarms();
+    end
+    hand(path, "SDDDDDDD DDDDDDDT", "ee");
+    finish_case(path, name, errors, 0);
+  endtask
+
+  // A start word and a data word on a path without positions, handed one
+  // cycle later in each trial against a TX_REGION write that lands while
+  // the queue is empty. The word in flight when the region changes must be
+  // dropped and counted, so the queue never keeps the start word without
+  // the data word behind it.
+  task automatic region_in_flight(input int path);
+    string       name;
+    int          errors;
+    int          caught;
+    logic [31:0] value;
+    logic [31:0] drops;
+    string       results;
+    name = "region_in_flight";
+    errors = error_count;
+    caught = 0;
+    results = "";
+    plan.region_base[path] = 108;
+    plan.region_rows[path] = 6;
+    for (int delay = 10; delay < 20; delay++) begin
+      plan.region_base[path] = plan.region_base[path] == 108 ? 116 : 108;
+      bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+      wait_tx_empty(path, name);
+      bus.read(REG_DEMAP_DROPS, drops);
+      @(posedge hclk);
+      @(posedge core_clk);
+      plan.region_base[path] = plan.region_base[path] == 108 ? 116 : 108;
+      fork
+        bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+        begin
+          repeat (delay) @(posedge core_clk);
+          framer.send_raw(path, word_script::word(path, "SDDDDDDD"));
+          framer.send_raw(path, word_script::word(path, "DDDDDDDD"));
+        end
+      join
+      wait_raw_words();
+      #(50.0);
+      bus.read(plan.path_reg(path, PATH_COUNTS), value);
+      bus.read(REG_DEMAP_DROPS, drops);
+      results = {results, $sformatf(" %0d/%0d", value[26:16], drops)};
+      if (value[26:16] != 0 && value[26:16] != 16)
+        fail($sformatf("%s: words handed %0d cycles after the write, path %0d holds %0d blocks with DEMAP_DROPS %0d",
+                       name, delay, path, value[26:16], drops));
+      if (value[26:16] == 0 && drops == 2) caught++;
+    end
+    if (caught == 0) fail($sformatf("%s: no trial dropped the start word in flight", name));
+    plan.region_rows[path] = 0;
+    bus.write(plan.path_reg(path, PATH_TX_REGION), 0);
+    wait_tx_empty(path, name);
+    bus.read(REG_DEMAP_DROPS, drops);
+    bus.check_alarms(0, ~((32'hF << ALARM_TX_FIFO) | (32'h1 << ALARM_TX_QUEUE)), name);
+    bus.clear_alarms();
+    case_result(name, errors, $sformatf("blocks held / words dropped with the hand 10 to 19 cycles after the write:%s, %0d in flight dropped",
+                                        results, caught));
+  endtask
+
   // After eight errors the lanes' checks are muted and the sources stop, so
   // that a failure leaves the log readable; otherwise the traffic drains
   task automatic end_traffic(input string name, input int errors, input realtime start);
@@ -3510,6 +3698,8 @@ module bursa_map_tb;
     if (case_selected("unsent_packet_3")) unsent_packet(4, "IIIIISDD", "unsent_packet_3");
     if (case_selected("open_after_underrun")) region_cut(5, 1'b0, 32, "open_after_underrun");
     if (case_selected("flush_short_held")) flush_short_held(6, 12);
+    if (case_selected("owed_terminate")) owed_terminate(6);
+    if (case_selected("region_in_flight")) region_in_flight(7);
     if (case_selected("region_gap_11")) region_gap(0, 11, 40, 16);
     if (case_selected("region_gap_12")) region_gap(0, 12, 40, 16);
 
