@@ -1160,10 +1160,11 @@ A cover marked *open* has not been seen to run that case yet.
        word decisions while a packet of 32 blocks is handed and read and
        TX_REGION moves. In five trials a quarter round apart the 16 or 17
        blocks read must go out ended by an error block and a terminate
-       0x87, and they do. With the fix taken out of the scatter, trials
-       that stopped ``tx_clk`` 0 to 44 ns after the lanes carried the
-       packet's 24th block passed as well, so the case is not yet seen to
-       tell the two apart and this part stays *open*. Case
+       0x87, and they do. With the fix taken out of the scatter the case
+       passes as well, as did earlier placements of the stop (0 to 44 ns
+       after the lanes carried the packet's 24th block), so it checks the
+       rule but does not tell the two apart, and this part stays *open*.
+       Case
        region_in_flight: a start word and a data word are
        handed to a path without positions 10 to 19 cycles after a TX_REGION
        write that lands with its queue empty. With the drop at the demap
