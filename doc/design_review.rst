@@ -1164,9 +1164,8 @@ A cover marked *open* has not been seen to run that case yet.
        passes as well, as did earlier placements of the stop (0 to 44 ns
        after the lanes carried the packet's 24th block), so it checks the
        rule but does not tell the two apart, and this part stays *open*.
-       Case
-       region_in_flight: a start word and a data word are
-       handed to a path without positions 10 to 19 cycles after a TX_REGION
+       Case region_in_flight: a start word and a data word are handed to a
+       path without positions 10 to 19 cycles after a TX_REGION
        write that lands with its queue empty. With the drop at the demap
        input's write taken out, the start word handed at 14 cycles went into
        the new region without its data word (8 blocks held, DEMAP_DROPS 1);
@@ -1261,12 +1260,21 @@ A cover marked *open* has not been seen to run that case yet.
      - The transmit sweep (``tests/sweep/run.sh``) on the RTL without the
        wait (run record of the transmit sweep).
    * - K19
-     - Review of K17, by reading: the derivation counts the blocks held
-       when the idle is decided, not the words that the demap input has
-       accepted and not yet written to the queue (up to four by the same
-       reading), which also arrive after the idle.
-     - unknown
-     - None made.
-     - *open*: not checked beyond case demap_bound, whose framer keeps the
-       bound but does not aim a burst at the cycles right after such an
-       idle.
+     - Review of K17: the derivation of B counts the blocks held when the
+       idle is decided. It leaves out the words that the demap input has
+       accepted and not yet written (four stages from the input register
+       to the held count) and the queue places read but not yet freed (a
+       four-cycle give-back, up to 32 places at eight a cycle). A path with
+       most of a word's positions therefore needs more room than 8 x rows.
+     - serious
+     - None made. The plan's Demap rate section states the miss.
+     - Bench run ``transmit_rules``, case demap_bound_80 (run only when
+       named, ``+case=demap_bound_80``): one path on 80 positions with a
+       six-row region (B = 16), packets of 200 to 600 blocks each handed
+       after a pause of 60 to 100 ns with the start in the last place of
+       its word, the framer held at B. The queue overflows on the first
+       packet (ALARMS 0x000000a0, error blocks on the lanes), with the
+       framer 8 blocks over the decided positions by a count from inside
+       the design. *Open*, listed in ``signoff/pending``; the case is kept
+       out of the sign-off's run list because a failing run leaves no
+       mutant judged.

@@ -1021,8 +1021,13 @@ positions in the transmit calendar in use:
 
   After the last such idle every position takes a held block, so the path
   holds at most START_LEVEL - 1 + B blocks. With one word of 8 arriving at
-  once this stays within the 8 x rows places, and the region never
-  overflows.
+  once this stays within the 8 x rows places.
+- The derivation leaves out the up to four words still in the demap input
+  and the places read but not yet freed (up to 32), so a framer that keeps
+  B can still overflow a path with most of a word's positions whose start
+  fails START_LEVEL after a pause: one path on 80 positions with a six-row
+  region overflowed at B = 16 while only 8 blocks over its positions (bench
+  case demap_bound_80, review K19).
 - OAM blocks placed for the path take positions too. A path that also
   carries OAM must leave room for them, or its packets will run back to back
   and its OAM heads will be discarded as above.
