@@ -3143,6 +3143,35 @@ module bursa_map_tb;
   int    cases_run = 0;
   int    cases_failed = 0;
   bit    wide_pausing = 1'b0;       // packets of demap_bound_wide wait after each other
+  int    wide_paths = 0;
+  event  inflight_go;                // region_in_flight: words handed after a delay
+  bit    inflight_busy = 1'b0;
+  int    inflight_path = 0;
+  int    inflight_delay = 0;
+
+  // These run as processes of their own, since a fork inside a case task
+  // makes Verilator build the whole bench as one slow C++ file
+  for (genvar g = 0; g < 2; g++) begin : g_wide_pause
+    initial forever begin
+      longint handed;
+      wait (wide_pausing && g < wide_paths);
+      handed = tx_sources[g].packets;
+      while (wide_pausing && tx_sources[g].packets == handed) #(1.0);
+      while (wide_pausing && !tx_sources[g].between_packets()) #(1.0);
+      if (wide_pausing) begin
+        tx_sources[g].stopping = 1'b1;
+        #(random_range(60, 100) * 1.0);
+        if (wide_pausing) tx_sources[g].stopping = 1'b0;
+      end
+    end
+  end
+
+  always @(inflight_go) begin
+    repeat (inflight_delay) @(posedge core_clk);
+    framer.send_raw(inflight_path, word_script::word(inflight_path, "SDDDDDDD"));
+    framer.send_raw(inflight_path, word_script::word(inflight_path, "DDDDDDDD"));
+    inflight_busy = 1'b0;
+  end
 
   function automatic bit case_selected(input string name);
     return case_only == "" || case_only == name;
@@ -3449,14 +3478,12 @@ module bursa_map_tb;
       @(posedge hclk);
       @(posedge core_clk);
       plan.region_base[path] = plan.region_base[path] == 108 ? 116 : 108;
-      fork
-        bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
-        begin
-          repeat (delay) @(posedge core_clk);
-          framer.send_raw(path, word_script::word(path, "SDDDDDDD"));
-          framer.send_raw(path, word_script::word(path, "DDDDDDDD"));
-        end
-      join
+      inflight_path = path;
+      inflight_delay = delay;
+      inflight_busy = 1'b1;
+      -> inflight_go;
+      bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+      wait (!inflight_busy);
       wait_raw_words();
       #(50.0);
       bus.read(plan.path_reg(path, PATH_COUNTS), value);
@@ -3702,23 +3729,8 @@ module bursa_map_tb;
     end
 
     // Pause of 60 to 100 ns after each packet has been handed
+    wide_paths = count;
     wide_pausing = 1'b1;
-    for (int path = 0; path < count; path++) begin
-      fork
-        automatic int source = path;
-        while (wide_pausing) begin
-          longint packets;
-          packets = tx_sources[source].packets;
-          while (wide_pausing && tx_sources[source].packets == packets) #(1.0);
-          while (wide_pausing && !tx_sources[source].between_packets()) #(1.0);
-          if (wide_pausing) begin
-            tx_sources[source].stopping = 1'b1;
-            #(random_range(60, 100) * 1.0);
-            if (wide_pausing) tx_sources[source].stopping = 1'b0;
-          end
-        end
-      join_none
-    end
 
     start = $realtime;
     while ($realtime - start < length_ns && error_count - errors < 8) begin
