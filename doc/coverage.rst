@@ -23,8 +23,9 @@ requirement is 90 % of lines and of branches.
      - 99.3
 
 The figures are those of the coverage check in the clean-clone CI of
-commit 73b470e, the RTL after the repair of the review's rows K1 to K16
-and K2A (the RTL of commit 3ab5739). The bench carries the checks for
+commit 7dc8910, the RTL after the repair of the review's rows K1 to K16
+and K2A (the RTL of commit 3ab5739), with the bench's cases up to K10,
+K12 and the demap rate bound; the CI of commit 73b470e gave the same. The bench carries the checks for
 the review's covers (C1, C4, D3 to D10, D12, D18, D19, E2, K1 to K8 and
 K16). On commit d2e5148 (the RTL of d4e0523) the lines were 2,996 of
 2,996 and the branches 1,018 of 1,025. The lane's own bench figures are 318 of
@@ -128,7 +129,8 @@ close (12 s, 21 s, 40 s and 66 s). Mutants 14 and 104 have no test or proof yet.
 
 The K2A fix (commit c7ca47a) also leaves the draw as it was. The mutant
 check in the clean-clone CI of commit 73b470e (``make ci``, 11 minutes for
-the top's mutants at six jobs) gives the same eight survivors under the
+the top's mutants at six jobs), and again in that of commit 7dc8910 (13
+minutes), gives the same eight survivors under the
 same numbers, with 14 now at ``scatter.sv:471`` and 96 at
 ``scatter.sv:526``. The proofs for 22, 96, 97 and 109 were run again on
 that RTL and close (11 s, 20 s, 43 s and 63 s).
