@@ -441,7 +441,7 @@ module bursa_map_tb;
     if (name == "lock") return 90000.0;
     if (name == "backpressure") return 60000.0;
     if (name == "receive_rules") return 90000.0;
-    if (name == "transmit_rules") return 100000.0;
+    if (name == "transmit_rules") return 110000.0;
     if (name == "sweep") return 200000.0;
     return 40000.0;
   endfunction
@@ -3452,6 +3452,64 @@ module bursa_map_tb;
     finish_case(path, name, errors, 0);
   endtask
 
+  // The same rule with the word decisions held between the underrun and
+  // the word that carries its terminate, ten words later. A first tx_clk
+  // stop holds the decisions while the path waits for the rest of a packet
+  // of 24 blocks, so that the underrun follows the restart at a fixed
+  // distance. A second stop, 2 to 7 core cycles after the restart, then
+  // holds them with the terminate still owed, while a packet of 32 blocks
+  // is handed and read and TX_REGION moves. The blocks read must go out
+  // ended by an error block and a terminate 0x87.
+  task automatic owed_flush(input int path);
+    string       name;
+    int          errors;
+    int          count;
+    logic [65:0] packet_q [$];
+    logic [31:0] value;
+    string       results;
+    name = "owed_flush";
+    errors = error_count;
+    trace_on(path);
+    bus.read(REG_DEMAP_DROPS, value);
+    bus.clear_alarms();
+    results = "";
+    for (int delay = 2; delay < 8; delay++) begin
+      hand(path, "SDDDDDDD DDDDDDDD DDDDDDDD", "eee");
+      while (tx_boards[path].trace_q.size() < word_script::expected_q.size() - 2) @(posedge core_clk);
+      word_script::expect_closing();
+      tx_stall = 30;
+      wait (tx_stall == 0);
+      repeat (delay) @(posedge core_clk);
+      tx_stall = 60;
+      repeat (12) @(posedge core_clk);
+      bus.read(REG_DEMAP_DROPS, value);
+      packet_q.delete();
+      for (int w = 0; w < 4; w++) begin
+        logic [527:0] word;
+        word = word_script::word(path, w == 0 ? "SDDDDDDD" : "DDDDDDDD");
+        framer.send_raw(path, word);
+        for (int place = 0; place < 8; place++) packet_q.push_back(word[66*place +: 66]);
+      end
+      #(15.0);
+      plan.region_base[path] = plan.region_base[path] == 80 ? 96 : 80;
+      bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+      wait (tx_stall == 0);
+      wait_blocks(path, word_script::expected_q.size() + 20, 600.0);
+      count = 0;
+      while (word_script::expected_q.size() + count < tx_boards[path].trace_q.size() && count < packet_q.size() &&
+             tx_boards[path].trace_q[word_script::expected_q.size() + count] == packet_q[count]) count++;
+      for (int i = 0; i < count; i++) word_script::expected_q.push_back(packet_q[i]);
+      if (count > 0) word_script::expect_closing();
+      wait_blocks(path, word_script::expected_q.size(), 600.0);
+      bus.read(REG_DEMAP_DROPS, value);
+      results = {results, $sformatf(" %0d/%0d", count, value)};
+      bus.clear_alarms();
+    end
+    hand(path, "SDDDDDDD DDDDDDDT", "ee");
+    finish_case(path, name, errors, 0);
+    note($sformatf("%s: blocks of the second packet read before the region change, by trial:%s", name, results));
+  endtask
+
   // A start word and a data word on a path without positions, handed one
   // cycle later in each trial against a TX_REGION write that lands while
   // the queue is empty. The word in flight when the region changes must be
@@ -3503,6 +3561,57 @@ module bursa_map_tb;
     bus.clear_alarms();
     case_result(name, errors, $sformatf("blocks held / words dropped with the hand 10 to 19 cycles after the write:%s, %0d in flight dropped",
                                         results, caught));
+  endtask
+
+  // Transmit calendar switch, waited for at the far end
+  task automatic transmit_switch(input int target, input string name);
+    realtime start;
+    bus.write(REG_CONTROL, 32'h1 << CONTROL_TX_SWITCH);
+    start = $realtime;
+    while (far.transmit_c_seen != target && $realtime - start < 20000.0) #(20.0);
+    if (far.transmit_c_seen != target) fail($sformatf("%s: transmit calendar %0d not in use", name, target));
+    bus.wait_for_status(32'h1 << STATUS_TX_PENDING, 0, 2000.0, name);
+  endtask
+
+  // A path of one position reads a packet whose start fails, then loses its
+  // position with a switch to calendar B. The rest of the packet is queued
+  // there, and TX_REGION moves, so that packet never reached the lanes. Once
+  // calendar A is back, the lanes must carry the packet handed after the
+  // change and nothing ahead of it.
+  task automatic lost_positions(input int path);
+    string       name;
+    int          errors;
+    logic [31:0] value;
+    name = "lost_positions";
+    errors = error_count;
+    trace_on(path);
+    for (int position = 0; position < 80; position++)
+      plan.tx_cal[1][position] = plan.tx_cal[0][position] == path ? -1 : plan.tx_cal[0][position];
+    setup_far_end();
+    for (int index = 0; index < 20; index++) bus.write(plan.cal_reg(1'b1, 1, index), plan.cal_word(1'b1, 1, index));
+    bus.read(REG_DEMAP_DROPS, value);
+
+    // Read while the start fails, then queued after the switch
+    hand(path, "SDDDDDDD DDDDDDDD", "..");
+    wait_raw_words();
+    #(200.0);
+    bus.read(plan.path_reg(path, PATH_COUNTS), value);
+    if (value[26:16] != 0) fail($sformatf("%s: %0d blocks of the failing start left unread", name, value[26:16]));
+    transmit_switch(1, name);
+    hand(path, "DDDDDDDD DDDDDDDD", "..");
+    wait_raw_words();
+    #(100.0);
+    bus.read(plan.path_reg(path, PATH_COUNTS), value);
+    if (value[26:16] != 16) fail($sformatf("%s: path %0d without positions holds %0d blocks, expected 16", name,
+                                           path, value[26:16]));
+
+    plan.region_base[path] = plan.region_base[path] == 80 ? 96 : 80;
+    bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+    wait_tx_empty(path, name);
+    hand(path, "SDDDDDDD DDDDDDDT", "ee");
+    wait_raw_words();
+    transmit_switch(0, name);
+    finish_case(path, name, errors, 0);
   endtask
 
   // After eight errors the lanes' checks are muted and the sources stop, so
@@ -3823,6 +3932,7 @@ module bursa_map_tb;
     if (case_selected("open_after_underrun")) region_cut(5, 1'b0, 32, "open_after_underrun");
     if (case_selected("flush_short_held")) flush_short_held(6, 12);
     if (case_selected("owed_terminate")) owed_terminate(6);
+    if (case_selected("owed_flush")) owed_flush(6);
     if (case_selected("region_in_flight")) region_in_flight(7);
     if (case_selected("region_gap_11")) region_gap(0, 11, 40, 16);
     if (case_selected("region_gap_12")) region_gap(0, 12, 40, 16);
@@ -3858,6 +3968,10 @@ module bursa_map_tb;
       core_restart();
       demap_bound_wide("demap_bound_80", 1, 3000.0);
     end
+
+    // A packet read by a path that then loses its positions. The case fails
+    // on the present RTL (review K13), so it runs only when named.
+    if (case_only == "lost_positions") lost_positions(6);
 
     note($sformatf("transmit rules: %0d of %0d cases passed", cases_run - cases_failed, cases_run));
     if (cases_run == 0) fail($sformatf("no case is named %s", case_only));
