@@ -1161,9 +1161,16 @@ A cover marked *open* has not been seen to run that case yet.
        TX_REGION moves. In five trials a quarter round apart the 16 or 17
        blocks read must go out ended by an error block and a terminate
        0x87, and they do. With the fix taken out of the scatter the case
-       passes as well, as did earlier placements of the stop (0 to 44 ns
-       after the lanes carried the packet's 24th block), so it checks the
-       rule but does not tell the two apart, and this part stays *open*.
+       passes as well, because the terminate's word is always decided
+       before the stop holds the decisions. Case owed_flush holds them
+       inside that window: a first stop of 77 ns holds the path waiting
+       for the rest of its packet of 24 blocks, and a second stop of
+       154 ns, 2 to 7 core cycles after the restart, holds them with the
+       terminate owed while a packet of 32 blocks is handed and read and
+       TX_REGION moves. With the fix taken out, the trial at 3 cycles sends
+       the 16 blocks read with no error block or terminate and the next
+       start follows them. With it, every trial that reads the packet ends
+       it with an error block and a terminate 0x87.
        Case region_in_flight: a start word and a data word are handed to a
        path without positions 10 to 19 cycles after a TX_REGION
        write that lands with its queue empty. With the drop at the demap
@@ -1178,7 +1185,14 @@ A cover marked *open* has not been seen to run that case yet.
        never reached the lanes can leave a fragment.
      - minor
      - None made.
-     - *open*
+     - Bench run ``transmit_rules``, case lost_positions (run only when
+       named, ``+case=lost_positions``): a path of one position reads 16
+       blocks of a packet whose start fails, loses its position with a
+       switch to transmit calendar B, is handed the rest of the packet
+       there and has TX_REGION moved. After the switch back the lanes
+       carry that packet's start, 15 data blocks, an error block and a
+       terminate 0x87 ahead of the packet handed after the change, which
+       must come first. *Open*, listed in ``signoff/pending``.
    * - K14
      - Review of K8: in scratch relock runs at skews of 10, 19 and 79 entries,
        4 runs showed one error block on the map output 1 to 2 us after

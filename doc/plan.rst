@@ -1410,7 +1410,8 @@ to 30 seconds, and it builds in about two minutes with two compile jobs:
        reached them, and one closed by an underrun before the change; a
        region change while a short packet's start waits to be read whole; a
        packet read while an underrun's terminate is owed and then moved by a
-       region change; a start word in flight when an empty queue takes its
+       region change, also with the word decisions held until the terminate's
+       word; a start word in flight when an empty queue takes its
        new region; a slow path moved while it waits for its framer; five
        paths of packets of 10 to 16 blocks on an even calendar; eight
        paths of packets of 2 to 6 blocks on a random calendar; one path on
@@ -1419,4 +1420,6 @@ to 30 seconds, and it builds in about two minutes with two compile jobs:
        packets of 2 to 6 blocks as early as the demap rate bound allows; the same bound on one
        path of 80 positions, each packet handed after a pause with its start
        in the last place of its word, which fails and runs only when named
-       (``+case=demap_bound_80``, review K19)
+       (``+case=demap_bound_80``, review K19); a packet read by a path that
+       then loses its positions and is moved by a region change, which
+       fails and runs only when named (``+case=lost_positions``, review K13)
