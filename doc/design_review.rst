@@ -1222,7 +1222,12 @@ A cover marked *open* has not been seen to run that case yet.
        ``calendars``, ``backpressure`` and ``transmit_rules``, nor in a
        trial of eight paths on a random calendar whose framer spent its
        whole burst allowance at once, so that every queue sampled held 16
-       blocks or more.
+       blocks or more. Scratch trials with path 0 on seven positions of
+       every word and a long backlog, and path 1 on the eighth, show path 0
+       taking every read for 13 cycles after a ``core_clk`` stop of 6 ns,
+       but the line is uncovered in only one of them, and stops of 8 ns or
+       more run the lanes' FIFOs dry (ALARMS bits 20:17), so such a stop
+       does not reach the case either.
    * - K16
      - Review of K2, by reading: a flush while a short packet's start is
        held until it is read whole makes every block read usable, so the
