@@ -3,7 +3,8 @@ module path_queue
   import bursa_pkg::*;
 #(
   parameter int PATHS     = 16,
-  parameter int GIVE_BACK = 1    // cycles from rd_data_valid to the give-back
+  parameter int GIVE_BACK = 1,   // cycles from rd_data_valid to the give-back
+  parameter bit HOLD_READ = 1'b1 // places read stay taken until the give-back window ends
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -607,6 +608,7 @@ module path_queue
     logic [10:0] free_kept;
     logic [10:0] free_retired;
     logic [10:0] free_returned;
+    logic [10:0] free_read;
 
     assign written       = write_here ? pw_count : 4'd0;
     assign held_written  = held_count[p] + {7'd0, written};
@@ -615,6 +617,7 @@ module path_queue
     assign free_kept     = free_count[p] - {7'd0, written};
     assign free_retired  = free_count[p] + {7'd0, stage_keep[STAGES-1]} - {7'd0, written};
     assign free_returned = free_retired - {7'd0, ret_count};
+    assign free_read     = free_count[p] + {7'd0, rd_count} - {7'd0, written};
 
     // The region, pointers and free count take no reset: a path is used
     // only once its region has been loaded.
@@ -654,7 +657,12 @@ module path_queue
           read_ptr[p]  <= stage_end[0];
           read_next[p] <= stage_row_next;
         end
-        if (!retire_here) begin
+        // Without give-backs a place is freed as its read is issued. The
+        // macro reads it at the next edge, and a write that takes it reaches
+        // the macro an edge later.
+        if (!HOLD_READ) begin
+          free_count[p] <= read_here ? free_read : free_kept;
+        end else if (!retire_here) begin
           free_count[p] <= free_kept;
         end else if (ret_take) begin
           free_count[p] <= free_returned;
