@@ -3851,10 +3851,8 @@ module bursa_map_tb;
       demap_bound("demap_bound", 8, 3000.0);
     end
 
-    // The same bound on one path of 80 positions. The case fails on the
-    // present RTL (review K19), so it runs only when named: a failing run in
-    // the sign-off's list would leave no mutant judged.
-    if (case_only == "demap_bound_80") begin
+    // The same bound on one path of 80 positions
+    if (case_selected("demap_bound_80")) begin
       core_restart();
       demap_bound_wide("demap_bound_80", 1, 3000.0);
     end
