@@ -4,7 +4,7 @@ module path_queue
 #(
   parameter int PATHS     = 16,
   parameter int GIVE_BACK = 1,   // cycles from rd_data_valid to the give-back
-  parameter bit HOLD_READ = 1'b1 // places read stay taken until the give-back window ends
+  parameter int HOLD_READ = 1    // 1: places read stay taken until the give-back window ends
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -660,7 +660,7 @@ module path_queue
         // Without give-backs a place is freed as its read is issued. The
         // macro reads it at the next edge, and a write that takes it reaches
         // the macro an edge later.
-        if (!HOLD_READ) begin
+        if (HOLD_READ == 0) begin
           free_count[p] <= read_here ? free_read : free_kept;
         end else if (!retire_here) begin
           free_count[p] <= free_kept;

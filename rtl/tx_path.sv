@@ -114,7 +114,7 @@ module tx_path
   logic [575:0]     rd_data_blocks;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  path_queue #(.PATHS(PATHS), .HOLD_READ(1'b0)) u_queue (
+  path_queue #(.PATHS(PATHS), .HOLD_READ(0)) u_queue (
     .clk              (clk),
     .rst_n            (rst_n),
     .region_base      (tx_region_base),

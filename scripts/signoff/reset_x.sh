@@ -62,9 +62,10 @@ if [ "$source_kind" = rtl ]; then
   [ -n "$credits" ] || fail "no CREDITS in rtl/rx_path.sv"
   elaborated="gather deskew_buffer deskew_control path_queue"
 
-  # The receive queue gives back after two cycles, the transmit queue after one.
+  # The receive queue gives back after two cycles, and the transmit queue
+  # frees its places as they are read.
   variants="gather:PATHS=$paths,CREDITS=$credits deskew_buffer: deskew_control:CREDITS=$credits
-    path_queue:PATHS=$paths,GIVE_BACK=2 path_queue:PATHS=$paths,GIVE_BACK=1"
+    path_queue:PATHS=$paths,GIVE_BACK=2 path_queue:PATHS=$paths,HOLD_READ=0"
 
   blackboxes=""
   for file in $files; do
