@@ -3676,7 +3676,8 @@ module bursa_map_tb;
     case_result(name, errors, $sformatf("%s, %0d client blocks carried, ALARMS 0x%08h", figures, carried, alarms));
   endtask
 
-  // Paths spread evenly over all 80 positions on six-row regions (B = 16).
+  // Paths spread evenly over all 80 positions on six-row regions (B = 16),
+  // each on consecutive positions.
   // Every packet follows a pause in which the queue runs empty, and its start
   // block takes the last place of its word. The start then fails START_LEVEL
   // while the framer, at the bound, hands a word at every edge that the
@@ -3855,6 +3856,14 @@ module bursa_map_tb;
     if (case_selected("demap_bound_80")) begin
       core_restart();
       demap_bound_wide("demap_bound_80", 1, 3000.0);
+    end
+
+    // Two paths of 40 positions, one in each half of the round. It overflows
+    // on the present RTL (review K19), so it runs only when named: a failing
+    // run in the sign-off's list would leave no mutant judged.
+    if (case_only == "demap_bound_40") begin
+      core_restart();
+      demap_bound_wide("demap_bound_40", 2, 3000.0);
     end
 
     note($sformatf("transmit rules: %0d of %0d cases passed", cases_run - cases_failed, cases_run));
