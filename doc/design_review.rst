@@ -1267,14 +1267,22 @@ A cover marked *open* has not been seen to run that case yet.
        four-cycle give-back, up to 32 places at eight a cycle). A path with
        most of a word's positions therefore needs more room than 8 x rows.
      - serious
-     - None made. The plan's Demap rate section states the miss.
-     - Bench run ``transmit_rules``, case demap_bound_80 (run only when
-       named, ``+case=demap_bound_80``): one path on 80 positions with a
-       six-row region (B = 16), packets of 200 to 600 blocks each handed
-       after a pause of 60 to 100 ns with the start in the last place of
-       its word, the framer held at B. The queue overflows on the first
-       packet (ALARMS 0x000000a0, error blocks on the lanes), with the
-       framer 8 blocks over the decided positions by a count from inside
-       the design. *Open*, listed in ``signoff/pending``; the case is kept
-       out of the sign-off's run list because a failing run leaves no
-       mutant judged.
+     - The transmit queue frees a place as its read is issued, so the
+       places read no longer count against the region (plan, Path queues).
+       The words in flight are not removed. The derivation now counts them
+       as the path's positions in the five cycles before its last idle, and
+       the region covers them only when these exceed the blocks read ahead
+       into the scatter buffer by at most 9 (plan, Demap rate). This part
+       stays open.
+     - Bench run ``transmit_rules``, case demap_bound_80: one path on 80
+       positions with a six-row region (B = 16), packets of 200 to 600
+       blocks each handed after a pause of 60 to 100 ns with the start in
+       the last place of its word, the framer held at B. Before the fix the
+       queue overflowed on the first packet (ALARMS 0x000000a0): the write
+       of 8 blocks found 7 places free, with 17 blocks queued, 8 in the
+       write stage and 16 places read but not freed. After it the case
+       passes (held peak 31 of 48 places, 16,215 client blocks), still
+       passes with 8 blocks over B and overflows with 12. Case
+       demap_bound_40 (run only when named): the same on two paths of 40
+       positions, one in each half of the round, overflows after the fix
+       (ALARMS 0x000000a0). *Open*, listed in ``signoff/pending``.

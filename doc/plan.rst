@@ -544,6 +544,10 @@ The queue is shared by both directions. Its decisions:
   of the path still in flight, and one issued in the same cycle, is given
   back with it and marked by ``rd_data_squashed``. Places read become free for the writer only when
   they leave that window, so a give-back never finds them overwritten.
+- The transmit queue gives nothing back (``HOLD_READ`` = 0). There a place
+  is free from the cycle after its read is issued, because the macro reads
+  it at the next edge and a write that takes it reaches the macro one edge
+  later.
 - The writer and the reader may use one row in the same cycle, but never the
   same place: the places read were written at an earlier edge.
 
@@ -1006,9 +1010,12 @@ positions in the transmit calendar in use:
   B = 8 x rows - START_LEVEL - 8 blocks, where rows is the path's transmit
   region. That is 16 blocks at the smallest region of 6 rows and 64 blocks at
   12 rows.
-- The bound follows from the region. A path sends an idle while it holds
-  blocks in three cases only, and each leaves it holding at most
-  START_LEVEL - 1 blocks (queued and read together):
+- The bound follows from the region. On transmit the places in use are
+  only the queued blocks, since a place is freed as its read is issued
+  (Path queues). The blocks read wait in the scatter buffer, outside the
+  region. A path sends an idle while it holds blocks in three cases only,
+  and each leaves it holding at most START_LEVEL - 1 blocks (queued and
+  read together):
 
   - a start waits for START_LEVEL blocks or its terminate, so fewer than
     START_LEVEL blocks are held, all from that start on;
@@ -1019,15 +1026,23 @@ positions in the transmit calendar in use:
     hold one, which sends idles only while fewer than 16 blocks are queued,
     and the path is short, so at most 7 more are read and 22 are held.
 
-  After the last such idle every position takes a held block, so the path
-  holds at most START_LEVEL - 1 + B blocks. With one word of 8 arriving at
-  once this stays within the 8 x rows places.
-- The derivation leaves out the up to four words still in the demap input
-  and the places read but not yet freed (up to 32), so a framer that keeps
-  B can still overflow a path with most of a word's positions whose start
-  fails START_LEVEL after a pause: one path on 80 positions with a six-row
-  region overflowed at B = 16 while only 8 blocks over its positions (bench
-  case demap_bound_80, review K19).
+  After the last such idle every position takes a held block. A word that
+  moves at the pins reaches the held count five cycles later (input
+  register, compaction, queue write, write stage), so at that idle up to
+  five words already taken from the framer are not yet counted. We
+  therefore take the bound over an interval that begins five cycles before
+  the idle. The path then holds at most START_LEVEL - 1 + B blocks plus its
+  positions decided in those five cycles, which were idles. With the
+  region at START_LEVEL + B + 8 places, the blocks in the queue stay within
+  it when those positions number at most 9 more than the blocks read ahead
+  into the scatter buffer (up to 16).
+- A path with more positions in five consecutive words can therefore
+  overflow if its positions stop soon after a start wait, which a path
+  whose positions lie in one half of the round meets once a round. Two
+  such paths of 40 positions with six-row regions overflow at B = 16 (bench
+  case demap_bound_40, review K19). One path on all 80 positions, whose
+  positions stop only while the lanes stop, ran 3 us at B = 16 without an
+  overflow (case demap_bound_80).
 - OAM blocks placed for the path take positions too. A path that also
   carries OAM must leave room for them, or its packets will run back to back
   and its OAM heads will be discarded as above.
@@ -1418,5 +1433,6 @@ to 30 seconds, and it builds in about two minutes with two compile jobs:
        paths of 2 to 6 positions on six-row regions, handed back-to-back
        packets of 2 to 6 blocks as early as the demap rate bound allows; the same bound on one
        path of 80 positions, each packet handed after a pause with its start
-       in the last place of its word, which fails and runs only when named
-       (``+case=demap_bound_80``, review K19)
+       in the last place of its word; the same on two paths of 40 positions,
+       one in each half of the round, which fails and runs only when named
+       (``+case=demap_bound_40``, review K19)
