@@ -1300,8 +1300,15 @@ A cover marked *open* has not been seen to run that case yet.
        queue overflowed on the first packet (ALARMS 0x000000a0): the write
        of 8 blocks found 7 places free, with 17 blocks queued, 8 in the
        write stage and 16 places read but not freed. After it the case
-       passes (held peak 31 of 48 places, 16,215 client blocks), still
-       passes with 8 blocks over B and overflows with 12. Case
-       demap_bound_40 (run only when named): the same on two paths of 40
-       positions, one in each half of the round, overflows after the fix
-       (ALARMS 0x000000a0). *Open*, listed in ``signoff/pending``.
+       passes (held peak 33 of 48 places in the full run), still passes
+       with 8 blocks over B and overflows with 12. Only the ALARMS check
+       can fail there, since the held count cannot exceed the region by
+       construction. Case demap_bound_40 (run only when named): the same on
+       two paths of 40 positions, one in each half of the round, overflows
+       after the fix (ALARMS 0x000000a0) in the middle of a packet, 116
+       cycles after the path's last start wait. *Open*, listed in
+       ``signoff/pending``. A data checker in a scratch copy of the queue
+       (every block read against the blocks written, free count plus held
+       against the region) found no mismatch in 1.88 million blocks read
+       over the bench's runs, and failed on a copy that freed four extra
+       places a read.

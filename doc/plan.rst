@@ -539,8 +539,8 @@ The queue is shared by both directions. Its decisions:
   ``wr_dropped_path`` pulse for every dropped write of an enabled path.
 - A read returns after ``RD_LATENCY`` = 3 cycles with place 0 the oldest.
   ``GIVE_BACK`` cycles after ``rd_data_valid`` the reader may give back the
-  last ``ret_count`` places of that read. ``GIVE_BACK`` is 1 on transmit and
-  2 on receive, where the map walks a read in two stages. Every younger read
+  last ``ret_count`` places of that read. ``GIVE_BACK`` is 2 on receive,
+  where the map walks a read in two stages. Every younger read
   of the path still in flight, and one issued in the same cycle, is given
   back with it and marked by ``rd_data_squashed``. Places read become free for the writer only when
   they leave that window, so a give-back never finds them overwritten.
@@ -1032,17 +1032,19 @@ positions in the transmit calendar in use:
   five words already taken from the framer are not yet counted. We
   therefore take the bound over an interval that begins five cycles before
   the idle. The path then holds at most START_LEVEL - 1 + B blocks plus its
-  positions decided in those five cycles, which were idles. With the
+  positions decided in those five cycles. With the
   region at START_LEVEL + B + 8 places, the blocks in the queue stay within
   it when those positions number at most 9 more than the blocks read ahead
   into the scatter buffer (up to 16).
-- A path with more positions in five consecutive words can therefore
-  overflow if its positions stop soon after a start wait, which a path
-  whose positions lie in one half of the round meets once a round. Two
-  such paths of 40 positions with six-row regions overflow at B = 16 (bench
-  case demap_bound_40, review K19). One path on all 80 positions, whose
-  positions stop only while the lanes stop, ran 3 us at B = 16 without an
-  overflow (case demap_bound_80).
+- For a path with more positions than that in five consecutive words the
+  bound is not proven, and it is missed. Two paths of 40 positions, one in
+  each half of the round, with six-row regions overflow at B = 16 (bench
+  case demap_bound_40, review K19). The first overflow comes in the middle
+  of a packet, at a stop of the path's positions 116 cycles after its last
+  start wait, on a write that one more freed place would have let through.
+  One path on all 80 positions ran 3 us at B = 16 without an overflow (case
+  demap_bound_80), which is a measurement and not covered by the
+  derivation.
 - OAM blocks placed for the path take positions too. A path that also
   carries OAM must leave room for them, or its packets will run back to back
   and its OAM heads will be discarded as above.
