@@ -1158,9 +1158,10 @@ A cover marked *open* has not been seen to run that case yet.
        position runs dry inside a packet of 24 blocks, so its terminate is
        owed to the next round, and ``tx_clk`` stops for 102 ns to hold the
        word decisions while a packet of 32 blocks is handed and read and
-       TX_REGION moves. In five trials a quarter round apart the 16 or 17
-       blocks read must go out ended by an error block and a terminate
-       0x87, and they do. With the fix taken out of the scatter the case
+       TX_REGION moves. In five trials a quarter round apart that packet
+       must go out ended by an error block and a terminate 0x87 when the
+       path took its start before the change, and leave nothing otherwise
+       (K13). With the fix taken out of the scatter the case
        passes as well, because the terminate's word is always decided
        before the stop holds the decisions. Case owed_flush holds them
        inside that window: a first stop of 77 ns holds the path waiting
@@ -1169,8 +1170,9 @@ A cover marked *open* has not been seen to run that case yet.
        terminate owed while a packet of 32 blocks is handed and read and
        TX_REGION moves. With the fix taken out, the trial at 3 cycles sends
        the 16 blocks read with no error block or terminate and the next
-       start follows them. With it, every trial that reads the packet ends
-       it with an error block and a terminate 0x87.
+       start follows them. With it, nothing of that packet goes out (K13).
+       *Open*: the case has not yet been run without the fix since that
+       expectation changed.
        Case region_in_flight: a start word and a data word are handed to a
        path without positions 10 to 19 cycles after a TX_REGION
        write that lands with its queue empty. With the drop at the demap
@@ -1184,15 +1186,26 @@ A cover marked *open* has not been seen to run that case yet.
        out later, ended by an error block and a terminate, so a packet that
        never reached the lanes can leave a fragment.
      - minor
-     - None made.
-     - Bench run ``transmit_rules``, case lost_positions (run only when
-       named, ``+case=lost_positions``): a path of one position reads 16
-       blocks of a packet whose start fails, loses its position with a
-       switch to transmit calendar B, is handed the rest of the packet
-       there and has TX_REGION moved. After the switch back the lanes
-       carry that packet's start, 15 data blocks, an error block and a
-       terminate 0x87 ahead of the packet handed after the change, which
-       must come first. *Open*, listed in ``signoff/pending``.
+     - A flush keeps only the blocks read in front of the first start that
+       no word has taken, held or not. The scatter buffer marks every place
+       that holds a start or waits for its read, and the flushed path takes
+       its usable count from the first mark in every cycle, so the skip no
+       longer waits for the path to come short and a start freed before the
+       flush is skipped as well (plan, Transmit).
+     - Bench run ``transmit_rules``, case lost_positions: a path of one
+       position reads 16 blocks of a packet whose start fails, loses its
+       position with a switch to transmit calendar B, is handed the rest of
+       the packet there, which frees the start, and has TX_REGION moved.
+       Before the fix the lanes carry that packet's start, 15 data blocks,
+       an error block and a terminate 0x87 ahead of the packet handed after
+       the change; after it that packet alone. Cases owed_terminate and
+       owed_flush expect nothing of the packet read during the ``tx_clk``
+       stop unless the path took its start before the change. Before the
+       fix every trial that read the packet sent its blocks ended by an error
+       block and a terminate (owed_terminate 16, 16, 16, 17 and 16 blocks,
+       owed_flush 16 in five of six trials); after it owed_flush sends nothing of it in all six
+       trials, and owed_terminate in four of five, where the fifth took the
+       start and 16 more blocks, ended by an error block and a terminate.
    * - K14
      - Review of K8: in scratch relock runs at skews of 10, 19 and 79 entries,
        4 runs showed one error block on the map output 1 to 2 us after
@@ -1234,9 +1247,10 @@ A cover marked *open* has not been seen to run that case yet.
        start and the part of its packet already read go out, followed by an
        error block and a terminate, where nothing of that packet should.
      - minor
-     - A flush holds back a short packet's start that waits to be read
-       whole as it holds a failing start, so the blocks read from it on are
-       skipped and that packet leaves nothing behind (plan, Transmit).
+     - A flush skips every block read from the first start that no word
+       has taken (see K13), which covers a short packet's start that waits
+       to be read whole, so that packet leaves nothing behind (plan,
+       Transmit).
      - Bench run ``transmit_rules``, case flush_short_held: a path of one
        position takes a packet of 24 blocks and right behind it one of 15,
        whose start is then read while the first packet leaves at one block

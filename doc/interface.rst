@@ -256,11 +256,22 @@ the same word ends the packet instead, unless the path drops it:
   underrun (error block, terminate, then idles) and the next start is taken
   whole.
 
-A change of the transmit region drops the blocks still in the queue, and
-the blocks already read from it in front of a held start (one that fails
-START_LEVEL, or a short packet's start waiting to be read whole) go out. If
-these end inside a packet, that packet is ended on the lane once, with an error
-block and a terminate 0x87. The first start after the change is taken whole.
+A change of the transmit region (TX_REGION written to 0, moved or resized)
+ends the path's stream on the lanes as follows:
+
+- A packet whose start has gone out is sent on up to the last of its blocks
+  already read. If these end inside the packet, it is ended there once, with
+  an error block and a terminate 0x87.
+- A packet whose start has not gone out leaves nothing on the lanes. None of
+  its blocks go out, whether they were still in the queue or already read,
+  and whether or not the path has positions in the transmit calendar at the
+  time.
+- The first start after the change is taken whole.
+
+A start has gone out once a word for the lanes has taken it before the change
+takes effect. A word is taken nine cycles before it is offered to a lane, or
+earlier while the lanes do not take their entries, so when ``tx_clk`` stops
+a start may have gone out in this sense with nothing of it yet at the pins.
 
 Lane receive and transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,8 +515,8 @@ RW registers read back what was written. W1C bits clear when written with 1.
      - RW
      - 0
      - as RX_REGION, for the transmit queue, with the transmit queue
-       overflow alarm. A flush drops only the blocks still in the queue, and
-       those already read go out (see Framer link)
+       overflow alarm. A flush drops the blocks in the queue and those read
+       of every packet whose start has not gone out (see Framer link)
    * - 0x808 + 32p
      - ``RATE_A``
      - RW

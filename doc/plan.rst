@@ -886,8 +886,9 @@ slice at each lane column.
   stalls, for example) causes no underrun.
 - After a flush the path reads nothing, and its first word that comes short
   waits while a read or an underrun of the path is less than five cycles
-  old, because the open flag of the blocks read shows them only then. The
-  wait lasts five cycles at most, and there is none when the path has read
+  old, because the open flag and the start marks of the blocks read show
+  them only then, and in the cycle after the flush begins. The wait lasts
+  five cycles at most, and only that one cycle when the path has read
   nothing in the four cycles before.
 - The cover threshold of ten words is the words of one credit loop at line
   rate (0.78 a cycle over about 12 cycles). A lane's count includes the
@@ -954,14 +955,22 @@ Positions that carry no block of a path get the idle block. These are
 positions whose calendar entry is disabled, positions naming a path of
 PATHS or more, and positions of a path whose transmit region is disabled,
 once the blocks that the path read before the change have gone. No OAM
-block is ever placed there. When the queue is flushed or the region
-disabled, the blocks that the scatter has already read in front of a held
-start (one that fails, or a short packet's start waiting to be read whole)
-still go out. If they end inside a packet, that packet is ended once with
-an error block and a terminate 0x87 at the first position of the path that
-they leave empty. The blocks read from a held start on are dropped when
-the path next comes short, so a packet whose start never went out leaves
-nothing behind.
+block is ever placed there.
+
+When the queue is flushed or the region disabled, the path keeps only the
+blocks read in front of the first start that no word has taken yet. These
+are the rest of the packet that is already on the lanes, and they go out at
+the path's next positions. If they end inside that packet, it is ended once
+with an error block and a terminate 0x87 at the first position that they
+leave empty. Every block from that start on is dropped at that word, so a
+packet whose start never went out leaves nothing behind, whether its start
+was still held or already free to go, and whether or not the path has
+positions at the time. The scatter buffer marks each place whose read is on
+its way or which holds a start, and the flushed path's usable count is the
+blocks in front of the first mark. A place on its way counts as a start
+until it arrives, so the count never passes a start. It is taken again in
+every cycle while the path is flushed, and in the cycle in which the flush
+begins the path keeps nothing, because that cycle's word may pass a mark.
 
 OAM insertion
 ^^^^^^^^^^^^^
@@ -1425,8 +1434,11 @@ to 30 seconds, and it builds in about two minutes with two compile jobs:
        reached them, and one closed by an underrun before the change; a
        region change while a short packet's start waits to be read whole; a
        packet read while an underrun's terminate is owed and then moved by a
-       region change, also with the word decisions held until the terminate's
-       word; a start word in flight when an empty queue takes its
+       region change, which goes out ended only when the path took its start
+       before the change and leaves nothing otherwise, also with the word
+       decisions held until the terminate's word; a packet read by a path
+       that then loses its positions and is moved by a region change, which
+       leaves nothing; a start word in flight when an empty queue takes its
        new region; a slow path moved while it waits for its framer; five
        paths of packets of 10 to 16 blocks on an even calendar; eight
        paths of packets of 2 to 6 blocks on a random calendar; one path on
@@ -1436,6 +1448,4 @@ to 30 seconds, and it builds in about two minutes with two compile jobs:
        path of 80 positions, each packet handed after a pause with its start
        in the last place of its word; the same on two paths of 40 positions,
        one in each half of the round, which fails and runs only when named
-       (``+case=demap_bound_40``, review K19); a packet read by a path that
-       then loses its positions and is moved by a region change, which
-       fails and runs only when named (``+case=lost_positions``, review K13)
+       (``+case=demap_bound_40``, review K19)

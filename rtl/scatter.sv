@@ -112,6 +112,10 @@ module scatter
   logic [PATHS-1:0] sent_open;       // the blocks read end inside a packet
   logic [4:0]  split      [PATHS];   // blocks in front of the last boundary read
   logic [PATHS-1:0] split_known;
+  logic [PATHS-1:0] recount;         // flush begun, usable blocks not yet counted from the marks
+  logic [PATHS*16-1:0] start_marks;  // buffer places holding a start or waiting for their read
+  logic [4:0]  front      [PATHS];   // blocks in front of the first marked place
+  logic [PATHS-1:0] front_marked;
 
   // DECISION
   // Whether a path comes short is registered a cycle ahead, for the word
@@ -121,7 +125,6 @@ module scatter
   logic [3:0] want    [PATHS];
   logic [3:0] take    [PATHS];
   logic [4:0] remain  [PATHS];       // available blocks left after the take
-  logic [4:0] usable_left [PATHS];   // usable blocks left after the take
   logic [1:0] fill    [PATHS];
   logic [PATHS-1:0] at_start;
   logic [PATHS-1:0] at_edge;
@@ -151,7 +154,6 @@ module scatter
         split_fill[p]  = 1'b0;
         take[p]        = '0;
         remain[p]      = avail[p];
-        usable_left[p] = usable[p];
       end else begin
         short_of[p]    = hit[p] ? lack_read[p] : lack_none[p];
         // A short path whose blocks read end inside a packet but hold a
@@ -166,7 +168,6 @@ module scatter
         end else begin
           take[p] = usable[p][3:0];
         end
-        usable_left[p] = !short_of[p] ? diff[4:0] : split_fill[p] ? usable[p] - split[p] : 5'd0;
         // A flushed path that comes short drops the blocks held back
         if (!short_of[p]) begin
           remain[p] = avail[p] - 5'(want[p]);
@@ -392,14 +393,33 @@ module scatter
     end
   end
 
+  // FIRST MARK
+  // Counted from the next place to decide, over the blocks read before
+  // this cycle's read. Marks only clear inside that range, so a count one
+  // cycle old never passes a start.
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      front[p]        = avail_none[p];
+      front_marked[p] = 1'b0;
+      for (int i = 15; i >= 0; i--) begin
+        logic [3:0] marked_place;
+        marked_place = place[p] + 4'(i);
+        if (5'(i) < avail_none[p] && start_marks[16*p + marked_place]) begin
+          front[p]        = 5'(i);
+          front_marked[p] = 1'b1;
+        end
+      end
+    end
+  end
+
   // ACCOUNT UPDATE
   // The usable blocks and the start waits of the next cycle are formed
   // from the gap after this cycle's read, with and without the read chosen
   // for the next cycle, and for a word that goes (index 1) or stays, so
   // that the decision only picks one at the registers. While a flushed path
-  // still has blocks to send, its usable count and start wait only follow
-  // its decisions, since it reads no more and a start written after the
-  // flush belongs to the queue.
+  // still has blocks to send, its usable count and start wait follow the
+  // buffer's start marks, since it reads no more and a start written after
+  // the flush belongs to the queue.
   for (genvar p = 0; p < PATHS; p++) begin : g_account
     logic        written;
     logic        retagged;
@@ -479,28 +499,33 @@ module scatter
                     $signed(bound_next) > $signed({8'd0, amount[p]});
 
       // the word current in the next cycle, decided or not
-      // A flush skips the blocks read from a held start on, whether the
-      // start fails or waits to be read whole.
-      hold[0]      = flushing[p] ? fails[p] || unread[p] : open_kept && tail_next <= LEVEL_SHORT;
-      hold[1]      = flushing[p] ? fails[p] || unread[p] : open_cut && tail_next <= LEVEL_SHORT;
+      hold[0]      = open_kept && tail_next <= LEVEL_SHORT;
+      hold[1]      = open_cut && tail_next <= LEVEL_SHORT;
       for (int d = 0; d < 2; d++) begin
         hold_none[d] = hold[d] || unread_none;
         hold_read[d] = hold[d] || unread_read;
       end
-      frozen[0]    = flushed[p];
-      frozen[1]    = flushed[p] && (!short_of[p] || term_owed[p]);
+
+      // A flushed path keeps only the blocks in front of the first start
+      // not yet decided, so that a packet whose start never went out leaves
+      // nothing behind, wherever its start is. A place whose read is still
+      // on its way counts as a start until it arrives. The cycle in which
+      // the flush begins keeps nothing, because its word may pass a mark,
+      // and the marks are counted again in the next one.
+      frozen[0]    = flushing[p] || flushed[p];
+      frozen[1]    = flushing[p] && !flushed[p] || flushed[p] && (!short_of[p] || term_owed[p]);
       base[0]      = avail[p];
       base[1]      = remain[p];
-      left[0]      = usable[p];
-      left[1]      = usable_left[p];
+      left[0]      = flushed[p] ? front[p] : 5'd0;
+      left[1]      = flushed[p] ? front[p] - 5'(take[p]) : 5'd0;
       want_next[0] = cur_valid ? cur_count[4*p +: 4] : next_count[4*p +: 4];
       want_next[1] = next_count[4*p +: 4];
       for (int d = 0; d < 2; d++) begin
         if (frozen[d]) begin
           usable_none_next[d] = left[d];
           usable_read_next[d] = left[d];
-          wait_none_next[d]   = at_start[p];
-          wait_read_next[d]   = at_start[p];
+          wait_none_next[d]   = flushed[p] && front_marked[p];
+          wait_read_next[d]   = flushed[p] && front_marked[p];
         end else begin
           usable_none_next[d] = base[d] + (hold_none[d] ? clip_none : 5'd0);
           usable_read_next[d] = base[d] + (hold_read[d] ? clip_read : 5'(amount[p]));
@@ -616,12 +641,13 @@ module scatter
   assign packet_open = open;
 
   // FLUSH
-  // The blocks already read in front of a failing start still go out, and
-  // those read from it on are skipped. The path then reads nothing until
-  // it comes short, and fills that word with an error block and a
-  // terminate if the blocks read end inside a packet, or with idles. A read
-  // or a cut shows in the open flag of the blocks read five cycles after
-  // its issue, so the path waits only while one of its own is that recent.
+  // The blocks already read in front of the first start not yet decided
+  // still go out, and those from it on are skipped. The path then reads
+  // nothing until it comes short, and fills that word with an error block
+  // and a terminate if the blocks read end inside a packet, or with idles.
+  // A read or a cut shows in the open flag of the blocks read and in the
+  // start marks five cycles after its issue, so the path waits only while
+  // one of its own is that recent, or in the cycle after the flush begins.
   logic       landed_valid;
   logic [4:0] landed_path;
   logic       landed_tagged;
@@ -647,7 +673,9 @@ module scatter
         flushed[p]   <= 1'b0;
         recent[p]    <= '0;
         sent_open[p] <= 1'b0;
+        recount[p]   <= 1'b0;
       end else begin
+        recount[p] <= flushing[p] && !flushed[p];
         if (flushing[p]) begin
           flushed[p] <= 1'b1;
         end else if (go && short_of[p] && !term_owed[p]) begin
@@ -665,7 +693,7 @@ module scatter
       end
     end
 
-    assign settled[p] = !hit[p] && recent[p] == 4'd0 &&
+    assign settled[p] = !hit[p] && recent[p] == 4'd0 && !recount[p] &&
                         !underrun_late[0][p] && !underrun_late[1][p] &&
                         !underrun_late[2][p] && !underrun_late[3][p];
   end
@@ -864,7 +892,8 @@ module scatter
     .early_kind    (stage_kind[1]),
     .early_place   (stage_block[1]),
     .oam_block     (oam_tx_block),
-    .word          (word_data)
+    .word          (word_data),
+    .start_marks   (start_marks)
   );
 
 endmodule

@@ -25,7 +25,10 @@ module scatter_buffer
   input  logic [23:0]      early_kind,
   input  logic [31:0]      early_place,
   input  logic [65:0]      oam_block,
-  output logic [527:0]     word              // registered, two cycles after the build
+  output logic [527:0]     word,             // registered, two cycles after the build
+
+  // Places that hold a start or wait for their read, 16 per path
+  output logic [PATHS*16-1:0] start_marks
 );
 
   localparam logic [2:0] KIND_IDLE  = 3'd0;
@@ -215,6 +218,38 @@ module scatter_buffer
         arrive_dropping[j] <= 1'b0;
       end else begin
         arrive_dropping[j] <= arrive_dropping_next;
+      end
+    end
+  end
+
+  // START MARKS
+  // A place is marked from the issue of its read until the read arrives,
+  // and from then on only if it holds a start. The issue wins over an
+  // arrival at the same place, which belongs to an older read.
+  logic [15:0] issue_mark;
+  logic [15:0] arrive_mark;
+  logic [15:0] arrive_start_mark;
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      logic [3:0] issue_offset;
+      logic [3:0] arrive_offset;
+      issue_offset         = 4'(q) - issue_base;
+      arrive_offset        = 4'(q) - base_q[2];
+      issue_mark[q]        = issue_valid && issue_offset < issue_count;
+      arrive_mark[q]       = issue_q[2] && arrive_offset < count_q[2];
+      arrive_start_mark[q] = read_starts[arrive_offset[2:0]];
+    end
+  end
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_mark
+    for (genvar q = 0; q < 16; q++) begin : g_place
+      always_ff @(posedge clk) begin
+        if (issue_mark[q] && issue_path == 5'(p)) begin
+          start_marks[16*p+q] <= 1'b1;
+        end else if (arrive_mark[q] && path_q[2] == 5'(p)) begin
+          start_marks[16*p+q] <= arrive_start_mark[q];
+        end
       end
     end
   end

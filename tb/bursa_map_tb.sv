@@ -3398,10 +3398,13 @@ module bursa_map_tb;
   // position, so its error block takes the round's position and the
   // terminate is owed to the next round. tx_clk stops meanwhile, which holds
   // the word decisions about two rounds ahead of the lanes, and a long
-  // packet is handed and read before TX_REGION moves. The blocks read from
-  // it must go out ended by an error block and a terminate 0x87. The stop
-  // is stepped by a quarter round over one round, from 25.6 ns after the
-  // lanes carry the packet's 21st block, when the packet has run dry.
+  // packet is handed and read before TX_REGION moves. The decisions go on
+  // for some cycles into the stop, so the path's position may take the
+  // long packet's start before the change. That packet must then go out
+  // ended by an error block and a terminate 0x87, and otherwise leave
+  // nothing, which at least one trial must show. The stop is stepped by a
+  // quarter round over one round, from 25.6 ns after the lanes carry the
+  // packet's 21st block, when the packet has run dry.
   task automatic owed_terminate(input int path);
     string       name;
     int          errors;
@@ -3409,11 +3412,13 @@ module bursa_map_tb;
     logic [65:0] packet_q [$];
     logic [31:0] value;
     logic [31:0] alarms;
+    int          unsent;
     name = "owed_terminate";
     errors = error_count;
     trace_on(path);
     bus.read(REG_DEMAP_DROPS, value);
     bus.clear_alarms();
+    unsent = 0;
     for (int trial = 0; trial < 5; trial++) begin
       hand(path, "SDDDDDDD DDDDDDDD DDDDDDDD", "eee");
       wait_blocks(path, word_script::expected_q.size() - 4, 2000.0);
@@ -3435,19 +3440,21 @@ module bursa_map_tb;
       bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
       wait (tx_stall == 0);
 
-      // Its blocks read, then the error block and TERM0
+      // The cut packet and the closing blocks, or nothing of it
       wait_blocks(path, word_script::expected_q.size() + 20, 600.0);
       count = 0;
       while (word_script::expected_q.size() + count < tx_boards[path].trace_q.size() && count < packet_q.size() &&
              tx_boards[path].trace_q[word_script::expected_q.size() + count] == packet_q[count]) count++;
-      note($sformatf("%s: trial %0d, %0d blocks of the packet read before the region change", name, trial, count));
+      note($sformatf("%s: trial %0d, %0d blocks of the packet on the lanes", name, trial, count));
       for (int i = 0; i < count; i++) word_script::expected_q.push_back(packet_q[i]);
       if (count > 0) word_script::expect_closing();
+      else unsent++;
       wait_blocks(path, word_script::expected_q.size(), 600.0);
       bus.read(REG_ALARMS, alarms);
       if (!alarms[ALARM_TX_UNDERRUN]) fail($sformatf("%s: trial %0d, ALARMS 0x%08h shows no underrun", name, trial, alarms));
       bus.clear_alarms();
     end
+    if (unsent == 0) fail($sformatf("%s: every trial sent blocks of the packet read before the region change", name));
     hand(path, "SDDDDDDD DDDDDDDT", "ee");
     finish_case(path, name, errors, 0);
   endtask
@@ -3458,8 +3465,9 @@ module bursa_map_tb;
   // of 24 blocks, so that the underrun follows the restart at a fixed
   // distance. A second stop, 2 to 7 core cycles after the restart, then
   // holds them with the terminate still owed, while a packet of 32 blocks
-  // is handed and read and TX_REGION moves. The blocks read must go out
-  // ended by an error block and a terminate 0x87.
+  // is handed and read and TX_REGION moves. The decisions are held from
+  // twelve cycles before the hand, so its start has not gone out, and none
+  // of the blocks read from it may reach the lanes.
   task automatic owed_flush(input int path);
     string       name;
     int          errors;
@@ -3498,16 +3506,16 @@ module bursa_map_tb;
       count = 0;
       while (word_script::expected_q.size() + count < tx_boards[path].trace_q.size() && count < packet_q.size() &&
              tx_boards[path].trace_q[word_script::expected_q.size() + count] == packet_q[count]) count++;
-      for (int i = 0; i < count; i++) word_script::expected_q.push_back(packet_q[i]);
-      if (count > 0) word_script::expect_closing();
-      wait_blocks(path, word_script::expected_q.size(), 600.0);
+      if (count > 0)
+        fail($sformatf("%s: stop %0d cycles after the restart, %0d blocks of a packet whose start had not gone out reached the lanes",
+                       name, delay, count));
       bus.read(REG_DEMAP_DROPS, value);
       results = {results, $sformatf(" %0d/%0d", count, value)};
       bus.clear_alarms();
     end
     hand(path, "SDDDDDDD DDDDDDDT", "ee");
     finish_case(path, name, errors, 0);
-    note($sformatf("%s: blocks of the second packet read before the region change, by trial:%s", name, results));
+    note($sformatf("%s: blocks of the second packet on the lanes / DEMAP_DROPS, by trial:%s", name, results));
   endtask
 
   // A start word and a data word on a path without positions, handed one
@@ -3934,6 +3942,7 @@ module bursa_map_tb;
     if (case_selected("flush_short_held")) flush_short_held(6, 12);
     if (case_selected("owed_terminate")) owed_terminate(6);
     if (case_selected("owed_flush")) owed_flush(6);
+    if (case_selected("lost_positions")) lost_positions(6);
     if (case_selected("region_in_flight")) region_in_flight(7);
     if (case_selected("region_gap_11")) region_gap(0, 11, 40, 16);
     if (case_selected("region_gap_12")) region_gap(0, 12, 40, 16);
@@ -3967,10 +3976,6 @@ module bursa_map_tb;
       core_restart();
       demap_bound_wide("demap_bound_80", 1, 3000.0);
     end
-
-    // A packet read by a path that then loses its positions. The case fails
-    // on the present RTL (review K13), so it runs only when named.
-    if (case_only == "lost_positions") lost_positions(6);
 
     // Two paths of 40 positions, one in each half of the round. It overflows
     // on the present RTL (review K19), so it runs only when named: a failing
