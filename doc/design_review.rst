@@ -1161,18 +1161,21 @@ A cover marked *open* has not been seen to run that case yet.
        TX_REGION moves. In five trials a quarter round apart that packet
        must go out ended by an error block and a terminate 0x87 when the
        path took its start before the change, and leave nothing otherwise
-       (K13). With the fix taken out of the scatter the case
-       passes as well, because the terminate's word is always decided
-       before the stop holds the decisions. Case owed_flush holds them
+       (K13). With the fix taken out of the scatter the case passes as
+       well, with 0, 0, 0, 17 and 0 blocks of that packet on the lanes as
+       with the fix, because the terminate's word is always decided before
+       the stop holds the decisions. Case owed_flush holds them
        inside that window: a first stop of 77 ns holds the path waiting
        for the rest of its packet of 24 blocks, and a second stop of
        154 ns, 2 to 7 core cycles after the restart, holds them with the
        terminate owed while a packet of 32 blocks is handed and read and
-       TX_REGION moves. With the fix taken out, the trial at 3 cycles sends
-       the 16 blocks read with no error block or terminate and the next
-       start follows them. With it, nothing of that packet goes out (K13).
-       *Open*: the case has not yet been run without the fix since that
-       expectation changed.
+       TX_REGION moves. With the fix, nothing of that packet goes out
+       (K13). With the fix taken out, the case fails at its trial at 3
+       cycles, which sends the 16 blocks read with no error block or
+       terminate, and the next start follows them. A failing trial leaves
+       the bench's expected stream behind the lanes, so the later stops
+       start early and those trials drop the packet whole at the demap
+       input (DEMAP_DROPS 4).
        Case region_in_flight: a start word and a data word are handed to a
        path without positions 10 to 19 cycles after a TX_REGION
        write that lands with its queue empty. With the drop at the demap
@@ -1200,10 +1203,15 @@ A cover marked *open* has not been seen to run that case yet.
        an error block and a terminate 0x87 ahead of the packet handed after
        the change; after it that packet alone. Cases owed_terminate and
        owed_flush expect nothing of the packet read during the ``tx_clk``
-       stop unless the path took its start before the change. Before the
-       fix every trial that read the packet sent its blocks ended by an error
-       block and a terminate (owed_terminate 16, 16, 16, 17 and 16 blocks,
-       owed_flush 16 in five of six trials); after it owed_flush sends nothing of it in all six
+       stop unless the path took its start before the change. On the RTL
+       before the fix both cases fail. owed_terminate sends 16, 16, 16, 17
+       and 16 blocks of that packet, each time ended by an error block and a
+       terminate, so no trial leaves nothing. owed_flush sends 16 blocks
+       ended by an error block and a terminate in its trial at 3 cycles,
+       and its later trials drop the packet whole at the demap input, as
+       in K12. While the bench still expected those blocks, and so kept in
+       step with the lanes, its trials at 3 to 7 cycles each sent them.
+       After the fix owed_flush sends nothing of the packet in all six
        trials, and owed_terminate in four of five, where the fifth took the
        start and 16 more blocks, ended by an error block and a terminate.
    * - K14
