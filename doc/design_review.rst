@@ -961,6 +961,23 @@ A cover marked *open* has not been seen to run that case yet.
        estimate that the routes do not keep, and the top's hold repair on
        the global routes did not finish in 80 minutes on top-22.
      - *open*; the figures are in the top-21 run record.
+   * - J29
+     - Top-23's global routes overflow by 2,636 tracks, 1,244 of them on
+       lane 3's payload pin nets over its bank 0 macro. The placer put the
+       read and write cells of lane 3's bank 0 macro in the channel of its
+       bank 1 macro and the other way round (131 and 95 pin nets), next to
+       the gather, so those nets crossed a payload macro, over which only
+       M6 runs east and west. Lane 0's cells stayed in their own channels.
+     - serious
+     - The payload macros' pin channels have no rows, so their cells stand
+       at the column head and their pin nets rise over their own macro
+       (Floorplan, Deskew columns). Fences for the pin cells during global
+       placement made the placer diverge (GPL-0307), and placement
+       blockages were not honoured by the legalizer (2,610 cells outside
+       rows), so the rows are taken off in the floorplan before the taps.
+     - Top-24 (run record of top-24), on top-23's synthesis: the floorplan
+       check passes, and the global routes before the repair on them
+       overflow by 1,806 tracks against top-23's 2,634.
    * - K1
      - Receive: a read granted right behind another read of the same path
        was counted before the blocks of the earlier read's last packet were

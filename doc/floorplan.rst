@@ -125,6 +125,14 @@ logic instead of two gaps of 28 um that would be too wide for channels. The
 partition's entry buses run north over the macros on M5 and M7, where the
 macros block nothing.
 
+The payload macros' pin channels have no rows, so they carry only the
+macros' pin wiring. Each macro's read and write cells then stand at the
+column head with the rest of the deskew logic, and its pin nets rise over
+the macro on M5 and M7. With rows in the channels the placer put about 230
+of lane 3's read and write cells in the channel of the other bank, next to
+the gather, so their nets crossed a payload macro, where only M6 runs east
+and west, and global routing overflowed there (review J29).
+
 Path queues
 ~~~~~~~~~~~
 

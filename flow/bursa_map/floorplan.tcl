@@ -223,6 +223,52 @@ foreach row [$block getRows] {
     $name [expr {max($kept, 0)}] [expr {($x + $skipped * $site_width) / 1000.0}]]
 }
 
+# PAYLOAD PIN CHANNELS
+# The channel that a payload macro's pin edge faces has no rows, so its pin
+# nets rise over their own macro to the deskew logic at the column head.
+# With rows there, the placer pulled lane 3's read and write cells into the
+# next macro's channel, and about 230 nets crossed a payload macro on M6
+# alone (top-23).
+proc cut_rows {x0 x1 y0 y1} {
+  set block [ord::get_db_block]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set spacing [$row getSpacing]
+    set sites [$row getSiteCount]
+    set west [expr {max(0, int(floor(double($x0 - $x) / $site_width)))}]
+    set east_start [expr {int(ceil(double($x1 - $x) / $site_width))}]
+    odb::dbRow_destroy $row
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_w $site $x $y $orient $direction $west $spacing
+    }
+    if {$east_start < $sites} {
+      odb::dbRow_create $block ${name}_e $site [expr {$x + $east_start * $site_width}] $y \
+        $orient $direction [expr {$sites - $east_start}] $spacing
+    }
+    incr cut
+  }
+  return $cut
+}
+
+set cut 0
+set depth [expr {round($channel * 1000)}]
+foreach inst [masters_of fakeram7_64x256] {
+  set box [$inst getBBox]
+  cut_rows [expr {[$box xMin] - $depth}] [$box xMin] [$box yMin] [$box yMax]
+  incr cut
+}
+puts "top: rows taken off in $cut payload pin channels"
+
 # WELL TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
