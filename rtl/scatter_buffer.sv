@@ -224,21 +224,30 @@ module scatter_buffer
 
   // START MARKS
   // A place is marked from the issue of its read until the read arrives,
-  // and from then on only if it holds a start. The issue wins over an
-  // arrival at the same place, which belongs to an older read.
+  // and from then on only if it holds a start. A place can be issued again
+  // before its older read arrives, so an arrival leaves the mark of a place
+  // that a younger read of the same path, still on its way or issued in
+  // this cycle, has taken.
   logic [15:0] issue_mark;
   logic [15:0] arrive_mark;
   logic [15:0] arrive_start_mark;
+  logic [15:0] reissued;
 
   always_comb begin
     for (int q = 0; q < 16; q++) begin
       logic [3:0] issue_offset;
       logic [3:0] arrive_offset;
+      logic [3:0] offset_1;
+      logic [3:0] offset_0;
       issue_offset         = 4'(q) - issue_base;
       arrive_offset        = 4'(q) - base_q[2];
+      offset_1             = 4'(q) - base_q[1];
+      offset_0             = 4'(q) - base_q[0];
       issue_mark[q]        = issue_valid && issue_offset < issue_count;
       arrive_mark[q]       = issue_q[2] && arrive_offset < count_q[2];
       arrive_start_mark[q] = read_starts[arrive_offset[2:0]];
+      reissued[q]          = (issue_q[1] && path_q[1] == path_q[2] && offset_1 < count_q[1]) ||
+                             (issue_q[0] && path_q[0] == path_q[2] && offset_0 < count_q[0]);
     end
   end
 
@@ -247,7 +256,7 @@ module scatter_buffer
       always_ff @(posedge clk) begin
         if (issue_mark[q] && issue_path == 5'(p)) begin
           start_marks[16*p+q] <= 1'b1;
-        end else if (arrive_mark[q] && path_q[2] == 5'(p)) begin
+        end else if (arrive_mark[q] && !reissued[q] && path_q[2] == 5'(p)) begin
           start_marks[16*p+q] <= arrive_start_mark[q];
         end
       end
