@@ -14,18 +14,18 @@ requirement is 90 % of lines and of branches.
      - Total
      - Percent
    * - Lines
-     - 3,022
-     - 3,022
+     - 3,055
+     - 3,055
      - 100.0
    * - Branches
-     - 1,029
-     - 1,036
+     - 1,033
+     - 1,040
      - 99.3
 
 The figures are those of the coverage check in the clean-clone CI of
-commit 7dc8910, the RTL after the repair of the review's rows K1 to K16
-and K2A (the RTL of commit 3ab5739), with the bench's cases up to K10,
-K12 and the demap rate bound; the CI of commit 73b470e gave the same. The bench carries the checks for
+commit f131fa6, the RTL after the repair of the review's rows K1 to K16,
+K2A, K13, K20 and the first part of K19. The CI of commit 7dc8910 (RTL of
+3ab5739) gave 3,022 of 3,022 lines and 1,029 of 1,036 branches. The bench carries the checks for
 the review's covers (C1, C4, D3 to D10, D12, D18, D19, E2, K1 to K8 and
 K16). On commit d2e5148 (the RTL of d4e0523) the lines were 2,996 of
 2,996 and the branches 1,018 of 1,025. The lane's own bench figures are 318 of
@@ -98,6 +98,9 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
    * - Top, K2A fix
      - 26 of 30 (86.7 %)
      - 16 of 20 (80 %)
+   * - Top, K13, K19 and K20 fixes
+     - 26 of 30 (86.7 %)
+     - 16 of 20 (80 %)
    * - Lane, before
      - 26 of 30 (86.7 %)
      - 18 of 20 (90 %)
@@ -145,6 +148,17 @@ figures, which count only what the runs catch. All ten runs pass
 the same tree) and take 31.7 s of simulation together, against 34.2 s for
 commit 9dcfa43 alone on the same machine. The clock stop adds 3 us of
 simulated time to run ``lock``.
+
+The repairs of K19's first part, K13 and K20 (commit f131fa6) changed the
+draw in one place. The mutant check in the clean-clone CI of that commit
+(17 minutes for the whole CI) leaves 1, 18, 22, 24, 96, 97, 104 and 109.
+Top 14 is no longer drawn. Top 1 is new: it inverts bit 2 of the path
+index with which the scatter reads ``avail_none`` in the count of blocks
+in front of the first start mark (``scatter.sv:407``), so a path reads
+the count of the path four above or below it. That count is used only
+while a path is flushed after a region change, and no bench case flushes
+a path while the other path of the pair holds a different count. Top 96
+is now at ``scatter.sv:551``. The proofs were not run again on this RTL.
 
 A survivor is answered in one of two ways. Either a check in the testbench
 fails on it, which we confirm by applying the change by hand to a copy of
@@ -281,11 +295,9 @@ the gap. Without it, ABC's PDR had not closed the proof after 48 minutes.
 
 The open survivors:
 
-- Top 14 inverts bit 2 of path 5's start gap in the compare that tells
-  whether a read issued in the next cycle reaches a held start
-  (``scatter.sv:456``). It can change only the start wait of path 5 in a
-  cycle with a read of that path, while a held start lies near the end of
-  the read. No bench check or proof has been written for it.
+- Top 1 reads the count of blocks in front of the first start mark of
+  path p XOR 4 (``scatter.sv:407``). No bench check or proof has been
+  written for it.
 - Top 104 inverts the test, in ``map_scheduler.sv:503``, of a younger read
   of the same path with places on its way (``ahead_reading``), so that
   records without places, squashed or not valid count instead. The flag

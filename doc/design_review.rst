@@ -1229,8 +1229,11 @@ A cover marked *open* has not been seen to run that case yet.
        in K12. While the bench still expected those blocks, and so kept in
        step with the lanes, its trials at 3 to 7 cycles each sent them.
        After the fix owed_flush sends nothing of the packet in all six
-       trials, and owed_terminate in four of five, where the fifth took the
-       start and 16 more blocks, ended by an error block and a terminate.
+       trials, and owed_terminate in four of five, where the fourth took
+       the start and 16 more blocks, ended by an error block and a
+       terminate. owed_terminate accepts such a cut without checking that
+       the start was decided before the change, so it would not tell a
+       start let through by a fault of the marks (K20) from a correct cut.
    * - K14
      - Review of K8: in scratch relock runs at skews of 10, 19 and 79 entries,
        4 runs showed one error block on the map output 1 to 2 us after
@@ -1351,3 +1354,21 @@ A cover marked *open* has not been seen to run that case yet.
        against the region) found no mismatch in 1.88 million blocks read
        over the bench's runs, and failed on a copy that freed four extra
        places a read.
+   * - K20
+     - Review of K13: a place can be read again before its older read
+       arrives, and that arrival wrote the older read's start tags over the
+       younger read's marks, so for up to two cycles a place still on its
+       way read as holding no start. A flush in that window would let the
+       start of a packet that never went out through, and the next cycle's
+       usable count could wrap. A scratch shadow model of the marks in the
+       scatter found the first mark passed in 972 cycles of run
+       ``calendars`` and 72 of ``transmit_rules`` (54 and 42 hidden starts),
+       with no flush in those windows.
+     - serious
+     - An arrival leaves the mark of a place that a younger read of the same
+       path, in either of the two stages behind it or issued in that cycle,
+       has taken.
+     - The same shadow model on the mended RTL: no mark passed and no hidden
+       start in runs ``calendars`` and ``transmit_rules``, and the bench
+       passes 21 of 21. No bench case puts a region change in the window,
+       so this is checked only by the scratch model outside the repository.

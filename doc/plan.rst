@@ -968,7 +968,9 @@ was still held or already free to go, and whether or not the path has
 positions at the time. The scatter buffer marks each place whose read is on
 its way or which holds a start, and the flushed path's usable count is the
 blocks in front of the first mark. A place on its way counts as a start
-until it arrives, so the count never passes a start. It is taken again in
+until it arrives, so the count never passes a start. A place can be read
+again before its older read arrives, and that arrival then leaves the
+younger read's mark in place. It is taken again in
 every cycle while the path is flushed, and in the cycle in which the flush
 begins the path keeps nothing, because that cycle's word may pass a mark.
 

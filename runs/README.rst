@@ -709,7 +709,32 @@ exclude taps and fill.
      - 
      - 
      - `top23_global_route.rst`_
+   * - top-24
+     - bursa_map
+     - clock tree and repair of both modes (pin channels without rows)
+     - -126
+     - -10,735
+     - -83
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top24_global_route.rst`_
+   * - top-24
+     - bursa_map
+     - global route (setup repaired on the global routes)
+     - -97
+     - -2,925
+     - -73
+     - 1,789
+     - 
+     - 
+     - 
+     - 
+     - `top24_global_route.rst`_
 
+.. _top24_global_route.rst: top24_global_route.rst
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _top21_route.rst: top21_route.rst
 .. _top18_route.rst: top18_route.rst
