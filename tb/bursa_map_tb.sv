@@ -3394,6 +3394,28 @@ module bursa_map_tb;
     finish_case(path, name, errors, 0);
   endtask
 
+  // A packet of 32 blocks handed during a tx_clk stop, then TX_REGION moved
+  task automatic hand_and_move(input int path, output logic [65:0] packet_q [$]);
+    packet_q.delete();
+    for (int w = 0; w < 4; w++) begin
+      logic [527:0] word;
+      word = word_script::word(path, w == 0 ? "SDDDDDDD" : "DDDDDDDD");
+      framer.send_raw(path, word);
+      for (int place = 0; place < 8; place++) packet_q.push_back(word[66*place +: 66]);
+    end
+    #(15.0);
+    plan.region_base[path] = plan.region_base[path] == 80 ? 96 : 80;
+    bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+  endtask
+
+  // Blocks of that packet on the lanes after the expected stream
+  task automatic blocks_sent(input int path, input logic [65:0] packet_q [$], output int count);
+    wait_blocks(path, word_script::expected_q.size() + 20, 600.0);
+    count = 0;
+    while (word_script::expected_q.size() + count < tx_boards[path].trace_q.size() && count < packet_q.size() &&
+           tx_boards[path].trace_q[word_script::expected_q.size() + count] == packet_q[count]) count++;
+  endtask
+
   // A packet of 24 blocks without a terminate runs dry on a path of one
   // position, so its error block takes the round's position and the
   // terminate is owed to the next round. tx_clk stops meanwhile, which holds
@@ -3428,23 +3450,11 @@ module bursa_map_tb;
       tx_stall = 40;
 
       // Packet read while the terminate is owed, then the region change
-      packet_q.delete();
-      for (int w = 0; w < 4; w++) begin
-        logic [527:0] word;
-        word = word_script::word(path, w == 0 ? "SDDDDDDD" : "DDDDDDDD");
-        framer.send_raw(path, word);
-        for (int place = 0; place < 8; place++) packet_q.push_back(word[66*place +: 66]);
-      end
-      #(15.0);
-      plan.region_base[path] = plan.region_base[path] == 80 ? 96 : 80;
-      bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+      hand_and_move(path, packet_q);
       wait (tx_stall == 0);
 
       // The cut packet and the closing blocks, or nothing of it
-      wait_blocks(path, word_script::expected_q.size() + 20, 600.0);
-      count = 0;
-      while (word_script::expected_q.size() + count < tx_boards[path].trace_q.size() && count < packet_q.size() &&
-             tx_boards[path].trace_q[word_script::expected_q.size() + count] == packet_q[count]) count++;
+      blocks_sent(path, packet_q, count);
       note($sformatf("%s: trial %0d, %0d blocks of the packet on the lanes", name, trial, count));
       for (int i = 0; i < count; i++) word_script::expected_q.push_back(packet_q[i]);
       if (count > 0) word_script::expect_closing();
@@ -3491,21 +3501,9 @@ module bursa_map_tb;
       tx_stall = 60;
       repeat (12) @(posedge core_clk);
       bus.read(REG_DEMAP_DROPS, value);
-      packet_q.delete();
-      for (int w = 0; w < 4; w++) begin
-        logic [527:0] word;
-        word = word_script::word(path, w == 0 ? "SDDDDDDD" : "DDDDDDDD");
-        framer.send_raw(path, word);
-        for (int place = 0; place < 8; place++) packet_q.push_back(word[66*place +: 66]);
-      end
-      #(15.0);
-      plan.region_base[path] = plan.region_base[path] == 80 ? 96 : 80;
-      bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+      hand_and_move(path, packet_q);
       wait (tx_stall == 0);
-      wait_blocks(path, word_script::expected_q.size() + 20, 600.0);
-      count = 0;
-      while (word_script::expected_q.size() + count < tx_boards[path].trace_q.size() && count < packet_q.size() &&
-             tx_boards[path].trace_q[word_script::expected_q.size() + count] == packet_q[count]) count++;
+      blocks_sent(path, packet_q, count);
       if (count > 0)
         fail($sformatf("%s: stop %0d cycles after the restart, %0d blocks of a packet whose start had not gone out reached the lanes",
                        name, delay, count));
