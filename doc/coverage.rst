@@ -296,8 +296,19 @@ the gap. Without it, ABC's PDR had not closed the proof after 48 minutes.
 The open survivors:
 
 - Top 1 reads the count of blocks in front of the first start mark of
-  path p XOR 4 (``scatter.sv:407``). No bench check or proof has been
-  written for it.
+  path p XOR 4 (``scatter.sv:407``). Applied by hand to every path and
+  place, or to path 6 and place 0 alone, the change fails four cases of
+  run ``transmit_rules`` (flush_short_held, owed_terminate, owed_flush and
+  lost_positions), so the drawn mutant must change one unrolled read, for
+  one path and one place that the report does not name. A wrong count at
+  place i shows only when the flushed path wants more than i blocks in one
+  word while the start mark lies exactly i places ahead. The flush cases
+  use path 6, which has one position a round, so only place 0 is reached.
+  A case on a calendar that gives one path all eight positions of some
+  words, moving the region with an unsent start 1 to 7 places ahead, would
+  be needed. A trial case on path 6 (region moved after 9 to 21 blocks)
+  made no difference on a hand mutant at place 7 and was not kept. No
+  bench check or proof has been written for it.
 - Top 104 inverts the test, in ``map_scheduler.sv:503``, of a younger read
   of the same path with places on its way (``ahead_reading``), so that
   records without places, squashed or not valid count instead. The flag
