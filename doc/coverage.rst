@@ -101,6 +101,9 @@ each. We ran it with ``signoff run signoff/bursa_map.toml --only mutants -j
    * - Top, K13, K19 and K20 fixes
      - 26 of 30 (86.7 %)
      - 16 of 20 (80 %)
+   * - Top, case flush_whole_words
+     - 27 of 30 (90 %)
+     - 16 of 20 (80 %)
    * - Lane, before
      - 26 of 30 (86.7 %)
      - 18 of 20 (90 %)
@@ -158,7 +161,25 @@ in front of the first start mark (``scatter.sv:407``), so a path reads
 the count of the path four above or below it. That count is used only
 while a path is flushed after a region change, and no bench case flushes
 a path while the other path of the pair holds a different count. Top 96
-is now at ``scatter.sv:551``. The proofs were not run again on this RTL.
+is now at ``scatter.sv:551``. On commit caefb55, whose RTL is that of
+f131fa6, ``tests/proofs/run.sh`` closes the proofs of top 22, 24, 96, 97 and
+109 and lane 8, each script's search text found exactly once on the drawn
+line, and top 18 stays undecided (PDR stopped at its 2,400 s limit in frame
+21), so the script fails. Top 24 took 56.5 minutes, against 14 on the RTL of
+commit b0f3446. Each proof was also run with ``--broken`` and fails there,
+except top 24, whose broken run was stopped after 45 minutes with no
+verdict, so its check has not been seen to fail on this RTL.
+
+Case flush_whole_words of run ``transmit_rules`` answers top 1 (see the
+open survivors below). We ran the mutant check before and after it on the
+working tree of commit caefb55 (``signoff run signoff/bursa_map.toml --only
+design,bench,mutants -j 3``, 17 minutes for the mutants each time). Before,
+it left 1, 18, 22, 24, 96, 97, 104 and 109. After, top 1 is caught in run
+``transmit_rules`` and the other seven survive, which gives the row above.
+The draw did not change. The twelve runs took 52.0 s together against
+49.6 s before, measured by ``--only design,bench -j 2`` on a machine shared
+with other jobs, and run ``transmit_rules`` now ends at 109 us of simulated
+time instead of 103 us.
 
 A survivor is answered in one of two ways. Either a check in the testbench
 fails on it, which we confirm by applying the change by hand to a copy of
@@ -295,25 +316,45 @@ the gap. Without it, ABC's PDR had not closed the proof after 48 minutes.
 
 The open survivors:
 
-- Top 1 reads the count of blocks in front of the first start mark of
-  path p XOR 4 (``scatter.sv:407``). Applied by hand to every path and
-  place, or to path 6 and place 0 alone, the change fails four cases of
-  run ``transmit_rules`` (flush_short_held, owed_terminate, owed_flush and
-  lost_positions), so the drawn mutant must change one unrolled read, for
-  one path and one place that the report does not name. A wrong count at
-  place i shows only when the flushed path wants more than i blocks in one
-  word while the start mark lies exactly i places ahead. The flush cases
-  use path 6, which has one position a round, so only place 0 is reached.
-  A case on a calendar that gives one path all eight positions of some
-  words, moving the region with an unsent start 1 to 7 places ahead, would
-  be needed. A trial case on path 6 (region moved after 9 to 21 blocks)
-  made no difference on a hand mutant at place 7 and was not kept. No
-  bench check or proof has been written for it.
-- Top 104 inverts the test, in ``map_scheduler.sv:503``, of a younger read
-  of the same path with places on its way (``ahead_reading``), so that
-  records without places, squashed or not valid count instead. The flag
-  feeds ``held_beyond`` of the walk. No bench check or proof has been
-  written for it.
+- Top 1 changes one unrolled read in the count of blocks in front of the
+  first start mark (``scatter.sv:407``). The report gives only the line and
+  the index bit, and the mutated netlist of the check shows the read: path
+  4 at place 12 takes the blocks read of path 0 instead of its own. A start
+  mark 12 places ahead of path 4's next block is then missed while path 0
+  holds 12 blocks read or fewer. The flushed path's usable count is one
+  cycle old, so the start goes out when two words that want more than 12
+  of its blocks are decided in consecutive cycles. Case flush_whole_words
+  now covers this. Path 4 owns the first two words of calendar B, and each
+  of four trials hands a packet of 44 blocks with, in the word of its
+  terminate, the start of a 12-block packet that waits for START_LEVEL.
+  ``tx_clk`` then stops at a time stepped by a quarter round and TX_REGION
+  moves during the stop. The lanes must carry the first packet, ended by
+  the error block and TERM0 where it was cut, and nothing of the second,
+  and at least one trial must send the first packet whole. The real RTL
+  passes with the first packet whole in all four trials. Applied by hand to
+  a copy of the RTL and run without the RTL's assertions (as in the mutant
+  check, because the scatter's assertion that the usable blocks never
+  exceed those read stops the run first), the change sends the waiting
+  start and three blocks behind it, ended by the error block and TERM0, in
+  three of the four trials, and the case fails. The mutant check above
+  catches top 1 in run ``transmit_rules``.
+- Top 104 inverts, in ``map_scheduler.sv:503``, the test of a younger read
+  of the same path with places on its way (``ahead_reading``) for record 2,
+  the read one cycle behind the read looked at. A record of the same path
+  without places, squashed or not valid then counts, and a live one does
+  not. The flag feeds ``held_beyond``, which the walk uses only for a word
+  of fewer than eight places that ends inside a packet. Such a word is a
+  patient read, because the count stage puts off every other short read
+  inside a packet, and its path is not granted again in the next cycle.
+  That grant would need sixteen places held in the cycle that gave the
+  patient read its count, which would then have been eight, or a path
+  outside a packet, empty or waiting with a start. Record 2 therefore never
+  holds the walked path at such a walk, and the inverted term is 0 as the
+  real one is. We expect no output to change and wrote no bench case. A
+  monitor in a copy of the RTL, not kept, compared the two flags over the
+  twelve runs of the bench. They differ in 16,998 cycles and never at a
+  walk that decides an underrun. No proof has been run, so it stays a
+  survivor.
 - Top 18 loads one more word, with stale blocks and the next word index,
   in the cycle that finds the split start. The exit one cycle later clears
   the word stage, and the gather drops the word with the flush and returns

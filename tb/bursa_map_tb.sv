@@ -3620,6 +3620,75 @@ module bursa_map_tb;
     finish_case(path, name, errors, 0);
   endtask
 
+  // A path that owns two whole words of calendar B takes a packet of 44
+  // blocks and, in the word of its terminate, the start of a packet of 12
+  // blocks without one. That start fails START_LEVEL and waits in the
+  // scatter buffer. Each trial hands the pair just after the path's
+  // positions have left the lanes, stops tx_clk a set time later and moves
+  // TX_REGION during the stop, which holds the word decisions between the
+  // path's words. The stop is stepped by a quarter round. The lanes must
+  // carry the first packet up to some block, ended by the error block and
+  // TERM0 if it was cut, and nothing of the second, whose start never went
+  // out. At least one trial must send the first packet whole, which puts
+  // the waiting start 12 places ahead of the next block at the change.
+  task automatic flush_whole_words(input int path);
+    string       name;
+    int          errors;
+    int          count;
+    int          whole;
+    longint      positions;
+    logic [65:0] packet_q [$];
+    logic [31:0] value;
+    string       results;
+    name = "flush_whole_words";
+    errors = error_count;
+    for (int position = 0; position < 80; position++) plan.tx_cal[1][position] = position < 16 ? path : -1;
+    setup_far_end();
+    for (int index = 0; index < 20; index++) bus.write(plan.cal_reg(1'b1, 1, index), plan.cal_word(1'b1, 1, index));
+    transmit_switch(1, name);
+    trace_on(path);
+    bus.read(REG_DEMAP_DROPS, value);
+    bus.clear_alarms();
+    whole = 0;
+    results = "";
+
+    for (int trial = 0; trial < 4; trial++) begin
+      positions = far.path_positions[path];
+      while (far.path_positions[path] == positions) @(posedge core_clk);
+      packet_q.delete();
+      for (int w = 0; w < 7; w++) begin
+        logic [527:0] word;
+        word = word_script::word(path, w == 0 ? "SDDDDDDD" : w == 5 ? "DDDTSDDD" : "DDDDDDDD");
+        framer.send_raw(path, word);
+        for (int place = 0; place < 8; place++)
+          if (w < 5 || w == 5 && place < 4) packet_q.push_back(word[66*place +: 66]);
+      end
+      wait_raw_words();
+      #(12.0 + 3.2 * trial);
+      tx_stall = 40;
+      #(20.0);
+      plan.region_base[path] = plan.region_base[path] == 44 ? 64 : 44;
+      bus.write(plan.path_reg(path, PATH_TX_REGION), tx_region(path));
+      wait (tx_stall == 0);
+
+      // The first packet as far as it went, then the closing blocks if cut
+      wait_blocks(path, word_script::expected_q.size() + packet_q.size() + 2, 300.0);
+      count = 0;
+      while (word_script::expected_q.size() + count < tx_boards[path].trace_q.size() && count < packet_q.size() &&
+             tx_boards[path].trace_q[word_script::expected_q.size() + count] == packet_q[count]) count++;
+      for (int i = 0; i < count; i++) word_script::expected_q.push_back(packet_q[i]);
+      if (count > 0 && count < packet_q.size()) word_script::expect_closing();
+      if (count == packet_q.size()) whole++;
+      results = {results, $sformatf(" %0d", count)};
+    end
+    if (whole == 0) fail($sformatf("%s: no trial sent the first packet whole", name));
+    hand(path, "SDDDDDDD DDDDDDDT", "ee");
+    wait_raw_words();
+    transmit_switch(0, name);
+    finish_case(path, name, errors, 0);
+    note($sformatf("%s: blocks of the first packet on the lanes, by trial:%s", name, results));
+  endtask
+
   // After eight errors the lanes' checks are muted and the sources stop, so
   // that a failure leaves the log readable; otherwise the traffic drains
   task automatic end_traffic(input string name, input int errors, input realtime start);
@@ -3941,6 +4010,7 @@ module bursa_map_tb;
     if (case_selected("owed_terminate")) owed_terminate(6);
     if (case_selected("owed_flush")) owed_flush(6);
     if (case_selected("lost_positions")) lost_positions(6);
+    if (case_selected("flush_whole_words")) flush_whole_words(4);
     if (case_selected("region_in_flight")) region_in_flight(7);
     if (case_selected("region_gap_11")) region_gap(0, 11, 40, 16);
     if (case_selected("region_gap_12")) region_gap(0, 12, 40, 16);
