@@ -122,8 +122,8 @@ $(LANE)/scan.odb: $(call hashes,$(LANE),$(LANE)/place.odb $(LANE_SETUP) flow/sca
 $(LANE)/cts.odb: $(call hashes,$(LANE),$(LANE)/scan.odb $(LANE_SETUP) $(LANE_SDC) \
     flow/cts.tcl flow/repair.tcl)
 	$(call openroad_stage,bursa_lane,flow/cts.tcl,cts,CORNER=SS)
-	$(call openroad_stage,bursa_lane,flow/repair.tcl,repair.func,CORNERS='SS FF' MODE=func FROM=clock_tree TO=cts_func)
-	$(call openroad_stage,bursa_lane,flow/repair.tcl,repair.shift,CORNERS='SS FF' MODE=shift FROM=cts_func TO=cts)
+	$(call openroad_stage,bursa_lane,flow/repair.tcl,repair.func,CORNERS='SS FF' MODE=func STEPS='design setup hold guard' FROM=clock_tree TO=cts_func)
+	$(call openroad_stage,bursa_lane,flow/repair.tcl,repair.shift,CORNERS='SS FF' MODE=shift STEPS='design setup hold guard' FROM=cts_func TO=cts)
 
 $(LANE)/global_route.odb: $(call hashes,$(LANE),$(LANE)/cts.odb $(LANE_SETUP) $(LANE_SDC) \
     flow/global_route.tcl)
@@ -233,14 +233,19 @@ $(TOP)/reports/timing.txt: $(call hashes,$(TOP),$(TOP)/place.odb $(TOP_SETUP) $(
 $(TOP)/scan.odb: $(call hashes,$(TOP),$(TOP)/place.odb $(TOP_SETUP) flow/scan.tcl)
 	$(call openroad_stage,bursa_map,flow/scan.tcl,scan)
 
-# As for the lane: the tree at SS alone, then repair at SS and FF. The top's
-# tree is balanced at SS before repair.
+# The tree at SS alone, balanced at SS, then the function repair: setup at
+# SS, hold at FF, setup and hold at SS, each corner in a session of its own,
+# then hold with both corners loaded for what the SS session undid at FF.
+# Shift hold is repaired at both corners together.
 $(TOP)/cts.odb: $(call hashes,$(TOP),$(TOP)/scan.odb $(TOP_SETUP) $(TOP_SDC) \
     flow/cts.tcl flow/balance.tcl flow/repair.tcl)
 	$(call openroad_stage,bursa_map,flow/cts.tcl,cts,CORNER=SS)
 	$(call openroad_stage,bursa_map,flow/balance.tcl,balance,CORNER=SS)
-	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.func,CORNERS='SS FF' MODE=func FROM=clock_balanced TO=cts_func)
-	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.shift,CORNERS='SS FF' MODE=shift FROM=cts_func TO=cts)
+	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.func.setup,CORNER=SS MODE=func STEPS='design setup' FROM=clock_balanced TO=cts_setup)
+	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.func.hold_ff,CORNER=FF MODE=func STEPS=hold FROM=cts_setup TO=cts_hold)
+	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.func.ss,CORNER=SS MODE=func STEPS='setup hold' FROM=cts_hold TO=cts_ss)
+	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.func,CORNERS='SS FF' MODE=func STEPS='hold guard' FROM=cts_ss TO=cts_func)
+	$(call openroad_stage,bursa_map,flow/repair.tcl,repair.shift,CORNERS='SS FF' MODE=shift STEPS='design hold' FROM=cts_func TO=cts)
 
 $(TOP)/global_route.odb: $(call hashes,$(TOP),$(TOP)/cts.odb $(TOP_SETUP) $(TOP_SDC) \
     flow/global_route.tcl)

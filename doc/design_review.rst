@@ -19,12 +19,13 @@ top's first routed run J10 to J13, those of lane-12 J14 and J15, that of
 the shift views J16, that of the merged registers J17, that of lane-13
 J18, that of the top's first drop analysis J19, that of the top's
 overflow study J20, and those of the review of the queue rows from x = 600
-um (top-17) and of its clock tree J21 to J26, and those of top-21's
-sign-off J27 and J28. The faults found at the top level's pins after the
-freeze, with the findings of the reviews of their mends by readers with no
-part in them, are K1 to K16. Each row
-gives the failing case, its severity, the fix
-now in the plan (or the reason for none) and the test or run that covers it.
+um (top-17) and of its clock tree J21 to J26, those of top-21's sign-off
+J27 and J28, that of top-23's overflow J29, that of top-24's overflow J30,
+and those of the review of J30 and of the split repair after the tree J31
+to J33. The faults found at the top level's pins after the freeze, with the
+findings of the reviews of their mends by readers with no part in them, are
+K1 to K20. Each row gives the failing case, its severity, the fix now in the
+plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
 
 .. list-table::
@@ -978,6 +979,68 @@ A cover marked *open* has not been seen to run that case yet.
      - Top-24 (run record of top-24), on top-23's synthesis: the floorplan
        check passes, and the global routes before the repair on them
        overflow by 1,806 tracks against top-23's 2,634.
+   * - J30
+     - Top-24's global routes overflow by 784 tracks at lane 3's north-east
+       corner (x = 300 to 400 um). Lane 3's transmit entry bus and its
+       payload read data turn east there along the lane's edge towards the
+       packer, where the bank 1 macro leaves only M6 for east-west wiring.
+       Lanes 0 to 2 reach the east region through their column heads. On
+       a trial placement of the current synthesis (the lane's placed
+       views), 132 of the 264 loads of lane 3's ``tx_entry_data`` pins
+       stand east of the lane below the column top, most of them at x =
+       380 to 420 um, y = 0 to 40 um.
+     - serious
+     - The east region has no rows for 40 um east of lane 3, up to the
+       column top (Floorplan, Deskew columns).
+     - Top-25's global placement: none of the 264 loads stands east of the
+       lane below the column top, 239 stand at the column head or above it.
+       On a trial placement with the lane's placed views, a five-round
+       global route leaves 33 tracks of overflow at x = 300 to 400 um (the
+       same route of the trial without the corner stopped on an edge usage
+       past the router's limit, GRT-0228). Top-25's global routes: *open*.
+   * - J31
+     - Review of J30: the VSS rail at y = 76.68 um runs west over the
+       columns, where it meets the grid only in the pin channels. With the
+       corner's rows taken off it ends at x = 345.6 um, 36.4 um past its
+       last grid stack (x = 309.2 um), and 18 cells stand on that tail,
+       among them lane 3's entry buffers. Before the cut it ran on to x =
+       600 um with a stack at 352.4 um. The power grid stage's check passes
+       on it, since every shape is connected (the same gap as J27).
+     - serious
+     - The rows between the lanes' and the macros' keep-outs, which run on
+       west over the columns, keep their span in the corner.
+     - The trial floorplan and power grid of top-25 (the lane's placed
+       views): the VSS rail at y = 76.68 um runs from 1.08 to 600.26 um,
+       with grid stacks 0.3 um and 4.9 um from its ends, and the power grid
+       stage's check passes. The rails were read by a scratch script outside
+       the repository, which gave the 36.4 um tail on the cut without the
+       fix.
+   * - J32
+     - Review of J30: the corner takes 5,137 um2 of rows (9%) off the span
+       between the lanes and the queue rows, which the derivation of
+       ``queue_x`` (Floorplan, Path queues) sized at the placement density
+       with no corner. The displaced cells went east, and the scatter's
+       legalized cells east of x = 600 um, among the register file pairs,
+       grew from 1,900 to 2,827 um2 (review J20's mechanism). At 0.45 the
+       rows would now start at about 623 um.
+     - serious
+     - None made yet. Moving the queue rows east narrows their strips.
+     - *Open*: the overflow at x = 600 to 700 um on top-25's global routes,
+       against top-24's 839 tracks there.
+   * - J33
+     - Review of the top's split repair after the tree (setup at SS, hold
+       at FF, then setup and hold at SS, each in a session of its own): the
+       last SS session times no FF path, so its setup repair (buffer
+       removal and faster cells) can undo the FF hold repair. On a 20-cell
+       design at a 170 ps period the sequence ended at FF hold -30.6 ps,
+       with the SS session's log reporting no hold violation, where one
+       session of both corners ends at +1.2 ps.
+     - serious
+     - The function repair ends with a hold pass with SS and FF loaded
+       together, which also writes the shift guard.
+     - The sequence on lane-13's clock tree: the last pass found one FF
+       hold endpoint that the SS session had left and inserted one buffer.
+       Top-25's repair logs: *open*.
    * - K1
      - Receive: a read granted right behind another read of the same path
        was counted before the blocks of the earlier read's last packet were

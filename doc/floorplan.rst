@@ -133,6 +133,18 @@ of lane 3's read and write cells in the channel of the other bank, next to
 the gather, so their nets crossed a payload macro, where only M6 runs east
 and west, and global routing overflowed there (review J29).
 
+The east region has no rows for 40 um east of lane 3, up to the top of the
+column (``entry_corner_width``). Lanes 0 to 2 reach the east region through
+their column heads, but lane 3's transmit entry bus and its payload read
+data turned east at the lane's north-east corner, where the bank 1 macro
+leaves only M6 for east-west wiring, and 784 tracks of top-24's overflow
+lay there (review J30). Without rows in the corner, the cells on those nets
+stand at the column head or further east, so their wiring rises over the
+macros on M5 and M7 first. The rows between the lanes' and the macros'
+keep-outs run on west over the columns, where their rails meet the grid
+only in the pin channels, so they keep their span in the corner and the
+grid stack east of lane 3 (review J31).
+
 Path queues
 ~~~~~~~~~~~
 
@@ -154,7 +166,10 @@ The rows therefore start east of the gather, the scatter and the receive
 filter. These place 25,391 um2 of cells (top-17), which at the placement
 density of 0.45 need 56,424 um2, or 253.6 um of the 222.48 um core height:
 the rows start at 345.6 + 253.6 = 599.2 um, taken as 600 um (``queue_x``
-in the top's settings). The sum leaves out the map output and both OAM
+in the top's settings). The entry corner east of lane 3 takes 5,137 um2 of
+rows off that span, which at the same density would move the start to about
+623 um. The rows stay at 600 um, and more of the scatter stands among the
+first pairs (review J32). The sum leaves out the map output and both OAM
 buffers (about 1,440 um2, which would give 614 um); the placer also puts
 about 3,100 um2 of framer-side and register logic in that span, and about a
 quarter of the scatter's cells stand north of the transmit row's first

@@ -114,22 +114,34 @@ if {$mode eq "shift" && [info exists shift_hold_guard]} {
 
 # REPAIR
 # Setup at SS, hold at SS and FF, each with a margin. In shift only hold is
-# repaired, for the paths that cross between trees.
-if {$mode eq "func"} {
+# repaired, for the paths that cross between trees. The top splits the
+# steps over sessions (STEPS), so that setup and each corner's hold are
+# repaired alone before a last hold pass with both corners loaded. Top-24's
+# single session of setup and hold at both corners took 14,664 hold buffers.
+if {[info exists ::env(STEPS)]} {
+  set steps $::env(STEPS)
+} else {
+  set steps {design setup hold guard}
+}
+if {$mode eq "func" && "design" in $steps} {
   repair_design
+}
+if {$mode eq "func" && "setup" in $steps} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 
 # Function holds scan_en at 0, so only shift sees its slew. Its tree is
 # repaired here, with a margin for the routed wires.
-if {$mode eq "shift"} {
+if {$mode eq "shift" && "design" in $steps} {
   repair_design -slew_margin $slew_margin
 }
 
 # The delay cells, barred elsewhere for their weak drive, take a third of
 # the hold buffers' count on the scan hops.
-unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin $hold_margin
+if {"hold" in $steps} {
+  unset_dont_use {HB*xp67_ASAP7*}
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # The guarded nets are free again for the stages after.
 foreach net $guarded_nets {
@@ -146,7 +158,7 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-if {$mode eq "func" && [info exists shift_hold_guard]} {
+if {$mode eq "func" && "guard" in $steps && [info exists shift_hold_guard]} {
   proc critical {pin_name} {
     global shift_hold_guard
     set pin [sta::find_pin $pin_name]

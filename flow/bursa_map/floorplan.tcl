@@ -269,6 +269,25 @@ foreach inst [masters_of fakeram7_64x256] {
 }
 puts "top: rows taken off in $cut payload pin channels"
 
+# LANE 3 ENTRY CORNER
+# Lanes 0 to 2 reach the east region through the column heads, but lane 3's
+# transmit entry bus and its payload read data turned east at the lane's
+# north-east corner, where only M6 runs east over the bank 1 macro, and 784
+# tracks of top-24's overflow lay there. The rows east of lane 3 are taken
+# off up to the column top, so the cells on those nets stand at the column
+# head or further east and their wiring rises over the macros first. The
+# rows between the lanes' and the macros' keep-outs run on west over the
+# columns, where their rails meet the grid only in the pin channels, so they
+# keep their span in the corner and the grid stack east of lane 3.
+if {$entry_corner_width > 0} {
+  set x0 [expr {round(4 * $lane_width * 1000)}]
+  set x1 [expr {round((4 * $lane_width + $entry_corner_width) * 1000)}]
+  set corner_rows [cut_rows $x0 $x1 0 [expr {round(($lane_height + $macro_halo) * 1000)}]]
+  incr corner_rows [cut_rows $x0 $x1 [expr {round(($payload_y - $macro_halo) * 1000)}] \
+    [expr {round($column_top * 1000)}]]
+  puts "top: $corner_rows rows taken off east of lane 3, [format %.1f $entry_corner_width] um wide"
+}
+
 # WELL TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -9,11 +9,13 @@ set bus_strip 90.0                  ;# um, twice the plan's, for the wiring of t
 # 25,391 um2 of cells (top-17's placement) need 56,424 um2 at the placement
 # density of 0.45, which is 253.6 um of the 222.48 um core height from the
 # lanes' east edge at 345.6 um, so 599.2 um, taken as 600 um. The map output
-# and both OAM buffers (about 1,440 um2 more) are left out of the sum.
+# and both OAM buffers (about 1,440 um2 more) are left out of the sum, and
+# so is the 5,137 um2 of rows that the entry corner takes (review J32).
 set queue_x 600.0                   ;# um, west end of both queue rows
 # The AHB pins stand over the seam between the gather and the scatter, so
 # that the calendar registers settle between their two readers.
 set ahb_pin_centre 520.0            ;# um
+set entry_corner_width 40.0        ;# um of the east region kept free of rows beside lane 3's column
 set pin_layer M5
 set south_pitch 0.144
 set north_pitch 0.144

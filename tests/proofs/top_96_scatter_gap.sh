@@ -1,9 +1,10 @@
 #!/bin/bash
-# Top mutant 96 (draw "control", scatter.sv line 526): the start gap of path 1
-# keeps its value through reset instead of taking -1. The gap is read only
-# where a failing start is pending (open and at most 22 blocks written after
-# the last start), and after reset the tail count stays at 31 until a start
-# is written, which reloads the gap, so the mutant changes no output.
+# Top mutant 96 (draw "control", the gap reset in rtl/scatter.sv): the start
+# gap of path 1 keeps its value through reset instead of taking -1. The gap
+# is read only where a failing start is pending (open and at most 22 blocks
+# written after the last start), and after reset the tail count stays at 31
+# until a start is written, which reloads the gap, so the mutant changes no
+# output.
 #
 # Both copies get one more output, the gap of path 1 where the tail count is
 # below 31 and zero elsewhere. It adds nothing to either design, and being
