@@ -21,10 +21,10 @@ J18, that of the top's first drop analysis J19, that of the top's
 overflow study J20, and those of the review of the queue rows from x = 600
 um (top-17) and of its clock tree J21 to J26, those of top-21's sign-off
 J27 and J28, that of top-23's overflow J29, that of top-24's overflow J30,
-and those of the review of J30 and of the split repair after the tree J31
-to J33. The faults found at the top level's pins after the freeze, with the
-findings of the reviews of their mends by readers with no part in them, are
-K1 to K20. Each row gives the failing case, its severity, the fix now in the
+those of the review of J30 and of the split repair after the tree J31 to
+J33, and that of top-25's clock tree J34. The faults found at the top
+level's pins after the freeze, with the findings of the reviews of their
+mends by readers with no part in them, are K1 to K20. Each row gives the failing case, its severity, the fix now in the
 plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
 
@@ -1041,6 +1041,24 @@ A cover marked *open* has not been seen to run that case yet.
      - The sequence on lane-13's clock tree: the last pass found one FF
        hold endpoint that the SS session had left and inserted one buffer.
        Top-25's repair logs: *open*.
+   * - J34
+     - Top-25's clock tree stage stopped on lane 0's ``core_clk`` pin. The
+       pin was fed from the tree net nearest to it that arrives in time
+       (340 ps), 264 um away, and came 136 ps late, so it was fed again
+       from an earlier net, 383 um away, and came later still, until no
+       net of the tree arrived early enough (91.9 ps). Lanes 1 and 2, fed
+       over 178 and 95 um, came 122 and 83 ps late. The wire's delay grows
+       with the square of its length, and the west lanes are far from every
+       early level of the tree.
+     - serious
+     - A feed longer than 80 um (``feed_segment``) gets repeaters evenly
+       along the line from its source, and a pin fed again loses its old
+       ones. With 50 um the repeaters' own delay made the feeds later,
+       and lane 0 stopped the same way (89.6 ps).
+     - Top-25's tree stage with the repeaters: lane 0 fed over 434 um with
+       five repeaters in the third round, and the lanes' registers at
+       593.4 to 624.5 ps at SS against the top's mean of 596.8 ps, lane 0
+       27.7 ps late.
    * - K1
      - Receive: a read granted right behind another read of the same path
        was counted before the blocks of the earlier read's last packet were

@@ -407,9 +407,51 @@ proc feed_source {sources root x y latest} {
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_x $source_x
+      set best_y $source_y
     }
   }
-  return [list $best $best_distance]
+  if {$best eq ""} {
+    return {}
+  }
+  return [list $best $best_distance $best_x $best_y]
+}
+
+# A feed longer than feed_segment gets repeaters evenly along the line from
+# its source, since the wire's delay grows with the square of its length: on
+# top-25, lane 0's pin fed over 264 um came 136 ps late. A feed taken again
+# loses its old repeaters.
+proc feed_repeaters {buffer source source_x source_y} {
+  global block feed_segment partition_delay_cell repeaters
+  set name [$buffer getName]
+  if {[info exists repeaters($name)]} {
+    foreach repeater $repeaters($name) {
+      set output [[$repeater findITerm Y] getNet]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $output
+    }
+  }
+  set repeaters($name) {}
+  set box [$buffer getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+  set count [expr {[info exists feed_segment] ? int($distance / ($feed_segment * 1000.0)) : 0}]
+  set net $source
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $partition_delay_cell] ${name}_r$index]
+    $repeater setLocation [expr {round($source_x + ($x - $source_x) * $share)}] \
+      [expr {round($source_y + ($y - $source_y) * $share)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_r${index}_y]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    lappend repeaters($name) $repeater
+  }
+  [$buffer findITerm A] connect $net
+  return $count
 }
 
 # The wire from a distant source is not known until it is estimated, so a
@@ -459,14 +501,15 @@ if {[llength $fed_pins]} {
         $input disconnect
       }
       set box [$iterm getBBox]
-      lassign [feed_source $sources $root [$box xMin] [$box yMin] $latest] source distance
-      if {$source eq ""} {
+      set found [feed_source $sources $root [$box xMin] [$box yMin] $latest]
+      if {![llength $found]} {
         error "clock: no tree net of $root reaches [$iterm getName /] by $latest ps"
       }
-      $input connect $source
+      lassign $found source distance source_x source_y
+      set count [feed_repeaters $buffer $source $source_x $source_y]
       incr moved
-      puts [format "clock: round %d, %s fed from %s, %.1f um away, by %.1f ps" \
-        $round [$iterm getName /] [$source getName] [expr {$distance / 1000.0}] $latest]
+      puts [format "clock: round %d, %s fed from %s, %.1f um away with %d repeaters, by %.1f ps" \
+        $round [$iterm getName /] [$source getName] [expr {$distance / 1000.0}] $count $latest]
       lappend next [list $iterm $root $buffer $need $latest]
     }
     set feeds $next

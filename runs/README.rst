@@ -733,8 +733,21 @@ exclude taps and fill.
      - 
      - 
      - `top24_global_route.rst`_
+   * - top-25
+     - bursa_map
+     - placed (current RTL, lane 3's entry corner without rows), short global route
+     - 
+     - 
+     - 
+     - 171
+     - 
+     - 
+     - 
+     - 
+     - `top25_layout.rst`_
 
 .. _top24_global_route.rst: top24_global_route.rst
+.. _top25_layout.rst: top25_layout.rst
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _top21_route.rst: top21_route.rst
 .. _top18_route.rst: top18_route.rst

@@ -75,6 +75,7 @@ set feed_allowance 40.0             ;# ps, feed buffer and its wire
 set feed_window 120.0               ;# ps, earliest tree level a pin is fed from
 set feed_rounds 3
 set feed_tolerance 10.0             ;# ps, lateness a pin keeps its feed with
+set feed_segment 80.0               ;# um, longest feed wire between repeaters
 
 # CLOCK BALANCE
 # Some of the built tree's leaf nets come up to 80 ps early at the top. They
