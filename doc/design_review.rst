@@ -22,9 +22,10 @@ overflow study J20, and those of the review of the queue rows from x = 600
 um (top-17) and of its clock tree J21 to J26, those of top-21's sign-off
 J27 and J28, that of top-23's overflow J29, that of top-24's overflow J30,
 those of the review of J30 and of the split repair after the tree J31 to
-J33, and that of top-25's clock tree J34. The faults found at the top
-level's pins after the freeze, with the findings of the reviews of their
-mends by readers with no part in them, are K1 to K20. Each row gives the failing case, its severity, the fix now in the
+J33, that of top-25's clock tree J34 and that of its review J35. The faults
+found at the top level's pins after the freeze, with the findings of the
+reviews of their mends by readers with no part in them, are K1 to K20. Each
+row gives the failing case, its severity, the fix now in the
 plan (or the reason for none) and the test or run that covers it.
 A cover marked *open* has not been seen to run that case yet.
 
@@ -1051,14 +1052,33 @@ A cover marked *open* has not been seen to run that case yet.
        with the square of its length, and the west lanes are far from every
        early level of the tree.
      - serious
-     - A feed longer than 80 um (``feed_segment``) gets repeaters evenly
-       along the line from its source, and a pin fed again loses its old
-       ones. With 50 um the repeaters' own delay made the feeds later,
-       and lane 0 stopped the same way (89.6 ps).
-     - Top-25's tree stage with the repeaters: lane 0 fed over 434 um with
-       five repeaters in the third round, and the lanes' registers at
-       593.4 to 624.5 ps at SS against the top's mean of 596.8 ps, lane 0
-       27.7 ps late.
+     - A partition's feed longer than 80 um (``feed_segment``) gets
+       repeaters evenly along the line from its source, and a pin fed
+       again loses its old ones. With 50 um the repeaters' own delay made
+       the feeds later, and lane 0 stopped the same way (89.6 ps).
+     - Top-25's tree stage with the repeaters (commit 89302cf): lane 0 fed
+       over 434 um with five repeaters in the third round, and the lanes'
+       registers at 593.4 to 624.5 ps at SS against the top's mean of
+       596.8 ps, lane 0 27.7 ps late (see J35).
+   * - J35
+     - Review of J34: nothing checked a pin's lateness after the last
+       round, so lane 0's registers stayed 27.7 ps after the mean, and SS
+       setup out of lane 0 into the deskew read -14.0 ps against +13.9 ps
+       for lane 1. The repeaters were the LVT delay cell (28 to 33 ps
+       each). The feeds aimed at a mean measured once, which the feeds
+       themselves moved by 11 ps. The repeaters' planned points all lay off
+       the rows, and legalization moved them 5.9 to 25.0 um, leaving
+       segments of up to 113.8 um. Memory feeds stayed without repeaters
+       only because none was longer than 63.7 um.
+     - serious
+     - The repeaters are the tree's root buffer (SLVT), only partition
+       pins get them, the mean is measured again each round, and the stage
+       fails on a partition pin whose registers come more than
+       ``feed_tolerance`` (10 ps) after the mean. Segment lengths after
+       legalization are not yet checked.
+     - Top-26's tree stage (run record of top-25): the lanes' registers at
+       591.0 to 605.3 ps against the mean of 596.6 ps. The off-row
+       repeater points: *open*.
    * - K1
      - Receive: a read granted right behind another read of the same path
        was counted before the blocks of the earlier read's last packet were

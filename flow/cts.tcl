@@ -417,12 +417,12 @@ proc feed_source {sources root x y latest} {
   return [list $best $best_distance $best_x $best_y]
 }
 
-# A feed longer than feed_segment gets repeaters evenly along the line from
-# its source, since the wire's delay grows with the square of its length: on
-# top-25, lane 0's pin fed over 264 um came 136 ps late. A feed taken again
-# loses its old repeaters.
-proc feed_repeaters {buffer source source_x source_y} {
-  global block feed_segment partition_delay_cell repeaters
+# A partition's feed longer than feed_segment gets repeaters of the tree's
+# own kind evenly along the line from its source, since the wire's delay
+# grows with the square of its length: on top-25, lane 0's pin fed over
+# 264 um came 136 ps late. A feed taken again loses its old repeaters.
+proc feed_repeaters {buffer source source_x source_y partition} {
+  global block feed_segment clock_root_buffer repeaters
   set name [$buffer getName]
   if {[info exists repeaters($name)]} {
     foreach repeater $repeaters($name) {
@@ -436,11 +436,11 @@ proc feed_repeaters {buffer source source_x source_y} {
   set x [$box xMin]
   set y [$box yMin]
   set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
-  set count [expr {[info exists feed_segment] ? int($distance / ($feed_segment * 1000.0)) : 0}]
+  set count [expr {$partition && [info exists feed_segment] ? int($distance / ($feed_segment * 1000.0)) : 0}]
   set net $source
   for {set index 1} {$index <= $count} {incr index} {
     set share [expr {double($index) / ($count + 1)}]
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $partition_delay_cell] ${name}_r$index]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_r$index]
     $repeater setLocation [expr {round($source_x + ($x - $source_x) * $share)}] \
       [expr {round($source_y + ($y - $source_y) * $share)}]
     $repeater setPlacementStatus PLACED
@@ -483,15 +483,17 @@ if {[llength $fed_pins]} {
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $iterm connect $output
-    lappend feeds [list $iterm $root $buffer $need [expr {$need - $feed_allowance}]]
+    lappend feeds [list $iterm $root $buffer $need [expr {$need - $feed_allowance}] $clock $insertion]
   }
   for {set round 1} {$round <= $feed_rounds} {incr round} {
     set next {}
     set moved 0
     foreach feed $feeds {
-      lassign $feed iterm root buffer need latest
+      lassign $feed iterm root buffer need latest clock insertion
       set input [$buffer findITerm A]
       if {$round > 1} {
+        # The feeds move the mean that they aim at.
+        set need [expr {[mean_register_arrival [get_clocks $clock]] - $insertion}]
         set late [expr {[pin_arrival [sta_pin $iterm]] - $need}]
         if {$late <= $feed_tolerance} {
           lappend next $feed
@@ -506,11 +508,11 @@ if {[llength $fed_pins]} {
         error "clock: no tree net of $root reaches [$iterm getName /] by $latest ps"
       }
       lassign $found source distance source_x source_y
-      set count [feed_repeaters $buffer $source $source_x $source_y]
+      set count [feed_repeaters $buffer $source $source_x $source_y [[[$iterm getInst] getMaster] isBlock]]
       incr moved
       puts [format "clock: round %d, %s fed from %s, %.1f um away with %d repeaters, by %.1f ps" \
         $round [$iterm getName /] [$source getName] [expr {$distance / 1000.0}] $count $latest]
-      lappend next [list $iterm $root $buffer $need $latest]
+      lappend next [list $iterm $root $buffer $need $latest $clock $insertion]
     }
     set feeds $next
     if {!$moved} {
@@ -581,6 +583,10 @@ if {[llength $block_views]} {
     set arrival [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     if {$arrival ne ""} {
       puts [format "clock: %s at %.1f ps, its registers at %.1f ps" [get_full_name $pin] $arrival [expr {$arrival + $insertion}]]
+      set late [expr {$arrival + $insertion - [dict get $targets $clock]}]
+      if {$late > $feed_tolerance} {
+        error [format "clock: %s has its registers %.1f ps after the mean" [get_full_name $pin] $late]
+      }
     }
   }
 }

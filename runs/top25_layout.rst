@@ -7,7 +7,9 @@ was synthesized again (267,684 cells, as in CI) and laid out on lane-13's
 partition, which ``make lane`` rebuilt on a new machine at eight threads
 with the same figures as lane-13 (core_clk setup +59.8 ps at SS on the
 final SPEF, 20,171 cells, the ECO resumed four times). The top's stages
-ran at twelve threads up to placement and at eight from the clock tree on.
+ran at twelve threads up to placement, and top-25's at eight from the clock
+tree on (scripts of commit 89302cf). Top-26 repeats top-25's tree stage
+and the stages after it with the feeds of review J35, at six threads.
 
 Entry corner
 ------------
@@ -68,6 +70,36 @@ A feed longer than 80 um now gets repeaters along its line. With them::
 against the top's mean register arrival of 596.8 ps. A trial with
 repeaters every 50 um stopped as the first run did (89.6 ps), since the
 repeaters' own delay outweighed the shorter wires.
+
+Those repeaters were the LVT delay cell, and lane 0 stayed 27.7 ps late
+with nothing to stop it (review J35). Top-26 runs the tree stage again on
+top-25's placement with the tree's SLVT root buffer as the repeater, the
+mean measured again each round, and a stop on a partition pin more than
+10 ps late::
+
+   clock: round 3, u_lane0/core_clk fed from clknet_1_0_1_core_clk, 382.9 um away with 4 repeaters, by 218.1 ps
+   clock: u_lane0/core_clk at 400.3 ps, its registers at 605.3 ps
+   clock: u_lane1/core_clk at 387.9 ps, its registers at 592.9 ps
+   clock: u_lane2/core_clk at 396.9 ps, its registers at 601.9 ps
+   clock: u_lane3/core_clk at 386.1 ps, its registers at 591.0 ps
+
+against a mean of 596.6 ps.
+
+The balance stage then brought the early sinks up to its target (from the
+balance log, SS, placement's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register and memory clock pins after balancing
+     - Top-24
+     - Top-25
+   * - Range
+     - 617.9 to 696.0 ps
+     - 589.0 to 655.2 ps
+   * - Mean
+     - 645.1 ps
+     - 611.2 ps (832 buffers)
 
 Not run on top-25 as recorded here: the placed timing report, the
 balance and repair stages after the tree (now split over sessions, review
