@@ -998,7 +998,12 @@ A cover marked *open* has not been seen to run that case yet.
        On a trial placement with the lane's placed views, a five-round
        global route leaves 33 tracks of overflow at x = 300 to 400 um (the
        same route of the trial without the corner stopped on an edge usage
-       past the router's limit, GRT-0228). Top-25's global routes: *open*.
+       past the router's limit, GRT-0228). Top-25's global routes overflow
+       by 2,842 tracks, 1,292 of the report's at x = 250 to 450 um, most of
+       them the gather's column write data in the bus strip above the
+       corner (y = 120 to 220 um), against top-24's 784 at the corner.
+       Not closed: the corner did not lower the overflow there, and a
+       global route of the current RTL without the corner is *open*.
    * - J31
      - Review of J30: the VSS rail at y = 76.68 um runs west over the
        columns, where it meets the grid only in the pin channels. With the
@@ -1026,8 +1031,9 @@ A cover marked *open* has not been seen to run that case yet.
        rows would now start at about 623 um.
      - serious
      - None made yet. Moving the queue rows east narrows their strips.
-     - *Open*: the overflow at x = 600 to 700 um on top-25's global routes,
-       against top-24's 839 tracks there.
+     - Top-25's global routes: 1,130 tracks of the report's at x = 600 to
+       700 um (1,386 to 750 um), against top-24's 839 there, on an RTL
+       whose scatter and transmit queue changed since. *Open*.
    * - J33
      - Review of the top's split repair after the tree (setup at SS, hold
        at FF, then setup and hold at SS, each in a session of its own): the
@@ -1041,7 +1047,11 @@ A cover marked *open* has not been seen to run that case yet.
        together, which also writes the shift guard.
      - The sequence on lane-13's clock tree: the last pass found one FF
        hold endpoint that the SS session had left and inserted one buffer.
-       Top-25's repair logs: *open*.
+       Top-25: the FF session found 16,870 hold endpoints and inserted
+       13,695 buffers, the SS session left hold at +11.6 ps on its own
+       corner, and the last pass at both corners found 272 endpoints below
+       the margin and ended at +10.0 ps. On the global routes hold reads
+       -46.0 ps (not repaired there).
    * - J34
      - Top-25's clock tree stage stopped on lane 0's ``core_clk`` pin. The
        pin was fed from the tree net nearest to it that arrives in time
@@ -1077,8 +1087,9 @@ A cover marked *open* has not been seen to run that case yet.
        ``feed_tolerance`` (10 ps) after the mean. Segment lengths after
        legalization are not yet checked.
      - Top-26's tree stage (run record of top-25): the lanes' registers at
-       591.0 to 605.3 ps against the mean of 596.6 ps. The off-row
-       repeater points: *open*.
+       591.0 to 605.3 ps against the mean of 596.6 ps. The same stage with
+       a tolerance of 2 ps stopped on lane 0 (8.7 ps after the mean). The
+       off-row repeater points: *open*.
    * - K1
      - Receive: a read granted right behind another read of the same path
        was counted before the blocks of the earlier read's last packet were

@@ -745,6 +745,18 @@ exclude taps and fill.
      - 
      - 
      - `top25_layout.rst`_
+   * - top-25
+     - bursa_map
+     - global route (setup repaired on the global routes)
+     - -70
+     - -113
+     - -46
+     - 2,842
+     - 
+     - 
+     - 51%
+     - 
+     - `top25_layout.rst`_
 
 .. _top24_global_route.rst: top24_global_route.rst
 .. _top25_layout.rst: top25_layout.rst

@@ -101,7 +101,113 @@ balance log, SS, placement's parasitics):
      - 645.1 ps
      - 611.2 ps (832 buffers)
 
-Not run on top-25 as recorded here: the placed timing report, the
-balance and repair stages after the tree (now split over sessions, review
-J33), global and detailed routing, the post-route ECO, the final stages,
-GDS and sign-off.
+Repair after the tree
+---------------------
+
+The function repair now runs one corner a session and ends with a hold
+pass at both corners (review J33). On top-25 (SS and FF figures of each
+session's own corners, placement's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Found
+     - Done
+     - Worst after it
+   * - Setup and design rules, SS
+     - setup -485.9 ps, 1,882 endpoints
+     - 1,702 buffers on 592 nets, 1,134 cells resized
+     - setup -149.9 ps at 4 endpoints (TNS -0.36 ns),
+       ``u_rx.u_gather.drain_columns[180]``
+   * - Hold, FF
+     - -68.6 ps at 16,870 endpoints (TNS -156.2 ns), the worst a receive
+       queue register file's write mask
+     - 13,695 hold buffers
+     - hold -1.5 ps (RSZ-0064)
+   * - Setup and hold, SS
+     - hold -37.8 ps at 24 endpoints (demap input)
+     - 23 hold buffers, 229 cells resized
+     - setup -149.0 ps, hold +11.6 ps
+   * - Hold, SS and FF
+     - -11.3 ps at 272 endpoints
+     - 251 hold buffers
+     - hold +10.0 ps
+   * - Shift, SS and FF
+     - 20,922 endpoints and 82,663 nets guarded
+     - 5,027 buffers on 2,485 nets (design rules)
+     - 
+
+The FF hold misses are real: top-24's single session of both corners took
+14,664 buffers, and FF alone takes 13,695 here. The last pass with both
+corners found 272 endpoints that the SS session had left short of the
+margin at either corner. The
+setup misses left are four gather registers, against top-24's one
+endpoint at -126.3 ps.
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS and FF, global routes)
+     - Top-24
+     - Top-25
+   * - Overflow before the repair on the global routes
+     - 1,806
+     - 2,877
+   * - Setup after the setup repair and rerouting
+     - -96.5 ps
+     - -69.7 ps (TNS -0.11 ns), ``u_rx.u_gather.drain_columns[183]``
+   * - Hold there (not repaired)
+     - -73.5 ps
+     - -46.0 ps
+   * - Overflow after it
+     - 1,789 (M2 321, M4 773, M6 585)
+     - 2,842 (M2 723, M4 1,347, M6 633)
+   * - Wire
+     - not read
+     - 6.81 m
+   * - Utilization
+     - not read
+     - 51%
+
+From the global routing log::
+
+      final |       3 |     541 |       11 |      0 |    44 |    +0.0% |  -69.611 |   -61900.2 |     -100.6 |      3 | u_rx.u_gather.drain_columns\[183\]$_DFFE_PP_/D
+  Total         22595796       10377148           45.93%            12 /  7 / 2842
+  worst slack max -69.70
+  worst slack min -46.01
+
+.. image:: top25_overflow.png
+   :width: 600
+
+Red marks horizontal and blue vertical overflow
+(``flow/congestion_picture.py`` on the router's report). The usage of the
+global routes summed over the layers (``flow/picture.py``):
+
+.. image:: top25_congestion.png
+   :width: 600
+
+Of the 2,773 tracks that the report's markers carry, 1,292 lie at x = 250
+to 450 um, almost all horizontal and at y = 120 to 220 um, above the
+corner. Their named nets are mostly the gather's column write data
+(``column_data``, 2,058 mentions), then lane 3's deskew entry data (545),
+its transmit entry bus (387) and the packer's words (200). Another 1,386
+lie at x = 600 to 750 um, spread over the whole height, on the scatter
+buffer's columns, the demap input and the transmit queue's read data.
+
+The entry corner therefore did not lower the overflow near lane 3 on the
+global routes: top-24 had 784 tracks at x = 300 to 400 um, top-25 has
+1,292 over a wider span, now in the bus strip above the corner rather than
+at the lane's edge. The comparison is not a clean one, since top-24 is of
+an older RTL (the scatter and transmit queue changed since) and of the
+earlier tree and repair, and no global route of the current RTL without
+the corner has been run (review J30, J32). The overflow in the scatter's
+columns grew from 839 to 1,386 tracks.
+
+Not run on top-25: the placed timing report, detailed routing, the
+post-route ECO, the final stages, GDS and sign-off. Top-25's stages from
+the tree on ran in a build folder of their own, by the Makefile's
+commands in turn, since ``make`` would have run the tree stage again.
