@@ -134,9 +134,9 @@ session's own corners, placement's parasitics):
      - 251 hold buffers
      - hold +10.0 ps
    * - Shift, SS and FF
-     - 20,922 endpoints and 82,663 nets guarded
-     - 5,027 buffers on 2,485 nets (design rules)
-     - 
+     - 20,922 endpoints and 82,663 nets guarded; hold at 589 endpoints
+     - 5,027 buffers on 2,485 nets (design rules), 163 hold buffers
+     - hold +9.6 ps
 
 The FF hold misses are real: top-24's single session of both corners took
 14,664 buffers, and FF alone takes 13,695 here. The last pass with both
