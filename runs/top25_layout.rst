@@ -207,6 +207,12 @@ earlier tree and repair, and no global route of the current RTL without
 the corner has been run (review J30, J32). The overflow in the scatter's
 columns grew from 839 to 1,386 tracks.
 
+Top-26 (the feeds of review J35, the same placement and repair
+sequence) ends its global routing at 2,795 tracks of overflow, setup
+-54.5 ps (TNS -0.09 ns) and hold -30.7 ps, with the overflow in the same
+two places (1,219 of the report's tracks at x = 250 to 450 um, 1,189 at x
+= 600 to 700 um). Its FF hold session inserted 13,762 buffers.
+
 Not run on top-25: the placed timing report, detailed routing, the
 post-route ECO, the final stages, GDS and sign-off. Top-25's stages from
 the tree on ran in a build folder of their own, by the Makefile's
