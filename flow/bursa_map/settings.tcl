@@ -19,6 +19,10 @@ set queue_x 590.0                   ;# um, west end of both queue rows
 # The AHB pins stand over the seam between the gather and the scatter, so
 # that the calendar registers settle between their two readers.
 set ahb_pin_centre 520.0            ;# um
+# The map pins end and the demap pins begin 22 um into the queue rows, as
+# on the 898.56 um die, where the framer buses were centred on the east
+# region.
+set framer_pin_centre 612.0         ;# um
 set entry_corner_width 40.0        ;# um of the east region kept free of rows beside lane 3's column
 set pin_layer M5
 set south_pitch 0.144
