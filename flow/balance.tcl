@@ -45,6 +45,9 @@ proc walk_tree {net} {
     } elseif {([$master isSequential] || [$master isBlock]) &&
               [lsearch -exact $::block_views [$master getName]] < 0} {
       lappend below [$iterm getName /]
+      if {[lsearch -exact $::macro_masters [$master getName]] >= 0} {
+        dict set ::advanced [$iterm getName /] $::memory_clock_advance
+      }
     } else {
       dict set held [$net getName] 1
     }
@@ -100,16 +103,22 @@ proc spread {label} {
 # DELAY INSERTION
 # Each net takes the delay that its earliest-to-target sink still lacks after
 # the nets above it, as a chain of buffers between its driver and its loads.
-# A sink later than the target is left as it is.
+# A sink later than the target is left as it is. A memory's clock pin aims
+# memory_clock_advance before the target, as its feed did.
+set advanced {}
 proc lacking {net above} {
-  global sinks held arrivals target
+  global sinks held arrivals target advanced
   if {[dict exists $held [$net getName]]} {
     return 0.0
   }
   set least 1e9
   foreach pin [dict get $sinks [$net getName]] {
     if {[dict exists $arrivals $pin]} {
-      set least [expr {min($least, $target - [dict get $arrivals $pin])}]
+      set goal $target
+      if {[dict exists $advanced $pin]} {
+        set goal [expr {$target - [dict get $advanced $pin]}]
+      }
+      set least [expr {min($least, $goal - [dict get $arrivals $pin])}]
     }
   }
   return [expr {$least - $above}]

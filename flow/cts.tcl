@@ -134,7 +134,9 @@ if {[info exists gate_clone_tile]} {
 # reaches the registers' mean arrival in time. Hung on the nearest free leaf
 # of the register tree instead, top-17's deskew and east-end register files
 # came up to 100 ps after the registers' mean, and their inputs then took
-# hold buffers by the thousand (review J21).
+# hold buffers by the thousand (review J21). Every memory input needs 50 ps
+# of hold at every corner, so the feeds aim memory_clock_advance before the
+# mean (review J37).
 # Names with brackets are looked up whole, since get_pins reads them as
 # patterns.
 proc sta_pin {iterm} {
@@ -156,7 +158,7 @@ foreach inst [$block getInsts] {
       set net [$iterm getNet]
       if {$net ne "NULL"} {
         set clock [get_full_name [get_property [sta_pin $iterm] clocks]]
-        lappend fed_pins [list $iterm [$net getName] $clock 0.0]
+        lappend fed_pins [list $iterm [$net getName] $clock $memory_clock_advance]
         $iterm disconnect
         incr memory_pins
       }
