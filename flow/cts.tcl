@@ -136,7 +136,8 @@ if {[info exists gate_clone_tile]} {
 # came up to 100 ps after the registers' mean, and their inputs then took
 # hold buffers by the thousand (review J21). Every memory input needs 50 ps
 # of hold at every corner, so the feeds aim memory_clock_advance before the
-# mean (review J37).
+# mean (review J37), and each memory pin's arrival is reported after the
+# last round.
 # Names with brackets are looked up whole, since get_pins reads them as
 # patterns.
 proc sta_pin {iterm} {
@@ -523,6 +524,23 @@ if {[llength $fed_pins]} {
     detailed_placement
     estimate_parasitics -placement
     sta::find_timing_cmd 0
+  }
+  set latest_memory -1e9
+  foreach feed $feeds {
+    lassign $feed iterm root buffer need latest clock insertion
+    if {[[[$iterm getInst] getMaster] isBlock] && [lsearch -exact $macro_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
+      set arrival [pin_arrival [sta_pin $iterm]]
+      if {$arrival eq ""} {
+        error "clock: memory pin [$iterm getName /] has no arrival"
+      }
+      set need [expr {[mean_register_arrival [get_clocks $clock]] - $insertion}]
+      set late [expr {$arrival - $need}]
+      set latest_memory [expr {max($latest_memory, $late)}]
+      puts [format "clock: memory pin %s at %.1f ps, %.1f ps after its aim" [$iterm getName /] $arrival $late]
+    }
+  }
+  if {$latest_memory > -1e9} {
+    puts [format "clock: the latest memory pin is %.1f ps after its aim" $latest_memory]
   }
 }
 

@@ -84,11 +84,12 @@ set feed_window 120.0               ;# ps, earliest tree level a pin is fed from
 set feed_rounds 3
 set feed_tolerance 10.0             ;# ps, lateness a pin keeps its feed with
 set feed_segment 80.0               ;# um, longest feed wire between repeaters
-# A register that writes a memory needs 50 ps of hold at the memory's pin at
-# every corner. Memory clock pins are fed and balanced this much before the
-# registers, which costs the write paths as much against the memory's 218 ps
-# setup (review J37).
-set memory_clock_advance 50.0       ;# ps at SS
+# Every memory input needs 50 ps of hold at every corner, where a register's
+# clock-to-output at FF is about 35 ps. Memory clock pins are therefore fed
+# and balanced ahead of the registers, by about 52 ps at FF (the tree is
+# 0.61 times as fast there), and the write paths give up as much at SS
+# (review J37).
+set memory_clock_advance 85.0       ;# ps at SS
 
 # CLOCK BALANCE
 # Some of the built tree's leaf nets come up to 80 ps early at the top. They
