@@ -22,7 +22,9 @@ overflow study J20, and those of the review of the queue rows from x = 600
 um (top-17) and of its clock tree J21 to J26, those of top-21's sign-off
 J27 and J28, that of top-23's overflow J29, that of top-24's overflow J30,
 those of the review of J30 and of the split repair after the tree J31 to
-J33, that of top-25's clock tree J34 and that of its review J35. The faults
+J33, that of top-25's clock tree J34 and that of its review J35, that of
+top-25's global routes J36, that of its hold repair J37 and that of the
+review of J37 J38. The faults
 found at the top level's pins after the freeze, with the findings of the
 reviews of their mends by readers with no part in them, are K1 to K20. Each
 row gives the failing case, its severity, the fix now in the
@@ -1081,8 +1083,9 @@ A cover marked *open* has not been seen to run that case yet.
        segments of up to 113.8 um. Memory feeds stayed without repeaters
        only because none was longer than 63.7 um.
      - serious
-     - The repeaters are the tree's root buffer (SLVT), only partition
-       pins get them, the mean is measured again each round, and the stage
+     - The repeaters are the tree's root buffer (SLVT). Partition and
+       memory pins get them (the memories' masters are blocks as well), the
+       mean is measured again each round, and the stage
        fails on a partition pin whose registers come more than
        ``feed_tolerance`` (10 ps) after the mean. Segment lengths after
        legalization are not yet checked.
@@ -1090,6 +1093,53 @@ A cover marked *open* has not been seen to run that case yet.
        591.0 to 605.3 ps against the mean of 596.6 ps. The same stage with
        a tolerance of 2 ps stopped on lane 0 (8.7 ps after the mean). The
        off-row repeater points: *open*.
+   * - J36
+     - Top-25's global routes overflow by 2,842 tracks, almost all on
+       horizontal edges: 1,292 of the report's at x = 250 to 450 um, y =
+       120 to 220 um (the gather's column write data, lane 3's deskew entry
+       data and transmit entry bus), and 1,130 at x = 600 to 700 um (the
+       scatter's cells among the first register file pairs). The top
+       routes nothing east-west over the partitions and only M6 over the
+       deskew macros, so west of the queue rows the 90 um bus strip holds
+       nearly every horizontal track of the die.
+     - serious
+     - The bus strip is 120 um, so the die is 1019.52 x 254.88 um at the
+       same 4:1 outline. The queue rows start at 590 um, with the entry
+       corner's rows counted in their span, and their strips are about 30.6
+       um wide. The framer pins keep their place against the rows (centre
+       at 612 um) (Floorplan, Stack and outline, Path queues, Pins).
+     - Top-27's global routes: *open*.
+   * - J37
+     - Every memory input needs 50 ps of hold at every corner (the
+       macros' views), and a register's clock-to-output at FF is about 35
+       ps. With the memory clock pins aimed at the registers' mean arrival
+       and then balanced to the same target, top-25's FF hold session found
+       16,870 endpoints and inserted 13,695 buffers, the worst a receive
+       queue register file's write mask (-68.6 ps).
+     - moderate
+     - The memory clock pins are fed and balanced
+       ``memory_clock_advance`` (85 ps at SS, about 52 ps at FF) before the
+       registers. Each write path gives up as much at SS against its 50 ps
+       setup, and each read path gains it. Every memory output ends at a
+       register of its own unit, and the memories are all on core_clk.
+     - Top-27's FF hold session and the memory pins' arrivals in its tree
+       log: *open*.
+   * - J38
+     - Review of J37: an advance of 50 ps at SS is about 31 ps at FF, so
+       a register that writes a memory directly still missed hold (the
+       write mask path at about -6 to -11 ps). At most 7,512 of top-25's
+       16,870 FF hold endpoints are memory inputs, and top-21's sign-off
+       put 11,116 of its 13,321 in the packer and the gather, so the
+       advance cannot remove most of the buffers. The project's own clock
+       tree check adds memory pins into core_clk's skew against 100 ps, so
+       the advance counts as skew there. A memory pin fed again in the last
+       round was never checked for lateness.
+     - moderate
+     - The advance is 85 ps at SS. Each memory pin's arrival against its
+       aim is reported after the last feed round (not judged). The clock
+       tree check does not yet allow for the advance.
+     - The hold endpoints and buffers at FF by kind on top-27: *open*.
+       The clock tree check with the advance: *open*.
    * - K1
      - Receive: a read granted right behind another read of the same path
        was counted before the blocks of the earlier read's last packet were
