@@ -23,8 +23,8 @@ um (top-17) and of its clock tree J21 to J26, those of top-21's sign-off
 J27 and J28, that of top-23's overflow J29, that of top-24's overflow J30,
 those of the review of J30 and of the split repair after the tree J31 to
 J33, that of top-25's clock tree J34 and that of its review J35, that of
-top-25's global routes J36, that of its hold repair J37 and that of the
-review of J37 J38. The faults
+top-25's global routes J36, that of its hold repair J37 and those of the
+reviews of J37 and J36 J38 and J39. The faults
 found at the top level's pins after the freeze, with the findings of the
 reviews of their mends by readers with no part in them, are K1 to K20. Each
 row gives the failing case, its severity, the fix now in the
@@ -1140,6 +1140,26 @@ A cover marked *open* has not been seen to run that case yet.
        tree check does not yet allow for the advance.
      - The hold endpoints and buffers at FF by kind on top-27: *open*.
        The clock tree check with the advance: *open*.
+   * - J39
+     - Review of J36: on the wider die the test and clock pins at the die's
+       centre (502.7 to 516.9 um) and the AHB pins centred at 520 um
+       interleave, with ``hclk`` between ``scan_out[11]`` and
+       ``scan_out[12]`` one M5 track from each, and the floorplan check
+       passes, since it only holds the north ports to their edge. The VSS
+       rail at y = 76.68 um (J31) ends 12.66 um east of its last grid stack
+       at the core's east edge, as did the keep-out rails of the queue rows
+       on the narrower die (15.90 um). The wider die lengthens lane 0's
+       clock feed by about 13%, and the queue rows by 131 um.
+     - moderate
+     - The AHB pins are centred at 530 um, and the floorplan check fails
+       where two north pin groups overlap. The rail tail and the feed and
+       row lengths are not changed.
+     - The floorplan check on the floorplan of commit 43f80c6 (AHB pins at
+       520 um) fails with "north groups of scan_in* (to 516.936 um) and
+       hclk (from 511.776 um) overlap", and passes on a floorplan with the
+       pins at 530 um. Top-27 was placed with the pins at 520 um. The rail
+       tail: *open*. Lane 0's feed and the queue rows' setup on top-27:
+       *open*.
    * - K1
      - Receive: a read granted right behind another read of the same path
        was counted before the blocks of the earlier read's last packet were

@@ -176,7 +176,7 @@ density of 0.45 need 56,424 um2. The entry corner east of lane 3 takes
 or 243.6 um of the 252.72 um core height: the rows start at 345.6 + 243.6 =
 589.2 um, taken as 590 um (``queue_x`` in the top's settings). The sum
 leaves out the map output and both OAM buffers (about 1,440 um2, which
-would give 595 um); the placer also puts
+would give about 602 um); the placer also puts
 about 3,100 um2 of framer-side and register logic in that span, and about a
 quarter of the scatter's cells stand north of the transmit row's first
 pairs (top-17).
@@ -205,7 +205,7 @@ Pins
 - North edge: ``tx_clk`` and the lane resets between lanes 1 and 2, the scan
   ports, ``core_clk``, ``core_rst_n``, ``test_mode`` and ``scan_en`` at the
   centre of the die, and ``hclk``, ``hresetn`` and the AHB ports centred at
-  x = 520 um (``ahb_pin_centre``), over the seam between the gather and the
+  x = 530 um (``ahb_pin_centre``), over the seam between the gather and the
   scatter, so that the calendar registers settle between their two readers.
 
 The pin order of each level is written with its views from the final
@@ -216,8 +216,10 @@ Power grid
 ~~~~~~~~~~
 
 The top repeats the partition's rails and M5 and M6 straps, and adds M7 straps
-(0.544 um) every 10.8 um over the whole die. That pitch would leave the last
-9 um of the core bare, so one more pair stands at its east edge. M7 carries
+(0.544 um) every 10.8 um over the whole die. That pitch can leave up to 10
+um of the core bare at its east edge, so one more pair stands there (on the
+1019.52 um die only its VSS strap is added, since the pitch already ends
+there). M7 carries
 the supply pins and is the only layer that crosses a partition, where it
 meets the partition's M6 straps. Each crossing of M6 and M7 has 21 cuts at a
 pitch of 0.08 um, since the default array breaks the deck's V6 spacing. The
@@ -301,8 +303,9 @@ Register files then drop at most 8.5 mV. With the partition's own 0.28%, a
 rail drops about 1.7% against the specification's 3%. The macro grids take
 only M5 tracks, and only over the memories themselves; M2, M4, M6 and M7
 lose none. These figures are of the grid with the queue rows across the
-whole east region (top-14); the rows from x = 590 um keep their heights and
-the same grids, and their drop has not been estimated.
+whole east region (top-14); the rows from x = 590 um keep their shares of
+the height (30% and 58%, now y = 77.76 and 149.04 um) and the same grids, and
+their drop has not been estimated.
 
 Clocks
 ------

@@ -434,6 +434,53 @@ if {!$wrong_side} {
   pass "[llength $south] ports on the south edge in order, the others on the north edge"
 }
 
+# The north edge keeps its groups apart, so that no clock pin stands between
+# the pins of another group.
+if {$design eq "bursa_map"} {
+  set north_groups {
+    {tx_clk tx_rst_n rx_rst_n*}
+    {scan_in* core_clk core_rst_n test_mode scan_en scan_out*}
+    {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp}
+  }
+  set spans {}
+  foreach patterns $north_groups {
+    set low {}
+    set high {}
+    foreach bterm [$block getBTerms] {
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          set matched 1
+        }
+      }
+      if {!$matched || ![llength [$bterm getBPins]]} {
+        continue
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+      set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+    }
+    if {$low eq ""} {
+      fail "no north port matches [lindex $patterns 0]"
+      continue
+    }
+    lappend spans [list $low $high [lindex $patterns 0]]
+  }
+  set overlaps 0
+  set spans [lsort -integer -index 0 $spans]
+  for {set i 1} {$i < [llength $spans]} {incr i} {
+    lassign [lindex $spans [expr {$i - 1}]] low high name
+    lassign [lindex $spans $i] next_low next_high next_name
+    if {$next_low <= $high} {
+      incr overlaps
+      fail [format "north groups of %s (to %.3f um) and %s (from %.3f um) overlap" $name [expr {$high / 1000.0}] $next_name [expr {$next_low / 1000.0}]]
+    }
+  }
+  if {!$overlaps} {
+    pass "[llength $spans] north pin groups apart"
+  }
+}
+
 # MACROS, CHANNELS AND KEEP-OUTS
 set hard {}
 foreach inst [$block getInsts] {

@@ -17,8 +17,9 @@ set bus_strip 120.0                 ;# um, for the wiring of the corner turn
 # map output and both OAM buffers (about 1,440 um2 more) are left out.
 set queue_x 590.0                   ;# um, west end of both queue rows
 # The AHB pins stand over the seam between the gather and the scatter, so
-# that the calendar registers settle between their two readers.
-set ahb_pin_centre 520.0            ;# um
+# that the calendar registers settle between their two readers, and clear
+# of the test and clock pins at the die's centre (509.76 um to 516.94 um).
+set ahb_pin_centre 530.0            ;# um
 # The map pins end and the demap pins begin 22 um into the queue rows, as
 # on the 898.56 um die, where the framer buses were centred on the east
 # region.
