@@ -1103,12 +1103,15 @@ A cover marked *open* has not been seen to run that case yet.
        deskew macros, so west of the queue rows the 90 um bus strip holds
        nearly every horizontal track of the die.
      - serious
-     - The bus strip is 120 um, so the die is 1019.52 x 254.88 um at the
-       same 4:1 outline. The queue rows start at 590 um, with the entry
-       corner's rows counted in their span, and their strips are about 30.6
-       um wide. The framer pins keep their place against the rows (centre
-       at 612 um) (Floorplan, Stack and outline, Path queues, Pins).
-     - Top-27's global routes: *open*.
+     - None kept. A 120 um strip (a die of 1019.52 x 254.88 um, queue
+       rows from 590 um) gave no better placement and a later clock tree,
+       so the strip stays at 90 um.
+     - Top-27 (120 um strip, entry corner): the placement's five-round
+       global route overflows by 362 tracks against top-25's 171, and the
+       registers' mean clock arrival before balancing is 659.3 ps against
+       top-26's 596.6 ps. Top-28 (the same without the corner): 172 tracks
+       and 742.5 ps (run record of top-27). Their global routes after the
+       tree: *open*.
    * - J37
      - Every memory input needs 50 ps of hold at every corner (the
        macros' views), and a register's clock-to-output at FF is about 35
@@ -1141,25 +1144,22 @@ A cover marked *open* has not been seen to run that case yet.
      - The hold endpoints and buffers at FF by kind on top-27: *open*.
        The clock tree check with the advance: *open*.
    * - J39
-     - Review of J36: on the wider die the test and clock pins at the die's
-       centre (502.7 to 516.9 um) and the AHB pins centred at 520 um
+     - Review of J36: on the 1019.52 um die the test and clock pins at the
+       die's centre (502.7 to 516.9 um) and the AHB pins centred at 520 um
        interleave, with ``hclk`` between ``scan_out[11]`` and
        ``scan_out[12]`` one M5 track from each, and the floorplan check
        passes, since it only holds the north ports to their edge. The VSS
-       rail at y = 76.68 um (J31) ends 12.66 um east of its last grid stack
-       at the core's east edge, as did the keep-out rails of the queue rows
-       on the narrower die (15.90 um). The wider die lengthens lane 0's
-       clock feed by about 13%, and the queue rows by 131 um.
+       rail at y = 76.68 um (J31) ends east of its last grid stack at the
+       core's east edge, as do the keep-out rails of the queue rows (15.90
+       um on the 898.56 um die).
      - moderate
-     - The AHB pins are centred at 530 um, and the floorplan check fails
-       where two north pin groups overlap. The rail tail and the feed and
-       row lengths are not changed.
-     - The floorplan check on the floorplan of commit 43f80c6 (AHB pins at
-       520 um) fails with "north groups of scan_in* (to 516.936 um) and
-       hclk (from 511.776 um) overlap", and passes on a floorplan with the
-       pins at 530 um. Top-27 was placed with the pins at 520 um. The rail
-       tail: *open*. Lane 0's feed and the queue rows' setup on top-27:
-       *open*.
+     - The floorplan check fails where two north pin groups overlap. On
+       the 898.56 um die the centre group ends at 456.4 um and the AHB
+       pins start at 511.8 um. The rail tails are not changed.
+     - The floorplan check on top-27's floorplan (AHB pins at 520 um on
+       the wider die) fails with "north groups of scan_in* (to 516.936 um)
+       and hclk (from 511.776 um) overlap", and passes on the same die with
+       the pins at 530 um. The rail tails: *open*.
    * - K1
      - Receive: a read granted right behind another read of the same path
        was counted before the blocks of the earlier read's last packet were

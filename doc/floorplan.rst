@@ -101,22 +101,15 @@ placed supply pin reaches the grid.
      - 133.44
    * - Column head and bus strip
      - 133.44
-     - 254.88
+     - 224.64
 
 The east-west buses need a bus strip of 45 um after the lane logic has cut
 them to two blocks a cycle, which gave a height of 179.28 um and a die of
 717.12 um at the 4:1 outline. The top then synthesized to 259,737 cells
 against the 40,000 planned, and its wiring overflowed global routing on that
-die by 402,670 tracks (review J1), so the strip was doubled to 90 um.
-
-The top routes nothing east-west over the partitions, which it crosses only
-on M7, and only M6 over the deskew macros, so west of the queue rows the
-strip holds nearly every horizontal track of the die. Top-25's global routes
-on the 90 um strip overflowed by 2,842 tracks, almost all on horizontal
-edges, in the strip above lane 3's column and through the queue rows' west
-end (review J36). The bus strip is therefore 120 um. The height is 254.88
-um and the 4:1 outline makes the die 1019.52 um wide. The four partitions
-take 345.6 um and the east region the remaining 672.84 um.
+die by 402,670 tracks (review J1). The bus strip is therefore 90 um. The
+height is 224.64 um and the 4:1 outline makes the die 898.56 um wide. The
+four partitions take 345.6 um and the east region the remaining 552.96 um.
 
 Deskew columns
 ~~~~~~~~~~~~~~
@@ -156,7 +149,7 @@ Path queues
 ~~~~~~~~~~~
 
 The two path queues stand at the east end of the die, each as one row of
-18 fakeregfile_64x64 from x = 590 um to the core's east edge, the receive
+18 fakeregfile_64x64 from x = 600 um to the core's east edge, the receive
 queue at 30% of the height and the transmit queue at 58%. Macro m of both
 banks shares the write data of slice m, so both face strip m:
 
@@ -171,19 +164,21 @@ crosses a back-to-back pair has only M6 there, and global routing
 overflowed wherever the gather or the scatter spanned a pair (review J20).
 The rows therefore start east of the gather, the scatter and the receive
 filter. These place 25,391 um2 of cells (top-17), which at the placement
-density of 0.45 need 56,424 um2. The entry corner east of lane 3 takes
-5,137 um2 of rows off that span (review J32), so the span needs 61,561 um2,
-or 243.6 um of the 252.72 um core height: the rows start at 345.6 + 243.6 =
-589.2 um, taken as 590 um (``queue_x`` in the top's settings). The sum
-leaves out the map output and both OAM buffers (about 1,440 um2, which
-would give about 602 um); the placer also puts
+density of 0.45 need 56,424 um2, or 253.6 um of the 222.48 um core height:
+the rows start at 345.6 + 253.6 = 599.2 um, taken as 600 um (``queue_x``
+in the top's settings). The entry corner east of lane 3 takes 5,137 um2 of
+rows off that span, which at the same density would move the start to about
+623 um. The rows stay at 600 um, and more of the scatter stands among the
+first pairs (review J32). The sum leaves out the map output and both OAM
+buffers (about 1,440 um2, which would give 614 um); the placer also puts
 about 3,100 um2 of framer-side and register logic in that span, and about a
 quarter of the scatter's cells stand north of the transmit row's first
 pairs (top-17).
 
 The eighteen macros take 150.48 um and the outer halos 2.16 um, so the
-275.80 um left gives nine strips of about 30.6 um between macro edges
-(30.5 um for strip 0 after snapping to the grid). A strip faces the pin edges of its slice's two macros (416 pins on
+144.84 um left gives nine strips of 16.1 um between macro edges (15.8 um
+for strip 0 after snapping to the grid) and 13.95 um of rows inside the
+halos. A strip faces the pin edges of its slice's two macros (416 pins on
 about 337 nets) and holds that slice's writer and reader. It is a
 placement region and not a channel, because the logic of the slice needs
 the rows; its wiring leaves north and south on M3, M5 and M7 and over the
@@ -197,15 +192,15 @@ Pins
 
 - Each lane's ports lie exactly over the partition's own pins, on M5 at the
   die edge, so that they join by abutment and keep the partition's order.
-- The framer buses follow on the south edge, centred at x = 612 um, 22 um
-  into the queue rows (``framer_pin_centre``), at 0.144 um:
+- The framer buses follow on the south edge, centred on the region east of
+  the lanes (x = 621.5 um, the west end of the queue rows), at 0.144 um:
   ``map_data``, ``map_path``, ``map_valid``, ``map_ready``, then the demap
   ports. The map output and the demap stand at their pins, between the
   gather and filter to the west and the queues to the east.
 - North edge: ``tx_clk`` and the lane resets between lanes 1 and 2, the scan
   ports, ``core_clk``, ``core_rst_n``, ``test_mode`` and ``scan_en`` at the
   centre of the die, and ``hclk``, ``hresetn`` and the AHB ports centred at
-  x = 530 um (``ahb_pin_centre``), over the seam between the gather and the
+  x = 520 um (``ahb_pin_centre``), over the seam between the gather and the
   scatter, so that the calendar registers settle between their two readers.
 
 The pin order of each level is written with its views from the final
@@ -216,10 +211,8 @@ Power grid
 ~~~~~~~~~~
 
 The top repeats the partition's rails and M5 and M6 straps, and adds M7 straps
-(0.544 um) every 10.8 um over the whole die. That pitch can leave up to 10
-um of the core bare at its east edge, so one more pair stands there (on the
-1019.52 um die only its VSS strap is added, since the pitch already ends
-there). M7 carries
+(0.544 um) every 10.8 um over the whole die. That pitch would leave the last
+9 um of the core bare, so one more pair stands at its east edge. M7 carries
 the supply pins and is the only layer that crosses a partition, where it
 meets the partition's M6 straps. Each crossing of M6 and M7 has 21 cuts at a
 pitch of 0.08 um, since the default array breaks the deck's V6 spacing. The
@@ -303,9 +296,8 @@ Register files then drop at most 8.5 mV. With the partition's own 0.28%, a
 rail drops about 1.7% against the specification's 3%. The macro grids take
 only M5 tracks, and only over the memories themselves; M2, M4, M6 and M7
 lose none. These figures are of the grid with the queue rows across the
-whole east region (top-14); the rows from x = 590 um keep their shares of
-the height (30% and 58%, now y = 77.76 and 149.04 um) and the same grids, and
-their drop has not been estimated.
+whole east region (top-14); the rows from x = 600 um keep their heights and
+the same grids, and their drop has not been estimated.
 
 Clocks
 ------

@@ -174,7 +174,7 @@ foreach inst $lanes {
 # The framer buses follow lane 3 on the south edge, map before demap.
 set framer [ports_in_order {map_data* map_path* map_valid map_ready
   demap_data* demap_path* demap_valid demap_ready}]
-place_row $framer $framer_pin_centre 0 $south_pitch
+place_row $framer [expr {$region_x + $region_width / 2}] 0 $south_pitch
 
 # North edge: tx_clk and the lane resets between lanes 1 and 2, core_clk,
 # test and scan at the centre, the AHB slave at ahb_pin_centre (the settings).

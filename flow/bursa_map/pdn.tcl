@@ -18,9 +18,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 
-# The M7 pitch can leave up to 10 um of the core bare at the east edge,
-# beside the last pair of register files, so one more pair of straps stands
-# there. A strap of it that overlaps one of the pitch is dropped.
+# The M7 pitch leaves the last 9 um of the core bare, beside the last pair of
+# register files, so one more pair of straps stands at the east edge.
 set core [[ord::get_db_block] getCoreArea]
 set east_offset [expr {([$core xMax] - [$core xMin]) / 1000.0 - 2.0}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset $east_offset -number_of_straps 1

@@ -2,28 +2,19 @@
 set core_margin 1.08
 set macro_grid {0.432 2.16}         ;# sites and M5 tracks across, rows and M4 tracks up
 set macro_halo 1.08
-# The top routes nothing east-west over the lanes and only M6 over the deskew
-# macros, so the strip carries nearly every horizontal track west of the
-# queue rows. Top-25's global routes overflowed there and through the queue
-# rows' west end, both on horizontal edges (review J36).
-set bus_strip 120.0                 ;# um, for the wiring of the corner turn
+set bus_strip 90.0                  ;# um, twice the plan's, for the wiring of the corner turn
 # A register file blocks M1 to M4, so a unit whose own east-west wiring
 # crosses a back-to-back pair has only M6 there (review J20). The queue rows
 # therefore start east of the gather, scatter and receive filter: their
 # 25,391 um2 of cells (top-17's placement) need 56,424 um2 at the placement
-# density of 0.45, and the entry corner takes 5,137 um2 of rows (review
-# J32), so 61,561 um2 or 243.6 um of the 252.72 um core height from the
-# lanes' east edge at 345.6 um, which gives 589.2 um, taken as 590 um. The
-# map output and both OAM buffers (about 1,440 um2 more) are left out.
-set queue_x 590.0                   ;# um, west end of both queue rows
+# density of 0.45, which is 253.6 um of the 222.48 um core height from the
+# lanes' east edge at 345.6 um, so 599.2 um, taken as 600 um. The map output
+# and both OAM buffers (about 1,440 um2 more) are left out of the sum, and
+# so is the 5,137 um2 of rows that the entry corner takes (review J32).
+set queue_x 600.0                   ;# um, west end of both queue rows
 # The AHB pins stand over the seam between the gather and the scatter, so
-# that the calendar registers settle between their two readers, and clear
-# of the test and clock pins at the die's centre (509.76 um to 516.94 um).
-set ahb_pin_centre 530.0            ;# um
-# The map pins end and the demap pins begin 22 um into the queue rows, as
-# on the 898.56 um die, where the framer buses were centred on the east
-# region.
-set framer_pin_centre 612.0         ;# um
+# that the calendar registers settle between their two readers.
+set ahb_pin_centre 520.0            ;# um
 set entry_corner_width 40.0        ;# um of the east region kept free of rows beside lane 3's column
 set pin_layer M5
 set south_pitch 0.144
