@@ -757,9 +757,34 @@ exclude taps and fill.
      - 51%
      - 
      - `top25_layout.rst`_
+   * - top-27
+     - bursa_map
+     - placed (120 um bus strip, entry corner), short global route
+     - -230
+     - -264,185
+     - 
+     - 362
+     - 
+     - 
+     - 37%
+     - 
+     - `top27_layout.rst`_
+   * - top-28
+     - bursa_map
+     - placed (120 um bus strip, no entry corner), short global route
+     - -230
+     - -263,374
+     - 
+     - 172
+     - 
+     - 
+     - 37%
+     - 
+     - `top27_layout.rst`_
 
 .. _top24_global_route.rst: top24_global_route.rst
 .. _top25_layout.rst: top25_layout.rst
+.. _top27_layout.rst: top27_layout.rst
 .. _lane12_rebuild.rst: lane12_rebuild.rst
 .. _top21_route.rst: top21_route.rst
 .. _top18_route.rst: top18_route.rst
