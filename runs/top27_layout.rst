@@ -123,7 +123,8 @@ Repair after the tree
 ---------------------
 
 The same sessions as top-25 (setup at SS, hold at FF, setup and hold at
-SS, hold at both, shift at both). From the first two:
+SS, hold at both, shift at both). From the first two (``repair.func.setup`` and ``repair.func.hold_ff``
+logs):
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +147,15 @@ SS, hold at both, shift at both). From the first two:
        ``u_tx.u_demap.in_data[521]``
      - -77.5 ps at 13,887 endpoints (TNS -167.7 ns), the worst
        ``u_tx.u_scatter.stage_entry[0][35]``
+   * - Hold, FF: done
+     - 13,695 hold buffers, hold -1.5 ps after it
+     - 9,863 hold buffers, hold -6.2 ps after it (RSZ-0064)
+     - 13,037 hold buffers, hold -12.4 ps after it (RSZ-0064)
 
 Both met their setup margin after the tree, where top-25 stopped at
 -149.9 ps in the gather. Top-27's FF hold session finds a third fewer
-endpoints than top-25's, and top-28's, on its later tree, a sixth fewer.
+endpoints than top-25's and inserts 28% fewer buffers, and top-28's, on its
+later tree, a sixth fewer endpoints and 5% fewer buffers.
 How many of them are memory inputs was not counted, so the memory clock
 advance is not judged apart from the die.
 
