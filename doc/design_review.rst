@@ -1125,8 +1125,11 @@ A cover marked *open* has not been seen to run that case yet.
        registers. Each write path gives up as much at SS against its 50 ps
        setup, and each read path gains it. Every memory output ends at a
        register of its own unit, and the memories are all on core_clk.
-     - Top-27's FF hold session and the memory pins' arrivals in its tree
-       log: *open*.
+     - Top-27 (a wider die, run record of top-27): the FF hold session
+       finds 11,252 endpoints and inserts 9,863 buffers, against top-25's
+       16,870 and 13,695, and top-28 13,887 and 13,037 on a later tree. The
+       latest memory pin comes 12.6 ps after its aim on top-27 and 20.8 ps
+       on top-28. The advance on top-25's die: *open*.
    * - J38
      - Review of J37: an advance of 50 ps at SS is about 31 ps at FF, so
        a register that writes a memory directly still missed hold (the
